@@ -1,0 +1,269 @@
+Kenora-RX specification
+=======================
+
+Kenora-RX is the receiver of the subsea modem SoC. It recovers the symbol timing of four optical
+PAM4 channels sampled by the ADC array, cancels the crosstalk between them with a 4x4 MIMO
+feed-forward equalizer (FFE) and a cross-channel decision-feedback equalizer (DFE), and hands one
+8-bit decision vector per symbol to the deframer. It runs at 140 MHz in IHP SG13G2, with about
+31,000 standard cells and seven SRAM macros placed flat. What is seen at the ports and registers
+is in doc/interface.rst, and this page describes how the block produces it.
+
+Data flow
+---------
+
+===================  =========  =====================================================================
+Unit (module)        Clock      Function
+===================  =========  =====================================================================
+adc_capture          adc_clk    Pin registers for adc_data, write side of the four FIFOs
+cdc_fifo (x4)        both       16-bit words, eight deep, Gray pointers, cleared from both sides
+timing_recovery (x4) core_clk   Cubic Farrow interpolator, Mueller-Muller detector, PI loop, NCO
+symbol_align         core_clk   Eight-deep queue per channel, releases one vector in arrival order
+mimo_ffe             core_clk   FFE_DIRECT_TAPS taps per direct path, one tap per cross path
+dfe_slicer           core_clk   One DFE tap from each channel, three adaptive thresholds, lock
+lms_engine (x4)      core_clk   Sign-sign LMS on the live coefficient words, profile copy
+training             core_clk   Preamble memory, frame counter, frame sync, deskew, reference
+capture_ring         core_clk   Two capture memories written alternately
+cfg_regs             cfg_clk    Register port, shadow registers, status
+cfg_bridge           both       Access and apply handshakes, core registers, applied settings
+===================  =========  =====================================================================
+
+A word of each channel leaves its FIFO once per core cycle when one is there. Timing recovery
+turns the sample stream into one interpolant per symbol. symbol_align collects the four channels'
+interpolants into vectors, and mimo_ffe and dfe_slicer equalize and slice each vector. training
+removes the lane skew from the decisions, which then leave through registers at the east edge.
+The decisions and slicer inputs return to timing recovery for its phase detector, and the slicer
+errors drive the four LMS engines, which write the coefficients back to their memories and to the
+coefficient registers that the equalizers read.
+
+Number formats
+--------------
+
+==========================  ==============  ============================================================
+Quantity                    Format          Notes
+==========================  ==============  ============================================================
+ADC sample, interpolant     8-bit signed    ADC LSB
+FFE coefficient             10-bit signed   1.0 is 256, so the range is -2 to +2
+FFE output, slicer input    12-bit signed   quarter LSB (two fraction bits), saturated
+DFE coefficient             10-bit signed   quarter LSB subtracted per unit of the level
+Slicer offset and levels    10-bit signed   quarter LSB
+Decision level              2 bits          index 0 to 3 for levels -3, -1, +1, +3
+LMS accumulator             24-bit signed   the coefficient is bits [23:14]
+Frequency integrator        24-bit signed   timing recovery's own unit
+==========================  ==============  ============================================================
+
+A coefficient word of the LMS memory keeps its accumulator in bits [23:0]. A step of the LMS adds or
+subtracts 2 to the power of the step shift to the accumulator, which saturates at the 24-bit limits.
+
+Timing recovery
+---------------
+
+Each unit reads one FIFO word (two samples, one symbol period) per cycle and interpolates at the
+symbol instants that the NCO gives. The NCO holds the position of the next symbol in samples, and
+after each interpolant it advances by the nominal two samples less the loop filter output. A word
+can hold zero, one or two symbol instants. When it holds two, the unit keeps the word for one more
+cycle before popping the next.
+
+The interpolator is a cubic Lagrange Farrow structure on four samples around the instant,
+evaluated by Horner's rule with one pipeline stage per multiply. The fractional position has
+eight bits.
+
+The Mueller-Muller detector uses the slicer input z and decision level a of its own channel as they
+return from dfe_slicer, e(k) = z(k-1) a(k) - z(k) a(k-1), with a in {-3, -1, +1, +3}. The PI loop
+filter adds e shifted right by LOOP.integral to the frequency integrator, and the NCO correction
+is the integrator plus e shifted right by LOOP.proportional. The loop runs only on feedback from
+symbols that the channel really delivered (lane valid).
+
+A channel that is not locked takes the frequency integrator of the lowest-numbered locked channel
+in place of its own, since all four channels come from one transmitter. Its proportional path
+still acts, so it pulls in to phase. With no channel locked each channel uses its own integrator.
+While CONTROL.enable is 0 the unit pops and discards every word and holds its loop state at reset.
+
+The loop closes through symbol_align, mimo_ffe and dfe_slicer with a latency of about twelve cycles.
+
+Symbol alignment
+----------------
+
+Each channel has a queue of eight interpolants. A vector is released when every locked channel's
+queue holds an interpolant. With no channel locked, a vector is released whenever any queue holds
+one. A channel that is not locked and has an empty queue gives a zero sample, and its lane valid
+bit in the vector is 0. Lane valid gates that channel's phase detector, LMS updates and lock count,
+and zeroes its DFE terms into the other channels.
+
+A queue that is full when a new interpolant arrives drops its oldest entry, sets the channel's
+queue overflow bit (STICKY) and clears the channel's lock.
+
+FFE
+---
+
+For output channel i and vector k, with D = FFE_DIRECT_TAPS:
+
+    y_i(k) = sum over t of h_ii(t) x_i(k - t) + sum over j != i of g_ij x_j(k)
+
+h_ii(0) is the main cursor, fixed by the profile and never adapted, and h_ii(1) to h_ii(D-1) are
+post-cursor taps. No adapted tap lies ahead of the main cursor, because an adapted pre-cursor tap
+would cancel the Mueller-Muller error at every phase and leave the timing loop without a lock
+point. The products are formed in one pipeline stage and summed in the next. The sum is shifted
+right by six to give quarter LSB and saturated to 12 bits.
+
+DFE and slicer
+--------------
+
+Each channel subtracts one term for each of the four channels' previous decisions:
+
+    z_i(k) = y_i(k) - sum over j of b_ij a_j(k-1)
+
+with a in {-3, -1, +1, +3} and b_ij in quarter LSB per unit of level, so z stays in quarter LSB.
+The four values of each term are precomputed whenever the coefficients change, so the loop from
+decision register to decision register is a 4:1 select, a carry-save sum of four terms and y,
+three threshold compares and the level encode. The terms of a channel whose lane is not valid, or
+that is not locked, are zero in the other channels' sums. The loop holds its state on cycles
+without a valid vector.
+
+The three adapted level words of channel i are the offset o, the inner level A1 and the outer
+level A3. The thresholds are o - (A1 + A3) / 2, o and o + (A1 + A3) / 2. The reference level of a
+decision is o - A3, o - A1, o + A1 or o + A3, and the slicer error is e = z - reference. During
+data-aided training the reference is taken from the preamble symbol in place of the decision.
+
+Lock detection counts, over windows of 256 lane-valid symbols, the symbols whose error magnitude
+exceeds LOCK.limit. A channel becomes locked after two windows in a row with a count of at most
+LOCK.count and loses lock after one window above it. Lock is also cleared by a queue overflow and
+held clear while the channel's profile copy runs.
+
+LMS engine
+----------
+
+Each engine owns one coefficient memory. The live area holds D + 10 words (13 at the planned
+size) in the order of the profile. A round robin of 16 slots visits live word 240 + s in slot s.
+In slot s the engine reads the word on port A, and two cycles later it writes the updated word on
+port B and loads the word's coefficient register with bits [23:14]. Slots beyond the last live word,
+and every slot while adaptation is off, leave port A free for the host.
+
+dfe_slicer gives each engine, with every lane-valid vector of its channel, one update vector: for
+each live word an enable bit and a direction bit. The engine keeps the latest update vector, and
+a word takes its step once per received vector, in its slot. The step shift is LMS.ffe for the
+FFE words, LMS.dfe for the DFE words and LMS.level for the level words. Word 0 never takes a step.
+
+The update directions are those of sign-sign LMS on e squared: a FFE tap moves against
+sign(e) sign(x), a DFE tap with sign(e) sign(a_j(k-1)), the offset with sign(e), and the inner or
+outer level with sign(e) sign(a) when the decision has that magnitude.
+
+A profile copy reads profile word p * 15 + s in slot s, writes it to live word 240 + s and loads
+the coefficient register. It takes one round of 16 slots with adaptation paused.
+
+A host read in a slot whose port-B write goes to the same word returns the write data, because
+the macro does not define two ports on one word in one cycle. The wrapper asserts that this
+never happens.
+
+Training and deskew
+-------------------
+
+The training unit keeps the first 32 preamble vectors in registers, loaded from the preamble
+memory after every apply, and a frame counter over the decision vectors. Channel c matches when
+its last 32 decisions equal lane c of those vectors. Frame sync is found when every locked channel
+matches within eight vectors of the first match. The delay of channel c is then the number of
+vectors by which its match came before the last one, and the frame counter is set so that the
+last matching channel defines frame position 0. A locked channel that does not match within the
+window sets the deskew range error bit and the search starts again. Sync is dropped when a locked
+channel misses its preamble in two frames in a row.
+
+The decisions of channel c are delayed by its delay, 0 to 7 symbols, before the output registers.
+Lane skew is removed only here, after the slicer, because the crosstalk is coupled at the ADC array
+in sample time and the FFE and DFE must see the vectors in arrival order.
+
+With CONTROL.train and frame sync, the slicer error of channel c at frame position p uses preamble
+vector p + delay(c), lane c, as its reference while that index is below FRAME.preamble.
+
+Capture ring
+------------
+
+Each valid decision vector gives one entry. Even entries go to capture memory 0 and odd entries to
+capture memory 1, at address entry / 2. Each memory is written at most every other cycle, so a
+host read waits at most one cycle for a free port.
+
+Register port and bridge
+------------------------
+
+cfg_regs serves the cfg_clk registers in two cycles and passes every other address to
+cfg_bridge. The bridge has two four-phase handshakes to the core, one for accesses and one for
+apply. Each side holds its request or acknowledge until it sees the other side's answer through
+a two-flop synchronizer, and the address and data are held stable for the whole handshake, so they
+cross as qualified data.
+
+Each side also sees the other side's reset flag through a synchronizer. An access that meets the
+core's reset flag is finished at once with cfg_err, and no new access starts until the core's
+acknowledge is low and its flag has been clear for the synchronizer depth. After a core reset the
+cfg side raises an apply by itself. A cfg reset drops the apply request first and resets the
+shadow registers one cfg_clk cycle later. The core sees the request fall within three core cycles
+(21 ns), well inside that 40 ns cycle, so it never copies a changing set.
+
+On the core side the bridge decodes the address to the four coefficient memories, the preamble
+memory, the capture ring and the core registers. Each target takes a request that is held until
+its one-cycle acknowledge.
+
+Clocks, resets and modes
+------------------------
+
+=========  ===================  ========  =============================
+Clock      Source               Period    Relation
+=========  ===================  ========  =============================
+core_clk   SoC PLL              7.142 ns  main
+adc_clk    ADC array            8.0 ns    asynchronous to core_clk
+cfg_clk    host subsystem       40 ns     asynchronous to both
+scan_clk   test controller      40 ns     shift mode only
+=========  ===================  ========  =============================
+
+In mode func the three functional clocks run, and test_mode and scan_en are 0. In mode shift a
+clock multiplexer at the root of each functional tree selects scan_clk, scan_en is 1 and the chains
+shift. Each domain has a reset synchronizer of two flops that samples its reset pin as data, so
+every other register has a synchronous reset. Every clock gate is held open while its domain is in
+reset, so that the reset reaches the registers behind it.
+
+The crossings are the FIFO pointers (Gray coded), the bridge's handshake and held data, the reset
+flags and the status bits. Each is bounded by a maximum delay of 7.0 ns, below the shorter period
+of the pair in both directions, so that two successive changes of a Gray pointer are never seen out
+of order.
+
+The minimum reset length follows from the slowest path that a reset must clear. A core reset must
+reach the cfg side's handshake: two cfg_clk cycles to synchronize the flag, one to finish an access
+in flight with cfg_err, and two more for the core's acknowledge to be seen low, five cycles or
+200 ns. It must also clear both sides of the FIFOs, three adc_clk cycles. A cfg reset must drop the
+apply request and be seen by the core before the shadow registers change, one cfg_clk cycle plus
+three core cycles. We set one minimum of 16 cfg_clk cycles (640 ns) for all three resets, which
+covers these paths more than twice over and is easy for the SoC's reset controller to meet.
+
+Recommended settings
+--------------------
+
+These are the reset values of the shadow registers, chosen with the reference model on the
+reference channel below.
+
+==================  =======
+Setting             Value
+==================  =======
+LOOP.proportional   6
+LOOP.integral       12
+LMS.ffe             8
+LMS.dfe             8
+LMS.level           9
+LOCK.limit          40
+LOCK.count          8
+FRAME.length        4096
+FRAME.preamble      64
+==================  =======
+
+Reference channel
+-----------------
+
+The testbench and the reference model use this channel. Each channel carries independent random
+PAM4 symbols at 125 MBd times (1 + offset), with levels of -3, -1, +1 and +3 times 24 LSB at the
+ADC. The symbol-spaced response of each direct path is 1.0 at the main cursor, 0.35 and 0.10 at
+the first two post-cursors, and a pre-cursor of 0 (0.15 in the pre-cursor case). Channel j
+couples into channel i with 0.10 of its main cursor when |i - j| = 1 and 0.05 otherwise, at the
+same sampling instant, and with 0.05 of its first post-cursor. The pulse between symbol instants
+is a raised cosine with roll-off 0.5. Gaussian noise of 1.0 LSB rms is added before rounding to
+8 bits, and each channel has its own sampling phase.
+
+A profile for this channel has the main cursor at 1.0 (256), every other tap at 0, the offset at
+0, the inner level at 96 and the outer level at 288 (quarter LSB). With it the receiver must lock
+every channel within 20,000 symbols from reset for any sampling phase, at frequency offsets up to
+1,000 ppm, and then deliver 125 MBd per channel with no symbol error after lock at 0 ppm.

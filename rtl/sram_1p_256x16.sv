@@ -1,0 +1,52 @@
+// Single-port 256x16 memory with registered read data
+module sram_1p_256x16 (
+    input  logic          clock,
+    input  logic          reset_n,
+    input  logic          enable,
+    input  logic          write,
+    input  logic [7:0]    address,
+    input  logic [15:0] wdata,
+    output logic [15:0] rdata
+);
+
+    logic [15:0] dout;
+    logic          read_pending;
+
+    RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
+        .A_CLK      (clock),
+        .A_MEN      (enable),
+        .A_WEN      (enable & write),
+        .A_REN      (enable & ~write),
+        .A_ADDR     (address),
+        .A_DIN      (wdata),
+        .A_DLY      (1'b1),
+        .A_DOUT     (dout),
+        .A_BM       ({16{1'b1}}),
+        .A_BIST_CLK (1'b0),
+        .A_BIST_EN  (1'b0),
+        .A_BIST_MEN (1'b0),
+        .A_BIST_WEN (1'b0),
+        .A_BIST_REN (1'b0),
+        .A_BIST_ADDR(8'd0),
+        .A_BIST_DIN ({16{1'b0}}),
+        .A_BIST_BM  ({16{1'b0}})
+    );
+
+    // Read data capture next to the macro pins
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= enable & ~write;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            rdata <= '0;
+        end else if (read_pending) begin
+            rdata <= dout;
+        end
+    end
+
+endmodule
