@@ -146,7 +146,8 @@ Addr     Name            Kind  Fields
 0x100    STICKY          W1C   [3:0] FIFO overflow, [7:4] queue overflow, [8] deskew range error
 0x101    DESKEW          RO    [3c+2:3c] delay of channel c in symbols, [12] frame sync
 0x102    CAPTURE_STATUS  RO    [8:0] next entry, [9] wrapped, [10] done
-0x104+c  FREQUENCY       RO    [23:0] frequency integrator of channel c, two's complement
+0x104+c  FREQUENCY       RO    [23:0] frequency integrator of channel c, two's complement, 2^-26
+                               sample per symbol (about 134 per ppm), positive when the transmitter is fast
 =======  ==============  ====  ====================================================================
 
 A STICKY bit that the core sets in the cycle of a clearing write stays set.

@@ -64,8 +64,14 @@ can hold zero, one or two symbol instants. When it holds two, the unit keeps the
 cycle before popping the next.
 
 The interpolator is a cubic Lagrange Farrow structure on four samples around the instant,
-evaluated by Horner's rule with one pipeline stage per multiply. The fractional position has
-eight bits.
+evaluated by Horner's rule with one pipeline stage per multiply. The Farrow coefficients are kept
+at six times their value and the result is divided by six at the end (times 683/4096, rounded).
+The NCO position has 2 integer and 26 fraction bits, and the interpolation fraction is its top
+eight fraction bits, truncated.
+
+The frequency integrator counts in units of 2^-26 sample per symbol and is positive when the
+transmitter is fast, so one ppm is about 134 units. The phase error enters at 2^-10 sample, so a
+shift of s adds e times 2^(16 - s), and each proportional term acts on exactly one NCO step.
 
 The Mueller-Muller detector uses the slicer input z and decision level a of its own channel as they
 return from dfe_slicer, e(k) = z(k-1) a(k) - z(k) a(k-1), with a in {-3, -1, +1, +3}. The PI loop
@@ -85,8 +91,10 @@ Symbol alignment
 
 Each channel has a queue of eight interpolants. A vector is released when every locked channel's
 queue holds an interpolant. With no channel locked, a vector is released whenever any queue holds
-one. A channel that is not locked and has an empty queue gives a zero sample, and its lane valid
-bit in the vector is 0. Lane valid gates that channel's phase detector, LMS updates and lock count,
+one. A channel that is not locked gives its newest interpolant and drops the older ones, so a
+channel that slipped while acquiring comes back into step with the others instead of staying whole
+symbols behind. A channel that is not locked and has an empty queue gives a zero sample, and its
+lane valid bit in the vector is 0. Lane valid gates that channel's phase detector, LMS updates and lock count,
 and zeroes its DFE terms into the other channels.
 
 A queue that is full when a new interpolant arrives drops its oldest entry, sets the channel's
@@ -240,13 +248,13 @@ reference channel below.
 ==================  =======
 Setting             Value
 ==================  =======
-LOOP.proportional   6
+LOOP.proportional   4
 LOOP.integral       12
-LMS.ffe             8
-LMS.dfe             8
-LMS.level           9
-LOCK.limit          40
-LOCK.count          8
+LMS.ffe             12
+LMS.dfe             12
+LMS.level           12
+LOCK.limit          56
+LOCK.count          16
 FRAME.length        4096
 FRAME.preamble      64
 ==================  =======
@@ -259,11 +267,30 @@ PAM4 symbols at 125 MBd times (1 + offset), with levels of -3, -1, +1 and +3 tim
 ADC. The symbol-spaced response of each direct path is 1.0 at the main cursor, 0.35 and 0.10 at
 the first two post-cursors, and a pre-cursor of 0 (0.15 in the pre-cursor case). Channel j
 couples into channel i with 0.10 of its main cursor when |i - j| = 1 and 0.05 otherwise, at the
-same sampling instant, and with 0.05 of its first post-cursor. The pulse between symbol instants
+same sampling instant, and with 0.05 times its first post-cursor (0.0175) one symbol later. The
+coupling is applied at the ADC on channel j's own timing. The pulse between symbol instants
 is a raised cosine with roll-off 0.5. Gaussian noise of 1.0 LSB rms is added before rounding to
 8 bits, and each channel has its own sampling phase.
 
 A profile for this channel has the main cursor at 1.0 (256), every other tap at 0, the offset at
 0, the inner level at 96 and the outer level at 288 (quarter LSB). With it the receiver must lock
 every channel within 20,000 symbols from reset for any sampling phase, at frequency offsets up to
-1,000 ppm, and then deliver 125 MBd per channel with no symbol error after lock at 0 ppm.
+1,000 ppm, and then deliver 125 MBd per channel with no symbol error after lock at 0 ppm. In the
+pre-cursor case at 100 ppm the sampling phase must stay within a spread of 0.3 symbol and every
+adapted word within -128 to +127, which bounds the drift that review finding R1 is about.
+
+The reference model (model/receiver.py) gives these figures over 8 sampling phases and 2 seeds,
+in symbols from reset to the last channel's lock:
+
+=======================  ==========  ======  ==========================
+Case                     Worst lock  Median  Errors after lock
+=======================  ==========  ======  ==========================
+0 ppm                    9,728       4,608   0
++1000 ppm                13,056      6,656   1 on each of 2 channels
+-1000 ppm                7,936       4,736   0
+pre-cursor 0.15          16,384      9,000   0 to 5 per channel
+=======================  ==========  ======  ==========================
+
+At 0 ppm the adapted FFE and DFE words stay within -62 to +39. In the pre-cursor case the sampling
+instant settles about 0.34 symbol early, its spread is 0.13 to 0.26 symbol, and the adapted words
+stay within -69 to +57.

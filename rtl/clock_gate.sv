@@ -19,6 +19,6 @@ module clock_gate (
     );
 
     // A bank behind a closed gate would miss its synchronous reset
-    open_in_reset: assert property (@(posedge clock) reset_active |-> open_request);
+    open_in_reset: assert property (@(posedge clock) !reset_active || open_request);
 
 endmodule

@@ -84,6 +84,6 @@ module sram_2p_256x32 (
     end
 
     // The macro does not define two ports on one word in one cycle
-    ports_apart: assert property (@(posedge clock) (reset_n && a_enable && b_enable) |-> (a_address != b_address));
+    ports_apart: assert property (@(posedge clock) !(reset_n && a_enable && b_enable) || (a_address != b_address));
 
 endmodule

@@ -1,0 +1,139 @@
+"""Write the unit test vectors of timing_recovery and symbol_align into tests/cases."""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from model import channel
+from model import receiver
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def hex_of(value, bits):
+    return "%0*x" % ((bits + 3) // 4, value & ((1 << bits) - 1))
+
+
+def timing_line(enable, proportional, integral, inputs, pop, outputs):
+    fifo_data, fifo_empty, feedback_valid, slicer, level, locked, peer_frequency, peer_valid = inputs
+    symbol_valid, symbol_sample, frequency = outputs
+    fields = [hex_of(enable, 1), hex_of(proportional, 4), hex_of(integral, 4), hex_of(fifo_data, 16),
+              hex_of(fifo_empty, 1), hex_of(feedback_valid, 1), hex_of(slicer, 12), hex_of(level, 2),
+              hex_of(locked, 1), hex_of(peer_frequency, 24), hex_of(peer_valid, 1),
+              hex_of(pop, 1), hex_of(symbol_valid, 1), hex_of(symbol_sample, 8), hex_of(frequency, 24)]
+    return " ".join(fields)
+
+
+def closed_loop_case(path, cycles, ppm, seed):
+    """Channel 1 of the whole receiver model, with the feedback that the equalizer returned."""
+    settings = dict(receiver.RECOMMENDED)
+    data = channel.generate(7500, ppm, 0.0, [0.1, 0.6, 0.35, 0.85], seed)
+    words = channel.fifo_words(data["samples"])
+    model = receiver.Receiver(words, settings, trace_channel=1)
+    model.run(cycles)
+    with open(path, "w") as handle:
+        for entry in model.trace:
+            inputs = entry[:8]
+            pop = entry[8]
+            outputs = entry[9:]
+            handle.write(timing_line(1, settings["proportional"], settings["integral"],
+                                     inputs, pop, outputs) + "\n")
+
+
+def random_case(path, cycles, seed):
+    """Standalone unit with random feedback, FIFO gaps, shifts, peer changes and disable periods."""
+    generator = random.Random(seed)
+    data = channel.generate(cycles + 200, 300.0, 0.0, [0.3, 0.3, 0.3, 0.3], seed)
+    words = [int(word) for word in channel.fifo_words(data["samples"])[0]]
+    unit = receiver.TimingRecovery()
+    index = 0
+    proportional, integral = 4, 12
+    enable = 1
+    locked = 0
+    peer_valid = 0
+    peer_frequency = 0
+    with open(path, "w") as handle:
+        for cycle in range(cycles):
+            if cycle % 500 == 499:
+                proportional = generator.randrange(16)
+                integral = generator.randrange(16)
+            if generator.random() < (0.01 if not enable else 0.0007):
+                enable ^= 1
+            if generator.random() < 0.01:
+                locked = generator.randrange(2)
+                peer_valid = generator.randrange(2)
+                peer_frequency = generator.randrange(-(1 << 23), 1 << 23) >> generator.randrange(12)
+            fifo_empty = 1 if generator.random() < 0.15 else 0
+            fifo_data = words[index % len(words)] if not fifo_empty else generator.randrange(1 << 16)
+            feedback_valid = 1 if generator.random() < 0.85 else 0
+            if generator.random() < 0.05:
+                slicer = generator.choice([-2048, 2047, generator.randrange(-2048, 2048)])
+            else:
+                slicer = generator.randrange(-400, 400)
+            level = generator.randrange(4)
+            outputs = (unit.symbol_valid, unit.symbol_sample, unit.integrator)
+            inputs = (fifo_data, fifo_empty, feedback_valid, slicer, level, locked,
+                      peer_frequency, peer_valid)
+            pop = unit.clock(enable, proportional, integral, fifo_data, fifo_empty, feedback_valid,
+                             slicer, level, locked, peer_frequency, peer_valid)
+            if pop and not fifo_empty:
+                index += 1
+            handle.write(timing_line(enable, proportional, integral, inputs, 1 if pop else 0,
+                                     outputs) + "\n")
+
+
+def align_line(enable, symbol_valid, symbol_sample, locked, outputs):
+    vector_valid, vector_sample, lane_valid, overflow = outputs
+    pack = lambda bits: sum(bit << c for c, bit in enumerate(bits))
+    samples = lambda values: sum((value & 0xFF) << (8 * c) for c, value in enumerate(values))
+    fields = [hex_of(enable, 1), hex_of(pack(symbol_valid), 4), hex_of(samples(symbol_sample), 32),
+              hex_of(pack(locked), 4), hex_of(vector_valid, 1), hex_of(samples(vector_sample), 32),
+              hex_of(pack(lane_valid), 4), hex_of(pack(overflow), 4)]
+    return " ".join(fields)
+
+
+def align_closed_case(path, cycles, seed):
+    settings = dict(receiver.RECOMMENDED)
+    data = channel.generate(7500, 1000.0, 0.0, [0.1, 0.6, 0.35, 0.85], seed)
+    words = channel.fifo_words(data["samples"])
+    model = receiver.Receiver(words, settings)
+    model.run(cycles)
+    with open(path, "w") as handle:
+        for symbol_valid, symbol_sample, locked, *outputs in model.align_trace:
+            handle.write(align_line(1, symbol_valid, symbol_sample, locked, outputs) + "\n")
+
+
+def align_random_case(path, cycles, seed):
+    """Random arrivals with bursts that overflow, lock changes and disable periods."""
+    generator = random.Random(seed)
+    unit = receiver.SymbolAlign()
+    locked = [0, 0, 0, 0]
+    enable = 1
+    rate = [0.9, 0.9, 0.9, 0.9]
+    with open(path, "w") as handle:
+        for cycle in range(cycles):
+            if generator.random() < 0.004:
+                enable ^= 1
+            if generator.random() < 0.01:
+                locked[generator.randrange(4)] ^= 1
+            if generator.random() < 0.005:
+                rate = [generator.choice([0.0, 0.5, 0.9, 0.9, 1.0]) for _ in range(4)]
+            symbol_valid = [1 if generator.random() < rate[c] else 0 for c in range(4)]
+            symbol_sample = [generator.randrange(-128, 128) for _ in range(4)]
+            outputs = (unit.vector_valid, list(unit.vector_sample), list(unit.vector_lane_valid),
+                       list(unit.queue_overflow))
+            unit.clock(symbol_valid, symbol_sample, list(locked), enable)
+            handle.write(align_line(enable, symbol_valid, symbol_sample, locked, outputs) + "\n")
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    closed_loop_case(os.path.join(CASES, "timing_recovery_closed_loop.txt"), 7000, 1000.0, 2)
+    random_case(os.path.join(CASES, "timing_recovery_random.txt"), 2000, 7)
+    align_closed_case(os.path.join(CASES, "symbol_align_closed_loop.txt"), 7000, 2)
+    align_random_case(os.path.join(CASES, "symbol_align_random.txt"), 2000, 11)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,2 @@
+rtl/symbol_align.sv
+tests/unit/symbol_align_tb.sv
