@@ -212,8 +212,10 @@ Manager for PHENIX", section D (FEM Serial Interface), in which new settings are
 then loaded into the hold registers together.
 
 A channel whose profile selection changes at an apply copies the new profile into its live area
-and loads its coefficient registers. This takes 16 core cycles, during which the channel's
-``dec_lock`` is 0 and its adaptation is paused. After a core reset every channel copies its
+and loads its coefficient registers. This takes one round of 16 slots plus the last write-back,
+at most 19 core cycles, during which the channel's ``dec_lock`` is 0 and its adaptation is paused.
+A host write to the live area that arrives during a copy (with adaptation off) is held until the
+copy ends, so the host's word lands last. After a core reset every channel copies its
 profile at the first frame boundary. The profiles themselves are never adapted.
 
 Requests that meet

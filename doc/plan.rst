@@ -155,8 +155,15 @@ The update directions are those of sign-sign LMS on e squared: a FFE tap moves a
 sign(e) sign(x), a DFE tap with sign(e) sign(a_j(k-1)), the offset with sign(e), and the inner or
 outer level with sign(e) sign(a) when the decision has that magnitude.
 
-A profile copy reads profile word p * 15 + s in slot s, writes it to live word 240 + s and loads
-the coefficient register. It takes one round of 16 slots with adaptation paused.
+A profile copy reads profile word p * 15 + s in slot s for s up to 14, writes it to live word
+240 + s and loads the coefficient register. It takes one round of 16 slots and the last write-back,
+17 to 19 cycles, with adaptation paused. After a core reset the coefficients are zero until the
+first copy.
+
+A lane without a symbol in a vector counts as zero there, its FFE delay line holds, and its own
+DFE term uses its last real decision. A sign of zero counts as positive. (A1 + A3) / 2 rounds down,
+and a slicer input equal to a threshold takes the upper level. During data-aided training the
+level words step by the magnitude of the reference level.
 
 A host read in a slot whose port-B write goes to the same word returns the write data, because
 the macro does not define two ports on one word in one cycle. The wrapper asserts that this

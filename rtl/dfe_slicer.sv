@@ -1,0 +1,376 @@
+// Cross-channel DFE, PAM4 slicer, slicer error, lock detection and LMS update vectors of all four
+// channels. The terms b_ij and 3 b_ij and the thresholds are registered from the coefficient
+// words, so the loop from the decision registers back to themselves is a select and conditional
+// inversion of each term, three carry-save levels and the sign of one final sum per threshold.
+// Decisions leave in the cycle after the loop. The slicer errors, update vectors and capture
+// values follow one cycle later, because the training reference comes with the decision.
+module dfe_slicer #(
+    parameter  int DIRECT_TAPS = 3,
+    localparam int WORDS = DIRECT_TAPS + 10
+) (
+    input  logic                       clock,
+    input  logic                       reset_n,
+    input  logic                       setting_enable,
+    input  logic [7:0]                 setting_lock_limit,
+    input  logic [7:0]                 setting_lock_count,
+    input  logic                       equalized_valid,
+    input  logic [47:0]                equalized,
+    input  logic [3:0]                 equalized_lane_valid,
+    input  logic [4*DIRECT_TAPS-1:0]   regressor_negative,
+    // The FFE words of each channel are read by the FFE
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [4*WORDS*10-1:0]      live_coefficient,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [3:0]                 lock_clear,
+    input  logic [3:0]                 reference_use,
+    input  logic [7:0]                 reference_level,
+    output logic                       decision_valid,
+    output logic [7:0]                 decision_level,
+    output logic [3:0]                 decision_lane_valid,
+    output logic [47:0]                slicer_input,
+    output logic [31:0]                slicer_input8,
+    output logic [15:0]                slicer_error4,
+    output logic                       capture_valid,
+    output logic [3:0]                 locked,
+    output logic [3:0]                 update_valid,
+    output logic [4*WORDS-1:0]         update_enable,
+    output logic [4*WORDS-1:0]         update_direction
+);
+
+    localparam int DFE_WORD = DIRECT_TAPS + 3;
+    localparam int OFFSET_WORD = DIRECT_TAPS + 7;
+    localparam int INNER_WORD = DIRECT_TAPS + 8;
+    localparam int OUTER_WORD = DIRECT_TAPS + 9;
+
+    logic [3:0][3:0][9:0]    tap_single;
+    logic [3:0][3:0][11:0]   tap_triple;
+    logic [3:0][2:0][11:0]   threshold_negated;
+    logic [3:0][3:0][10:0]   reference_value;
+
+    logic [3:0]              decision_positive;
+    logic [3:0]              decision_outer;
+    logic [3:0]              feedback_live;
+
+    logic [3:0][3:0][14:0]   term;
+    logic [3:0][3:0]         term_invert;
+    logic [3:0][14:0]        first_sum;
+    logic [3:0][14:0]        first_carry;
+    logic [3:0][14:0]        second_sum;
+    logic [3:0][14:0]        second_carry;
+    logic [3:0][2:0]         above;
+    logic [3:0][14:0]        slicer_sum;
+    logic [3:0]              next_positive;
+    logic [3:0]              next_outer;
+
+    logic                    decided_valid;
+    logic [3:0]              decided_lane_valid;
+    logic [3:0][14:0]        decided_sum;
+    logic [4*DIRECT_TAPS-1:0] decided_negative;
+    logic [3:0]              previous_positive;
+    logic [3:0]              previous_live;
+
+    logic [3:0][11:0]        saturated_sum;
+    logic [3:0][1:0]         level_index;
+    logic [3:0][1:0]         reference_index;
+    logic [3:0][12:0]        error_next;
+    logic [3:0][WORDS-1:0]   enable_next;
+    logic [3:0][WORDS-1:0]   direction_next;
+    logic [3:0][7:0]         input_quarter_next;
+    logic [3:0][12:0]        error;
+    logic [3:0]              error_lane_valid;
+
+    logic [3:0]              exceeds;
+    logic [3:0][7:0]         symbol_count;
+    logic [3:0][8:0]         error_count;
+    logic [3:0][8:0]         window_count;
+    logic [3:0]              good_window;
+
+    function automatic logic [13:0] majority(input logic [13:0] first, input logic [13:0] second, input logic [13:0] third);
+        return (first & second) | (first & third) | (second & third);
+    endfunction
+
+    // Terms, thresholds and reference levels
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            tap_single <= '0;
+            tap_triple <= '0;
+            threshold_negated <= '0;
+            reference_value <= '0;
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                logic signed [9:0]  tap;
+                logic signed [9:0]  offset;
+                logic signed [9:0]  inner;
+                logic signed [9:0]  outer;
+                logic signed [10:0] spread;
+                offset = live_coefficient[(i*WORDS + OFFSET_WORD)*10 +: 10];
+                inner = live_coefficient[(i*WORDS + INNER_WORD)*10 +: 10];
+                outer = live_coefficient[(i*WORDS + OUTER_WORD)*10 +: 10];
+                spread = (11'(inner) + 11'(outer)) >>> 1;
+                for (int j = 0; j < 4; j++) begin
+                    tap = live_coefficient[(i*WORDS + DFE_WORD + j)*10 +: 10];
+                    tap_single[i][j] <= tap;
+                    tap_triple[i][j] <= 12'(tap) + 12'(12'(tap) <<< 1);
+                end
+                threshold_negated[i][0] <= 12'(spread) - 12'(offset);
+                threshold_negated[i][1] <= -12'(offset);
+                threshold_negated[i][2] <= -12'(spread) - 12'(offset);
+                reference_value[i][0] <= 11'(offset) - 11'(outer);
+                reference_value[i][1] <= 11'(offset) - 11'(inner);
+                reference_value[i][2] <= 11'(offset) + 11'(inner);
+                reference_value[i][3] <= 11'(offset) + 11'(outer);
+            end
+        end
+    end
+
+    // Term select
+    // A decision of +1 or +3 subtracts its term, which is the inverted magnitude plus one. The one
+    // goes into the free low bit of a carry vector, so it costs no adder level.
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                logic        live;
+                logic [11:0] magnitude;
+                live = (i == j) || feedback_live[j];
+                magnitude = decision_outer[j] ? tap_triple[i][j] : 12'($signed(tap_single[i][j]));
+                term_invert[i][j] = live & decision_positive[j];
+                if (live) begin
+                    term[i][j] = 15'($signed(magnitude)) ^ {15{decision_positive[j]}};
+                end else begin
+                    term[i][j] = '0;
+                end
+            end
+        end
+    end
+
+    // Carry-save sum of the four terms
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            logic [13:0] first_majority;
+            logic [13:0] second_majority;
+            first_sum[i] = term[i][0] ^ term[i][1] ^ term[i][2];
+            first_majority = majority(term[i][0][13:0], term[i][1][13:0], term[i][2][13:0]);
+            first_carry[i] = {first_majority, term_invert[i][0]};
+            second_sum[i] = first_sum[i] ^ first_carry[i] ^ term[i][3];
+            second_majority = majority(first_sum[i][13:0], first_carry[i][13:0], term[i][3][13:0]);
+            second_carry[i] = {second_majority, term_invert[i][1]};
+        end
+    end
+
+    // Threshold compares and slicer input
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            logic [14:0] equalized_wide;
+            logic [14:0] margin;
+            logic [14:0] third_sum;
+            logic [13:0] third_majority;
+            // Only the sign of a compare sum is used
+            /* verilator lint_off UNUSEDSIGNAL */
+            logic [14:0] compare_total;
+            /* verilator lint_on UNUSEDSIGNAL */
+            equalized_wide = 15'($signed(equalized[12*i +: 12]));
+            for (int m = 0; m < 3; m++) begin
+                margin = equalized_wide + 15'($signed(threshold_negated[i][m]));
+                third_sum = second_sum[i] ^ second_carry[i] ^ margin;
+                third_majority = majority(second_sum[i][13:0], second_carry[i][13:0], margin[13:0]);
+                compare_total = third_sum + {third_majority, term_invert[i][2]} + 15'(term_invert[i][3]);
+                above[i][m] = ~compare_total[14];
+            end
+            third_sum = second_sum[i] ^ second_carry[i] ^ equalized_wide;
+            third_majority = majority(second_sum[i][13:0], second_carry[i][13:0], equalized_wide[13:0]);
+            slicer_sum[i] = third_sum + {third_majority, term_invert[i][2]} + 15'(term_invert[i][3]);
+            next_positive[i] = above[i][0] & above[i][1];
+            next_outer[i] = ~above[i][0] | (above[i][1] & above[i][2]);
+        end
+    end
+
+    // Decision registers
+    // A lane without a symbol keeps its last decision for its own term, and its term is dropped
+    // from the other channels' sums for the next vector.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            decision_positive <= '0;
+            decision_outer <= '1;
+            feedback_live <= '0;
+        end else if (equalized_valid) begin
+            for (int j = 0; j < 4; j++) begin
+                if (equalized_lane_valid[j]) begin
+                    decision_positive[j] <= next_positive[j];
+                    decision_outer[j] <= next_outer[j];
+                end
+            end
+            feedback_live <= equalized_lane_valid & locked;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            decided_valid <= 1'b0;
+        end else begin
+            decided_valid <= equalized_valid;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            decided_lane_valid <= '0;
+            decided_sum <= '0;
+            decided_negative <= '0;
+            previous_positive <= '0;
+            previous_live <= '0;
+        end else if (equalized_valid) begin
+            decided_lane_valid <= equalized_lane_valid;
+            decided_sum <= slicer_sum;
+            decided_negative <= regressor_negative;
+            previous_positive <= decision_positive;
+            previous_live <= feedback_live;
+        end
+    end
+
+    // Decision outputs
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            logic signed [14:0] sum;
+            logic signed [9:0]  input_quarter;
+            sum = decided_sum[i];
+            if (sum > 15'sd2047) begin
+                saturated_sum[i] = 12'h7FF;
+            end else if (sum < -15'sd2048) begin
+                saturated_sum[i] = 12'h800;
+            end else begin
+                saturated_sum[i] = sum[11:0];
+            end
+            level_index[i] = {decision_positive[i], ~(decision_positive[i] ^ decision_outer[i])};
+            decision_level[2*i +: 2] = decided_lane_valid[i] ? level_index[i] : 2'd0;
+            slicer_input[12*i +: 12] = saturated_sum[i];
+
+            input_quarter = 10'($signed(saturated_sum[i]) >>> 2);
+            if (input_quarter > 10'sd127) begin
+                input_quarter_next[i] = 8'h7F;
+            end else if (input_quarter < -10'sd128) begin
+                input_quarter_next[i] = 8'h80;
+            end else begin
+                input_quarter_next[i] = input_quarter[7:0];
+            end
+        end
+    end
+
+    assign decision_valid = decided_valid;
+    assign decision_lane_valid = decided_lane_valid;
+
+    // Slicer error and update directions
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            logic error_negative;
+            logic level_negative;
+            logic level_outer;
+            reference_index[i] = reference_use[i] ? reference_level[2*i +: 2] : level_index[i];
+            error_next[i] = 13'($signed(saturated_sum[i])) - 13'($signed(reference_value[i][reference_index[i]]));
+
+            error_negative = error_next[i][12];
+            level_negative = ~reference_index[i][1];
+            level_outer = ~(reference_index[i][1] ^ reference_index[i][0]);
+            enable_next[i] = '0;
+            direction_next[i] = '0;
+
+            for (int t = 1; t < DIRECT_TAPS; t++) begin
+                enable_next[i][t] = 1'b1;
+                direction_next[i][t] = ~(error_negative ^ decided_negative[i*DIRECT_TAPS + t]);
+            end
+            for (int n = 0; n < 3; n++) begin
+                enable_next[i][DIRECT_TAPS + n] = decided_lane_valid[(n < i) ? n : n + 1];
+                direction_next[i][DIRECT_TAPS + n] = ~(error_negative ^ decided_negative[((n < i) ? n : n + 1)*DIRECT_TAPS]);
+            end
+            for (int j = 0; j < 4; j++) begin
+                enable_next[i][DFE_WORD + j] = (i == j) || previous_live[j];
+                direction_next[i][DFE_WORD + j] = error_negative ^ ~previous_positive[j];
+            end
+            enable_next[i][OFFSET_WORD] = 1'b1;
+            direction_next[i][OFFSET_WORD] = error_negative;
+            enable_next[i][INNER_WORD] = ~level_outer;
+            direction_next[i][INNER_WORD] = error_negative ^ level_negative;
+            enable_next[i][OUTER_WORD] = level_outer;
+            direction_next[i][OUTER_WORD] = error_negative ^ level_negative;
+        end
+    end
+
+    // Error stage registers
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            capture_valid <= 1'b0;
+            update_valid <= '0;
+        end else begin
+            capture_valid <= decided_valid;
+            update_valid <= {4{decided_valid}} & decided_lane_valid;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            error_lane_valid <= '0;
+            slicer_input8 <= '0;
+            error <= '0;
+            update_enable <= '0;
+            update_direction <= '0;
+        end else if (decided_valid) begin
+            for (int i = 0; i < 4; i++) begin
+                slicer_input8[8*i +: 8] <= input_quarter_next[i];
+                error[i] <= error_next[i];
+                update_enable[i*WORDS +: WORDS] <= enable_next[i];
+                update_direction[i*WORDS +: WORDS] <= direction_next[i];
+            end
+            error_lane_valid <= decided_lane_valid;
+        end
+    end
+
+    // Capture error format
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            logic signed [9:0] error_eighth;
+            error_eighth = 10'($signed(error[i]) >>> 3);
+            if (error_eighth > 10'sd7) begin
+                slicer_error4[4*i +: 4] = 4'h7;
+            end else if (error_eighth < -10'sd8) begin
+                slicer_error4[4*i +: 4] = 4'h8;
+            end else begin
+                slicer_error4[4*i +: 4] = error_eighth[3:0];
+            end
+        end
+    end
+
+    // Lock detection
+    // A negative error is compared through its ones' complement, so one 8-bit compare serves both signs.
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            logic       negative;
+            logic       beyond;
+            logic [7:0] magnitude;
+            negative = error[i][12];
+            beyond = (error[i][11:8] != {4{negative}});
+            magnitude = error[i][7:0] ^ {8{negative}};
+            exceeds[i] = beyond | (magnitude > setting_lock_limit) | (negative & (magnitude == setting_lock_limit));
+            window_count[i] = error_count[i] + 9'(exceeds[i]);
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        for (int i = 0; i < 4; i++) begin
+            if (!reset_n || !setting_enable || lock_clear[i]) begin
+                symbol_count[i] <= '0;
+                error_count[i] <= '0;
+                good_window[i] <= 1'b0;
+                locked[i] <= 1'b0;
+            end else if (capture_valid && error_lane_valid[i]) begin
+                symbol_count[i] <= symbol_count[i] + 8'd1;
+                if (symbol_count[i] == 8'd255) begin
+                    error_count[i] <= '0;
+                    good_window[i] <= (window_count[i] <= {1'b0, setting_lock_count});
+                    locked[i] <= (window_count[i] <= {1'b0, setting_lock_count}) && (good_window[i] || locked[i]);
+                end else begin
+                    error_count[i] <= window_count[i];
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,412 @@
+// Unit test of the LMS engine against a word-level model of its memory
+`timescale 1ns/1ps
+module lms_engine_tb #(
+    parameter int DIRECT_TAPS = 3
+);
+
+    localparam int WORDS = DIRECT_TAPS + 10;
+
+    logic                clock = 1'b0;
+    logic                reset_n = 1'b0;
+    logic                setting_enable = 1'b0;
+    logic                setting_adapt = 1'b0;
+    logic [3:0]          setting_ffe_step = 4'd8;
+    logic [3:0]          setting_dfe_step = 4'd8;
+    logic [3:0]          setting_level_step = 4'd9;
+    logic [3:0]          profile_select = 4'd0;
+    logic                profile_load = 1'b0;
+    logic                copy_busy;
+    logic                update_valid = 1'b0;
+    logic [WORDS-1:0]    update_enable = '0;
+    logic [WORDS-1:0]    update_direction = '0;
+    logic [WORDS*10-1:0] live_coefficient;
+    logic                coefficient_request = 1'b0;
+    logic                host_write = 1'b0;
+    logic [7:0]          host_address = '0;
+    logic [31:0]         host_wdata = '0;
+    logic                coefficient_ack;
+    logic [31:0]         coefficient_rdata;
+    logic                coefficient_error;
+
+    logic [31:0]         memory [256];
+    int                  failures = 0;
+    int                  bypass_reads = 0;
+    int                  live_reads = 0;
+    int                  stepped_bypass_reads = 0;
+    bit                  corrupt;
+
+    lms_engine #(
+        .DIRECT_TAPS(DIRECT_TAPS),
+        .CHANNEL    (1)
+    ) dut (
+        .clock              (clock),
+        .reset_n            (reset_n),
+        .setting_enable     (setting_enable),
+        .setting_adapt      (setting_adapt),
+        .setting_ffe_step   (setting_ffe_step),
+        .setting_dfe_step   (setting_dfe_step),
+        .setting_level_step (setting_level_step),
+        .scan_enable        (1'b0),
+        .profile_select     (profile_select),
+        .profile_load       (profile_load),
+        .copy_busy          (copy_busy),
+        .update_valid       (update_valid),
+        .update_enable      (update_enable),
+        .update_direction   (update_direction),
+        .live_coefficient   (live_coefficient),
+        .coefficient_request(coefficient_request),
+        .host_write         (host_write),
+        .host_address       (host_address),
+        .host_wdata         (host_wdata),
+        .coefficient_ack    (coefficient_ack),
+        .coefficient_rdata  (coefficient_rdata),
+        .coefficient_error  (coefficient_error)
+    );
+
+    always #3.571 clock = ~clock;
+
+    always @(posedge clock) begin
+        if (!reset_n && coefficient_ack) begin
+            fail("answer during reset");
+        end
+        if (dut.host_bypass) begin
+            bypass_reads++;
+        end
+    end
+
+    function automatic void fail(input string message);
+        failures++;
+        $display("lms_engine_tb: %s", message);
+    endfunction
+
+    function automatic int shift_of(input int word);
+        if (word >= DIRECT_TAPS + 7) begin
+            return int'(setting_level_step);
+        end else if (word >= DIRECT_TAPS + 3) begin
+            return int'(setting_dfe_step);
+        end
+        return int'(setting_ffe_step);
+    endfunction
+
+    function automatic logic [23:0] stepped(input logic [23:0] accumulator, input int shift, input logic direction);
+        longint total;
+        total = longint'($signed(accumulator));
+        if (direction) begin
+            total = total - (longint'(1) << shift);
+        end else begin
+            total = total + (longint'(1) << shift);
+        end
+        if (total > 8388607) begin
+            total = 8388607;
+        end else if (total < -8388608) begin
+            total = -8388608;
+        end
+        return 24'(total);
+    endfunction
+
+    task automatic cycles(input int count);
+        repeat (count) @(posedge clock);
+        #1;
+    endtask
+
+    task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                          output logic [31:0] rdata, output logic error);
+        int waited;
+        coefficient_request = 1'b1;
+        host_write = write;
+        host_address = address;
+        host_wdata = data;
+        waited = 0;
+        do begin
+            @(posedge clock);
+            waited++;
+        end while (!coefficient_ack && waited < 60);
+        if (waited > 40) begin
+            fail($sformatf("access to %0d answered after %0d cycles", address, waited));
+        end
+        rdata = coefficient_rdata;
+        error = coefficient_error;
+        #1;
+        coefficient_request = 1'b0;
+        if (!write && !error && rdata != memory[address] && address < 240) begin
+            fail($sformatf("profile word %0d reads %h, expected %h", address, rdata, memory[address]));
+        end
+        if (write && error != (address >= 240 && setting_enable && setting_adapt)) begin
+            fail($sformatf("write to %0d refused %b", address, error));
+        end
+        if (!write && error) begin
+            fail($sformatf("read of %0d refused", address));
+        end
+        if (!write && address >= 240) begin
+            live_reads++;
+        end
+        if (write && address < 240) begin
+            memory[address] = data;
+        end
+    endtask
+
+    task automatic check_live(input string phase);
+        logic [31:0] rdata;
+        logic        error;
+        for (int w = 0; w < WORDS; w++) begin
+            access(1'b0, 8'(240 + w), 32'd0, rdata, error);
+            if (error || rdata != memory[240 + w]) begin
+                fail($sformatf("%s: live word %0d reads %h, expected %h", phase, w, rdata, memory[240 + w]));
+            end
+            if (live_coefficient[w*10 +: 10] != memory[240 + w][23:14]) begin
+                fail($sformatf("%s: coefficient %0d is %h, expected %h", phase, w, live_coefficient[w*10 +: 10], memory[240 + w][23:14]));
+            end
+        end
+    endtask
+
+    task automatic copy_profile(input int profile);
+        int length;
+        profile_select = 4'(profile);
+        profile_load = 1'b1;
+        cycles(1);
+        profile_load = 1'b0;
+        length = 1;
+        while (copy_busy) begin
+            cycles(1);
+            length++;
+        end
+        if (length < 18 || length > 19) begin
+            fail($sformatf("profile copy busy for %0d cycles", length));
+        end
+        for (int w = 0; w < 15; w++) begin
+            memory[240 + w] = {8'd0, memory[profile*15 + w][23:0]};
+        end
+    endtask
+
+    // One update vector, then enough cycles for every word to take its step
+    task automatic send_vector(input logic [WORDS-1:0] enable, input logic [WORDS-1:0] direction);
+        update_valid = 1'b1;
+        update_enable = enable;
+        update_direction = direction;
+        cycles(1);
+        update_valid = 1'b0;
+        for (int w = 1; w < WORDS; w++) begin
+            if (enable[w]) begin
+                memory[240 + w] = {8'd0, stepped(memory[240 + w][23:0], shift_of(w), direction[w])};
+            end else begin
+                memory[240 + w] = {8'd0, memory[240 + w][23:0]};
+            end
+        end
+        memory[240] = {8'd0, memory[240][23:0]};
+        if (corrupt) begin
+            memory[241][14] = ~memory[241][14];
+        end
+        cycles(20);
+    endtask
+
+    initial begin
+        logic [31:0] rdata;
+        logic        error;
+        logic [31:0] value;
+        corrupt = $test$plusargs("corrupt");
+
+        cycles(4);
+        reset_n = 1'b1;
+        cycles(2);
+        if (live_coefficient != '0 || copy_busy) begin
+            fail("coefficients or copy busy not clear after reset");
+        end
+
+        // Profiles
+        for (int address = 0; address < 256; address++) begin
+            value = $urandom;
+            access(1'b1, 8'(address), value, rdata, error);
+            memory[address] = value;
+        end
+        for (int address = 0; address < 256; address += 7) begin
+            access(1'b0, 8'(address), 32'd0, rdata, error);
+            if (rdata != memory[address]) begin
+                fail($sformatf("word %0d reads %h, expected %h", address, rdata, memory[address]));
+            end
+        end
+        for (int w = 0; w < WORDS; w++) begin
+            if (live_coefficient[w*10 +: 10] != memory[240 + w][23:14]) begin
+                fail($sformatf("host write did not load coefficient %0d", w));
+            end
+        end
+
+        copy_profile(3);
+        check_live("copy of profile 3");
+
+        // Live writes with adaptation off and on
+        value = $urandom;
+        access(1'b1, 8'd242, value, rdata, error);
+        memory[242] = value;
+        check_live("live write with adaptation off");
+        setting_enable = 1'b1;
+        setting_adapt = 1'b1;
+        access(1'b1, 8'd243, 32'h12345678, rdata, error);
+        if (!error) begin
+            fail("live write accepted while adapting");
+        end
+        access(1'b1, 8'd7, 32'hA5A5A5A5, rdata, error);
+        memory[7] = 32'hA5A5A5A5;
+        cycles(20);
+        memory[240] = {8'd0, memory[240][23:0]};
+        for (int w = 1; w < WORDS; w++) begin
+            memory[240 + w] = {8'd0, memory[240 + w][23:0]};
+        end
+        check_live("refused live write");
+
+        // Sparse vectors, each word steps once per vector
+        for (int vector = 0; vector < 200; vector++) begin
+            setting_ffe_step = 4'($urandom_range(4, 12));
+            setting_dfe_step = 4'($urandom_range(4, 12));
+            setting_level_step = 4'($urandom_range(4, 12));
+            send_vector(WORDS'({$urandom, $urandom}), WORDS'({$urandom, $urandom}));
+            if (vector % 40 == 39) begin
+                check_live($sformatf("vector %0d", vector));
+            end
+        end
+
+        // Saturation at both limits
+        setting_adapt = 1'b0;
+        cycles(4);
+        access(1'b1, 8'(240 + DIRECT_TAPS + 7), 32'hFF7FF000, rdata, error);
+        memory[240 + DIRECT_TAPS + 7] = 32'hFF7FF000;
+        access(1'b1, 8'(240 + DIRECT_TAPS + 8), 32'h00800400, rdata, error);
+        memory[240 + DIRECT_TAPS + 8] = 32'h00800400;
+        setting_adapt = 1'b1;
+        setting_level_step = 4'd15;
+        for (int vector = 0; vector < 4; vector++) begin
+            send_vector(WORDS'(3) << (DIRECT_TAPS + 7), WORDS'(2) << (DIRECT_TAPS + 7));
+        end
+        check_live("saturation");
+        if (memory[240 + DIRECT_TAPS + 7] != 32'h007FFFFF || memory[240 + DIRECT_TAPS + 8] != 32'h00800000) begin
+            fail("saturation model");
+        end
+
+        // Dense vectors with host reads of every live word
+        for (int round = 0; round < 4; round++) begin
+            fork
+                begin
+                    repeat (300) begin
+                        update_valid = 1'($urandom_range(0, 1));
+                        update_enable = WORDS'({$urandom, $urandom});
+                        update_direction = WORDS'({$urandom, $urandom});
+                        cycles(1);
+                    end
+                    update_valid = 1'b0;
+                end
+                begin
+                    for (int w = 0; w < 16; w++) begin
+                        access(1'b0, 8'(240 + w), 32'd0, rdata, error);
+                        if (rdata[31:24] != 8'd0 && w < WORDS) begin
+                            fail($sformatf("live word %0d has upper bits %h", w, rdata[31:24]));
+                        end
+                    end
+                end
+            join
+            cycles(40);
+            for (int w = 0; w < WORDS; w++) begin
+                access(1'b0, 8'(240 + w), 32'd0, rdata, error);
+                memory[240 + w] = rdata;
+            end
+            check_live("dense vectors");
+        end
+
+        // Stable values read during adaptation
+        send_vector('0, '0);
+        for (int w = 0; w < 16; w++) begin
+            access(1'b0, 8'(240 + w), 32'd0, rdata, error);
+            if (w < WORDS && rdata != memory[240 + w]) begin
+                fail($sformatf("live word %0d reads %h while adapting, expected %h", w, rdata, memory[240 + w]));
+            end
+        end
+
+        // Reads that meet the write-back of a word that steps
+        for (int delay = 0; delay < 24; delay++) begin
+            logic [31:0] previous;
+            int          met;
+            previous = memory[240 + WORDS - 2];
+            setting_level_step = 4'd12;
+            update_valid = 1'b1;
+            update_enable = WORDS'(1) << (WORDS - 2);
+            update_direction = WORDS'(delay % 2) << (WORDS - 2);
+            cycles(1);
+            update_valid = 1'b0;
+            memory[240 + WORDS - 2] = {8'd0, stepped(previous[23:0], 12, 1'(delay % 2))};
+            cycles(delay);
+            met = bypass_reads;
+            access(1'b0, 8'(240 + WORDS - 2), 32'd0, rdata, error);
+            if (rdata != previous && rdata != memory[240 + WORDS - 2]) begin
+                fail($sformatf("read meeting a step returns %h, neither %h nor %h", rdata, previous, memory[240 + WORDS - 2]));
+            end
+            if (bypass_reads != met && rdata == memory[240 + WORDS - 2] && rdata != previous) begin
+                stepped_bypass_reads++;
+            end
+            cycles(20);
+        end
+        if (stepped_bypass_reads == 0) begin
+            fail("no read met the write-back of a step");
+        end
+        check_live("reads meeting steps");
+
+        // Reset in the middle of adaptation and a host read
+        fork
+            begin
+                repeat (40) begin
+                    update_valid = 1'b1;
+                    update_enable = WORDS'({$urandom, $urandom});
+                    update_direction = WORDS'({$urandom, $urandom});
+                    cycles(1);
+                end
+                update_valid = 1'b0;
+            end
+            begin
+                cycles(20);
+                access(1'b0, 8'(240 + WORDS - 2), 32'd0, rdata, error);
+            end
+            begin
+                cycles(21);
+                reset_n = 1'b0;
+                cycles(3);
+                if (live_coefficient != '0 || copy_busy || coefficient_ack) begin
+                    fail("engine not cleared by reset");
+                end
+                reset_n = 1'b1;
+            end
+        join
+        copy_profile(3);
+        check_live("copy after reset");
+
+        // Profile switch while adapting returns the loaded values
+        copy_profile(5);
+        check_live("copy of profile 5 while adapting");
+        for (int vector = 0; vector < 20; vector++) begin
+            send_vector(WORDS'({$urandom, $urandom}), WORDS'({$urandom, $urandom}));
+        end
+        copy_profile(3);
+        check_live("copy of profile 3 again");
+        for (int w = 0; w < 15; w++) begin
+            access(1'b0, 8'(45 + w), 32'd0, rdata, error);
+        end
+        copy_profile(15);
+        check_live("copy of profile 15");
+
+        cycles(10);
+        if (DIRECT_TAPS == 5 && bypass_reads == 0) begin
+            fail("no host read met a write-back");
+        end
+        $display("lms_engine_tb: DIRECT_TAPS=%0d, %0d live reads, %0d met a write-back, %0d of them with a step", DIRECT_TAPS, live_reads, bypass_reads, stepped_bypass_reads);
+        if (failures == 0) begin
+            $display("1 passed, 0 failed");
+        end else begin
+            $display("0 passed, 1 failed");
+            $error("lms_engine_tb: %0d failures", failures);
+        end
+        $finish;
+    end
+
+    initial begin
+        #2ms;
+        $error("lms_engine_tb: timeout");
+        $finish;
+    end
+
+endmodule
