@@ -1,0 +1,117 @@
+// Asynchronous FIFO of eight 16-bit words from adc_clk to core_clk.
+// The words stay in write-domain registers and cross as qualified data, taken by the read side
+// only once the synchronized Gray write pointer shows them written. The read side holds the next
+// word in an output register, so read_data and read_empty come from flops. Either domain's reset
+// empties the FIFO, on the other side through the synchronized flag on write_clear or read_clear.
+module cdc_fifo (
+    input  logic        write_clock,
+    input  logic        write_reset_n,
+    input  logic        write_clear,
+    input  logic        write_valid,
+    input  logic [15:0] write_data,
+    output logic        write_overflow,
+    input  logic        read_clock,
+    input  logic        read_reset_n,
+    input  logic        read_clear,
+    input  logic        read_pop,
+    output logic        read_empty,
+    output logic [15:0] read_data
+);
+
+    logic [15:0] storage [8];
+    logic [3:0]  write_pointer;
+    logic [3:0]  write_gray;
+    logic [3:0]  read_gray_sync;
+    logic        full;
+    logic [3:0]  read_pointer;
+    logic [3:0]  read_gray;
+    logic [3:0]  write_gray_sync;
+    logic        stored_empty;
+    logic        output_valid;
+    logic        take;
+    logic [3:0]  write_pointer_next;
+    logic [3:0]  read_pointer_next;
+
+    // Pointer synchronizers
+    sync_bits #(.WIDTH(4)) u_read_gray_sync (
+        .clock   (write_clock),
+        .reset_n (write_reset_n),
+        .async_in(read_gray),
+        .sync_out(read_gray_sync)
+    );
+
+    sync_bits #(.WIDTH(4)) u_write_gray_sync (
+        .clock   (read_clock),
+        .reset_n (read_reset_n),
+        .async_in(write_gray),
+        .sync_out(write_gray_sync)
+    );
+
+    // Write side
+    assign full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
+    assign write_pointer_next = write_pointer + 4'd1;
+
+    always_ff @(posedge write_clock) begin
+        if (!write_reset_n || write_clear) begin
+            write_pointer <= '0;
+            write_gray <= '0;
+        end else if (write_valid && !full) begin
+            write_pointer <= write_pointer_next;
+            write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+        end
+    end
+
+    always_ff @(posedge write_clock) begin
+        if (!write_reset_n) begin
+            write_overflow <= 1'b0;
+        end else begin
+            write_overflow <= write_valid & full & ~write_clear;
+        end
+    end
+
+    always_ff @(posedge write_clock) begin
+        if (!write_reset_n) begin
+            for (int index = 0; index < 8; index++) begin
+                storage[index] <= '0;
+            end
+        end else if (write_valid && !full && !write_clear) begin
+            storage[write_pointer[2:0]] <= write_data;
+        end
+    end
+
+    // Read side
+    assign stored_empty = (read_gray == write_gray_sync);
+    assign take = ~stored_empty & (~output_valid | read_pop);
+    assign read_pointer_next = read_pointer + 4'd1;
+
+    always_ff @(posedge read_clock) begin
+        if (!read_reset_n || read_clear) begin
+            read_pointer <= '0;
+            read_gray <= '0;
+        end else if (take) begin
+            read_pointer <= read_pointer_next;
+            read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+        end
+    end
+
+    always_ff @(posedge read_clock) begin
+        if (!read_reset_n || read_clear) begin
+            output_valid <= 1'b0;
+        end else if (take) begin
+            output_valid <= 1'b1;
+        end else if (read_pop) begin
+            output_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge read_clock) begin
+        if (!read_reset_n) begin
+            read_data <= '0;
+        end else if (take) begin
+            read_data <= storage[read_pointer[2:0]];
+        end
+    end
+
+    assign read_empty = ~output_valid;
+
+endmodule

@@ -1,0 +1,498 @@
+// Crossing between the register port and the core: access and apply handshakes, the core
+// registers, the applied settings and the host bus to the memory units.
+// Both handshakes are four-phase. Each side holds its request or acknowledge until it sees the
+// other side's answer through two flops, and the address, data and shadow set are held stable
+// meanwhile, so they are sampled only after the synchronized handshake. Each side also watches
+// the other side's synchronized reset flag: an access that meets the core's flag ends with an
+// error, and a core that leaves reset asks the register side for a fresh apply.
+module cfg_bridge (
+    input  logic         cfg_clock,
+    input  logic         cfg_reset_n,
+    input  logic         core_clock,
+    input  logic         core_reset_n,
+
+    // Register side
+    input  logic         bridge_start,
+    input  logic         bridge_write,
+    input  logic [11:0]  bridge_address,
+    input  logic [31:0]  bridge_wdata,
+    output logic         bridge_done,
+    output logic         bridge_error,
+    output logic [31:0]  bridge_rdata,
+    input  logic         apply_start,
+    output logic         apply_pending,
+    output logic         core_ready,
+    output logic [3:0]   status_locked,
+    output logic         status_frame_sync,
+    output logic [3:0]   status_fifo_overflow,
+    output logic [3:0]   status_queue_overflow,
+    output logic         status_deskew_error,
+    output logic [3:0]   status_copy_busy,
+    input  logic [4:0]   shadow_control,
+    input  logic [15:0]  shadow_profile,
+    input  logic [15:0]  shadow_frame_length,
+    input  logic [8:0]   shadow_preamble_length,
+    input  logic [7:0]   shadow_loop,
+    input  logic [11:0]  shadow_lms,
+    input  logic [15:0]  shadow_lock,
+
+    // Applied settings
+    input  logic         frame_boundary,
+    output logic         setting_enable,
+    output logic         setting_adapt,
+    output logic         setting_train,
+    output logic         setting_capture,
+    output logic         setting_capture_once,
+    output logic [15:0]  setting_profile,
+    output logic [15:0]  setting_frame_length,
+    output logic [8:0]   setting_preamble_length,
+    output logic [3:0]   setting_proportional_shift,
+    output logic [3:0]   setting_integral_shift,
+    output logic [3:0]   setting_ffe_step,
+    output logic [3:0]   setting_dfe_step,
+    output logic [3:0]   setting_level_step,
+    output logic [7:0]   setting_lock_limit,
+    output logic [7:0]   setting_lock_count,
+    output logic         apply_strobe,
+    output logic [3:0]   profile_load,
+
+    // Host bus to the memory units
+    output logic         host_write,
+    output logic [9:0]   host_address,
+    output logic [31:0]  host_wdata,
+    output logic [3:0]   coefficient_request,
+    input  logic [3:0]   coefficient_ack,
+    input  logic [127:0] coefficient_rdata,
+    input  logic [3:0]   coefficient_error,
+    output logic         preamble_request,
+    input  logic         preamble_ack,
+    input  logic [31:0]  preamble_rdata,
+    input  logic         preamble_error,
+    output logic         capture_request,
+    input  logic         capture_ack,
+    input  logic [31:0]  capture_rdata,
+    input  logic         capture_error,
+
+    // Core status
+    input  logic [3:0]   fifo_overflow_event,
+    input  logic [3:0]   queue_overflow,
+    input  logic         deskew_error,
+    input  logic [11:0]  deskew,
+    input  logic         frame_sync,
+    input  logic [8:0]   capture_next_entry,
+    input  logic         capture_wrapped,
+    input  logic         capture_done,
+    input  logic [95:0]  frequency,
+    input  logic [3:0]   locked,
+    input  logic [3:0]   copy_busy
+);
+
+    localparam logic [3:0] STATE_IDLE    = 4'd0;
+    localparam logic [3:0] STATE_START   = 4'd1;
+    localparam logic [3:0] STATE_REQUEST = 4'd2;
+    localparam logic [3:0] STATE_DECODE  = 4'd3;
+    localparam logic [3:0] STATE_TARGET  = 4'd4;
+    localparam logic [3:0] STATE_ANSWER  = 4'd5;
+    localparam logic [3:0] STATE_CONFIRM = 4'd6;
+
+    // Register side state
+    logic [3:0]  cfg_state;
+    logic        access_request;
+    logic        access_write;
+    logic [11:0] access_address;
+    logic [31:0] access_wdata;
+    logic        apply_request;
+    logic        core_flag;
+    logic        access_ack_seen;
+    logic        apply_ack_seen;
+    logic [1:0]  ready_count;
+    logic [1:0]  confirm_count;
+    logic        captured_valid;
+    logic        captured_error;
+    logic [31:0] captured_rdata;
+    logic [18:0] status_seen;
+    logic        fresh_seen;
+
+    // Core side state
+    logic [3:0]  core_state;
+    logic        cfg_flag;
+    logic        access_request_seen;
+    logic        apply_request_seen;
+    logic        access_ack;
+    logic        apply_ack;
+    logic        answer_error;
+    logic [31:0] answer_rdata;
+    logic        fresh;
+    logic [11:0] held_address;
+    logic [8:0]  sticky;
+    logic [8:0]  sticky_clear;
+    logic [18:0] status_core;
+    logic        target_ack;
+    logic        target_error;
+    logic [31:0] target_rdata;
+    logic        core_register;
+    logic        register_error;
+    logic [31:0] register_rdata;
+    logic        boundary;
+    logic        apply_now;
+    logic [3:0]  profile_changed;
+
+    // Reset flags, handshakes and status across
+    sync_bits #(.WIDTH(3)) u_cfg_side_sync (
+        .clock   (cfg_clock),
+        .reset_n (cfg_reset_n),
+        .async_in({~core_reset_n, access_ack, apply_ack}),
+        .sync_out({core_flag, access_ack_seen, apply_ack_seen})
+    );
+
+    sync_bits #(.WIDTH(19)) u_status_sync (
+        .clock   (cfg_clock),
+        .reset_n (cfg_reset_n),
+        .async_in(status_core),
+        .sync_out(status_seen)
+    );
+
+    sync_bits #(.WIDTH(3)) u_core_side_sync (
+        .clock   (core_clock),
+        .reset_n (core_reset_n),
+        .async_in({~cfg_reset_n, access_request, apply_request}),
+        .sync_out({cfg_flag, access_request_seen, apply_request_seen})
+    );
+
+    // Core ready after the flag has been clear for the synchronizer depth
+    always_ff @(posedge cfg_clock) begin
+        if (!cfg_reset_n) begin
+            ready_count <= '0;
+        end else if (core_flag) begin
+            ready_count <= '0;
+        end else if (ready_count != 2'd2) begin
+            ready_count <= ready_count + 2'd1;
+        end
+    end
+
+    assign core_ready = (ready_count == 2'd2) & ~core_flag;
+
+    // Register side access handshake
+    always_ff @(posedge cfg_clock) begin
+        if (!cfg_reset_n) begin
+            cfg_state <= STATE_IDLE;
+            access_request <= 1'b0;
+            bridge_done <= 1'b0;
+            bridge_error <= 1'b0;
+            bridge_rdata <= '0;
+        end else begin
+            bridge_done <= 1'b0;
+            bridge_error <= 1'b0;
+            bridge_rdata <= '0;
+            case (cfg_state)
+                STATE_IDLE: begin
+                    if (bridge_start) begin
+                        cfg_state <= STATE_START;
+                    end
+                end
+                STATE_START: begin
+                    if (!core_ready) begin
+                        bridge_done <= 1'b1;
+                        bridge_error <= 1'b1;
+                        cfg_state <= STATE_IDLE;
+                    end else if (!access_ack_seen) begin
+                        access_request <= 1'b1;
+                        cfg_state <= STATE_REQUEST;
+                    end
+                end
+                STATE_REQUEST: begin
+                    if (core_flag) begin
+                        access_request <= 1'b0;
+                        bridge_done <= 1'b1;
+                        bridge_error <= 1'b1;
+                        cfg_state <= STATE_IDLE;
+                    end else if (access_ack_seen) begin
+                        access_request <= 1'b0;
+                        cfg_state <= STATE_CONFIRM;
+                    end
+                end
+                STATE_CONFIRM: begin
+                    if (core_flag || !captured_valid) begin
+                        bridge_done <= 1'b1;
+                        bridge_error <= 1'b1;
+                        cfg_state <= STATE_IDLE;
+                    end else if (confirm_count == 2'd2 || access_write) begin
+                        bridge_done <= 1'b1;
+                        bridge_error <= captured_error;
+                        bridge_rdata <= captured_error ? '0 : captured_rdata;
+                        cfg_state <= STATE_IDLE;
+                    end
+                end
+                default: begin
+                    cfg_state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // A core reset can clear the answer just before the acknowledge is seen. The answer is taken
+    // with the acknowledge itself, which the same reset clears, and a read is used only if the
+    // core's reset flag stays clear for three more cycles, the longest it takes to arrive.
+    always_ff @(posedge cfg_clock) begin
+        if (!cfg_reset_n) begin
+            confirm_count <= '0;
+            captured_valid <= 1'b0;
+            captured_error <= 1'b0;
+            captured_rdata <= '0;
+        end else if (cfg_state == STATE_REQUEST) begin
+            confirm_count <= '0;
+            captured_valid <= access_ack;
+            captured_error <= answer_error;
+            captured_rdata <= answer_rdata;
+        end else if (cfg_state == STATE_CONFIRM) begin
+            confirm_count <= confirm_count + 2'd1;
+        end
+    end
+
+    always_ff @(posedge cfg_clock) begin
+        if (!cfg_reset_n) begin
+            access_write <= 1'b0;
+            access_address <= '0;
+            access_wdata <= '0;
+        end else if (bridge_start) begin
+            access_write <= bridge_write;
+            access_address <= bridge_address;
+            access_wdata <= bridge_wdata;
+        end
+    end
+
+    // Register side apply handshake
+    assign fresh_seen = status_seen[18];
+
+    always_ff @(posedge cfg_clock) begin
+        if (!cfg_reset_n) begin
+            apply_request <= 1'b0;
+            apply_pending <= 1'b0;
+        end else begin
+            if (!apply_pending && (apply_start || (fresh_seen && core_ready && !apply_ack_seen))) begin
+                apply_request <= 1'b1;
+                apply_pending <= 1'b1;
+            end else if (apply_request && apply_ack_seen) begin
+                apply_request <= 1'b0;
+            end else if (apply_pending && !apply_request && !apply_ack_seen) begin
+                apply_pending <= 1'b0;
+            end
+        end
+    end
+
+    // Status on the register side
+    assign status_locked = status_seen[3:0];
+    assign status_frame_sync = status_seen[4];
+    assign status_fifo_overflow = status_seen[8:5];
+    assign status_queue_overflow = status_seen[12:9];
+    assign status_deskew_error = status_seen[13];
+    assign status_copy_busy = status_seen[17:14];
+
+    always_ff @(posedge core_clock) begin
+        if (!core_reset_n) begin
+            status_core <= '0;
+        end else begin
+            status_core <= {fresh, copy_busy, sticky, frame_sync, locked};
+        end
+    end
+
+    // Core side access
+    assign core_register = (held_address[11:8] == 4'h1);
+
+    always_comb begin
+        register_error = 1'b0;
+        register_rdata = '0;
+        case (host_address[7:0])
+            8'h00: begin
+                register_rdata[8:0] = sticky;
+            end
+            8'h01: begin
+                register_rdata[11:0] = deskew;
+                register_rdata[12] = frame_sync;
+                register_error = host_write;
+            end
+            8'h02: begin
+                register_rdata[8:0] = capture_next_entry;
+                register_rdata[9] = capture_wrapped;
+                register_rdata[10] = capture_done;
+                register_error = host_write;
+            end
+            8'h04, 8'h05, 8'h06, 8'h07: begin
+                register_rdata[23:0] = frequency[24 * host_address[1:0] +: 24];
+                register_error = host_write;
+            end
+            default: begin
+                register_error = 1'b1;
+            end
+        endcase
+        if (register_error || host_write) begin
+            register_rdata = '0;
+        end
+    end
+
+    always_comb begin
+        target_ack = (|(coefficient_ack & coefficient_request)) | (preamble_ack & preamble_request) | (capture_ack & capture_request);
+        target_error = (|(coefficient_ack & coefficient_request & coefficient_error)) | (preamble_ack & preamble_request & preamble_error) | (capture_ack & capture_request & capture_error);
+        target_rdata = '0;
+        for (int channel = 0; channel < 4; channel++) begin
+            if (coefficient_request[channel]) begin
+                target_rdata = coefficient_rdata[32 * channel +: 32];
+            end
+        end
+        if (preamble_request) begin
+            target_rdata = preamble_rdata;
+        end
+        if (capture_request) begin
+            target_rdata = capture_rdata;
+        end
+    end
+
+    always_ff @(posedge core_clock) begin
+        if (!core_reset_n) begin
+            core_state <= STATE_IDLE;
+            access_ack <= 1'b0;
+            answer_error <= 1'b0;
+            answer_rdata <= '0;
+            coefficient_request <= '0;
+            preamble_request <= 1'b0;
+            capture_request <= 1'b0;
+        end else begin
+            case (core_state)
+                STATE_IDLE: begin
+                    if (access_request_seen && !cfg_flag) begin
+                        core_state <= STATE_DECODE;
+                    end
+                end
+                STATE_DECODE: begin
+                    if (core_register) begin
+                        answer_error <= register_error;
+                        answer_rdata <= register_rdata;
+                        access_ack <= 1'b1;
+                        core_state <= STATE_ANSWER;
+                    end else begin
+                        coefficient_request <= {4{held_address[11:10] == 2'b01}} & (4'b0001 << held_address[9:8]);
+                        preamble_request <= (held_address[11:8] == 4'h8);
+                        capture_request <= (held_address[11:10] == 2'b11);
+                        core_state <= STATE_TARGET;
+                    end
+                end
+                STATE_TARGET: begin
+                    if (target_ack) begin
+                        coefficient_request <= '0;
+                        preamble_request <= 1'b0;
+                        capture_request <= 1'b0;
+                        answer_error <= target_error;
+                        answer_rdata <= (target_error || host_write) ? '0 : target_rdata;
+                        access_ack <= 1'b1;
+                        core_state <= STATE_ANSWER;
+                    end
+                end
+                STATE_ANSWER: begin
+                    if (!access_request_seen) begin
+                        access_ack <= 1'b0;
+                        core_state <= STATE_IDLE;
+                    end
+                end
+                default: begin
+                    core_state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // The held address and data are taken once the request is seen
+    always_ff @(posedge core_clock) begin
+        if (!core_reset_n) begin
+            host_write <= 1'b0;
+            held_address <= '0;
+            host_wdata <= '0;
+        end else if (core_state == STATE_IDLE && access_request_seen && !cfg_flag) begin
+            host_write <= access_write;
+            held_address <= access_address;
+            host_wdata <= access_wdata;
+        end
+    end
+
+    assign host_address = held_address[9:0];
+
+    // STICKY, set wins over a clearing write
+    always_comb begin
+        sticky_clear = '0;
+        if (core_state == STATE_DECODE && core_register && host_write && host_address[7:0] == 8'h00) begin
+            sticky_clear = host_wdata[8:0];
+        end
+    end
+
+    always_ff @(posedge core_clock) begin
+        if (!core_reset_n) begin
+            sticky <= '0;
+        end else begin
+            sticky <= (sticky & ~sticky_clear) | {deskew_error, queue_overflow, fifo_overflow_event};
+        end
+    end
+
+    // Apply at a frame boundary, or at once while the receiver is disabled and has no frames
+    assign boundary = frame_boundary | ~setting_enable;
+    assign apply_now = apply_request_seen & ~cfg_flag & ~apply_ack & boundary;
+
+    always_comb begin
+        for (int channel = 0; channel < 4; channel++) begin
+            profile_changed[channel] = (shadow_profile[4 * channel +: 4] != setting_profile[4 * channel +: 4]);
+        end
+    end
+
+    always_ff @(posedge core_clock) begin
+        if (!core_reset_n) begin
+            apply_ack <= 1'b0;
+            apply_strobe <= 1'b0;
+            profile_load <= '0;
+            fresh <= 1'b1;
+        end else begin
+            apply_strobe <= apply_now;
+            profile_load <= apply_now ? (profile_changed | {4{fresh}}) : 4'd0;
+            if (apply_now) begin
+                apply_ack <= 1'b1;
+                fresh <= 1'b0;
+            end else if (!apply_request_seen) begin
+                apply_ack <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clock) begin
+        if (!core_reset_n) begin
+            setting_enable <= 1'b0;
+            setting_adapt <= 1'b0;
+            setting_train <= 1'b0;
+            setting_capture <= 1'b0;
+            setting_capture_once <= 1'b0;
+            setting_profile <= '0;
+            setting_frame_length <= 16'd4096;
+            setting_preamble_length <= 9'd64;
+            setting_proportional_shift <= 4'd4;
+            setting_integral_shift <= 4'd12;
+            setting_ffe_step <= 4'd12;
+            setting_dfe_step <= 4'd12;
+            setting_level_step <= 4'd12;
+            setting_lock_limit <= 8'd56;
+            setting_lock_count <= 8'd16;
+        end else if (apply_now) begin
+            setting_enable <= shadow_control[0];
+            setting_adapt <= shadow_control[1];
+            setting_train <= shadow_control[2];
+            setting_capture <= shadow_control[3];
+            setting_capture_once <= shadow_control[4];
+            setting_profile <= shadow_profile;
+            setting_frame_length <= shadow_frame_length;
+            setting_preamble_length <= shadow_preamble_length;
+            setting_proportional_shift <= shadow_loop[3:0];
+            setting_integral_shift <= shadow_loop[7:4];
+            setting_ffe_step <= shadow_lms[3:0];
+            setting_dfe_step <= shadow_lms[7:4];
+            setting_level_step <= shadow_lms[11:8];
+            setting_lock_limit <= shadow_lock[7:0];
+            setting_lock_count <= shadow_lock[15:8];
+        end
+    end
+
+endmodule

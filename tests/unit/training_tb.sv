@@ -1,0 +1,396 @@
+// Unit test of the training unit: frame sync, deskew, frame boundaries, reference, sync loss and range error
+`timescale 1ns/1ps
+module training_tb;
+
+    localparam int FRAME = 128;
+    localparam int PREAMBLE = 64;
+    localparam int LENGTH = 40 * FRAME;
+
+    logic        clock = 1'b0;
+    logic        reset_n = 1'b0;
+    logic        decision_valid = 1'b0;
+    logic [7:0]  decision_level = '0;
+    logic [3:0]  decision_lane_valid = 4'hF;
+    logic [3:0]  locked = 4'hF;
+    logic        setting_train = 1'b1;
+    logic        apply_strobe = 1'b0;
+    logic [3:0]  reference_use;
+    logic [7:0]  reference_level;
+    logic        output_valid;
+    logic [7:0]  output_data;
+    logic        frame_boundary;
+    logic        frame_sync;
+    logic [11:0] deskew;
+    logic        deskew_error;
+    logic        preamble_request = 1'b0;
+    logic        host_write = 1'b0;
+    logic [7:0]  host_address = '0;
+    logic [15:0] host_wdata = '0;
+    logic        preamble_ack;
+    logic [31:0] preamble_rdata;
+    logic        preamble_error;
+
+    logic [1:0]  preamble [PREAMBLE][4];
+    logic [1:0]  sent [LENGTH][4];
+    int          skew [4];
+    int          vector = 0;
+    bit          feeding = 1'b0;
+    int          errors = 0;
+    int          deskew_errors = 0;
+    int          boundaries = 0;
+    int          aligned = 0;
+    int          references = 0;
+    int          streamed_references = 0;
+    int          sync_losses = 0;
+    bit          check_output = 1'b0;
+    bit          check_reference = 1'b1;
+    bit          corrupt = 1'b0;
+    int          sent_index [$];
+
+    always #3.571 clock = ~clock;
+
+    training dut (
+        .clock                  (clock),
+        .reset_n                (reset_n),
+        .scan_enable            (1'b0),
+        .decision_valid         (decision_valid),
+        .decision_level         (decision_level),
+        .decision_lane_valid    (decision_lane_valid),
+        .locked                 (locked),
+        .setting_train          (setting_train),
+        .setting_frame_length   (16'(FRAME)),
+        .setting_preamble_length(9'(PREAMBLE)),
+        .apply_strobe           (apply_strobe),
+        .reference_use          (reference_use),
+        .reference_level        (reference_level),
+        .output_valid           (output_valid),
+        .output_data            (output_data),
+        .frame_boundary         (frame_boundary),
+        .frame_sync             (frame_sync),
+        .deskew                 (deskew),
+        .deskew_error           (deskew_error),
+        .preamble_request       (preamble_request),
+        .host_write             (host_write),
+        .host_address           (host_address),
+        .host_wdata             (host_wdata),
+        .preamble_ack           (preamble_ack),
+        .preamble_rdata         (preamble_rdata),
+        .preamble_error         (preamble_error)
+    );
+
+    function automatic logic [1:0] gray(input logic [1:0] level);
+        return {level[1], level[1] ^ level[0]};
+    endfunction
+
+    // Transmitted vectors: the preamble at the start of each frame, random symbols elsewhere
+    task automatic make_stream();
+        for (int index = 0; index < LENGTH; index++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (index % FRAME < PREAMBLE) begin
+                    sent[index][lane] = preamble[index % FRAME][lane];
+                end else begin
+                    sent[index][lane] = 2'($urandom());
+                end
+            end
+        end
+    endtask
+
+    // Decisions: lane c decides transmitted vector n + skew[c]
+    always @(posedge clock) begin
+        logic next_valid;
+        next_valid = feeding && ($urandom_range(99) < 89);
+        if (decision_valid) begin
+            vector <= vector + 1;
+        end
+        decision_valid <= next_valid;
+        for (int lane = 0; lane < 4; lane++) begin
+            decision_level[2 * lane +: 2] <= sent[(vector + (decision_valid ? 1 : 0) + skew[lane]) % LENGTH][lane];
+        end
+    end
+
+    // Reference: with frame sync it must equal the transmitted symbol
+    always @(posedge clock) begin
+        if (reset_n && decision_valid && frame_sync && check_reference) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (reference_use[lane] && !locked[lane]) begin
+                    $error("reference for unlocked lane %0d", lane);
+                    errors++;
+                end
+                if (reference_use[lane]) begin
+                    references++;
+                    if (dut.index_current[lane] >= 32) begin
+                        streamed_references++;
+                    end
+                    if (reference_level[2 * lane +: 2] !== decision_level[2 * lane +: 2]) begin
+                        $error("reference of lane %0d is %0d, decision %0d", lane, reference_level[2 * lane +: 2], decision_level[2 * lane +: 2]);
+                        errors++;
+                    end
+                end
+            end
+        end
+    end
+
+    // Frame position 0 on the preamble's first vector
+    always @(posedge clock) begin
+        if (deskew_error) begin
+            deskew_errors++;
+        end
+        if (output_valid && check_output) begin
+            aligned++;
+        end
+        if (frame_boundary && check_output) begin
+            boundaries++;
+            for (int lane = 0; lane < 4; lane++) begin
+                logic [1:0] want;
+                want = gray(preamble[0][lane]);
+                if (corrupt && lane == 2) begin
+                    want = ~want;
+                end
+                if (locked[lane] && output_data[2 * lane +: 2] !== want) begin
+                    $error("frame boundary lane %0d: %b, expected %b", lane, output_data[2 * lane +: 2], want);
+                    errors++;
+                end
+            end
+        end
+    end
+
+    // Every output vector is one transmitted vector after sync
+    always @(posedge clock) begin
+        if (output_valid && check_output) begin
+            bit found;
+            found = 1'b0;
+            for (int back = 0; back < 20 && !found; back++) begin
+                int index;
+                bit same;
+                index = (vector + 8 - back + LENGTH) % LENGTH;
+                same = 1'b1;
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (locked[lane] && gray(sent[index][lane]) !== output_data[2 * lane +: 2]) begin
+                        same = 1'b0;
+                    end
+                end
+                found = same;
+            end
+            if (!found) begin
+                $error("output vector %h is not one transmitted vector", output_data);
+                errors++;
+            end
+        end
+    end
+
+    always @(negedge frame_sync) begin
+        if (reset_n) begin
+            sync_losses++;
+        end
+    end
+
+    task automatic host_access(input bit write, input logic [7:0] address, input logic [15:0] wdata,
+                               output logic [31:0] rdata);
+        int cycles;
+        @(posedge clock);
+        #1;
+        preamble_request = 1'b1;
+        host_write = write;
+        host_address = address;
+        host_wdata = wdata;
+        cycles = 0;
+        do begin
+            @(posedge clock);
+            cycles++;
+        end while (!preamble_ack && cycles < 60);
+        rdata = preamble_rdata;
+        if (!preamble_ack || cycles > 40 || preamble_error) begin
+            $error("preamble access answered after %0d cycles", cycles);
+            errors++;
+        end
+        #1;
+        preamble_request = 1'b0;
+    endtask
+
+    task automatic load_preamble();
+        logic [31:0] rdata;
+        for (int word = 0; word < PREAMBLE / 2; word++) begin
+            logic [15:0] data;
+            for (int lane = 0; lane < 4; lane++) begin
+                data[2 * lane +: 2] = gray(preamble[2 * word][lane]);
+                data[8 + 2 * lane +: 2] = gray(preamble[2 * word + 1][lane]);
+            end
+            host_access(1'b1, 8'(word), data, rdata);
+        end
+        for (int word = 0; word < PREAMBLE / 2; word += 5) begin
+            logic [15:0] data;
+            for (int lane = 0; lane < 4; lane++) begin
+                data[2 * lane +: 2] = gray(preamble[2 * word][lane]);
+                data[8 + 2 * lane +: 2] = gray(preamble[2 * word + 1][lane]);
+            end
+            host_access(1'b0, 8'(word), '0, rdata);
+            if (rdata !== {16'd0, data}) begin
+                $error("preamble word %0d read %h, expected %h", word, rdata, data);
+                errors++;
+            end
+        end
+        @(posedge clock);
+        #1;
+        apply_strobe = 1'b1;
+        @(posedge clock);
+        #1;
+        apply_strobe = 1'b0;
+        repeat (40) @(posedge clock);
+    endtask
+
+    task automatic restart(input int skew0, input int skew1, input int skew2, input int skew3,
+                           input bit scramble_lane2, input logic [3:0] locked_lanes);
+        @(posedge clock);
+        #1;
+        feeding = 1'b0;
+        check_output = 1'b0;
+        reset_n = 1'b0;
+        locked = locked_lanes;
+        make_stream();
+        if (scramble_lane2) begin
+            for (int index = 0; index < LENGTH; index++) begin
+                sent[index][2] = 2'($urandom());
+            end
+        end
+        skew[0] = skew0;
+        skew[1] = skew1;
+        skew[2] = skew2;
+        skew[3] = skew3;
+        repeat (10) @(posedge clock);
+        #1;
+        reset_n = 1'b1;
+        vector = 0;
+        load_preamble();
+        feeding = 1'b1;
+    endtask
+
+    function automatic int expected_delay(input int lane);
+        int smallest;
+        smallest = 99;
+        for (int other = 0; other < 4; other++) begin
+            if (locked[other] && skew[other] < smallest) begin
+                smallest = skew[other];
+            end
+        end
+        return locked[lane] ? skew[lane] - smallest : 0;
+    endfunction
+
+    task automatic expect_sync(input string what);
+        int waited;
+        waited = 0;
+        while (!frame_sync && waited < 4 * FRAME) begin
+            @(posedge clock);
+            waited++;
+        end
+        if (!frame_sync) begin
+            $error("%s: no frame sync", what);
+            errors++;
+            return;
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            if (deskew[3 * lane +: 3] != 3'(expected_delay(lane))) begin
+                $error("%s: delay of lane %0d is %0d, expected %0d", what, lane, deskew[3 * lane +: 3], expected_delay(lane));
+                errors++;
+            end
+        end
+        repeat (12) @(posedge clock);
+        check_output = 1'b1;
+    endtask
+
+    initial begin
+        corrupt = $test$plusargs("corrupt");
+        for (int index = 0; index < PREAMBLE; index++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                preamble[index][lane] = 2'($urandom());
+            end
+        end
+        // Skewed lanes: sync, deskew, aligned output, boundaries and references from registers and stream
+        restart(3, 0, 7, 5, 1'b0, 4'b1111);
+        expect_sync("skewed lanes");
+        repeat (6 * FRAME) @(posedge clock);
+        if (boundaries < 4 || streamed_references == 0 || references == 0) begin
+            $error("boundaries %0d, references %0d, streamed %0d", boundaries, references, streamed_references);
+            errors++;
+        end
+
+        // A lane that misses its preamble in two frames in a row drops sync, which is found again
+        for (int index = 0; index < LENGTH; index++) begin
+            if (index >= 12 * FRAME && index < 14 * FRAME && index % FRAME == 10) begin
+                sent[index][1] = sent[index][1] + 2'd1;
+            end
+        end
+        check_output = 1'b0;
+        check_reference = 1'b0;
+        wait (vector > 15 * FRAME);
+        check_reference = 1'b1;
+        if (sync_losses != 1) begin
+            $error("sync lost %0d times, expected once", sync_losses);
+            errors++;
+        end
+        expect_sync("after loss");
+        repeat (2 * FRAME) @(posedge clock);
+
+        // An unlocked lane without a preamble is left out
+        restart(2, 6, 0, 4, 1'b1, 4'b1011);
+        expect_sync("lane 2 unlocked");
+        repeat (3 * FRAME) @(posedge clock);
+
+        // A lane that locks after sync, two symbols late: sync is found again within two frames
+        // with its delay, and no range error is raised on the way
+        restart(2, 0, 2, 2, 1'b0, 4'b1101);
+        expect_sync("lane 1 not yet locked");
+        repeat (2 * FRAME) @(posedge clock);
+        deskew_errors = 0;
+        sync_losses = 0;
+        check_output = 1'b0;
+        locked = 4'b1111;
+        repeat (3 * FRAME) @(posedge clock);
+        if (sync_losses != 1 || deskew_errors != 0) begin
+            $error("late lock: sync lost %0d times, %0d range errors", sync_losses, deskew_errors);
+            errors++;
+        end
+        expect_sync("lane 1 locked late");
+        repeat (2 * FRAME) @(posedge clock);
+
+        // A lane that locks while a window is open, after its own preamble has passed, is not
+        // required in that window: no range error, and it joins at the next frame. The first
+        // frame gives a range error, since lane 0 starts inside its preamble.
+        restart(2, 4, 0, 0, 1'b0, 4'b1101);
+        wait (dut.window_active);
+        wait (!dut.window_active);
+        repeat (3) @(posedge clock);
+        deskew_errors = 0;
+        wait (dut.window_active);
+        locked = 4'b1111;
+        repeat (4 * FRAME) @(posedge clock);
+        if (deskew_errors != 0) begin
+            $error("lock during window: %0d range errors", deskew_errors);
+            errors++;
+        end
+        expect_sync("lock during window");
+        repeat (2 * FRAME) @(posedge clock);
+
+        // Skew beyond seven symbols is a range error and gives no sync
+        restart(0, 9, 0, 0, 1'b0, 4'b1111);
+        repeat (5 * FRAME) @(posedge clock);
+        if (frame_sync || deskew_errors == 0) begin
+            $error("range error: sync %0b, errors %0d", frame_sync, deskew_errors);
+            errors++;
+        end
+
+        $display("boundaries %0d, aligned vectors %0d, references %0d (streamed %0d), range errors %0d", boundaries, aligned, references, streamed_references, deskew_errors);
+        if (errors == 0) begin
+            $display("UNIT PASS");
+        end else begin
+            $display("UNIT FAIL (%0d errors)", errors);
+        end
+        $finish;
+    end
+
+    initial begin
+        #20000000;
+        $error("watchdog");
+        $finish;
+    end
+
+endmodule
