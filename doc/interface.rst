@@ -97,8 +97,10 @@ any other address                 refused, ``cfg_err`` = 1 after two cycles
 ================================  =========================================================
 
 An access through the bridge is answered within 24 cfg_clk cycles. It is refused with
-``cfg_err`` = 1 and has no effect if the core is in reset when it starts, or if the core enters
-reset while it is in flight.
+``cfg_err`` = 1 and has no effect if the core is in reset when it starts. An access that is in
+flight when the core enters reset is refused with ``cfg_err`` = 1. A core register keeps its old
+value then, but a memory word may already have been written, because the memories are not reset
+and the write can land just before the core's acknowledge is lost to the reset.
 
 cfg_clk registers
 ~~~~~~~~~~~~~~~~~
@@ -121,7 +123,8 @@ Addr     Name        Kind  Reset    Fields
 0x005    LMS         S     note 2   [3:0] FFE step shift, [7:4] DFE step shift,
                                     [11:8] level step shift
 0x006    LOCK        S     note 2   [7:0] error limit in quarter LSB, [15:8] largest count of
-                                    errors over the limit in a window of 256 symbols
+                                    errors over the limit in a window of 256 symbols to gain
+                                    lock (a locked channel keeps lock up to twice this count)
 0x010    APPLY       RW    0        write [0] = 1: request an apply. Read [0]: apply pending
 0x011    STATUS      RO    0        [3:0] dec_lock, [4] frame sync, [5] core ready,
                                     [6] apply pending, [11:8] FIFO overflow,
@@ -207,7 +210,8 @@ Frames and configuration
 A frame is FRAME.length vectors, and its first FRAME.preamble vectors are the preamble. The frame
 counter counts valid vectors and runs freely until frame sync is found, so frame boundaries exist
 from the start. An apply takes effect at the first frame boundary after the core has seen the
-request. This follows the shift-and-hold scheme of "Development of a Front End Controller/Heap
+request. While the applied CONTROL.enable is 0 there are no vectors and so no frame boundaries,
+and an apply then takes effect as soon as the core sees it. This follows the shift-and-hold scheme of "Development of a Front End Controller/Heap
 Manager for PHENIX", section D (FEM Serial Interface), in which new settings are shifted in and
 then loaded into the hold registers together.
 
@@ -233,7 +237,8 @@ Shadow register write while an apply is pending        Refused, cfg_err
 APPLY write while an apply is pending                  Refused, cfg_err
 STICKY clear in the cycle the core sets the bit        Bit stays set
 Bridge access while the core is in reset               Refused, cfg_err, no effect
-Core reset while a bridge access is in flight          Refused, cfg_err, no effect
+Core reset while a register access is in flight       Refused, cfg_err, no effect
+Core reset while a memory write is in flight           Refused, cfg_err. The write may or may not take effect
 cfg reset while a bridge access is in flight           No cfg_ack. A write may or may not take effect
 =====================================================  =================================================
 
@@ -261,7 +266,9 @@ cfg_rst_n       The register port is reset. A pending apply is withdrawn first, 
                 with the settings last applied.
 ==============  =================================================================================
 
-The first access after cfg_rst_n rises is served normally. The first bridge access after
+The first access after cfg_rst_n rises is served normally. The port leaves reset two cfg_clk edges
+after the pin rises, through its synchronizer, so a request raised in the first cycle after the
+pin rises is answered two to four cycles later. The first bridge access after
 core_rst_n rises is refused until STATUS.core ready is 1.
 
 Scan

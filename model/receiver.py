@@ -138,6 +138,7 @@ class SymbolAlign:
     """Four eight-deep queues that release vectors in arrival order."""
 
     DEPTH = 8
+    SLACK = 2
 
     def __init__(self, newest_unlocked=True):
         self.newest_unlocked = newest_unlocked
@@ -167,8 +168,8 @@ class SymbolAlign:
                 self.vector_sample[c] = self.queues[c][0] if pop else 0
             self.queue_overflow[c] = 0
 
-            # an unlocked channel gives its newest interpolant and drops older ones
-            if pop and not locked[c] and self.newest_unlocked:
+            # an unlocked channel more than two behind gives its newest interpolant and drops older ones
+            if pop and not locked[c] and self.newest_unlocked and len(self.queues[c]) > self.SLACK:
                 self.vector_sample[c] = self.queues[c][-1]
                 self.queues[c] = []
             elif pop:
@@ -206,7 +207,7 @@ class Equalizer:
         self.locked = [0] * 4
         self.window_count = [0] * 4
         self.error_count = [0] * 4
-        self.good_windows = [0] * 4
+        self.good_window = [0] * 4
         self.update = [None] * 4
         self.fresh = [[0] * self.words for _ in range(4)]
         self.slot = 0
@@ -291,11 +292,12 @@ class Equalizer:
                     self.error_count[i] += 1
                 self.window_count[i] += 1
                 if self.window_count[i] == 256:
-                    if self.error_count[i] <= settings["lock_count"]:
-                        self.good_windows[i] = min(2, self.good_windows[i] + 1)
-                    else:
-                        self.good_windows[i] = 0
-                    self.locked[i] = 1 if self.good_windows[i] == 2 else 0
+                    good = self.error_count[i] <= settings["lock_count"]
+                    hold = self.error_count[i] <= 2 * settings["lock_count"]
+                    previous_good = self.good_window[i]
+                    self.good_window[i] = 1 if good else 0
+                    visible = self.coefficient(i, self.taps + 8) > settings["lock_limit"]
+                    self.locked[i] = 1 if visible and ((good and previous_good) or (self.locked[i] and hold)) else 0
                     self.window_count[i] = 0
                     self.error_count[i] = 0
             for i in range(4):
@@ -308,7 +310,7 @@ class Equalizer:
         for i in range(4):
             if self.lock_clear[i]:
                 self.locked[i] = 0
-                self.good_windows[i] = 0
+                self.good_window[i] = 0
                 self.window_count[i] = 0
                 self.error_count[i] = 0
 

@@ -84,6 +84,7 @@ module dfe_slicer #(
     logic [3:0][8:0]         error_count;
     logic [3:0][8:0]         window_count;
     logic [3:0]              good_window;
+    logic [3:0]              level_visible;
 
     function automatic logic [13:0] majority(input logic [13:0] first, input logic [13:0] second, input logic [13:0] third);
         return (first & second) | (first & third) | (second & third);
@@ -96,6 +97,7 @@ module dfe_slicer #(
             tap_triple <= '0;
             threshold_negated <= '0;
             reference_value <= '0;
+            level_visible <= '0;
         end else begin
             for (int i = 0; i < 4; i++) begin
                 logic signed [9:0]  tap;
@@ -119,6 +121,7 @@ module dfe_slicer #(
                 reference_value[i][1] <= 11'(offset) - 11'(inner);
                 reference_value[i][2] <= 11'(offset) + 11'(inner);
                 reference_value[i][3] <= 11'(offset) + 11'(outer);
+                level_visible[i] <= (inner > $signed({2'b00, setting_lock_limit}));
             end
         end
     end
@@ -340,6 +343,10 @@ module dfe_slicer #(
 
     // Lock detection
     // A negative error is compared through its ones' complement, so one 8-bit compare serves both signs.
+    // A locked channel keeps lock up to twice the count, because a channel at the edge of its vector
+    // carries crosstalk that no tap reaches and sits near the count while its decisions are right.
+    // A dark channel's levels shrink to its noise and its errors with them, so no channel is locked
+    // while its inner level is not above the error limit.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             logic       negative;
@@ -365,7 +372,9 @@ module dfe_slicer #(
                 if (symbol_count[i] == 8'd255) begin
                     error_count[i] <= '0;
                     good_window[i] <= (window_count[i] <= {1'b0, setting_lock_count});
-                    locked[i] <= (window_count[i] <= {1'b0, setting_lock_count}) && (good_window[i] || locked[i]);
+                    locked[i] <= level_visible[i]
+                                 && (((window_count[i] <= {1'b0, setting_lock_count}) && good_window[i])
+                                     || ((window_count[i] <= {setting_lock_count, 1'b0}) && locked[i]));
                 end else begin
                     error_count[i] <= window_count[i];
                 end

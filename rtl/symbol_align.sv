@@ -2,8 +2,9 @@
 //
 // Each channel writes its interpolants into a queue of eight, and a vector is released when every
 // locked channel's queue holds one, or when any queue holds one while no channel is locked. A
-// locked channel gives its oldest entry, and a channel that is not locked gives its newest and
-// drops the rest, so that a channel that slipped while acquiring does not stay symbols behind.
+// locked channel gives its oldest entry. A channel that is not locked does the same while it holds
+// at most two, and otherwise gives its newest and drops the rest, so that a channel that slipped
+// while acquiring does not stay symbols behind.
 module symbol_align (
     input  logic        clock,
     input  logic        reset_n,
@@ -25,6 +26,7 @@ module symbol_align (
     logic [3:0] nonempty;
     logic [3:0] full;
     logic [3:0] take;
+    logic [3:0] behind;
     logic [3:0] take_newest;
     logic [3:0] overflow;
     logic       release_vector;
@@ -38,12 +40,15 @@ module symbol_align (
         for (int c = 0; c < 4; c++) begin
             nonempty[c] = count[c] != 4'd0;
             full[c] = count[c][3];
+            behind[c] = count[c] > 4'd2;
         end
     end
 
     assign release_vector = (|locked) ? &(nonempty | ~locked) : |nonempty;
     assign take = {4{release_vector}} & nonempty;
-    assign take_newest = take & ~locked;
+    // Two entries of slack let a channel whose instants sit on a word boundary move between words
+    // without dropping a symbol.
+    assign take_newest = take & ~locked & behind;
     assign overflow = symbol_valid & full & ~take;
 
     // Queues

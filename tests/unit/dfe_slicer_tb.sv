@@ -250,7 +250,8 @@ module dfe_slicer_tb #(
             end
             symbol_count[i]++;
             if (symbol_count[i] == 256) begin
-                model_locked[i] = (error_count[i] <= int'(setting_lock_count)) && (good_window[i] || model_locked[i]);
+                model_locked[i] = ((error_count[i] <= int'(setting_lock_count)) && good_window[i])
+                                  || ((error_count[i] <= 2 * int'(setting_lock_count)) && model_locked[i]);
                 good_window[i] = error_count[i] <= int'(setting_lock_count);
                 symbol_count[i] = 0;
                 error_count[i] = 0;
@@ -396,6 +397,12 @@ module dfe_slicer_tb #(
         traffic(2000, 100, 8, 1'b1);
         if (model_locked != 4'hF) begin
             fail($sformatf("clean symbols did not lock every channel, %b", model_locked));
+        end
+
+        // Noise just past the limit keeps lock while the count stays within twice LOCK.count
+        traffic(3000, 100, int'(setting_lock_limit) + 1, 1'b1);
+        if (model_locked != 4'hF) begin
+            fail($sformatf("errors within twice the count cleared lock, %b", model_locked));
         end
         coefficients(1'b0);
         traffic(3000, 95, 300, 1'b0);
