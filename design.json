@@ -22,25 +22,71 @@
     "rtl/kenora_rx.sv"
   ],
   "inc": [],
-  "defines": ["FUNCTIONAL"],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "adc_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "cfg_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+  "defines": [
+    "FUNCTIONAL"
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "adc_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "kenora_rx_tb",
-    "files": ["tb/reference_channel.sv", "tb/kenora_rx_tb.sv"],
+    "files": [
+      "tb/reference_channel.sv",
+      "tb/kenora_rx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=offset +ppm=1000",
+      "+test=offset +ppm=-1000",
+      "+test=precursor +ppm=100",
+      "+test=dark +ppm=1000",
+      "+test=overflow +ppm=-1000",
+      "+test=skew",
+      "+test=registers",
+      "+test=host",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=sweep_core",
+      "+test=sweep_cfg"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
@@ -51,7 +97,18 @@
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kenora_rx_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kenora_rx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
