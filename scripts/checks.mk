@@ -1,0 +1,163 @@
+# Project checks of the targets that sign-off does not measure
+# RESULTS and FLOW_BUILD come from the Makefile. The simulator commands (RESET_XCHECK_SIM) come from tools/tools.mk.
+CHECKS_BUILD ?= $(PROJECT_ROOT)/build/checks
+CHECK_THREADS ?= 4
+PYTHON ?= python3
+OPENROAD_VIEW ?= openroad
+
+FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
+LAYOUT_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/$(TOP)/base
+MACRO_LEFS = $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,\
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+CLOCK_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/5_route.def $(RESULTS)/5_1_grt.def $(RESULTS)/4_cts.def))
+CLOCK_SPEF ?= $(if $(filter %/6_final.def,$(CLOCK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
+HOLD_DEF ?= $(CLOCK_DEF)
+SCAN_DEF ?= $(firstword $(wildcard $(RESULTS)/5_route.def $(RESULTS)/5_1_grt.def $(RESULTS)/4_cts.def $(RESULTS)/3_place.def))
+SCAN_NETLIST ?= $(or $(wildcard $(RESULTS)/6_final.v),$(CHECKS_BUILD)/scan/latest.v)
+XCHECK_SEEDS ?= 1 2 3
+
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --flow-build $(FLOW_BUILD) \
+                  --synth $(FLOW_BUILD)/synth/$(TOP).v --scripts flow
+
+.PHONY: checks check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest \
+        check-hold-buffers check-hold-buffers-selftest check-scan check-scan-selftest \
+        check-reset-xcheck check-reset-xcheck-selftest checks-selftest check-scan-damaged check-reset-xcheck-bad
+
+checks: check-floorplan check-clocks check-hold-buffers check-scan check-reset-xcheck
+
+checks-selftest: check-floorplan-selftest check-clocks-selftest check-hold-buffers-selftest check-scan-selftest \
+                 check-reset-xcheck-selftest
+
+# Floorplan, pins, layers and chains
+check-floorplan:
+	$(FLOORPLAN_CHECK) --def $(FLOORPLAN_DEF)
+
+# A turned macro and an ADC pin on the east edge must each fail their rule, and a DEF without pins must stop the check.
+check-floorplan-selftest:
+	@mkdir -p $(CHECKS_BUILD)/floorplan
+	$(PYTHON) scripts/damage_def.py $(FLOORPLAN_DEF) $(CHECKS_BUILD)/floorplan/damaged.def \
+	    --orient 'u_training.u_memory.u_macro=S' --move-pin 'adc_data[0]=1368960,1000000'
+	$(FLOORPLAN_CHECK) --def $(CHECKS_BUILD)/floorplan/damaged.def > $(CHECKS_BUILD)/floorplan/damaged.log; \
+	status=$$?; cat $(CHECKS_BUILD)/floorplan/damaged.log; test $$status -eq 1
+	grep -q '^macro orientations .* FAIL' $(CHECKS_BUILD)/floorplan/damaged.log
+	grep -q '^ADC pins .* FAIL' $(CHECKS_BUILD)/floorplan/damaged.log
+	$(PYTHON) scripts/damage_def.py $(FLOORPLAN_DEF) $(CHECKS_BUILD)/floorplan/no_pins.def --cut-section PINS
+	$(FLOORPLAN_CHECK) --def $(CHECKS_BUILD)/floorplan/no_pins.def > $(CHECKS_BUILD)/floorplan/no_pins.log; \
+	status=$$?; tail -1 $(CHECKS_BUILD)/floorplan/no_pins.log; test $$status -eq 2
+	@echo "check-floorplan-selftest: the damaged inputs failed as expected"
+
+# Clock trees and the skew schedule
+define clock_report
+	@mkdir -p $(CHECKS_BUILD)/clocks
+	@test -n '$(1)' || { echo "no CTS or later DEF in $(RESULTS)"; exit 2; }
+	CLOCK_DEF=$(1) CLOCK_SPEF=$(2) SCHEDULE_RST=$(3) $(OPENROAD_VIEW) -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
+	    > $(4) 2>&1; status=$$?; grep -v '^\[\(WARNING\|INFO\) ODB' $(4); exit $$status
+endef
+
+check-clocks:
+	$(call clock_report,$(CLOCK_DEF),$(CLOCK_SPEF),$(CHECKS_BUILD)/skew_schedule.rst,$(CHECKS_BUILD)/clocks/clock_report.log)
+
+# Every core_clk buffer of the tree becomes a delay cell, which must break the insertion limit, and a missing DEF
+# must stop the report.
+check-clocks-selftest:
+	@mkdir -p $(CHECKS_BUILD)/clocks
+	$(PYTHON) scripts/damage_def.py $(RESULTS)/4_cts.def $(CHECKS_BUILD)/clocks/damaged.def \
+	    --swap-master 'clkbuf_:sg13g2_buf_=sg13g2_dlygate4sd3_1'
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clocks CLOCK_DEF=$(CHECKS_BUILD)/clocks/damaged.def \
+	    CLOCK_SPEF= CHECKS_BUILD=$(CHECKS_BUILD)/clocks/damaged
+	grep -q '^core_clk insertion delay.* FAIL' $(CHECKS_BUILD)/clocks/damaged/clocks/clock_report.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clocks CLOCK_DEF=$(CHECKS_BUILD)/clocks/missing.def \
+	    CLOCK_SPEF= CHECKS_BUILD=$(CHECKS_BUILD)/clocks/missing
+	grep -q 'cannot complete' $(CHECKS_BUILD)/clocks/missing/clocks/clock_report.log
+	@echo "check-clocks-selftest: the damaged inputs failed as expected"
+
+# Hold-fixing cells
+HOLD_CHECK = $(PYTHON) scripts/hold_buffers.py --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MACRO_LEFS))
+
+check-hold-buffers:
+	@mkdir -p $(CHECKS_BUILD)
+	@test -n '$(HOLD_DEF)' || { echo "no CTS or later DEF in $(RESULTS)"; exit 2; }
+	$(HOLD_CHECK) --def $(HOLD_DEF) $(addprefix --log ,$(wildcard $(LAYOUT_LOGS)/4_1_cts.log $(LAYOUT_LOGS)/5_1_grt.log)) \
+	    --table $(CHECKS_BUILD)/hold_buffers.txt
+
+# 6,000 planted delay cells must break the budget.
+check-hold-buffers-selftest:
+	@mkdir -p $(CHECKS_BUILD)/hold
+	$(PYTHON) scripts/damage_def.py $(HOLD_DEF) $(CHECKS_BUILD)/hold/damaged.def --add-cells hold_planted:sg13g2_dlygate4sd3_1:6000
+	$(HOLD_CHECK) --def $(CHECKS_BUILD)/hold/damaged.def > $(CHECKS_BUILD)/hold/damaged.log; \
+	status=$$?; tail -2 $(CHECKS_BUILD)/hold/damaged.log; test $$status -eq 1
+	grep -q '^share of standard-cell area .* FAIL' $(CHECKS_BUILD)/hold/damaged.log
+	@echo "check-hold-buffers-selftest: the damaged input failed as expected"
+
+# Scan shift simulation
+# The cells are modelled from their Liberty functions, the clock gate by hand, and the SRAMs as stand-ins with outputs
+# at 0. Chains are shifted at 40 ns with test_mode and scan_en high.
+SCAN_MODELS = $(PYTHON) scripts/scan_netlist.py --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $(addprefix --lef ,$(MACRO_LEFS))
+VERILATOR ?= verilator
+SCAN_SEED ?= 7
+
+define scan_shift
+	@mkdir -p $(2)
+	$(SCAN_MODELS) --netlist $(1) --output $(2)
+	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) --timescale 1ns/1ps \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN --x-initial unique \
+	    --top-module scan_shift_tb --Mdir $(2)/obj $(2)/cells.v tests/scan/sg13g2_slgcp_1.v $(1) tests/scan/scan_shift_tb.sv \
+	    > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 2; }
+	$(2)/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) $$(cat $(2)/chains.args) > $(2)/run.log 2>&1; \
+	status=$$?; grep '^SCAN' $(2)/run.log; \
+	test $$status -eq 0 && test "$$(grep -c '^SCAN chain [0-7]: .* 0 of [0-9]* bits wrong' $(2)/run.log)" = 8 && \
+	grep -q '^SCAN PASS' $(2)/run.log
+endef
+
+check-scan: $(SCAN_NETLIST)
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS_BUILD)/scan)
+
+# Before the final netlist exists, the chains are read from the latest stitched DEF.
+$(CHECKS_BUILD)/scan/latest.v: $(SCAN_DEF)
+	@mkdir -p $(CHECKS_BUILD)/scan
+	SCAN_DEF=$(SCAN_DEF) SCAN_VERILOG=$@ $(OPENROAD_VIEW) -threads $(CHECK_THREADS) -exit scripts/def_to_verilog.tcl \
+	    > $(CHECKS_BUILD)/scan/latest.log 2>&1 || { tail -5 $(CHECKS_BUILD)/scan/latest.log; exit 2; }
+
+# One flop whose scan enable is tied low must corrupt its chain.
+check-scan-selftest: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/scan_damaged
+	$(PYTHON) scripts/damage_netlist.py $(SCAN_NETLIST) $(CHECKS_BUILD)/scan_damaged/damaged.v
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-damaged
+	grep -q '^SCAN chain [0-7]: .* [1-9][0-9]* of [0-9]* bits wrong' $(CHECKS_BUILD)/scan_damaged/run.log
+	@echo "check-scan-selftest: the damaged netlist failed as expected"
+
+check-scan-damaged:
+	$(call scan_shift,$(CHECKS_BUILD)/scan_damaged/damaged.v,$(CHECKS_BUILD)/scan_damaged)
+
+# Four-state reset check of the RTL
+define reset_xcheck_runs
+	@test -n '$(RESET_XCHECK_SIM)' || { echo "RESET_XCHECK_SIM is not defined (tools/tools.mk)"; exit 2; }
+	@mkdir -p $(2)
+	@for seed in $(XCHECK_SEEDS); do \
+	    $(call RESET_XCHECK_SIM,$(1),$$seed) > $(2)/seed$$seed.log 2>&1; status=$$?; \
+	    grep '^XCHECK \(phases\|[0-9]\)' $(2)/seed$$seed.log; \
+	    if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(2)/seed$$seed.log && ! grep -q 'XCHECK FAIL' $(2)/seed$$seed.log; then \
+	        echo "seed $$seed: no unknown control output"; \
+	    else \
+	        echo "seed $$seed: failed (exit $$status, see $(2)/seed$$seed.log)"; failed=1; \
+	    fi; \
+	done; test -z "$$failed"
+endef
+
+check-reset-xcheck:
+	$(call reset_xcheck_runs,tests/xcheck/reset_xcheck.f,$(CHECKS_BUILD)/xcheck)
+
+# The applied enable loses its reset in a copy of the bridge, which must leave dec_valid unknown after reset.
+check-reset-xcheck-selftest:
+	@mkdir -p $(CHECKS_BUILD)/xcheck/bad
+	sed "/setting_enable <= 1'b0;/d" rtl/cfg_bridge.sv > $(CHECKS_BUILD)/xcheck/bad/cfg_bridge.sv
+	! cmp -s rtl/cfg_bridge.sv $(CHECKS_BUILD)/xcheck/bad/cfg_bridge.sv
+	sed 's#^rtl/cfg_bridge.sv$$#$(CHECKS_BUILD)/xcheck/bad/cfg_bridge.sv#' tests/xcheck/reset_xcheck.f > $(CHECKS_BUILD)/xcheck/bad/reset_xcheck.f
+	grep -q '^$(CHECKS_BUILD)/xcheck/bad/cfg_bridge.sv$$' $(CHECKS_BUILD)/xcheck/bad/reset_xcheck.f
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-xcheck-bad XCHECK_SEEDS=1
+	grep -q 'dec_valid=x' $(CHECKS_BUILD)/xcheck/bad/seed1.log
+	@echo "check-reset-xcheck-selftest: the design without that reset failed as expected"
+
+check-reset-xcheck-bad:
+	$(call reset_xcheck_runs,$(CHECKS_BUILD)/xcheck/bad/reset_xcheck.f,$(CHECKS_BUILD)/xcheck/bad)

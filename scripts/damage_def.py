@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Copy of a DEF with planted faults, for the checks' own failure tests."""
+
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--orient", action="append", default=[], help="INSTANCE=ORIENTATION")
+    parser.add_argument("--move-pin", action="append", default=[], help="PIN=X,Y in DEF units")
+    parser.add_argument("--cut-section", action="append", default=[], help="drop a section such as PINS")
+    parser.add_argument("--swap-master", action="append", default=[],
+                        help="NAME_PREFIX:MASTER_PREFIX=MASTER, for every matching instance")
+    parser.add_argument("--add-cells", action="append", default=[], help="PREFIX:MASTER:COUNT, placed at the die origin")
+    options = parser.parse_args()
+
+    with open(options.source) as source:
+        text = source.read()
+    changed = 0
+
+    for item in options.orient:
+        name, orient = item.split("=")
+        pattern = re.compile(r"^(\s*- " + re.escape(name) + r" \S+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \)) \w+", re.M)
+        text, count = pattern.subn(lambda match: f"{match.group(1)} {orient}", text)
+        changed += count
+
+    for item in options.move_pin:
+        name, place = item.split("=")
+        x, y = place.split(",")
+        pattern = re.compile(r"(^\s*- " + re.escape(name) + r" \+ NET .*?\+ PLACED \( )-?\d+ -?\d+( \))", re.M | re.S)
+        text, count = pattern.subn(lambda match: f"{match.group(1)}{x} {y}{match.group(2)}", text, count=1)
+        changed += count
+
+    for section in options.cut_section:
+        pattern = re.compile(r"^" + section + r" \d+ ;.*?^END " + section + r"\n", re.M | re.S)
+        text, count = pattern.subn("", text)
+        changed += count
+
+    for item in options.swap_master:
+        names, rest = item.split(":")
+        masters, master = rest.split("=")
+        pattern = re.compile(r"^(\s*- " + re.escape(names) + r"\S*) " + re.escape(masters) + r"\S*( \+)", re.M)
+        text, count = pattern.subn(lambda match: f"{match.group(1)} {master}{match.group(2)}", text)
+        changed += 1 if count else 0
+
+    for item in options.add_cells:
+        prefix, master, count = item.split(":")
+        lines = "".join(f"    - {prefix}{index} {master} + PLACED ( 0 0 ) N ;\n" for index in range(int(count)))
+        text, found = re.subn(r"^END COMPONENTS", lambda match: lines + "END COMPONENTS", text, flags=re.M)
+        changed += found
+
+    wanted = (len(options.orient) + len(options.move_pin) + len(options.cut_section) + len(options.add_cells)
+              + len(options.swap_master))
+    if changed != wanted:
+        sys.exit(f"damage_def.py: {changed} of {wanted} changes applied")
+    with open(options.target, "w") as target:
+        target.write(text)
+
+
+if __name__ == "__main__":
+    main()
