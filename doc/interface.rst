@@ -116,7 +116,8 @@ Addr     Name        Kind  Reset    Fields
 0x000    ID          RO    note 1   [31:16] 0x4B52, [15:8] 0x01, [7:0] FFE_DIRECT_TAPS
 0x001    CONTROL     S     0        [0] enable, [1] adapt, [2] train, [3] capture,
                                     [4] capture_once
-0x002    PROFILE     S     0        [4c+3:4c] coefficient profile of channel c
+0x002    PROFILE     S     0        [4c+3:4c] coefficient profile of channel c,
+                                    [16] reload: copy every channel's profile at the apply
 0x003    FRAME       S     note 2   [15:0] frame length in vectors (64 to 65535),
                                     [24:16] preamble length in vectors (32 to 511)
 0x004    LOOP        S     note 2   [3:0] proportional shift, [7:4] integral shift
@@ -221,6 +222,12 @@ at most 19 core cycles, during which the channel's ``dec_lock`` is 0 and its ada
 A host write to the live area that arrives during a copy (with adaptation off) is held until the
 copy ends, so the host's word lands last. After a core reset every channel copies its
 profile at the first frame boundary. The profiles themselves are never adapted.
+
+An apply with PROFILE.reload = 1 copies the selected profile of all four channels, including
+those whose selection did not change. The automatic apply after a core reset copies the profile
+memory before the host has loaded it, so the host loads the profiles, writes PROFILE with
+reload = 1 and then writes APPLY. The bit stays as written, and every apply copies all four
+profiles until the host clears it.
 
 Requests that meet
 ------------------

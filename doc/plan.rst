@@ -328,3 +328,133 @@ symbols on channels that keep uncancelled crosstalk, as described under lock det
 the adapted FFE and DFE words stay within -65 to +37. In the pre-cursor case the sampling instant
 settles 0.30 to 0.34 symbol early, its spread is at most 0.28 symbol, and the adapted words stay
 within -68 to +57.
+
+Memories
+--------
+
+==========================  ===================================  =====  ================  ==================================
+Role                        Macro                                Count  Size (um)         Use
+==========================  ===================================  =====  ================  ==================================
+Coefficients                RM_IHPSG13_2P_256x32_c2_bm_bist      4      702.83 x 136.97   one per channel, 16 profiles of
+                                                                                          15 words and a live area of 16
+Preamble                    RM_IHPSG13_1P_256x16_c2_bm_bist      1      236.80 x 118.78   two preamble vectors per word
+Capture ring                RM_IHPSG13_1P_256x48_c2_bm_bist      2      596.48 x 118.78   even and odd entries
+==========================  ===================================  =====  ================  ==================================
+
+Each macro sits behind a wrapper (sram_2p_256x32, sram_1p_256x16, sram_1p_256x48) that registers the
+read data at once in flops beside the pins, ties the bit-mask pins high because every write is a
+whole word, ties the BIST ports off and ties A_DLY and B_DLY to 1 as the datasheet requires. The
+two-port wrapper asserts that its ports never address one word in the same cycle.
+
+Size
+----
+
+The first synthesis at FFE_DIRECT_TAPS = 3 gave about 55,000 cells (6,900 flops) and 0.80 mm2 of
+standard cells, against the plan's estimate of 31,000 cells. Per unit, timing recovery has 16,600
+cells for four channels (8,800 planned), mimo_ffe 11,100 (9,500), dfe_slicer 8,100 (2,400), the LMS
+engines 5,400 (3,200), training 4,900 (1,300) and the FIFOs 2,800 (1,400). The excess lies in the
+Farrow multipliers and shifters, the slicer's sixteen carry-propagate sums and registered terms, and
+training's preamble registers and delay lines, none of which is optional. The plan sets
+FFE_DIRECT_TAPS to the value that comes nearest 31,000, which would be 2, but at 2 taps the
+reference model gives symbol errors after lock at 0 ppm (3 in 23,500 on one channel), so the planned
+3 is kept. The cell ceiling of the sign-off limits (62,000) still holds.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is checked at the fast
+corner too.
+
+=======================  =================================================================================
+Path                     Budget
+=======================  =================================================================================
+SRAM read                7.142 - 0.21 (uncertainty) - 5.5 x 1.05 (clock to DOUT) - 0.35 (wire and setup)
+                         leaves about 0.8 ns, and the SRAM clocks run 0.5 to 0.6 ns early to widen it
+SRAM input hold          DIN hold is 1.03 to 1.08 ns at the slow corner against 0.29 to 0.34 ns of flop clock
+                         to Q, so the early SRAM clock and delay cells on the data and address pins close it
+DFE loop                 about 4.3 ns of logic (20 cells) in 6.93 ns, which leaves 2.6 ns for wire and OCV
+ADC input                data valid 0.6 to 3.4 ns after the adc_clk edge at the pins (see below)
+Decision output          7.142 - 3.2 - 0.21 leaves 3.73 ns from core_clk to the pin
+Register port            16 ns in and 16 ns out of the 40 ns cfg_clk cycle
+Crossings                7.0 ns, under the shorter period of each pair
+=======================  =================================================================================
+
+The ADC data are captured on the rising edge of a deliberately late adc_clk. A word is valid at
+the pins from 0.6 ns to 3.4 ns after an adc_clk edge, so it changes 3.4 ns after the edge that
+launches it and has settled 0.6 ns after the next one. The capture flops see the data after the input buffer and their reset gate, about 0.4 ns
+at the slow corner and 0.2 ns at the fast corner, so their clock must arrive between about 1.1 and
+3.7 ns after the pin edge at the slow corner and between 0.9 and 3.5 ns at the fast corner. Cell
+delay at the fast corner is about 0.45 times that at the slow corner, so a tree of 3.4 ns at the
+slow corner gives about 1.5 ns at the fast corner, and both sit inside their windows with at least
+0.3 ns on the near side. The adc_clk tree is built to that target (3.4 ns slow, 1.5 ns fast) by delay
+cells ahead of its test multiplexer, so the whole adc_clk domain moves together and scan_clk is not
+delayed.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area. Standard cells after the scan swap (0.91 mm2) and
+macros (0.555 mm2) at the starting utilization of 56% need a core of 2.61 mm2. At 3:2 with the long
+edges east and west that is a core of 1,320 by 1,981 um, inside a die of 1,371 by 2,034 um with
+about 25 um on each side for the power ring.
+
+The SRAM pins all lie on one long edge (the lower edge in R0), on Metal2, and the macros block
+Metal1 to Metal4. The macros are therefore placed in R0 or MX only, on shelves at the north and
+south ends, all flush with the west edge of the core, so each shelf leaves a straight corridor along
+its east side (617 um east of the coefficient memories, 467 um east of the capture and preamble
+row). The north shelf holds, from the die edge inward, capture memory 0 beside the preamble memory
+with pins facing south, a cell channel of 70 um, the coefficient memory of channel 0 in MX facing
+that channel, and the coefficient memory of channel 1 in R0, back to back with it and facing the
+middle band. The south shelf is the mirror image with capture memory 1 and channels 3 and 2. Every
+macro has a halo of 6 um, and the narrow slots between neighbouring macros are blocked.
+
+The main datapath fills the middle band and flows west to east. The ADC pins are in the middle third
+of the west edge. The decision outputs, the register port, core_clk and core_rst_n are in the middle
+of the east edge. The test ports are on the south edge. Pins are on Metal3 (east and west) and
+Metal4 (south), and signals use Metal2 to Metal5.
+
+Power grid
+----------
+
+The block grid is Metal1 rails under the cell rows and vertical TopMetal1 straps (2.2 um wide at a
+pitch of 75.6 um) with a ring of Metal5 and TopMetal1, and the block's supply pins are the TopMetal1
+straps and ring. Each SRAM gets Metal5 straps at a pitch of 20 um across its Metal4 supply pins
+(VDD!, VDDARRAY!, VSS!), joined to the TopMetal1 straps above. TopMetal2 is left to the SoC. The
+plan had horizontal Metal5 straps over the cell rows as well, but the grid generator left the
+Metal1 rails beside them without vias to TopMetal1, so the rails are stacked straight to TopMetal1
+and Metal5 carries supply only over the SRAMs and in the ring.
+
+Static IR drop is at most 3% per rail. We assume that the SoC feeds the block from horizontal
+TopMetal2 straps, one VDD and one VSS strap every 150 um, which reach our TopMetal1 straps where
+they cross them. The sign-off IR analysis uses exactly those crossings as its sources.
+
+Clock trees and skew schedule
+-----------------------------
+
+Each functional clock enters at its pin and passes a test multiplexer that selects scan_clk in
+shift mode, then a tree built for a fanout of eight. core_clk has at most 2.7 ns of insertion delay
+and 0.6 ns of unintended skew. Clock gates (sg13g2_slgcp_1 with SCE on scan_en) sit at the heads of
+the register banks of the timing recovery units, the LMS coefficient registers, training, the
+capture ring and the shadow registers.
+
+Scheduled offsets, each within 1.0 ns of the nominal arrival of its clock:
+
+=============================  ================================================  =====================
+Sinks                          Reason                                            Target
+=============================  ================================================  =====================
+Seven SRAM clock pins          widen the SRAM read into its capture flop, and    0.6 ns before the
+                               cut the hold that the data and address pins need  core_clk mean arrival
+ADC capture flops (adc_clk)    put the capture edge inside the data-valid        3.4 ns slow, 1.5 ns
+                               window                                            fast, insertion
+=============================  ================================================  =====================
+
+The DFE decision registers take no offset. The achieved arrivals are in the skew schedule that
+the clock report writes (make check-clocks), and the figures of the signed-off layout are in
+doc/integration.rst.
+
+Scan
+----
+
+Every flop becomes a scan flop after the floorplan, and the chains are stitched by placement after
+global placement: six chains on core_clk, one on adc_clk and one on cfg_clk, so no chain needs a
+lockup latch. No chain ends on the first stage of a synchronizer. scan_en is buffered as a tree.

@@ -3,19 +3,20 @@
 // only once the synchronized Gray write pointer shows them written. The read side holds the next
 // word in an output register, so read_data and read_empty come from flops. Either domain's reset
 // empties the FIFO, on the other side through the synchronized flag on write_clear or read_clear.
+// A word dropped on a full FIFO flips a toggle, and each change of it gives one read_overflow pulse.
 module cdc_fifo (
     input  logic        write_clock,
     input  logic        write_reset_n,
     input  logic        write_clear,
     input  logic        write_valid,
     input  logic [15:0] write_data,
-    output logic        write_overflow,
     input  logic        read_clock,
     input  logic        read_reset_n,
     input  logic        read_clear,
     input  logic        read_pop,
     output logic        read_empty,
-    output logic [15:0] read_data
+    output logic [15:0] read_data,
+    output logic        read_overflow
 );
 
     logic [15:0] storage [8];
@@ -31,6 +32,11 @@ module cdc_fifo (
     logic        take;
     logic [3:0]  write_pointer_next;
     logic [3:0]  read_pointer_next;
+    logic        overflow_toggle;
+    logic        overflow_seen;
+    logic        overflow_last;
+    logic        overflow_change;
+    logic        overflow_change_late;
 
     // Pointer synchronizers
     sync_bits #(.WIDTH(4)) u_read_gray_sync (
@@ -62,10 +68,10 @@ module cdc_fifo (
     end
 
     always_ff @(posedge write_clock) begin
-        if (!write_reset_n) begin
-            write_overflow <= 1'b0;
-        end else begin
-            write_overflow <= write_valid & full & ~write_clear;
+        if (!write_reset_n || write_clear) begin
+            overflow_toggle <= 1'b0;
+        end else if (write_valid && full) begin
+            overflow_toggle <= ~overflow_toggle;
         end
     end
 
@@ -113,5 +119,30 @@ module cdc_fifo (
     end
 
     assign read_empty = ~output_valid;
+
+    // Overflow events on the read side
+    sync_bits #(.WIDTH(1)) u_overflow_sync (
+        .clock   (read_clock),
+        .reset_n (read_reset_n),
+        .async_in(overflow_toggle),
+        .sync_out(overflow_seen)
+    );
+
+    // A write side reset returns the toggle to 0, which looks like an overflow. The toggle and the
+    // reset flag cross in separate synchronizers, so the change can be seen up to two cycles ahead
+    // of read_clear. A change is therefore held two cycles and dropped if the flag rises meanwhile.
+    always_ff @(posedge read_clock) begin
+        if (!read_reset_n) begin
+            overflow_last <= 1'b0;
+            overflow_change <= 1'b0;
+            overflow_change_late <= 1'b0;
+        end else begin
+            overflow_last <= overflow_seen;
+            overflow_change <= (overflow_seen ^ overflow_last) & ~read_clear;
+            overflow_change_late <= overflow_change & ~read_clear;
+        end
+    end
+
+    assign read_overflow = overflow_change_late & ~read_clear;
 
 endmodule

@@ -29,7 +29,7 @@ module cfg_bridge (
     output logic         status_deskew_error,
     output logic [3:0]   status_copy_busy,
     input  logic [4:0]   shadow_control,
-    input  logic [15:0]  shadow_profile,
+    input  logic [16:0]  shadow_profile,
     input  logic [15:0]  shadow_frame_length,
     input  logic [8:0]   shadow_preamble_length,
     input  logic [7:0]   shadow_loop,
@@ -449,7 +449,7 @@ module cfg_bridge (
             fresh <= 1'b1;
         end else begin
             apply_strobe <= apply_now;
-            profile_load <= apply_now ? (profile_changed | {4{fresh}}) : 4'd0;
+            profile_load <= apply_now ? (profile_changed | {4{fresh | shadow_profile[16]}}) : 4'd0;
             if (apply_now) begin
                 apply_ack <= 1'b1;
                 fresh <= 1'b0;
@@ -482,7 +482,7 @@ module cfg_bridge (
             setting_train <= shadow_control[2];
             setting_capture <= shadow_control[3];
             setting_capture_once <= shadow_control[4];
-            setting_profile <= shadow_profile;
+            setting_profile <= shadow_profile[15:0];
             setting_frame_length <= shadow_frame_length;
             setting_preamble_length <= shadow_preamble_length;
             setting_proportional_shift <= shadow_loop[3:0];

@@ -33,7 +33,7 @@ module cfg_regs #(
     input  logic        status_deskew_error,
     input  logic [3:0]  status_copy_busy,
     output logic [4:0]  shadow_control,
-    output logic [15:0] shadow_profile,
+    output logic [16:0] shadow_profile,
     output logic [15:0] shadow_frame_length,
     output logic [8:0]  shadow_preamble_length,
     output logic [7:0]  shadow_loop,
@@ -139,7 +139,7 @@ module cfg_regs #(
                 local_rdata[4:0] = shadow_control;
             end
             ADDRESS_PROFILE: begin
-                local_rdata[15:0] = shadow_profile;
+                local_rdata[16:0] = shadow_profile;
             end
             ADDRESS_FRAME: begin
                 local_rdata[15:0] = shadow_frame_length;
@@ -231,7 +231,7 @@ module cfg_regs #(
                     shadow_control <= stage_wdata[4:0];
                 end
                 ADDRESS_PROFILE: begin
-                    shadow_profile <= stage_wdata[15:0];
+                    shadow_profile <= stage_wdata[16:0];
                 end
                 ADDRESS_FRAME: begin
                     shadow_frame_length <= stage_wdata[15:0];

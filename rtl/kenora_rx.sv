@@ -46,10 +46,6 @@ module kenora_rx #(
     // ADC side
     logic [3:0]  fifo_write;
     logic [63:0] fifo_write_data;
-    logic [3:0]  fifo_overflow;
-    logic [3:0]  overflow_toggle;
-    logic [3:0]  overflow_toggle_seen;
-    logic [3:0]  overflow_toggle_last;
     logic [3:0]  fifo_overflow_event;
     logic [3:0]  fifo_empty;
     logic [63:0] fifo_data;
@@ -149,7 +145,7 @@ module kenora_rx #(
     logic        status_deskew_error;
     logic [3:0]  status_copy_busy;
     logic [4:0]  shadow_control;
-    logic [15:0] shadow_profile;
+    logic [16:0] shadow_profile;
     logic [15:0] shadow_frame_length;
     logic [8:0]  shadow_preamble_length;
     logic [7:0]  shadow_loop;
@@ -214,14 +210,11 @@ module kenora_rx #(
 
     // ADC capture and FIFOs
     adc_capture u_adc_capture (
-        .clock          (adc_clock),
-        .reset_n        (adc_reset_n),
-        .core_reset_seen(core_reset_seen),
-        .adc_data       (adc_data),
-        .fifo_overflow  (fifo_overflow),
-        .fifo_write     (fifo_write),
-        .fifo_data      (fifo_write_data),
-        .overflow_toggle(overflow_toggle)
+        .clock     (adc_clock),
+        .reset_n   (adc_reset_n),
+        .adc_data  (adc_data),
+        .fifo_write(fifo_write),
+        .fifo_data (fifo_write_data)
     );
 
     for (genvar channel = 0; channel < 4; channel++) begin : g_fifo
@@ -231,33 +224,15 @@ module kenora_rx #(
             .write_clear   (core_reset_seen),
             .write_valid   (fifo_write[channel]),
             .write_data    (fifo_write_data[16 * channel +: 16]),
-            .write_overflow(fifo_overflow[channel]),
             .read_clock    (core_clock),
             .read_reset_n  (core_reset_n),
             .read_clear    (adc_reset_seen),
             .read_pop      (fifo_pop[channel]),
             .read_empty    (fifo_empty[channel]),
-            .read_data     (fifo_data[16 * channel +: 16])
+            .read_data     (fifo_data[16 * channel +: 16]),
+            .read_overflow (fifo_overflow_event[channel])
         );
     end
-
-    // FIFO overflow events in the core
-    sync_bits #(.WIDTH(4)) u_overflow_sync (
-        .clock   (core_clock),
-        .reset_n (core_reset_n),
-        .async_in(overflow_toggle),
-        .sync_out(overflow_toggle_seen)
-    );
-
-    always_ff @(posedge core_clock) begin
-        if (!core_reset_n) begin
-            overflow_toggle_last <= '0;
-        end else begin
-            overflow_toggle_last <= overflow_toggle_seen;
-        end
-    end
-
-    assign fifo_overflow_event = (overflow_toggle_seen ^ overflow_toggle_last) & ~{4{adc_reset_seen}};
 
     // Frequency of the lowest-numbered locked channel
     always_ff @(posedge core_clock) begin

@@ -2,8 +2,10 @@
 // Each channel compares its last 32 decisions with the first 32 preamble vectors, which are
 // loaded into registers from the preamble memory after every apply. When every locked channel
 // has matched within eight vectors of the first match, the channels that matched early are
-// delayed by the difference, and the frame counter continues from the last one. The reference
-// for preamble vectors beyond the registers streams from the memory into a 16-vector buffer.
+// delayed by the difference, and the frame counter continues from the last one. While sync holds,
+// each frame's positions 24 to 31 check the synced lanes and let a lane that locked later join
+// with its own delay. The reference for preamble vectors beyond the registers streams from the
+// memory into a 16-vector buffer.
 module training (
     input  logic        clock,
     input  logic        reset_n,
@@ -105,9 +107,21 @@ module training (
     logic [3:0]  sync_lanes;
     logic        sync_found;
     logic        window_expired;
-    logic [3:0]  check_first;
-    logic [3:0]  check_pending;
-    logic [1:0]  misses [4];
+    logic        slot_valid_first;
+    logic        slot_start_first;
+    logic        slot_end_first;
+    logic [2:0]  slot_delay_first;
+    logic        slot_valid;
+    logic        slot_start;
+    logic        slot_end;
+    logic [2:0]  slot_delay;
+    logic [3:0]  preamble_hit;
+    logic [3:0]  join_lanes;
+    logic [3:0]  found;
+    logic [3:0]  frame_found;
+    logic [3:0]  preamble_locked;
+    logic [3:0]  present;
+    logic [3:0]  missed;
     logic        sync_lost;
     logic        searching;
 
@@ -433,10 +447,12 @@ module training (
     assign match_event = match_now & history_updated & locked;
 
     // Search for frame sync. The windows run while sync is held too, so a search that starts
-    // when sync is lost already knows the matches of the last eight vectors. A lane that locks
-    // while a window is open has missed its preamble already, so only the lanes locked at the
-    // first match are required in that window.
-    assign searching = ~frame_sync | sync_lost;
+    // when sync is lost already knows the matches of the last eight vectors, and a lane that
+    // locked late and matched after the lane with delay 0 realigns the sync within one preamble.
+    // Sync is found at the earliest in the cycle after the loss. A lane that locks while a window
+    // is open has missed its preamble already, so only the lanes locked at the first match are
+    // required in that window.
+    assign searching = ~frame_sync;
     assign window_offset = window_active ? window_count + 3'd1 : 3'd0;
     assign matched_next = window_active ? (matched | match_event) : match_event;
     assign required = window_active ? (window_lanes & locked) : locked;
@@ -471,7 +487,40 @@ module training (
         end
     end
 
-    // Delays at sync: the last match defines frame position 31
+    // Preamble slots of a frame in sync: a match at position p gives delay 31 - p. The slot of a
+    // decision is registered twice, so that it meets the match of the same vector.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            slot_valid_first <= 1'b0;
+            slot_start_first <= 1'b0;
+            slot_end_first <= 1'b0;
+            slot_delay_first <= '0;
+            slot_valid <= 1'b0;
+            slot_start <= 1'b0;
+            slot_end <= 1'b0;
+            slot_delay <= '0;
+        end else begin
+            slot_valid_first <= decision_valid & frame_sync & ~sync_lost & (position[15:3] == 13'd3);
+            slot_start_first <= (position[2:0] == 3'd0);
+            slot_end_first <= (position[2:0] == 3'd7);
+            slot_delay_first <= ~position[2:0];
+            slot_valid <= slot_valid_first & frame_sync & ~sync_lost;
+            slot_start <= slot_start_first;
+            slot_end <= slot_end_first;
+            slot_delay <= slot_delay_first;
+        end
+    end
+
+    // A synced lane must match in its own slot, and a lane outside the sync joins in any slot
+    always_comb begin
+        for (int channel = 0; channel < 4; channel++) begin
+            preamble_hit[channel] = slot_valid & match_event[channel] & (~sync_lanes[channel] | (delay[channel] == slot_delay));
+            join_lanes[channel] = preamble_hit[channel] & ~sync_lanes[channel];
+        end
+    end
+
+    // Delays at sync: the last match defines frame position 31. A lane that loses lock leaves the
+    // sync and keeps its delay until it joins again.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             sync_lanes <= '0;
@@ -489,51 +538,43 @@ module training (
                     delay[channel] <= window_offset - offset[channel];
                 end
             end
-        end
-    end
-
-    // Sync is kept while every locked channel finds its preamble in one of two frames
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            check_first <= '0;
-            check_pending <= '0;
-        end else begin
+        end else if (frame_sync) begin
+            sync_lanes <= (sync_lanes & locked) | join_lanes;
             for (int channel = 0; channel < 4; channel++) begin
-                check_first[channel] <= frame_sync & decision_valid & decision_lane_valid[channel] & (index_current[channel] == 11'd31) & ~index_stale;
-            end
-            check_pending <= check_first & {4{frame_sync & ~sync_lost}};
-        end
-    end
-
-    always_comb begin
-        sync_lost = 1'b0;
-        for (int channel = 0; channel < 4; channel++) begin
-            if (check_pending[channel] && locked[channel] && !match_now[channel] && misses[channel] == 2'd1) begin
-                sync_lost = 1'b1;
-            end
-        end
-    end
-
-    // A lane that was not locked at sync counts as having missed the preamble of that frame
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            for (int channel = 0; channel < 4; channel++) begin
-                misses[channel] <= '0;
-            end
-        end else if (sync_found) begin
-            for (int channel = 0; channel < 4; channel++) begin
-                misses[channel] <= {1'b0, ~(matched_next[channel] & locked[channel])};
-            end
-        end else if (!frame_sync || sync_lost) begin
-            for (int channel = 0; channel < 4; channel++) begin
-                misses[channel] <= '0;
-            end
-        end else begin
-            for (int channel = 0; channel < 4; channel++) begin
-                if (check_pending[channel] && locked[channel]) begin
-                    misses[channel] <= match_now[channel] ? 2'd0 : 2'd1;
+                if (join_lanes[channel]) begin
+                    delay[channel] <= slot_delay;
                 end
             end
+        end
+    end
+
+    // Sync is kept while every lane locked at a frame's first slot finds its preamble in one of
+    // two frames in a row. A lane that is not locked there counts as one miss.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            found <= '0;
+            preamble_locked <= '0;
+        end else if (slot_valid && slot_start) begin
+            found <= preamble_hit;
+            preamble_locked <= locked;
+        end else if (slot_valid) begin
+            found <= found | preamble_hit;
+        end
+    end
+
+    assign frame_found = found | preamble_hit;
+    assign present = preamble_locked & locked;
+    assign sync_lost = slot_valid & slot_end & (|(present & ~frame_found & missed));
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            missed <= '0;
+        end else if (sync_found) begin
+            missed <= ~(matched_next & locked);
+        end else if (!frame_sync || sync_lost) begin
+            missed <= '0;
+        end else if (slot_valid && slot_end) begin
+            missed <= ~(present & frame_found);
         end
     end
 
@@ -558,15 +599,15 @@ module training (
     end
 
     // Preamble index of each lane for the vector decided now and for the one after it, kept in
-    // registers and saturated above the longest preamble. After sync they are rebuilt in the
-    // following cycle from the new delays and the frame position, which is then 32 to 35.
+    // registers and saturated above the longest preamble. After sync or a join they are rebuilt in
+    // the following cycle from the new delays and the frame position, which is then 26 to 35.
     assign position_high = |position[15:10];
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             index_stale <= 1'b1;
         end else begin
-            index_stale <= sync_found;
+            index_stale <= sync_found | (|join_lanes);
         end
     end
 

@@ -1,4 +1,4 @@
-// Unit test of the ADC FIFO: order, overflow, and resets of either side in mid-traffic
+// Unit test of the ADC FIFO: order, overflow events, and resets of either side in mid-traffic
 `timescale 1ns/1ps
 module cdc_fifo_tb;
 
@@ -8,9 +8,12 @@ module cdc_fifo_tb;
     logic        read_reset_n = 1'b0;
     logic        write_clear;
     logic        read_clear;
+    logic        read_clear_sync;
+    logic        read_clear_late;
+    logic        read_clear_later;
     logic        write_valid = 1'b0;
     logic [15:0] write_data = '0;
-    logic        write_overflow;
+    logic        read_overflow;
     logic        read_pop = 1'b0;
     logic        read_empty;
     logic [15:0] read_data;
@@ -21,9 +24,10 @@ module cdc_fifo_tb;
     int          popped = 0;
     int          overflows = 0;
     int          expected_overflows = 0;
+    int          total_overflows = 0;
     bit          checking = 1'b0;
     bit          corrupt = 1'b0;
-    bit          overflow_due = 1'b0;
+    bit          late_flag = 1'b0;
 
     always #4.0 write_clock = ~write_clock;
     always #3.571 read_clock = ~read_clock;
@@ -33,8 +37,16 @@ module cdc_fifo_tb;
         .clock   (read_clock),
         .reset_n (read_reset_n),
         .async_in(~write_reset_n),
-        .sync_out(read_clear)
+        .sync_out(read_clear_sync)
     );
+
+    // A flag synchronizer that resolves late, two read cycles behind the pointers
+    always @(posedge read_clock) begin
+        read_clear_late <= read_clear_sync;
+        read_clear_later <= read_clear_late;
+    end
+
+    assign read_clear = late_flag ? (read_clear_sync & read_clear_later) : read_clear_sync;
 
     sync_bits #(.WIDTH(1)) u_read_flag (
         .clock   (write_clock),
@@ -49,13 +61,13 @@ module cdc_fifo_tb;
         .write_clear   (write_clear),
         .write_valid   (write_valid),
         .write_data    (write_data),
-        .write_overflow(write_overflow),
         .read_clock    (read_clock),
         .read_reset_n  (read_reset_n),
         .read_clear    (read_clear),
         .read_pop      (read_pop),
         .read_empty    (read_empty),
-        .read_data     (read_data)
+        .read_data     (read_data),
+        .read_overflow (read_overflow)
     );
 
     // Writer and its model of acceptance
@@ -63,23 +75,31 @@ module cdc_fifo_tb;
         if (checking && write_valid && write_reset_n && !write_clear) begin
             if (dut.full) begin
                 expected_overflows++;
-                overflow_due <= 1'b1;
             end else begin
                 expected.push_back(write_data);
-                overflow_due <= 1'b0;
             end
-        end else begin
-            overflow_due <= 1'b0;
-        end
-        if (checking && write_reset_n && (write_overflow !== overflow_due)) begin
-            $error("overflow pulse %0b, expected %0b", write_overflow, overflow_due);
-            errors++;
-        end
-        if (write_overflow) begin
-            overflows++;
         end
         write_data <= write_data + 16'd1;
     end
+
+    // Every dropped word gives one overflow event on the read side
+    always @(posedge read_clock) begin
+        if (read_reset_n && read_overflow) begin
+            overflows++;
+        end
+    end
+
+    task automatic compare_overflows(input string where);
+        pop_percent = 100;
+        repeat (20) @(posedge read_clock);
+        if (overflows != expected_overflows) begin
+            $error("%s: %0d overflow events for %0d dropped words", where, overflows, expected_overflows);
+            errors++;
+        end
+        total_overflows = total_overflows + expected_overflows;
+        overflows = 0;
+        expected_overflows = 0;
+    endtask
 
     // Reader
     always @(posedge read_clock) begin
@@ -120,6 +140,8 @@ module cdc_fifo_tb;
             errors++;
         end
         expected.delete();
+        overflows = 0;
+        expected_overflows = 0;
         @(posedge write_clock);
         write_valid = 1'b1;
         checking = 1'b1;
@@ -137,6 +159,7 @@ module cdc_fifo_tb;
         run_traffic(400, 100);
         run_traffic(200, 40);
         run_traffic(300, 95);
+        compare_overflows("traffic");
 
         // Write side reset in mid-traffic. Words still unread when a reset starts are lost, so the
         // check stops there and restarts once both sides are clear.
@@ -147,6 +170,29 @@ module cdc_fifo_tb;
         write_reset_n = 1'b1;
         restart_checked();
         run_traffic(300, 90);
+        compare_overflows("after write reset");
+
+        // Write side reset with the overflow toggle at 1 and a flag that is seen late: the toggle's
+        // return to 0 must not count as an overflow
+        while (dut.overflow_toggle !== 1'b1) begin
+            run_traffic(1, 30);
+        end
+        write_valid = 1'b0;
+        compare_overflows("before late flag");
+        @(posedge write_clock);
+        checking = 1'b0;
+        late_flag = 1'b1;
+        write_reset_n = 1'b0;
+        repeat (80) @(posedge write_clock);
+        if (overflows != 0) begin
+            $error("%0d overflow events from a write side reset", overflows);
+            errors++;
+        end
+        write_reset_n = 1'b1;
+        restart_checked();
+        late_flag = 1'b0;
+        run_traffic(300, 90);
+        compare_overflows("after late flag");
 
         // Read side reset in mid-traffic
         @(posedge read_clock);
@@ -156,6 +202,7 @@ module cdc_fifo_tb;
         read_reset_n = 1'b1;
         restart_checked();
         run_traffic(300, 70);
+        compare_overflows("after read reset");
 
         // Both together
         @(posedge read_clock);
@@ -169,7 +216,7 @@ module cdc_fifo_tb;
         write_reset_n = 1'b1;
         restart_checked();
         run_traffic(300, 100);
-        pop_percent = 100;
+        compare_overflows("after both resets");
         write_valid = 1'b0;
         repeat (20) @(posedge read_clock);
 
@@ -177,11 +224,11 @@ module cdc_fifo_tb;
             $error("%0d words never read", expected.size());
             errors++;
         end
-        if (expected_overflows == 0) begin
+        if (total_overflows == 0) begin
             $error("no overflow was exercised");
             errors++;
         end
-        $display("words %0d, overflows %0d", popped, overflows);
+        $display("words %0d, overflows %0d", popped, total_overflows);
         if (errors == 0) begin
             $display("UNIT PASS");
         end else begin

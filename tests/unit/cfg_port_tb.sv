@@ -33,7 +33,7 @@ module cfg_port_tb;
     logic        status_deskew_error;
     logic [3:0]  status_copy_busy;
     logic [4:0]  shadow_control;
-    logic [15:0] shadow_profile;
+    logic [16:0] shadow_profile;
     logic [15:0] shadow_frame_length;
     logic [8:0]  shadow_preamble_length;
     logic [7:0]  shadow_loop;
@@ -337,7 +337,7 @@ module cfg_port_tb;
         write_check("STATUS write", 12'h011, 32'h1, 1'b1);
 
         // Shadow writes, read back with unused bits 0
-        write_check("PROFILE write", 12'h002, 32'hFFFF_4321, 1'b0);
+        write_check("PROFILE write", 12'h002, 32'hFFFE_4321, 1'b0);
         read_check("PROFILE", 12'h002, 32'h0000_4321, 1'b0);
         write_check("CONTROL write", 12'h001, 32'hFFFF_FFE1, 1'b0);
         read_check("CONTROL", 12'h001, 32'h1, 1'b0);
@@ -366,6 +366,25 @@ module cfg_port_tb;
         check("one apply at boundary", apply_strobes, strobes_before + 1);
         check("profile after boundary", 32'(setting_profile), 32'h4521);
         check("profile load of channel 2 only", 32'(last_profile_load), 32'h4);
+
+        // PROFILE.reload copies every channel's profile, unchanged selections included
+        write_check("PROFILE reload", 12'h002, 32'h0001_4521, 1'b0);
+        read_check("PROFILE reload", 12'h002, 32'h0001_4521, 1'b0);
+        strobes_before = apply_strobes;
+        write_check("APPLY reload", 12'h010, 32'h1, 1'b0);
+        read_check("APPLY pending with reload", 12'h010, 32'h1, 1'b0);
+        pulse_boundary();
+        wait_apply_done();
+        check("apply with reload", apply_strobes, strobes_before + 1);
+        check("profile load on reload", 32'(last_profile_load), 32'hF);
+        check("profile with reload", 32'(setting_profile), 32'h4521);
+        write_check("PROFILE no reload", 12'h002, 32'h0000_4521, 1'b0);
+        write_check("APPLY unchanged", 12'h010, 32'h1, 1'b0);
+        read_check("APPLY pending unchanged", 12'h010, 32'h1, 1'b0);
+        pulse_boundary();
+        wait_apply_done();
+        check("apply unchanged", apply_strobes, strobes_before + 2);
+        check("no profile load when unchanged", 32'(last_profile_load), 32'h0);
 
         // Core registers
         read_check("STICKY clear", 12'h100, 32'h0, 1'b0);

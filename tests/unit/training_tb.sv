@@ -42,6 +42,9 @@ module training_tb;
     int          references = 0;
     int          streamed_references = 0;
     int          sync_losses = 0;
+    int          shortest_loss = 1 << 30;
+    int          loss_start = 0;
+    int          cycle = 0;
     bit          check_output = 1'b0;
     bit          check_reference = 1'b1;
     bit          corrupt = 1'b0;
@@ -181,7 +184,33 @@ module training_tb;
     always @(negedge frame_sync) begin
         if (reset_n) begin
             sync_losses++;
+            loss_start = cycle;
         end
+    end
+
+    always @(posedge frame_sync) begin
+        if (reset_n && sync_losses > 0 && cycle - loss_start < shortest_loss) begin
+            shortest_loss = cycle - loss_start;
+        end
+    end
+
+    // The delay of a synced lane never changes while sync holds
+    always @(posedge clock) begin
+        logic [11:0] last_deskew;
+        logic [3:0]  last_lanes;
+        bit          last_sync;
+        cycle++;
+        if (reset_n && last_sync && frame_sync) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (last_lanes[lane] && deskew[3 * lane +: 3] != last_deskew[3 * lane +: 3]) begin
+                    $error("delay of synced lane %0d changed from %0d to %0d while sync held", lane, last_deskew[3 * lane +: 3], deskew[3 * lane +: 3]);
+                    errors++;
+                end
+            end
+        end
+        last_sync = reset_n && frame_sync;
+        last_lanes = dut.sync_lanes;
+        last_deskew = deskew;
     end
 
     task automatic host_access(input bit write, input logic [7:0] address, input logic [15:0] wdata,
@@ -335,21 +364,70 @@ module training_tb;
         expect_sync("lane 2 unlocked");
         repeat (3 * FRAME) @(posedge clock);
 
-        // A lane that locks after sync, two symbols late: sync is found again within two frames
-        // with its delay, and no range error is raised on the way
+        // A lane that locks after sync, two symbols late: sync is lost at the next frame and found
+        // again in the same preamble with its delay, and no range error is raised on the way
         restart(2, 0, 2, 2, 1'b0, 4'b1101);
         expect_sync("lane 1 not yet locked");
         repeat (2 * FRAME) @(posedge clock);
         deskew_errors = 0;
         sync_losses = 0;
+        shortest_loss = 1 << 30;
         check_output = 1'b0;
         locked = 4'b1111;
         repeat (3 * FRAME) @(posedge clock);
-        if (sync_losses != 1 || deskew_errors != 0) begin
-            $error("late lock: sync lost %0d times, %0d range errors", sync_losses, deskew_errors);
+        if (sync_losses != 1 || deskew_errors != 0 || shortest_loss > 16) begin
+            $error("late lock: sync lost %0d times for %0d cycles, %0d range errors", sync_losses, shortest_loss, deskew_errors);
             errors++;
         end
         expect_sync("lane 1 locked late");
+        repeat (2 * FRAME) @(posedge clock);
+
+        // A lane that locks after sync within the others' window joins with its own delay, and
+        // sync holds with the other delays unchanged
+        restart(2, 0, 2, 2, 1'b0, 4'b1011);
+        expect_sync("lane 2 not yet locked");
+        repeat (2 * FRAME) @(posedge clock);
+        deskew_errors = 0;
+        sync_losses = 0;
+        check_output = 1'b0;
+        locked = 4'b1111;
+        repeat (2 * FRAME) @(posedge clock);
+        if (sync_losses != 0 || deskew_errors != 0) begin
+            $error("join: sync lost %0d times, %0d range errors", sync_losses, deskew_errors);
+            errors++;
+        end
+        expect_sync("lane 2 joined");
+        repeat (2 * FRAME) @(posedge clock);
+
+        // A synced lane that loses lock leaves the sync and joins again when it locks
+        sync_losses = 0;
+        check_output = 1'b0;
+        locked = 4'b1110;
+        repeat (3 * FRAME) @(posedge clock);
+        locked = 4'b1111;
+        repeat (2 * FRAME) @(posedge clock);
+        if (sync_losses != 0 || deskew_errors != 0) begin
+            $error("lock loss: sync lost %0d times, %0d range errors", sync_losses, deskew_errors);
+            errors++;
+        end
+        expect_sync("lane 0 locked again");
+        repeat (2 * FRAME) @(posedge clock);
+
+        // A synced lane that slips by one symbol while it has no lock gets no reference until it
+        // joins again with its new delay, and sync holds
+        sync_losses = 0;
+        check_output = 1'b0;
+        locked = 4'b1110;
+        repeat (FRAME / 2) @(posedge clock);
+        skew[0] = 3;
+        repeat (FRAME) @(posedge clock);
+        locked = 4'b1111;
+        repeat (2 * FRAME) @(posedge clock);
+        if (sync_losses != 0 || deskew_errors != 0) begin
+            $error("slip: sync lost %0d times, %0d range errors", sync_losses, deskew_errors);
+            errors++;
+        end
+        expect_sync("lane 0 slipped");
         repeat (2 * FRAME) @(posedge clock);
 
         // A lane that locks while a window is open, after its own preamble has passed, is not
