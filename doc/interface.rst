@@ -125,7 +125,9 @@ Addr     Name        Kind  Reset    Fields
                                     [11:8] level step shift
 0x006    LOCK        S     note 2   [7:0] error limit in quarter LSB, [15:8] largest count of
                                     errors over the limit in a window of 256 symbols to gain
-                                    lock (a locked channel keeps lock up to twice this count)
+                                    lock (a locked channel keeps lock up to twice this count),
+                                    [23:16] smallest inner level word, in quarter LSB, above
+                                    which a channel can be locked
 0x010    APPLY       RW    0        write [0] = 1: request an apply. Read [0]: apply pending
 0x011    STATUS      RO    0        [3:0] dec_lock, [4] frame sync, [5] core ready,
                                     [6] apply pending, [11:8] FIFO overflow,

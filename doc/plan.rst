@@ -139,9 +139,13 @@ Lock detection counts, over windows of 256 lane-valid symbols, the symbols whose
 exceeds LOCK.limit. A channel becomes locked after two windows in a row with a count of at most
 LOCK.count, and a locked channel loses lock after one window with a count above twice LOCK.count.
 Lock is also cleared by a queue overflow and held clear while the channel's profile copy runs.
-A channel is never locked while its inner level word is not above LOCK.limit. A dark channel
-carries only noise, its level words shrink to the noise and its errors with them, so without
-this rule it would count as locked and hold up the release of vectors and frame sync.
+A channel is never locked while its inner level word is not above LOCK.floor. A dark channel
+carries only noise and uncancelled crosstalk, its level words shrink toward them and its errors
+with them, so without this rule it would count as locked and hold up the release of vectors and
+frame sync. The floor sits above LOCK.limit by the residual that a dark channel keeps (64 against
+56 quarter LSB), because on the way down the errors fall under the limit while the inner level is
+still just above it. It sits below the smallest inner level of a real signal in the model's runs
+(69 in the pre-cursor case).
 
 The two thresholds are needed because a vector cannot hold every crosstalk symbol that a channel
 sees. The cross taps reach the other channels' symbols in the same vector and the DFE their
@@ -281,6 +285,7 @@ LMS.dfe             12
 LMS.level           12
 LOCK.limit          56
 LOCK.count          16
+LOCK.floor          64
 FRAME.length        4096
 FRAME.preamble      64
 ==================  =======

@@ -296,7 +296,7 @@ class Equalizer:
                     hold = self.error_count[i] <= 2 * settings["lock_count"]
                     previous_good = self.good_window[i]
                     self.good_window[i] = 1 if good else 0
-                    visible = self.coefficient(i, self.taps + 8) > settings["lock_limit"]
+                    visible = self.coefficient(i, self.taps + 8) > settings["lock_floor"]
                     self.locked[i] = 1 if visible and ((good and previous_good) or (self.locked[i] and hold)) else 0
                     self.window_count[i] = 0
                     self.error_count[i] = 0
@@ -347,6 +347,7 @@ RECOMMENDED = {
     "level": 12,
     "lock_limit": 56,
     "lock_count": 16,
+    "lock_floor": 64,
     "adapt": 1,
 }
 

@@ -34,7 +34,7 @@ module cfg_bridge (
     input  logic [8:0]   shadow_preamble_length,
     input  logic [7:0]   shadow_loop,
     input  logic [11:0]  shadow_lms,
-    input  logic [15:0]  shadow_lock,
+    input  logic [23:0]  shadow_lock,
 
     // Applied settings
     input  logic         frame_boundary,
@@ -53,6 +53,7 @@ module cfg_bridge (
     output logic [3:0]   setting_level_step,
     output logic [7:0]   setting_lock_limit,
     output logic [7:0]   setting_lock_count,
+    output logic [7:0]   setting_lock_floor,
     output logic         apply_strobe,
     output logic [3:0]   profile_load,
 
@@ -476,6 +477,7 @@ module cfg_bridge (
             setting_level_step <= 4'd12;
             setting_lock_limit <= 8'd56;
             setting_lock_count <= 8'd16;
+            setting_lock_floor <= 8'd64;
         end else if (apply_now) begin
             setting_enable <= shadow_control[0];
             setting_adapt <= shadow_control[1];
@@ -492,6 +494,7 @@ module cfg_bridge (
             setting_level_step <= shadow_lms[11:8];
             setting_lock_limit <= shadow_lock[7:0];
             setting_lock_count <= shadow_lock[15:8];
+            setting_lock_floor <= shadow_lock[23:16];
         end
     end
 

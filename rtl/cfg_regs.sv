@@ -38,7 +38,7 @@ module cfg_regs #(
     output logic [8:0]  shadow_preamble_length,
     output logic [7:0]  shadow_loop,
     output logic [11:0] shadow_lms,
-    output logic [15:0] shadow_lock
+    output logic [23:0] shadow_lock
 );
 
     localparam logic [11:0] ADDRESS_ID      = 12'h000;
@@ -152,7 +152,7 @@ module cfg_regs #(
                 local_rdata[11:0] = shadow_lms;
             end
             ADDRESS_LOCK: begin
-                local_rdata[15:0] = shadow_lock;
+                local_rdata[23:0] = shadow_lock;
             end
             ADDRESS_APPLY: begin
                 local_rdata[0] = apply_pending;
@@ -224,7 +224,7 @@ module cfg_regs #(
             shadow_preamble_length <= 9'd64;
             shadow_loop <= {4'd12, 4'd4};
             shadow_lms <= {4'd12, 4'd12, 4'd12};
-            shadow_lock <= {8'd16, 8'd56};
+            shadow_lock <= {8'd64, 8'd16, 8'd56};
         end else if (shadow_write) begin
             case (stage_address)
                 ADDRESS_CONTROL: begin
@@ -244,7 +244,7 @@ module cfg_regs #(
                     shadow_lms <= stage_wdata[11:0];
                 end
                 ADDRESS_LOCK: begin
-                    shadow_lock <= stage_wdata[15:0];
+                    shadow_lock <= stage_wdata[23:0];
                 end
                 default: begin
                 end

@@ -13,6 +13,7 @@ module dfe_slicer #(
     input  logic                       setting_enable,
     input  logic [7:0]                 setting_lock_limit,
     input  logic [7:0]                 setting_lock_count,
+    input  logic [7:0]                 setting_lock_floor,
     input  logic                       equalized_valid,
     input  logic [47:0]                equalized,
     input  logic [3:0]                 equalized_lane_valid,
@@ -121,7 +122,7 @@ module dfe_slicer #(
                 reference_value[i][1] <= 11'(offset) - 11'(inner);
                 reference_value[i][2] <= 11'(offset) + 11'(inner);
                 reference_value[i][3] <= 11'(offset) + 11'(outer);
-                level_visible[i] <= (inner > $signed({2'b00, setting_lock_limit}));
+                level_visible[i] <= (inner > $signed({2'b00, setting_lock_floor}));
             end
         end
     end
@@ -346,7 +347,7 @@ module dfe_slicer #(
     // A locked channel keeps lock up to twice the count, because a channel at the edge of its vector
     // carries crosstalk that no tap reaches and sits near the count while its decisions are right.
     // A dark channel's levels shrink to its noise and its errors with them, so no channel is locked
-    // while its inner level is not above the error limit.
+    // while its inner level is not above the floor.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             logic       negative;

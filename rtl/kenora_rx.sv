@@ -107,6 +107,7 @@ module kenora_rx #(
     logic [3:0]  setting_level_step;
     logic [7:0]  setting_lock_limit;
     logic [7:0]  setting_lock_count;
+    logic [7:0]  setting_lock_floor;
     logic        apply_strobe;
     logic [3:0]  profile_load;
 
@@ -150,7 +151,7 @@ module kenora_rx #(
     logic [8:0]  shadow_preamble_length;
     logic [7:0]  shadow_loop;
     logic [11:0] shadow_lms;
-    logic [15:0] shadow_lock;
+    logic [23:0] shadow_lock;
 
     // Clock roots
     clock_mux u_core_clock_mux (
@@ -309,6 +310,7 @@ module kenora_rx #(
         .setting_enable      (setting_enable),
         .setting_lock_limit  (setting_lock_limit),
         .setting_lock_count  (setting_lock_count),
+        .setting_lock_floor  (setting_lock_floor),
         .equalized_valid     (equalized_valid),
         .equalized           (equalized),
         .equalized_lane_valid(equalized_lane_valid),
@@ -506,6 +508,7 @@ module kenora_rx #(
         .setting_level_step        (setting_level_step),
         .setting_lock_limit        (setting_lock_limit),
         .setting_lock_count        (setting_lock_count),
+        .setting_lock_floor        (setting_lock_floor),
         .apply_strobe              (apply_strobe),
         .profile_load              (profile_load),
         .host_write                (host_write),

@@ -329,7 +329,7 @@ module cfg_port_tb;
         read_check("FRAME", 12'h003, {7'd0, 9'd64, 16'd4096}, 1'b0);
         read_check("LOOP", 12'h004, {24'd0, 4'd12, 4'd4}, 1'b0);
         read_check("LMS", 12'h005, {20'd0, 4'd12, 4'd12, 4'd12}, 1'b0);
-        read_check("LOCK", 12'h006, {16'd0, 8'd16, 8'd56}, 1'b0);
+        read_check("LOCK", 12'h006, {8'd0, 8'd64, 8'd16, 8'd56}, 1'b0);
         read_check("unused", 12'h007, 32'h0, 1'b1);
         read_check("gap", 12'h200, 32'h0, 1'b1);
         read_check("gap high", 12'h9FF, 32'h0, 1'b1);

@@ -78,6 +78,7 @@ module dfe_slicer_tb #(
         .setting_enable      (setting_enable),
         .setting_lock_limit  (setting_lock_limit),
         .setting_lock_count  (setting_lock_count),
+        .setting_lock_floor  (setting_lock_limit),
         .equalized_valid     (equalized_valid),
         .equalized           (equalized),
         .equalized_lane_valid(equalized_lane_valid),
