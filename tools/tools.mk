@@ -1,0 +1,16 @@
+# Tools of the flow, read by the Makefile
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+VIEWER_EXE ?= openroad
+
+# Synthesis
+SYNTH_RUN = $(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth.tcl
+
+# Layout
+# The flow's make runs every stage with the layout tool in place of OpenROAD.
+export OPENROAD_EXE = $(PNR_EXE)
+export PNR_TOOL = laypnr
+PNR_RUN = $(PNR_EXE) -exit
+
+# The layout tool builds the SRAM clock pins' latencies as skew
+export CTS_SCHEDULE_ARGS = -latency_as_skew
