@@ -1,0 +1,25 @@
+# Pin sides
+# The ADC array lies west, the deframer and the host east, the test controller south. Edge stretches are in microns
+# along the die edge. East and west pins go on Metal3, south pins on Metal4.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
+set die_width [expr {[$die dx] / double($micron)}]
+set die_height [expr {[$die dy] / double($micron)}]
+
+proc port_names {patterns} {
+    lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]
+}
+
+# ADC interface in the middle third of the west edge
+set low [expr {round($die_height / 3.0)}]
+set high [expr {round(2.0 * $die_height / 3.0)}]
+set_io_pin_constraint -pin_names [port_names {adc_clk adc_rst_n adc_data*}] -region left:$low-$high
+
+# Decisions, register port, core clock and reset in the middle of the east edge
+set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n dec_* cfg_*}] -region right:$low-$high
+
+# Test ports in the middle of the south edge
+set low [expr {round($die_width / 3.0)}]
+set high [expr {round(2.0 * $die_width / 3.0)}]
+set_io_pin_constraint -pin_names [port_names {scan_clk scan_en test_mode scan_in* scan_out*}] -region bottom:$low-$high

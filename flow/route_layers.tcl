@@ -1,0 +1,2 @@
+# Signal layers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

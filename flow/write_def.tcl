@@ -1,0 +1,3 @@
+# Stage database as DEF
+read_db $::env(ODB_IN)
+write_def $::env(DEF_OUT)
