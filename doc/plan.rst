@@ -58,16 +58,30 @@ Timing recovery
 ---------------
 
 Each unit reads one FIFO word (two samples, one symbol period) per cycle and interpolates at the
-symbol instants that the NCO gives. The NCO holds the position of the next symbol in samples, and
-after each interpolant it advances by the nominal two samples less the loop filter output. A word
-can hold zero, one or two symbol instants. When it holds two, the unit keeps the word for one more
-cycle before popping the next.
+symbol instants that the NCO gives. The unit keeps the last five samples that it popped, and with
+the word at hand that makes a window of seven. The NCO holds the position of the next symbol
+instant in samples from the second of them, and after each interpolant it advances by the nominal
+two samples less the loop filter output. An instant below four samples is interpolated in that
+cycle, and the word at hand is popped, which takes two samples off the position. If the next
+instant would then lie below zero, the word is kept for one more cycle and gives a second
+interpolant. An instant at four samples or more needs the next word, so the word is popped without
+an interpolant.
+
+The position starts at two samples, in the middle of its range, and after a kept word or a word
+without an interpolant it is back near the middle. The instant must therefore drift by nearly a
+whole symbol before the next of these events, so in a locked loop they come only from the frequency
+offset, about once per 1,000 symbols at 1,000 ppm, and the number of cycles follows the number of
+symbols (125 MBd into 140 MHz). A window of one word would not do this. An instant that lies on the
+boundary between two ADC words would then cross it back and forth with the loop jitter, and each
+pair of words with two instants and with none would take three cycles, which is 93 million words a
+second against the 125 million that arrive, so the FIFO would overflow.
 
 The interpolator is a cubic Lagrange Farrow structure on four samples around the instant,
 evaluated by Horner's rule with one pipeline stage per multiply. The Farrow coefficients are kept
 at six times their value and the result is divided by six at the end (times 683/4096, rounded).
-The NCO position has 2 integer and 26 fraction bits, and the interpolation fraction is its top
-eight fraction bits, truncated.
+The NCO position has 3 integer and 26 fraction bits. Its integer part selects the four samples
+around the instant in the window, and the interpolation fraction is its top eight fraction bits,
+truncated.
 
 The frequency integrator counts in units of 2^-26 sample per symbol and is positive when the
 transmitter is fast, so one ppm is about 134 units. The phase error enters at 2^-10 sample, so a

@@ -83,6 +83,59 @@ def random_case(path, cycles, seed):
                                      outputs) + "\n")
 
 
+def boundary_case(path, cycles, seed, gain=0.25, jitter=0.005, limit=2):
+    """Symbol instants held on an ADC word boundary by a loop with jitter, FIFO arrivals at 125 MHz.
+
+    The slicer input is built so that the Mueller-Muller error of each symbol pulls its instant
+    toward the nearest even sample with the given gain, plus Gaussian jitter in samples. The case
+    fails when the FIFO backlog exceeds limit words, because the FIFO would then fill up.
+    """
+    generator = random.Random(seed)
+    data = channel.generate(cycles + 200, 0.0, 0.0, [0.0, 0.0, 0.0, 0.0], seed)
+    words = [int(word) for word in channel.fifo_words(data["samples"])[0]]
+    arrival = [int(k * receiver.ADC_PERIOD_NS / receiver.CORE_PERIOD_NS) + receiver.FIFO_LATENCY
+               for k in range(len(words))]
+    unit = receiver.TimingRecovery()
+    proportional, integral = 4, 12
+    error_scale = 1 << (receiver.FRACTION_BITS - receiver.ERROR_WEIGHT + proportional)
+    index = 0
+    arrived = 0
+    backlog = 0
+    returns = []
+    slicer = 0
+    with open(path, "w") as handle:
+        for cycle in range(cycles):
+            while arrival[arrived] <= cycle:
+                arrived += 1
+            fifo_empty = 1 if index == arrived else 0
+            backlog = max(backlog, arrived - index)
+            fifo_data = words[index] if not fifo_empty else 0
+
+            # feedback ten cycles after each interpolant, for the instant that it was taken at
+            feedback_valid = 0
+            if returns and returns[0][0] <= cycle:
+                _, instant = returns.pop(0)
+                late = instant - 2 * round(instant / 2)
+                error = gain * late + generator.gauss(0.0, jitter)
+                slicer = max(-2048, min(2047, slicer - int(round(error * error_scale / 3))))
+                feedback_valid = 1
+            if unit.decide(fifo_empty, 1)[0]:
+                returns.append((cycle + 10, unit.instant(index)))
+
+            outputs = (unit.symbol_valid, unit.symbol_sample, unit.integrator)
+            inputs = (fifo_data, fifo_empty, feedback_valid, slicer & 0xFFF, 3, 0, 0, 1)
+            pop = unit.clock(1, proportional, integral, fifo_data, fifo_empty, feedback_valid,
+                             slicer, 3, 0, 0, 1)
+            if pop:
+                index += 1
+            handle.write(timing_line(1, proportional, integral, inputs, 1 if pop else 0,
+                                     outputs) + "\n")
+    if backlog > limit:
+        raise SystemExit("%s: FIFO backlog reached %d words (limit %d), %d of %d words read"
+                         % (path, backlog, limit, index, arrived))
+    return backlog
+
+
 def align_line(enable, symbol_valid, symbol_sample, locked, outputs):
     vector_valid, vector_sample, lane_valid, overflow = outputs
     pack = lambda bits: sum(bit << c for c, bit in enumerate(bits))
@@ -131,6 +184,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     closed_loop_case(os.path.join(CASES, "timing_recovery_closed_loop.txt"), 7000, 1000.0, 2)
     random_case(os.path.join(CASES, "timing_recovery_random.txt"), 2000, 7)
+    boundary_case(os.path.join(CASES, "timing_recovery_boundary.txt"), 3000, 5)
     align_closed_case(os.path.join(CASES, "symbol_align_closed_loop.txt"), 7000, 2)
     align_random_case(os.path.join(CASES, "symbol_align_random.txt"), 2000, 11)
 

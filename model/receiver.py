@@ -37,8 +37,8 @@ class TimingRecovery:
         self.reset()
 
     def reset(self):
-        self.position = 0
-        self.history = [0, 0, 0]
+        self.position = 2 << FRACTION_BITS
+        self.history = [0, 0, 0, 0, 0]
         self.stage1 = (0, 0, 0, 0, 0, 0)
         self.stage2 = (0, 0, 0, 0, 0)
         self.stage3 = (0, 0, 0, 0)
@@ -57,7 +57,7 @@ class TimingRecovery:
     def decide(self, fifo_empty, enable):
         """Combinational NCO decision: (emit, hold, pop, difference)."""
         difference = self.position - self.correction
-        emit = (not fifo_empty) and enable and self.position < (2 << FRACTION_BITS)
+        emit = (not fifo_empty) and enable and self.position < (4 << FRACTION_BITS)
         hold = emit and difference < 0
         pop = (not fifo_empty) and not hold
         return emit, hold, pop, difference
@@ -85,7 +85,7 @@ class TimingRecovery:
         self.stage2 = (valid1, v2 + ((v3 * mu1) >> 8), v1, v0, mu1)
 
         # window and Farrow coefficients
-        start = (self.position >> FRACTION_BITS) & 1
+        start = (self.position >> FRACTION_BITS) & 3
         xm1, x0, x1, x2 = window_all[start:start + 4]
         mu = (self.position >> (FRACTION_BITS - 8)) & 0xFF
         self.stage1 = (1 if emit else 0,
@@ -130,8 +130,12 @@ class TimingRecovery:
             else:
                 self.position -= 2 << FRACTION_BITS
             if pop:
-                self.history = [self.history[2], low, high]
+                self.history = self.history[2:] + [low, high]
         return pop
+
+    def instant(self, index):
+        """Sample index of the next symbol instant while FIFO word index is at hand."""
+        return 2 * index - 4 + self.position / (1 << FRACTION_BITS)
 
 
 class SymbolAlign:
@@ -404,8 +408,7 @@ class Receiver:
             unit = recovery[c]
             emit, _, _, _ = unit.decide(fifo_empty, 1)
             if emit:
-                absolute = 2 * index - 2 + unit.position / (1 << FRACTION_BITS)
-                self.positions[c].append(absolute)
+                self.positions[c].append(unit.instant(index))
             inputs = (1, settings["proportional"], settings["integral"], fifo_data,
                       1 if fifo_empty else 0, feedback[c][0], feedback[c][1], feedback[c][2],
                       locked[c], peer_frequency if peer_valid else 0, 1 if peer_valid else 0)

@@ -1,11 +1,12 @@
 // Timing recovery of one channel
 //
-// An NCO holds the position of the next symbol instant relative to the FIFO word at hand, in
-// samples with 26 fraction bits, and steps by two samples less the loop correction after each
-// interpolant. A cubic Lagrange Farrow interpolator, evaluated by Horner's rule with one stage per
-// multiply, turns the four samples around each instant into one interpolant. The Mueller-Muller
-// error of the returned slicer input and decision drives a PI loop whose integrator is replaced by
-// the peer channel's while this channel is not locked and some other channel is.
+// An NCO holds the position of the next symbol instant in a window of the last five samples and
+// the FIFO word at hand, in samples with 26 fraction bits, and steps by two samples less the loop
+// correction after each interpolant. A cubic Lagrange Farrow interpolator, evaluated by Horner's
+// rule with one stage per multiply, turns the four samples around each instant into one
+// interpolant. The Mueller-Muller error of the returned slicer input and decision drives a PI loop
+// whose integrator is replaced by the peer channel's while this channel is not locked and some
+// other channel is.
 module timing_recovery (
     input  logic        clock,
     input  logic        reset_n,
@@ -28,7 +29,7 @@ module timing_recovery (
 );
 
     localparam int FRACTION = 26;
-    localparam logic [27:0] TWO_SAMPLES = 28'd2 << FRACTION;
+    localparam logic [28:0] TWO_SAMPLES = 29'd2 << FRACTION;
 
     // Clock gate
     logic enable_delayed;
@@ -56,31 +57,33 @@ module timing_recovery (
     assign clear = ~reset_n | ~setting_enable;
 
     // NCO decision
-    logic [27:0]        position;
+    // The window holds one word more than an instant needs, so the loop jitter of an instant on a
+    // word boundary neither holds a word nor passes one without an interpolant
+    logic [28:0]        position;
     logic signed [25:0] correction;
-    logic signed [28:0] difference;
+    logic signed [29:0] difference;
     logic               emit;
     logic               hold;
 
-    assign difference = $signed({1'b0, position}) - 29'(correction);
-    assign emit = ~fifo_empty & setting_enable & ~position[27];
-    assign hold = emit & difference[28];
+    assign difference = $signed({1'b0, position}) - 30'(correction);
+    assign emit = ~fifo_empty & setting_enable & ~position[28];
+    assign hold = emit & difference[29];
     assign fifo_pop = ~fifo_empty & ~hold;
 
     always_ff @(posedge gated_clock) begin
         if (clear) begin
-            position <= '0;
+            position <= TWO_SAMPLES;
         end else if (emit & hold) begin
-            position <= difference[27:0] + TWO_SAMPLES;
+            position <= difference[28:0] + TWO_SAMPLES;
         end else if (emit) begin
-            position <= difference[27:0];
+            position <= difference[28:0];
         end else if (!fifo_empty) begin
             position <= position - TWO_SAMPLES;
         end
     end
 
     // Sample history
-    logic signed [7:0] history [3];
+    logic signed [7:0] history [5];
     logic signed [7:0] sample_low;
     logic signed [7:0] sample_high;
 
@@ -92,10 +95,14 @@ module timing_recovery (
             history[0] <= '0;
             history[1] <= '0;
             history[2] <= '0;
+            history[3] <= '0;
+            history[4] <= '0;
         end else if (fifo_pop) begin
             history[0] <= history[2];
-            history[1] <= sample_low;
-            history[2] <= sample_high;
+            history[1] <= history[3];
+            history[2] <= history[4];
+            history[3] <= sample_low;
+            history[4] <= sample_high;
         end
     end
 
@@ -106,17 +113,32 @@ module timing_recovery (
     logic signed [7:0] point_after_next;
 
     always_comb begin
-        if (position[FRACTION]) begin
-            point_before = history[1];
-            point_at = history[2];
-            point_after = sample_low;
-            point_after_next = sample_high;
-        end else begin
-            point_before = history[0];
-            point_at = history[1];
-            point_after = history[2];
-            point_after_next = sample_low;
-        end
+        case (position[FRACTION+1:FRACTION])
+            2'd0: begin
+                point_before = history[0];
+                point_at = history[1];
+                point_after = history[2];
+                point_after_next = history[3];
+            end
+            2'd1: begin
+                point_before = history[1];
+                point_at = history[2];
+                point_after = history[3];
+                point_after_next = history[4];
+            end
+            2'd2: begin
+                point_before = history[2];
+                point_at = history[3];
+                point_after = history[4];
+                point_after_next = sample_low;
+            end
+            default: begin
+                point_before = history[3];
+                point_at = history[4];
+                point_after = sample_low;
+                point_after_next = sample_high;
+            end
+        endcase
     end
 
     // Farrow coefficients, scaled by six
