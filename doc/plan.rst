@@ -153,13 +153,14 @@ Lock detection counts, over windows of 256 lane-valid symbols, the symbols whose
 exceeds LOCK.limit. A channel becomes locked after two windows in a row with a count of at most
 LOCK.count, and a locked channel loses lock after one window with a count above twice LOCK.count.
 Lock is also cleared by a queue overflow and held clear while the channel's profile copy runs.
-A channel is never locked while its inner level word is not above LOCK.floor. A dark channel
-carries only noise and uncancelled crosstalk, its level words shrink toward them and its errors
-with them, so without this rule it would count as locked and hold up the release of vectors and
-frame sync. The floor sits above LOCK.limit by the residual that a dark channel keeps (64 against
-56 quarter LSB), because on the way down the errors fall under the limit while the inner level is
-still just above it. It sits below the smallest inner level of a real signal in the model's runs
-(69 in the pre-cursor case).
+A channel is never locked while its inner level word is not above LOCK.floor or is below a
+quarter of its outer level word, and lock falls in the cycle after either becomes true. A dark
+channel carries only noise and uncancelled crosstalk. Its inner level shrinks toward them and its
+errors with it, while its outer level stays where the profile put it, because outer decisions
+become rare. Without this rule it would count as locked and hold up the release of vectors and
+frame sync. The floor sits above LOCK.limit (64 against 56 quarter LSB) and below the smallest
+inner level of a real signal in the model's runs (69 in the pre-cursor case), and a real signal
+keeps its outer level near three times its inner level.
 
 The two thresholds are needed because a vector cannot hold every crosstalk symbol that a channel
 sees. The cross taps reach the other channels' symbols in the same vector and the DFE their

@@ -300,10 +300,14 @@ class Equalizer:
                     hold = self.error_count[i] <= 2 * settings["lock_count"]
                     previous_good = self.good_window[i]
                     self.good_window[i] = 1 if good else 0
-                    visible = self.coefficient(i, self.taps + 8) > settings["lock_floor"]
-                    self.locked[i] = 1 if visible and ((good and previous_good) or (self.locked[i] and hold)) else 0
+                    self.locked[i] = 1 if (good and previous_good) or (self.locked[i] and hold) else 0
                     self.window_count[i] = 0
                     self.error_count[i] = 0
+                # a dark lane: inner level at the floor or under a quarter of the outer level
+                inner = self.coefficient(i, self.taps + 8)
+                outer = self.coefficient(i, self.taps + 9)
+                if not (inner > settings["lock_floor"] and outer <= 4 * inner):
+                    self.locked[i] = 0
             for i in range(4):
                 if lanes[i]:
                     self.previous_level[i] = new_level[i]

@@ -122,7 +122,7 @@ module dfe_slicer #(
                 reference_value[i][1] <= 11'(offset) - 11'(inner);
                 reference_value[i][2] <= 11'(offset) + 11'(inner);
                 reference_value[i][3] <= 11'(offset) + 11'(outer);
-                level_visible[i] <= (inner > $signed({2'b00, setting_lock_floor}));
+                level_visible[i] <= (inner > $signed({2'b00, setting_lock_floor})) && (13'(outer) <= (13'(inner) <<< 2));
             end
         end
     end
@@ -346,8 +346,9 @@ module dfe_slicer #(
     // A negative error is compared through its ones' complement, so one 8-bit compare serves both signs.
     // A locked channel keeps lock up to twice the count, because a channel at the edge of its vector
     // carries crosstalk that no tap reaches and sits near the count while its decisions are right.
-    // A dark channel's levels shrink to its noise and its errors with them, so no channel is locked
-    // while its inner level is not above the floor.
+    // A dark channel's inner level shrinks to its noise and its errors with it, while its outer level
+    // stays where the profile put it, so no channel is locked while its inner level is not above the
+    // floor or is under a quarter of its outer level. Lock falls at once when that happens.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             logic       negative;
@@ -379,6 +380,9 @@ module dfe_slicer #(
                 end else begin
                     error_count[i] <= window_count[i];
                 end
+            end
+            if (reset_n && !level_visible[i]) begin
+                locked[i] <= 1'b0;
             end
         end
     end
