@@ -32,9 +32,16 @@ set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]
 # Functional ports
 # While the chains shift, the functional inputs reach only data pins that scan_en holds off, and the outputs follow
 # the chains. They keep a budget on scan_clk so that every port stays timed.
-set functional_inputs [get_ports {adc_data* adc_rst_n core_rst_n cfg_rst_n cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set functional_inputs [get_ports {adc_data* cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set functional_outputs [get_ports {dec_* cfg_ack cfg_err cfg_rdata*}]
 set_input_delay {*}$scan_outside -max 16.0 $functional_inputs
 set_input_delay {*}$scan_outside -min 0.0 $functional_inputs
 set_output_delay {*}$scan_outside -max 16.0 $functional_outputs
 set_output_delay {*}$scan_outside -min 0.0 $functional_outputs
+
+# Resets
+# The reset pins stay asynchronous in shift mode and enter the reset synchronizers, which are not on a chain.
+# As in functional mode their wire is bounded and hold has no meaning for an asynchronous source.
+set reset_inputs [get_ports {adc_rst_n core_rst_n cfg_rst_n}]
+set_max_delay 7.0 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -4,7 +4,8 @@ set insertion_limit 2.7
 set skew_limit 0.6
 set offset_limit 1.0
 set sram_window {-0.7 -0.4}
-set adc_target [dict create slow 2.0 fast 1.0]
+# ADC capture target from the specification (Timing budgets)
+set adc_target [dict create slow 3.4 fast 1.5]
 if {[info exists ::env(ADC_TARGET_SLOW)]} { dict set adc_target slow $::env(ADC_TARGET_SLOW) }
 if {[info exists ::env(ADC_TARGET_FAST)]} { dict set adc_target fast $::env(ADC_TARGET_FAST) }
 set corners {slow fast}
