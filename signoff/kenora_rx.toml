@@ -1,5 +1,5 @@
 # Kenora-RX sign-off configuration
-include = "signoff/kenora_rx.limits.toml"
+include = ["signoff/kenora_rx.limits.toml", "signoff/kenora_rx.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -48,6 +48,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# The IR feed points are generated from the final DEF; they must match the grid that was built.
+[[rebuilt]]
+committed = "signoff/kenora_rx.sources.toml"
+built = "$results/sources.toml"
 
 [decks]
 extra_rules = false

@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only
+the requirements and the plan. They worked concrete cases through it and reported the faults that
+they could show. The plan was then fixed. This table keeps each finding, its fix and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With an adapted pre-cursor direct tap, sign-sign LMS drives the equalized pre-cursor to zero
+       at any sampling phase and the DFE removes the post-cursor, so the Mueller-Muller error has
+       zero mean at every phase. The NCO phase walks until the tap clips.
+     - serious
+     - The first direct tap is the main cursor, fixed by the profile. The other direct taps are
+       post-cursor taps, and no adapted tap lies ahead of the main cursor.
+     - Reference model with a 0.15 pre-cursor. Bench run ``test=precursor``.
+   * - R2
+     - At FFE_DIRECT_TAPS = 5 the only free port-A slot is the one in which port B writes back
+       word 13, so a host read of that word reads and writes one address in one cycle, which the
+       macro does not define.
+     - serious
+     - Host accesses use idle port-A slots. A read of the word being written takes the write data,
+       and the wrapper asserts that the two ports never address one word in a cycle.
+     - Wrapper assertion in every run. Bench run ``test=registers`` reads every live word while
+       adapting.
+   * - R3
+     - With channel 1 two symbols late and coupled into channel 0, slipping channel 1 before the
+       FFE moves the interferer out of the cross tap's reach, and the cross tap adapts to zero.
+     - moderate
+     - The FFE and DFE work on vectors in arrival order. Lane skew is removed after the slicer,
+       and data-aided training uses each channel's own offset.
+     - Bench run ``test=skew``.
+   * - R4
+     - The capture and preamble row covers part of coefficient memory 0, and the staggered
+       coefficient memories cover part of each other's pins, so read flops cannot sit at those pins.
+     - moderate
+     - Every shelf macro is flush west. Coefficient memory 0 (MX) faces the capture row across one
+       cell channel, and coefficient memory 1 sits back to back with it, facing the middle band.
+     - Floorplan check in CI (strip in front of each pin edge free of macros and halos).
+   * - R5
+     - With 16 pages adapted in place, switching away from profile 3 and back returns the drifted
+       values, and only 15 loaded profiles survive.
+     - moderate
+     - 16 profiles of 15 words plus a live area of 16 words. A profile is copied into the live area
+       at a switch.
+     - Bench run ``test=registers`` (adapt on profile 3, switch away, read profile 3 back).
+   * - R6
+     - The ADC window was read as change times, so a capture at the next edge with a small tree
+       samples while the data changes.
+     - serious
+     - Capture on the rising edge with a deliberately late adc_clk. The limits hold the input
+       delay to -min at most 3.4 ns and -max at least 8.6 ns against the pin.
+     - Sign-off timing on adc_data at both corners, and the adc_clk insertion in the skew schedule.
+   * - R7
+     - SRAM input hold is not closed by the clock offset alone (1.04 ns of DIN hold against
+       0.29 to 0.34 ns of clock to Q).
+     - moderate
+     - Bit-mask pins tied high, delay cells budgeted on data and address pins, corrected clock-to-Q
+       figures.
+     - Sign-off hold at both corners, and the fast-corner hold buffer area script.
+   * - R8
+     - Bounding each crossing at the destination period gives 8.0 ns on the read pointer into
+       adc_clk, while it changes every 7.142 ns.
+     - moderate
+     - Every crossing is bounded at 7.0 ns in both directions.
+     - Sign-off sdc and constrained checks against max_delay_ns.
+   * - R9
+     - The locked cell ceiling of 62,000 is three times the plan once the sign-off margin of 1.5
+       is applied.
+     - moderate
+     - No change. The ceiling is twice the estimate, and the size is held by FFE_DIRECT_TAPS and
+       the area goal added at RTL freeze.
+     - Cell count of the first synthesis, in runs/.
+   * - R10
+     - The corridor beside the capture and preamble row is 337 um, under the plan's 400 um. Tie
+       cells and the scan_en tree were left out of the area.
+     - minor
+     - Corridor stated as at least 300 um, and tie cells and the scan_en tree counted at the first
+       synthesis.
+     - Floorplan check in CI, and global-route overflow at the first placement.
+   * - R11
+     - With channel 3 dark and the transmitter 300 ppm fast, the other three queues overflow in
+       about 0.2 ms and drop words while their lock stays 1.
+     - serious
+     - An unlocked channel follows a locked channel's frequency integrator, is left out of the
+       release condition and has its DFE terms zeroed. Queue overflow drops the oldest symbol,
+       sets a sticky bit and clears lock, and each ADC FIFO has a sticky overflow bit.
+     - Bench run ``test=dark`` (channel 3 noise, 1,000 ppm), which also forces an overflow.
+   * - R12
+     - An access in flight when the core resets can land after the reset or complete with stale
+       data, and a cfg reset can let a frame boundary copy a changing set.
+     - serious
+     - Four-phase handshakes that watch the other side's reset flag, cfg_err for accesses in
+       flight, shadow reset one cfg cycle after the apply is withdrawn, automatic apply after a
+       core reset.
+     - Bench run ``test=resets`` sweeping each reset across a bridge transfer and an apply.
+   * - R13
+     - A bank behind a closed clock gate sees no edge during reset, so the NCO stays unknown and
+       dec_valid goes X.
+     - serious
+     - Every clock gate is held open while its domain is in reset, with an assertion in the wrapper.
+     - Four-state reset simulation, and bench run ``test=resets`` (cfg reset alone, defaults read).

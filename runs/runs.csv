@@ -1,0 +1,8 @@
+run,date,commit,stage reached,wns_slow_ns,tns_slow_ns,worst_hold_ns,grt_overflow,router_drc,cell_area_um2,note
+r01,2026-12-22 22:36,50ce59e,synthesis,-1.20,,,,,778652,first full-size synthesis: 53810 cells (55490 with hierarchy kept)
+r02,2026-12-22 22:50,50ce59e,GDS,+0.504,0.00,+0.081,30,0,992132,first routed layout; timing sign-off only
+r03,2026-12-22 23:05,50ce59e,sign-off (whole run),+0.119,0.00,-2.467,30,0,983620,shift-mode hold on reset pins; scan port budgets missing; crossings unlisted
+r04,2026-12-22 23:40,f7368d3,global route (failed),+0.395,0.00,+0.100,17495,,,soft channel blockages removed and read-flop regions added; congestion at channel mouths
+r05,2026-12-22 23:42,f7368d3,global route (failed),+0.395,0.00,+0.100,17153,,,read-flop regions alone; same congestion; regions dropped
+r06,2026-12-22 23:44,f7368d3,sign-off (whole run),+0.395,0.00,-0.035,54,0,,read flops left to the placer; shift-mode hold on core_rst_n; gate-level bench starts from all ones
+r07,2026-12-22 23:47,063faea,sign-off (whole run),+0.501,0.00,+0.085,35,0,998902,after lock floor and ratio rule; shift-mode resets bounded; crossings listed
