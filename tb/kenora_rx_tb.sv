@@ -21,9 +21,11 @@ module kenora_rx_tb;
     localparam logic [11:0] CAPTURE_BASE = 12'hC00;
 
     localparam logic [31:0] FRAME_DEFAULT = 32'h0040_1000;
-    localparam logic [31:0] LOOP_DEFAULT = 32'h0000_00C6;
-    localparam logic [31:0] LMS_DEFAULT = 32'h0000_0988;
-    localparam logic [31:0] LOCK_DEFAULT = 32'h0000_0828;
+    localparam logic [31:0] LOOP_DEFAULT = 32'h0000_00C4;
+    localparam logic [31:0] LMS_DEFAULT = 32'h0000_0CCC;
+    localparam logic [31:0] LOCK_DEFAULT = 32'h0040_1038;
+    localparam int LOCK_FLOOR = 64;
+    localparam logic [31:0] RELOAD = 32'h0001_0000;
 
     localparam logic [31:0] ENABLE = 32'h1;
     localparam logic [31:0] ADAPT = 32'h2;
@@ -227,6 +229,10 @@ module kenora_rx_tb;
     longint     lock_drops [4];
     logic [3:0] previous_lock;
     int         core_low_edges;
+    longint     last_lock_vector;
+    real        last_drop_time [4];
+    longint     stretch_start [4];
+    longint     allowed_errors [4];
 
     function automatic logic [1:0] gray_to_level(logic [1:0] code);
         return {code[1], code[1] ^ code[0]};
@@ -277,6 +283,7 @@ module kenora_rx_tb;
         core_cycles = 0;
         previous_lock = 0;
         core_low_edges = 0;
+        last_lock_vector = 0;
         for (int lane = 0; lane < 4; lane++) begin
             armed[lane] = 0;
             arm_request[lane] = 0;
@@ -288,6 +295,8 @@ module kenora_rx_tb;
             recent_errors[lane] = '0;
             slip_reported[lane] = 0;
             lock_drops[lane] = 0;
+            stretch_start[lane] = 0;
+            allowed_errors[lane] = 0;
         end
     end
 
@@ -347,15 +356,29 @@ module kenora_rx_tb;
             end
         end
         for (int lane = 0; lane < 4; lane++) begin
-            if (previous_lock[lane] === 1'b1 && dec_lock[lane] === 1'b0)
+            if (previous_lock[lane] === 1'b1 && dec_lock[lane] === 1'b0) begin
                 lock_drops[lane]++;
+                last_drop_time[lane] = $realtime;
+            end
+            if (previous_lock[lane] !== 1'b1 && dec_lock[lane] === 1'b1)
+                last_lock_vector = vectors;
         end
         previous_lock = dec_lock;
     end
 
+    // At 0 ppm one symbol error per lane is allowed in every 30,000 symbols checked after a lock
+    function void close_stretch(int lane);
+        longint length;
+        length = checked[lane] - stretch_start[lane];
+        if (length > 0)
+            allowed_errors[lane] += (length + 29999) / 30000;
+        stretch_start[lane] = checked[lane];
+    endfunction
+
     task automatic arm(logic [3:0] mask);
         for (int lane = 0; lane < 4; lane++) begin
             if (mask[lane]) begin
+                close_stretch(lane);
                 armed[lane] = 0;
                 recent_errors[lane] = '0;
                 slip_reported[lane] = 0;
@@ -369,6 +392,7 @@ module kenora_rx_tb;
     task automatic disarm(logic [3:0] mask);
         for (int lane = 0; lane < 4; lane++) begin
             if (mask[lane]) begin
+                close_stretch(lane);
                 armed[lane] = 0;
                 arm_request[lane] = 0;
             end
@@ -439,6 +463,16 @@ module kenora_rx_tb;
     always @(negedge cfg_rst_n)
         cfg_fall_time = $realtime;
 
+    // Rising cfg_clk edges since cfg_rst_n last rose
+    int cfg_edges_since_reset = 1000;
+
+    always @(posedge cfg_rst_n)
+        cfg_edges_since_reset = 0;
+
+    always @(posedge cfg_clk)
+        if (cfg_rst_n === 1'b1 && cfg_edges_since_reset < 1000)
+            cfg_edges_since_reset++;
+
     always @(posedge cfg_clk) begin
         cfg_cycles++;
         if (!cfg_rst_n)
@@ -475,12 +509,10 @@ module kenora_rx_tb;
 
     // Access statistics
     int  last_cycles;
-    bit  relaxed_timing;
     int  bridge_accesses;
     int  longest_bridge;
 
     initial begin
-        relaxed_timing = 0;
         bridge_accesses = 0;
         longest_bridge = 0;
     end
@@ -500,6 +532,8 @@ module kenora_rx_tb;
     bit          host_error;
     bit          host_acked;
     real         host_start;
+    int          host_start_edges;
+    int          local_slowest;
 
     initial begin
         int cycles;
@@ -515,6 +549,7 @@ module kenora_rx_tb;
             outstanding = 1;
             cycles = 0;
             host_start = $realtime;
+            host_start_edges = cfg_edges_since_reset;
             host_acked = 0;
             host_rdata = '0;
             host_error = 0;
@@ -550,8 +585,13 @@ module kenora_rx_tb;
                         longest_bridge = cycles;
                     if (cycles > 24)
                         fail($sformatf("bridge answer for 0x%03h after %0d cycles", host_address, cycles));
-                end else if (!relaxed_timing && cycles != 2 && !(cfg_fall_time > host_start)) begin
-                    fail($sformatf("cfg_ack for 0x%03h after %0d cycles, not two", host_address, cycles));
+                end else if (!(cfg_fall_time > host_start)) begin
+                    // The port leaves reset two edges after cfg_rst_n rises, so a request raised in the
+                    // first cycle after the rise is answered two to four cycles later
+                    local_slowest = host_start_edges <= 1 ? 4 : (host_start_edges == 2 ? 3 : 2);
+                    if (cycles < 2 || cycles > local_slowest)
+                        fail($sformatf("cfg_ack for 0x%03h after %0d cycles, %0d edges after cfg_rst_n rose, expected 2 to %0d",
+                                       host_address, cycles, host_start_edges, local_slowest));
                 end
                 if (address_kind(host_address) == UNMAPPED_KIND && !host_error)
                     fail($sformatf("access to unmapped 0x%03h not refused", host_address));
@@ -606,8 +646,8 @@ module kenora_rx_tb;
         return COEFFICIENT_BASE + 12'(lane * 256 + word);
     endfunction
 
-    // The automatic apply after power-up copies profile 0 before the host has loaded it, and an
-    // unchanged selection is not copied again, so the bench runs on profile 1 and up.
+    // The automatic apply after power-up copies profile 0 before the host has loaded it, so the
+    // set-up writes PROFILE with reload set, which copies every lane's profile at the apply
     int active_profile = 1;
 
     // Reference profile with a tag in the accumulator's low bits, which the coefficient ignores
@@ -661,9 +701,15 @@ module kenora_rx_tb;
 
     task automatic apply_settings(logic [31:0] control, logic [31:0] profile, logic [31:0] frame);
         write_register(FRAME_ADDRESS, frame);
-        write_register(PROFILE_ADDRESS, profile);
+        write_register(PROFILE_ADDRESS, profile | RELOAD);
         write_register(CONTROL_ADDRESS, control);
         write_register(APPLY_ADDRESS, 32'h1);
+    endtask
+
+    // Later applies copy a profile only where the selection changes
+    task automatic clear_reload(logic [31:0] profile);
+        wait_apply_done(100.0);
+        write_register(PROFILE_ADDRESS, profile);
     endtask
 
     task automatic wait_lock(logic [3:0] mask, real start, string where);
@@ -738,9 +784,7 @@ module kenora_rx_tb;
         core_rst_n = 1;
         #(random_fraction() * 30.0);
         cfg_rst_n = 1;
-        relaxed_timing = 1;
         read_register(ID_ADDRESS, id);
-        relaxed_timing = 0;
         taps = int'(id[7:0]);
         if (id[31:8] !== 24'h4B5201 || taps < 2 || taps > 5) begin
             fail($sformatf("ID reads 0x%08h", id));
@@ -749,17 +793,29 @@ module kenora_rx_tb;
         wait_core_ready(20.0);
     endtask
 
-    // Profile 1 on every lane, the preamble, then enable and wait for lock
+    // One profile on every lane, the preamble, then enable and wait for lock
     task automatic bring_up(logic [31:0] control, int frame_length, int preamble_length, string where,
-                            output real enable_time, input logic [3:0] lock_mask = 4'hF);
+                            output real enable_time, input logic [3:0] lock_mask = 4'hF, input int profile = 1);
         channel.frame_length = frame_length;
         channel.preamble_length = preamble_length;
+        active_profile = profile;
         wait_apply_done(100.0);
-        load_profile(1);
+        load_profile(profile);
         load_preamble(preamble_length);
-        apply_settings(control, 32'h1111, {7'h0, 9'(preamble_length), 16'(frame_length)});
+        apply_settings(control, 32'h1111 * profile, {7'h0, 9'(preamble_length), 16'(frame_length)});
         enable_time = $realtime;
+        clear_reload(32'h1111 * profile);
         wait_lock(lock_mask, enable_time, where);
+    endtask
+
+    // A lane that locks after frame sync joins at the next frame in which its preamble is found
+    task automatic wait_joined(int frame_length, int preamble_length);
+        longint target;
+        for (int round = 0; round < 4; round++) begin
+            target = last_lock_vector + frame_length + preamble_length + 64;
+            if (vectors < target)
+                wait_vectors(target - vectors);
+        end
     endtask
 
     task automatic report_lanes(logic [3:0] mask, string where);
@@ -769,12 +825,14 @@ module kenora_rx_tb;
                                    where, lane, checked[lane], lane_errors[lane], lock_drops[lane]));
     endtask
 
-    // The specification promises no symbol error after lock at 0 ppm. Elsewhere it promises lock,
-    // so the bench allows rare decision errors there and fails on any lost symbol.
+    // The specification allows one symbol error per lane in 30,000 symbols after lock at 0 ppm.
+    // Elsewhere it promises lock, so the bench allows rare decision errors there. A lost or
+    // gained symbol fails everywhere, through the alignment check.
     task automatic judge_symbol_errors();
         real allowed;
         for (int lane = 0; lane < 4; lane++) begin
-            allowed = (ppm == 0.0) ? 0.0 : 1.0e-3 * real'(checked[lane]);
+            close_stretch(lane);
+            allowed = (ppm == 0.0) ? real'(allowed_errors[lane]) : 1.0e-3 * real'(checked[lane]);
             if (real'(lane_errors[lane]) > allowed)
                 fail($sformatf("lane %0d: %0d symbol errors in %0d checked symbols at %0.0f ppm, %0.0f allowed",
                                lane, lane_errors[lane], checked[lane], ppm, allowed));
@@ -869,6 +927,10 @@ module kenora_rx_tb;
                         fail($sformatf("%s: main cursor of lane %0d reads 0x%08h", where, lane, word));
                     if (value >= 500 || value <= -500)
                         fail($sformatf("%s: lane %0d live word %0d at %0d, at its range limit", where, lane, word_index, value));
+
+                    // Bound of the pre-cursor case on the adapted FFE and DFE words
+                    if (channel.precursor != 0.0 && word_index >= 1 && word_index <= taps + 6 && (value > 127 || value < -128))
+                        fail($sformatf("%s: lane %0d live word %0d at %0d, outside -128 to +127", where, lane, word_index, value));
                     if (word[31:24] !== 8'h0)
                         fail($sformatf("%s: lane %0d live word %0d reads 0x%08h", where, lane, word_index, word));
                 end
@@ -888,12 +950,16 @@ module kenora_rx_tb;
 
     task automatic run_workload();
         real enable_time;
+        int workload_profile;
         longint drops [4];
         set_channel(0.0, 0.0);
         power_on();
-        bring_up(ENABLE | ADAPT | TRAIN, 1024, 64, "workload", enable_time);
+        if (!$value$plusargs("profile=%d", workload_profile))
+            workload_profile = 0;
+        bring_up(ENABLE | ADAPT | TRAIN, 1024, 64, "workload", enable_time, 4'hF, workload_profile);
         drops = lock_drops;
         wait_frame_sync(60.0, "workload");
+        wait_joined(1024, 64);
         arm(4'hF);
         wait_armed(4'hF, 20.0);
         check_aligned(4'hF, "workload");
@@ -913,6 +979,7 @@ module kenora_rx_tb;
         bring_up(ENABLE | ADAPT | TRAIN, 1024, 64, $sformatf("offset %0.0f ppm", ppm), enable_time);
         drops = lock_drops;
         wait_frame_sync(60.0, "offset");
+        wait_joined(1024, 64);
         arm(4'hF);
         wait_armed(4'hF, 20.0);
         measure_rate(3000, ppm, $sformatf("offset %0.0f ppm", ppm));
@@ -933,6 +1000,7 @@ module kenora_rx_tb;
         bring_up(ENABLE | ADAPT | TRAIN, 1024, 64, "pre-cursor 0.15", enable_time);
         drops = lock_drops;
         wait_frame_sync(60.0, "pre-cursor");
+        wait_joined(1024, 64);
         arm(4'hF);
         wait_armed(4'hF, 20.0);
         watch_loops(4'hF, 2, "pre-cursor 0.15");
@@ -957,12 +1025,62 @@ module kenora_rx_tb;
         bring_up(ENABLE | ADAPT | TRAIN, 1024, 64, "dark lane 3", enable_time, 4'h7);
         drops = lock_drops;
         wait_frame_sync(60.0, "dark lane 3");
+        wait_joined(1024, 64);
         arm(4'h7);
         wait_armed(4'h7, 20.0);
         check_aligned(4'h7, "dark lane 3");
-        measure_rate(6000, ppm, "dark lane 3");
+
+        // The inner level of a dark lane shrinks toward its noise and crosstalk, and a lane whose
+        // inner level is not above LOCK.floor is never locked
+        begin
+            longint dark_locked;
+            bit measuring;
+            bit dark_low_seen;
+            logic [31:0] outer_word;
+            dark_locked = 0;
+            measuring = 1;
+            fork
+                begin
+                    measure_rate(6000, ppm, "dark lane 3");
+                    measuring = 0;
+                end
+                while (measuring) begin
+                    @(posedge core_clk);
+                    if (dec_lock[3] !== 1'b0)
+                        dark_locked++;
+                    if (dec_lock[3] !== 1'b1)
+                        dark_low_seen = 1;
+                end
+                begin
+                    for (int round = 0; round < 16 && measuring; round++) begin
+                        repeat (50) @(negedge cfg_clk);
+
+                        // The level may cross the floor during the read, so only a lock that held
+                        // from the request to the answer is judged
+                        dark_low_seen = 0;
+                        read_register(coefficient_address(3, 240 + taps + 9), outer_word);
+                        read_register(coefficient_address(3, 240 + taps + 8), value);
+                        if ((coefficient(value) <= LOCK_FLOOR || 4 * coefficient(value) < coefficient(outer_word)) && !dark_low_seen)
+                            fail($sformatf("dark lane 3 locked throughout reads of its levels at %0d and %0d",
+                                           coefficient(value), coefficient(outer_word)));
+                        if (round == 0)
+                            remember($sformatf("dark lane 3: inner level at %0d", coefficient(value)));
+                    end
+                end
+            join
+            remember($sformatf("dark lane 3: dec_lock high on %0d core cycles while the others ran", dark_locked));
+        end
         check_aligned(4'h7, "dark lane 3 end");
         remember($sformatf("dark lane 3: dec_lock[3] %b, lock drops %0d", dec_lock[3], lock_drops[3]));
+        begin
+            string words;
+            words = "";
+            for (int word = 0; word < taps + 10; word++) begin
+                read_register(coefficient_address(3, 240 + word), value);
+                words = {words, $sformatf(" %0d", coefficient(value))};
+            end
+            remember($sformatf("dark lane 3: live words%s", words));
+        end
         if (lock_drops[0] != drops[0] || lock_drops[1] != drops[1] || lock_drops[2] != drops[2])
             fail("dark lane 3: lanes 0 to 2 lost lock");
         read_register(STICKY_ADDRESS, value);
@@ -982,6 +1100,7 @@ module kenora_rx_tb;
         power_on();
         bring_up(ENABLE | ADAPT | TRAIN, 1024, 64, "overflow", enable_time);
         wait_frame_sync(60.0, "overflow");
+        wait_joined(1024, 64);
         arm(4'hF);
         wait_armed(4'hF, 20.0);
         wait_vectors(2000);
@@ -1042,9 +1161,12 @@ module kenora_rx_tb;
         for (int lane = 0; lane < 4; lane++)
             channel.phase[lane] = base + 0.05 * lane;
         channel.skew[1] = 2;
+        remember($sformatf("skew: sampling phases %0.3f %0.3f %0.3f %0.3f symbol", channel.phase[0], channel.phase[1],
+                           channel.phase[2], channel.phase[3]));
         power_on();
         bring_up(ENABLE | ADAPT, 512, 64, "skew", enable_time);
         wait_frame_sync(60.0, "skew");
+        wait_joined(512, 64);
         read_register(DESKEW_ADDRESS, value);
         if (value[12] !== 1'b1 || value[2:0] != 3'd2 || value[5:3] != 3'd0 || value[8:6] != 3'd2 || value[11:9] != 3'd2)
             fail($sformatf("DESKEW reads 0x%04h, expected delays 2, 0, 2, 2 with frame sync", value));
@@ -1074,6 +1196,101 @@ module kenora_rx_tb;
             fail($sformatf("skew: cross tap from lane 0 into lane 1 at %0d, expected near -26", coefficient(value)));
         check_clean_status(4'hF, 32'h1FF, "skew");
         report_lanes(4'hF, "skew");
+        check_missed_preambles();
+    endtask
+
+    // Lane 2 sends an inverted preamble in some frames. Sync holds through one missed preamble, is
+    // dropped after two, and a search in which locked lane 2 does not match sets the range error.
+    // Sync is read every 20 cfg_clk cycles, well inside a frame of 512 vectors.
+    task automatic corrupt_preambles(int frames, int frame_length, output bit sync_dropped);
+        longint first;
+        longint last;
+        logic [31:0] status;
+        first = (channel.generated[2] / frame_length + 2) * frame_length;
+        last = first + frames * frame_length;
+        channel.corrupt_from[2] = first;
+        channel.corrupt_to[2] = last;
+        sync_dropped = 0;
+        while (channel.generated[2] < last + 2 * frame_length) begin
+            repeat (20) @(negedge cfg_clk);
+            read_register(STATUS_ADDRESS, status);
+            if (!status[4])
+                sync_dropped = 1;
+        end
+    endtask
+
+    task automatic check_missed_preambles();
+        logic [31:0] value;
+        logic [31:0] status;
+        bit dropped;
+        write_register(CONTROL_ADDRESS, ENABLE | ADAPT);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        disarm(4'hF);
+
+        corrupt_preambles(1, 512, dropped);
+        if (dropped)
+            fail("frame sync dropped after one missed preamble of lane 2");
+        read_register(STICKY_ADDRESS, value);
+        if (value[8])
+            fail($sformatf("STICKY 0x%03h after one missed preamble of lane 2", value));
+
+        corrupt_preambles(2, 512, dropped);
+        if (!dropped)
+            fail("frame sync kept through two missed preambles of lane 2");
+        wait_frame_sync(60.0, "two missed preambles");
+        write_register(STICKY_ADDRESS, 32'h100);
+
+        corrupt_preambles(3, 512, dropped);
+        if (!dropped)
+            fail("frame sync kept through three missed preambles of lane 2");
+        read_register(STICKY_ADDRESS, value);
+        read_register(STATUS_ADDRESS, status);
+        if (!value[8])
+            fail($sformatf("STICKY 0x%03h after lane 2 missed its preamble in a search", value));
+        if (status[16] !== value[8])
+            fail($sformatf("STATUS 0x%08h with STICKY 0x%03h", status, value));
+        write_register(STICKY_ADDRESS, 32'h100);
+        wait_frame_sync(60.0, "missed preambles");
+        wait_joined(512, 64);
+        read_register(DESKEW_ADDRESS, value);
+        if (value[12:0] !== 13'h1482)
+            fail($sformatf("DESKEW reads 0x%04h after the search, expected delays 2, 0, 2, 2 with frame sync", value));
+        arm(4'hF);
+        wait_armed(4'hF, 20.0);
+        check_aligned(4'hF, "after the missed preambles");
+        remember("skew: sync held through one missed preamble, dropped after two, range error in the search, found again");
+
+        // A new preamble takes effect at the next apply, which reloads the training registers
+        disarm(4'hF);
+        while (channel.generated[0] % 512 < 128 || channel.generated[0] % 512 > 256)
+            @(posedge core_clk);
+        load_preamble(64);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        wait_frame_sync(60.0, "new preamble");
+        begin
+            longint final_symbol;
+            bit dropped;
+            dropped = 0;
+            final_symbol = channel.generated[0] + 4 * 512;
+            while (channel.generated[0] < final_symbol) begin
+                repeat (20) @(negedge cfg_clk);
+                read_register(STATUS_ADDRESS, status);
+                if (!status[4])
+                    dropped = 1;
+            end
+            if (dropped)
+                fail("frame sync dropped again after a new preamble and an apply");
+        end
+        wait_joined(512, 64);
+        read_register(DESKEW_ADDRESS, value);
+        if (value[12:0] !== 13'h1482)
+            fail($sformatf("DESKEW reads 0x%04h with the new preamble, expected delays 2, 0, 2, 2 with frame sync", value));
+        arm(4'hF);
+        wait_armed(4'hF, 20.0);
+        check_aligned(4'hF, "with the new preamble");
+        remember("skew: a new preamble found after its apply");
     endtask
 
     task automatic run_registers();
@@ -1113,9 +1330,15 @@ module kenora_rx_tb;
         expect_register(APPLY_ADDRESS, 32'h0);
 
         // Unmapped addresses and read-only registers
-        for (int index = 0; index < 11; index++) begin
+        for (int index = 0; index < 17; index++) begin
             logic [11:0] address;
             case (index)
+                11: address = 12'h10C;
+                12: address = 12'h10F;
+                13: address = 12'h114;
+                14: address = 12'h124;
+                15: address = 12'h144;
+                16: address = 12'h184;
                 0: address = 12'h007;
                 1: address = 12'h00F;
                 2: address = 12'h012;
@@ -1149,7 +1372,7 @@ module kenora_rx_tb;
         write_register(CONTROL_ADDRESS, 32'hFFFF_FFFF);
         expect_register(CONTROL_ADDRESS, 32'h1F);
         write_register(PROFILE_ADDRESS, 32'hFFFF_FFFF);
-        expect_register(PROFILE_ADDRESS, 32'h0000_FFFF);
+        expect_register(PROFILE_ADDRESS, 32'h0001_FFFF);
         write_register(FRAME_ADDRESS, 32'hFFFF_FFFF);
         expect_register(FRAME_ADDRESS, 32'h01FF_FFFF);
         write_register(LOOP_ADDRESS, 32'hFFFF_FFFF);
@@ -1157,7 +1380,7 @@ module kenora_rx_tb;
         write_register(LMS_ADDRESS, 32'hFFFF_FFFF);
         expect_register(LMS_ADDRESS, 32'h0000_0FFF);
         write_register(LOCK_ADDRESS, 32'hFFFF_FFFF);
-        expect_register(LOCK_ADDRESS, 32'h0000_FFFF);
+        expect_register(LOCK_ADDRESS, 32'h00FF_FFFF);
         write_register(CONTROL_ADDRESS, 32'h0);
         write_register(PROFILE_ADDRESS, 32'h0);
         write_register(FRAME_ADDRESS, FRAME_DEFAULT);
@@ -1207,6 +1430,66 @@ module kenora_rx_tb;
         end
         write_register(coefficient_address(2, 250), 32'h0012_3456);
         expect_register(coefficient_address(2, 250), 32'h0012_3456);
+
+        // Bridge accesses back to back with cfg_req held: a write, a read of the same word, a read of
+        // another memory and a refused write. The next request is set up in the cycle of cfg_ack.
+        begin
+            logic [11:0] held_address [4];
+            bit          held_write [4];
+            logic [31:0] held_data [4];
+            logic [31:0] expected [4];
+            bit          expected_error [4];
+            held_address[0] = coefficient_address(1, 239);
+            held_address[1] = coefficient_address(1, 239);
+            held_address[2] = PREAMBLE_BASE + 12'h011;
+            held_address[3] = CAPTURE_BASE + 12'h004;
+            held_write[0] = 1;
+            held_write[1] = 0;
+            held_write[2] = 0;
+            held_write[3] = 1;
+            held_data[0] = 32'h3C3C_5A5A;
+            held_data[1] = 32'h0;
+            held_data[2] = 32'h0;
+            held_data[3] = 32'h1;
+            expected[0] = 32'h0;
+            expected[1] = 32'h3C3C_5A5A;
+            expected[2] = 32'h0000_C3A5;
+            expected[3] = 32'h0;
+            expected_error[0] = 0;
+            expected_error[1] = 0;
+            expected_error[2] = 0;
+            expected_error[3] = 1;
+            write_register(PREAMBLE_BASE + 12'h011, 32'h0000_C3A5);
+            @(negedge cfg_clk);
+            cfg_req = 1;
+            cfg_write = held_write[0];
+            cfg_addr = held_address[0];
+            cfg_wdata = held_data[0];
+            outstanding = 1;
+            for (int index = 0; index < 4; index++) begin
+                cycles = 0;
+                do begin
+                    @(negedge cfg_clk);
+                    cycles++;
+                end while (cfg_ack !== 1'b1 && cycles < 30);
+                if (cfg_ack !== 1'b1 || cycles > 24 || cfg_err !== expected_error[index] || cfg_rdata !== expected[index])
+                    fail($sformatf("held cfg_req, access %0d to 0x%03h: cfg_ack %b after %0d cycles, cfg_err %b, cfg_rdata 0x%08h, expected 0x%08h",
+                                   index, held_address[index], cfg_ack, cycles, cfg_err, cfg_rdata, expected[index]));
+                if (index < 3) begin
+                    cfg_write = held_write[index + 1];
+                    cfg_addr = held_address[index + 1];
+                    cfg_wdata = held_data[index + 1];
+                end else begin
+                    cfg_req = 0;
+                end
+                @(posedge cfg_clk);
+                #1;
+                if (cfg_req)
+                    outstanding = 1;
+            end
+            cfg_req = 0;
+            cfg_write = 0;
+        end
         write_register(PREAMBLE_BASE + 12'h0FF, 32'hFFFF_FFFF);
         write_register(PREAMBLE_BASE + 12'h011, 32'h1234_C3A5);
         expect_register(PREAMBLE_BASE + 12'h0FF, 32'h0000_FFFF);
@@ -1218,9 +1501,24 @@ module kenora_rx_tb;
         if (value[31:16] !== 16'h0)
             fail($sformatf("upper half of a capture entry reads 0x%08h", value));
 
-        // Refusals while an apply is pending
+        // With the receiver disabled there are no frame boundaries, so an apply takes effect as soon
+        // as the core sees it. The bound is far below the 33 us of a frame of 4096 vectors.
         write_register(FRAME_ADDRESS, FRAME_DEFAULT);
         write_register(CONTROL_ADDRESS, ENABLE);
+        write_register(APPLY_ADDRESS, 32'h1);
+        begin
+            real start;
+            start = $realtime;
+            do begin
+                read_register(APPLY_ADDRESS, value);
+            end while (value[0] && $realtime - start < 4000.0);
+            if (value[0])
+                fail("apply with CONTROL.enable applied as 0 still pending after 4 us");
+            remember($sformatf("registers: apply while disabled done within %0.0f ns", $realtime - start));
+        end
+        expect_register(STATUS_ADDRESS, 32'h0, 32'h40);
+
+        // Refusals while an apply waits for a frame boundary
         refused_checked = 0;
         for (int attempt = 0; attempt < 4 && !refused_checked; attempt++) begin
             write_register(APPLY_ADDRESS, 32'h1, attempt > 0);
@@ -1276,7 +1574,22 @@ module kenora_rx_tb;
         join
         write_register(STICKY_ADDRESS, 32'hF);
         expect_register(STICKY_ADDRESS, 32'h000, 32'h1FF);
-        remember("registers: FIFO overflow bits set by a fast ADC clock and cleared by W1C");
+
+        // An adc reset after overflows leaves the cleared bits clear, for bursts of several lengths
+        for (int burst = 0; burst < 4; burst++) begin
+            adc_period = 5.0;
+            repeat (40 + 7 * burst) @(posedge adc_clk);
+            adc_period = 8.0;
+            repeat (100) @(posedge adc_clk);
+            expect_register(STICKY_ADDRESS, 32'h00F, 32'h00F);
+            write_register(STICKY_ADDRESS, 32'hF);
+            expect_register(STICKY_ADDRESS, 32'h000, 32'h1FF);
+            #(random_fraction() * 8.0);
+            pulse_reset(2, RESET_LENGTH);
+            repeat (200) @(posedge adc_clk);
+            expect_register(STICKY_ADDRESS, 32'h000, 32'h1FF);
+        end
+        remember("registers: FIFO overflow bits set by a fast ADC clock, cleared by W1C and clear after adc resets");
     endtask
 
     // Host access to live words, capture ring and profiles while adapting
@@ -1304,9 +1617,14 @@ module kenora_rx_tb;
         load_preamble(64);
         apply_settings(ENABLE | ADAPT, 32'h3333, {7'h0, 9'd64, 16'd1024});
         enable_time = $realtime;
+        clear_reload(32'h3333);
         wait_lock(4'hF, enable_time, "host, profile 3");
 
-        // Review finding R2: every live word read while the engine writes them back
+        // Review finding R2: every live word read while the engine writes them back. Small steps
+        // make the bound on each word's change between two reads tight.
+        write_register(LMS_ADDRESS, 32'h444);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
         read_register(LMS_ADDRESS, value);
         largest_step = value[3:0];
         if (value[7:4] > largest_step)
@@ -1347,6 +1665,7 @@ module kenora_rx_tb;
         write_register(coefficient_address(3, 240 + taps + 2), 32'h0, 1);
         expect_register(coefficient_address(1, 240), profile_word(0, 3));
         remember("host: every live word read twice on every lane while adapting, live writes refused");
+        write_register(LMS_ADDRESS, LMS_DEFAULT);
 
         // Capture ring, once
         write_register(CONTROL_ADDRESS, ENABLE | ADAPT | CAPTURE | CAPTURE_ONCE);
@@ -1387,12 +1706,25 @@ module kenora_rx_tb;
         write_register(APPLY_ADDRESS, 32'h1);
         wait_apply_done(30.0);
         read_register(CAPTURE_STATUS_ADDRESS, value);
+        read_vectors = vectors;
+        if (value[8:0] > 9'd128 || value[10])
+            fail($sformatf("CAPTURE_STATUS 0x%03h right after an apply with capture, expected a restart at entry 0", value));
         wait_vectors(600);
         read_register(CAPTURE_STATUS_ADDRESS, entry_low);
         if (!entry_low[9] || entry_low[10])
             fail($sformatf("CAPTURE_STATUS 0x%03h after 600 vectors of running capture", entry_low));
-        if (value[8:0] == entry_low[8:0])
-            fail("capture ring does not advance");
+
+        // One entry per valid vector, within the few cycles that each read takes to sample
+        begin
+            int advance;
+            advance = int'(entry_low[8:0] - value[8:0]) - int'((vectors - read_vectors) % 512);
+            if (advance > 256)
+                advance -= 512;
+            if (advance < -256)
+                advance += 512;
+            if (advance > 16 || advance < -16)
+                fail($sformatf("capture ring moved from entry %0d to %0d in %0d vectors", value[8:0], entry_low[8:0], vectors - read_vectors));
+        end
         write_register(CAPTURE_BASE + 12'h010, 32'h0, 1);
 
         // Review finding R5: switching away from an adapted profile leaves it as loaded
@@ -1416,6 +1748,269 @@ module kenora_rx_tb;
         end
         wait_lock(4'hF, enable_time, "host, profile 5");
         remember("host: profile 3 reads back as loaded after adapting on it and switching to profile 5");
+
+        // While reload stays set every apply copies all four profiles, and once cleared none
+        begin
+            longint drops [4];
+            logic [31:0] ones;
+            logic [31:0] zeros;
+            drops = lock_drops;
+            write_register(PROFILE_ADDRESS, RELOAD | 32'h5555);
+            write_register(APPLY_ADDRESS, 32'h1);
+            burst_status(100, ones, zeros);
+            if (ones[20:17] != 4'hF || ones[6] !== 1'b1 || zeros[6] !== 1'b1)
+                fail($sformatf("STATUS bits seen set 0x%08h, seen clear 0x%08h, through an apply with PROFILE.reload", ones, zeros));
+            wait_apply_done(30.0);
+            repeat (4) @(negedge cfg_clk);
+            for (int lane = 0; lane < 4; lane++)
+                if (lock_drops[lane] == drops[lane])
+                    fail($sformatf("lane %0d kept dec_lock through an apply with PROFILE.reload set", lane));
+            wait_lock(4'hF, $realtime, "host, reload of profile 5");
+            drops = lock_drops;
+            write_register(APPLY_ADDRESS, 32'h1);
+            wait_apply_done(30.0);
+            repeat (4) @(negedge cfg_clk);
+            for (int lane = 0; lane < 4; lane++)
+                if (lock_drops[lane] == drops[lane])
+                    fail($sformatf("lane %0d kept dec_lock through a second apply with PROFILE.reload set", lane));
+            expect_register(PROFILE_ADDRESS, RELOAD | 32'h5555);
+            clear_reload(32'h5555);
+            wait_lock(4'hF, $realtime, "host, after the reloads");
+        end
+        check_lock_rule();
+    endtask
+
+    // STATUS read back to back with cfg_req held, so a bit that is set for a few cycles is seen.
+    // Gives the bits seen set and the bits seen clear in any read.
+    task automatic burst_status(int reads, output logic [31:0] ones, output logic [31:0] zeros);
+        ones = '0;
+        zeros = '0;
+        @(negedge cfg_clk);
+        cfg_req = 1;
+        cfg_write = 0;
+        cfg_addr = STATUS_ADDRESS;
+        outstanding = 1;
+        for (int read = 0; read < reads; read++) begin
+            int cycles;
+            cycles = 0;
+            do begin
+                @(negedge cfg_clk);
+                cycles++;
+            end while (cfg_ack !== 1'b1 && cycles < 10);
+            if (cfg_ack !== 1'b1) begin
+                fail("held STATUS reads: no cfg_ack");
+                break;
+            end
+            ones |= cfg_rdata;
+            zeros |= ~cfg_rdata;
+            if (read == reads - 1)
+                cfg_req = 0;
+            @(posedge cfg_clk);
+            #1;
+            if (cfg_req)
+                outstanding = 1;
+        end
+        cfg_req = 0;
+    endtask
+
+    task automatic apply_lock(logic [31:0] setting);
+        write_register(LOCK_ADDRESS, setting);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+    endtask
+
+    // Vectors until every lane in the mask shows the wanted lock state, or the limit
+    task automatic vectors_to_lock(logic [3:0] mask, bit locked, longint limit, output longint count);
+        longint start;
+        start = vectors;
+        while (((dec_lock & mask) != (locked ? mask : 4'h0)) && vectors - start <= limit)
+            @(posedge core_clk);
+        count = vectors - start;
+    endtask
+
+    // A count between LOCK.count and twice LOCK.count keeps lock but does not gain it. With a limit
+    // of 7 about half of the errors count, so lowering LOCK.count until a lane drops lock finds
+    // twice the count near that lane's errors per window. Slightly above that count, a lane that
+    // dropped must stay unlocked.
+    task automatic check_lock_hysteresis();
+        longint drops [4];
+        logic [3:0] dropped;
+        int count;
+        bit locked_seen;
+
+        dropped = 4'h0;
+        for (count = 104; count >= 4 && dropped == 4'h0; count -= 4) begin
+            drops = lock_drops;
+            apply_lock({8'h0, 8'd64, 8'(count), 8'd7});
+            wait_vectors(2000);
+            for (int lane = 0; lane < 4; lane++)
+                if (lock_drops[lane] != drops[lane] || dec_lock[lane] !== 1'b1)
+                    dropped[lane] = 1'b1;
+        end
+        count += 4;
+        if (dropped == 4'h0) begin
+            fail("no lane dropped lock with LOCK.limit 7 and LOCK.count 4");
+            return;
+        end
+        remember($sformatf("lock hysteresis: lanes %b dropped lock at LOCK.limit 7 and LOCK.count %0d", dropped, count));
+        if (count < 24) begin
+            remember("lock hysteresis: too few errors over the limit, not judged");
+        end else begin
+            apply_lock({8'h0, 8'd64, 8'(count + 12), 8'd7});
+            locked_seen = 0;
+            repeat (3000) begin
+                @(posedge core_clk);
+                if ((dec_lock & dropped) != 4'h0)
+                    locked_seen = 1;
+            end
+            if (locked_seen)
+                fail($sformatf("lanes of %b dropped lock at LOCK.count %0d and gained it again at LOCK.count %0d",
+                               dropped, count, count + 12));
+        end
+        apply_lock(LOCK_DEFAULT);
+        wait_lock(4'hF, $realtime, "lock hysteresis, after");
+    endtask
+
+    // With adaptation off the host sets lane 0's level words. Lock falls at once when the inner
+    // level is not above LOCK.floor or is below a quarter of the outer level, and comes back after
+    // the levels are restored.
+    task automatic set_level_word(int word, int level, string where);
+        write_register(coefficient_address(0, 240 + taps + word), 32'(level) << 14);
+        repeat (5) @(posedge core_clk);
+        if (dec_lock[0] !== 1'b0)
+            fail($sformatf("lane 0 kept dec_lock with its %s", where));
+    endtask
+
+    task automatic check_level_rule();
+        logic [31:0] value;
+        int inner;
+        int outer;
+        wait_lock(4'hF, $realtime, "level rule, before");
+        write_register(CONTROL_ADDRESS, ENABLE);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        read_register(coefficient_address(0, 240 + taps + 8), value);
+        inner = coefficient(value);
+        read_register(coefficient_address(0, 240 + taps + 9), value);
+        outer = coefficient(value);
+        set_level_word(9, 4 * inner + 8, $sformatf("inner level %0d below a quarter of the outer level %0d", inner, 4 * inner + 8));
+        write_register(coefficient_address(0, 240 + taps + 9), 32'(outer) << 14);
+        wait_lock(4'h1, $realtime, "level rule, outer level restored");
+        set_level_word(8, LOCK_FLOOR, $sformatf("inner level at LOCK.floor %0d", LOCK_FLOOR));
+        write_register(coefficient_address(0, 240 + taps + 8), 32'(inner) << 14);
+        wait_lock(4'h1, $realtime, "level rule, inner level restored");
+        write_register(CONTROL_ADDRESS, ENABLE | ADAPT);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        remember($sformatf("lock rule: lane 0 dropped lock at once with its outer level set to %0d and its inner level set to %0d",
+                           4 * inner + 8, LOCK_FLOOR));
+    endtask
+
+    // Lock detection over windows of 256 symbols, with the hysteresis and the inner-level rule
+    task automatic check_lock_rule();
+        longint drops [4];
+        longint count;
+        logic [31:0] value;
+        int inner [4];
+        bit  locked_seen;
+
+        // An error limit of 80 lies 6 LSB above the uncancelled crosstalk of the reference channel, so
+        // a count of 2 keeps lock. The count changes one apply after the limit, because the window
+        // that ends at the apply may count with either.
+        apply_lock(32'h0040_1050);
+        wait_vectors(600);
+        drops = lock_drops;
+        apply_lock(32'h0040_0250);
+        wait_vectors(1500);
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lock_drops[lane] != drops[lane]) begin
+                logic [31:0] inner_word;
+                logic [31:0] outer_word;
+                read_register(coefficient_address(lane, 240 + taps + 8), inner_word);
+                read_register(coefficient_address(lane, 240 + taps + 9), outer_word);
+                read_register(STICKY_ADDRESS, value);
+                fail($sformatf("lane %0d lost lock at %0.1f ns with LOCK.limit 80 and LOCK.count 2 (levels now %0d and %0d, STICKY 0x%03h)",
+                               lane, last_drop_time[lane], coefficient(inner_word), coefficient(outer_word), value));
+            end
+        end
+
+        check_lock_hysteresis();
+
+        // Every error over a limit of 0 drops lock at the end of the next full window
+        apply_lock(32'h0040_0000);
+        vectors_to_lock(4'hF, 0, 700, count);
+        if (dec_lock !== 4'h0)
+            fail($sformatf("dec_lock %b %0d vectors after LOCK.limit 0 and LOCK.count 0 took effect", dec_lock, count));
+        remember($sformatf("lock rule: lock lost %0d vectors after LOCK.limit 0 took effect", count));
+        locked_seen = 0;
+        repeat (2000) begin
+            @(posedge core_clk);
+            if (dec_lock !== 4'h0)
+                locked_seen = 1;
+        end
+        if (locked_seen)
+            fail("a lane locked again with LOCK.limit 0 and LOCK.count 0");
+
+        // Lock comes after two windows in a row within the count, so not within one window
+        apply_lock(LOCK_DEFAULT);
+        begin
+            longint start;
+            longint first;
+            start = vectors;
+            while (dec_lock === 4'h0 && vectors - start <= 3000)
+                @(posedge core_clk);
+            first = vectors - start;
+            vectors_to_lock(4'hF, 1, 3000, count);
+            count += first;
+
+            // The apply's completion is seen a few cycles after the window counter switched
+            if (first < 220)
+                fail($sformatf("a lane locked %0d vectors after the recommended LOCK took effect, within one window", first));
+            if (dec_lock !== 4'hF)
+                fail($sformatf("dec_lock %b %0d vectors after the recommended LOCK took effect", dec_lock, count));
+            remember($sformatf("lock rule: first lane locked %0d and every lane %0d vectors after the recommended LOCK took effect", first, count));
+        end
+
+        // Every window within the count, but no lane may lock while its inner level is not above
+        // LOCK.floor. The floor, not the limit, decides: a limit above the inner level still locks.
+        for (int lane = 0; lane < 4; lane++) begin
+            read_register(coefficient_address(lane, 240 + taps + 8), value);
+            inner[lane] = coefficient(value);
+        end
+        apply_lock(32'h007F_FF38);
+        vectors_to_lock(4'hF, 0, 700, count);
+
+        // Lock falls in the cycle after the level rule fails, so before the apply is seen done
+        if (count > 0)
+            fail($sformatf("lock fell %0d vectors after LOCK.floor 127 was seen applied", count));
+        locked_seen = 0;
+        repeat (3000) begin
+            @(posedge core_clk);
+            for (int lane = 0; lane < 4; lane++)
+                if (dec_lock[lane] !== 1'b0 && inner[lane] <= 127)
+                    locked_seen = 1;
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            read_register(coefficient_address(lane, 240 + taps + 8), value);
+            if (coefficient(value) > 127 || inner[lane] > 127 || inner[lane] <= LOCK_FLOOR)
+                fail($sformatf("lane %0d inner level %0d then %0d, expected between 64 and 127 on this channel",
+                               lane, inner[lane], coefficient(value)));
+        end
+        if (dec_lock !== 4'h0 || locked_seen)
+            fail($sformatf("dec_lock %b with LOCK.floor 127 above every inner level", dec_lock));
+        remember($sformatf("lock rule: inner levels %0d %0d %0d %0d, no lock with LOCK.floor 127", inner[0], inner[1], inner[2], inner[3]));
+
+        apply_lock(32'h0040_FF7F);
+        vectors_to_lock(4'hF, 1, 3000, count);
+        if (dec_lock !== 4'hF)
+            fail($sformatf("dec_lock %b %0d vectors after LOCK.floor 64 with LOCK.limit 127 took effect", dec_lock, count));
+        apply_lock(LOCK_DEFAULT);
+        check_level_rule();
+
+        apply_lock(LOCK_DEFAULT);
+        vectors_to_lock(4'hF, 1, 3000, count);
+        if (dec_lock !== 4'hF)
+            fail($sformatf("dec_lock %b %0d vectors after LOCK returned to the recommended setting", dec_lock, count));
     endtask
 
     task automatic pulse_reset(int which, real length);
@@ -1446,9 +2041,7 @@ module kenora_rx_tb;
     task automatic first_access(bit write, logic [11:0] address, logic [31:0] data,
                                 output logic [31:0] rdata, output bit error, output bit acked);
         @(negedge cfg_clk);
-        relaxed_timing = 1;
         raw_access(write, address, data, rdata, error, acked, 1);
-        relaxed_timing = 0;
         if (!acked)
             fail($sformatf("no answer to the access in the first cycle after a reset (0x%03h)", address));
     endtask
@@ -1470,6 +2063,7 @@ module kenora_rx_tb;
 
         // Sync may hold through two missed preambles before it is found again
         wait_vectors(5 * frame[15:0]);
+        wait_joined(frame[15:0], frame[24:16]);
         arm(4'hF);
         wait_armed(4'hF, 20.0);
         check_aligned(4'hF, where);
@@ -1490,8 +2084,10 @@ module kenora_rx_tb;
         longint errors_before;
         set_channel(0.0, 0.0);
         power_on();
+        expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
         bring_up(RUNNING, 256, 64, "resets, first lock", enable_time);
         relock(enable_time, FRAME_SET, "resets, first lock");
+        expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
 
         // cfg reset alone, with every shadow register written and a bridge read in flight
         write_register(CONTROL_ADDRESS, 32'h1E);
@@ -1528,6 +2124,7 @@ module kenora_rx_tb;
         first_access(0, STATUS_ADDRESS, 32'h0, rdata, error, acked);
         if (error || rdata[5] !== 1'b1)
             fail($sformatf("first access after adc reset: cfg_err %0d, STATUS 0x%08h", error, rdata));
+        expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
         relock(release_time, FRAME_SET, "after adc reset");
         expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
 
@@ -1586,6 +2183,7 @@ module kenora_rx_tb;
         expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
         apply_settings(RUNNING, 32'h1111, FRAME_SET);
         enable_time = $realtime;
+        clear_reload(32'h1111);
         relock(enable_time, FRAME_SET, "after all resets");
         report_lanes(4'hF, "resets, last stretch");
     endtask
@@ -1603,12 +2201,14 @@ module kenora_rx_tb;
         bit error;
         bit acked;
         bit write;
+        bit core_register;
         int lane;
         int points;
         int span;
         int completed;
         int refused;
         int dropped;
+        int landed;
         int old_sets;
         int new_sets;
         bit advancing;
@@ -1641,10 +2241,16 @@ module kenora_rx_tb;
         completed = 0;
         refused = 0;
         dropped = 0;
+        landed = 0;
         for (int point = 0; point < points; point++) begin
             write = point % 2 == 0;
             lane = point % 4;
             address = coefficient_address(lane, 239);
+
+            // Every sixth point reads a core register, which is refused or answered
+            core_register = point % 6 == 5;
+            if (core_register)
+                address = FREQUENCY_ADDRESS + 12'(lane);
             data = random_word();
             offset = real'(point) * core_period + 0.37;
             fork
@@ -1659,10 +2265,12 @@ module kenora_rx_tb;
                 completed++;
                 if (write)
                     stored[lane] = data;
-                else if (rdata !== stored[lane])
+                else if (rdata !== stored[lane] && !core_register)
                     fail($sformatf("%s at %0.1f ns into a read: data 0x%08h, stored 0x%08h", name, offset, rdata, stored[lane]));
             end else if (acked) begin
                 refused++;
+                if (kind == 1)
+                    fail($sformatf("%s at %0.1f ns into a %s: cfg_err without a core reset", name, offset, write ? "write" : "read"));
             end else begin
                 dropped++;
                 if (kind == 0)
@@ -1672,15 +2280,22 @@ module kenora_rx_tb;
                 wait_core_ready(10.0);
             else
                 repeat (3) @(negedge cfg_clk);
+            if (core_register)
+                continue;
             read_register(address, value);
-            if (!acked && write && value === data)
+
+            // A memory write caught by a reset may land or not, but lands whole
+            if ((!acked || error) && write && value === data) begin
                 stored[lane] = data;
+                if (acked)
+                    landed++;
+            end
             if (value !== stored[lane])
                 fail($sformatf("%s at %0.1f ns into a %s (cfg_ack %0d, cfg_err %0d): word reads 0x%08h, expected 0x%08h",
                                name, offset, write ? "write" : "read", acked, error, value, stored[lane]));
         end
-        remember($sformatf("%s swept over %0d core-cycle offsets of a %0d-cycle transfer: %0d completed, %0d refused, %0d without cfg_ack",
-                           name, points, span - 3, completed, refused, dropped));
+        remember($sformatf("%s swept over %0d core-cycle offsets of a %0d-cycle transfer: %0d completed, %0d refused (%0d writes landed), %0d without cfg_ack",
+                           name, points, span - 3, completed, refused, landed, dropped));
 
         // Apply of a new set near frame boundaries: the core takes the old or the new set whole
         old_sets = 0;

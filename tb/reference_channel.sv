@@ -23,6 +23,10 @@ module reference_channel (
     int         preamble_length;
     logic [7:0] preamble [512];
 
+    // Preamble symbols of a source with index in [corrupt_from, corrupt_to) are sent inverted
+    longint     corrupt_from [4];
+    longint     corrupt_to [4];
+
     // Transmitted symbols, as level indices 0 to 3
     logic [1:0] symbol [4][HISTORY];
     longint     generated [4];
@@ -91,6 +95,8 @@ module reference_channel (
             random_state = 1;
         for (int lane = 0; lane < 4; lane++) begin
             generated[lane] = 0;
+            corrupt_from[lane] = 0;
+            corrupt_to[lane] = 0;
             slots[lane] = 0;
             position[lane] = 32.0;
         end
@@ -110,9 +116,11 @@ module reference_channel (
         logic [1:0] level;
         while (generated[source] <= index) begin
             frame_position = generated[source] % frame_length;
-            if (frame_position < preamble_length)
+            if (frame_position < preamble_length) begin
                 level = gray_to_level(preamble[frame_position][2*source +: 2]);
-            else
+                if (generated[source] >= corrupt_from[source] && generated[source] < corrupt_to[source])
+                    level = ~level;
+            end else
                 level = 2'(next_random() >> 20);
             symbol[source][generated[source] % HISTORY] = level;
             generated[source]++;
@@ -178,8 +186,8 @@ module reference_channel (
         real u;
         longint first;
         total = 0.0;
-        if (dark[receiver])
-            return 0.0;
+
+        // A dark receiver still sees the crosstalk of the other channels at the ADC array
         for (int source = 0; source < 4; source++) begin
             if (dark[source] || (coupling == 0.0 && source != receiver))
                 continue;
