@@ -30,8 +30,7 @@ that covers it.
      - serious
      - Host accesses use idle port-A slots. A read of the word being written takes the write data,
        and the wrapper asserts that the two ports never address one word in a cycle.
-     - Wrapper assertion in every run. Bench run ``test=registers`` reads every live word while
-       adapting.
+     - Wrapper assertion in every run. Bench run ``test=host`` reads every live word while adapting.
    * - R3
      - With channel 1 two symbols late and coupled into channel 0, slipping channel 1 before the
        FFE moves the interferer out of the cross tap's reach, and the cross tap adapts to zero.
@@ -52,7 +51,7 @@ that covers it.
      - moderate
      - 16 profiles of 15 words plus a live area of 16 words. A profile is copied into the live area
        at a switch.
-     - Bench run ``test=registers`` (adapt on profile 3, switch away, read profile 3 back).
+     - Bench run ``test=host`` (adapt on a profile, switch away, read it back).
    * - R6
      - The ADC window was read as change times, so a capture at the next edge with a small tree
        samples while the data changes.
@@ -94,7 +93,8 @@ that covers it.
      - An unlocked channel follows a locked channel's frequency integrator, is left out of the
        release condition and has its DFE terms zeroed. Queue overflow drops the oldest symbol,
        sets a sticky bit and clears lock, and each ADC FIFO has a sticky overflow bit.
-     - Bench run ``test=dark`` (channel 3 noise, 1,000 ppm), which also forces an overflow.
+     - Bench run ``test=dark`` (lane 3 dark, 1,000 ppm). Bench run ``test=overflow`` forces a
+       queue overflow, and ``test=registers`` a FIFO overflow.
    * - R12
      - An access in flight when the core resets can land after the reset or complete with stale
        data, and a cfg reset can let a frame boundary copy a changing set.
@@ -102,10 +102,46 @@ that covers it.
      - Four-phase handshakes that watch the other side's reset flag, cfg_err for accesses in
        flight, shadow reset one cfg cycle after the apply is withdrawn, automatic apply after a
        core reset.
-     - Bench run ``test=resets`` sweeping each reset across a bridge transfer and an apply.
+     - Bench runs ``test=sweep_core`` and ``test=sweep_cfg`` sweep each reset across a bridge
+       transfer and an apply, and ``test=resets`` covers each reset alone and all together.
    * - R13
      - A bank behind a closed clock gate sees no edge during reset, so the NCO stays unknown and
        dec_valid goes X.
      - serious
      - Every clock gate is held open while its domain is in reset, with an assertion in the wrapper.
-     - Four-state reset simulation, and bench run ``test=resets`` (cfg reset alone, defaults read).
+     - Four-state reset simulation (``make check-reset-xcheck``), and bench run ``test=resets``
+       (cfg reset alone, defaults read).
+
+Faults found after the review
+-----------------------------
+
+These changed the design after the plan was fixed. They were found by the reference model and the
+benches, not by a second review, and a second review of them has not been held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 32 30
+
+   * - Failing case
+     - Fix
+     - Covered by
+   * - A channel whose instant lies late in its vector keeps crosstalk that no tap reaches, sits at
+       the lock count, drops and regains lock, and its queue slips (seed 1, phase 0.95: never locked).
+     - Lock hysteresis (kept up to twice the count), and an unlocked channel takes its newest
+       interpolant only when more than two entries behind.
+     - Model sweep m01, unit test of dfe_slicer.
+   * - With the instants on an ADC word boundary the words come as pairs of no instant and two
+       instants, 93 M words/s against 125 M, and the FIFO overflows.
+     - Timing recovery keeps a window of two words.
+     - Model sweep m02, unit case timing_recovery_boundary.
+   * - A dark lane's level words shrink with its noise, so it takes lock and holds up frame sync.
+     - Lock needs the inner level above LOCK.floor and at least a quarter of the outer level.
+     - Model sweep m03, bench run ``test=dark``.
+   * - A lane that locks after frame sync drops the sync when it joins, and the other lanes' delays
+       change while sync is reported.
+     - A late lane joins in its own slot with only its own delay set.
+     - Unit test of training, bench runs ``test=offset`` and ``test=skew``.
+   * - After power-up the automatic apply copies profile 0 before the host loads it, and an
+       unchanged selection is never copied again.
+     - PROFILE bit 16 (reload) copies every channel's profile at the next apply.
+     - Unit test of the register port, bench run ``test=workload`` on profile 0.
