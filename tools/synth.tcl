@@ -36,7 +36,8 @@ read_rtl -top $top -parameter FFE_DIRECT_TAPS=$taps -ignore_assertions {*}$sourc
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort high
+# The inner stages guide the equivalence proof of the netlists that come from this run.
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_checks -path_count 20 > $out_dir/paths.txt
 report_cell_usage > $out_dir/cells.txt

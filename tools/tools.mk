@@ -14,3 +14,9 @@ PNR_RUN = $(PNR_EXE) -exit
 
 # The layout tool builds the SRAM clock pins' latencies as skew
 export CTS_SCHEDULE_ARGS = -latency_as_skew
+
+# Simulation
+RESET_XCHECK_SIM = poppy sim --timescale 1ns/1ps -DFUNCTIONAL -f $(1) --top reset_xcheck_tb --seed $(2)
+
+# Equivalence
+EQUIV_RUN = PNR_EXE=$(PNR_EXE) $(PROJECT_ROOT)/tools/equiv.sh
