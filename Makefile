@@ -7,6 +7,9 @@ THREADS ?= 8
 FFE_DIRECT_TAPS ?= 3
 TOP = kenora_rx
 
+# A comma inside the arguments of $(call)
+, := ,
+
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -50,7 +53,8 @@ define report
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report.tcl REPORT_STAGE=$(1) REPORT_ROUTED=$(2) RUN_LOG_NAME_STEM=report_$(1) > /dev/null
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds pictures clean
+.PHONY: all synth floorplan place cts grt route final gds pictures clean equiv views placed-check placed-check-selftest \
+        signoff ci
 
 all: gds
 
@@ -99,3 +103,118 @@ pictures: final
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# Equivalence of a stage's netlist with the RTL
+# The stage is not rebuilt here, so run it first.
+STAGE ?= 3_place
+EQUIV_BUILD ?= $(PROJECT_ROOT)/build/equiv
+EQUIV_WALL_SECONDS ?= 1800
+
+equiv:
+	EQUIV_HINTS=$(FLOW_BUILD)/synth/stages THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) $(EQUIV_RUN) $(RESULTS)/$(STAGE).odb $(EQUIV_BUILD)/$(STAGE) $(TOP) $(FFE_DIRECT_TAPS) $(DESIGN_FILES)
+
+# Hand-off views
+VIEWS = $(PROJECT_ROOT)/build/views
+# Corner, then the conditions of the cells' and the SRAMs' Liberty, whose fast corners differ in temperature
+VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C fast:fast_1p32V_m40C:fast_1p32V_m55C
+MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+
+views: gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	cp constraints/kenora_rx_func.sdc constraints/kenora_rx_shift.sdc $(VIEWS)/
+	sed '/^\s*set_driving_cell\b/d' constraints/kenora_rx_func.sdc > $(VIEWS)/logs/timing_model_func.sdc
+	! grep -q set_driving_cell $(VIEWS)/logs/timing_model_func.sdc
+	for view in $(VIEW_CORNERS); do \
+	    corner=$$(echo $$view | cut -d: -f1); cells=$$(echo $$view | cut -d: -f2); srams=$$(echo $$view | cut -d: -f3); \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/logs/timing_model_func.sdc \
+	    VIEW_LIBRARIES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$$srams.lib)" \
+	    VIEW_LEF=$$(test $$corner = slow && echo $(VIEWS)/$(TOP).lef) DESIGN_NAME=$(TOP) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(PNR_RUN) -threads $(THREADS) flow/views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
+	    test -s $(VIEWS)/$(TOP)_$$corner.lib && test -s $(VIEWS)/$(TOP)_$$corner.spef || exit 1; \
+	done
+	test -s $(VIEWS)/$(TOP).lef
+	ls -l $(VIEWS)
+
+# Placed block against its constraints, macros and supplies
+PLACED_LIBRARIES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+PLACED_CHECK = PROJECT_ROOT=$(PROJECT_ROOT) CHECK_LIBRARIES="$(PLACED_LIBRARIES)" CHECK_ODB=$(RESULTS)/3_place.odb \
+               $(PNR_RUN) -threads $(THREADS) flow/check_placed.tcl
+
+placed-check:
+	@mkdir -p $(FLOW_BUILD)/placed_check
+	@for sdc in flow/kenora_rx.sdc constraints/kenora_rx_func.sdc constraints/kenora_rx_shift.sdc; do \
+	    log=$(FLOW_BUILD)/placed_check/$$(basename $$sdc .sdc).log; \
+	    CHECK_SDC=$$sdc CHECK_LAYOUT=$$(test $$sdc = flow/kenora_rx.sdc && echo 1) $(PLACED_CHECK) > $$log 2>&1; status=$$?; \
+	    grep '^PLACED' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PLACED PASS' $$log; then echo "placed-check: $$sdc failed (see $$log)"; failed=1; fi; \
+	done; test -z "$$failed"
+
+# An output delay that names no port, and outputs left without a delay, must each fail.
+placed-check-selftest:
+	@mkdir -p $(FLOW_BUILD)/placed_check/selftest
+	sed 's/get_ports dec_\*/get_ports decision_*/' constraints/kenora_rx_func.sdc > $(FLOW_BUILD)/placed_check/selftest/bad.sdc
+	! cmp -s constraints/kenora_rx_func.sdc $(FLOW_BUILD)/placed_check/selftest/bad.sdc
+	! CHECK_SDC=$(FLOW_BUILD)/placed_check/selftest/bad.sdc $(PLACED_CHECK) > $(FLOW_BUILD)/placed_check/selftest/bad.log 2>&1
+	grep -q "^PLACED FAIL constraint: .*'decision_\*' not found" $(FLOW_BUILD)/placed_check/selftest/bad.log
+	grep -q '^PLACED FAIL unconstrained endpoint dec_' $(FLOW_BUILD)/placed_check/selftest/bad.log
+	@echo "placed-check-selftest: the damaged constraints failed as expected"
+
+# Sign-off from a clean checkout
+# Every part runs even after a failure, so that one run lists all that is open, and the exit says whether any failed.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_ARGS ?=
+
+signoff:
+	@status=0; \
+	if $(MAKE) --no-print-directory gds; then $(MAKE) --no-print-directory views || status=1; else status=1; fi; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D results=$(patsubst $(PROJECT_ROOT)/%,%,$(RESULTS)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
+	exit $$status
+
+# Continuous integration
+# The placed database of the CI flow feeds the equivalence, the early sign-off and the floorplan check, which are
+# counted as failed without a run when the flow failed. A sign-off verdict of OPEN or PARTIAL passes. The proof gets
+# ten minutes, to keep the whole near twenty.
+CI_FLOW = $(PROJECT_ROOT)/build/ci-flow
+CI_DEF = build/ci-flow/results/ihp-sg13g2/$(TOP)/base/3_place.def
+CI_LOGS = $(PROJECT_ROOT)/build/ci-logs
+CI_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW)
+SIGNOFF_VERDICT = tail -1 $(CI_LOGS)/$(1).log | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)'
+
+define ci_step
+	start=$$(date +%s); \
+	if [ -n "$(3)" ] && [ $$flow_failed -eq 1 ]; then \
+	    echo "flow failed, not run" > $(CI_LOGS)/$(1).log; verdict="FAIL (not run: the flow failed)"; \
+	elif ( $(2) ) > $(CI_LOGS)/$(1).log 2>&1; then \
+	    verdict=pass; \
+	else \
+	    verdict=FAIL; \
+	fi; \
+	if [ "$$verdict" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if [ "$(1)" = flow ] && [ "$$verdict" != pass ]; then flow_failed=1; fi; \
+	echo "ci $(1): $$verdict, $$(( $$(date +%s) - start )) s, log $(CI_LOGS)/$(1).log"; \
+	if [ "$$verdict" != pass ]; then tail -8 $(CI_LOGS)/$(1).log | sed 's/^/    /'; fi;
+endef
+
+ci:
+	@rm -rf $(CI_LOGS) build/ci-signoff build/ci-early build/ci-equiv build/ci-checks
+	@mkdir -p $(CI_LOGS)
+	@passed=0; failed=0; flow_failed=0; ci_start=$$(date +%s); \
+	$(call ci_step,signoff,signoff run signoff/$(TOP).toml -j $(THREADS) --only lock$(,)design$(,)bench$(,)mutants --out build/ci-signoff; \
+	    $(call SIGNOFF_VERDICT,signoff)) \
+	$(call ci_step,flow,$(CI_MAKE) place) \
+	$(call ci_step,placed-check,$(CI_MAKE) placed-check,after flow) \
+	$(call ci_step,equiv,$(CI_MAKE) equiv STAGE=3_place EQUIV_BUILD=$(PROJECT_ROOT)/build/ci-equiv EQUIV_WALL_SECONDS=600,after flow) \
+	$(call ci_step,early,signoff run signoff/$(TOP).toml -j $(THREADS) --early $(CI_DEF) --out build/ci-early; \
+	    $(call SIGNOFF_VERDICT,early),after flow) \
+	$(call ci_step,check-floorplan,$(CI_MAKE) check-floorplan CHECKS_BUILD=$(PROJECT_ROOT)/build/ci-checks,after flow) \
+	echo "ci took $$(( $$(date +%s) - ci_start )) s"; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_LOGS)/summary.txt; \
+	test $$failed -eq 0
+
+include scripts/checks.mk

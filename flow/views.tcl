@@ -1,0 +1,32 @@
+# Hand-off views of the final block at one corner
+# Each corner runs in a session of its own. With several corners loaded, every view would get the slow corner's
+# clock-to-output and hide hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+set design $::env(DESIGN_NAME)
+
+# Libraries of the corner
+foreach library $::env(VIEW_LIBRARIES) {
+    read_liberty $library
+}
+read_db $::env(VIEW_ODB)
+
+# Parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $view_dir/${design}_$corner.spef
+read_spef $view_dir/${design}_$corner.spef
+
+# Functional constraints with the built trees
+# The copy read here has no set_driving_cell, because the timing model would count that cell into every arc and
+# the top brings its own drivers.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# Timing model
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+
+# Abstract
+if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
+    write_abstract_lef $::env(VIEW_LEF)
+}
