@@ -100,22 +100,63 @@ While CONTROL.enable is 0 the unit pops and discards every word and holds its lo
 
 The loop closes through symbol_align, mimo_ffe and dfe_slicer with a latency of about twelve cycles.
 
+Every interpolant leaves the unit with its instant (symbol_instant), the ADC sample time at which it
+was taken, so that symbol_align can group the channels by time. The four FIFOs are written in the
+same adc_clk cycle, so the number of words that a unit has popped is the ADC word index, the same on
+every channel. The instant is that count modulo 16, times two samples, plus the integer part and
+the top two fraction bits of the NCO position, in quarter samples (7 bits, wrapping every 32
+samples). The count runs on the ungated clock, also while CONTROL.enable is 0, and restarts only
+with the core reset or with the FIFO clear of an ADC reset (fifo_clear), so that every channel
+counts the same words. A word lost to a FIFO overflow shifts that channel's instants by two samples
+until the next of these resets.
+
 Symbol alignment
 ----------------
 
-Each channel has a queue of eight interpolants. A vector is released when every locked channel's
-queue holds an interpolant. With no channel locked, a vector is released whenever any queue holds
-one. A channel that is not locked gives its oldest interpolant while its queue holds at most two,
-and otherwise its newest, dropping the older ones, so a channel that slipped while acquiring comes
-back into step with the others instead of staying whole symbols behind. The slack of two matters
-for a channel whose symbol instants lie on the boundary between two ADC words. Its loop jitter
-moves the instants from one word to the next and back, so one word gives no interpolant and the
-next gives two, and taking the newest there would drop a symbol every time. A channel that is not locked and has an empty queue gives a zero sample, and its
-lane valid bit in the vector is 0. Lane valid gates that channel's phase detector, LMS updates and lock count,
-and zeroes its DFE terms into the other channels.
+Each channel has a queue of eight interpolants with their instants. The crosstalk is coupled at
+the ADC array in sample time, so the interferer of channel i from channel j is the symbol of j
+whose instant lies nearest to that of i, and a channel joins the vectors by its instant. Arrival
+order alone is not enough. An instant can be interpolated from either of two FIFO words (see timing
+recovery), so two channels can deliver the interpolants of one sampling time a cycle or two apart,
+and which symbol of channel j shares a vector with a symbol of channel i would then depend on the
+queue history at lock.
+
+A vector is released when every locked channel's queue holds an interpolant, and every locked
+channel gives its oldest. The locked channels come from one transmitter and one ADC clock, so their
+spacing in time stays fixed, and once they are grouped right, arrival order keeps them so. The
+grouping is made while a channel is not locked. Each unlocked channel is placed against the centre
+of the locked heads, halfway between the earliest and the latest of them. The heads of a released
+vector are measured in the following cycle, and the centre moves on by one symbol (eight quarter
+samples) for every vector released since, which keeps the search for the earliest and latest head
+out of the release decision. The vectors released before the first measurement after a lock place
+no channel. An unlocked channel whose head lies more than 0.625 symbol after the
+centre is left out of the vector and keeps the head for the next one. One whose head lies more than
+0.625 symbol before the centre drops it and gives its next entry, and if it holds no next entry the
+release waits for it, unless a locked queue holds four or more. The limit lies above one half, so a
+channel near the edge does not switch back and forth with its jitter.
+
+For example, with channel 0 locked and channel 1 sampled 0.7 symbol after it, symbol n of channel 1
+is 0.3 symbol before symbol n + 1 of channel 0 and goes into that vector. When channel 1 locks, both
+channels keep their places, and the centre for the unlocked channels moves to 0.15 symbol before
+channel 0.
+
+Instants are compared as 7-bit differences, which is exact while the heads lie within eight
+symbols of each other. Before the first lock they are not compared. A vector is then released
+whenever any queue holds an interpolant, and a channel gives its oldest interpolant while its queue
+holds at most two. A channel that holds more than two gives its newest instead, dropping the older
+ones, so a channel that slipped while acquiring comes back into step with the others instead of
+staying whole symbols behind. The slack of two matters for a channel whose symbol instants lie on
+the boundary between two ADC words. Its loop jitter moves the instants from one word to the next
+and back, so one word gives no interpolant and the next gives two, and taking the newest there
+would drop a symbol every time.
+
+A channel that is left out, or that has an empty queue at a release, gives a zero sample, and its
+lane valid bit in the vector is 0. Lane valid gates that channel's phase detector, LMS updates and
+lock count, and zeroes its DFE terms into the other channels.
 
 A queue that is full when a new interpolant arrives drops its oldest entry, sets the channel's
-queue overflow bit (STICKY) and clears the channel's lock.
+queue overflow bit (STICKY) and clears the channel's lock. This happens to a locked channel whose
+interpolants come faster than the others', and the channel is then placed again by its instant.
 
 FFE
 ---

@@ -15,13 +15,14 @@ def hex_of(value, bits):
     return "%0*x" % ((bits + 3) // 4, value & ((1 << bits) - 1))
 
 
-def timing_line(enable, proportional, integral, inputs, pop, outputs):
+def timing_line(enable, proportional, integral, inputs, pop, outputs, fifo_clear=0):
     fifo_data, fifo_empty, feedback_valid, slicer, level, locked, peer_frequency, peer_valid = inputs
-    symbol_valid, symbol_sample, frequency = outputs
+    symbol_valid, symbol_sample, symbol_instant, frequency = outputs
     fields = [hex_of(enable, 1), hex_of(proportional, 4), hex_of(integral, 4), hex_of(fifo_data, 16),
-              hex_of(fifo_empty, 1), hex_of(feedback_valid, 1), hex_of(slicer, 12), hex_of(level, 2),
-              hex_of(locked, 1), hex_of(peer_frequency, 24), hex_of(peer_valid, 1),
-              hex_of(pop, 1), hex_of(symbol_valid, 1), hex_of(symbol_sample, 8), hex_of(frequency, 24)]
+              hex_of(fifo_empty, 1), hex_of(fifo_clear, 1), hex_of(feedback_valid, 1), hex_of(slicer, 12),
+              hex_of(level, 2), hex_of(locked, 1), hex_of(peer_frequency, 24), hex_of(peer_valid, 1),
+              hex_of(pop, 1), hex_of(symbol_valid, 1), hex_of(symbol_sample, 8),
+              hex_of(symbol_instant, receiver.INSTANT_BITS), hex_of(frequency, 24)]
     return " ".join(fields)
 
 
@@ -72,15 +73,16 @@ def random_case(path, cycles, seed):
             else:
                 slicer = generator.randrange(-400, 400)
             level = generator.randrange(4)
-            outputs = (unit.symbol_valid, unit.symbol_sample, unit.integrator)
+            fifo_clear = 1 if generator.random() < 0.003 else 0
+            outputs = (unit.symbol_valid, unit.symbol_sample, unit.symbol_instant, unit.integrator)
             inputs = (fifo_data, fifo_empty, feedback_valid, slicer, level, locked,
                       peer_frequency, peer_valid)
             pop = unit.clock(enable, proportional, integral, fifo_data, fifo_empty, feedback_valid,
-                             slicer, level, locked, peer_frequency, peer_valid)
+                             slicer, level, locked, peer_frequency, peer_valid, fifo_clear)
             if pop and not fifo_empty:
                 index += 1
             handle.write(timing_line(enable, proportional, integral, inputs, 1 if pop else 0,
-                                     outputs) + "\n")
+                                     outputs, fifo_clear) + "\n")
 
 
 def boundary_case(path, cycles, seed, gain=0.25, jitter=0.005, limit=2):
@@ -122,7 +124,7 @@ def boundary_case(path, cycles, seed, gain=0.25, jitter=0.005, limit=2):
             if unit.decide(fifo_empty, 1)[0]:
                 returns.append((cycle + 10, unit.instant(index)))
 
-            outputs = (unit.symbol_valid, unit.symbol_sample, unit.integrator)
+            outputs = (unit.symbol_valid, unit.symbol_sample, unit.symbol_instant, unit.integrator)
             inputs = (fifo_data, fifo_empty, feedback_valid, slicer & 0xFFF, 3, 0, 0, 1)
             pop = unit.clock(1, proportional, integral, fifo_data, fifo_empty, feedback_valid,
                              slicer, 3, 0, 0, 1)
@@ -136,34 +138,38 @@ def boundary_case(path, cycles, seed, gain=0.25, jitter=0.005, limit=2):
     return backlog
 
 
-def align_line(enable, symbol_valid, symbol_sample, locked, outputs):
+def align_line(enable, symbol_valid, symbol_sample, symbol_instant, locked, outputs):
     vector_valid, vector_sample, lane_valid, overflow = outputs
     pack = lambda bits: sum(bit << c for c, bit in enumerate(bits))
     samples = lambda values: sum((value & 0xFF) << (8 * c) for c, value in enumerate(values))
+    instants = sum(value << (receiver.INSTANT_BITS * c) for c, value in enumerate(symbol_instant))
     fields = [hex_of(enable, 1), hex_of(pack(symbol_valid), 4), hex_of(samples(symbol_sample), 32),
-              hex_of(pack(locked), 4), hex_of(vector_valid, 1), hex_of(samples(vector_sample), 32),
-              hex_of(pack(lane_valid), 4), hex_of(pack(overflow), 4)]
+              hex_of(instants, 4 * receiver.INSTANT_BITS), hex_of(pack(locked), 4),
+              hex_of(vector_valid, 1), hex_of(samples(vector_sample), 32), hex_of(pack(lane_valid), 4),
+              hex_of(pack(overflow), 4)]
     return " ".join(fields)
 
 
 def align_closed_case(path, cycles, seed):
     settings = dict(receiver.RECOMMENDED)
-    data = channel.generate(7500, 1000.0, 0.0, [0.1, 0.6, 0.35, 0.85], seed)
+    data = channel.generate(cycles + 500, 1000.0, 0.0, [0.1, 0.6, 0.35, 0.85], seed)
     words = channel.fifo_words(data["samples"])
     model = receiver.Receiver(words, settings)
     model.run(cycles)
     with open(path, "w") as handle:
-        for symbol_valid, symbol_sample, locked, *outputs in model.align_trace:
-            handle.write(align_line(1, symbol_valid, symbol_sample, locked, outputs) + "\n")
+        for symbol_valid, symbol_sample, symbol_instant, locked, *outputs in model.align_trace:
+            handle.write(align_line(1, symbol_valid, symbol_sample, symbol_instant, locked, outputs) + "\n")
 
 
 def align_random_case(path, cycles, seed):
-    """Random arrivals with bursts that overflow, lock changes and disable periods."""
+    """Random arrivals with bursts that overflow, lock changes, instant jumps and disable periods."""
     generator = random.Random(seed)
     unit = receiver.SymbolAlign()
     locked = [0, 0, 0, 0]
     enable = 1
     rate = [0.9, 0.9, 0.9, 0.9]
+    instant = [0, 0, 0, 0]
+    mask = (1 << receiver.INSTANT_BITS) - 1
     with open(path, "w") as handle:
         for cycle in range(cycles):
             if generator.random() < 0.004:
@@ -172,12 +178,18 @@ def align_random_case(path, cycles, seed):
                 locked[generator.randrange(4)] ^= 1
             if generator.random() < 0.005:
                 rate = [generator.choice([0.0, 0.5, 0.9, 0.9, 1.0]) for _ in range(4)]
+            if generator.random() < 0.01:
+                instant[generator.randrange(4)] += generator.randrange(-12, 13)
             symbol_valid = [1 if generator.random() < rate[c] else 0 for c in range(4)]
             symbol_sample = [generator.randrange(-128, 128) for _ in range(4)]
+            for c in range(4):
+                if symbol_valid[c]:
+                    instant[c] += 8 + generator.randrange(-1, 2)
+            symbol_instant = [value & mask for value in instant]
             outputs = (unit.vector_valid, list(unit.vector_sample), list(unit.vector_lane_valid),
                        list(unit.queue_overflow))
-            unit.clock(symbol_valid, symbol_sample, list(locked), enable)
-            handle.write(align_line(enable, symbol_valid, symbol_sample, locked, outputs) + "\n")
+            unit.clock(symbol_valid, symbol_sample, symbol_instant, list(locked), enable)
+            handle.write(align_line(enable, symbol_valid, symbol_sample, symbol_instant, locked, outputs) + "\n")
 
 
 def main():
@@ -185,7 +197,7 @@ def main():
     closed_loop_case(os.path.join(CASES, "timing_recovery_closed_loop.txt"), 7000, 1000.0, 2)
     random_case(os.path.join(CASES, "timing_recovery_random.txt"), 2000, 7)
     boundary_case(os.path.join(CASES, "timing_recovery_boundary.txt"), 3000, 5)
-    align_closed_case(os.path.join(CASES, "symbol_align_closed_loop.txt"), 7000, 2)
+    align_closed_case(os.path.join(CASES, "symbol_align_closed_loop.txt"), 12000, 2)
     align_random_case(os.path.join(CASES, "symbol_align_random.txt"), 2000, 11)
 
 

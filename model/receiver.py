@@ -17,6 +17,8 @@ LEVEL_VALUE = (-3, -1, 1, 3)
 CORE_PERIOD_NS = 1000.0 / 140.0
 ADC_PERIOD_NS = 8.0
 FIFO_LATENCY = 3
+INSTANT_FRACTION_BITS = 2
+INSTANT_BITS = 5 + INSTANT_FRACTION_BITS
 
 
 def saturate(value, bits):
@@ -34,17 +36,19 @@ class TimingRecovery:
     """NCO, cubic Lagrange Farrow interpolator and Mueller-Muller PI loop of one channel."""
 
     def __init__(self):
+        self.word_count = 0
         self.reset()
 
     def reset(self):
         self.position = 2 << FRACTION_BITS
         self.history = [0, 0, 0, 0, 0]
-        self.stage1 = (0, 0, 0, 0, 0, 0)
-        self.stage2 = (0, 0, 0, 0, 0)
-        self.stage3 = (0, 0, 0, 0)
-        self.stage4 = (0, 0)
+        self.stage1 = (0, 0, 0, 0, 0, 0, 0)
+        self.stage2 = (0, 0, 0, 0, 0, 0)
+        self.stage3 = (0, 0, 0, 0, 0)
+        self.stage4 = (0, 0, 0)
         self.symbol_valid = 0
         self.symbol_sample = 0
+        self.symbol_instant = 0
         self.previous_slicer = 0
         self.previous_level = 0
         self.error_valid = 0
@@ -63,8 +67,18 @@ class TimingRecovery:
         return emit, hold, pop, difference
 
     def clock(self, enable, proportional_shift, integral_shift, fifo_data, fifo_empty,
-              feedback_valid, feedback_slicer, feedback_level, locked, peer_frequency, peer_valid):
+              feedback_valid, feedback_slicer, feedback_level, locked, peer_frequency, peer_valid,
+              fifo_clear=0):
         emit, hold, pop, difference = self.decide(fifo_empty, enable)
+
+        # the word count runs while disabled, so every lane keeps the ADC word index
+        instant = ((self.word_count << (INSTANT_FRACTION_BITS + 1))
+                   + ((self.position >> (FRACTION_BITS - INSTANT_FRACTION_BITS))
+                      & ((4 << INSTANT_FRACTION_BITS) - 1))) & ((1 << INSTANT_BITS) - 1)
+        if fifo_clear:
+            self.word_count = 0
+        elif pop:
+            self.word_count = (self.word_count + 1) % 16
         if not enable:
             self.reset()
             return pop
@@ -74,15 +88,16 @@ class TimingRecovery:
         window_all = self.history + [low, high]
 
         # output and Horner stages
-        valid4, t0 = self.stage4
+        valid4, t0, instant4 = self.stage4
         self.symbol_valid = valid4
         self.symbol_sample = saturate((t0 * 683 + 2048) >> 12, 8)
-        valid3, t1, v0, mu3 = self.stage3
-        self.stage4 = (valid3, v0 + ((t1 * mu3) >> 8))
-        valid2, t2, v1, v0, mu2 = self.stage2
-        self.stage3 = (valid2, v1 + ((t2 * mu2) >> 8), v0, mu2)
-        valid1, v3, v2, v1, v0, mu1 = self.stage1
-        self.stage2 = (valid1, v2 + ((v3 * mu1) >> 8), v1, v0, mu1)
+        self.symbol_instant = instant4
+        valid3, t1, v0, mu3, instant3 = self.stage3
+        self.stage4 = (valid3, v0 + ((t1 * mu3) >> 8), instant3)
+        valid2, t2, v1, v0, mu2, instant2 = self.stage2
+        self.stage3 = (valid2, v1 + ((t2 * mu2) >> 8), v0, mu2, instant2)
+        valid1, v3, v2, v1, v0, mu1, instant1 = self.stage1
+        self.stage2 = (valid1, v2 + ((v3 * mu1) >> 8), v1, v0, mu1, instant1)
 
         # window and Farrow coefficients
         start = (self.position >> FRACTION_BITS) & 3
@@ -93,7 +108,8 @@ class TimingRecovery:
                        3 * xm1 - 6 * x0 + 3 * x1,
                        -2 * xm1 - 3 * x0 + 6 * x1 - x2,
                        6 * x0,
-                       mu)
+                       mu,
+                       instant)
 
         # loop filter
         follow = (not locked) and peer_valid
@@ -139,13 +155,18 @@ class TimingRecovery:
 
 
 class SymbolAlign:
-    """Four eight-deep queues that release vectors in arrival order."""
+    """Four eight-deep queues of interpolants and instants that release vectors grouped by instant."""
 
     DEPTH = 8
     SLACK = 2
+    LATE_LIMIT = 10
+    SYMBOL = 8
+    BACKLOG = 4
 
-    def __init__(self, newest_unlocked=True):
+    def __init__(self, newest_unlocked=True, late_limit=None):
         self.newest_unlocked = newest_unlocked
+        if late_limit is not None:
+            self.LATE_LIMIT = late_limit
         self.reset()
 
     def reset(self):
@@ -154,35 +175,105 @@ class SymbolAlign:
         self.vector_sample = [0, 0, 0, 0]
         self.vector_lane_valid = [0, 0, 0, 0]
         self.queue_overflow = [0, 0, 0, 0]
+        self.centre_valid = 0
+        self.expected = 0
+        self.span = 0
+        self.captured_valid = 0
+        self.captured_instant = [0, 0, 0, 0]
+        self.captured_member = [False] * 4
 
-    def clock(self, symbol_valid, symbol_sample, locked, enable):
+    def clock(self, symbol_valid, symbol_sample, symbol_instant, locked, enable):
         if not enable:
             self.reset()
             return
-        nonempty = [len(queue) > 0 for queue in self.queues]
-        if any(locked):
-            release = all(nonempty[c] or not locked[c] for c in range(4))
+        queues = self.queues
+        nonempty = [len(queue) > 0 for queue in queues]
+        grouped = any(locked)
+        member = [bool(locked[c]) and nonempty[c] for c in range(4)]
+        newest = [nonempty[c] and not grouped and self.newest_unlocked and len(queues[c]) > self.SLACK
+                  for c in range(4)]
+        candidate = [(queues[c][-1] if newest[c] else queues[c][0]) if nonempty[c] else (0, 0)
+                     for c in range(4)]
+        instant = [queues[c][0][1] if nonempty[c] else 0 for c in range(4)]
+
+        # an unlocked lane against the centre of the last vector's locked heads, one symbol on
+        compare = grouped and self.centre_valid
+        decisions = []
+        for c in range(4):
+            offset = 2 * signed(instant[c] - self.expected, INSTANT_BITS) - self.span
+            placed = compare and not locked[c]
+            decisions.append((placed and offset > self.LATE_LIMIT, placed and offset < -self.LATE_LIMIT))
+
+        # an unlocked lane whose only entry is early has its entry for this vector on the way
+        if grouped:
+            ready = [nonempty[c] and not (decisions[c][1] and len(queues[c]) < 2) for c in range(4)]
+            backlog = any(locked[c] and len(queues[c]) >= self.BACKLOG for c in range(4))
+            release = (all(nonempty[c] or not locked[c] for c in range(4))
+                       and (all(ready[c] or locked[c] for c in range(4)) or backlog))
         else:
             release = any(nonempty)
         self.vector_valid = 1 if release else 0
+
+        # earliest and latest locked head of the last vector, one symbol on for every vector since
+        captured = self.captured_instant
+        chosen = self.captured_member
+
+        def difference(a, b):
+            return signed(captured[a] - captured[b], INSTANT_BITS)
+
+        def precedes(j, r):
+            return difference(j, r) <= 0 if j < r else difference(r, j) > 0
+
+        def pick(flags):
+            if any(flags):
+                return flags.index(True)
+            return chosen.index(True) if any(chosen) else 0
+
+        earliest = pick([chosen[r] and not any(chosen[j] and j != r and precedes(j, r) for j in range(4))
+                         for r in range(4)])
+        latest = pick([chosen[r] and not any(chosen[j] and j != r and precedes(r, j) for j in range(4))
+                       for r in range(4)])
+        mask = (1 << INSTANT_BITS) - 1
+        if release and not grouped:
+            self.centre_valid = 0
+        elif self.captured_valid:
+            self.centre_valid = 1
+        if self.captured_valid:
+            step = 2 * self.SYMBOL if release else self.SYMBOL
+            self.expected = (captured[earliest] + step) & mask
+            self.span = difference(latest, earliest)
+        elif release:
+            self.expected = (self.expected + self.SYMBOL) & mask
+        self.captured_valid = 1 if release and grouped else 0
+        if release and grouped:
+            self.captured_instant = list(instant)
+            self.captured_member = list(member)
+
         for c in range(4):
-            pop = release and nonempty[c]
-            self.vector_lane_valid[c] = 1 if pop else 0
+            late, early = decisions[c]
+            take = release and nonempty[c] and not late
+            second = take and early and not newest[c] and len(queues[c]) >= 2
+            self.vector_lane_valid[c] = 1 if take else 0
             if release:
-                self.vector_sample[c] = self.queues[c][0] if pop else 0
+                if second:
+                    self.vector_sample[c] = queues[c][1][0]
+                elif take:
+                    self.vector_sample[c] = candidate[c][0]
+                else:
+                    self.vector_sample[c] = 0
             self.queue_overflow[c] = 0
 
-            # an unlocked channel more than two behind gives its newest interpolant and drops older ones
-            if pop and not locked[c] and self.newest_unlocked and len(self.queues[c]) > self.SLACK:
-                self.vector_sample[c] = self.queues[c][-1]
-                self.queues[c] = []
-            elif pop:
-                self.queues[c].pop(0)
+            if take and newest[c]:
+                queues[c][:] = []
+            elif second:
+                del queues[c][:2]
+            elif take:
+                queues[c].pop(0)
             if symbol_valid[c]:
-                if len(self.queues[c]) == self.DEPTH:
-                    self.queues[c].pop(0)
+                if len(queues[c]) == self.DEPTH:
+                    queues[c].pop(0)
                     self.queue_overflow[c] = 1
-                self.queues[c].append(symbol_sample[c])
+                queues[c].append((symbol_sample[c], symbol_instant[c]))
 
 
 class Equalizer:
@@ -398,6 +489,7 @@ class Receiver:
                 break
         symbol_valid = [r.symbol_valid for r in recovery]
         symbol_sample = [r.symbol_sample for r in recovery]
+        symbol_instant = [r.symbol_instant for r in recovery]
 
         feedback = []
         for c in range(4):
@@ -417,7 +509,7 @@ class Receiver:
                       1 if fifo_empty else 0, feedback[c][0], feedback[c][1], feedback[c][2],
                       locked[c], peer_frequency if peer_valid else 0, 1 if peer_valid else 0)
             if c == self.trace_channel:
-                before = (unit.symbol_valid, unit.symbol_sample, unit.integrator)
+                before = (unit.symbol_valid, unit.symbol_sample, unit.symbol_instant, unit.integrator)
             pop = unit.clock(*inputs)
             if c == self.trace_channel:
                 self.trace.append(inputs[3:] + (1 if pop else 0,) + before)
@@ -425,11 +517,11 @@ class Receiver:
                 self.read_index[c] += 1
 
         # symbol alignment
-        self.align_trace.append((symbol_valid, symbol_sample, locked, align.vector_valid,
+        self.align_trace.append((symbol_valid, symbol_sample, symbol_instant, locked, align.vector_valid,
                                  list(align.vector_sample), list(align.vector_lane_valid),
                                  list(align.queue_overflow)))
         vector = (align.vector_valid, list(align.vector_sample), list(align.vector_lane_valid))
-        align.clock(symbol_valid, symbol_sample, locked, 1)
+        align.clock(symbol_valid, symbol_sample, symbol_instant, locked, 1)
         equalizer.lock_clear = list(align.queue_overflow)
 
         # equalizer
@@ -462,7 +554,7 @@ def symbol_errors(transmitted, decisions, start):
     """Align decisions to the transmitted levels and count errors from decision index start."""
     received = np.array([LEVEL_VALUE[level] for _, level, _ in decisions])
     best = None
-    for delay in range(-64, 64):
+    for delay in range(-256, 256):
         segment = received[start:start + 2000]
         if start < delay:
             continue

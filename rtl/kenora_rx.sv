@@ -54,6 +54,7 @@ module kenora_rx #(
     // Datapath
     logic [3:0]          symbol_valid;
     logic [31:0]         symbol_sample;
+    logic [27:0]         symbol_instant;
     logic [95:0]         frequency;
     logic [23:0]         peer_frequency;
     logic                peer_valid;
@@ -262,9 +263,11 @@ module kenora_rx #(
             .scan_enable               (scan_en),
             .fifo_data                 (fifo_data[16 * channel +: 16]),
             .fifo_empty                (fifo_empty[channel]),
+            .fifo_clear                (adc_reset_seen),
             .fifo_pop                  (fifo_pop[channel]),
             .symbol_valid              (symbol_valid[channel]),
             .symbol_sample             (symbol_sample[8 * channel +: 8]),
+            .symbol_instant            (symbol_instant[7 * channel +: 7]),
             .feedback_valid            (decision_valid & decision_lane_valid[channel]),
             .feedback_slicer           (slicer_input[12 * channel +: 12]),
             .feedback_level            (decision_level[2 * channel +: 2]),
@@ -281,6 +284,7 @@ module kenora_rx #(
         .reset_n          (core_reset_n),
         .symbol_valid     (symbol_valid),
         .symbol_sample    (symbol_sample),
+        .symbol_instant   (symbol_instant),
         .locked           (locked),
         .setting_enable   (setting_enable),
         .vector_valid     (vector_valid),

@@ -4,9 +4,9 @@
 // the FIFO word at hand, in samples with 26 fraction bits, and steps by two samples less the loop
 // correction after each interpolant. A cubic Lagrange Farrow interpolator, evaluated by Horner's
 // rule with one stage per multiply, turns the four samples around each instant into one
-// interpolant. The Mueller-Muller error of the returned slicer input and decision drives a PI loop
-// whose integrator is replaced by the peer channel's while this channel is not locked and some
-// other channel is.
+// interpolant, stamped with its instant in ADC sample time (FIFO word count and position). The
+// Mueller-Muller error of the returned slicer input and decision drives a PI loop whose integrator
+// is replaced by the peer channel's while this channel is not locked and some other channel is.
 module timing_recovery (
     input  logic        clock,
     input  logic        reset_n,
@@ -16,9 +16,11 @@ module timing_recovery (
     input  logic [3:0]  setting_integral_shift,
     input  logic [15:0] fifo_data,
     input  logic        fifo_empty,
+    input  logic        fifo_clear,
     output logic        fifo_pop,
     output logic        symbol_valid,
     output logic [7:0]  symbol_sample,
+    output logic [6:0]  symbol_instant,
     input  logic        feedback_valid,
     input  logic [11:0] feedback_slicer,
     input  logic [1:0]  feedback_level,
@@ -81,6 +83,23 @@ module timing_recovery (
             position <= position - TWO_SAMPLES;
         end
     end
+
+    // Word count
+    // The count runs on the ungated clock and restarts only when the FIFOs are cleared, so all four
+    // channels count the same ADC words whatever their enable did
+    logic [3:0] word_count;
+    logic [6:0] instant;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n || fifo_clear) begin
+            word_count <= '0;
+        end else if (fifo_pop) begin
+            word_count <= word_count + 4'd1;
+        end
+    end
+
+    // Instant in quarter samples, modulo 16 words
+    assign instant = {word_count, 3'd0} + 7'(position[FRACTION+1:FRACTION-2]);
 
     // Sample history
     logic signed [7:0] history [5];
@@ -152,6 +171,7 @@ module timing_recovery (
     logic signed [11:0] stage1_linear;
     logic signed [10:0] stage1_constant;
     logic [7:0]         stage1_fraction;
+    logic [6:0]         stage1_instant;
 
     assign wide_point_before = 12'(point_before);
     assign wide_point_at = 12'(point_at);
@@ -166,6 +186,7 @@ module timing_recovery (
             stage1_linear <= '0;
             stage1_constant <= '0;
             stage1_fraction <= '0;
+            stage1_instant <= '0;
         end else begin
             stage1_valid <= emit;
             stage1_cubic <= 3 * (wide_point_at - wide_point_after) + wide_point_after_next - wide_point_before;
@@ -173,6 +194,7 @@ module timing_recovery (
             stage1_linear <= 6 * wide_point_after - 2 * wide_point_before - 3 * wide_point_at - wide_point_after_next;
             stage1_constant <= 11'(6 * wide_point_at);
             stage1_fraction <= position[FRACTION-1 -: 8];
+            stage1_instant <= instant;
         end
     end
 
@@ -182,6 +204,7 @@ module timing_recovery (
     logic signed [11:0] stage2_linear;
     logic signed [10:0] stage2_constant;
     logic [7:0]         stage2_fraction;
+    logic [6:0]         stage2_instant;
     logic signed [20:0] product1;
 
     assign product1 = stage1_cubic * $signed({1'b0, stage1_fraction});
@@ -193,12 +216,14 @@ module timing_recovery (
             stage2_linear <= '0;
             stage2_constant <= '0;
             stage2_fraction <= '0;
+            stage2_instant <= '0;
         end else begin
             stage2_valid <= stage1_valid;
             stage2_square <= 13'(stage1_square) + 13'(product1 >>> 8);
             stage2_linear <= stage1_linear;
             stage2_constant <= stage1_constant;
             stage2_fraction <= stage1_fraction;
+            stage2_instant <= stage1_instant;
         end
     end
 
@@ -207,6 +232,7 @@ module timing_recovery (
     logic signed [12:0] stage3_linear;
     logic signed [10:0] stage3_constant;
     logic [7:0]         stage3_fraction;
+    logic [6:0]         stage3_instant;
     logic signed [21:0] product2;
 
     assign product2 = stage2_square * $signed({1'b0, stage2_fraction});
@@ -217,17 +243,20 @@ module timing_recovery (
             stage3_linear <= '0;
             stage3_constant <= '0;
             stage3_fraction <= '0;
+            stage3_instant <= '0;
         end else begin
             stage3_valid <= stage2_valid;
             stage3_linear <= 13'(stage2_linear) + 13'(product2 >>> 8);
             stage3_constant <= stage2_constant;
             stage3_fraction <= stage2_fraction;
+            stage3_instant <= stage2_instant;
         end
     end
 
     // Horner step three
     logic               stage4_valid;
     logic signed [13:0] stage4_value;
+    logic [6:0]         stage4_instant;
     logic signed [21:0] product3;
 
     assign product3 = stage3_linear * $signed({1'b0, stage3_fraction});
@@ -236,9 +265,11 @@ module timing_recovery (
         if (clear) begin
             stage4_valid <= 1'b0;
             stage4_value <= '0;
+            stage4_instant <= '0;
         end else begin
             stage4_valid <= stage3_valid;
             stage4_value <= 14'(stage3_constant) + 14'(product3 >>> 8);
+            stage4_instant <= stage3_instant;
         end
     end
 
@@ -265,9 +296,11 @@ module timing_recovery (
         if (clear) begin
             symbol_valid <= 1'b0;
             symbol_sample <= '0;
+            symbol_instant <= '0;
         end else begin
             symbol_valid <= stage4_valid;
             symbol_sample <= saturated;
+            symbol_instant <= stage4_instant;
         end
     end
 

@@ -9,6 +9,7 @@ module symbol_align_tb;
     logic        setting_enable = 1'b0;
     logic [3:0]  symbol_valid = '0;
     logic [31:0] symbol_sample = '0;
+    logic [27:0] symbol_instant = '0;
     logic [3:0]  locked = '0;
     logic        vector_valid;
     logic [31:0] vector_sample;
@@ -21,6 +22,7 @@ module symbol_align_tb;
         .setting_enable   (setting_enable),
         .symbol_valid     (symbol_valid),
         .symbol_sample    (symbol_sample),
+        .symbol_instant   (symbol_instant),
         .locked           (locked),
         .vector_valid     (vector_valid),
         .vector_sample    (vector_sample),
@@ -42,6 +44,7 @@ module symbol_align_tb;
         logic [0:0]  enable_in;
         logic [3:0]  valid_in;
         logic [31:0] sample_in;
+        logic [27:0] instant_in;
         logic [3:0]  locked_in;
         logic [0:0]  vector_valid_expected;
         logic [31:0] vector_sample_expected;
@@ -64,10 +67,10 @@ module symbol_align_tb;
         overflows = 0;
 
         while (!$feof(handle)) begin
-            fields = $fscanf(handle, "%h %h %h %h %h %h %h %h\n", enable_in, valid_in, sample_in,
-                             locked_in, vector_valid_expected, vector_sample_expected,
+            fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h\n", enable_in, valid_in, sample_in,
+                             instant_in, locked_in, vector_valid_expected, vector_sample_expected,
                              lane_valid_expected, overflow_expected);
-            if (fields != 8) begin
+            if (fields != 9) begin
                 $fatal(1, "%s line %0d: %0d fields", path, line + 1, fields);
             end
 
@@ -75,6 +78,7 @@ module symbol_align_tb;
             setting_enable = enable_in[0];
             symbol_valid = valid_in;
             symbol_sample = sample_in;
+            symbol_instant = instant_in;
             locked = locked_in;
             #1;
 

@@ -11,9 +11,11 @@ module timing_recovery_tb;
     logic [3:0]  setting_integral_shift = '0;
     logic [15:0] fifo_data = '0;
     logic        fifo_empty = 1'b1;
+    logic        fifo_clear = 1'b0;
     logic        fifo_pop;
     logic        symbol_valid;
     logic [7:0]  symbol_sample;
+    logic [6:0]  symbol_instant;
     logic        feedback_valid = 1'b0;
     logic [11:0] feedback_slicer = '0;
     logic [1:0]  feedback_level = '0;
@@ -31,9 +33,11 @@ module timing_recovery_tb;
         .setting_integral_shift    (setting_integral_shift),
         .fifo_data                 (fifo_data),
         .fifo_empty                (fifo_empty),
+        .fifo_clear                (fifo_clear),
         .fifo_pop                  (fifo_pop),
         .symbol_valid              (symbol_valid),
         .symbol_sample             (symbol_sample),
+        .symbol_instant            (symbol_instant),
         .feedback_valid            (feedback_valid),
         .feedback_slicer           (feedback_slicer),
         .feedback_level            (feedback_level),
@@ -58,6 +62,7 @@ module timing_recovery_tb;
         logic [3:0]  integral_in;
         logic [15:0] data_in;
         logic [0:0]  empty_in;
+        logic [0:0]  clear_in;
         logic [0:0]  feedback_valid_in;
         logic [11:0] slicer_in;
         logic [1:0]  level_in;
@@ -67,6 +72,7 @@ module timing_recovery_tb;
         logic [0:0]  pop_expected;
         logic [0:0]  valid_expected;
         logic [7:0]  sample_expected;
+        logic [6:0]  instant_expected;
         logic [23:0] frequency_expected;
 
         if (!$value$plusargs("case=%s", path)) begin
@@ -84,12 +90,12 @@ module timing_recovery_tb;
         symbols = 0;
 
         while (!$feof(handle)) begin
-            fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
-                             enable_in, proportional_in, integral_in, data_in, empty_in,
+            fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+                             enable_in, proportional_in, integral_in, data_in, empty_in, clear_in,
                              feedback_valid_in, slicer_in, level_in, locked_in, peer_frequency_in,
                              peer_valid_in, pop_expected, valid_expected, sample_expected,
-                             frequency_expected);
-            if (fields != 15) begin
+                             instant_expected, frequency_expected);
+            if (fields != 17) begin
                 $fatal(1, "%s line %0d: %0d fields", path, line + 1, fields);
             end
 
@@ -99,6 +105,7 @@ module timing_recovery_tb;
             setting_integral_shift = integral_in;
             fifo_data = data_in;
             fifo_empty = empty_in[0];
+            fifo_clear = clear_in[0];
             feedback_valid = feedback_valid_in[0];
             feedback_slicer = slicer_in;
             feedback_level = level_in;
@@ -109,12 +116,14 @@ module timing_recovery_tb;
 
             if (fifo_pop !== pop_expected[0] || symbol_valid !== valid_expected[0]
                 || frequency !== frequency_expected
-                || (valid_expected[0] && symbol_sample !== sample_expected)) begin
+                || (valid_expected[0] && symbol_sample !== sample_expected)
+                || (valid_expected[0] && symbol_instant !== instant_expected)) begin
                 mismatches++;
                 if (mismatches <= 10) begin
-                    $display("line %0d: pop %b/%b valid %b/%b sample %h/%h frequency %h/%h", line + 1,
-                             fifo_pop, pop_expected, symbol_valid, valid_expected, symbol_sample,
-                             sample_expected, frequency, frequency_expected);
+                    $display("line %0d: pop %b/%b valid %b/%b sample %h/%h instant %h/%h frequency %h/%h",
+                             line + 1, fifo_pop, pop_expected, symbol_valid, valid_expected, symbol_sample,
+                             sample_expected, symbol_instant, instant_expected, frequency,
+                             frequency_expected);
                 end
             end
             if (valid_expected[0]) begin
