@@ -17,7 +17,7 @@ Unit (module)        Clock      Function
 adc_capture          adc_clk    Pin registers for adc_data, write side of the four FIFOs
 cdc_fifo (x4)        both       16-bit words, eight deep, Gray pointers, cleared from both sides
 timing_recovery (x4) core_clk   Cubic Farrow interpolator, Mueller-Muller detector, PI loop, NCO
-symbol_align         core_clk   Eight-deep queue per channel, releases one vector in arrival order
+symbol_align         core_clk   Eight-deep queue per channel, releases one vector by sample time
 mimo_ffe             core_clk   FFE_DIRECT_TAPS taps per direct path, one tap per cross path
 dfe_slicer           core_clk   One DFE tap from each channel, three adaptive thresholds, lock
 lms_engine (x4)      core_clk   Sign-sign LMS on the live coefficient words, profile copy
@@ -262,7 +262,7 @@ given only to channels that are part of the sync.
 
 The decisions of channel c are delayed by its delay, 0 to 7 symbols, before the output registers.
 Lane skew is removed only here, after the slicer, because the crosstalk is coupled at the ADC array
-in sample time and the FFE and DFE must see the vectors in arrival order.
+in sample time and the FFE and DFE must see the vectors grouped by sample time.
 
 With CONTROL.train and frame sync, the slicer error of channel c at frame position p uses preamble
 vector p + delay(c), lane c, as its reference while that index is below FRAME.preamble.
@@ -363,9 +363,9 @@ A profile for this channel has the main cursor at 1.0 (256), every other tap at 
 0, the inner level at 96 and the outer level at 288 (quarter LSB). With it the receiver must lock
 every channel within 20,000 symbols from reset for any sampling phase, at frequency offsets up to
 1,000 ppm, and then deliver 125 MBd per channel with at most one symbol error per channel in
-30,000 symbols after lock at 0 ppm. Single errors remain because of the crosstalk that no tap
-reaches (see lock detection), and removing them would need a grouping of the vectors by sampling
-phase, which this design does not have. In the
+30,000 symbols after lock at 0 ppm. Single errors can remain where two lanes sit about half a
+symbol apart, because a lane can then be grouped on either side of its neighbour and keep the
+crosstalk of the symbol it was not grouped with. In the
 pre-cursor case at 100 ppm the sampling phase must stay within a spread of 0.3 symbol and every
 adapted word within -128 to +127, which bounds the drift that review finding R1 is about.
 
@@ -373,22 +373,22 @@ The reference model (model/receiver.py) gives these figures over 24 runs of 30,0
 case: 16 seeds with random sampling phases, and 8 sets of phases chosen near 0, 0.5 and 0.95 symbol
 (all four equal at 0, 0.5 and 0.95, and mixes such as 0.98, 0.96, 0.01, 0.03). The pre-cursor case
 runs at 100 ppm. Lock times are in symbols from reset to the first lock of the last channel, and
-errors are counted from each channel's first lock.
+errors are counted from each channel's first lock. A cross tap counts as off when it lies more than
+8 from the value expected with the nearest symbols grouped.
 
-===============  ==========  ======  ======================  ===================================
-Case             Worst lock  Median  Losses of lock          Errors after lock
-===============  ==========  ======  ======================  ===================================
-0 ppm            9,471       6,527   1 (in 1 of 24 runs)     1 on each of 2 channels
-+1000 ppm        13,567      7,679   1 (in 1 of 24 runs)     1 to 5 on each of 5 channels
--1000 ppm        9,727       5,631   1 (in 1 of 24 runs)     1 or 2 on each of 3 channels
-pre-cursor 0.15  15,615      10,751  3 (in 3 of 24 runs)     up to 30 per channel, and one slip
-===============  ==========  ======  ======================  ===================================
+===============  ==========  ==============  ===============  ================
+Case             Worst lock  Losses of lock  Errors after     Cross taps off
+                                             lock (runs)
+===============  ==========  ==============  ===============  ================
+0 ppm            11,775      0               0                5
++1000 ppm        15,359      0               2 (2)            10
+-1000 ppm        7,679       0               0                15
+pre-cursor 0.15  17,663      0               17 (7)
+===============  ==========  ==============  ===============  ================
 
-No loss of lock in these runs dropped a symbol at 0 or 1,000 ppm. The errors after lock are single
-symbols on channels that keep uncancelled crosstalk, as described under lock detection. At 0 ppm
-the adapted FFE and DFE words stay within -65 to +37. In the pre-cursor case the sampling instant
-settles 0.30 to 0.34 symbol early, its spread is at most 0.28 symbol, and the adapted words stay
-within -68 to +57.
+At 0 ppm the adapted FFE and DFE words stay within -65 to +37. In the pre-cursor case the sampling
+instant settles 0.30 to 0.34 symbol early, its spread is at most 0.28 symbol, and the adapted words
+stay within -68 to +57 (figures of the model before the grouping by sample time, run m01).
 
 Memories
 --------
