@@ -300,16 +300,29 @@ module kenora_rx_tb;
         end
     end
 
+    // A domain's outputs are judged only once its reset has acted, three edges of its clock after
+    // the pin falls (two through the synchronizer and one into the registers). Before that, a
+    // netlist that starts from a random or all-ones state may drive anything.
+    bit core_reset_acted = 0;
+    bit cfg_reset_acted = 0;
+
     // Outputs are read at the clock edge, before the edge updates them
     always @(posedge core_clk) begin
-        logic [1:0] level;
-        longint next;
-        int found;
         core_cycles++;
         if (!core_rst_n)
             core_low_edges++;
         else
             core_low_edges = 0;
+        if (core_low_edges >= 4)
+            core_reset_acted = 1;
+        if (core_reset_acted)
+            judge_decisions();
+    end
+
+    task automatic judge_decisions();
+        logic [1:0] level;
+        longint next;
+        int found;
         if (core_low_edges >= 4 && (dec_valid !== 1'b0 || dec_lock !== 4'b0))
             fail($sformatf("dec_valid %b dec_lock %b during core reset", dec_valid, dec_lock));
         if (dec_valid === 1'b1 && core_low_edges < 4) begin
@@ -364,7 +377,7 @@ module kenora_rx_tb;
                 last_lock_vector = vectors;
         end
         previous_lock = dec_lock;
-    end
+    endtask
 
     // At 0 ppm one symbol error per lane is allowed in every 30,000 symbols checked after a lock
     function void close_stretch(int lane);
@@ -448,7 +461,6 @@ module kenora_rx_tb;
     bit  outstanding;
     bit  previous_ack;
     int  cfg_low_edges;
-    int  cfg_cycles;
     real cfg_fall_time = -1.0;
     int  spurious_grace;
 
@@ -456,7 +468,6 @@ module kenora_rx_tb;
         outstanding = 0;
         previous_ack = 0;
         cfg_low_edges = 0;
-        cfg_cycles = 0;
         spurious_grace = 0;
     end
 
@@ -474,11 +485,17 @@ module kenora_rx_tb;
             cfg_edges_since_reset++;
 
     always @(posedge cfg_clk) begin
-        cfg_cycles++;
         if (!cfg_rst_n)
             cfg_low_edges++;
         else
             cfg_low_edges = 0;
+        if (cfg_low_edges >= 4)
+            cfg_reset_acted = 1;
+        if (cfg_reset_acted)
+            judge_answer();
+    end
+
+    task automatic judge_answer();
         if (cfg_ack === 1'b1) begin
             if (previous_ack)
                 fail("cfg_ack high for more than one cycle");
@@ -488,12 +505,12 @@ module kenora_rx_tb;
                 fail("cfg_ack without a request");
             outstanding = 0;
         end
-        if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1 && cfg_low_edges == 0 && cfg_cycles > 8)
+        if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1 && cfg_low_edges == 0)
             fail("cfg_ack unknown");
         if (spurious_grace > 0)
             spurious_grace--;
         previous_ack = cfg_ack === 1'b1;
-    end
+    endtask
 
     function automatic int address_kind(logic [11:0] address);
         if (address < 12'h100)
@@ -971,6 +988,84 @@ module kenora_rx_tb;
         report_lanes(4'hF, "workload");
     endtask
 
+    // With CONTROL.train the slicer error in the preamble uses the preamble symbol as reference,
+    // which is the decision wherever the decision is right. A capture that starts at a frame
+    // boundary covers the preamble, where the reference moves from the training registers to the
+    // preamble memory at vector 32. Every entry's error must match its slicer input and the level
+    // that the input decides, within the truncation of the captured input.
+    function automatic int expected_capture_error(int slicer_input, int offset, int inner, int outer);
+        int half;
+        int reference;
+        int error_value;
+        half = (inner + outer) / 2;
+        if (slicer_input < offset - half)
+            reference = offset - outer;
+        else if (slicer_input < offset)
+            reference = offset - inner;
+        else if (slicer_input < offset + half)
+            reference = offset + inner;
+        else
+            reference = offset + outer;
+        error_value = (slicer_input - reference) >>> 3;
+        if (error_value > 7)
+            error_value = 7;
+        if (error_value < -8)
+            error_value = -8;
+        return error_value;
+    endfunction
+
+    task automatic check_training_capture(logic [31:0] control, string where);
+        int levels [4][3];
+        logic [31:0] value;
+        logic [31:0] entry_low;
+        logic [31:0] entry_high;
+        int sample;
+        int captured;
+        int mismatches;
+        bit matched;
+        for (int lane = 0; lane < 4; lane++)
+            for (int index = 0; index < 3; index++) begin
+                read_register(coefficient_address(lane, 240 + taps + 7 + index), value);
+                levels[lane][index] = coefficient(value);
+            end
+
+        // Three frames, each captured from the boundary at which its apply takes effect
+        mismatches = 0;
+        for (int frame = 0; frame < 3; frame++) begin
+            write_register(CONTROL_ADDRESS, control | CAPTURE | CAPTURE_ONCE);
+            write_register(APPLY_ADDRESS, 32'h1);
+            wait_apply_done(30.0);
+            wait_vectors(600);
+            for (int entry = 16; entry < 48; entry++) begin
+                read_register(CAPTURE_BASE + 12'(2 * entry), entry_low);
+                read_register(CAPTURE_BASE + 12'(2 * entry + 1), entry_high);
+                for (int lane = 0; lane < 4; lane++) begin
+                    sample = int'($signed(entry_low[8*lane +: 8]));
+                    captured = int'($signed(entry_high[4*lane +: 4]));
+                    matched = 0;
+                    for (int quarter = -2; quarter <= 5; quarter++) begin
+                        int expected;
+                        expected = expected_capture_error(4 * sample + quarter, levels[lane][0], levels[lane][1], levels[lane][2]);
+                        if (captured - expected <= 1 && captured - expected >= -1)
+                            matched = 1;
+                    end
+                    if (!matched) begin
+                        mismatches++;
+                        if (mismatches <= 4)
+                            note($sformatf("%s: capture entry %0d lane %0d: slicer input %0d, error %0d", where, entry, lane, sample, captured));
+                    end
+                end
+            end
+        end
+        remember($sformatf("%s: %0d of 384 captured errors around preamble vector 32 do not match their slicer input", where, mismatches));
+        if (mismatches > 1)
+            fail($sformatf("%s: %0d of 384 captured errors around preamble vector 32 do not match their slicer input and decision",
+                           where, mismatches));
+        write_register(CONTROL_ADDRESS, control);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+    endtask
+
     task automatic run_offset();
         real enable_time;
         longint drops [4];
@@ -989,6 +1084,7 @@ module kenora_rx_tb;
         if (lock_drops != drops)
             fail("offset: a lane lost lock while tracking");
         report_lanes(4'hF, $sformatf("offset %0.0f ppm", ppm));
+        check_training_capture(ENABLE | ADAPT | TRAIN, "offset training");
     endtask
 
     // Review finding R1: a 0.15 pre-cursor must leave the loop a lock point
@@ -1590,6 +1686,237 @@ module kenora_rx_tb;
             expect_register(STICKY_ADDRESS, 32'h000, 32'h1FF);
         end
         remember("registers: FIFO overflow bits set by a fast ADC clock, cleared by W1C and clear after adc resets");
+        check_constant_input();
+    endtask
+
+    // Constant ADC input
+
+    // With a constant sample x on every lane, a live area with the main cursor at 1.0 and every
+    // other tap at 0 gives a slicer input of exactly 4x quarter LSB, so thresholds and LMS steps
+    // can be checked to the bit.
+    function automatic logic [31:0] level_word(int level);
+        return (32'(level) << 14) & 32'h00FF_FFFF;
+    endfunction
+
+    function automatic logic [1:0] level_code(int level);
+        case (level)
+            -3: return 2'b00;
+            -1: return 2'b01;
+            1: return 2'b11;
+            default: return 2'b10;
+        endcase
+    endfunction
+
+    task automatic set_constant_words(int earlier, int later);
+        for (int lane = 0; lane < 4; lane++)
+            channel.constant_word[lane] = {8'(later), 8'(earlier)};
+        channel.constant = 1;
+    endtask
+
+    task automatic set_constant_sample(int sample);
+        set_constant_words(sample, sample);
+    endtask
+
+    // Accumulator low bits that no step of 2^2 or more may change
+    localparam logic [31:0] LOW_PATTERN = 32'h0000_0003;
+
+    task automatic set_live_area(int offset, int inner, int outer);
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int word = 0; word < taps + 7; word++)
+                write_register(coefficient_address(lane, 240 + word), word == 0 ? level_word(256) : LOW_PATTERN);
+            write_register(coefficient_address(lane, 240 + taps + 7), level_word(offset) | LOW_PATTERN);
+            write_register(coefficient_address(lane, 240 + taps + 8), level_word(inner) | LOW_PATTERN);
+            write_register(coefficient_address(lane, 240 + taps + 9), level_word(outer) | LOW_PATTERN);
+        end
+    endtask
+
+    task automatic set_levels(int offset, int inner, int outer);
+        for (int lane = 0; lane < 4; lane++) begin
+            write_register(coefficient_address(lane, 240 + taps + 7), level_word(offset));
+            write_register(coefficient_address(lane, 240 + taps + 8), level_word(inner));
+            write_register(coefficient_address(lane, 240 + taps + 9), level_word(outer));
+        end
+    endtask
+
+    // Every lane decides the expected level. A lane without a symbol in a vector shows 00.
+    task automatic expect_constant_decisions(int sample, int offset, int inner, int outer, int level);
+        set_constant_sample(sample);
+        expect_decisions(offset, inner, outer, level, $sformatf("constant slicer input %0d", 4 * sample));
+    endtask
+
+    task automatic expect_decisions(int offset, int inner, int outer, int level, string where);
+        int matched [4];
+        int other [4];
+        logic [1:0] seen_code [4];
+        int count;
+        int cycles;
+        set_levels(offset, inner, outer);
+        wait_vectors(48);
+        for (int lane = 0; lane < 4; lane++) begin
+            matched[lane] = 0;
+            other[lane] = 0;
+        end
+        count = 0;
+        cycles = 0;
+        while (count < 64 && cycles < 1000) begin
+            @(posedge core_clk);
+            cycles++;
+            if (dec_valid === 1'b1) begin
+                count++;
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (dec_data[2*lane +: 2] === level_code(level)) begin
+                        matched[lane]++;
+                    end else if (dec_data[2*lane +: 2] !== 2'b00) begin
+                        other[lane]++;
+                        seen_code[lane] = dec_data[2*lane +: 2];
+                    end
+                end
+            end
+        end
+        for (int lane = 0; lane < 4; lane++)
+            if (matched[lane] < 32 || other[lane] != 0)
+                fail($sformatf("%s with offset %0d, levels %0d and %0d: lane %0d decided level %0d on %0d of %0d vectors, code %b on %0d",
+                               where, offset, inner, outer, lane, level, matched[lane], count, seen_code[lane], other[lane]));
+    endtask
+
+    // One read of every live word of every lane, with the window in which each was sampled
+    task automatic read_live_area(output logic [31:0] value [4][16], output real start [4][16], output real finish [4][16]);
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int word = 0; word < taps + 10; word++) begin
+                read_register(coefficient_address(lane, 240 + word), value[lane][word]);
+                start[lane][word] = host_start;
+                finish[lane][word] = $realtime;
+            end
+        end
+    endtask
+
+    // With the same update vector in every round, each stepping word moves by exactly one step of
+    // 2^shift per round of 16 slots in the given direction. A word that may hold is one whose
+    // update the specification leaves open (the DFE taps from lanes that are not locked).
+    task automatic check_live_steps(int direction, logic [31:0] lms, string where);
+        logic [31:0] first [4][16];
+        logic [31:0] second [4][16];
+        real first_start [4][16];
+        real first_end [4][16];
+        real second_start [4][16];
+        real second_end [4][16];
+        real round;
+        int shift;
+        int sign;
+        bit may_hold;
+        longint change;
+        longint step;
+        longint steps;
+        longint fewest;
+        longint most;
+        round = 16.0 * core_period;
+        read_live_area(first, first_start, first_end);
+        read_live_area(second, second_start, second_end);
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int word = 0; word < taps + 10; word++) begin
+                may_hold = 0;
+                if (word == 0 || word == taps + 9) begin
+                    sign = 0;
+                    shift = 0;
+                end else if (word < taps + 3) begin
+                    sign = -direction;
+                    shift = lms[3:0];
+                end else if (word < taps + 7) begin
+                    sign = direction;
+                    shift = lms[7:4];
+                    may_hold = word != taps + 3 + lane;
+                end else begin
+                    sign = direction;
+                    shift = lms[11:8];
+                end
+                change = longint'($signed(second[lane][word][23:0])) - longint'($signed(first[lane][word][23:0]));
+                step = longint'(1) << shift;
+                fewest = longint'($floor((second_start[lane][word] - first_end[lane][word]) / round)) - 1;
+                most = longint'($ceil((second_end[lane][word] - first_start[lane][word]) / round)) + 1;
+                if (second[lane][word][31:24] !== 8'h0 || (sign == 0 && second[lane][word] !== first[lane][word])) begin
+                    fail($sformatf("%s: lane %0d live word %0d went from 0x%08h to 0x%08h, expected no step",
+                                   where, lane, word, first[lane][word], second[lane][word]));
+                    continue;
+                end
+                if (sign == 0)
+                    continue;
+                steps = change / step * sign;
+                if (change % step != 0 || steps < 0 || (steps > 0 || !may_hold) && (steps < fewest || steps > most))
+                    fail($sformatf("%s: lane %0d live word %0d went from 0x%06h to 0x%06h, expected %0d to %0d steps of %s%0d",
+                                   where, lane, word, first[lane][word][23:0], second[lane][word][23:0], fewest, most,
+                                   sign > 0 ? "+" : "-", step));
+            end
+        end
+    endtask
+
+    task automatic check_constant_input();
+        // Receiver off, so the applies below take effect at once, and no lane may lock
+        write_register(CONTROL_ADDRESS, 32'h0);
+        write_register(FRAME_ADDRESS, {7'h0, 9'd32, 16'd256});
+        write_register(LOCK_ADDRESS, 32'h00FF_1038);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(100.0);
+        set_constant_sample(24);
+        set_live_area(96, 96, 288);
+        write_register(CONTROL_ADDRESS, ENABLE);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(20.0);
+
+        // A slicer input equal to a threshold takes the upper level, and (A1 + A3) / 2 rounds down
+        expect_constant_decisions(24, 96, 96, 288, 1);
+        expect_constant_decisions(24, 97, 96, 288, -1);
+        expect_constant_decisions(24, 95, 96, 288, 1);
+        expect_constant_decisions(24, 0, 96, 97, 3);
+        expect_constant_decisions(24, 0, 96, 98, 1);
+        expect_constant_decisions(24, 192, 96, 96, -1);
+        expect_constant_decisions(-24, -96, 96, 288, 1);
+        expect_constant_decisions(-24, -95, 96, 288, -1);
+        remember("registers: constant slicer inputs on the thresholds decided as specified on every lane");
+
+        // After the receiver is enabled the NCO starts on the earlier sample of a word, and a quiet
+        // loop keeps it there: with earlier samples 0 the phase detector sees no error, so every
+        // interpolant is exactly 0 however large the later samples are
+        write_register(CONTROL_ADDRESS, 32'h0);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(20.0);
+        set_constant_words(0, 120);
+        write_register(CONTROL_ADDRESS, ENABLE);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(20.0);
+        expect_decisions(0, 96, 288, 1, "interpolants on the earlier samples");
+        expect_decisions(1, 96, 288, -1, "interpolants on the earlier samples");
+        expect_decisions(-1, 96, 288, 1, "interpolants on the earlier samples");
+        remember("registers: interpolants on the sample instants equal the samples on every lane");
+
+        // Slicer input 96 decided +1 against a reference of 32, so the error is positive: FFE taps
+        // step down, DFE taps, offset and inner level up, the outer level and main cursor hold
+        set_constant_sample(24);
+        set_live_area(0, 32, 400);
+        write_register(LMS_ADDRESS, 32'h642);
+        write_register(CONTROL_ADDRESS, ENABLE | ADAPT);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(20.0);
+        check_live_steps(1, 32'h642, "steps with a positive error");
+
+        // Reference 160, so the error is negative and every direction turns
+        write_register(CONTROL_ADDRESS, ENABLE);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(20.0);
+        set_live_area(0, 160, 400);
+        write_register(LMS_ADDRESS, 32'h375);
+        write_register(CONTROL_ADDRESS, ENABLE | ADAPT);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(20.0);
+        check_live_steps(-1, 32'h375, "steps with a negative error");
+        remember("registers: LMS steps of 2^2 to 2^7 exact in both directions on every live word of every lane");
+
+        write_register(CONTROL_ADDRESS, 32'h0);
+        write_register(LMS_ADDRESS, LMS_DEFAULT);
+        write_register(LOCK_ADDRESS, LOCK_DEFAULT);
+        write_register(FRAME_ADDRESS, FRAME_DEFAULT);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(20.0);
+        channel.constant = 0;
     endtask
 
     // Host access to live words, capture ring and profiles while adapting
