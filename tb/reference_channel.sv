@@ -23,6 +23,10 @@ module reference_channel (
     int         preamble_length;
     logic [7:0] preamble [512];
 
+    // While constant is set every word of lane c is constant_word[c], for exact slicer checks
+    bit          constant;
+    logic [15:0] constant_word [4];
+
     // Preamble symbols of a source with index in [corrupt_from, corrupt_to) are sent inverted
     longint     corrupt_from [4];
     longint     corrupt_to [4];
@@ -43,7 +47,12 @@ module reference_channel (
 
     real pulse_table [POINTS];
     real weight [2 * SPAN];
-    real weight_position;
+
+    // Waveforms of each source at one ADC instant, and the value that each lane receives
+    real direct_wave [4];
+    real near_wave [4];
+    real far_wave [4];
+    real received [4];
 
     longint unsigned random_state;
     bit  spare_ready;
@@ -101,9 +110,9 @@ module reference_channel (
             position[lane] = 32.0;
         end
         coupling = 1.0;
+        constant = 0;
         words = 0;
         last_edge = -1.0;
-        weight_position = -1.0;
         build_table();
     endfunction
 
@@ -162,14 +171,11 @@ module reference_channel (
         end
     endfunction
 
-    // Pulse weights of the 2 * SPAN slots around position u, kept while u stays the same
+    // Pulse weights of the 2 * SPAN slots around position u
     function void prepare_weights(real u);
         real x;
         int  index;
         real fraction;
-        if (u == weight_position)
-            return;
-        weight_position = u;
         for (int n = 0; n < 2 * SPAN; n++) begin
             x = (u - ($floor(u) - SPAN + 1 + n) + SPAN) * STEPS;
             index = int'($floor(x));
@@ -181,32 +187,40 @@ module reference_channel (
         end
     endfunction
 
-    function real sample_value(int receiver, real delay);
-        real total;
+    // Every source is taken on its own symbol timing (phase, offset and skew), and the crosstalk
+    // that lane i sees from lane j is lane j's coupled waveform at the instant that lane i samples.
+    function void receive(real delay);
         real u;
         longint first;
-        total = 0.0;
 
-        // A dark receiver still sees the crosstalk of the other channels at the ADC array
         for (int source = 0; source < 4; source++) begin
-            if (dark[source] || (coupling == 0.0 && source != receiver))
+            direct_wave[source] = 0.0;
+            near_wave[source] = 0.0;
+            far_wave[source] = 0.0;
+            if (dark[source])
                 continue;
-            u = position[source] + delay * (1.0 + offset_ppm[source] * 1.0e-6) / 8.0 - phase[receiver];
+            u = position[source] + delay * (1.0 + offset_ppm[source] * 1.0e-6) / 8.0 - phase[source];
             first = longint'($floor(u)) - SPAN + 1;
             fill_slots(source, first + 2 * SPAN);
             prepare_weights(u);
-            if (source == receiver) begin
-                for (int n = 0; n < 2 * SPAN; n++)
-                    total += direct_path[source][(first + n) % HISTORY] * weight[n];
-            end else if (source == receiver + 1 || source == receiver - 1) begin
-                for (int n = 0; n < 2 * SPAN; n++)
-                    total += coupling * near_path[source][(first + n) % HISTORY] * weight[n];
-            end else begin
-                for (int n = 0; n < 2 * SPAN; n++)
-                    total += coupling * far_path[source][(first + n) % HISTORY] * weight[n];
+            for (int n = 0; n < 2 * SPAN; n++) begin
+                direct_wave[source] += direct_path[source][(first + n) % HISTORY] * weight[n];
+                near_wave[source] += near_path[source][(first + n) % HISTORY] * weight[n];
+                far_wave[source] += far_path[source][(first + n) % HISTORY] * weight[n];
             end
         end
-        return 24.0 * total;
+
+        // A dark receiver still sees the crosstalk of the other channels at the ADC array
+        for (int receiver = 0; receiver < 4; receiver++) begin
+            received[receiver] = direct_wave[receiver];
+            for (int source = 0; source < 4; source++) begin
+                if (source == receiver + 1 || source == receiver - 1)
+                    received[receiver] += coupling * near_wave[source];
+                else if (source != receiver)
+                    received[receiver] += coupling * far_wave[source];
+            end
+            received[receiver] *= 24.0;
+        end
     endfunction
 
     function logic [7:0] quantize(real value);
@@ -237,9 +251,14 @@ module reference_channel (
                 position[lane] += (now - last_edge) * (1.0 + offset_ppm[lane] * 1.0e-6) / 8.0;
         end
         last_edge = now;
+        receive(0.0);
+        for (int lane = 0; lane < 4; lane++)
+            next_word[16*lane +: 8] = quantize(received[lane]);
+        receive(half_period);
         for (int lane = 0; lane < 4; lane++) begin
-            next_word[16*lane +: 8] = quantize(sample_value(lane, 0.0));
-            next_word[16*lane + 8 +: 8] = quantize(sample_value(lane, half_period));
+            next_word[16*lane + 8 +: 8] = quantize(received[lane]);
+            if (constant)
+                next_word[16*lane +: 16] = constant_word[lane];
         end
         words++;
         #3.4;
