@@ -42,6 +42,8 @@ module kenora_rx #(
     logic cfg_reset_n;
     logic adc_reset_seen;
     logic core_reset_seen;
+    logic adc_ready_seen;
+    logic core_ready_seen;
 
     // ADC side
     logic [3:0]  fifo_write;
@@ -196,19 +198,25 @@ module kenora_rx #(
     );
 
     // Reset flags between the ADC and core domains
+    // Each side synchronizes the other's out-of-reset level, so that its own reset leaves the flag at
+    // "other side in reset" until the real level has been sampled. With the flag the other way round,
+    // a side released first wrote into a FIFO whose other side was still in reset.
     sync_bits #(.WIDTH(1)) u_adc_flag_sync (
         .clock   (core_clock),
         .reset_n (core_reset_n),
-        .async_in(~adc_reset_n),
-        .sync_out(adc_reset_seen)
+        .async_in(adc_reset_n),
+        .sync_out(adc_ready_seen)
     );
 
     sync_bits #(.WIDTH(1)) u_core_flag_sync (
         .clock   (adc_clock),
         .reset_n (adc_reset_n),
-        .async_in(~core_reset_n),
-        .sync_out(core_reset_seen)
+        .async_in(core_reset_n),
+        .sync_out(core_ready_seen)
     );
+
+    assign adc_reset_seen = ~adc_ready_seen;
+    assign core_reset_seen = ~core_ready_seen;
 
     // ADC capture and FIFOs
     adc_capture u_adc_capture (
