@@ -90,9 +90,10 @@ final: route
 	$(call stage,final,$(RESULTS)/5_route.odb $(FLOW_COMMON),$(RESULTS)/6_final.odb,\
 	$(FLOW) do-finish)
 
+# The IR feed points of the sign-off follow the final grid; signoff/kenora_rx.sources.toml must equal them.
 gds: final
-	$(call stage,gds,$(RESULTS)/6_final.def $(FLOW_COMMON),$(RESULTS)/6_final.gds,\
-	$(FLOW) do-gds)
+	$(call stage,gds,$(RESULTS)/6_final.def $(FLOW_COMMON) scripts/power_sources.py,$(RESULTS)/6_final.gds,\
+	$(FLOW) do-gds && python3 scripts/power_sources.py $(RESULTS)/6_final.def > $(RESULTS)/sources.toml)
 
 # Pictures of the placed and the final layout
 pictures: final
