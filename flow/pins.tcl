@@ -12,14 +12,15 @@ proc port_names {patterns} {
 }
 
 # ADC interface in the middle third of the west edge
-set low [expr {round($die_height / 3.0)}]
-set high [expr {round(2.0 * $die_height / 3.0)}]
+# Whole microns inside the middle third, as the floorplan check measures it
+set low [expr {int(ceil($die_height / 3.0))}]
+set high [expr {int(floor(2.0 * $die_height / 3.0))}]
 set_io_pin_constraint -pin_names [port_names {adc_clk adc_rst_n adc_data*}] -region left:$low-$high
 
 # Decisions, register port, core clock and reset in the middle of the east edge
 set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n dec_* cfg_*}] -region right:$low-$high
 
 # Test ports in the middle of the south edge
-set low [expr {round($die_width / 3.0)}]
-set high [expr {round(2.0 * $die_width / 3.0)}]
+set low [expr {int(ceil($die_width / 3.0))}]
+set high [expr {int(floor(2.0 * $die_width / 3.0))}]
 set_io_pin_constraint -pin_names [port_names {scan_clk scan_en test_mode scan_in* scan_out*}] -region bottom:$low-$high
