@@ -17,10 +17,17 @@ set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 16.0 -add_delay [get_ports {scan_in* scan_en}]
 set_input_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {scan_in* scan_en}]
 
+# Functional inputs under scan_clk, as the shift-mode constraints time them, so that repair sees their hold
+set shift_inputs [get_ports {adc_data* cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$scan_outside -max 16.0 -add_delay $shift_inputs
+set_input_delay {*}$scan_outside -min 0.0 -add_delay $shift_inputs
+
 # Capture under scan_clk
 # No mode captures functional data on scan_clk, so only the shift paths into the scan data pins keep their hold
 # check there. Without this, repair pads the crossings behind the late adc_clk tree by 2 ns.
-set_false_path -hold -from [get_clocks scan_clk] -through [get_pins -hierarchical */D] -to [get_clocks scan_clk]
+# Paths from the ports keep their hold check, since sign-off times the ADC pins into their capture flops under
+# scan_clk too.
+set_false_path -hold -from [all_registers] -through [get_pins -hierarchical */D] -to [get_clocks scan_clk]
 
 # scan_en is held constant in both modes and gets timed here only so that it receives a buffer tree. Its hold
 # against the late adc_clk flops would only add delay cells.

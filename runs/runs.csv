@@ -6,3 +6,5 @@ r04,2026-12-22 23:40,f7368d3,global route (failed),+0.395,0.00,+0.100,17495,,,so
 r05,2026-12-22 23:42,f7368d3,global route (failed),+0.395,0.00,+0.100,17153,,,read-flop regions alone; same congestion; regions dropped
 r06,2026-12-22 23:44,f7368d3,sign-off (whole run),+0.395,0.00,-0.035,54,0,,read flops left to the placer; shift-mode hold on core_rst_n; gate-level bench starts from all ones
 r07,2026-12-22 23:47,063faea,sign-off (whole run),+0.501,0.00,+0.085,35,0,998902,after lock floor and ratio rule; shift-mode resets bounded; crossings listed
+r08,2026-12-23 00:52,19f48ed,equivalence (placed),,,,,,,placed netlist proved equal to the RTL in 9 s with synthesis stages as hints (no answer in 1800 s without)
+r09,2026-12-23 01:20,4b264bd,sign-off (whole run),+0.339,0.00,+0.014,32,0,1044782,grouping by sample time and reset flag fix; 29 checks pass; mutants 24 of 30 (bar 26)
