@@ -418,7 +418,9 @@ Farrow multipliers and shifters, the slicer's sixteen carry-propagate sums and r
 training's preamble registers and delay lines, none of which is optional. The plan sets
 FFE_DIRECT_TAPS to the value that comes nearest 31,000, which would be 2, but at 2 taps the
 reference model gives symbol errors after lock at 0 ppm (3 in 23,500 on one channel), so the planned
-3 is kept. The cell ceiling of the sign-off limits (62,000) still holds.
+3 is kept. Later changes (the two-word window of timing recovery and the grouping of vectors by
+sample time) brought the count to 58,090 cells in run r09. The cell ceiling of the sign-off
+limits (62,000) still holds, with 4% to spare.
 
 Timing budgets
 --------------
@@ -454,15 +456,16 @@ delayed.
 Floorplan
 ---------
 
-The outline follows from the synthesized area. Standard cells after the scan swap (0.91 mm2) and
-macros (0.555 mm2) at the starting utilization of 56% need a core of 2.61 mm2. At 3:2 with the long
-edges east and west that is a core of 1,320 by 1,981 um, inside a die of 1,371 by 2,034 um with
-about 25 um on each side for the power ring.
+The outline follows from the synthesized area (flow/floorplan.py). Standard cells after the scan
+swap (0.96 mm2) and macros (0.555 mm2) at the starting utilization of 56% need a core of 2.71 mm2.
+At 3:2 with the long edges east and west that is a core of 1,344 by 2,019 um, inside a die of
+1,395 by 2,071 um with about 25 um on each side for the power ring. Clock trees, repair buffers and
+the scan_en tree bring the final utilization to about 60%.
 
 The SRAM pins all lie on one long edge (the lower edge in R0), on Metal2, and the macros block
 Metal1 to Metal4. The macros are therefore placed in R0 or MX only, on shelves at the north and
 south ends, all flush with the west edge of the core, so each shelf leaves a straight corridor along
-its east side (617 um east of the coefficient memories, 467 um east of the capture and preamble
+its east side (642 um east of the coefficient memories, 493 um east of the capture and preamble
 row). The north shelf holds, from the die edge inward, capture memory 0 beside the preamble memory
 with pins facing south, a cell channel of 70 um, the coefficient memory of channel 0 in MX facing
 that channel, and the coefficient memory of channel 1 in R0, back to back with it and facing the
