@@ -41,6 +41,7 @@ module kenora_rx_tb;
     localparam real LOCK_SYMBOLS = 20000.0;
     localparam int WINDOW = 40;
     localparam int SEARCH = 400;
+    localparam int COPY_TRIALS = 400;
 
     // Pins
     logic        core_clk;
@@ -1638,6 +1639,7 @@ module kenora_rx_tb;
         expect_register(STATUS_ADDRESS, 32'h0, 32'h40);
         write_register(LOOP_ADDRESS, LOOP_DEFAULT);
         remember("registers: reset values, fields, refusals, windows and held requests checked");
+        check_copy_hold();
 
         // FIFO overflow from an ADC clock that the core cannot follow
         adc_period = 5.0;
@@ -1687,6 +1689,83 @@ module kenora_rx_tb;
         end
         remember("registers: FIFO overflow bits set by a fast ADC clock, cleared by W1C and clear after adc resets");
         check_constant_input();
+    endtask
+
+    // Live writes that meet a profile copy. Every apply copies the profiles (PROFILE.reload) at the
+    // next boundary of a short frame, and a live write follows it. A write whose answer is slower
+    // than any live write outside a copy was held by the copy, so the host's word must land last.
+    // The words rotate, so some writes meet the last write-back of a copy too.
+    task automatic check_copy_hold();
+        logic [31:0] data;
+        logic [31:0] rdata;
+        bit error;
+        bit acked;
+        int word;
+        int lane;
+        int quickest;
+        int slowest;
+        int delay;
+        int held;
+        write_register(CONTROL_ADDRESS, ENABLE);
+        write_register(FRAME_ADDRESS, {7'h0, 9'd32, 16'd64});
+        write_register(PROFILE_ADDRESS, RELOAD);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(100.0);
+
+        // Live writes outside a copy
+        quickest = 1000;
+        slowest = 0;
+        for (int trial = 0; trial < 32; trial++) begin
+            write_register(coefficient_address(trial % 4, 240 + trial % 15), random_word());
+            if (last_cycles > slowest)
+                slowest = last_cycles;
+            if (last_cycles < quickest)
+                quickest = last_cycles;
+        end
+
+        // A frame of 64 vectors lasts 12.8 cfg_clk cycles, so trials of 64 cycles keep their phase to
+        // the frame boundaries, and a trial whose write was not held moves on by one cycle
+        held = 0;
+        delay = 0;
+        for (int trial = 0; trial < COPY_TRIALS; trial++) begin
+            real start;
+            lane = trial % 4;
+            word = (trial / 4) % 15;
+            data = random_word();
+            @(negedge cfg_clk);
+            start = $realtime;
+            write_register(APPLY_ADDRESS, 32'h1);
+            raw_access(1, coefficient_address(lane, 240 + word), data, rdata, error, acked);
+            if (!acked || error) begin
+                fail($sformatf("live write to lane %0d word %0d during a copy: cfg_ack %b, cfg_err %b", lane, word, acked, error));
+            end else if (last_cycles > slowest) begin
+                held++;
+                expect_register(coefficient_address(lane, 240 + word), data);
+            end else begin
+                delay = 1;
+            end
+            while ($realtime < start + real'(63 + delay) * cfg_period - 1.0)
+                @(negedge cfg_clk);
+            delay = 0;
+        end
+        if (held < COPY_TRIALS / 2)
+            fail($sformatf("only %0d of %0d live writes met a profile copy", held, COPY_TRIALS));
+
+        // Disabled with ADC words flowing, the FIFOs are read and never overflow
+        write_register(STICKY_ADDRESS, 32'h1FF);
+        write_register(PROFILE_ADDRESS, 32'h0);
+        write_register(FRAME_ADDRESS, FRAME_DEFAULT);
+        write_register(CONTROL_ADDRESS, 32'h0);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(10.0);
+        #5000.0;
+        expect_register(STICKY_ADDRESS, 32'h000, 32'h1FF);
+        expect_register(STATUS_ADDRESS, 32'h0000, 32'h0F00);
+        write_register(CONTROL_ADDRESS, ENABLE);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(10.0);
+        remember($sformatf("registers: live writes answered in %0d to %0d cycles outside a copy, %0d of %0d held by a copy and landed last",
+                           quickest, slowest, held, COPY_TRIALS));
     endtask
 
     // Constant ADC input
