@@ -132,8 +132,10 @@ out of the release decision. The vectors released before the first measurement a
 no channel. An unlocked channel whose head lies more than 0.625 symbol after the
 centre is left out of the vector and keeps the head for the next one. One whose head lies more than
 0.625 symbol before the centre drops it and gives its next entry, and if it holds no next entry the
-release waits for it, unless a locked queue holds four or more. The limit lies above one half, so a
-channel near the edge does not switch back and forth with its jitter.
+release waits for it, unless a locked queue holds four or more. The release also waits for an
+unlocked channel whose queue is empty, under the same exception, so a channel that delivers a
+little late is not left out of every vector. The limit lies above one half, so a channel near the
+edge does not switch back and forth with its jitter.
 
 For example, with channel 0 locked and channel 1 sampled 0.7 symbol after it, symbol n of channel 1
 is 0.3 symbol before symbol n + 1 of channel 0 and goes into that vector. When channel 1 locks, both
