@@ -8,3 +8,5 @@ r06,2026-12-22 23:44,f7368d3,sign-off (whole run),+0.395,0.00,-0.035,54,0,,read 
 r07,2026-12-22 23:47,063faea,sign-off (whole run),+0.501,0.00,+0.085,35,0,998902,after lock floor and ratio rule; shift-mode resets bounded; crossings listed
 r08,2026-12-23 00:52,19f48ed,equivalence (placed),,,,,,,placed netlist proved equal to the RTL in 9 s with synthesis stages as hints (no answer in 1800 s without)
 r09,2026-12-23 01:20,4b264bd,sign-off (whole run),+0.339,0.00,+0.014,32,0,1044782,grouping by sample time and reset flag fix; 29 checks pass; mutants 24 of 30 (bar 26)
+r10,2026-12-23 01:45,ba971ee,timing sign-off (slack only),+0.155,0.00,+0.077,,0,,functional inputs timed under scan_clk in layout; shift-mode hold misses on the ADC pins repaired
+r11,2026-12-23 02:00,2d73bdf,sign-off (whole run),+0.155,0.00,+0.077,,0,1050532,28 checks pass; mutants 25 of 30; gate-level registers run fails from random starts (bench check fragile)
