@@ -214,7 +214,9 @@ A frame is FRAME.length vectors, and its first FRAME.preamble vectors are the pr
 counter counts valid vectors and runs freely until frame sync is found, so frame boundaries exist
 from the start. An apply takes effect at the first frame boundary after the core has seen the
 request. While the applied CONTROL.enable is 0 there are no vectors and so no frame boundaries,
-and an apply then takes effect as soon as the core sees it. This follows the shift-and-hold scheme of "Development of a Front End Controller/Heap
+and an apply then takes effect as soon as the core sees it. The same holds once no vector has been
+decided for 64 core cycles, for example with the ADC stopped or in reset, so the host can still
+configure the receiver then. This follows the shift-and-hold scheme of "Development of a Front End Controller/Heap
 Manager for PHENIX", section D (FEM Serial Interface), in which new settings are shifted in and
 then loaded into the hold registers together.
 
@@ -263,7 +265,8 @@ Reset           Effect
 adc_rst_n       The ADC pin registers and the write side of the four FIFOs are reset. The core
                 clears the read side when it sees the flag, so the FIFOs restart empty and
                 words written during the reset are dropped. The core keeps its settings.
-                Timing recovery may lose lock and acquires it again.
+                Every lane loses lock while the core sees the flag, and lock, grouping and frame
+                sync are acquired again afterwards.
 core_rst_n      The whole core is reset and the FIFOs restart empty. ``dec_valid`` and
                 ``dec_lock`` are 0 within three core cycles of the pin falling and stay 0 until the
                 receiver locks again. Bridge accesses are refused. After the reset the bridge

@@ -195,7 +195,9 @@ data-aided training the reference is taken from the preamble symbol in place of 
 Lock detection counts, over windows of 256 lane-valid symbols, the symbols whose error magnitude
 exceeds LOCK.limit. A channel becomes locked after two windows in a row with a count of at most
 LOCK.count, and a locked channel loses lock after one window with a count above twice LOCK.count.
-Lock is also cleared by a queue overflow and held clear while the channel's profile copy runs.
+Lock is also cleared by a queue overflow, held clear while the channel's profile copy runs, and
+held clear on every channel while the core sees the ADC reset flag, because that reset drops words
+on every lane and the lanes must be grouped and synchronized again.
 A channel is never locked while its inner level word is not above LOCK.floor or is below a
 quarter of its outer level word, and lock falls in the cycle after either becomes true. A dark
 channel carries only noise and uncancelled crosstalk. Its inner level shrinks toward them and its

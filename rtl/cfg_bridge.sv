@@ -38,6 +38,7 @@ module cfg_bridge (
 
     // Applied settings
     input  logic         frame_boundary,
+    input  logic         decision_valid,
     output logic         setting_enable,
     output logic         setting_adapt,
     output logic         setting_train,
@@ -135,6 +136,8 @@ module cfg_bridge (
     logic        register_error;
     logic [31:0] register_rdata;
     logic        boundary;
+    logic [6:0]  idle_count;
+    logic        stream_idle;
     logic        apply_now;
     logic [3:0]  profile_changed;
 
@@ -432,8 +435,21 @@ module cfg_bridge (
         end
     end
 
-    // Apply at a frame boundary, or at once while the receiver is disabled and has no frames
-    assign boundary = frame_boundary | ~setting_enable;
+    // Stream stopped
+    // With the ADC stopped or in reset no vector is decided and no frame boundary comes, so after 64
+    // cycles without a decision a pending apply goes ahead as if at a boundary.
+    always_ff @(posedge core_clock) begin
+        if (!core_reset_n || decision_valid) begin
+            idle_count <= '0;
+        end else if (!stream_idle) begin
+            idle_count <= idle_count + 7'd1;
+        end
+    end
+
+    assign stream_idle = idle_count[6];
+
+    // Apply at a frame boundary, or at once while the receiver is disabled or its stream has stopped
+    assign boundary = frame_boundary | ~setting_enable | stream_idle;
     assign apply_now = apply_request_seen & ~cfg_flag & ~apply_ack & boundary;
 
     always_comb begin

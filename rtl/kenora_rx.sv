@@ -314,7 +314,8 @@ module kenora_rx #(
         .regressor_negative  (regressor_negative)
     );
 
-    assign lock_clear = queue_overflow | copy_busy;
+    // An ADC reset drops words on every lane, so every lane reacquires lock, grouping and frame sync
+    assign lock_clear = queue_overflow | copy_busy | {4{adc_reset_seen}};
 
     dfe_slicer #(.DIRECT_TAPS(FFE_DIRECT_TAPS)) u_dfe_slicer (
         .clock               (core_clock),
@@ -505,6 +506,7 @@ module kenora_rx #(
         .shadow_lms                (shadow_lms),
         .shadow_lock               (shadow_lock),
         .frame_boundary            (frame_boundary),
+        .decision_valid            (decision_valid),
         .setting_enable            (setting_enable),
         .setting_adapt             (setting_adapt),
         .setting_train             (setting_train),

@@ -134,7 +134,7 @@ module cfg_port_tb;
         .shadow_control(shadow_control), .shadow_profile(shadow_profile),
         .shadow_frame_length(shadow_frame_length), .shadow_preamble_length(shadow_preamble_length),
         .shadow_loop(shadow_loop), .shadow_lms(shadow_lms), .shadow_lock(shadow_lock),
-        .frame_boundary(frame_boundary), .setting_enable(setting_enable), .setting_adapt(setting_adapt),
+        .frame_boundary(frame_boundary), .decision_valid(1'b1), .setting_enable(setting_enable), .setting_adapt(setting_adapt),
         .setting_train(setting_train), .setting_capture(setting_capture), .setting_capture_once(setting_capture_once),
         .setting_profile(setting_profile), .setting_frame_length(setting_frame_length),
         .setting_preamble_length(setting_preamble_length), .setting_proportional_shift(setting_proportional_shift),
