@@ -145,3 +145,53 @@ benches, not by a second review, and a second review of them has not been held.
        unchanged selection is never copied again.
      - PROFILE bit 16 (reload) copies every channel's profile at the next apply.
      - Unit test of the register port, bench run ``test=workload`` on profile 0.
+
+Cases from a second reading of the plan
+---------------------------------------
+
+These cases came from a second reading of the plan and the requirements. Each was checked against
+the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Case
+     - Failing case
+     - Outcome
+     - Covered by
+   * - 1
+     - An unlocked channel's symbols arrive a core cycle after a locked channel's, a zero is
+       released in its place, and it locks a symbol late, so its one-tap cross paths see the wrong
+       symbol.
+     - Fixed. Every interpolant carries its instant and an unlocked channel is placed by instant
+       against the locked ones. With no channel locked, vectors still leave when any queue holds a
+       symbol, which only affects acquisition.
+     - Bench run ``test=skew`` (cross taps near -26), model runs m03 and later.
+   * - 2
+     - An ADC reset drops words while lock, frame sync and deskew stay, so lanes can mix symbol
+       times.
+     - Fixed. Every lane's lock is held clear while the core sees the ADC reset flag, which also
+       takes the lanes out of the sync.
+     - Bench run ``test=resets`` (ADC reset alone in mid-traffic).
+   * - 3
+     - A core reset while the host is between two related shadow writes makes the automatic apply
+       copy a set that the host never committed.
+     - Still open. The automatic apply after a core reset copies whatever the shadow registers
+       hold, as the specification states.
+     - Not covered.
+   * - 4
+     - The LMS engines keep adapting the DFE weight of an unlocked channel whose term is switched
+       off, so it drifts and returns wrong.
+     - Already handled. A DFE word from another channel takes a step only while that channel is
+       locked and its lane was valid.
+     - Unit test of dfe_slicer (update enables).
+   * - 5
+     - With the ADC stopped no frame boundary comes, a pending apply never completes and every
+       further shadow write is refused.
+     - Fixed. After 64 core cycles without a decision a pending apply goes ahead.
+     - Not yet a bench case.
+   * - 6
+     - A memory write caught by a core reset returns cfg_err but may already be done.
+     - Fixed in the specification: the write may or may not take effect and lands whole.
+     - Bench run ``test=sweep_core``.
