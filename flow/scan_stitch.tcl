@@ -138,6 +138,33 @@ foreach {domain insts} $flops {
     }
 }
 
+# Chain ends
+# A chain also does not end on a flop that takes data from another domain a few gates deep, such as the
+# bridge's captured read data, because after repair buffers the rule above no longer sees those as first stages.
+proc cone_sources {net depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return {} }
+    if {[string match *dbBTerm* $driver]} { return [list $driver] }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst]} { return [list $inst] }
+    if {$depth == 0} { return {} }
+    set found {}
+    foreach input [input_nets $inst] { lappend found {*}[cone_sources $input [expr {$depth - 1}]] }
+    return $found
+}
+set tail_unsafe [dict create]
+foreach {domain insts} $flops {
+    foreach inst $insts {
+        foreach source [cone_sources [[$inst findITerm D] getNet] 3] {
+            if {[string match *dbBTerm* $source]} {
+                if {[string match *_rst_n [$source getName]]} { dict set tail_unsafe [$inst getName] 1 }
+            } elseif {[clock_domain [[$source findITerm CLK] getNet]] ne $domain} {
+                dict set tail_unsafe [$inst getName] 1
+            }
+        }
+    }
+}
+
 # A unit is a lone flop or a run of synchronizer stages, placed at its last stage
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set stitched 0
@@ -168,7 +195,8 @@ foreach {domain count} $scan_chains {
         set south [lsort -integer -decreasing -index 1 [lrange $members $half end]]
         set entries [concat $north $south]
         for {set tail [expr {[llength $entries] - 1}]} {$tail >= 0} {incr tail -1} {
-            if {![dict exists $is_first [[lindex $entries $tail 2 end] getName]]} break
+            set tail_name [[lindex $entries $tail 2 end] getName]
+            if {![dict exists $is_first $tail_name] && ![dict exists $tail_unsafe $tail_name]} break
         }
         if {$tail >= 0} {
             set entries [concat [lreplace $entries $tail $tail] [list [lindex $entries $tail]]]
