@@ -184,10 +184,14 @@ module kenora_rx_tb;
         end
     end
 
+    // The ADC can be stopped with its clock held low
+    bit adc_stopped = 0;
+
     initial begin
         #(0.01);
         #(random_fraction() * 8.0 + 0.3);
         forever begin
+            wait (!adc_stopped);
             adc_clk = 1;
             #(adc_period / 2.0);
             adc_clk = 0;
@@ -2477,6 +2481,63 @@ module kenora_rx_tb;
         check_aligned(4'hF, where);
     endtask
 
+    // The flag reaches the core through two synchronizers, so the first 200 ns are not judged
+    task automatic expect_lock_lost(real length, string where);
+        real start;
+        logic [3:0] held;
+        start = $realtime;
+        held = 4'h0;
+        while ($realtime - start < length) begin
+            @(posedge core_clk);
+            if ($realtime - start > 200.0 && $realtime - start < length)
+                held = held | dec_lock;
+        end
+        if (held !== 4'h0)
+            fail($sformatf("%s: lanes %b kept dec_lock while the core saw the adc reset", where, held));
+        else
+            remember($sformatf("%s: every lane lost lock during the reset", where));
+    endtask
+
+    // With no vector for 64 core cycles an apply must not wait for a frame boundary
+    task automatic apply_without_vectors(bit stop_clock, logic [31:0] control, logic [31:0] frame, string where);
+        real restart_time;
+        longint stopped_vectors;
+        int errors_before;
+        errors_before = error_count;
+        disarm(4'hF);
+        if (stop_clock)
+            adc_stopped = 1;
+        else
+            adc_rst_n = 0;
+        #(1000.0);
+        stopped_vectors = vectors;
+        #(2000.0);
+
+        write_register(FRAME_ADDRESS, frame);
+        write_register(PROFILE_ADDRESS, 32'h1111);
+        write_register(CONTROL_ADDRESS, control);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(5.0);
+        expect_register(STATUS_ADDRESS, 32'h0, 32'h40);
+        expect_register(CONTROL_ADDRESS, control);
+        expect_register(FRAME_ADDRESS, frame);
+        expect_register(PROFILE_ADDRESS, 32'h1111);
+        write_register(LOOP_ADDRESS, LOOP_DEFAULT);
+        expect_register(LOOP_ADDRESS, LOOP_DEFAULT);
+        if (vectors != stopped_vectors)
+            fail($sformatf("%s: %0d vectors came while the ADC gave no words", where, vectors - stopped_vectors));
+        if (error_count == errors_before)
+            remember($sformatf("%s: apply done and next shadow write taken", where));
+
+        if (stop_clock)
+            adc_stopped = 0;
+        else
+            adc_rst_n = 1;
+        restart_time = $realtime;
+        relock(restart_time, frame, where);
+        expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
+    endtask
+
     task automatic run_resets();
         localparam logic [31:0] FRAME_SET = {7'h0, 9'd64, 16'd256};
         localparam logic [31:0] RUNNING = ENABLE | ADAPT | TRAIN;
@@ -2524,8 +2585,14 @@ module kenora_rx_tb;
 
         // adc reset alone
         disarm(4'hF);
+        if (dec_lock !== 4'hF)
+            fail($sformatf("dec_lock %b before the adc reset alone", dec_lock));
+        drops = lock_drops;
         #(random_fraction() * 8.0);
-        pulse_reset(2, RESET_LENGTH);
+        fork
+            pulse_reset(2, RESET_LENGTH);
+            expect_lock_lost(RESET_LENGTH, "adc reset alone");
+        join
         release_time = $realtime;
         first_access(0, STATUS_ADDRESS, 32'h0, rdata, error, acked);
         if (error || rdata[5] !== 1'b1)
@@ -2533,6 +2600,13 @@ module kenora_rx_tb;
         expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
         relock(release_time, FRAME_SET, "after adc reset");
         expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
+        for (int lane = 0; lane < 4; lane++)
+            if (lock_drops[lane] == drops[lane])
+                fail($sformatf("adc reset alone: lane %0d never lost lock", lane));
+
+        // Apply with no vectors, first with the ADC clock stopped and then with the ADC in reset
+        apply_without_vectors(1, RUNNING, FRAME_SET, "apply with the ADC stopped");
+        apply_without_vectors(0, RUNNING, FRAME_SET, "apply with the ADC in reset");
 
         // core reset alone, with bridge accesses during it
         write_register(FRAME_ADDRESS, FRAME_SET);
