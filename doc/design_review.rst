@@ -190,7 +190,7 @@ the design as it stands.
      - With the ADC stopped no frame boundary comes, a pending apply never completes and every
        further shadow write is refused.
      - Fixed. After 64 core cycles without a decision a pending apply goes ahead.
-     - Not yet a bench case.
+     - Bench run ``test=resets`` (apply with adc_clk stopped and with the ADC in reset).
    * - 6
      - A memory write caught by a core reset returns cfg_err but may already be done.
      - Fixed in the specification: the write may or may not take effect and lands whole.
