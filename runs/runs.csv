@@ -10,3 +10,4 @@ r08,2026-12-23 00:52,19f48ed,equivalence (placed),,,,,,,placed netlist proved eq
 r09,2026-12-23 01:20,4b264bd,sign-off (whole run),+0.339,0.00,+0.014,32,0,1044782,grouping by sample time and reset flag fix; 29 checks pass; mutants 24 of 30 (bar 26)
 r10,2026-12-23 01:45,ba971ee,timing sign-off (slack only),+0.155,0.00,+0.077,,0,,functional inputs timed under scan_clk in layout; shift-mode hold misses on the ADC pins repaired
 r11,2026-12-23 02:00,2d73bdf,sign-off (whole run),+0.155,0.00,+0.077,,0,1050532,28 checks pass; mutants 25 of 30; gate-level registers run fails from random starts (bench check fragile)
+r12,2026-12-23 02:35,3bc2b7d,sign-off (whole run),+0.209,0.00,+0.075,,0,1053215,SIGNOFF OPEN: 28 checks pass; mutants 25 of 30 and the fragile gate-level registers check stand in signoff/pending
