@@ -135,6 +135,14 @@ views: gds
 	    VIEW_LEF=$$(test $$corner = slow && echo $(VIEWS)/$(TOP).lef) DESIGN_NAME=$(TOP) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    $(PNR_RUN) -threads $(THREADS) flow/views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
 	    test -s $(VIEWS)/$(TOP)_$$corner.lib && test -s $(VIEWS)/$(TOP)_$$corner.spef || exit 1; \
+	    for mode in func shift; do \
+	        VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef VIEW_MODE_SDC=constraints/$(TOP)_$$mode.sdc \
+	        VIEW_RESOLVED_SDC=$(VIEWS)/$(TOP)_$${mode}_$$corner.sdc \
+	        VIEW_LIBRARIES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$$srams.lib)" \
+	        $(PNR_RUN) -threads $(THREADS) flow/resolve_sdc.tcl > $(VIEWS)/logs/$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$${mode}_$$corner.log; exit 1; }; \
+	        test -s $(VIEWS)/$(TOP)_$${mode}_$$corner.sdc || exit 1; \
+	        ! grep -q 'signoff\|clock_tree_built' $(VIEWS)/$(TOP)_$${mode}_$$corner.sdc || exit 1; \
+	    done; \
 	done
 	test -s $(VIEWS)/$(TOP).lef
 	ls -l $(VIEWS)
