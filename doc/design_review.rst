@@ -177,9 +177,10 @@ the design as it stands.
    * - 3
      - A core reset while the host is between two related shadow writes makes the automatic apply
        copy a set that the host never committed.
-     - Still open. The automatic apply after a core reset copies whatever the shadow registers
-       hold, as the specification states.
-     - Not covered.
+     - Fixed. The register side remembers a shadow write made since the last APPLY request and
+       then does not repeat the apply after a core reset. The core keeps its reset settings and
+       STATUS.apply needed tells the host to finish the set and apply it.
+     - Bench run ``test=resets`` (core reset after a shadow write that was not applied).
    * - 4
      - The LMS engines keep adapting the DFE weight of an unlocked channel whose term is switched
        off, so it drifts and returns wrong.

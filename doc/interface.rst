@@ -132,7 +132,7 @@ Addr     Name        Kind  Reset    Fields
 0x011    STATUS      RO    0        [3:0] dec_lock, [4] frame sync, [5] core ready,
                                     [6] apply pending, [11:8] FIFO overflow,
                                     [15:12] queue overflow, [16] deskew range error,
-                                    [20:17] profile copy busy
+                                    [20:17] profile copy busy, [21] apply needed
 =======  ==========  ====  =======  ==========================================================
 
 Note 1: FFE_DIRECT_TAPS is the parameter of the build, so ID reads 0x4B520103 at the planned
@@ -141,7 +141,9 @@ size. Note 2: the reset values are the recommended settings of the specification
 
 STATUS bits are synchronized one by one from the core, so bits that change together may be seen
 one read apart. "core ready" is 1 while the core is out of reset and its reset flag has been
-clear for the synchronizer depth.
+clear for the synchronizer depth. "apply needed" is 1 while the core has taken no apply since its
+reset and the shadow set holds a write made after the last APPLY request, so the bridge has not
+repeated the apply by itself.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -225,7 +227,7 @@ and loads its coefficient registers. This takes one round of 16 slots plus the l
 at most 19 core cycles, during which the channel's ``dec_lock`` is 0 and its adaptation is paused.
 A host write to the live area that arrives during a copy (with adaptation off) is held until the
 copy ends, so the host's word lands last. After a core reset every channel copies its
-profile at the first frame boundary. The profiles themselves are never adapted.
+profile at the first apply. The profiles themselves are never adapted.
 
 An apply with PROFILE.reload = 1 copies the selected profile of all four channels, including
 those whose selection did not change. The automatic apply after a core reset copies the profile
@@ -250,6 +252,8 @@ STICKY clear in the cycle the core sets the bit        Bit stays set
 Bridge access while the core is in reset               Refused, cfg_err, no effect
 Core reset while a register access is in flight       Refused, cfg_err, no effect
 Core reset while a memory write is in flight           Refused, cfg_err. The write may or may not take effect
+Core reset while an APPLY is pending                   The apply is taken after the reset
+Core reset after a shadow write that was not applied   No automatic apply, STATUS.apply needed = 1
 cfg reset while a bridge access is in flight           No cfg_ack. A write may or may not take effect
 =====================================================  =================================================
 
@@ -271,11 +275,17 @@ core_rst_n      The whole core is reset and the FIFOs restart empty. ``dec_valid
                 ``dec_lock`` are 0 within three core cycles of the pin falling and stay 0 until the
                 receiver locks again. Bridge accesses are refused. After the reset the bridge
                 issues an apply by itself, so the core takes the shadow set at its first frame
-                boundary and copies every profile.
+                boundary and copies every profile, but only if no shadow register was written
+                since the last APPLY request. Otherwise the core keeps its reset settings
+                (CONTROL.enable = 0), STATUS.apply needed is 1, and the host finishes its set and
+                writes APPLY. An apply that the host requested before the reset and that the
+                core had not taken is taken after it.
 cfg_rst_n       The register port is reset. A pending apply is withdrawn first, and the shadow
                 registers return to their reset values one cfg_clk cycle later, so the core never
                 copies a changing set. ``cfg_ack`` is 0 during the reset. The core keeps running
-                with the settings last applied.
+                with the settings last applied. The reset values count as a set with no write since
+                the last APPLY request, so a later core reset repeats the apply with them (they
+                equal the core's own reset settings).
 ==============  =================================================================================
 
 The first access after cfg_rst_n rises is served normally. The port leaves reset two cfg_clk edges

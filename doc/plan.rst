@@ -290,8 +290,11 @@ cross as qualified data.
 Each side also sees the other side's reset flag through a synchronizer. An access that meets the
 core's reset flag is finished at once with cfg_err, and no new access starts until the core's
 acknowledge is low and its flag has been clear for the synchronizer depth. After a core reset the
-cfg side raises an apply by itself. A cfg reset drops the apply request first and resets the
-shadow registers one cfg_clk cycle later. The core sees the request fall within three core cycles
+cfg side raises an apply by itself if no shadow register was written since the last apply request,
+so that the core gets back the set the host last committed (or, after a cfg reset, the reset
+values). A set with later writes may be half done, so the core then keeps its reset settings until
+the host writes APPLY, and STATUS shows that an apply is needed. A cfg reset drops the apply request
+first and resets the shadow registers one cfg_clk cycle later. The core sees the request fall within three core cycles
 (21 ns), well inside that 40 ns cycle, so it never copies a changing set.
 
 On the core side the bridge decodes the address to the four coefficient memories, the preamble

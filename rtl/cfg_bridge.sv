@@ -4,7 +4,8 @@
 // other side's answer through two flops, and the address, data and shadow set are held stable
 // meanwhile, so they are sampled only after the synchronized handshake. Each side also watches
 // the other side's synchronized reset flag: an access that meets the core's flag ends with an
-// error, and a core that leaves reset asks the register side for a fresh apply.
+// error, and a core that leaves reset asks the register side for a fresh apply, which the
+// register side gives only while its set holds no write since the last apply request.
 module cfg_bridge (
     input  logic         cfg_clock,
     input  logic         cfg_reset_n,
@@ -22,6 +23,8 @@ module cfg_bridge (
     input  logic         apply_start,
     output logic         apply_pending,
     output logic         core_ready,
+    input  logic         set_unapplied,
+    output logic         status_fresh,
     output logic [3:0]   status_locked,
     output logic         status_frame_sync,
     output logic [3:0]   status_fifo_overflow,
@@ -273,7 +276,7 @@ module cfg_bridge (
             apply_request <= 1'b0;
             apply_pending <= 1'b0;
         end else begin
-            if (!apply_pending && (apply_start || (fresh_seen && core_ready && !apply_ack_seen))) begin
+            if (!apply_pending && (apply_start || (fresh_seen && core_ready && !apply_ack_seen && !set_unapplied))) begin
                 apply_request <= 1'b1;
                 apply_pending <= 1'b1;
             end else if (apply_request && apply_ack_seen) begin
@@ -291,6 +294,7 @@ module cfg_bridge (
     assign status_queue_overflow = status_seen[12:9];
     assign status_deskew_error = status_seen[13];
     assign status_copy_busy = status_seen[17:14];
+    assign status_fresh = fresh_seen & core_ready;
 
     always_ff @(posedge core_clock) begin
         if (!core_reset_n) begin

@@ -26,6 +26,8 @@ module cfg_regs #(
     output logic        apply_start,
     input  logic        apply_pending,
     input  logic        core_ready,
+    input  logic        core_fresh,
+    output logic        set_unapplied,
     input  logic [3:0]  status_locked,
     input  logic        status_frame_sync,
     input  logic [3:0]  status_fifo_overflow,
@@ -65,6 +67,7 @@ module cfg_regs #(
     logic        local_error;
     logic [31:0] local_rdata;
     logic        shadow_write;
+    logic        set_changed;
     logic        shadow_reset_n;
     logic        shadow_clock;
     logic [31:0] status_word;
@@ -125,6 +128,7 @@ module cfg_regs #(
         status_word[15:12] = status_queue_overflow;
         status_word[16] = status_deskew_error;
         status_word[20:17] = status_copy_busy;
+        status_word[21] = core_fresh & set_changed;
     end
 
     // Local registers
@@ -181,6 +185,20 @@ module cfg_regs #(
 
     assign apply_start = stage_valid & stage_write & (stage_address == ADDRESS_APPLY) & stage_wdata[0] & ~apply_pending;
     assign shadow_write = stage_valid & stage_write & is_shadow & ~apply_pending;
+
+    // Set written since the last apply request
+    // The bridge repeats an apply after a core reset only for a set that the host has committed
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            set_changed <= 1'b0;
+        end else if (apply_start) begin
+            set_changed <= 1'b0;
+        end else if (shadow_write) begin
+            set_changed <= 1'b1;
+        end
+    end
+
+    assign set_unapplied = set_changed | shadow_write;
 
     // Response
     always_ff @(posedge clock) begin

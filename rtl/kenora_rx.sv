@@ -142,6 +142,8 @@ module kenora_rx #(
     logic        apply_start;
     logic        apply_pending;
     logic        core_ready;
+    logic        core_fresh;
+    logic        set_unapplied;
     logic [3:0]  status_locked;
     logic        status_frame_sync;
     logic [3:0]  status_fifo_overflow;
@@ -462,6 +464,8 @@ module kenora_rx #(
         .apply_start           (apply_start),
         .apply_pending         (apply_pending),
         .core_ready            (core_ready),
+        .core_fresh            (core_fresh),
+        .set_unapplied         (set_unapplied),
         .status_locked         (status_locked),
         .status_frame_sync     (status_frame_sync),
         .status_fifo_overflow  (status_fifo_overflow),
@@ -492,6 +496,8 @@ module kenora_rx #(
         .apply_start               (apply_start),
         .apply_pending             (apply_pending),
         .core_ready                (core_ready),
+        .set_unapplied             (set_unapplied),
+        .status_fresh              (core_fresh),
         .status_locked             (status_locked),
         .status_frame_sync         (status_frame_sync),
         .status_fifo_overflow      (status_fifo_overflow),

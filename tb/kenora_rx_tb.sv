@@ -1695,10 +1695,15 @@ module kenora_rx_tb;
         check_constant_input();
     endtask
 
-    // Live writes that meet a profile copy. Every apply copies the profiles (PROFILE.reload) at the
+    // Live writes that meet a profile copy. Every apply copies profile 0 (PROFILE.reload) at the
     // next boundary of a short frame, and a live write follows it. A write whose answer is slower
     // than any live write outside a copy was held by the copy, so the host's word must land last.
-    // The words rotate, so some writes meet the last write-back of a copy too.
+    // Any other write reads back whole, as written or as copied. The words rotate, so some writes
+    // meet the last write-back of a copy too.
+    function automatic logic [31:0] copy_word(int lane, int word);
+        return 32'h0000_0100 | 32'(lane << 4) | 32'(word);
+    endfunction
+
     task automatic check_copy_hold();
         logic [31:0] data;
         logic [31:0] rdata;
@@ -1708,8 +1713,13 @@ module kenora_rx_tb;
         int lane;
         int quickest;
         int slowest;
-        int delay;
+        int position;
+        longint target;
         int held;
+
+        // Profile 0 with every coefficient at 0 and a tag in the low bits
+        for (int index = 0; index < 60; index++)
+            write_register(coefficient_address(index / 15, index % 15), copy_word(index / 15, index % 15));
         write_register(CONTROL_ADDRESS, ENABLE);
         write_register(FRAME_ADDRESS, {7'h0, 9'd32, 16'd64});
         write_register(PROFILE_ADDRESS, RELOAD);
@@ -1727,30 +1737,38 @@ module kenora_rx_tb;
                 quickest = last_cycles;
         end
 
-        // A frame of 64 vectors lasts 12.8 cfg_clk cycles, so trials of 64 cycles keep their phase to
-        // the frame boundaries, and a trial whose write was not held moves on by one cycle
+        // The frame counter counts vectors, whose rate depends on timing recovery. Unlocked lanes
+        // can give nearly one vector per core cycle, so trials are paced by the vector count and
+        // not by time. Each trial starts at one position of the count within a frame of 64, and a
+        // trial whose write was not held moves that position on by five vectors (one cfg_clk cycle).
         held = 0;
-        delay = 0;
+        position = 0;
         for (int trial = 0; trial < COPY_TRIALS; trial++) begin
-            real start;
             lane = trial % 4;
             word = (trial / 4) % 15;
             data = random_word();
+            wait_apply_done(10.0);
+            target = vectors + (64 + position - vectors % 64) % 64;
+            wait_vectors(target - vectors);
+            if (vectors < target)
+                break;
             @(negedge cfg_clk);
-            start = $realtime;
             write_register(APPLY_ADDRESS, 32'h1);
             raw_access(1, coefficient_address(lane, 240 + word), data, rdata, error, acked);
             if (!acked || error) begin
                 fail($sformatf("live write to lane %0d word %0d during a copy: cfg_ack %b, cfg_err %b", lane, word, acked, error));
-            end else if (last_cycles > slowest) begin
+                continue;
+            end
+            if (last_cycles > slowest) begin
                 held++;
                 expect_register(coefficient_address(lane, 240 + word), data);
             end else begin
-                delay = 1;
+                position = (position + 5) % 64;
+                read_register(coefficient_address(lane, 240 + word), rdata);
+                if (rdata !== data && rdata !== copy_word(lane, word))
+                    fail($sformatf("live word %0d of lane %0d reads 0x%08h after a write of 0x%08h and a copy of 0x%08h",
+                                   word, lane, rdata, data, copy_word(lane, word)));
             end
-            while ($realtime < start + real'(63 + delay) * cfg_period - 1.0)
-                @(negedge cfg_clk);
-            delay = 0;
         end
         if (held < COPY_TRIALS / 2)
             fail($sformatf("only %0d of %0d live writes met a profile copy", held, COPY_TRIALS));
@@ -2538,6 +2556,34 @@ module kenora_rx_tb;
         expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
     endtask
 
+    // The main cursor is never adapted, so its tag tells which profile the last copy took
+    task automatic expect_main_cursors(int profile, string where);
+        logic [31:0] word;
+        for (int lane = 0; lane < 4; lane++) begin
+            read_register(coefficient_address(lane, 240), word);
+            if (word !== profile_word(0, profile))
+                fail($sformatf("%s: main cursor of lane %0d reads 0x%08h, expected profile %0d", where, lane, word, profile));
+        end
+    endtask
+
+    // With no apply the core keeps CONTROL.enable at 0, so no vector and no lock may come
+    task automatic expect_no_apply(real length, string where);
+        real start;
+        longint first_count;
+        logic [3:0] seen;
+        start = $realtime;
+        first_count = vectors;
+        seen = 4'h0;
+        while ($realtime - start < length) begin
+            @(posedge core_clk);
+            seen = seen | dec_lock;
+        end
+        if (vectors != first_count || seen !== 4'h0)
+            fail($sformatf("%s: %0d vectors and dec_lock %b without an apply", where, vectors - first_count, seen));
+        else
+            remember($sformatf("%s: no vector and no lock in %0.0f us without an apply", where, length / 1000.0));
+    endtask
+
     task automatic run_resets();
         localparam logic [31:0] FRAME_SET = {7'h0, 9'd64, 16'd256};
         localparam logic [31:0] RUNNING = ENABLE | ADAPT | TRAIN;
@@ -2549,6 +2595,7 @@ module kenora_rx_tb;
         bit acked;
         longint drops [4];
         longint errors_before;
+        int attempts;
         set_channel(0.0, 0.0);
         power_on();
         expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
@@ -2608,10 +2655,14 @@ module kenora_rx_tb;
         apply_without_vectors(1, RUNNING, FRAME_SET, "apply with the ADC stopped");
         apply_without_vectors(0, RUNNING, FRAME_SET, "apply with the ADC in reset");
 
-        // core reset alone, with bridge accesses during it
+        // core reset alone, with bridge accesses during it. The set is committed by an APPLY, so
+        // the bridge repeats that apply after the reset. The memory write that follows is not a
+        // shadow write and must not stop the repeat.
         write_register(FRAME_ADDRESS, FRAME_SET);
         write_register(PROFILE_ADDRESS, 32'h1111);
         write_register(CONTROL_ADDRESS, RUNNING);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(100.0);
         write_register(coefficient_address(1, 200), 32'h0BAD_F00D);
         disarm(4'hF);
         fork
@@ -2640,6 +2691,58 @@ module kenora_rx_tb;
         expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
         relock(release_time, FRAME_SET, "after core reset, with the automatic apply");
         expect_register(APPLY_ADDRESS, 32'h0);
+        expect_register(STATUS_ADDRESS, 32'h0, 32'h0020_0040);
+        expect_main_cursors(1, "after core reset, with the automatic apply");
+
+        // core reset after a shadow write without APPLY. The core keeps its reset settings until
+        // the host finishes the set and writes APPLY, and then takes the whole set.
+        load_profile(2);
+        write_register(PROFILE_ADDRESS, 32'h2222);
+        expect_register(STATUS_ADDRESS, 32'h0, 32'h0020_0040);
+        disarm(4'hF);
+        #(random_fraction() * core_period);
+        pulse_reset(0, RESET_LENGTH);
+        wait_core_ready(5.0);
+        expect_no_apply(10000.0, "core reset after an unapplied write");
+        expect_register(STATUS_ADDRESS, 32'h0020_0020, 32'h0020_007F);
+        expect_register(APPLY_ADDRESS, 32'h0);
+        expect_register(PROFILE_ADDRESS, 32'h2222);
+        write_register(CONTROL_ADDRESS, RUNNING);
+        expect_register(STATUS_ADDRESS, 32'h0020_0000, 32'h0020_0040);
+        write_register(APPLY_ADDRESS, 32'h1);
+        enable_time = $realtime;
+        expect_register(STATUS_ADDRESS, 32'h0, 32'h0020_0000);
+        wait_apply_done(10.0);
+        expect_register(STATUS_ADDRESS, 32'h0, 32'h0020_0040);
+        active_profile = 2;
+        relock(enable_time, FRAME_SET, "after core reset, with the host's apply");
+        expect_main_cursors(2, "after core reset, with the host's apply");
+
+        // core reset while a host APPLY waits for its frame boundary, which the core takes after the
+        // reset. A frame lasts about 51 cfg_clk cycles, so most attempts find the apply pending.
+        write_register(PROFILE_ADDRESS, 32'h1111);
+        value = 0;
+        attempts = 0;
+        while (attempts < 8 && !value[0]) begin
+            attempts++;
+            write_register(APPLY_ADDRESS, 32'h1);
+            read_register(APPLY_ADDRESS, value);
+            if (!value[0])
+                wait_vectors(100);
+        end
+        if (!value[0])
+            fail("no APPLY stayed pending until the core reset");
+        else
+            remember($sformatf("core reset with an apply pending: pending at the reset after %0d APPLY writes", attempts));
+        disarm(4'hF);
+        pulse_reset(0, RESET_LENGTH);
+        release_time = $realtime;
+        wait_core_ready(5.0);
+        wait_apply_done(10.0);
+        expect_register(STATUS_ADDRESS, 32'h0, 32'h0020_0040);
+        active_profile = 1;
+        relock(release_time, FRAME_SET, "after core reset, with an apply pending");
+        expect_main_cursors(1, "after core reset, with an apply pending");
 
         // All three together, with a bridge write in flight
         disarm(4'hF);
