@@ -86,6 +86,8 @@ truncated.
 The frequency integrator counts in units of 2^-26 sample per symbol and is positive when the
 transmitter is fast, so one ppm is about 134 units. The phase error enters at 2^-10 sample, so a
 shift of s adds e times 2^(16 - s), and each proportional term acts on exactly one NCO step.
+The integrator saturates at -2^23 and 2^23 - 1, and a proportional term at -2^24 and 2^24 - 1,
+so that a loop driven beyond its range by noise or a wrong setting never wraps to the other sign.
 
 The Mueller-Muller detector uses the slicer input z and decision level a of its own channel as they
 return from dfe_slicer, e(k) = z(k-1) a(k) - z(k) a(k-1), with a in {-3, -1, +1, +3}. The PI loop

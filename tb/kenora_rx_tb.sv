@@ -1074,7 +1074,12 @@ module kenora_rx_tb;
     task automatic run_offset();
         real enable_time;
         longint drops [4];
+        int late_lane;
         set_channel(ppm, 0.0);
+
+        // The two runs hold different lanes late, so that every lane is locked in one of them
+        late_lane = ppm > 0.0 ? 1 : 2;
+        place_late_lane(late_lane);
         power_on();
         bring_up(ENABLE | ADAPT | TRAIN, 1024, 64, $sformatf("offset %0.0f ppm", ppm), enable_time);
         drops = lock_drops;
@@ -1090,6 +1095,117 @@ module kenora_rx_tb;
             fail("offset: a lane lost lock while tracking");
         report_lanes(4'hF, $sformatf("offset %0.0f ppm", ppm));
         check_training_capture(ENABLE | ADAPT | TRAIN, "offset training");
+        check_unlocked_lane(late_lane, $sformatf("offset %0.0f ppm", ppm));
+    endtask
+
+    // Every lane samples within 0.3 symbol of the others, so each symbol has exactly one nearest
+    // symbol in every other lane, and the late lane samples 0.15 symbol after the latest of the
+    // others. A phase that passes 1.0 is taken one symbol back, which moves that lane's symbols
+    // across a vector boundary.
+    task automatic place_late_lane(int lane);
+        real base;
+        real latest;
+        base = random_fraction();
+        latest = base;
+        for (int other = 0; other < 4; other++) begin
+            if (other == lane)
+                continue;
+            channel.phase[other] = base + 0.15 * random_fraction();
+            if (channel.phase[other] > latest)
+                latest = channel.phase[other];
+        end
+        channel.phase[lane] = latest + 0.15;
+        for (int other = 0; other < 4; other++)
+            if (channel.phase[other] >= 1.0)
+                channel.phase[other] -= 1.0;
+        remember($sformatf("offset %0.0f ppm: sampling phases %0.3f %0.3f %0.3f %0.3f symbol, lane %0d late", ppm,
+                           channel.phase[0], channel.phase[1], channel.phase[2], channel.phase[3], lane));
+    endtask
+
+    // The late lane is held unlocked while the others are locked. At 1,000 ppm each lane's instants
+    // cross an ADC word boundary once in 1,000 symbols, and in the 150 symbols or so between the
+    // others' crossing and the late lane's own, it delivers the symbol of a vector a cycle after
+    // them. The release must wait for it then, so the lane keeps joining the vectors of its own
+    // sampling time and its decisions keep matching its symbols. The window of 1.2 crossing
+    // periods holds one crossing of every lane.
+    //
+    // Lanes that lock within the first vectors after the first lock keep the grouping of arrival
+    // order, which may be a symbol off. So every lane but an anchor is first held unlocked and
+    // placed against the anchor, and the others then lock again in their places. A lane is held
+    // unlocked by setting its inner level word to LOCK.floor with adaptation off, and its outer
+    // level word is raised by as much, which keeps its thresholds and so its decisions. A frame of
+    // 65,535 vectors keeps preamble misses and a new sync search out of the window, and without
+    // CONTROL.train the slicer errors use the decisions.
+    task automatic check_unlocked_lane(int lane, string where);
+        localparam logic [31:0] LONG_FRAME = {7'h0, 9'd64, 16'd65535};
+        logic [31:0] inner [4];
+        logic [31:0] outer [4];
+        logic [3:0] others;
+        int anchor;
+        longint drops [4];
+        longint errors;
+        longint start;
+        longint window;
+        if (ppm < 500.0 && ppm > -500.0) begin
+            fail($sformatf("%s: the late lane needs an offset of at least 500 ppm to cross the word boundaries", where));
+            return;
+        end
+        window = longint'(1.2e6 / (ppm > 0.0 ? ppm : -ppm));
+        anchor = lane == 0 ? 1 : 0;
+        others = 4'hF & ~(4'h1 << anchor);
+        write_register(FRAME_ADDRESS, LONG_FRAME);
+        write_register(CONTROL_ADDRESS, ENABLE);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        if (dec_lock !== 4'hF || !armed[anchor])
+            fail($sformatf("%s: dec_lock %b before the lanes are held unlocked, lane %0d checked %0d", where, dec_lock, anchor, armed[anchor]));
+
+        // Every lane but the anchor placed by its instant
+        disarm(others);
+        for (int other = 0; other < 4; other++) begin
+            if (!others[other])
+                continue;
+            read_register(coefficient_address(other, 240 + taps + 8), inner[other]);
+            read_register(coefficient_address(other, 240 + taps + 9), outer[other]);
+            write_register(coefficient_address(other, 240 + taps + 9),
+                           32'(coefficient(outer[other]) + coefficient(inner[other]) - LOCK_FLOOR) << 14);
+            write_register(coefficient_address(other, 240 + taps + 8), 32'(LOCK_FLOOR) << 14);
+        end
+        repeat (5) @(posedge core_clk);
+        if (dec_lock !== (4'h1 << anchor))
+            fail($sformatf("%s: dec_lock %b with the inner level of lanes %b at LOCK.floor", where, dec_lock, others));
+        wait_vectors(32);
+
+        // The others lock again in their places
+        for (int other = 0; other < 4; other++)
+            if (others[other] && other != lane) begin
+                write_register(coefficient_address(other, 240 + taps + 8), inner[other]);
+                write_register(coefficient_address(other, 240 + taps + 9), outer[other]);
+            end
+        start = vectors;
+        while (dec_lock !== (4'hF & ~(4'h1 << lane)) && vectors - start < 2000)
+            @(posedge core_clk);
+        if (dec_lock !== (4'hF & ~(4'h1 << lane)))
+            fail($sformatf("%s: dec_lock %b 2000 vectors after the level words of lanes %b were restored", where, dec_lock,
+                           others & ~(4'h1 << lane)));
+        arm(others);
+        wait_armed(others, 20.0);
+
+        // The late lane alone unlocked
+        drops = lock_drops;
+        errors = lane_errors[lane];
+        wait_vectors(window);
+        for (int other = 0; other < 4; other++)
+            if (other != lane && (lock_drops[other] != drops[other] || dec_lock[other] !== 1'b1))
+                fail($sformatf("%s: lane %0d lost lock while lane %0d was held unlocked", where, other, lane));
+        if (dec_lock[lane] !== 1'b0)
+            fail($sformatf("%s: lane %0d locked with its inner level at LOCK.floor", where, lane));
+        remember($sformatf("%s: lane %0d held unlocked for %0d vectors, %0d symbol errors", where, lane, window, lane_errors[lane] - errors));
+
+        // A lane that was placed again keeps cross taps adapted for its old place, so single errors
+        // are left to the alignment check, which fails on a lane that leaves its vectors
+        disarm(4'h1 << lane);
+        lane_errors[lane] = errors;
     endtask
 
     // Review finding R1: a 0.15 pre-cursor must leave the loop a lock point
@@ -1111,6 +1227,56 @@ module kenora_rx_tb;
             fail("pre-cursor: a lane lost lock");
         check_clean_status(4'hF, 32'h1FF, "pre-cursor");
         report_lanes(4'hF, "pre-cursor 0.15");
+        check_integrator_rails("pre-cursor 0.15");
+    endtask
+
+    // With LOOP.integral at 0 every step of the frequency integrator is e times 2^16, and the loop
+    // swings it from rail to rail, so every lane loses lock within a window. Once the integrator
+    // has stood at 2^23 - 1, such steps keep its low 16 bits at ones, and only the saturation at
+    // -2^23 can clear them. A value that wrapped past -2^23 would keep them.
+    task automatic check_integrator_rails(string where);
+        logic [31:0] word;
+        bit high [4];
+        bit cleared [4];
+        int done;
+        int rounds;
+        longint start;
+        disarm(4'hF);
+        write_register(LOOP_ADDRESS, 32'h04);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        start = vectors;
+        while (dec_lock !== 4'h0 && vectors - start < 2000)
+            @(posedge core_clk);
+        if (dec_lock !== 4'h0)
+            fail($sformatf("%s: dec_lock %b 2000 vectors after LOOP.integral 0 took effect", where, dec_lock));
+        for (int lane = 0; lane < 4; lane++) begin
+            high[lane] = 0;
+            cleared[lane] = 0;
+        end
+        done = 0;
+        for (rounds = 0; rounds < 48 && done < 4; rounds++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (cleared[lane])
+                    continue;
+                read_register(FREQUENCY_ADDRESS + 12'(lane), word);
+                if (word[31:24] !== {8{word[23]}} && word[31:24] !== 8'h0)
+                    fail($sformatf("%s: FREQUENCY %0d reads 0x%08h", where, lane, word));
+                if (high[lane] && word[15:0] !== 16'hFFFF && word[15:0] !== 16'h0000)
+                    fail($sformatf("%s: FREQUENCY %0d reads 0x%06h after a step of e times 2^16 from a rail", where, lane, word[23:0]));
+                if (high[lane] && word[15:0] === 16'h0000) begin
+                    cleared[lane] = 1;
+                    done++;
+                end
+                if (word[23:0] === 24'h7F_FFFF)
+                    high[lane] = 1;
+            end
+        end
+        for (int lane = 0; lane < 4; lane++)
+            if (!cleared[lane])
+                fail($sformatf("%s: FREQUENCY %0d %s in %0d rounds of reads with LOOP.integral 0", where, lane,
+                               high[lane] ? "never reached -2^23 after 2^23 - 1" : "never read 2^23 - 1", rounds));
+        remember($sformatf("%s: every frequency integrator reached -2^23 after 2^23 - 1 within %0d rounds of reads", where, rounds));
     endtask
 
     // Review finding R11: a dark lane must not hold up the others
