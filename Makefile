@@ -214,7 +214,7 @@ ci:
 	@rm -rf $(CI_LOGS) build/ci-signoff build/ci-early build/ci-equiv build/ci-checks
 	@mkdir -p $(CI_LOGS)
 	@passed=0; failed=0; flow_failed=0; ci_start=$$(date +%s); \
-	$(call ci_step,signoff,signoff run signoff/$(TOP).toml -j $(THREADS) --only lock$(,)design$(,)bench$(,)mutants --out build/ci-signoff; \
+	$(call ci_step,signoff,signoff run signoff/$(TOP).toml -j $(THREADS) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants --out build/ci-signoff; \
 	    $(call SIGNOFF_VERDICT,signoff)) \
 	$(call ci_step,flow,$(CI_MAKE) place) \
 	$(call ci_step,placed-check,$(CI_MAKE) placed-check,after flow) \
