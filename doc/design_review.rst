@@ -196,3 +196,40 @@ the design as it stands.
      - A memory write caught by a core reset returns cfg_err but may already be done.
      - Fixed in the specification: the write may or may not take effect and lands whole.
      - Bench run ``test=sweep_core``.
+
+Open findings
+-------------
+
+These were found by extra bench seeds and probes after the cases above. Each was worked through
+against the reference model, and none is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 32 30
+
+   * - Failing case
+     - Status
+     - Evidence
+   * - Pre-cursor case at 100 ppm: a lane that is unlocked while another lane is locked takes that
+       lane's frequency integrator, and only its proportional path moves its phase. It can sit in
+       a false lock of the Mueller-Muller loop and the decision-directed equalizer (79 to 120 of
+       256 errors per window), and nothing moves it out. Of 330 bench seeds, four miss the
+       promise of lock within 20,000 symbols (seed 18 locks after about 36,000, seeds 45, 167 and
+       247 at 22,056, 20,017 and 25,391).
+     - Open. The RTL matches the model bit for bit on the failing run, so the gap is in the
+       specified algorithm. A proposed rule (a lane unlocked for 16 windows runs its own
+       integrator within 300 ppm of the locked lane's) fixed seeds 18 and 45, but a review of it
+       found seed 247 still late and a new loss of lock on seed 131, so it was not taken.
+     - Extra seeds of bench run ``test=precursor`` (2 to 331). The twelve sign-off runs pass.
+   * - Lanes that lock within the first vectors after the first lock are never placed by instant,
+       because the vectors released before the first measurement after a lock place no channel.
+       They keep the arrival-order grouping, which can be a symbol off (offset +1000 ppm, seed 23
+       from a random start: lanes 1 and 2 grouped 0.85 symbol apart).
+     - Open. Deskew removes the symbol offset at the output, but the cross taps between those
+       lanes then see the neighbour's wrong symbol.
+     - Extra seeds of bench run ``test=offset``.
+   * - Bench run ``test=resets`` with bench seed 2 or 3 (not among the twelve runs): after the
+       apply with the ADC stopped, lane 3 comes out one symbol off after frame sync (seed 3), or
+       its decisions match no window of the transmitted symbols (seed 2).
+     - Open, not yet explained.
+     - ``+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+7``.

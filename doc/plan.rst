@@ -383,7 +383,8 @@ case: 16 seeds with random sampling phases, and 8 sets of phases chosen near 0, 
 (all four equal at 0, 0.5 and 0.95, and mixes such as 0.98, 0.96, 0.01, 0.03). The pre-cursor case
 runs at 100 ppm. Lock times are in symbols from reset to the first lock of the last channel, and
 errors are counted from each channel's first lock. A cross tap counts as off when it lies more than
-8 from the value expected with the nearest symbols grouped.
+8 from the value expected with the nearest symbols grouped. model/sweep.py runs these cases and
+prints the table.
 
 ===============  ==========  ==============  ===============  ================
 Case             Worst lock  Losses of lock  Errors after     Cross taps off
@@ -430,6 +431,17 @@ reference model gives symbol errors after lock at 0 ppm (3 in 23,500 on one chan
 3 is kept. Later changes (the two-word window of timing recovery and the grouping of vectors by
 sample time) brought the count to 58,090 cells in run r09. The cell ceiling of the sign-off
 limits (62,000) still holds, with 4% to spare.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit d587bb8 (the RTL files are unchanged in every later commit). At that
+RTL the bench, the mutants and coverage pass (sign-off run r13 of commit a4f139e: twelve of twelve
+runs, 27 of 30 mutants and 17 of 20 in control logic, 99.3% of lines and 98.1% of branches).
+Synthesis gives 58,262 cells, of which 56,501 are logic cells with buffers and ties aside, against
+the plan's 31,000 and the ceiling of 62,000, and 0.85 mm2 of standard cells beside 0.55 mm2 of
+SRAM macros. From now on an RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
 
 Timing budgets
 --------------

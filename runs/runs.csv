@@ -11,3 +11,5 @@ r09,2026-12-23 01:20,4b264bd,sign-off (whole run),+0.339,0.00,+0.014,32,0,104478
 r10,2026-12-23 01:45,ba971ee,timing sign-off (slack only),+0.155,0.00,+0.077,,0,,functional inputs timed under scan_clk in layout; shift-mode hold misses on the ADC pins repaired
 r11,2026-12-23 02:00,2d73bdf,sign-off (whole run),+0.155,0.00,+0.077,,0,1050532,28 checks pass; mutants 25 of 30; gate-level registers run fails from random starts (bench check fragile)
 r12,2026-12-23 02:35,3bc2b7d,sign-off (whole run),+0.209,0.00,+0.075,,0,1053215,SIGNOFF OPEN: 28 checks pass; mutants 25 of 30 and the fragile gate-level registers check stand in signoff/pending
+r13,2026-12-23 04:05,a4f139e,sign-off (whole run),+0.375,0.00,+0.073,,0,1042990,all checks pass; verdict FAIL only because the two pending rows matched nothing
+r14,2026-12-23 04:25,1d28783,sign-off (whole run),+0.375,0.00,+0.073,,0,1042990,SIGNOFF PASS: 30 checks pass; mutants 27 of 30; gate-level runs all pass
