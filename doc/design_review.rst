@@ -145,6 +145,14 @@ benches, not by a second review, and a second review of them has not been held.
        unchanged selection is never copied again.
      - PROFILE bit 16 (reload) copies every channel's profile at the next apply.
      - Unit test of the register port, bench run ``test=workload`` on profile 0.
+   * - With adc_clk stopped no word is lost, so lock and frame sync stayed up, while the
+       transmitter ran on. When the words returned the frame counter was behind and the sampling
+       phase had moved, and the lanes trained against the wrong preamble vectors with dec_lock
+       still 1 (10 of 96 extra seeds of the resets run failed).
+     - Lock is held clear on every lane once no vector has been decided for 64 core cycles, so
+       lock, grouping and frame sync are acquired again when the words return.
+     - Bench run ``test=resets`` (dec_lock low 1 us after the last word, with the ADC stopped and
+       in reset), and 48 extra seeds of it.
 
 Cases from a second reading of the plan
 ---------------------------------------
@@ -228,8 +236,3 @@ against the reference model, and none is fixed yet.
      - Open. Deskew removes the symbol offset at the output, but the cross taps between those
        lanes then see the neighbour's wrong symbol.
      - Extra seeds of bench run ``test=offset``.
-   * - Bench run ``test=resets`` with bench seed 2 or 3 (not among the twelve runs): after the
-       apply with the ADC stopped, lane 3 comes out one symbol off after frame sync (seed 3), or
-       its decisions match no window of the transmitted symbols (seed 2).
-     - Open, not yet explained.
-     - ``+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+7``.

@@ -218,7 +218,8 @@ from the start. An apply takes effect at the first frame boundary after the core
 request. While the applied CONTROL.enable is 0 there are no vectors and so no frame boundaries,
 and an apply then takes effect as soon as the core sees it. The same holds once no vector has been
 decided for 64 core cycles, for example with the ADC stopped or in reset, so the host can still
-configure the receiver then. This follows the shift-and-hold scheme of "Development of a Front End Controller/Heap
+configure the receiver then. Every lane's ``dec_lock`` falls then as well, and lock, grouping and
+frame sync are acquired again once the words return. This follows the shift-and-hold scheme of "Development of a Front End Controller/Heap
 Manager for PHENIX", section D (FEM Serial Interface), in which new settings are shifted in and
 then loaded into the hold registers together.
 

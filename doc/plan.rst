@@ -199,7 +199,12 @@ exceeds LOCK.limit. A channel becomes locked after two windows in a row with a c
 LOCK.count, and a locked channel loses lock after one window with a count above twice LOCK.count.
 Lock is also cleared by a queue overflow, held clear while the channel's profile copy runs, and
 held clear on every channel while the core sees the ADC reset flag, because that reset drops words
-on every lane and the lanes must be grouped and synchronized again.
+on every lane and the lanes must be grouped and synchronized again. It is held clear on every
+channel too once no vector has been decided for 64 core cycles. A stopped adc_clk drops no word,
+but the transmitter runs on, so when the words return the frame counter is behind by the symbols
+sent meanwhile and the sampling phase has moved by a fraction of a symbol. Without the clear, a
+lane in sync would train against preamble vectors at the wrong frame position until its lock
+window ran out.
 A channel is never locked while its inner level word is not above LOCK.floor or is below a
 quarter of its outer level word, and lock falls in the cycle after either becomes true. A dark
 channel carries only noise and uncancelled crosstalk. Its inner level shrinks toward them and its
@@ -441,7 +446,9 @@ runs, 27 of 30 mutants and 17 of 20 in control logic, 99.3% of lines and 98.1% o
 Synthesis gives 58,262 cells, of which 56,501 are logic cells with buffers and ties aside, against
 the plan's 31,000 and the ceiling of 62,000, and 0.85 mm2 of standard cells beside 0.55 mm2 of
 SRAM macros. From now on an RTL change needs a reason from a report, a review or a failing test,
-written in its commit message.
+written in its commit message. One has been made since: lock is held clear while no vector is
+decided for 64 core cycles (extra seeds of the resets run failed after an apply with the ADC
+stopped), which adds one OR term and no cell to speak of.
 
 Timing budgets
 --------------

@@ -59,6 +59,7 @@ module cfg_bridge (
     output logic [7:0]   setting_lock_count,
     output logic [7:0]   setting_lock_floor,
     output logic         apply_strobe,
+    output logic         stream_idle,
     output logic [3:0]   profile_load,
 
     // Host bus to the memory units
@@ -140,7 +141,6 @@ module cfg_bridge (
     logic [31:0] register_rdata;
     logic        boundary;
     logic [6:0]  idle_count;
-    logic        stream_idle;
     logic        apply_now;
     logic [3:0]  profile_changed;
 

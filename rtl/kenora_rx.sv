@@ -88,6 +88,7 @@ module kenora_rx #(
     logic [7:0]          output_data;
     logic                frame_boundary;
     logic                frame_sync;
+    logic                stream_idle;
     logic [11:0]         deskew;
     logic                deskew_error;
     logic [8:0]          capture_next_entry;
@@ -316,8 +317,10 @@ module kenora_rx #(
         .regressor_negative  (regressor_negative)
     );
 
-    // An ADC reset drops words on every lane, so every lane reacquires lock, grouping and frame sync
-    assign lock_clear = queue_overflow | copy_busy | {4{adc_reset_seen}};
+    // An ADC reset drops words on every lane, so every lane reacquires lock, grouping and frame sync.
+    // A stopped ADC drops none, but the transmitter runs on, so the frame position and the sampling
+    // phase are both lost by the time the words return.
+    assign lock_clear = queue_overflow | copy_busy | {4{adc_reset_seen | stream_idle}};
 
     dfe_slicer #(.DIRECT_TAPS(FFE_DIRECT_TAPS)) u_dfe_slicer (
         .clock               (core_clock),
@@ -530,6 +533,7 @@ module kenora_rx #(
         .setting_lock_count        (setting_lock_count),
         .setting_lock_floor        (setting_lock_floor),
         .apply_strobe              (apply_strobe),
+        .stream_idle               (stream_idle),
         .profile_load              (profile_load),
         .host_write                (host_write),
         .host_address              (host_address),

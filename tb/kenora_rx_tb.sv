@@ -2695,6 +2695,10 @@ module kenora_rx_tb;
             adc_rst_n = 0;
         #(1000.0);
         stopped_vectors = vectors;
+
+        // Lock falls with the ADC reset flag, or 64 core cycles after the last decision
+        if (dec_lock !== 4'h0)
+            fail($sformatf("%s: dec_lock %b 1 us after the last word", where, dec_lock));
         #(2000.0);
 
         write_register(FRAME_ADDRESS, frame);

@@ -242,7 +242,8 @@ module reference_channel (
 
     always @(posedge adc_clk) begin
         now = $realtime;
-        if (last_edge < 0.0)
+        // After a stopped clock the second sample keeps the nominal spacing
+        if (last_edge < 0.0 || now - last_edge > 12.0)
             half_period = 4.0;
         else
             half_period = (now - last_edge) / 2.0;
