@@ -101,6 +101,7 @@ pictures: final
 	    PICTURE_DEF=$(RESULTS)/$$stage.def PICTURE_PNG=$(FLOW_BUILD)/$$stage.png QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/$$stage.png.log 2>&1 || exit 1; \
 	done
+	convert $(FLOW_BUILD)/6_final.png -resize 320x $(FLOW_BUILD)/layout.png
 
 clean:
 	rm -rf $(FLOW_BUILD)
