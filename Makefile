@@ -54,7 +54,7 @@ define report
 endef
 
 .PHONY: all synth floorplan place cts grt route final gds pictures clean equiv views placed-check placed-check-selftest \
-        signoff ci
+        signoff signoff-extra-drc ci
 
 all: gds
 
@@ -185,6 +185,15 @@ signoff:
 	$(MAKE) --no-print-directory checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
 	exit $$status
+
+# The kit's extra DRC rules, which a whole run leaves out at this size, in a DRC-only run of their own
+EXTRA_DRC_OUT ?= build/signoff/$(TOP)-extra-drc
+
+signoff-extra-drc:
+	mkdir -p $(FLOW_BUILD)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(FLOW_BUILD)/$(TOP)-extra-drc.toml
+	grep -q '^extra_rules = true$$' $(FLOW_BUILD)/$(TOP)-extra-drc.toml
+	signoff run $(patsubst $(PROJECT_ROOT)/%,%,$(FLOW_BUILD))/$(TOP)-extra-drc.toml -j $(THREADS) -D results=$(patsubst $(PROJECT_ROOT)/%,%,$(RESULTS)) --only drc --out $(EXTRA_DRC_OUT)
 
 # Continuous integration
 # The placed database of the CI flow feeds the equivalence, the early sign-off and the floorplan check, which are

@@ -10,32 +10,32 @@ structure is in the specification (doc/plan.rst).
 Ports
 -----
 
-=============  ====  =====  =========  ====  ==============================================
-Port           Dir   Width  Clock      Edge  Function
-=============  ====  =====  =========  ====  ==============================================
-adc_clk        in    1      own        west  Clock forwarded by the ADC array, 125 MHz
-adc_rst_n      in    1      async      west  Reset of the ADC domain, active low
-adc_data       in    64     adc_clk    west  Two 8-bit samples of each channel per cycle
-core_clk       in    1      own        east  Core clock from the SoC PLL, 140 MHz
-core_rst_n     in    1      async      east  Reset of the core domain, active low
-dec_data       out   8      core_clk   east  Gray-coded PAM4 decision of each channel
-dec_valid      out   1      core_clk   east  dec_data holds a new vector in this cycle
-dec_lock       out   4      core_clk   east  Channel c is locked and its decisions are valid
-cfg_clk        in    1      own        east  Host clock, 25 MHz
-cfg_rst_n      in    1      async      east  Reset of the register port, active low
-cfg_req        in    1      cfg_clk    east  Access request, held until cfg_ack
-cfg_write      in    1      cfg_clk    east  1 for a write, 0 for a read
-cfg_addr       in    12     cfg_clk    east  Word address
-cfg_wdata      in    32     cfg_clk    east  Write data
-cfg_ack        out   1      cfg_clk    east  Access complete, high for one cycle
-cfg_err        out   1      cfg_clk    east  Access refused, valid with cfg_ack
-cfg_rdata      out   32     cfg_clk    east  Read data, valid with cfg_ack
-scan_clk       in    1      own        south Scan shift clock, 25 MHz
-test_mode      in    1      static     south Selects scan_clk for every functional clock
-scan_en        in    1      scan_clk   south Shift enable
-scan_in        in    8      scan_clk   south Scan chain inputs
-scan_out       out   8      scan_clk   south Scan chain outputs
-=============  ====  =====  =========  ====  ==============================================
+=============  ====  =====  =========  =====  ==============================================
+Port           Dir   Width  Clock      Edge   Function
+=============  ====  =====  =========  =====  ==============================================
+adc_clk        in    1      own        west   Clock forwarded by the ADC array, 125 MHz
+adc_rst_n      in    1      async      west   Reset of the ADC domain, active low
+adc_data       in    64     adc_clk    west   Two 8-bit samples of each channel per cycle
+core_clk       in    1      own        east   Core clock from the SoC PLL, 140 MHz
+core_rst_n     in    1      async      east   Reset of the core domain, active low
+dec_data       out   8      core_clk   east   Gray-coded PAM4 decision of each channel
+dec_valid      out   1      core_clk   east   dec_data holds a new vector in this cycle
+dec_lock       out   4      core_clk   east   Channel c is locked and its decisions are valid
+cfg_clk        in    1      own        east   Host clock, 25 MHz
+cfg_rst_n      in    1      async      east   Reset of the register port, active low
+cfg_req        in    1      cfg_clk    east   Access request, held until cfg_ack
+cfg_write      in    1      cfg_clk    east   1 for a write, 0 for a read
+cfg_addr       in    12     cfg_clk    east   Word address
+cfg_wdata      in    32     cfg_clk    east   Write data
+cfg_ack        out   1      cfg_clk    east   Access complete, high for one cycle
+cfg_err        out   1      cfg_clk    east   Access refused, valid with cfg_ack
+cfg_rdata      out   32     cfg_clk    east   Read data, valid with cfg_ack
+scan_clk       in    1      own        south  Scan shift clock, 25 MHz
+test_mode      in    1      static     south  Selects scan_clk for every functional clock
+scan_en        in    1      scan_clk   south  Shift enable
+scan_in        in    8      scan_clk   south  Scan chain inputs
+scan_out       out   8      scan_clk   south  Scan chain outputs
+=============  ====  =====  =========  =====  ==============================================
 
 In functional use test_mode and scan_en are 0. All resets are asynchronous at the pins and are
 synchronized inside, so every register of the block has a synchronous reset.
@@ -251,10 +251,10 @@ Shadow register write while an apply is pending        Refused, cfg_err
 APPLY write while an apply is pending                  Refused, cfg_err
 STICKY clear in the cycle the core sets the bit        Bit stays set
 Bridge access while the core is in reset               Refused, cfg_err, no effect
-Core reset while a register access is in flight       Refused, cfg_err, no effect
+Core reset while a register access is in flight        Refused, cfg_err, no effect
 Core reset while a memory write is in flight           Refused, cfg_err. The write may or may not take effect
 Core reset while an APPLY is pending                   The apply is taken after the reset
-Core reset after a shadow write that was not applied   No automatic apply, STATUS.apply needed = 1
+Core reset after an unapplied shadow write             No automatic apply, STATUS.apply needed = 1
 cfg reset while a bridge access is in flight           No cfg_ack. A write may or may not take effect
 =====================================================  =================================================
 

@@ -11,21 +11,21 @@ is in doc/interface.rst, and this page describes how the block produces it.
 Data flow
 ---------
 
-===================  =========  =====================================================================
-Unit (module)        Clock      Function
-===================  =========  =====================================================================
-adc_capture          adc_clk    Pin registers for adc_data, write side of the four FIFOs
-cdc_fifo (x4)        both       16-bit words, eight deep, Gray pointers, cleared from both sides
-timing_recovery (x4) core_clk   Cubic Farrow interpolator, Mueller-Muller detector, PI loop, NCO
-symbol_align         core_clk   Eight-deep queue per channel, releases one vector by sample time
-mimo_ffe             core_clk   FFE_DIRECT_TAPS taps per direct path, one tap per cross path
-dfe_slicer           core_clk   One DFE tap from each channel, three adaptive thresholds, lock
-lms_engine (x4)      core_clk   Sign-sign LMS on the live coefficient words, profile copy
-training             core_clk   Preamble memory, frame counter, frame sync, deskew, reference
-capture_ring         core_clk   Two capture memories written alternately
-cfg_regs             cfg_clk    Register port, shadow registers, status
-cfg_bridge           both       Access and apply handshakes, core registers, applied settings
-===================  =========  =====================================================================
+====================  =========  =====================================================================
+Unit (module)         Clock      Function
+====================  =========  =====================================================================
+adc_capture           adc_clk    Pin registers for adc_data, write side of the four FIFOs
+cdc_fifo (x4)         both       16-bit words, eight deep, Gray pointers, cleared from both sides
+timing_recovery (x4)  core_clk   Cubic Farrow interpolator, Mueller-Muller detector, PI loop, NCO
+symbol_align          core_clk   Eight-deep queue per channel, releases one vector by sample time
+mimo_ffe              core_clk   FFE_DIRECT_TAPS taps per direct path, one tap per cross path
+dfe_slicer            core_clk   One DFE tap from each channel, three adaptive thresholds, lock
+lms_engine (x4)       core_clk   Sign-sign LMS on the live coefficient words, profile copy
+training              core_clk   Preamble memory, frame counter, frame sync, deskew, reference
+capture_ring          core_clk   Two capture memories written alternately
+cfg_regs              cfg_clk    Register port, shadow registers, status
+cfg_bridge            both       Access and apply handshakes, core registers, applied settings
+====================  =========  =====================================================================
 
 A word of each channel leaves its FIFO once per core cycle when one is there. Timing recovery
 turns the sample stream into one interpolant per symbol. symbol_align collects the four channels'
@@ -367,7 +367,7 @@ The testbench and the reference model use this channel. Each channel carries ind
 PAM4 symbols at 125 MBd times (1 + offset), with levels of -3, -1, +1 and +3 times 24 LSB at the
 ADC. The symbol-spaced response of each direct path is 1.0 at the main cursor, 0.35 and 0.10 at
 the first two post-cursors, and a pre-cursor of 0 (0.15 in the pre-cursor case). Channel j
-couples into channel i with 0.10 of its main cursor when |i - j| = 1 and 0.05 otherwise, at the
+couples into channel i with 0.10 of its main cursor when \|i - j\| = 1 and 0.05 otherwise, at the
 same sampling instant, and with 0.05 times its first post-cursor (0.0175) one symbol later. The
 coupling is applied at the ADC on channel j's own timing. The pulse between symbol instants
 is a raised cosine with roll-off 0.5. Gaussian noise of 1.0 LSB rms is added before rounding to
