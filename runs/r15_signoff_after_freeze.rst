@@ -43,3 +43,12 @@ seeds).
 
 Not run here: metal fill and the kit's density rules. The kit's extra DRC rules were started on
 this GDS as a separate run (build/so-extra) and are reported in the README when finished.
+
+Rebuild from a clean checkout (r16)
+-----------------------------------
+
+``make signoff`` ran in a fresh clone of 50e5b83 with an empty build folder, at the same 8 threads:
+synthesis, layout, GDS, views, the whole sign-off command and the project's checks, in 19 minutes
+54 seconds. It gave SIGNOFF PASS (31 passed, record included), and all checks passed. Of the 89
+figures of the report, 88 equal those of r15; the one that differs is the bench's wall time
+(31.9 against 28.1 s).
