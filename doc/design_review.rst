@@ -153,6 +153,14 @@ benches, not by a second review, and a second review of them has not been held.
        lock, grouping and frame sync are acquired again when the words return.
      - Bench run ``test=resets`` (dec_lock low 1 us after the last word, with the ADC stopped and
        in reset), and 48 extra seeds of it.
+   * - Lanes that lock within the first vectors after the first lock were never placed by
+       instant, because the vectors released before the first measurement after a lock place no
+       channel. They kept the arrival-order grouping, which could be a symbol off (314 such lock
+       rises in 92 of 916 probe runs; skew seed 9 from one random start read DESKEW 0x1242
+       against delays 2, 0, 2, 2).
+     - Only one lane takes the first lock, and every other lane locks only once symbol_align has
+       placed it since the first lock.
+     - Bench run ``test=skew`` with seed 9 from that random start (failed before the fix).
 
 Cases from a second reading of the plan
 ---------------------------------------
@@ -229,10 +237,14 @@ against the reference model, and none is fixed yet.
        integrator within 300 ppm of the locked lane's) fixed seeds 18 and 45, but a review of it
        found seed 247 still late and a new loss of lock on seed 131, so it was not taken.
      - Extra seeds of bench run ``test=precursor`` (2 to 331). The twelve sign-off runs pass.
-   * - Lanes that lock within the first vectors after the first lock are never placed by instant,
-       because the vectors released before the first measurement after a lock place no channel.
-       They keep the arrival-order grouping, which can be a symbol off (offset +1000 ppm, seed 23
-       from a random start: lanes 1 and 2 grouped 0.85 symbol apart).
-     - Open. Deskew removes the symbol offset at the output, but the cross taps between those
-       lanes then see the neighbour's wrong symbol.
-     - Extra seeds of bench run ``test=offset``.
+   * - An unlocked lane is placed within 0.625 symbol of the centre of the locked heads. With a
+       single locked lane as the anchor, two lanes can be placed on opposite sides of it at
+       exactly that limit and end up a whole symbol apart (instants 0, -5, 2 and 3 quarter
+       samples). Seen in 4 or 5 of about 410 all-locked stretches of extra resets seeds.
+     - Open. It needs a placement rule that also bounds the spread of the placed lanes.
+     - Extra seeds of bench run ``test=resets`` with a monitor of the instants.
+   * - From one random start state (``+verilator+seed+213``) every bench run stops at 9 ns on the
+       two-port wrapper's assertion that its ports never meet on one word, because the
+       synchronized reset starts high and the random state is checked before the reset arrives.
+     - Open. The assertion is a simulation check only and has no effect on the netlist.
+     - Any bench run with ``+verilator+rand+reset+2 +verilator+seed+213``.

@@ -131,8 +131,11 @@ of the locked heads, halfway between the earliest and the latest of them. The he
 vector are measured in the following cycle, and the centre moves on by one symbol (eight quarter
 samples) for every vector released since, which keeps the search for the earliest and latest head
 out of the release decision. The vectors released before the first measurement after a lock place
-no channel. An unlocked channel whose head lies more than 0.625 symbol after the
-centre is left out of the vector and keeps the head for the next one. One whose head lies more than
+no channel. A channel other than the first to lock therefore locks only once a release since the
+first lock has placed it against the centre. Before the first lock the lanes' lock windows run in
+step and often end in the same cycle, and a lane that locked on its arrival-order grouping would
+keep it, a symbol off its neighbours. An unlocked channel whose head lies more than 0.625 symbol
+after the centre is left out of the vector and keeps the head for the next one. One whose head lies more than
 0.625 symbol before the centre drops it and gives its next entry, and if it holds no next entry the
 release waits for it, unless a locked queue holds four or more. The release also waits for an
 unlocked channel whose queue is empty, under the same exception, so a channel that delivers a
@@ -197,6 +200,10 @@ data-aided training the reference is taken from the preamble symbol in place of 
 Lock detection counts, over windows of 256 lane-valid symbols, the symbols whose error magnitude
 exceeds LOCK.limit. A channel becomes locked after two windows in a row with a count of at most
 LOCK.count, and a locked channel loses lock after one window with a count above twice LOCK.count.
+While another channel is locked, a channel that symbol_align has not yet placed since the first
+lock does not become locked at the end of a window. It keeps counting and can lock at the end of
+its next window. When several windows end in one cycle with no channel locked, only the
+lowest-numbered of the channels that qualify takes the first lock.
 Lock is also cleared by a queue overflow, held clear while the channel's profile copy runs, and
 held clear on every channel while the core sees the ADC reset flag, because that reset drops words
 on every lane and the lanes must be grouped and synchronized again. It is held clear on every
@@ -396,9 +403,9 @@ Case             Worst lock  Losses of lock  Errors after     Cross taps off
                                              lock (runs)
 ===============  ==========  ==============  ===============  ================
 0 ppm            11,775      0               0                5
-+1000 ppm        15,359      0               2 (2)            10
--1000 ppm        7,679       0               0                15
-pre-cursor 0.15  17,663      0               17 (7)
++1000 ppm        15,359      0               2 (2)            11
+-1000 ppm        7,679       0               0                16
+pre-cursor 0.15  17,663      0               15 (6)
 ===============  ==========  ==============  ===============  ================
 
 At 0 ppm the adapted FFE and DFE words stay within -65 to +37. In the pre-cursor case the sampling
@@ -446,9 +453,11 @@ runs, 27 of 30 mutants and 17 of 20 in control logic, 99.3% of lines and 98.1% o
 Synthesis gives 58,262 cells, of which 56,501 are logic cells with buffers and ties aside, against
 the plan's 31,000 and the ceiling of 62,000, and 0.85 mm2 of standard cells beside 0.55 mm2 of
 SRAM macros. From now on an RTL change needs a reason from a report, a review or a failing test,
-written in its commit message. One has been made since: lock is held clear while no vector is
-decided for 64 core cycles (extra seeds of the resets run failed after an apply with the ADC
-stopped), which adds one OR term and no cell to speak of.
+written in its commit message. Two have been made since, each for a failing test. Lock is held
+clear while no vector is decided for 64 core cycles (extra seeds of the resets run failed after an
+apply with the ADC stopped), and only one lane takes the first lock while every other lane locks
+once it has been placed by instant (a skew run from one random start read the wrong deskew
+delays). Together they add about 300 cells.
 
 Timing budgets
 --------------

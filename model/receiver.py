@@ -181,6 +181,7 @@ class SymbolAlign:
         self.captured_valid = 0
         self.captured_instant = [0, 0, 0, 0]
         self.captured_member = [False] * 4
+        self.lane_placed = [0] * 4
 
     def clock(self, symbol_valid, symbol_sample, symbol_instant, locked, enable):
         if not enable:
@@ -250,6 +251,12 @@ class SymbolAlign:
             self.captured_member = list(member)
 
         for c in range(4):
+            if not grouped:
+                self.lane_placed[c] = 0
+            elif release and compare and not locked[c] and ready[c]:
+                self.lane_placed[c] = 1
+
+        for c in range(4):
             late, early = decisions[c]
             take = release and nonempty[c] and not late
             second = take and early and not newest[c] and len(queues[c]) >= 2
@@ -307,6 +314,7 @@ class Equalizer:
         self.fresh = [[0] * self.words for _ in range(4)]
         self.slot = 0
         self.lock_clear = [0] * 4
+        self.lane_placed = [1] * 4
 
     def coefficient(self, channel, word):
         return self.accumulator[channel][word] >> 14
@@ -335,6 +343,8 @@ class Equalizer:
             self.ffe_out = None
             self.decision_valid = 1
             new_level = list(self.level)
+            locked_before = any(self.locked)
+            rising_lower = False
             for i in range(4):
                 self.lane_valid[i] = lanes[i]
                 if not lanes[i]:
@@ -391,7 +401,14 @@ class Equalizer:
                     hold = self.error_count[i] <= 2 * settings["lock_count"]
                     previous_good = self.good_window[i]
                     self.good_window[i] = 1 if good else 0
-                    self.locked[i] = 1 if (good and previous_good) or (self.locked[i] and hold) else 0
+                    inner = self.coefficient(i, self.taps + 8)
+                    outer = self.coefficient(i, self.taps + 9)
+                    visible = inner > settings["lock_floor"] and outer <= 4 * inner
+                    lock_next = visible and ((good and previous_good) or (self.locked[i] and hold))
+                    # one lane takes the first lock, and every other lane locks once it has been placed
+                    allowed = self.lane_placed[i] or (not locked_before and not rising_lower)
+                    self.locked[i] = 1 if lock_next and (self.locked[i] or allowed) else 0
+                    rising_lower = rising_lower or lock_next
                     self.window_count[i] = 0
                     self.error_count[i] = 0
                 # a dark lane: inner level at the floor or under a quarter of the outer level
@@ -521,8 +538,10 @@ class Receiver:
                                  list(align.vector_sample), list(align.vector_lane_valid),
                                  list(align.queue_overflow)))
         vector = (align.vector_valid, list(align.vector_sample), list(align.vector_lane_valid))
+        placed = list(align.lane_placed)
         align.clock(symbol_valid, symbol_sample, symbol_instant, locked, 1)
         equalizer.lock_clear = list(align.queue_overflow)
+        equalizer.lane_placed = placed
 
         # equalizer
         equalizer.clock(*vector)

@@ -23,6 +23,7 @@ module dfe_slicer #(
     input  logic [4*WORDS*10-1:0]      live_coefficient,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [3:0]                 lock_clear,
+    input  logic [3:0]                 lane_placed,
     input  logic [3:0]                 reference_use,
     input  logic [7:0]                 reference_level,
     output logic                       decision_valid,
@@ -85,6 +86,9 @@ module dfe_slicer #(
     logic [3:0][8:0]         error_count;
     logic [3:0][8:0]         window_count;
     logic [3:0]              good_window;
+    logic [3:0]              window_end;
+    logic [3:0]              lock_next;
+    logic [3:0]              lock_allowed;
     logic [3:0]              level_visible;
 
     function automatic logic [13:0] majority(input logic [13:0] first, input logic [13:0] second, input logic [13:0] third);
@@ -362,6 +366,21 @@ module dfe_slicer #(
         end
     end
 
+    // Only one lane takes the first lock, and every other lane locks only after symbol_align has
+    // placed it by its instant. A lane held back keeps counting and can lock at its next window.
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            window_end[i] = capture_valid & error_lane_valid[i] & (symbol_count[i] == 8'd255);
+            lock_next[i] = level_visible[i]
+                           & (((window_count[i] <= {1'b0, setting_lock_count}) & good_window[i])
+                              | ((window_count[i] <= {setting_lock_count, 1'b0}) & locked[i]));
+        end
+        lock_allowed[0] = lane_placed[0] | ~|locked;
+        lock_allowed[1] = lane_placed[1] | ~|locked & ~(window_end[0] & lock_next[0]);
+        lock_allowed[2] = lane_placed[2] | ~|locked & ~|(window_end[1:0] & lock_next[1:0]);
+        lock_allowed[3] = lane_placed[3] | ~|locked & ~|(window_end[2:0] & lock_next[2:0]);
+    end
+
     always_ff @(posedge clock) begin
         for (int i = 0; i < 4; i++) begin
             if (!reset_n || !setting_enable || lock_clear[i]) begin
@@ -371,12 +390,10 @@ module dfe_slicer #(
                 locked[i] <= 1'b0;
             end else if (capture_valid && error_lane_valid[i]) begin
                 symbol_count[i] <= symbol_count[i] + 8'd1;
-                if (symbol_count[i] == 8'd255) begin
+                if (window_end[i]) begin
                     error_count[i] <= '0;
                     good_window[i] <= (window_count[i] <= {1'b0, setting_lock_count});
-                    locked[i] <= level_visible[i]
-                                 && (((window_count[i] <= {1'b0, setting_lock_count}) && good_window[i])
-                                     || ((window_count[i] <= {setting_lock_count, 1'b0}) && locked[i]));
+                    locked[i] <= lock_next[i] & (locked[i] | lock_allowed[i]);
                 end else begin
                     error_count[i] <= window_count[i];
                 end

@@ -82,6 +82,7 @@ module kenora_rx #(
     logic [4*WORDS-1:0]  update_direction;
     logic [3:0]          copy_busy;
     logic [3:0]          lock_clear;
+    logic [3:0]          lane_placed;
     logic [3:0]          reference_use;
     logic [7:0]          reference_level;
     logic                output_valid;
@@ -301,7 +302,8 @@ module kenora_rx #(
         .vector_valid     (vector_valid),
         .vector_sample    (vector_sample),
         .vector_lane_valid(vector_lane_valid),
-        .queue_overflow   (queue_overflow)
+        .queue_overflow   (queue_overflow),
+        .lane_placed      (lane_placed)
     );
 
     mimo_ffe #(.DIRECT_TAPS(FFE_DIRECT_TAPS)) u_mimo_ffe (
@@ -335,6 +337,7 @@ module kenora_rx #(
         .regressor_negative  (regressor_negative),
         .live_coefficient    (live_coefficient),
         .lock_clear          (lock_clear),
+        .lane_placed         (lane_placed),
         .reference_use       (reference_use),
         .reference_level     (reference_level),
         .decision_valid      (decision_valid),

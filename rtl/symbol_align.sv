@@ -17,7 +17,8 @@ module symbol_align (
     output logic        vector_valid,
     output logic [31:0] vector_sample,
     output logic [3:0]  vector_lane_valid,
-    output logic [3:0]  queue_overflow
+    output logic [3:0]  queue_overflow,
+    output logic [3:0]  lane_placed
 );
 
     logic       clear;
@@ -260,6 +261,20 @@ module symbol_align (
     assign take_second = take & early & several;
     assign take_newest = take & newest_rule;
     assign overflow = symbol_valid & full & ~take;
+
+    // Lanes placed since the first lock
+    // A lane counts as placed once a release has lined its head up against the centre. The lock
+    // of any lane but the first waits for this, because a lane that locked on its arrival-order
+    // grouping would keep it.
+    always_ff @(posedge clock) begin
+        for (int c = 0; c < 4; c++) begin
+            if (clear || !grouped) begin
+                lane_placed[c] <= 1'b0;
+            end else if (release_vector && placed[c] && ready[c]) begin
+                lane_placed[c] <= 1'b1;
+            end
+        end
+    end
 
     // Queues
     always_ff @(posedge clock) begin

@@ -85,6 +85,7 @@ module dfe_slicer_tb #(
         .regressor_negative  (regressor_negative),
         .live_coefficient    (live_coefficient),
         .lock_clear          (lock_clear),
+        .lane_placed         (4'hF),
         .reference_use       (reference_use),
         .reference_level     (reference_level),
         .decision_valid      (decision_valid),

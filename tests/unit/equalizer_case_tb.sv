@@ -66,6 +66,7 @@ module equalizer_case_tb #(
         .regressor_negative  (regressor_negative),
         .live_coefficient    (live_coefficient),
         .lock_clear          (4'd0),
+        .lane_placed         (4'hF),
         .reference_use       (4'd0),
         .reference_level     (8'd0),
         .decision_valid      (decision_valid),
