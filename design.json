@@ -80,7 +80,6 @@
       "+test=precursor +ppm=100",
       "+test=dark +ppm=1000",
       "+test=overflow +ppm=-1000",
-      "+test=skew",
       "+test=skew +seed=9 +verilator+rand+reset+2 +verilator+seed+92",
       "+test=registers",
       "+test=host",

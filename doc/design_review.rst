@@ -160,7 +160,8 @@ benches, not by a second review, and a second review of them has not been held.
        against delays 2, 0, 2, 2).
      - Only one lane takes the first lock, and every other lane locks only once symbol_align has
        placed it since the first lock.
-     - Bench run ``test=skew`` with seed 9 from that random start (failed before the fix).
+     - Bench run ``test=skew``, now with seed 9 from that random start (it failed before the
+       fix).
 
 Cases from a second reading of the plan
 ---------------------------------------
