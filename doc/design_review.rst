@@ -230,14 +230,20 @@ against the reference model, and none is fixed yet.
    * - Pre-cursor case at 100 ppm: a lane that is unlocked while another lane is locked takes that
        lane's frequency integrator, and only its proportional path moves its phase. It can sit in
        a false lock of the Mueller-Muller loop and the decision-directed equalizer (79 to 120 of
-       256 errors per window), and nothing moves it out. Of 330 bench seeds, four miss the
-       promise of lock within 20,000 symbols (seed 18 locks after about 36,000, seeds 45, 167 and
-       247 at 22,056, 20,017 and 25,391).
-     - Open. The RTL matches the model bit for bit on the failing run, so the gap is in the
-       specified algorithm. A proposed rule (a lane unlocked for 16 windows runs its own
-       integrator within 300 ppm of the locked lane's) fixed seeds 18 and 45, but a review of it
-       found seed 247 still late and a new loss of lock on seed 131, so it was not taken.
-     - Extra seeds of bench run ``test=precursor`` (2 to 331). The twelve sign-off runs pass.
+       256 errors per window), and nothing moves it out. Of 990 bench seeds, 11 miss the promise
+       of lock within 20,000 symbols (99th percentile 21,013, seed 18 after about 36,000). One of
+       them, seed 839, locked at 14,098 symbols before the first-lock rule.
+     - Open. The RTL matches the model bit for bit on a failing run, so the gap is in the
+       specified algorithm. Two rules were tried and not taken. A lane unlocked for 16 windows
+       running its own integrator within 300 ppm of the locked lane's still missed on seed 247
+       and lost lock on seed 131. A phase sweep of eight windows, started after ten windows
+       without progress, left 2 of 990 seeds late (one of them new) and slowed 33 seeds by up to
+       6,900 symbols, with no bound on the lock time.
+     - Extra seeds of bench run ``test=precursor`` (2 to 991). The twelve sign-off runs pass.
+   * - Pre-cursor case at 100 ppm, seeds 667 and 721: a lane loses its symbol alignment near symbol
+       16,400 to 17,500 after lock and makes about 10,600 symbol errors.
+     - Open, not yet explained. It happens with and without the first-lock rule.
+     - ``+test=precursor +ppm=100 +seed=667``.
    * - An unlocked lane is placed within 0.625 symbol of the centre of the locked heads. With a
        single locked lane as the anchor, two lanes can be placed on opposite sides of it at
        exactly that limit and end up a whole symbol apart (instants 0, -5, 2 and 3 quarter

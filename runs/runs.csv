@@ -15,3 +15,4 @@ r13,2026-12-23 04:05,a4f139e,sign-off (whole run),+0.375,0.00,+0.073,,0,1042990,
 r14,2026-12-23 04:25,1d28783,sign-off (whole run),+0.375,0.00,+0.073,,0,1042990,SIGNOFF PASS: 30 checks pass; mutants 27 of 30; gate-level runs all pass
 r15,2026-12-23 04:56,6a4cc48,sign-off (whole run),+0.147,0.00,+0.047,,0,1048019,SIGNOFF PASS: 30 checks pass after the stream-stop lock clear; own checks pass
 r16,2026-12-23 05:18,50e5b83,make signoff from a clean clone (build/ empty),+0.147,0.00,+0.047,,0,1048019,SIGNOFF PASS and own checks pass; every sign-off figure equals r15 except the bench's wall time
+r17,2026-12-23 06:51,3810a77,sign-off (whole run),+0.197,0.00,+0.081,,0,1045572,SIGNOFF PASS: 30 checks pass after the first-lock rule; own checks pass
