@@ -42,5 +42,7 @@ The die grew by one site column because the floorplan is sized from the synthesi
 project's own checks passed on this layout (make checks: floorplan, clocks and skew schedule, hold
 cells 0.25%, scan shift of all eight chains, four-state reset with three seeds).
 
-Not run on this layout: the kit's extra DRC rules (run on r15 only), its density rules and metal
-fill, and a rebuild from a clean checkout (done for r15 as r16).
+The kit's extra DRC rules ran on this GDS in a DRC-only run with them switched on (862 rules,
+no marker, 22 minutes at 4 threads). Not run on this layout: the kit's density rules and metal
+fill, and a rebuild from a clean checkout (done for r15 as r16). CI passed in a fresh clone of
+9b2bbf2 with an empty HOME (six steps, 7 minutes).
