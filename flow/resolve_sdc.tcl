@@ -1,5 +1,5 @@
 # One mode's constraints as the timer holds them on the final layout at one corner
-# The port budgets then stand against a named clock pin, so the copy needs none of the project's helpers.
+# The port budgets then stand against a named clock pin, so the copy needs no helper procedure.
 foreach library $::env(VIEW_LIBRARIES) {
     read_liberty $library
 }
