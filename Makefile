@@ -59,14 +59,14 @@ endef
 all: gds
 
 synth:
-	$(call stage,synth,$(RTL_FILES) design.json constraints/kenora_rx_func.sdc tools/synth.tcl tools/tools.mk flow/floorplan.py,$(FLOW_BUILD)/synth/$(TOP).v,\
+	$(call stage,synth,$(RTL_FILES) design.json constraints/kenora_rx_func.sdc tools/synth.tcl tools/tools.mk flow/floorplan.py flow/floorplan.mk,$(FLOW_BUILD)/synth/$(TOP).v,\
 	mkdir -p $(FLOW_BUILD)/synth && \
 	$(SYNTH_RUN) $(FLOW_BUILD)/synth $(TOP) $(FFE_DIRECT_TAPS) $(PROJECT_ROOT)/constraints/kenora_rx_func.sdc $(RTL_FILES) > $(FLOW_BUILD)/synth/synth.log 2>&1 && \
-	python3 flow/floorplan.py $(FLOW_BUILD)/synth/cells.txt $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_BUILD)/floorplan_size.mk && \
+	python3 flow/floorplan.py $(FLOW_BUILD)/synth/cells.txt $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib flow/floorplan.mk $(FLOW_BUILD)/synth/floorplan_check.txt && \
 	mkdir -p $(RESULTS) && cp $(FLOW_BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v)
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOW_BUILD)/synth/$(TOP).v $(FLOW_BUILD)/floorplan_size.mk $(FLOW_COMMON) flow/floorplan.mk flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl,$(RESULTS)/2_floorplan.odb,\
+	$(call stage,floorplan,$(FLOW_BUILD)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.mk flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl,$(RESULTS)/2_floorplan.odb,\
 	cp flow/kenora_rx.sdc $(RESULTS)/1_2_yosys.sdc && \
 	$(FLOW) do-1_synth do-floorplan && $(call write_def,2_floorplan))
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline of kenora_rx from the synthesized cell area."""
+"""Starting utilization of the fixed outline of kenora_rx, from the synthesized cell area."""
 
 import argparse
 import math
@@ -14,6 +14,7 @@ CORE_Y = math.ceil(RING_MARGIN / 3.78) * 3.78
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 CORRIDOR = 300.0
+TOLERANCE = 0.01
 
 SCAN_SWAPS = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
@@ -54,10 +55,22 @@ def snap(value, step):
     return math.ceil(value / step) * step
 
 
+def fixed_area(path, name):
+    with open(path) as settings:
+        for line in settings:
+            found = re.match(rf"\s*export\s+{name}\s*=\s*(.*)$", line)
+            if found:
+                values = [float(value) for value in found.group(1).split()]
+                if len(values) == 4:
+                    return values
+    sys.exit(f"floorplan.py: no {name} of four numbers in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cells")
     parser.add_argument("liberty")
+    parser.add_argument("settings", help="floorplan settings that hold the fixed DIE_AREA and CORE_AREA")
     parser.add_argument("output")
     options = parser.parse_args()
 
@@ -68,26 +81,40 @@ def main():
     scan_area = sum(count * (areas[SCAN_SWAPS[name]] - areas[name])
                     for name, (count, area) in counts.items() if name in SCAN_SWAPS)
     cells = sum(count for name, (count, area) in counts.items() if not name.startswith("RM_IHPSG13"))
+    placed_area = cell_area + scan_area + macro_area
 
-    # Cells after the scan swap and macros fill the starting utilization
-    core_area = (cell_area + scan_area + macro_area) / UTILIZATION
+    # Outline that the area would give: cells after the scan swap and macros fill the starting utilization
+    core_area = placed_area / UTILIZATION
     width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH)
     height = snap(core_area / width, ROW_HEIGHT)
-    die_width = width + 2 * CORE_X
-    die_height = height + 2 * CORE_Y
-    utilization = (cell_area + scan_area + macro_area) / (width * height)
+
+    # The fixed outline must hold the same area at the starting utilization
+    die = fixed_area(options.settings, "DIE_AREA")
+    core = fixed_area(options.settings, "CORE_AREA")
+    fixed_width = core[2] - core[0]
+    fixed_height = core[3] - core[1]
+    utilization = placed_area / (fixed_width * fixed_height)
+    problems = []
+    if abs(utilization - UTILIZATION) > TOLERANCE:
+        problems.append(f"starting utilization {utilization:.3f} in the fixed core, outside {UTILIZATION} +/- {TOLERANCE}")
+    if abs(core[0] - CORE_X) > 0.005 or abs(core[1] - CORE_Y) > 0.005 or abs(die[2] - core[2] - CORE_X) > 0.005 \
+            or abs(die[3] - core[3] - CORE_Y) > 0.005:
+        problems.append("the core does not sit at the ring margin inside the die")
+    if fixed_width - 833.28 < CORRIDOR:
+        problems.append(f"the corridor beside the north capture row is only {fixed_width - 833.28:.0f} um")
 
     with open(options.output, "w") as output:
-        output.write(f"# {cells} cells of {cell_area:.0f} um2, {scan_area:.0f} um2 more after the scan swap, "
+        output.write(f"{cells} cells of {cell_area:.0f} um2, {scan_area:.0f} um2 more after the scan swap, "
                      f"macros {macro_area:.0f} um2\n")
-        output.write(f"# core {width:.2f} x {height:.2f} um, utilization {utilization:.3f}, "
-                     f"corridor east of the coefficient memories {width - 702.83:.0f} um\n")
-        output.write(f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}\n")
-        output.write(f"export CORE_AREA = {CORE_X:.2f} {CORE_Y:.2f} {CORE_X + width:.2f} {CORE_Y + height:.2f}\n")
-    if width - 833.28 < CORRIDOR:
-        print(f"floorplan.py: the corridor beside the north capture row is only {width - 833.28:.0f} um", file=sys.stderr)
+        output.write(f"derived core {width:.2f} x {height:.2f} um at {UTILIZATION}\n")
+        output.write(f"fixed core {fixed_width:.2f} x {fixed_height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um, "
+                     f"starting utilization {utilization:.3f}\n")
+        for problem in problems:
+            output.write(f"FAIL {problem}\n")
+        output.write("floorplan.py: " + ("fixed outline fails" if problems else "fixed outline holds") + "\n")
     print(open(options.output).read(), end="")
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

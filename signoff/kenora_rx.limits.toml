@@ -70,3 +70,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_symbol_rate_mbaud"
 min = 124.9
+
+# Outline at the starting utilization of 56%, 3:2 with the long edges east and west, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 2900000
