@@ -533,25 +533,80 @@ Clock trees and skew schedule
 -----------------------------
 
 Each functional clock enters at its pin and passes a test multiplexer that selects scan_clk in
-shift mode, then a tree built for a fanout of eight. core_clk has at most 2.7 ns of insertion delay
-and 0.6 ns of unintended skew. Clock gates (sg13g2_slgcp_1 with SCE on scan_en) sit at the heads of
-the register banks of the timing recovery units, the LMS coefficient registers, training, the
-capture ring and the shadow registers.
+shift mode, then a tree built for a fanout of eight. Clock gates (sg13g2_slgcp_1 with SCE on
+scan_en) sit at the heads of the register banks of the timing recovery units, the LMS coefficient
+registers, training, the capture ring and the shadow registers. The SRAM clock pins are tapped
+early from the core_clk tree, and the whole adc_clk domain is delayed ahead of its multiplexer.
 
-Scheduled offsets, each within 1.0 ns of the nominal arrival of its clock:
+Clock figures
+~~~~~~~~~~~~~
 
-=============================  ================================================  =====================
-Sinks                          Reason                                            Target
-=============================  ================================================  =====================
-Seven SRAM clock pins          widen the SRAM read into its capture flop, and    0.6 ns before the
-                               cut the hold that the data and address pins need  core_clk mean arrival
-ADC capture flops (adc_clk)    put the capture edge inside the data-valid        3.4 ns slow, 1.5 ns
-                               window                                            fast, insertion
-=============================  ================================================  =====================
+Every clock figure is measured on the final layout by the clock report (make check-clocks), with
+the parasitics that the flow extracts for it (the nominal extraction of the hand-off SPEF, read at
+both corners). The report puts an ideal edge on each clock pin and applies no derate. scan_clk is
+measured in shift mode and the other clocks in functional mode.
 
-The DFE decision registers take no offset. The achieved arrivals are in the skew schedule that
-the clock report writes (make check-clocks), and the figures of the signed-off layout are in
-doc/integration.rst.
+========================  ==========================================================================
+Figure                    Definition
+========================  ==========================================================================
+Registers of a clock      The clock pins of the edge-triggered flops that the clock reaches,
+                          including those behind clock gates. The clock gates themselves and the
+                          SRAM clock pins are not counted.
+Insertion delay           The arrival of the rising edge at the registers of a clock, from its clock
+                          pin. The latest and the mean over the registers are given per corner.
+Unintended skew           The latest minus the earliest insertion delay over the registers of one
+                          clock at one corner. Only the SRAM clock pins carry an offset from their
+                          neighbours, and they are not registers. The ADC capture flops count,
+                          because the whole adc_clk domain is delayed with them.
+Latency for the SoC       The mean insertion delay of each clock at the slow and at the fast corner.
+SRAM offset               The arrival at an SRAM clock pin minus the core_clk mean insertion delay
+                          at the same corner.
+ADC capture arrival       The insertion delay of the 64 flops behind adc_data.
+========================  ==========================================================================
+
+The port budgets of the constraints count from the same mean. The sign-off applies its 5% derate to
+early and late arrivals and takes their midpoint, which equals the arrival without derate. The sign-off's
+timing reads later arrivals than the clock report all the same, because its extraction adds via
+resistance and 12% of capacitance at the slow corner, and because the constraints drive every input
+port, clock pins included, with an sg13g2_buf_4. The SoC drives our clock pins from its own tree,
+so the report leaves that driver out.
+
+Targets
+~~~~~~~
+
+=======================  ===================================  ====================  ====================
+Figure                   Reason                               Slow corner           Fast corner
+=======================  ===================================  ====================  ====================
+core_clk insertion       requirement                          latest <= 2.7 ns      latest <= 2.7 ns
+Unintended skew          requirement, applied to core_clk,    <= 0.6 ns             <= 0.6 ns
+                         adc_clk and cfg_clk
+SRAM offsets (seven      widen the SRAM read into its         0.4 to 0.7 ns early   0.18 to 0.315 ns
+SRAM clock pins)         capture flop, and cut the hold                             early
+                         that the data and address pins
+                         need
+DFE decision registers   loop registers, which the            no offset, within     no offset, within
+                         requirement bounds                   1.0 ns                1.0 ns
+ADC capture arrival      put the capture edge inside the      3.4 ns (2.4 to 3.7)   1.5 ns (0.9 to 2.5)
+                         data-valid window
+=======================  ===================================  ====================  ====================
+
+The SRAM clock pins are built 0.6 ns ahead of the core_clk mean at the slow corner. The requirement
+keeps every scheduled offset within 1.0 ns of the nominal arrival, which is the core_clk mean for the
+SRAMs and the decision registers and the target arrival for the ADC capture flops. The ADC capture
+flops are therefore held to 1.0 ns about their target, cut to the capture window derived in the
+section "Timing budgets".
+
+The fast-corner targets are derived as the ADC target is. Cell delay at the fast corner is about
+0.45 times that at the slow corner, and the SRAM offsets come from the buffer stages that the SRAM
+clock pins skip, so the fast window is the slow window times 0.45. Wire delay does not scale with
+the corner, so a pin whose clock path holds more wire than the average register's comes out a
+little less early at the fast corner.
+
+The clock report fails when any target is missed. It writes the skew schedule, which lists every
+scheduled sink with its reason, target and achieved arrival at both corners beside the figures of
+every clock, and a table of the same figures (clock_figures.csv in the checks build folder) that the
+README and the integration notes quote. scan_clk has no target of its own, because each scan chain
+stays in one clock domain and the sign-off checks hold in shift mode.
 
 Scan
 ----

@@ -46,28 +46,50 @@ check-floorplan-selftest:
 	status=$$?; tail -1 $(CHECKS_BUILD)/floorplan/no_pins.log; test $$status -eq 2
 	@echo "check-floorplan-selftest: the damaged inputs failed as expected"
 
-# Clock trees and the skew schedule
+# Clock figures and the skew schedule
+# The schedule and the figures name the run that made them, by default the commit. Writing the schedule into doc/
+# takes SCHEDULE_RST=doc/skew_schedule.rst and the run's name.
+RUN_NAME ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+SCHEDULE_RST ?= $(CHECKS_BUILD)/skew_schedule.rst
+CLOCK_FIGURES ?= $(CHECKS_BUILD)/clock_figures.csv
+
 define clock_report
 	@mkdir -p $(CHECKS_BUILD)/clocks
 	@test -n '$(1)' || { echo "no CTS or later DEF in $(RESULTS)"; exit 2; }
-	CLOCK_DEF=$(1) CLOCK_SPEF=$(2) SCHEDULE_RST=$(3) $(OPENROAD_VIEW) -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
-	    > $(4) 2>&1; status=$$?; grep -v '^\[\(WARNING\|INFO\) ODB' $(4); exit $$status
+	CLOCK_DEF=$(1) CLOCK_SPEF=$(2) SCHEDULE_RST=$(3) CLOCK_FIGURES=$(CLOCK_FIGURES) RUN_NAME='$(RUN_NAME)' \
+	    $(OPENROAD_VIEW) -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(4) 2>&1; \
+	    status=$$?; grep -v '^\[\(WARNING\|INFO\) ODB' $(4); exit $$status
 endef
 
 check-clocks:
-	$(call clock_report,$(CLOCK_DEF),$(CLOCK_SPEF),$(CHECKS_BUILD)/skew_schedule.rst,$(CHECKS_BUILD)/clocks/clock_report.log)
+	$(call clock_report,$(CLOCK_DEF),$(CLOCK_SPEF),$(SCHEDULE_RST),$(CHECKS_BUILD)/clocks/clock_report.log)
 
-# Every core_clk buffer of the tree becomes a delay cell, which must break the insertion limit, and a missing DEF
-# must stop the report.
+# Every core_clk buffer of the tree becomes a delay cell, which must break the insertion limit. A delay cell in place
+# of the training SRAM's clock driver must add exactly that pin's two offsets to the misses of the unchanged layout,
+# and a missing DEF must stop the report.
+clock_run = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clocks CLOCK_DEF=$(1) CLOCK_SPEF=$(3) \
+            CHECKS_BUILD=$(2) SCHEDULE_RST=$(2)/skew_schedule.rst CLOCK_FIGURES=$(2)/clock_figures.csv
+
 check-clocks-selftest:
 	@mkdir -p $(CHECKS_BUILD)/clocks
 	$(PYTHON) scripts/damage_def.py $(RESULTS)/4_cts.def $(CHECKS_BUILD)/clocks/damaged.def \
 	    --swap-master 'clkbuf_:sg13g2_buf_=sg13g2_dlygate4sd3_1'
-	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clocks CLOCK_DEF=$(CHECKS_BUILD)/clocks/damaged.def \
-	    CLOCK_SPEF= CHECKS_BUILD=$(CHECKS_BUILD)/clocks/damaged
-	grep -q '^core_clk insertion delay.* FAIL' $(CHECKS_BUILD)/clocks/damaged/clocks/clock_report.log
-	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clocks CLOCK_DEF=$(CHECKS_BUILD)/clocks/missing.def \
-	    CLOCK_SPEF= CHECKS_BUILD=$(CHECKS_BUILD)/clocks/missing
+	! $(call clock_run,$(CHECKS_BUILD)/clocks/damaged.def,$(CHECKS_BUILD)/clocks/damaged)
+	grep -q '^core_clk insertion delay .*FAIL' $(CHECKS_BUILD)/clocks/damaged/clocks/clock_report.log
+	@test -n '$(CLOCK_DEF)' || { echo "no CTS or later DEF in $(RESULTS)"; exit 2; }
+	$(PYTHON) scripts/damage_def.py $(CLOCK_DEF) $(CHECKS_BUILD)/clocks/late_sram.def \
+	    --swap-driver 'u_training.u_memory.u_macro/A_CLK=sg13g2_dlygate4sd3_1'
+	$(call clock_run,$(CLOCK_DEF),$(CHECKS_BUILD)/clocks/plain,$(CLOCK_SPEF)) || true
+	! $(call clock_run,$(CHECKS_BUILD)/clocks/late_sram.def,$(CHECKS_BUILD)/clocks/late_sram,$(CLOCK_SPEF))
+	for run in plain late_sram; do \
+	    grep -q '^clock_report: .* targets ' $(CHECKS_BUILD)/clocks/$$run/clocks/clock_report.log || exit 1; \
+	    grep ' FAIL *$$' $(CHECKS_BUILD)/clocks/$$run/clocks/clock_report.log | sort > $(CHECKS_BUILD)/clocks/$$run/failed.txt; \
+	done
+	comm -13 $(CHECKS_BUILD)/clocks/plain/failed.txt $(CHECKS_BUILD)/clocks/late_sram/failed.txt \
+	    | sed 's/ *FAIL *$$//' > $(CHECKS_BUILD)/clocks/late_sram/added.txt
+	printf '%s\n' 'offset of u_training.u_memory.u_macro/A_CLK at fast' 'offset of u_training.u_memory.u_macro/A_CLK at slow' \
+	    | cmp - $(CHECKS_BUILD)/clocks/late_sram/added.txt
+	! $(call clock_run,$(CHECKS_BUILD)/clocks/missing.def,$(CHECKS_BUILD)/clocks/missing)
 	grep -q 'cannot complete' $(CHECKS_BUILD)/clocks/missing/clocks/clock_report.log
 	@echo "check-clocks-selftest: the damaged inputs failed as expected"
 

@@ -1,22 +1,24 @@
-# Clock insertion, unintended skew and the skew schedule at the slow and fast corners
-# Arrivals are taken without derates, as built. OCV belongs to the timing sign-off, not to the tree's figures.
+# Clock figures and the skew schedule at the slow and fast corners
+set corners {slow fast}
 set insertion_limit 2.7
 set skew_limit 0.6
 set offset_limit 1.0
-set sram_window {-0.7 -0.4}
-# ADC capture target from the specification (Timing budgets)
+
+# Scheduled targets at the slow corner, and the fast corner's cell delay as a share of the slow corner's
+set fast_scale 0.45
+set sram_window [dict create slow {-0.7 -0.4}]
+dict set sram_window fast [lmap bound [dict get $sram_window slow] {expr {$bound * $fast_scale}}]
 set adc_target [dict create slow 3.4 fast 1.5]
-if {[info exists ::env(ADC_TARGET_SLOW)]} { dict set adc_target slow $::env(ADC_TARGET_SLOW) }
-if {[info exists ::env(ADC_TARGET_FAST)]} { dict set adc_target fast $::env(ADC_TARGET_FAST) }
-set corners {slow fast}
-set failures {}
+
+# Window in which the ADC capture clock keeps the data valid
+set adc_window [dict create slow {1.1 3.7} fast {0.9 3.5}]
 
 proc fail {message} {
     puts "clock_report: cannot complete: $message"
     exit 2
 }
 
-foreach name {CLOCK_DEF FLOW_HOME PDK_ROOT SCHEDULE_RST} {
+foreach name {CLOCK_DEF FLOW_HOME PDK_ROOT SCHEDULE_RST CLOCK_FIGURES RUN_NAME} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 if {![file exists $::env(CLOCK_DEF)]} { fail "DEF missing: $::env(CLOCK_DEF)" }
@@ -39,7 +41,7 @@ foreach macro $macros {
 }
 read_def $::env(CLOCK_DEF)
 
-# Functional clocks at their ports, test multiplexers passing them
+# Functional clocks at their pins, test multiplexers passing them
 create_clock -name core_clk -period 7.142 [get_ports core_clk]
 create_clock -name adc_clk -period 8.0 [get_ports adc_clk]
 create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
@@ -53,14 +55,16 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     foreach corner $corners {
         read_spef -corner $corner $::env(CLOCK_SPEF)
     }
-    set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
+    set parasitics "extracted parasitics ([file tail $::env(CLOCK_SPEF)], read at both corners)"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "parasitics estimated from placement"
 }
 
 # Rising-edge arrival at a clock pin, {corner seconds}
+# Arrivals carry no derate and start from an ideal edge at the clock pin. The sign-off's 5% derate spreads early and
+# late arrivals about these values, and its port budgets count from their midpoint.
 proc arrivals {pin clock} {
     set found {}
     set vertex [lindex [$pin vertices] 0]
@@ -77,32 +81,49 @@ proc arrivals {pin clock} {
     return $found
 }
 
-proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
+proc ns {seconds} { format %.3f [expr {abs($seconds) < 5e-13 ? 0.0 : $seconds * 1e9}] }
 
-proc is_macro {pin} {
-    expr {[get_property [$pin instance] ref_name] in $::macros}
-}
-
-# Sinks of each clock
-sta::find_timing
-set sinks {}
-set missing {}
-foreach clock {core_clk adc_clk cfg_clk} {
+# Register clock pins of a clock, {name {corner seconds}}
+# SRAMs and clock gates are no registers here. Their clock pins either carry a planned offset or feed the registers.
+proc registers {clock} {
+    set found {}
+    set missing {}
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [get_property [$pin instance] ref_name]
+        if {$cell in $::macros || [string match sg13g2_slgcp* $cell]} continue
         set times [arrivals $pin $clock]
-        if {[llength [dict keys $times]] != [llength $corners]} {
-            lappend missing "[get_full_name $pin] ($clock)"
+        if {[dict size $times] != [llength $::corners]} {
+            lappend missing [get_full_name $pin]
             continue
         }
-        dict set sinks $clock [get_full_name $pin] [list $pin $times]
+        dict set found [get_full_name $pin] $times
     }
-    if {![dict exists $sinks $clock]} { fail "$clock reaches no register" }
-}
-if {[llength $missing]} {
-    fail "[llength $missing] clock pins have no rising arrival at both corners, first [lindex $missing 0]"
+    if {[llength $missing]} {
+        fail "[llength $missing] $clock clock pins have no rising arrival at both corners, first [lindex $missing 0]"
+    }
+    if {![dict size $found]} { fail "$clock reaches no register" }
+    return $found
 }
 
-# Scheduled sinks
+# Earliest, latest and mean arrival of a set of sinks at one corner
+proc spread {sinks corner} {
+    set times [lmap {name values} $sinks { dict get $values $corner }]
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc between {value window} {
+    lassign $window low high
+    expr {$value >= $low * 1e-9 - 5e-13 && $value <= $high * 1e-9 + 5e-13}
+}
+
+# Functional sinks
+sta::find_timing
+set sinks {}
+foreach clock {core_clk adc_clk cfg_clk} {
+    dict set sinks $clock [registers $clock]
+}
+
+# SRAM clock pins
 # The SRAM timing models are not edge-triggered registers to the timer, so their clock pins are found by master.
 set sram_pins {}
 foreach cell [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] {
@@ -111,183 +132,196 @@ foreach cell [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] {
         if {![string match *_CLK $pin_name] || [string match *BIST* $pin_name]} continue
         if {[get_nets -of_objects $pin] eq ""} continue
         set times [arrivals $pin core_clk]
-        if {[llength [dict keys $times]] != [llength $corners]} { fail "[get_full_name $pin] has no core_clk arrival at both corners" }
-        dict set sinks core_clk [get_full_name $pin] [list $pin $times]
-        lappend sram_pins [get_full_name $pin]
+        if {[dict size $times] != [llength $corners]} { fail "[get_full_name $pin] has no core_clk arrival at both corners" }
+        dict set sram_pins [get_full_name $pin] $times
     }
 }
-if {[llength [lsort -unique [lmap name $sram_pins {file dirname $name}]]] != 7} {
-    fail "expected seven SRAM macros on core_clk, found [llength [lsort -unique [lmap name $sram_pins {file dirname $name}]]]"
-}
-set decision_pins [lsort [lmap name [dict keys [dict get $sinks core_clk]] {
-    expr {[string match u_dfe_slicer.decision_* $name] ? $name : [continue]}
-}]]
-if {![llength $decision_pins]} { fail "no DFE decision registers (u_dfe_slicer.decision_*) found" }
+set sram_count [llength [lsort -unique [lmap name [dict keys $sram_pins] {file dirname $name}]]]
+if {$sram_count != 7} { fail "expected seven SRAM macros on core_clk, found $sram_count" }
+
+set decision_pins [dict filter [dict get $sinks core_clk] key u_dfe_slicer.decision_*]
+if {![dict size $decision_pins]} { fail "no DFE decision registers (u_dfe_slicer.decision_*) found" }
+
 set adc_capture_pins {}
 foreach endpoint [get_fanout -from [get_ports adc_data*] -endpoints_only -flat] {
-    set instance [$endpoint instance]
-    set clock_pin [get_pins -of_objects $instance -filter "name == CLK"]
-    if {[llength $clock_pin] == 1 && [dict exists $sinks adc_clk [get_full_name $clock_pin]]} {
-        lappend adc_capture_pins [get_full_name $clock_pin]
-    }
+    set clock_pin [get_pins -of_objects [$endpoint instance] -filter "name == CLK"]
+    if {[llength $clock_pin] != 1} continue
+    set name [get_full_name $clock_pin]
+    if {[dict exists $sinks adc_clk $name]} { dict set adc_capture_pins $name [dict get $sinks adc_clk $name] }
 }
-set adc_capture_pins [lsort -unique $adc_capture_pins]
-if {[llength $adc_capture_pins] != 64} { fail "expected 64 ADC capture flops behind adc_data, found [llength $adc_capture_pins]" }
-
-# Statistics of a set of sinks at one corner
-proc spread {clock names corner} {
-    set times [lmap name $names { dict get [lindex [dict get $::sinks $clock $name] 1] $corner }]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    list $low $high $mean
+if {[dict size $adc_capture_pins] != 64} {
+    fail "expected 64 ADC capture flops behind adc_data, found [dict size $adc_capture_pins]"
 }
 
-# Figures by corner
-set rows {}
-proc row {name values target passed} {
-    lappend ::rows [list $name {*}$values $target [expr {$passed eq "" ? "-" : ($passed ? "pass" : "FAIL")}]]
-    if {$passed ne "" && !$passed} { lappend ::failures $name }
+# Shift mode
+# The multiplexers at the tree roots pass scan_clk, and scan_en holds every clock gate open.
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+sta::find_timing
+dict set sinks scan_clk [registers scan_clk]
+
+# Figures by clock and corner
+set failures {}
+set checks {}
+set figure_rows {}
+set csv [list "item,corner,figure,value_ns,limit,result"]
+proc judge {name passed} {
+    lappend ::checks [list $name [expr {$passed ? "pass" : "FAIL"}]]
+    if {!$passed} { lappend ::failures $name }
+    expr {$passed ? "met" : "MISSED"}
 }
 
 set nominal {}
-foreach clock {core_clk adc_clk cfg_clk} {
-    set registers [lmap name [dict keys [dict get $sinks $clock]] {
-        expr {[is_macro [lindex [dict get $sinks $clock $name] 0]] ? [continue] : $name}
-    }]
+foreach clock {core_clk adc_clk cfg_clk scan_clk} {
+    set row [list $clock [dict size [dict get $sinks $clock]]]
+    set worst_latest 0
+    set worst_skew 0
     foreach corner $corners {
-        lassign [spread $clock $registers $corner] low high mean
+        lassign [spread [dict get $sinks $clock] $corner] early late mean
         dict set nominal $clock $corner $mean
-        dict set extent $clock $corner [list $low $high]
+        lappend row [ns $late] [ns $mean] [ns [expr {$late - $early}]]
+        lappend csv "$clock,$corner,insertion_latest,[ns $late],,"
+        lappend csv "$clock,$corner,insertion_mean,[ns $mean],,"
+        lappend csv "$clock,$corner,unintended_skew,[ns [expr {$late - $early}]],,"
+        set worst_latest [expr {max($worst_latest, $late)}]
+        set worst_skew [expr {max($worst_skew, $late - $early)}]
     }
-    set count($clock) [llength $registers]
-}
-
-set values {}
-set worst 0
-foreach corner $corners {
-    set all [dict keys [dict get $sinks core_clk]]
-    lassign [spread core_clk $all $corner] low high mean
-    lappend values [ns $high]
-    set worst [expr {max($worst, $high)}]
-}
-row "core_clk insertion delay, latest sink" $values "<= $insertion_limit" [expr {$worst <= $insertion_limit * 1e-9}]
-
-foreach clock {core_clk adc_clk cfg_clk} {
-    set values {}
-    set worst 0
-    foreach corner $corners {
-        lassign [dict get $extent $clock $corner] low high
-        lappend values [ns [expr {$high - $low}]]
-        set worst [expr {max($worst, $high - $low)}]
+    set verdicts {}
+    set limits {}
+    if {$clock eq "core_clk"} {
+        lappend limits "insertion <= $insertion_limit"
+        lappend verdicts [judge "core_clk insertion delay" [expr {$worst_latest <= $insertion_limit * 1e-9}]]
+        lappend csv "core_clk,both,insertion_latest_worst,[ns $worst_latest],$insertion_limit,[lindex $verdicts end]"
     }
-    row "$clock unintended skew over $count($clock) registers" $values "<= $skew_limit" [expr {$worst <= $skew_limit * 1e-9}]
-}
-foreach clock {core_clk adc_clk cfg_clk} {
-    row "$clock nominal arrival (register mean)" [lmap corner $corners {ns [dict get $nominal $clock $corner]}] "report" ""
+    if {$clock ne "scan_clk"} {
+        lappend limits "skew <= $skew_limit"
+        lappend verdicts [judge "$clock unintended skew" [expr {$worst_skew <= $skew_limit * 1e-9}]]
+        lappend csv "$clock,both,unintended_skew_worst,[ns $worst_skew],$skew_limit,[lindex $verdicts end]"
+    }
+    lappend row [expr {[llength $limits] ? [join $limits ", "] : "reported"}]
+    lappend row [expr {[llength $verdicts] ? ("MISSED" in $verdicts ? "MISSED" : "met") : "-"}]
+    lappend figure_rows $row
 }
 
 # Skew schedule
+# SRAM offsets count from the core_clk register mean at the same corner. Each corner has its own window, and every
+# offset also stays within the offset limit of that mean.
 set schedule {}
-proc offsets {clock names corner} {
-    lmap name $names { expr {[dict get [lindex [dict get $::sinks $clock $name] 1] $corner] - [dict get $::nominal $clock $corner]} }
-}
-
-foreach name [lsort $sram_pins] {
-    set arrival {}
-    set offset {}
+foreach name [lsort [dict keys $sram_pins]] {
+    set row [list $name "SRAM read time and input hold"]
+    set results {}
     foreach corner $corners {
-        dict set arrival $corner [dict get [lindex [dict get $sinks core_clk $name] 1] $corner]
-        dict set offset $corner [expr {[dict get $arrival $corner] - [dict get $nominal core_clk $corner]}]
+        set arrival [dict get $sram_pins $name $corner]
+        set offset [expr {$arrival - [dict get $nominal core_clk $corner]}]
+        set window [dict get $sram_window $corner]
+        set passed [expr {[between $offset $window] && abs($offset) <= $offset_limit * 1e-9}]
+        lappend results [judge "offset of $name at $corner" $passed]
+        lappend row [format "%.3f to %.3f" {*}$window] "[ns $arrival] ([ns $offset])"
+        lappend csv "$name,$corner,offset,[ns $offset],[format %.3f:%.3f {*}$window],[lindex $results end]"
     }
-    set within [expr {max(abs([dict get $offset slow]), abs([dict get $offset fast])) <= $offset_limit * 1e-9}]
-    set planned [expr {[dict get $offset slow] >= [lindex $sram_window 0] * 1e-9 - 1e-12 && [dict get $offset slow] <= [lindex $sram_window 1] * 1e-9 + 1e-12}]
-    lappend schedule [list $name "SRAM read time and input hold" "0.4 to 0.7 ns early" \
-        [ns [dict get $arrival slow]] [ns [dict get $offset slow]] [ns [dict get $arrival fast]] [ns [dict get $offset fast]] \
-        [expr {$within ? ($planned ? "met" : "within 1.0 ns, outside the plan") : "MISSED"}]]
-    row "offset of $name" [list [ns [dict get $offset slow]] [ns [dict get $offset fast]]] "|x| <= $offset_limit" $within
+    lappend row [expr {"MISSED" in $results ? "MISSED" : "met"}]
+    lappend schedule $row
 }
 
+set row [list "u_dfe_slicer.decision_* ([dict size $decision_pins] registers)" "DFE loop, no offset"]
+set results {}
 foreach corner $corners {
-    set values [offsets core_clk $decision_pins $corner]
-    dict set decision_range $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    lassign [spread $decision_pins $corner] early late mean
+    set low [expr {$early - [dict get $nominal core_clk $corner]}]
+    set high [expr {$late - [dict get $nominal core_clk $corner]}]
+    set passed [expr {max(abs($low), abs($high)) <= $offset_limit * 1e-9}]
+    lappend results [judge "offset of the DFE decision registers at $corner" $passed]
+    lappend row [format "%.3f to %.3f" -$offset_limit $offset_limit] "[ns $early]..[ns $late] ([ns $low]..[ns $high])"
+    lappend csv "u_dfe_slicer.decision_*,$corner,offset_earliest,[ns $low],,"
+    lappend csv "u_dfe_slicer.decision_*,$corner,offset_latest,[ns $high],[format %.3f:%.3f -$offset_limit $offset_limit],[lindex $results end]"
 }
-set decision_worst [tcl::mathfunc::max {*}[lmap corner $corners {
-    lassign [dict get $decision_range $corner] low high
-    expr {max(abs($low), abs($high))}
-}]]
-set decision_within [expr {$decision_worst <= $offset_limit * 1e-9}]
-row "offset of the [llength $decision_pins] DFE decision registers" \
-    [lmap corner $corners {lassign [dict get $decision_range $corner] low high; format "%s..%s" [ns $low] [ns $high]}] \
-    "|x| <= $offset_limit" $decision_within
-lappend schedule [list "u_dfe_slicer.decision_* ([llength $decision_pins] registers)" "DFE loop, no offset planned" "0" \
-    [format "%s..%s" {*}[lmap time [spread core_clk $decision_pins slow] {ns $time}] ] \
-    [format "%s..%s" {*}[lmap time [dict get $decision_range slow] {ns $time}]] \
-    [format "%s..%s" {*}[lmap time [spread core_clk $decision_pins fast] {ns $time}] ] \
-    [format "%s..%s" {*}[lmap time [dict get $decision_range fast] {ns $time}]] \
-    [expr {$decision_within ? "met" : "MISSED"}]]
+lappend row [expr {"MISSED" in $results ? "MISSED" : "met"}]
+lappend schedule $row
 
-set adc_values {}
-set adc_met 1
+# The ADC capture arrival is judged against its target and the capture window of that corner.
+set row [list "ADC capture flops (64, behind adc_data)" "capture edge inside the data-valid window"]
+set results {}
 foreach corner $corners {
-    lassign [spread adc_clk $adc_capture_pins $corner] low high mean
-    dict set adc_mean $corner $mean
-    dict set adc_offset $corner [expr {$mean - [dict get $adc_target $corner] * 1e-9}]
-    foreach time [list $low $high] {
-        if {abs($time - [dict get $adc_target $corner] * 1e-9) > $offset_limit * 1e-9} { set adc_met 0 }
+    lassign [spread $adc_capture_pins $corner] early late mean
+    set target [dict get $adc_target $corner]
+    lassign [dict get $adc_window $corner] window_low window_high
+    set window [list [expr {max($window_low, $target - $offset_limit)}] [expr {min($window_high, $target + $offset_limit)}]]
+    set passed [expr {[between $early $window] && [between $late $window]}]
+    lappend results [judge "ADC capture arrival at $corner" $passed]
+    lappend row [format "%.1f (%.1f to %.1f)" $target {*}$window] "[ns $early]..[ns $late]"
+    lappend csv "adc_capture,$corner,arrival_earliest,[ns $early],,"
+    lappend csv "adc_capture,$corner,arrival_latest,[ns $late],[format %.3f:%.3f {*}$window],[lindex $results end]"
+}
+lappend row [expr {"MISSED" in $results ? "MISSED" : "met"}]
+lappend schedule $row
+
+# Tables
+proc table {heading lines rule} {
+    set widths {}
+    foreach column [lsearch -all $heading *] {
+        lappend widths [tcl::mathfunc::max {*}[lmap line [concat [list $heading] $lines] {string length [lindex $line $column]}]]
     }
-    lappend adc_values [format "%s..%s" [ns $low] [ns $high]]
+    set border [join [lmap width $widths {string repeat $rule $width}] "  "]
+    set text [list $border [string trimright [join [lmap word $heading width $widths {format "%-*s" $width $word}] "  "]] $border]
+    foreach line $lines {
+        lappend text [string trimright [join [lmap word $line width $widths {format "%-*s" $width $word}] "  "]]
+    }
+    lappend text $border
+    join $text "\n"
 }
-row "ADC capture flops' adc_clk insertion" $adc_values \
-    "[dict get $adc_target slow] / [dict get $adc_target fast] +- $offset_limit" $adc_met
-lappend schedule [list "ADC capture flops (64, behind adc_data)" "capture edge inside the data-valid window" \
-    "[dict get $adc_target slow] ns slow, [dict get $adc_target fast] ns fast" \
-    [ns [dict get $adc_mean slow]] "[ns [dict get $adc_offset slow]] from target" \
-    [ns [dict get $adc_mean fast]] "[ns [dict get $adc_offset fast]] from target" [expr {$adc_met ? "met" : "MISSED"}]]
 
-# Table of figures
-puts "Clock trees of [file tail $::env(CLOCK_DEF)], parasitics $parasitics, arrivals in ns"
-set header [list "figure" "slow" "fast" "target" "result"]
-set widths {}
-foreach column {0 1 2 3 4} {
-    lappend widths [tcl::mathfunc::max {*}[lmap line [concat [list $header] $rows] {string length [lindex $line $column]}]]
-}
-set rule [join [lmap width $widths {string repeat - $width}] "  "]
-puts $rule
-foreach line [concat [list $header] $rows] {
-    puts [join [lmap word $line width $widths {format "%-*s" $width $word}] "  "]
-    if {$line eq $header} { puts $rule }
-}
-puts $rule
+set figure_heading {Clock Registers "Slow latest" "Slow mean" "Slow skew" "Fast latest" "Fast mean" "Fast skew" Limits Result}
+set schedule_heading {Sink Reason "Slow target" "Slow arrival (offset)" "Fast target" "Fast arrival (offset)" Result}
 
-# Schedule document
-set heading [list "Sink" "Reason" "Target" "Slow arrival" "Slow offset" "Fast arrival" "Fast offset" "Status"]
-set widths {}
-foreach column {0 1 2 3 4 5 6 7} {
-    lappend widths [tcl::mathfunc::max {*}[lmap line [concat [list $heading] $schedule] {string length [lindex $line $column]}]]
-}
-set border [join [lmap width $widths {string repeat = $width}] "  "]
+puts "Clock figures of [file tail $::env(CLOCK_DEF)], $parasitics, in ns"
+puts [table $figure_heading $figure_rows -]
+puts ""
+puts [table $schedule_heading $schedule -]
+puts ""
+puts [table {Check Result} $checks -]
+
+# Schedule document and figures
 set document [open $::env(SCHEDULE_RST) w]
 puts $document "Skew schedule"
 puts $document "============="
 puts $document ""
-puts $document "Measured on [file tail $::env(CLOCK_DEF)] with parasitics $parasitics, without derates. Arrivals are in"
-puts $document "nanoseconds from the clock port. Offsets of core_clk sinks are taken from the mean arrival of the core_clk"
-puts $document "registers, which is [ns [dict get $nominal core_clk slow]] ns at the slow corner and [ns [dict get $nominal core_clk fast]] ns at the fast corner."
+puts $document "Generated by scripts/clock_report.tcl (make check-clocks) on run $::env(RUN_NAME)."
+puts $document "Measured on [file tail $::env(CLOCK_DEF)] with $parasitics, without derate, in ns from the clock pin."
+puts $document "scan_clk is measured in shift mode and the other clocks in functional mode. The figures and targets are"
+puts $document "defined in the Kenora-RX specification, section \"Clock trees and skew schedule\"."
 puts $document ""
-puts $document $border
-puts $document [join [lmap word $heading width $widths {format "%-*s" $width $word}] "  "]
-puts $document $border
-foreach line $schedule {
-    puts $document [join [lmap word $line width $widths {format "%-*s" $width $word}] "  "]
+puts $document "Clock figures"
+puts $document "-------------"
+puts $document ""
+puts $document "The mean is the latency that the SoC balances against. Skew is the latest minus the earliest register."
+puts $document ""
+puts $document [table $figure_heading $figure_rows =]
+puts $document ""
+puts $document "Scheduled offsets"
+puts $document "-----------------"
+puts $document ""
+puts $document "Offsets count from the core_clk mean at the same corner, and the ADC capture flops' target is their arrival."
+puts $document ""
+puts $document [table $schedule_heading $schedule =]
+puts $document ""
+if {[llength $failures]} {
+    puts $document "Targets missed: [join $failures {, }]."
+} else {
+    puts $document "Every target is met."
 }
-puts $document $border
 close $document
 puts "skew schedule written to $::env(SCHEDULE_RST)"
 
+set figures [open $::env(CLOCK_FIGURES) w]
+puts $figures [join $csv "\n"]
+close $figures
+puts "clock figures written to $::env(CLOCK_FIGURES)"
+
 if {[llength $failures]} {
-    puts "clock_report: [llength $failures] targets missed"
+    puts "clock_report: [llength $failures] of [llength $checks] targets missed"
     exit 1
 }
-puts "clock_report: all targets met"
+puts "clock_report: all [llength $checks] targets met"
 exit 0

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--cut-section", action="append", default=[], help="drop a section such as PINS")
     parser.add_argument("--swap-master", action="append", default=[],
                         help="NAME_PREFIX:MASTER_PREFIX=MASTER, for every matching instance")
+    parser.add_argument("--swap-driver", action="append", default=[],
+                        help="INSTANCE/PIN=MASTER, for the cell whose output X drives that pin")
     parser.add_argument("--add-cells", action="append", default=[], help="PREFIX:MASTER:COUNT, placed at the die origin")
     options = parser.parse_args()
 
@@ -47,6 +49,17 @@ def main():
         text, count = pattern.subn(lambda match: f"{match.group(1)} {master}{match.group(2)}", text)
         changed += 1 if count else 0
 
+    for item in options.swap_driver:
+        sink, master = item.split("=")
+        instance, pin = sink.rsplit("/", 1)
+        net = re.search(r"^\s*- \S+(?:(?!;).)*?\( " + re.escape(instance) + " " + re.escape(pin) + r" \)(?:(?!;).)*;",
+                        text[text.index("\nNETS "):], re.M | re.S)
+        driver = re.search(r"\( (\S+) X \)", net.group(0)) if net else None
+        if driver:
+            pattern = re.compile(r"^(\s*- " + re.escape(driver.group(1)) + r") \S+( \+)", re.M)
+            text, count = pattern.subn(lambda match: f"{match.group(1)} {master}{match.group(2)}", text, count=1)
+            changed += count
+
     for item in options.add_cells:
         prefix, master, count = item.split(":")
         lines = "".join(f"    - {prefix}{index} {master} + PLACED ( 0 0 ) N ;\n" for index in range(int(count)))
@@ -54,7 +67,7 @@ def main():
         changed += found
 
     wanted = (len(options.orient) + len(options.move_pin) + len(options.cut_section) + len(options.add_cells)
-              + len(options.swap_master))
+              + len(options.swap_master) + len(options.swap_driver))
     if changed != wanted:
         sys.exit(f"damage_def.py: {changed} of {wanted} changes applied")
     with open(options.target, "w") as target:
