@@ -53,8 +53,8 @@ define report
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report.tcl REPORT_STAGE=$(1) REPORT_ROUTED=$(2) RUN_LOG_NAME_STEM=report_$(1) > /dev/null
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds pictures clean equiv views placed-check placed-check-selftest \
-        signoff signoff-extra-drc ci
+.PHONY: all synth floorplan place cts grt route final gds pictures clean equiv views views-selftest placed-check \
+        placed-check-selftest signoff signoff-extra-drc ci
 
 all: gds
 
@@ -66,12 +66,12 @@ synth:
 	mkdir -p $(RESULTS) && cp $(FLOW_BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v)
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOW_BUILD)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.mk flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl,$(RESULTS)/2_floorplan.odb,\
+	$(call stage,floorplan,$(FLOW_BUILD)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.mk flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/routing_capacity.tcl flow/rows.tcl flow/read_flops.tcl flow/pdn.tcl,$(RESULTS)/2_floorplan.odb,\
 	cp flow/kenora_rx.sdc $(RESULTS)/1_2_yosys.sdc && \
 	$(FLOW) do-1_synth do-floorplan && $(call write_def,2_floorplan))
 
 place: floorplan
-	$(call stage,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place.mk flow/scan_stitch.tcl flow/pins.tcl,$(RESULTS)/3_place.odb,\
+	$(call stage,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/release_read_flops.tcl,$(RESULTS)/3_place.odb,\
 	$(FLOW) do-place && $(call write_def,3_place) && $(call report,3_place,0))
 
 cts: place
@@ -79,7 +79,7 @@ cts: place
 	$(FLOW) do-cts && $(call write_def,4_cts) && $(call report,4_cts,0))
 
 grt: cts
-	$(call stage,grt,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/route.mk flow/pre_global_route.tcl,$(RESULTS)/5_1_grt.odb,\
+	$(call stage,grt,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/route.mk flow/pre_global_route.tcl flow/routing_capacity.tcl,$(RESULTS)/5_1_grt.odb,\
 	$(FLOW) do-5_1_grt && $(call write_def,5_1_grt) && $(call report,5_1_grt,1))
 
 route: grt
@@ -116,14 +116,27 @@ equiv:
 	EQUIV_HINTS=$(FLOW_BUILD)/synth/stages THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) $(EQUIV_RUN) $(RESULTS)/$(STAGE).odb $(EQUIV_BUILD)/$(STAGE) $(TOP) $(FFE_DIRECT_TAPS) $(DESIGN_FILES)
 
 # Hand-off views
-VIEWS = $(PROJECT_ROOT)/build/views
+# RUN_NAME names the layout's run in the manifest, and LAYOUT_COMMIT the commit that built that layout. A RESULTS
+# folder given on the command line is taken as it stands, and the flow does not run. After the views are written, the
+# LEF and each corner's Liberty are read into a top of one instance, and their port timing is compared with the same
+# ports timed flat on the netlist.
+VIEWS ?= $(PROJECT_ROOT)/build/views
+RUN_NAME ?= unnamed
+VIEWS_COMMIT = $(shell git rev-parse --short HEAD)$(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no | grep -q . && echo ' (modified)')
+LAYOUT_COMMIT ?= $(VIEWS_COMMIT)
+VIEWS_LAYOUT = $(if $(filter command line,$(origin RESULTS)),,gds)
 # Corner, then the conditions of the cells' and the SRAMs' Liberty, whose fast corners differ in temperature
 VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C fast:fast_1p32V_m40C:fast_1p32V_m55C
 MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+CORNER_LIBRARIES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$$srams.lib)
+MODEL_CHECK = DESIGN_NAME=$(TOP) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+              $(VIEWER_EXE) -no_init -threads $(THREADS) -exit flow/model_check.tcl
 
-views: gds
+views: $(VIEWS_LAYOUT)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
+	cp $(RESULTS)/6_final.odb $(VIEWS)/$(TOP).odb
+	cp $(RESULTS)/6_final.def $(VIEWS)/$(TOP).def
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
 	cp constraints/kenora_rx_func.sdc constraints/kenora_rx_shift.sdc $(VIEWS)/
@@ -132,21 +145,74 @@ views: gds
 	for view in $(VIEW_CORNERS); do \
 	    corner=$$(echo $$view | cut -d: -f1); cells=$$(echo $$view | cut -d: -f2); srams=$$(echo $$view | cut -d: -f3); \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/logs/timing_model_func.sdc \
-	    VIEW_LIBRARIES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$$srams.lib)" \
+	    VIEW_LIBRARIES="$(CORNER_LIBRARIES)" \
 	    VIEW_LEF=$$(test $$corner = slow && echo $(VIEWS)/$(TOP).lef) DESIGN_NAME=$(TOP) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    $(PNR_RUN) -threads $(THREADS) flow/views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
 	    test -s $(VIEWS)/$(TOP)_$$corner.lib && test -s $(VIEWS)/$(TOP)_$$corner.spef || exit 1; \
 	    for mode in func shift; do \
 	        VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef VIEW_MODE_SDC=constraints/$(TOP)_$$mode.sdc \
-	        VIEW_RESOLVED_SDC=$(VIEWS)/$(TOP)_$${mode}_$$corner.sdc \
-	        VIEW_LIBRARIES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$$srams.lib)" \
+	        VIEW_RESOLVED_SDC=$(VIEWS)/$(TOP)_$${mode}_$$corner.sdc VIEW_LIBRARIES="$(CORNER_LIBRARIES)" \
 	        $(PNR_RUN) -threads $(THREADS) flow/resolve_sdc.tcl > $(VIEWS)/logs/$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$${mode}_$$corner.log; exit 1; }; \
 	        test -s $(VIEWS)/$(TOP)_$${mode}_$$corner.sdc || exit 1; \
 	        ! grep -q 'signoff\|clock_tree_built' $(VIEWS)/$(TOP)_$${mode}_$$corner.sdc || exit 1; \
 	    done; \
 	done
-	test -s $(VIEWS)/$(TOP).lef
+	python3 scripts/check_lef.py --lef $(VIEWS)/$(TOP).lef --def $(RESULTS)/6_final.def > $(VIEWS)/lef_check.txt; \
+	status=$$?; cat $(VIEWS)/lef_check.txt; exit $$status
+	$(MAKE) --no-print-directory check-clocks check-hold-buffers CHECKS_BUILD=$(VIEWS)/logs/checks \
+	    CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef HOLD_DEF=$(RESULTS)/6_final.def CHECK_THREADS=$(THREADS)
+	cp $(VIEWS)/logs/checks/skew_schedule.rst $(VIEWS)/logs/checks/hold_buffers.txt $(VIEWS)/
+	mkdir -p $(VIEWS)/logs/model_check
+	for view in $(VIEW_CORNERS); do \
+	    corner=$$(echo $$view | cut -d: -f1); cells=$$(echo $$view | cut -d: -f2); srams=$$(echo $$view | cut -d: -f3); \
+	    MODEL_KIND=model MODEL_CORNER=$$corner MODEL_SDC=$(VIEWS)/$(TOP)_func_$$corner.sdc MODEL_LEF=$(VIEWS)/$(TOP).lef \
+	    MODEL_LIBERTY=$(VIEWS)/$(TOP)_$$corner.lib MODEL_TOP=$(VIEWS)/logs/model_top.v MODEL_OUT=$(VIEWS)/logs/model_check/model_$$corner.csv \
+	    $(MODEL_CHECK) > $(VIEWS)/logs/model_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/model_$$corner.log; exit 1; }; \
+	    MODEL_KIND=flat MODEL_CORNER=$$corner MODEL_SDC=$(VIEWS)/$(TOP)_func_$$corner.sdc \
+	    MODEL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)" MODEL_LIBRARIES="$(CORNER_LIBRARIES)" \
+	    MODEL_NETLIST=$(VIEWS)/$(TOP).v MODEL_SPEF=$(VIEWS)/$(TOP)_$$corner.spef MODEL_OUT=$(VIEWS)/logs/model_check/flat_$$corner.csv \
+	    $(MODEL_CHECK) > $(VIEWS)/logs/flat_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/flat_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/model_compare.py --figures $(VIEWS)/logs/model_check --lef $(VIEWS)/$(TOP).lef --run '$(RUN_NAME)' \
+	    $(foreach corner,slow typ fast,--liberty $(corner)=$(VIEWS)/$(TOP)_$(corner).lib) --output $(VIEWS)/model_check.rst
+	python3 scripts/views_manifest.py --views $(VIEWS) --run '$(RUN_NAME)' --commit '$(VIEWS_COMMIT)' \
+	    --layout-commit '$(LAYOUT_COMMIT)' --layout $(RESULTS)
 	ls -l $(VIEWS)
+
+# A signal pin on Metal2, a supply pin on Metal5, no obstruction on Metal4 and a partial one on Metal5 must each fail
+# the abstract's check. A fast-corner model made from the slow Liberty must fail the model check, and a folder without
+# the fast Liberty and with a file of no known kind must fail the manifest.
+views-selftest:
+	@mkdir -p $(VIEWS)/logs/selftest/model_check
+	sed -e '/^  PIN adc_clk$$/,/^  END adc_clk$$/s/LAYER Metal3 ;/LAYER Metal2 ;/' \
+	    -e '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER TopMetal1 ;/LAYER Metal5 ;/' \
+	    -e '/^  OBS$$/,/^  END$$/{/LAYER Metal4 ;/,/LAYER /{/LAYER Metal4 ;/d;/RECT/d;};}' \
+	    -e '/^  OBS$$/,/^  END$$/{/LAYER Metal5 ;/,/LAYER /s/RECT  0 0 [0-9.]* /RECT  0 0 100 /;}' \
+	    $(VIEWS)/$(TOP).lef > $(VIEWS)/logs/selftest/damaged.lef
+	python3 scripts/check_lef.py --lef $(VIEWS)/logs/selftest/damaged.lef --def $(RESULTS)/6_final.def \
+	    > $(VIEWS)/logs/selftest/damaged_lef.txt; status=$$?; cat $(VIEWS)/logs/selftest/damaged_lef.txt; test $$status -eq 1
+	grep -q '^signal pins on Metal3 or Metal4 *FAIL adc_clk on Metal2' $(VIEWS)/logs/selftest/damaged_lef.txt
+	grep -q '^supply pins on TopMetal1 *FAIL VDD on Metal5' $(VIEWS)/logs/selftest/damaged_lef.txt
+	grep -q '^obstructions on every used layer *FAIL none on Metal4' $(VIEWS)/logs/selftest/damaged_lef.txt
+	grep -q '^obstructions cover the outline *FAIL Metal5 in part' $(VIEWS)/logs/selftest/damaged_lef.txt
+	cp $(VIEWS)/logs/model_check/flat_fast.csv $(VIEWS)/logs/selftest/model_check/
+	MODEL_KIND=model MODEL_CORNER=fast MODEL_SDC=$(VIEWS)/$(TOP)_func_fast.sdc MODEL_LEF=$(VIEWS)/$(TOP).lef \
+	    MODEL_LIBERTY=$(VIEWS)/$(TOP)_slow.lib MODEL_TOP=$(VIEWS)/logs/selftest/model_top.v \
+	    MODEL_OUT=$(VIEWS)/logs/selftest/model_check/model_fast.csv $(MODEL_CHECK) > $(VIEWS)/logs/selftest/model_fast.log 2>&1
+	! python3 scripts/model_compare.py --figures $(VIEWS)/logs/selftest/model_check --lef $(VIEWS)/$(TOP).lef \
+	    --liberty fast=$(VIEWS)/$(TOP)_slow.lib --output $(VIEWS)/logs/selftest/model_check.rst > $(VIEWS)/logs/selftest/model_compare.log
+	grep -q '^- fast dec_valid clock_to_output_max: model' $(VIEWS)/logs/selftest/model_check.rst
+	grep -q '^MODEL FAIL' $(VIEWS)/logs/selftest/model_check.rst
+	rm -rf $(VIEWS)/logs/selftest/folder
+	mkdir -p $(VIEWS)/logs/selftest/folder
+	ln -s $(VIEWS)/*.* $(VIEWS)/logs/selftest/folder/
+	rm -f $(VIEWS)/logs/selftest/folder/$(TOP)_fast.lib $(VIEWS)/logs/selftest/folder/manifest.rst
+	touch $(VIEWS)/logs/selftest/folder/notes.txt
+	! python3 scripts/views_manifest.py --views $(VIEWS)/logs/selftest/folder --run selftest --commit none \
+	    --layout-commit none --layout none > $(VIEWS)/logs/selftest/manifest.log
+	grep -q '^manifest: missing: $(TOP)_fast.lib' $(VIEWS)/logs/selftest/manifest.log
+	grep -q '^manifest: not described: notes.txt' $(VIEWS)/logs/selftest/manifest.log
+	@echo "views-selftest: the damaged abstract, the wrong-corner model and the incomplete folder failed as expected"
 
 # Placed block against its constraints, macros and supplies
 PLACED_LIBRARIES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -1,130 +1,276 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places Kenora-RX. The figures come from sign-off run r17
-(runs/runs.csv) unless a line says otherwise.
+Kenora-RX is handed to the SoC as a hard block. It is a rectangle of 1,396.80 by 2,071.44 um
+(core 1,345.92 by 2,018.52 um) with its long edges east and west, the ADC array on its west side
+and the deframer and the host on its east side. The figures on this page come from the final layout
+of sign-off run r17 (commit 3810a77, SIGNOFF PASS) unless a line names another run.
 
-Outline and pins
-----------------
+Pins and keep-outs
+------------------
 
-The block is a rectangle of 1,396.80 by 2,071.44 um (core 1,345.92 by 2,018.52 um), long edges east
-and west. All signal pins are on Metal3 (east and west edges) and Metal4 (south edge).
+The signal pins are 0.72 by 0.20 um shapes at the die edge, on Metal3 on the east and west edges and
+on Metal4 on the south edge. The LEF view gives each pin's exact position. Positions below are pin
+centres in um from the south-west corner of the block, as the LEF of run r17 gives them.
 
-=====================================  =====  ==================================================
-Pins                                   Edge   Position
-=====================================  =====  ==================================================
-adc_clk, adc_rst_n, adc_data[63:0]     west   middle third, next to the ADC array
-core_clk, core_rst_n, dec_*, cfg_*     east   middle third, next to the deframer and the host
-scan_clk, test_mode, scan_en,          south  middle third
-scan_in[7:0], scan_out[7:0]
-=====================================  =====  ==================================================
+=======================================================  =====  =======  ==========================
+Pins                                                     Edge   Layer    Position
+=======================================================  =====  =======  ==========================
+adc_clk, adc_rst_n, adc_data[63:0]                       west   Metal3   y = 691.74 to 746.34
+core_clk, core_rst_n, cfg_clk, cfg_rst_n, cfg_req,       east   Metal3   y = 702.66 to 1,132.74
+cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_err,
+cfg_rdata, dec_data, dec_valid, dec_lock
+scan_clk, test_mode, scan_en, scan_in[7:0],              south  Metal4   x = 466.08 to 930.72
+scan_out[7:0]
+=======================================================  =====  =======  ==========================
 
-Signals use Metal1 to Metal5 only. TopMetal1 carries the block grid and TopMetal2 is free for the
-SoC over the whole block.
+The block's own wiring uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid.
+The LEF blocks each of Metal1 to TopMetal1 over the whole outline, so the SoC routes over the
+block on TopMetal2 only. No SoC cell may overlap the outline. The north edge has no pins.
+
+What the SoC must provide
+-------------------------
+
+The block was signed off under the assumptions below, so each of them is a requirement on the SoC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Item
+     - Requirement
+     - Basis
+   * - Supply straps
+     - Horizontal TopMetal2 straps over the block, one VDD and one VSS strap every 150 um or closer
+       over the whole height, joined to each TopMetal1 strap of the block that they cross.
+     - The sign-off IR analysis of run r17 fed the grid at exactly those crossings (252 points per
+       rail).
+   * - IR drop
+     - The SoC grid above the block may drop at most 2.9% of the supply, since the two drops add.
+     - The block's own static drop is 0.10% (1.2 mV on VSS, 1.03 mV on VDD, run r17).
+   * - Metal fill, density
+     - The SoC fills the block's area and runs the kit's density rules over it.
+     - The block has no fill, and the density rules were not run on it.
+   * - Clock quality
+     - Jitter and SoC-level skew at the block's clock pins fit in 0.21 ns (setup) and 0.05 ns
+       (hold) on core_clk, and in 0.05 ns on adc_clk and cfg_clk.
+     - The clock uncertainties of the constraints.
+   * - Clock balance
+     - The SoC's registers that talk to the block are balanced against the block's mean register
+       arrival (see the table of latencies below).
+     - Every port budget counts from that mean arrival.
+   * - Port drive and load
+     - Each input is driven at least as strongly as by an sg13g2_buf_4, and each output sees at
+       most 0.020 pF.
+     - The drivers and loads of the constraints. Anything else needs the SoC's own timing with
+       the views.
+   * - ADC interface
+     - The ADC array delivers each word valid from 0.6 ns to 3.4 ns after the rising edge of
+       adc_clk, both measured at the block's pins.
+     - The specification's ADC window (see below for the margins left).
+   * - Decision output
+     - The deframer captures dec_data, dec_valid and dec_lock within an output delay of 3.2 ns for
+       setup and 0 ns for hold, counted from core_clk at the block's mean register arrival.
+     - The specification's output budget.
+   * - Register port
+     - The host drives the block's register inputs within 16 ns of a cfg_clk edge, and needs the
+       block's outputs no earlier than 16 ns before the next edge (40 ns cycle).
+     - The specification's register port budget.
+   * - Resets
+     - Each reset pin is held low for at least 640 ns (16 cfg_clk cycles). The pins may be asserted
+       and released in any order, alone or together.
+     - Section "Resets" of the interface document, which gives the minimum lengths.
+   * - Modes
+     - test_mode and scan_en are 0 in functional use. In shift mode both are 1 and scan_clk runs at
+       25 MHz at most.
+     - The two modes of the constraints.
+
+Clocks and constraints
+----------------------
+
+The constraints are ``constraints/kenora_rx_func.sdc`` (mode func) and
+``constraints/kenora_rx_shift.sdc`` (mode shift). They set each port budget against the mean clock
+arrival at the block's registers, through the sign-off command's helper (``at_mean_arrival``). The
+copies per mode and corner in the hand-off folder are written by the timer from the final layout
+with the trees built, so each budget there stands against a named register clock pin and the copies
+need no helper.
+
+The clock report (``make check-clocks``, which also writes the skew schedule) gives these mean
+register arrivals on the final layout of run r17, measured from the clock pin without derates and
+with an ideal edge at the pin:
+
+==========  =========  ==========  ==========  =========================================
+Clock       Period     Slow        Fast        Note
+==========  =========  ==========  ==========  =========================================
+core_clk    7.142 ns   1.402 ns    0.628 ns    latest register 1.568 ns slow, 0.717 fast
+adc_clk     8.0 ns     3.335 ns    1.422 ns    deliberately late, see the skew schedule
+cfg_clk     40 ns      1.076 ns    0.465 ns
+==========  =========  ==========  ==========  =========================================
+
+The sign-off command's own mean arrivals for run r17 are 0.01 to 0.25 ns higher (core_clk 1.65 ns
+slow and 0.73 ns fast). Part of that is the sg13g2_buf_4 that its constraints put in front of every
+clock pin, which adds 0.12 ns on core_clk and cfg_clk at the slow corner. We have not traced the
+rest. The SoC balances against the figures above plus the delay of its own clock driver. scan_clk
+runs in shift mode only, with port budgets of 16 ns in its 40 ns cycle.
+
+The skew schedule that the views carry (generated by ``make check-clocks`` on the final layout of
+run r17) lists the scheduled offsets. Its main lines:
+
+============================  ==============================  ==================  ==================
+Sinks                         Target                          Slow (ns)           Fast (ns)
+============================  ==============================  ==================  ==================
+Seven SRAM clock pins         0.4 to 0.7 ns before the        -0.567 to -0.481    -0.253 to -0.175
+                              core_clk mean
+Eight DFE decision registers  at the core_clk mean            -0.025 to +0.027    0.000 to +0.011
+ADC capture flops (64)        insertion 3.4 ns slow, 1.5 ns   3.336               1.421
+                              fast
+============================  ==============================  ==================  ==================
+
+The SRAM and DFE figures are offsets from the core_clk mean arrival, and the ADC figures are the
+capture flops' insertion delay from the adc_clk pin.
+
+Every crossing between clocks inside the block is bounded at 7.0 ns with hold ignored, and each
+exception in the constraints has its reason beside it.
+
+ADC window
+----------
+
+The 64 ADC capture flops sample a word that is valid from 0.6 ns to 3.4 ns after an adc_clk edge at
+the pins. Through the late adc_clk tree, the block needs each bit stable from 2.01 to 2.91 ns after
+the edge at the slow corner and from 0.87 to 1.24 ns after it at the fast corner (worst bits, with
+5% OCV, from the Liberty views of run r17). So the SoC's wiring between the ADC array and the pins
+may delay the data against adc_clk by at most 0.27 ns (fast corner) and advance it by at most
+0.49 ns (slow corner), less the 0.05 ns of clock uncertainty on each side.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide at a pitch of
 75.6 um and on a TopMetal1 ring. The SRAMs' VDD!, VDDARRAY! and VSS! are tied to VDD and VSS inside
-the block. We assume that the SoC runs horizontal TopMetal2 straps over the block, one VDD and one
-VSS strap every 150 um, and joins them to our TopMetal1 straps where they cross. The sign-off IR
-analysis feeds the grid at exactly those crossings (``signoff/kenora_rx.sources.toml``, generated by
-``scripts/power_sources.py``). With that feed the block's own static drop is 1.2 mV (0.10%) at
-94.8 mW on the workload, so almost all of the 3% budget per rail is left for the SoC grid above the
-block, because the two drops add. A sparser TopMetal2 pitch than 150 um has not been analysed.
+the block. The IR analysis of run r17 fed the grid where the assumed TopMetal2 straps cross the
+TopMetal1 straps (VDD at y = 47.46 um plus multiples of 150 um, VSS at y = 84.96 um plus multiples of
+150 um, as ``signoff/kenora_rx.sources.toml`` lists them). A TopMetal2 pitch sparser than 150 um has
+not been analysed.
 
-Clocks and constraints
-----------------------
-
-The constraints are in ``constraints/kenora_rx_func.sdc`` (mode func) and
-``constraints/kenora_rx_shift.sdc`` (mode shift). Port delays are given against the mean clock
-arrival at the block's registers, so the SoC can balance its own trees against these latencies.
-They are the mean insertion delays from the clock pin that the clock report measured on the layout
-of run r17 (``make check-clocks``, quoted from its ``clock_figures.csv``), without derate and with
-an ideal edge at the pin, as the specification defines them in "Clock trees and skew schedule":
-
-==========  =========  ==========  ==========  ==========  ==========  ===============================
-Clock       Period     Slow mean   Fast mean   Slow        Fast        Note
-                                               latest      latest
-==========  =========  ==========  ==========  ==========  ==========  ===============================
-core_clk    7.142 ns   1.402 ns    0.628 ns    1.568 ns    0.717 ns
-adc_clk     8.0 ns     3.335 ns    1.422 ns    3.343 ns    1.426 ns    deliberately late, see the
-                                                                       skew schedule
-cfg_clk     40 ns      1.076 ns    0.465 ns    1.088 ns    0.470 ns
-scan_clk    40 ns      1.690 ns    0.753 ns    1.857 ns    0.838 ns    shift mode only, all three
-                                                                       trees
-==========  =========  ==========  ==========  ==========  ==========  ===============================
-
-The sign-off's timing of the same layout reads later means (core_clk 1.65 ns slow and 0.73 ns fast,
-adc_clk 3.44 and 1.43 ns, cfg_clk 1.26 and 0.52 ns, scan_clk 1.94 and 0.86 ns). Read with the
-sign-off's parasitics alone, the clock report's method gives a core_clk mean of 1.525 ns slow and
-0.697 ns fast, and with the sg13g2_buf_4 that the constraints put on every input as well it gives
-the sign-off's 1.652 and 0.734 ns. So about half of the difference at the slow corner is the
-extraction (via resistance, and capacitance 12% above nominal at the slow corner) and half is the
-modelled driver, which the SoC's own clock tree replaces.
-
-The scheduled offsets are listed with their reasons, targets and achieved arrivals in the skew
-schedule. In r17 the SRAM clock pins run 0.481 to 0.567 ns ahead of the core_clk mean at the slow
-corner (target 0.4 to 0.7 ns) and 0.175 to 0.253 ns ahead at the fast corner (target 0.18 to
-0.315 ns), so one pin, the A port of the channel 2 coefficient memory, is 5 ps short of the fast
-target. The ADC capture flops see adc_clk at 3.328 to 3.342 ns slow and 1.420 to 1.423 ns fast
-(targets 3.4 and 1.5 ns).
-
-Port budgets, all met at every corner:
-
-=========================  ==================================================================
-Ports                      Budget
-=========================  ==================================================================
-adc_data                   valid 0.6 to 3.4 ns after the adc_clk edge at the pins
-dec_data, dec_valid,       3.2 ns output delay to the deframer, 0 ns hold
-dec_lock
-cfg_* inputs and outputs   16 ns in and 16 ns out of the 40 ns cfg_clk cycle
-scan_in, scan_out          16 ns in and out on scan_clk in shift mode
-=========================  ==================================================================
-
-Every crossing between clocks inside the block is bounded at 7.0 ns with hold ignored, and each
-exception in the constraints has its reason beside it.
-
-Resets
-------
-
-Each reset pin is asynchronous and must be held low for at least 640 ns. The pins may be released
-in any order. The behaviour of each reset alone is in ``doc/interface.rst``.
+The power of run r17 is 94.8 mW at the typical corner (1.20 V, 25 C) in mode func. The activity
+came from the bench's sustained workload (``test=workload``, 183 us with core_clk at 7.142 ns,
+adc_clk at 8 ns and cfg_clk at 40 ns), which the sign-off command simulated on the final netlist
+without cell delays and annotated on all 238,822 pins, so glitch power is left out. Of the total,
+69.5 mW is internal, 25.3 mW switching and 0.014 mW leakage, and the clock trees take 17.3 mW and
+the SRAMs 14.7 mW.
 
 Scan
 ----
 
 In mode shift (test_mode = 1, scan_en = 1) eight chains shift on scan_clk from scan_in[n] to
-scan_out[n]. Chain lengths in the final layout: 1124, 1125, 1128, 1124, 1120 and 1125 flops
-(core_clk, chains 0 to 5), 649 (adc_clk, chain 6) and 345 (cfg_clk, chain 7). Each chain holds one
-clock domain, so no lockup latch is needed. The scan shift simulation of the final netlist
-(``make check-scan``) shifts a marker through every chain.
+scan_out[n]. Each chain holds one clock domain, so no lockup latch is needed. The scan shift
+simulation of the final netlist of run r17 (``make check-scan``) measured these lengths and shifted
+every chain without a wrong bit:
+
+=======  ========  ======
+Chain    Domain    Flops
+=======  ========  ======
+0        core_clk  1124
+1        core_clk  1125
+2        core_clk  1128
+3        core_clk  1124
+4        core_clk  1120
+5        core_clk  1125
+6        adc_clk   649
+7        cfg_clk   345
+=======  ========  ======
+
+The longest chain needs 1,128 shift cycles, 45 us at 25 MHz.
 
 Hand-off
 --------
 
-``make views`` writes the hand-off views into ``build/views``:
+``make views`` writes the hand-off folder (``build/views`` unless VIEWS names another) from the
+final layout. With RESULTS on the command line it takes that layout as it stands, without running
+the flow, and RUN_NAME and LAYOUT_COMMIT name its run and commit in the manifest. The folder holds:
 
-=====================  ===========================================================
+=====================  ===========================================================================
 View                   Content
-=====================  ===========================================================
+=====================  ===========================================================================
+Routed database        the final layout's database and the same layout as DEF
 GDS                    the merged final layout
-LEF                    the block's abstract with its pins and obstructions
-Liberty                one timing model per corner (slow, typical, fast)
+LEF                    the abstract, checked against the layout for pin layers and obstructions
+Liberty                one timing model per corner (slow, typical, fast), mode func
 Netlist                the final Verilog netlist
 SPEF                   parasitics of the final layout per corner
-SDC                    the constraints of both modes as written, and for each mode
-                       and corner the copy that the timer holds on the final layout
-=====================  ===========================================================
+SDC                    the constraints of both modes as written, and for each mode and corner the
+                       copy that the timer holds on the final layout
+Skew schedule          the generated schedule of the final layout
+Hold buffers           the fast-corner hold buffer report of the final layout
+Model check            the Liberty and LEF in a small top against flat timing, port by port
+Manifest               every file with its content, commit, run and hash
+=====================  ===========================================================================
 
-The skew schedule is ``doc/skew_schedule.rst``, written by the clock report. The fast-corner hold buffer report
-(``make check-hold-buffers``) counted 236 hold cells of 2,575 um2 in r17, 0.25% of the
-standard-cell area, against the budget of 8%.
+The hold buffer report of run r17 counts 236 hold cells of 2,575 um2, 0.25% of the standard-cell
+area, against the budget of 8%.
 
-The constraints as written source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, which sets each port budget against the mean clock arrival at the registers.
-The copies per mode and corner (``kenora_rx_func_slow.sdc`` and so on) are written by the timer
-from the final layout with the trees built, so each budget stands against a named register clock
-pin and the copies need no helper. The three SPEF views are equal, because the kit ships nominal
-extraction rules only.
+Note that the routed database is in the layout tool's own format, which OpenROAD 26Q2 refuses (a
+newer schema), so other tools take the DEF with the kit's LEFs. The netlist leaves out the fill cells
+and the 65 antenna diodes that the DEF and the GDS hold. A timer that reads it with the SPEF
+therefore warns about the diodes' pins in the SPEF and leaves out their pin capacitance. The three
+SPEF views are equal, because the kit ships nominal extraction rules only.
+
+How far the timing models can be trusted
+----------------------------------------
+
+The views target reads the LEF and each corner's Liberty into a top that holds one instance of the
+block, and times every functional port there from its own clock. It then times the same ports flat
+on the block's netlist with the SPEF of that corner, once without derates and once with the
+constraints' 5% derates. Both runs use OpenROAD with the clocks, case analysis and loads of the
+resolved constraints. The model check of run r17 compared 942 figures (110 inputs and 47 outputs at
+three corners) and found:
+
+================================  ======  ======================  ======================
+Figure                            Corner  Liberty less flat,      Liberty less flat,
+                                          without OCV (ns)        with 5% OCV (ns)
+================================  ======  ======================  ======================
+Clock to output, late             slow    -0.003 to 0.000         -0.129 to -0.099
+                                  fast    -0.001 to +0.001        -0.053 to -0.041
+Clock to output, early            slow    -0.001 to +0.001        +0.094 to +0.119
+                                  fast    0.000 to +0.001         +0.041 to +0.051
+Input setup and hold, adc_data    slow    +0.182 to +0.206        -0.004 to 0.000
+                                  fast    +0.078 to +0.087        -0.002 to 0.000
+Input setup and hold, cfg inputs  slow    +0.064 to +0.168        -0.003 to 0.000
+                                  fast    +0.029 to +0.071        -0.001 to 0.000
+================================  ======  ======================  ======================
+
+The typical corner lies between the two. The model check in the hand-off folder holds every port's
+figures.
+
+So the input arcs already hold the block's 5% OCV, and the output arcs hold none. A model figure
+above the flat one is pessimistic for setup and hold at the inputs. At the outputs the late
+clock-to-output arcs are 0.10 to 0.13 ns short at the slow corner and the early ones 0.09 to 0.12 ns
+long, against the block's own sign-off conditions. The SoC should therefore derate the instance's
+cell delays (``set_timing_derate -cell_delay``) by its own OCV, but not its timing checks, which
+would scale setup and hold values that already include the derates. The check fails when a model
+figure moves more than 10 ps from the flat figure that it stands for, so a change of the writer
+shows at the next ``make views``.
+
+What the models leave out:
+
+- Crosstalk. No figure here includes crosstalk delay, neither the models nor the flat timing that
+  they were compared with.
+- Corner RC. Every SPEF view is the nominal extraction, while the sign-off extracts the slow corner
+  with about 12% more wire capacitance and the fast corner with 12% less (573 pF and 450 pF against
+  512 pF, run r17). The views' wire delays are therefore a little short at the slow corner and a
+  little long at the fast corner, which makes the late clock-to-output at the slow corner and the
+  early one at the fast corner slightly optimistic.
+- The spread of the clock tree. Each clock pin carries one latest and one earliest clock tree path,
+  such as 1.567 and 0.834 ns on core_clk at the slow corner (0.717 and 0.375 ns fast). The earliest
+  is the scheduled SRAM clock and the latest is the latest register, so neither is the mean arrival
+  that the port budgets count from. Balance against the mean arrivals in the table above.
+- Mode shift. The models are written for mode func and hold no arc on scan_clk. The SoC times shift
+  mode flat, with the netlist, the SPEF and the resolved shift constraints.
+- Exceptions between clocks. The model writer leaves out exceptions given with -through or -to,
+  which here are only the bounds of the crossings inside the block and touch no port.
+
+The models hold setup arcs from the three reset pins to their clocks, which time the first stage of
+each reset synchronizer. The pins are asynchronous, so the SoC can leave these arcs unchecked.
+
+Not checked at this level: routing of a real SoC top over the abstract, a TopMetal2 grid of the SoC
+in the IR analysis, and the kit's density rules.

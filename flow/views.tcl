@@ -27,6 +27,8 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
 # Abstract
+# Each layer that the block uses is blocked over the whole outline, so that the SoC's router stays off it. The
+# obstructions drawn from the block's own shapes left 2 to 31% of those layers open (run r17).
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
-    write_abstract_lef $::env(VIEW_LEF)
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
