@@ -493,21 +493,57 @@ delayed.
 Floorplan
 ---------
 
-The outline follows from the synthesized area (flow/floorplan.py). Standard cells after the scan
-swap (0.96 mm2) and macros (0.555 mm2) at the starting utilization of 56% need a core of 2.71 mm2.
-At 3:2 with the long edges east and west that is a core of 1,344 by 2,019 um, inside a die of
-1,395 by 2,071 um with about 25 um on each side for the power ring. Clock trees, repair buffers and
-the scan_en tree bring the final utilization to about 60%.
+The outline is fixed at the frozen RTL. Standard cells after the scan swap (0.97 mm2) and macros
+(0.555 mm2) at the starting utilization of 56% need a core of 2.72 mm2, which at 3:2 with the long
+edges east and west is a core of 1,345.92 by 2,018.52 um inside a die of 1,396.80 by 2,071.44 um,
+with about 25 um on each side for the power ring. These figures stand in flow/floorplan.mk, and
+flow/floorplan.py checks after each synthesis that the synthesized area still fills that core at
+56% +/- 1%. Clock trees, repair buffers and the scan_en tree bring the final utilization to about
+60%.
 
 The SRAM pins all lie on one long edge (the lower edge in R0), on Metal2, and the macros block
 Metal1 to Metal4. The macros are therefore placed in R0 or MX only, on shelves at the north and
 south ends, all flush with the west edge of the core, so each shelf leaves a straight corridor along
-its east side (642 um east of the coefficient memories, 493 um east of the capture and preamble
-row). The north shelf holds, from the die edge inward, capture memory 0 beside the preamble memory
-with pins facing south, a cell channel of 70 um, the coefficient memory of channel 0 in MX facing
-that channel, and the coefficient memory of channel 1 in R0, back to back with it and facing the
-middle band. The south shelf is the mirror image with capture memory 1 and channels 3 and 2. Every
-macro has a halo of 6 um, and the narrow slots between neighbouring macros are blocked.
+its east side. Every macro faces the middle of the die, R0 on the north shelf and MX on the south
+shelf, so a cell channel between two macro rows holds the pins of one row only. From the die edge
+inward the north shelf holds capture memory 0 beside the preamble memory, a channel, the
+coefficient memory of channel 0, a channel, and the coefficient memory of channel 1, whose pins face
+the middle band. The south shelf is the mirror image with capture memory 1 and channels 3 and 2.
+Every macro has a halo of 6 um, and the slot between the capture and preamble memories is blocked.
+
+A channel is a dead end at the core's west edge, so every net of its pins leaves through the east
+mouth on the horizontal layers, Metal3 and Metal5. After the global-route adjustments (half of
+Metal3 and 15% of Metal5 held back, both at a 0.42 um pitch) a mouth gives 3.21 tracks per micron of
+height. The nets of the pins are counted from the netlist, leaving out the pins tied off and the
+unused outputs. In practice a mouth carries about 1.6 times that count, because repair splits the
+read data between near and far loads and the clock tree adds its leaf nets, so the count may take
+only 45% of the mouth's tracks. A channel is also never shallower than 62 um (a free strip of 50 um
+in front of the pins and both halos). flow/macro_place.tcl computes the heights from the netlist
+with these rules:
+
+=========================  ==============================  ===========  ==============  ======================
+Channel                    Pins that face it               Pin nets     Mouth at 45%    Height
+=========================  ==============================  ===========  ==============  ======================
+North, first               capture memory 0, preamble      151          104.4 um        105.84 um (28 rows)
+North, second              coefficient memory 0            105          72.6 um         75.60 um (20 rows)
+South, first               capture memory 1                108          74.7 um         75.60 um (20 rows)
+South, second              coefficient memory 3            105          72.6 um         75.60 um (20 rows)
+=========================  ==============================  ===========  ==============  ======================
+
+The shelves are then 574 um (north) and 544 um (south) tall, which leaves a middle band of 900 um,
+and the corridors are 494 um wide beside the capture and preamble row and 637 um beside the
+coefficient memories.
+
+Each wrapper registers its read data at once in flops beside the pins. These flops are placed by
+flow/read_flops.tcl in the first free row slots in front of their own output pins and held there
+through global placement, and legalization may move them by a site or two afterwards. Only the
+first four rows of a channel in front of the pins are open to cells, for the read flops and their
+enable gates, the tie cells of the unused pins and the hold delay cells of the inputs (about 3.3
+rows at full density at the capture memory). A soft blockage keeps the placer out of the rest, which
+would otherwise fill with logic from the middle band whose nets crowd the mouth. A street of 20 um
+beside the east side of each shelf is kept free of cells for the wires that turn there. The 25 um
+ring margin west of the shelves is closed to signal wires, so that no route or repair buffer uses
+it as a second way out of a channel.
 
 The main datapath fills the middle band and flows west to east. The ADC pins are in the middle third
 of the west edge. The decision outputs, the register port, core_clk and core_rst_n are in the middle

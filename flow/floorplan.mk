@@ -9,6 +9,7 @@ export FASTROUTE_TCL = $(FLOW_SETTINGS)/route_layers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_SETTINGS)/rows.tcl
+export POST_TAPCELL_TCL = $(FLOW_SETTINGS)/read_flops.tcl
 export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 export MACRO_HALO = 6
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)

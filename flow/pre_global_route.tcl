@@ -2,8 +2,8 @@
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Capacity
-# Metal2 carries most pin access and the SRAM pins, so global routing leaves it more room than the upper layers.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source [file join [file dirname [info script]] routing_capacity.tcl]
+foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+

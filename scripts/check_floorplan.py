@@ -29,6 +29,9 @@ RESET_PORTS = ("core_rst_n", "adc_rst_n", "cfg_rst_n")
 # Read flops need a row of cells and their fan-out in front of the macro pins. The plan's channel is about 70 um
 # between two facing pin edges, so 50 um beyond the macro's own halo is kept clear of every other macro and halo.
 PIN_STRIP = 50.0
+PIN_CELL_STRIP = 15.0
+READ_FLOP_MEDIAN = 60.0
+READ_FLOP_WORST = 200.0
 
 
 class Report:
@@ -403,24 +406,31 @@ def check_pin_strips(report, design, lef, core, boxes, halo):
             else:
                 room = core[2] - box[2] - halo
                 reach = (box[2] + halo, box[1], core[2], box[3])
-            # Free depth in front of the pin edge, to the core edge, the next macro's halo or a soft keep-out
+            # Free depth in front of the pin edge, to the core edge or the next macro's halo, and the part of it that
+            # is open to cells, up to a soft keep-out
             free = room
-            blockers = [(other, keepouts[other]) for other in keepouts if other != name]
-            blockers += [(f"soft keep-out of {bare(owner or 'none')}", rect) for owner, rect in soft
-                         if not (owner == name and rect[0] <= box[0] + 1e-6 and rect[2] >= box[2] - 1e-6
-                                 and rect[1] <= box[1] + 1e-6 and rect[3] >= box[3] - 1e-6)]
             blocked_by = ""
-            for other, rect in blockers:
+            for other, rect in ((other, keepouts[other]) for other in keepouts if other != name):
                 if not overlap(reach, rect):
                     continue
-                distance = {"south": box[1] - halo - rect[3], "north": rect[1] - box[3] - halo,
-                            "west": box[0] - halo - rect[2], "east": rect[0] - box[2] - halo}[direction]
+                distance = edge_distance(direction, box, rect, halo)
                 if distance < free:
                     free = max(distance, 0.0)
                     blocked_by = bare(other)
             report.add(f"free strip before pins of {bare(name)} ({direction})",
                        f"{free:.1f} um" + (f" to {blocked_by}" if blocked_by else " to the core edge"),
                        f">= {PIN_STRIP:g} um", free >= PIN_STRIP)
+            cells = free
+            for owner, rect in soft:
+                if overlap(reach, rect):
+                    cells = min(cells, max(edge_distance(direction, box, rect, halo), 0.0))
+            report.add(f"cell rows before pins of {bare(name)} ({direction})", f"{cells:.1f} um",
+                       f">= {PIN_CELL_STRIP:g} um", cells >= PIN_CELL_STRIP)
+
+
+def edge_distance(direction, box, rect, halo):
+    return {"south": box[1] - halo - rect[3], "north": rect[1] - box[3] - halo,
+            "west": box[0] - halo - rect[2], "east": rect[0] - box[2] - halo}[direction]
 
 
 def check_corridors(report, core, boxes, halo):
@@ -645,8 +655,11 @@ def check_read_flops(report, netlist, design, lef, boxes):
         if not distances:
             report.add(f"read flops of {bare(macro)}", "none found within three cells of the data outputs", "found", False)
             continue
-        report.note(f"read flop to pin distance, {bare(macro)}",
-                    f"{len(flops)} flops, median {statistics.median(distances):.1f} um, worst {max(distances):.1f} um")
+        median = statistics.median(distances)
+        report.add(f"read flop to pin distance, {bare(macro)}",
+                   f"{len(flops)} flops, median {median:.1f} um, worst {max(distances):.1f} um",
+                   f"median <= {READ_FLOP_MEDIAN:g} um, worst <= {READ_FLOP_WORST:g} um",
+                   median <= READ_FLOP_MEDIAN and max(distances) <= READ_FLOP_WORST)
 
 
 def main():

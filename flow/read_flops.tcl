@@ -1,0 +1,154 @@
+# Read flops at the SRAM pins
+# Every wrapper registers its read data at once. Left to the placer, these flops follow their loads up to a
+# millimetre away, so each is put in the nearest free row slot in front of its own output pin and held there
+# through global placement. The read-enable gates between pin and flop follow on their own.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $micron)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+
+# Slots are as wide as the largest scan flop, so that repair can upsize a flop in place.
+set slot_width [[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth]
+
+proc is_flop {inst} {
+    string match sg13g2_*dfrbp* [[$inst getMaster] getName]
+}
+
+# The flop that a read-data pin feeds, through at most three gates
+proc read_flop {iterm} {
+    set frontier [list [list [$iterm getNet] 3]]
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier entry]
+        lassign $entry net depth
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load getIoType] ne "INPUT"} continue
+            set inst [$load getInst]
+            if {[is_flop $inst]} {
+                if {[[$load getMTerm] getName] eq "D"} { return $inst }
+                continue
+            }
+            if {$depth == 0 || [[$inst getMaster] getType] ne "CORE"} continue
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT"} { lappend frontier [list [$output getNet] [expr {$depth - 1}]] }
+            }
+        }
+    }
+    return ""
+}
+
+# The row segment at height y that holds x, as rows are cut around the macros
+proc row_at {y x} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} { return $row }
+    }
+    return ""
+}
+
+set placed 0
+foreach macro [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+    set box [$macro getBBox]
+
+    # Pins face south in R0 and north in MX
+    set facing_north [expr {[$macro getOrient] eq "MX"}]
+    if {$facing_north} {
+        set first_row [expr {[$core yMin] + int(ceil(double([$box yMax] + $halo - [$core yMin]) / $row_height)) * $row_height}]
+        set step $row_height
+    } else {
+        set first_row [expr {[$core yMin] + int(floor(double([$box yMin] - $halo - [$core yMin]) / $row_height) - 1) * $row_height}]
+        set step [expr {-$row_height}]
+    }
+
+    set flops {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+        set flop [read_flop $iterm]
+        if {$flop eq ""} continue
+        set pin_box [$iterm getBBox]
+        lappend flops [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $flop]
+    }
+
+    # Nearest row first, then the rows behind it, left to right
+    set row_ends {}
+    foreach entry [lsort -integer -index 0 $flops] {
+        lassign $entry pin_x flop
+        set x [expr {[$core xMin] + (($pin_x - $slot_width / 2 - [$core xMin]) / $site_width) * $site_width}]
+        for {set row_index 0} {$row_index < 4} {incr row_index} {
+            set y [expr {$first_row + $row_index * $step}]
+            set row [row_at $y [expr {max($x, [dict exists $row_ends $y] ? [dict get $row_ends $y] : 0)}]]
+            if {$row eq ""} continue
+            set row_box [$row getBBox]
+            set start [expr {max($x, [$row_box xMin], [dict exists $row_ends $y] ? [dict get $row_ends $y] : 0)}]
+            if {$start + $slot_width <= [$row_box xMax] && $start - $x < $slot_width} break
+        }
+        if {$row_index == 4} {
+            utl::error FLW 921 "no slot in front of [$macro getName] for [$flop getName]"
+        }
+        $flop setOrient [$row getOrient]
+        $flop setLocation $start $y
+        $flop setPlacementStatus FIRM
+        dict set row_ends $y [expr {$start + $slot_width}]
+        incr placed
+    }
+    utl::info FLW 920 "[$macro getName]: [llength $flops] read flops at the pins"
+}
+utl::info FLW 922 "$placed read flops placed in front of their pins"
+
+# Channel keep-outs
+# Left open, a channel between two macro rows fills with logic from the middle band, whose nets crowd the mouth
+# that the pins' own nets need. So each channel keeps only its first rows in front of the pins for the cells that
+# belong there (read flops and gates, tie cells of the unused pins, hold delay cells of the inputs), and a soft
+# blockage keeps the placer out of the rest. At the capture memory those cells need about 3.3 rows at full
+# density, so four rows hold them with room for the clock tree's leaf buffers.
+set strip_rows 4
+set strip [expr {$halo + $strip_rows * $row_height}]
+set macros [lmap inst [$block getInsts] {expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set keepouts 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set facing_north [expr {[$macro getOrient] eq "MX"}]
+    foreach other $macros {
+        set other_box [$other getBBox]
+        set left [expr {max([$box xMin], [$other_box xMin])}]
+        set right [expr {min([$box xMax], [$other_box xMax])}]
+        if {$other eq $macro || $left >= $right} continue
+        if {$facing_north} {
+            set low [expr {[$box yMax] + $strip}]
+            set high [expr {[$other_box yMin] - $halo}]
+        } else {
+            set low [expr {[$other_box yMax] + $halo}]
+            set high [expr {[$box yMin] - $strip}]
+        }
+        if {$high - $low <= 0 || $high - $low > 200 * $micron} continue
+        set blockage [odb::dbBlockage_create $block $left $low $right $high]
+        $blockage setSoft
+        incr keepouts
+        utl::info FLW 924 [format "channel keep-out in front of %s: %.2f um deep" [$macro getName] [expr {($high - $low) / double($micron)}]]
+    }
+}
+utl::info FLW 925 "$keepouts channel keep-outs"
+
+# Streets beside the shelves
+# Every channel of a shelf empties through its east mouth and turns north or south right beside the shelf, so a
+# street of 20 um along the shelf's east side is kept free of cells for those wires.
+set street [expr {20 * $micron}]
+set shelves {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set shelf [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2 ? "north" : "south"}]
+    if {![dict exists $shelves $shelf]} {
+        dict set shelves $shelf [list [$box xMax] [$box yMin] [$box yMax]]
+    }
+    lassign [dict get $shelves $shelf] east low high
+    dict set shelves $shelf [list [expr {max($east, [$box xMax])}] [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+}
+dict for {shelf span} $shelves {
+    lassign $span east low high
+    set blockage [odb::dbBlockage_create $block [expr {$east + $halo}] $low [expr {$east + $halo + $street}] $high]
+    $blockage setSoft
+    utl::info FLW 926 [format "street beside the %s shelf from %.2f to %.2f um" $shelf [expr {$low / double($micron)}] [expr {$high / double($micron)}]]
+}
