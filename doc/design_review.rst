@@ -214,6 +214,82 @@ the design as it stands.
      - Fixed in the specification: the write may or may not take effect and lands whole.
      - Bench run ``test=sweep_core``.
 
+Review of the revised floorplan
+-------------------------------
+
+The SRAM shelves were rebuilt so that each channel holds one macro row's pins and the read flops
+sit at their pins (specification, "Floorplan"). Before that layout was signed off, the revised
+floorplan section was reviewed by a reviewer who had no part in it and was given only the
+requirements and that section, with the kit's LEF and Liberty files for facts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The rails are stacked from Metal1 to TopMetal1 under every TopMetal1 strap, and each stack's
+       Metal5 pad blocks 3 of the 9 Metal5 tracks of a row there, where the mouth count held back
+       15%. Counted so, the first channels (105.84 and 75.60 um) fall short of 45% for 151 and 108
+       nets.
+     - serious
+     - The rows behind the four open rows of each channel are cut, so that part has no rails and
+       no stacks. The 45% rule stands on the measured factor of 1.6.
+     - Global route of run r18: no overflow inside any channel.
+   * - F2
+     - A street 20 um east of the coefficient memories would lie under the preamble memory, over
+       its address, clock and control pins.
+     - moderate
+     - Each stack of macros that ends at one east edge gets its own street, over its height only,
+       and a street that would meet another macro's halo is left out. The street beside the
+       coefficient memories ends below the capture row.
+     - Floorplan check (open cell rows in front of every pin edge).
+   * - F3
+     - With the SRAM clocks 0.6 ns early, data-in hold at the slow corner is still -0.155 ns before
+       delay cells, and without the offset -0.755 ns, which needs two delay cells a pin.
+     - moderate
+     - The offset stays at 0.4 to 0.7 ns early, so one delay cell a pin closes hold at both corners.
+     - Sign-off hold at both corners. SRAM input hold slack per macro (scripts/sram_paths.tcl).
+   * - F4
+     - The test ports in the middle third of the south edge could sit under the south shelf, which
+       blocks Metal1 to Metal4 on the core's lower edge.
+     - moderate
+     - The test ports start east of the south shelf, its halo and its street (flow/pins.tcl).
+     - Floorplan check (pin sides).
+   * - F5
+     - The count of 105 nets for a coefficient memory could not be rebuilt from the LEF (86 if port
+       A only reads).
+     - minor
+     - No change: port A also carries the host's writes. The section now lists the counted pins.
+     - Count printed by macro placement.
+   * - F6
+     - TopMetal1 straps alone give 5.8% density against the 25% minimum, and the block has no fill.
+     - minor
+     - No fill in the block. Fill and density are left to the SoC, as the integration notes say.
+     - Not run: density rules.
+   * - F7
+     - The section did not state the SRAM clock offset, nor where cfg_clk and the domain resets are
+       placed.
+     - minor
+     - The section now refers to the offset and its reason, and places cfg_clk and cfg_rst_n with
+       the register port and adc_clk and adc_rst_n with the ADC pins.
+     - Floorplan check (pin sides).
+   * - F8
+     - The block takes the whole 3% IR limit, although a hierarchy shares it between levels.
+     - minor
+     - The integration notes give the SoC the rest of the 3% above the block's measured drop.
+     - Sign-off IR check.
+   * - F9
+     - The fast cell Liberty is at -40 C and the SRAMs' at -55 C, so the fast hold corner mixes
+       temperatures.
+     - minor
+     - No change: the kit ships no other pair. The mix is noted with the corners.
+     - Not run: a matched fast corner.
+
 Open findings
 -------------
 

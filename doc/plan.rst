@@ -463,7 +463,8 @@ Timing budgets
 --------------
 
 All figures are at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is checked at the fast
-corner too.
+corner too. The kit's fast Liberty is at -40 C for the cells and -55 C for the SRAMs, and
+the fast corner pairs the two.
 
 =======================  =================================================================================
 Path                     Budget
@@ -515,7 +516,9 @@ A channel is a dead end at the core's west edge, so every net of its pins leaves
 mouth on the horizontal layers, Metal3 and Metal5. After the global-route adjustments (half of
 Metal3 and 15% of Metal5 held back, both at a 0.42 um pitch) a mouth gives 3.21 tracks per micron of
 height. The nets of the pins are counted from the netlist, leaving out the pins tied off and the
-unused outputs. In practice a mouth carries about 1.6 times that count, because repair splits the
+unused outputs. A coefficient memory has 105 (port A, which also takes the host's writes: address 8,
+data in 32, data out 32 and 4 controls; port B: address 4, data in 24 and 5 controls, the other
+address and data bits being constant), a capture memory 108 and the preamble memory 44. In practice a mouth carries about 1.6 times that count, because repair splits the
 read data between near and far loads and the clock tree adds its leaf nets, so the count may take
 only 45% of the mouth's tracks. A channel is also never shallower than 62 um (a free strip of 50 um
 in front of the pins and both halos). flow/macro_place.tcl computes the heights from the netlist
@@ -539,16 +542,23 @@ flow/read_flops.tcl in the first free row slots in front of their own output pin
 through global placement, and legalization may move them by a site or two afterwards. Only the
 first four rows of a channel in front of the pins are open to cells, for the read flops and their
 enable gates, the tie cells of the unused pins and the hold delay cells of the inputs (about 3.3
-rows at full density at the capture memory). A soft blockage keeps the placer out of the rest, which
-would otherwise fill with logic from the middle band whose nets crowd the mouth. A street of 20 um
-beside the east side of each shelf is kept free of cells for the wires that turn there. The 25 um
-ring margin west of the shelves is closed to signal wires, so that no route or repair buffer uses
-it as a second way out of a channel.
+rows at full density at the capture memory). The rows behind them are cut, because that part would
+otherwise fill with logic from the middle band whose nets crowd the mouth, and without rows it also
+has no rails and none of the rail-to-TopMetal1 via stacks that take a third of the Metal5 tracks
+under every strap. A street of 20 um beside each stack of macros that ends at one east edge is kept
+free of cells for the wires that turn there. The 25 um ring margin west of the shelves is closed to
+signal wires, so that no route or repair buffer uses it as a second way out of a channel. The test
+ports start east of the south shelf, its halo and its street, since the shelf stands on the core's
+lower edge. The SRAM clocks run 0.4 to 0.7 ns early (see "Clock trees and skew schedule"). With the
+read flops at the pins the read path no longer needs that, but the early clock still covers most
+of the hold that the data and address pins need (one delay cell per pin instead of two at the slow
+corner), so it stays.
 
 The main datapath fills the middle band and flows west to east. The ADC pins are in the middle third
 of the west edge. The decision outputs, the register port, core_clk and core_rst_n are in the middle
 of the east edge. The test ports are on the south edge. Pins are on Metal3 (east and west) and
-Metal4 (south), and signals use Metal2 to Metal5.
+Metal4 (south), and signals use Metal2 to Metal5. The register port with cfg_clk and cfg_rst_n is
+on the east edge, and adc_clk and adc_rst_n are with the ADC pins.
 
 Power grid
 ----------

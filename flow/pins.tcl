@@ -21,6 +21,14 @@ set_io_pin_constraint -pin_names [port_names {adc_clk adc_rst_n adc_data*}] -reg
 set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n dec_* cfg_*}] -region right:$low-$high
 
 # Test ports in the middle of the south edge
+# The south shelf stands on the core's lower edge and blocks Metal1 to Metal4, so the test ports start east of
+# it, its halo and its street.
 set low [expr {int(ceil($die_width / 3.0))}]
 set high [expr {int(floor(2.0 * $die_width / 3.0))}]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]] && [$box yMax] < [$die dy] / 2} {
+        set low [expr {max($low, int(ceil([$box xMax] / double($micron) + $::env(MACRO_HALO) + 20.0)))}]
+    }
+}
 set_io_pin_constraint -pin_names [port_names {scan_clk scan_en test_mode scan_in* scan_out*}] -region bottom:$low-$high

@@ -101,12 +101,42 @@ utl::info FLW 922 "$placed read flops placed in front of their pins"
 # Channel keep-outs
 # Left open, a channel between two macro rows fills with logic from the middle band, whose nets crowd the mouth
 # that the pins' own nets need. So each channel keeps only its first rows in front of the pins for the cells that
-# belong there (read flops and gates, tie cells of the unused pins, hold delay cells of the inputs), and a soft
-# blockage keeps the placer out of the rest. At the capture memory those cells need about 3.3 rows at full
-# density, so four rows hold them with room for the clock tree's leaf buffers.
+# belong there (read flops and gates, tie cells of the unused pins, hold delay cells of the inputs), and the rows
+# behind them are cut. At the capture memory those cells need about 3.3 rows at full density, so four rows hold
+# them with room for the clock tree's leaf buffers. Without rows the rest of the channel also has no rails, and
+# so none of the rail-to-TopMetal1 via stacks that take a third of the Metal5 tracks under every strap.
 set strip_rows 4
 set strip [expr {$halo + $strip_rows * $row_height}]
 set macros [lmap inst [$block getInsts] {expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+
+# Cut the row segments at height low to high out of x from left to right
+proc cut_out {left low right high} {
+    set block [ord::get_db_block]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $low || [$box yMax] > $high || [$box xMax] <= $left || [$box xMin] >= $right} continue
+        set site [$row getSite]
+        set width [$site getWidth]
+        set pieces {}
+        if {[$box xMin] < $left} { lappend pieces [$box xMin] [expr {($left - [$box xMin]) / $width}] }
+        if {[$box xMax] > $right} {
+            set start [expr {[$box xMin] + (($right - [$box xMin] + $width - 1) / $width) * $width}]
+            lappend pieces $start [expr {([$box xMax] - $start) / $width}]
+        }
+        set name [$row getName]
+        set y [$box yMin]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        set index 0
+        foreach {x sites} $pieces {
+            if {$sites > 0} { odb::dbRow_create $block ${name}_[incr index] $site $x $y $orient HORIZONTAL $sites $width }
+        }
+        incr cut
+    }
+    return $cut
+}
+
 set keepouts 0
 foreach macro $macros {
     set box [$macro getBBox]
@@ -124,31 +154,46 @@ foreach macro $macros {
             set high [expr {[$box yMin] - $strip}]
         }
         if {$high - $low <= 0 || $high - $low > 200 * $micron} continue
-        set blockage [odb::dbBlockage_create $block $left $low $right $high]
-        $blockage setSoft
+        set rows [cut_out $left $low $right $high]
         incr keepouts
-        utl::info FLW 924 [format "channel keep-out in front of %s: %.2f um deep" [$macro getName] [expr {($high - $low) / double($micron)}]]
+        utl::info FLW 924 [format "channel in front of %s: %d rows cut over %.2f um" [$macro getName] $rows [expr {($high - $low) / double($micron)}]]
     }
 }
 utl::info FLW 925 "$keepouts channel keep-outs"
 
 # Streets beside the shelves
-# Every channel of a shelf empties through its east mouth and turns north or south right beside the shelf, so a
-# street of 20 um along the shelf's east side is kept free of cells for those wires.
+# Every channel empties through its east mouth and turns north or south right beside the macro rows that bound
+# it, so a street of 20 um is kept free of cells beside each stack of macros that end at one east edge, over
+# its height with the channels between them.
 set street [expr {20 * $micron}]
-set shelves {}
+set columns {}
 foreach macro $macros {
     set box [$macro getBBox]
     set shelf [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2 ? "north" : "south"}]
-    if {![dict exists $shelves $shelf]} {
-        dict set shelves $shelf [list [$box xMax] [$box yMin] [$box yMax]]
+    set key [list $shelf [$box xMax]]
+    if {[dict exists $columns $key]} {
+        lassign [dict get $columns $key] low high
+        dict set columns $key [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+    } else {
+        dict set columns $key [list [$box yMin] [$box yMax]]
     }
-    lassign [dict get $shelves $shelf] east low high
-    dict set shelves $shelf [list [expr {max($east, [$box xMax])}] [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
 }
-dict for {shelf span} $shelves {
-    lassign $span east low high
-    set blockage [odb::dbBlockage_create $block [expr {$east + $halo}] $low [expr {$east + $halo + $street}] $high]
+dict for {key span} $columns {
+    lassign $key shelf east
+    lassign $span low high
+    set street_box [list [expr {$east + $halo}] $low [expr {$east + $halo + $street}] $high]
+    # A street that would run into a neighbouring macro's halo is left out (the capture memory beside the preamble).
+    set clear 1
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] - $halo < [lindex $street_box 2] && [$other_box xMax] + $halo > [lindex $street_box 0]
+            && [$other_box yMin] - $halo < [lindex $street_box 3] && [$other_box yMax] + $halo > [lindex $street_box 1]} {
+            set clear 0
+        }
+    }
+    if {!$clear} continue
+    set blockage [odb::dbBlockage_create $block {*}$street_box]
     $blockage setSoft
-    utl::info FLW 926 [format "street beside the %s shelf from %.2f to %.2f um" $shelf [expr {$low / double($micron)}] [expr {$high / double($micron)}]]
+    utl::info FLW 926 [format "street beside the %s shelf at x %.2f from %.2f to %.2f um" $shelf \
+                           [expr {($east + $halo) / double($micron)}] [expr {$low / double($micron)}] [expr {$high / double($micron)}]]
 }
