@@ -15,6 +15,10 @@ PNR_RUN = $(PNR_EXE) -exit
 # The layout tool builds the SRAM clock pins' latencies as skew
 export CTS_SCHEDULE_ARGS = -latency_as_skew
 
+# The layout tool's hold repair also pads ends that meet the margin narrowly. The ECO stage repairs only the ends
+# that miss it.
+export ECO_HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Simulation
 RESET_XCHECK_SIM = poppy sim --timescale 1ns/1ps -DFUNCTIONAL -f $(1) --top reset_xcheck_tb --seed $(2)
 
