@@ -53,8 +53,8 @@ define report
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report.tcl REPORT_STAGE=$(1) REPORT_ROUTED=$(2) RUN_LOG_NAME_STEM=report_$(1) > /dev/null
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds pictures clean equiv views views-selftest placed-check \
-        placed-check-selftest signoff signoff-extra-drc ci
+.PHONY: all synth floorplan place cts grt route eco final gds eco-release eco-signoff pictures clean equiv views \
+        views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci
 
 all: gds
 
@@ -86,9 +86,68 @@ route: grt
 	$(call stage,route,$(RESULTS)/5_1_grt.odb $(FLOW_COMMON) flow/route.mk,$(RESULTS)/5_route.odb,\
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(call write_def,5_route) && $(call report,5_route,2))
 
-final: route
-	$(call stage,final,$(RESULTS)/5_route.odb $(FLOW_COMMON),$(RESULTS)/6_final.odb,\
-	$(FLOW) do-finish)
+# ECO after routing
+# The stage times both modes at both corners, repairs what misses and routes the changes again. On a layout that
+# meets every target it copies the routed database unchanged. A later ECO gives ROUTED_GIVEN=1 to start from a copy
+# of the released routed database, which is then not built again.
+ECO_SETTINGS ?= flow/eco.mk
+include $(ECO_SETTINGS)
+ECO_LIBRARIES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(2).lib)
+LAYOUT_SETTING = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+ECO_RUN = ECO_PNR="$(PNR_RUN)" ECO_THREADS=$(THREADS) PROJECT_ROOT=$(PROJECT_ROOT) \
+          ECO_SLOW_LIBRARIES="$(call ECO_LIBRARIES,slow_1p08V_125C,slow_1p08V_125C)" \
+          ECO_FAST_LIBRARIES="$(call ECO_LIBRARIES,fast_1p32V_m40C,fast_1p32V_m55C)" \
+          RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+          DONT_USE_CELLS="$(call LAYOUT_SETTING,DONT_USE_CELLS)" FILL_CELLS="$(call LAYOUT_SETTING,FILL_CELLS)" \
+          ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_EDIT_TCL=$(ECO_EDIT_TCL) \
+          python3 flow/eco.py --mode func=constraints/kenora_rx_func.sdc --mode shift=constraints/kenora_rx_shift.sdc
+ECO_INPUTS = $(RESULTS)/5_route.odb $(FLOW_COMMON) $(ECO_SETTINGS) $(ECO_EDIT_TCL) flow/eco.py flow/eco.tcl \
+             flow/eco_timing.tcl flow/eco_parasitics.tcl flow/pre_global_route.tcl
+
+eco: $(if $(ROUTED_GIVEN),,route)
+	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_eco.odb,\
+	$(ECO_RUN) $(RESULTS)/5_route.odb $(RESULTS)/5_eco.odb $(FLOW_BUILD)/eco && \
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_eco.sdc && $(call write_def,5_eco))
+
+# The flow's fill step would read 5_route.odb. Without metal fill (USE_FILL is off) it only copies the database,
+# so the ECO stage's output takes its place.
+final: eco
+	$(call stage,final,$(RESULTS)/5_eco.odb $(FLOW_COMMON),$(RESULTS)/6_final.odb,\
+	cp $(RESULTS)/5_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_eco.sdc $(RESULTS)/6_1_fill.sdc && \
+	$(FLOW) do-6_final.sdc do-6_report elapsed)
+
+# ECO after release
+# The released tree stays as it is, so that make rebuilds the released database. The patches of an ECO in eco/NAME
+# are applied to a copy of the tree, which takes the released routed database and is built again from the ECO stage
+# on. Synthesis runs again in the copy, so that sign-off compares the layout with the patched RTL. The ECO's own
+# sign-off configuration compares the result with the released layout.
+ECO ?=
+ECOS = $(patsubst eco/%/,%,$(sort $(dir $(wildcard eco/*/*.patch))))
+ECO_PATCHES ?= $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPY = $(PROJECT_ROOT)/build/eco/$(ECO)
+
+eco-release: gds
+	@test -n "$(ECO)" && test -n "$(ECO_PATCHES)" || \
+	    { echo "eco-release: give ECO=NAME, with patches in eco/NAME"; exit 1; }
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)/tree $(ECO_COPY)/build/released
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(ECO_COPY)/tree
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_COPY)/tree -p1 --forward --batch < $$patch || exit 1; done
+	ln -s $(ECO_COPY)/build $(ECO_COPY)/tree/build
+	cp -a $(FLOW_BUILD) $(ECO_COPY)/build/flow
+	rm -f $(ECO_COPY)/build/flow/stamps/eco $(ECO_COPY)/build/flow/stamps/final $(ECO_COPY)/build/flow/stamps/gds
+	cp $(RESULTS)/6_final.def $(ECO_COPY)/build/released/6_final.def
+	$(MAKE) -C $(ECO_COPY)/tree synth gds ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS)
+
+# Sign-off of the copy under the ECO's own configuration, then the project's checks there
+eco-signoff:
+	@test -s eco/$(ECO)/$(TOP).toml || { echo "eco-signoff: eco/$(ECO)/$(TOP).toml is missing"; exit 1; }
+	@status=0; cd $(ECO_COPY)/tree; \
+	$(MAKE) --no-print-directory views ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS) || status=1; \
+	signoff run eco/$(ECO)/$(TOP).toml -j $(THREADS) -D results=build/flow/results/ihp-sg13g2/$(TOP)/base \
+	    --out build/signoff/$(TOP)-$(ECO) || status=1; \
+	$(MAKE) --no-print-directory checks ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow || status=1; \
+	exit $$status
 
 # The IR feed points of the sign-off follow the final grid; signoff/kenora_rx.sources.toml must equal them.
 gds: final
@@ -249,6 +308,9 @@ signoff:
 	if $(MAKE) --no-print-directory gds; then $(MAKE) --no-print-directory views || status=1; else status=1; fi; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D results=$(patsubst $(PROJECT_ROOT)/%,%,$(RESULTS)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	for eco in $(ECOS); do \
+	    $(MAKE) --no-print-directory eco-release eco-signoff ECO=$$eco || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
 	exit $$status
 

@@ -660,3 +660,45 @@ Scan
 Every flop becomes a scan flop after the floorplan, and the chains are stitched by placement after
 global placement: six chains on core_clk, one on adc_clk and one on cfg_clk, so no chain needs a
 lockup latch. No chain ends on the first stage of a synchronizer. scan_en is buffered as a tree.
+
+ECO stage
+---------
+
+Between detailed routing and the final stage, ``make eco`` takes the routed database and writes
+the one that the final stage reads. It extracts the parasitics with the platform's extraction rules
+and times the functional and the shift mode, each with its own constraints, at the slow and the
+fast corner with 5% OCV. Each mode and corner is timed in a session of its own, because with both
+corners loaded the clock latencies of one leak into the figures of the other. A layout that meets
+every target leaves the stage unchanged, and the stage says "no violation, nothing changed".
+
+The kit's extraction rules are nominal only. Sign-off times the slow corner at its maximum RC and
+the fast corner at its minimum RC, which in run r17 meant 1.12 and 0.88 times the nominal wire
+capacitance, and the stage reads its SPEF at the same scales. It also extracts with the cut
+resistances of the technology LEF, since the flow's own wire values put estimates ten times lower
+in their place. We compared the stage's slack with sign-off's on the damaged copy of the r17 layout in run r19, at the 57
+endpoints within 0.6 ns of a setup miss (slow corner) and the 638 within 0.15 ns of a hold miss
+(fast corner). With the flow's extraction alone, setup read up to 0.13 ns better than at sign-off
+and hold up to 0.05 ns better. With the two corrections, setup read at most 0.017 ns better and
+hold at most 0.004 ns better, so the stage leaves 0.02 ns of setup and 0.01 ns of hold slack. Setup
+then reads 0.06 ns worse than sign-off's on a typical path, so the stage may repair a path that
+sign-off would pass.
+
+Where a path misses, or a net breaks a slew, capacitance or fanout limit, the stage repairs the
+layout in one round for each mode that misses. It uses the smallest changes first:
+
+1. slew, capacitance and fanout by the repair of electrical limits, which sizes and buffers,
+2. setup by sizing alone, then by sizing and buffers, without touching the clock trees,
+3. hold by buffers on the paths that miss.
+
+Every unchanged cell is held LOCKED while detailed placement puts the new and resized cells on free
+sites beside them. The nets of every new, resized or moved cell lose their wires and are routed
+again incrementally (global route, then detailed route) on Metal2 to Metal5. The stage fails when a
+miss remains, or when the router leaves a DRC or antenna violation or a changed net without wire.
+Its report (``build/flow/eco/eco_report.txt``) gives the figures before and after and lists every
+added, resized, moved or reconnected cell and every net routed again. Run r19 shows a repair of
+nine setup misses and 19 hold misses on a damaged copy of the routed layout.
+
+A change after release (a functional or metal-only ECO) keeps the frozen RTL and scripts as they
+are. Its patches and its own sign-off configuration live in ``eco/``, and ``make eco-release``
+builds it in a copy of the tree that starts from the released routed database, as the notes
+"ECOs after release" in that folder describe.

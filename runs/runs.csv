@@ -16,3 +16,4 @@ r14,2026-12-23 04:25,1d28783,sign-off (whole run),+0.375,0.00,+0.073,,0,1042990,
 r15,2026-12-23 04:56,6a4cc48,sign-off (whole run),+0.147,0.00,+0.047,,0,1048019,SIGNOFF PASS: 30 checks pass after the stream-stop lock clear; own checks pass
 r16,2026-12-23 05:18,50e5b83,make signoff from a clean clone (build/ empty),+0.147,0.00,+0.047,,0,1048019,SIGNOFF PASS and own checks pass; every sign-off figure equals r15 except the bench's wall time
 r17,2026-12-23 06:51,3810a77,sign-off (whole run),+0.197,0.00,+0.081,,0,1045572,SIGNOFF PASS: 30 checks pass after the first-lock rule; own checks pass
+r19,2026-12-23 08:33,752436c,ECO stage on a damaged copy; six sign-off checks (--only),+0.114,0.00,+0.100,,0,1045699,ECO stage demonstration: 5 DFE cells downsized and a 0.1 ns hold margin; 2 cells resized and 20 buffers added; 43 nets routed again; slack electrical placement routing antenna frozen pass

@@ -9,10 +9,12 @@ FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
 LAYOUT_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/$(TOP)/base
 MACRO_LEFS = $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,\
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
-CLOCK_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/5_route.def $(RESULTS)/5_1_grt.def $(RESULTS)/4_cts.def))
+CLOCK_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/5_eco.def $(RESULTS)/5_route.def \
+                                    $(RESULTS)/5_1_grt.def $(RESULTS)/4_cts.def))
 CLOCK_SPEF ?= $(if $(filter %/6_final.def,$(CLOCK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
 HOLD_DEF ?= $(CLOCK_DEF)
-SCAN_DEF ?= $(firstword $(wildcard $(RESULTS)/5_route.def $(RESULTS)/5_1_grt.def $(RESULTS)/4_cts.def $(RESULTS)/3_place.def))
+SCAN_DEF ?= $(firstword $(wildcard $(RESULTS)/5_eco.def $(RESULTS)/5_route.def $(RESULTS)/5_1_grt.def $(RESULTS)/4_cts.def \
+                                   $(RESULTS)/3_place.def))
 SCAN_NETLIST ?= $(or $(wildcard $(RESULTS)/6_final.v),$(CHECKS_BUILD)/scan/latest.v)
 XCHECK_SEEDS ?= 1 2 3
 

@@ -1,0 +1,65 @@
+ECOs after release
+==================
+
+Once the design is released, make must still rebuild the released database from the frozen RTL and
+scripts, so a later change never edits them. An ECO (a functional or a metal-only change) is kept in
+a folder of its own, ``eco/NAME/``, and make applies it to a copy of the tree that starts from the
+released routed database. The copy then runs the same ECO stage as the release, followed by the
+final stage and the GDS. The stage itself is described in the specification, section "ECO stage".
+
+An ECO folder holds:
+
+==========================  ===========================================================================
+File                        Contents
+==========================  ===========================================================================
+``*.patch``                 Changes to the RTL, the testbench and the settings of the copy, applied in
+                            name order with ``patch -p1`` from the root of the copy. To run netlist
+                            edits, a patch sets ``ECO_EDIT_TCL`` in ``flow/eco.mk`` to the edit script.
+``edits.tcl``               The netlist edits on the routed database, in OpenROAD's Tcl (new cells,
+                            connections, removed gates). The ECO stage sources it ahead of its own
+                            repair, and then legalizes, routes and checks every cell and net it touched.
+``kenora_rx.toml``          The ECO's own sign-off configuration (see below).
+==========================  ===========================================================================
+
+No tool computes a functional patch. We synthesize the patched RTL in the copy, copy the fan-in
+cones of the changed registers into the edit script (register names match, gate and net names do
+not), and leave the dead gates for the script to remove.
+
+Building an ECO
+---------------
+
+``make eco-release ECO=NAME`` does the following:
+
+1. It builds the released design up to its GDS, as ``make gds`` does.
+2. It copies the tree (every file of the checkout that git does not ignore) to ``build/eco/NAME/tree`` and applies the
+   patches there. The released tree is never touched.
+3. It copies the released build folder beside the copy, and keeps the released ``6_final.def`` as
+   ``build/released/6_final.def`` of the copy.
+4. It runs ``make synth gds ROUTED_GIVEN=1`` in the copy. ``ROUTED_GIVEN`` makes the ECO stage start
+   from the copied routed database, so placement and routing are not run again. Synthesis runs
+   again so that the sign-off's equivalence check compares the ECO's layout with the patched RTL.
+
+The ECO stage's report in the copy (``build/flow/eco/eco_report.txt``) lists each added, resized,
+moved or reconnected cell, each net routed again, and the timing before and after. The stage fails
+when a miss remains, the router leaves a DRC or antenna violation, or a changed net has no wire.
+
+``make eco-signoff ECO=NAME`` then writes the hand-off views of the copy, runs the sign-off command
+with the ECO's configuration, and runs the project's checks there. ``make signoff`` does both for
+every ECO folder that holds a patch.
+
+Sign-off configuration
+----------------------
+
+Start from a copy of ``signoff/kenora_rx.toml``. It keeps the include of
+``signoff/kenora_rx.limits.toml``, so the ECO is held to the same limits, and it gets a ``[frozen]``
+table against the released layout and the ECO's own targets as ``[[goal]]`` entries::
+
+    [frozen]
+    start = "build/released/6_final.def"
+    keep = ["placement", "clock_tree", "pins", "outline"]
+    reason = "..."
+
+A change that leaves the logic alone (timing repair only) adds ``"logic"`` to ``keep``, and a
+metal-only change adds ``"base_layers"``. A resized cell that outgrew its gap moves to the nearest
+legal site, and the stage lists it as moved. Such cells are named under ``except``, and the reason
+says why they moved.

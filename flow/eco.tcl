@@ -1,0 +1,228 @@
+# ECO round on the routed layout, under the constraints of one mode
+define_corners slow fast
+foreach library $::env(ECO_SLOW_LIBRARIES) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(ECO_FAST_LIBRARIES) {
+    read_liberty -corner fast $library
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+# Layers, wire values and cells as the flow has them
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/pre_global_route.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Parasitics and constraints
+source $::env(PROJECT_ROOT)/flow/eco_parasitics.tcl
+eco_parasitics $::env(ECO_SPEF) {slow fast}
+set ::clock_tree_built 1
+cd $::env(PROJECT_ROOT)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Both corners are loaded here, so these figures are only a guide for the log. The stage judges the result with
+# one corner a session.
+proc round_figures {when} {
+    puts "ECO $when: setup [format %.4f [worst_slack -max]] hold [format %.4f [worst_slack -min]]\
+          slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]\
+          fanout [sta::max_fanout_violation_count]"
+}
+round_figures before
+
+# Signal pins of a cell and their nets
+proc connections {inst} {
+    lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        list [[$iterm getMTerm] getName] [$net getName]
+    }
+}
+
+# Layout as routed
+# Fill cells go, so that new and resized cells find room beside their neighbours.
+remove_fillers
+set masters [dict create]
+set places [dict create]
+set pins [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set masters $name [[$inst getMaster] getName]
+    dict set places $name [$inst getLocation]
+    dict set pins $name [connections $inst]
+}
+set wires [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        dict set wires [$net getName] [$wire getLength]
+    }
+}
+
+global_route -start_incremental
+
+# Netlist edits of a later ECO
+if {$::env(ECO_EDIT_TCL) ne ""} {
+    source $::env(ECO_EDIT_TCL)
+    round_figures "after the edits"
+}
+
+# Slew, capacitance and fanout
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
+    repair_design
+    round_figures "after electrical repair"
+}
+
+# Setup, by sizing alone first, then with buffers
+# Changes to the clock trees and removal of buffers are left out, so every change is a resized or an added cell.
+if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_last_gasp
+    round_figures "after setup sizing"
+}
+if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer" -skip_last_gasp -skip_buffer_removal
+    round_figures "after setup buffering"
+}
+
+# Hold
+# ECO_HOLD_REPAIR_ARGS holds the layout tool's own options that keep the repair to the ends that miss.
+if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}$::env(ECO_HOLD_REPAIR_ARGS)
+    round_figures "after hold repair"
+}
+
+# Changed cells
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]
+        || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [dict get $pins $name] ne [connections $inst]} {
+        dict set changed $name $inst
+    }
+}
+set removed [lmap name [dict keys $masters] { if {[$block findInst $name] ne "NULL"} continue; set name }]
+
+# Legal places for the changed cells
+# Every other cell is held LOCKED, so only new and resized cells move, and they go to the nearest free sites.
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# List of changes, places in um
+# A resized cell that outgrew its gap has moved to the nearest legal place. A cell that the repair pushed aside to
+# make room counts as changed too.
+proc microns {location} {
+    set scale [[ord::get_db_block] getDbUnitsPerMicron]
+    format "%.2f %.2f" [expr {[lindex $location 0] / double($scale)}] [expr {[lindex $location 1] / double($scale)}]
+}
+set changes [open $::env(ECO_CHANGES) a]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set place [microns [$inst getLocation]]
+    if {![dict exists $masters $name]} {
+        puts $changes "added $name $master at $place"
+        continue
+    }
+    if {[dict get $masters $name] ne $master} {
+        puts $changes "resized $name [dict get $masters $name] to $master at $place"
+    } elseif {[dict exists $changed $name]} {
+        puts $changes "reconnected $name"
+    }
+    if {[dict get $places $name] ne [$inst getLocation]} {
+        dict set changed $name $inst
+        puts $changes "moved $name from [microns [dict get $places $name]] to $place"
+    }
+}
+foreach name $removed {
+    puts $changes "removed $name [dict get $masters $name]"
+}
+
+# Nets to route again
+# A net is routed again when a cell on it is new, resized or moved, and where a cell was connected anew or removed,
+# so are the nets that its pins joined or left. The old wire is removed, so the router builds the net from fresh
+# guides.
+set touched [dict create]
+dict for {name inst} $changed {
+    set now [connections $inst]
+    set was [expr {[dict exists $pins $name] ? [dict get $pins $name] : {}}]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $places $name] eq [$inst getLocation]} {
+        set differ [concat [lmap pair $now { if {$pair in $was} continue; set pair }] \
+                           [lmap pair $was { if {$pair in $now} continue; set pair }]]
+    } else {
+        set differ [concat $now $was]
+    }
+    foreach pair $differ {
+        set net [$block findNet [lindex $pair 1]]
+        if {$net ne "NULL"} {
+            dict set touched [lindex $pair 1] $net
+        }
+    }
+}
+foreach name $removed {
+    foreach pair [dict get $pins $name] {
+        set net [$block findNet [lindex $pair 1]]
+        if {$net ne "NULL"} {
+            dict set touched [lindex $pair 1] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts $changes "rerouted $name"
+}
+
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_ROUTER_REPORT) -droute_end_iter 64 -verbose 1
+set antennas [check_antennas -report_file $::env(ECO_ANTENNA_REPORT)]
+
+# Wires that the router moved on nets that were not touched
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $touched $name] || ![dict exists $wires $name]} continue
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    if {$length != [dict get $wires $name]} {
+        puts $changes "moved_wire $name"
+    }
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Checks of the result
+drt::check_drc -output_file $::env(ECO_DRC_REPORT)
+set unrouted 0
+dict for {name net} $touched {
+    if {[$net getWire] eq "NULL"} {
+        puts $changes "unrouted $name"
+        incr unrouted
+    }
+}
+puts $changes "antennas $antennas"
+close $changes
+
+# Repair never removes a cell here, so a removal without edits is a fault.
+if {[llength $removed] > 0 && $::env(ECO_EDIT_TCL) eq ""} {
+    puts "ECO error: [llength $removed] cells removed"
+    exit 1
+}
+write_db $::env(ECO_OUT)
