@@ -84,6 +84,16 @@ module sram_2p_256x32 (
     end
 
     // The macro does not define two ports on one word in one cycle
-    ports_apart: assert property (@(posedge clock) !(reset_n && a_enable && b_enable) || (a_address != b_address));
+    // The check starts at the first reset, because from a random start the synchronized reset can
+    // read high before the pin's reset reaches it, and the ports then carry the random state.
+    // Synthesis leaves the flag out, since only the assertion reads it.
+    bit reset_seen;
+
+    initial begin
+        wait (reset_n == 1'b0);
+        reset_seen = 1'b1;
+    end
+
+    ports_apart: assert property (@(posedge clock) !(reset_seen && reset_n && a_enable && b_enable) || (a_address != b_address));
 
 endmodule
