@@ -365,3 +365,4 @@ ci:
 	test $$failed -eq 0
 
 include scripts/checks.mk
+include scripts/extra_runs.mk

@@ -294,7 +294,8 @@ Open findings
 -------------
 
 These were found by extra bench seeds and probes after the cases above. Each was worked through
-against the reference model, and none is fixed yet.
+against the reference model and the bench. The second and the last are closed, and their runs are
+in the extra bench runs (``make extra-runs``).
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +319,23 @@ against the reference model, and none is fixed yet.
      - Extra seeds of bench run ``test=precursor`` (2 to 991). The twelve sign-off runs pass.
    * - Pre-cursor case at 100 ppm, seeds 667 and 721: a lane loses its symbol alignment near symbol
        16,400 to 17,500 after lock and makes about 10,600 symbol errors.
-     - Open, not yet explained. It happens with and without the first-lock rule.
-     - ``+test=precursor +ppm=100 +seed=667``.
+     - Closed, a fault of the bench. The lane (lane 3 of seed 667, lane 2 of seed 721) locked after
+       frame sync and then made one decision error within the 32 symbols of its first preamble, so
+       it did not join. Because it had not been locked at the preamble before, that counted as its
+       second miss, and frame sync fell for every lane as the specification says. The search
+       window expired (deskew range error), and one frame later sync was found again with every
+       lane, which set the lane's delay from 0 to 1. The bench had started its symbol checks while
+       sync was down and took that correction for a lost symbol. Timing recovery and symbol_align
+       show no event on the lane (no held word, no word without an interpolant, no overflow, no
+       lock change), so the model and the RTL are unchanged. The bench now reads STATUS after the
+       first preamble that follows the last lock, waits for frame sync again if it has fallen, and
+       checks in the pre-cursor run that the four lanes leave aligned.
+     - Extra seeds 2 to 201 of the pre-cursor run, with 667 and 721. Before the bench change 197
+       passed, 3 locked late (seeds 18, 45 and 167, the finding above) and 2 lost alignment (667
+       and 721). After it 199 passed, the same 3 locked late and none lost alignment. Sync fell
+       with an expired window in 4 of these 202 runs (15, 195, 667 and 721), and in 15 and 195 the
+       lane's right delay was its old one. The twelve sign-off runs passed before and after. Unit
+       test of training (a late lane that misses its first preamble).
    * - An unlocked lane is placed within 0.625 symbol of the centre of the locked heads. With a
        single locked lane as the anchor, two lanes can be placed on opposite sides of it at
        exactly that limit and end up a whole symbol apart (instants 0, -5, 2 and 3 quarter
@@ -329,5 +345,11 @@ against the reference model, and none is fixed yet.
    * - From one random start state (``+verilator+seed+213``) every bench run stops at 9 ns on the
        two-port wrapper's assertion that its ports never meet on one word, because the
        synchronized reset starts high and the random state is checked before the reset arrives.
-     - Open. The assertion is a simulation check only and has no effect on the netlist.
-     - Any bench run with ``+verilator+rand+reset+2 +verilator+seed+213``.
+     - Fixed. The assertion is checked from the first cycle in which the wrapper sees its reset
+       low. The flag that records this is read only by the assertion, so synthesis leaves it out
+       and gives the same netlist as before.
+       A scratch copy in which port A takes port B's address whenever port B is enabled still
+       stops on the assertion at 931 ns, after the reset, from the default start and from this
+       random start.
+     - Bench run ``test=resets`` from this random start, which stopped at 10 ns before the fix and
+       passes after it.

@@ -74,7 +74,10 @@ A channel that is not locked still has a lane in each vector. Its bits follow it
 while its queue has a symbol, and are 00 otherwise.
 
 After frame sync the decisions of the four lanes are deskewed, so that the symbols of one
-transmitted vector leave together.
+transmitted vector leave together. A lane that locks later is deskewed from the frame in which its
+preamble is found. If it misses that preamble, frame sync falls and is found at a later preamble
+with every locked lane, so the lanes are aligned once frame sync has held across the first
+preamble after the last rise of ``dec_lock``.
 
 Register port
 -------------

@@ -278,6 +278,15 @@ that locks after frame sync joins at the next frame in which its preamble is fou
 is set then. A channel that is not locked at a frame's preamble counts as one miss. References are
 given only to channels that are part of the sync.
 
+A channel that locked after frame sync therefore drops the sync of every channel when it misses its
+first preamble after the lock, because the frame before already counted as a miss. This is how a
+channel whose match comes after the channel with delay 0, and so outside every slot, gets the sync
+rebuilt around it, in the same preamble. A single decision error in those 32 symbols drops the sync
+too (seed 667 of the pre-cursor run). The search window then expires and sets the deskew range
+error, and sync is found at the next preamble with every locked channel and its delay. Until then
+the channel leaves with its old delay, so the lanes are deskewed once frame sync has held across
+the first preamble after the last lock.
+
 The decisions of channel c are delayed by its delay, 0 to 7 symbols, before the output registers.
 Lane skew is removed only here, after the slicer, because the crosstalk is coupled at the ADC array
 in sample time and the FFE and DFE must see the vectors grouped by sample time.
@@ -427,7 +436,8 @@ Capture ring                RM_IHPSG13_1P_256x48_c2_bm_bist      2      596.48 x
 Each macro sits behind a wrapper (sram_2p_256x32, sram_1p_256x16, sram_1p_256x48) that registers the
 read data at once in flops beside the pins, ties the bit-mask pins high because every write is a
 whole word, ties the BIST ports off and ties A_DLY and B_DLY to 1 as the datasheet requires. The
-two-port wrapper asserts that its ports never address one word in the same cycle.
+two-port wrapper asserts that its ports never address one word in the same cycle, from its first
+reset on, because the random state before it is no fault of the design.
 
 Size
 ----

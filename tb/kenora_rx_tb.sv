@@ -830,13 +830,22 @@ module kenora_rx_tb;
         wait_lock(lock_mask, enable_time, where);
     endtask
 
-    // A lane that locks after frame sync joins at the next frame in which its preamble is found
+    // A lane that locks after frame sync joins at the next frame in which its preamble is found.
+    // If it misses that preamble, frame sync falls and is found again at a later preamble with
+    // every locked lane, so the lanes are deskewed only once sync has held across the first
+    // preamble after the last lock.
     task automatic wait_joined(int frame_length, int preamble_length);
         longint target;
+        logic [31:0] status;
         for (int round = 0; round < 4; round++) begin
             target = last_lock_vector + frame_length + preamble_length + 64;
             if (vectors < target)
                 wait_vectors(target - vectors);
+            read_register(STATUS_ADDRESS, status);
+            if (!status[4])
+                wait_frame_sync(20.0 + 0.016 * real'(frame_length), "rejoin");
+            else if (vectors >= last_lock_vector + frame_length + preamble_length + 64)
+                break;
         end
     endtask
 
@@ -1220,6 +1229,7 @@ module kenora_rx_tb;
         wait_joined(1024, 64);
         arm(4'hF);
         wait_armed(4'hF, 20.0);
+        check_aligned(4'hF, "pre-cursor 0.15");
         watch_loops(4'hF, 2, "pre-cursor 0.15");
         measure_rate(3000, ppm, "pre-cursor 0.15");
         watch_loops(4'hF, 1, "pre-cursor 0.15 later");

@@ -448,6 +448,27 @@ module training_tb;
         expect_sync("lock during window");
         repeat (2 * FRAME) @(posedge clock);
 
+        // A lane that locks after sync and misses its first preamble by one decision error drops
+        // sync, since the frame before counted as a miss. The window expires with a range error,
+        // and sync is found at the next preamble with the lane's delay (seed 667 of the
+        // pre-cursor bench run).
+        restart(1, 1, 2, 1, 1'b0, 4'b1011);
+        expect_sync("lane 2 not yet locked");
+        repeat (2 * FRAME) @(posedge clock);
+        wait (vector % FRAME == PREAMBLE);
+        deskew_errors = 0;
+        sync_losses = 0;
+        check_output = 1'b0;
+        sent[(vector / FRAME + 1) * FRAME + 10][2] = sent[(vector / FRAME + 1) * FRAME + 10][2] + 2'd1;
+        locked = 4'b1111;
+        repeat (3 * FRAME) @(posedge clock);
+        if (sync_losses != 1 || deskew_errors != 1) begin
+            $error("missed first preamble: sync lost %0d times, %0d range errors", sync_losses, deskew_errors);
+            errors++;
+        end
+        expect_sync("lane 2 after its missed preamble");
+        repeat (2 * FRAME) @(posedge clock);
+
         // Skew beyond seven symbols is a range error and gives no sync
         restart(0, 9, 0, 0, 1'b0, 4'b1111);
         repeat (5 * FRAME) @(posedge clock);
