@@ -4,8 +4,9 @@ Kenora-RX specification
 Kenora-RX is the receiver of the subsea modem SoC. It recovers the symbol timing of four optical
 PAM4 channels sampled by the ADC array, cancels the crosstalk between them with a 4x4 MIMO
 feed-forward equalizer (FFE) and a cross-channel decision-feedback equalizer (DFE), and hands one
-8-bit decision vector per symbol to the deframer. It runs at 140 MHz in IHP SG13G2, with about
-31,000 standard cells and seven SRAM macros placed flat. What is seen at the ports and registers
+8-bit decision vector per symbol to the deframer. It runs at 140 MHz in IHP SG13G2, with seven
+SRAM macros and about 58,400 standard cells placed flat (the estimate of 31,000 was corrected at the
+first synthesis, see "Size"). What is seen at the ports and registers
 is in doc/interface.rst, and this page describes how the block produces it.
 
 Data flow

@@ -15,5 +15,17 @@ r13,2026-12-23 04:05,a4f139e,sign-off (whole run),+0.375,0.00,+0.073,,0,1042990,
 r14,2026-12-23 04:25,1d28783,sign-off (whole run),+0.375,0.00,+0.073,,0,1042990,SIGNOFF PASS: 30 checks pass; mutants 27 of 30; gate-level runs all pass
 r15,2026-12-23 04:56,6a4cc48,sign-off (whole run),+0.147,0.00,+0.047,,0,1048019,SIGNOFF PASS: 30 checks pass after the stream-stop lock clear; own checks pass
 r16,2026-12-23 05:18,50e5b83,make signoff from a clean clone (build/ empty),+0.147,0.00,+0.047,,0,1048019,SIGNOFF PASS and own checks pass; every sign-off figure equals r15 except the bench's wall time
-r17,2026-12-23 06:51,3810a77,sign-off (whole run),+0.197,0.00,+0.081,,0,1045572,SIGNOFF PASS: 30 checks pass after the first-lock rule; own checks pass
+r17,2026-12-23 06:51,3810a77,sign-off (whole run),+0.197,0.00,+0.081,39,0,1045572,SIGNOFF PASS: 30 checks pass after the first-lock rule; own checks pass
+r18-t1,2026-12-23 08:06,752436c+trial,global route,+0.383,0.00,+0.103,1193,,,read flops fixed at their pins; each channel one macro row; channel height at 2/3 of the mouth; channels open to all cells
+r18-t2,2026-12-23 08:08,752436c+trial,global route,,,,360,,,soft keep-out behind six open rows in each channel
+r18-t3,2026-12-23 08:09,752436c+trial,global route,,,,795,,,ring margin beside the shelves closed at global route only; repair buffers already in the wrong channel
+r18-t4,2026-12-23 08:13,752436c+trial,global route,,,,132,,,ring margin closed to signals from the floorplan on
+r18-t5,2026-12-23 08:19,752436c+trial,global route,-3.346,-87.58,-0.384,6814,,,channels held to 30% density in place of keep-outs; legalization pushed the pin cells out (not kept)
+r18-t6,2026-12-23 08:26,752436c+trial,global route,+0.097,0.00,+0.100,210,,,four open rows; pin nets at 60% of the mouth
+r18-t7,2026-12-23 08:29,752436c+trial,global route,+0.481,0.00,+0.100,64,,,pin nets at 45% of the mouth (channels 105.84 and 75.60 um)
+r18-t8,2026-12-23 08:31,752436c+trial,global route,+0.327,0.00,+0.101,55,,,20 um street of no cells beside each shelf
+r18-t9,2026-12-23 08:32,752436c+trial,global route,+0.348,0.00,+0.100,57,,,street carried 80 um into the middle band (not kept)
+r18-t10,2026-12-23 08:41,ea70d95+trial,global route,+0.434,0.00,+0.101,71,,,street 40 um wide (not kept)
+r18-t11,2026-12-23 08:44,ea70d95+trial,global route,+0.157,0.00,+0.101,59,,,placement density 0.60 (not kept)
+r18-t12,2026-12-23 08:51,a190e43,GDS,+0.404,0.00,+0.079,55,0,,review fixes: rows cut behind the open rows; a street per macro stack; test ports east of the south shelf
 r19,2026-12-23 08:33,752436c,ECO stage on a damaged copy; six sign-off checks (--only),+0.114,0.00,+0.100,,0,1045699,ECO stage demonstration: 5 DFE cells downsized and a 0.1 ns hold margin; 2 cells resized and 20 buffers added; 43 nets routed again; slack electrical placement routing antenna frozen pass
