@@ -54,7 +54,7 @@ define report
 endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds eco-release eco-signoff pictures clean equiv views \
-        views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci
+        views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci decap-capacitance
 
 all: gds
 
@@ -83,7 +83,7 @@ grt: cts
 	$(FLOW) do-5_1_grt && $(call write_def,5_1_grt) && $(call report,5_1_grt,1))
 
 route: grt
-	$(call stage,route,$(RESULTS)/5_1_grt.odb $(FLOW_COMMON) flow/route.mk,$(RESULTS)/5_route.odb,\
+	$(call stage,route,$(RESULTS)/5_1_grt.odb $(FLOW_COMMON) flow/route.mk flow/pre_detail_route.tcl,$(RESULTS)/5_route.odb,\
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(call write_def,5_route) && $(call report,5_route,2))
 
 # ECO after routing
@@ -99,10 +99,11 @@ ECO_RUN = ECO_PNR="$(PNR_RUN)" ECO_THREADS=$(THREADS) PROJECT_ROOT=$(PROJECT_ROO
           ECO_FAST_LIBRARIES="$(call ECO_LIBRARIES,fast_1p32V_m40C,fast_1p32V_m55C)" \
           RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
           DONT_USE_CELLS="$(call LAYOUT_SETTING,DONT_USE_CELLS)" FILL_CELLS="$(call LAYOUT_SETTING,FILL_CELLS)" \
+          DECAP_CELLS="$(shell sed -n 's/^export DECAP_CELLS = //p' flow/route.mk)" \
           ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_EDIT_TCL=$(ECO_EDIT_TCL) \
           python3 flow/eco.py --mode func=constraints/kenora_rx_func.sdc --mode shift=constraints/kenora_rx_shift.sdc
 ECO_INPUTS = $(RESULTS)/5_route.odb $(FLOW_COMMON) $(ECO_SETTINGS) $(ECO_EDIT_TCL) flow/eco.py flow/eco.tcl \
-             flow/eco_timing.tcl flow/eco_parasitics.tcl flow/pre_global_route.tcl
+             flow/eco_timing.tcl flow/eco_parasitics.tcl flow/pre_global_route.tcl flow/route.mk
 
 eco: $(if $(ROUTED_GIVEN),,route)
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_eco.odb,\
@@ -164,6 +165,23 @@ pictures: final
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# Capacitance of the decap cells that flow/route.mk lists, from the kit's transistor models
+# Corner: model section, supply in volts, temperature
+DECAP_BUILD = $(PROJECT_ROOT)/build/decap
+DECAP_CORNERS = tt:1.2:25 ss:1.08:125 ff:1.32:-40
+
+decap-capacitance:
+	mkdir -p $(DECAP_BUILD)
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(DECAP_BUILD)/
+	for corner in $(DECAP_CORNERS); do \
+	    set -- $$(echo $$corner | tr : ' '); \
+	    sed -e "s/mos_tt/mos_$$1/" -e "s/DC 1.2 /DC $$2 /g" -e "s/^.temp 25$$/.temp $$3/" flow/decap_capacitance.cir \
+	        > $(DECAP_BUILD)/decap_$$1.cir; \
+	    (cd $(DECAP_BUILD) && PDK=ihp-sg13g2 ngspice -b decap_$$1.cir > decap_$$1.log 2>&1); \
+	    grep -q '^decap8_ff =' $(DECAP_BUILD)/decap_$$1.log || { tail -5 $(DECAP_BUILD)/decap_$$1.log; exit 1; }; \
+	    echo "$$1, $$2 V, $$3 C:" $$(grep '_ff =' $(DECAP_BUILD)/decap_$$1.log); \
+	done
 
 # Equivalence of a stage's netlist with the RTL
 # The stage is not rebuilt here, so run it first.

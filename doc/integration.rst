@@ -85,6 +85,10 @@ The block was signed off under the assumptions below, so each of them is a requi
        25 MHz at most.
      - The two modes of the constraints.
 
+Every gap of four sites or more in the cell rows holds a decap cell (sg13g2_decap_8 or
+sg13g2_decap_4), 82,112 cells with 2.73 nF between VDD and VSS at the typical corner and 2.60 nF
+at the slow corner (run r20). The SoC can count this as the block's own decoupling.
+
 Clocks and constraints
 ----------------------
 

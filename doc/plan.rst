@@ -586,6 +586,30 @@ Static IR drop is at most 3% per rail. We assume that the SoC feeds the block fr
 TopMetal2 straps, one VDD and one VSS strap every 150 um, which reach our TopMetal1 straps where
 they cross them. The sign-off IR analysis uses exactly those crossings as its sources.
 
+Every gap of four sites or more in the cell rows holds a decap cell, so the block brings its own
+decoupling between VDD and VSS. sg13g2_decap_8 takes seven sites and sg13g2_decap_4 four, and the
+gaps of one to three sites get plain fill cells. The decap cells are placed after the last repair
+of global routing and before the detailed route, so the router sees their Metal1 and keeps the
+Metal1 spacing of 0.18 um (rule M1.b) to it. The kit's flow puts them in as fill cells after the
+route, where nothing keeps the router's pin shapes clear of them. In run r20 that older way passed
+DRC on this block as well, so M1.b has not been seen to break here, but its clean result depends
+on where the router happens to put its pin shapes. Placed before the route, the decap cells need
+no padding, and no neighbouring cell is kept away from them.
+
+================  =======  ==========  ========================  =========
+Cell              Count    Area (um2)  Capacitance, typical      Slow/fast
+================  =======  ==========  ========================  =========
+sg13g2_decap_8    71,924   913,492     35.5 fF each, 2,551 pF    33.8/36.9
+sg13g2_decap_4    10,188   73,940      17.9 fF each, 183 pF      17.1/18.6
+All               82,112   987,433     2.73 nF                   2.60/2.84
+================  =======  ==========  ========================  =========
+
+The figures are those of the layout of run r20. Neither the Liberty nor the LEF gives a decap
+cell's capacitance, so it comes from an AC simulation of the cell's transistors with the kit's
+models (make decap-capacitance) at the typical corner (1.2 V, 25 C), and at the slow (1.08 V,
+125 C) and fast (1.32 V, -40 C) corners for the last column, in fF a cell and nF in all. The decap
+cells cover 36% of the core and add 0.06 mW of leakage at the typical corner.
+
 Clock trees and skew schedule
 -----------------------------
 

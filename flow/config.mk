@@ -26,7 +26,8 @@ export SDC_FILE = $(FLOW_SETTINGS)/kenora_rx.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Cells
-# Decap cells break the Metal1 spacing rule beside some cells, so only fill cells are used.
+# Fill cells take the gaps of one to three sites that are left after the route. Decap cells go in before the
+# detailed route (route.mk), so that the router keeps its Metal1 spacing to them.
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export REMOVE_ABC_BUFFERS = 1

@@ -41,7 +41,7 @@ proc connections {inst} {
 }
 
 # Layout as routed
-# Fill cells go, so that new and resized cells find room beside their neighbours.
+# Fill and decap cells go, so that new and resized cells find room beside their neighbours.
 remove_fillers
 set masters [dict create]
 set places [dict create]
@@ -205,6 +205,11 @@ foreach net [$block getNets] {
 }
 
 # Fill and supplies
+# Removing the fillers took the decap cells too. They go back first, and fill cells take the gaps left.
+set decap_masters [lmap {master capacitance} $::env(DECAP_CELLS) {set master}]
+if {[llength $decap_masters]} {
+    filler_placement $decap_masters
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -15,16 +15,24 @@ set block [ord::get_db_block]
 set cell_area 0.0
 set hold_area 0.0
 set cells 0
+set decap_area 0.0
+set decaps 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match sg13g2_decap* [$master getName]]} {
+        set decap_area [expr {$decap_area + $area}]
+        incr decaps
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[string match sg13g2_dlygate* [$master getName]]} { set hold_area [expr {$hold_area + $area}] }
     incr cells
 }
 puts "stage $::env(REPORT_STAGE)"
 puts "cells $cells area [format %.0f $cell_area] delay cells [format %.0f $hold_area] um2 ([format %.2f [expr {100 * $hold_area / $cell_area}]]%)"
+puts "decap cells $decaps area [format %.0f $decap_area] um2"
 foreach corner {slow fast} {
     puts "$corner setup worst [format %.3f [worst_slack -max -scene $corner]] tns [format %.2f [total_negative_slack -max -scene $corner]]"
     puts "$corner hold worst [format %.3f [worst_slack -min -scene $corner]] tns [format %.2f [total_negative_slack -min -scene $corner]]"

@@ -29,3 +29,4 @@ r18-t10,2026-12-23 08:41,ea70d95+trial,global route,+0.434,0.00,+0.101,71,,,stre
 r18-t11,2026-12-23 08:44,ea70d95+trial,global route,+0.157,0.00,+0.101,59,,,placement density 0.60 (not kept)
 r18-t12,2026-12-23 08:51,a190e43,GDS,+0.404,0.00,+0.079,55,0,,review fixes: rows cut behind the open rows; a street per macro stack; test ports east of the south shelf
 r19,2026-12-23 08:33,752436c,ECO stage on a damaged copy; six sign-off checks (--only),+0.114,0.00,+0.100,,0,1045699,ECO stage demonstration: 5 DFE cells downsized and a 0.1 ns hold margin; 2 cells resized and 20 buffers added; 43 nets routed again; slack electrical placement routing antenna frozen pass
+r20,2026-12-23 09:20,752436c,sign-off (drc with and without extra rules; lvs; antenna; slack; placement; routing; grid),+0.197,0.00,+0.081,,0,1045555,82112 decap cells (987433 um2; 2.73 nF) inserted before the detailed route; every check run passes
