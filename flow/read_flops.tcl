@@ -12,6 +12,22 @@ set core [$block getCoreArea]
 # Slots are as wide as the largest scan flop, so that repair can upsize a flop in place.
 set slot_width [[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth]
 
+# Input diodes
+# The SRAM LEF puts the gate area of each input on Metal3 and a partial Metal2 area inside the macro, so the
+# router's antenna check does not see a long Metal2 run into an input pin, which sign-off then fails (ratio 230
+# against 200 on a preamble address pin in run r18). Every input driven by logic gets a diode beside its pin.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::tie_cells [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+
+proc driven_by_logic {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [expr {[[[$iterm getInst] getMaster] getName] ni $::tie_cells}]
+        }
+    }
+    return [expr {[llength [$net getBTerms]] > 0}]
+}
+
 proc is_flop {inst} {
     string match sg13g2_*dfrbp* [[$inst getMaster] getName]
 }
@@ -48,7 +64,8 @@ proc row_at {y x} {
     return ""
 }
 
-set placed 0
+set flops 0
+set diodes 0
 foreach macro [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
     set box [$macro getBBox]
@@ -63,40 +80,54 @@ foreach macro [$block getInsts] {
         set step [expr {-$row_height}]
     }
 
-    set flops {}
+    set cells {}
     foreach iterm [$macro getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
-        set flop [read_flop $iterm]
-        if {$flop eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         set pin_box [$iterm getBBox]
-        lappend flops [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $flop]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set flop [read_flop $iterm]
+            if {$flop ne ""} {
+                lappend cells [list $pin_x $flop $slot_width]
+                incr flops
+            }
+        } elseif {[driven_by_logic $net]} {
+            set diode [odb::dbInst_create $block $diode_master sram_diode_[incr diodes]]
+            [$diode findITerm A] connect $net
+            lappend cells [list $pin_x $diode [$diode_master getWidth]]
+        }
     }
 
     # Nearest row first, then the rows behind it, left to right
     set row_ends {}
-    foreach entry [lsort -integer -index 0 $flops] {
-        lassign $entry pin_x flop
-        set x [expr {[$core xMin] + (($pin_x - $slot_width / 2 - [$core xMin]) / $site_width) * $site_width}]
+    foreach entry [lsort -integer -index 0 $cells] {
+        lassign $entry pin_x cell width
+        set x [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+        set best ""
         for {set row_index 0} {$row_index < 4} {incr row_index} {
             set y [expr {$first_row + $row_index * $step}]
-            set row [row_at $y [expr {max($x, [dict exists $row_ends $y] ? [dict get $row_ends $y] : 0)}]]
+            set end [expr {[dict exists $row_ends $y] ? [dict get $row_ends $y] : 0}]
+            set row [row_at $y [expr {max($x, $end)}]]
             if {$row eq ""} continue
             set row_box [$row getBBox]
-            set start [expr {max($x, [$row_box xMin], [dict exists $row_ends $y] ? [dict get $row_ends $y] : 0)}]
-            if {$start + $slot_width <= [$row_box xMax] && $start - $x < $slot_width} break
+            set start [expr {max($x, [$row_box xMin], $end)}]
+            if {$start + $width > [$row_box xMax]} continue
+            if {$best eq "" || $start < [lindex $best 1]} { set best [list $row $start $y] }
+            if {$start - $x < $slot_width} break
         }
-        if {$row_index == 4} {
-            utl::error FLW 921 "no slot in front of [$macro getName] for [$flop getName]"
+        if {$best eq ""} {
+            utl::error FLW 921 "no slot in front of [$macro getName] for [$cell getName]"
         }
-        $flop setOrient [$row getOrient]
-        $flop setLocation $start $y
-        $flop setPlacementStatus FIRM
-        dict set row_ends $y [expr {$start + $slot_width}]
-        incr placed
+        lassign $best row start y
+        $cell setOrient [$row getOrient]
+        $cell setLocation $start $y
+        $cell setPlacementStatus FIRM
+        dict set row_ends $y [expr {$start + $width}]
     }
-    utl::info FLW 920 "[$macro getName]: [llength $flops] read flops at the pins"
+    utl::info FLW 920 "[$macro getName]: $flops read flops and $diodes diodes so far at the pins"
 }
-utl::info FLW 922 "$placed read flops placed in front of their pins"
+utl::info FLW 922 "$flops read flops and $diodes input diodes placed in front of their pins"
 
 # Channel keep-outs
 # Left open, a channel between two macro rows fills with logic from the middle band, whose nets crowd the mouth
