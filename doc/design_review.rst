@@ -304,19 +304,33 @@ in the extra bench runs (``make extra-runs``).
    * - Failing case
      - Status
      - Evidence
-   * - Pre-cursor case at 100 ppm: a lane that is unlocked while another lane is locked takes that
-       lane's frequency integrator, and only its proportional path moves its phase. It can sit in
-       a false lock of the Mueller-Muller loop and the decision-directed equalizer (79 to 120 of
-       256 errors per window), and nothing moves it out. Of 990 bench seeds, 11 miss the promise
-       of lock within 20,000 symbols (99th percentile 21,013, seed 18 after about 36,000). One of
-       them, seed 839, locked at 14,098 symbols before the first-lock rule.
-     - Open. The RTL matches the model bit for bit on a failing run, so the gap is in the
-       specified algorithm. Two rules were tried and not taken. A lane unlocked for 16 windows
-       running its own integrator within 300 ppm of the locked lane's still missed on seed 247
-       and lost lock on seed 131. A phase sweep of eight windows, started after ten windows
-       without progress, left 2 of 990 seeds late (one of them new) and slowed 33 seeds by up to
-       6,900 symbols, with no bound on the lock time.
-     - Extra seeds of bench run ``test=precursor`` (2 to 991). The twelve sign-off runs pass.
+   * - Pre-cursor case at 100 ppm: a lane that is unlocked while another lane is locked can take
+       thousands of symbols to lock. Of 990 bench seeds, 11 miss the promise of lock within 20,000
+       symbols (99th percentile 21,013, seed 18 after about 36,000, seed 839 at 14,098 before the
+       first-lock rule). The lane is not held at a wrong sampling phase. Its own DFE tap and first
+       post-cursor FFE tap lag behind (median 18 and -20, against 28 to 40 and -24 to -43 when
+       lanes lock), the uncancelled post-cursor gives 79 to 120 of 256 errors per window, and
+       sign-sign LMS on these decisions moves the two taps slowly. The Mueller-Muller error then
+       has no consistent sign. Six such windows in a row are seen on lanes of 626 of the 979 seeds
+       that lock in time, so the late seeds are the tail of ordinary acquisition and not a separate
+       state. Resets seed 148 shows the same at 0 ppm without a pre-cursor (lock 22,325 symbols
+       after a core reset).
+     - Open. The RTL matches the model bit for bit on a failing run, so the gap is in the specified
+       algorithm. Three rules were tried and not taken. A lane unlocked for 16 windows running its
+       own integrator within 300 ppm of the locked lane's still missed on seed 247 and lost lock on
+       seed 131. A phase sweep of eight windows, started after ten windows without progress, left 2
+       of 990 seeds late (one of them new) and slowed 33 seeds by up to 6,900 symbols. A step of
+       half a symbol, taken when six windows in a row have more than twice LOCK.count errors and a
+       Mueller-Muller error sum under an eighth of its magnitude sum, and ten windows have brought
+       no new lowest count, gave the best figure: 987 of 990 seeds pass (all but seed 543 and the
+       two of the next row), 99th percentile 17,952 symbols, and resets seed 148 passes. It made
+       seed 543 late (23,571 symbols against 19,218) and slowed seven other seeds by 1,300 to 4,100
+       symbols, because the signature cannot tell a lane about to lock from a stuck one. Without
+       the ten-window condition the step slowed 65 of 210 seeds. A restart of the lane's equalizer
+       from its profile, or larger LMS steps for it, left more seeds late.
+     - Extra seeds of bench run ``test=precursor`` (2 to 991) and ``test=resets`` (1 to 150, and 1
+       to 50 from a random start), on the RTL of commit 752436c, with a monitor of each window's
+       error count, Mueller-Muller error sums and coefficient words. The twelve sign-off runs pass.
    * - Pre-cursor case at 100 ppm, seeds 667 and 721: a lane loses its symbol alignment near symbol
        16,400 to 17,500 after lock and makes about 10,600 symbol errors.
      - Closed, a fault of the bench. The lane (lane 3 of seed 667, lane 2 of seed 721) locked after
@@ -337,11 +351,23 @@ in the extra bench runs (``make extra-runs``).
        lane's right delay was its old one. The twelve sign-off runs passed before and after. Unit
        test of training (a late lane that misses its first preamble).
    * - An unlocked lane is placed within 0.625 symbol of the centre of the locked heads. With a
-       single locked lane as the anchor, two lanes can be placed on opposite sides of it at
-       exactly that limit and end up a whole symbol apart (instants 0, -5, 2 and 3 quarter
-       samples). Seen in 4 or 5 of about 410 all-locked stretches of extra resets seeds.
-     - Open. It needs a placement rule that also bounds the spread of the placed lanes.
-     - Extra seeds of bench run ``test=resets`` with a monitor of the instants.
+       single locked lane as the anchor, two lanes can be placed on opposite sides of it at exactly
+       that limit and end up a whole symbol apart (instants 0, -5, 2 and 3 quarter samples).
+       Measured 1,000 vectors into each all-locked stretch, lanes were a whole symbol apart in 15
+       of 1,599 stretches of 200 extra resets runs and in 2 of 990 pre-cursor seeds (128 and 605),
+       and 7/8 symbol apart in 70 and 36. Most stretches lie within 3 to 6 quarter samples.
+     - Open, no rule found. Every lane must find a place, so its window must span a whole symbol,
+       and a locked lane does not move. Even placed one at a time against the centre of the lanes
+       placed before, with a window of exactly one symbol, four lanes can end 7/8 symbol apart
+       (0, -4, 2, then 3 or -5), and any margin for the jitter of a lane at the edge of its window
+       brings back the whole symbol. A half-open window of one symbol, which bounds the spread at
+       placement to 7/8, still left 5 stretches a whole symbol apart after the loop jitter and
+       failed 3 of the 200 resets runs (a lane a symbol off after frame sync, and symbol errors
+       through a cfg reset alone). At 7/8 symbol the later lane keeps 0.97 of the crosstalk of its
+       neighbour's next symbol, so such a bound would gain little.
+     - Extra seeds of bench runs ``test=resets`` (1 to 150, and 1 to 50 from a random start) and
+       ``test=precursor`` (2 to 991), on the RTL of commit 752436c, with a monitor of the instants
+       of every released vector.
    * - From one random start state (``+verilator+seed+213``) every bench run stops at 9 ns on the
        two-port wrapper's assertion that its ports never meet on one word, because the
        synchronized reset starts high and the random state is checked before the reset arrives.
