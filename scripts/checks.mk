@@ -23,7 +23,8 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk -
 
 .PHONY: checks check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest \
         check-hold-buffers check-hold-buffers-selftest check-scan check-scan-selftest \
-        check-reset-xcheck check-reset-xcheck-selftest checks-selftest check-scan-damaged check-reset-xcheck-bad
+        check-reset-xcheck check-reset-xcheck-selftest checks-selftest check-scan-damaged check-reset-xcheck-bad \
+        clock-arrival-terms
 
 checks: check-floorplan check-clocks check-hold-buffers check-scan check-reset-xcheck
 
@@ -185,3 +186,23 @@ check-reset-xcheck-selftest:
 
 check-reset-xcheck-bad:
 	$(call reset_xcheck_runs,$(CHECKS_BUILD)/xcheck/bad/reset_xcheck.f,$(CHECKS_BUILD)/xcheck/bad)
+
+# Terms between the clock report's core_clk mean arrival and the sign-off command's, per corner
+# Needs a whole sign-off run of the same layout in TERMS_SIGNOFF, for its extraction of each corner. A report, not a
+# check: it prints the mean after each term and stops when a file is missing.
+TERMS_SIGNOFF ?= build/signoff/$(TOP)
+TERMS_SRAM_LIB = $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,\
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(1).lib)
+
+clock-arrival-terms:
+	@mkdir -p $(CHECKS_BUILD)/clocks
+	@for corner in slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C; do \
+	    cells=$${corner%%:*}; srams=$${corner##*:}; echo "corner $$cells"; \
+	    TERMS_DEF=$(RESULTS)/6_final.def TERMS_NOMINAL_SPEF=$(RESULTS)/6_final.spef \
+	    TERMS_CORNER_SPEF=$(TERMS_SIGNOFF)/parasitics/$$cells.spef \
+	    TERMS_CELLS_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib \
+	    TERMS_SRAM_LIBS="$(call TERMS_SRAM_LIB,$$srams)" \
+	    $(OPENROAD_VIEW) -threads $(CHECK_THREADS) -exit scripts/clock_arrival_terms.tcl > $(CHECKS_BUILD)/clocks/terms_$$cells.log 2>&1; \
+	    status=$$?; grep '^TERMS\|cannot complete' $(CHECKS_BUILD)/clocks/terms_$$cells.log; \
+	    test $$status -eq 0 && test $$(grep -c '^TERMS' $(CHECKS_BUILD)/clocks/terms_$$cells.log) -eq 4 || exit 1; \
+	done

@@ -2,7 +2,7 @@
 # Read: worst setup slack from a macro's clock through its data outputs, at the slow corner. Inputs: worst hold
 # slack into its data, address and control pins, at both corners. The figures feed the run records and the
 # specification's timing budgets.
-foreach name {SRAM_DEF SRAM_SPEF FLOW_HOME PDK_ROOT} {
+foreach name {SRAM_DEF SRAM_SPEF FLOW_HOME PDK_ROOT PROJECT_ROOT} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "sram_paths: cannot complete: $name is not set or names no file"
         exit 2
