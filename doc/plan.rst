@@ -353,7 +353,7 @@ reach the cfg side's handshake: two cfg_clk cycles to synchronize the flag, one 
 in flight with cfg_err, and two more for the core's acknowledge to be seen low, five cycles or
 200 ns. It must also clear both sides of the FIFOs, three adc_clk cycles. A cfg reset must drop the
 apply request and be seen by the core before the shadow registers change, one cfg_clk cycle plus
-three core cycles. We set one minimum of 16 cfg_clk cycles (640 ns) for all three resets, which
+three core cycles. The specification sets one minimum of 16 cfg_clk cycles (640 ns) for all three resets, which
 covers these paths more than twice over and is easy for the SoC's reset controller to meet.
 
 Recommended settings
@@ -563,7 +563,13 @@ ports start east of the south shelf, its halo and its street, since the shelf st
 lower edge. The SRAM clocks run 0.4 to 0.7 ns early (see "Clock trees and skew schedule"). With the
 read flops at the pins the read path no longer needs that, but the early clock still covers most
 of the hold that the data and address pins need (one delay cell per pin instead of two at the slow
-corner), so it stays.
+corner), so it stays. On the final layout of run r22 the read flops sit a median of 18 to 24 um
+from their own output pins (worst 38 um), the worst read slack of a macro at the slow corner is
+1.131 to 1.412 ns (0.403 to 1.293 ns on the r17 layout, whose flops sat up to 1.2 mm away), and the
+worst input hold is 0.016 ns at the slow corner and 0.033 ns at the fast corner, both on the
+coefficient memory of channel 2 (scripts/sram_paths.tcl on the flow's parasitics). The read path
+could spare the early clock, but every 0.1 ns taken off it is 0.1 ns less hold at those inputs,
+where the margin is already the block's smallest, so the offset was not changed.
 
 The main datapath fills the middle band and flows west to east. The ADC pins are in the middle third
 of the west edge. The decision outputs, the register port, core_clk and core_rst_n are in the middle
@@ -582,8 +588,8 @@ plan had horizontal Metal5 straps over the cell rows as well, but the grid gener
 Metal1 rails beside them without vias to TopMetal1, so the rails are stacked straight to TopMetal1
 and Metal5 carries supply only over the SRAMs and in the ring.
 
-Static IR drop is at most 3% per rail. We assume that the SoC feeds the block from horizontal
-TopMetal2 straps, one VDD and one VSS strap every 150 um, which reach our TopMetal1 straps where
+Static IR drop is at most 3% per rail. The analysis assumes that the SoC feeds the block from horizontal
+TopMetal2 straps, one VDD and one VSS strap every 150 um, which reach the block's TopMetal1 straps where
 they cross them. The sign-off IR analysis uses exactly those crossings as its sources.
 
 Every gap of four sites or more in the cell rows holds a decap cell, so the block brings its own
@@ -599,16 +605,18 @@ no padding, and no neighbouring cell is kept away from them.
 ================  =======  ==========  ========================  =========
 Cell              Count    Area (um2)  Capacitance, typical      Slow/fast
 ================  =======  ==========  ========================  =========
-sg13g2_decap_8    71,924   913,492     35.5 fF each, 2,551 pF    33.8/36.9
-sg13g2_decap_4    10,188   73,940      17.9 fF each, 183 pF      17.1/18.6
-All               82,112   987,433     2.73 nF                   2.60/2.84
+sg13g2_decap_8    59,700   758,237     35.5 fF each, 2,118 pF    33.8/36.9
+sg13g2_decap_4    10,324   74,927      17.9 fF each, 185 pF      17.1/18.6
+All               70,024   833,165     2.30 nF                   2.19/2.39
 ================  =======  ==========  ========================  =========
 
-The figures are those of the layout of run r20. Neither the Liberty nor the LEF gives a decap
-cell's capacitance, so it comes from an AC simulation of the cell's transistors with the kit's
-models (make decap-capacitance) at the typical corner (1.2 V, 25 C), and at the slow (1.08 V,
-125 C) and fast (1.32 V, -40 C) corners for the last column, in fF a cell and nF in all. The decap
-cells cover 36% of the core and add 0.06 mW of leakage at the typical corner.
+The figures are those of the final layout of run r22 (commit c44f5f0). Neither the Liberty nor the
+LEF gives a decap cell's capacitance, so it comes from an AC simulation of the cell's transistors
+with the kit's models (make decap-capacitance) at the typical corner (1.2 V, 25 C), and at the slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C) corners for the last column, in fF a cell and nF in all.
+The decap cells cover 31% of the core. The whole block leaks 0.066 mW at the typical corner (run
+r22), decap cells included. The layout of run r20, with the older SRAM shelves, held 82,112 decap
+cells (2.73 nF); the channels of the new shelves have fewer rows.
 
 Clock trees and skew schedule
 -----------------------------
@@ -649,8 +657,12 @@ The port budgets of the constraints count from the same mean. The sign-off appli
 early and late arrivals and takes their midpoint, which equals the arrival without derate. The sign-off's
 timing reads later arrivals than the clock report all the same, because its extraction adds via
 resistance and 12% of capacitance at the slow corner, and because the constraints drive every input
-port, clock pins included, with an sg13g2_buf_4. The SoC drives our clock pins from its own tree,
-so the report leaves that driver out.
+port, clock pins included, with an sg13g2_buf_4. The SoC drives the block's clock pins from its own tree,
+so the report leaves that driver out. make clock-arrival-terms adds the two terms one at a time
+on the same layout. On run r22 the report's core_clk mean is 1.726 ns slow and 0.763 ns fast; the
+sg13g2_buf_4 adds 0.145 and 0.052 ns, the sign-off's extraction of the corner 0.128 and 0.040 ns,
+which gives 1.999 and 0.855 ns against the sign-off's own 1.998 and 0.855 ns. A 5% late derate on
+top would give 2.099 and 0.898 ns, so the sign-off's mean carries no derate.
 
 Targets
 ~~~~~~~
@@ -710,7 +722,7 @@ The kit's extraction rules are nominal only. Sign-off times the slow corner at i
 the fast corner at its minimum RC, which in run r17 meant 1.12 and 0.88 times the nominal wire
 capacitance, and the stage reads its SPEF at the same scales. It also extracts with the cut
 resistances of the technology LEF, since the flow's own wire values put estimates ten times lower
-in their place. We compared the stage's slack with sign-off's on the damaged copy of the r17 layout in run r19, at the 57
+in their place. The stage's slack was compared with sign-off's on the damaged copy of the r17 layout in run r19, at the 57
 endpoints within 0.6 ns of a setup miss (slow corner) and the 638 within 0.15 ns of a hold miss
 (fast corner). With the flow's extraction alone, setup read up to 0.13 ns better than at sign-off
 and hold up to 0.05 ns better. With the two corrections, setup read at most 0.017 ns better and

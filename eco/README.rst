@@ -21,9 +21,9 @@ File                        Contents
 ``kenora_rx.toml``          The ECO's own sign-off configuration (see below).
 ==========================  ===========================================================================
 
-No tool computes a functional patch. We synthesize the patched RTL in the copy, copy the fan-in
-cones of the changed registers into the edit script (register names match, gate and net names do
-not), and leave the dead gates for the script to remove.
+No tool computes a functional patch. The patched RTL is synthesized in the copy, the fan-in
+cones of the changed registers are copied into the edit script (register names match, gate and net
+names do not), and the dead gates are left for the script to remove.
 
 Building an ECO
 ---------------

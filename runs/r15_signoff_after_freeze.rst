@@ -36,7 +36,7 @@ mutants, all           27 of 30     27 of 30
 The setup margin fell by 0.23 ns, though the change adds only one gate in the core. The worst path
 is still an ADC input at the fast corner, and the adc_clk tree of this layout reaches the capture
 flops earlier (3.29 against 3.35 ns slow, 1.40 against 1.42 ns fast), which takes from that input's
-setup window. We read this as placement and tree variation between two builds of the flow, but it
+setup window. The likely reading is placement and tree variation between two builds of the flow, but it
 was not traced further. Both slacks stay met at every corner. The project's own checks passed on this layout (make checks: floorplan, clocks and
 skew schedule, hold cells 0.17%, scan shift of all eight chains, four-state reset with three
 seeds).

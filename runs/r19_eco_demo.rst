@@ -11,7 +11,7 @@ in sign-off run r17. It wrote ``5_eco.odb`` as a byte-for-byte copy of ``5_route
 
     eco: no violation, nothing changed
 
-For the demonstration we gave the stage a copy of the routed layout with one DFE path made slow, and
+For the demonstration the stage was given a copy of the routed layout with one DFE path made slow, and
 a copy of its settings with a hold margin raised to 0.1 ns. In the layout copy, five cells on the
 path from ``u_dfe_slicer.decision_outer[3]`` to ``u_dfe_slicer.decided_sum[43]`` were downsized
 (``fanout9907`` buf_4 to buf_1, ``_054649_`` inv_4 to inv_1, ``_067469_`` and ``_098316_`` nand2_2

@@ -3,14 +3,14 @@ r20: decap cells before the detailed route
 
 Until this run the block had no decap cells. FILL_CELLS named plain fill cells only, since decap
 cells put in as fill after the route were held to break the Metal1 spacing rule M1.b (0.18 um)
-beside some cells. We built the layout of commit 752436c three times at 4 threads: as it was, with
+beside some cells. The layout of commit 752436c was built three times at 4 threads: as it was, with
 the platform's own fill list (sg13g2_fill_1, sg13g2_fill_2, sg13g2_decap_4, sg13g2_decap_8) after
 the route, and with the decap cells inserted before the detailed route. Each build took about two
 and a half minutes from synthesis to GDS.
 
 The fill-list layout had 82,099 decap cells and the sign-off DRC (main rules, M1.b among them)
 found no marker, so the rule did not break on this block and there was no decap cell or neighbour
-to keep apart. We still place the decap cells before the route, where the router sees their Metal1
+to keep apart. The decap cells are still placed before the route, where the router sees their Metal1
 and keeps its spacing to it, rather than rely on where its pin shapes happen to fall.
 PRE_DETAIL_ROUTE_TCL now runs analyze_power_grid, insert_decap and global_connect. insert_decap
 placed 82,131 cells (its target is above what the free sites hold), and the router's antenna repair

@@ -30,3 +30,6 @@ r18-t11,2026-12-23 08:44,ea70d95+trial,global route,+0.157,0.00,+0.101,59,,,plac
 r18-t12,2026-12-23 08:51,a190e43,GDS,+0.404,0.00,+0.079,55,0,,review fixes: rows cut behind the open rows; a street per macro stack; test ports east of the south shelf
 r19,2026-12-23 08:33,752436c,ECO stage on a damaged copy; six sign-off checks (--only),+0.114,0.00,+0.100,,0,1045699,ECO stage demonstration: 5 DFE cells downsized and a 0.1 ns hold margin; 2 cells resized and 20 buffers added; 43 nets routed again; slack electrical placement routing antenna frozen pass
 r20,2026-12-23 09:20,752436c,sign-off (drc with and without extra rules; lvs; antenna; slack; placement; routing; grid),+0.197,0.00,+0.081,,0,1045555,82112 decap cells (987433 um2; 2.73 nF) inserted before the detailed route; every check run passes
+r18,2026-12-23,a190e43,sign-off (whole run),+0.161,0.00,+0.090,55,0,1052990,SIGNOFF FAIL on antenna only: a preamble address net at ratio 230.15 on Metal2 (limit 200); the other 29 checks pass
+r21,2026-12-23,c44f5f0,sign-off (whole run) stopped by the machine's shutdown,,,,47,0,,no verdict: every check up to ir had passed; flow report +0.359 setup and +0.016 hold; ECO stage found nothing to repair
+r22,2026-12-23 10:58,c44f5f0,sign-off (whole run) after a rebuild from an empty build folder on a new machine,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF PASS: 31 checks pass; make checks pass (all 30 clock targets met; read flops 18 to 24 um median); make views MODEL PASS
