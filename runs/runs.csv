@@ -33,3 +33,5 @@ r20,2026-12-23 09:20,752436c,sign-off (drc with and without extra rules; lvs; an
 r18,2026-12-23,a190e43,sign-off (whole run),+0.161,0.00,+0.090,55,0,1052990,SIGNOFF FAIL on antenna only: a preamble address net at ratio 230.15 on Metal2 (limit 200); the other 29 checks pass
 r21,2026-12-23,c44f5f0,sign-off (whole run) stopped by the machine's shutdown,,,,47,0,,no verdict: every check up to ir had passed; flow report +0.359 setup and +0.016 hold; ECO stage found nothing to repair
 r22,2026-12-23 10:58,c44f5f0,sign-off (whole run) after a rebuild from an empty build folder on a new machine,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF PASS: 31 checks pass; make checks pass (all 30 clock targets met; read flops 18 to 24 um median); make views MODEL PASS
+r23,2026-12-23 11:45,745ba60,make signoff in a fresh clone with build/ empty,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF FAIL on record only: runs/signoff.csv still held r17's figures since r22 ran without --record; the other 30 checks pass; views MODEL PASS and make checks pass; DEF equal to r22's and GDS geometry equal
+r24,2026-12-23 12:16,745ba60,sign-off (whole run) with --record on the r23 layout,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF PASS: 30 checks pass; runs/signoff.csv written
