@@ -35,3 +35,4 @@ r21,2026-12-23,c44f5f0,sign-off (whole run) stopped by the machine's shutdown,,,
 r22,2026-12-23 10:58,c44f5f0,sign-off (whole run) after a rebuild from an empty build folder on a new machine,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF PASS: 31 checks pass; make checks pass (all 30 clock targets met; read flops 18 to 24 um median); make views MODEL PASS
 r23,2026-12-23 11:45,745ba60,make signoff in a fresh clone with build/ empty,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF FAIL on record only: runs/signoff.csv still held r17's figures since r22 ran without --record; the other 30 checks pass; views MODEL PASS and make checks pass; DEF equal to r22's and GDS geometry equal
 r24,2026-12-23 12:16,745ba60,sign-off (whole run) with --record on the r23 layout,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF PASS: 30 checks pass; runs/signoff.csv written
+r25,2026-12-23 13:56,76efe98,make signoff with --release in a fresh clone with build/ empty,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF PASS under --release: 31 checks pass and nothing open; checks views and model check pass; same DEF and figures as r22; extra DRC rules (862) no marker; CI 6 of 6 in a fresh clone
