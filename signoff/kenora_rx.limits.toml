@@ -75,3 +75,9 @@ min = 124.9
 [[goal]]
 figure = "die_area_um2"
 max = 2900000
+
+# Power of the workload run at the typical corner, at least 7.5% below the first release's 97.3 mW,
+# from clock gating throughout the register banks
+[[goal]]
+figure = "power_mw"
+max = 90.0
