@@ -1,9 +1,10 @@
 // Asynchronous FIFO of eight 16-bit words from adc_clk to core_clk.
 // The words stay in write-domain registers and cross as qualified data, taken by the read side
-// only once the synchronized Gray write pointer shows them written. The read side holds the next
-// word in an output register, so read_data and read_empty come from flops. Either domain's reset
-// empties the FIFO, on the other side through the synchronized flag on write_clear or read_clear.
-// A word dropped on a full FIFO flips a toggle, and each change of it gives one read_overflow pulse.
+// only once the synchronized Gray write pointer shows them written. Each word is clocked through a
+// gate of its own that opens only for its write. The read side holds the next word in an output
+// register, so read_data and read_empty come from flops. Either domain's reset empties the FIFO, on
+// the other side through the synchronized flag on write_clear or read_clear. A word dropped on a
+// full FIFO flips a toggle, and each change of it gives one read_overflow pulse.
 module cdc_fifo (
     input  logic        write_clock,
     input  logic        write_reset_n,
@@ -16,10 +17,14 @@ module cdc_fifo (
     input  logic        read_pop,
     output logic        read_empty,
     output logic [15:0] read_data,
-    output logic        read_overflow
+    output logic        read_overflow,
+    input  logic        scan_enable
 );
 
+    // Each word has a clock of its own, which the simulator's lint reports as several drivers
+    /* verilator lint_off MULTIDRIVEN */
     logic [15:0] storage [8];
+    /* verilator lint_on MULTIDRIVEN */
     logic [3:0]  write_pointer;
     logic [3:0]  write_gray;
     logic [3:0]  read_gray_sync;
@@ -75,13 +80,29 @@ module cdc_fifo (
         end
     end
 
-    always_ff @(posedge write_clock) begin
-        if (!write_reset_n) begin
-            for (int index = 0; index < 8; index++) begin
-                storage[index] <= '0;
+    // Storage words
+    // A word takes its edge together with the Gray pointer step that announces it, and its gate
+    // opens again only when the pointer comes round to it.
+    logic [7:0] storage_load;
+    logic [7:0] storage_clock;
+
+    for (genvar word = 0; word < 8; word++) begin : g_storage
+        assign storage_load[word] = write_valid & ~full & ~write_clear & (write_pointer[2:0] == 3'(word));
+
+        clock_gate u_storage_gate (
+            .clock       (write_clock),
+            .enable      (storage_load[word]),
+            .reset_active(~write_reset_n),
+            .test_enable (scan_enable),
+            .gated_clock (storage_clock[word])
+        );
+
+        always_ff @(posedge storage_clock[word]) begin
+            if (!write_reset_n) begin
+                storage[word] <= '0;
+            end else begin
+                storage[word] <= write_data;
             end
-        end else if (write_valid && !full && !write_clear) begin
-            storage[write_pointer[2:0]] <= write_data;
         end
     end
 

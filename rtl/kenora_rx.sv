@@ -244,7 +244,8 @@ module kenora_rx #(
             .read_pop      (fifo_pop[channel]),
             .read_empty    (fifo_empty[channel]),
             .read_data     (fifo_data[16 * channel +: 16]),
-            .read_overflow (fifo_overflow_event[channel])
+            .read_overflow (fifo_overflow_event[channel]),
+            .scan_enable   (scan_en)
         );
     end
 

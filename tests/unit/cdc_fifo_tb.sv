@@ -67,7 +67,8 @@ module cdc_fifo_tb;
         .read_pop      (read_pop),
         .read_empty    (read_empty),
         .read_data     (read_data),
-        .read_overflow (read_overflow)
+        .read_overflow (read_overflow),
+        .scan_enable   (1'b0)
     );
 
     // Writer and its model of acceptance
@@ -80,6 +81,57 @@ module cdc_fifo_tb;
             end
         end
         write_data <= write_data + 16'd1;
+    end
+
+    // Storage words
+    // A word changes only in its own write, and a write side reset clears all eight. Words that no
+    // pointer announces are invisible at the ports, so a gate opened at the wrong time shows only
+    // here. Edges where the reset changes are skipped, because the reset moves in the edge itself.
+    logic [15:0] storage_before [8];
+    logic [15:0] data_before;
+    logic [2:0]  word_before;
+    bit          write_before;
+    bit          reset_before;
+    int          word_checks = 0;
+    int          reset_checks = 0;
+
+    always @(negedge write_clock) begin
+        storage_before = dut.storage;
+        data_before = write_data;
+        word_before = dut.write_pointer[2:0];
+        reset_before = write_reset_n;
+    end
+
+    // The write strobe can move while the clock is low, so it is latched as the gates latch it
+    always_latch begin
+        if (!write_clock) begin
+            write_before = write_valid && !dut.full && !write_clear;
+        end
+    end
+
+    always @(posedge write_clock) begin
+        #1;
+        if (reset_before == write_reset_n) begin
+            for (int word = 0; word < 8; word++) begin
+                logic [15:0] want;
+                if (!write_reset_n) begin
+                    want = '0;
+                end else if (write_before && word_before == 3'(word)) begin
+                    want = data_before;
+                end else begin
+                    want = storage_before[word];
+                end
+                if (dut.storage[word] !== want) begin
+                    $error("storage word %0d holds %h, expected %h", word, dut.storage[word], want);
+                    errors++;
+                end
+            end
+            if (!write_reset_n) begin
+                reset_checks++;
+            end else begin
+                word_checks++;
+            end
+        end
     end
 
     // Every dropped word gives one overflow event on the read side
@@ -142,7 +194,9 @@ module cdc_fifo_tb;
         expected.delete();
         overflows = 0;
         expected_overflows = 0;
-        @(posedge write_clock);
+        // The write strobe rises between edges, as it does from the capture flop. Set in the edge
+        // itself, it would reach the pointer flops but not the storage gate, latched before the edge.
+        @(negedge write_clock);
         write_valid = 1'b1;
         checking = 1'b1;
     endtask
@@ -228,7 +282,12 @@ module cdc_fifo_tb;
             $error("no overflow was exercised");
             errors++;
         end
-        $display("words %0d, overflows %0d", popped, total_overflows);
+        if (reset_checks < 100) begin
+            $error("storage checked in only %0d reset cycles", reset_checks);
+            errors++;
+        end
+        $display("words %0d, overflows %0d, storage checked in %0d write and %0d reset cycles", popped,
+                 total_overflows, word_checks, reset_checks);
         if (errors == 0) begin
             $display("UNIT PASS");
         end else begin
