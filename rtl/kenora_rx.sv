@@ -300,6 +300,7 @@ module kenora_rx #(
         .symbol_instant   (symbol_instant),
         .locked           (locked),
         .setting_enable   (setting_enable),
+        .scan_enable      (scan_en),
         .vector_valid     (vector_valid),
         .vector_sample    (vector_sample),
         .vector_lane_valid(vector_lane_valid),

@@ -14,6 +14,7 @@ module symbol_align (
     input  logic [31:0] symbol_sample,
     input  logic [27:0] symbol_instant,
     input  logic [3:0]  locked,
+    input  logic        scan_enable,
     output logic        vector_valid,
     output logic [31:0] vector_sample,
     output logic [3:0]  vector_lane_valid,
@@ -22,8 +23,11 @@ module symbol_align (
 );
 
     logic       clear;
+    // Each entry has a clock of its own, which the simulator's lint reports as several drivers
+    /* verilator lint_off MULTIDRIVEN */
     logic [7:0] entry_sample [4][8];
     logic [6:0] entry_instant [4][8];
+    /* verilator lint_on MULTIDRIVEN */
     logic [2:0] write_pointer [4];
     logic [2:0] read_pointer [4];
     logic [3:0] count [4];
@@ -304,12 +308,27 @@ module symbol_align (
         end
     end
 
-    // Queue storage needs no reset, because count guards every read
-    always_ff @(posedge clock) begin
-        for (int c = 0; c < 4; c++) begin
-            if (symbol_valid[c]) begin
-                entry_sample[c][write_pointer[c]] <= symbol_sample[8*c +: 8];
-                entry_instant[c][write_pointer[c]] <= symbol_instant[7*c +: 7];
+    // Queue entries
+    // An entry needs no reset, because count guards every read. Its gate opens for its own write,
+    // and in reset, where the entry takes whatever the inputs hold.
+    logic [7:0] entry_load [4];
+    logic [7:0] entry_clock [4];
+
+    for (genvar c = 0; c < 4; c++) begin : g_channel
+        for (genvar e = 0; e < 8; e++) begin : g_entry
+            assign entry_load[c][e] = symbol_valid[c] & (write_pointer[c] == 3'(e));
+
+            clock_gate u_entry_gate (
+                .clock       (clock),
+                .enable      (entry_load[c][e]),
+                .reset_active(~reset_n),
+                .test_enable (scan_enable),
+                .gated_clock (entry_clock[c][e])
+            );
+
+            always_ff @(posedge entry_clock[c][e]) begin
+                entry_sample[c][e] <= symbol_sample[8*c +: 8];
+                entry_instant[c][e] <= symbol_instant[7*c +: 7];
             end
         end
     end

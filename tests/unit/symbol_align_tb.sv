@@ -24,6 +24,7 @@ module symbol_align_tb;
         .symbol_sample    (symbol_sample),
         .symbol_instant   (symbol_instant),
         .locked           (locked),
+        .scan_enable      (1'b0),
         .vector_valid     (vector_valid),
         .vector_sample    (vector_sample),
         .vector_lane_valid(vector_lane_valid),
