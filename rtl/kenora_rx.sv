@@ -311,6 +311,7 @@ module kenora_rx #(
     mimo_ffe #(.DIRECT_TAPS(FFE_DIRECT_TAPS)) u_mimo_ffe (
         .clock               (core_clock),
         .reset_n             (core_reset_n),
+        .scan_enable         (scan_en),
         .vector_valid        (vector_valid),
         .vector_sample       (vector_sample),
         .vector_lane_valid   (vector_lane_valid),

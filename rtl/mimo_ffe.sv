@@ -2,13 +2,15 @@
 // taps and of the three cross taps of every output channel are registered in the next cycle, and
 // their sum is shifted to quarter LSB and saturated to 12 bits in the cycle after. A lane without
 // a symbol leaves its delay line as it is and counts as zero in that vector. The signs of the
-// samples travel with each vector, because the LMS directions are formed from them.
+// samples travel with each vector, because the LMS directions are formed from them. The delay line
+// of each lane, the products and the outputs are clocked through gates that open only for a vector.
 module mimo_ffe #(
     parameter  int DIRECT_TAPS = 3,
     localparam int WORDS = DIRECT_TAPS + 10
 ) (
     input  logic                       clock,
     input  logic                       reset_n,
+    input  logic                       scan_enable,
     input  logic                       vector_valid,
     input  logic [31:0]                vector_sample,
     input  logic [3:0]                 vector_lane_valid,
@@ -24,7 +26,10 @@ module mimo_ffe #(
 
     localparam int TERMS = DIRECT_TAPS + 3;
 
+    // Each lane has a clock of its own, which the simulator's lint reports as several drivers
+    /* verilator lint_off MULTIDRIVEN */
     logic [3:0][DIRECT_TAPS-1:0][7:0] sample;
+    /* verilator lint_on MULTIDRIVEN */
     logic                             line_valid;
     logic [3:0]                       line_lane_valid;
     logic [3:0][DIRECT_TAPS-1:0][7:0] regressor;
@@ -51,18 +56,36 @@ module mimo_ffe #(
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            sample <= '0;
             line_lane_valid <= '0;
         end else if (vector_valid) begin
-            for (int c = 0; c < 4; c++) begin
-                if (vector_lane_valid[c]) begin
-                    sample[c][0] <= vector_sample[8*c +: 8];
-                    for (int t = 1; t < DIRECT_TAPS; t++) begin
-                        sample[c][t] <= sample[c][t-1];
-                    end
+            line_lane_valid <= vector_lane_valid;
+        end
+    end
+
+    // Each lane's delay line shifts through a gate of its own
+    logic [3:0] sample_load;
+    logic [3:0] sample_clock;
+
+    for (genvar c = 0; c < 4; c++) begin : g_lane
+        assign sample_load[c] = vector_valid & vector_lane_valid[c];
+
+        clock_gate u_sample_gate (
+            .clock       (clock),
+            .enable      (sample_load[c]),
+            .reset_active(~reset_n),
+            .test_enable (scan_enable),
+            .gated_clock (sample_clock[c])
+        );
+
+        always_ff @(posedge sample_clock[c]) begin
+            if (!reset_n) begin
+                sample[c] <= '0;
+            end else begin
+                sample[c][0] <= vector_sample[8*c +: 8];
+                for (int t = 1; t < DIRECT_TAPS; t++) begin
+                    sample[c][t] <= sample[c][t-1];
                 end
             end
-            line_lane_valid <= vector_lane_valid;
         end
     end
 
@@ -96,12 +119,22 @@ module mimo_ffe #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    logic product_clock;
+
+    clock_gate u_product_gate (
+        .clock       (clock),
+        .enable      (line_valid),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
         if (!reset_n) begin
             product <= '0;
             product_lane_valid <= '0;
             product_negative <= '0;
-        end else if (line_valid) begin
+        end else begin
             product <= product_next;
             product_lane_valid <= line_lane_valid;
             product_negative <= line_negative;
@@ -134,12 +167,22 @@ module mimo_ffe #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    logic equalized_clock;
+
+    clock_gate u_equalized_gate (
+        .clock       (clock),
+        .enable      (product_valid),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (equalized_clock)
+    );
+
+    always_ff @(posedge equalized_clock) begin
         if (!reset_n) begin
             equalized <= '0;
             equalized_lane_valid <= '0;
             regressor_negative <= '0;
-        end else if (product_valid) begin
+        end else begin
             equalized <= equalized_next;
             equalized_lane_valid <= product_lane_valid;
             regressor_negative <= product_negative;

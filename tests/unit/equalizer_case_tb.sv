@@ -41,6 +41,7 @@ module equalizer_case_tb #(
     ) u_ffe (
         .clock               (clock),
         .reset_n             (reset_n),
+        .scan_enable         (1'b0),
         .vector_valid        (vector_valid),
         .vector_sample       (vector_sample),
         .vector_lane_valid   (vector_lane_valid),

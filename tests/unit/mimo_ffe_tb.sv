@@ -35,6 +35,7 @@ module mimo_ffe_tb #(
     ) dut (
         .clock               (clock),
         .reset_n             (reset_n),
+        .scan_enable         (1'b0),
         .vector_valid        (vector_valid),
         .vector_sample       (vector_sample),
         .vector_lane_valid   (vector_lane_valid),
@@ -130,6 +131,31 @@ module mimo_ffe_tb #(
         end
     end
 
+    // Between vectors every stage holds
+    // The outputs hold at the ports. The products hold inside, where a gate left open would take
+    // new coefficients without a vector and no output would show it.
+    logic [4*DIRECT_TAPS+51:0] output_last;
+    logic [$bits(dut.product)-1:0] product_last;
+    bit                        line_last;
+    bit                        running_last = 1'b0;
+    int                        held = 0;
+
+    always @(negedge clock) begin
+        if (reset_n && running_last) begin
+            if (!line_last && dut.product !== product_last) begin
+                fail("products changed without a vector in the line");
+            end
+            if (!equalized_valid && {equalized, equalized_lane_valid, regressor_negative} !== output_last) begin
+                fail("outputs changed without a valid vector");
+            end
+            held += int'(!line_last);
+        end
+        output_last = {equalized, equalized_lane_valid, regressor_negative};
+        product_last = dut.product;
+        line_last = dut.line_valid;
+        running_last = reset_n;
+    end
+
     task automatic cycles(input int count);
         repeat (count) @(posedge clock);
         #1;
@@ -169,7 +195,18 @@ module mimo_ffe_tb #(
 
     initial begin
         corrupt = $test$plusargs("corrupt");
+        for (int c = 0; c < 4; c++) begin
+            for (int t = 0; t < DIRECT_TAPS; t++) begin
+                line[c][t] = 0;
+            end
+        end
         cycles(4);
+
+        // Every stage cleared by the reset, from random contents when the simulator starts them so
+        if (dut.sample !== '0 || dut.product !== '0 || equalized !== '0 || equalized_lane_valid !== '0
+            || regressor_negative !== '0) begin
+            fail("reset left a stage uncleared");
+        end
         reset_n = 1'b1;
         cycles(2);
 
@@ -184,6 +221,9 @@ module mimo_ffe_tb #(
         end
         if (saturations == 0) begin
             fail("no output saturated");
+        end
+        if (held < 500) begin
+            fail($sformatf("products checked in only %0d cycles without a vector", held));
         end
         $display("mimo_ffe_tb: DIRECT_TAPS=%0d, %0d vectors, %0d saturated outputs", DIRECT_TAPS, compared, saturations);
         if (failures == 0) begin
