@@ -244,7 +244,8 @@ module kenora_rx #(
             .read_pop      (fifo_pop[channel]),
             .read_empty    (fifo_empty[channel]),
             .read_data     (fifo_data[16 * channel +: 16]),
-            .read_overflow (fifo_overflow_event[channel])
+            .read_overflow (fifo_overflow_event[channel]),
+            .scan_enable   (scan_en)
         );
     end
 
@@ -299,6 +300,7 @@ module kenora_rx #(
         .symbol_instant   (symbol_instant),
         .locked           (locked),
         .setting_enable   (setting_enable),
+        .scan_enable      (scan_en),
         .vector_valid     (vector_valid),
         .vector_sample    (vector_sample),
         .vector_lane_valid(vector_lane_valid),
@@ -309,6 +311,7 @@ module kenora_rx #(
     mimo_ffe #(.DIRECT_TAPS(FFE_DIRECT_TAPS)) u_mimo_ffe (
         .clock               (core_clock),
         .reset_n             (core_reset_n),
+        .scan_enable         (scan_en),
         .vector_valid        (vector_valid),
         .vector_sample       (vector_sample),
         .vector_lane_valid   (vector_lane_valid),
