@@ -37,6 +37,8 @@ module lms_engine #(
     logic               adapt_run;
     logic [3:0]         slot;
 
+    logic               copy_load;
+    logic               copy_clock;
     logic               copy_active;
     logic [3:0]         copy_count;
     logic [7:0]         copy_address;
@@ -57,6 +59,7 @@ module lms_engine #(
     logic               host_held;
     logic               host_go;
     logic               host_bypass;
+    logic               bypass_clock;
 
     logic               fetch_adapt;
     logic               fetch_copy;
@@ -100,6 +103,9 @@ module lms_engine #(
     logic               coefficient_clock;
     logic [WORDS-1:0][9:0] coefficient;
 
+    logic               rdata_load;
+    logic               rdata_clock;
+
     initial begin
         channel_in_range: assert (CHANNEL >= 0 && CHANNEL <= 3);
     end
@@ -116,23 +122,26 @@ module lms_engine #(
     end
 
     // Profile copy
-    always_ff @(posedge clock) begin
+    // Port A reads the copy address only during a copy, so the address loads only while a copy
+    // starts or runs and holds a stale value in between.
+    assign copy_load = profile_load | copy_active;
+
+    clock_gate u_copy_gate (
+        .clock       (clock),
+        .enable      (copy_load),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
         if (!reset_n) begin
             copy_active <= 1'b0;
             copy_count <= '0;
-        end else if (profile_load) begin
-            copy_active <= 1'b1;
-            copy_count <= '0;
-        end else if (copy_active) begin
-            copy_active <= (copy_count != 4'd15);
-            copy_count <= copy_count + 4'd1;
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
             copy_address <= '0;
         end else begin
+            copy_active <= profile_load | (copy_count != 4'd15);
+            copy_count <= profile_load ? 4'd0 : copy_count + 4'd1;
             copy_address <= {4'd0, profile_select} * 8'd15 + {4'd0, slot + 4'd1};
         end
     end
@@ -193,10 +202,20 @@ module lms_engine #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    // The bypass register closes the engine's longest path, from the port A read flops through the
+    // accumulator add, so its load goes to the gate and not in front of D.
+    clock_gate u_bypass_gate (
+        .clock       (clock),
+        .enable      (host_bypass),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (bypass_clock)
+    );
+
+    always_ff @(posedge bypass_clock) begin
         if (!reset_n) begin
             bypass_data <= '0;
-        end else if (host_bypass) begin
+        end else begin
             bypass_data <= b_wdata;
         end
     end
@@ -344,15 +363,31 @@ module lms_engine #(
         if (!reset_n) begin
             coefficient_ack <= 1'b0;
             coefficient_error <= 1'b0;
-            coefficient_rdata <= '0;
         end else begin
             coefficient_ack <= host_refuse | commit_host_read | commit_host_write;
             coefficient_error <= host_refuse;
-            if (commit_host_read) begin
-                coefficient_rdata <= commit_bypass ? bypass_data : a_rdata;
-            end else begin
-                coefficient_rdata <= '0;
-            end
+        end
+    end
+
+    // The read data returns to zero in the cycle after its answer, so the gate also opens while
+    // the acknowledge is high.
+    assign rdata_load = commit_host_read | coefficient_ack;
+
+    clock_gate u_rdata_gate (
+        .clock       (clock),
+        .enable      (rdata_load),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (rdata_clock)
+    );
+
+    always_ff @(posedge rdata_clock) begin
+        if (!reset_n) begin
+            coefficient_rdata <= '0;
+        end else if (commit_host_read) begin
+            coefficient_rdata <= commit_bypass ? bypass_data : a_rdata;
+        end else begin
+            coefficient_rdata <= '0;
         end
     end
 

@@ -69,6 +69,9 @@ module lms_engine_tb #(
         if (!reset_n && coefficient_ack) begin
             fail("answer during reset");
         end
+        if (reset_n && !coefficient_ack && coefficient_rdata != '0) begin
+            fail($sformatf("read data %h outside an answer", coefficient_rdata));
+        end
         if (dut.host_bypass) begin
             bypass_reads++;
         end
