@@ -14,6 +14,7 @@ module dfe_slicer #(
     input  logic [7:0]                 setting_lock_limit,
     input  logic [7:0]                 setting_lock_count,
     input  logic [7:0]                 setting_lock_floor,
+    input  logic                       scan_enable,
     input  logic                       equalized_valid,
     input  logic [47:0]                equalized,
     input  logic [3:0]                 equalized_lane_valid,
@@ -44,10 +45,14 @@ module dfe_slicer #(
     localparam int INNER_WORD = DIRECT_TAPS + 8;
     localparam int OUTER_WORD = DIRECT_TAPS + 9;
 
+    // Each channel's slice is written only by the block on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     logic [3:0][3:0][9:0]    tap_single;
     logic [3:0][3:0][11:0]   tap_triple;
     logic [3:0][2:0][11:0]   threshold_negated;
     logic [3:0][3:0][10:0]   reference_value;
+    logic [3:0][29:0]        level_copy;
+    /* verilator lint_on MULTIDRIVEN */
 
     logic [3:0]              decision_positive;
     logic [3:0]              decision_outer;
@@ -64,6 +69,8 @@ module dfe_slicer #(
     logic [3:0]              next_positive;
     logic [3:0]              next_outer;
 
+    logic                    decided_clock;
+    logic                    error_clock;
     logic                    decided_valid;
     logic [3:0]              decided_lane_valid;
     logic [3:0][14:0]        decided_sum;
@@ -96,29 +103,66 @@ module dfe_slicer #(
     endfunction
 
     // Terms, thresholds and reference levels
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            tap_single <= '0;
-            tap_triple <= '0;
-            threshold_negated <= '0;
-            reference_value <= '0;
-            level_visible <= '0;
-        end else begin
-            for (int i = 0; i < 4; i++) begin
-                logic signed [9:0]  tap;
-                logic signed [9:0]  offset;
-                logic signed [9:0]  inner;
-                logic signed [9:0]  outer;
-                logic signed [10:0] spread;
-                offset = live_coefficient[(i*WORDS + OFFSET_WORD)*10 +: 10];
-                inner = live_coefficient[(i*WORDS + INNER_WORD)*10 +: 10];
-                outer = live_coefficient[(i*WORDS + OUTER_WORD)*10 +: 10];
-                spread = (11'(inner) + 11'(outer)) >>> 1;
+    // The coefficient words move only a few times per thousand cycles, so each channel's terms and
+    // its thresholds with reference levels load only when a word behind them differs from what they
+    // hold. tap_single is itself a copy of the DFE words, and level_copy keeps the three level words.
+    for (genvar i = 0; i < 4; i++) begin : g_channel
+        logic signed [9:0]  offset;
+        logic signed [9:0]  inner;
+        logic signed [9:0]  outer;
+        logic signed [10:0] spread;
+        logic [3:0][9:0]    tap_word;
+        logic               term_load;
+        logic               term_clock;
+        logic               threshold_load;
+        logic               threshold_clock;
+
+        assign offset = live_coefficient[(i*WORDS + OFFSET_WORD)*10 +: 10];
+        assign inner = live_coefficient[(i*WORDS + INNER_WORD)*10 +: 10];
+        assign outer = live_coefficient[(i*WORDS + OUTER_WORD)*10 +: 10];
+        assign spread = (11'(inner) + 11'(outer)) >>> 1;
+        assign tap_word = live_coefficient[(i*WORDS + DFE_WORD)*10 +: 40];
+
+        assign term_load = (tap_word != tap_single[i]);
+        assign threshold_load = ({offset, inner, outer} != level_copy[i]);
+
+        clock_gate u_term_gate (
+            .clock       (clock),
+            .enable      (term_load),
+            .reset_active(~reset_n),
+            .test_enable (scan_enable),
+            .gated_clock (term_clock)
+        );
+
+        always_ff @(posedge term_clock) begin
+            if (!reset_n) begin
+                tap_single[i] <= '0;
+                tap_triple[i] <= '0;
+            end else begin
                 for (int j = 0; j < 4; j++) begin
-                    tap = live_coefficient[(i*WORDS + DFE_WORD + j)*10 +: 10];
+                    logic signed [9:0] tap;
+                    tap = tap_word[j];
                     tap_single[i][j] <= tap;
                     tap_triple[i][j] <= 12'(tap) + 12'(12'(tap) <<< 1);
                 end
+            end
+        end
+
+        clock_gate u_threshold_gate (
+            .clock       (clock),
+            .enable      (threshold_load),
+            .reset_active(~reset_n),
+            .test_enable (scan_enable),
+            .gated_clock (threshold_clock)
+        );
+
+        always_ff @(posedge threshold_clock) begin
+            if (!reset_n) begin
+                level_copy[i] <= '0;
+                threshold_negated[i] <= '0;
+                reference_value[i] <= '0;
+            end else begin
+                level_copy[i] <= {offset, inner, outer};
                 threshold_negated[i][0] <= 12'(spread) - 12'(offset);
                 threshold_negated[i][1] <= -12'(offset);
                 threshold_negated[i][2] <= -12'(spread) - 12'(offset);
@@ -126,6 +170,19 @@ module dfe_slicer #(
                 reference_value[i][1] <= 11'(offset) - 11'(inner);
                 reference_value[i][2] <= 11'(offset) + 11'(inner);
                 reference_value[i][3] <= 11'(offset) + 11'(outer);
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            level_visible <= '0;
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                logic signed [9:0] inner;
+                logic signed [9:0] outer;
+                inner = live_coefficient[(i*WORDS + INNER_WORD)*10 +: 10];
+                outer = live_coefficient[(i*WORDS + OUTER_WORD)*10 +: 10];
                 level_visible[i] <= (inner > $signed({2'b00, setting_lock_floor})) && (13'(outer) <= (13'(inner) <<< 2));
             end
         end
@@ -219,14 +276,23 @@ module dfe_slicer #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    // Decided vector
+    clock_gate u_decided_gate (
+        .clock       (clock),
+        .enable      (equalized_valid),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (decided_clock)
+    );
+
+    always_ff @(posedge decided_clock) begin
         if (!reset_n) begin
             decided_lane_valid <= '0;
             decided_sum <= '0;
             decided_negative <= '0;
             previous_positive <= '0;
             previous_live <= '0;
-        end else if (equalized_valid) begin
+        end else begin
             decided_lane_valid <= equalized_lane_valid;
             decided_sum <= slicer_sum;
             decided_negative <= regressor_negative;
@@ -313,14 +379,22 @@ module dfe_slicer #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    clock_gate u_error_gate (
+        .clock       (clock),
+        .enable      (decided_valid),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (error_clock)
+    );
+
+    always_ff @(posedge error_clock) begin
         if (!reset_n) begin
             error_lane_valid <= '0;
             slicer_input8 <= '0;
             error <= '0;
             update_enable <= '0;
             update_direction <= '0;
-        end else if (decided_valid) begin
+        end else begin
             for (int i = 0; i < 4; i++) begin
                 slicer_input8[8*i +: 8] <= input_quarter_next[i];
                 error[i] <= error_next[i];

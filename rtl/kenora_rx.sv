@@ -331,6 +331,7 @@ module kenora_rx #(
         .setting_lock_limit  (setting_lock_limit),
         .setting_lock_count  (setting_lock_count),
         .setting_lock_floor  (setting_lock_floor),
+        .scan_enable         (scan_en),
         .equalized_valid     (equalized_valid),
         .equalized           (equalized),
         .equalized_lane_valid(equalized_lane_valid),

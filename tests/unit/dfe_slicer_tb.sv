@@ -37,6 +37,8 @@ module dfe_slicer_tb #(
     logic [3:0]               equalized_lane_valid = '0;
     logic [4*DIRECT_TAPS-1:0] regressor_negative = '0;
     logic [4*WORDS*10-1:0]    live_coefficient = '0;
+    // The words that the terms and thresholds hold, one cycle behind live_coefficient
+    logic [4*WORDS*10-1:0]    held_coefficient = '0;
     logic [3:0]               lock_clear = '0;
     logic [3:0]               reference_use = '0;
     logic [7:0]               reference_level = '0;
@@ -68,6 +70,7 @@ module dfe_slicer_tb #(
     bit                       hold_vectors = 1'b0;
     int                       lock_changes = 0;
     int                       saturations = 0;
+    int                       steps = 0;
     bit                       corrupt;
 
     dfe_slicer #(
@@ -79,6 +82,7 @@ module dfe_slicer_tb #(
         .setting_lock_limit  (setting_lock_limit),
         .setting_lock_count  (setting_lock_count),
         .setting_lock_floor  (setting_lock_limit),
+        .scan_enable         (1'b0),
         .equalized_valid     (equalized_valid),
         .equalized           (equalized),
         .equalized_lane_valid(equalized_lane_valid),
@@ -125,6 +129,10 @@ module dfe_slicer_tb #(
         return int'($signed(live_coefficient[(channel*WORDS + index)*10 +: 10]));
     endfunction
 
+    function automatic int held_word(input int channel, input int index);
+        return int'($signed(held_coefficient[(channel*WORDS + index)*10 +: 10]));
+    endfunction
+
     // Model of one vector in the cycle that the loop decides it
     function automatic decision_t decide();
         decision_t expected;
@@ -140,7 +148,7 @@ module dfe_slicer_tb #(
             feedback = 0;
             for (int j = 0; j < 4; j++) begin
                 if (j == i || previous_live[j]) begin
-                    feedback += word(i, DFE_WORD + j) * LEVEL_VALUE[previous_level[j]];
+                    feedback += held_word(i, DFE_WORD + j) * LEVEL_VALUE[previous_level[j]];
                 end
             end
             sum = int'($signed(equalized[12*i +: 12])) - feedback;
@@ -148,8 +156,8 @@ module dfe_slicer_tb #(
                 saturations++;
             end
             expected.slicer[i] = saturate(sum, 12);
-            offset = word(i, OFFSET_WORD);
-            half = (word(i, OFFSET_WORD + 1) + word(i, OFFSET_WORD + 2)) >>> 1;
+            offset = held_word(i, OFFSET_WORD);
+            half = (held_word(i, OFFSET_WORD + 1) + held_word(i, OFFSET_WORD + 2)) >>> 1;
             if (expected.slicer[i] < offset - half) begin
                 level[i] = 0;
             end else if (expected.slicer[i] < offset) begin
@@ -159,10 +167,11 @@ module dfe_slicer_tb #(
             end else begin
                 level[i] = 3;
             end
-            expected.reference[i][0] = offset - word(i, OFFSET_WORD + 2);
-            expected.reference[i][1] = offset - word(i, OFFSET_WORD + 1);
-            expected.reference[i][2] = offset + word(i, OFFSET_WORD + 1);
-            expected.reference[i][3] = offset + word(i, OFFSET_WORD + 2);
+            // The reference levels are registered one cycle later, with the decision
+            expected.reference[i][0] = word(i, OFFSET_WORD) - word(i, OFFSET_WORD + 2);
+            expected.reference[i][1] = word(i, OFFSET_WORD) - word(i, OFFSET_WORD + 1);
+            expected.reference[i][2] = word(i, OFFSET_WORD) + word(i, OFFSET_WORD + 1);
+            expected.reference[i][3] = word(i, OFFSET_WORD) + word(i, OFFSET_WORD + 2);
             expected.level[i] = level[i];
         end
         expected.lane_valid = equalized_lane_valid;
@@ -311,6 +320,7 @@ module dfe_slicer_tb #(
             model_locked = '0;
         end
         reset_before = reset_n;
+        held_coefficient = reset_n ? live_coefficient : '0;
     end
 
     logic [3:0] locked_before = '0;
@@ -349,6 +359,29 @@ module dfe_slicer_tb #(
             end
         end
         cycles(3);
+    endtask
+
+    // One word of one channel at a time moves during traffic, as the LMS engines move them. The
+    // DFE words stay small and the levels visible, so that the lanes keep lock and every cross term
+    // counts.
+    task automatic step_words(input int count);
+        repeat (count) begin
+            if ($urandom_range(0, 2) != 0) begin
+                int channel;
+                int index;
+                channel = $urandom_range(0, 3);
+                index = $urandom_range(DFE_WORD, OFFSET_WORD + 2);
+                if (index < OFFSET_WORD) begin
+                    set_word(channel, index, $urandom_range(0, 8) - 4);
+                end else if (index == OFFSET_WORD) begin
+                    set_word(channel, index, $urandom_range(0, 6) - 3);
+                end else begin
+                    set_word(channel, index, word(channel, index) + (($urandom_range(0, 1) == 0) ? -1 : 1));
+                end
+                steps++;
+            end
+            cycles(1);
+        end
     endtask
 
     // Random vectors, with valid on most cycles and lanes that drop out
@@ -431,6 +464,15 @@ module dfe_slicer_tb #(
             fail($sformatf("channels did not lock again, %b", model_locked));
         end
 
+        // Words that move one at a time during traffic
+        fork
+            traffic(3000, 100, 8, 1'b1);
+            step_words(3000);
+        join
+        if (model_locked != 4'hF) begin
+            fail($sformatf("moving words cleared lock, %b", model_locked));
+        end
+
         // Reset in mid-traffic, then lock again from the start
         fork
             traffic(1500, 100, 8, 1'b1);
@@ -452,8 +494,8 @@ module dfe_slicer_tb #(
         if (lock_changes == 0 || saturations == 0) begin
             fail($sformatf("%0d lock changes and %0d saturated slicer inputs", lock_changes, saturations));
         end
-        $display("dfe_slicer_tb: DIRECT_TAPS=%0d, %0d vectors, %0d lock changes, %0d saturated slicer inputs",
-                 DIRECT_TAPS, compared, lock_changes, saturations);
+        $display("dfe_slicer_tb: DIRECT_TAPS=%0d, %0d vectors, %0d lock changes, %0d saturated slicer inputs, %0d word steps",
+                 DIRECT_TAPS, compared, lock_changes, saturations, steps);
         if (failures == 0) begin
             $display("1 passed, 0 failed");
         end else begin

@@ -60,6 +60,7 @@ module equalizer_case_tb #(
         .setting_lock_limit  (8'd0),
         .setting_lock_count  (8'd0),
         .setting_lock_floor  (8'd0),
+        .scan_enable         (1'b0),
         .equalized_valid     (equalized_valid),
         .equalized           (equalized),
         .equalized_lane_valid(equalized_lane_valid),

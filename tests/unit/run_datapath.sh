@@ -16,7 +16,7 @@ build tr timing_recovery_tb -f tests/unit/timing_recovery.f && { runit tr timing
 build sa symbol_align_tb -f tests/unit/symbol_align.f && { runit sa symbol_align_tb +case=tests/cases/symbol_align_closed_loop.txt; runit sa symbol_align_tb +case=tests/cases/symbol_align_random.txt; }
 for t in 3 5; do
   build ffe$t mimo_ffe_tb -GDIRECT_TAPS=$t rtl/mimo_ffe.sv tests/unit/mimo_ffe_tb.sv && runit ffe$t mimo_ffe_tb
-  build dfe$t dfe_slicer_tb -GDIRECT_TAPS=$t rtl/dfe_slicer.sv tests/unit/dfe_slicer_tb.sv && runit dfe$t dfe_slicer_tb
-  build eq$t equalizer_case_tb -GDIRECT_TAPS=$t rtl/mimo_ffe.sv rtl/dfe_slicer.sv tests/unit/equalizer_case_tb.sv && runit eq$t equalizer_case_tb +case=tests/cases/equalizer_taps$t.txt
+  build dfe$t dfe_slicer_tb -GDIRECT_TAPS=$t tests/unit/sg13g2_slgcp_1.sv rtl/clock_gate.sv rtl/dfe_slicer.sv tests/unit/dfe_slicer_tb.sv && runit dfe$t dfe_slicer_tb
+  build eq$t equalizer_case_tb -GDIRECT_TAPS=$t tests/unit/sg13g2_slgcp_1.sv rtl/clock_gate.sv rtl/mimo_ffe.sv rtl/dfe_slicer.sv tests/unit/equalizer_case_tb.sv && runit eq$t equalizer_case_tb +case=tests/cases/equalizer_taps$t.txt
   build lms$t lms_engine_tb -GDIRECT_TAPS=$t $sram tests/unit/sg13g2_slgcp_1.sv rtl/clock_gate.sv rtl/sram_2p_256x32.sv rtl/lms_engine.sv tests/unit/lms_engine_tb.sv && runit lms$t lms_engine_tb
 done
