@@ -11,6 +11,7 @@ module cfg_bridge (
     input  logic         cfg_reset_n,
     input  logic         core_clock,
     input  logic         core_reset_n,
+    input  logic         scan_enable,
 
     // Register side
     input  logic         bridge_start,
@@ -118,6 +119,13 @@ module cfg_bridge (
     logic [31:0] captured_rdata;
     logic [18:0] status_seen;
     logic        fresh_seen;
+    logic        confirm_done;
+    logic        access_load;
+    logic        access_clock;
+    logic        captured_load;
+    logic        captured_clock;
+    logic        response_enable;
+    logic        response_clock;
 
     // Core side state
     logic [3:0]  core_state;
@@ -133,6 +141,9 @@ module cfg_bridge (
     logic [8:0]  sticky;
     logic [8:0]  sticky_clear;
     logic [18:0] status_core;
+    logic [18:0] status_next;
+    logic        status_enable;
+    logic        status_clock;
     logic        target_ack;
     logic        target_error;
     logic [31:0] target_rdata;
@@ -143,6 +154,11 @@ module cfg_bridge (
     logic [6:0]  idle_count;
     logic        apply_now;
     logic [3:0]  profile_changed;
+    logic        host_load;
+    logic        host_clock;
+    logic        answer_load;
+    logic        answer_clock;
+    logic        setting_clock;
 
     // Reset flags, handshakes and status across
     sync_bits #(.WIDTH(3)) u_cfg_side_sync (
@@ -186,11 +202,9 @@ module cfg_bridge (
             access_request <= 1'b0;
             bridge_done <= 1'b0;
             bridge_error <= 1'b0;
-            bridge_rdata <= '0;
         end else begin
             bridge_done <= 1'b0;
             bridge_error <= 1'b0;
-            bridge_rdata <= '0;
             case (cfg_state)
                 STATE_IDLE: begin
                     if (bridge_start) begin
@@ -226,7 +240,6 @@ module cfg_bridge (
                     end else if (confirm_count == 2'd2 || access_write) begin
                         bridge_done <= 1'b1;
                         bridge_error <= captured_error;
-                        bridge_rdata <= captured_error ? '0 : captured_rdata;
                         cfg_state <= STATE_IDLE;
                     end
                 end
@@ -243,25 +256,78 @@ module cfg_bridge (
     always_ff @(posedge cfg_clock) begin
         if (!cfg_reset_n) begin
             confirm_count <= '0;
-            captured_valid <= 1'b0;
-            captured_error <= 1'b0;
-            captured_rdata <= '0;
         end else if (cfg_state == STATE_REQUEST) begin
             confirm_count <= '0;
-            captured_valid <= access_ack;
-            captured_error <= answer_error;
-            captured_rdata <= answer_rdata;
         end else if (cfg_state == STATE_CONFIRM) begin
             confirm_count <= confirm_count + 2'd1;
         end
     end
 
-    always_ff @(posedge cfg_clock) begin
+    assign captured_load = (cfg_state == STATE_REQUEST);
+
+    clock_gate u_captured_gate (
+        .clock       (cfg_clock),
+        .enable      (captured_load),
+        .reset_active(~cfg_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (captured_clock)
+    );
+
+    always_ff @(posedge captured_clock) begin
+        if (!cfg_reset_n) begin
+            captured_valid <= 1'b0;
+            captured_error <= 1'b0;
+            captured_rdata <= '0;
+        end else begin
+            captured_valid <= access_ack;
+            captured_error <= answer_error;
+            captured_rdata <= answer_rdata;
+        end
+    end
+
+    // Read data to the register side
+    // The word is nonzero only in the cycle after a confirmed answer, which is also the cycle of
+    // bridge_done, so the gate opens for the answer and for the clear after it
+    assign confirm_done = (cfg_state == STATE_CONFIRM) & ~core_flag & captured_valid & ((confirm_count == 2'd2) | access_write);
+    assign response_enable = confirm_done | bridge_done;
+
+    clock_gate u_response_gate (
+        .clock       (cfg_clock),
+        .enable      (response_enable),
+        .reset_active(~cfg_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (response_clock)
+    );
+
+    always_ff @(posedge response_clock) begin
+        if (!cfg_reset_n) begin
+            bridge_rdata <= '0;
+        end else if (confirm_done && !captured_error) begin
+            bridge_rdata <= captured_rdata;
+        end else begin
+            bridge_rdata <= '0;
+        end
+    end
+
+    // Held request
+    // Written at bridge_start, at least one cfg_clk cycle before access_request rises, and held until
+    // the next access, so the core samples a settled word after its synchronized request
+    assign access_load = bridge_start;
+
+    clock_gate u_access_gate (
+        .clock       (cfg_clock),
+        .enable      (access_load),
+        .reset_active(~cfg_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (access_clock)
+    );
+
+    always_ff @(posedge access_clock) begin
         if (!cfg_reset_n) begin
             access_write <= 1'b0;
             access_address <= '0;
             access_wdata <= '0;
-        end else if (bridge_start) begin
+        end else begin
             access_write <= bridge_write;
             access_address <= bridge_address;
             access_wdata <= bridge_wdata;
@@ -296,11 +362,23 @@ module cfg_bridge (
     assign status_copy_busy = status_seen[17:14];
     assign status_fresh = fresh_seen & core_ready;
 
-    always_ff @(posedge core_clock) begin
+    // Status source, clocked only when a bit changes
+    assign status_next = {fresh, copy_busy, sticky, frame_sync, locked};
+    assign status_enable = (status_next != status_core);
+
+    clock_gate u_status_gate (
+        .clock       (core_clock),
+        .enable      (status_enable),
+        .reset_active(~core_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (status_clock)
+    );
+
+    always_ff @(posedge status_clock) begin
         if (!core_reset_n) begin
             status_core <= '0;
         end else begin
-            status_core <= {fresh, copy_busy, sticky, frame_sync, locked};
+            status_core <= status_next;
         end
     end
 
@@ -359,8 +437,6 @@ module cfg_bridge (
         if (!core_reset_n) begin
             core_state <= STATE_IDLE;
             access_ack <= 1'b0;
-            answer_error <= 1'b0;
-            answer_rdata <= '0;
             coefficient_request <= '0;
             preamble_request <= 1'b0;
             capture_request <= 1'b0;
@@ -373,8 +449,6 @@ module cfg_bridge (
                 end
                 STATE_DECODE: begin
                     if (core_register) begin
-                        answer_error <= register_error;
-                        answer_rdata <= register_rdata;
                         access_ack <= 1'b1;
                         core_state <= STATE_ANSWER;
                     end else begin
@@ -389,8 +463,6 @@ module cfg_bridge (
                         coefficient_request <= '0;
                         preamble_request <= 1'b0;
                         capture_request <= 1'b0;
-                        answer_error <= target_error;
-                        answer_rdata <= (target_error || host_write) ? '0 : target_rdata;
                         access_ack <= 1'b1;
                         core_state <= STATE_ANSWER;
                     end
@@ -408,13 +480,47 @@ module cfg_bridge (
         end
     end
 
+    // Answer, written with the rise of access_ack and held until the next access
+    assign answer_load = ((core_state == STATE_DECODE) & core_register) | ((core_state == STATE_TARGET) & target_ack);
+
+    clock_gate u_answer_gate (
+        .clock       (core_clock),
+        .enable      (answer_load),
+        .reset_active(~core_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (answer_clock)
+    );
+
+    always_ff @(posedge answer_clock) begin
+        if (!core_reset_n) begin
+            answer_error <= 1'b0;
+            answer_rdata <= '0;
+        end else if (core_state == STATE_DECODE) begin
+            answer_error <= register_error;
+            answer_rdata <= register_rdata;
+        end else begin
+            answer_error <= target_error;
+            answer_rdata <= (target_error || host_write) ? '0 : target_rdata;
+        end
+    end
+
     // The held address and data are taken once the request is seen
-    always_ff @(posedge core_clock) begin
+    assign host_load = (core_state == STATE_IDLE) & access_request_seen & ~cfg_flag;
+
+    clock_gate u_host_gate (
+        .clock       (core_clock),
+        .enable      (host_load),
+        .reset_active(~core_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (host_clock)
+    );
+
+    always_ff @(posedge host_clock) begin
         if (!core_reset_n) begin
             host_write <= 1'b0;
             held_address <= '0;
             host_wdata <= '0;
-        end else if (core_state == STATE_IDLE && access_request_seen && !cfg_flag) begin
+        end else begin
             host_write <= access_write;
             held_address <= access_address;
             host_wdata <= access_wdata;
@@ -480,7 +586,16 @@ module cfg_bridge (
         end
     end
 
-    always_ff @(posedge core_clock) begin
+    // Applied settings, taken from the held shadow set
+    clock_gate u_setting_gate (
+        .clock       (core_clock),
+        .enable      (apply_now),
+        .reset_active(~core_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (setting_clock)
+    );
+
+    always_ff @(posedge setting_clock) begin
         if (!core_reset_n) begin
             setting_enable <= 1'b0;
             setting_adapt <= 1'b0;
@@ -498,7 +613,7 @@ module cfg_bridge (
             setting_lock_limit <= 8'd56;
             setting_lock_count <= 8'd16;
             setting_lock_floor <= 8'd64;
-        end else if (apply_now) begin
+        end else begin
             setting_enable <= shadow_control[0];
             setting_adapt <= shadow_control[1];
             setting_train <= shadow_control[2];

@@ -492,6 +492,7 @@ module kenora_rx #(
         .cfg_reset_n               (cfg_reset_n),
         .core_clock                (core_clock),
         .core_reset_n              (core_reset_n),
+        .scan_enable               (scan_en),
         .bridge_start              (bridge_start),
         .bridge_write              (bridge_write),
         .bridge_address            (bridge_address),

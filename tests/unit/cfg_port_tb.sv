@@ -125,6 +125,7 @@ module cfg_port_tb;
 
     cfg_bridge u_bridge (
         .cfg_clock(cfg_clock), .cfg_reset_n(cfg_reset_n), .core_clock(core_clock), .core_reset_n(core_reset_n),
+        .scan_enable(1'b0),
         .bridge_start(bridge_start), .bridge_write(bridge_write), .bridge_address(bridge_address),
         .bridge_wdata(bridge_wdata), .bridge_done(bridge_done), .bridge_error(bridge_error),
         .bridge_rdata(bridge_rdata), .apply_start(apply_start), .apply_pending(apply_pending),
@@ -197,6 +198,18 @@ module cfg_port_tb;
         if (apply_strobe) begin
             apply_strobes++;
             last_profile_load = profile_load;
+        end
+    end
+
+    // Read data and error only with their done or acknowledge
+    always @(posedge cfg_clock) begin
+        if (cfg_reset_n && !bridge_done && (bridge_rdata !== '0 || bridge_error)) begin
+            $error("bridge answer %h without done", bridge_rdata);
+            errors++;
+        end
+        if (cfg_reset_n && !cfg_ack && (cfg_rdata !== '0 || cfg_err)) begin
+            $error("cfg_rdata %h without cfg_ack", cfg_rdata);
+            errors++;
         end
     end
 
@@ -453,6 +466,19 @@ module cfg_port_tb;
         check("profile load after core reset", 32'(last_profile_load), 32'hF);
         check("profile after core reset", 32'(setting_profile), 32'h4521);
         read_check("core ready", 12'h011, {11'd0, 4'd0, 1'b0, 4'd0, 4'd0, 1'b0, 1'b0, 1'b1, 1'b1, 4'b0101}, 1'b0);
+
+        // Each lock and copy status bit reaches STATUS when it changes alone, both ways
+        for (int step = 0; step < 16; step++) begin
+            int lane;
+            lane = step / 4;
+            @(posedge core_clock);
+            #1;
+            locked = (step % 4 == 0) ? 4'b0101 ^ (4'b0001 << lane) : 4'b0101;
+            copy_busy = (step % 4 == 2) ? 4'b0001 << lane : 4'b0000;
+            repeat (4) @(posedge cfg_clock);
+            read_check("STATUS lock and copy bits", 12'h011, {11'd0, copy_busy, 1'b0, 4'd0, 4'd0, 1'b0, 1'b0, 1'b1, 1'b1, locked}, 1'b0);
+        end
+        repeat (4) @(posedge cfg_clock);
         read_check("memory kept", 12'h6F3, 32'hA5A5_0001, 1'b0);
         read_check("refused write had no effect", 12'h512, {8'd1, 8'd0, 16'h0012}, 1'b0);
 
