@@ -59,6 +59,9 @@ module training (
     logic [7:0]  second_word;
     logic        load_return;
     logic        stream_return;
+    logic        host_return;
+    logic        reply_enable;
+    logic        reply_clock;
 
     // Preamble registers and stream buffer
     logic [7:0]  preamble [32];
@@ -70,6 +73,8 @@ module training (
     logic [9:0]  stream_low;
     logic        stream_restart;
     logic        restart_event;
+    logic        stream_enable;
+    logic        stream_clock;
 
     // Frame counter
     logic [15:0] position;
@@ -78,6 +83,11 @@ module training (
     logic        wrap;
     logic [15:0] position_next;
     logic [15:0] ahead_next;
+    logic        position_enable;
+    logic        position_clock;
+    logic [15:0] last_position_next;
+    logic        last_position_enable;
+    logic        last_position_clock;
 
     // Decisions, history and delay lines
     logic        history_clock;
@@ -93,6 +103,8 @@ module training (
     logic [3:0]  match_event;
 
     // Search and sync
+    logic        window_enable;
+    logic        window_clock;
     logic        window_active;
     logic [2:0]  window_count;
     logic [2:0]  window_offset;
@@ -104,6 +116,8 @@ module training (
     logic        window_timeout;
     logic [2:0]  offset [4];
     logic [2:0]  delay [4];
+    logic        delay_enable;
+    logic        delay_clock;
     logic [3:0]  sync_lanes;
     logic        sync_found;
     logic        window_expired;
@@ -117,6 +131,7 @@ module training (
     logic [2:0]  slot_delay;
     logic [3:0]  preamble_hit;
     logic [3:0]  join_lanes;
+    logic        found_clock;
     logic [3:0]  found;
     logic [3:0]  frame_found;
     logic [3:0]  preamble_locked;
@@ -130,6 +145,8 @@ module training (
     logic [10:0] index_next [4];
     logic [10:0] index_lookup [4];
     logic        index_stale;
+    logic        index_enable;
+    logic        index_clock;
     logic        position_high;
     logic [3:0]  lookup_use;
     logic [7:0]  lookup_level;
@@ -138,12 +155,14 @@ module training (
     assign host_start = preamble_request & ~host_busy & ~preamble_ack;
     assign host_issue = host_start;
 
+    assign host_return = second_valid & (second_kind == KIND_HOST);
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             host_busy <= 1'b0;
         end else if (host_start && !host_write) begin
             host_busy <= 1'b1;
-        end else if (second_valid && second_kind == KIND_HOST) begin
+        end else if (host_return) begin
             host_busy <= 1'b0;
         end
     end
@@ -151,14 +170,29 @@ module training (
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             preamble_ack <= 1'b0;
-            preamble_rdata <= '0;
         end else begin
-            preamble_ack <= (host_start & host_write) | (second_valid & (second_kind == KIND_HOST));
-            if (second_valid && second_kind == KIND_HOST) begin
-                preamble_rdata <= {16'd0, memory_rdata};
-            end else begin
-                preamble_rdata <= '0;
-            end
+            preamble_ack <= (host_start & host_write) | host_return;
+        end
+    end
+
+    // Read data, nonzero only while preamble_ack is 1, so the gate opens for the data and the clear
+    assign reply_enable = host_return | preamble_ack;
+
+    clock_gate u_reply_gate (
+        .clock       (clock),
+        .enable      (reply_enable),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (reply_clock)
+    );
+
+    always_ff @(posedge reply_clock) begin
+        if (!reset_n) begin
+            preamble_rdata <= '0;
+        end else if (host_return) begin
+            preamble_rdata <= {16'd0, memory_rdata};
+        end else begin
+            preamble_rdata <= '0;
         end
     end
 
@@ -198,7 +232,17 @@ module training (
 
     assign stream_issue = ~host_issue & ~load_issue & ~stream_restart & (stream_fetch < {1'b0, setting_preamble_length}) & (stream_fetch <= stream_low + 10'd14);
 
-    always_ff @(posedge clock) begin
+    assign stream_enable = stream_restart | stream_issue | stream_return;
+
+    clock_gate u_stream_gate (
+        .clock       (clock),
+        .enable      (stream_enable),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (stream_clock)
+    );
+
+    always_ff @(posedge stream_clock) begin
         if (!reset_n) begin
             stream_fetch <= 10'd32;
             stream_arrived <= 10'd32;
@@ -273,7 +317,7 @@ module training (
             for (int vector = 0; vector < 32; vector++) begin
                 preamble[vector] <= '0;
             end
-        end else if (load_return) begin
+        end else begin
             preamble[{second_word[3:0], 1'b0}] <= memory_rdata[7:0];
             preamble[{second_word[3:0], 1'b1}] <= memory_rdata[15:8];
         end
@@ -293,18 +337,30 @@ module training (
             for (int vector = 0; vector < 16; vector++) begin
                 buffer[vector] <= '0;
             end
-        end else if (stream_return) begin
+        end else begin
             buffer[{second_word[2:0], 1'b0}] <= memory_rdata[7:0];
             buffer[{second_word[2:0], 1'b1}] <= memory_rdata[15:8];
         end
     end
 
     // Frame counter
-    always_ff @(posedge clock) begin
+    // The last position follows the applied frame length and is clocked only when the two differ
+    assign last_position_next = setting_frame_length - 16'd1;
+    assign last_position_enable = (last_position != last_position_next);
+
+    clock_gate u_last_position_gate (
+        .clock       (clock),
+        .enable      (last_position_enable),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (last_position_clock)
+    );
+
+    always_ff @(posedge last_position_clock) begin
         if (!reset_n) begin
             last_position <= 16'd4095;
         end else begin
-            last_position <= setting_frame_length - 16'd1;
+            last_position <= last_position_next;
         end
     end
 
@@ -327,16 +383,23 @@ module training (
         if (sync_found) begin
             position_next = 16'd32 + {14'd0, vector_first & decision_valid, vector_first ^ decision_valid};
             ahead_next = 16'd33 + {14'd0, vector_first & decision_valid, vector_first ^ decision_valid};
-        end else if (decision_valid) begin
+        end else begin
             position_next = wrap ? 16'd0 : ahead_position;
             ahead_next = wrap ? 16'd1 : ahead_position + 16'd1;
-        end else begin
-            position_next = position;
-            ahead_next = ahead_position;
         end
     end
 
-    always_ff @(posedge clock) begin
+    assign position_enable = sync_found | decision_valid;
+
+    clock_gate u_position_gate (
+        .clock       (clock),
+        .enable      (position_enable),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
         if (!reset_n) begin
             position <= '0;
             ahead_position <= 16'd1;
@@ -381,7 +444,7 @@ module training (
                     delay_line[channel][stage] <= '0;
                 end
             end
-        end else if (decision_valid) begin
+        end else begin
             for (int channel = 0; channel < 4; channel++) begin
                 if (decision_lane_valid[channel]) begin
                     history[channel] <= {history[channel][61:0], gray_in[2 * channel +: 2]};
@@ -398,18 +461,22 @@ module training (
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             output_valid <= 1'b0;
-            output_data <= '0;
             frame_boundary <= 1'b0;
         end else begin
             output_valid <= decision_valid;
             frame_boundary <= decision_valid & (position == 16'd0);
-            if (decision_valid) begin
-                for (int channel = 0; channel < 4; channel++) begin
-                    if (delay[channel] == 3'd0) begin
-                        output_data[2 * channel +: 2] <= gray_in[2 * channel +: 2];
-                    end else begin
-                        output_data[2 * channel +: 2] <= delay_line[channel][delay[channel] - 3'd1];
-                    end
+        end
+    end
+
+    always_ff @(posedge history_clock) begin
+        if (!reset_n) begin
+            output_data <= '0;
+        end else begin
+            for (int channel = 0; channel < 4; channel++) begin
+                if (delay[channel] == 3'd0) begin
+                    output_data[2 * channel +: 2] <= gray_in[2 * channel +: 2];
+                end else begin
+                    output_data[2 * channel +: 2] <= delay_line[channel][delay[channel] - 3'd1];
                 end
             end
         end
@@ -461,7 +528,18 @@ module training (
     assign sync_found = searching & window_complete;
     assign window_expired = searching & window_timeout;
 
-    always_ff @(posedge clock) begin
+    // A completed or expired window implies an open window or a match, so one enable covers both
+    assign window_enable = vector_seen & (window_active | (|match_event));
+
+    clock_gate u_window_gate (
+        .clock       (clock),
+        .enable      (window_enable),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (window_clock)
+    );
+
+    always_ff @(posedge window_clock) begin
         if (!reset_n) begin
             window_active <= 1'b0;
             window_count <= '0;
@@ -474,7 +552,7 @@ module training (
             window_active <= 1'b0;
             window_count <= '0;
             matched <= '0;
-        end else if (vector_seen && (window_active || (|match_event))) begin
+        end else begin
             window_active <= 1'b1;
             window_count <= window_offset;
             matched <= matched_next;
@@ -524,11 +602,29 @@ module training (
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             sync_lanes <= '0;
+        end else if (sync_found) begin
+            sync_lanes <= matched_next & locked;
+        end else if (frame_sync) begin
+            sync_lanes <= (sync_lanes & locked) | join_lanes;
+        end
+    end
+
+    assign delay_enable = sync_found | (frame_sync & (|join_lanes));
+
+    clock_gate u_delay_gate (
+        .clock       (clock),
+        .enable      (delay_enable),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (delay_clock)
+    );
+
+    always_ff @(posedge delay_clock) begin
+        if (!reset_n) begin
             for (int channel = 0; channel < 4; channel++) begin
                 delay[channel] <= '0;
             end
         end else if (sync_found) begin
-            sync_lanes <= matched_next & locked;
             for (int channel = 0; channel < 4; channel++) begin
                 if (!matched_next[channel] || !locked[channel]) begin
                     delay[channel] <= '0;
@@ -538,8 +634,7 @@ module training (
                     delay[channel] <= window_offset - offset[channel];
                 end
             end
-        end else if (frame_sync) begin
-            sync_lanes <= (sync_lanes & locked) | join_lanes;
+        end else begin
             for (int channel = 0; channel < 4; channel++) begin
                 if (join_lanes[channel]) begin
                     delay[channel] <= slot_delay;
@@ -550,14 +645,22 @@ module training (
 
     // Sync is kept while every lane locked at a frame's first slot finds its preamble in one of
     // two frames in a row. A lane that is not locked there counts as one miss.
-    always_ff @(posedge clock) begin
+    clock_gate u_found_gate (
+        .clock       (clock),
+        .enable      (slot_valid),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (found_clock)
+    );
+
+    always_ff @(posedge found_clock) begin
         if (!reset_n) begin
             found <= '0;
             preamble_locked <= '0;
-        end else if (slot_valid && slot_start) begin
+        end else if (slot_start) begin
             found <= preamble_hit;
             preamble_locked <= locked;
-        end else if (slot_valid) begin
+        end else begin
             found <= found | preamble_hit;
         end
     end
@@ -611,7 +714,17 @@ module training (
         end
     end
 
-    always_ff @(posedge clock) begin
+    assign index_enable = index_stale | decision_valid;
+
+    clock_gate u_index_gate (
+        .clock       (clock),
+        .enable      (index_enable),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (index_clock)
+    );
+
+    always_ff @(posedge index_clock) begin
         if (!reset_n) begin
             for (int channel = 0; channel < 4; channel++) begin
                 index_current[channel] <= '0;
@@ -633,10 +746,10 @@ module training (
                         index_current[channel] <= position_index;
                         index_next[channel] <= ahead_index;
                     end
-                end else if (decision_valid && wrap) begin
+                end else if (wrap) begin
                     index_current[channel] <= delay_index;
                     index_next[channel] <= delay_index + 11'd1;
-                end else if (decision_valid) begin
+                end else begin
                     index_current[channel] <= index_next[channel];
                     if (index_next[channel] != 11'd2047) begin
                         index_next[channel] <= index_next[channel] + 11'd1;

@@ -45,6 +45,9 @@ module training_tb;
     int          shortest_loss = 1 << 30;
     int          loss_start = 0;
     int          cycle = 0;
+    int          synced_frames = 0;
+    int          valid_percent = 89;
+    int          last_fetch = -1;
     bit          check_output = 1'b0;
     bit          check_reference = 1'b1;
     bit          corrupt = 1'b0;
@@ -101,7 +104,7 @@ module training_tb;
     // Decisions: lane c decides transmitted vector n + skew[c]
     always @(posedge clock) begin
         logic next_valid;
-        next_valid = feeding && ($urandom_range(99) < 89);
+        next_valid = feeding && ($urandom_range(99) < valid_percent);
         if (decision_valid) begin
             vector <= vector + 1;
         end
@@ -111,12 +114,25 @@ module training_tb;
         end
     end
 
-    // Reference: with frame sync it must equal the transmitted symbol
+    // Reference: with frame sync it must equal the transmitted symbol, and from the first boundary
+    // after sync every preamble vector of a synced lane has one
+    always @(posedge clock) begin
+        if (!frame_sync) begin
+            synced_frames <= 0;
+        end else if (frame_boundary) begin
+            synced_frames <= synced_frames + 1;
+        end
+    end
+
     always @(posedge clock) begin
         if (reset_n && decision_valid && frame_sync && check_reference) begin
             for (int lane = 0; lane < 4; lane++) begin
                 if (reference_use[lane] && !locked[lane]) begin
                     $error("reference for unlocked lane %0d", lane);
+                    errors++;
+                end
+                if (check_output && synced_frames > 0 && !reference_use[lane] && locked[lane] && dut.sync_lanes[lane] && dut.position != 0 && dut.index_current[lane] < PREAMBLE) begin
+                    $error("no reference for lane %0d at preamble vector %0d", lane, dut.index_current[lane]);
                     errors++;
                 end
                 if (reference_use[lane]) begin
@@ -130,6 +146,23 @@ module training_tb;
                     end
                 end
             end
+        end
+    end
+
+    // Read data only with the acknowledge, and each stream word read once between restarts
+    always @(posedge clock) begin
+        if (reset_n && !preamble_ack && preamble_rdata !== '0) begin
+            $error("preamble_rdata %h without acknowledge", preamble_rdata);
+            errors++;
+        end
+        if (!reset_n || dut.stream_restart) begin
+            last_fetch <= -1;
+        end else if (dut.stream_issue) begin
+            if (int'(dut.stream_fetch) <= last_fetch) begin
+                $error("stream word %0d read again", dut.stream_fetch / 2);
+                errors++;
+            end
+            last_fetch <= int'(dut.stream_fetch);
         end
     end
 
@@ -307,7 +340,7 @@ module training_tb;
     task automatic expect_sync(input string what);
         int waited;
         waited = 0;
-        while (!frame_sync && waited < 4 * FRAME) begin
+        while (!frame_sync && waited < 4 * FRAME * 89 / valid_percent) begin
             @(posedge clock);
             waited++;
         end
@@ -468,6 +501,16 @@ module training_tb;
         end
         expect_sync("lane 2 after its missed preamble");
         repeat (2 * FRAME) @(posedge clock);
+
+        // Sparse decisions, so that sync is often found in a cycle without one: the frame position is
+        // still set by the match, which here differs from the free-running count
+        valid_percent = 30;
+        for (int round = 0; round < 4; round++) begin
+            restart(2, 3 + round, 2, 4, 1'b0, 4'b1111);
+            expect_sync("sparse decisions");
+            repeat (3 * FRAME * 3) @(posedge clock);
+        end
+        valid_percent = 89;
 
         // Skew beyond seven symbols is a range error and gives no sync
         restart(0, 9, 0, 0, 1'b0, 4'b1111);
