@@ -24,6 +24,8 @@ module capture_ring (
 
     logic        capture_enable;
     logic        restart;
+    logic        count_enable;
+    logic        count_clock;
     logic        entry_clock;
     logic [47:0] entry_data;
     logic        entry_valid;
@@ -42,12 +44,24 @@ module capture_ring (
     logic [7:0]  memory_address [2];
     logic [47:0] memory_rdata [2];
     logic [47:0] selected_rdata;
+    logic        reply_enable;
+    logic        reply_clock;
 
     // Entry counter
     assign restart = apply_strobe & setting_capture;
     assign capture_enable = capture_valid & setting_capture & ~done & ~restart;
 
-    always_ff @(posedge clock) begin
+    assign count_enable = restart | capture_enable;
+
+    clock_gate u_count_gate (
+        .clock       (clock),
+        .enable      (count_enable),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
         if (!reset_n) begin
             next_entry <= '0;
             wrapped <= 1'b0;
@@ -56,7 +70,7 @@ module capture_ring (
             next_entry <= '0;
             wrapped <= 1'b0;
             done <= 1'b0;
-        end else if (capture_enable) begin
+        end else begin
             next_entry <= next_entry + 9'd1;
             if (next_entry == 9'd511) begin
                 wrapped <= 1'b1;
@@ -78,7 +92,7 @@ module capture_ring (
         if (!reset_n) begin
             entry_data <= '0;
             entry_index <= '0;
-        end else if (capture_enable) begin
+        end else begin
             entry_data <= {slicer_error4, slicer_input8};
             entry_index <= next_entry;
         end
@@ -162,15 +176,30 @@ module capture_ring (
         if (!reset_n) begin
             capture_ack <= 1'b0;
             capture_error <= 1'b0;
-            capture_rdata <= '0;
         end else begin
             capture_ack <= (host_start & host_write) | read_second;
             capture_error <= host_start & host_write;
-            if (read_second) begin
-                capture_rdata <= read_half ? {16'd0, selected_rdata[47:32]} : selected_rdata[31:0];
-            end else begin
-                capture_rdata <= '0;
-            end
+        end
+    end
+
+    // Read data, nonzero only while capture_ack is 1, so the gate opens for the data and the clear
+    assign reply_enable = read_second | capture_ack;
+
+    clock_gate u_reply_gate (
+        .clock       (clock),
+        .enable      (reply_enable),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (reply_clock)
+    );
+
+    always_ff @(posedge reply_clock) begin
+        if (!reset_n) begin
+            capture_rdata <= '0;
+        end else if (read_second) begin
+            capture_rdata <= read_half ? {16'd0, selected_rdata[47:32]} : selected_rdata[31:0];
+        end else begin
+            capture_rdata <= '0;
         end
     end
 

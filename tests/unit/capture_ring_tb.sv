@@ -61,6 +61,14 @@ module capture_ring_tb;
         slicer_error4 <= 16'($urandom());
     end
 
+    // Read data only with the acknowledge
+    always @(posedge clock) begin
+        if (reset_n && !capture_ack && capture_rdata !== '0) begin
+            $error("capture_rdata %h without acknowledge", capture_rdata);
+            errors++;
+        end
+    end
+
     task automatic host_access(input bit write, input logic [9:0] address, output logic [31:0] rdata,
                                output bit error);
         int cycles;
@@ -121,6 +129,7 @@ module capture_ring_tb;
 
         corrupt = $test$plusargs("corrupt");
         repeat (4) @(posedge clock);
+        #1;
         reset_n = 1'b1;
         feeding = 1'b1;
 
