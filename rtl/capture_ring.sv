@@ -150,23 +150,25 @@ module capture_ring (
     end
 
     sram_1p_256x48 u_memory_even (
-        .clock  (clock),
-        .reset_n(reset_n),
-        .enable (memory_enable[0]),
-        .write  (memory_write[0]),
-        .address(memory_address[0]),
-        .wdata  (entry_data),
-        .rdata  (memory_rdata[0])
+        .clock      (clock),
+        .reset_n    (reset_n),
+        .scan_enable(scan_enable),
+        .enable     (memory_enable[0]),
+        .write      (memory_write[0]),
+        .address    (memory_address[0]),
+        .wdata      (entry_data),
+        .rdata      (memory_rdata[0])
     );
 
     sram_1p_256x48 u_memory_odd (
-        .clock  (clock),
-        .reset_n(reset_n),
-        .enable (memory_enable[1]),
-        .write  (memory_write[1]),
-        .address(memory_address[1]),
-        .wdata  (entry_data),
-        .rdata  (memory_rdata[1])
+        .clock      (clock),
+        .reset_n    (reset_n),
+        .scan_enable(scan_enable),
+        .enable     (memory_enable[1]),
+        .write      (memory_write[1]),
+        .address    (memory_address[1]),
+        .wdata      (entry_data),
+        .rdata      (memory_rdata[1])
     );
 
     // Answer

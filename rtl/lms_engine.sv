@@ -315,18 +315,19 @@ module lms_engine #(
     assign b_wdata = {8'd0, commit_value};
 
     sram_2p_256x32 u_memory (
-        .clock    (clock),
-        .reset_n  (reset_n),
-        .a_enable (a_enable),
-        .a_write  (a_write),
-        .a_address(a_address),
-        .a_wdata  (host_wdata),
-        .a_rdata  (a_rdata),
-        .b_enable (b_enable),
-        .b_write  (b_enable),
-        .b_address(b_address),
-        .b_wdata  (b_wdata),
-        .b_rdata  (b_rdata)
+        .clock      (clock),
+        .reset_n    (reset_n),
+        .scan_enable(scan_enable),
+        .a_enable   (a_enable),
+        .a_write    (a_write),
+        .a_address  (a_address),
+        .a_wdata    (host_wdata),
+        .a_rdata    (a_rdata),
+        .b_enable   (b_enable),
+        .b_write    (b_enable),
+        .b_address  (b_address),
+        .b_wdata    (b_wdata),
+        .b_rdata    (b_rdata)
     );
 
     // Coefficient registers

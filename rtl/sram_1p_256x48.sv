@@ -2,6 +2,7 @@
 module sram_1p_256x48 (
     input  logic          clock,
     input  logic          reset_n,
+    input  logic          scan_enable,
     input  logic          enable,
     input  logic          write,
     input  logic [7:0]    address,
@@ -11,6 +12,7 @@ module sram_1p_256x48 (
 
     logic [47:0] dout;
     logic          read_pending;
+    logic          read_clock;
 
     RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
         .A_CLK      (clock),
@@ -33,6 +35,7 @@ module sram_1p_256x48 (
     );
 
     // Read data capture next to the macro pins
+    // The capture flops take an edge only in the cycle after a read.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             read_pending <= 1'b0;
@@ -41,10 +44,18 @@ module sram_1p_256x48 (
         end
     end
 
-    always_ff @(posedge clock) begin
+    clock_gate u_read_gate (
+        .clock       (clock),
+        .enable      (read_pending),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
         if (!reset_n) begin
             rdata <= '0;
-        end else if (read_pending) begin
+        end else begin
             rdata <= dout;
         end
     end

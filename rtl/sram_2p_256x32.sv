@@ -2,6 +2,7 @@
 module sram_2p_256x32 (
     input  logic        clock,
     input  logic        reset_n,
+    input  logic        scan_enable,
     input  logic        a_enable,
     input  logic        a_write,
     input  logic [7:0]  a_address,
@@ -18,6 +19,7 @@ module sram_2p_256x32 (
     logic [31:0] b_dout;
     logic        a_read_pending;
     logic        b_read_pending;
+    logic        a_read_clock;
 
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK      (clock),
@@ -57,6 +59,8 @@ module sram_2p_256x32 (
     );
 
     // Read data capture next to the macro pins
+    // Port A's capture flops take an edge only in the cycle after a read. Port B only writes, so its
+    // capture flops hold their reset value and synthesis leaves them out.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             a_read_pending <= 1'b0;
@@ -67,10 +71,18 @@ module sram_2p_256x32 (
         end
     end
 
-    always_ff @(posedge clock) begin
+    clock_gate u_read_gate (
+        .clock       (clock),
+        .enable      (a_read_pending),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (a_read_clock)
+    );
+
+    always_ff @(posedge a_read_clock) begin
         if (!reset_n) begin
             a_rdata <= '0;
-        end else if (a_read_pending) begin
+        end else begin
             a_rdata <= a_dout;
         end
     end

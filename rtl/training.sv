@@ -273,13 +273,14 @@ module training (
     end
 
     sram_1p_256x16 u_memory (
-        .clock  (clock),
-        .reset_n(reset_n),
-        .enable (memory_enable),
-        .write  (memory_write),
-        .address(memory_address),
-        .wdata  (host_wdata),
-        .rdata  (memory_rdata)
+        .clock      (clock),
+        .reset_n    (reset_n),
+        .scan_enable(scan_enable),
+        .enable     (memory_enable),
+        .write      (memory_write),
+        .address    (memory_address),
+        .wdata      (host_wdata),
+        .rdata      (memory_rdata)
     );
 
     always_ff @(posedge clock) begin
