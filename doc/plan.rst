@@ -622,10 +622,70 @@ Clock trees and skew schedule
 -----------------------------
 
 Each functional clock enters at its pin and passes a test multiplexer that selects scan_clk in
-shift mode, then a tree built for a fanout of eight. Clock gates (sg13g2_slgcp_1 with SCE on
-scan_en) sit at the heads of the register banks of the timing recovery units, the LMS coefficient
-registers, training, the capture ring and the shadow registers. The SRAM clock pins are tapped
-early from the core_clk tree, and the whole adc_clk domain is delayed ahead of its multiplexer.
+shift mode, then a tree built for a fanout of eight. Below the multiplexer, every register bank
+that loads on a minority of cycles sits behind a clock gate of its own (section "Clock gating").
+The SRAM clock pins are tapped early from the core_clk tree, and the whole adc_clk domain is
+delayed ahead of its multiplexer.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register bank whose load condition is false on most cycles is clocked through a clock gate,
+sg13g2_slgcp_1 behind the clock_gate wrapper. The gate's enable is the bank's load condition,
+synchronous clears included, and the registers behind it have no enable multiplexer, so they take
+an edge only when they load. Every gate has the same three rules:
+
+- The gate is held open while its domain is in reset, so the synchronous reset reaches the bank
+  (the wrapper asserts this).
+- SCE is tied to scan_en, so every gate is open in shift mode and the chains shift through gated
+  flops as through free ones. In functional mode scan_en is 0 and the enable alone decides.
+- The enable comes from a register or from a few gates after one. The cell latches its enable
+  while the clock is low, so the enable must settle before the rising edge at the gate, which
+  comes earlier than the edge at the flops by the gated subtree (about 0.2 to 0.5 ns).
+
+A bank stays free-running when it loads on most cycles (pointers, counters, pipelines that step
+every cycle), when it has fewer than about eight flops, when it is a synchronizer stage, when its
+clock arrival is scheduled (the ADC capture flops and the DFE decision registers, which keep the
+core_clk mean), or when its only enable would be the end of a deep path. A gate at core_clk costs
+about 10 uW with its share of the tree, against about 5.5 uW for each free flop that it stops
+(typical corner, from the power report of run r22), so at a duty d a bank pays when it holds more
+than 10 / (5.5 (1 - d)) flops. The estimates below use those two figures and the duty of each
+enable over the workload run of release 1.0, in which the receiver is disabled for the first 19%
+of the run, so valid vectors come on 72% of core cycles rather than 89%.
+
+=======================  =====  ============  ======  ==========================================  ======  =========
+Bank                     Gates  Clock         Flops   Enable                                      Duty    Estimate
+=======================  =====  ============  ======  ==========================================  ======  =========
+FIFO storage words       32     adc_clk       512     write of that word (pointer matches)        0.125   1.92 mW
+Symbol queue entries     32     core_clk      480     symbol of that channel, pointer matches     0.09    2.08 mW
+FFE delay lines          4      core_clk      96      valid vector with that lane valid           0.72    0.11 mW
+FFE products             1      core_clk      448     line_valid                                  0.72    0.68 mW
+FFE outputs              1      core_clk      64      product_valid                               0.72    0.09 mW
+DFE terms                4      core_clk      352     the channel's four DFE words change         0.05    1.80 mW
+DFE thresholds           4      core_clk      440     the channel's three thresholds change       0.03    1.67 mW
+DFE decided vector       1      core_clk      84      equalized_valid                             0.72    0.12 mW
+DFE error stage          1      core_clk      184     decided_valid                               0.72    0.27 mW
+LMS bypass, read, copy   12     core_clk      308     host bypass, host read, profile copy        < 0.01  1.57 mW
+SRAM read flops          7      core_clk      240     read in the cycle before                    0-0.66  0.8 mW
+Register port, bridge    5      cfg_clk       190     accepted request, answer, bridge handshake  < 0.08  0.17 mW
+Bridge, core side        4      core_clk      187     access, answer, apply, status change        < 0.01  0.99 mW
+Training                 8      core_clk      232     decision, sync, window, stream, host read   0-0.72  0.73 mW
+Capture ring             2      core_clk      43      capture count, host read                    0       0.22 mW
+=======================  =====  ============  ======  ==========================================  ======  =========
+
+The 118 gates of the table join the 13 of release 1.0 (timing recovery, LMS coefficient registers,
+training's preamble, buffer and history, the capture entry and the shadow registers), so 131 gates
+drive 6,704 of the 7,860 flops. Together the new gates were estimated to save about 13 mW of the
+97.3 mW of release 1.0.
+
+The DFE terms and thresholds were recomputed on every cycle from the coefficient and threshold
+registers, which change at most once in sixteen cycles. They are now loaded only when a compare
+of their sources with the values held shows a change, and the thresholds keep a 30-bit copy of
+their sources per channel for that compare. The crossing from adc_clk is unchanged by the FIFO
+gates: a storage word takes its edge at the same adc_clk edge as the Gray pointer step that
+announces it, and its gate opens again only once the pointer has come round, after the reader has
+freed the word. The table in section "Gate figures" gives the measured duty and power of each
+gate on the final layout.
 
 Clock figures
 ~~~~~~~~~~~~~
