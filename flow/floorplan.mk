@@ -1,8 +1,8 @@
 # Floorplan
 # Outline of the frozen RTL at the starting utilization of 56% and 3:2. flow/floorplan.py checks after each
 # synthesis that the synthesized area still fills it within one point.
-export DIE_AREA = 0 0 1396.80 2071.44
-export CORE_AREA = 25.44 26.46 1371.36 2044.98
+export DIE_AREA = 0 0 1386.24 2056.32
+export CORE_AREA = 25.44 26.46 1360.80 2029.86
 
 export MAKE_TRACKS = $(FLOW_SETTINGS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)/route_layers.tcl
