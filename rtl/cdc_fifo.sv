@@ -21,10 +21,7 @@ module cdc_fifo (
     input  logic        scan_enable
 );
 
-    // Each word has a clock of its own, which the simulator's lint reports as several drivers
-    /* verilator lint_off MULTIDRIVEN */
     logic [15:0] storage [8];
-    /* verilator lint_on MULTIDRIVEN */
     logic [3:0]  write_pointer;
     logic [3:0]  write_gray;
     logic [3:0]  read_gray_sync;
@@ -97,13 +94,18 @@ module cdc_fifo (
             .gated_clock (storage_clock[word])
         );
 
+        // Each word is a register of its own, so that a word's clock drives nothing else
+        logic [15:0] value;
+
         always_ff @(posedge storage_clock[word]) begin
             if (!write_reset_n) begin
-                storage[word] <= '0;
+                value <= '0;
             end else begin
-                storage[word] <= write_data;
+                value <= write_data;
             end
         end
+
+        assign storage[word] = value;
     end
 
     // Read side

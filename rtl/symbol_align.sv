@@ -24,10 +24,8 @@ module symbol_align (
 
     logic       clear;
     // Each entry has a clock of its own, which the simulator's lint reports as several drivers
-    /* verilator lint_off MULTIDRIVEN */
     logic [7:0] entry_sample [4][8];
     logic [6:0] entry_instant [4][8];
-    /* verilator lint_on MULTIDRIVEN */
     logic [2:0] write_pointer [4];
     logic [2:0] read_pointer [4];
     logic [3:0] count [4];
@@ -326,10 +324,17 @@ module symbol_align (
                 .gated_clock (entry_clock[c][e])
             );
 
+            // Each entry is a register of its own, so that an entry's clock drives nothing else
+            logic [7:0] sample;
+            logic [6:0] instant;
+
             always_ff @(posedge entry_clock[c][e]) begin
-                entry_sample[c][e] <= symbol_sample[8*c +: 8];
-                entry_instant[c][e] <= symbol_instant[7*c +: 7];
+                sample <= symbol_sample[8*c +: 8];
+                instant <= symbol_instant[7*c +: 7];
             end
+
+            assign entry_sample[c][e] = sample;
+            assign entry_instant[c][e] = instant;
         end
     end
 
