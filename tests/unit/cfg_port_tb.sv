@@ -542,6 +542,79 @@ module cfg_port_tb;
         end
         $display("core reset sweep: %0d of 48 writes refused, %0d of those took effect", sweep_refused, sweep_refused_with_effect);
 
+        // Core reset of the minimum length at every core cycle from the request of a core register
+        // read and a memory read until after cfg_ack: the read ends with its word or with cfg_err.
+        // Each pass starts from one of the five cfg_clk edges of the clocks' 200 ns pattern, and the
+        // slow drift between the clocks moves the phase across the whole core period during a pass.
+        for (int target = 0; target < 2; target++) begin
+            logic [11:0] address;
+            logic [31:0] wanted;
+            address = (target == 0) ? 12'h101 : 12'h5A5;
+            wanted = (target == 0) ? 32'h15A3 : memory[1][8'hA5];
+            for (int phase = 0; phase < 5; phase++) begin
+                int refused_reads;
+                int reset_after_ack;
+                realtime lag_low;
+                realtime lag_high;
+                refused_reads = 0;
+                reset_after_ack = 0;
+                lag_low = 10.0;
+                lag_high = 0.0;
+                for (int offset = 0; offset < 80; offset++) begin
+                    logic [31:0] rdata;
+                    bit          refused;
+                    int          spent;
+                    realtime     request_time;
+                    realtime     reset_time;
+                    realtime     ack_time;
+                    while ((int'(($realtime - 20.0) / 40.0) + 1) % 5 != phase) begin
+                        @(posedge cfg_clock);
+                    end
+                    fork
+                        begin
+                            access(1'b0, address, '0, rdata, refused, spent);
+                            ack_time = $realtime;
+                        end
+                        begin
+                            @(posedge cfg_clock);
+                            request_time = $realtime;
+                            repeat (offset) @(posedge core_clock);
+                            #1;
+                            core_reset_pin_n = 1'b0;
+                            reset_time = $realtime;
+                            #640;
+                            core_reset_pin_n = 1'b1;
+                        end
+                        begin
+                            @(posedge cfg_clock);
+                            @(posedge core_clock);
+                            lag_low = ($realtime - request_time < lag_low) ? $realtime - request_time : lag_low;
+                            lag_high = ($realtime - request_time > lag_high) ? $realtime - request_time : lag_high;
+                        end
+                    join
+                    if (!refused && rdata !== wanted) begin
+                        $error("core reset read of %h, phase %0d, offset %0d: %h with cfg_err 0, expected %h",
+                               address, phase, offset, rdata, wanted);
+                        errors++;
+                    end
+                    if (refused) begin
+                        refused_reads++;
+                    end
+                    if (reset_time > ack_time) begin
+                        reset_after_ack++;
+                    end
+                    repeat (8) @(posedge cfg_clock);
+                    wait_apply_done();
+                end
+                if (reset_after_ack == 0) begin
+                    $error("core reset read of %h, phase %0d: no reset after cfg_ack", address, phase);
+                    errors++;
+                end
+                $display("core reset read of %h, phase %0d (core edge %.2f to %.2f ns after cfg edge): %0d of 80 refused, %0d resets after cfg_ack",
+                         address, phase, lag_low, lag_high, refused_reads, reset_after_ack);
+            end
+        end
+
         $display("longest read %0d cycles", longest);
         if (errors == 0) begin
             $display("UNIT PASS");
@@ -552,7 +625,7 @@ module cfg_port_tb;
     end
 
     initial begin
-        #2000000;
+        #6000000;
         $error("watchdog");
         $finish;
     end
