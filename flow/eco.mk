@@ -1,11 +1,11 @@
 # ECO stage settings, read by the Makefile
 
 # Slack that the stage leaves at every mode and corner, in ns
-# They cover the stage's error against sign-off. On the damaged layout of run r19, at the endpoints within 0.6 ns
-# of a setup miss and 0.15 ns of a hold miss, the stage read setup at most 0.017 ns and hold at most 0.004 ns
-# better.
+# They cover the stage's error against sign-off (specification, "ECO stage"). On the layouts of runs r22 and r27 the
+# stage read the worst setup slack of a mode and corner at most 0.005 ns better than sign-off and the worst hold
+# slack at most 0.013 ns better, so each margin is about twice the larger figure.
 ECO_SETUP_MARGIN = 0.02
-ECO_HOLD_MARGIN = 0.01
+ECO_HOLD_MARGIN = 0.025
 
 # Netlist edits of a later ECO, a Tcl script sourced ahead of the repair (empty for none)
 ECO_EDIT_TCL =
