@@ -42,12 +42,19 @@ proc upstream_port {net} {
     }
     return ""
 }
+# The net that leaves the test multiplexer, found through the tree's buffers and the clock gates
 proc clock_root {iterm} {
     set net [$iterm getNet]
     while {1} {
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return $net }
-        set net [[lindex [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
+        if {$driver eq "NULL"} { return $net }
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        if {![is_buffer $inst]} { return $net }
+        set net [[lindex [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
     }
 }
 set adc_flop [lindex [all_registers -clock [get_clocks adc_clk] -edge_triggered -clock_pins] 0]
