@@ -206,9 +206,15 @@ foreach net [$block getNets] {
 
 # Fill and supplies
 # Removing the fillers took the decap cells too. They go back first, and fill cells take the gaps left.
+# The decap cells are four and eight sites wide, so the fill cells narrower than four sites take the rest of a
+# gap that is no multiple of four. Without them the placer stops on such a gap (DPL-0002).
 set decap_masters [lmap {master capacitance} $::env(DECAP_CELLS) {set master}]
 if {[llength $decap_masters]} {
-    filler_placement $decap_masters
+    set decap_width [tcl::mathfunc::min {*}[lmap master $decap_masters {[[ord::get_db] findMaster $master] getWidth}]]
+    set narrow_fill [lmap master $::env(FILL_CELLS) {
+        expr {[[[ord::get_db] findMaster $master] getWidth] < $decap_width ? $master : [continue]}
+    }]
+    filler_placement [concat $decap_masters $narrow_fill]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
