@@ -8,7 +8,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # SRAM data and address pins need about 1 ns of hold at the slow corner, so repair keeps 0.1 ns in hand there.
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# The flow's timing reads setup more kindly than sign-off, by 0.27 ns on the worst path of run r22, so repair works
+# on every path within 0.3 ns of a miss.
+export SETUP_SLACK_MARGIN = 0.3
 
 # Scheduled skew
 # The tools' own options that build pin latencies as skew join the tree builder's arguments.
