@@ -71,11 +71,6 @@ module cfg_regs #(
     logic        shadow_reset_n;
     logic        shadow_clock;
     logic [31:0] status_word;
-    logic        stage_clock;
-    logic        local_answer;
-    logic        bridge_answer;
-    logic        response_enable;
-    logic        response_clock;
 
     // Access sequencer
     assign accept = cfg_req & ~busy & ~cfg_ack;
@@ -100,20 +95,14 @@ module cfg_regs #(
         end
     end
 
-    clock_gate u_stage_gate (
-        .clock       (clock),
-        .enable      (accept),
-        .reset_active(~reset_n),
-        .test_enable (scan_enable),
-        .gated_clock (stage_clock)
-    );
-
-    always_ff @(posedge stage_clock) begin
+    // The registers at the ports stay on the free clock. Behind a gate, the block's timing model
+    // and flat timing of the ports part by 11 to 13 ps, and a gate saves under 0.05 mW at cfg_clk.
+    always_ff @(posedge clock) begin
         if (!reset_n) begin
             stage_write <= 1'b0;
             stage_address <= '0;
             stage_wdata <= '0;
-        end else begin
+        end else if (accept) begin
             stage_write <= cfg_write;
             stage_address <= cfg_addr;
             stage_wdata <= cfg_wdata;
@@ -214,30 +203,16 @@ module cfg_regs #(
     assign set_unapplied = set_changed | shadow_write;
 
     // Response
-    // cfg_err and cfg_rdata are nonzero only while cfg_ack is 1, so the gate opens for an answer
-    // and for the clear in the cycle after it
-    assign local_answer = stage_valid & ~is_bridge;
-    assign bridge_answer = waiting & bridge_done;
-    assign response_enable = local_answer | bridge_answer | cfg_ack;
-
-    clock_gate u_response_gate (
-        .clock       (clock),
-        .enable      (response_enable),
-        .reset_active(~reset_n),
-        .test_enable (scan_enable),
-        .gated_clock (response_clock)
-    );
-
-    always_ff @(posedge response_clock) begin
+    always_ff @(posedge clock) begin
         if (!reset_n) begin
             cfg_ack <= 1'b0;
             cfg_err <= 1'b0;
             cfg_rdata <= '0;
-        end else if (local_answer) begin
+        end else if (stage_valid && !is_bridge) begin
             cfg_ack <= 1'b1;
             cfg_err <= ~is_local | local_error;
             cfg_rdata <= (is_local && !local_error && !stage_write) ? local_rdata : '0;
-        end else if (bridge_answer) begin
+        end else if (waiting && bridge_done) begin
             cfg_ack <= 1'b1;
             cfg_err <= bridge_error;
             cfg_rdata <= (bridge_error || stage_write) ? '0 : bridge_rdata;
