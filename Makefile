@@ -54,7 +54,7 @@ define report
 endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds eco-release eco-signoff pictures clean equiv views \
-        views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci decap-capacitance
+        views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci decap-capacitance gating-table
 
 all: gds
 
@@ -331,6 +331,14 @@ signoff:
 	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
 	exit $$status
+
+# Clock gates with the flops behind each, their duty and their power in the sign-off's workload run
+# After a whole sign-off run. GATING_RST=doc/gate_figures.rst writes the grouped table for the specification.
+GATING_RST ?= $(FLOW_BUILD)/gate_figures.rst
+
+gating-table:
+	python3 scripts/clock_gating_table.py $(FLOW_BUILD)/synth/$(TOP).v --signoff $(SIGNOFF_OUT) \
+	    --output $(FLOW_BUILD)/gating_table.tsv --rst $(GATING_RST)
 
 # The kit's extra DRC rules, which a whole run leaves out at this size, in a DRC-only run of their own
 EXTRA_DRC_OUT ?= build/signoff/$(TOP)-extra-drc

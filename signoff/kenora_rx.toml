@@ -102,7 +102,7 @@ reason = "held by the core while its acknowledge is high and taken by the cfg si
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_fifo[*].u_fifo.storage"]
+from = ["g_fifo[*].u_fifo.g_storage[*].value"]
 reason = "FIFO words are written before the Gray write pointer that announces them and read only after it arrives"
 
 [[crossing]]
