@@ -95,8 +95,8 @@ module cfg_regs #(
         end
     end
 
-    // The registers at the ports stay on the free clock. Behind a gate, the block's timing model
-    // and flat timing of the ports part by 11 to 13 ps, and a gate saves under 0.05 mW at cfg_clk.
+    // The registers at the ports stay on the free clock, so no gate lies in the timing of the cfg
+    // ports. Gates on them would save under 0.05 mW at cfg_clk.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             stage_write <= 1'b0;
