@@ -290,6 +290,97 @@ requirements and that section, with the kit's LEF and Liberty files for facts.
      - No change: the kit ships no other pair. The mix is noted with the corners.
      - Not run: a matched fast corner.
 
+Review of the clock gating
+--------------------------
+
+Release 1.1 put 116 more register banks behind clock gates (specification, "Clock gating"). The
+revised clocking sections were reviewed by a reviewer who had no part in them and was given only the
+requirements and those sections, with the kit's Liberty files for facts. The reviewer worked enable
+setup and hold at the gate, scan shift and reset through the gates, the FIFO words and their
+crossing, gated against free neighbours, and the scheduled offsets. These held, each for a reason
+now given in the specification: enable setup leaves at least 2.7 ns on the deepest enable with
+the widest gate lead, enable hold at least 0.11 ns with no lead, the cell ignores its enable while
+the clock is high, SCE opens every gate in shift mode, a gated bank takes its reset at the same edge
+as a free one, a FIFO word settles at least 6.9 ns before the read side takes it, and the ADC
+capture flops and DFE decision registers stay free-running. The faults follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Every gate opens in reset, so a reset of one domain alone clears data that the other domain
+       still reads. (a) An ADC reset jumps the write Gray pointer (binary 4 to 0 changes two bits),
+       and if the jump were seen a core cycle before the reset flag the reader would take words
+       that were never written. (b) A core reset clears the bridge's answer while the cfg side may
+       still take it, so the host would get the reset value with a normal acknowledge.
+     - serious (as reported)
+     - (a) Does not occur as stated: the flag leaves one adc_clk cycle (8 ns) before the pointer,
+       and both crossings are bounded at 7.0 ns, so the first core edge that can take the pointer
+       also takes the flag, and a metastable flag stage resolves no later than the pointer's next
+       edge. What remains is older than the gating (release 1.0 reset the words the same way): a
+       word cleared by the ADC reset can be taken in the cycle in which the flag's first stage
+       samples, so one wrong sample can enter a lane while the same flag clears every lane's lock.
+       Listed under "Open findings". (b) Does not occur: the cfg side takes the answer together
+       with the acknowledge, which the same core reset clears, and a read waits three cfg cycles
+       for the core's reset flag. Either guard alone closes the case.
+     - (b) Unit test of the register port: a core reset of the minimum length at each of 80 core
+       cycles of a core register read and a memory read, from five cfg_clk start edges. Every
+       read ends with its word or with cfg_err. A scratch copy without both guards failed it 50
+       times with 0x00000000 and no error.
+   * - G2
+     - The rule keeps pipelines that step every cycle free, yet the FFE and DFE stages that load
+       on every valid vector are gated. Their estimates use the duty of a run that is disabled
+       for a fifth of its time: at the 89% of steady traffic the five stages save 0.45 mW, not
+       1.27 mW. The threshold row left out its 120 new copy flops.
+     - moderate
+     - The rule now says that a stage loading on every valid vector pays from about 17 flops in
+       steady traffic, and the steady-traffic figures are given beside the table. The threshold
+       row counts 320 free flops and 120 new copies behind the same gates (1.65 mW).
+     - Measured duty and power of every gate (specification, "Gate figures").
+   * - G3
+     - The clock report reads insertion with the nominal extraction and no derate, which puts the
+       latest register 0.13 ns (extraction) to about 0.25 ns (with the 5% late derate) earlier than
+       the sign-off's slow view, and gating adds a cell to the gated branches.
+     - moderate
+     - The specification gives the sign-off's own clock figures beside the report's. On run r27
+       the sign-off's mean core_clk arrival at the slow corner is 1.71 ns and the report's latest
+       register 1.88 ns, so even the report's latest plus 0.25 ns stays below 2.7 ns.
+     - Clock report (``make check-clocks``) and the sign-off's clock figures.
+   * - G4
+     - The lead of a gate over its flops was given as 0.2 to 0.5 ns, while the kit's tables give
+       about 0.5 ns for 16 flops and more for larger banks, and no figure covers it.
+     - minor
+     - The figure is corrected from the layout (0.63 ns for the 448 flops of the FFE products on
+       run r27) with the deepest enable's slack.
+     - Sign-off setup of every gate's enable (clock gating checks, both modes and corners).
+   * - G5
+     - The crossing list leaves out the FIFO storage words, which the read side takes as
+       qualified data.
+     - minor
+     - Listed. The constraints already bound every path from one functional clock to another at
+       7.0 ns, the storage words included.
+     - Sign-off crossings and sdc checks.
+   * - G6
+     - The DFE terms and thresholds load only when their sources differ from the held copy, so a
+       derived register that reset to anything but the function of its reset copy would stay
+       wrong until a source moved.
+     - minor
+     - Holds: the copies and the derived registers all reset to zero, and the function of zero
+       words is zero. The invariant is stated in the specification.
+     - Unit test of the DFE slicer, which checks terms and thresholds from reset on.
+   * - G7
+     - A reference to a section that the reviewed sections did not hold, "the wrapper asserts
+       this", and the SRAM offset given three ways.
+     - minor
+     - Reworded. The offset's target stands once, in "Clock trees and skew schedule".
+     - Not a test matter.
+
 Open findings
 -------------
 
@@ -368,6 +459,32 @@ in the extra bench runs (``make extra-runs``).
      - Extra seeds of bench runs ``test=resets`` (1 to 150, and 1 to 50 from a random start) and
        ``test=precursor`` (2 to 991), on the RTL of commit 752436c, with a monitor of the instants
        of every released vector.
+   * - An ADC reset alone clears the FIFO words at its first adc_clk edge. A word that the read side
+       takes in the same core cycle in which the reset flag's first stage samples high can be taken
+       while it changes, so one wrong or metastable sample can enter a lane. The same flag clears
+       every lane's lock one cycle later. Found while working the review's case G1.
+     - Open, as old as release 1.0. A fix would keep the words and the write pointer through an ADC
+       reset alone and clear them only with the core side.
+     - Reasoning only. No bench run places an ADC reset in that cycle at gate level with delays.
+   * - Training gives no reference to the first vector of each frame (the wrap uses a stale
+       index), and a few vectors after each frame sync miss their streamed reference, where the
+       specification gives one to every vector below FRAME.preamble.
+     - Open, as old as release 1.0. Data-aided training loses those vectors.
+     - Training unit test with the release 1.0 and 1.1 modules side by side; the test's check of
+       complete references leaves these two cases out.
+   * - The unit test of the register port leaves cfg_regs.core_fresh, set_unapplied,
+       status_fresh, stream_idle and setting_lock_floor unconnected and drives the 24-bit
+       shadow_lock from 16 bits, so it never exercises the rule of no automatic apply after an
+       unapplied write, nor STATUS.apply needed.
+     - Open, a weakness of the unit test. The bench runs ``registers`` and ``resets`` cover both
+       rules at the top.
+     - Reading of the test.
+   * - The Liberty view of the cfg ports lies up to 12 ps from flat timing at the slow corner,
+       against the model check's 10 ps (80 of 942 figures of ``make views``): late clock to output
+       earlier and input hold shorter than flat timing with OCV. Release 1.0 lay within 4 ps.
+     - Open, cause not found. The figures stayed the same with the cfg port registers behind gates
+       (run r28) and free (run r29). The integration notes give the SoC 15 ps of margin there.
+     - ``make views`` model check, runs r28 and r29; signoff/pending row ``views-model``.
    * - From one random start state (``+verilator+seed+213``) every bench run stops at 9 ns on the
        two-port wrapper's assertion that its ports never meet on one word, because the
        synchronized reset starts high and the random state is checked before the reset arrives.

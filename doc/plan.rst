@@ -5,7 +5,7 @@ Kenora-RX is the receiver of the subsea modem SoC. It recovers the symbol timing
 PAM4 channels sampled by the ADC array, cancels the crosstalk between them with a 4x4 MIMO
 feed-forward equalizer (FFE) and a cross-channel decision-feedback equalizer (DFE), and hands one
 8-bit decision vector per symbol to the deframer. It runs at 140 MHz in IHP SG13G2, with seven
-SRAM macros and about 58,400 standard cells placed flat (the estimate of 31,000 was corrected at the
+SRAM macros and about 55,000 standard cells placed flat (the estimate of 31,000 was corrected at the
 first synthesis, see "Size"). What is seen at the ports and registers
 is in doc/interface.rst, and this page describes how the block produces it.
 
@@ -343,8 +343,10 @@ shift. Each domain has a reset synchronizer of two flops that samples its reset 
 every other register has a synchronous reset. Every clock gate is held open while its domain is in
 reset, so that the reset reaches the registers behind it.
 
-The crossings are the FIFO pointers (Gray coded), the bridge's handshake and held data, the reset
-flags and the status bits. Each is bounded by a maximum delay of 7.0 ns, below the shorter period
+The crossings are the FIFO pointers (Gray coded), the FIFO storage words that the read side takes
+once the pointer announces them, the bridge's handshake and held data, the reset flags and the
+status bits. The constraints bound every path from one functional clock to another, so the storage
+words are bounded with the pointers. Each is bounded by a maximum delay of 7.0 ns, below the shorter period
 of the pair in both directions, so that two successive changes of a Gray pointer are never seen out
 of order.
 
@@ -452,8 +454,10 @@ training's preamble registers and delay lines, none of which is optional. The pl
 FFE_DIRECT_TAPS to the value that comes nearest 31,000, which would be 2, but at 2 taps the
 reference model gives symbol errors after lock at 0 ppm (3 in 23,500 on one channel), so the planned
 3 is kept. Later changes (the two-word window of timing recovery and the grouping of vectors by
-sample time) brought the count to 58,090 cells in run r09. The cell ceiling of the sign-off
-limits (62,000) still holds, with 4% to spare.
+sample time) brought the count to 58,090 cells in run r09. The clock gating of release 1.1 took the
+enable multiplexers of the gated banks out and added 116 clock gates, 120 flops and their compares,
+3,405 cells fewer in all, which gives 55,001 cells (7,860 flops) and 0.83 mm2 of standard cells. The
+cell ceiling of the sign-off limits (62,000) holds with 11% to spare.
 
 RTL freeze
 ----------
@@ -470,6 +474,13 @@ apply with the ADC stopped), and only one lane takes the first lock while every 
 once it has been placed by instant (a skew run from one random start read the wrong deskew
 delays). Together they add about 300 cells.
 
+Release 1.1 changes the RTL again, for a report: the released netlist gated only 2,836 of its
+7,740 flops, while the requirements ask for clock gating throughout, and the specification gained
+a goal of at most 90 mW for the workload run. Every change puts register banks behind clock gates and keeps the
+behaviour at every port cycle for cycle (section "Clock gating"). The DFE slicer gained 120 flops
+that hold copies of its threshold sources. The RTL of release 1.1 is frozen again as of the
+release commit.
+
 Timing budgets
 --------------
 
@@ -481,7 +492,8 @@ the fast corner pairs the two.
 Path                     Budget
 =======================  =================================================================================
 SRAM read                7.142 - 0.21 (uncertainty) - 5.5 x 1.05 (clock to DOUT) - 0.35 (wire and setup)
-                         leaves about 0.8 ns, and the SRAM clocks run 0.5 to 0.6 ns early to widen it
+                         leaves about 0.8 ns, and the SRAM clocks run early to widen it (target in
+                         "Clock trees and skew schedule")
 SRAM input hold          DIN hold is 1.03 to 1.08 ns at the slow corner against 0.29 to 0.34 ns of flop clock
                          to Q, so the early SRAM clock and delay cells on the data and address pins close it
 DFE loop                 about 4.3 ns of logic (20 cells) in 6.93 ns, which leaves 2.6 ns for wire and OCV
@@ -505,10 +517,12 @@ delayed.
 Floorplan
 ---------
 
-The outline is fixed at the frozen RTL. Standard cells after the scan swap (0.97 mm2) and macros
-(0.555 mm2) at the starting utilization of 56% need a core of 2.72 mm2, which at 3:2 with the long
-edges east and west is a core of 1,345.92 by 2,018.52 um inside a die of 1,396.80 by 2,071.44 um,
-with about 25 um on each side for the power ring. These figures stand in flow/floorplan.mk, and
+The outline is fixed at the frozen RTL. For release 1.1 it was derived again from the synthesis of
+the gated RTL, which lost the enable multiplexers: standard cells after the scan swap (0.95 mm2)
+and macros (0.555 mm2) at the starting utilization of 56% need a core of 2.68 mm2, which at 3:2
+with the long edges east and west is a core of 1,335.36 by 2,003.40 um inside a die of 1,386.24 by
+2,056.32 um, with about 25 um on each side for the power ring. Release 1.0 had a core of 1,345.92
+by 2,018.52 um, which the gated RTL filled to only 55.1%. These figures stand in flow/floorplan.mk, and
 flow/floorplan.py checks after each synthesis that the synthesized area still fills that core at
 56% +/- 1%. Clock trees, repair buffers and the scan_en tree bring the final utilization to about
 60%.
@@ -635,23 +649,31 @@ sg13g2_slgcp_1 behind the clock_gate wrapper. The gate's enable is the bank's lo
 synchronous clears included, and the registers behind it have no enable multiplexer, so they take
 an edge only when they load. Every gate has the same three rules:
 
-- The gate is held open while its domain is in reset, so the synchronous reset reaches the bank
-  (the wrapper asserts this).
+- The gate is held open while its domain is in reset, so the synchronous reset reaches the bank.
+  The wrapper ORs the synchronized reset into the enable, and an assertion in it checks that the
+  gate is open whenever the reset is.
 - SCE is tied to scan_en, so every gate is open in shift mode and the chains shift through gated
   flops as through free ones. In functional mode scan_en is 0 and the enable alone decides.
 - The enable comes from a register or from a few gates after one. The cell latches its enable
   while the clock is low, so the enable must settle before the rising edge at the gate, which
-  comes earlier than the edge at the flops by the gated subtree (about 0.2 to 0.5 ns).
+  comes earlier than the edge at the flops by the gated subtree. On the layout of run r27 that
+  lead is 0.63 ns at the slow corner for the 448 flops of the FFE products, the largest bank, and
+  the kit's tables give about 0.5 ns for a bank of 16 flops. With the widest lead, the deepest
+  enable (a compare of 30 bits in the DFE) still has more than 2.5 ns of slack.
 
-A bank stays free-running when it loads on most cycles (pointers, counters, pipelines that step
-every cycle), when it has fewer than about eight flops, when it is a synchronizer stage, when its
+A bank stays free-running when it loads on almost every cycle (pointers, counters, pipelines that
+step on every cycle with no enable), when it has fewer than about eight flops, when it is a synchronizer stage, when its
 clock arrival is scheduled (the ADC capture flops and the DFE decision registers, which keep the
 core_clk mean), or when its only enable would be the end of a deep path. A gate at core_clk costs
 about 10 uW with its share of the tree, against about 5.5 uW for each free flop that it stops
 (typical corner, from the power report of run r22), so at a duty d a bank pays when it holds more
-than 10 / (5.5 (1 - d)) flops. The estimates below use those two figures and the duty of each
-enable over the workload run of release 1.0, in which the receiver is disabled for the first 19%
-of the run, so valid vectors come on 72% of core cycles rather than 89%.
+than 10 / (5.5 (1 - d)) flops. A bank that loads on every valid vector (FFE and DFE stages) pays
+from about 17 flops at the 89% of steady traffic, so these stages are gated too, each behind one
+gate. The estimates below use those two figures and the duty of each enable over the workload run
+of release 1.0, in which the receiver is disabled for the first 19% of the run, so valid vectors
+come on 72% of core cycles rather than 89%. In steady traffic the five stages gated on valid
+vectors save about 0.45 mW rather than the 1.27 mW of the table, and the symbol queue entries,
+each written on 11% of cycles, 2.03 mW.
 
 =======================  =====  ============  ======  ==========================================  ======  =========
 Bank                     Gates  Clock         Flops   Enable                                      Duty    Estimate
@@ -662,30 +684,53 @@ FFE delay lines          4      core_clk      96      valid vector with that lan
 FFE products             1      core_clk      448     line_valid                                  0.72    0.68 mW
 FFE outputs              1      core_clk      64      product_valid                               0.72    0.09 mW
 DFE terms                4      core_clk      352     the channel's four DFE words change         0.05    1.80 mW
-DFE thresholds           4      core_clk      440     the channel's three thresholds change       0.03    1.67 mW
+DFE thresholds           4      core_clk      440     the channel's three thresholds change       0.03    1.65 mW
 DFE decided vector       1      core_clk      84      equalized_valid                             0.72    0.12 mW
 DFE error stage          1      core_clk      184     decided_valid                               0.72    0.27 mW
 LMS bypass, read, copy   12     core_clk      308     host bypass, host read, profile copy        < 0.01  1.57 mW
 SRAM read flops          7      core_clk      240     read in the cycle before                    0-0.66  0.8 mW
-Register port, bridge    5      cfg_clk       190     accepted request, answer, bridge handshake  < 0.08  0.17 mW
+Bridge, cfg side         3      cfg_clk       111     accepted access, answer, bridge handshake   < 0.08  0.10 mW
 Bridge, core side        4      core_clk      187     access, answer, apply, status change        < 0.01  0.99 mW
 Training                 8      core_clk      232     decision, sync, window, stream, host read   0-0.72  0.73 mW
 Capture ring             2      core_clk      43      capture count, host read                    0       0.22 mW
 =======================  =====  ============  ======  ==========================================  ======  =========
 
-The 118 gates of the table join the 13 of release 1.0 (timing recovery, LMS coefficient registers,
-training's preamble, buffer and history, the capture entry and the shadow registers), so 131 gates
-drive 6,704 of the 7,860 flops. Together the new gates were estimated to save about 13 mW of the
-97.3 mW of release 1.0.
+The 116 gates of the table join the 13 of release 1.0 (timing recovery, LMS coefficient registers,
+training's preamble, buffer and history, the capture entry and the shadow registers), so 129 gates
+drive 6,625 of the 7,860 flops. Together the new gates were estimated to save about 13 mW of the
+97.3 mW of release 1.0. The registers at the ports of the register port (the staged request and
+the response) stay free-running, so no gate lies in the timing of the cfg ports, and two gates
+there would save under 0.05 mW.
 
 The DFE terms and thresholds were recomputed on every cycle from the coefficient and threshold
 registers, which change at most once in sixteen cycles. They are now loaded only when a compare
 of their sources with the values held shows a change, and the thresholds keep a 30-bit copy of
-their sources per channel for that compare. The crossing from adc_clk is unchanged by the FIFO
+their sources per channel for that compare. Of the 440 flops behind the threshold gates, 320 were
+free before and 120 are these new copies, so the net saving is 320 free flops less the gated
+banks' own power. The compare is exact only while every derived register equals its function of
+the copy, which holds from reset on because both reset to zero and the function of zero words is
+zero. The crossing from adc_clk is unchanged by the FIFO
 gates: a storage word takes its edge at the same adc_clk edge as the Gray pointer step that
 announces it, and its gate opens again only once the pointer has come round, after the reader has
-freed the word. The table in section "Gate figures" gives the measured duty and power of each
-gate on the final layout.
+freed the word. The measured duty and power of each gate on the final layout are in the
+section "Gate figures".
+
+Gate figures
+~~~~~~~~~~~~
+
+The table gives each gate, grouped over the channels and words, with its flops, the duty of its
+enable (the probability of GATE being high) and the power of the gates and of the flops behind
+them, from the workload activity and the power report of the whole sign-off run r29 at the typical
+corner. It is written by ``make gating-table`` and included here as it was written.
+
+.. include:: gate_figures.rst
+
+A gate costs 2 to 7 uW with its own load, below the 10 uW of the estimates. Against run r22, the flops
+of the FIFOs draw 3.45 mW (4.24), those of the symbol queues 2.19 mW (3.54), the DFE slicer
+2.62 mW (6.25), the FFE 4.12 mW (4.98), the LMS engines 5.19 mW (7.14), training 3.62 mW (4.49),
+the bridge 0.33 mW (1.53) and the capture ring 0.20 mW (0.93). All flops together fell from
+44.7 mW to 33.3 mW and the clock buffers from 19.0 mW to 13.1 mW, and the whole workload run from
+97.3 mW to 78.8 mW.
 
 Clock figures
 ~~~~~~~~~~~~~
@@ -786,9 +831,33 @@ in their place. The stage's slack was compared with sign-off's on the damaged co
 endpoints within 0.6 ns of a setup miss (slow corner) and the 638 within 0.15 ns of a hold miss
 (fast corner). With the flow's extraction alone, setup read up to 0.13 ns better than at sign-off
 and hold up to 0.05 ns better. With the two corrections, setup read at most 0.017 ns better and
-hold at most 0.004 ns better, so the stage leaves 0.02 ns of setup and 0.01 ns of hold slack. Setup
-then reads 0.06 ns worse than sign-off's on a typical path, so the stage may repair a path that
-sign-off would pass.
+hold at most 0.004 ns better. Setup then reads 0.06 ns worse than sign-off's on a typical path, so
+the stage may repair a path that sign-off would pass.
+
+The two analyses read the same constraints, so they take the same derates (5% early and late on
+cells and nets) and the same sg13g2_buf_4 driving every input, clock pins included. They differ
+in the parasitics and the timer. Sign-off extracts the layout itself, with via resistance and its
+own corner scaling, while the stage extracts with the router's engine and scales the nominal
+capacitance, and each reads its own extraction in its own timer. The worst slack of each mode and
+corner compared as follows on two routed layouts that the stage left unchanged:
+
+=======================  ================================  ================================
+Figure (stage minus      Layout of run r22                 Layout of run r27
+sign-off, ns)
+=======================  ================================  ================================
+Setup, func slow         -0.068                            -0.111
+Setup, func fast         +0.003                            +0.005
+Setup, shift slow/fast   -0.002 / -0.001                   -0.006 / -0.001
+Hold, func slow/fast     +0.013 / +0.004                   -0.009 / +0.002
+Hold, shift slow/fast    +0.013 / +0.002                   +0.011 / +0.003
+=======================  ================================  ================================
+
+The stage read setup at most 0.005 ns and hold at most 0.013 ns more kindly than sign-off, and
+setup at the slow corner 0.07 to 0.11 ns more harshly. It keeps 0.02 ns of setup slack and
+0.025 ns of hold slack, about twice the larger of its kind figures, so a layout that the stage
+passes also passes sign-off. These are worst slacks of a mode and corner, which need not lie on
+the same endpoint in both analyses, and the fast-corner hold figures of release 1.0 (+0.054 ns in
+the stage against +0.049 ns at sign-off) are among them.
 
 Where a path misses, or a net breaks a slew, capacitance or fanout limit, the stage repairs the
 layout in one round for each mode that misses. It uses the smallest changes first:

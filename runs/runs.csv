@@ -36,3 +36,9 @@ r22,2026-12-23 10:58,c44f5f0,sign-off (whole run) after a rebuild from an empty 
 r23,2026-12-23 11:45,745ba60,make signoff in a fresh clone with build/ empty,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF FAIL on record only: runs/signoff.csv still held r17's figures since r22 ran without --record; the other 30 checks pass; views MODEL PASS and make checks pass; DEF equal to r22's and GDS geometry equal
 r24,2026-12-23 12:16,745ba60,sign-off (whole run) with --record on the r23 layout,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF PASS: 30 checks pass; runs/signoff.csv written
 r25,2026-12-23 13:56,76efe98,make signoff with --release in a fresh clone with build/ empty,+0.089,0.00,+0.049,47,0,1056846,SIGNOFF PASS under --release: 31 checks pass and nothing open; checks views and model check pass; same DEF and figures as r22; extra DRC rules (862) no marker; CI 6 of 6 in a fresh clone
+r26,2026-12-23 18:20,ae42102,GDS; sign-off power slack clocks (--only),+0.357,0.00,+0.073,17,0,1050470,clock gating in the outline of release 1.0 (utilization 55.1%): power 82.3 mW against 97.3 mW in r22
+r27,2026-12-23 18:55,5d5ae0b,sign-off (whole run) with --record,+0.357,0.00,+0.070,17,0,1047509,outline derived again (die 1386.24 x 2056.32 um); SIGNOFF FAIL on rtl (FIFO words and queue entries read as a memory with several write clocks) and mutants (survivors not tried for equivalence for the same reason); power 79.1 mW
+r28-t1,2026-12-23 19:05,d07bf62,clock trees,,,,,,,late adc_clk walk stopped at a storage word's clock gate (FLW-0934)
+r28-t2,2026-12-23 19:08,a0af718,ECO stage,,,,31,,,ECO stage read -0.103 ns setup at an SRAM read enable and stopped on a five-site gap while putting decap back (DPL-0002)
+r28,2026-12-23 19:40,e921867,sign-off (whole run) with --record,+0.326,0.00,+0.079,18,0,1059372,SIGNOFF FAIL on crossings only (the qualified FIFO entry named the old registers); mutants pass; power 81.6 mW; make views MODEL FAIL 80 problems on the cfg ports
+r29,2026-12-23 20:12,4cfce49,sign-off (whole run) with --record,+0.309,0.00,+0.053,8,0,1049710,SIGNOFF PASS: 30 checks; power 78.8 mW; make checks pass (all 30 clock targets met); make views MODEL FAIL on the same 80 cfg port figures
