@@ -42,3 +42,4 @@ r28-t1,2026-12-23 19:05,d07bf62,clock trees,,,,,,,late adc_clk walk stopped at a
 r28-t2,2026-12-23 19:08,a0af718,ECO stage,,,,31,,,ECO stage read -0.103 ns setup at an SRAM read enable and stopped on a five-site gap while putting decap back (DPL-0002)
 r28,2026-12-23 19:40,e921867,sign-off (whole run) with --record,+0.326,0.00,+0.079,18,0,1059372,SIGNOFF FAIL on crossings only (the qualified FIFO entry named the old registers); mutants pass; power 81.6 mW; make views MODEL FAIL 80 problems on the cfg ports
 r29,2026-12-23 20:12,4cfce49,sign-off (whole run) with --record,+0.309,0.00,+0.053,8,0,1049710,SIGNOFF PASS: 30 checks; power 78.8 mW; make checks pass (all 30 clock targets met); make views MODEL FAIL on the same 80 cfg port figures
+r30,2026-12-23 20:49,e84b8dd,make signoff with --release in a fresh clone with build/ empty,+0.309,0.00,+0.053,8,0,1049710,SIGNOFF PASS under --release: 30 checks and none left out (lock not applicable in the clone's folder); same DEF as r29; make checks pass; make views MODEL FAIL on 80 cfg port figures (listed); CI 6 of 6 in 779 s in a fresh clone
