@@ -11,7 +11,6 @@ DEF SHA-256 9548b8e5432be253...), and the sign-off figures are the same: setup +
 +0.053 ns, power 78.821 mW, 55,001 cells, cell area 1,049,710 um2. The report of r30 has verdict
 PASS, release true and no check left out::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      1 of 1 items passed, 0 s
     PASS  bench        18 of 18 items passed, 118 s
     PASS  slack        30 of 30 items passed, 222 s
@@ -23,7 +22,7 @@ PASS, release true and no check left out::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS kenora_rx: 30 passed; not applicable: lock, frozen, levels, faults
 
-The lock check had nothing to compare in the clone's folder. ``signoff lock`` in the working tree
+The lock check was not applicable, because the clone's folder has no locked limits beside it to compare with. ``signoff lock`` in the working tree
 gives LOCK PASS. The pending list held two rows under the project's own keys (``extra-runs`` and
 ``views-model``), and the release run neither failed on them nor printed them: the command judges
 only rows under its own keys, so these two misses stand in the README and the design review.
