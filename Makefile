@@ -53,8 +53,9 @@ define report
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report.tcl REPORT_STAGE=$(1) REPORT_ROUTED=$(2) RUN_LOG_NAME_STEM=report_$(1) > /dev/null
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final gds eco-release eco-signoff pictures clean equiv views \
-        views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci decap-capacitance gating-table
+.PHONY: all synth floorplan place cts grt route eco final gds eco-copy eco-edits eco-release eco-signoff pictures \
+        clean equiv views \
+        views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci decap-capacitance gating-table unit eco-endpoints
 
 all: gds
 
@@ -127,27 +128,49 @@ ECOS = $(patsubst eco/%/,%,$(sort $(dir $(wildcard eco/*/*.patch))))
 ECO_PATCHES ?= $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_COPY = $(PROJECT_ROOT)/build/eco/$(ECO)
 
-eco-release: gds
+ECO_RELEASED = $(ECO_COPY)/build/released
+ECO_EDITS = python3 scripts/eco_cones.py --released $(ECO_RELEASED)/$(TOP)_synth.v \
+            --patched $(ECO_COPY)/build/flow/synth/$(TOP).v --layout $(ECO_RELEASED)/6_final.v \
+            --def $(ECO_RELEASED)/6_final.def --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            --prefix eco_$(ECO) --output $(ECO_RELEASED)/edits.tcl --report $(ECO_RELEASED)/edits_report.txt
+
+# The copy with its patches, the released layout and the patched netlist, and the edits that the cones give
+eco-copy: gds
 	@test -n "$(ECO)" && test -n "$(ECO_PATCHES)" || \
-	    { echo "eco-release: give ECO=NAME, with patches in eco/NAME"; exit 1; }
+	    { echo "eco-copy: give ECO=NAME, with patches in eco/NAME"; exit 1; }
 	rm -rf $(ECO_COPY)
-	mkdir -p $(ECO_COPY)/tree $(ECO_COPY)/build/released
+	mkdir -p $(ECO_COPY)/tree $(ECO_RELEASED)
 	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(ECO_COPY)/tree
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_COPY)/tree -p1 --forward --batch < $$patch || exit 1; done
 	ln -s $(ECO_COPY)/build $(ECO_COPY)/tree/build
 	cp -a $(FLOW_BUILD) $(ECO_COPY)/build/flow
 	rm -f $(ECO_COPY)/build/flow/stamps/eco $(ECO_COPY)/build/flow/stamps/final $(ECO_COPY)/build/flow/stamps/gds
-	cp $(RESULTS)/6_final.def $(ECO_COPY)/build/released/6_final.def
-	$(MAKE) -C $(ECO_COPY)/tree synth gds ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS)
+	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(ECO_RELEASED)/
+	cp $(FLOW_BUILD)/synth/$(TOP).v $(ECO_RELEASED)/$(TOP)_synth.v
+	$(MAKE) -C $(ECO_COPY)/tree synth FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS)
+	$(ECO_EDITS)
 
-# Sign-off of the copy under the ECO's own configuration, then the project's checks there
+# Writes eco/NAME/edits.tcl from the patched netlist, to be committed with the patches
+eco-edits: eco-copy
+	cp $(ECO_RELEASED)/edits.tcl eco/$(ECO)/edits.tcl
+
+eco-release: eco-copy
+	@cmp -s $(ECO_RELEASED)/edits.tcl $(ECO_COPY)/tree/eco/$(ECO)/edits.tcl || \
+	    { echo "eco-release: eco/$(ECO)/edits.tcl is not what the patched netlist gives (make eco-edits)"; exit 1; }
+	$(MAKE) -C $(ECO_COPY)/tree gds ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS)
+
+# Sign-off of the copy under the ECO's own configuration, then the project's checks and unit tests there
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 eco-signoff:
 	@test -s eco/$(ECO)/$(TOP).toml || { echo "eco-signoff: eco/$(ECO)/$(TOP).toml is missing"; exit 1; }
 	@status=0; cd $(ECO_COPY)/tree; \
-	$(MAKE) --no-print-directory views ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory views ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS) \
+	    RUN_NAME='$(RUN_NAME)' || status=1; \
 	signoff run eco/$(ECO)/$(TOP).toml -j $(THREADS) -D results=build/flow/results/ihp-sg13g2/$(TOP)/base \
-	    --out build/signoff/$(TOP)-$(ECO) || status=1; \
+	    --out build/signoff/$(TOP)-$(ECO) $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow || status=1; \
+	$(MAKE) --no-print-directory unit || status=1; \
 	exit $$status
 
 # The IR feed points of the sign-off follow the final grid; signoff/kenora_rx.sources.toml must equal them.
@@ -326,10 +349,47 @@ signoff:
 	if $(MAKE) --no-print-directory gds; then $(MAKE) --no-print-directory views || status=1; else status=1; fi; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D results=$(patsubst $(PROJECT_ROOT)/%,%,$(RESULTS)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory unit || status=1; \
 	for eco in $(ECOS); do \
 	    $(MAKE) --no-print-directory eco-release eco-signoff ECO=$$eco || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
+	exit $$status
+
+# The ECO stage's timing against the sign-off's, endpoint by endpoint, on the final layout
+# After a sign-off run whose output folder is ENDPOINT_SIGNOFF.
+ENDPOINT_SIGNOFF ?= $(SIGNOFF_OUT)
+ENDPOINT_BUILD = $(FLOW_BUILD)/endpoints
+
+eco-endpoints:
+	rm -rf $(ENDPOINT_BUILD)
+	mkdir -p $(ENDPOINT_BUILD)
+	for mode in func shift; do for corner in slow fast; do \
+	    window=$$(test $$corner = slow && echo 1.0 || echo 0.4); \
+	    libraries=$$(test $$corner = slow && echo '$(call ECO_LIBRARIES,slow_1p08V_125C,slow_1p08V_125C)' || \
+	                 echo '$(call ECO_LIBRARIES,fast_1p32V_m40C,fast_1p32V_m55C)'); \
+	    ( ECO_CORNER=$$corner ECO_LIBRARIES="$$libraries" ECO_ODB=$(RESULTS)/6_final.odb \
+	      ECO_SDC=constraints/$(TOP)_$$mode.sdc ECO_SPEF=$(ENDPOINT_BUILD)/$${mode}_$$corner ENDPOINT_WINDOW=$$window \
+	      ENDPOINT_OUT=$(ENDPOINT_BUILD)/$${mode}_$$corner.tsv PROJECT_ROOT=$(PROJECT_ROOT) \
+	      RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	      $(PNR_RUN) -threads 1 scripts/endpoint_slack.tcl > $(ENDPOINT_BUILD)/$${mode}_$$corner.log 2>&1 || \
+	      { echo "eco-endpoints: $$mode $$corner failed (see $(ENDPOINT_BUILD)/$${mode}_$$corner.log)"; exit 1; } ) & \
+	done; done; wait
+	for mode in func shift; do for corner in slow fast; do \
+	    grep -q '^endpoint_slack: ' $(ENDPOINT_BUILD)/$${mode}_$$corner.log && test -e $(ENDPOINT_BUILD)/$${mode}_$$corner.tsv || exit 1; \
+	done; done
+	python3 scripts/compare_endpoints.py --signoff $(ENDPOINT_SIGNOFF) --stage $(ENDPOINT_BUILD) --mode func --mode shift \
+	    --setup-window 0.6 --hold-window 0.15 --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN) \
+	    --run '$(RUN_NAME)' --output $(ENDPOINT_BUILD)/endpoints.rst
+
+# Unit tests of the control and datapath units, in the simulator that the sign-off's bench uses
+# The datapath script prints each run's exit code, and a run that printed none or another than 0 fails.
+unit:
+	@mkdir -p build/unit
+	@status=0; tests/unit/run_control.sh || status=1; \
+	tests/unit/run_datapath.sh build/unit/datapath | tee build/unit/datapath.txt; \
+	test $$(grep -c 'rc=0 ' build/unit/datapath.txt) -eq $$(grep -c . build/unit/datapath.txt) || status=1; \
+	grep -q 'rc=0 ' build/unit/datapath.txt || status=1; \
 	exit $$status
 
 # Clock gates with the flops behind each, their duty and their power in the sign-off's workload run

@@ -21,9 +21,21 @@ File                        Contents
 ``kenora_rx.toml``          The ECO's own sign-off configuration (see below).
 ==========================  ===========================================================================
 
-No tool computes a functional patch. The patched RTL is synthesized in the copy, the fan-in
-cones of the changed registers are copied into the edit script (register names match, gate and net
-names do not), and the dead gates are left for the script to remove.
+No tool computes a functional patch. The patched RTL is synthesized in the copy, and
+``scripts/eco_cones.py`` copies the fan-in cones of the changed registers into the edit script.
+Register, clock gate and macro names match between the netlists and the layout, while gate and net
+names do not, so the script simulates the released and the patched netlist on the same random values
+of those fixed points and takes an input pin whose values differ as a changed endpoint. Resynthesis
+restructures logic that the patch left alone, so a net of the layout is reused for the new cone only
+where its released net has the same structure, or where both depend on at most 16 fixed points and
+agree on every combination of them. The rest of the cone is copied, each new cell is placed at the
+centre of the cells that it connects, and the cells left without a load are removed. The script's
+report lists the changed endpoints and the endpoints that resynthesis restructured and that agree in
+simulation only; the sign-off's equivalence check of the layout with the patched RTL settles both.
+
+``make eco-edits ECO=NAME`` builds the copy up to its synthesis and writes ``eco/NAME/edits.tcl``,
+which is committed with the patches. ``make eco-release`` writes the edits again and stops if they
+differ from the committed file.
 
 Building an ECO
 ---------------
@@ -33,18 +45,19 @@ Building an ECO
 1. It builds the released design up to its GDS, as ``make gds`` does.
 2. It copies the tree (every file of the checkout that git does not ignore) to ``build/eco/NAME/tree`` and applies the
    patches there. The released tree is never touched.
-3. It copies the released build folder beside the copy, and keeps the released ``6_final.def`` as
-   ``build/released/6_final.def`` of the copy.
-4. It runs ``make synth gds ROUTED_GIVEN=1`` in the copy. ``ROUTED_GIVEN`` makes the ECO stage start
-   from the copied routed database, so placement and routing are not run again. Synthesis runs
-   again so that the sign-off's equivalence check compares the ECO's layout with the patched RTL.
+3. It copies the released build folder beside the copy, and keeps the released ``6_final.def``, final netlist and
+   synthesized netlist in ``build/released/`` of the copy.
+4. It runs ``make synth`` in the copy, so that the sign-off's equivalence check compares the ECO's layout with the
+   patched RTL, and writes the edits again from the new netlist.
+5. It runs ``make gds ROUTED_GIVEN=1`` in the copy. ``ROUTED_GIVEN`` makes the ECO stage start from the copied
+   routed database, so placement and routing are not run again.
 
 The ECO stage's report in the copy (``build/flow/eco/eco_report.txt``) lists each added, resized,
 moved or reconnected cell, each net routed again, and the timing before and after. The stage fails
 when a miss remains, the router leaves a DRC or antenna violation, or a changed net has no wire.
 
 ``make eco-signoff ECO=NAME`` then writes the hand-off views of the copy, runs the sign-off command
-with the ECO's configuration, and runs the project's checks there. ``make signoff`` does both for
+with the ECO's configuration, and runs the project's checks and unit tests there. ``make signoff`` does both for
 every ECO folder that holds a patch.
 
 Sign-off configuration
