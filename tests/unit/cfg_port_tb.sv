@@ -26,6 +26,8 @@ module cfg_port_tb;
     logic        apply_start;
     logic        apply_pending;
     logic        core_ready;
+    logic        core_fresh;
+    logic        set_unapplied;
     logic [3:0]  status_locked;
     logic        status_frame_sync;
     logic [3:0]  status_fifo_overflow;
@@ -38,7 +40,7 @@ module cfg_port_tb;
     logic [8:0]  shadow_preamble_length;
     logic [7:0]  shadow_loop;
     logic [11:0] shadow_lms;
-    logic [15:0] shadow_lock;
+    logic [23:0] shadow_lock;
 
     logic        frame_boundary = 1'b0;
     logic        setting_enable;
@@ -56,7 +58,9 @@ module cfg_port_tb;
     logic [3:0]  setting_level_step;
     logic [7:0]  setting_lock_limit;
     logic [7:0]  setting_lock_count;
+    logic [7:0]  setting_lock_floor;
     logic        apply_strobe;
+    logic        stream_idle;
     logic [3:0]  profile_load;
 
     logic         host_write;
@@ -115,7 +119,8 @@ module cfg_port_tb;
         .bridge_start(bridge_start), .bridge_write(bridge_write), .bridge_address(bridge_address),
         .bridge_wdata(bridge_wdata), .bridge_done(bridge_done), .bridge_error(bridge_error),
         .bridge_rdata(bridge_rdata), .apply_start(apply_start), .apply_pending(apply_pending),
-        .core_ready(core_ready), .status_locked(status_locked), .status_frame_sync(status_frame_sync),
+        .core_ready(core_ready), .core_fresh(core_fresh), .set_unapplied(set_unapplied),
+        .status_locked(status_locked), .status_frame_sync(status_frame_sync),
         .status_fifo_overflow(status_fifo_overflow), .status_queue_overflow(status_queue_overflow),
         .status_deskew_error(status_deskew_error), .status_copy_busy(status_copy_busy),
         .shadow_control(shadow_control), .shadow_profile(shadow_profile),
@@ -129,7 +134,8 @@ module cfg_port_tb;
         .bridge_start(bridge_start), .bridge_write(bridge_write), .bridge_address(bridge_address),
         .bridge_wdata(bridge_wdata), .bridge_done(bridge_done), .bridge_error(bridge_error),
         .bridge_rdata(bridge_rdata), .apply_start(apply_start), .apply_pending(apply_pending),
-        .core_ready(core_ready), .status_locked(status_locked), .status_frame_sync(status_frame_sync),
+        .core_ready(core_ready), .set_unapplied(set_unapplied), .status_fresh(core_fresh),
+        .status_locked(status_locked), .status_frame_sync(status_frame_sync),
         .status_fifo_overflow(status_fifo_overflow), .status_queue_overflow(status_queue_overflow),
         .status_deskew_error(status_deskew_error), .status_copy_busy(status_copy_busy),
         .shadow_control(shadow_control), .shadow_profile(shadow_profile),
@@ -142,7 +148,8 @@ module cfg_port_tb;
         .setting_integral_shift(setting_integral_shift), .setting_ffe_step(setting_ffe_step),
         .setting_dfe_step(setting_dfe_step), .setting_level_step(setting_level_step),
         .setting_lock_limit(setting_lock_limit), .setting_lock_count(setting_lock_count),
-        .apply_strobe(apply_strobe), .profile_load(profile_load),
+        .setting_lock_floor(setting_lock_floor), .apply_strobe(apply_strobe), .stream_idle(stream_idle),
+        .profile_load(profile_load),
         .host_write(host_write), .host_address(host_address), .host_wdata(host_wdata),
         .coefficient_request(coefficient_request), .coefficient_ack(coefficient_ack),
         .coefficient_rdata(coefficient_rdata), .coefficient_error(coefficient_error),
@@ -302,6 +309,47 @@ module cfg_port_tb;
         end
     endtask
 
+    // STATUS.apply needed is bit 21, core ready bit 5
+    task automatic apply_needed_check(input string what, input bit wanted);
+        logic [31:0] rdata;
+        bit          error;
+        int          cycles;
+        access(1'b0, 12'h011, '0, rdata, error, cycles);
+        check({what, " error"}, 32'(error), 0);
+        check({what, " core ready"}, 32'(rdata[5]), 1);
+        check(what, 32'(rdata[21]), 32'(wanted));
+    endtask
+
+    task automatic core_reset_pulse();
+        core_reset_pin_n = 1'b0;
+        repeat (16) @(posedge cfg_clock);
+        core_reset_pin_n = 1'b1;
+    endtask
+
+    task automatic wait_core_ready();
+        logic [31:0] rdata;
+        bit          error;
+        int          cycles;
+        int          count;
+        count = 0;
+        do begin
+            access(1'b0, 12'h011, '0, rdata, error, cycles);
+            count++;
+        end while (!rdata[5] && count < 50);
+        if (!rdata[5]) begin
+            $error("core not ready after its reset");
+            errors++;
+        end
+    endtask
+
+    // Long enough for an automatic apply to be requested, seen and taken, with frame boundaries
+    task automatic wait_with_boundaries();
+        for (int boundary = 0; boundary < 8; boundary++) begin
+            repeat (5) @(posedge cfg_clock);
+            pulse_boundary();
+        end
+    endtask
+
     task automatic pulse_boundary();
         @(posedge core_clock);
         #1;
@@ -335,6 +383,7 @@ module cfg_port_tb;
         wait_apply_done();
         check("strobes after reset", apply_strobes, 1);
         check("profile load after reset", 32'(last_profile_load), 32'hF);
+        check("lock floor after reset", 32'(setting_lock_floor), 32'd64);
 
         // cfg_clk registers and their reset values
         read_check("ID", 12'h000, 32'h4B520103, 1'b0);
@@ -354,7 +403,8 @@ module cfg_port_tb;
         read_check("PROFILE", 12'h002, 32'h0000_4321, 1'b0);
         write_check("CONTROL write", 12'h001, 32'hFFFF_FFE1, 1'b0);
         read_check("CONTROL", 12'h001, 32'h1, 1'b0);
-        write_check("LOCK write", 12'h006, 32'h0000_0A33, 1'b0);
+        write_check("LOCK write", 12'h006, 32'hFF48_0A33, 1'b0);
+        read_check("LOCK", 12'h006, 32'h0048_0A33, 1'b0);
 
         // Apply while disabled takes effect at once
         write_check("APPLY", 12'h010, 32'h1, 1'b0);
@@ -362,6 +412,8 @@ module cfg_port_tb;
         check("enable applied", 32'(setting_enable), 1);
         check("profile applied", 32'(setting_profile), 32'h4321);
         check("lock limit applied", 32'(setting_lock_limit), 32'h33);
+        check("lock count applied", 32'(setting_lock_count), 32'h0A);
+        check("lock floor applied", 32'(setting_lock_floor), 32'h48);
         check("profile load on change", 32'(last_profile_load), 32'hF);
 
         // With enable set, the next apply waits for a frame boundary and refuses shadow writes
@@ -614,6 +666,79 @@ module cfg_port_tb;
                          address, phase, lag_low, lag_high, refused_reads, reset_after_ack);
             end
         end
+
+        // No automatic apply after a core reset that follows an unapplied shadow write. The core
+        // keeps its reset settings and STATUS.apply needed stays 1 until the host applies.
+        write_check("CONTROL enable", 12'h001, 32'h1, 1'b0);
+        write_check("APPLY enable", 12'h010, 32'h1, 1'b0);
+        wait_apply_done();
+        check("enable before unapplied write", 32'(setting_enable), 1);
+        write_check("LOOP unapplied", 12'h004, 32'h0000_0057, 1'b0);
+        apply_needed_check("apply needed before core reset", 1'b0);
+        strobes_before = apply_strobes;
+        core_reset_pulse();
+        wait_core_ready();
+        wait_with_boundaries();
+        check("no automatic apply after unapplied write", apply_strobes, strobes_before);
+        check("enable at reset value", 32'(setting_enable), 0);
+        check("proportional shift at reset value", 32'(setting_proportional_shift), 4);
+        check("integral shift at reset value", 32'(setting_integral_shift), 12);
+        read_check("APPLY idle after unapplied write", 12'h010, 32'h0, 1'b0);
+        apply_needed_check("apply needed after unapplied write", 1'b1);
+        read_check("LOOP kept", 12'h004, 32'h0000_0057, 1'b0);
+
+        // The host finishes its set and applies it, and every profile is copied
+        write_check("LMS finishing the set", 12'h005, 32'h0000_0678, 1'b0);
+        apply_needed_check("apply needed while finishing", 1'b1);
+        write_check("APPLY finished set", 12'h010, 32'h1, 1'b0);
+        wait_apply_done();
+        check("apply of finished set", apply_strobes, strobes_before + 1);
+        check("profile load of finished set", 32'(last_profile_load), 32'hF);
+        check("enable of finished set", 32'(setting_enable), 1);
+        check("proportional shift of finished set", 32'(setting_proportional_shift), 7);
+        check("integral shift of finished set", 32'(setting_integral_shift), 5);
+        check("FFE step of finished set", 32'(setting_ffe_step), 8);
+        check("DFE step of finished set", 32'(setting_dfe_step), 7);
+        check("level step of finished set", 32'(setting_level_step), 6);
+        apply_needed_check("apply needed after APPLY", 1'b0);
+
+        // A cfg reset makes the reset values a set with no write, so a later core reset applies them
+        write_check("LOCK unapplied", 12'h006, 32'h0020_0A33, 1'b0);
+        cfg_reset_pin_n = 1'b0;
+        repeat (16) @(posedge cfg_clock);
+        cfg_reset_pin_n = 1'b1;
+        repeat (4) @(posedge cfg_clock);
+        read_check("LOCK default after cfg reset", 12'h006, {8'd0, 8'd64, 8'd16, 8'd56}, 1'b0);
+        strobes_before = apply_strobes;
+        core_reset_pulse();
+        wait_core_ready();
+        wait_with_boundaries();
+        check("automatic apply of reset values", apply_strobes, strobes_before + 1);
+        check("profile load of reset values", 32'(last_profile_load), 32'hF);
+        check("lock floor of reset values", 32'(setting_lock_floor), 64);
+        apply_needed_check("apply needed after cfg reset", 1'b0);
+
+        // An APPLY pending at a core reset is taken after it
+        write_check("CONTROL enable again", 12'h001, 32'h1, 1'b0);
+        write_check("APPLY enable again", 12'h010, 32'h1, 1'b0);
+        wait_apply_done();
+        write_check("LOOP before pending apply", 12'h004, 32'h0000_0039, 1'b0);
+        strobes_before = apply_strobes;
+        write_check("APPLY pending at core reset", 12'h010, 32'h1, 1'b0);
+        read_check("APPLY pending before core reset", 12'h010, 32'h1, 1'b0);
+        check("no apply without boundary", apply_strobes, strobes_before);
+        core_reset_pulse();
+        wait_core_ready();
+        wait_with_boundaries();
+        wait_apply_done();
+        if (apply_strobes == strobes_before) begin
+            $error("pending apply not taken after core reset");
+            errors++;
+        end
+        check("proportional shift of pending apply", 32'(setting_proportional_shift), 9);
+        check("integral shift of pending apply", 32'(setting_integral_shift), 3);
+        check("enable of pending apply", 32'(setting_enable), 1);
+        apply_needed_check("apply needed after pending apply", 1'b0);
 
         $display("longest read %0d cycles", longest);
         if (errors == 0) begin
