@@ -641,6 +641,20 @@ that loads on a minority of cycles sits behind a clock gate of its own (section 
 The SRAM clock pins are tapped early from the core_clk tree, and the whole adc_clk domain is
 delayed ahead of its multiplexer.
 
+In mode func test_mode holds the select pins of the three multiplexers at 0. Sign-off's timer still
+carries the slew of that held net through the select arc into the late slew of each multiplexer
+output, so a slow select net makes a whole clock domain read later on its late side. On the release
+1.1 layout the net runs from the test_mode pin on the south edge through two sg13g2_buf_1 to the
+core_clk and cfg_clk multiplexers beside their pins on the east edge. It reaches them with 0.83 ns
+at the slow corner, which makes the late arrival 11 ps later at the cfg_clk registers and 6 ps
+later at the core_clk registers than the clock edge alone gives (scratch run on release 1.1 layout,
+commit 9178d08). On the release 1.0 layout the multiplexers sat together near the middle of the die
+and the select net had 0.36 ns, which cost 4 ps. The timer that writes the hand-off timing models
+gives a held net no slew, so the models are written with test_mode free and the scan clock input of
+each multiplexer disabled. They then carry the same late arrival as sign-off, within 1 ps at every
+corner on the release 1.1 layout. A stronger driver for the select net beside the east
+multiplexers would remove the term from both.
+
 Clock gating
 ~~~~~~~~~~~~
 
