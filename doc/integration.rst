@@ -227,8 +227,9 @@ Model check            the Liberty and LEF in a small top against flat timing, p
 Manifest               every file with its content, commit, run and hash
 =====================  ===========================================================================
 
-The model check of run r29 fails (see the last section), and ``make views`` stops at it, so the
-folder of run r29 holds no manifest.
+The views of run r29 failed their model check on the cfg ports, and ``make views`` stopped at it,
+so that folder holds no manifest. The cause lay in how the timing models were written (see the last
+section). With the current scripts the views of the same layout pass the check.
 
 The hold buffer report of run r29 counts 216 hold cells of 1,747 um2, 0.17% of the standard-cell
 area, against the budget of 8%.
@@ -247,21 +248,21 @@ The views target reads the LEF and each corner's Liberty into a top that holds o
 block, and times every functional port there from its own clock. It then times the same ports flat
 on the block's netlist with the SPEF of that corner, once without derates and once with the
 constraints' 5% derates. Both runs use OpenROAD with the clocks, case analysis and loads of the
-resolved constraints. The model check of run r29 compared 942 figures (110 inputs and 47 outputs at
-three corners) and found:
+resolved constraints. In the scratch run on release 1.1 layout, commit 9178d08, the model check
+compared 942 figures (110 inputs and 47 outputs at three corners) and found:
 
 ================================  ======  ======================  ======================
 Figure                            Corner  Liberty less flat,      Liberty less flat,
                                           without OCV (ns)        with 5% OCV (ns)
 ================================  ======  ======================  ======================
-Clock to output, late             slow    -0.012 to -0.005        -0.141 to -0.107
-                                  fast    -0.003 to -0.002        -0.059 to -0.043
+Clock to output, late             slow    -0.001 to 0.000         -0.136 to -0.095
+                                  fast    0.000                   -0.057 to -0.040
 Clock to output, early            slow    -0.001 to 0.000         +0.092 to +0.129
-                                  fast    0.000                   +0.039 to +0.055
-Input setup and hold, adc_data    slow    +0.163 to +0.178        -0.007 to -0.002
-                                  fast    +0.070 to +0.077        -0.003 to 0.000
-Input setup and hold, cfg inputs  slow    +0.055 to +0.157        -0.012 to 0.000
-                                  fast    +0.026 to +0.066        -0.003 to 0.000
+                                  fast    -0.001 to 0.000         +0.039 to +0.055
+Input setup and hold, adc_data    slow    +0.169 to +0.181        -0.001 to +0.001
+                                  fast    +0.072 to +0.077        0.000
+Input setup and hold, cfg inputs  slow    +0.067 to +0.157        0.000
+                                  fast    +0.029 to +0.066        0.000
 ================================  ======  ======================  ======================
 
 The typical corner lies between the two. The model check in the hand-off folder holds every port's
@@ -269,18 +270,25 @@ figures.
 
 So the input arcs already hold the block's 5% OCV, and the output arcs hold none. A model figure
 above the flat one is pessimistic for setup and hold at the inputs. At the outputs the late
-clock-to-output arcs are 0.11 to 0.14 ns short at the slow corner and the early ones 0.09 to 0.13 ns
+clock-to-output arcs are 0.10 to 0.14 ns short at the slow corner and the early ones 0.09 to 0.13 ns
 long, against the block's own sign-off conditions. The SoC should therefore derate the instance's
 cell delays (``set_timing_derate -cell_delay``) by its own OCV, but not its timing checks, which
 would scale setup and hold values that already include the derates. The check fails when a model
 figure moves more than 10 ps from the flat figure that it stands for, so a change of the writer
 shows at the next ``make views``.
 
-On run r29 the check fails at the slow corner on the cfg ports, in 80 of the 942 figures. The late
-clock to output of cfg_ack, cfg_err and cfg_rdata is up to 12 ps earlier in the Liberty than in flat
-timing, and the input hold of cfg_addr, cfg_wdata, cfg_req and cfg_write is up to 12 ps short of
-flat timing with OCV. The typical and fast corners stay within the bound. Until the cause is known,
-the SoC should time these ports with 15 ps of extra margin, or time the block flat.
+The views of run r29 failed the check at the slow corner on the cfg ports, in 80 of the 942
+figures. The late clock to output of cfg_ack, cfg_err and cfg_rdata was up to 12 ps earlier in the
+Liberty than in flat timing, and the input hold of cfg_addr, cfg_wdata, cfg_req and cfg_write was up
+to 12 ps short of flat timing with OCV. The cause was the select net of the clock multiplexers,
+which test_mode holds at 0 in mode func. The timer that writes the models gives a held net no slew,
+while OpenROAD keeps the slew of that net (0.83 ns at the slow corner) and carries it through the
+select arc into the late slew of each multiplexer output. The late clock at the cfg_clk registers
+was therefore 11 ps later in flat timing than in the models, and 6 ps later at the core_clk
+registers. The models are now written with test_mode free and the scan clock input of each
+multiplexer disabled, so they carry the same late clock as flat timing and sign-off. The SoC
+therefore needs no extra margin on the cfg ports. Note that this part of the late clock is
+pessimistic, because a held net does not switch.
 
 What the models leave out:
 
@@ -292,7 +300,7 @@ What the models leave out:
   little long at the fast corner, which makes the late clock-to-output at the slow corner and the
   early one at the fast corner slightly optimistic.
 - The spread of the clock tree. Each clock pin carries one latest and one earliest clock tree path,
-  such as 1.611 and 0.858 ns on core_clk at the slow corner (0.702 and 0.386 ns fast). The earliest
+  such as 1.618 and 0.858 ns on core_clk at the slow corner (0.704 and 0.386 ns fast). The earliest
   is the scheduled SRAM clock and the latest is the latest register, so neither is the mean arrival
   that the port budgets count from. Balance against the mean arrivals in the table above.
 - Mode shift. The models are written for mode func and hold no arc on scan_clk. The SoC times shift
