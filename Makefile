@@ -157,6 +157,7 @@ eco-edits: eco-copy
 eco-release: eco-copy
 	@cmp -s $(ECO_RELEASED)/edits.tcl $(ECO_COPY)/tree/eco/$(ECO)/edits.tcl || \
 	    { echo "eco-release: eco/$(ECO)/edits.tcl is not what the patched netlist gives (make eco-edits)"; exit 1; }
+	python3 scripts/check_eco_except.py eco/$(ECO)/edits.tcl eco/$(ECO)/$(TOP).toml
 	$(MAKE) -C $(ECO_COPY)/tree gds ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS)
 
 # Sign-off of the copy under the ECO's own configuration, then the project's checks and unit tests there
