@@ -157,8 +157,8 @@ eco-edits: eco-copy
 eco-release: eco-copy
 	@cmp -s $(ECO_RELEASED)/edits.tcl $(ECO_COPY)/tree/eco/$(ECO)/edits.tcl || \
 	    { echo "eco-release: eco/$(ECO)/edits.tcl is not what the patched netlist gives (make eco-edits)"; exit 1; }
-	python3 scripts/check_eco_except.py eco/$(ECO)/edits.tcl eco/$(ECO)/$(TOP).toml
 	$(MAKE) -C $(ECO_COPY)/tree gds ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS)
+	python3 scripts/check_eco_except.py eco/$(ECO)/edits.tcl eco/$(ECO)/$(TOP).toml $(ECO_COPY)/build/flow/eco/changes.txt
 
 # Sign-off of the copy under the ECO's own configuration, then the project's checks and unit tests there
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
