@@ -6,6 +6,7 @@ module reference_channel (
 );
 
     localparam int HISTORY = 65536;
+    localparam longint HISTORY_MASK = HISTORY - 1;
     localparam int SPAN = 8;
     localparam int STEPS = 256;
     localparam int POINTS = 2 * SPAN * STEPS + 1;
@@ -131,7 +132,7 @@ module reference_channel (
                     level = ~level;
             end else
                 level = 2'(next_random() >> 20);
-            symbol[source][generated[source] % HISTORY] = level;
+            symbol[source][generated[source] & HISTORY_MASK] = level;
             generated[source]++;
         end
     endfunction
@@ -150,22 +151,22 @@ module reference_channel (
                 level = 0.0;
             end else begin
                 generate_until(source, k - skew[source]);
-                case (symbol[source][(k - skew[source]) % HISTORY])
+                case (symbol[source][(k - skew[source]) & HISTORY_MASK])
                     2'd0: level = -3.0;
                     2'd1: level = -1.0;
                     2'd2: level = 1.0;
                     default: level = 3.0;
                 endcase
             end
-            slot_level[source][k % HISTORY] = level;
+            slot_level[source][k & HISTORY_MASK] = level;
             if (k >= 3) begin
-                direct_path[source][(k - 1) % HISTORY] = precursor * level + slot_level[source][(k - 1) % HISTORY]
-                                                        + 0.35 * slot_level[source][(k - 2) % HISTORY]
-                                                        + 0.10 * slot_level[source][(k - 3) % HISTORY];
-                near_path[source][(k - 1) % HISTORY] = 0.10 * slot_level[source][(k - 1) % HISTORY]
-                                                      + 0.05 * 0.35 * slot_level[source][(k - 2) % HISTORY];
-                far_path[source][(k - 1) % HISTORY] = 0.05 * slot_level[source][(k - 1) % HISTORY]
-                                                     + 0.05 * 0.35 * slot_level[source][(k - 2) % HISTORY];
+                direct_path[source][(k - 1) & HISTORY_MASK] = precursor * level + slot_level[source][(k - 1) & HISTORY_MASK]
+                                                        + 0.35 * slot_level[source][(k - 2) & HISTORY_MASK]
+                                                        + 0.10 * slot_level[source][(k - 3) & HISTORY_MASK];
+                near_path[source][(k - 1) & HISTORY_MASK] = 0.10 * slot_level[source][(k - 1) & HISTORY_MASK]
+                                                      + 0.05 * 0.35 * slot_level[source][(k - 2) & HISTORY_MASK];
+                far_path[source][(k - 1) & HISTORY_MASK] = 0.05 * slot_level[source][(k - 1) & HISTORY_MASK]
+                                                     + 0.05 * 0.35 * slot_level[source][(k - 2) & HISTORY_MASK];
             end
             slots[source]++;
         end
@@ -204,9 +205,9 @@ module reference_channel (
             fill_slots(source, first + 2 * SPAN);
             prepare_weights(u);
             for (int n = 0; n < 2 * SPAN; n++) begin
-                direct_wave[source] += direct_path[source][(first + n) % HISTORY] * weight[n];
-                near_wave[source] += near_path[source][(first + n) % HISTORY] * weight[n];
-                far_wave[source] += far_path[source][(first + n) % HISTORY] * weight[n];
+                direct_wave[source] += direct_path[source][(first + n) & HISTORY_MASK] * weight[n];
+                near_wave[source] += near_path[source][(first + n) & HISTORY_MASK] * weight[n];
+                far_wave[source] += far_path[source][(first + n) & HISTORY_MASK] * weight[n];
             end
         end
 
