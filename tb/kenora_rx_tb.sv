@@ -175,12 +175,16 @@ module kenora_rx_tb;
             void'(random_word());
     end
 
+    // core_clk can be held low, which keeps the phase of its later edges
+    bit core_stopped = 0;
+
     initial begin
         #(0.01);
         #(random_fraction() * core_period);
         forever begin
             #(core_period / 2.0);
-            core_clk = ~core_clk;
+            if (core_clk || !core_stopped)
+                core_clk = ~core_clk;
         end
     end
 
@@ -1570,6 +1574,35 @@ module kenora_rx_tb;
         remember("skew: a new preamble found after its apply");
     endtask
 
+    // With test_mode = 1 every functional clock is replaced by scan_clk. core_clk and adc_clk are
+    // held low here, so the bridge and the memories can answer only on scan_clk.
+    task automatic check_test_mode();
+        test_mode = 1;
+        core_stopped = 1;
+        adc_stopped = 1;
+        power_on();
+        expect_register(STATUS_ADDRESS, 32'h20, 32'hFFFF_FFBF);
+        expect_register(DESKEW_ADDRESS, 32'h0);
+        write_register(PREAMBLE_BASE + 12'h02A, 32'h0000_9C63);
+        write_register(coefficient_address(2, 77), 32'h00AB_CDEF);
+        write_register(STICKY_ADDRESS, 32'h1FF);
+        expect_register(PREAMBLE_BASE + 12'h02A, 32'h0000_9C63);
+        expect_register(coefficient_address(2, 77), 32'h00AB_CDEF);
+        expect_register(STICKY_ADDRESS, 32'h0, 32'h1FF);
+        if (dec_valid !== 1'b0 || dec_lock !== 4'h0)
+            fail($sformatf("test mode: dec_valid %b dec_lock %b with the receiver disabled", dec_valid, dec_lock));
+
+        // Back to functional mode inside a reset of every domain
+        core_rst_n = 0;
+        adc_rst_n = 0;
+        cfg_rst_n = 0;
+        #(4.0 * cfg_period);
+        test_mode = 0;
+        core_stopped = 0;
+        adc_stopped = 0;
+        remember("registers: register port, bridge, core registers and memories answered in test mode on scan_clk alone");
+    endtask
+
     task automatic run_registers();
         logic [31:0] value;
         logic [31:0] first;
@@ -1587,6 +1620,7 @@ module kenora_rx_tb;
                 scan_clk = ~scan_clk;
             end
         join_none
+        check_test_mode();
         power_on();
 
         // Reset values
