@@ -85,6 +85,53 @@ def random_case(path, cycles, seed):
                                      outputs, fifo_clear) + "\n")
 
 
+def disable_case(path, cycles, seed):
+    """Disables that fall in the cycle of a kept word, with the instant pulled early by a peer.
+
+    A large peer frequency keeps the correction above the position every few symbols, so the unit
+    keeps a word for a second interpolant often. The enable falls in such a cycle more than half the
+    time, and while it is low the unit must pop every word.
+    """
+    generator = random.Random(seed)
+    data = channel.generate(cycles + 200, 0.0, 0.0, [0.2, 0.2, 0.2, 0.2], seed)
+    words = [int(word) for word in channel.fifo_words(data["samples"])[0]]
+    unit = receiver.TimingRecovery()
+    index = 0
+    proportional, integral = 4, 12
+    enable = 1
+    disabled_for = 0
+    on_hold = 0
+    with open(path, "w") as handle:
+        for cycle in range(cycles):
+            peer_frequency = (3 << 21) if cycle % 1000 < 500 else (1 << 23) - 1
+            fifo_empty = 1 if generator.random() < 0.1 else 0
+            fifo_data = words[index % len(words)] if not fifo_empty else generator.randrange(1 << 16)
+            if enable:
+                hold = unit.decide(fifo_empty, 1)[1]
+                if (hold and generator.random() < 0.6) or generator.random() < 0.002:
+                    enable = 0
+                    disabled_for = generator.randrange(1, 6)
+                    on_hold += 1 if hold else 0
+            elif disabled_for == 0:
+                enable = 1
+            else:
+                disabled_for -= 1
+            feedback_valid = 1 if generator.random() < 0.85 else 0
+            slicer = generator.randrange(-400, 400)
+            level = generator.randrange(4)
+            outputs = (unit.symbol_valid, unit.symbol_sample, unit.symbol_instant, unit.integrator)
+            inputs = (fifo_data, fifo_empty, feedback_valid, slicer, level, 0, peer_frequency, 1)
+            pop = unit.clock(enable, proportional, integral, fifo_data, fifo_empty, feedback_valid,
+                             slicer, level, 0, peer_frequency, 1)
+            if pop and not fifo_empty:
+                index += 1
+            handle.write(timing_line(enable, proportional, integral, inputs, 1 if pop else 0,
+                                     outputs) + "\n")
+    if on_hold < 20:
+        raise SystemExit("%s: only %d disables fell on a kept word" % (path, on_hold))
+    return on_hold
+
+
 def boundary_case(path, cycles, seed, gain=0.25, jitter=0.005, limit=2):
     """Symbol instants held on an ADC word boundary by a loop with jitter, FIFO arrivals at 125 MHz.
 
@@ -197,6 +244,7 @@ def main():
     closed_loop_case(os.path.join(CASES, "timing_recovery_closed_loop.txt"), 7000, 1000.0, 2)
     random_case(os.path.join(CASES, "timing_recovery_random.txt"), 2000, 7)
     boundary_case(os.path.join(CASES, "timing_recovery_boundary.txt"), 3000, 5)
+    disable_case(os.path.join(CASES, "timing_recovery_disable.txt"), 3000, 3)
     align_closed_case(os.path.join(CASES, "symbol_align_closed_loop.txt"), 12000, 2)
     align_random_case(os.path.join(CASES, "symbol_align_random.txt"), 2000, 11)
 
