@@ -65,10 +65,16 @@ module lms_engine_tb #(
 
     always #3.571 clock = ~clock;
 
+    logic previous_ack = 1'b0;
+
     always @(posedge clock) begin
         if (!reset_n && coefficient_ack) begin
             fail("answer during reset");
         end
+        if (coefficient_ack && previous_ack) begin
+            fail("acknowledge high in two cycles in a row");
+        end
+        previous_ack = coefficient_ack;
         if (reset_n && !coefficient_ack && coefficient_rdata != '0) begin
             fail($sformatf("read data %h outside an answer", coefficient_rdata));
         end
@@ -145,6 +151,36 @@ module lms_engine_tb #(
         end
         if (write && address < 240) begin
             memory[address] = data;
+        end
+    endtask
+
+    // Edges counted for the timed reads, sampled on the falling edge
+    longint edges = 0;
+
+    always @(posedge clock) begin
+        edges++;
+    end
+
+    // A read raised just after a rising edge can take port A at the next edge. The answer edge is
+    // the edge after which the acknowledge is first seen high.
+    task automatic timed_read(input logic [7:0] address, output logic [31:0] rdata,
+                              output longint request_edge, output longint answer_edge);
+        int waited;
+        coefficient_request = 1'b1;
+        host_write = 1'b0;
+        host_address = address;
+        request_edge = edges + 1;
+        waited = 0;
+        do begin
+            @(negedge clock);
+            waited++;
+        end while (!coefficient_ack && waited < 60);
+        answer_edge = edges;
+        rdata = coefficient_rdata;
+        cycles(1);
+        coefficient_request = 1'b0;
+        if (waited >= 60) begin
+            fail($sformatf("timed read of %0d not answered", address));
         end
     endtask
 
@@ -349,6 +385,102 @@ module lms_engine_tb #(
             fail("no read met the write-back of a step");
         end
         check_live("reads meeting steps");
+
+        // Reads around the write-back of one step, timed at the ports. The coefficient register of a
+        // word loads at the edge of its write-back, and a read of that word at the same edge or later
+        // must return the stepped word, an earlier one the word before it. Each trial first lets the
+        // word step once to find the edge of its slot, then places the next step at one phase of the
+        // round and a read at one lag after it.
+        begin
+            logic [31:0] rdata_timed;
+            logic [31:0] previous;
+            logic [31:0] next;
+            logic [7:0]  address;
+            longint      request_edge;
+            longint      answer_edge;
+            longint      latency;
+            longint      read_edge;
+            longint      write_edge;
+            int          word;
+            int          met;
+            int          earlier;
+            int          later;
+            word = WORDS - 2;
+            address = 8'(240 + word);
+            setting_adapt = 1'b0;
+            cycles(4);
+            access(1'b1, address, 32'h0010_0000, rdata, error);
+            memory[address] = 32'h0010_0000;
+            timed_read(address, rdata_timed, request_edge, answer_edge);
+            latency = answer_edge - request_edge;
+            setting_adapt = 1'b1;
+            setting_level_step = 4'd14;
+            met = 0;
+            earlier = 0;
+            later = 0;
+            for (int trial = 0; trial < 80; trial++) begin
+                for (int part = 0; part < 2; part++) begin
+                    previous = memory[address];
+                    next = {8'd0, stepped(previous[23:0], 14, 1'(trial % 2))};
+                    if (part == 1) begin
+                        while (edges < write_edge + 16 + trial / 5) begin
+                            @(negedge clock);
+                        end
+                        cycles(1);
+                    end
+                    write_edge = 0;
+                    update_valid = 1'b1;
+                    update_enable = WORDS'(1) << word;
+                    update_direction = WORDS'(trial % 2) << word;
+                    cycles(1);
+                    update_valid = 1'b0;
+                    fork
+                        begin
+                            logic [9:0] seen;
+                            seen = live_coefficient[word*10 +: 10];
+                            repeat (40) begin
+                                @(negedge clock);
+                                if (write_edge == 0 && live_coefficient[word*10 +: 10] != seen) begin
+                                    write_edge = edges;
+                                end
+                            end
+                        end
+                        begin
+                            if (part == 1) begin
+                                cycles((trial % 5) * 4);
+                                timed_read(address, rdata_timed, request_edge, answer_edge);
+                            end
+                        end
+                    join
+                    memory[address] = next;
+                    if (write_edge == 0) begin
+                        fail($sformatf("timed reads: the coefficient of word %0d did not change after its step", word));
+                        break;
+                    end
+                end
+                read_edge = answer_edge - latency;
+                if (read_edge >= write_edge && rdata_timed != memory[address]) begin
+                    fail($sformatf("timed reads: read at edge %0d, write-back at %0d, returns %h, expected the stepped %h",
+                                   read_edge, write_edge, rdata_timed, memory[address]));
+                end else if (read_edge < write_edge && rdata_timed != previous) begin
+                    fail($sformatf("timed reads: read at edge %0d, write-back at %0d, returns %h, expected %h",
+                                   read_edge, write_edge, rdata_timed, previous));
+                end
+                if (read_edge == write_edge) begin
+                    met++;
+                end else if (read_edge < write_edge) begin
+                    earlier++;
+                end else begin
+                    later++;
+                end
+            end
+            if (met == 0 || earlier == 0 || later == 0) begin
+                fail($sformatf("timed reads: %0d at, %0d before and %0d after a write-back", met, earlier, later));
+            end
+            $display("lms_engine_tb: timed reads %0d at, %0d before and %0d after the write-back of a step, latency %0d", met, earlier, later, latency);
+            setting_level_step = 4'd12;
+        end
+        check_live("timed reads");
 
         // Reset in the middle of adaptation and a host read
         fork
