@@ -22,7 +22,7 @@ while [ $# -gt 0 ]; do
     shift
 done
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(cdc_fifo cfg_port training capture_ring)
+    tests=(cdc_fifo cfg_port training capture_ring bridge_handshake)
 fi
 
 failed=0

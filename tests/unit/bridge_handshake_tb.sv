@@ -1,0 +1,526 @@
+// Unit test of the bridge's handshakes, with memory targets that answer late and a core clock slower than cfg_clk
+`timescale 1ns/1ps
+module bridge_handshake_tb;
+
+    localparam real CFG_PERIOD = 40.0;
+    localparam real RESET_LENGTH = 640.0;
+
+    logic        cfg_clock = 1'b0;
+    logic        core_clock = 1'b0;
+    real         core_half = 3.571;
+    logic        cfg_reset_pin_n = 1'b0;
+    logic        core_reset_pin_n = 1'b0;
+    logic        cfg_reset_n;
+    logic        core_reset_n;
+    logic        cfg_req = 1'b0;
+    logic        cfg_write = 1'b0;
+    logic [11:0] cfg_addr = '0;
+    logic [31:0] cfg_wdata = '0;
+    logic        cfg_ack;
+    logic        cfg_err;
+    logic [31:0] cfg_rdata;
+
+    // Register side
+    logic        bridge_start;
+    logic        bridge_write;
+    logic [11:0] bridge_address;
+    logic [31:0] bridge_wdata;
+    logic        bridge_done;
+    logic        bridge_error;
+    logic [31:0] bridge_rdata;
+    logic        apply_start;
+    logic        apply_pending;
+    logic        core_ready;
+    logic        core_fresh;
+    logic        set_unapplied;
+    logic [3:0]  status_locked;
+    logic        status_frame_sync;
+    logic [3:0]  status_fifo_overflow;
+    logic [3:0]  status_queue_overflow;
+    logic        status_deskew_error;
+    logic [3:0]  status_copy_busy;
+    logic [4:0]  shadow_control;
+    logic [16:0] shadow_profile;
+    logic [15:0] shadow_frame_length;
+    logic [8:0]  shadow_preamble_length;
+    logic [7:0]  shadow_loop;
+    logic [11:0] shadow_lms;
+    logic [23:0] shadow_lock;
+
+    // Applied settings, unused here
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        setting_enable;
+    logic        setting_adapt;
+    logic        setting_train;
+    logic        setting_capture;
+    logic        setting_capture_once;
+    logic [15:0] setting_profile;
+    logic [15:0] setting_frame_length;
+    logic [8:0]  setting_preamble_length;
+    logic [3:0]  setting_proportional_shift;
+    logic [3:0]  setting_integral_shift;
+    logic [3:0]  setting_ffe_step;
+    logic [3:0]  setting_dfe_step;
+    logic [3:0]  setting_level_step;
+    logic [7:0]  setting_lock_limit;
+    logic [7:0]  setting_lock_count;
+    logic [7:0]  setting_lock_floor;
+    logic        apply_strobe;
+    logic        stream_idle;
+    logic [3:0]  profile_load;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Host bus
+    logic         host_write;
+    logic [9:0]   host_address;
+    logic [31:0]  host_wdata;
+    logic [3:0]   coefficient_request;
+    logic [3:0]   coefficient_ack;
+    logic [127:0] coefficient_rdata;
+    logic [3:0]   coefficient_error;
+    logic         preamble_request;
+    logic         preamble_ack;
+    logic [31:0]  preamble_rdata;
+    logic         preamble_error;
+    logic         capture_request;
+    logic         capture_ack;
+    logic [31:0]  capture_rdata;
+    logic         capture_error;
+
+    // Core status inputs
+    logic [11:0]  deskew = 12'h5A3;
+    logic [95:0]  frequency = {24'h400004, 24'hC00003, 24'h123402, 24'hFEDC01};
+
+    int errors = 0;
+
+    always #(CFG_PERIOD / 2.0) cfg_clock = ~cfg_clock;
+
+    initial begin
+        #1.3;
+        forever begin
+            #(core_half);
+            core_clock = ~core_clock;
+        end
+    end
+
+    reset_sync u_cfg_reset (
+        .clock      (cfg_clock),
+        .reset_pin_n(cfg_reset_pin_n),
+        .reset_n    (cfg_reset_n)
+    );
+
+    reset_sync u_core_reset (
+        .clock      (core_clock),
+        .reset_pin_n(core_reset_pin_n),
+        .reset_n    (core_reset_n)
+    );
+
+    cfg_regs #(.DIRECT_TAPS(3)) u_regs (
+        .clock                 (cfg_clock),
+        .reset_n               (cfg_reset_n),
+        .scan_enable           (1'b0),
+        .cfg_req               (cfg_req),
+        .cfg_write             (cfg_write),
+        .cfg_addr              (cfg_addr),
+        .cfg_wdata             (cfg_wdata),
+        .cfg_ack               (cfg_ack),
+        .cfg_err               (cfg_err),
+        .cfg_rdata             (cfg_rdata),
+        .bridge_start          (bridge_start),
+        .bridge_write          (bridge_write),
+        .bridge_address        (bridge_address),
+        .bridge_wdata          (bridge_wdata),
+        .bridge_done           (bridge_done),
+        .bridge_error          (bridge_error),
+        .bridge_rdata          (bridge_rdata),
+        .apply_start           (apply_start),
+        .apply_pending         (apply_pending),
+        .core_ready            (core_ready),
+        .core_fresh            (core_fresh),
+        .set_unapplied         (set_unapplied),
+        .status_locked         (status_locked),
+        .status_frame_sync     (status_frame_sync),
+        .status_fifo_overflow  (status_fifo_overflow),
+        .status_queue_overflow (status_queue_overflow),
+        .status_deskew_error   (status_deskew_error),
+        .status_copy_busy      (status_copy_busy),
+        .shadow_control        (shadow_control),
+        .shadow_profile        (shadow_profile),
+        .shadow_frame_length   (shadow_frame_length),
+        .shadow_preamble_length(shadow_preamble_length),
+        .shadow_loop           (shadow_loop),
+        .shadow_lms            (shadow_lms),
+        .shadow_lock           (shadow_lock)
+    );
+
+    cfg_bridge u_bridge (
+        .cfg_clock                 (cfg_clock),
+        .cfg_reset_n               (cfg_reset_n),
+        .core_clock                (core_clock),
+        .core_reset_n              (core_reset_n),
+        .scan_enable               (1'b0),
+        .bridge_start              (bridge_start),
+        .bridge_write              (bridge_write),
+        .bridge_address            (bridge_address),
+        .bridge_wdata              (bridge_wdata),
+        .bridge_done               (bridge_done),
+        .bridge_error              (bridge_error),
+        .bridge_rdata              (bridge_rdata),
+        .apply_start               (apply_start),
+        .apply_pending             (apply_pending),
+        .core_ready                (core_ready),
+        .set_unapplied             (set_unapplied),
+        .status_fresh              (core_fresh),
+        .status_locked             (status_locked),
+        .status_frame_sync         (status_frame_sync),
+        .status_fifo_overflow      (status_fifo_overflow),
+        .status_queue_overflow     (status_queue_overflow),
+        .status_deskew_error       (status_deskew_error),
+        .status_copy_busy          (status_copy_busy),
+        .shadow_control            (shadow_control),
+        .shadow_profile            (shadow_profile),
+        .shadow_frame_length       (shadow_frame_length),
+        .shadow_preamble_length    (shadow_preamble_length),
+        .shadow_loop               (shadow_loop),
+        .shadow_lms                (shadow_lms),
+        .shadow_lock               (shadow_lock),
+        .frame_boundary            (1'b0),
+        .decision_valid            (1'b0),
+        .setting_enable            (setting_enable),
+        .setting_adapt             (setting_adapt),
+        .setting_train             (setting_train),
+        .setting_capture           (setting_capture),
+        .setting_capture_once      (setting_capture_once),
+        .setting_profile           (setting_profile),
+        .setting_frame_length      (setting_frame_length),
+        .setting_preamble_length   (setting_preamble_length),
+        .setting_proportional_shift(setting_proportional_shift),
+        .setting_integral_shift    (setting_integral_shift),
+        .setting_ffe_step          (setting_ffe_step),
+        .setting_dfe_step          (setting_dfe_step),
+        .setting_level_step        (setting_level_step),
+        .setting_lock_limit        (setting_lock_limit),
+        .setting_lock_count        (setting_lock_count),
+        .setting_lock_floor        (setting_lock_floor),
+        .apply_strobe              (apply_strobe),
+        .stream_idle               (stream_idle),
+        .profile_load              (profile_load),
+        .host_write                (host_write),
+        .host_address              (host_address),
+        .host_wdata                (host_wdata),
+        .coefficient_request       (coefficient_request),
+        .coefficient_ack           (coefficient_ack),
+        .coefficient_rdata         (coefficient_rdata),
+        .coefficient_error         (coefficient_error),
+        .preamble_request          (preamble_request),
+        .preamble_ack              (preamble_ack),
+        .preamble_rdata            (preamble_rdata),
+        .preamble_error            (preamble_error),
+        .capture_request           (capture_request),
+        .capture_ack               (capture_ack),
+        .capture_rdata             (capture_rdata),
+        .capture_error             (capture_error),
+        .fifo_overflow_event       (4'd0),
+        .queue_overflow            (4'd0),
+        .deskew_error              (1'b0),
+        .deskew                    (deskew),
+        .frame_sync                (1'b1),
+        .capture_next_entry        (9'd0),
+        .capture_wrapped           (1'b0),
+        .capture_done              (1'b0),
+        .frequency                 (frequency),
+        .locked                    (4'd0),
+        .copy_busy                 (4'd0)
+    );
+
+    // Memory targets
+    // Targets 0 to 3 are the coefficient memories, 4 the preamble memory and 5 the capture ring,
+    // which refuses writes. A target takes a request, answers after answer_delay core cycles with
+    // a one-cycle acknowledge, and checks that the request with its write, address and data is held
+    // unchanged until then and falls in the cycle after the acknowledge.
+    localparam int TARGETS = 6;
+
+    int          answer_delay = 2;
+    logic [31:0] memory [TARGETS][1024];
+    logic [TARGETS-1:0] request_of;
+    logic [TARGETS-1:0] ack_of;
+    logic [TARGETS-1:0] error_of;
+    logic [31:0]        rdata_of [TARGETS];
+
+    assign request_of = {capture_request, preamble_request, coefficient_request};
+    assign coefficient_ack = ack_of[3:0];
+    assign coefficient_error = error_of[3:0];
+    assign preamble_ack = ack_of[4];
+    assign preamble_error = error_of[4];
+    assign capture_ack = ack_of[5];
+    assign capture_error = error_of[5];
+    assign preamble_rdata = rdata_of[4];
+    assign capture_rdata = rdata_of[5];
+
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            coefficient_rdata[32 * lane +: 32] = rdata_of[lane];
+        end
+    end
+
+    for (genvar t = 0; t < TARGETS; t++) begin : g_target
+        logic        ack = 1'b0;
+        logic        error = 1'b0;
+        logic [31:0] rdata = '0;
+        bit          busy = 1'b0;
+        int          answered = 0;
+        int          remaining;
+        logic        taken_write;
+        logic [9:0]  taken_address;
+        logic [31:0] taken_wdata;
+
+        assign ack_of[t] = ack;
+        assign error_of[t] = error;
+        assign rdata_of[t] = rdata;
+
+        // The bridge drops the request at the edge after the acknowledge, so it is checked one edge later
+        always @(posedge core_clock) begin
+            ack <= 1'b0;
+            error <= 1'b0;
+            rdata <= '0;
+            if (!core_reset_n) begin
+                busy = 1'b0;
+                answered = 0;
+            end else if (answered > 0) begin
+                answered--;
+                if (answered == 0 && request_of[t]) begin
+                    report($sformatf("target %0d: request still high after its acknowledge", t));
+                end
+            end else if (busy) begin
+                if (!request_of[t]) begin
+                    report($sformatf("target %0d: request fell before its acknowledge", t));
+                    busy = 1'b0;
+                end else if (host_write !== taken_write || host_address !== taken_address || host_wdata !== taken_wdata) begin
+                    report($sformatf("target %0d: request changed from %s 0x%03h (0x%08h) to %s 0x%03h (0x%08h) before its acknowledge",
+                                     t, taken_write ? "write" : "read", taken_address, taken_wdata,
+                                     host_write ? "write" : "read", host_address, host_wdata));
+                    busy = 1'b0;
+                end else if (remaining > 0) begin
+                    remaining--;
+                end else begin
+                    busy = 1'b0;
+                    answered = 2;
+                    ack <= 1'b1;
+                    if (taken_write && t == 5) begin
+                        error <= 1'b1;
+                    end else if (taken_write) begin
+                        memory[t][taken_address] = taken_wdata;
+                    end else begin
+                        rdata <= memory[t][taken_address];
+                    end
+                end
+            end else if (request_of[t]) begin
+                busy = 1'b1;
+                remaining = answer_delay;
+                taken_write = host_write;
+                taken_address = host_address;
+                taken_wdata = host_wdata;
+            end
+        end
+    end
+
+    function automatic void report(input string message);
+        errors++;
+        if (errors <= 20) begin
+            $display("%0.1f ns: %s", $realtime, message);
+        end
+    endfunction
+
+    function automatic int target_of(input logic [11:0] address);
+        if (address[11:10] == 2'b01) begin
+            return int'(address[9:8]);
+        end else if (address[11:8] == 4'h8) begin
+            return 4;
+        end
+        return 5;
+    endfunction
+
+    // The host bus carries address bits [9:0], so a coefficient word is held with its lane
+    function automatic logic [9:0] word_of(input logic [11:0] address);
+        return address[9:0];
+    endfunction
+
+    // Register port: driven and sampled on the falling edge of cfg_clk
+    task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data, input int limit,
+                          output logic acked, output logic refused, output logic [31:0] rdata);
+        int cycles;
+        @(negedge cfg_clock);
+        cfg_req = 1'b1;
+        cfg_write = write;
+        cfg_addr = address;
+        cfg_wdata = data;
+        cycles = 0;
+        acked = 1'b0;
+        do begin
+            @(negedge cfg_clock);
+            cycles++;
+            acked = cfg_ack;
+        end while (!acked && cycles < limit);
+        refused = cfg_err;
+        rdata = cfg_rdata;
+        cfg_req = 1'b0;
+        cfg_write = 1'b0;
+    endtask
+
+    task automatic expect_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                 input logic refused_expected, input logic [31:0] expected, input string where);
+        logic        acked;
+        logic        refused;
+        logic [31:0] rdata;
+        access(write, address, data, 200, acked, refused, rdata);
+        if (!acked) begin
+            report($sformatf("%s: no cfg_ack for the %s of 0x%03h", where, write ? "write" : "read", address));
+        end else if (refused !== refused_expected || rdata !== expected) begin
+            report($sformatf("%s: %s of 0x%03h gives cfg_err %b and 0x%08h, expected %b and 0x%08h",
+                             where, write ? "write" : "read", address, refused, rdata, refused_expected, expected));
+        end
+    endtask
+
+    task automatic wait_ready(input string where);
+        logic        acked;
+        logic        refused;
+        logic [31:0] rdata;
+        int          tries;
+        tries = 0;
+        do begin
+            access(1'b0, 12'h011, '0, 10, acked, refused, rdata);
+            tries++;
+        end while (!rdata[5] && tries < 200);
+        if (!rdata[5]) begin
+            report($sformatf("%s: STATUS.core ready never rose", where));
+        end
+    endtask
+
+    task automatic reset_both();
+        cfg_reset_pin_n = 1'b0;
+        core_reset_pin_n = 1'b0;
+        #(RESET_LENGTH);
+        core_reset_pin_n = 1'b1;
+        cfg_reset_pin_n = 1'b1;
+    endtask
+
+    function automatic logic [11:0] random_address();
+        case ($urandom_range(0, 5))
+            0, 1, 2, 3: return 12'h400 | 12'($urandom_range(0, 1023));
+            4: return 12'h800 | 12'($urandom_range(0, 255));
+            default: return 12'hC00 | 12'($urandom_range(0, 1023));
+        endcase
+    endfunction
+
+    initial begin
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [11:0] address;
+
+        for (int t = 0; t < TARGETS; t++) begin
+            for (int word = 0; word < 1024; word++) begin
+                memory[t][word] = $urandom;
+            end
+        end
+        reset_both();
+        wait_ready("power-up");
+
+        // Accesses to every target at the specification's clocks, answered after 0 to 30 core cycles
+        for (int trial = 0; trial < 60; trial++) begin
+            answer_delay = $urandom_range(0, 30);
+            address = random_address();
+            data = $urandom;
+            value = memory[target_of(address)][word_of(address)];
+            if (target_of(address) == 5) begin
+                expect_access(1'b1, address, data, 1'b1, '0, "refused write");
+                expect_access(1'b0, address, '0, 1'b0, value, "capture read");
+            end else begin
+                expect_access(1'b0, address, '0, 1'b0, value, "read");
+                expect_access(1'b1, address, data, 1'b0, '0, "write");
+                expect_access(1'b0, address, '0, 1'b0, data, "read back");
+            end
+        end
+        expect_access(1'b0, 12'h101, '0, 1'b0, 32'h15A3, "DESKEW");
+        expect_access(1'b0, 12'h105, '0, 1'b0, 32'h123402, "FREQUENCY 1");
+
+        // Core clock at 160 ns, four cfg_clk cycles: the core's acknowledge of one access is still seen
+        // high when the next starts, so each access must wait for it to fall before its request.
+        core_half = 80.0;
+        answer_delay = 1;
+        reset_both();
+        wait_ready("slow core");
+        begin
+            logic [11:0] held_address [8];
+            logic        held_write [8];
+            logic [31:0] held_data [8];
+            logic [31:0] expected [8];
+            logic        expected_error [8];
+            int          cycles;
+            held_address[0] = 12'h4A7;
+            held_address[1] = 12'h4A7;
+            held_address[2] = 12'h833;
+            held_address[3] = 12'h6F2;
+            held_address[4] = 12'h833;
+            held_address[5] = 12'h6F2;
+            held_address[6] = 12'hC15;
+            held_address[7] = 12'h104;
+            held_write = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+            held_data = '{32'hC0DE_0001, 32'h0, 32'h0000_7E11, 32'h0BAD_F00D, 32'h0, 32'h0, 32'h1, 32'h0};
+            expected = '{32'h0, 32'hC0DE_0001, 32'h0, 32'h0, 32'h0000_7E11, 32'h0BAD_F00D, 32'h0, 32'hFEDC01};
+            expected_error = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+            @(negedge cfg_clock);
+            cfg_req = 1'b1;
+            cfg_write = held_write[0];
+            cfg_addr = held_address[0];
+            cfg_wdata = held_data[0];
+            for (int index = 0; index < 8; index++) begin
+                cycles = 0;
+                do begin
+                    @(negedge cfg_clock);
+                    cycles++;
+                end while (cfg_ack !== 1'b1 && cycles < 400);
+                if (cfg_ack !== 1'b1) begin
+                    report($sformatf("slow core, held cfg_req, access %0d (%s of 0x%03h): no cfg_ack after %0d cycles",
+                                     index, held_write[index] ? "write" : "read", held_address[index], cycles));
+                    break;
+                end
+                if (cfg_err !== expected_error[index] || cfg_rdata !== expected[index]) begin
+                    report($sformatf("slow core, held cfg_req, access %0d to 0x%03h: cfg_err %b, cfg_rdata 0x%08h, expected %b and 0x%08h",
+                                     index, held_address[index], cfg_err, cfg_rdata, expected_error[index], expected[index]));
+                end
+                if (index < 7) begin
+                    cfg_write = held_write[index + 1];
+                    cfg_addr = held_address[index + 1];
+                    cfg_wdata = held_data[index + 1];
+                end
+            end
+            cfg_req = 1'b0;
+            cfg_write = 1'b0;
+        end
+
+        // Single accesses at the slow core
+        for (int trial = 0; trial < 12; trial++) begin
+            address = random_address();
+            if (target_of(address) == 5) begin
+                address = 12'h400 | address[9:0];
+            end
+            data = $urandom;
+            expect_access(1'b1, address, data, 1'b0, '0, "slow core write");
+            expect_access(1'b0, address, '0, 1'b0, data, "slow core read back");
+        end
+
+        if (errors == 0) begin
+            $display("UNIT PASS");
+        end else begin
+            $display("UNIT FAIL (%0d errors)", errors);
+        end
+        $finish;
+    end
+
+    initial begin
+        #3ms;
+        $display("UNIT FAIL (watchdog)");
+        $finish;
+    end
+
+endmodule
