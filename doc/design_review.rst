@@ -386,7 +386,9 @@ Open findings
 
 These were found by extra bench seeds and probes after the cases above. Each was worked through
 against the reference model and the bench. The second and the last are closed, and their runs are
-in the extra bench runs (``make extra-runs``).
+in the extra bench runs (``make extra-runs``). The eight rows after them are the mutants that
+survived the sign-off mutant check of release 1.1 (27 of 30 caught, and 15 of 20 in control logic),
+numbered as in its draw. Each was applied by hand to a scratch copy of the RTL to see its test fail.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +498,72 @@ in the extra bench runs (``make extra-runs``).
        random start.
      - Bench run ``test=resets`` from this random start, which stopped at 10 ns before the fix and
        passes after it.
+   * - Mutant 17: scan_clk held at 1 at the core clock multiplexer. In test mode the core domain
+       gets no clock, so its six scan chains cannot shift and the bridge cannot answer. Functional
+       mode is unchanged, and no bench run used test mode.
+     - Closed. The registers run now starts in test mode with core_clk and adc_clk held low, and
+       STATUS.core ready, DESKEW, STICKY and a preamble and a coefficient word must answer on
+       scan_clk alone.
+     - Bench run ``test=registers`` on the mutant: STATUS.core ready never rises and every bridge
+       access is refused with cfg_err. The design passes, and the sign-off mutant check now counts
+       the mutant as caught (28 of 30).
+   * - Mutant 28: bit 3 of training's load counter inverted. The sixteen preamble words are then
+       fetched in another order (words 0, 2, 4 and 6 change places with 8, 10, 12 and 14), and
+       every preamble register holds the same word when the load ends.
+     - Stays. The reference waits for the end of the load, so only a preamble match within the 16
+       cycles after an apply could differ, against registers that are half old and half new. The
+       specification does not define that match, and a transmitted preamble can end there only
+       while frame sync is down.
+     - Reasoning on the RTL. The training unit test and the bench pass on the mutant.
+   * - Mutant 31: timing recovery of lane 1 keeps its word whenever the NCO difference is
+       negative, also in the cycle in which CONTROL.enable falls. The unit then misses one pop
+       while disabled, where the specification has it pop every word. At the top one word leaves
+       the FIFO a cycle later, which no port shows unless the FIFO is full.
+     - Closed by the unit case timing_recovery_disable from the reference model, which drops the
+       enable in cycles where a word is kept (64 of them in 3,000 cycles).
+     - ``tests/unit/run_datapath.sh`` on the mutant: 1,968 of 3,000 cycles differ, the first a pop of
+       0 against 1 at the first such disable. The design passes.
+   * - Mutant 91: bit 2 of lane 2's profile-copy counter inverted. The counter then reads 4, 1, 6,
+       3 and so on, still reads 15 in the sixteenth cycle of a copy, and every copy restarts it, so
+       the copy's length, addresses and busy flag do not change.
+     - Stays, equivalent in function. The count is read only by the copy's own next state.
+     - Induction on the copy block, with its clock gate written as an enable, against the same
+       block with the bit inverted: copy_active and copy_address are equal from reset (Yosys sat,
+       induction length 16). The LMS unit test passes on the mutant.
+   * - Mutant 93: lane 1's engine forgets that a host access is outstanding and takes a held
+       request again in each cycle until the bridge drops it, so one access gives several
+       acknowledges in a row. The bridge takes the first. At the top only an apply that turns
+       adaptation on between two repeats of a live write would show it, as a refusal of a write
+       that landed.
+     - Closed by the LMS unit test, which now fails an acknowledge that is high in two cycles in a
+       row (a target answers each request with one).
+     - LMS unit test on the mutant at 3 and 5 taps: "acknowledge high in two cycles in a row".
+       Before the check the test failed on it only through reads of 0. The design passes.
+   * - Mutant 94: lane 0's host read never takes the write data of the word that port B writes in
+       the same cycle. A read of the inner level word while adapting waits for the first free slot,
+       in which that word is written back, and returns the word before the step where the
+       specification gives the new value. The bench cannot time a read to the core cycle.
+     - Closed by the LMS unit test, which times 80 reads around the write-back of one step at the
+       ports (the coefficient register loads at the write-back edge) and wants the stepped word
+       from that edge on.
+     - LMS unit test on the mutant with the wrapper's assertion taken out: 48 of 80 reads (3 taps)
+       and 51 (5 taps) at the write-back edge return the old word. With the assertion, the
+       assertion stops the test first. The design passes.
+   * - Mutant 108: the bridge's 45 held request flops load in every core cycle outside a cfg
+       reset, not only when an access starts. They copy the register side's held access, which
+       changes only when an access starts there, after the core's acknowledge of the last one. A cfg
+       reset changes it too, but the core then sees cfg_flag, which stops the load until the reset
+       ends, and by then every target has answered (in about 20 core cycles, against 640 ns).
+     - Stays. The mutant costs clock edges and changes no port.
+     - Reasoning on the RTL. A scratch trial of 40 cfg resets of the minimum length, each while a
+       target held its answer for 40 core cycles, passed on the mutant with the request checked at
+       the target in every cycle.
+   * - Mutant 109: when an access starts while the core's acknowledge of the last one is still
+       seen high, the register side of the bridge leaves its start state for an unused state and
+       goes idle without an answer, and the port never answers again. At the specification's
+       clocks the acknowledge is seen low before the host's next access reaches that state, so
+       only a core clock slower than cfg_clk shows it.
+     - Closed by the bridge handshake unit test, which runs core_clk at 160 ns under back-to-back
+       accesses with cfg_req held.
+     - Unit test on the mutant: no cfg_ack for the read after the first write, nor for any access
+       after it. The design passes.
