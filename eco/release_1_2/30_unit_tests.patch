@@ -14,7 +14,7 @@ index 2605020..96df9ae 100644
                  end else begin
                      want = storage_before[word];
 diff --git a/tests/unit/run_control.sh b/tests/unit/run_control.sh
-index af627e2..426c5c5 100755
+index 03f760c..add25c2 100755
 --- a/tests/unit/run_control.sh
 +++ b/tests/unit/run_control.sh
 @@ -21,10 +21,8 @@ while [ $# -gt 0 ]; do
@@ -24,8 +24,8 @@ index af627e2..426c5c5 100755
 -# cdc_fifo_reset runs by name only: an ADC reset alone clears FIFO words that the read side can
 -# still take, so it fails on the current FIFO
  if [ ${#tests[@]} -eq 0 ]; then
--    tests=(cdc_fifo cfg_port training capture_ring)
-+    tests=(cdc_fifo cdc_fifo_reset cfg_port training capture_ring)
+-    tests=(cdc_fifo cfg_port training capture_ring bridge_handshake)
++    tests=(cdc_fifo cdc_fifo_reset cfg_port training capture_ring bridge_handshake)
  fi
  
  failed=0
