@@ -465,22 +465,36 @@ numbered as in its draw. Each was applied by hand to a scratch copy of the RTL t
        takes in the same core cycle in which the reset flag's first stage samples high can be taken
        while it changes, so one wrong or metastable sample can enter a lane. The same flag clears
        every lane's lock one cycle later. Found while working the review's case G1.
-     - Open, as old as release 1.0. A fix would keep the words and the write pointer through an ADC
-       reset alone and clear them only with the core side.
-     - Reasoning only. No bench run places an ADC reset in that cycle at gate level with delays.
+     - Fixed in release 1.2 by the ECO. The storage words have no reset, their gates stay shut
+       while the ADC domain is in reset, and no word loads then. A word changes only at a write
+       that also steps the Gray pointer into a free slot, so every word that the read side takes,
+       also before it sees the flag, holds the sample that its pointer step announced.
+     - Unit test ``cdc_fifo_reset``: 1,144 ADC resets of 640 ns at 143 core phases and 15 adc_clk
+       offsets, with the flag's crossing delayed 0 to 7 ns. On release 1.1 a cleared word is
+       presented after 109 of 143 resets with no delay (read_clear already high), and with
+       read_clear still low after 3 to 109 resets at each delay from 1 ns on (5,728 errors). The
+       patched RTL passes. A scratch FIFO that presents one word twice fails it.
    * - Training gives no reference to the first vector of each frame (the wrap uses a stale
        index), and a few vectors after each frame sync miss their streamed reference, where the
        specification gives one to every vector below FRAME.preamble.
-     - Open, as old as release 1.0. Data-aided training loses those vectors.
-     - Training unit test with the release 1.0 and 1.1 modules side by side; the test's check of
-       complete references leaves these two cases out.
+     - Fixed in release 1.2 by the ECO. The next index takes the lane's delay when the next
+       vector is a frame's first, and the preamble stream holds vectors 32 to 47 while there is no
+       sync and restarts only at an apply or a frame start in sync. Still open: vectors decided in
+       the two core cycles after sync is found, and after a lane joins, have no reference, as the
+       specification now says, because the indices are rebuilt from the new delays.
+     - Training unit test without its two exclusions: on release 1.1 it fails with 102 missing
+       references (96 first vectors of a frame, 6 streamed vectors 49 to 54 after a sync), and it
+       fails on seeds 1 to 40 with 73 to 128 misses each; the patched RTL has none on those seeds.
    * - The unit test of the register port leaves cfg_regs.core_fresh, set_unapplied,
        status_fresh, stream_idle and setting_lock_floor unconnected and drives the 24-bit
        shadow_lock from 16 bits, so it never exercises the rule of no automatic apply after an
        unapplied write, nor STATUS.apply needed.
-     - Open, a weakness of the unit test. The bench runs ``registers`` and ``resets`` cover both
-       rules at the top.
-     - Reading of the test.
+     - Closed. The test connects every port between cfg_regs and the bridge, with shadow_lock at
+       24 bits, and checks that no automatic apply follows an unapplied write, that STATUS.apply
+       needed reads 1 until APPLY, that reset values are applied after a cfg reset, and that a
+       pending APPLY is taken after a core reset.
+     - Unit test ``cfg_port``. Scratch copies of cfg_regs with set_unapplied tied to 0, with the
+       change flag never set, and with STATUS bit 21 tied to 0 each fail it.
    * - The Liberty view of the cfg ports lies up to 12 ps from flat timing at the slow corner,
        against the model check's 10 ps (80 of 942 figures of ``make views``): late clock to output
        earlier and input hold shorter than flat timing with OCV. Release 1.0 lay within 4 ps.

@@ -241,6 +241,17 @@ drives, one from the router's antenna repair). A timer that reads it with the SP
 therefore warns about the diodes' pins in the SPEF and leaves out their pin capacitance. The three
 SPEF views are equal, because the kit ships nominal extraction rules only.
 
+Spare cells and fixes after masks
+---------------------------------
+
+The block carries no spare cells. Its free sites hold fill and decap cells only, and no gate or
+flop is placed and tied off for later use. A fix before the base masks are made is an ECO like that
+of release 1.2: new cells go on free sites beside their logic, and every layer can change. Once the
+base layers are fixed, a functional fix could only rewire the cells that the logic already uses, in
+metal, which almost never expresses a change of logic (the release 1.2 ECO needed 242 new cells).
+So any functional fix after masks needs a new set of base masks, and the SoC should plan for that
+or ask for spare cells before tape-out.
+
 How far the timing models can be trusted
 ----------------------------------------
 

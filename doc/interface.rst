@@ -270,9 +270,10 @@ derives this length. The resets may be asserted alone or together, in any order.
 ==============  =================================================================================
 Reset           Effect
 ==============  =================================================================================
-adc_rst_n       The ADC pin registers and the write side of the four FIFOs are reset. The core
-                clears the read side when it sees the flag, so the FIFOs restart empty and
-                words written during the reset are dropped. The core keeps its settings.
+adc_rst_n       The ADC pin registers and the write pointers of the four FIFOs are reset, and the
+                stored words keep their values. The core clears the read side when it sees the
+                flag, so the FIFOs restart empty and words written during the reset are dropped.
+                The core keeps its settings.
                 Every lane loses lock while the core sees the flag, and lock, grouping and frame
                 sync are acquired again afterwards.
 core_rst_n      The whole core is reset and the FIFOs restart empty. ``dec_valid`` and

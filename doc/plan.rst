@@ -293,7 +293,13 @@ Lane skew is removed only here, after the slicer, because the crosstalk is coupl
 in sample time and the FFE and DFE must see the vectors grouped by sample time.
 
 With CONTROL.train and frame sync, the slicer error of channel c at frame position p uses preamble
-vector p + delay(c), lane c, as its reference while that index is below FRAME.preamble.
+vector p + delay(c), lane c, as its reference while that index is below FRAME.preamble, the first
+vector of every frame included. The indices are rebuilt from the new delays after a match, so
+vectors decided in the two core cycles after frame sync is found have no reference. After a lane
+joins, the joining lane has none in the next two cycles and the other lanes none in the second.
+Without sync the preamble stream holds vectors 32 to 47, so a sync finds the vectors after its
+registers already in the buffer. Release 1.1 gave no reference to the first vector of a frame and
+to a few streamed vectors after each sync; the ECO of release 1.2 ("ECO stage") fixes both.
 
 Capture ring
 ------------
@@ -342,6 +348,11 @@ clock multiplexer at the root of each functional tree selects scan_clk, scan_en 
 shift. Each domain has a reset synchronizer of two flops that samples its reset pin as data, so
 every other register has a synchronous reset. Every clock gate is held open while its domain is in
 reset, so that the reset reaches the registers behind it.
+
+The FIFO storage words are the exception (from release 1.2). They have no reset, and their gates
+stay shut while the ADC domain is in reset, because the core takes announced words until it sees
+the ADC reset flag. A word is read only after the write pointer shows it written, so it needs no
+reset value.
 
 The crossings are the FIFO pointers (Gray coded), the FIFO storage words that the read side takes
 once the pointer announces them, the bridge's handshake and held data, the reset flags and the
@@ -665,7 +676,8 @@ an edge only when they load. Every gate has the same three rules:
 
 - The gate is held open while its domain is in reset, so the synchronous reset reaches the bank.
   The wrapper ORs the synchronized reset into the enable, and an assertion in it checks that the
-  gate is open whenever the reset is.
+  gate is open whenever the reset is. The gates of the FIFO storage words, whose words have no
+  reset, are the exception and stay shut in reset.
 - SCE is tied to scan_en, so every gate is open in shift mode and the chains shift through gated
   flops as through free ones. In functional mode scan_en is 0 and the enable alone decides.
 - The enable comes from a register or from a few gates after one. The cell latches its enable
