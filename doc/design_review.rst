@@ -485,6 +485,25 @@ numbered as in its draw. Each was applied by hand to a scratch copy of the RTL t
      - Training unit test without its two exclusions: on release 1.1 it fails with 102 missing
        references (96 first vectors of a frame, 6 streamed vectors 49 to 54 after a sync), and it
        fails on seeds 1 to 40 with 73 to 128 misses each; the patched RTL has none on those seeds.
+   * - The training unit test passes on its default seed, but 29 of seeds 1 to 40 fail once on
+       "reference for unlocked lane 0", on release 1.1 and on the release 1.2 patch alike, always
+       where the test drops lane 0's lock in the case of a lane that slips while unlocked.
+     - Closed as a fault of the test. The reference of a vector is registered from the lock that
+       training sampled at the edge before, so the vector decided in the cycle in which a lane's
+       lock falls can still have its reference, and the lane has left the sync at the next edge.
+       The specification now says so. The test dropped the lock at the clock edge and compared it
+       with the reference registered at that edge. It now accepts a reference in the cycle in which
+       the lock falls and none after it.
+     - Training unit test, seeds 1 to 40, on release 1.1 and on the patch: 0 failures. Scratch
+       copies of training that give a reference to a lane a cycle after it left the sync, to a
+       locked lane outside the sync and to every lane fail it on 30, 40 and 40 of those seeds.
+   * - In 24 further bench runs ``test=resets`` (random starts), release 1.1 passes 23 and the
+       release 1.2 ECO 22. The ECO's new miss is random start 303 of seed 3, where a lane locks
+       at 25,121 symbols after a core reset, later than the specified 20,000.
+     - Open, the same gap as the first row. The ECO changes only the training references and the
+       FIFO words, which alter the decisions that the LMS sees and so the course of acquisition.
+     - Bench runs on the RTL of release 1.1 and of the patch, run by name outside ``make
+       extra-runs``.
    * - The unit test of the register port leaves cfg_regs.core_fresh, set_unapplied,
        status_fresh, stream_idle and setting_lock_floor unconnected and drives the 24-bit
        shadow_lock from 16 bits, so it never exercises the rule of no automatic apply after an

@@ -277,7 +277,9 @@ channel misses its preamble in two frames in a row.
 Only the channels that are locked at the first match of a search window take part in it. A channel
 that locks after frame sync joins at the next frame in which its preamble is found, and its delay
 is set then. A channel that is not locked at a frame's preamble counts as one miss. References are
-given only to channels that are part of the sync.
+given only to channels that are part of the sync. A channel leaves the sync at the first core edge
+at which training sees its lock low, so the vector decided in the cycle in which its lock falls can
+still have its reference.
 
 A channel that locked after frame sync therefore drops the sync of every channel when it misses its
 first preamble after the lock, because the frame before already counted as a miss. This is how a

@@ -68,7 +68,7 @@ index fdb0a51..506b50d 100644
                      end
                  end
 diff --git a/tests/unit/training_tb.sv b/tests/unit/training_tb.sv
-index 661f559..33b5207 100644
+index 1062143..4d9cce0 100644
 --- a/tests/unit/training_tb.sv
 +++ b/tests/unit/training_tb.sv
 @@ -45,7 +45,6 @@ module training_tb;
@@ -95,10 +95,10 @@ index 661f559..33b5207 100644
 -
 +    // Reference: with frame sync it must equal the transmitted symbol, and while the output is
 +    // checked every preamble vector of a synced lane has one, the frame's first vector included
+     // The reference is registered from the lock of the edge before, so a lane may keep it in the
+     // cycle in which its lock falls. It has left the sync by the next one.
      always @(posedge clock) begin
-         if (reset_n && decision_valid && frame_sync && check_reference) begin
-             for (int lane = 0; lane < 4; lane++) begin
-@@ -131,7 +122,7 @@ module training_tb;
+@@ -134,7 +125,7 @@ module training_tb;
                      $error("reference for unlocked lane %0d", lane);
                      errors++;
                  end

@@ -124,10 +124,13 @@ module training_tb;
         end
     end
 
+    // The reference is registered from the lock of the edge before, so a lane may keep it in the
+    // cycle in which its lock falls. It has left the sync by the next one.
     always @(posedge clock) begin
+        logic [3:0] locked_before;
         if (reset_n && decision_valid && frame_sync && check_reference) begin
             for (int lane = 0; lane < 4; lane++) begin
-                if (reference_use[lane] && !locked[lane]) begin
+                if (reference_use[lane] && !locked[lane] && !locked_before[lane]) begin
                     $error("reference for unlocked lane %0d", lane);
                     errors++;
                 end
@@ -147,6 +150,7 @@ module training_tb;
                 end
             end
         end
+        locked_before = locked;
     end
 
     // Read data only with the acknowledge, and each stream word read once between restarts
