@@ -159,6 +159,17 @@ eco-release: eco-copy
 	    { echo "eco-release: eco/$(ECO)/edits.tcl is not what the patched netlist gives (make eco-edits)"; exit 1; }
 	$(MAKE) -C $(ECO_COPY)/tree gds ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS)
 	python3 scripts/check_eco_except.py eco/$(ECO)/edits.tcl eco/$(ECO)/$(TOP).toml $(ECO_COPY)/build/flow/eco/changes.txt
+	python3 scripts/compare_eco_netlist.py $(ECO_RELEASED)/6_final.v $(ECO_COPY)/build/flow/results/ihp-sg13g2/$(TOP)/base/6_final.v \
+	    $(ECO_COPY)/build/flow/eco/changes.txt --edits eco/$(ECO)/edits.tcl --report $(ECO_RELEASED)/netlist_compare.txt
+	python3 scripts/damage_netlist.py $(ECO_COPY)/build/flow/results/ihp-sg13g2/$(TOP)/base/6_final.v $(ECO_RELEASED)/damaged.v
+	! python3 scripts/compare_eco_netlist.py $(ECO_RELEASED)/6_final.v $(ECO_RELEASED)/damaged.v \
+	    $(ECO_COPY)/build/flow/eco/changes.txt --edits eco/$(ECO)/edits.tcl > $(ECO_RELEASED)/netlist_compare_damaged.txt
+	grep -q '^  .* changed nets on SCE but is not reconnected' $(ECO_RELEASED)/netlist_compare_damaged.txt
+	@echo "eco-release: the netlist comparison failed on a netlist with one scan enable tied low, as it should"
+	python3 scripts/eco_picture.py $(ECO_RELEASED)/6_final.def $(ECO_COPY)/build/flow/results/ihp-sg13g2/$(TOP)/base/6_final.def \
+	    $(ECO_COPY)/build/flow/eco/changes.txt $(ECO_RELEASED)/eco_changes.svg $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
+	    --title 'ECO $(ECO) on the released layout$(if $(RUN_NAME), (run $(RUN_NAME)))'
+	convert $(ECO_RELEASED)/eco_changes.svg $(ECO_RELEASED)/eco_changes.png
 
 # Sign-off of the copy under the ECO's own configuration, then the project's checks and unit tests there
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
