@@ -181,7 +181,8 @@ eco-signoff:
 	    RUN_NAME='$(RUN_NAME)' || status=1; \
 	signoff run eco/$(ECO)/$(TOP).toml -j $(THREADS) -D results=build/flow/results/ihp-sg13g2/$(TOP)/base \
 	    --out build/signoff/$(TOP)-$(ECO) $(ECO_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow || status=1; \
+	$(MAKE) --no-print-directory checks ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow \
+	    FLOORPLAN_SYNTH=$(ECO_RELEASED)/$(TOP)_synth.v || status=1; \
 	$(MAKE) --no-print-directory unit || status=1; \
 	exit $$status
 

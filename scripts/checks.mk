@@ -18,8 +18,10 @@ SCAN_DEF ?= $(firstword $(wildcard $(RESULTS)/5_eco.def $(RESULTS)/5_route.def $
 SCAN_NETLIST ?= $(or $(wildcard $(RESULTS)/6_final.v),$(CHECKS_BUILD)/scan/latest.v)
 XCHECK_SEEDS ?= 1 2 3
 
+# An ECO keeps the released placement, so its floorplan is checked against the released synthesis
+FLOORPLAN_SYNTH ?= $(FLOW_BUILD)/synth/$(TOP).v
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --flow-build $(FLOW_BUILD) \
-                  --synth $(FLOW_BUILD)/synth/$(TOP).v --scripts flow
+                  --synth $(FLOORPLAN_SYNTH) --scripts flow
 
 .PHONY: checks check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest \
         check-hold-buffers check-hold-buffers-selftest check-scan check-scan-selftest \
