@@ -13,3 +13,17 @@ kenora_rx,setup_slack_ns,0.309262
 kenora_rx,synth_cells,55001
 kenora_rx,timed_endpoints,32572
 kenora_rx,wire_length_um,3.50455e+06
+kenora_rx-release_1_2,bench_symbol_rate_mbaud,125
+kenora_rx-release_1_2,cell_area_um2,1.05009e+06
+kenora_rx-release_1_2,core_area_um2,2.67526e+06
+kenora_rx-release_1_2,die_area_um2,2.85055e+06
+kenora_rx-release_1_2,excepted_endpoints,612
+kenora_rx-release_1_2,exceptions,16
+kenora_rx-release_1_2,hold_slack_ns,0.053653
+kenora_rx-release_1_2,max_delays_ns,7
+kenora_rx-release_1_2,period_ns,7.142
+kenora_rx-release_1_2,power_mw,78.8434
+kenora_rx-release_1_2,setup_slack_ns,0.309267
+kenora_rx-release_1_2,synth_cells,54761
+kenora_rx-release_1_2,timed_endpoints,32572
+kenora_rx-release_1_2,wire_length_um,3.5299e+06
