@@ -178,7 +178,8 @@ eco-signoff:
 	@test -s eco/$(ECO)/$(TOP).toml || { echo "eco-signoff: eco/$(ECO)/$(TOP).toml is missing"; exit 1; }
 	@status=0; cd $(ECO_COPY)/tree; \
 	$(MAKE) --no-print-directory views ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow THREADS=$(THREADS) \
-	    RUN_NAME='$(RUN_NAME)' || status=1; \
+	    RUN_NAME='$(RUN_NAME)' VIEWS_COMMIT='$(VIEWS_COMMIT) with eco/$(ECO)' LAYOUT_COMMIT='$(VIEWS_COMMIT) with eco/$(ECO)' \
+	    || status=1; \
 	signoff run eco/$(ECO)/$(TOP).toml -j $(THREADS) -D results=build/flow/results/ihp-sg13g2/$(TOP)/base \
 	    --out build/signoff/$(TOP)-$(ECO) $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks ROUTED_GIVEN=1 FLOW_BUILD=$(ECO_COPY)/build/flow \
@@ -235,7 +236,7 @@ equiv:
 # ports timed flat on the netlist.
 VIEWS ?= $(PROJECT_ROOT)/build/views
 RUN_NAME ?= unnamed
-VIEWS_COMMIT = $(shell git rev-parse --short HEAD)$(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no | grep -q . && echo ' (modified)')
+VIEWS_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no | grep -q . && echo ' (modified)')
 LAYOUT_COMMIT ?= $(VIEWS_COMMIT)
 VIEWS_LAYOUT = $(if $(filter command line,$(origin RESULTS)),,gds)
 # Corner, then the conditions of the cells' and the SRAMs' Liberty, whose fast corners differ in temperature

@@ -73,6 +73,8 @@ def main():
     names = sorted(os.listdir(options.views)) + ["manifest.rst"]
     problems = [f"missing: {name}" for name in (entry.format(design=options.design) for entry in REQUIRED)
                 if name not in names]
+    problems += [f"no {what} given" for what, value in (("commit", options.commit), ("layout commit", options.layout_commit),
+                                                         ("run", options.run)) if not value.strip()]
     entries = []
     for name in dict.fromkeys(names):
         match = next((index for index, (pattern, text, copied) in enumerate(contents) if fnmatch.fnmatchcase(name, pattern)), None)
