@@ -384,11 +384,14 @@ capture flops and DFE decision registers stay free-running. The faults follow.
 Open findings
 -------------
 
-These were found by extra bench seeds and probes after the cases above. Each was worked through
-against the reference model and the bench. The second and the last are closed, and their runs are
-in the extra bench runs (``make extra-runs``). The eight rows after them are the mutants that
-survived the sign-off mutant check of release 1.1 (27 of 30 caught, and 15 of 20 in control logic),
-numbered as in its draw. Each was applied by hand to a scratch copy of the RTL to see its test fail.
+These were found by extra bench seeds, unit tests and probes after the cases above. Each was
+worked through against the reference model and the bench, and its status says whether it is open,
+closed, or fixed by the ECO of release 1.2. The runs of the bench findings are in the extra bench
+runs (``make extra-runs``). The last eight rows are the mutants that survived the sign-off mutant
+check of release 1.1 (run r29: 27 of 30 caught, and 15 of 20 in control logic), numbered as in its
+draw. Each was applied by hand to a scratch copy of the RTL to see its test fail. With the present
+bench the sign-off catches 28 of 30 and 15 of 20 on release 1.1 (run r31) and on release 1.2 (run
+r32), because it judges mutants by the bench alone.
 
 .. list-table::
    :header-rows: 1

@@ -7,6 +7,13 @@ and the deframer and the host on its east side. The figures on this page come fr
 of sign-off run r29 (layout of commit 207a562, SIGNOFF PASS), from ``make checks`` and ``make views``
 on that layout, unless a line names another run.
 
+Release 1.2 is that layout with the ECO of ``eco/release_1_2``, which changes 326 added, 278
+removed, 13 resized and 639 reconnected cells and leaves the outline, pins, placement and clock
+trees as they were (frozen check of run r32). On its layout the power (78.84 mW), the static drop,
+the clock figures and the hold buffers equal those of r29 to the digits given on this page (run
+r32 and ``make checks`` on its layout). Its hand-off folder is written by ``make eco-signoff
+ECO=release_1_2`` into ``build/eco/release_1_2/tree/build/views``.
+
 Pins and keep-outs
 ------------------
 
@@ -259,17 +266,17 @@ The views target reads the LEF and each corner's Liberty into a top that holds o
 block, and times every functional port there from its own clock. It then times the same ports flat
 on the block's netlist with the SPEF of that corner, once without derates and once with the
 constraints' 5% derates. Both runs use OpenROAD with the clocks, case analysis and loads of the
-resolved constraints. In the scratch run on release 1.1 layout, commit 9178d08, the model check
-compared 942 figures (110 inputs and 47 outputs at three corners) and found:
+resolved constraints. On the views of release 1.2 (run r32) the model check compared 942 figures
+(110 inputs and 47 outputs at three corners) and found:
 
 ================================  ======  ======================  ======================
 Figure                            Corner  Liberty less flat,      Liberty less flat,
                                           without OCV (ns)        with 5% OCV (ns)
 ================================  ======  ======================  ======================
-Clock to output, late             slow    -0.001 to 0.000         -0.136 to -0.095
-                                  fast    0.000                   -0.057 to -0.040
-Clock to output, early            slow    -0.001 to 0.000         +0.092 to +0.129
-                                  fast    -0.001 to 0.000         +0.039 to +0.055
+Clock to output, late             slow    -0.001 to 0.000         -0.139 to -0.095
+                                  fast    0.000                   -0.058 to -0.040
+Clock to output, early            slow    -0.001 to 0.000         +0.092 to +0.132
+                                  fast    -0.001 to 0.000         +0.039 to +0.056
 Input setup and hold, adc_data    slow    +0.169 to +0.181        -0.001 to +0.001
                                   fast    +0.072 to +0.077        0.000
 Input setup and hold, cfg inputs  slow    +0.067 to +0.157        0.000
