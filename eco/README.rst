@@ -51,13 +51,24 @@ Building an ECO
    patched RTL, and writes the edits again from the new netlist.
 5. It runs ``make gds ROUTED_GIVEN=1`` in the copy. ``ROUTED_GIVEN`` makes the ECO stage start from the copied
    routed database, so placement and routing are not run again.
+6. It checks that the ``[frozen]`` exceptions of the ECO's configuration name exactly the removed and moved cells,
+   and compares the released netlist with the ECO's cell by cell: a cell that neither the edits nor the stage's
+   list of changes names must keep its master and the net on every pin. The comparison is also run once on a
+   copy of the ECO netlist with one scan enable tied low, where it must fail.
+7. It draws where the ECO added, removed, resized and reconnected cells (``build/released/eco_changes.png`` of the
+   copy).
 
 The ECO stage's report in the copy (``build/flow/eco/eco_report.txt``) lists each added, resized,
 moved or reconnected cell, each net routed again, and the timing before and after. The stage fails
 when a miss remains, the router leaves a DRC or antenna violation, or a changed net has no wire.
+The list of nets holds those whose wires the stage removed and the nets that the router moved aside,
+but not the few that the detailed router changes around them (19 in release 1.2). The sign-off
+counts a net as routed again whenever its wires differ from the released layout, and also counts the
+nets of removed cells, so its figure is the larger one and the goal must be set against it.
 
 ``make eco-signoff ECO=NAME`` then writes the hand-off views of the copy, runs the sign-off command
-with the ECO's configuration, and runs the project's checks and unit tests there. ``make signoff`` does both for
+with the ECO's configuration, and runs the project's checks and unit tests there. The floorplan check
+reads the released synthesis, because the ECO keeps the released placement. ``make signoff`` does both for
 every ECO folder that holds a patch.
 
 Sign-off configuration
