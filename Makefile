@@ -54,7 +54,7 @@ define report
 endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds eco-copy eco-edits eco-release eco-signoff pictures \
-        clean equiv views \
+        clean equiv views views-held-select \
         views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci decap-capacitance gating-table unit eco-endpoints
 
 all: gds
@@ -292,6 +292,32 @@ views: $(VIEWS_LAYOUT)
 	python3 scripts/views_manifest.py --views $(VIEWS) --run '$(RUN_NAME)' --commit '$(VIEWS_COMMIT)' \
 	    --layout-commit '$(LAYOUT_COMMIT)' --layout $(RESULTS)
 	ls -l $(VIEWS)
+
+# The model writer's timer gives a select net that case analysis holds no slew, where the flat timer carries it
+# into the multiplexed clock. On five cells the model written with the select held must miss flat timing, and the
+# one written with the select free and the scan clock arc disabled, as flow/views.tcl does, must meet it.
+HELD_SELECT = $(PROJECT_ROOT)/build/views-held-select
+HELD_SELECT_ENV = CLOCK_MUX_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CLOCK_MUX_CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  CLOCK_MUX_LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+views-held-select:
+	rm -rf $(HELD_SELECT)
+	for setup in held free; do \
+	    mkdir -p $(HELD_SELECT)/writer_$$setup $(HELD_SELECT)/flat_$$setup; \
+	    $(HELD_SELECT_ENV) CLOCK_MUX_SETUP=$$setup CLOCK_MUX_WORK=$(HELD_SELECT)/writer_$$setup \
+	        $(PNR_RUN) -threads 1 tests/views/clock_mux_select.tcl > $(HELD_SELECT)/writer_$$setup.log 2>&1; \
+	    test -s $(HELD_SELECT)/writer_$$setup/clock_mux_select_$$setup.lib || exit 1; \
+	    $(HELD_SELECT_ENV) CLOCK_MUX_SETUP=$$setup CLOCK_MUX_WORK=$(HELD_SELECT)/flat_$$setup \
+	        CLOCK_MUX_MODEL=$(HELD_SELECT)/writer_$$setup/clock_mux_select_$$setup.lib \
+	        $(VIEWER_EXE) -no_init -threads 1 -exit tests/views/clock_mux_select.tcl > $(HELD_SELECT)/flat_$$setup.log 2>&1; \
+	    echo $$? > $(HELD_SELECT)/flat_$$setup.status; \
+	    grep '^setup ' $(HELD_SELECT)/flat_$$setup.log; \
+	done
+	test "$$(cat $(HELD_SELECT)/flat_held.status)" = 1
+	grep -q '^clock_mux_select: model and flat timing differ' $(HELD_SELECT)/flat_held.log
+	test "$$(cat $(HELD_SELECT)/flat_free.status)" = 0
+	grep -q '^clock_mux_select: model within' $(HELD_SELECT)/flat_free.log
+	@echo "views-held-select: the held select misses flat timing and the free one meets it"
 
 # A signal pin on Metal2, a supply pin on Metal5, no obstruction on Metal4 and a partial one on Metal5 must each fail
 # the abstract's check. A fast-corner model made from the slow Liberty must fail the model check, and a folder without
