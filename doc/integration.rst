@@ -302,8 +302,8 @@ to 12 ps short of flat timing with OCV. The cause was the select net of the cloc
 which test_mode holds at 0 in mode func. The timer that writes the models gives a held net no slew,
 while OpenROAD keeps the slew of that net (0.83 ns at the slow corner) and carries it through the
 select arc into the late slew of each multiplexer output. The late clock at the cfg_clk registers
-was therefore 11 ps later in flat timing than in the models, and 6 ps later at the core_clk
-registers. The models are now written with test_mode free and the scan clock input of each
+was therefore 11 ps later in flat timing than in the models, and about 8 ps later at the core_clk
+registers (specification, "Clock trees and skew schedule", which traces both pin by pin). The models are now written with test_mode free and the scan clock input of each
 multiplexer disabled, so they carry the same late clock as flat timing and sign-off. The SoC
 therefore needs no extra margin on the cfg ports. Note that this part of the late clock is
 pessimistic, because a held net does not switch.

@@ -654,19 +654,48 @@ that loads on a minority of cycles sits behind a clock gate of its own (section 
 The SRAM clock pins are tapped early from the core_clk tree, and the whole adc_clk domain is
 delayed ahead of its multiplexer.
 
-In mode func test_mode holds the select pins of the three multiplexers at 0. Sign-off's timer still
-carries the slew of that held net through the select arc into the late slew of each multiplexer
-output, so a slow select net makes a whole clock domain read later on its late side. On the release
-1.1 layout the net runs from the test_mode pin on the south edge through two sg13g2_buf_1 to the
-core_clk and cfg_clk multiplexers beside their pins on the east edge. It reaches them with 0.83 ns
-at the slow corner, which makes the late arrival 11 ps later at the cfg_clk registers and 6 ps
-later at the core_clk registers than the clock edge alone gives (scratch run on release 1.1 layout,
-commit 9178d08). On the release 1.0 layout the multiplexers sat together near the middle of the die
-and the select net had 0.36 ns, which cost 4 ps. The timer that writes the hand-off timing models
-gives a held net no slew, so the models are written with test_mode free and the scan clock input of
-each multiplexer disabled. They then carry the same late arrival as sign-off, within 1 ps at every
-corner on the release 1.1 layout. A stronger driver for the select net beside the east
-multiplexers would remove the term from both.
+In mode func test_mode holds the select pins of the three multiplexers at 0. OpenROAD's timer, which
+sign-off and the model check use, still carries the slew of that held net through the select arc
+into the late slew of each multiplexer output, and the first clock buffer after it is then slower.
+The layout tool's timer, which writes the hand-off timing models, gives a held net almost no slew,
+in its own timing reports as well as in the models. Traced pin by pin at the slow corner on the
+release 1.1 layout (views of run r33), the two timers agree on every delay up to the multiplexer,
+and differ only in its output slew:
+
+===============================  =========================  =========================
+Late path, slow corner           cfg_ack (cfg_clk)          dec_data[0] (core_clk)
+===============================  =========================  =========================
+Select slew at the multiplexer   0.827 ns flat, 0.036 ns    0.827 ns flat, 0.036 ns
+                                 in the writer's timer      in the writer's timer
+Multiplexer output slew          0.079 against 0.060 ns     0.110 against 0.095 ns
+Clock at the register, flat      1.078 ns                   1.483 ns
+Same, writer with select held    1.067 ns (-11.1 ps)        1.475 ns (-7.7 ps)
+Model arc against flat           -10.9 ps                   -5.8 ps
+===============================  =========================  =========================
+
+Almost all of the difference arises in the first buffer after the multiplexer (10.9 ps for cfg_clk,
+5.6 ps for core_clk), and the tree carries it unchanged to the registers. The model's arc is read
+from its table at zero input transition and the port load, and the load interpolation gives back
+part of the core_clk difference. On the release 1.0 layout the three multiplexers sat together near
+the middle of the die, fed by one sg13g2_buf_1 over a 0.041 pF net, and the select slew was 0.356 ns,
+worth 4.0 and 2.1 ps at the same registers. In release 1.1 the core_clk and cfg_clk multiplexers
+moved beside their pins on the east edge, and the select net from the test_mode pin on the south
+edge grew to 0.117 pF behind two sg13g2_buf_1, which gave 0.827 ns.
+
+The difference is between the two timers, and ``make views-held-select`` shows it on five cells: a
+sg13g2_buf_1 driving the select of a sg13g2_mux2_2 with the block's 0.117 pF, a clock buffer, a flop
+and an output buffer. The model that the layout tool writes with the select held is 11.3 ps short of
+OpenROAD's flat clock to output, and the target fails unless that case misses a 2 ps bound. OpenROAD's
+own model writer does not show the difference.
+
+The models are therefore written with test_mode free and the scan clock input (A1 to X) of each
+multiplexer disabled, so the writer's timer carries the select slew as sign-off does. This errs on
+the safe side of silicon, where the held net never switches, and matches sign-off: on the views of
+release 1.1 and 1.2 (runs r33 and r32) every figure lies within 1 ps of flat timing at every corner.
+What remains comes from table interpolation and is at most 0.9 ps early on a late clock to output
+(dec_data[5], slow) and 0.2 ps short on an input hold (fast and typical), against the check's bound
+of 10 ps. A stronger driver for the select net beside the east multiplexers would remove the term
+from sign-off and from the silicon estimate alike.
 
 Clock gating
 ~~~~~~~~~~~~
