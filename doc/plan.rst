@@ -983,7 +983,8 @@ Cells resized                     13                      at most 25
 Cells moved                       1                       at most 1 (set to 0 before the first
                                                           run, raised for this inverter)
 Nets routed again                 751 in the stage's      at most 1,000 before run r32, 1,200
-                                  list, 1,118 at sign-off after it (see below)
+                                  list, 1,118 at          after it (see below)
+                                  sign-off
 Setup, func slow / fast           +0.400 / +0.317 ns      (limits of the release)
 Hold, func fast / shift fast      +0.081 / +0.056 ns      (limits of the release)
 ================================  ======================  ==================================
