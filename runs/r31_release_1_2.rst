@@ -26,6 +26,36 @@ r33    b5644c4            ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a
                           ECO, 31 checks each, exit 0 after 59 minutes (below).
 =====  =================  ==========================================================================
 
+Trace of the model check's late clock
+-------------------------------------
+
+The late clock-to-output arcs of cfg_ack and dec_data[0] were traced pin by pin at the slow corner
+on the release 1.1 layout (views of r33) and on the release 1.0 layout (``make gds`` of commit
+c44f5f0, final DEF ec2911c568570841, with its parasitics and resolved constraints written by hand).
+Flat timing ran in OpenROAD as the model check does. The model writer's timer ran in the layout tool
+with what the views target gives it: the func constraints without set_driving_cell, propagated
+clocks, 5% derates (which the writer leaves out of the model), 0.020 pF on every output and no input
+transition, once with test_mode held at 0 (the views before commit 158917e) and once with test_mode
+free and the A1 to X arc of each clock multiplexer disabled (now).
+
+=============================  ==============  ==============  ==============  ==============
+Release 1.1, slow corner       cfg_ack held    cfg_ack free    dec_data[0]     dec_data[0]
+                                                               held            free
+=============================  ==============  ==============  ==============  ==============
+Multiplexer output slew (ns)   0.060 (0.079)   0.079 (0.079)   0.095 (0.110)   0.111 (0.110)
+Clock at the register (ps)     -11.1           +0.1            -7.6            -0.2
+Arc value read (ns)            2.17502         2.18625         2.69199         2.69710
+Flat clock to output (ns)      2.1859          2.1859          2.6978          2.6978
+Model minus flat (ps)          -10.9           +0.4            -5.8            -0.7
+=============================  ==============  ==============  ==============  ==============
+
+Flat figures are in parentheses. The arcs are the cell_rise tables of the second rising timing
+group of each output, read at zero input transition and at the port's load (0.0229 pF for cfg_ack,
+between the index points 0.0029 and 0.0234 pF, and 0.1105 pF for dec_data[0], between 0.0905 and
+0.18 pF). On the release 1.0 layout the same figures were -2.1 and -1.8 ps with the select held
+and +2.2 and +0.6 ps with it free, with a select slew of 0.356 ns against 0.827 ns. The
+specification ("Clock trees and skew schedule") gives the cause and what moved between the layouts.
+
 r32: what the ECO sign-off found
 --------------------------------
 
