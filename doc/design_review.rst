@@ -524,8 +524,9 @@ r32), because it judges mutants by the bench alone.
        test_mode holds, no slew, while flat timing carries its 0.83 ns through the select arc into
        the late clock. The models are written with test_mode free and the scan clock inputs of the
        multiplexers disabled, and every figure lies within 1 ps of flat timing.
-     - ``make views`` model check, runs r28 and r29, and the scratch run on release 1.1 layout,
-       commit 9178d08.
+     - ``make views`` model check, runs r28 and r29 (failed), and runs r32 and r33 on the layouts
+       of release 1.1 and 1.2 (passed). ``make views-held-select`` shows the timers' difference on
+       five cells (11.3 ps with the select held, 0.6 ps free).
    * - From one random start state (``+verilator+seed+213``) every bench run stops at 9 ns on the
        two-port wrapper's assertion that its ports never meet on one word, because the
        synchronized reset starts high and the random state is checked before the reset arrives.
