@@ -81,6 +81,7 @@ module training (
     logic [15:0] ahead_position;
     logic [15:0] last_position;
     logic        wrap;
+    logic        last_ahead;
     logic [15:0] position_next;
     logic [15:0] ahead_next;
     logic        position_enable;
@@ -217,9 +218,13 @@ module training (
     end
 
     // Stream of preamble vectors from 32 upward, kept ahead of the frame position
-    // The lowest vector still needed lags the frame position by a cycle, which only delays a fetch
+    // The lowest vector still needed lags the frame position by a cycle, which only delays a fetch.
+    // Without sync the stream holds vectors 32 to 47 and the free-running frame does not restart it,
+    // so a sync, which sets the position to 32, finds the vectors that follow already in the buffer.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
+            stream_low <= 10'd32;
+        end else if (!frame_sync) begin
             stream_low <= 10'd32;
         end else if (position_high || position[9]) begin
             stream_low <= 10'd511;
@@ -366,6 +371,8 @@ module training (
     end
 
     // The frame's last position is flagged a cycle ahead, from registers only
+    assign last_ahead = (ahead_position >= last_position);
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             wrap <= 1'b0;
@@ -374,7 +381,7 @@ module training (
         end else if (decision_valid && wrap) begin
             wrap <= (last_position == 16'd0);
         end else if (decision_valid) begin
-            wrap <= (ahead_position >= last_position);
+            wrap <= last_ahead;
         end else begin
             wrap <= (position >= last_position);
         end
@@ -410,8 +417,8 @@ module training (
         end
     end
 
-    // The stream restarts one cycle after its event, which keeps the sync search off the memory pins
-    assign restart_event = apply_strobe | sync_found | (decision_valid & wrap);
+    // The stream restarts one cycle after an apply or the start of a frame in sync
+    assign restart_event = apply_strobe | (decision_valid & wrap & frame_sync);
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -752,7 +759,10 @@ module training (
                     index_next[channel] <= delay_index + 11'd1;
                 end else begin
                     index_current[channel] <= index_next[channel];
-                    if (index_next[channel] != 11'd2047) begin
+                    // The vector after the frame's last one is position 0, at the lane's delay
+                    if (last_ahead) begin
+                        index_next[channel] <= delay_index;
+                    end else if (index_next[channel] != 11'd2047) begin
                         index_next[channel] <= index_next[channel] + 11'd1;
                     end
                 end

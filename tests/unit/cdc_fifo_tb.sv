@@ -114,9 +114,7 @@ module cdc_fifo_tb;
         if (reset_before == write_reset_n) begin
             for (int word = 0; word < 8; word++) begin
                 logic [15:0] want;
-                if (!write_reset_n) begin
-                    want = '0;
-                end else if (write_before && word_before == 3'(word)) begin
+                if (write_reset_n && write_before && word_before == 3'(word)) begin
                     want = data_before;
                 end else begin
                     want = storage_before[word];

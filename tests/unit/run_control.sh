@@ -21,10 +21,8 @@ while [ $# -gt 0 ]; do
     tests+=("$1")
     shift
 done
-# cdc_fifo_reset runs by name only: an ADC reset alone clears FIFO words that the read side can
-# still take, so it fails on the current FIFO
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(cdc_fifo cfg_port training capture_ring bridge_handshake)
+    tests=(cdc_fifo cdc_fifo_reset cfg_port training capture_ring bridge_handshake)
 fi
 
 failed=0

@@ -45,7 +45,6 @@ module training_tb;
     int          shortest_loss = 1 << 30;
     int          loss_start = 0;
     int          cycle = 0;
-    int          synced_frames = 0;
     int          valid_percent = 89;
     int          last_fetch = -1;
     bit          check_output = 1'b0;
@@ -114,16 +113,8 @@ module training_tb;
         end
     end
 
-    // Reference: with frame sync it must equal the transmitted symbol, and from the first boundary
-    // after sync every preamble vector of a synced lane has one
-    always @(posedge clock) begin
-        if (!frame_sync) begin
-            synced_frames <= 0;
-        end else if (frame_boundary) begin
-            synced_frames <= synced_frames + 1;
-        end
-    end
-
+    // Reference: with frame sync it must equal the transmitted symbol, and while the output is
+    // checked every preamble vector of a synced lane has one, the frame's first vector included
     // The reference is registered from the lock of the edge before, so a lane may keep it in the
     // cycle in which its lock falls. It has left the sync by the next one.
     always @(posedge clock) begin
@@ -134,7 +125,7 @@ module training_tb;
                     $error("reference for unlocked lane %0d", lane);
                     errors++;
                 end
-                if (check_output && synced_frames > 0 && !reference_use[lane] && locked[lane] && dut.sync_lanes[lane] && dut.position != 0 && dut.index_current[lane] < PREAMBLE) begin
+                if (check_output && !reference_use[lane] && locked[lane] && dut.sync_lanes[lane] && dut.index_current[lane] < PREAMBLE) begin
                     $error("no reference for lane %0d at preamble vector %0d", lane, dut.index_current[lane]);
                     errors++;
                 end
