@@ -870,6 +870,86 @@ Every flop becomes a scan flop after the floorplan, and the chains are stitched 
 global placement: six chains on core_clk, one on adc_clk and one on cfg_clk, so no chain needs a
 lockup latch. No chain ends on the first stage of a synchronizer. scan_en is buffered as a tree.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells, so that a functional fix after the base masks can
+be made in metal and via layers alone. The spares are placed in groups, and each group holds one
+of every kind that a fix needs, held at its inputs by tie cells that a metal change can cut, with
+its outputs open. A fix cuts a spare's inputs from their tie net and joins them and its output to
+the nets of the fix.
+
+The kinds follow what a fix needs. The release 1.2 ECO, the only functional fix of this block so
+far, copied 242 cells: AOI gates were a third of them (a21oi, a22oi, a221oi), NOR gates a quarter,
+NAND gates a sixth, and inverters a tenth, with a few OAI, XOR/XNOR, AND/OR gates and buffers, and
+no register. The block's own logic adds multiplexers (the bank enables and the clock multiplexers),
+scan flops with reset and clock gates. Every gate is of the smallest drive, since a fix is usually a
+short cone beside the logic it changes, and a strong buffer is there for a net that a fix extends.
+
+==================  =====================  =========================  ====================================
+Kind                Cell                   In every group             Reason
+==================  =====================  =========================  ====================================
+Inverter            sg13g2_inv_1           2                          polarity changes, re-driving a net
+NAND2               sg13g2_nand2_1         1                          a sixth of the release 1.2 fix
+NOR2                sg13g2_nor2_1          1                          a quarter of the release 1.2 fix
+AOI21               sg13g2_a21oi_1         1                          a third of the release 1.2 fix
+OAI21               sg13g2_o21ai_1         1                          its dual
+XOR2                sg13g2_xor2_1          1                          compares and parity
+MUX2                sg13g2_mux2_1          1                          bank enables and selects
+Buffer              sg13g2_buf_1           1                          a short net
+Buffer              sg13g2_buf_4           1                          a long or loaded net
+Scan flop           sg13g2_sdfrbpq_1       every other group          the block's flop with scan and reset
+Clock gate          sg13g2_slgcp_1         every fourth group         the block's clock gate with test enable
+Tie low, tie high   sg13g2_tielo, _tiehi   3 tie-low, 1 tie-high      hold the spares' inputs, at most
+                                           with the flop              eight pins each
+==================  =====================  =========================  ====================================
+
+The amount is about 2% of the standard-cell area, the middle of the usual 1.5% to 3%. That is
+enough for a fix several times the size of release 1.2's, whose 242 cells would take the gates of
+about 25 groups. A group's gates and tie cells cover 119.8 um2, the flop with its tie-high cell
+70.8 um2 and the clock gate 30.8 um2. The grid gives 122 groups, 55 flops and 31 clock gates,
+19,458 um2 in all, which is 2.06% of the synthesized cell area after the scan swap. The floorplan
+check counts them, so the starting utilization is 56.8% with the spares and the outline stays that
+of release 1.1 (1,386.24 by 2,056.32 um, 2,850,553 um2).
+
+The groups are placed right after the first global placement, before the scan chains are stitched.
+The core is cut into bins of about 150 um (9 columns and 14 rows of bins), and each bin with cell
+rows gets one group at the free place nearest its centre, 110 groups in all. The twelve bins with
+the most control flops (training, symbol alignment, the capture ring, the register port and its
+bridge, the ADC FIFOs and capture, and the reset synchronizers) get a second group at the centre of
+those flops, so the spares are denser where control logic lies, where most fixes fall. The
+ADC FIFOs by the west edge and the register port by the east edge have groups of their own. A
+group is two rows of cells about 32 um long. Its cells are LOCKED (FIXED in the DEF), so global
+and detailed placement work around them.
+
+``make check-spares`` measures from the final DEF, for each kind, the largest distance from any
+logic cell to the nearest spare of that kind. The bound is 110 um for every gate, buffer and
+inverter and 230 um for the flop and the clock gate, which lie on a grid twice and four times as
+coarse. A wire of 110 um on Metal2 or Metal3 adds about 20 fF and a few picoseconds, so a spare
+gate can join a cone anywhere in the block without a new buffer.
+
+The flops and clock gates are connected as working cells, because a spare that is used must reach
+a clock, a reset and the scan chain, and clock nets are the hardest to add in metal alone. Each
+takes the clock of the nearest flop's domain (the net behind its test multiplexer) and so becomes a
+leaf of that domain's tree, and each flop joins the scan chain that the stitch gives it, so that
+manufacturing test covers it. The flop's data input is tied low and its reset held inactive by the
+tie-high cell, and the clock gate's enable and test enable are tied low. The cost is 0.32 pF of
+clock pin load (55 flops of 2.9 fF and 31 clock gates of 5.0 fF), about 0.2 mW at 140 MHz, and 86
+more sinks for the tree builder. A used flop takes its reset from the domain's synchronized reset
+by metal. The other way, with the clocks tied, would save that power but leave the spares untested
+and need a new clock connection for each one used.
+
+Every stage keeps the spares as placed. Synthesis does not see them. The gates, buffers, inverters
+and tie cells, and their tie nets, are dont_touch, so no repair sizes, buffers or removes them, and
+no repair takes a spare as a buffer, since repair only adds new cells. The flops and clock gates
+cannot be dont_touch, because the clock tree builder must connect them, but they are LOCKED and
+nothing on them misses timing. ``make check-spares`` compares every stage's DEF with the record
+written at insertion (name, cell, place and orientation) and checks every connection. The spares
+count in the cell count, the utilization and the power, and they are in the netlist, DEF, GDS and
+hand-off views. Sign-off's rtl check and the equivalence proof see them as cells that drive no
+compared point: the gates have open outputs, and the flops drive only the scan path, which both
+hold off with scan_en at 0.
+
 ECO stage
 ---------
 
