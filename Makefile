@@ -60,10 +60,10 @@ endef
 all: gds
 
 synth:
-	$(call stage,synth,$(RTL_FILES) design.json constraints/kenora_rx_func.sdc tools/synth.tcl tools/tools.mk flow/floorplan.py flow/floorplan.mk,$(FLOW_BUILD)/synth/$(TOP).v,\
+	$(call stage,synth,$(RTL_FILES) design.json constraints/kenora_rx_func.sdc tools/synth.tcl tools/tools.mk flow/floorplan.py flow/floorplan.mk flow/spares.mk,$(FLOW_BUILD)/synth/$(TOP).v,\
 	mkdir -p $(FLOW_BUILD)/synth && \
 	$(SYNTH_RUN) $(FLOW_BUILD)/synth $(TOP) $(FFE_DIRECT_TAPS) $(PROJECT_ROOT)/constraints/kenora_rx_func.sdc $(RTL_FILES) > $(FLOW_BUILD)/synth/synth.log 2>&1 && \
-	python3 flow/floorplan.py $(FLOW_BUILD)/synth/cells.txt $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib flow/floorplan.mk $(FLOW_BUILD)/synth/floorplan_check.txt && \
+	python3 flow/floorplan.py $(FLOW_BUILD)/synth/cells.txt $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib flow/floorplan.mk $(FLOW_BUILD)/synth/floorplan_check.txt --spares flow/spares.mk && \
 	mkdir -p $(RESULTS) && cp $(FLOW_BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v)
 
 floorplan: synth
@@ -72,7 +72,7 @@ floorplan: synth
 	$(FLOW) do-1_synth do-floorplan && $(call write_def,2_floorplan))
 
 place: floorplan
-	$(call stage,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/release_read_flops.tcl,$(RESULTS)/3_place.odb,\
+	$(call stage,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place.mk flow/spares.mk flow/place_skip_io.tcl flow/spares.tcl flow/scan_stitch.tcl flow/pins.tcl flow/release_read_flops.tcl,$(RESULTS)/3_place.odb,\
 	$(FLOW) do-place && $(call write_def,3_place) && $(call report,3_place,0))
 
 cts: place

@@ -35,5 +35,6 @@ export SKIP_REPORT_METRICS ?= 1
 
 include $(FLOW_SETTINGS)/floorplan.mk
 include $(FLOW_SETTINGS)/place.mk
+include $(FLOW_SETTINGS)/spares.mk
 include $(FLOW_SETTINGS)/cts.mk
 include $(FLOW_SETTINGS)/route.mk

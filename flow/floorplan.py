@@ -66,12 +66,30 @@ def fixed_area(path, name):
     sys.exit(f"floorplan.py: no {name} of four numbers in {path}")
 
 
+def spare_area(path, areas):
+    """Area of the planned spare cells, from the spare settings."""
+    settings = {}
+    text = open(path).read().replace("\\\n", " ")
+    for found in re.finditer(r"^\s*export\s+(SPARE_\w+)\s*=\s*(.*)$", text, re.M):
+        settings[found.group(1)] = found.group(2).split()
+    try:
+        group_cells = settings["SPARE_GROUP_CELLS"][1::2]
+        group = sum(areas[name] for name in group_cells) + int(settings["SPARE_TIES"][0]) * areas[settings["SPARE_TIE_LOW"][0]]
+        flop = areas[settings["SPARE_FLOP"][0]] + areas[settings["SPARE_TIE_HIGH"][0]]
+        gate = areas[settings["SPARE_CLOCK_GATE"][0]]
+        counts = [int(settings[name][0]) for name in ("SPARE_GROUPS", "SPARE_FLOPS", "SPARE_CLOCK_GATES")]
+    except (KeyError, IndexError, ValueError) as missing:
+        sys.exit(f"floorplan.py: spare settings in {path} incomplete ({missing})")
+    return counts[0] * group + counts[1] * flop + counts[2] * gate, counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cells")
     parser.add_argument("liberty")
     parser.add_argument("settings", help="floorplan settings that hold the fixed DIE_AREA and CORE_AREA")
     parser.add_argument("output")
+    parser.add_argument("--spares", required=True, help="spare cell settings")
     options = parser.parse_args()
 
     areas = liberty_areas(options.liberty)
@@ -81,7 +99,8 @@ def main():
     scan_area = sum(count * (areas[SCAN_SWAPS[name]] - areas[name])
                     for name, (count, area) in counts.items() if name in SCAN_SWAPS)
     cells = sum(count for name, (count, area) in counts.items() if not name.startswith("RM_IHPSG13"))
-    placed_area = cell_area + scan_area + macro_area
+    spares, spare_counts = spare_area(options.spares, areas)
+    placed_area = cell_area + scan_area + spares + macro_area
 
     # Outline that the area would give: cells after the scan swap and macros fill the starting utilization
     core_area = placed_area / UTILIZATION
@@ -106,6 +125,8 @@ def main():
     with open(options.output, "w") as output:
         output.write(f"{cells} cells of {cell_area:.0f} um2, {scan_area:.0f} um2 more after the scan swap, "
                      f"macros {macro_area:.0f} um2\n")
+        output.write(f"spares {spares:.0f} um2 ({spare_counts[0]} groups, {spare_counts[1]} flops, "
+                     f"{spare_counts[2]} clock gates), {100 * spares / (cell_area + scan_area):.2f}% of the cell area\n")
         output.write(f"derived core {width:.2f} x {height:.2f} um at {UTILIZATION}\n")
         output.write(f"fixed core {fixed_width:.2f} x {fixed_height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um, "
                      f"starting utilization {utilization:.3f}\n")

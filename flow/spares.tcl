@@ -1,0 +1,304 @@
+# Spare groups
+# Each group is two rows of cells, LOCKED from here on (FIXED in the DEF). The combinational spares fill the lower row with the tie
+# cells that hold their inputs. The upper row holds a scan flop and a clock gate where the group has them. The flop
+# and the clock gate join their domain's clock, and the flop a scan chain, so the clock tree and the stitch must be
+# free to connect them. They become dont_touch after the clock tree is built.
+set ::spare_block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$::spare_block getDbUnitsPerMicron]
+set core [$::spare_block getCoreArea]
+set site_width [[[lindex [$::spare_block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$::spare_block getRows] 0] getSite] getHeight]
+set tie_low [lindex $::env(SPARE_TIE_LOW) 0]
+set tie_low_pin [lindex $::env(SPARE_TIE_LOW) 1]
+set tie_high [lindex $::env(SPARE_TIE_HIGH) 0]
+set tie_high_pin [lindex $::env(SPARE_TIE_HIGH) 1]
+set tie_fanout 8
+
+proc master_width {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { utl::error FLW 950 "spare master $name not found" }
+    return [$master getWidth]
+}
+
+# Footprints
+set lower_width 0
+foreach {kind master} $::env(SPARE_GROUP_CELLS) { incr lower_width [master_width $master] }
+set low_pins 0
+foreach {kind master} $::env(SPARE_GROUP_CELLS) {
+    foreach mterm [[$db findMaster $master] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr low_pins }
+    }
+}
+set low_ties [expr {($low_pins + 3 + $tie_fanout - 1) / $tie_fanout}]
+if {$low_ties != $::env(SPARE_TIES)} {
+    utl::error FLW 955 "a spare group needs $low_ties tie-low cells, planned $::env(SPARE_TIES)"
+}
+incr lower_width [expr {$low_ties * [master_width $tie_low]}]
+set upper_width [expr {[master_width $::env(SPARE_FLOP)] + [master_width $tie_high] + [master_width $::env(SPARE_CLOCK_GATE)]}]
+set group_width [expr {max($lower_width, $upper_width)}]
+
+# Free places
+# A group needs two abutting row segments that hold its width. Cells that are already held (the SRAM read flops,
+# their diodes) and earlier groups are obstacles.
+set segments [dict create]
+foreach row [$::spare_block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set ::spare_obstacles {}
+foreach inst [$::spare_block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc overlaps {x0 y0 x1 y1} {
+    foreach box $::spare_obstacles {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} { return 1 }
+    }
+    return 0
+}
+
+# The legal place nearest to a point, inside a window
+proc find_place {target_x target_y window segments width row_height site_width} {
+    lassign $window wx0 wy0 wx1 wy1
+    set best {}
+    set best_distance {}
+    dict for {y lowers} $segments {
+        if {$y < $wy0 || $y + 2 * $row_height > $wy1} continue
+        set upper_y [expr {$y + $row_height}]
+        if {![dict exists $segments $upper_y]} continue
+        foreach lower $lowers {
+            lassign $lower x0 x1 orient
+            foreach upper [dict get $segments $upper_y] {
+                lassign $upper upper_x0 upper_x1 upper_orient
+                set left [expr {max($x0, $upper_x0, $wx0)}]
+                set right [expr {min($x1, $upper_x1, $wx1) - $width}]
+                if {$right < $left} continue
+                set left [expr {$x0 + (($left - $x0 + $site_width - 1) / $site_width) * $site_width}]
+                set centre [expr {int($target_x) - $width / 2}]
+                set start [expr {min(max($centre, $left), $right)}]
+                set start [expr {$left + (($start - $left) / $site_width) * $site_width}]
+                for {set step 0} {$step < 40} {incr step} {
+                    set found 0
+                    foreach x [list [expr {$start + $step * $site_width * 8}] [expr {$start - $step * $site_width * 8}]] {
+                        if {$x < $left || $x > $right} continue
+                        if {[overlaps $x $y [expr {$x + $width}] [expr {$y + 2 * $row_height}]]} continue
+                        set distance [expr {hypot($x + $width / 2 - $target_x, $y + $row_height - $target_y)}]
+                        if {$best_distance eq "" || $distance < $best_distance} {
+                            set best [list $x $y $orient $upper_orient]
+                            set best_distance $distance
+                        }
+                        set found 1
+                        break
+                    }
+                    if {$found} break
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# Clock domains
+# A group's flop and clock gate take the clock of the nearest scan flop, traced back through its clock gate to the
+# net that leaves the domain's test multiplexer.
+set domain_flops {}
+foreach inst [$::spare_block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend domain_flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    }
+}
+
+proc clock_root_net {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return $net }
+        set inst [$driver getInst]
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { return $net }
+        set net [[$inst findITerm CLK] getNet]
+    }
+    return $net
+}
+
+proc nearest_clock {x y flops} {
+    set best_distance {}
+    foreach entry $flops {
+        lassign $entry fx fy inst
+        set distance [expr {hypot($fx - $x, $fy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best_distance $distance
+            set found $inst
+        }
+    }
+    set net [clock_root_net [[$found findITerm CLK] getNet]]
+    set domain ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            regexp {^u_([a-z]+)_clock_mux} [[$iterm getInst] getName] -> unit
+            set domain ${unit}_clk
+        }
+    }
+    if {$domain eq ""} { utl::error FLW 951 "no clock multiplexer behind [$found getName]" }
+    list $net $domain
+}
+
+# Groups
+set ::spare_record [open $::env(RESULTS_DIR)/spares.tsv w]
+puts $::spare_record "name\tmaster\tkind\tgroup\tx_um\ty_um\torient\tdomain"
+set scan_enable [[$::spare_block findBTerm scan_en] getNet]
+
+proc place_cell {name master x y orient group kind domain} {
+    set inst [odb::dbInst_create $::spare_block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    set micron [$::spare_block getDbUnitsPerMicron]
+    puts $::spare_record [format "%s\t%s\t%s\t%03d\t%.2f\t%.2f\t%s\t%s" $name $master $kind $group \
+        [expr {$x / double($micron)}] [expr {$y / double($micron)}] $orient $domain]
+    return $inst
+}
+
+proc build_group {group place sequential clock_gate clock tie_low tie_low_pin tie_high tie_high_pin tie_fanout scan_enable} {
+    lassign $place x y lower_orient upper_orient
+    set row_height [[[lindex [$::spare_block getRows] 0] getSite] getHeight]
+    set prefix [format spare_%03d $group]
+    lassign $clock clock_net domain
+    set low_pins {}
+    set held {}
+
+    # Lower row
+    set lower_at $x
+    foreach {kind master} $::env(SPARE_GROUP_CELLS) {
+        set inst [place_cell ${prefix}_$kind $master $lower_at $y $lower_orient $group $kind ""]
+        lappend held $inst
+        incr lower_at [[$inst getMaster] getWidth]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend low_pins $iterm }
+        }
+    }
+
+    # Upper row
+    set upper_y [expr {$y + $row_height}]
+    set at $x
+    if {$sequential} {
+        set flop [place_cell ${prefix}_flop $::env(SPARE_FLOP) $at $upper_y $upper_orient $group flop $domain]
+        incr at [[$flop getMaster] getWidth]
+        [$flop findITerm CLK] connect $clock_net
+        [$flop findITerm SCE] connect $scan_enable
+        lappend low_pins [$flop findITerm D]
+        set high [place_cell ${prefix}_tiehi $tie_high $at $upper_y $upper_orient $group tie ""]
+        incr at [[$high getMaster] getWidth]
+        set high_net [odb::dbNet_create $::spare_block ${prefix}_high]
+        [$high findITerm $tie_high_pin] connect $high_net
+        [$flop findITerm RESET_B] connect $high_net
+        lappend held $high $high_net
+    }
+    if {$clock_gate} {
+        set gate [place_cell ${prefix}_clock_gate $::env(SPARE_CLOCK_GATE) $at $upper_y $upper_orient $group clock_gate $domain]
+        [$gate findITerm CLK] connect $clock_net
+        lappend low_pins [$gate findITerm GATE] [$gate findITerm SCE]
+    }
+
+    # Tie cells
+    set tie 0
+    for {set first 0} {$first < [llength $low_pins]} {incr first $tie_fanout} {
+        set low [place_cell ${prefix}_tielo_$tie $tie_low $lower_at $y $lower_orient $group tie ""]
+        set net [odb::dbNet_create $::spare_block ${prefix}_low_$tie]
+        [$low findITerm $tie_low_pin] connect $net
+        foreach iterm [lrange $low_pins $first [expr {$first + $tie_fanout - 1}]] { $iterm connect $net }
+        lappend held $low $net
+        incr lower_at [[$low getMaster] getWidth]
+        incr tie
+    }
+    foreach object $held { $object setDoNotTouch 1 }
+}
+
+# Regular grid
+# One group a bin, at the free place nearest the bin's centre. Flops go into every other bin, and clock gates into
+# every fourth, which fixes need less often than gates.
+set pitch [expr {round($::env(SPARE_PITCH) * $micron)}]
+set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
+set bin_width [expr {[$core dx] / $columns}]
+set bin_height [expr {[$core dy] / $lines}]
+set group 0
+set flops 0
+set clock_gates 0
+set used_bins {}
+for {set column 0} {$column < $columns} {incr column} {
+    for {set line 0} {$line < $lines} {incr line} {
+        set x0 [expr {[$core xMin] + $column * $bin_width}]
+        set y0 [expr {[$core yMin] + $line * $bin_height}]
+        set window [list $x0 $y0 [expr {$x0 + $bin_width}] [expr {$y0 + $bin_height}]]
+        set place [find_place [expr {$x0 + $bin_width / 2}] [expr {$y0 + $bin_height / 2}] $window $segments \
+            $group_width $row_height $site_width]
+        if {$place eq ""} continue
+        set sequential [expr {($column + $line) % 2 == 0}]
+        set clock_gate [expr {$column % 2 == 0 && $line % 2 == 0}]
+        set clock [nearest_clock [expr {[lindex $place 0] + $group_width / 2}] [lindex $place 1] $domain_flops]
+        build_group $group $place $sequential $clock_gate $clock $tie_low $tie_low_pin $tie_high $tie_high_pin \
+            $tie_fanout $scan_enable
+        lappend ::spare_obstacles [list [lindex $place 0] [lindex $place 1] [expr {[lindex $place 0] + $group_width}] \
+            [expr {[lindex $place 1] + 2 * $row_height}]]
+        dict set used_bins "$column $line" 1
+        incr group
+        incr flops $sequential
+        incr clock_gates $clock_gate
+    }
+}
+set grid_groups $group
+
+# Control logic
+# The bins with the most control flops (training, alignment, the register port, the capture ring, the ADC FIFOs
+# and the reset synchronizers) get a second group of gates, at the centre of those flops.
+set control_counts [dict create]
+foreach entry $domain_flops {
+    lassign $entry fx fy inst
+    set unit [lindex [split [$inst getName] .] 0]
+    regsub {\[[0-9]+\]$} $unit {} unit
+    if {$unit ni $::env(SPARE_CONTROL_UNITS)} continue
+    set key "[expr {int(($fx - [$core xMin]) / $bin_width)}] [expr {int(($fy - [$core yMin]) / $bin_height)}]"
+    dict incr control_counts $key
+    dict lappend control_points $key [list $fx $fy]
+}
+set ranked [lsort -integer -decreasing -stride 2 -index 1 [dict get $control_counts]]
+set extra 0
+foreach {key count} $ranked {
+    if {$extra == $::env(SPARE_CONTROL_GROUPS)} break
+    lassign $key column line
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point [dict get $control_points $key] {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set x0 [expr {[$core xMin] + $column * $bin_width}]
+    set y0 [expr {[$core yMin] + $line * $bin_height}]
+    set window [list $x0 $y0 [expr {$x0 + $bin_width}] [expr {$y0 + $bin_height}]]
+    set place [find_place [expr {$sum_x / $count}] [expr {$sum_y / $count}] $window $segments $group_width \
+        $row_height $site_width]
+    if {$place eq ""} continue
+    build_group $group $place 0 0 {NULL ""} $tie_low $tie_low_pin $tie_high $tie_high_pin $tie_fanout $scan_enable
+    lappend ::spare_obstacles [list [lindex $place 0] [lindex $place 1] [expr {[lindex $place 0] + $group_width}] \
+        [expr {[lindex $place 1] + 2 * $row_height}]]
+    utl::info FLW 952 "spare group [format %03d $group] for $count control flops in bin $column $line"
+    incr group
+    incr extra
+}
+close $::spare_record
+
+# Planned count
+# The floorplan's starting utilization counts the planned spares, so a different count stops the flow.
+set planned [list $::env(SPARE_GROUPS) $::env(SPARE_FLOPS) $::env(SPARE_CLOCK_GATES)]
+if {[list $group $flops $clock_gates] ne $planned} {
+    utl::error FLW 953 "spare groups, flops and clock gates [list $group $flops $clock_gates], planned $planned"
+}
+utl::info FLW 954 "$group spare groups ($grid_groups on the grid, $extra by control logic), $flops flops, $clock_gates clock gates"
