@@ -124,7 +124,9 @@ final: eco
 # on. Synthesis runs again in the copy, so that sign-off compares the layout with the patched RTL. The ECO's own
 # sign-off configuration compares the result with the released layout.
 ECO ?=
-ECOS = $(patsubst eco/%/,%,$(sort $(dir $(wildcard eco/*/*.patch))))
+# ECOs made on this release's layout, which make signoff builds and signs off too. eco/release_1_2 was made on the
+# layout of release 1.1 and is rebuilt from the commit of release 1.2.
+ECOS =
 ECO_PATCHES ?= $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_COPY = $(PROJECT_ROOT)/build/eco/$(ECO)
 
@@ -192,13 +194,15 @@ gds: final
 	$(call stage,gds,$(RESULTS)/6_final.def $(FLOW_COMMON) scripts/power_sources.py,$(RESULTS)/6_final.gds,\
 	$(FLOW) do-gds && python3 scripts/power_sources.py $(RESULTS)/6_final.def > $(RESULTS)/sources.toml)
 
-# Pictures of the placed and the final layout
+# Pictures of the placed and the final layout, the final one with the spare groups marked (cyan gates only, magenta
+# with a flop, yellow with a flop and a clock gate)
 pictures: final
 	for stage in 3_place 6_final; do \
 	    PICTURE_DEF=$(RESULTS)/$$stage.def PICTURE_PNG=$(FLOW_BUILD)/$$stage.png QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/$$stage.png.log 2>&1 || exit 1; \
 	done
-	convert $(FLOW_BUILD)/6_final.png -resize 320x $(FLOW_BUILD)/layout.png
+	python3 scripts/spare_picture.py $(RESULTS)/6_final.def $(FLOW_BUILD)/6_final.png $(FLOW_BUILD)/6_final_spares.png
+	convert $(FLOW_BUILD)/6_final_spares.png -resize 320x $(FLOW_BUILD)/layout.png
 
 clean:
 	rm -rf $(FLOW_BUILD)

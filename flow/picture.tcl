@@ -5,4 +5,8 @@ foreach lef [glob $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $::en
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+
+# One pixel for two microns over exactly the die, so that other pictures can be drawn on top
+set die [[ord::get_db_block] getDieArea]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -resolution 2.0 -area [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]] $::env(PICTURE_PNG)

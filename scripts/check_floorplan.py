@@ -265,11 +265,11 @@ def check_utilization(report, design, lef, core, synthesized):
             continue
         else:
             cell_area += area
-            if bare(component["name"]) in synthesized:
+            if bare(component["name"]) in synthesized or component["name"].startswith("spare_"):
                 start_area += area
     start = (start_area + macro_area) / core_area
     placed = (cell_area + macro_area) / core_area
-    report.add("utilization at start (synthesized cells after scan swap, macros)", f"{100 * start:.1f} %",
+    report.add("utilization at start (synthesized cells after scan swap, spares, macros)", f"{100 * start:.1f} %",
                f"{100 * START_UTILIZATION:.0f} +- {100 * START_TOLERANCE:.0f} %",
                abs(start - START_UTILIZATION) <= START_TOLERANCE)
     report.add("utilization with the cells that layout added", f"{100 * placed:.1f} %",
