@@ -27,7 +27,7 @@ COLUMNS = ["name", "master", "kind", "group", "x_um", "y_um", "orient", "domain"
 # The layout database writes orientations as rotations, DEF as compass names.
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
 LOCATION_TOLERANCE = 0.0005
-NOT_LOGIC_CLASSES = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP", "CORE TIEHIGH", "CORE TIELOW", "ENDCAP")
+NOT_LOGIC_CLASSES = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP", "CORE TIEHIGH", "CORE TIELOW")
 TIE_MASTERS = ("sg13g2_tiehi", "sg13g2_tielo")
 
 
@@ -93,8 +93,8 @@ def check_record(report, record):
         if kind in SEQUENTIAL and row["domain"] not in CLOCK_PORTS:
             wrong.append(f"{name} (domain '{row['domain']}')")
         groups.setdefault(group, set()).add(kind)
-    report.add("record names, kinds, groups, masters and domains", f"{len(wrong)} wrong" + (f": {first(wrong)}" if wrong else ""),
-               "0 wrong", not wrong)
+    report.add("record names, kinds, groups, masters and domains",
+               f"{len(wrong)} wrong" + (f": {first(wrong)}" if wrong else ""), "0 wrong", not wrong)
 
     incomplete = []
     for group, kinds in sorted(groups.items()):
@@ -226,38 +226,37 @@ def check_connections(report, design, netlist, record):
     groups = {name: convention(name)[0] for name in present}
 
     # Tie cells and their nets
+    ties = [name for name in present if convention(name)[1].startswith(("tielo", "tiehi"))]
     tie_nets = {}
     tie_problems = []
-    for name, row in present.items():
+    for name in ties:
         kind = convention(name)[1]
-        if not kind.startswith(("tielo", "tiehi")):
-            continue
+        level = "low" if kind.startswith("tielo") else "high"
         pin = TIES[kind[:5]][1]
-        wanted = f"spare_{groups[name]}_" + (f"low_{kind.split('_')[1]}" if kind.startswith("tielo") else "high")
         net = netlist.pin_net.get((name, pin))
         if net is None:
-            tie_problems.append(f"{name} {pin} open")
+            tie_problems.append(f"{name}/{pin} open")
             continue
+        wanted = f"spare_{groups[name]}_" + (f"low_{kind.split('_')[1]}" if level == "low" else "high")
         if bare(net) != wanted:
             tie_problems.append(f"{name} drives {bare(net)}")
-        tie_nets[net] = (groups[name], kind)
+        tie_nets[net] = (groups[name], level)
     report.add("tie cells drive their own spare_<group>_low_<k> or _high net",
-               f"{len(tie_nets) - len(tie_problems)} of {sum(1 for name in present if 'tie' in convention(name)[1])}"
-               + (f" ({first(tie_problems)})" if tie_problems else ""), "all", not tie_problems)
+               f"{len(ties) - len(tie_problems)} of {len(ties)}" + (f" ({first(tie_problems)})" if tie_problems else ""),
+               "all", not tie_problems)
 
-    named = [net for net in design.nets if TIE_NET.match(bare(net)) and net not in tie_nets]
-    report.add("nets named as tie nets without their tie cell", f"{len(named)}"
-               + (f" ({first([bare(net) for net in named])})" if named else ""), "0", not named)
+    named = [bare(net) for net in design.nets if TIE_NET.match(bare(net)) and net not in tie_nets]
+    report.add("nets named as tie nets without their tie cell", f"{len(named)}" + (f" ({first(named)})" if named else ""),
+               "0", not named)
 
     foreign = []
     crowded = []
     busiest = 0
-    for net, (group, kind) in tie_nets.items():
-        connections = netlist.drivers.get(net, []) + netlist.loads.get(net, [])
-        for inst, pin in connections:
-            if inst == "PIN" or bare(inst) not in groups or groups[bare(inst)] != group:
-                foreign.append(f"{bare(inst)}/{pin} on {bare(net)}")
-        if kind.startswith("tielo"):
+    for net, (group, level) in tie_nets.items():
+        for inst, pin in netlist.drivers.get(net, []) + netlist.loads.get(net, []):
+            if inst == "PIN" or groups.get(inst) != group:
+                foreign.append(f"{inst}/{pin} on {bare(net)}")
+        if level == "low":
             pins = len(netlist.loads.get(net, []))
             busiest = max(busiest, pins)
             if pins > LOW_NET_PINS:
@@ -267,13 +266,11 @@ def check_connections(report, design, netlist, record):
     report.add("pins per low tie net", f"at most {busiest}" + (f" ({first(crowded)})" if crowded else ""),
                f"<= {LOW_NET_PINS}", not crowded)
 
-    def on_own_tie(name, pin, levels=("low", "high")):
+    def off_own_tie(name, pin, levels):
         net = netlist.pin_net.get((name, pin))
         if net is None:
             return f"{name}/{pin} open"
-        owner = tie_nets.get(net)
-        if owner is None or owner[0] != groups[name] or not owner[1].startswith(
-                tuple({"low": "tielo", "high": "tiehi"}[level] for level in levels)):
+        if tie_nets.get(net, (None, None))[0] != groups[name] or tie_nets[net][1] not in levels:
             return f"{name}/{pin} on {bare(net)}"
         return None
 
@@ -288,7 +285,7 @@ def check_connections(report, design, netlist, record):
             if data["use"] in ("POWER", "GROUND"):
                 continue
             if data["direction"] == "INPUT":
-                problem = on_own_tie(name, pin)
+                problem = off_own_tie(name, pin, ("low", "high"))
                 if problem:
                     stray_inputs.append(problem)
             elif (name, pin) in netlist.pin_net:
@@ -312,7 +309,7 @@ def check_connections(report, design, netlist, record):
             continue
         problems = flop_problems if kind == "flop" else gate_problems
         for pin, level in ((("D", "low"), ("RESET_B", "high")) if kind == "flop" else (("GATE", "low"), ("SCE", "low"))):
-            problem = on_own_tie(name, pin, (level,))
+            problem = off_own_tie(name, pin, (level,))
             if problem:
                 problems.append(problem)
         clock = netlist.pin_net.get((name, "CLK"))
@@ -355,8 +352,8 @@ def check_connections(report, design, netlist, record):
                + (f" ({first(chain_problems)})" if chain_problems else "") + f" on {flops} flops", "0", not chain_problems)
     report.add("spare clock gates: GATE and SCE low, CLK on their domain, GCLK open", f"{len(gate_problems)} faults"
                + (f" ({first(gate_problems)})" if gate_problems else "") + f" on {gates} gates", "0", not gate_problems)
-    report.add("logic pins on spare outputs", f"{len(on_outputs)}" + (f" ({first(on_outputs)})" if on_outputs else ""),
-               "0", not on_outputs)
+    report.add("pins of other cells on spare outputs", f"{len(on_outputs)}"
+               + (f" ({first(on_outputs)})" if on_outputs else ""), "0", not on_outputs)
 
 
 # Reach and area
@@ -411,14 +408,16 @@ def centre(component, lef):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-def worst_reach(cells, spares, metric):
+def worst_reach(cells, spares, metric, bound):
     finder = Nearest(spares, metric)
     worst = (-1.0, None, None)
+    beyond = 0
     for name, point in cells:
         distance = finder.distance(*point)
+        beyond += distance > bound
         if distance > worst[0]:
             worst = (distance, name, point)
-    return worst
+    return worst + (beyond,)
 
 
 def check_reach(report, design, netlist, lef, record, bounds, metric):
@@ -448,9 +447,9 @@ def check_reach(report, design, netlist, lef, record, bounds, metric):
         if not points:
             report.add(f"reach of spare {label}", "no spare of this kind", f"<= {bound:g} um", False)
             continue
-        distance, cell, point = worst_reach(logic, points, metric)
-        report.add(f"reach of spare {label}", f"{distance:.1f} um from {cell} at ({point[0]:.1f}, {point[1]:.1f})",
-                   f"<= {bound:g} um", distance <= bound)
+        distance, cell, point, beyond = worst_reach(logic, points, metric, bound)
+        report.add(f"reach of spare {label}", f"{distance:.1f} um from {cell} at ({point[0]:.1f}, {point[1]:.1f}), "
+                   f"{beyond} of {len(logic)} cells beyond", f"<= {bound:g} um", distance <= bound)
 
     for domain in CLOCK_PORTS:
         flops = flops_by_domain.get(domain, [])
@@ -462,12 +461,13 @@ def check_reach(report, design, netlist, lef, record, bounds, metric):
             elif not points:
                 report.note(label, f"no spare {kind} in this domain for {len(flops)} flops")
             else:
-                distance, cell, point = worst_reach(flops, points, metric)
-                report.note(label, f"{distance:.1f} um from {cell} at ({point[0]:.1f}, {point[1]:.1f})")
+                distance, cell, point, beyond = worst_reach(flops, points, metric, bounds["sequential"])
+                report.note(label, f"{distance:.1f} um from {cell} at ({point[0]:.1f}, {point[1]:.1f}), "
+                            f"{beyond} of {len(flops)} flops beyond {bounds['sequential']:g} um")
     return logic
 
 
-def area_table(design, lef, record, logic_names):
+def area_table(design, lef, logic_names):
     counts = {}
     spare_area = 0.0
     cell_area = 0.0
@@ -477,15 +477,15 @@ def area_table(design, lef, record, logic_names):
         if not master["class"].startswith("CORE") or master["class"].startswith("CORE SPACER"):
             continue
         area = master["size"][0] * master["size"][1]
-        if bare(name) in record:
-            kind = re.sub(r"_\d+$", "", convention(bare(name))[1]) if convention(bare(name)) else "unnamed"
+        if name.startswith("spare_"):
+            kind = re.sub(r"_\d+$", "", convention(name)[1]) if convention(name) else "unnamed"
             kind = "inverter" if kind == "inv" else kind
             count, total = counts.get(kind, (0, 0.0))
             counts[kind] = (count + 1, total + area)
             spare_area += area
         else:
             cell_area += area
-            if bare(name) in logic_names:
+            if name in logic_names:
                 logic_area += area
     if cell_area == 0.0 or logic_area == 0.0:
         raise CheckError("no standard-cell area found")
@@ -526,7 +526,8 @@ def main():
             if os.path.abspath(path) != os.path.abspath(options.def_file):
                 check_placement(report, os.path.basename(path), placed_components(path), record)
         design = Def(options.def_file)
-        design.components = {bare(name): dict(component, name=bare(name)) for name, component in design.components.items()}
+        design.components = {bare(name): dict(component, name=bare(name))
+                             for name, component in design.components.items()}
         design.nets = {net: [(bare(inst) if inst != "PIN" else inst, pin) for inst, pin in connections]
                        for net, connections in design.nets.items()}
         check_placement(report, os.path.basename(options.def_file), design.components, record)
@@ -534,7 +535,7 @@ def main():
         check_connections(report, design, netlist, record)
         bounds = {"combinational": options.bound_combinational, "sequential": options.bound_sequential}
         logic = check_reach(report, design, netlist, lef, record, bounds, options.metric)
-        lines, spare_area, cell_area, logic_area = area_table(design, lef, record, {name for name, _ in logic})
+        lines, spare_area, cell_area, logic_area = area_table(design, lef, {name for name, _ in logic})
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         if report.rows:
             report.print()
