@@ -26,12 +26,12 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk -
 .PHONY: checks check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest \
         check-hold-buffers check-hold-buffers-selftest check-scan check-scan-selftest \
         check-reset-xcheck check-reset-xcheck-selftest checks-selftest check-scan-damaged check-reset-xcheck-bad \
-        clock-arrival-terms
+        check-spares check-spares-selftest clock-arrival-terms
 
-checks: check-floorplan check-clocks check-hold-buffers check-scan check-reset-xcheck
+checks: check-floorplan check-clocks check-hold-buffers check-scan check-reset-xcheck check-spares
 
 checks-selftest: check-floorplan-selftest check-clocks-selftest check-hold-buffers-selftest check-scan-selftest \
-                 check-reset-xcheck-selftest
+                 check-reset-xcheck-selftest check-spares-selftest
 
 # Floorplan, pins, layers and chains
 check-floorplan:
@@ -115,6 +115,63 @@ check-hold-buffers-selftest:
 	status=$$?; tail -2 $(CHECKS_BUILD)/hold/damaged.log; test $$status -eq 1
 	grep -q '^share of standard-cell area .* FAIL' $(CHECKS_BUILD)/hold/damaged.log
 	@echo "check-hold-buffers-selftest: the damaged input failed as expected"
+
+# Spare cells
+# The bounds are in um from a logic cell's centre to the nearest spare's of each kind, Manhattan unless
+# SPARE_METRIC=euclidean. Every stage's DEF must keep the spares as the record lists them.
+SPARE_DEF ?= $(RESULTS)/6_final.def
+SPARE_STAGE_DEFS ?= $(RESULTS)/3_place.def $(RESULTS)/4_cts.def $(RESULTS)/5_route.def
+SPARE_RECORD ?= $(RESULTS)/spares.tsv
+SPARE_BOUND_COMBINATIONAL ?= 100
+SPARE_BOUND_SEQUENTIAL ?= 150
+SPARE_METRIC ?= manhattan
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MACRO_LEFS)) \
+              --bound-combinational $(SPARE_BOUND_COMBINATIONAL) --bound-sequential $(SPARE_BOUND_SEQUENTIAL) \
+              --metric $(SPARE_METRIC)
+
+check-spares:
+	@mkdir -p $(CHECKS_BUILD)
+	$(SPARE_CHECK) --def $(SPARE_DEF) --record $(SPARE_RECORD) $(addprefix --stage-def ,$(SPARE_STAGE_DEFS)) \
+	    > $(CHECKS_BUILD)/spares.txt; status=$$?; cat $(CHECKS_BUILD)/spares.txt; exit $$status
+
+# A spare moved by one site, a spare of another master and a spare output joined to the core_rst_n net must each
+# add exactly their own failures to those of the unchanged layout, and so must a record that lists a clock gate
+# which the DEF lacks. Names are taken from the record, the clock gate in a group that has none.
+SPARE_SELFTEST = $(CHECKS_BUILD)/spares
+spare_failures = grep ' FAIL *$$' $(SPARE_SELFTEST)/$(1).log | sed 's/  .*//; s/, [^ ]*\.def$$//' | sort
+
+define spare_case
+	$(SPARE_CHECK) --def $(1) --record $(2) > $(SPARE_SELFTEST)/$(3).log; \
+	status=$$?; tail -1 $(SPARE_SELFTEST)/$(3).log; test $$status -eq 1
+	$(call spare_failures,$(3)) | comm -13 $(SPARE_SELFTEST)/plain.failed - > $(SPARE_SELFTEST)/$(3).added
+	printf '%s\n' $(4) | cmp - $(SPARE_SELFTEST)/$(3).added
+endef
+
+check-spares-selftest:
+	@mkdir -p $(SPARE_SELFTEST)
+	@test -s '$(SPARE_RECORD)' || { echo "spare record missing: $(SPARE_RECORD)"; exit 2; }
+	awk -F'\t' '$$3 == "inv_0" {print $$1; exit}' $(SPARE_RECORD) > $(SPARE_SELFTEST)/moved.name
+	awk -F'\t' '$$3 == "nand2" {print $$1; exit}' $(SPARE_RECORD) > $(SPARE_SELFTEST)/swapped.name
+	awk -F'\t' '$$3 == "buf4" {print $$1; exit}' $(SPARE_RECORD) > $(SPARE_SELFTEST)/joined.name
+	$(PYTHON) scripts/damage_def.py $(SPARE_DEF) $(SPARE_SELFTEST)/moved.def --shift "$$(cat $(SPARE_SELFTEST)/moved.name)=480,0"
+	$(PYTHON) scripts/damage_def.py $(SPARE_DEF) $(SPARE_SELFTEST)/swapped.def \
+	    --swap-master "$$(cat $(SPARE_SELFTEST)/swapped.name):sg13g2_nand2_1=sg13g2_nand2_2"
+	$(PYTHON) scripts/damage_def.py $(SPARE_DEF) $(SPARE_SELFTEST)/joined.def \
+	    --connect "core_rst_n=$$(cat $(SPARE_SELFTEST)/joined.name)/X"
+	awk -F'\t' 'NR > 1 {seen[$$4] = 1} $$3 == "clock_gate" {gated[$$4] = 1} \
+	    END {for (group in seen) if (!(group in gated)) {print group; exit}}' $(SPARE_RECORD) > $(SPARE_SELFTEST)/missing.group
+	test -s $(SPARE_SELFTEST)/missing.group
+	{ cat $(SPARE_RECORD); group=$$(cat $(SPARE_SELFTEST)/missing.group); \
+	  printf 'spare_%s_clock_gate\tsg13g2_slgcp_1\tclock_gate\t%s\t0.00\t0.00\tR0\tcore_clk\n' $$group $$group; } \
+	    > $(SPARE_SELFTEST)/missing.tsv
+	$(SPARE_CHECK) --def $(SPARE_DEF) --record $(SPARE_RECORD) > $(SPARE_SELFTEST)/plain.log; \
+	status=$$?; tail -1 $(SPARE_SELFTEST)/plain.log; test $$status -le 1
+	$(call spare_failures,plain) > $(SPARE_SELFTEST)/plain.failed
+	$(call spare_case,$(SPARE_SELFTEST)/moved.def,$(SPARE_RECORD),moved,'spare locations as recorded')
+	$(call spare_case,$(SPARE_SELFTEST)/swapped.def,$(SPARE_RECORD),swapped,'spare masters as recorded')
+	$(call spare_case,$(SPARE_SELFTEST)/joined.def,$(SPARE_RECORD),joined,'combinational spare outputs open' 'pins of other cells on spare outputs')
+	$(call spare_case,$(SPARE_DEF),$(SPARE_SELFTEST)/missing.tsv,missing,'recorded spares present')
+	@echo "check-spares-selftest: the damaged layouts and record failed as expected"
 
 # Scan shift simulation
 # The cells are modelled from their Liberty functions, the clock gate by hand, and the SRAMs as stand-ins with outputs

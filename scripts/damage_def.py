@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--swap-driver", action="append", default=[],
                         help="INSTANCE/PIN=MASTER, for the cell whose output X drives that pin")
     parser.add_argument("--add-cells", action="append", default=[], help="PREFIX:MASTER:COUNT, placed at the die origin")
+    parser.add_argument("--shift", action="append", default=[], help="INSTANCE=DX,DY in DEF units")
+    parser.add_argument("--connect", action="append", default=[], help="NET=INSTANCE/PIN, a pin added to the net")
     options = parser.parse_args()
 
     with open(options.source) as source:
@@ -66,8 +68,25 @@ def main():
         text, found = re.subn(r"^END COMPONENTS", lambda match: lines + "END COMPONENTS", text, flags=re.M)
         changed += found
 
+    for item in options.shift:
+        name, offset = item.split("=")
+        dx, dy = (int(value) for value in offset.split(","))
+        pattern = re.compile(r"^(\s*- " + re.escape(name) + r" \S+ \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)", re.M)
+        text, count = pattern.subn(lambda match: f"{match.group(1)}{int(match.group(2)) + dx} {int(match.group(3)) + dy}",
+                                   text, count=1)
+        changed += count
+
+    for item in options.connect:
+        net, sink = item.split("=")
+        instance, pin = sink.rsplit("/", 1)
+        start = text.index("\nNETS ")
+        pattern = re.compile(r"^(\s*- " + re.escape(net) + r") ", re.M)
+        tail, count = pattern.subn(lambda match: f"{match.group(1)} ( {instance} {pin} ) ", text[start:], count=1)
+        text = text[:start] + tail
+        changed += count
+
     wanted = (len(options.orient) + len(options.move_pin) + len(options.cut_section) + len(options.add_cells)
-              + len(options.swap_master) + len(options.swap_driver))
+              + len(options.swap_master) + len(options.swap_driver) + len(options.shift) + len(options.connect))
     if changed != wanted:
         sys.exit(f"damage_def.py: {changed} of {wanted} changes applied")
     with open(options.target, "w") as target:
