@@ -203,6 +203,7 @@ def trace_back(netlist, net):
 
 
 def clock_driver(netlist, net, tree_built):
+    """Empty when a clock buffer, a clock gate or, before the tree is built, a clock multiplexer drives the net."""
     driver = netlist.driver(net)
     if driver is None:
         return "no single driver"
@@ -210,15 +211,11 @@ def clock_driver(netlist, net, tree_built):
     if inst == "PIN":
         return f"port {driver[1]}"
     cell = netlist.cell(inst)
-    if bare(inst).startswith("clkbuf_"):
+    if inst.startswith("clkbuf_") or (cell is not None and cell["clock_gate"]):
         return ""
-    if tree_built:
-        return f"{bare(inst)} ({netlist.master_name(inst)}), not a clock tree buffer"
-    if cell is not None and cell["clock_gate"]:
+    if not tree_built and netlist.master_name(inst).startswith("sg13g2_mux2") and "clock_mux" in inst:
         return ""
-    if netlist.master_name(inst).startswith("sg13g2_mux2") and "clock_mux" in bare(inst):
-        return ""
-    return f"{bare(inst)} ({netlist.master_name(inst)})"
+    return f"{inst} ({netlist.master_name(inst)})"
 
 
 def check_connections(report, design, netlist, record):
@@ -346,12 +343,13 @@ def check_connections(report, design, netlist, record):
             chain_problems.append(f"{name}/Q reaches {len(reached)} pins, {len(chain)} of them scan inputs or scan_out")
     flops = sum(1 for name in present if convention(name)[1] == "flop")
     gates = sum(1 for name in present if convention(name)[1] == "clock_gate")
-    report.add("spare flops: D low, RESET_B high, CLK on a clock of their domain", f"{len(flop_problems)} faults"
-               + (f" ({first(flop_problems)})" if flop_problems else "") + f" on {flops} flops", "0", not flop_problems)
-    report.add("spare flops on a scan chain (SCE, SCD, Q)", f"{len(chain_problems)} faults"
-               + (f" ({first(chain_problems)})" if chain_problems else "") + f" on {flops} flops", "0", not chain_problems)
-    report.add("spare clock gates: GATE and SCE low, CLK on their domain, GCLK open", f"{len(gate_problems)} faults"
-               + (f" ({first(gate_problems)})" if gate_problems else "") + f" on {gates} gates", "0", not gate_problems)
+    for label, problems, count in (("spare flops: D low, RESET_B high, CLK on a clock of their domain", flop_problems,
+                                    f"{flops} flops"),
+                                   ("spare flops on a scan chain (SCE, SCD, Q)", chain_problems, f"{flops} flops"),
+                                   ("spare clock gates: GATE and SCE low, CLK on their domain, GCLK open", gate_problems,
+                                    f"{gates} gates")):
+        report.add(label, f"{len(problems)} faults on {count}" + (f" ({first(problems)})" if problems else ""), "0",
+                   not problems)
     report.add("pins of other cells on spare outputs", f"{len(on_outputs)}"
                + (f" ({first(on_outputs)})" if on_outputs else ""), "0", not on_outputs)
 
