@@ -117,7 +117,7 @@ check-hold-buffers-selftest:
 	@echo "check-hold-buffers-selftest: the damaged input failed as expected"
 
 # Spare cells
-# The bounds are in um from a logic cell's centre to the nearest spare's of each kind, Manhattan unless
+# The bounds are in um from a logic cell's centre to that of the nearest spare of each kind, Manhattan unless
 # SPARE_METRIC=euclidean. Every stage's DEF must keep the spares as the record lists them.
 SPARE_DEF ?= $(RESULTS)/6_final.def
 SPARE_STAGE_DEFS ?= $(RESULTS)/3_place.def $(RESULTS)/4_cts.def $(RESULTS)/5_1_grt.def $(RESULTS)/5_route.def $(RESULTS)/5_eco.def
