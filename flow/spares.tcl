@@ -151,6 +151,7 @@ proc nearest_clock {x y flops} {
 }
 
 # Groups
+set ::spare_flops {}
 set ::spare_record [open $::env(RESULTS_DIR)/spares.tsv w]
 puts $::spare_record "name\tmaster\tkind\tgroup\tx_um\ty_um\torient\tdomain"
 set scan_enable [[$::spare_block findBTerm scan_en] getNet]
@@ -193,6 +194,7 @@ proc build_group {group place sequential clock_gate clock tie_low tie_low_pin ti
         incr at [[$flop getMaster] getWidth]
         [$flop findITerm CLK] connect $clock_net
         [$flop findITerm SCE] connect $scan_enable
+        lappend ::spare_flops $flop
         lappend low_pins [$flop findITerm D]
         set high [place_cell ${prefix}_tiehi $tie_high $at $upper_y $upper_orient $group tie ""]
         incr at [[$high getMaster] getWidth]
@@ -221,9 +223,12 @@ proc build_group {group place sequential clock_gate clock tie_low tie_low_pin ti
     foreach object $held { $object setDoNotTouch 1 }
 }
 
-# Regular grid
-# One group a bin, at the free place nearest the bin's centre. Flops go into every other bin, and clock gates into
-# every fourth, which fixes need less often than gates.
+# Lattice
+# Groups sit in every other bin, as on the black squares of a chess board, at the free place nearest the bin's
+# centre. A route runs along x and y, and on that lattice no point is further from a group than about one bin
+# width plus half a bin height along x and y. Flops go into every second group, on a square lattice of twice the
+# pitch, and clock gates into every fourth, on the chess board of twice the pitch, which again reach every point
+# within about two bin widths.
 set pitch [expr {round($::env(SPARE_PITCH) * $micron)}]
 set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
 set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
@@ -232,23 +237,22 @@ set bin_height [expr {[$core dy] / $lines}]
 set group 0
 set flops 0
 set clock_gates 0
-set used_bins {}
 for {set column 0} {$column < $columns} {incr column} {
     for {set line 0} {$line < $lines} {incr line} {
+        if {($column + $line) % 2 != 0} continue
         set x0 [expr {[$core xMin] + $column * $bin_width}]
         set y0 [expr {[$core yMin] + $line * $bin_height}]
         set window [list $x0 $y0 [expr {$x0 + $bin_width}] [expr {$y0 + $bin_height}]]
         set place [find_place [expr {$x0 + $bin_width / 2}] [expr {$y0 + $bin_height / 2}] $window $segments \
             $group_width $row_height $site_width]
         if {$place eq ""} continue
-        set sequential [expr {($column + $line) % 2 == 0}]
-        set clock_gate [expr {$column % 2 == 0 && $line % 2 == 0}]
+        set sequential [expr {$column % 2 == 0 && $line % 2 == 0}]
+        set clock_gate [expr {$sequential && ($column / 2 + $line / 2) % 2 == 0}]
         set clock [nearest_clock [expr {[lindex $place 0] + $group_width / 2}] [lindex $place 1] $domain_flops]
         build_group $group $place $sequential $clock_gate $clock $tie_low $tie_low_pin $tie_high $tie_high_pin \
             $tie_fanout $scan_enable
         lappend ::spare_obstacles [list [lindex $place 0] [lindex $place 1] [expr {[lindex $place 0] + $group_width}] \
             [expr {[lindex $place 1] + 2 * $row_height}]]
-        dict set used_bins "$column $line" 1
         incr group
         incr flops $sequential
         incr clock_gates $clock_gate
@@ -257,42 +261,142 @@ for {set column 0} {$column < $columns} {incr column} {
 set grid_groups $group
 
 # Control logic
-# The bins with the most control flops (training, alignment, the register port, the capture ring, the ADC FIFOs
-# and the reset synchronizers) get a second group of gates, at the centre of those flops.
+# For each clock domain, the bins with the most of its control flops (training, alignment, the register port, the
+# capture ring, the ADC FIFOs and capture, and the reset synchronizers) get one more group, with a flop and a clock
+# gate on that domain's clock, at the centre of those flops. The ADC FIFOs and the register port are small domains
+# that the lattice alone would leave with one or two spare flops.
+proc flop_clock {inst} {
+    set net [clock_root_net [[$inst findITerm CLK] getNet]]
+    if {[dict exists $::spare_clock_of [$net getName]]} { return [dict get $::spare_clock_of [$net getName]] }
+    set domain ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^u_([a-z]+)_clock_mux} [[$iterm getInst] getName] -> unit]} {
+            set domain ${unit}_clk
+        }
+    }
+    dict set ::spare_clock_of [$net getName] [list $net $domain]
+    return [list $net $domain]
+}
+set ::spare_clock_of [dict create]
 set control_counts [dict create]
+set control_points [dict create]
+set domain_clock [dict create]
 foreach entry $domain_flops {
     lassign $entry fx fy inst
     set unit [lindex [split [$inst getName] .] 0]
     regsub {\[[0-9]+\]$} $unit {} unit
     if {$unit ni $::env(SPARE_CONTROL_UNITS)} continue
-    set key "[expr {int(($fx - [$core xMin]) / $bin_width)}] [expr {int(($fy - [$core yMin]) / $bin_height)}]"
+    lassign [flop_clock $inst] net domain
+    if {$domain eq ""} continue
+    dict set domain_clock $domain [list $net $domain]
+    set key "$domain [expr {int(($fx - [$core xMin]) / $bin_width)}] [expr {int(($fy - [$core yMin]) / $bin_height)}]"
     dict incr control_counts $key
     dict lappend control_points $key [list $fx $fy]
 }
-set ranked [lsort -integer -decreasing -stride 2 -index 1 [dict get $control_counts]]
 set extra 0
-foreach {key count} $ranked {
-    if {$extra == $::env(SPARE_CONTROL_GROUPS)} break
-    lassign $key column line
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point [dict get $control_points $key] {
-        set sum_x [expr {$sum_x + [lindex $point 0]}]
-        set sum_y [expr {$sum_y + [lindex $point 1]}]
+set extra_bins [dict create]
+foreach {domain wanted} $::env(SPARE_CONTROL_GROUPS) {
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 [dict filter $control_counts key "$domain *"]]
+    set placed 0
+    foreach {key count} $ranked {
+        if {$placed == $wanted} break
+        lassign $key domain column line
+        if {[dict exists $extra_bins "$column $line"]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point [dict get $control_points $key] {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        set x0 [expr {[$core xMin] + $column * $bin_width}]
+        set y0 [expr {[$core yMin] + $line * $bin_height}]
+        set window [list $x0 $y0 [expr {$x0 + $bin_width}] [expr {$y0 + $bin_height}]]
+        set place [find_place [expr {$sum_x / $count}] [expr {$sum_y / $count}] $window $segments $group_width \
+            $row_height $site_width]
+        if {$place eq ""} continue
+        build_group $group $place 1 1 [dict get $domain_clock $domain] $tie_low $tie_low_pin $tie_high $tie_high_pin \
+            $tie_fanout $scan_enable
+        lappend ::spare_obstacles [list [lindex $place 0] [lindex $place 1] [expr {[lindex $place 0] + $group_width}] \
+            [expr {[lindex $place 1] + 2 * $row_height}]]
+        utl::info FLW 952 "spare group [format %03d $group] for $count $domain control flops in bin $column $line"
+        dict set extra_bins "$column $line" 1
+        incr group
+        incr flops
+        incr clock_gates
+        incr extra
+        incr placed
     }
-    set x0 [expr {[$core xMin] + $column * $bin_width}]
-    set y0 [expr {[$core yMin] + $line * $bin_height}]
-    set window [list $x0 $y0 [expr {$x0 + $bin_width}] [expr {$y0 + $bin_height}]]
-    set place [find_place [expr {$sum_x / $count}] [expr {$sum_y / $count}] $window $segments $group_width \
-        $row_height $site_width]
-    if {$place eq ""} continue
-    build_group $group $place 0 0 {NULL ""} $tie_low $tie_low_pin $tie_high $tie_high_pin $tie_fanout $scan_enable
-    lappend ::spare_obstacles [list [lindex $place 0] [lindex $place 1] [expr {[lindex $place 0] + $group_width}] \
-        [expr {[lindex $place 1] + 2 * $row_height}]]
-    utl::info FLW 952 "spare group [format %03d $group] for $count control flops in bin $column $line"
-    incr group
-    incr extra
 }
+# Scan chains
+# The chains were stitched after the first global placement. Each spare flop goes into its domain's chain between
+# the nearest chain flop and the flop that follows it. A flop whose data come from another domain or a reset pin is
+# passed over, so that a synchronizer's first stage still feeds only its own chain successor.
+proc chain_flop_clock {inst} {
+    set net [clock_root_net [[$inst findITerm CLK] getNet]]
+    if {$net eq "NULL"} { return "" }
+    return [$net getName]
+}
+
+proc foreign_data {inst depth} {
+    set own [chain_flop_clock $inst]
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set level 0} {$level <= $depth} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach bterm [$net getBTerms] {
+                if {[string match *_rst_n [$bterm getName]]} { return 1 }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[string match sg13g2_sdf* [[$driver getMaster] getName]]} {
+                    if {[chain_flop_clock $driver] ne $own} { return 1 }
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+set chain_report [open $::env(REPORTS_DIR)/spare_chains.txt w]
+foreach spare $::spare_flops {
+    set clock [chain_flop_clock $spare]
+    set box [$spare getBBox]
+    set spare_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set spare_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set candidates {}
+    foreach entry $domain_flops {
+        lassign $entry fx fy inst
+        if {[chain_flop_clock $inst] ne $clock} continue
+        lappend candidates [list [expr {abs($fx - $spare_x) + abs($fy - $spare_y)}] $inst]
+    }
+    set inserted 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set flop [lindex $candidate 1]
+        set net [[$flop findITerm Q] getNet]
+        if {$net eq "NULL"} continue
+        set successors [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
+        if {[llength $successors] != 1 || [foreign_data $flop 3]} continue
+        set successor [lindex $successors 0]
+        $successor disconnect
+        [$spare findITerm SCD] connect $net
+        set spare_net [odb::dbNet_create $::spare_block "scan_[$spare getName]"]
+        [$spare findITerm Q] connect $spare_net
+        $successor connect $spare_net
+        puts $chain_report "[$spare getName] after [$flop getName], before [[$successor getInst] getName]"
+        set inserted 1
+        break
+    }
+    if {!$inserted} { utl::error FLW 956 "no place in a $clock scan chain for [$spare getName]" }
+}
+close $chain_report
+
 close $::spare_record
 
 # Planned count
