@@ -187,10 +187,15 @@ eco-signoff:
 	$(MAKE) --no-print-directory unit || status=1; \
 	exit $$status
 
+# The merge stamps the library and every cell with the time it ran, and nothing else in its output changes from one
+# run to the next. The stamps are set to a fixed time, so that the same DEF always gives the same GDS file.
+GDS_TIME = 1970-01-01T00:00:00
+
 # The IR feed points of the sign-off follow the final grid; signoff/kenora_rx.sources.toml must equal them.
 gds: final
-	$(call stage,gds,$(RESULTS)/6_final.def $(FLOW_COMMON) scripts/power_sources.py,$(RESULTS)/6_final.gds,\
-	$(FLOW) do-gds && python3 scripts/power_sources.py $(RESULTS)/6_final.def > $(RESULTS)/sources.toml)
+	$(call stage,gds,$(RESULTS)/6_final.def $(FLOW_COMMON) scripts/power_sources.py scripts/gds_records.py,$(RESULTS)/6_final.gds,\
+	$(FLOW) do-gds && python3 scripts/gds_records.py set-time --time $(GDS_TIME) $(RESULTS)/6_final.gds && \
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def > $(RESULTS)/sources.toml)
 
 # Pictures of the placed and the final layout
 pictures: final
