@@ -245,8 +245,12 @@ MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.
 CORNER_LIBRARIES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$$srams.lib)
 MODEL_CHECK = DESIGN_NAME=$(TOP) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
               $(VIEWER_EXE) -no_init -threads $(THREADS) -exit flow/model_check.tcl
+# How the timing models treat the clock multiplexers' select: free with the scan clock arc disabled, or held as the
+# views before release 1.2 were written, which is for comparison only
+VIEWS_SELECT ?= free
 
 views: $(VIEWS_LAYOUT)
+	case '$(VIEWS_SELECT)' in free|held) ;; *) echo "views: VIEWS_SELECT is '$(VIEWS_SELECT)', not free or held"; exit 1;; esac
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/6_final.odb $(VIEWS)/$(TOP).odb
@@ -259,7 +263,7 @@ views: $(VIEWS_LAYOUT)
 	for view in $(VIEW_CORNERS); do \
 	    corner=$$(echo $$view | cut -d: -f1); cells=$$(echo $$view | cut -d: -f2); srams=$$(echo $$view | cut -d: -f3); \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/logs/timing_model_func.sdc \
-	    VIEW_LIBRARIES="$(CORNER_LIBRARIES)" \
+	    VIEW_LIBRARIES="$(CORNER_LIBRARIES)" VIEW_SELECT=$(VIEWS_SELECT) \
 	    VIEW_LEF=$$(test $$corner = slow && echo $(VIEWS)/$(TOP).lef) DESIGN_NAME=$(TOP) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    $(PNR_RUN) -threads $(THREADS) flow/views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
 	    test -s $(VIEWS)/$(TOP)_$$corner.lib && test -s $(VIEWS)/$(TOP)_$$corner.spef || exit 1; \
@@ -279,16 +283,21 @@ views: $(VIEWS_LAYOUT)
 	mkdir -p $(VIEWS)/logs/model_check
 	for view in $(VIEW_CORNERS); do \
 	    corner=$$(echo $$view | cut -d: -f1); cells=$$(echo $$view | cut -d: -f2); srams=$$(echo $$view | cut -d: -f3); \
+	    for kind in transitions flat; do \
+	        MODEL_KIND=$$kind MODEL_CORNER=$$corner MODEL_SDC=$(VIEWS)/$(TOP)_func_$$corner.sdc \
+	        MODEL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)" MODEL_LIBRARIES="$(CORNER_LIBRARIES)" \
+	        MODEL_NETLIST=$(VIEWS)/$(TOP).v MODEL_SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
+	        MODEL_TRANSITIONS=$(VIEWS)/logs/model_check/transitions_$$corner.csv MODEL_OUT=$(VIEWS)/logs/model_check/$${kind}_$$corner.csv \
+	        $(MODEL_CHECK) > $(VIEWS)/logs/$${kind}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$${kind}_$$corner.log; exit 1; }; \
+	    done; \
 	    MODEL_KIND=model MODEL_CORNER=$$corner MODEL_SDC=$(VIEWS)/$(TOP)_func_$$corner.sdc MODEL_LEF=$(VIEWS)/$(TOP).lef \
-	    MODEL_LIBERTY=$(VIEWS)/$(TOP)_$$corner.lib MODEL_TOP=$(VIEWS)/logs/model_top.v MODEL_OUT=$(VIEWS)/logs/model_check/model_$$corner.csv \
+	    MODEL_LIBERTY=$(VIEWS)/$(TOP)_$$corner.lib MODEL_TOP=$(VIEWS)/logs/model_top.v \
+	    MODEL_TRANSITIONS=$(VIEWS)/logs/model_check/transitions_$$corner.csv MODEL_OUT=$(VIEWS)/logs/model_check/model_$$corner.csv \
 	    $(MODEL_CHECK) > $(VIEWS)/logs/model_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/model_$$corner.log; exit 1; }; \
-	    MODEL_KIND=flat MODEL_CORNER=$$corner MODEL_SDC=$(VIEWS)/$(TOP)_func_$$corner.sdc \
-	    MODEL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)" MODEL_LIBRARIES="$(CORNER_LIBRARIES)" \
-	    MODEL_NETLIST=$(VIEWS)/$(TOP).v MODEL_SPEF=$(VIEWS)/$(TOP)_$$corner.spef MODEL_OUT=$(VIEWS)/logs/model_check/flat_$$corner.csv \
-	    $(MODEL_CHECK) > $(VIEWS)/logs/flat_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/flat_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/model_compare.py --figures $(VIEWS)/logs/model_check --lef $(VIEWS)/$(TOP).lef --run '$(RUN_NAME)' \
-	    $(foreach corner,slow typ fast,--liberty $(corner)=$(VIEWS)/$(TOP)_$(corner).lib) --output $(VIEWS)/model_check.rst
+	    $(foreach corner,slow typ fast,--liberty $(corner)=$(VIEWS)/$(TOP)_$(corner).lib) --select $(VIEWS_SELECT) \
+	    --output $(VIEWS)/model_check.rst
 	python3 scripts/views_manifest.py --views $(VIEWS) --run '$(RUN_NAME)' --commit '$(VIEWS_COMMIT)' \
 	    --layout-commit '$(LAYOUT_COMMIT)' --layout $(RESULTS)
 	ls -l $(VIEWS)
@@ -321,9 +330,12 @@ views-held-select:
 
 # A signal pin on Metal2, a supply pin on Metal5, no obstruction on Metal4 and a partial one on Metal5 must each fail
 # the abstract's check. A fast-corner model made from the slow Liberty must fail the model check, and a folder without
-# the fast Liberty and with a file of no known kind must fail the manifest.
+# the fast Liberty and with a file of no known kind must fail the manifest. A slow model whose transition index points
+# after the first are raised by 10 ns, so that every arc reads about its value at zero transition, must pass the model
+# check at zero clock transition and fail it at the constraints' transition.
 views-selftest:
-	@mkdir -p $(VIEWS)/logs/selftest/model_check
+	@rm -rf $(VIEWS)/logs/selftest
+	@mkdir -p $(VIEWS)/logs/selftest/model_check $(VIEWS)/logs/selftest/clock_transition
 	sed -e '/^  PIN adc_clk$$/,/^  END adc_clk$$/s/LAYER Metal3 ;/LAYER Metal2 ;/' \
 	    -e '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER TopMetal1 ;/LAYER Metal5 ;/' \
 	    -e '/^  OBS$$/,/^  END$$/{/LAYER Metal4 ;/,/LAYER /{/LAYER Metal4 ;/d;/RECT/d;};}' \
@@ -335,14 +347,30 @@ views-selftest:
 	grep -q '^supply pins on TopMetal1 *FAIL VDD on Metal5' $(VIEWS)/logs/selftest/damaged_lef.txt
 	grep -q '^obstructions on every used layer *FAIL none on Metal4' $(VIEWS)/logs/selftest/damaged_lef.txt
 	grep -q '^obstructions cover the outline *FAIL Metal5 in part' $(VIEWS)/logs/selftest/damaged_lef.txt
-	cp $(VIEWS)/logs/model_check/flat_fast.csv $(VIEWS)/logs/selftest/model_check/
+	cp $(VIEWS)/logs/model_check/flat_fast.csv $(VIEWS)/logs/model_check/transitions_fast.csv $(VIEWS)/logs/selftest/model_check/
 	MODEL_KIND=model MODEL_CORNER=fast MODEL_SDC=$(VIEWS)/$(TOP)_func_fast.sdc MODEL_LEF=$(VIEWS)/$(TOP).lef \
 	    MODEL_LIBERTY=$(VIEWS)/$(TOP)_slow.lib MODEL_TOP=$(VIEWS)/logs/selftest/model_top.v \
+	    MODEL_TRANSITIONS=$(VIEWS)/logs/selftest/model_check/transitions_fast.csv \
 	    MODEL_OUT=$(VIEWS)/logs/selftest/model_check/model_fast.csv $(MODEL_CHECK) > $(VIEWS)/logs/selftest/model_fast.log 2>&1
 	! python3 scripts/model_compare.py --figures $(VIEWS)/logs/selftest/model_check --lef $(VIEWS)/$(TOP).lef \
-	    --liberty fast=$(VIEWS)/$(TOP)_slow.lib --output $(VIEWS)/logs/selftest/model_check.rst > $(VIEWS)/logs/selftest/model_compare.log
+	    --liberty fast=$(VIEWS)/$(TOP)_slow.lib --select $(VIEWS_SELECT) --output $(VIEWS)/logs/selftest/model_check.rst \
+	    > $(VIEWS)/logs/selftest/model_compare.log
 	grep -q '^- fast dec_valid clock_to_output_max: model' $(VIEWS)/logs/selftest/model_check.rst
 	grep -q '^MODEL FAIL' $(VIEWS)/logs/selftest/model_check.rst
+	sed '/variable_1 : \(related_pin\|input_net\)_transition;/,/index_1/s/,\([0-9]\)/,1\1/g' $(VIEWS)/$(TOP)_slow.lib \
+	    > $(VIEWS)/logs/selftest/clock_transition_slow.lib
+	grep -q 'index_1("0,10\.' $(VIEWS)/logs/selftest/clock_transition_slow.lib
+	cp $(VIEWS)/logs/model_check/flat_slow.csv $(VIEWS)/logs/model_check/transitions_slow.csv $(VIEWS)/logs/selftest/clock_transition/
+	MODEL_KIND=model MODEL_CORNER=slow MODEL_SDC=$(VIEWS)/$(TOP)_func_slow.sdc MODEL_LEF=$(VIEWS)/$(TOP).lef \
+	    MODEL_LIBERTY=$(VIEWS)/logs/selftest/clock_transition_slow.lib MODEL_TOP=$(VIEWS)/logs/selftest/model_top.v \
+	    MODEL_TRANSITIONS=$(VIEWS)/logs/selftest/clock_transition/transitions_slow.csv \
+	    MODEL_OUT=$(VIEWS)/logs/selftest/clock_transition/model_slow.csv $(MODEL_CHECK) > $(VIEWS)/logs/selftest/model_slow.log 2>&1
+	! python3 scripts/model_compare.py --figures $(VIEWS)/logs/selftest/clock_transition --lef $(VIEWS)/$(TOP).lef \
+	    --liberty slow=$(VIEWS)/logs/selftest/clock_transition_slow.lib --select $(VIEWS_SELECT) \
+	    --output $(VIEWS)/logs/selftest/clock_transition.rst > $(VIEWS)/logs/selftest/clock_transition.log
+	grep -q '^Zero clock transition: [0-9]* figures, none outside the bound' $(VIEWS)/logs/selftest/clock_transition.rst
+	grep -q "^- slow cfg_ack clock_to_output_max at the constraints' clock transition: model" $(VIEWS)/logs/selftest/clock_transition.rst
+	grep -q '^MODEL FAIL' $(VIEWS)/logs/selftest/clock_transition.rst
 	rm -rf $(VIEWS)/logs/selftest/folder
 	mkdir -p $(VIEWS)/logs/selftest/folder
 	ln -s $(VIEWS)/*.* $(VIEWS)/logs/selftest/folder/
@@ -352,7 +380,7 @@ views-selftest:
 	    --layout-commit none --layout none > $(VIEWS)/logs/selftest/manifest.log
 	grep -q '^manifest: missing: $(TOP)_fast.lib' $(VIEWS)/logs/selftest/manifest.log
 	grep -q '^manifest: not described: notes.txt' $(VIEWS)/logs/selftest/manifest.log
-	@echo "views-selftest: the damaged abstract, the wrong-corner model and the incomplete folder failed as expected"
+	@echo "views-selftest: the damaged abstract, the wrong-corner model, the model blind to clock transition and the incomplete folder failed as expected"
 
 # Placed block against its constraints, macros and supplies
 PLACED_LIBRARIES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -27,13 +27,19 @@ set_propagated_clock [all_clocks]
 # The model is written with test_mode free and the scan clock input of each multiplexer cut, which passes only the
 # functional clock as mode func does. Held by case analysis, the select net gets no slew from this timer, while
 # sign-off's timer carries its slew (0.83 ns at the slow corner on the release 1.1 layout) through the select arc
-# into the late clock, so the model's cfg_clk registers came out 11 ps early.
+# into the late clock, so the model's cfg_clk registers came out 11 ps early. VIEW_SELECT=held keeps the older
+# writing for comparison.
+set select $::env(VIEW_SELECT)
 set clock_muxes [get_cells -quiet {*_clock_mux.u_cell}]
 if {![llength $clock_muxes]} {
     error "views: no clock multiplexer found"
 }
-unset_case_analysis [get_ports test_mode]
-set_disable_timing -from A1 -to X $clock_muxes
+if {$select eq "free"} {
+    unset_case_analysis [get_ports test_mode]
+    set_disable_timing -from A1 -to X $clock_muxes
+} elseif {$select ne "held"} {
+    error "views: VIEW_SELECT is '$select', not free or held"
+}
 
 # Timing model
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
