@@ -139,6 +139,7 @@ if {$kind eq "transitions"} {
     close $out
     exit
 }
+
 dict for {port entry} $ports {
     lassign $entry direction clock
     set_${direction}_delay 0 -clock $clock [get_ports $port]
