@@ -225,18 +225,22 @@ proc build_group {group place sequential clock_gate clock tie_low tie_low_pin ti
 
 # Lattice
 # Groups sit in every other bin, as on the black squares of a chess board, at the free place nearest the bin's
-# centre. A route runs along x and y, and on that lattice no point is further from a group than about one bin
-# width plus half a bin height along x and y. Flops go into every second group, on a square lattice of twice the
-# pitch, and clock gates into every fourth, on the chess board of twice the pitch, which again reach every point
-# within about two bin widths.
+# centre. A route runs along x and y, and on that lattice no point inside the core is further from a group than
+# about one bin width along x and y, except at the core's edges and beside the SRAMs. Flops go into every second
+# group, on a square lattice of twice the pitch, and clock gates into every fourth, on the chess board of twice
+# the pitch.
 set pitch [expr {round($::env(SPARE_PITCH) * $micron)}]
 set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
 set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
 set bin_width [expr {[$core dx] / $columns}]
 set bin_height [expr {[$core dy] / $lines}]
-set group 0
-set flops 0
-set clock_gates 0
+set plan {}
+
+proc reserve {place width row_height} {
+    lassign $place x y
+    lappend ::spare_obstacles [list $x $y [expr {$x + $width}] [expr {$y + 2 * $row_height}]]
+}
+
 for {set column 0} {$column < $columns} {incr column} {
     for {set line 0} {$line < $lines} {incr line} {
         if {($column + $line) % 2 != 0} continue
@@ -248,17 +252,10 @@ for {set column 0} {$column < $columns} {incr column} {
         if {$place eq ""} continue
         set sequential [expr {$column % 2 == 0 && $line % 2 == 0}]
         set clock_gate [expr {$sequential && ($column / 2 + $line / 2) % 2 == 0}]
-        set clock [nearest_clock [expr {[lindex $place 0] + $group_width / 2}] [lindex $place 1] $domain_flops]
-        build_group $group $place $sequential $clock_gate $clock $tie_low $tie_low_pin $tie_high $tie_high_pin \
-            $tie_fanout $scan_enable
-        lappend ::spare_obstacles [list [lindex $place 0] [lindex $place 1] [expr {[lindex $place 0] + $group_width}] \
-            [expr {[lindex $place 1] + 2 * $row_height}]]
-        incr group
-        incr flops $sequential
-        incr clock_gates $clock_gate
+        lappend plan [dict create place $place flop $sequential clock_gate $clock_gate clock {} origin lattice]
+        reserve $place $group_width $row_height
     }
 }
-set grid_groups $group
 
 # Control logic
 # For each clock domain, the bins with the most of its control flops (training, alignment, the register port, the
@@ -293,7 +290,6 @@ foreach entry $domain_flops {
     dict incr control_counts $key
     dict lappend control_points $key [list $fx $fy]
 }
-set extra 0
 set extra_bins [dict create]
 foreach {domain wanted} $::env(SPARE_CONTROL_GROUPS) {
     set ranked [lsort -integer -decreasing -stride 2 -index 1 [dict filter $control_counts key "$domain *"]]
@@ -314,19 +310,148 @@ foreach {domain wanted} $::env(SPARE_CONTROL_GROUPS) {
         set place [find_place [expr {$sum_x / $count}] [expr {$sum_y / $count}] $window $segments $group_width \
             $row_height $site_width]
         if {$place eq ""} continue
-        build_group $group $place 1 1 [dict get $domain_clock $domain] $tie_low $tie_low_pin $tie_high $tie_high_pin \
-            $tie_fanout $scan_enable
-        lappend ::spare_obstacles [list [lindex $place 0] [lindex $place 1] [expr {[lindex $place 0] + $group_width}] \
-            [expr {[lindex $place 1] + 2 * $row_height}]]
-        utl::info FLW 952 "spare group [format %03d $group] for $count $domain control flops in bin $column $line"
+        lappend plan [dict create place $place flop 1 clock_gate 1 clock [dict get $domain_clock $domain] origin $domain]
+        reserve $place $group_width $row_height
         dict set extra_bins "$column $line" 1
-        incr group
-        incr flops
-        incr clock_gates
-        incr extra
         incr placed
     }
 }
+
+# Reach
+# Logic at the core's edges and in the channels beside the SRAMs can lie further from the lattice than elsewhere.
+# The cell furthest along x and y from any group gets a group of its own, until every cell is within the gates'
+# reach. Then the cell furthest from any flop gets one in the nearest group that has none, and likewise for the
+# clock gates. The reach is kept short of the bound that the spare check applies to the final layout, because
+# legalization, repair and the clock trees move and add cells.
+# Cells that global placement left over an SRAM are passed over, since legalization moves them out.
+set macro_boxes {}
+set halo [expr {round($::env(MACRO_HALO) * $micron)}]
+foreach inst [$::spare_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+        [expr {[$box yMax] + $halo}]]
+}
+set logic {}
+foreach inst [$::spare_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(tie|antenna|fill|decap)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set covered 0
+    foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} { set covered 1 }
+    }
+    if {!$covered} { lappend logic $x $y }
+}
+
+proc group_centre {entry width row_height} {
+    lassign [dict get $entry place] x y
+    list [expr {$x + $width / 2}] [expr {$y + $row_height}]
+}
+
+# Distance along x and y from every logic cell to the nearest of some group centres
+proc nearest_distances {logic centres} {
+    set distances {}
+    foreach {x y} $logic {
+        set nearest 1e12
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        lappend distances $nearest
+    }
+    return $distances
+}
+
+proc add_centre {logic distances centre} {
+    lassign $centre cx cy
+    set index 0
+    foreach {x y} $logic {
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < [lindex $distances $index]} { lset distances $index $distance }
+        incr index
+    }
+    return $distances
+}
+
+proc furthest {logic distances} {
+    set worst -1
+    set index 0
+    set at 0
+    foreach distance $distances {
+        if {$distance > $worst} {
+            set worst $distance
+            set at $index
+        }
+        incr index
+    }
+    list $worst [lindex $logic [expr {2 * $at}]] [lindex $logic [expr {2 * $at + 1}]]
+}
+
+set reach_gates [expr {round($::env(SPARE_REACH_GATES) * $micron)}]
+set reach_sequential [expr {round($::env(SPARE_REACH_SEQUENTIAL) * $micron)}]
+set distances [nearest_distances $logic [lmap entry $plan {group_centre $entry $group_width $row_height}]]
+while {1} {
+    lassign [furthest $logic $distances] worst x y
+    if {$worst <= $reach_gates} break
+    set window [list [expr {$x - $reach_gates}] [expr {$y - $reach_gates}] [expr {$x + $reach_gates}] [expr {$y + $reach_gates}]]
+    set place [find_place $x $y $window $segments $group_width $row_height $site_width]
+    if {$place eq ""} {
+        utl::error FLW 957 "no free place for a spare group within reach of [expr {$x / $micron}] [expr {$y / $micron}]"
+    }
+    set entry [dict create place $place flop 0 clock_gate 0 clock {} origin reach]
+    lappend plan $entry
+    reserve $place $group_width $row_height
+    set distances [add_centre $logic $distances [group_centre $entry $group_width $row_height]]
+}
+foreach part {flop clock_gate} {
+    set distances [nearest_distances $logic [lmap entry $plan {expr {[dict get $entry $part] ? [group_centre $entry $group_width $row_height] : [continue]}}]]
+    while {1} {
+        lassign [furthest $logic $distances] worst x y
+        if {$worst <= $reach_sequential} break
+        set best {}
+        set best_distance {}
+        for {set index 0} {$index < [llength $plan]} {incr index} {
+            set entry [lindex $plan $index]
+            if {[dict get $entry $part]} continue
+            lassign [group_centre $entry $group_width $row_height] gx gy
+            set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { utl::error FLW 958 "no spare group left for a $part" }
+        set entry [lindex $plan $best]
+        dict set entry $part 1
+        lset plan $best $entry
+        set distances [add_centre $logic $distances [group_centre $entry $group_width $row_height]]
+    }
+}
+
+# Groups
+set group 0
+set flops 0
+set clock_gates 0
+set counts [dict create]
+foreach entry $plan {
+    set place [dict get $entry place]
+    set clock [dict get $entry clock]
+    if {$clock eq ""} {
+        set clock [nearest_clock [expr {[lindex $place 0] + $group_width / 2}] [lindex $place 1] $domain_flops]
+    }
+    build_group $group $place [dict get $entry flop] [dict get $entry clock_gate] $clock $tie_low $tie_low_pin \
+        $tie_high $tie_high_pin $tie_fanout $scan_enable
+    dict incr counts [dict get $entry origin]
+    incr group
+    incr flops [dict get $entry flop]
+    incr clock_gates [dict get $entry clock_gate]
+}
+
 # Scan chains
 # The chains were stitched after the first global placement. Each spare flop goes into its domain's chain between
 # the nearest chain flop and the flop that follows it. A flop whose data come from another domain or a reset pin is
@@ -399,10 +524,11 @@ close $chain_report
 
 close $::spare_record
 
+utl::info FLW 954 "$group spare groups ([join [lmap {origin count} $counts {string cat $count " " $origin}] {, }]), $flops flops, $clock_gates clock gates"
+
 # Planned count
 # The floorplan's starting utilization counts the planned spares, so a different count stops the flow.
 set planned [list $::env(SPARE_GROUPS) $::env(SPARE_FLOPS) $::env(SPARE_CLOCK_GATES)]
 if {[list $group $flops $clock_gates] ne $planned} {
     utl::error FLW 953 "spare groups, flops and clock gates [list $group $flops $clock_gates], planned $planned"
 }
-utl::info FLW 954 "$group spare groups ($grid_groups on the grid, $extra by control logic), $flops flops, $clock_gates clock gates"

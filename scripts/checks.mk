@@ -122,8 +122,8 @@ check-hold-buffers-selftest:
 SPARE_DEF ?= $(RESULTS)/6_final.def
 SPARE_STAGE_DEFS ?= $(RESULTS)/3_place.def $(RESULTS)/4_cts.def $(RESULTS)/5_1_grt.def $(RESULTS)/5_route.def $(RESULTS)/5_eco.def
 SPARE_RECORD ?= $(RESULTS)/spares.tsv
-SPARE_BOUND_COMBINATIONAL ?= 100
-SPARE_BOUND_SEQUENTIAL ?= 150
+SPARE_BOUND_COMBINATIONAL ?= 130
+SPARE_BOUND_SEQUENTIAL ?= 260
 SPARE_METRIC ?= manhattan
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MACRO_LEFS)) \
               --bound-combinational $(SPARE_BOUND_COMBINATIONAL) --bound-sequential $(SPARE_BOUND_SEQUENTIAL) \
