@@ -904,37 +904,51 @@ Tie low, tie high   sg13g2_tielo, _tiehi   3 tie-low, 1 tie-high      hold the s
                                            with the flop              eight pins each
 ==================  =====================  =========================  ====================================
 
-The amount is about 2% of the standard-cell area, the middle of the usual 1.5% to 3%. That is
-enough for a fix several times the size of release 1.2's, whose 242 cells would take the gates of
-about 25 groups. A group's gates and tie cells cover 119.8 um2, the flop with its tie-high cell
-70.8 um2 and the clock gate 30.8 um2. The grid gives 122 groups, 55 flops and 31 clock gates,
-19,458 um2 in all, which is 2.06% of the synthesized cell area after the scan swap. The floorplan
-check counts them, so the starting utilization is 56.8% with the spares and the outline stays that
-of release 1.1 (1,386.24 by 2,056.32 um, 2,850,553 um2).
+The amount is about 2% of the standard-cell area, inside the usual 1.5% to 3%. That is enough
+for a fix several times the size of release 1.2's, whose 242 cells would take the gates of about 25
+groups. A group's gates and tie cells cover 119.8 um2, the flop with its tie-high cell 70.8 um2 and
+the clock gate 30.8 um2. The layout has 131 groups (90 on the lattice, 10 at the control logic and
+31 for reach, as below) with 68 flops and 48 clock gates, 21,980 um2 in all, which is 2.3% of the
+synthesized cell area after the scan swap and 2.1% of the final standard-cell area. The floorplan check counts them, so the starting
+utilization is 56.9% with the spares, and the outline stays that of release 1.1 (1,386.24 by
+2,056.32 um, 2,850,553 um2). The counts are fixed in ``flow/spares.mk``, and the placement stops if
+the layout gives others.
 
-The groups are placed right after the first global placement, before the scan chains are stitched.
-The core is cut into bins of about 150 um (9 columns and 14 rows of bins), and each bin with cell
-rows gets one group at the free place nearest its centre, 110 groups in all. The twelve bins with
-the most control flops (training, symbol alignment, the capture ring, the register port and its
-bridge, the ADC FIFOs and capture, and the reset synchronizers) get a second group at the centre of
-those flops, so the spares are denser where control logic lies, where most fixes fall. The
-ADC FIFOs by the west edge and the register port by the east edge have groups of their own. A
-group is two rows of cells about 32 um long. Its cells are LOCKED (FIXED in the DEF), so global
-and detailed placement work around them.
+The groups are placed after global placement, so that they follow where the logic landed, and the
+cells are LOCKED (FIXED in the DEF) before legalization, which moves the logic around them. A
+group is two rows of cells about 32 um long. The gates and their tie cells fill the lower row, and
+the flop, its tie-high cell and the clock gate the upper row where the group has them. The groups
+come from three rules, applied in this order:
 
-``make check-spares`` measures from the final DEF, for each kind, the largest distance from any
-logic cell to the nearest spare of that kind. The bound is 110 um for every gate, buffer and
-inverter and 230 um for the flop and the clock gate, which lie on a grid twice and four times as
-coarse. A wire of 110 um on Metal2 or Metal3 adds about 20 fF and a few picoseconds, so a spare
-gate can join a cone anywhere in the block without a new buffer.
+1. A lattice. The core is cut into bins of about 114 um (12 columns and 18 rows), and every other
+   bin, as on the black squares of a chess board, gets a group at the free place nearest its
+   centre. A route runs along x and y, and on that lattice no point is further than about one bin
+   from a group. Every second lattice group has a flop and every fourth a clock gate (90 groups).
+2. Control logic. For each clock domain, the bins with the most of its control flops (training,
+   symbol alignment, the capture ring, the register port and its bridge, the ADC FIFOs and
+   capture, and the reset synchronizers) get one more group with a flop and a clock gate on that
+   domain's clock, four for core_clk and three each for adc_clk and cfg_clk. The ADC FIFOs and
+   the register port are small domains that the lattice alone would give one or two spare flops.
+3. Reach. At the core's edges and in the channels beside the SRAMs the lattice leaves gaps. The
+   logic cell that lies furthest along x and y from any group gets a group of its own, until
+   every cell is within 115 um (31 groups). Then the cell furthest from a flop gets one in its
+   nearest group, and likewise for the clock gates, until every cell is within 235 um.
+
+``make check-spares`` measures from the final DEF, for each kind, the largest distance along x and
+y from the centre of any logic cell to that of the nearest spare of that kind. The bound is 130 um
+for every gate, buffer and inverter and 260 um for the flop and the clock gate. The placement
+aims 15 and 25 um short of them, because legalization, repair and the clock trees move cells and
+add new ones. A wire of 130 um on Metal2 or Metal3 adds about 25 fF and a few picoseconds, so a
+spare gate can join a cone anywhere in the block without a new buffer.
 
 The flops and clock gates are connected as working cells, because a spare that is used must reach
 a clock, a reset and the scan chain, and clock nets are the hardest to add in metal alone. Each
 takes the clock of the nearest flop's domain (the net behind its test multiplexer) and so becomes a
-leaf of that domain's tree, and each flop joins the scan chain that the stitch gives it, so that
-manufacturing test covers it. The flop's data input is tied low and its reset held inactive by the
-tie-high cell, and the clock gate's enable and test enable are tied low. The cost is 0.32 pF of
-clock pin load (55 flops of 2.9 fF and 31 clock gates of 5.0 fF), about 0.2 mW at 140 MHz, and 86
+leaf of that domain's tree. Each flop joins its domain's scan chain next to the nearest chain flop
+that takes no data from another domain, so manufacturing test covers it and no synchronizer's
+first stage gains a load. The flop's data input is tied low and its reset held inactive by the
+tie-high cell, and the clock gate's enable and test enable are tied low. The cost is 0.44 pF of
+clock pin load (68 flops of 2.9 fF and 48 clock gates of 5.0 fF), about 0.1 mW at 140 MHz, and 116
 more sinks for the tree builder. A used flop takes its reset from the domain's synchronized reset
 by metal. The other way, with the clocks tied, would save that power but leave the spares untested
 and need a new clock connection for each one used.
