@@ -19,7 +19,7 @@ utl::info FLW 930 "[llength $sram_clock_pins] SRAM clock pins scheduled 0.6 ns e
 # Each clock multiplexer's select pin gets a buffer of its own placed beside it, so that the pin sees a short net
 # and a clock-like transition. Fed straight from the port's long net, the select had 0.83 ns of slew, which the
 # flat timer carries into the multiplexed clock and the timing-model writer drops (doc/plan.rst, "Clock trees and
-# skew schedule").
+# skew schedule"). The buffers are dont_touch, or timing repair would remove them again.
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^u_[a-z]+_clock_mux\.} [$inst getName]]} continue
@@ -29,6 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set location [list [expr {[$box xMax] / double($micron) + 1.0}] [expr {[$box yMin] / double($micron)}]]
     set driver [insert_buffer -load_pins [get_pins [$inst getName]/S] -buffer_cell sg13g2_buf_2 -location $location \
         -buffer_name [regsub {\..*} [$inst getName] {}]_select -net_name [regsub {\..*} [$inst getName] {}]_select]
+    $driver setDoNotTouch 1
     utl::info FLW 931 "[$inst getName]/S driven by [$driver getName] at $location"
 }
 detailed_placement
