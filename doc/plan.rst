@@ -692,10 +692,30 @@ The models are therefore written with test_mode free and the scan clock input (A
 multiplexer disabled, so the writer's timer carries the select slew as sign-off does. This errs on
 the safe side of silicon, where the held net never switches, and matches sign-off: on the views of
 release 1.1 and 1.2 (runs r33 and r32) every figure lies within 1 ps of flat timing at every corner.
-What remains comes from table interpolation and is at most 0.9 ps early on a late clock to output
-(dec_data[5], slow) and 0.2 ps short on an input hold (fast and typical), against the check's bound
-of 10 ps. A stronger driver for the select net beside the east multiplexers would remove the term
-from sign-off and from the silicon estimate alike.
+
+From release 2.0 a sg13g2_buf_2 placed beside each multiplexer drives its select pin alone
+(``flow/pre_cts.tcl``), so the long net from the test_mode pin ends at the buffers' inputs and the
+select pins see a clock-like transition. The buffers are dont_touch, because the timing repair after
+the tree removed them in the first layout that had them (run r35, select slew 0.62 ns). The model
+check writes both ways on demand (``make views VIEWS_SELECT=held``), and both pass:
+
+=============================  ======================  ======================  ======================
+Slow corner                    Release 1.1 (r33)       Release 2.0 before the  Release 2.0
+                                                       buffers were kept (r35)
+=============================  ======================  ======================  ======================
+Select slew at the multiplexer 0.827 ns                0.622 ns                0.063 to 0.066 ns
+Model check, select held       -10.9 ps (cfg_ack),     -7.9 ps (adc_data,      -7.7 ps (adc_data,
+                               fails                   input setup), passes    input setup), passes
+Model check, select free       -0.9 ps, passes         +5.1 ps (dec_valid),    +2.9 / -3.1 ps, passes
+                                                       passes
+=============================  ======================  ======================  ======================
+
+With the buffers the select no longer moves the clocks (the held writing's cfg_ack figure is within
+1 ps). What remains of the held writing's error lies on the adc_data setup and hold figures, whose
+clock passes the delay cells ahead of the adc_clk multiplexer, and it did not change with the select
+slew. The free writing stays the one that the views use, because it is within 3.1 ps of flat timing
+on every figure and stays right should the select net ever be slow again. The figures of release
+2.0 are from the views of the layout that run r36 signs off.
 
 Clock gating
 ~~~~~~~~~~~~
