@@ -607,3 +607,84 @@ r32), because it judges mutants by the bench alone.
        accesses with cfg_req held.
      - Unit test on the mutant: no cfg_ack for the read after the first write, nor for any access
        after it. The design passes.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout with spare cells, built from the RTL of release 1.2. The reading of
+release 1.2 and the work on the new layout gave these findings. The run records are
+``runs/r34_release_2_0.rst`` and ``runs/r31_release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 32 30
+
+   * - Failing case
+     - Status
+     - Evidence
+   * - The block had no spare cells, so any functional fix after the base masks needed a new mask
+       set.
+     - Fixed. 131 spare groups (gates, buffers, inverters, 68 scan flops, 48 clock gates) cover
+       the block within 130 um along x and y for every gate and 260 um for the flop and the clock
+       gate (specification, "Spare cells").
+     - ``make check-spares`` on the layout of run r36 (all rules met), and its self-test, in
+       which a moved spare, a changed cell, a spare output joined to logic and a missing spare
+       each fail.
+   * - The spare groups were first placed after the first global placement, which places without
+       the pins. There the control units lay far from where the final placement put them (the
+       register bridge's flops about 870 um apart in x), so groups meant for the control logic and
+       the clock of each spare flop followed a placement that no longer held.
+     - Fixed. The groups are placed after the global placement with pins, and each spare flop
+       joins its domain's scan chain next to the nearest chain flop.
+     - Flop centroids of the release 1.1 build at both placements. Run r34's layout had the
+       first way; r35 and r36 the second.
+   * - Moving the scan stitch to after the global placement with pins, together with the
+       spares, left the LMS coefficient paths of lane 0 1.1 ns short after the clock tree.
+     - Not taken. The stitch stays after the first global placement, where it was.
+     - Scratch build of commit 6e43f83's parent with the stitch moved: slow setup -1.10 ns after
+       the tree and -0.55 ns at the ECO stage, against +0.49 ns and +0.33 ns with the stitch in
+       place.
+   * - The select net of the clock multiplexers came from the test_mode pin over 0.117 pF with
+       0.827 ns of slew, which the flat timer and the timing-model writer read differently.
+     - Fixed at the cause. A buffer beside each multiplexer drives its select alone (0.063 ns).
+       The first layout with the buffers lost them to the timing repair after the tree, so they
+       are dont_touch.
+     - Model check of run r36's views with the select held and free (specification, "Clock trees
+       and skew schedule").
+   * - The GDS of the release 1.2 ECO differed between runs r32 and r33 built from the same DEF.
+     - Fixed. The difference was the time stamps of the library and its 409 cells, which the GDS
+       merge writes from the clock. The gds stage now sets them to 1970-01-01, and the same DEF
+       gives the same GDS bit for bit.
+     - Record-by-record comparison of the two files (only BGNLIB and the 409 BGNSTR records
+       differ, 2026-12-23T23:58:38 against 2026-12-24T01:17:15). Two builds of release 2.0 at 8
+       threads gave one GDS hash (301d5568...).
+   * - The ECO stage's list of nets routed again missed 19 nets that the router changed around
+       them, one a core_clk leaf net. A metal-only fix must know every net it touches.
+     - Fixed for metal-only ECOs, whose list is taken from a comparison of the two DEFs' wiring
+       (``eco/README.rst``). The functional ECO stage keeps its own list, and the release 1.2
+       record stands as it was.
+     - The metal-only ECO trial of release 2.0 (run record) and the comparison's self-test.
+   * - The model check timed the block's clock pins at zero input transition only.
+     - Fixed. It also times every figure at the transition that the constraints' driving cell
+       gives each clock port (0.029 to 0.126 ns at the slow corner on release 2.0), and fails on
+       either figure.
+     - ``make views`` of run r36, and the self-test with a Liberty whose transition index is
+       pushed out, which fails all 314 slow figures at the constraints' transition.
+   * - The README gave 518 of 25,385 compare points left to random simulation on both release
+       1.1 and 1.2. Release 1.1 gave 516 in runs r31 and r33, the ECO 518 in r32 and r33, and a
+       rebuild of release 1.2 outside this record is said to have reported 677 and 676, a figure
+       that no output kept here shows.
+     - Explained. The count follows the netlist: the prover stops each compare point after a
+       fixed number of conflicts, with no time limit and no seed, so the same netlist gives the
+       same count (r31 and r33) and a netlist changed elsewhere moves which points run out.
+       Release 2.0 gives 519 (run r36; 523 on the layout of run r35) and the figure is quoted with
+       its run.
+     - ``points.txt`` of the rtl check in each run's output folder. 319 of release 1.1's 516
+       points are in the MIMO FFE products, not in timing recovery as the README said.
+   * - The clock trees of release 2.0 have 3,195 buffers against 2,929 in release 1.1, and clock
+       buffer power is 2.2 mW higher (15.3 against 13.1 mW in the workload run).
+     - Explained in part. The spare flops and clock gates are not the cause: the same flow with
+       their clocks left open built 3,340 buffers. Their own clock pins take 0.5 mW. The rest
+       follows the new placement, whose clock multiplexers sit in the middle of the die.
+     - Buffer counts of the tree in both builds, and the power of each instance class in runs
+       r33 and r35.

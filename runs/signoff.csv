@@ -1,18 +1,18 @@
 name,figure,value
 kenora_rx,bench_symbol_rate_mbaud,125
-kenora_rx,cell_area_um2,1.04971e+06
+kenora_rx,cell_area_um2,1.08106e+06
 kenora_rx,core_area_um2,2.67526e+06
 kenora_rx,die_area_um2,2.85055e+06
-kenora_rx,excepted_endpoints,612
+kenora_rx,excepted_endpoints,620
 kenora_rx,exceptions,16
-kenora_rx,hold_slack_ns,0.053391
+kenora_rx,hold_slack_ns,0.063104
 kenora_rx,max_delays_ns,7
 kenora_rx,period_ns,7.142
-kenora_rx,power_mw,78.8214
-kenora_rx,setup_slack_ns,0.309262
-kenora_rx,synth_cells,55001
-kenora_rx,timed_endpoints,32572
-kenora_rx,wire_length_um,3.50455e+06
+kenora_rx,power_mw,82.4643
+kenora_rx,setup_slack_ns,0.274517
+kenora_rx,synth_cells,54761
+kenora_rx,timed_endpoints,32712
+kenora_rx,wire_length_um,3.71041e+06
 kenora_rx-release_1_2,bench_symbol_rate_mbaud,125
 kenora_rx-release_1_2,cell_area_um2,1.05009e+06
 kenora_rx-release_1_2,core_area_um2,2.67526e+06
