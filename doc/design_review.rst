@@ -682,9 +682,9 @@ release 1.2 and the work on the new layout gave these findings. The run records 
      - ``points.txt`` of the rtl check in each run's output folder. 319 of release 1.1's 516
        points are in the MIMO FFE products, not in timing recovery as the README said.
    * - The clock trees of release 2.0 have 3,195 buffers against 2,929 in release 1.1, and clock
-       buffer power is 2.2 mW higher (15.3 against 13.1 mW in the workload run).
+       buffer power is 2.1 mW higher (15.2 against 13.1 mW in the workload run).
      - Explained in part. The spare flops and clock gates are not the cause: the same flow with
        their clocks left open built 3,340 buffers. Their own clock pins take 0.5 mW. The rest
        follows the new placement, whose clock multiplexers sit in the middle of the die.
      - Buffer counts of the tree in both builds, and the power of each instance class in runs
-       r33 and r35.
+       r33 and r36.

@@ -46,3 +46,6 @@ r30,2026-12-23 20:49,e84b8dd,make signoff with --release in a fresh clone with b
 r31,2026-12-23 23:57,ee403e5,sign-off (whole run) of the release 1.1 layout with --record,+0.309,0.00,+0.053,8,0,1049710,SIGNOFF PASS: 30 checks; new bench and tests; mutants 28 of 30 and 15 of 20 (r29: 27 and 15)
 r32,2026-12-24 00:00,ee403e5,ECO release_1_2: eco-release and eco-signoff with --record,+0.309,0.00,+0.054,,0,1050086,SIGNOFF FAIL on goals only (nets routed again 1118 against 1000; goal raised to 1200 after it); views MODEL PASS; make checks failed the floorplan utilization read from the patched synthesis (fixed); unit 6 of 6
 r33,2026-12-24 00:45,b5644c4,make signoff with --release in a fresh clone with build/ empty (release 1.1 and the ECO),+0.309,0.00,+0.054,,0,1050086,SIGNOFF PASS under --release on release 1.1 and on the ECO (31 checks each); views MODEL PASS and manifests on both; checks and unit pass; exit 0 after 3544 s; CI 6 of 6 in 626 s
+r34,2026-12-24 04:40,14cd1f8,sign-off (whole run) of the first layout with spares (122 groups after the first global placement),+0.281,0.00,+0.082,24,0,1078419,SIGNOFF FAIL on the record only (power 82.8 mW against 78.8; cell area +2.7%; wire +8.8%); spares out of reach (gates 192 um; flop 440 um; clock gate 714 um); placement of the groups redone
+r35,2026-12-24 05:21,08e5d30,sign-off (whole run) with --record of the layout with 131 spare groups after global placement,+0.162,0.00,+0.053,,0,1075208,SIGNOFF PASS: 30 checks; power 81.9 mW; the select buffers had been removed by the timing repair (select slew 0.62 ns); record not kept
+r36,2026-12-24 05:52,2daa7ab,sign-off (whole run) with --record of the release 2.0 layout,+0.275,0.00,+0.063,43,0,1081058,SIGNOFF PASS: 30 checks; power 82.5 mW; make checks pass (spares: gates 119 um; flops and clock gates 242 um); make views MODEL PASS with the select free and held
