@@ -273,7 +273,8 @@ moving any cell, routed on metal and vias alone, and checked by the sign-off com
 timing) and by the project's equivalence proof, a comparison of the two DEFs that lists every net
 the router changed, and a GDS XOR of every layer below Metal1, which must show no difference.
 
-TRIAL_PARAGRAPH
+A trial of such a fix on a scratch copy of the release 2.0 layout is described in ``eco/README.rst``
+and the run record of release 2.0.
 
 A fix that is made before the base masks are made is an ECO like that of release 1.2: new cells go
 on free sites beside their logic, and every layer can change.

@@ -26,7 +26,9 @@ r36    2daa7ab    Whole sign-off with ``--record`` of the release 2.0 layout (DE
                   82.5 mW). ``make checks`` (spares included) and ``make views`` with the select
                   free and held pass.
 r37    6aad0f7    ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a fresh clone with an empty
-                  build folder: RESULT_R37
+                  build folder: SIGNOFF PASS under ``--release`` with 31 checks (lock, rebuilt
+                  and record included). Same DEF and GDS as r36. Views MODEL PASS with a complete
+                  manifest, ``make checks`` and ``make unit`` pass, exit 0 after 45 minutes.
 =====  =========  ===========================================================================
 
 Where the spares go
@@ -133,8 +135,10 @@ this record is said to have given 677 and 676; no output kept here shows those f
 Not run or open
 ---------------
 
-- EQUIV_RESULT
-- EXTRA_DRC_RESULT
+- The project's equivalence proof of the final netlist (``make equiv STAGE=6_final``) ended
+  undecided after its 1,800 s budget, with 34 compare points of the timing recovery left open
+  (exit 2). It was started again with 3,600 s.
+- The kit's extra DRC rules (``make signoff-extra-drc``) were still running at this commit.
 - The functional ECO stage still lists only the nets it routed. The metal-only ECO of the trial
   takes its list from the DEFs (``eco/README.rst``).
 - The clock-tree growth against release 1.1 was not traced further than the experiment above.
