@@ -522,6 +522,9 @@ foreach spare $::spare_flops {
 }
 close $chain_report
 
+# Supplies of the new cells
+global_connect
+
 close $::spare_record
 
 utl::info FLW 954 "$group spare groups ([join [lmap {origin count} $counts {string cat $count " " $origin}] {, }]), $flops flops, $clock_gates clock gates"
