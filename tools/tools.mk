@@ -19,6 +19,10 @@ export CTS_SCHEDULE_ARGS = -latency_as_skew
 # that miss it.
 export ECO_HOLD_REPAIR_ARGS = -hold_missed_only
 
+# A metal-only ECO must add no cell. By default laypnr's detailed_route cures an antenna violation with a repeater
+# or a diode where a metal bridge does not serve; -bridge_antennas keeps it to metal bridges.
+export METAL_ECO_ROUTE_ARGS = -bridge_antennas
+
 # Simulation
 RESET_XCHECK_SIM = poppy sim --timescale 1ns/1ps -DFUNCTIONAL -f $(1) --top reset_xcheck_tb --seed $(2)
 
