@@ -1,0 +1,127 @@
+# Metal-only ECO after release, included by the Makefile
+# METAL_ECO_BASE is a folder that holds the release's 6_final.odb, .def, .gds, .v and .sdc and its spares.tsv. The
+# change of eco/NAME/changes.txt is applied to a copy of that database and written as the flow variant meco_NAME,
+# from which the flow writes the final views and the GDS. The released folder is only read.
+METAL_ECO_BASE ?= $(RESULTS)
+METAL_ECO_CHANGES ?= eco/$(ECO)/changes.txt
+METAL_ECO_CONFIG ?= eco/$(ECO)/$(TOP).toml
+METAL_ECO_VARIANT = meco_$(ECO)
+METAL_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(TOP)/$(METAL_ECO_VARIANT)
+METAL_ECO_WORK = $(PROJECT_ROOT)/build/metal_eco/$(ECO)
+METAL_ECO_SIGNOFF = build/signoff/$(TOP)-meco-$(ECO)
+METAL_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+                 WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(METAL_ECO_VARIANT)
+METAL_ECO_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+METAL_ECO_BASE_FILES = 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.sdc spares.tsv
+METAL_ECO_EQUIV_HINTS ?=
+
+# Paths for the sign-off command, which runs from the project's root
+metal_eco_path = $(patsubst $(PROJECT_ROOT)/%,%,$(abspath $(1)))
+
+.PHONY: metal-eco metal-eco-check metal-eco-xor metal-eco-frozen metal-eco-decks metal-eco-equiv metal-eco-timing \
+        metal-eco-selftest
+
+metal-eco:
+	@test -n "$(ECO)" && test -s $(METAL_ECO_CHANGES) || \
+	    { echo "metal-eco: give ECO=NAME, with the change in $(METAL_ECO_CHANGES)"; exit 1; }
+	@for file in $(METAL_ECO_BASE_FILES); do \
+	    test -s $(METAL_ECO_BASE)/$$file || { echo "metal-eco: $(METAL_ECO_BASE)/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_WORK)
+	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_WORK)
+	cd $(METAL_ECO_BASE) && sha256sum $(METAL_ECO_BASE_FILES) > $(METAL_ECO_WORK)/base.sha256
+	METAL_ECO_BASE_ODB=$(METAL_ECO_BASE)/6_final.odb METAL_ECO_BASE_SDC=$(METAL_ECO_BASE)/6_final.sdc \
+	METAL_ECO_SPARES=$(METAL_ECO_BASE)/spares.tsv METAL_ECO_LIBRARIES="$(call ECO_LIBRARIES,slow_1p08V_125C,slow_1p08V_125C)" \
+	METAL_ECO_CHANGES=$(abspath $(METAL_ECO_CHANGES)) METAL_ECO_WORK=$(METAL_ECO_WORK) \
+	METAL_ECO_OUT_ODB=$(METAL_ECO_RESULTS)/6_1_fill.odb PROJECT_ROOT=$(PROJECT_ROOT) \
+	    $(PNR_RUN) -threads $(THREADS) eco/metal/metal_eco.tcl > $(METAL_ECO_WORK)/metal_eco.log 2>&1; \
+	status=$$?; grep '^metal eco:' $(METAL_ECO_WORK)/metal_eco.log; \
+	test $$status -eq 0 && grep -q '^metal eco: PASS' $(METAL_ECO_WORK)/metal_eco.log || \
+	    { tail -5 $(METAL_ECO_WORK)/metal_eco.log; exit 1; }
+	cp $(METAL_ECO_BASE)/6_final.sdc $(METAL_ECO_RESULTS)/6_1_fill.sdc
+	cp $(METAL_ECO_BASE)/6_final.sdc $(METAL_ECO_BASE)/spares.tsv $(METAL_ECO_RESULTS)/
+	$(METAL_ECO_FLOW) do-6_report do-gds > $(METAL_ECO_WORK)/flow.log 2>&1 || { tail -20 $(METAL_ECO_WORK)/flow.log; exit 1; }
+	cd $(METAL_ECO_BASE) && sha256sum --quiet -c $(METAL_ECO_WORK)/base.sha256
+	python3 eco/metal/compare_def.py $(METAL_ECO_BASE)/6_final.def $(METAL_ECO_RESULTS)/6_final.def \
+	    --touched $(METAL_ECO_WORK)/touched_nets.txt --report $(METAL_ECO_WORK)/def_compare.txt \
+	    --rerouted $(METAL_ECO_WORK)/rerouted_nets.txt
+
+# Checks of the result
+# The base layers must be equal, and the changed metal and via layers are counted.
+METAL_ECO_XOR = $(PYTHON_EXE) eco/metal/xor_layers.py --layers $(METAL_ECO_LAYERS) --threads $(THREADS) \
+                --report $(METAL_ECO_WORK)/xor.txt $(METAL_ECO_BASE)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds
+
+# The sign-off's comparison with the released layout, and its DRC and LVS, each with an output folder of its own
+METAL_ECO_SIGNOFF_RUN = signoff run $(METAL_ECO_CONFIG) -j $(THREADS) -D base=$(call metal_eco_path,$(METAL_ECO_BASE))
+METAL_ECO_FROZEN = $(METAL_ECO_SIGNOFF_RUN) -D results=$(call metal_eco_path,$(METAL_ECO_RESULTS)) \
+                   --only frozen --out $(METAL_ECO_SIGNOFF)-frozen
+METAL_ECO_DECKS = $(METAL_ECO_SIGNOFF_RUN) -D results=$(call metal_eco_path,$(METAL_ECO_RESULTS)) \
+                  --only drc,lvs --out $(METAL_ECO_SIGNOFF)-decks
+
+# Equivalence of the ECO's netlist with the RTL
+METAL_ECO_EQUIV = EQUIV_HINTS=$(METAL_ECO_EQUIV_HINTS) THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) \
+                  $(EQUIV_RUN) $(METAL_ECO_RESULTS)/6_final.odb $(METAL_ECO_WORK)/equiv $(TOP) $(FFE_DIRECT_TAPS) $(DESIGN_FILES)
+
+metal-eco-xor:
+	$(METAL_ECO_XOR)
+
+metal-eco-frozen:
+	$(METAL_ECO_FROZEN)
+
+metal-eco-decks:
+	$(METAL_ECO_DECKS)
+
+metal-eco-equiv:
+	$(METAL_ECO_EQUIV)
+
+# Every check runs even after another failed, so that one run shows all that is open.
+metal-eco-check:
+	@status=0; \
+	$(METAL_ECO_XOR) || { echo "metal-eco-check: the XOR failed"; status=1; }; \
+	$(METAL_ECO_FROZEN) || { echo "metal-eco-check: the sign-off's frozen check failed"; status=1; }; \
+	$(METAL_ECO_DECKS) || { echo "metal-eco-check: DRC or LVS failed"; status=1; }; \
+	$(METAL_ECO_EQUIV) || { echo "metal-eco-check: the equivalence proof failed"; status=1; }; \
+	exit $$status
+
+# Slack of the base and of the ECO in the sign-off's timing, one after the other
+metal-eco-timing:
+	@status=0; \
+	$(METAL_ECO_SIGNOFF_RUN) -D results=$(call metal_eco_path,$(METAL_ECO_BASE)) --only slack \
+	    --out $(METAL_ECO_SIGNOFF)-slack-base || status=1; \
+	$(METAL_ECO_SIGNOFF_RUN) -D results=$(call metal_eco_path,$(METAL_ECO_RESULTS)) --only slack \
+	    --out $(METAL_ECO_SIGNOFF)-slack || status=1; \
+	exit $$status
+
+# Each check must fail on a planted fault: the XOR against a base with one cell moved by a site, the DEF comparison
+# with one more net moved by a track (which it must list) and with one cell moved, and the change itself when it
+# gives a tie net a second driver.
+METAL_ECO_SELFTEST = $(METAL_ECO_WORK)/selftest
+
+metal-eco-selftest:
+	rm -rf $(METAL_ECO_SELFTEST)
+	mkdir -p $(METAL_ECO_SELFTEST)
+	$(PYTHON_EXE) eco/metal/damage.py gds-move-cell $(METAL_ECO_BASE)/6_final.gds $(METAL_ECO_SELFTEST)/moved_cell.gds
+	! $(PYTHON_EXE) eco/metal/xor_layers.py --layers $(METAL_ECO_LAYERS) --threads $(THREADS) \
+	    --report $(METAL_ECO_SELFTEST)/xor.txt $(METAL_ECO_SELFTEST)/moved_cell.gds $(METAL_ECO_RESULTS)/6_final.gds
+	grep -q '^fault: base layer Activ.drawing (1/0) differs' $(METAL_ECO_SELFTEST)/xor.txt
+	net=$$(python3 eco/metal/damage.py def-shift-net $(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO_SELFTEST)/shifted_net.def \
+	    --skip $(METAL_ECO_WORK)/rerouted_nets.txt) && echo "shifted net $$net" && \
+	python3 eco/metal/compare_def.py $(METAL_ECO_BASE)/6_final.def $(METAL_ECO_SELFTEST)/shifted_net.def \
+	    --report $(METAL_ECO_SELFTEST)/shifted_net.txt --rerouted $(METAL_ECO_SELFTEST)/shifted_net_rerouted.txt > /dev/null && \
+	grep -qxF "$$net" $(METAL_ECO_SELFTEST)/shifted_net_rerouted.txt && \
+	test $$(wc -l < $(METAL_ECO_SELFTEST)/shifted_net_rerouted.txt) -eq $$(( $$(wc -l < $(METAL_ECO_WORK)/rerouted_nets.txt) + 1 ))
+	python3 eco/metal/damage.py def-move-cell $(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO_SELFTEST)/moved_cell.def
+	! python3 eco/metal/compare_def.py $(METAL_ECO_BASE)/6_final.def $(METAL_ECO_SELFTEST)/moved_cell.def \
+	    --report $(METAL_ECO_SELFTEST)/moved_cell.txt --rerouted $(METAL_ECO_SELFTEST)/moved_cell_rerouted.txt > /dev/null
+	grep -q '^fault: 1 instances moved' $(METAL_ECO_SELFTEST)/moved_cell.txt
+	awk -F '\t' 'NR > 1 && $$3 == "inv_0" { print "connect " $$1 "/Y spare_" $$4 "_low_0"; exit }' $(METAL_ECO_BASE)/spares.tsv \
+	    > $(METAL_ECO_SELFTEST)/two_drivers.txt
+	test -s $(METAL_ECO_SELFTEST)/two_drivers.txt
+	! METAL_ECO_BASE_ODB=$(METAL_ECO_BASE)/6_final.odb METAL_ECO_BASE_SDC=$(METAL_ECO_BASE)/6_final.sdc \
+	  METAL_ECO_SPARES=$(METAL_ECO_BASE)/spares.tsv METAL_ECO_LIBRARIES="$(call ECO_LIBRARIES,slow_1p08V_125C,slow_1p08V_125C)" \
+	  METAL_ECO_CHANGES=$(METAL_ECO_SELFTEST)/two_drivers.txt METAL_ECO_WORK=$(METAL_ECO_SELFTEST) \
+	  METAL_ECO_OUT_ODB=$(METAL_ECO_SELFTEST)/two_drivers.odb PROJECT_ROOT=$(PROJECT_ROOT) \
+	    $(PNR_RUN) -threads $(THREADS) eco/metal/metal_eco.tcl > $(METAL_ECO_SELFTEST)/two_drivers.log 2>&1
+	grep -q '^metal eco: FAIL spare_[0-9]*_low_0 has 2 drivers' $(METAL_ECO_SELFTEST)/two_drivers.log
+	test ! -e $(METAL_ECO_SELFTEST)/two_drivers.odb
+	@echo "metal-eco-selftest: the moved cell, the shifted net and the second driver failed as expected"
