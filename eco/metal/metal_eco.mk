@@ -18,7 +18,7 @@ METAL_ECO_EQUIV_HINTS ?=
 # Paths for the sign-off command, which runs from the project's root
 metal_eco_path = $(patsubst $(PROJECT_ROOT)/%,%,$(abspath $(1)))
 
-.PHONY: metal-eco metal-eco-check metal-eco-xor metal-eco-frozen metal-eco-decks metal-eco-equiv metal-eco-timing \
+.PHONY: metal-eco metal-eco-check metal-eco-xor metal-eco-frozen metal-eco-decks metal-eco-equiv metal-eco-timing metal-eco-candidates \
         metal-eco-selftest
 
 metal-eco:
@@ -125,3 +125,18 @@ metal-eco-selftest:
 	grep -q '^metal eco: FAIL spare_[0-9]*_low_0 has 2 drivers' $(METAL_ECO_SELFTEST)/two_drivers.log
 	test ! -e $(METAL_ECO_SELFTEST)/two_drivers.odb
 	@echo "metal-eco-selftest: the moved cell, the shifted net and the second driver failed as expected"
+
+# Nets near free spare inverters, with their clock domain and slack, from which a change can be chosen
+METAL_ECO_RADIUS ?= 20
+
+metal-eco-candidates:
+	mkdir -p $(METAL_ECO_WORK)
+	METAL_ECO_BASE_ODB=$(METAL_ECO_BASE)/6_final.odb METAL_ECO_BASE_SDC=$(METAL_ECO_BASE)/6_final.sdc \
+	METAL_ECO_SPARES=$(METAL_ECO_BASE)/spares.tsv METAL_ECO_LIBRARIES="$(call ECO_LIBRARIES,slow_1p08V_125C,slow_1p08V_125C)" \
+	METAL_ECO_RADIUS=$(METAL_ECO_RADIUS) METAL_ECO_CANDIDATES=$(METAL_ECO_WORK)/candidates.tsv \
+	    $(PNR_RUN) -threads $(THREADS) eco/metal/spare_candidates.tcl > $(METAL_ECO_WORK)/candidates.log 2>&1 || \
+	    { tail -5 $(METAL_ECO_WORK)/candidates.log; exit 1; }
+	@grep '^spare candidates:' $(METAL_ECO_WORK)/candidates.log
+	@for domain in core_clk adc_clk cfg_clk; do \
+	    echo "$$domain: $$(awk -F '\t' -v domain=$$domain '$$2 == domain' $(METAL_ECO_WORK)/candidates.tsv | wc -l) nets"; \
+	done
