@@ -2,10 +2,11 @@ ECOs after release
 ==================
 
 Once the design is released, make must still rebuild the released database from the frozen RTL and
-scripts, so a later change never edits them. An ECO (a functional or a metal-only change) is kept in
-a folder of its own, ``eco/NAME/``, and make applies it to a copy of the tree that starts from the
-released routed database. The copy then runs the same ECO stage as the release, followed by the
-final stage and the GDS. The stage itself is described in the specification, section "ECO stage".
+scripts, so a later change never edits them. An ECO is kept in a folder of its own, ``eco/NAME/``.
+For a functional ECO, make applies it to a copy of the tree that starts from the released routed
+database. The copy then runs the same ECO stage as the release, followed by the final stage and the
+GDS. The stage itself is described in the specification, section "ECO stage". A metal-only ECO on
+the spare cells of release 2.0 takes a shorter path, described under "Metal-only ECOs" below.
 
 An ECO folder holds:
 
@@ -87,3 +88,122 @@ A change that leaves the logic alone (timing repair only) adds ``"logic"`` to ``
 metal-only change adds ``"base_layers"``. A resized cell that outgrew its gap moves to the nearest
 legal site, and the stage lists it as moved. Such cells are named under ``except``, and the reason
 says why they moved.
+
+Metal-only ECOs
+---------------
+
+From release 2.0 on, the layout carries groups of spare cells, so that a later fix can be made in the
+metal and via masks alone while the base masks stay as they are. The layout flow places the groups
+right after the first global placement, on a regular pitch over the standard-cell area and more
+densely where the control logic is, and keeps them fixed through every later stage. Each group
+``NNN`` holds these cells:
+
+=======================  ==========================  ============================================
+Kind                     Master                      Instance
+=======================  ==========================  ============================================
+two inverters            sg13g2_inv_1                ``spare_NNN_inv_0``, ``spare_NNN_inv_1``
+NAND, NOR                sg13g2_nand2_1, nor2_1      ``spare_NNN_nand2``, ``spare_NNN_nor2``
+AOI, OAI                 sg13g2_a21oi_1, o21ai_1     ``spare_NNN_aoi21``, ``spare_NNN_oai21``
+XOR, multiplexer         sg13g2_xor2_1, mux2_1       ``spare_NNN_xor2``, ``spare_NNN_mux2``
+buffers                  sg13g2_buf_1, buf_4         ``spare_NNN_buf1``, ``spare_NNN_buf4``
+flop (some groups)       sg13g2_sdfrbpq_1            ``spare_NNN_flop``
+clock gate (some)        sg13g2_slgcp_1              ``spare_NNN_clock_gate``
+tie cells                sg13g2_tielo, tiehi         ``spare_NNN_tielo_K``, ``spare_NNN_tiehi``
+=======================  ==========================  ============================================
+
+Every input of an unused combinational spare sits on one of its group's low nets
+(``spare_NNN_low_K``, at most eight pins each), and its output is on no net. The flow writes the list
+of spares with their places and clock domains to ``spares.tsv`` in the results folder.
+
+Describing a change
+~~~~~~~~~~~~~~~~~~~
+
+The change of a metal-only ECO stands in ``eco/NAME/changes.txt``, one command a line, with ``#``
+starting a comment:
+
+==================================  ===========================================================
+Command                             Effect
+==================================  ===========================================================
+``net NAME``                        Creates a new signal net.
+``connect INST/PIN NET``            Moves the pin to the net. A spare input is cut from its tie
+                                    net this way.
+``disconnect INST/PIN``             Takes the pin off its net. An input must not be left open.
+``redrive NET INV_A INV_B``         Puts two spare inverters behind the driver of ``NET``: the
+                                    first inverter's input joins ``NET``, and every load of
+                                    ``NET`` moves to the second inverter's output. The new nets
+                                    are named ``INV_A_y`` and ``INV_B_y``.
+==================================  ===========================================================
+
+For example, ``redrive _021553_ spare_017_inv_0 spare_017_inv_1`` re-drives net ``_021553_``
+through the two inverters of group 017, which leaves the function as it was. ``redrive`` takes only
+unused inverters of the spare list, and a net that reaches no port. Once all lines are applied,
+every net that the change touched must have exactly one driver, and no input that it touched may be
+open. ``make metal-eco-candidates ECO=NAME`` lists nets of logic cells whose pins all lie within
+20 um of a group with two free inverters, with the clock domain and the setup slack through each,
+which helps to choose one. Keep the re-driven net short: the router must reach every load from the
+spare.
+
+Applying and routing
+~~~~~~~~~~~~~~~~~~~~
+
+``make metal-eco ECO=NAME METAL_ECO_BASE=DIR`` applies the change, where ``DIR`` holds the release's
+``6_final.odb``, ``.def``, ``.gds``, ``.v`` and ``.sdc`` and its ``spares.tsv`` (by default the
+results folder of the build). The released files are only read, and their hashes are checked after
+the run. The script ``eco/metal/metal_eco.tcl`` does the following in the layout tool:
+
+1. It reads the cells' slow-corner Liberty, the routed database and the release's constraints. The
+   router needs the timing views to reach pins that it routed before: without them it left opens on
+   such pins in every trial on the layout of release 1.1.
+2. It opens an incremental global route, applies the change line by line, and lifts and then
+   restores the ``dont_touch`` of the spares and tie nets that it changes. No instance is added,
+   removed, resized or moved.
+3. It removes the wires of every net that the change touched, closes the incremental global route
+   and runs the detailed route. The router keeps all other wires but may move some of them aside.
+   It must not cure an antenna with a new cell, so the tool settings keep it to metal bridges
+   (``METAL_ECO_ROUTE_ARGS`` in ``tools/tools.mk``).
+4. It fails if a router violation or an antenna violation is left, or if a touched net with two or
+   more pins has no wire.
+
+The result is written as ``6_1_fill.odb`` of the flow variant ``meco_NAME``, with the release's
+constraints, and the flow's final report and GDS merge write ``6_final.def``, ``.v``, ``.spef`` and
+``.gds`` there. The DEF of the ECO is then compared with the released one
+(``eco/metal/compare_def.py``). The comparison fails if any instance was added, removed, resized or
+moved, if a pin, special net, blockage, row or track differs, or if a net that the change touched
+kept its old wires. It lists every signal net whose wiring differs, which is the list of nets routed
+again: those that the change touched and those that the router moved aside
+(``build/metal_eco/NAME/def_compare.txt`` and ``rerouted_nets.txt``).
+
+Checks
+~~~~~~
+
+``make metal-eco-check ECO=NAME METAL_ECO_BASE=DIR`` runs every check, even after one has failed:
+
+==========================  ======================================================================
+Check                       Passes when
+==========================  ======================================================================
+``metal-eco-xor``           The GDS XOR against the released GDS is empty on every base layer. Each
+                            layer is named from the kit's layer table (``sg13g2.lyp``); Metal1 to
+                            Metal5, TopMetal1 and 2, Via1 to Via4 and TopVia1 and 2 count as metal,
+                            and every other layer, wells, active, poly, implants, contacts and
+                            markers included, as base. A layer that the table does not name fails.
+                            Labels are compared as a list, since they have no area. The report
+                            counts the metal and via layers that changed.
+``metal-eco-frozen``        The sign-off's ``frozen`` check against the released DEF keeps logic,
+                            placement, clock tree, pins, outline and base layers.
+``metal-eco-decks``         The sign-off's DRC and LVS pass on the ECO's GDS.
+``metal-eco-equiv``         The netlist of the ECO's database is proved equal to the RTL, as
+                            ``make equiv`` does (``tools/README.rst``, "Equivalence").
+==========================  ======================================================================
+
+The sign-off runs use the ECO's own configuration, ``eco/NAME/kenora_rx.toml``, which includes
+``signoff/kenora_rx.toml`` and adds a ``[frozen]`` table whose ``start`` is ``$base/6_final.def``.
+The make rules set ``results`` to the ECO's variant and ``base`` to the released folder, and give
+each run its own output folder under ``build/signoff/``. ``make metal-eco-timing`` runs the
+sign-off's ``slack`` check on the released layout and on the ECO's, one after the other.
+
+``make metal-eco-selftest`` plants one fault for each of the project's own checks and expects each
+to fail: an XOR against a copy of the released GDS with one cell moved by a site must report Activ
+among the differing base layers, a DEF with one more net moved by a track must add exactly that net
+to the list of nets routed again, a DEF with one cell moved must fail the comparison, and a change
+that puts a spare inverter's output on its tie net must stop the script on the net's second driver
+before anything is written.
