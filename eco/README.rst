@@ -152,8 +152,8 @@ results folder of the build). The released files are only read, and their hashes
 the run. The script ``eco/metal/metal_eco.tcl`` does the following in the layout tool:
 
 1. It reads the cells' slow-corner Liberty, the routed database and the release's constraints. The
-   router needs the timing views to reach pins that it routed before: without them it left opens on
-   such pins in every trial on the layout of release 1.1.
+   router needs the timing views to reach pins that it routed before. Without them, one net of the
+   layout of release 1.1 routed again was left open at its driver, which the full route had reached.
 2. It opens an incremental global route, applies the change line by line, and lifts and then
    restores the ``dont_touch`` of the spares and tie nets that it changes. No instance is added,
    removed, resized or moved.
