@@ -40,6 +40,7 @@ metal-eco:
 	    { tail -5 $(METAL_ECO_WORK)/metal_eco.log; exit 1; }
 	cp $(METAL_ECO_BASE)/6_final.sdc $(METAL_ECO_RESULTS)/6_1_fill.sdc
 	cp $(METAL_ECO_BASE)/6_final.sdc $(METAL_ECO_BASE)/spares.tsv $(METAL_ECO_RESULTS)/
+	if [ -s $(METAL_ECO_BASE)/1_2_yosys.v ]; then cp $(METAL_ECO_BASE)/1_2_yosys.v $(METAL_ECO_RESULTS)/; fi
 	$(METAL_ECO_FLOW) do-6_report do-gds > $(METAL_ECO_WORK)/flow.log 2>&1 || { tail -20 $(METAL_ECO_WORK)/flow.log; exit 1; }
 	cd $(METAL_ECO_BASE) && sha256sum --quiet -c $(METAL_ECO_WORK)/base.sha256
 	python3 eco/metal/compare_def.py $(METAL_ECO_BASE)/6_final.def $(METAL_ECO_RESULTS)/6_final.def \
