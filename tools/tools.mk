@@ -28,3 +28,4 @@ RESET_XCHECK_SIM = poppy sim --timescale 1ns/1ps -DFUNCTIONAL -f $(1) --top rese
 
 # Equivalence
 EQUIV_RUN = PNR_EXE=$(PNR_EXE) $(PROJECT_ROOT)/tools/equiv.sh
+EQUIV_NETLISTS_RUN = $(PROJECT_ROOT)/tools/equiv_netlists.sh
