@@ -191,8 +191,13 @@ Check                       Passes when
 ``metal-eco-frozen``        The sign-off's ``frozen`` check against the released DEF keeps logic,
                             placement, clock tree, pins, outline and base layers.
 ``metal-eco-decks``         The sign-off's DRC and LVS pass on the ECO's GDS.
+``metal-eco-equiv-base``    The ECO's final netlist is proved equal to the released one, register by
+                            register, with every clock and no input held, so the scan paths are
+                            compared too. This takes seconds.
 ``metal-eco-equiv``         The netlist of the ECO's database is proved equal to the RTL, as
-                            ``make equiv`` does (``tools/README.rst``, "Equivalence").
+                            ``make equiv`` does (``tools/README.rst``, "Equivalence"). On release
+                            2.0 the proof of the whole block with four threads did not end within an
+                            hour, so give it more time (``EQUIV_WALL_SECONDS``) or more threads.
 ==========================  ======================================================================
 
 The sign-off runs use the ECO's own configuration, ``eco/NAME/kenora_rx.toml``, which includes
@@ -206,4 +211,5 @@ to fail: an XOR against a copy of the released GDS with one cell moved by a site
 among the differing base layers, a DEF with one more net moved by a track must add exactly that net
 to the list of nets routed again, a DEF with one cell moved must fail the comparison, and a change
 that puts a spare inverter's output on its tie net must stop the script on the net's second driver
-before anything is written.
+before anything is written, and a copy of the ECO's netlist in which the load of a re-driven net
+skips the second inverter must be found not equivalent to the released netlist.

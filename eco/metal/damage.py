@@ -64,9 +64,22 @@ def move_component(source, target):
     return match.group(2)
 
 
+def skip_inverter(source, target):
+    """Moves the load of one re-driven net from the second spare inverter to the first, so one inversion remains."""
+    with open(source) as text:
+        content = text.read()
+    pattern = re.compile(r"\.(?!Y\()(\w+)\((spare_\d+)_inv_1_y\)")
+    match = pattern.search(content)
+    if not match:
+        raise SystemExit(f"damage: no load of a second spare inverter in {source}")
+    with open(target, "w") as text:
+        text.write(content[:match.start()] + f".{match.group(1)}({match.group(2)}_inv_0_y)" + content[match.end():])
+    return f"{match.group(2)}_inv_1_y"
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("gds-move-cell", "def-shift-net", "def-move-cell"))
+    parser.add_argument("fault", choices=("gds-move-cell", "def-shift-net", "def-move-cell", "verilog-skip-inverter"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--skip", help="nets that the shifted net must not be one of")
@@ -75,8 +88,10 @@ def main():
         print(move_gds_cell(options.source, options.target))
     elif options.fault == "def-shift-net":
         print(shift_net(options.source, options.target, options.skip))
-    else:
+    elif options.fault == "def-move-cell":
         print(move_component(options.source, options.target))
+    else:
+        print(skip_inverter(options.source, options.target))
     return 0
 
 

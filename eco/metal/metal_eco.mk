@@ -18,7 +18,7 @@ METAL_ECO_EQUIV_HINTS ?=
 # Paths for the sign-off command, which runs from the project's root
 metal_eco_path = $(patsubst $(PROJECT_ROOT)/%,%,$(abspath $(1)))
 
-.PHONY: metal-eco metal-eco-check metal-eco-xor metal-eco-frozen metal-eco-decks metal-eco-equiv metal-eco-timing metal-eco-candidates \
+.PHONY: metal-eco metal-eco-check metal-eco-xor metal-eco-frozen metal-eco-decks metal-eco-equiv metal-eco-equiv-base metal-eco-timing metal-eco-candidates \
         metal-eco-selftest
 
 metal-eco:
@@ -63,6 +63,10 @@ METAL_ECO_DECKS = $(METAL_ECO_SIGNOFF_RUN) -D results=$(call metal_eco_path,$(ME
 METAL_ECO_EQUIV = EQUIV_HINTS=$(METAL_ECO_EQUIV_HINTS) THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) \
                   $(EQUIV_RUN) $(METAL_ECO_RESULTS)/6_final.odb $(METAL_ECO_WORK)/equiv $(TOP) $(FFE_DIRECT_TAPS) $(DESIGN_FILES)
 
+# Equivalence of the ECO's netlist with the released one, register by register with nothing held
+METAL_ECO_EQUIV_BASE = THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) \
+                       $(EQUIV_NETLISTS_RUN) $(METAL_ECO_BASE)/6_final.v $(METAL_ECO_RESULTS)/6_final.v $(METAL_ECO_WORK)/equiv_base $(TOP)
+
 metal-eco-xor:
 	$(METAL_ECO_XOR)
 
@@ -75,12 +79,16 @@ metal-eco-decks:
 metal-eco-equiv:
 	$(METAL_ECO_EQUIV)
 
+metal-eco-equiv-base:
+	$(METAL_ECO_EQUIV_BASE)
+
 # Every check runs even after another failed, so that one run shows all that is open.
 metal-eco-check:
 	@status=0; \
 	$(METAL_ECO_XOR) || { echo "metal-eco-check: the XOR failed"; status=1; }; \
 	$(METAL_ECO_FROZEN) || { echo "metal-eco-check: the sign-off's frozen check failed"; status=1; }; \
 	$(METAL_ECO_DECKS) || { echo "metal-eco-check: DRC or LVS failed"; status=1; }; \
+	$(METAL_ECO_EQUIV_BASE) || { echo "metal-eco-check: the comparison with the released netlist failed"; status=1; }; \
 	$(METAL_ECO_EQUIV) || { echo "metal-eco-check: the equivalence proof failed"; status=1; }; \
 	exit $$status
 
@@ -94,8 +102,8 @@ metal-eco-timing:
 	exit $$status
 
 # Each check must fail on a planted fault: the XOR against a base with one cell moved by a site, the DEF comparison
-# with one more net moved by a track (which it must list) and with one cell moved, and the change itself when it
-# gives a tie net a second driver.
+# with one more net moved by a track (which it must list) and with one cell moved, the change itself when it
+# gives a tie net a second driver, and the comparison with the released netlist when a load skips one inverter.
 METAL_ECO_SELFTEST = $(METAL_ECO_WORK)/selftest
 
 metal-eco-selftest:
@@ -125,7 +133,12 @@ metal-eco-selftest:
 	    $(PNR_RUN) -threads $(THREADS) eco/metal/metal_eco.tcl > $(METAL_ECO_SELFTEST)/two_drivers.log 2>&1
 	grep -q '^metal eco: FAIL spare_[0-9]*_low_0 has 2 drivers' $(METAL_ECO_SELFTEST)/two_drivers.log
 	test ! -e $(METAL_ECO_SELFTEST)/two_drivers.odb
-	@echo "metal-eco-selftest: the moved cell, the shifted net and the second driver failed as expected"
+	inverter=$$(python3 eco/metal/damage.py verilog-skip-inverter $(METAL_ECO_RESULTS)/6_final.v $(METAL_ECO_SELFTEST)/one_inverter.v) && \
+	echo "one inverter left on the loads of $$inverter" && \
+	! THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) $(EQUIV_NETLISTS_RUN) $(METAL_ECO_BASE)/6_final.v \
+	    $(METAL_ECO_SELFTEST)/one_inverter.v $(METAL_ECO_SELFTEST)/equiv_base $(TOP) > $(METAL_ECO_SELFTEST)/equiv_base.log
+	grep -q '^NOT-EQUIVALENT' $(METAL_ECO_SELFTEST)/equiv_base/eqcheck.out
+	@echo "metal-eco-selftest: the moved cell, the shifted net, the second driver and the lone inverter failed as expected"
 
 # Nets near free spare inverters, with their clock domain and slack, from which a change can be chosen
 METAL_ECO_RADIUS ?= 20
