@@ -18,8 +18,8 @@ METAL_ECO_EQUIV_HINTS ?=
 # Paths for the sign-off command, which runs from the project's root
 metal_eco_path = $(patsubst $(PROJECT_ROOT)/%,%,$(abspath $(1)))
 
-.PHONY: metal-eco metal-eco-check metal-eco-xor metal-eco-frozen metal-eco-decks metal-eco-equiv metal-eco-equiv-base metal-eco-timing metal-eco-candidates \
-        metal-eco-selftest
+.PHONY: metal-eco metal-eco-check metal-eco-xor metal-eco-frozen metal-eco-decks metal-eco-equiv metal-eco-equiv-base \
+        metal-eco-timing metal-eco-candidates metal-eco-selftest
 
 metal-eco:
 	@test -n "$(ECO)" && test -s $(METAL_ECO_CHANGES) || \
