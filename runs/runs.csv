@@ -49,3 +49,4 @@ r33,2026-12-24 00:45,b5644c4,make signoff with --release in a fresh clone with b
 r34,2026-12-24 04:40,14cd1f8,sign-off (whole run) of the first layout with spares (122 groups after the first global placement),+0.281,0.00,+0.082,24,0,1078419,SIGNOFF FAIL on the record only (power 82.8 mW against 78.8; cell area +2.7%; wire +8.8%); spares out of reach (gates 192 um; flop 440 um; clock gate 714 um); placement of the groups redone
 r35,2026-12-24 05:21,08e5d30,sign-off (whole run) with --record of the layout with 131 spare groups after global placement,+0.162,0.00,+0.053,,0,1075208,SIGNOFF PASS: 30 checks; power 81.9 mW; the select buffers had been removed by the timing repair (select slew 0.62 ns); record not kept
 r36,2026-12-24 05:52,2daa7ab,sign-off (whole run) with --record of the release 2.0 layout,+0.275,0.00,+0.063,43,0,1081058,SIGNOFF PASS: 30 checks; power 82.5 mW; make checks pass (spares: gates 119 um; flops and clock gates 242 um); make views MODEL PASS with the select free and held
+meco-t1,2026-12-24 06:45,8355d6b,metal-only ECO trial on an interim layout with 111 spare groups (DEF a3a33f59; not released) (make metal-eco and metal-eco-check),+0.299,0.00,+0.044,,0,,3 nets re-driven through spare inverter pairs; no cell added or removed or resized or moved; 12 nets routed again; XOR 0 of 10 base layers; frozen and DRC and LVS and slack pass; equal to the released netlist; RTL proof without answer in 1 h
