@@ -195,9 +195,10 @@ Check                       Passes when
                             register, with every clock and no input held, so the scan paths are
                             compared too. This takes seconds.
 ``metal-eco-equiv``         The netlist of the ECO's database is proved equal to the RTL, as
-                            ``make equiv`` does (``tools/README.rst``, "Equivalence"). On release
-                            2.0 the proof of the whole block with four threads did not end within an
-                            hour, so give it more time (``EQUIV_WALL_SECONDS``) or more threads.
+                            ``make equiv`` does (``tools/README.rst``, "Equivalence"), with the
+                            synthesis stages as hints (``METAL_ECO_EQUIV_HINTS``). On release 2.0 it
+                            took 58 minutes with four threads, so the rule allows 90
+                            (``METAL_ECO_EQUIV_SECONDS``).
 ==========================  ======================================================================
 
 The sign-off runs use the ECO's own configuration, ``eco/NAME/kenora_rx.toml``, which includes

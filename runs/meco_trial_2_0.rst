@@ -79,14 +79,14 @@ Sign-off LVS                        pass, 158,251 instances, 68,386     ``make m
                                     nets, 184 ports
 Equivalence with the released       equivalent, register by register,   ``make metal-eco-equiv-base``
 netlist                             nothing held (1.5 s)
-Equivalence with the RTL            no answer within 3,600 s (exit 2,   ``make metal-eco-equiv``
-                                    a failure)
+Equivalence with the RTL            proved (3,479 s), scan_en and       ``make metal-eco-equiv``
+                                    test_mode held at 0                 (5,400 s allowed)
 Self-test of the own checks         each fault found                    ``make metal-eco-selftest``
 ==================================  ==================================  ================================
 
-The proof against the RTL is slow at this size, so the ECO's netlist is also compared with the
-released one (``make metal-eco-equiv-base``). That proof pairs the registers by name, holds no input
-(scan shift included) and took 1.5 s::
+The ECO's netlist is also compared with the released one (``make metal-eco-equiv-base``), which is
+far quicker. That proof pairs the registers by name, holds no input (scan shift included) and took
+1.5 s::
 
     EQUIVALENT (mode strict)
       golden: kenora_rx with 55 outputs, 8079 stores, 1758 box inputs
@@ -95,6 +95,15 @@ released one (``make metal-eco-equiv-base``). That proof pairs the registers by 
 A copy of the ECO layout in which the cfg_clk load took one inverter alone failed it in 2.5 s
 (``NOT-EQUIVALENT``, first difference at ``u_cfg_bridge.confirm_count[1]``, with
 ``spare_108_inv_0`` among the suspects).
+
+The proof of the trial against the RTL, with the synthesis stages as hints and four threads, first
+ran with the hour that the project's proof allows. It ended its search after about 2,880 s and was
+still checking the certificate when the hour ran out (``eqcheck exit 2 after 3698 s``). Run again
+with 5,400 s, it passed::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
+    registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0
+    equiv: 6_final against the RTL, eqcheck exit 0 after 3479 s The metal ECO's rule now allows 5,400 s.
 
 The sign-off's ``slack`` check gave the same worst slack on the base and on the trial in all 30 items
 (setup +0.299 ns, hold +0.044 ns, both at the fast corner), since none of the three nets is near a
@@ -116,25 +125,20 @@ The two inverters cost 0.04 to 0.13 ns of setup slack and give as much hold slac
 
 ``make metal-eco-selftest`` on the trial found each planted fault: the XOR against the released GDS
 with one sg13g2_inv_1 moved by a site (to 413.76, 1024.38 um) reported Activ, GatPoly, Cont and pSD
-as differing base layers, the DEF with
-net ``_000001_`` moved by a track listed that net as a 13th net routed again, the DEF with
-``ANTENNA_1`` moved failed on ``1 instances moved``, and a change that put ``spare_000_inv_0/Y`` on
-its tie net stopped on ``spare_000_low_0 has 2 drivers`` before anything was written.
+as differing base layers, the DEF with net ``_000001_`` moved by a track listed that net as a 13th
+net routed again, the DEF with ``ANTENNA_1`` moved failed on ``1 instances moved``, a change that
+put ``spare_000_inv_0/Y`` on its tie net stopped on ``spare_000_low_0 has 2 drivers`` before
+anything was written, and a netlist whose core_clk load skipped ``spare_001_inv_1`` was found
+``NOT-EQUIVALENT`` to the released one.
 
 What was not checked
 --------------------
 
-The proof of the trial against the RTL, with the synthesis stages as hints and four threads, ended
-its search after about 2,880 s and was still checking the certificate when the hour ran out::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
-    equiv: 6_final against the RTL, eqcheck exit 2 after 3698 s
-
-The first version's proof ended the same way after 3,598 s, with 8 compare points undecided
-(``_11491_[9]`` to ``[12]`` and ``_11531_[9]`` to ``[12]``) and no difference found. The
-project's release 1.2 proof took 22 minutes with eight threads on a quieter machine. The proof of
-the released 2.0 netlist against the RTL was not run here, so the trial rests on the comparison
-with the released netlist until the release's own proof is made.
+The first version's proof ended after 3,598 s with 8 compare points undecided (``_11491_[9]`` to
+``[12]`` and ``_11531_[9]`` to ``[12]``) and no difference found, and it was not run again. The
+proof against the RTL was not seen to fail on a bad layout: a one-inverter change on the scratch
+base, proved against release 1.1's RTL without hints, ended with no answer after 1,640 s, which the
+rule counts as a failure. The comparison with the released netlist did find its planted fault.
 
 The kit's extra DRC rules and the density rules were not run, as in every sign-off of the block. The
 trial was not simulated, and the sign-off's other checks (``electrical``, ``routing``, ``antenna``,

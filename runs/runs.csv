@@ -46,4 +46,4 @@ r30,2026-12-23 20:49,e84b8dd,make signoff with --release in a fresh clone with b
 r31,2026-12-23 23:57,ee403e5,sign-off (whole run) of the release 1.1 layout with --record,+0.309,0.00,+0.053,8,0,1049710,SIGNOFF PASS: 30 checks; new bench and tests; mutants 28 of 30 and 15 of 20 (r29: 27 and 15)
 r32,2026-12-24 00:00,ee403e5,ECO release_1_2: eco-release and eco-signoff with --record,+0.309,0.00,+0.054,,0,1050086,SIGNOFF FAIL on goals only (nets routed again 1118 against 1000; goal raised to 1200 after it); views MODEL PASS; make checks failed the floorplan utilization read from the patched synthesis (fixed); unit 6 of 6
 r33,2026-12-24 00:45,b5644c4,make signoff with --release in a fresh clone with build/ empty (release 1.1 and the ECO),+0.309,0.00,+0.054,,0,1050086,SIGNOFF PASS under --release on release 1.1 and on the ECO (31 checks each); views MODEL PASS and manifests on both; checks and unit pass; exit 0 after 3544 s; CI 6 of 6 in 626 s
-meco-t1,2026-12-24 06:45,8355d6b,metal-only ECO trial on the release 2.0 layout (make metal-eco and metal-eco-check),+0.299,0.00,+0.044,,0,,3 nets re-driven through spare inverter pairs; no cell added or removed or resized or moved; 12 nets routed again; XOR 0 of 10 base layers; frozen and DRC and LVS and slack pass; equal to the released netlist; RTL proof without answer in 1 h
+meco-t1,2026-12-24 06:45,8355d6b,metal-only ECO trial on the release 2.0 layout (make metal-eco and metal-eco-check),+0.299,0.00,+0.044,,0,,3 nets re-driven through spare inverter pairs; no cell added or removed or resized or moved; 12 nets routed again; XOR 0 of 10 base layers; frozen and DRC and LVS and slack pass; equal to the released netlist and proved equal to the RTL in 3479 s

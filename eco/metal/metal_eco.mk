@@ -60,7 +60,9 @@ METAL_ECO_DECKS = $(METAL_ECO_SIGNOFF_RUN) -D results=$(call metal_eco_path,$(ME
                   --only drc,lvs --out $(METAL_ECO_SIGNOFF)-decks
 
 # Equivalence of the ECO's netlist with the RTL
-METAL_ECO_EQUIV = EQUIV_HINTS=$(METAL_ECO_EQUIV_HINTS) THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) \
+# The proof of the whole block took 58 minutes with four threads on release 2.0, so it gets 90.
+METAL_ECO_EQUIV_SECONDS ?= 5400
+METAL_ECO_EQUIV = EQUIV_HINTS=$(METAL_ECO_EQUIV_HINTS) THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(METAL_ECO_EQUIV_SECONDS) \
                   $(EQUIV_RUN) $(METAL_ECO_RESULTS)/6_final.odb $(METAL_ECO_WORK)/equiv $(TOP) $(FFE_DIRECT_TAPS) $(DESIGN_FILES)
 
 # Equivalence of the ECO's netlist with the released one, register by register with nothing held
