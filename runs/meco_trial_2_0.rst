@@ -97,9 +97,9 @@ A copy of the ECO layout in which the cfg_clk load took one inverter alone faile
 ``spare_108_inv_0`` among the suspects).
 
 The proof of the trial against the RTL, with the synthesis stages as hints and four threads, first
-ran with the hour that the project's proof allows. It ended its search after about 2,880 s and was
-still checking the certificate when the hour ran out (``eqcheck exit 2 after 3698 s``). Run again
-with 5,400 s, it passed::
+ran with an hour (the project's ``make equiv`` allows half of that). It ended its search after about
+2,880 s and was still checking the certificate when the hour ran out (``eqcheck exit 2 after 3698
+s``). Run again with 5,400 s, it passed::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
     registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0
