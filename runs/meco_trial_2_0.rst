@@ -98,12 +98,14 @@ A copy of the ECO layout in which the cfg_clk load took one inverter alone faile
 
 The proof of the trial against the RTL, with the synthesis stages as hints and four threads, first
 ran with an hour (the project's ``make equiv`` allows half of that). It ended its search after about
-2,880 s and was still checking the certificate when the hour ran out (``eqcheck exit 2 after 3698
-s``). Run again with 5,400 s, it passed::
+2,880 s and was still checking the certificate when the hour ran out
+(``eqcheck exit 2 after 3698 s``). Run again with 5,400 s, it passed::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
     registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0
-    equiv: 6_final against the RTL, eqcheck exit 0 after 3479 s The metal ECO's rule now allows 5,400 s.
+    equiv: 6_final against the RTL, eqcheck exit 0 after 3479 s
+
+The metal ECO's rule now allows 5,400 s.
 
 The sign-off's ``slack`` check gave the same worst slack on the base and on the trial in all 30 items
 (setup +0.299 ns, hold +0.044 ns, both at the fast corner), since none of the three nets is near a
