@@ -63,26 +63,19 @@ The 12 nets are the three re-driven nets, the three tie nets that lost the inver
 ``spare_001_inv_0_y``, ``spare_001_inv_1_y``, ``spare_070_inv_0_y``, ``spare_070_inv_1_y``,
 ``spare_108_inv_0_y`` and ``spare_108_inv_1_y``. The router moved no other wire.
 
-==================================  ==================================  ================================
-Check                               Result                              Command
-==================================  ==================================  ================================
-Instances added, removed, resized,  0, 0, 0, 0 of 158,251               ``make metal-eco``
-moved
-GDS XOR, base layers                0 of 10 differ                      ``make metal-eco-xor`` (190 s)
-GDS XOR, metal and via layers       4 of 24 differ (Metal2, Via1,       ``make metal-eco-xor``
-                                    Via2, Metal3)
-Sign-off ``frozen``                 pass, logic, placement, clock tree,  ``make metal-eco-frozen`` (95 s)
-                                    pins, outline and base layers kept,
-                                    12 nets routed again
-Sign-off DRC                        pass, 590 rules                     ``make metal-eco-decks`` (660 s)
-Sign-off LVS                        pass, 158,251 instances, 68,386     ``make metal-eco-decks`` (1,000 s)
-                                    nets, 184 ports
-Equivalence with the released       equivalent, register by register,   ``make metal-eco-equiv-base``
-netlist                             nothing held (1.5 s)
-Equivalence with the RTL            proved (3,479 s), scan_en and       ``make metal-eco-equiv``
-                                    test_mode held at 0                 (5,400 s allowed)
-Self-test of the own checks         each fault found                    ``make metal-eco-selftest``
-==================================  ==================================  ================================
+=====================================  ===========================================  ==================================
+Check                                  Result                                       Command
+=====================================  ===========================================  ==================================
+Cells added, removed, resized, moved   0, 0, 0, 0 of 158,251                        ``make metal-eco``
+GDS XOR, base layers                   0 of 10 differ                               ``make metal-eco-xor`` (190 s)
+GDS XOR, metal and via layers          4 of 24 differ (Metal2, Via1, Via2, Metal3)  ``make metal-eco-xor``
+Sign-off ``frozen``                    pass, 12 nets routed again                   ``make metal-eco-frozen`` (95 s)
+Sign-off DRC                           pass, 590 rules                              ``make metal-eco-decks`` (660 s)
+Sign-off LVS                           pass, 158,251 instances, 68,386 nets         ``make metal-eco-decks`` (1,000 s)
+Equivalence with the released netlist  equivalent, nothing held (1.5 s)             ``make metal-eco-equiv-base``
+Equivalence with the RTL               proved in 3,479 s                            ``make metal-eco-equiv``
+Self-test of the own checks            each planted fault found                     ``make metal-eco-selftest``
+=====================================  ===========================================  ==================================
 
 The ECO's netlist is also compared with the released one (``make metal-eco-equiv-base``), which is
 far quicker. That proof pairs the registers by name, holds no input (scan shift included) and took
