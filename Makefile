@@ -528,4 +528,5 @@ ci:
 	test $$failed -eq 0
 
 include scripts/checks.mk
+include eco/metal/metal_eco.mk
 include scripts/extra_runs.mk

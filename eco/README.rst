@@ -94,8 +94,9 @@ Metal-only ECOs
 
 From release 2.0 on, the layout carries groups of spare cells, so that a later fix can be made in the
 metal and via masks alone while the base masks stay as they are. The layout flow places the groups
-right after the first global placement, on a regular pitch over the standard-cell area and more
-densely where the control logic is, and keeps them fixed through every later stage. Each group
+after global placement, on a chess-board lattice over the standard-cell area, with more groups at the
+control logic of each clock domain and where the lattice leaves logic out of reach, and keeps them
+LOCKED through every later stage (specification, "Spare cells"). Each group
 ``NNN`` holds these cells:
 
 =======================  ==========================  ============================================
