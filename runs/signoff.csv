@@ -1,18 +1,18 @@
 name,figure,value
 kenora_rx,bench_symbol_rate_mbaud,125
-kenora_rx,cell_area_um2,1.08106e+06
+kenora_rx,cell_area_um2,1.08103e+06
 kenora_rx,core_area_um2,2.67526e+06
 kenora_rx,die_area_um2,2.85055e+06
-kenora_rx,excepted_endpoints,620
+kenora_rx,excepted_endpoints,624
 kenora_rx,exceptions,16
-kenora_rx,hold_slack_ns,0.063104
+kenora_rx,hold_slack_ns,0.07921
 kenora_rx,max_delays_ns,7
 kenora_rx,period_ns,7.142
-kenora_rx,power_mw,82.4643
-kenora_rx,setup_slack_ns,0.274517
+kenora_rx,power_mw,82.4223
+kenora_rx,setup_slack_ns,0.274095
 kenora_rx,synth_cells,54761
-kenora_rx,timed_endpoints,32712
-kenora_rx,wire_length_um,3.71041e+06
+kenora_rx,timed_endpoints,32714
+kenora_rx,wire_length_um,3.72481e+06
 kenora_rx-release_1_2,bench_symbol_rate_mbaud,125
 kenora_rx-release_1_2,cell_area_um2,1.05009e+06
 kenora_rx-release_1_2,core_area_um2,2.67526e+06
