@@ -627,7 +627,7 @@ release 1.2 and the work on the new layout gave these findings. The run records 
      - Fixed. 131 spare groups (gates, buffers, inverters, 68 scan flops, 48 clock gates) cover
        the block within 130 um along x and y for every gate and 260 um for the flop and the clock
        gate (specification, "Spare cells").
-     - ``make check-spares`` on the layout of run r36 (all rules met), and its self-test, in
+     - ``make check-spares`` on the layout of run r38 (all rules met), and its self-test, in
        which a moved spare, a changed cell, a spare output joined to logic and a missing spare
        each fail.
    * - The spare groups were first placed after the first global placement, which places without
@@ -637,7 +637,7 @@ release 1.2 and the work on the new layout gave these findings. The run records 
      - Fixed. The groups are placed after the global placement with pins, and each spare flop
        joins its domain's scan chain next to the nearest chain flop.
      - Flop centroids of the release 1.1 build at both placements. Run r34's layout had the
-       first way; r35 and r36 the second.
+       first way; r35, r36 and r38 the second.
    * - Moving the scan stitch to after the global placement with pins, together with the
        spares, left the LMS coefficient paths of lane 0 1.1 ns short after the clock tree.
      - Not taken. The stitch stays after the first global placement, where it was.
@@ -649,15 +649,15 @@ release 1.2 and the work on the new layout gave these findings. The run records 
      - Fixed at the cause. A buffer beside each multiplexer drives its select alone (0.063 ns).
        The first layout with the buffers lost them to the timing repair after the tree, so they
        are dont_touch.
-     - Model check of run r36's views with the select held and free (specification, "Clock trees
+     - Model check of run r38's views with the select held and free (specification, "Clock trees
        and skew schedule").
    * - The GDS of the release 1.2 ECO differed between runs r32 and r33 built from the same DEF.
      - Fixed. The difference was the time stamps of the library and its 409 cells, which the GDS
        merge writes from the clock. The gds stage now sets them to 1970-01-01, and the same DEF
        gives the same GDS bit for bit.
      - Record-by-record comparison of the two files (only BGNLIB and the 409 BGNSTR records
-       differ, 2026-12-23T23:58:38 against 2026-12-24T01:17:15). Two builds of release 2.0 at 8
-       threads gave one GDS hash (301d5568...).
+       differ, 2026-12-23T23:58:38 against 2026-12-24T01:17:15). Builds of the same release 2.0 DEF
+       in the work tree and in the fresh clones of the release runs gave one GDS hash each.
    * - The ECO stage's list of nets routed again missed 19 nets that the router changed around
        them, one a core_clk leaf net. A metal-only fix must know every net it touches.
      - Fixed for metal-only ECOs, whose list is taken from a comparison of the two DEFs' wiring
@@ -666,9 +666,9 @@ release 1.2 and the work on the new layout gave these findings. The run records 
      - The metal-only ECO trial of release 2.0 (run record) and the comparison's self-test.
    * - The model check timed the block's clock pins at zero input transition only.
      - Fixed. It also times every figure at the transition that the constraints' driving cell
-       gives each clock port (0.029 to 0.126 ns at the slow corner on release 2.0), and fails on
+       gives each clock port (0.029 to 0.124 ns at the slow corner on release 2.0), and fails on
        either figure.
-     - ``make views`` of run r36, and the self-test with a Liberty whose transition index is
+     - ``make views`` of run r38, and the self-test with a Liberty whose transition index is
        pushed out, which fails all 314 slow figures at the constraints' transition.
    * - The README gave 518 of 25,385 compare points left to random simulation on both release
        1.1 and 1.2. Release 1.1 gave 516 in runs r31 and r33, the ECO 518 in r32 and r33, and a
@@ -677,14 +677,14 @@ release 1.2 and the work on the new layout gave these findings. The run records 
      - Explained. The count follows the netlist: the prover stops each compare point after a
        fixed number of conflicts, with no time limit and no seed, so the same netlist gives the
        same count (r31 and r33) and a netlist changed elsewhere moves which points run out.
-       Release 2.0 gives 519 (run r36; 523 on the layout of run r35) and the figure is quoted with
-       its run.
+       Release 2.0 gives 518 (run r38; 519 and 523 on the layouts of runs r36 and r35) and the
+       figure is quoted with its run.
      - ``points.txt`` of the rtl check in each run's output folder. 319 of release 1.1's 516
        points are in the MIMO FFE products, not in timing recovery as the README said.
    * - The clock trees of release 2.0 have 3,195 buffers against 2,929 in release 1.1, and clock
-       buffer power is 2.1 mW higher (15.2 against 13.1 mW in the workload run).
+       buffer power is 2.1 mW higher (15.2 against 13.1 mW in the workload run of run r38).
      - Explained in part. The spare flops and clock gates are not the cause: the same flow with
        their clocks left open built 3,340 buffers. Their own clock pins take 0.5 mW. The rest
        follows the new placement, whose clock multiplexers sit in the middle of the die.
      - Buffer counts of the tree in both builds, and the power of each instance class in runs
-       r33 and r36.
+       r33 and r38.

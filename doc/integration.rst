@@ -4,8 +4,8 @@ Integration notes
 Kenora-RX is handed to the SoC as a hard block. It is a rectangle of 1,386.24 by 2,056.32 um
 (core 1,335.36 by 2,003.40 um) with its long edges east and west, the ADC array on its west side
 and the deframer and the host on its east side. The figures on this page come from the final layout
-of release 2.0, signed off in run r36 (layout of commit 2daa7ab, SIGNOFF PASS) and rebuilt in the
-release run r37, from ``make checks`` and ``make views`` on that layout, unless a line names another
+of release 2.0, signed off in run r38 (layout of commit 4b4b7e1, SIGNOFF PASS) and rebuilt in the
+release run r39, from ``make checks`` and ``make views`` on that layout, unless a line names another
 run. The outline, the pin sides and the power grid are those of releases 1.1 and 1.2, and the pins
 lie within a few microns of where they were.
 
@@ -14,7 +14,7 @@ Pins and keep-outs
 
 The signal pins are 0.72 by 0.20 um shapes at the die edge, on Metal3 on the east and west edges and
 on Metal4 on the south edge. The LEF view gives each pin's exact position. Positions below are pin
-centres in um from the south-west corner of the block, as the LEF of run r36 gives them.
+centres in um from the south-west corner of the block, as the LEF of run r38 gives them.
 
 =======================================================  =====  =======  ==========================
 Pins                                                     Edge   Layer    Position
@@ -46,12 +46,12 @@ The block was signed off under the assumptions below, so each of them is a requi
    * - Supply straps
      - Horizontal TopMetal2 straps over the block, one VDD and one VSS strap every 150 um or closer
        over the whole height, joined to each TopMetal1 strap of the block that they cross.
-     - The sign-off IR analysis of run r36 fed the grid at exactly those crossings (239 points on
+     - The sign-off IR analysis of run r38 fed the grid at exactly those crossings (239 points on
        VDD, 253 on VSS).
    * - IR drop
      - The SoC grid above the block may drop at most 2.9% of the supply, since the two drops add
        and the limit is 3% per rail.
-     - The block's own static drop is 0.11% (1.31 mV on VDD, 1.16 mV on VSS, run r36).
+     - The block's own static drop is 0.11% (1.31 mV on VDD, 1.15 mV on VSS, run r38).
    * - Metal fill, density
      - The SoC fills the block's area and runs the kit's density rules over it.
      - The block has no fill, and the density rules were not run on it.
@@ -90,9 +90,9 @@ The block was signed off under the assumptions below, so each of them is a requi
      - The two modes of the constraints.
 
 Every gap of four sites or more in the cell rows holds a decap cell (sg13g2_decap_8 or
-sg13g2_decap_4), 64,822 cells (55,131 and 9,691) with 2.13 nF between VDD and VSS at the typical
+sg13g2_decap_4), 64,820 cells (55,016 and 9,804) with 2.13 nF between VDD and VSS at the typical
 corner, 2.03 nF at the slow corner and 2.21 nF at the fast corner (cells counted in the DEF of run
-r36, capacitance per cell from ``make decap-capacitance``). The SoC can count this as the block's own decoupling.
+r38, capacitance per cell from ``make decap-capacitance``). The SoC can count this as the block's own decoupling.
 
 Clocks and constraints
 ----------------------
@@ -105,26 +105,26 @@ with the trees built, so each budget there stands against a named register clock
 need no helper.
 
 The clock report (``make check-clocks``, which also writes the skew schedule) gives these mean
-register arrivals on the final layout of run r36, measured from the clock pin without derates and
+register arrivals on the final layout of run r38, measured from the clock pin without derates and
 with an ideal edge at the pin:
 
 ==========  =========  ==========  ==========  =========================================
 Clock       Period     Slow        Fast        Note
 ==========  =========  ==========  ==========  =========================================
-core_clk    7.142 ns   1.713 ns    0.757 ns    latest register 1.835 ns slow, 0.810 fast
-adc_clk     8.0 ns     3.247 ns    1.385 ns    deliberately late, see the skew schedule
+core_clk    7.142 ns   1.721 ns    0.760 ns    latest register 1.853 ns slow, 0.820 fast
+adc_clk     8.0 ns     3.254 ns    1.388 ns    deliberately late, see the skew schedule
 cfg_clk     40 ns      1.044 ns    0.462 ns
 ==========  =========  ==========  ==========  =========================================
 
-The sign-off command's own mean arrivals for run r36 are higher: core_clk 1.967 ns slow and
-0.844 ns fast, adc_clk 3.370 and 1.396 ns, cfg_clk 1.236 and 0.527 ns. The sign-off times the
+The sign-off command's own mean arrivals for run r38 are higher: core_clk 1.983 ns slow and
+0.852 ns fast, adc_clk 3.380 and 1.399 ns, cfg_clk 1.233 and 0.527 ns. The sign-off times the
 sg13g2_buf_4 that the constraints put in front of every input, clock pins included, and extracts
 each corner itself (12% more wire capacitance at the slow corner, 12% less at the fast one, against
 the nominal SPEF of the report). On the layout of run r22 ``make clock-arrival-terms`` traced the
 core_clk difference term by term: the buffer added 0.145 ns slow and 0.052 ns fast and the
 extraction 0.128 and 0.040 ns, which matched the sign-off's mean within 1 ps, so that mean carries
 no derate. It was not run on the layouts of releases 1.1 and 2.0. On release 2.0 the core_clk
-difference is 0.254 ns slow and 0.087 ns fast, larger than on release 1.1 (0.127 and 0.054 ns),
+difference is 0.262 ns slow and 0.092 ns fast, larger than on release 1.1 (0.127 and 0.054 ns),
 because the clock multiplexers now sit in the middle of the die and the constraints' sg13g2_buf_4
 drives the whole wire from the pin to them (a clock transition of 0.12 ns at the pin, slow), and
 this difference has not been traced term by term. The SoC balances against the figures of the table plus the delay of its own clock driver,
@@ -132,17 +132,17 @@ at its own extraction corner. scan_clk runs in shift mode only, with port budget
 40 ns cycle.
 
 The skew schedule that the views carry (generated by ``make check-clocks`` on the final layout of
-run r36) lists the scheduled offsets, and every one of them meets its target at both corners. Its
+run r38) lists the scheduled offsets, and every one of them meets its target at both corners. Its
 main lines:
 
 ============================  ==============================  ==================  ==================
 Sinks                         Target                          Slow (ns)           Fast (ns)
 ============================  ==============================  ==================  ==================
-Seven SRAM clock pins         0.4 to 0.7 ns (slow) and 0.18   -0.610 to -0.546    -0.280 to -0.226
+Seven SRAM clock pins         0.4 to 0.7 ns (slow) and 0.18   -0.605 to -0.544    -0.282 to -0.224
                               to 0.315 ns (fast) before the
                               core_clk mean
-Eight DFE decision registers  at the core_clk mean            -0.054 to +0.051    -0.021 to +0.008
-ADC capture flops (64)        insertion 3.4 ns slow, 1.5 ns   3.215 to 3.268      1.365 to 1.388
+Eight DFE decision registers  at the core_clk mean            -0.061 to +0.054    -0.023 to +0.006
+ADC capture flops (64)        insertion 3.4 ns slow, 1.5 ns   3.229 to 3.276      1.370 to 1.392
                               fast
 ============================  ==============================  ==================  ==================
 
@@ -160,11 +160,11 @@ ADC window
 ----------
 
 The 64 ADC capture flops sample a word that is valid from 0.6 ns to 3.4 ns after an adc_clk edge at
-the pins. Through the late adc_clk tree, the block needs each bit stable from 2.12 to 2.82 ns after
+the pins. Through the late adc_clk tree, the block needs each bit stable from 2.14 to 2.83 ns after
 the edge at the slow corner and from 0.92 to 1.20 ns after it at the fast corner (worst bits, with
-5% OCV, from the Liberty views of run r36 as the model check reads them). So the SoC's wiring
+5% OCV, from the Liberty views of run r38 as the model check reads them). So the SoC's wiring
 between the ADC array and the pins may delay the data against adc_clk by at most 0.32 ns (fast
-corner) and advance it by at most 0.58 ns (slow corner), less the 0.05 ns of clock uncertainty on
+corner) and advance it by at most 0.57 ns (slow corner), less the 0.05 ns of clock uncertainty on
 each side.
 
 Power
@@ -172,15 +172,15 @@ Power
 
 The block has one supply pair, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide at a pitch of
 75.6 um and on a TopMetal1 ring. The SRAMs' VDD!, VDDARRAY! and VSS! are tied to VDD and VSS inside
-the block. The IR analysis of run r36 fed the grid where the assumed TopMetal2 straps cross the
+the block. The IR analysis of run r38 fed the grid where the assumed TopMetal2 straps cross the
 TopMetal1 straps (VDD at y = 47.46 um plus multiples of 150 um, VSS at y = 84.96 um plus multiples of
 150 um, as ``signoff/kenora_rx.sources.toml`` lists them). A TopMetal2 pitch sparser than 150 um has
 not been analysed.
 
-The power of run r36 is 82.5 mW at the typical corner (1.20 V, 25 C) in mode func. The activity
+The power of run r38 is 82.4 mW at the typical corner (1.20 V, 25 C) in mode func. The activity
 came from the bench's sustained workload (``test=workload``, 183 us with core_clk at 7.142 ns,
 adc_clk at 8 ns and cfg_clk at 40 ns), which the sign-off command simulated on the final netlist
-without cell delays and annotated on all 234,890 pins, so glitch power is left out. Of the total,
+without cell delays and annotated on all 235,322 pins, so glitch power is left out. Of the total,
 58.4 mW is internal, 24.0 mW switching and 0.062 mW leakage, the clock network takes 15.7 mW and
 the SRAMs 14.7 mW, and the spare cells 0.5 mW, almost all in the clock pins of their flops and
 clock gates. Release 1.2 took 78.8 mW; the README says what moved.
@@ -190,7 +190,7 @@ Scan
 
 In mode shift (test_mode = 1, scan_en = 1) eight chains shift on scan_clk from scan_in[n] to
 scan_out[n]. Each chain holds one clock domain, so no lockup latch is needed. The scan shift
-simulation of the final netlist of run r36 (``make check-scan``) measured these lengths and shifted
+simulation of the final netlist of run r38 (``make check-scan``) measured these lengths and shifted
 every chain without a wrong bit. The chains hold the 68 spare flops as well.
 
 =======  ========  ======
@@ -232,8 +232,8 @@ Model check            the Liberty and LEF in a small top against flat timing, p
 Manifest               every file with its content, commit, run and hash
 =====================  ===========================================================================
 
-The views of run r36 pass their model check, and the manifest names the layout's commit and run.
-The hold buffer report of run r36 counts 205 hold cells of 1,729 um2, 0.16% of the standard-cell
+The views of run r38 pass their model check, and the manifest names the layout's commit and run.
+The hold buffer report of run r38 counts 224 hold cells of 1,775 um2, 0.16% of the standard-cell
 area, against the budget of 8%.
 
 Note that the routed database is in the layout tool's own format, which OpenROAD 26Q2 refuses (a
@@ -288,7 +288,7 @@ on the block's netlist with the SPEF of that corner, once without derates and on
 constraints' 5% derates. Both runs use OpenROAD with the clocks, case analysis and loads of the
 resolved constraints. Every figure is taken twice, once with no transition at the clock pins and
 once with the transition that the constraints' driving cell (sg13g2_buf_4) gives each clock pin
-(0.029 to 0.126 ns at the slow corner). On the views of release 2.0 (run r36) the model check
+(0.029 to 0.124 ns at the slow corner). On the views of release 2.0 (run r38) the model check
 compared 942 figures each time (110 inputs and 47 outputs at three corners) and found, at zero
 transition:
 
@@ -296,18 +296,18 @@ transition:
 Figure                            Corner  Liberty less flat,      Liberty less flat,
                                           without OCV (ns)        with 5% OCV (ns)
 ================================  ======  ======================  ======================
-Clock to output, late             slow    0.000 to +0.003         -0.138 to -0.093
-                                  fast    0.000 to +0.001         -0.060 to -0.040
-Clock to output, early            slow    -0.001 to +0.001        +0.091 to +0.137
-                                  fast    0.000                   +0.039 to +0.059
-Input setup and hold, adc_data    slow    +0.181 to +0.190        -0.001 to +0.001
+Clock to output, late             slow    0.000 to +0.004         -0.137 to -0.092
+                                  fast    0.000 to +0.002         -0.060 to -0.039
+Clock to output, early            slow    -0.001 to +0.001        +0.091 to +0.136
+                                  fast    0.000 to +0.001         +0.039 to +0.059
+Input setup and hold, adc_data    slow    +0.182 to +0.192        -0.001 to +0.001
                                   fast    +0.077 to +0.081        0.000
-Input setup and hold, cfg inputs  slow    +0.066 to +0.172        -0.001 to +0.002
-                                  fast    +0.029 to +0.072        0.000
+Input setup and hold, cfg inputs  slow    +0.065 to +0.170        -0.001 to +0.002
+                                  fast    +0.029 to +0.073        -0.001 to +0.002
 ================================  ======  ======================  ======================
 
-The typical corner lies between the two, and the figures at the constraints' clock transition
-differ from these by at most 3 ps. The model check in the hand-off folder holds every port's
+The typical corner lies between the two. At the constraints' clock transition every figure is
+also within the bound (largest difference 3.6 ps). The model check in the hand-off folder holds every port's
 figures.
 
 So the input arcs already hold the block's 5% OCV, and the output arcs hold none. A model figure
@@ -327,19 +327,19 @@ clock (specification, "Clock trees and skew schedule"). The models are written w
 and the scan clock input of each multiplexer disabled, so they carry the same late clock as flat
 timing and sign-off. In release 2.0 a buffer beside each multiplexer drives its select (0.063 ns of
 slew), so that part of the late clock is gone, and models written with the select held also pass
-(within 7.7 ps, on adc_data). The SoC needs no extra margin on any port.
+(within 7.9 ps, on adc_data). The SoC needs no extra margin on any port.
 
 What the models leave out:
 
 - Crosstalk. No figure here includes crosstalk delay, neither the models nor the flat timing that
   they were compared with.
 - Corner RC. Every SPEF view is the nominal extraction, while the sign-off extracts the slow corner
-  with about 12% more wire capacitance and the fast corner with 12% less (630 pF and 495 pF against
-  563 pF, run r36). The views' wire delays are therefore a little short at the slow corner and a
+  with about 12% more wire capacitance and the fast corner with 12% less (629 pF and 494 pF against
+  562 pF, run r38). The views' wire delays are therefore a little short at the slow corner and a
   little long at the fast corner, which makes the late clock-to-output at the slow corner and the
   early one at the fast corner slightly optimistic.
 - The spread of the clock tree. Each clock pin carries one latest and one earliest clock tree path,
-  such as 1.835 ns (the latest register) and about 1.12 ns (the earliest SRAM clock) on core_clk at
+  such as 1.853 ns (the latest register) and about 1.12 ns (the earliest SRAM clock) on core_clk at
   the slow corner in release 2.0. The earliest
   is the scheduled SRAM clock and the latest is the latest register, so neither is the mean arrival
   that the port budgets count from. Balance against the mean arrivals in the table above.

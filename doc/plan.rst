@@ -703,19 +703,19 @@ check writes both ways on demand (``make views VIEWS_SELECT=held``), and both pa
 Slow corner                    Release 1.1 (r33)       Release 2.0 before the  Release 2.0
                                                        buffers were kept (r35)
 =============================  ======================  ======================  ======================
-Select slew at the multiplexer 0.827 ns                0.622 ns                0.063 to 0.066 ns
-Model check, select held       -10.9 ps (cfg_ack),     -7.9 ps (adc_data,      -7.7 ps (adc_data,
+Select slew at the multiplexer 0.827 ns                0.622 ns                0.063 to 0.067 ns
+Model check, select held       -10.9 ps (cfg_ack),     -7.9 ps (adc_data,      -7.9 ps (adc_data,
                                fails                   input setup), passes    input setup), passes
-Model check, select free       -0.9 ps, passes         +5.1 ps (dec_valid),    +2.9 / -3.1 ps, passes
-                                                       passes
+Model check, select free       -0.9 ps, passes         +5.1 ps (dec_valid),    +4.4 ps (dec_lock),
+                                                       passes                  passes
 =============================  ======================  ======================  ======================
 
 With the buffers the select no longer moves the clocks (the held writing's cfg_ack figure is within
-1 ps). What remains of the held writing's error lies on the adc_data setup and hold figures, whose
+2 ps). What remains of the held writing's error lies on the adc_data setup and hold figures, whose
 clock passes the delay cells ahead of the adc_clk multiplexer, and it did not change with the select
-slew. The free writing stays the one that the views use, because it is within 3.1 ps of flat timing
+slew. The free writing stays the one that the views use, because it is within 4.4 ps of flat timing
 on every figure and stays right should the select net ever be slow again. The figures of release
-2.0 are from the views of the layout that run r36 signs off.
+2.0 are from the views of the layout that run r38 signs off.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -1,9 +1,11 @@
-Metal-only ECO trial on release 2.0
-===================================
+Metal-only ECO trial on an interim layout
+=========================================
 
-This trial checks the metal-only ECO of ``eco/metal`` on the first routed layout of release 2.0 with
-spare cells. The base is the build of the main branch at commit 4f292de (111 spare groups, 1,590
-spares), copied out of the shared build folder before later runs rewrote it:
+This trial checks the metal-only ECO of ``eco/metal`` on an interim routed layout with spare cells,
+built before the release 2.0 layout: the build of the main branch at commit 4f292de (111 spare
+groups, 1,590 spares), copied out of the shared build folder before later runs rewrote it. The same
+trial on the released layout is in ``runs/r34_release_2_0.rst``, and ``eco/trial_2_0/changes.txt``
+now holds its nets.
 
 ===============  ==================
 File             SHA-256 (first 16)
@@ -14,7 +16,7 @@ File             SHA-256 (first 16)
 spares.tsv       bd74edb18bcffb3e
 ===============  ==================
 
-The change (``eco/trial_2_0/changes.txt``) re-drives one net of each clock domain through the two
+The change re-drives one net of each clock domain through the two
 inverters of the nearest spare group, so the function stays as it was. The nets came from ``make
 metal-eco-candidates``, which lists logic nets whose pins all lie near two free inverters:
 
