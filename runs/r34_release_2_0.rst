@@ -203,9 +203,11 @@ functional ECO stage of release 1.2 listed 751 and the sign-off counted 1,118.
 Not run or open
 ---------------
 
-- The project's equivalence proof of the final netlist (``make equiv STAGE=6_final``) ended
-  undecided after its 1,800 s budget, with 34 compare points of the timing recovery left open
-  (exit 2). It was started again with 3,600 s.
+- The project's equivalence proof of the final netlist of r36's layout (``make equiv
+  STAGE=6_final``) ended undecided after its 1,800 s budget, with 34 compare points left open (exit
+  2). Its rerun with 3,600 s was stopped when the layout changed for r38. On r38's layout the
+  netlist of the trial was proved against the RTL instead (above), and the trial's netlist was
+  proved equal to the released one, register by register.
 - The kit's extra DRC rules (``make signoff-extra-drc``) were still running at this commit.
 - The functional ECO stage still lists only the nets it routed. The metal-only ECO of the trial
   takes its list from the DEFs (``eco/README.rst``).
