@@ -36,7 +36,10 @@ r38    4b4b7e1    Whole sign-off with ``--record`` of the layout with the spares
                   checks (setup +0.274 ns, hold +0.079 ns, 82.4 mW). ``make checks`` and ``make
                   views`` with the select free and held pass.
 r39    b44d9f1    ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a fresh clone with an empty
-                  build folder: RESULT_R39
+                  build folder: SIGNOFF PASS under ``--release`` with 31 checks (lock, rebuilt
+                  and record included). Same DEF and GDS as r38. Views MODEL PASS with a complete
+                  manifest, ``make checks`` (spares included) and ``make unit`` pass, exit 0 after
+                  30 minutes.
 =====  =========  ===========================================================================
 
 Where the spares go
@@ -208,7 +211,8 @@ Not run or open
   2). Its rerun with 3,600 s was stopped when the layout changed for r38. On r38's layout the
   netlist of the trial was proved against the RTL instead (above), and the trial's netlist was
   proved equal to the released one, register by register.
-- The kit's extra DRC rules (``make signoff-extra-drc``) were still running at this commit.
+- The kit's 862 extra DRC rules (``make signoff-extra-drc``) pass on the GDS of r38 (1,778 s with
+  3 threads). Density rules and metal fill were not run.
 - The functional ECO stage still lists only the nets it routed. The metal-only ECO of the trial
   takes its list from the DEFs (``eco/README.rst``).
 - The clock-tree growth against release 1.1 was not traced further than the experiment above.

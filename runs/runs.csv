@@ -50,3 +50,7 @@ r34,2026-12-24 04:40,14cd1f8,sign-off (whole run) of the first layout with spare
 r35,2026-12-24 05:21,08e5d30,sign-off (whole run) with --record of the layout with 131 spare groups after global placement,+0.162,0.00,+0.053,,0,1075208,SIGNOFF PASS: 30 checks; power 81.9 mW; the select buffers had been removed by the timing repair (select slew 0.62 ns); record not kept
 r36,2026-12-24 05:52,2daa7ab,sign-off (whole run) with --record of the release 2.0 layout,+0.275,0.00,+0.063,43,0,1081058,SIGNOFF PASS: 30 checks; power 82.5 mW; make checks pass (spares: gates 119 um; flops and clock gates 242 um); make views MODEL PASS with the select free and held
 meco-t1,2026-12-24 06:45,8355d6b,metal-only ECO trial on an interim layout with 111 spare groups (DEF a3a33f59; not released) (make metal-eco and metal-eco-check),+0.299,0.00,+0.044,,0,,3 nets re-driven through spare inverter pairs; no cell added or removed or resized or moved; 12 nets routed again; XOR 0 of 10 base layers; frozen and DRC and LVS and slack pass; equal to the released netlist and proved equal to the RTL in 3479 s
+r37,2026-12-24 06:24,6aad0f7,make signoff with --release in a fresh clone with build/ empty,+0.275,0.00,+0.063,43,0,1081058,SIGNOFF PASS under --release: 31 checks; same DEF and GDS as r36; views MODEL PASS; checks and unit pass; exit 0 after 45 min; CI then failed its placed check on the spares' supply pins (fixed in 4b4b7e1)
+r38,2026-12-24 07:27,4b4b7e1,sign-off (whole run) with --record of the release 2.0 layout with the spares joined to the supplies,+0.274,0.00,+0.079,41,0,1081029,SIGNOFF PASS: 30 checks; power 82.4 mW; make checks pass; make views MODEL PASS with the select free and held; extra DRC 862 rules pass
+meco-t2,2026-12-24 07:30,2e21705,metal-only ECO trial on the release 2.0 layout of r38 (make metal-eco and its checks),+0.270,0.00,+0.079,,0,,3 nets re-driven through spare inverter pairs; no cell added or moved; 0 of 10 base layers differ; frozen; DRC and LVS pass; equal to the released netlist; 13 nets routed again
+r39,2026-12-24 07:52,b44d9f1,make signoff with --release in a fresh clone with build/ empty,+0.274,0.00,+0.079,41,0,1081029,SIGNOFF PASS under --release: 31 checks; same DEF and GDS as r38; views MODEL PASS; checks and unit pass; exit 0 after 30 min
