@@ -273,8 +273,13 @@ moving any cell, routed on metal and vias alone, and checked by the sign-off com
 timing) and by the project's equivalence proof, a comparison of the two DEFs that lists every net
 the router changed, and a GDS XOR of every layer below Metal1, which must show no difference.
 
-A trial of such a fix on a scratch copy of the release 2.0 layout is described in ``eco/README.rst``
-and the run record of release 2.0.
+A trial on a scratch copy of the release 2.0 layout re-drove one net of each clock domain through
+the two inverters of a spare group 4.5 to 14.5 um away (``eco/trial_2_0``). It added, removed,
+resized and moved no cell, changed Metal2, Metal3, Via1 and Via2 and none of the 10 base layers in
+the GDS, and routed 13 nets again (the 12 it touched and one that the router moved aside). The
+sign-off's DRC, LVS and frozen checks passed, the netlist was proved equal to the released one,
+and setup slack went from +0.274 to +0.270 ns with hold unchanged. The run record of release 2.0
+and ``eco/README.rst`` give the details.
 
 A fix that is made before the base masks are made is an ECO like that of release 1.2: new cells go
 on free sites beside their logic, and every layer can change.
