@@ -494,6 +494,11 @@ behaviour at every port cycle for cycle (section "Clock gating"). The DFE slicer
 that hold copies of its threshold sources. The RTL of release 1.1 is frozen again as of the
 release commit.
 
+Release 2.0 takes the two fixes of the release 1.2 ECO into the RTL (training references after
+frame sync and the ADC FIFO words through an ADC reset), for the failing unit tests that the ECO
+gives as its reasons (section "Release 1.2 ECO"). Nothing else in the RTL changed, so synthesis
+gives the ECO's 54,761 cells, and the RTL of release 2.0 is frozen as of its release commit.
+
 Timing budgets
 --------------
 
@@ -537,8 +542,9 @@ with the long edges east and west is a core of 1,335.36 by 2,003.40 um inside a 
 2,056.32 um, with about 25 um on each side for the power ring. Release 1.0 had a core of 1,345.92
 by 2,018.52 um, which the gated RTL filled to only 55.1%. These figures stand in flow/floorplan.mk, and
 flow/floorplan.py checks after each synthesis that the synthesized area still fills that core at
-56% +/- 1%. Clock trees, repair buffers and the scan_en tree bring the final utilization to about
-60%.
+56% +/- 1%, counting from release 2.0 the planned spare cells (section "Spare cells"), which take
+the starting utilization to 56.9% in the same outline. Clock trees, repair buffers and the scan_en
+tree bring the final utilization to about 61%.
 
 The SRAM pins all lie on one long edge (the lower edge in R0), on Metal2, and the macros block
 Metal1 to Metal4. The macros are therefore placed in R0 or MX only, on shelves at the north and
