@@ -277,8 +277,8 @@ A trial on a scratch copy of the release 2.0 layout re-drove one net of each clo
 the two inverters of a spare group 4.5 to 14.5 um away (``eco/trial_2_0``). It added, removed,
 resized and moved no cell, changed Metal2, Metal3, Via1 and Via2 and none of the 10 base layers in
 the GDS, and routed 13 nets again (the 12 it touched and one that the router moved aside). The
-sign-off's DRC, LVS and frozen checks passed, the netlist was proved equal to the released one,
-and setup slack went from +0.274 to +0.270 ns with hold unchanged. The run record of release 2.0
+sign-off's DRC, LVS and frozen checks passed, the netlist was proved equal to the released one
+(its proof against the RTL ended undecided after 90 minutes), and setup slack went from +0.274 to +0.270 ns with hold unchanged. The run record of release 2.0
 and ``eco/README.rst`` give the details.
 
 A fix that is made before the base masks are made is an ECO like that of release 1.2: new cells go

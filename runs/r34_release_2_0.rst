@@ -197,7 +197,9 @@ Sign-off DRC and LVS (``make metal-eco-decks``)        PASS (853 s and 642 s)
                                                        trial; hold +0.079 ns on both
 ``make metal-eco-selftest``                            the moved cell, the shifted net, the second
                                                        driver and the skipped inverter each failed
-``make metal-eco-equiv`` (netlist against the RTL)     EQUIV_TRIAL
+``make metal-eco-equiv`` (netlist against the RTL)     FAIL, undecided (exit 2) after 5,393 s with 4
+                                                       threads: 33 compare points ran out of budget,
+                                                       none was found to differ
 =====================================================  ===============================================
 
 The DEF comparison and the sign-off's frozen check count the same 13 nets routed again, where the
@@ -209,8 +211,11 @@ Not run or open
 - The project's equivalence proof of the final netlist of r36's layout (``make equiv
   STAGE=6_final``) ended undecided after its 1,800 s budget, with 34 compare points left open (exit
   2). Its rerun with 3,600 s was stopped when the layout changed for r38. On r38's layout the
-  netlist of the trial was proved against the RTL instead (above), and the trial's netlist was
-  proved equal to the released one, register by register.
+  trial's netlist against the RTL also ended undecided, after 5,393 s (33 points), where the trial
+  on the interim layout had passed in 3,479 s. So the trial's equivalence with the RTL rests on its
+  proof against the released netlist (register by register, passed) and on the sign-off's rtl
+  check of the released layout, which leaves 518 points to random simulation. This is a listed
+  miss of the trial.
 - The kit's 862 extra DRC rules (``make signoff-extra-drc``) pass on the GDS of r38 (1,778 s with
   3 threads). Density rules and metal fill were not run.
 - The functional ECO stage still lists only the nets it routed. The metal-only ECO of the trial
