@@ -522,7 +522,7 @@ ci:
 	$(call ci_step,equiv,$(CI_MAKE) equiv STAGE=3_place EQUIV_BUILD=$(PROJECT_ROOT)/build/ci-equiv EQUIV_WALL_SECONDS=600,after flow) \
 	$(call ci_step,early,signoff run signoff/$(TOP).toml -j $(THREADS) --early $(CI_DEF) --out build/ci-early; \
 	    $(call SIGNOFF_VERDICT,early),after flow) \
-	$(call ci_step,check-floorplan,$(CI_MAKE) check-floorplan CHECKS_BUILD=$(PROJECT_ROOT)/build/ci-checks,after flow) \
+	$(call ci_step,check-floorplan,$(CI_MAKE) check-floorplan FLOORPLAN_FINAL_DEF= CHECKS_BUILD=$(PROJECT_ROOT)/build/ci-checks,after flow) \
 	echo "ci took $$(( $$(date +%s) - ci_start )) s"; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_LOGS)/summary.txt; \
 	test $$failed -eq 0

@@ -251,45 +251,83 @@ def check_outline(report, design, core):
     report.note("outline height / width (core)", f"{core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, {core_ratio:.3f}")
 
 
-def check_utilization(report, design, lef, core, synthesized):
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    cell_area = 0.0
-    start_area = 0.0
-    macro_area = 0.0
+def layout_area(design, lef):
+    """Standard cells but fill and decap (CORE SPACER), and macros, of one layout."""
+    cells = 0.0
+    macros = 0.0
     for component in design.components.values():
         master = lef.master(component["master"])
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
-            macro_area += area
-        elif component["master"].startswith("sg13g2_fill") or component["master"].startswith("sg13g2_decap"):
-            continue
+            macros += area
+        elif master["class"] != "CORE SPACER":
+            cells += area
+    return cells, macros
+
+
+def start_area(synthesized, floorplan, placed, lef):
+    """Synthesized netlist with its flops swapped for scan, the spare cells and the macros."""
+    floorplan_masters = {bare(name): component["master"] for name, component in floorplan.components.items()}
+    cells = 0.0
+    macros = 0.0
+    for name, synthesized_master in synthesized.items():
+        # Flops count as the scan flops that the floorplan made of them, and every other cell as synthesis wrote it,
+        # also the buffers and tie cells that the floorplan removes.
+        master_name = synthesized_master
+        if synthesized_master.startswith("sg13g2_df") and floorplan_masters.get(name, "").startswith("sg13g2_sdf"):
+            master_name = floorplan_masters[name]
+        master = lef.master(master_name)
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            macros += area
         else:
-            cell_area += area
-            if bare(component["name"]) in synthesized or component["name"].startswith("spare_"):
-                start_area += area
-    start = (start_area + macro_area) / core_area
-    placed = (cell_area + macro_area) / core_area
-    report.add("utilization at start (synthesized cells after scan swap, spares, macros)", f"{100 * start:.1f} %",
+            cells += area
+    spares = [component for name, component in placed.components.items() if name.startswith("spare_")]
+    if not spares:
+        raise CheckError(f"{placed.path}: no spare cells (spare_*)")
+    for component in spares:
+        size = lef.master(component["master"])["size"]
+        cells += size[0] * size[1]
+    return cells, macros
+
+
+def utilization_text(cells, macros, core_area):
+    return f"{100 * (cells + macros) / core_area:.1f} % ({cells + macros:,.0f} of {core_area:,.0f} um2)"
+
+
+def check_utilization(report, lef, core, synthesized, floorplan, placed, final):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells, macros = start_area(synthesized, floorplan, placed, lef)
+    start = (cells + macros) / core_area
+    report.add("utilization at start (synthesized netlist after scan swap, spares, macros)",
+               utilization_text(cells, macros, core_area),
                f"{100 * START_UTILIZATION:.0f} +- {100 * START_TOLERANCE:.0f} %",
                abs(start - START_UTILIZATION) <= START_TOLERANCE)
-    report.add("utilization with the cells that layout added", f"{100 * placed:.1f} %",
+    cells, macros = layout_area(placed, lef)
+    placed_share = (cells + macros) / core_area
+    report.add("utilization placed (all cells but fill and decap, macros)", utilization_text(cells, macros, core_area),
                f"{100 * START_UTILIZATION:.0f} +- {100 * PLACED_TOLERANCE:.0f} %",
-               abs(placed - START_UTILIZATION) <= PLACED_TOLERANCE)
+               abs(placed_share - START_UTILIZATION) <= PLACED_TOLERANCE)
+    if final is None:
+        report.note("utilization final (all cells but fill and decap, macros)", "not measured, no final DEF given")
+    else:
+        cells, macros = layout_area(final, lef)
+        report.note("utilization final (all cells but fill and decap, macros)", utilization_text(cells, macros, core_area))
 
 
 def synthesized_instances(path):
     if not os.path.isfile(path):
         raise CheckError(f"synthesized netlist missing: {path}")
-    names = set()
+    masters = {}
     with open(path) as netlist:
         for line in netlist:
             found = re.match(r"\s*(sg13g2_\w+|RM_IHPSG13\w+)\s+(\\\S+|\S+)\s*\(", line)
             if found:
                 name = found.group(2)
-                names.add(name[1:] if name.startswith("\\") else name)
-    if not names:
+                masters[name[1:] if name.startswith("\\") else name] = found.group(1)
+    if not masters:
         raise CheckError(f"{path}: no cell instances read")
-    return names
+    return masters
 
 
 def macro_boxes(design, lef):
@@ -664,7 +702,9 @@ def check_read_flops(report, netlist, design, lef, boxes):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan stage, before placement")
+    parser.add_argument("--final-def", help="DEF of the final layout, for its utilization")
     parser.add_argument("--config", required=True, help="the flow's settings (flow/config.mk)")
     parser.add_argument("--flow-build", required=True)
     parser.add_argument("--synth", required=True, help="synthesized netlist")
@@ -680,7 +720,8 @@ def main():
         halo = float(settings["MACRO_HALO"])
         netlist = Netlist(design, lef, liberty)
         check_outline(report, design, core)
-        check_utilization(report, design, lef, core, synthesized_instances(options.synth))
+        final = Def(options.final_def) if options.final_def else None
+        check_utilization(report, lef, core, synthesized_instances(options.synth), Def(options.floorplan_def), design, final)
         boxes = check_macros(report, design, lef, core, halo)
         check_keepouts(report, design, lef, boxes, halo)
         check_pin_strips(report, design, lef, core, boxes, halo)

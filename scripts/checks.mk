@@ -18,10 +18,14 @@ SCAN_DEF ?= $(firstword $(wildcard $(RESULTS)/5_eco.def $(RESULTS)/5_route.def $
 SCAN_NETLIST ?= $(or $(wildcard $(RESULTS)/6_final.v),$(CHECKS_BUILD)/scan/latest.v)
 XCHECK_SEEDS ?= 1 2 3
 
-# An ECO keeps the released placement, so its floorplan is checked against the released synthesis
+# An ECO keeps the released placement, so its floorplan is checked against the released synthesis. CI stops after
+# placement and clears FLOORPLAN_FINAL_DEF, and the report then says that the final utilization was not measured.
 FLOORPLAN_SYNTH ?= $(FLOW_BUILD)/synth/$(TOP).v
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --flow-build $(FLOW_BUILD) \
-                  --synth $(FLOORPLAN_SYNTH) --scripts flow
+FLOORPLAN_START_DEF ?= $(RESULTS)/2_floorplan.def
+FLOORPLAN_FINAL_DEF ?= $(RESULTS)/6_final.def
+FLOORPLAN_INPUTS = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --flow-build $(FLOW_BUILD) \
+                   --synth $(FLOORPLAN_SYNTH) --scripts flow --floorplan-def $(FLOORPLAN_START_DEF)
+FLOORPLAN_CHECK = $(FLOORPLAN_INPUTS) $(if $(FLOORPLAN_FINAL_DEF),--final-def $(FLOORPLAN_FINAL_DEF))
 
 .PHONY: checks check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest \
         check-hold-buffers check-hold-buffers-selftest check-scan check-scan-selftest \
@@ -38,6 +42,8 @@ check-floorplan:
 	$(FLOORPLAN_CHECK) --def $(FLOORPLAN_DEF)
 
 # A turned macro and an ADC pin on the east edge must each fail their rule, and a DEF without pins must stop the check.
+# 2,000 planted cells under spare names and 6,000 others must break the starting and the placed utilization, and a
+# missing final DEF must stop the check.
 check-floorplan-selftest:
 	@mkdir -p $(CHECKS_BUILD)/floorplan
 	$(PYTHON) scripts/damage_def.py $(FLOORPLAN_DEF) $(CHECKS_BUILD)/floorplan/damaged.def \
@@ -49,6 +55,14 @@ check-floorplan-selftest:
 	$(PYTHON) scripts/damage_def.py $(FLOORPLAN_DEF) $(CHECKS_BUILD)/floorplan/no_pins.def --cut-section PINS
 	$(FLOORPLAN_CHECK) --def $(CHECKS_BUILD)/floorplan/no_pins.def > $(CHECKS_BUILD)/floorplan/no_pins.log; \
 	status=$$?; tail -1 $(CHECKS_BUILD)/floorplan/no_pins.log; test $$status -eq 2
+	$(PYTHON) scripts/damage_def.py $(FLOORPLAN_DEF) $(CHECKS_BUILD)/floorplan/crowded.def \
+	    --add-cells spare_planted_:sg13g2_buf_1:2000 --add-cells planted_:sg13g2_buf_1:6000
+	$(FLOORPLAN_CHECK) --def $(CHECKS_BUILD)/floorplan/crowded.def > $(CHECKS_BUILD)/floorplan/crowded.log; \
+	status=$$?; grep '^utilization' $(CHECKS_BUILD)/floorplan/crowded.log; test $$status -eq 1
+	grep -q '^utilization at start .* FAIL' $(CHECKS_BUILD)/floorplan/crowded.log
+	grep -q '^utilization placed .* FAIL' $(CHECKS_BUILD)/floorplan/crowded.log
+	$(FLOORPLAN_INPUTS) --final-def $(CHECKS_BUILD)/floorplan/missing.def --def $(FLOORPLAN_DEF) \
+	    > $(CHECKS_BUILD)/floorplan/missing.log; status=$$?; tail -1 $(CHECKS_BUILD)/floorplan/missing.log; test $$status -eq 2
 	@echo "check-floorplan-selftest: the damaged inputs failed as expected"
 
 # Clock figures and the skew schedule
