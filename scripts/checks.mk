@@ -27,15 +27,15 @@ FLOORPLAN_INPUTS = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk 
                    --synth $(FLOORPLAN_SYNTH) --scripts flow --floorplan-def $(FLOORPLAN_START_DEF)
 FLOORPLAN_CHECK = $(FLOORPLAN_INPUTS) $(if $(FLOORPLAN_FINAL_DEF),--final-def $(FLOORPLAN_FINAL_DEF))
 
-.PHONY: checks check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest \
-        check-hold-buffers check-hold-buffers-selftest check-scan check-scan-selftest \
+.PHONY: checks check-floorplan check-floorplan-selftest check-cell-classes check-cell-classes-selftest \
+        check-clocks check-clocks-selftest check-hold-buffers check-hold-buffers-selftest check-scan check-scan-selftest \
         check-reset-xcheck check-reset-xcheck-selftest checks-selftest check-scan-damaged check-reset-xcheck-bad \
         check-spares check-spares-selftest clock-arrival-terms
 
-checks: check-floorplan check-clocks check-hold-buffers check-scan check-reset-xcheck check-spares
+checks: check-floorplan check-cell-classes check-clocks check-hold-buffers check-scan check-reset-xcheck check-spares
 
-checks-selftest: check-floorplan-selftest check-clocks-selftest check-hold-buffers-selftest check-scan-selftest \
-                 check-reset-xcheck-selftest check-spares-selftest
+checks-selftest: check-floorplan-selftest check-cell-classes-selftest check-clocks-selftest check-hold-buffers-selftest \
+                 check-scan-selftest check-reset-xcheck-selftest check-spares-selftest
 
 # Floorplan, pins, layers and chains
 check-floorplan:
@@ -64,6 +64,27 @@ check-floorplan-selftest:
 	$(FLOORPLAN_INPUTS) --final-def $(CHECKS_BUILD)/floorplan/missing.def --def $(FLOORPLAN_DEF) \
 	    > $(CHECKS_BUILD)/floorplan/missing.log; status=$$?; tail -1 $(CHECKS_BUILD)/floorplan/missing.log; test $$status -eq 2
 	@echo "check-floorplan-selftest: the damaged inputs failed as expected"
+
+# Cells of the final layout by class
+CELL_CLASS_DEF ?= $(RESULTS)/6_final.def
+CELL_CLASS_SYNTH ?= $(FLOORPLAN_SYNTH)
+CELL_CLASSES = $(PYTHON) scripts/cell_classes.py --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MACRO_LEFS)) \
+               --synth $(CELL_CLASS_SYNTH) --run '$(RUN_NAME)'
+
+check-cell-classes:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(SPARE_RECORD) --output $(CHECKS_BUILD)/cell_classes.txt
+
+# A cell under a name that no step of the flow gives must fail, and a missing spare record must stop the count.
+check-cell-classes-selftest:
+	@mkdir -p $(CHECKS_BUILD)/cell_classes
+	$(PYTHON) scripts/damage_def.py $(CELL_CLASS_DEF) $(CHECKS_BUILD)/cell_classes/stray.def --add-cells stray_:sg13g2_buf_1:1
+	$(CELL_CLASSES) --def $(CHECKS_BUILD)/cell_classes/stray.def --spares $(SPARE_RECORD) > $(CHECKS_BUILD)/cell_classes/stray.log; \
+	status=$$?; tail -1 $(CHECKS_BUILD)/cell_classes/stray.log; test $$status -eq 1
+	grep -q '^cell_classes: no class fits 1 of the .* instances, first stray_0 (sg13g2_buf_1)$$' $(CHECKS_BUILD)/cell_classes/stray.log
+	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(CHECKS_BUILD)/cell_classes/missing.tsv > $(CHECKS_BUILD)/cell_classes/missing.log; \
+	status=$$?; tail -1 $(CHECKS_BUILD)/cell_classes/missing.log; test $$status -eq 2
+	@echo "check-cell-classes-selftest: the damaged inputs failed as expected"
 
 # Clock figures and the skew schedule
 # The schedule and the figures name the run that made them, by default the commit. Writing the schedule into doc/
