@@ -430,6 +430,9 @@ signoff:
 	for eco in $(ECOS); do \
 	    $(MAKE) --no-print-directory eco-release eco-signoff ECO=$$eco || status=1; \
 	done; \
+	for eco in $(METAL_ECOS); do \
+	    $(MAKE) --no-print-directory metal-eco-release metal-eco-signoff ECO=$$eco SIGNOFF_ARGS='$(METAL_ECO_SIGNOFF_ARGS)' || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
 	exit $$status
 

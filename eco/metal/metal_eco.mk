@@ -14,6 +14,8 @@ METAL_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
 METAL_ECO_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 METAL_ECO_BASE_FILES = 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.sdc spares.tsv
 METAL_ECO_EQUIV_HINTS ?=
+# Synthesized netlist that the ECO's sign-off compares with: the release's, or that of the patched RTL for a fix
+METAL_ECO_SYNTH ?= $(METAL_ECO_BASE)/1_2_yosys.v
 
 # Paths for the sign-off command, which runs from the project's root
 metal_eco_path = $(patsubst $(PROJECT_ROOT)/%,%,$(abspath $(1)))
@@ -40,8 +42,9 @@ metal-eco:
 	    { tail -5 $(METAL_ECO_WORK)/metal_eco.log; exit 1; }
 	cp $(METAL_ECO_BASE)/6_final.sdc $(METAL_ECO_RESULTS)/6_1_fill.sdc
 	cp $(METAL_ECO_BASE)/6_final.sdc $(METAL_ECO_BASE)/spares.tsv $(METAL_ECO_RESULTS)/
-	if [ -s $(METAL_ECO_BASE)/1_2_yosys.v ]; then cp $(METAL_ECO_BASE)/1_2_yosys.v $(METAL_ECO_RESULTS)/; fi
+	if [ -s $(METAL_ECO_SYNTH) ]; then cp $(METAL_ECO_SYNTH) $(METAL_ECO_RESULTS)/1_2_yosys.v; fi
 	$(METAL_ECO_FLOW) do-6_report do-gds > $(METAL_ECO_WORK)/flow.log 2>&1 || { tail -20 $(METAL_ECO_WORK)/flow.log; exit 1; }
+	python3 scripts/gds_records.py set-time --time $(GDS_TIME) $(METAL_ECO_RESULTS)/6_final.gds
 	cd $(METAL_ECO_BASE) && sha256sum --quiet -c $(METAL_ECO_WORK)/base.sha256
 	python3 eco/metal/compare_def.py $(METAL_ECO_BASE)/6_final.def $(METAL_ECO_RESULTS)/6_final.def \
 	    --touched $(METAL_ECO_WORK)/touched_nets.txt --report $(METAL_ECO_WORK)/def_compare.txt \
@@ -156,3 +159,55 @@ metal-eco-candidates:
 	@for domain in core_clk adc_clk cfg_clk; do \
 	    echo "$$domain: $$(awk -F '\t' -v domain=$$domain '$$2 == domain' $(METAL_ECO_WORK)/candidates.tsv | wc -l) nets"; \
 	done
+
+# Functional fixes in metal and via layers
+# A fix holds patches of the RTL, the bench and the tests, a change list on the spares, and its own sign-off
+# configuration. The patches go into a copy of the tree, which takes the released build folder and synthesizes the
+# patched RTL, so that the sign-off compares the ECO's layout with it. The change is applied to the released routed
+# database, and the result replaces the final views of the copy's own layout, whose earlier stages stay those of
+# the release. Views, sign-off, checks and unit tests then run in the copy as for the release.
+METAL_ECOS = release_2_1
+METAL_ECO_SIGNOFF_ARGS ?= --release
+METAL_ECO_COPY = $(PROJECT_ROOT)/build/eco/$(ECO)
+METAL_ECO_COPY_RESULTS = $(METAL_ECO_COPY)/build/flow/results/ihp-sg13g2/$(TOP)/base
+METAL_ECO_RELEASED = $(METAL_ECO_COPY)/build/released
+METAL_ECO_FINAL = 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.sdc 6_final.spef 6_1_fill.odb 6_1_fill.sdc
+
+.PHONY: metal-eco-release metal-eco-signoff
+
+metal-eco-release: gds
+	@test -n "$(ECO)" && test -n "$(ECO_PATCHES)" && test -s eco/$(ECO)/changes.txt || \
+	    { echo "metal-eco-release: give ECO=NAME, with patches and changes.txt in eco/NAME"; exit 1; }
+	rm -rf $(METAL_ECO_COPY)
+	mkdir -p $(METAL_ECO_COPY)/tree $(METAL_ECO_RELEASED)
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(METAL_ECO_COPY)/tree
+	for patch in $(ECO_PATCHES); do patch -d $(METAL_ECO_COPY)/tree -p1 --forward --batch < $$patch || exit 1; done
+	ln -s $(METAL_ECO_COPY)/build $(METAL_ECO_COPY)/tree/build
+	cp -a $(FLOW_BUILD) $(METAL_ECO_COPY)/build/flow
+	cd $(RESULTS) && cp $(METAL_ECO_BASE_FILES) 2_floorplan.def 3_place.def 4_cts.def 5_1_grt.def 5_route.def 5_eco.def \
+	    $(METAL_ECO_RELEASED)/
+	cp $(FLOW_BUILD)/synth/$(TOP).v $(METAL_ECO_RELEASED)/$(TOP)_synth.v
+	$(MAKE) -C $(METAL_ECO_COPY)/tree synth FLOW_BUILD=$(METAL_ECO_COPY)/build/flow THREADS=$(THREADS)
+	python3 eco/$(ECO)/map_fix.py $(METAL_ECO_RELEASED)/6_final.v $(METAL_ECO_RELEASED)/6_final.def \
+	    $(METAL_ECO_RELEASED)/spares.tsv --changes $(METAL_ECO_RELEASED)/changes.txt --report $(METAL_ECO_RELEASED)/map_report.txt
+	@cmp -s $(METAL_ECO_RELEASED)/changes.txt eco/$(ECO)/changes.txt || \
+	    { echo "metal-eco-release: eco/$(ECO)/changes.txt is not what eco/$(ECO)/map_fix.py writes"; exit 1; }
+	$(MAKE) -C $(METAL_ECO_COPY)/tree metal-eco ECO=$(ECO) METAL_ECO_BASE=$(METAL_ECO_RELEASED) \
+	    METAL_ECO_SYNTH=$(METAL_ECO_COPY_RESULTS)/1_2_yosys.v FLOW_BUILD=$(METAL_ECO_COPY)/build/flow THREADS=$(THREADS)
+	cd $(METAL_ECO_COPY)/build/flow/results/ihp-sg13g2/$(TOP)/meco_$(ECO) && cp $(METAL_ECO_FINAL) $(METAL_ECO_COPY_RESULTS)/
+	cd $(METAL_ECO_COPY)/tree && $(PYTHON_EXE) eco/metal/xor_layers.py --layers $(METAL_ECO_LAYERS) --threads $(THREADS) \
+	    --report $(METAL_ECO_COPY)/build/metal_eco/$(ECO)/xor.txt $(METAL_ECO_RELEASED)/6_final.gds $(METAL_ECO_COPY_RESULTS)/6_final.gds
+
+# Views, the sign-off under the ECO's configuration, the checks with the used spares, and the unit tests, in the copy
+metal-eco-signoff:
+	@test -s eco/$(ECO)/$(TOP).toml || { echo "metal-eco-signoff: eco/$(ECO)/$(TOP).toml is missing"; exit 1; }
+	@status=0; cd $(METAL_ECO_COPY)/tree; \
+	$(MAKE) --no-print-directory views RESULTS=$(METAL_ECO_COPY_RESULTS) FLOW_BUILD=$(METAL_ECO_COPY)/build/flow THREADS=$(THREADS) \
+	    RUN_NAME='$(RUN_NAME)' VIEWS_COMMIT='$(VIEWS_COMMIT) with eco/$(ECO)' LAYOUT_COMMIT='$(VIEWS_COMMIT) with eco/$(ECO)' \
+	    || status=1; \
+	signoff run eco/$(ECO)/$(TOP).toml -j $(THREADS) -D results=build/flow/results/ihp-sg13g2/$(TOP)/base \
+	    -D base=build/released --out build/signoff/$(TOP)-$(ECO) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks RESULTS=$(METAL_ECO_COPY_RESULTS) FLOW_BUILD=$(METAL_ECO_COPY)/build/flow \
+	    FLOORPLAN_SYNTH=$(METAL_ECO_RELEASED)/$(TOP)_synth.v SPARE_USED_CHANGES=eco/$(ECO)/changes.txt || status=1; \
+	$(MAKE) --no-print-directory unit || status=1; \
+	exit $$status
