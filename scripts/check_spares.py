@@ -61,6 +61,23 @@ def read_record(path):
     return rows
 
 
+def read_used(path, record):
+    if not os.path.isfile(path):
+        raise CheckError(f"list of used spares missing: {path}")
+    used = set()
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            name = line.strip()
+            if not name:
+                continue
+            if name not in record:
+                raise CheckError(f"{path} line {number}: {name} is not in the spare record")
+            if convention(name)[1].startswith(("tielo", "tiehi")):
+                raise CheckError(f"{path} line {number}: {name} is a tie cell, which a change never uses")
+            used.add(name)
+    return used
+
+
 def convention(name):
     """Group, kind as the record writes it, and the master that the naming convention asks for."""
     found = NAME.match(name)
@@ -218,8 +235,10 @@ def clock_driver(netlist, net, tree_built):
     return f"{inst} ({netlist.master_name(inst)})"
 
 
-def check_connections(report, design, netlist, record):
+def check_connections(report, design, netlist, record, used):
     present = {name: row for name, row in record.items() if name in design.components}
+    spare_list = used is not None
+    used = used or set()
     groups = {name: convention(name)[0] for name in present}
 
     # Tie cells and their nets
@@ -275,7 +294,7 @@ def check_connections(report, design, netlist, record):
     stray_inputs = []
     driven = []
     on_outputs = []
-    combinational = [name for name in present if convention(name)[1] in COMBINATIONAL]
+    combinational = [name for name in present if convention(name)[1] in COMBINATIONAL and name not in used]
     for name in combinational:
         master = netlist.lef.master(netlist.master_name(name))
         for pin, data in master["pins"].items():
@@ -289,10 +308,11 @@ def check_connections(report, design, netlist, record):
                 net = netlist.pin_net[(name, pin)]
                 driven.append(f"{name}/{pin} on {bare(net)}")
                 on_outputs += [f"{bare(inst)}/{load}" for inst, load in netlist.loads.get(net, [])]
+    unused = " unused" if spare_list else ""
     report.add("combinational spare inputs on their group's tie nets",
                f"{len(stray_inputs)} elsewhere" + (f" ({first(stray_inputs)})" if stray_inputs else ""), "0 elsewhere",
                not stray_inputs)
-    report.add("combinational spare outputs open", f"{len(combinational) - len(driven)} of {len(combinational)}"
+    report.add("combinational spare outputs open", f"{len(combinational) - len(driven)} of {len(combinational)}{unused}"
                + (f" ({first(driven)})" if driven else ""), "all", not driven)
 
     # Flops and clock gates
@@ -302,7 +322,7 @@ def check_connections(report, design, netlist, record):
     gate_problems = []
     for name, row in present.items():
         kind = convention(name)[1]
-        if kind not in SEQUENTIAL:
+        if kind not in SEQUENTIAL or name in used:
             continue
         problems = flop_problems if kind == "flop" else gate_problems
         for pin, level in ((("D", "low"), ("RESET_B", "high")) if kind == "flop" else (("GATE", "low"), ("SCE", "low"))):
@@ -341,17 +361,86 @@ def check_connections(report, design, netlist, record):
                  if (inst == "PIN" and pin.startswith("scan_out")) or (inst != "PIN" and pin == "SCD")]
         if len(chain) != 1 or len(reached) != 1:
             chain_problems.append(f"{name}/Q reaches {len(reached)} pins, {len(chain)} of them scan inputs or scan_out")
-    flops = sum(1 for name in present if convention(name)[1] == "flop")
-    gates = sum(1 for name in present if convention(name)[1] == "clock_gate")
+    flops = sum(1 for name in present if convention(name)[1] == "flop" and name not in used)
+    gates = sum(1 for name in present if convention(name)[1] == "clock_gate" and name not in used)
     for label, problems, count in (("spare flops: D low, RESET_B high, CLK on a clock of their domain", flop_problems,
-                                    f"{flops} flops"),
-                                   ("spare flops on a scan chain (SCE, SCD, Q)", chain_problems, f"{flops} flops"),
+                                    f"{flops}{unused} flops"),
+                                   ("spare flops on a scan chain (SCE, SCD, Q)", chain_problems, f"{flops}{unused} flops"),
                                    ("spare clock gates: GATE and SCE low, CLK on their domain, GCLK open", gate_problems,
-                                    f"{gates} gates")):
+                                    f"{gates}{unused} gates")):
         report.add(label, f"{len(problems)} faults on {count}" + (f" ({first(problems)})" if problems else ""), "0",
                    not problems)
     report.add("pins of other cells on spare outputs", f"{len(on_outputs)}"
                + (f" ({first(on_outputs)})" if on_outputs else ""), "0", not on_outputs)
+    if spare_list:
+        return check_used(report, netlist, present, used, tie_nets, tree_built)
+    return []
+
+
+def check_used(report, netlist, present, used, tie_nets, tree_built):
+    """Rules of the spares that a change took, and the tie nets that it left without a load."""
+    by_kind = {}
+    for name in sorted(used):
+        group, kind, _ = convention(name)
+        by_kind.setdefault(kind, []).append(group)
+    order = list(COMBINATIONAL) + list(SEQUENTIAL)
+    listed = "; ".join(f"{kind} {len(groups)} ({' '.join(groups)})"
+                       for kind, groups in sorted(by_kind.items(), key=lambda item: order.index(item[0])))
+    report.note("used spares by kind (groups)", f"{len(used)}" + (f": {listed}" if listed else ""))
+
+    missing = sorted(name for name in used if name not in present)
+    input_problems = []
+    output_problems = []
+    clock_problems = []
+    inputs = 0
+    for name in sorted(used):
+        if name not in present:
+            continue
+        master = netlist.lef.master(netlist.master_name(name))
+        for pin, data in master["pins"].items():
+            if data["use"] in ("POWER", "GROUND"):
+                continue
+            net = netlist.pin_net.get((name, pin))
+            if data["direction"] == "INPUT":
+                inputs += 1
+                if net is None:
+                    input_problems.append(f"{name}/{pin} open")
+                elif net in tie_nets:
+                    input_problems.append(f"{name}/{pin} still on {bare(net)}")
+                elif len(netlist.drivers.get(net, [])) != 1:
+                    input_problems.append(f"{name}/{pin} on {bare(net)} with {len(netlist.drivers.get(net, []))} drivers")
+            elif net is None:
+                output_problems.append(f"{name}/{pin} open")
+            elif not netlist.loads.get(net):
+                output_problems.append(f"{name}/{pin} on {bare(net)} without a load")
+            elif len(netlist.drivers.get(net, [])) != 1:
+                output_problems.append(f"{name}/{pin} on {bare(net)} with {len(netlist.drivers[net])} drivers")
+        if convention(name)[1] in SEQUENTIAL:
+            clock = netlist.pin_net.get((name, "CLK"))
+            problem = clock_driver(netlist, clock, tree_built) if clock else "nothing"
+            if problem:
+                clock_problems.append(f"{name}/CLK driven by {problem}")
+            elif netlist.clock_port(clock) != present[name]["domain"]:
+                clock_problems.append(f"{name}/CLK in {netlist.clock_port(clock)}, recorded {present[name]['domain']}")
+    report.add("used spares present", f"{len(used) - len(missing)} of {len(used)}"
+               + (f", missing {first(missing)}" if missing else ""), "all", not missing)
+    report.add("used spare inputs off the tie nets, each on a net with one driver",
+               f"{len(input_problems)} faults on {inputs} inputs"
+               + (f" ({first(input_problems)})" if input_problems else ""), "0", not input_problems)
+    report.add("used spare outputs on a net with one driver and a load", f"{len(output_problems)} faults"
+               + (f" ({first(output_problems)})" if output_problems else ""), "0", not output_problems)
+    sequential = sum(1 for name in used if convention(name)[1] in SEQUENTIAL)
+    report.add("used spare flops and clock gates on a clock of their domain",
+               f"{len(clock_problems)} faults on {sequential}" + (f" ({first(clock_problems)})" if clock_problems else ""),
+               "0", not clock_problems)
+
+    # A tie net that lost its last load is harmless: the tie cell stays, with its output on a net of one pin.
+    unloaded = sorted((bare(net), bare(netlist.drivers[net][0][0])) for net in tie_nets
+                      if not netlist.loads.get(net) and len(netlist.drivers.get(net, [])) == 1)
+    report.rows.append(("spare tie nets without a load", f"{len(unloaded)}"
+                        + (f" ({first([net for net, _ in unloaded])})" if unloaded else ""),
+                        "allowed", "-"))
+    return [f"tie net {net} has no load left: allowed, the tie cell {tie} stays" for net, tie in unloaded]
 
 
 # Reach and area
@@ -418,7 +507,7 @@ def worst_reach(cells, spares, metric, bound):
     return worst + (beyond,)
 
 
-def check_reach(report, design, netlist, lef, record, bounds, metric):
+def check_reach(report, design, netlist, lef, record, bounds, metric, used):
     logic = []
     flops_by_domain = {}
     for name, component in design.components.items():
@@ -438,9 +527,9 @@ def check_reach(report, design, netlist, lef, record, bounds, metric):
     for name, row in record.items():
         if name in design.components:
             kind = convention(name)[1]
-            spares.setdefault(kind, []).append((centre(design.components[name], lef), row["domain"]))
+            spares.setdefault(kind, []).append((centre(design.components[name], lef), row["domain"], name))
     for label, kinds in REACH:
-        points = [point for kind in kinds for point, _ in spares.get(kind, [])]
+        points = [point for kind in kinds for point, _, _ in spares.get(kind, [])]
         bound = bounds["sequential"] if label in SEQUENTIAL else bounds["combinational"]
         if not points:
             report.add(f"reach of spare {label}", "no spare of this kind", f"<= {bound:g} um", False)
@@ -448,11 +537,23 @@ def check_reach(report, design, netlist, lef, record, bounds, metric):
         distance, cell, point, beyond = worst_reach(logic, points, metric, bound)
         report.add(f"reach of spare {label}", f"{distance:.1f} um from {cell} at ({point[0]:.1f}, {point[1]:.1f}), "
                    f"{beyond} of {len(logic)} cells beyond", f"<= {bound:g} um", distance <= bound)
+        if used is None:
+            continue
+
+        # Reach left for a later fix, from the spares that no change has taken
+        points = [point for kind in kinds for point, _, name in spares.get(kind, []) if name not in used]
+        taken = sum(1 for kind in kinds for _, _, name in spares.get(kind, []) if name in used)
+        if not points:
+            report.note(f"reach left of spare {label}", f"no unused spare of this kind ({taken} used)")
+            continue
+        distance, cell, point, beyond = worst_reach(logic, points, metric, bound)
+        report.note(f"reach left of spare {label}", f"{distance:.1f} um from {cell} at ({point[0]:.1f}, {point[1]:.1f}), "
+                    f"{beyond} of {len(logic)} cells beyond {bound:g} um, {taken} used")
 
     for domain in CLOCK_PORTS:
         flops = flops_by_domain.get(domain, [])
         for kind in SEQUENTIAL:
-            points = [point for point, owner in spares.get(kind, []) if owner == domain]
+            points = [point for point, owner, _ in spares.get(kind, []) if owner == domain]
             label = f"reach of {domain} spare {kind} from {domain} flops"
             if not flops:
                 report.note(label, "no flops in this domain")
@@ -505,6 +606,7 @@ def main():
     parser.add_argument("--bound-combinational", type=float, required=True, help="um")
     parser.add_argument("--bound-sequential", type=float, required=True, help="um")
     parser.add_argument("--metric", choices=("manhattan", "euclidean"), default="manhattan")
+    parser.add_argument("--used", help="spares that a metal-only change took, one instance name a line")
     options = parser.parse_args()
 
     report = Report()
@@ -519,6 +621,7 @@ def main():
         liberty = liberty_cells(os.path.join(options.platform, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib"))
         record = read_record(options.record)
         check_record(report, record)
+        used = read_used(options.used, record) if options.used else None
 
         for path in options.stage_def:
             if os.path.abspath(path) != os.path.abspath(options.def_file):
@@ -530,9 +633,9 @@ def main():
                        for net, connections in design.nets.items()}
         check_placement(report, os.path.basename(options.def_file), design.components, record)
         netlist = Netlist(design, lef, liberty)
-        check_connections(report, design, netlist, record)
+        tie_lines = check_connections(report, design, netlist, record, used)
         bounds = {"combinational": options.bound_combinational, "sequential": options.bound_sequential}
-        logic = check_reach(report, design, netlist, lef, record, bounds, options.metric)
+        logic = check_reach(report, design, netlist, lef, record, bounds, options.metric, used)
         lines, spare_area, cell_area, logic_area = area_table(design, lef, {name for name, _ in logic})
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         if report.rows:
@@ -545,9 +648,10 @@ def main():
                 f"{100 * spare_area / cell_area:.2f} % of {cell_area:.0f} um2")
     report.note("share of the logic area (ties, diodes, fill and decap aside)",
                 f"{100 * spare_area / logic_area:.2f} % of {logic_area:.0f} um2")
-    print(f"Spare cells on {options.def_file} against {options.record} ({options.metric} distances, centre to centre)")
+    print(f"Spare cells on {options.def_file} against {options.record} ({options.metric} distances, centre to centre)"
+          + (f", used spares from {options.used}" if options.used else ""))
     report.print()
-    print("\n".join(lines))
+    print("\n".join(lines + tie_lines))
     failed = report.failed()
     print(f"check_spares: {len(failed)} of {len([row for row in report.rows if row[3] != '-'])} rules missed"
           if failed else "check_spares: all rules met")
