@@ -164,19 +164,32 @@ SPARE_CHECK = $(PYTHON) scripts/check_spares.py --platform $(PLATFORM_DIR) $(add
               --bound-combinational $(SPARE_BOUND_COMBINATIONAL) --bound-sequential $(SPARE_BOUND_SEQUENTIAL) \
               --metric $(SPARE_METRIC)
 
+# On the layout of a metal-only ECO, SPARE_USED names its change list. Every spare that a connect or redrive line
+# names is then checked as used, and the others as placed.
+SPARE_USED ?=
+spare_used_list = { test -s '$(1)' || { echo "change list missing: $(1)"; exit 2; }; } && \
+                  awk '$$1 == "connect" {split($$2, pin, "/"); if (pin[1] ~ /^spare_/) print pin[1]} \
+                       $$1 == "redrive" {print $$3; print $$4}' $(1) | sort -u > $(2)
+
 check-spares:
 	@mkdir -p $(CHECKS_BUILD)
+	$(if $(SPARE_USED),$(call spare_used_list,$(SPARE_USED),$(CHECKS_BUILD)/spares_used.txt))
 	$(SPARE_CHECK) --def $(SPARE_DEF) --record $(SPARE_RECORD) $(addprefix --stage-def ,$(SPARE_STAGE_DEFS)) \
-	    > $(CHECKS_BUILD)/spares.txt; status=$$?; cat $(CHECKS_BUILD)/spares.txt; exit $$status
+	    $(if $(SPARE_USED),--used $(CHECKS_BUILD)/spares_used.txt) > $(CHECKS_BUILD)/spares.txt; \
+	    status=$$?; cat $(CHECKS_BUILD)/spares.txt; exit $$status
 
 # A spare moved by one site, a spare of another master and a spare output joined to the core_rst_n net must each
 # add exactly their own failures to those of the unchanged layout, and so must a record that lists a clock gate
-# which the DEF lacks. Names are taken from the record, the clock gate in a group that has none.
+# which the DEF lacks. Names are taken from the record, the clock gate in a group that has none. An unused buf4 in
+# the list of used spares must fail the rules of a used spare, and a name that the record lacks must stop the check.
+# With SPARE_USED, the layout is checked with its used spares, and the first used gate left off the list must fail
+# the rules of an unused one.
 SPARE_SELFTEST = $(CHECKS_BUILD)/spares
+SPARE_SELFTEST_USED = $(if $(SPARE_USED),--used $(SPARE_SELFTEST)/used.txt)
 spare_failures = grep ' FAIL *$$' $(SPARE_SELFTEST)/$(1).log | sed 's/  .*//; s/, [^ ]*\.def$$//' | sort
 
 define spare_case
-	$(SPARE_CHECK) --def $(1) --record $(2) > $(SPARE_SELFTEST)/$(3).log; \
+	$(SPARE_CHECK) --def $(1) --record $(2) $(or $(5),$(SPARE_SELFTEST_USED)) > $(SPARE_SELFTEST)/$(3).log; \
 	status=$$?; tail -1 $(SPARE_SELFTEST)/$(3).log; test $$status -eq 1
 	$(call spare_failures,$(3)) | comm -13 $(SPARE_SELFTEST)/plain.failed - > $(SPARE_SELFTEST)/$(3).added
 	printf '%s\n' $(4) | cmp - $(SPARE_SELFTEST)/$(3).added
@@ -199,14 +212,32 @@ check-spares-selftest:
 	{ cat $(SPARE_RECORD); group=$$(cat $(SPARE_SELFTEST)/missing.group); \
 	  printf 'spare_%s_clock_gate\tsg13g2_slgcp_1\tclock_gate\t%s\t0.00\t0.00\tR0\tcore_clk\n' $$group $$group; } \
 	    > $(SPARE_SELFTEST)/missing.tsv
-	$(SPARE_CHECK) --def $(SPARE_DEF) --record $(SPARE_RECORD) > $(SPARE_SELFTEST)/plain.log; \
+	$(if $(SPARE_USED),$(call spare_used_list,$(SPARE_USED),$(SPARE_SELFTEST)/used.txt),: > $(SPARE_SELFTEST)/used.txt)
+	awk -F'\t' 'FILENAME == ARGV[1] {used[$$1] = 1; next} $$3 == "buf4" && !($$1 in used) {print $$1; exit}' \
+	    $(SPARE_SELFTEST)/used.txt $(SPARE_RECORD) | cat $(SPARE_SELFTEST)/used.txt - > $(SPARE_SELFTEST)/taken.txt
+	test $$(wc -l < $(SPARE_SELFTEST)/taken.txt) -eq $$(( $$(wc -l < $(SPARE_SELFTEST)/used.txt) + 1 ))
+	printf 'spare_999_buf4\n' > $(SPARE_SELFTEST)/unknown.txt
+	$(SPARE_CHECK) --def $(SPARE_DEF) --record $(SPARE_RECORD) $(SPARE_SELFTEST_USED) > $(SPARE_SELFTEST)/plain.log; \
 	status=$$?; tail -1 $(SPARE_SELFTEST)/plain.log; test $$status -le 1
 	$(call spare_failures,plain) > $(SPARE_SELFTEST)/plain.failed
 	$(call spare_case,$(SPARE_SELFTEST)/moved.def,$(SPARE_RECORD),moved,'spare locations as recorded')
 	$(call spare_case,$(SPARE_SELFTEST)/swapped.def,$(SPARE_RECORD),swapped,'spare masters as recorded')
 	$(call spare_case,$(SPARE_SELFTEST)/joined.def,$(SPARE_RECORD),joined,'combinational spare outputs open' 'pins of other cells on spare outputs')
 	$(call spare_case,$(SPARE_DEF),$(SPARE_SELFTEST)/missing.tsv,missing,'recorded spares present')
-	@echo "check-spares-selftest: the damaged layouts and record failed as expected"
+	$(call spare_case,$(SPARE_DEF),$(SPARE_RECORD),taken,'used spare inputs off the tie nets$(,) each on a net with one driver' \
+	    'used spare outputs on a net with one driver and a load',--used $(SPARE_SELFTEST)/taken.txt)
+	$(SPARE_CHECK) --def $(SPARE_DEF) --record $(SPARE_RECORD) --used $(SPARE_SELFTEST)/unknown.txt > $(SPARE_SELFTEST)/unknown.log; \
+	status=$$?; tail -1 $(SPARE_SELFTEST)/unknown.log; test $$status -eq 2
+	$(if $(SPARE_USED),$(spare_forgotten))
+	@echo "check-spares-selftest: the damaged layouts and lists failed as expected"
+
+define spare_forgotten
+	grep -v '_\(flop\|clock_gate\)$$' $(SPARE_SELFTEST)/used.txt | head -1 > $(SPARE_SELFTEST)/forgotten.name
+	test -s $(SPARE_SELFTEST)/forgotten.name
+	grep -vxF -f $(SPARE_SELFTEST)/forgotten.name $(SPARE_SELFTEST)/used.txt > $(SPARE_SELFTEST)/forgotten.txt
+	$(call spare_case,$(SPARE_DEF),$(SPARE_RECORD),forgotten,"combinational spare inputs on their group's tie nets" \
+	    'combinational spare outputs open' 'pins of other cells on spare outputs',--used $(SPARE_SELFTEST)/forgotten.txt)
+endef
 
 # Scan shift simulation
 # The cells are modelled from their Liberty functions, the clock gate by hand, and the SRAMs as stand-ins with outputs
