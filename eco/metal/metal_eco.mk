@@ -19,7 +19,7 @@ METAL_ECO_EQUIV_HINTS ?=
 metal_eco_path = $(patsubst $(PROJECT_ROOT)/%,%,$(abspath $(1)))
 
 .PHONY: metal-eco metal-eco-check metal-eco-xor metal-eco-frozen metal-eco-decks metal-eco-equiv metal-eco-equiv-base \
-        metal-eco-timing metal-eco-candidates metal-eco-selftest
+        metal-eco-timing metal-eco-candidates metal-eco-selftest metal-eco-picture
 
 metal-eco:
 	@test -n "$(ECO)" && test -s $(METAL_ECO_CHANGES) || \
@@ -156,3 +156,14 @@ metal-eco-candidates:
 	@for domain in core_clk adc_clk cfg_clk; do \
 	    echo "$$domain: $$(awk -F '\t' -v domain=$$domain '$$2 == domain' $(METAL_ECO_WORK)/candidates.tsv | wc -l) nets"; \
 	done
+
+# Picture of the used spares and the wires routed again, on the die and around the change
+# The used spares are those that the change's connect and redrive lines name, as check-spares takes them.
+METAL_ECO_PICTURE = $(METAL_ECO_WORK)/metal_eco.png
+
+metal-eco-picture:
+	$(call spare_used_list,$(METAL_ECO_CHANGES),$(METAL_ECO_WORK)/spares_used.txt)
+	python3 scripts/metal_eco_picture.py $(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO_BASE)/spares.tsv \
+	    $(METAL_ECO_WORK)/spares_used.txt $(METAL_ECO_WORK)/rerouted_nets.txt $(METAL_ECO_PICTURE) \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+	    --title 'Metal-only ECO $(ECO) on the released layout: used spares and nets routed again'
