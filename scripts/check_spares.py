@@ -392,6 +392,8 @@ def check_used(report, netlist, present, used, tie_nets, tree_built):
     input_problems = []
     output_problems = []
     clock_problems = []
+    held_resets = []
+    constants = []
     inputs = 0
     for name in sorted(used):
         if name not in present:
@@ -406,7 +408,14 @@ def check_used(report, netlist, present, used, tie_nets, tree_built):
                 if net is None:
                     input_problems.append(f"{name}/{pin} open")
                 elif net in tie_nets:
-                    input_problems.append(f"{name}/{pin} still on {bare(net)}")
+                    tie = TIE_NET.match(bare(net))
+                    own = tie is not None and tie.group(1) == convention(name)[0]
+                    if own and pin == "RESET_B" and tie.group(2) == "high":
+                        held_resets.append(f"{name}/{pin}")
+                    elif own and tie.group(2).startswith("low") and convention(name)[1] in COMBINATIONAL:
+                        constants.append(f"{name}/{pin}")
+                    else:
+                        input_problems.append(f"{name}/{pin} still on {bare(net)}")
                 elif len(netlist.drivers.get(net, [])) != 1:
                     input_problems.append(f"{name}/{pin} on {bare(net)} with {len(netlist.drivers.get(net, []))} drivers")
             elif net is None:
@@ -429,6 +438,15 @@ def check_used(report, netlist, present, used, tie_nets, tree_built):
                + (f" ({first(input_problems)})" if input_problems else ""), "0", not input_problems)
     report.add("used spare outputs on a net with one driver and a load", f"{len(output_problems)} faults"
                + (f" ({first(output_problems)})" if output_problems else ""), "0", not output_problems)
+    # A used flop keeps its asynchronous reset held inactive by its tie-high cell, and takes its reset through its
+    # data logic. A gate may keep an input on its own group's tie-low net as a constant 0 of the change (an AOI21
+    # with B1 low is a NAND2), which the report lists.
+    flops_used = [name for name in used if convention(name)[1] == "flop" and name in present]
+    unheld = [name for name in flops_used if f"{name}/RESET_B" not in held_resets]
+    report.add("used spare flops with RESET_B held by their tie-high cell", f"{len(flops_used) - len(unheld)} of {len(flops_used)}"
+               + (f" ({first(unheld)})" if unheld else ""), "all", not unheld)
+    report.note("used spare inputs kept on their group's tie-low net as a constant 0",
+                f"{len(constants)}" + (f": {' '.join(constants)}" if constants else ""))
     sequential = sum(1 for name in used if convention(name)[1] in SEQUENTIAL)
     report.add("used spare flops and clock gates on a clock of their domain",
                f"{len(clock_problems)} faults on {sequential}" + (f" ({first(clock_problems)})" if clock_problems else ""),

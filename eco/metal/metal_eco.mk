@@ -219,6 +219,6 @@ metal-eco-signoff:
 	signoff run eco/$(ECO)/$(TOP).toml -j $(THREADS) -D results=build/flow/results/ihp-sg13g2/$(TOP)/base \
 	    -D base=build/released --out build/signoff/$(TOP)-$(ECO) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks RESULTS=$(METAL_ECO_COPY_RESULTS) FLOW_BUILD=$(METAL_ECO_COPY)/build/flow \
-	    FLOORPLAN_SYNTH=$(METAL_ECO_RELEASED)/$(TOP)_synth.v SPARE_USED_CHANGES=eco/$(ECO)/changes.txt || status=1; \
+	    FLOORPLAN_SYNTH=$(METAL_ECO_RELEASED)/$(TOP)_synth.v SPARE_USED=eco/$(ECO)/changes.txt || status=1; \
 	$(MAKE) --no-print-directory unit || status=1; \
 	exit $$status
