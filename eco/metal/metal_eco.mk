@@ -208,6 +208,8 @@ metal-eco-release: gds
 	cd $(METAL_ECO_COPY)/build/flow/results/ihp-sg13g2/$(TOP)/meco_$(ECO) && cp $(METAL_ECO_FINAL) $(METAL_ECO_COPY_RESULTS)/
 	cd $(METAL_ECO_COPY)/tree && $(PYTHON_EXE) eco/metal/xor_layers.py --layers $(METAL_ECO_LAYERS) --threads $(THREADS) \
 	    --report $(METAL_ECO_COPY)/build/metal_eco/$(ECO)/xor.txt $(METAL_ECO_RELEASED)/6_final.gds $(METAL_ECO_COPY_RESULTS)/6_final.gds
+	$(MAKE) -C $(METAL_ECO_COPY)/tree metal-eco-picture ECO=$(ECO) METAL_ECO_BASE=$(METAL_ECO_RELEASED) \
+	    FLOW_BUILD=$(METAL_ECO_COPY)/build/flow
 
 # Views, the sign-off under the ECO's configuration, the checks with the used spares, and the unit tests, in the copy
 metal-eco-signoff:
