@@ -281,6 +281,50 @@ sign-off's DRC, LVS and frozen checks passed, the netlist was proved equal to th
 (its proof against the RTL ended undecided after 90 minutes), and setup slack went from +0.274 to +0.270 ns with hold unchanged. The run record of release 2.0
 and ``eco/README.rst`` give the details.
 
+Release 2.1 is such a fix (specification, "Release 2.1 on the spares"). It takes 18 spares of
+groups 001, 009, 010, 013, 014 and 092 near the training unit (four flops, three NAND2, four OAI21,
+four AOI21, one MUX2 and two inverters), adds, removes, resizes and moves no cell, and routes 45
+nets again. Against release 2.0 it changes these masks, and no other:
+
+==============  =============================  ================================
+Layer           GDS layer                      XOR polygons (area um2)
+==============  =============================  ================================
+Via1            19/0                           40 (1.157)
+Metal2          10/0                           1,028 (79.885)
+Via2            29/0                           168 (6.065)
+Metal3          30/0                           449 (279.038)
+Via3            49/0                           51 (1.841)
+Metal4          50/0                           193 (255.950)
+Via4            66/0                           31 (1.119)
+Metal5          67/0                           54 (223.196)
+==============  =============================  ================================
+
+The XOR (``make metal-eco-release``) finds none of the 10 base layers changed (Activ, GatPoly,
+Cont, pSD, NWell, DigiBnd, SRAM, TEXT, Recog.diode and prBoundary), and Metal1, TopVia1 and
+TopMetal1 unchanged too. The pins, the
+outline, the power grid and the clock trees are those of release 2.0, so the LEF, the pin
+positions and the integration assumptions above hold for release 2.1 without change.
+
+The spares left for a later fix are 1,869 of the 1,887 cells:
+
+=============  ============  ==============================================================
+Kind           Left          Reach of the unused ones (worst distance, cells beyond bound)
+=============  ============  ==============================================================
+Inverter       260 of 262    185.5 um, 591 cells beyond 130 um
+NAND2          128 of 131    222.0 um, 1,284 cells
+NOR2           131           115.1 um, none
+AOI21          127 of 131    222.8 um, 1,750 cells
+OAI21          127 of 131    222.6 um, 1,743 cells
+XOR2           131           118.0 um, none
+MUX2           130 of 131    187.1 um, 584 cells
+buf_1, buf_4   131 each      117.2 and 119.2 um, none
+Scan flop      64 of 68      333.8 um, 983 cells beyond 260 um (54 left on core_clk)
+Clock gate     48            241.9 um, none
+=============  ============  ==============================================================
+
+The reach grows only around the training unit, whose nearest groups the fix used. A later fix
+there must take its gates from the next groups out, or from the unused kinds of the same groups.
+
 A fix that is made before the base masks are made is an ECO like that of release 1.2: new cells go
 on free sites beside their logic, and every layer can change.
 

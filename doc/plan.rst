@@ -298,7 +298,9 @@ With CONTROL.train and frame sync, the slicer error of channel c at frame positi
 vector p + delay(c), lane c, as its reference while that index is below FRAME.preamble, the first
 vector of every frame included. The indices are rebuilt from the new delays after a match, so
 vectors decided in the two core cycles after frame sync is found have no reference. After a lane
-joins, the joining lane has none in the next two cycles and the other lanes none in the second.
+joins, the joining lane has none in the next two cycles. The other lanes keep their delay, and each
+keeps its reference through the rebuild, because a lane is held back only while its own index is
+rebuilt (release 2.1). Release 2.0 held every lane back in the second cycle after a join.
 Without sync the preamble stream holds vectors 32 to 47, so a sync finds the vectors after its
 registers already in the buffer. Release 1.1 gave no reference to the first vector of a frame and
 to a few streamed vectors after each sync; the ECO of release 1.2 ("ECO stage") fixes both.
@@ -545,6 +547,21 @@ flow/floorplan.py checks after each synthesis that the synthesized area still fi
 56% +/- 1%, counting from release 2.0 the planned spare cells (section "Spare cells"), which take
 the starting utilization to 56.9% in the same outline. Clock trees, repair buffers and the scan_en
 tree bring the final utilization to about 61%.
+
+Utilization is the area of the cells and the SRAM macros divided by the core area, the rectangle
+of 1,335.36 by 2,003.40 um (2,675,260 um2), with nothing taken out for the macros, their halos or
+the placement blockages. A cell counts with the width times the height of its LEF view. Every
+standard cell counts, spares, tie cells, clock trees, repair and hold buffers and antenna diodes
+included, but not the fill and decap cells, which take the space left after routing. SG13G2 cells
+hold their own well ties, so there are no tap cells. The starting utilization counts the
+synthesized netlist with every flop as the scan flop that replaces it, the spare cells and the
+macros, which is the area the outline was sized from. It must be 56% +/- 1%. The placed and the
+final figures count the cells of the placed and of the final layout. ``make check-floorplan``
+measures all three. For release 2.0 (layout of run r38, rebuilt as r39) they are 56.9% at start,
+59.3% placed and 61.2% final. The legalizer's log gives 0.4 point more, because it rounds the
+macros out to whole rows and sites, and the floorplan check before release 2.1 gave 56.5% at start,
+because it counted only the synthesized cells still in the placed layout (run record
+``runs/utilization_and_cells.rst``).
 
 The SRAM pins all lie on one long edge (the lower edge in R0), on Metal2, and the macros block
 Metal1 to Metal4. The macros are therefore placed in R0 or MX only, on shelves at the north and
@@ -989,6 +1006,56 @@ count in the cell count, the utilization and the power, and they are in the netl
 hand-off views. Sign-off's rtl check and the equivalence proof see them as cells that drive no
 compared point: the gates have open outputs, and the flops drive only the scan path, which both
 hold off with scan_en at 0.
+
+Release 2.1 on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is the first fix made in metal and via layers alone on the spares of release 2.0
+(``eco/release_2_1``, notes in ``eco/README.rst``). It closes part of the gap in the training
+references that "Training and deskew" describes. In release 2.0 one register, index_stale, held
+back every lane's reference in the cycle after a sync or a join, while the index registers were
+rebuilt. A lane that was already in the sync keeps its delay, so its index does not change, and
+release 2.1 holds back only the lanes whose index is rebuilt. A register per lane, lane_ready,
+holds the lane's sync bit of the cycle before while frame sync holds, and the reference enable of
+each lane takes it in place of index_stale. After a join, the other lanes now keep their reference
+in the second cycle.
+
+Each lane takes one spare flop on core_clk, two gates for its data (NAND2 of frame_sync and the
+lane's sync bit, then NAND2 with the reset, so that the register sets in reset as the block's
+registers do, through its data logic) and one gate that joins it to the shared enable term beside
+the lane's reference enable. One inverter makes the inverse of the shared term. The flops keep
+their clock leaf, their place on the scan chain and their tie-high on RESET_B:
+
+=============  ======================================  ======================================
+Kind           Used                                    Groups
+=============  ======================================  ======================================
+Scan flop      4 (lane_ready of lanes 0 to 3)          001, 092, 013, 014
+NAND2          3                                       092, 013, 010
+OAI21          4, as NAND2 with the OR inputs joined   092, 009, 013, 010
+AOI21          4, as NAND2 with B1 on its tie net      009, 013, 092, 010
+MUX2           1, as the OR of lane 0's term           010
+Inverter       2                                       010
+=============  ======================================  ======================================
+
+Before the layout work we counted the spares within reach (130 um for a gate and 260 um for a
+flop) of the cells that the fix joins. The reference enables of the four lanes lie within 130 um of
+group 010 alone, whose ten cells give the five that the enables need. The sync bits and frame_sync
+lie within reach of groups 009, 013 and 092, which give the eight gates of the data, and the
+core_clk flops of groups 001, 013, 014 and 092 lie within 260 um of the gates they join. The
+farthest joined cell is 107 um from its gate and 239 um from its flop.
+
+The whole gap, the references of every lane in the two cycles after a sync and of a joining lane in
+the two cycles after it joins, does not fit in the timing of a metal-only change, because those
+vectors need the rebuilt index in the same cycle as the lookup. A first mapping gave the lookup the
+rebuilt index in the second cycle, for sync and joins alike. It took 10 spares (three buf_4,
+three buf_1 and four inverters) and moved 132 pins of the 48 lookup gates, and the sign-off's
+equivalence check passed, but setup failed by 2.40 ns at the reference registers (12 endpoints,
+17.5 ns in all), because the rebuild (adders and selects behind the delay, position and reset
+registers, at 6.06 ns in release 2.0) then lies in front of the lookup, which in release 2.0
+starts at the index registers and leaves the reference registers 1.07 ns of slack. Its buffers
+also drove 23 pins against a limit of 8. The first cycle would need the rebuild in the cycle of
+the match, where the next delay value is known only at 6.58 ns. That part stays open
+(design review, "Release 2.1").
 
 ECO stage
 ---------

@@ -215,3 +215,41 @@ to the list of nets routed again, a DEF with one cell moved must fail the compar
 that puts a spare inverter's output on its tie net must stop the script on the net's second driver
 before anything is written, and a copy of the ECO's netlist in which the load of a re-driven net
 skips the second inverter must be found not equivalent to the released netlist.
+
+Functional fixes on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix in metal and via layers alone keeps a folder like any other ECO, with the RTL patch first and the
+change on the spares written from it. Release 2.1 (``eco/release_2_1``) is the first one. We map a fix
+this way:
+
+1. Patch the RTL, the bench and the unit tests (``*.patch``), and write a unit test that fails on the
+   released RTL and passes on the patched one. Keep every register name of the release, so that the
+   sign-off's equivalence check pairs the registers. A new register becomes a spare flop.
+2. Find the released gates whose function changes and the nets that carry the new inputs. A net of
+   the layout is used only where its function is known, such as a register output, a buffered or
+   inverted copy of one, or a gate that the patch names. Count the spares of each kind within the
+   reach of those cells (specification, "Spare cells": 130 um for a gate, 260 um for a flop), and
+   time the new paths on the released layout before any change is made.
+3. Write the change with a script that reads the released netlist, DEF and spare record
+   (``eco/release_2_1/map_fix.py``), so that it finds the gates and nets by their function and stops
+   when a spare is out of reach or a net would take more than eight loads. A NAND2 function can also
+   be taken from an OAI21 with its OR inputs joined or from an AOI21 whose B1 stays on its tie net, and
+   a 2-input OR from a multiplexer that selects one input with itself. The script's output is
+   ``changes.txt``, which is committed, and ``make metal-eco-release`` writes it again and stops if
+   it differs.
+4. A used spare flop keeps its clock, its place on the scan chain and its tie-high on RESET_B, and
+   takes the block's synchronous reset through its data logic. Every input that the change uses is
+   cut from its tie net. An input left on the group's tie-low net is a constant of the change, and
+   ``make check-spares SPARE_USED=eco/NAME/changes.txt`` lists each one.
+5. Set the goal on the nets routed again from the nets that the change touches, with a margin for
+   the wires that the router moves aside, before the first route.
+
+``make metal-eco-release ECO=NAME`` builds the released layout, copies the tree with the patches
+applied and the released build folder to ``build/eco/NAME``, synthesizes the patched RTL there,
+writes the change again, applies it to the released routed database (``make metal-eco`` in the
+copy), puts the result in place of the copy's final views, and runs the GDS XOR and the picture of the
+changes. ``make metal-eco-signoff ECO=NAME`` then writes the copy's hand-off views, runs the sign-off
+command with the fix's configuration under ``--release`` (results from the copy, base from
+``build/released``), and runs the checks, with the used spares, and the unit tests in the copy.
+``make signoff`` does both for every fix in ``METAL_ECOS`` (``eco/metal/metal_eco.mk``).
