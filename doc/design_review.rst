@@ -688,3 +688,51 @@ release 1.2 and the work on the new layout gave these findings. The run records 
        follows the new placement, whose clock multiplexers sit in the middle of the die.
      - Buffer counts of the tree in both builds, and the power of each instance class in runs
        r33 and r38.
+
+Release 2.1
+-----------
+
+Release 2.1 is a fix in metal and via layers on the spares of release 2.0 (specification,
+"Release 2.1 on the spares"). The reading of release 2.0 gave these findings. The run record is
+``runs/r40_release_2_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 32 30
+
+   * - Failing case
+     - Status
+     - Evidence
+   * - Training gives no reference to the vectors decided in the two core cycles after frame sync
+       is found, and after a lane joins none to the joining lane in the next two cycles and none to
+       the other lanes in the second (the specification's own listed gap).
+     - Fixed in part. The lanes already in the sync keep their reference through a join (four
+       spare flops and 14 spare gates, metal and vias only). The references of every lane in the
+       two cycles after sync and of a joining lane in the two cycles after it joins stay open:
+       they need the rebuilt index in the cycle of the lookup, and the first mapping that gave
+       the second cycle after sync and join alike failed setup by 2.40 ns.
+     - Unit test of training (``eco/release_2_1/30_unit_tests.patch``): 45 references missing on
+       the release 2.0 RTL, none on release 2.1; it also fails when the new register is taken
+       out of the enable. Timing of the first mapping in the run record.
+   * - No sign-off mutant lands on the new lane_ready register, and the bench passes on release
+       2.0 and 2.1 alike, so only the unit test tells them apart. The unit test finds joins and
+       the lanes in the sync from the internal sync_lanes register.
+     - Open, listed.
+     - Mutant list of the sign-off run of the patched RTL (``runs/release_2_1_verification.rst``).
+   * - The README's cells row gave the synthesized count (54,761), which holds no spare, clock tree
+       or repair cell.
+     - Fixed. The final layout's cells are counted by class beside it (``make
+       check-cell-classes``): 68,317 cells, fill and decap aside, on release 2.0 and 2.1 alike.
+     - Run record ``runs/utilization_and_cells.rst`` and the check's self-test.
+   * - Utilization was given three ways for one layout (56.9% and 61.2% in the README, 0.569 and
+       61.4 to 61.6% in the flow's log, 56.5% and 59.3% in the floorplan check).
+     - Fixed. The specification defines it once ("Floorplan"), and the floorplan check measures
+       it at start, placed and final: 56.9%, 59.3% and 61.2% on release 2.0. The legalizer rounds
+       the macros to whole rows (0.4 point), and the old check counted only the synthesized cells
+       still in the placed layout.
+     - ``make check-floorplan`` on the layout of run r39, and its self-test.
+   * - The figures of 677 and 676 compare points left to random simulation, given for a rebuild
+       of release 1.2, are shown by no kept output.
+     - Closed. They are not used. Every count in the documents is quoted with its run (518 on
+       release 2.0, run r38).
+     - ``points.txt`` of the rtl check of each run.
