@@ -5,18 +5,22 @@ source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] release_read_flops.tcl]
 
 # Clock multiplexer plan
-# Off by default. With CLOCK_MUX_PLAN=1 each test multiplexer is placed in the free row slot nearest to the pin
-# of its functional clock and LOCKED (FIXED in the DEF) before legalization. The net from the pin to the
-# multiplexer is the one stretch of a clock that the tree builder neither buffers nor balances, so it is kept
-# short. This runs after the spares and the read flops, whose places it must not take.
-if {$::env(CLOCK_MUX_PLAN)} {
+# Off by default (0). Otherwise each test multiplexer is placed in the free row slot nearest to a target and
+# LOCKED (FIXED in the DEF) before legalization. With "pins" the target is the pin of its functional clock, which
+# keeps the net from the pin to the multiplexer short, since the tree builder neither buffers nor balances that
+# net. With "sinks" it is the centroid of the clock pins that the multiplexer drives at global placement (flops,
+# clock gates and SRAMs), where the tree builder starts its tree, so no trunk leads from the root to the tree.
+# This runs after the spares and the read flops, whose places it must not take.
+set clock_mux_plan $::env(CLOCK_MUX_PLAN)
+if {$clock_mux_plan ni {0 pins sinks}} { utl::error FLW 965 "CLOCK_MUX_PLAN is '$clock_mux_plan', not 0, pins or sinks" }
+if {$clock_mux_plan ne "0"} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set halo [expr {round($::env(MACRO_HALO) * $micron)}]
     set search [expr {100 * $micron}]
 
-    # Multiplexers and their pins
+    # Multiplexers and their targets
     set targets {}
     foreach inst [$block getInsts] {
         if {![regexp {^u_([a-z]+)_clock_mux\.} [$inst getName] -> unit]} continue
@@ -25,16 +29,35 @@ if {$::env(CLOCK_MUX_PLAN)} {
         if {$bterm eq "NULL" || [$bterm getName] ne "${unit}_clk"} {
             utl::error FLW 960 "[$inst getName] A0 is not on the ${unit}_clk pin"
         }
-        set pin [$bterm getBBox]
-        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
-        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+        if {$clock_mux_plan eq "pins"} {
+            set pin [$bterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        } else {
+            set sum_x 0.0
+            set sum_y 0.0
+            set sinks 0
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] found sink_x sink_y
+                if {!$found} { utl::error FLW 961 "[[$iterm getInst] getName] has no placed clock pin" }
+                set sum_x [expr {$sum_x + $sink_x}]
+                set sum_y [expr {$sum_y + $sink_y}]
+                incr sinks
+            }
+            if {!$sinks} { utl::error FLW 966 "[$inst getName] drives no clock pin" }
+            set x [expr {round($sum_x / $sinks)}]
+            set y [expr {round($sum_y / $sinks)}]
+            utl::info FLW 967 [format "%s drives %d clock pins, centroid (%.2f, %.2f)" [$inst getName] $sinks \
+                [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+        }
+        set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
         lappend targets $inst $x $y
     }
     if {[llength $targets] != 9} { utl::error FLW 962 "expected three clock multiplexers, found [expr {[llength $targets] / 3}]" }
 
-    # Held cells, macros with their halo, and blockages near the pins
+    # Held cells, macros with their halo, and blockages
     set obstacles {}
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
@@ -90,13 +113,13 @@ if {$::env(CLOCK_MUX_PLAN)} {
                 if {$found} break
             }
         }
-        if {$best eq ""} { utl::error FLW 963 "no free row slot within 100 um of the pin for [$inst getName]" }
+        if {$best eq ""} { utl::error FLW 963 "no free row slot within 100 um of the target of [$inst getName]" }
         lassign $best x y orient
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus LOCKED
         lappend obstacles [list $x $y [expr {$x + $width}] [expr {$y + [[$inst getMaster] getHeight]}]]
-        utl::info FLW 964 [format "%s placed at (%.2f, %.2f) %s, %.1f um from the core edge at its pin" [$inst getName] \
-            [expr {$x / double($micron)}] [expr {$y / double($micron)}] $orient [expr {$best_distance / double($micron)}]]
+        utl::info FLW 964 [format "%s placed at (%.2f, %.2f) %s, %.1f um from its target (%s)" [$inst getName] \
+            [expr {$x / double($micron)}] [expr {$y / double($micron)}] $orient [expr {$best_distance / double($micron)}] $clock_mux_plan]
     }
 }
