@@ -54,3 +54,5 @@ r37,2026-12-24 06:24,6aad0f7,make signoff with --release in a fresh clone with b
 r38,2026-12-24 07:27,4b4b7e1,sign-off (whole run) with --record of the release 2.0 layout with the spares joined to the supplies,+0.274,0.00,+0.079,41,0,1081029,SIGNOFF PASS: 30 checks; power 82.4 mW; make checks pass; make views MODEL PASS with the select free and held; extra DRC 862 rules pass
 meco-t2,2026-12-24 07:30,2e21705,metal-only ECO trial on the release 2.0 layout of r38 (make metal-eco and its checks),+0.270,0.00,+0.079,,0,,3 nets re-driven through spare inverter pairs; no cell added or moved; 0 of 10 base layers differ; frozen; DRC and LVS pass; equal to the released netlist; 13 nets routed again
 r39,2026-12-24 07:52,b44d9f1,make signoff with --release in a fresh clone with build/ empty,+0.274,0.00,+0.079,41,0,1081029,SIGNOFF PASS under --release: 31 checks; same DEF and GDS as r38; views MODEL PASS; checks and unit pass; exit 0 after 30 min
+cmux-pins,2026-12-24 15:13,c1f17ce,GDS of a scratch layout (make gds CLOCK_MUX_PLAN=pins; not released),+0.304,0.00,+0.027,29,0,1074069,clock multiplexers beside their clock pins; core_clk insertion 2.062 ns and skew 0.253 ns against 1.853 and 0.223 in r38; 3238 tree buffers; power 81.4 mW; sign-off power and slack only
+cmux-sinks,2026-12-24 15:14,c1f17ce,GDS of a scratch layout (make gds CLOCK_MUX_PLAN=sinks; not released),+0.240,0.00,+0.051,44,0,1080800,clock multiplexers at the centroid of the clock pins they drive; core_clk insertion 1.971 ns and skew 0.202 ns; 3274 tree buffers; clock power 16.6 against 15.7 mW; sign-off power and slack only
