@@ -685,7 +685,8 @@ release 1.2 and the work on the new layout gave these findings. The run records 
        buffer power is 2.1 mW higher (15.2 against 13.1 mW in the workload run of run r38).
      - Explained in part. The spare flops and clock gates are not the cause: the same flow with
        their clocks left open built 3,340 buffers. Their own clock pins take 0.5 mW. The rest
-       follows the new placement, whose clock multiplexers sit in the middle of the die.
+       follows the new placement. Release 2.1's scratch builds show that the place of the clock
+       multiplexers is not the cause (section "Release 2.1").
      - Buffer counts of the tree in both builds, and the power of each instance class in runs
        r33 and r38.
 
@@ -736,3 +737,14 @@ Release 2.1 is a fix in metal and via layers on the spares of release 2.0 (speci
      - Closed. They are not used. Every count in the documents is quoted with its run (518 on
        release 2.0, run r38).
      - ``points.txt`` of the rtl check of each run.
+   * - The three clock multiplexers are placed by the placer and sit in the middle of the die, and
+       core_clk's latest arrival rose from 1.619 ns (release 1.2) to 1.853 ns and the trees from
+       2,929 to 3,195 buffers.
+     - Explained in part, with a plan. Two scratch builds of release 2.0 placed them beside their
+       pins (core_clk 2.062 ns, skew 0.253 ns, 3,238 buffers, clock power 15.69 mW) and at the
+       centroid of their sinks (1.971 ns, 0.202 ns, 3,274 buffers, 16.56 mW), against r38's 1.853
+       ns, 0.223 ns, 3,195 buffers and 15.71 mW. Both were worse, so the next base layout leaves
+       them to the placer (specification, "Clock trees and skew schedule"). The cause of the
+       0.23 ns rise is still open.
+     - ``runs/clock_mux_plan.rst`` (runs cmux-pins and cmux-sinks, ``CLOCK_MUX_PLAN``, off by
+       default, and the default build equal to the release).

@@ -125,9 +125,9 @@ core_clk difference term by term: the buffer added 0.145 ns slow and 0.052 ns fa
 extraction 0.128 and 0.040 ns, which matched the sign-off's mean within 1 ps, so that mean carries
 no derate. It was not run on the layouts of releases 1.1 and 2.0. On release 2.0 the core_clk
 difference is 0.262 ns slow and 0.092 ns fast, larger than on release 1.1 (0.127 and 0.054 ns),
-because the clock multiplexers now sit in the middle of the die and the constraints' sg13g2_buf_4
-drives the whole wire from the pin to them (a clock transition of 0.12 ns at the pin, slow), and
-this difference has not been traced term by term. The SoC balances against the figures of the table plus the delay of its own clock driver,
+where the constraints' sg13g2_buf_4 drives the whole wire from the pin to the clock multiplexers in
+the middle of the die (a clock transition of 0.12 ns at the pin, slow). This difference has not been
+traced term by term. The SoC balances against the figures of the table plus the delay of its own clock driver,
 at its own extraction corner. scan_clk runs in shift mode only, with port budgets of 16 ns in its
 40 ns cycle.
 

@@ -677,6 +677,19 @@ that loads on a minority of cycles sits behind a clock gate of its own (section 
 The SRAM clock pins are tapped early from the core_clk tree, and the whole adc_clk domain is
 delayed ahead of its multiplexer.
 
+The three multiplexers are left where global placement puts them. On the release 2.0 placement
+that is the middle of the die, about 110 um from the centroid of the core_clk clock pins, where the
+tree builder first branches the core_clk tree. Two scratch builds of release 2.0 placed them
+otherwise (``CLOCK_MUX_PLAN`` in ``flow/place.mk``, off by default), and both were worse than
+release run r38 (core_clk insertion 1.853 ns, skew 0.223 ns, 3,195 tree buffers and 15.71 mW of
+clock power at the slow corner). Beside their clock pins (run cmux-pins) the tree needed a trunk
+from the die edge to its first branch point, and core_clk insertion rose to 2.062 ns with 0.253 ns
+of skew and 3,238 buffers at about the same clock power (15.69 mW). At the centroid of the clock
+pins that each drives (run cmux-sinks) the net from the pin needed buffers of its own, and
+insertion was 1.971 ns with 0.202 ns of skew, 3,274 buffers and 16.56 mW. The rise of core_clk
+insertion from 1.619 ns in release 1.2 does not come from where the multiplexers sit, and its cause
+is still open (``runs/clock_mux_plan.rst``). The next base layout keeps this placement.
+
 In mode func test_mode holds the select pins of the three multiplexers at 0. OpenROAD's timer, which
 sign-off and the model check use, still carries the slew of that held net through the select arc
 into the late slew of each multiplexer output, and the first clock buffer after it is then slower.
