@@ -56,3 +56,5 @@ meco-t2,2026-12-24 07:30,2e21705,metal-only ECO trial on the release 2.0 layout 
 r39,2026-12-24 07:52,b44d9f1,make signoff with --release in a fresh clone with build/ empty,+0.274,0.00,+0.079,41,0,1081029,SIGNOFF PASS under --release: 31 checks; same DEF and GDS as r38; views MODEL PASS; checks and unit pass; exit 0 after 30 min
 cmux-pins,2026-12-24 15:13,c1f17ce,GDS of a scratch layout (make gds CLOCK_MUX_PLAN=pins; not released),+0.304,0.00,+0.027,29,0,1074069,clock multiplexers beside their clock pins; core_clk insertion 2.062 ns and skew 0.253 ns against 1.853 and 0.223 in r38; 3238 tree buffers; power 81.4 mW; sign-off power and slack only
 cmux-sinks,2026-12-24 15:14,c1f17ce,GDS of a scratch layout (make gds CLOCK_MUX_PLAN=sinks; not released),+0.240,0.00,+0.051,44,0,1080800,clock multiplexers at the centroid of the clock pins they drive; core_clk insertion 1.971 ns and skew 0.202 ns; 3274 tree buffers; clock power 16.6 against 15.7 mW; sign-off power and slack only
+meco-a1,2026-12-24 14:55,scratch (first RTL patch of release 2.1),metal-only ECO on the release 2.0 layout and a sign-off of equiv, frozen, slack and electrical,-2.400,-17.51,+0.079,,0,1081029,first mapping of the training fix (lookup from the rebuilt index): 10 spare buffers and inverters; equiv and frozen pass; setup fails at the reference registers; fanout 23 against 8; not taken
+r40,2026-12-24 15:14,1d94ab0,make metal-eco-release metal-eco-signoff ECO=release_2_1 in the work tree (then --record),+0.274,0.00,+0.079,41,0,1081029,release 2.1: 18 spares; 0 cells added/removed/resized/moved; 45 nets routed again; 0 of 10 base layers differ; 30 checks PASS under --release with record failing for want of a row (then recorded); views MODEL PASS; checks and unit pass

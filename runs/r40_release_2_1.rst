@@ -1,0 +1,107 @@
+Release 2.1: the training fix in metal and vias
+================================================
+
+Release 2.1 is a fix in metal and via layers on the routed layout of release 2.0 (DEF
+bb6b40d40843b426, GDS 6e68c8f577ec177b), made of its spare cells. The fix and its reasons are in
+the specification ("Training and deskew" and "Release 2.1 on the spares"), and ``eco/README.rst``
+says how it was mapped onto the spares.
+
+First mapping: the rebuilt index for the lookup
+-----------------------------------------------
+
+The first RTL patch gave the reference lookup the next value of the index registers in the cycle
+in which they are rebuilt (``index_enable ? index_current_d : index_current``), which would have
+given every lane its reference from the second cycle after a sync or a join. In the netlist of
+release 2.0, decision_valid reaches the reference registers only through that lookup, in 48 gates.
+The mapping moved the 44 pins that read index_next to the D nets of index_current (three through
+new spare inverters, where an inverter of index_next was shared with the index logic), moved the
+88 decision_valid pins of those gates to index_enable of each polarity through spare buffers, and
+took index_stale out of the reference enable (meco-a1):
+
+==============================  ==================================================
+Figure                          First mapping (meco-a1)
+==============================  ==================================================
+Spares                          10: 3 buf_4, 3 buf_1, 4 inv_1 (groups 001, 010, 105)
+Change lines, nets touched      163, 129 (131 routed again, 2 moved aside)
+Equivalence with the patched    PASS, 34 s (sign-off ``equiv``)
+synthesis
+Frozen                          PASS, no cell added, removed, resized or moved
+Setup, func slow                -2.400 ns, 12 endpoints, -17.51 ns in all
+Fanout                          23 pins on spare_105_buf4 and 22 on spare_105_buf1 (limit 8)
+==============================  ==================================================
+
+The worst path started at the core reset synchronizer, ran through the reset term of the index
+rebuild into the D net of index_current at 6.32 ns and then through the lookup, which takes
+another 4.5 ns to reference_level[4] (10.86 ns against 8.46 ns required). On release 2.0 the
+index D nets arrive at 6.06 ns at best, and the reference registers, whose lookup starts at the
+index registers, have 1.07 ns of slack, so no mapping of this RTL meets the cycle: the rebuild and
+the lookup would both have to fit in one clock. The references of the first cycle would need the
+rebuild in the cycle of the match, where the next delay value arrives at 6.58 ns, and 141 more
+pins of the rebuild logic (76 on the delays, 65 on the frame position) with 12 gates to put the
+new position in. That part was not made.
+
+The fix as released
+-------------------
+
+The patch that was made holds back only the lanes whose index is rebuilt. lane_ready holds each
+lane's sync bit of the cycle before while frame sync holds, and replaces index_stale in the
+reference enable. ``eco/release_2_1/map_fix.py`` writes the change from the released netlist: it
+finds the shared enable term of the four reference enables, moves its ~index_stale input to
+frame_sync, and adds per lane a spare flop with two gates for its data and one to join it to the
+lane's enable. It chooses a copy of frame_sync and of the reset that can take another load (a limit
+of eight), and checks the reach of every spare. The first version put a ninth load on frame_sync's
+register, which the sign-off's fanout check found, and the final one takes the other copy.
+
+Before the change was routed, the goal on the nets routed again was set to 62, half as many again
+as the 41 nets that the change then touched. The final change touches 42.
+
+==================================  ==========================================================
+Check (run r40, work tree)          Result
+==================================  ==========================================================
+``make metal-eco`` in the copy      68 change lines, 14 new nets, 42 touched; 0 router
+                                    violations, 0 antenna violations
+DEF comparison                      0 instances added, removed, resized or moved; 45 nets
+                                    routed again (42 touched, 3 moved aside); PASS
+GDS XOR against release 2.0         0 of 10 base layers differ; Via1, Metal2, Via2, Metal3,
+                                    Via3, Metal4, Via4 and Metal5 changed (162 s)
+Sign-off, ECO configuration,        30 checks PASS; record failed, because runs/signoff.csv had
+``--release``                       no row for the fix (then recorded, below)
+equiv with the patched synthesis    PASS, 6 items, every point decided
+rtl                                 PASS, 514 of 25,397 compare points on 20,000 random cycles
+frozen (placement, base layers,     PASS, cells added, removed, resized and moved all 0, nets
+clock trees, ports, pins, pin       routed again 45 (goal 62)
+order, outline)
+Setup / hold                        +0.274 / +0.079 ns, as release 2.0
+Power, IR                           82.4 mW (82.418), 0.11% (1.31 mV)
+Views                               MODEL PASS, 1,884 figures, largest difference 4.4 ps
+``make checks`` in the copy         pass: floorplan 56.9 / 59.3 / 61.2%, clocks 30 of 30 targets,
+                                    hold buffers 0.16%, scan 8 chains, reset, spares with the
+                                    used list (18 used, 4 B1 inputs kept at tie-low, 4 flops
+                                    with RESET_B on their tie-high), cell classes
+``make unit`` in the copy           6 control tests and the datapath runs pass (the copy of
+                                    commit 1d94ab0 held the RTL patch but not yet the unit test
+                                    patch, which run r41 includes)
+==================================  ==========================================================
+
+The spare check lists the four AOI21 inputs that stay on their group's tie-low net. Each of those
+gates is a NAND2 with B1 at 0, which the change uses as a constant, so they are not cut from the
+tie net. No tie net is left without a load.
+
+The ECO's GDS SHA-256 is f6dee95dd43f4832 and its DEF 7f0d122919ce9bdc (work tree). A build of the
+same change in a second work tree gave the same DEF.
+
+Verification of the patched RTL
+-------------------------------
+
+``runs/release_2_1_verification.rst`` has the runs. The unit test of training fails on the release
+2.0 RTL with 45 references missing in the second cycle after 15 joins and passes on release 2.1.
+The sign-off's bench passes 18 of 18 with 99.7% line coverage, the mutants are 28 of 30 and 15 of
+20 as on release 2.0, and ``make extra-runs`` fails the same 11 of 15 runs at the same lock times.
+
+Not run or open
+---------------
+
+- The project's own proof of the ECO's final netlist against the patched RTL (``make
+  metal-eco-equiv``) ran with a budget of 90 minutes; its result is given below when it ended.
+- The kit's extra DRC rules on the ECO's GDS (``make signoff-extra-drc``) are given below.
+- The references of the first two cycles after sync, and of a joining lane, stay open (above).
