@@ -748,3 +748,9 @@ Release 2.1 is a fix in metal and via layers on the spares of release 2.0 (speci
        0.23 ns rise is still open.
      - ``runs/clock_mux_plan.rst`` (runs cmux-pins and cmux-sinks, ``CLOCK_MUX_PLAN``, off by
        default, and the default build equal to the release).
+   * - Standing findings of release 2.0: the lock tail, the lane spread, mutants 28 and 108, the
+       equivalent mutant 91, no metal fill, nominal SPEF, and the functional ECO stage's own list
+       of nets routed again.
+     - Open, listed in the README with their figures, unchanged by release 2.1 (the lock tail is
+       11 of 15 extra runs on both releases, at the same lock times).
+     - ``make extra-runs`` on the RTL of both releases (``runs/release_2_1_verification.rst``).

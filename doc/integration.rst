@@ -6,7 +6,8 @@ Kenora-RX is handed to the SoC as a hard block. It is a rectangle of 1,386.24 by
 and the deframer and the host on its east side. The figures on this page come from the final layout
 of release 2.0, signed off in run r38 (layout of commit 4b4b7e1, SIGNOFF PASS) and rebuilt in the
 release run r39, from ``make checks`` and ``make views`` on that layout, unless a line names another
-run. The outline, the pin sides and the power grid are those of releases 1.1 and 1.2, and the pins
+run. Release 2.1 changes only metal and via layers of that layout (section "Spare cells and fixes
+after masks"), and its figures (run r40) equal these. The outline, the pin sides and the power grid are those of releases 1.1 and 1.2, and the pins
 lie within a few microns of where they were.
 
 Pins and keep-outs
