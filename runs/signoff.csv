@@ -27,3 +27,17 @@ kenora_rx-release_1_2,setup_slack_ns,0.309267
 kenora_rx-release_1_2,synth_cells,54761
 kenora_rx-release_1_2,timed_endpoints,32572
 kenora_rx-release_1_2,wire_length_um,3.5299e+06
+kenora_rx-release_2_1,bench_symbol_rate_mbaud,125
+kenora_rx-release_2_1,cell_area_um2,1.08103e+06
+kenora_rx-release_2_1,core_area_um2,2.67526e+06
+kenora_rx-release_2_1,die_area_um2,2.85055e+06
+kenora_rx-release_2_1,excepted_endpoints,624
+kenora_rx-release_2_1,exceptions,16
+kenora_rx-release_2_1,hold_slack_ns,0.07921
+kenora_rx-release_2_1,max_delays_ns,7
+kenora_rx-release_2_1,period_ns,7.142
+kenora_rx-release_2_1,power_mw,82.4176
+kenora_rx-release_2_1,setup_slack_ns,0.274146
+kenora_rx-release_2_1,synth_cells,54786
+kenora_rx-release_2_1,timed_endpoints,32722
+kenora_rx-release_2_1,wire_length_um,3.72709e+06
