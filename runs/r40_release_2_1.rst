@@ -83,6 +83,22 @@ Views                               MODEL PASS, 1,884 figures, largest differenc
                                     patch, which run r41 includes)
 ==================================  ==========================================================
 
+The fix's own paths, timed by ``make metal-eco-fix-paths`` (the layout tool's timer on the final
+database and SPEF of run r40, mode func, with the sign-off's 5% derates and the constraints'
+uncertainty; the sign-off itself gives the whole block +0.274 ns setup and +0.079 ns hold):
+
+=================================  ==============================  ==============================
+Endpoint                           Setup slack, slow corner (ns)   Hold slack, fast corner (ns)
+=================================  ==============================  ==============================
+lane_ready D, lanes 0 to 3         4.20, 4.04, 4.33, 4.28          0.38, 0.51, 0.28, 0.44
+(spare_001, 092, 013, 014 flops)
+reference_use D through the term   2.43, 2.24, 1.68, 2.11          0.41, 0.37, 0.36, 0.42
+and its inverse, lanes 0 to 3
+reference_use D from lane_ready,   5.01, 5.19, 4.65, 5.06          (as above)
+lanes 0 to 3
+Scan paths from the used flops     (shift mode)                    0.20 to 0.23
+=================================  ==============================  ==============================
+
 The spare check lists the four AOI21 inputs that stay on their group's tie-low net. Each of those
 gates is a NAND2 with B1 at 0, which the change uses as a constant, so they are not cut from the
 tie net. No tie net is left without a load.

@@ -224,3 +224,13 @@ metal-eco-signoff:
 	    FLOORPLAN_SYNTH=$(METAL_ECO_RELEASED)/$(TOP)_synth.v SPARE_USED=eco/$(ECO)/changes.txt || status=1; \
 	$(MAKE) --no-print-directory unit || status=1; \
 	exit $$status
+
+# Slack of the release 2.1 fix's own paths, setup at the slow corner and hold at the fast one, in the copy
+metal-eco-fix-paths:
+	cd $(METAL_ECO_COPY)/tree && for corner in slow_1p08V_125C:slow_1p08V_125C:max fast_1p32V_m40C:fast_1p32V_m55C:min; do \
+	    cells=$${corner%%:*}; rest=$${corner#*:}; srams=$${rest%%:*}; delay=$${rest#*:}; \
+	    FIX_LIBRARIES="$(call ECO_LIBRARIES,$$cells,$$srams)" FIX_RESULTS=$(METAL_ECO_COPY_RESULTS) \
+	    FIX_SDC=constraints/$(TOP)_func.sdc FIX_DELAY=$$delay \
+	        $(PNR_RUN) eco/$(ECO)/fix_paths.tcl > $(METAL_ECO_COPY)/build/metal_eco/$(ECO)/fix_paths_$$cells.log 2>&1 || exit 1; \
+	    echo "$$cells ($$delay):"; grep -E '\((MET|VIOLATED)\)' $(METAL_ECO_COPY)/build/metal_eco/$(ECO)/fix_paths_$$cells.log | sort -u; \
+	done
