@@ -104,7 +104,8 @@ The spare check lists the four AOI21 inputs that stay on their group's tie-low n
 gates is a NAND2 with B1 at 0, which the change uses as a constant, so they are not cut from the
 tie net. No tie net is left without a load.
 
-The ECO's GDS SHA-256 is f6dee95dd43f4832 and its DEF 7f0d122919ce9bdc (work tree). A build of the
+The kit's extra DRC rules pass on the ECO's GDS (``make signoff-extra-drc`` with ``RESULTS`` set to
+the ECO's results, DRC only, 3,704 s with two threads). The ECO's GDS SHA-256 is f6dee95dd43f4832 and its DEF 7f0d122919ce9bdc (work tree). A build of the
 same change in a second work tree gave the same DEF.
 
 Verification of the patched RTL
@@ -120,5 +121,4 @@ Not run or open
 
 - The project's own proof of the ECO's final netlist against the patched RTL (``make
   metal-eco-equiv``) ran with a budget of 90 minutes; its result is given below when it ended.
-- The kit's extra DRC rules on the ECO's GDS (``make signoff-extra-drc``) are given below.
 - The references of the first two cycles after sync, and of a joining lane, stay open (above).
