@@ -754,3 +754,10 @@ Release 2.1 is a fix in metal and via layers on the spares of release 2.0 (speci
      - Open, listed in the README with their figures, unchanged by release 2.1 (the lock tail is
        11 of 15 extra runs on both releases, at the same lock times).
      - ``make extra-runs`` on the RTL of both releases (``runs/release_2_1_verification.rst``).
+   * - The metal-only trial's proof against the RTL ended undecided after 5,393 s on 33 compare
+       points.
+     - Listed. For release 2.1 the sign-off's equiv check against the resynthesized patched RTL
+       decided every point (runs r40 and r41). The project's own proof of release 2.1's final
+       netlist ended undecided after 5,393 s on 28 points, and did not pair the four lane_ready
+       registers, named after their spare flops in the layout (64 points rest on them).
+     - ``make metal-eco-equiv`` log (run record ``runs/r40_release_2_1.rst``).

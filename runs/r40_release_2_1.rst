@@ -120,5 +120,10 @@ Not run or open
 ---------------
 
 - The project's own proof of the ECO's final netlist against the patched RTL (``make
-  metal-eco-equiv``) ran with a budget of 90 minutes; its result is given below when it ended.
+  metal-eco-equiv``, four threads, a budget of 90 minutes, on the same DEF in a second work tree)
+  ended undecided (exit 2) after 5,393 s with 28 compare points not decided, as the trial's did
+  (33 points). It also found no partner for the four lane_ready registers, which the layout names
+  after their spare flops, so 64 points that rest on them were not compared in full. The sign-off's
+  equiv check, which pairs renamed registers, decided every point, and its rtl check passed. The
+  project's proof is a listed miss.
 - The references of the first two cycles after sync, and of a joining lane, stay open (above).
