@@ -108,6 +108,29 @@ The kit's extra DRC rules pass on the ECO's GDS (``make signoff-extra-drc`` with
 the ECO's results, DRC only, 3,704 s with two threads). The ECO's GDS SHA-256 is f6dee95dd43f4832 and its DEF 7f0d122919ce9bdc (work tree). A build of the
 same change in a second work tree gave the same DEF.
 
+Release run r41
+---------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release RUN_NAME=r41`` in a fresh clone of commit f33f63e
+with an empty build folder exited 0 after 3,556 s:
+
+=======================================  ====================================================
+Part                                     Result
+=======================================  ====================================================
+Release 2.0 layout                       DEF bb6b40d40843b426, GDS 6e68c8f577ec177b (as r38)
+Release 2.0 sign-off, lock applied       SIGNOFF PASS, 31 checks; rtl 518 of 25,385 points on
+                                         random cycles
+Release 2.0 views, checks, unit          MODEL PASS; all pass
+Release 2.1 change and layout            change equal to the committed one; DEF
+                                         7f0d122919ce9bdc, GDS f6dee95dd43f4832 (as r40)
+GDS XOR                                  0 of 10 base layers differ, 8 metal and via layers
+                                         changed (196 s)
+Release 2.1 sign-off, ``--release``      SIGNOFF PASS, 31 checks with the record; rtl 514 of
+                                         25,397 points on random cycles
+Release 2.1 views, checks, unit          MODEL PASS (1,884 figures); all pass, the patched
+                                         training test included
+=======================================  ====================================================
+
 Verification of the patched RTL
 -------------------------------
 

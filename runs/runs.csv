@@ -58,3 +58,4 @@ cmux-pins,2026-12-24 15:13,c1f17ce,GDS of a scratch layout (make gds CLOCK_MUX_P
 cmux-sinks,2026-12-24 15:14,c1f17ce,GDS of a scratch layout (make gds CLOCK_MUX_PLAN=sinks; not released),+0.240,0.00,+0.051,44,0,1080800,clock multiplexers at the centroid of the clock pins they drive; core_clk insertion 1.971 ns and skew 0.202 ns; 3274 tree buffers; clock power 16.6 against 15.7 mW; sign-off power and slack only
 meco-a1,2026-12-24 14:55,scratch (first RTL patch of release 2.1),metal-only ECO on the release 2.0 layout and a sign-off of equiv, frozen, slack and electrical,-2.400,-17.51,+0.079,,0,1081029,first mapping of the training fix (lookup from the rebuilt index): 10 spare buffers and inverters; equiv and frozen pass; setup fails at the reference registers; fanout 23 against 8; not taken
 r40,2026-12-24 15:14,1d94ab0,make metal-eco-release metal-eco-signoff ECO=release_2_1 in the work tree (then --record),+0.274,0.00,+0.079,41,0,1081029,release 2.1: 18 spares; 0 cells added/removed/resized/moved; 45 nets routed again; 0 of 10 base layers differ; 30 checks PASS under --release with record failing for want of a row (then recorded); views MODEL PASS; checks and unit pass
+r41,2026-12-24 16:09,f33f63e,make signoff with --release in a fresh clone with build/ empty (release 2.0 and the release 2.1 fix on it),+0.274,0.00,+0.079,41,0,1081029,SIGNOFF PASS for release 2.0 (31 checks with the lock) and release 2.1 (31 checks with the record); 2.0 DEF and GDS as r38; 2.1 DEF and GDS as r40; views MODEL PASS; checks and unit pass; exit 0 after 3556 s
