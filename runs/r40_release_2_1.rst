@@ -131,6 +131,45 @@ Release 2.1 views, checks, unit          MODEL PASS (1,884 figures); all pass, t
                                          training test included
 =======================================  ====================================================
 
+The sign-off's lines of release 2.1 in run r41 (``build/eco/release_2_1/build/signoff/kenora_rx-release_2_1``):
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    6 of 6 items passed, 21 s
+   PASS  bench        18 of 18 items passed, 45 s
+   PASS  crossings    13 of 13 items passed, 67 s
+   PASS  antenna      1 of 1 items passed, 68 s
+   PASS  placement    3 of 3 items passed, 94 s
+   PASS  parasitics   3 of 3 items passed, 94 s
+   PASS  electrical   19 of 19 items passed, 96 s
+   PASS  corners      12 of 12 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 104 s
+   PASS  slack        30 of 30 items passed, 104 s
+   PASS  grid         7 of 7 items passed, 137 s
+   PASS  frozen       7 of 7 items passed, 172 s
+   PASS  constrained  19 of 19 items passed, 182 s
+   PASS  clocks       16 of 16 items passed, 183 s
+   PASS  sdc          25 of 25 items passed, 184 s
+   PASS  exceptions   3 of 3 items passed, 184 s
+   PASS  coverage     3 of 3 items passed, 210 s
+   PASS  power        5 of 5 items passed, 480 s
+   PASS  lvs          12 of 12 items passed, 549 s
+   PASS  drc          3 of 3 items passed, 735 s
+   PASS  macros       15 of 15 items passed, 834 s
+   PASS  routing      6 of 6 items passed, 864 s
+   PASS  gatesim      24 of 24 items passed, 894 s
+   PASS  rtl          7 of 7 items passed, 1060 s
+   PASS  ir           2 of 2 items passed, 1064 s
+   PASS  mutants      2 of 2 items passed, 1136 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kenora_rx-release_2_1: 31 passed; not applicable: lock, levels, faults
+
 Verification of the patched RTL
 -------------------------------
 
