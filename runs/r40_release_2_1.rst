@@ -96,7 +96,7 @@ reference_use D through the term   2.43, 2.24, 1.68, 2.11          0.41, 0.37, 0
 and its inverse, lanes 0 to 3
 reference_use D from lane_ready,   5.01, 5.19, 4.65, 5.06          (as above)
 lanes 0 to 3
-Scan data inputs after the used   not listed                      0.20 to 0.23
+Scan data inputs after the used    not listed                      0.20 to 0.23
 flops, on their chains
 =================================  ==============================  ==============================
 
