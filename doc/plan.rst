@@ -737,7 +737,7 @@ check writes both ways on demand (``make views VIEWS_SELECT=held``), and both pa
 
 =============================  ======================  ======================  ======================
 Slow corner                    Release 1.1 (r33)       Release 2.0 before the  Release 2.0
-                                                       buffers were kept (r35)
+                                                       buffers kept (r35)
 =============================  ======================  ======================  ======================
 Select slew, multiplexer       0.827 ns                0.622 ns                0.063 to 0.067 ns
 Model check, select held       -10.9 ps (cfg_ack),     -7.9 ps (adc_data,      -7.9 ps (adc_data,
