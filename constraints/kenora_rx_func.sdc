@@ -2,7 +2,14 @@
 source /opt/signoff/sdc.tcl
 
 # core_clk
-create_clock -name core_clk -period 7.142 [get_ports core_clk]
+# The speed grade sets the period, and nothing else here differs between the grades. The layout is built at
+# 160 MHz (6.25 ns), which covers the 140 MHz grade (7.142 ns); sign-off gives each grade as CORE_PERIOD.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 6.25
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.21 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -65,22 +72,22 @@ set_output_delay {*}$cfg_outside -min 0.0 $register_outputs
 # Each reset pin is asynchronous and enters a two-flop synchronizer of its own domain.
 # The bound keeps the raw reset's wire short, and hold has no meaning for an asynchronous source.
 set reset_inputs [get_ports {adc_rst_n core_rst_n cfg_rst_n}]
-set_max_delay 7.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay 6.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ADC FIFOs
 # Gray write pointers into core_clk, and Gray read pointers and reset flags back into adc_clk.
 # Bounded under the shorter period of the pair so that successive pointer changes arrive in order.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks core_clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks core_clk]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
 
 # Register bridge
 # Held address and data with a four-phase request and acknowledge, each synchronized by two flops.
-# The held words are stable for the synchronizer depth before they are read, so a 7.0 ns bound suffices.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# The held words are stable for the synchronizer depth before they are read, so a 6.0 ns bound suffices.
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 

@@ -43,5 +43,5 @@ set_output_delay {*}$scan_outside -min 0.0 $functional_outputs
 # The reset pins stay asynchronous in shift mode and enter the reset synchronizers, which are not on a chain.
 # As in functional mode their wire is bounded and hold has no meaning for an asynchronous source.
 set reset_inputs [get_ports {adc_rst_n core_rst_n cfg_rst_n}]
-set_max_delay 7.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay 6.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -1,0 +1,83 @@
+# Kenora-RX receiver, 160 MHz speed grade: the specification's limits, held in the lock.
+# The 140 MHz limits stand beside these in kenora_rx.limits.toml, and one layout meets both.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000                    # ceiling: twice the estimate of 31,000 cells, since synthesis settings alone move the count by half
+
+[limits]
+ir_drop_pct = 3                  # static drop per rail
+
+[timing]
+max_delay_ns = 6.0               # Gray pointers and held data between clocks, under the shorter period of the pair
+
+[routing]
+top_layer = "Metal5"             # signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1"   # TopMetal2 belongs to the SoC
+
+# Clocks, each bound to its mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 6.25                 # 160 MHz, the faster speed grade
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = ["adc_clk"]
+modes = ["func"]
+period_ns = 8.0                  # 125 MHz, forwarded with the ADC data
+uncertainty_ns = [0.05, 0.0]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 40.0                 # 25 MHz host clock
+uncertainty_ns = [0.05, 0.0]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 40.0                 # 25 MHz, scan shift only
+uncertainty_ns = [0.05, 0.0]
+
+# ADC interface: data valid from 0.6 to 3.4 ns after the adc_clk rising edge at the pins.
+# Against the edge that launches it, a word may start to change 3.4 ns after that edge
+# and has settled 0.6 ns after the next one.
+[[timing.port]]
+name = ["adc_data*"]
+modes = ["func"]
+input_ns = [3.4, 8.6]
+against = "pin"
+
+# Decision output to the deframer
+[[timing.port]]
+name = ["dec_*"]
+modes = ["func"]
+output_ns = [0.0, 3.2]
+
+# Register port on cfg_clk
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Neighbours' drivers and loads, every port and mode
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Sustained throughput of the workload run: 125 MBd per channel, as at 140 MHz
+[[goal]]
+figure = "bench_symbol_rate_mbaud"
+min = 124.9
+
+# Die area: the bound of the 140 MHz grade, since one layout serves both grades
+[[goal]]
+figure = "die_area_um2"
+max = 2900000
+
+# The 140 MHz grade's 90 mW scaled with the core clock (90 x 160 / 140 = 102.86 mW), typical corner, workload run
+[[goal]]
+figure = "power_mw"
+max = 102.8
