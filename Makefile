@@ -7,6 +7,9 @@ THREADS ?= 8
 FFE_DIRECT_TAPS ?= 3
 TOP = kenora_rx
 
+# Largest die of the specification's limits, which bounds the outline that synthesis gives
+DIE_LIMIT = $(shell python3 -c 'import tomllib; print(next(g["max"] for g in tomllib.load(open("signoff/kenora_rx.limits.toml", "rb"))["goal"] if g["figure"] == "die_area_um2"))')
+
 # A comma inside the arguments of $(call)
 , := ,
 
@@ -55,15 +58,16 @@ endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds eco-copy eco-edits eco-release eco-signoff pictures \
         clean equiv views views-held-select \
-        views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci decap-capacitance gating-table unit eco-endpoints
+        views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci decap-capacitance gating-table unit eco-endpoints \
+        path-classes
 
 all: gds
 
 synth:
-	$(call stage,synth,$(RTL_FILES) design.json constraints/kenora_rx_func.sdc tools/synth.tcl tools/tools.mk flow/floorplan.py flow/floorplan.mk flow/spares.mk,$(FLOW_BUILD)/synth/$(TOP).v,\
+	$(call stage,synth,$(RTL_FILES) design.json signoff/kenora_rx.limits.toml constraints/kenora_rx_func.sdc tools/synth.tcl tools/tools.mk flow/floorplan.py flow/floorplan.mk flow/spares.mk,$(FLOW_BUILD)/synth/$(TOP).v,\
 	mkdir -p $(FLOW_BUILD)/synth && \
 	$(SYNTH_RUN) $(FLOW_BUILD)/synth $(TOP) $(FFE_DIRECT_TAPS) $(PROJECT_ROOT)/constraints/kenora_rx_func.sdc $(RTL_FILES) > $(FLOW_BUILD)/synth/synth.log 2>&1 && \
-	python3 flow/floorplan.py $(FLOW_BUILD)/synth/cells.txt $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib flow/floorplan.mk $(FLOW_BUILD)/synth/floorplan_check.txt --spares flow/spares.mk && \
+	python3 flow/floorplan.py $(FLOW_BUILD)/synth/cells.txt $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib flow/floorplan.mk $(FLOW_BUILD)/synth/floorplan_check.txt --spares flow/spares.mk --die-limit $(DIE_LIMIT) && \
 	mkdir -p $(RESULTS) && cp $(FLOW_BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v)
 
 floorplan: synth
@@ -461,6 +465,21 @@ eco-endpoints:
 	python3 scripts/compare_endpoints.py --signoff $(ENDPOINT_SIGNOFF) --stage $(ENDPOINT_BUILD) --mode func --mode shift \
 	    --setup-window 0.6 --hold-window 0.15 --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN) \
 	    --run '$(RUN_NAME)' --output $(ENDPOINT_BUILD)/endpoints.rst
+
+# Endpoints of a built stage by class (unit and kind of path), setup at the slow corner and hold at the fast one,
+# with the flow's parasitic estimate of that stage: each class's worst slack, and the count and TNS of those that
+# fail. Endpoints within the windows are read. CLASSES_ROUTED=1 reads the global route.
+CLASSES_STAGE ?= 4_cts
+CLASSES_ROUTED ?= 0
+CLASSES_SETUP_WINDOW ?= 1.0
+CLASSES_HOLD_WINDOW ?= 0.2
+
+path-classes:
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/path_classes.tcl REPORT_STAGE=$(CLASSES_STAGE) REPORT_ROUTED=$(CLASSES_ROUTED) \
+	    CLASSES_SETUP_WINDOW=$(CLASSES_SETUP_WINDOW) CLASSES_HOLD_WINDOW=$(CLASSES_HOLD_WINDOW) CLASSES_OUT=$(FLOW_BUILD)/classes_$(CLASSES_STAGE).tsv \
+	    RUN_LOG_NAME_STEM=classes_$(CLASSES_STAGE) > /dev/null
+	python3 scripts/path_classes.py $(FLOW_BUILD)/classes_$(CLASSES_STAGE).tsv --stage $(CLASSES_STAGE) --run '$(RUN_NAME)' \
+	    --rst $(FLOW_BUILD)/classes_$(CLASSES_STAGE).rst
 
 # Unit tests of the control and datapath units, in the simulator that the sign-off's bench uses
 # The datapath script prints each run's exit code, and a run that printed none or another than 0 fails.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Starting utilization of the fixed outline of kenora_rx, from the synthesized cell area."""
+"""Outline of kenora_rx from the synthesized cell area, and the starting utilization of the fixed outline."""
 
 import argparse
 import math
@@ -15,6 +15,7 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 CORRIDOR = 300.0
 TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.01
 
 SCAN_SWAPS = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
@@ -83,6 +84,29 @@ def spare_area(path, areas):
     return counts[0] * group + counts[1] * flop + counts[2] * gate, counts
 
 
+def derive_core(placed_area, die_limit):
+    """Core at the starting utilization and 3:2, or the largest such core whose die stays within the limit."""
+    core_area = placed_area / UTILIZATION
+    width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH)
+    height = snap(core_area / width, ROW_HEIGHT)
+    if die_limit is None or (width + 2 * CORE_X) * (height + 2 * CORE_Y) <= die_limit:
+        return width, height, False
+    best = None
+    for sites in range(int(width / SITE_WIDTH), 0, -1):
+        width = sites * SITE_WIDTH
+        for height in (math.floor(width * ASPECT / ROW_HEIGHT) * ROW_HEIGHT,
+                       math.ceil(width * ASPECT / ROW_HEIGHT) * ROW_HEIGHT):
+            if abs(height / width - ASPECT) > ASPECT_TOLERANCE * ASPECT:
+                continue
+            if (width + 2 * CORE_X) * (height + 2 * CORE_Y) > die_limit:
+                continue
+            if best is None or width * height > best[0] * best[1]:
+                best = (width, height)
+    if best is None:
+        sys.exit("floorplan.py: no 3:2 core fits the die limit")
+    return best[0], best[1], True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cells")
@@ -90,6 +114,7 @@ def main():
     parser.add_argument("settings", help="floorplan settings that hold the fixed DIE_AREA and CORE_AREA")
     parser.add_argument("output")
     parser.add_argument("--spares", required=True, help="spare cell settings")
+    parser.add_argument("--die-limit", type=float, help="largest die area in um2")
     options = parser.parse_args()
 
     areas = liberty_areas(options.liberty)
@@ -102,10 +127,9 @@ def main():
     spares, spare_counts = spare_area(options.spares, areas)
     placed_area = cell_area + scan_area + spares + macro_area
 
-    # Outline that the area would give: cells after the scan swap and macros fill the starting utilization
-    core_area = placed_area / UTILIZATION
-    width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH)
-    height = snap(core_area / width, ROW_HEIGHT)
+    # Outline that the area would give: cells after the scan swap and macros fill the starting utilization,
+    # unless its die would pass the limit, which then bounds the core
+    width, height, bounded = derive_core(placed_area, options.die_limit)
 
     # The fixed outline must hold the same area at the starting utilization
     die = fixed_area(options.settings, "DIE_AREA")
@@ -119,6 +143,9 @@ def main():
     if abs(core[0] - CORE_X) > 0.005 or abs(core[1] - CORE_Y) > 0.005 or abs(die[2] - core[2] - CORE_X) > 0.005 \
             or abs(die[3] - core[3] - CORE_Y) > 0.005:
         problems.append("the core does not sit at the ring margin inside the die")
+    die_area = die[2] * die[3]
+    if options.die_limit is not None and die_area > options.die_limit:
+        problems.append(f"die of {die_area:.0f} um2 over the limit of {options.die_limit:.0f} um2")
     if fixed_width - 833.28 < CORRIDOR:
         problems.append(f"the corridor beside the north capture row is only {fixed_width - 833.28:.0f} um")
 
@@ -127,9 +154,15 @@ def main():
                      f"macros {macro_area:.0f} um2\n")
         output.write(f"spares {spares:.0f} um2 ({spare_counts[0]} groups, {spare_counts[1]} flops, "
                      f"{spare_counts[2]} clock gates), {100 * spares / (cell_area + scan_area):.2f}% of the cell area\n")
-        output.write(f"derived core {width:.2f} x {height:.2f} um at {UTILIZATION}\n")
+        derived_die = (width + 2 * CORE_X) * (height + 2 * CORE_Y)
+        output.write(f"derived core {width:.2f} x {height:.2f} um, die {width + 2 * CORE_X:.2f} x {height + 2 * CORE_Y:.2f} um "
+                     f"({derived_die:.0f} um2), "
+                     + (f"bounded by the die limit, utilization {placed_area / (width * height):.3f}" if bounded
+                        else f"at {UTILIZATION}") + "\n")
         output.write(f"fixed core {fixed_width:.2f} x {fixed_height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um, "
                      f"starting utilization {utilization:.3f}\n")
+        headroom = (UTILIZATION + TOLERANCE) * fixed_width * fixed_height - placed_area
+        output.write(f"area to {UTILIZATION + TOLERANCE:.2f} in the fixed core: {headroom:.0f} um2 more\n")
         for problem in problems:
             output.write(f"FAIL {problem}\n")
         output.write("floorplan.py: " + ("fixed outline fails" if problems else "fixed outline holds") + "\n")

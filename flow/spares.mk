@@ -17,6 +17,6 @@ export SPARE_CONTROL_GROUPS = core_clk 4 adc_clk 3 cfg_clk 3
 # Reach along x and y from any logic cell at global placement, short of the spare check's bounds of 130 and 260 um
 export SPARE_REACH_GATES = 115
 export SPARE_REACH_SEQUENTIAL = 235
-export SPARE_GROUPS = 131
+export SPARE_GROUPS = 126
 export SPARE_FLOPS = 68
-export SPARE_CLOCK_GATES = 48
+export SPARE_CLOCK_GATES = 46
