@@ -29,3 +29,6 @@ RESET_XCHECK_SIM = poppy sim --timescale 1ns/1ps -DFUNCTIONAL -f $(1) --top rese
 # Equivalence
 EQUIV_RUN = PNR_EXE=$(PNR_EXE) $(PROJECT_ROOT)/tools/equiv.sh
 EQUIV_NETLISTS_RUN = $(PROJECT_ROOT)/tools/equiv_netlists.sh
+
+# A proof in the work folder $(1) that ended with the netlists found different
+EQUIV_FOUND_DIFFERENT = grep -q '^NOT-EQUIVALENT' $(1)/eqcheck.out
