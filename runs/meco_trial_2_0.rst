@@ -88,17 +88,15 @@ far quicker. That proof pairs the registers by name, holds no input (scan shift 
       candidate: kenora_rx with 55 outputs, 8079 stores, 1758 box inputs
 
 A copy of the ECO layout in which the cfg_clk load took one inverter alone failed it in 2.5 s
-(``NOT-EQUIVALENT``, first difference at ``u_cfg_bridge.confirm_count[1]``, with
-``spare_108_inv_0`` among the suspects).
+(found different, first difference at ``u_cfg_bridge.confirm_count[1]``, with ``spare_108_inv_0``
+among the suspects).
 
 The proof of the trial against the RTL, with the synthesis stages as hints and four threads, first
 ran with an hour (the project's ``make equiv`` allows half of that). It ended its search after about
-2,880 s and was still checking the certificate when the hour ran out
-(``eqcheck exit 2 after 3698 s``). Run again with 5,400 s, it passed::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
-    registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0
-    equiv: 6_final against the RTL, eqcheck exit 0 after 3479 s
+2,880 s and was still checking the certificate when the hour ran out (exit 2, no answer, after
+3,698 s). Run again with 5,400 s, it passed (exit 0 after 3,479 s), with the registers free rather than
+paired one to one and scan_en and test_mode held at 0. The proofs' log lines are kept in
+``tools/logs/meco_trial_2_0_equiv.txt``.
 
 The metal ECO's rule now allows 5,400 s.
 
@@ -126,7 +124,7 @@ as differing base layers, the DEF with net ``_000001_`` moved by a track listed 
 net routed again, the DEF with ``ANTENNA_1`` moved failed on ``1 instances moved``, a change that
 put ``spare_000_inv_0/Y`` on its tie net stopped on ``spare_000_low_0 has 2 drivers`` before
 anything was written, and a netlist whose core_clk load skipped ``spare_001_inv_1`` was found
-``NOT-EQUIVALENT`` to the released one.
+different from the released one.
 
 What was not checked
 --------------------

@@ -142,7 +142,7 @@ metal-eco-selftest:
 	echo "one inverter left on the loads of $$inverter" && \
 	! THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) $(EQUIV_NETLISTS_RUN) $(METAL_ECO_BASE)/6_final.v \
 	    $(METAL_ECO_SELFTEST)/one_inverter.v $(METAL_ECO_SELFTEST)/equiv_base $(TOP) > $(METAL_ECO_SELFTEST)/equiv_base.log
-	grep -q '^NOT-EQUIVALENT' $(METAL_ECO_SELFTEST)/equiv_base/eqcheck.out
+	$(call EQUIV_FOUND_DIFFERENT,$(METAL_ECO_SELFTEST)/equiv_base)
 	@echo "metal-eco-selftest: the moved cell, the shifted net, the second driver and the lone inverter failed as expected"
 
 # Nets near free spare inverters, with their clock domain and slack, from which a change can be chosen
