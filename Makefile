@@ -57,7 +57,7 @@ define report
 endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds eco-copy eco-edits eco-release eco-signoff pictures \
-        clean equiv views views-held-select \
+        clean equiv views views-grade views-held-select \
         views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci decap-capacitance gating-table unit eco-endpoints \
         path-classes
 
@@ -243,11 +243,15 @@ equiv:
 	EQUIV_HINTS=$(FLOW_BUILD)/synth/stages THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) $(EQUIV_RUN) $(RESULTS)/$(STAGE).odb $(EQUIV_BUILD)/$(STAGE) $(TOP) $(FFE_DIRECT_TAPS) $(DESIGN_FILES)
 
 # Hand-off views
-# RUN_NAME names the layout's run in the manifest, and LAYOUT_COMMIT the commit that built that layout. A RESULTS
-# folder given on the command line is taken as it stands, and the flow does not run. After the views are written, the
-# LEF and each corner's Liberty are read into a top of one instance, and their port timing is compared with the same
-# ports timed flat on the netlist.
-VIEWS ?= $(PROJECT_ROOT)/build/views
+# One folder for each speed grade, written with the grade's core period. RUN_NAME names the layout's run in the
+# manifest, and LAYOUT_COMMIT the commit that built that layout. A RESULTS folder given on the command line is taken as
+# it stands, and the flow does not run. After the views are written, the LEF and each corner's Liberty are read into a
+# top of one instance, and their port timing is compared with the same ports timed flat on the netlist.
+VIEWS_ROOT ?= $(PROJECT_ROOT)/build/views
+# Speed grade and its core period in ns
+GRADES = 160:6.25 140:7.142
+VIEW_GRADE ?= 160
+VIEWS ?= $(VIEWS_ROOT)/$(TOP)_$(VIEW_GRADE)
 RUN_NAME ?= unnamed
 VIEWS_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no | grep -q . && echo ' (modified)')
 LAYOUT_COMMIT ?= $(VIEWS_COMMIT)
@@ -263,6 +267,13 @@ MODEL_CHECK = DESIGN_NAME=$(TOP) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 VIEWS_SELECT ?= free
 
 views: $(VIEWS_LAYOUT)
+	for grade in $(GRADES); do \
+	    CORE_PERIOD=$${grade#*:} $(MAKE) --no-print-directory views-grade VIEW_GRADE=$${grade%%:*} \
+	        VIEWS=$(VIEWS_ROOT)/$(TOP)_$${grade%%:*} || exit 1; \
+	done
+
+views-grade: $(VIEWS_LAYOUT)
+	test -n "$$CORE_PERIOD" || { echo "views-grade: CORE_PERIOD is not set"; exit 1; }
 	case '$(VIEWS_SELECT)' in free|held) ;; *) echo "views: VIEWS_SELECT is '$(VIEWS_SELECT)', not free or held"; exit 1;; esac
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
@@ -275,7 +286,7 @@ views: $(VIEWS_LAYOUT)
 	! grep -q set_driving_cell $(VIEWS)/logs/timing_model_func.sdc
 	for view in $(VIEW_CORNERS); do \
 	    corner=$$(echo $$view | cut -d: -f1); cells=$$(echo $$view | cut -d: -f2); srams=$$(echo $$view | cut -d: -f3); \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/logs/timing_model_func.sdc \
+	    VIEW_CORNER=$$corner VIEW_GRADE=$(VIEW_GRADE) VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/logs/timing_model_func.sdc \
 	    VIEW_LIBRARIES="$(CORNER_LIBRARIES)" VIEW_SELECT=$(VIEWS_SELECT) \
 	    VIEW_LEF=$$(test $$corner = slow && echo $(VIEWS)/$(TOP).lef) DESIGN_NAME=$(TOP) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    $(PNR_RUN) -threads $(THREADS) flow/views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
@@ -311,7 +322,7 @@ views: $(VIEWS_LAYOUT)
 	python3 scripts/model_compare.py --figures $(VIEWS)/logs/model_check --lef $(VIEWS)/$(TOP).lef --run '$(RUN_NAME)' \
 	    $(foreach corner,slow typ fast,--liberty $(corner)=$(VIEWS)/$(TOP)_$(corner).lib) --select $(VIEWS_SELECT) \
 	    --output $(VIEWS)/model_check.rst
-	python3 scripts/views_manifest.py --views $(VIEWS) --run '$(RUN_NAME)' --commit '$(VIEWS_COMMIT)' \
+	python3 scripts/views_manifest.py --views $(VIEWS) --run '$(RUN_NAME)' --commit '$(VIEWS_COMMIT)' --grade $(VIEW_GRADE) \
 	    --layout-commit '$(LAYOUT_COMMIT)' --layout $(RESULTS)
 	ls -l $(VIEWS)
 
@@ -389,7 +400,7 @@ views-selftest:
 	ln -s $(VIEWS)/*.* $(VIEWS)/logs/selftest/folder/
 	rm -f $(VIEWS)/logs/selftest/folder/$(TOP)_fast.lib $(VIEWS)/logs/selftest/folder/manifest.rst
 	touch $(VIEWS)/logs/selftest/folder/notes.txt
-	! python3 scripts/views_manifest.py --views $(VIEWS)/logs/selftest/folder --run selftest --commit none \
+	! python3 scripts/views_manifest.py --views $(VIEWS)/logs/selftest/folder --run selftest --commit none --grade 160 \
 	    --layout-commit none --layout none > $(VIEWS)/logs/selftest/manifest.log
 	grep -q '^manifest: missing: $(TOP)_fast.lib' $(VIEWS)/logs/selftest/manifest.log
 	grep -q '^manifest: not described: notes.txt' $(VIEWS)/logs/selftest/manifest.log
@@ -422,13 +433,18 @@ placed-check-selftest:
 
 # Sign-off from a clean checkout
 # Every part runs even after a failure, so that one run lists all that is open, and the exit says whether any failed.
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+# One layout, signed off under the configuration of each speed grade
+SIGNOFF_CONFIGS = $(TOP)_160 $(TOP)
+SIGNOFF_OUT ?= build/signoff/$(TOP)_160
 SIGNOFF_ARGS ?=
 
 signoff:
 	@status=0; \
 	if $(MAKE) --no-print-directory gds; then $(MAKE) --no-print-directory views || status=1; else status=1; fi; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) -D results=$(patsubst $(PROJECT_ROOT)/%,%,$(RESULTS)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) -D results=$(patsubst $(PROJECT_ROOT)/%,%,$(RESULTS)) \
+	        --out build/signoff/$$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory unit || status=1; \
 	for eco in $(ECOS); do \
@@ -534,16 +550,20 @@ define ci_step
 endef
 
 ci:
-	@rm -rf $(CI_LOGS) build/ci-signoff build/ci-early build/ci-equiv build/ci-checks
+	@rm -rf $(CI_LOGS) build/ci-signoff build/ci-signoff-140 build/ci-early build/ci-early-140 build/ci-equiv build/ci-checks
 	@mkdir -p $(CI_LOGS)
 	@passed=0; failed=0; flow_failed=0; ci_start=$$(date +%s); \
-	$(call ci_step,signoff,signoff run signoff/$(TOP).toml -j $(THREADS) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants --out build/ci-signoff; \
+	$(call ci_step,signoff,signoff run signoff/$(TOP)_160.toml -j $(THREADS) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants --out build/ci-signoff; \
 	    $(call SIGNOFF_VERDICT,signoff)) \
+	$(call ci_step,signoff-140,signoff run signoff/$(TOP).toml -j $(THREADS) --only lock$(,)design$(,)bench --out build/ci-signoff-140; \
+	    $(call SIGNOFF_VERDICT,signoff-140)) \
 	$(call ci_step,flow,$(CI_MAKE) place) \
 	$(call ci_step,placed-check,$(CI_MAKE) placed-check,after flow) \
 	$(call ci_step,equiv,$(CI_MAKE) equiv STAGE=3_place EQUIV_BUILD=$(PROJECT_ROOT)/build/ci-equiv EQUIV_WALL_SECONDS=600,after flow) \
-	$(call ci_step,early,signoff run signoff/$(TOP).toml -j $(THREADS) --early $(CI_DEF) --out build/ci-early; \
+	$(call ci_step,early,signoff run signoff/$(TOP)_160.toml -j $(THREADS) --early $(CI_DEF) --out build/ci-early; \
 	    $(call SIGNOFF_VERDICT,early),after flow) \
+	$(call ci_step,early-140,signoff run signoff/$(TOP).toml -j $(THREADS) --early $(CI_DEF) --out build/ci-early-140; \
+	    $(call SIGNOFF_VERDICT,early-140),after flow) \
 	$(call ci_step,check-floorplan,$(CI_MAKE) check-floorplan FLOORPLAN_FINAL_DEF= CHECKS_BUILD=$(PROJECT_ROOT)/build/ci-checks,after flow) \
 	echo "ci took $$(( $$(date +%s) - ci_start )) s"; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_LOGS)/summary.txt; \

@@ -42,7 +42,8 @@ if {$select eq "free"} {
 }
 
 # Timing model
-write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+# The library is named by grade and corner, so that an SoC flow that holds both grades can tell them apart.
+write_timing_model -library_name ${design}_$::env(VIEW_GRADE)_$corner $view_dir/${design}_$corner.lib
 
 # Abstract
 # Each layer that the block uses is blocked over the whole outline, so that the SoC's router stays off it. The

@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--commit", required=True, help="commit of the checkout that wrote the views")
     parser.add_argument("--layout-commit", required=True, help="commit that built the layout")
     parser.add_argument("--layout", required=True, help="folder of the layout's results")
+    parser.add_argument("--grade", required=True, help="speed grade in MHz, whose core period the constraints take")
     options = parser.parse_args()
 
     contents = [(pattern.format(design=options.design), text, copied) for pattern, text, copied in CONTENTS]
@@ -88,8 +89,11 @@ def main():
     rows = [row for index, name, row in sorted(entries)]
 
     lines = [
-        "Kenora-RX hand-off views",
-        "========================",
+        f"Kenora-RX hand-off views, {options.grade} MHz grade",
+        "=" * len(f"Kenora-RX hand-off views, {options.grade} MHz grade"),
+        "",
+        f"The timing models and the resolved constraints hold the core period of the {options.grade} MHz grade",
+        "(CORE_PERIOD in the functional constraints). The layout, parasitics and reports are the same for every grade.",
         "",
         f"Written by make views (scripts/views_manifest.py) from the final layout of run {options.run}, which",
         f"commit {options.layout_commit} built. The views target read it from {options.layout}",

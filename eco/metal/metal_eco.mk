@@ -177,7 +177,9 @@ metal-eco-picture:
 # patched RTL, so that the sign-off compares the ECO's layout with it. The change is applied to the released routed
 # database, and the result replaces the final views of the copy's own layout, whose earlier stages stay those of
 # the release. Views, sign-off, checks and unit tests then run in the copy as for the release.
-METAL_ECOS = release_2_1
+# Release 2.1's fix (eco/release_2_1) was made on the layout of release 2.0, and its RTL is part of release 3.0, so it
+# is rebuilt from the commit of release 2.1 and no metal ECO stands on this release's layout.
+METAL_ECOS =
 METAL_ECO_SIGNOFF_ARGS ?= --release
 METAL_ECO_COPY = $(PROJECT_ROOT)/build/eco/$(ECO)
 METAL_ECO_COPY_RESULTS = $(METAL_ECO_COPY)/build/flow/results/ihp-sg13g2/$(TOP)/base
