@@ -12,6 +12,7 @@ CLASSES = [
     ("scan", lambda s, e, sc, ec: "scan_clk" in (sc, ec) or e.endswith("/SCE") or e.endswith("/SCD")),
     ("ports", lambda s, e, sc, ec: "/" not in s or "/" not in e),
     ("crossings", lambda s, e, sc, ec: sc != ec and sc != "none" and ec != "none"),
+    ("reset distribution", lambda s, e, sc, ec: re.match(r"u_(core|adc|cfg)_reset\.stage_second", s) is not None),
     ("SRAM read", lambda s, e, sc, ec: is_sram(s)),
     ("SRAM input", lambda s, e, sc, ec: is_sram(e)),
     ("FFE products", lambda s, e, sc, ec: e.startswith("u_mimo_ffe.product")),
