@@ -338,14 +338,15 @@ its one-cycle acknowledge.
 Clocks, resets and modes
 ------------------------
 
-=========  ===================  ========  =============================
-Clock      Source               Period    Relation
-=========  ===================  ========  =============================
-core_clk   SoC PLL              7.142 ns  main
-adc_clk    ADC array            8.0 ns    asynchronous to core_clk
-cfg_clk    host subsystem       40 ns     asynchronous to both
-scan_clk   test controller      40 ns     shift mode only
-=========  ===================  ========  =============================
+=========  ===================  =====================  =============================
+Clock      Source               Period                 Relation
+=========  ===================  =====================  =============================
+core_clk   SoC PLL              6.25 ns (160 MHz) or   main
+                                7.142 ns (140 MHz)
+adc_clk    ADC array            8.0 ns                 asynchronous to core_clk
+cfg_clk    host subsystem       40 ns                  asynchronous to both
+scan_clk   test controller      40 ns                  shift mode only
+=========  ===================  =====================  =============================
 
 In mode func the three functional clocks run, and test_mode and scan_en are 0. In mode shift a
 clock multiplexer at the root of each functional tree selects scan_clk, scan_en is 1 and the chains
@@ -361,9 +362,9 @@ reset value.
 The crossings are the FIFO pointers (Gray coded), the FIFO storage words that the read side takes
 once the pointer announces them, the bridge's handshake and held data, the reset flags and the
 status bits. The constraints bound every path from one functional clock to another, so the storage
-words are bounded with the pointers. Each is bounded by a maximum delay of 7.0 ns, below the shorter period
-of the pair in both directions, so that two successive changes of a Gray pointer are never seen out
-of order.
+words are bounded with the pointers. Each is bounded by a maximum delay of 6.0 ns, below the shorter period
+of the pair in both directions at either speed grade, so that two successive changes of a Gray pointer are
+never seen out of order.
 
 The minimum reset length follows from the slowest path that a reset must clear. A core reset must
 reach the cfg side's handshake: two cfg_clk cycles to synchronize the flag, one to finish an access
@@ -372,6 +373,51 @@ in flight with cfg_err, and two more for the core's acknowledge to be seen low, 
 apply request and be seen by the core before the shadow registers change, one cfg_clk cycle plus
 three core cycles. The specification sets one minimum of 16 cfg_clk cycles (640 ns) for all three resets, which
 covers these paths more than twice over and is easy for the SoC's reset controller to meet.
+
+Speed grades
+------------
+
+A derivative SoC runs its main PLL at 160 MHz, so release 3.0 adds a 160 MHz grade (core_clk
+6.25 ns) to the 140 MHz one (7.142 ns). Both grades come from one layout and one set of masks. The
+function, ports, memories and throughput are the same: each channel still carries 125 MBd from the
+125 MHz ADC, so a vector is decided on about 78% of core cycles at 160 MHz instead of 89%.
+
+The functional constraints take the core period from ``CORE_PERIOD`` (6.25 ns when it is not set),
+and nothing else in them differs between the grades. The crossing and reset bounds are 6.0 ns in
+both, below the shorter period of each pair at 160 MHz. The layout is built and repaired at 6.25 ns,
+which covers 140 MHz with 0.892 ns more on every core_clk path. Sign-off judges the one layout twice,
+under signoff/kenora_rx_160.toml (core_clk 6.25 ns, at most 102.8 mW in the workload run at 160 MHz)
+and under signoff/kenora_rx.toml (7.142 ns, at most 90 mW at 140 MHz), and the hand-off views are
+written for each grade.
+
+Where the release 2.0 netlist failed at 6.25 ns, and what closed it, was found in a scratch build
+(s160, not released) of the release 2.1 RTL with the release 2.0 flow, the constraints at 6.25 ns
+and the new outline. ``make path-classes`` sorts the endpoints of a stage by unit and kind of path.
+After global placement, with ideal clocks and wires estimated from placement, nearly every class
+missed, led by the LMS read-modify-write from the SRAM read flops (-2.59 ns, 413 endpoints) and the
+ADC inputs, whose late adc_clk tree does not exist yet (-2.31 ns). These two classes read the same
+at 7.142 ns on the release 2.0 placement (-2.56 and -2.06 ns) and close once the trees are built, so
+they are an artifact of the stage. After clock tree synthesis no class missed. The worst slack of
+each class lay between +0.312 ns (symbol alignment and the DFE loop) and +0.453 ns (SRAM read), just
+above the repair margin of 0.3 ns.
+The cause of the expected miss was therefore the netlist: release 2.0 was synthesized and repaired
+at 7.142 ns. Synthesis at 6.25 ns costs 4,430 um2 (0.5% of the cell area, 55,128 cells against
+54,761), and repair at 6.25 ns does the rest. The FFE product, which had 0.31 ns of slack at 7.142 ns
+on the release 2.0 layout, came out at +0.320 ns after the tree, and the DFE loop at +0.312 ns, both
+in one core cycle as before.
+
+No pipeline stage was added, the DFE loop stays one core cycle, and no timing exception was added.
+The skew schedule is that of release 2.0 (section "Clock trees and skew schedule"), because the
+SRAM read needs its early clock more at 6.25 ns than at 7.142 ns and the hold at the SRAM inputs
+does not depend on the period.
+
+The first sign-off of the scratch layout met setup at 6.25 ns by only 0.014 ns. Its worst path is
+the core reset: from the second synchronizer flop through 14 inverters and buffers, several of them
+sg13g2_buf_1 driving up to 209 fF with 1.1 ns of slew, to the synchronous reset gate of an SRAM read
+flop. The flow's own extraction read 0.43 ns on it and the ECO stage 0.035 ns, because the wire is
+long and the sign-off's slow corner adds 12% of capacitance to it. The ECO stage's setup margin was
+raised from 0.02 to 0.05 ns, twice its error on this path (section "ECO stage"), so that it repairs
+this class before sign-off does.
 
 Recommended settings
 --------------------
@@ -508,19 +554,27 @@ All figures are at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is chec
 corner too. The kit's fast Liberty is at -40 C for the cells and -55 C for the SRAMs, and
 the fast corner pairs the two.
 
+The block has two speed grades on one layout, 160 MHz (core_clk 6.25 ns) and 140 MHz (7.142 ns),
+and the layout is built to the faster one (section "Speed grades"). The budgets below are those of
+the 160 MHz grade. At 140 MHz every core_clk path has 0.892 ns more.
+
 =======================  =================================================================================
-Path                     Budget
+Path                     Budget at 6.25 ns
 =======================  =================================================================================
-SRAM read                7.142 - 0.21 (uncertainty) - 5.5 x 1.05 (clock to DOUT) - 0.35 (wire and setup)
-                         leaves about 0.8 ns, and the SRAM clocks run early to widen it (target in
-                         "Clock trees and skew schedule")
+SRAM read                6.25 - 0.21 (uncertainty) - 5.5 x 1.05 (clock to DOUT) - 0.35 (wire and setup)
+                         leaves -0.09 ns, so the SRAM clocks must run early. At the planned 0.6 ns early
+                         (target in "Clock trees and skew schedule") the read has about 0.5 ns
 SRAM input hold          DIN hold is 1.03 to 1.08 ns at the slow corner against 0.29 to 0.34 ns of flop clock
-                         to Q, so the early SRAM clock and delay cells on the data and address pins close it
-DFE loop                 about 4.3 ns of logic (20 cells) in 6.93 ns, which leaves 2.6 ns for wire and OCV
+                         to Q, so the early SRAM clock and delay cells on the data and address pins close it.
+                         The period does not enter
+DFE loop                 about 4.3 ns of logic (20 cells) in 6.04 ns, which leaves 1.7 ns for wire, clock to
+                         Q and OCV (2.6 ns at 140 MHz)
+FFE products             an 8 by 10 product of about 5.5 ns of logic at the release 2.0 placement, which
+                         synthesis and repair at 6.25 ns bring within the cycle (section "Speed grades")
 ADC input                data valid 0.6 to 3.4 ns after the adc_clk edge at the pins (see below)
-Decision output          7.142 - 3.2 - 0.21 leaves 3.73 ns from core_clk to the pin
+Decision output          6.25 - 3.2 - 0.21 leaves 2.84 ns from core_clk to the pin (3.73 ns at 140 MHz)
 Register port            16 ns in and 16 ns out of the 40 ns cfg_clk cycle
-Crossings                7.0 ns, under the shorter period of each pair
+Crossings                6.0 ns, under the shorter period of each pair at either grade
 =======================  =================================================================================
 
 The ADC data are captured on the rising edge of a deliberately late adc_clk. A word is valid at
@@ -537,16 +591,21 @@ delayed.
 Floorplan
 ---------
 
-The outline is fixed at the frozen RTL. For release 1.1 it was derived again from the synthesis of
-the gated RTL, which lost the enable multiplexers: standard cells after the scan swap (0.95 mm2)
-and macros (0.555 mm2) at the starting utilization of 56% need a core of 2.68 mm2, which at 3:2
-with the long edges east and west is a core of 1,335.36 by 2,003.40 um inside a die of 1,386.24 by
-2,056.32 um, with about 25 um on each side for the power ring. Release 1.0 had a core of 1,345.92
-by 2,018.52 um, which the gated RTL filled to only 55.1%. These figures stand in flow/floorplan.mk, and
-flow/floorplan.py checks after each synthesis that the synthesized area still fills that core at
-56% +/- 1%, counting from release 2.0 the planned spare cells (section "Spare cells"), which take
-the starting utilization to 56.9% in the same outline. Clock trees, repair buffers and the scan_en
-tree bring the final utilization to about 61%.
+The outline is derived from the synthesized area by flow/floorplan.py: the cells after the scan swap, the
+planned spare cells and the macros at the starting utilization of 56% give the core area, which is cut to
+3:2 with the long edges east and west, about 25 um on each side being left for the power ring. The die may
+not pass the specification's limit of 2,900,000 um2. For release 3.0 the synthesis at 6.25 ns gives
+835,370 um2 of cells, 114,873 um2 more after the scan swap, 21,319 um2 of spares and 554,893 um2 of
+macros, 1,526,455 um2 in all. At 56% that needs a core of 1,348.80 by 2,022.30 um and a die of
+2,904,644 um2, over the limit, so the script takes the largest 3:2 core whose die stays within it: a
+core of 1,346.40 by 2,022.30 um (2,722,825 um2) inside a die of 1,397.28 by 2,075.22 um
+(2,899,663 um2). The starting utilization is then 56.1%. The upper bound of 57% allows 1,552,010 um2
+in that core, so the synthesized area of release 3.0 may grow by about 25,500 um2 (scan flops
+counted) before the outline must change, and every RTL change of release 3.0 gives its area against
+that figure. Release 2.0 had a core of 1,335.36 by 2,003.40 um in a die of 1,386.24 by 2,056.32 um
+(2,850,568 um2) at 56.9%. These figures stand in flow/floorplan.mk, and the script checks after each
+synthesis that the synthesized area still fills that core at 56% +/- 1% and that the die stays within
+the limit. Clock trees, repair buffers and the scan_en tree bring the final utilization to about 61%.
 
 Utilization is the area of the cells and the SRAM macros divided by the core area, the rectangle
 of 1,335.36 by 2,003.40 um (2,675,260 um2), with nothing taken out for the macros, their halos or

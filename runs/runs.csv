@@ -59,3 +59,5 @@ cmux-sinks,2026-12-24 15:14,c1f17ce,GDS of a scratch layout (make gds CLOCK_MUX_
 meco-a1,2026-12-24 14:55,scratch (first RTL patch of release 2.1),metal-only ECO on the release 2.0 layout and a sign-off of equiv, frozen, slack and electrical,-2.400,-17.51,+0.079,,0,1081029,first mapping of the training fix (lookup from the rebuilt index): 10 spare buffers and inverters; equiv and frozen pass; setup fails at the reference registers; fanout 23 against 8; not taken
 r40,2026-12-24 15:14,1d94ab0,make metal-eco-release metal-eco-signoff ECO=release_2_1 in the work tree (then --record),+0.274,0.00,+0.079,41,0,1081029,release 2.1: 18 spares; 0 cells added/removed/resized/moved; 45 nets routed again; 0 of 10 base layers differ; 30 checks PASS under --release with record failing for want of a row (then recorded); views MODEL PASS; checks and unit pass
 r41,2026-12-24 16:09,f33f63e,make signoff with --release in a fresh clone with build/ empty (release 2.0 and the release 2.1 fix on it),+0.274,0.00,+0.079,41,0,1081029,SIGNOFF PASS for release 2.0 (31 checks with the lock) and release 2.1 (31 checks with the record); 2.0 DEF and GDS as r38; 2.1 DEF and GDS as r40; views MODEL PASS; checks and unit pass; exit 0 after 3556 s
+s160,2026-12-24 20:41,91f8f54,GDS of a scratch layout (release 2.1 RTL at 6.25 ns with the release 2.0 flow; not released),+0.014,0.00,+0.061,0,0,1101947,sign-off slack at 6.25 ns +0.014 ns (core reset wire to an SRAM read flop) and +0.159 ns at 7.142 ns; no class missed after the tree; bench at 6.25 ns fails sweep_core and offset ppm=-1000 (also on release 2.0 RTL); spare reach 137 um
+s160b,2026-12-24 21:50,1c85da2,the same layout through the ECO stage with a setup margin of 0.05 ns (not released),+0.063,0.00,+0.061,0,0,,ECO stage resized one cell and moved one; sign-off slack/clocks/power at 6.25 ns pass; 90.1 mW at 160 MHz; views of both grades MODEL PASS
