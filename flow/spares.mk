@@ -14,9 +14,10 @@ export SPARE_TIES = 3
 export SPARE_CONTROL_UNITS = u_training u_symbol_align u_capture_ring u_cfg_bridge u_cfg_regs g_fifo u_adc_capture \
                              u_adc_reset u_cfg_reset u_core_reset u_adc_flag_sync u_core_flag_sync
 export SPARE_CONTROL_GROUPS = core_clk 4 adc_clk 3 cfg_clk 3
-# Reach along x and y from any logic cell at global placement, short of the spare check's bounds of 130 and 260 um
-export SPARE_REACH_GATES = 115
+# Reach along x and y from any logic cell, and from every signal pin moved onto the core's edge, at global
+# placement, short of the spare check's bounds of 130 and 260 um
+export SPARE_REACH_GATES = 113
 export SPARE_REACH_SEQUENTIAL = 235
-export SPARE_GROUPS = 126
+export SPARE_GROUPS = 131
 export SPARE_FLOPS = 68
 export SPARE_CLOCK_GATES = 46

@@ -347,6 +347,17 @@ foreach inst [$::spare_block getInsts] {
     if {!$covered} { lappend logic $x $y }
 }
 
+# Signal pins, moved onto the core's edge
+# The port buffers and the repair buffers of the pins' nets are placed against the core's edge only after global
+# placement, so each pin counts as a cell there.
+foreach term [$::spare_block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set box [$term getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    lappend logic $x $y
+}
+
 proc group_centre {entry width row_height} {
     lassign [dict get $entry place] x y
     list [expr {$x + $width / 2}] [expr {$y + $row_height}]
