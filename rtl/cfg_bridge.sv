@@ -5,7 +5,8 @@
 // meanwhile, so they are sampled only after the synchronized handshake. Each side also watches
 // the other side's synchronized reset flag: an access that meets the core's flag ends with an
 // error, and a core that leaves reset asks the register side for a fresh apply, which the
-// register side gives only while its set holds no write since the last apply request.
+// register side gives only while its set holds no write since the last apply request, and before
+// it reports the core ready.
 module cfg_bridge (
     input  logic         cfg_clock,
     input  logic         cfg_reset_n,
@@ -113,6 +114,10 @@ module cfg_bridge (
     logic        access_ack_seen;
     logic        apply_ack_seen;
     logic [1:0]  ready_count;
+    logic        core_settled;
+    logic        apply_repeat;
+    logic        first_pending;
+    logic        ready_hold;
     logic [1:0]  confirm_count;
     logic        captured_valid;
     logic        captured_error;
@@ -183,17 +188,25 @@ module cfg_bridge (
     );
 
     // Core ready after the flag has been clear for the synchronizer depth
+    // The count then waits at 2 until the first apply since the core's reset, repeated by the
+    // register side or requested before the reset, has ended. A host may write the shadow set as
+    // soon as it reads core ready, and that write would be refused while the apply is pending.
     always_ff @(posedge cfg_clock) begin
         if (!cfg_reset_n) begin
             ready_count <= '0;
         end else if (core_flag) begin
             ready_count <= '0;
-        end else if (ready_count != 2'd2) begin
+        end else if (ready_count == 2'd2) begin
+            if (!ready_hold) begin
+                ready_count <= 2'd3;
+            end
+        end else if (ready_count != 2'd3) begin
             ready_count <= ready_count + 2'd1;
         end
     end
 
-    assign core_ready = (ready_count == 2'd2) & ~core_flag;
+    assign core_settled = ready_count[1] & ~core_flag;
+    assign core_ready = (ready_count == 2'd3) & ~core_flag;
 
     // Register side access handshake
     always_ff @(posedge cfg_clock) begin
@@ -336,13 +349,14 @@ module cfg_bridge (
 
     // Register side apply handshake
     assign fresh_seen = status_seen[18];
+    assign apply_repeat = fresh_seen & core_settled & ~apply_pending & ~apply_ack_seen & ~set_unapplied;
 
     always_ff @(posedge cfg_clock) begin
         if (!cfg_reset_n) begin
             apply_request <= 1'b0;
             apply_pending <= 1'b0;
         end else begin
-            if (!apply_pending && (apply_start || (fresh_seen && core_ready && !apply_ack_seen && !set_unapplied))) begin
+            if (!apply_pending && (apply_start || apply_repeat)) begin
                 apply_request <= 1'b1;
                 apply_pending <= 1'b1;
             end else if (apply_request && apply_ack_seen) begin
@@ -352,6 +366,18 @@ module cfg_bridge (
             end
         end
     end
+
+    // First apply since the core's reset, marked until its handshake ends
+    // The core's fresh flag clears when it takes the apply, a few cycles before the acknowledge falls
+    always_ff @(posedge cfg_clock) begin
+        if (!cfg_reset_n || !apply_pending) begin
+            first_pending <= 1'b0;
+        end else if (fresh_seen) begin
+            first_pending <= 1'b1;
+        end
+    end
+
+    assign ready_hold = apply_repeat | (apply_pending & (fresh_seen | first_pending));
 
     // Status on the register side
     assign status_locked = status_seen[3:0];
