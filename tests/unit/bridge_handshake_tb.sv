@@ -1,4 +1,4 @@
-// Unit test of the bridge's handshakes, with memory targets that answer late and a core clock slower than cfg_clk
+// Unit test of the bridge's handshakes, with late memory targets, a slow core clock and core resets
 `timescale 1ns/1ps
 module bridge_handshake_tb;
 
@@ -47,14 +47,14 @@ module bridge_handshake_tb;
     logic [11:0] shadow_lms;
     logic [23:0] shadow_lock;
 
-    // Applied settings, unused here
-    /* verilator lint_off UNUSEDSIGNAL */
+    // Applied settings, the rest unused here
     logic        setting_enable;
+    logic [15:0] setting_profile;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        setting_adapt;
     logic        setting_train;
     logic        setting_capture;
     logic        setting_capture_once;
-    logic [15:0] setting_profile;
     logic [15:0] setting_frame_length;
     logic [8:0]  setting_preamble_length;
     logic [3:0]  setting_proportional_shift;
@@ -396,6 +396,34 @@ module bridge_handshake_tb;
         end
     endtask
 
+    task automatic wait_applied(input string where);
+        logic        acked;
+        logic        refused;
+        logic [31:0] rdata;
+        int          tries;
+        tries = 0;
+        do begin
+            access(1'b0, 12'h010, '0, 10, acked, refused, rdata);
+            tries++;
+        end while (rdata[0] && tries < 200);
+        if (rdata[0]) begin
+            report($sformatf("%s: apply still pending", where));
+        end
+    endtask
+
+    task automatic expect_settings(input logic enable, input logic [15:0] profile, input string where);
+        if (setting_enable !== enable || setting_profile !== profile) begin
+            report($sformatf("%s: core runs with enable %b and profile 0x%04h, expected %b and 0x%04h",
+                             where, setting_enable, setting_profile, enable, profile));
+        end
+    endtask
+
+    task automatic core_reset_alone();
+        core_reset_pin_n = 1'b0;
+        #(RESET_LENGTH);
+        core_reset_pin_n = 1'b1;
+    endtask
+
     task automatic reset_both();
         cfg_reset_pin_n = 1'b0;
         core_reset_pin_n = 1'b0;
@@ -507,6 +535,97 @@ module bridge_handshake_tb;
             data = $urandom;
             expect_access(1'b1, address, data, 1'b0, '0, "slow core write");
             expect_access(1'b0, address, '0, 1'b0, data, "slow core read back");
+        end
+
+        // Core reset alone at both core clocks, with a shadow write as soon as STATUS.core ready reads 1.
+        // The write must be accepted, so the apply that the bridge repeats after the reset, or a host
+        // apply pending at the reset, has to end before core ready rises.
+        for (int speed = 0; speed < 2; speed++) begin
+            real         core_period;
+            logic [15:0] profile;
+            logic [15:0] next;
+            string       where;
+            int          cases;
+            int          failing;
+            int          errors_before;
+            core_period = speed == 0 ? 7.142 : 6.25;
+            core_half = core_period / 2.0;
+            reset_both();
+            wait_ready("repeat");
+            wait_applied("repeat, power-up");
+            profile = 16'h1111;
+            expect_access(1'b1, 12'h002, {16'h0, profile}, 1'b0, '0, "repeat, set-up");
+            expect_access(1'b1, 12'h001, 32'h3, 1'b0, '0, "repeat, set-up");
+            expect_access(1'b1, 12'h010, 32'h1, 1'b0, '0, "repeat, set-up");
+            wait_applied("repeat, set-up");
+            cases = 0;
+            failing = 0;
+
+            // Committed set, reset at eight phases of cfg_clk
+            for (int phase = 0; phase < 8; phase++) begin
+                where = $sformatf("core %0.3f ns, committed set, reset phase %0d", core_period, phase);
+                errors_before = errors;
+                next = profile + 16'h1111;
+                @(negedge cfg_clock);
+                #(real'(phase) * CFG_PERIOD / 8.0 + 0.37);
+                core_reset_alone();
+                wait_ready(where);
+                expect_settings(1'b1, profile, where);
+                expect_access(1'b1, 12'h002, {16'h0, next}, 1'b0, '0, where);
+                expect_access(1'b1, 12'h010, 32'h1, 1'b0, '0, where);
+                wait_applied(where);
+                expect_settings(1'b1, next, where);
+                profile = next;
+                cases++;
+                failing += int'(errors != errors_before);
+            end
+
+            // APPLY written just before the reset, so that it is pending at the reset or taken
+            // just before it and repeated
+            for (int point = 0; point < 16; point++) begin
+                logic        acked;
+                logic        refused;
+                logic [31:0] rdata;
+                where = $sformatf("core %0.3f ns, APPLY %0.2f ns before the reset", core_period, real'(point) * 2.5 * core_period + 0.61);
+                next = profile ^ 16'h0F0F;
+                errors_before = errors;
+                expect_access(1'b1, 12'h002, {16'h0, next}, 1'b0, '0, where);
+                fork
+                    access(1'b1, 12'h010, 32'h1, 10, acked, refused, rdata);
+                    begin
+                        @(posedge cfg_req);
+                        #(real'(point) * 2.5 * core_period + 0.61);
+                        core_reset_alone();
+                    end
+                join
+                if (!acked || refused) begin
+                    report($sformatf("%s: APPLY gives cfg_ack %b and cfg_err %b", where, acked, refused));
+                end
+                wait_ready(where);
+                expect_settings(1'b1, next, where);
+                expect_access(1'b1, 12'h002, {16'h0, profile}, 1'b0, '0, where);
+                expect_access(1'b1, 12'h010, 32'h1, 1'b0, '0, where);
+                wait_applied(where);
+                expect_settings(1'b1, profile, where);
+                cases++;
+                failing += int'(errors != errors_before);
+            end
+
+            // Unapplied shadow write: no repeat, core ready without delay, STATUS.apply needed
+            where = $sformatf("core %0.3f ns, unapplied write", core_period);
+            next = profile + 16'h0101;
+            errors_before = errors;
+            expect_access(1'b1, 12'h002, {16'h0, next}, 1'b0, '0, where);
+            core_reset_alone();
+            wait_ready(where);
+            expect_access(1'b0, 12'h011, '0, 1'b0, 32'h0020_0030, where);
+            expect_settings(1'b0, 16'h0, where);
+            expect_access(1'b1, 12'h010, 32'h1, 1'b0, '0, where);
+            wait_applied(where);
+            expect_settings(1'b1, next, where);
+            cases++;
+            failing += int'(errors != errors_before);
+            $display("core %0.3f ns: %0d core resets alone, %0d failed", core_period, cases, failing);
         end
 
         if (errors == 0) begin
