@@ -142,11 +142,13 @@ Note 1: FFE_DIRECT_TAPS is the parameter of the build, so ID reads 0x4B520103 at
 size. Note 2: the reset values are the recommended settings of the specification's
 "Recommended settings" section.
 
-STATUS bits are synchronized one by one from the core, so bits that change together may be seen
-one read apart. "core ready" is 1 while the core is out of reset and its reset flag has been
-clear for the synchronizer depth. "apply needed" is 1 while the core has taken no apply since its
-reset and the shadow set holds a write made after the last APPLY request, so the bridge has not
-repeated the apply by itself.
+STATUS bits are synchronized one by one from the core, so bits that change together may be seen one
+read apart. "core ready" is 1 while the core is out of reset and its reset flag has been clear for
+the synchronizer depth. After a core reset it rises only once the first apply since the reset has
+ended, which is the bridge's own repeat or an APPLY that was pending at the reset, so a shadow
+write made as soon as core ready reads 1 is accepted. "apply needed" is 1 while the core has taken
+no apply since its reset and the shadow set holds a write made after the last APPLY request, so the
+bridge has not repeated the apply by itself.
 
 Core registers
 ~~~~~~~~~~~~~~
