@@ -45,6 +45,7 @@ module training_tb;
     int          shortest_loss = 1 << 30;
     int          loss_start = 0;
     int          cycle = 0;
+    int          base_percent = 89;
     int          valid_percent = 89;
     int          gap_offset = -1;
     int          last_fetch = -1;
@@ -479,6 +480,11 @@ module training_tb;
 
     initial begin
         corrupt = $test$plusargs("corrupt");
+
+        // Share of cycles with a decision, 89 at 140 MHz and 78 at 160 MHz
+        void'($value$plusargs("valid_percent=%d", base_percent));
+        valid_percent = base_percent;
+        $display("decisions on %0d%% of cycles", base_percent);
         for (int index = 0; index < PREAMBLE; index++) begin
             for (int lane = 0; lane < 4; lane++) begin
                 preamble[index][lane] = 2'($urandom());
@@ -628,7 +634,7 @@ module training_tb;
             expect_sync("sparse decisions");
             repeat (3 * FRAME * 3) @(posedge clock);
         end
-        valid_percent = 89;
+        valid_percent = base_percent;
 
         // One decision gap a frame, at an offset swept across the last match of the sync (lane 1,
         // offset 31) and the join of lane 2 (offset 29). With no other gaps, the cycle between a
@@ -650,7 +656,7 @@ module training_tb;
             repeat (FRAME) @(posedge clock);
         end
         gap_offset = -1;
-        valid_percent = 89;
+        valid_percent = base_percent;
 
         // Skew beyond seven symbols is a range error and gives no sync
         restart(0, 9, 0, 0, 1'b0, 4'b1111);
