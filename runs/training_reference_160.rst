@@ -107,11 +107,12 @@ Run                                               6.25 ns               7.142 ns
 Failing bench runs                                offset -1000 ppm,     none
                                                   sweep_core
 ``make extra-runs``, 15 runs                      15 passed             4 passed, 11 failed
-``tests/unit/run_control.sh``                     6 of 6 passed         6 of 6 passed
 ================================================  ====================  ====================
 
-The lock check found nothing to compare in this checkout and reported itself not applicable. sweep_core fails at 6.25 ns only, with
-``write to 0x002: cfg_err 1, expected 0`` in the register bridge, which is being fixed separately.
+The unit tests count cycles and do not depend on the period. ``tests/unit/run_control.sh`` passed
+6 of 6. The lock check found nothing to compare in this checkout and reported itself not
+applicable. sweep_core fails at 6.25 ns only, with ``write to 0x002: cfg_err 1, expected 0`` in the
+register bridge, which is being fixed separately.
 ``make extra-runs`` builds at the period of design.json (7.142 ns). For 6.25 ns we ran the same
 list with ``+period_ns=6.25`` added to each line, ahead of the script's own. The 11 failures at
 7.142 ns are the listed lock-time misses, and they are unchanged, since the RTL is.
