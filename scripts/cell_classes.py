@@ -12,6 +12,17 @@ from layout_data import CheckError, Def, Lef  # noqa: E402
 
 TIE_MASTERS = ("sg13g2_tiehi", "sg13g2_tielo")
 
+# Repair cells by the prefix of their names, with the steps that were seen to give it (run record
+# runs/repair_kinds.rst). A prefix that is not listed fails the count until its step has been traced.
+REPAIR_KINDS = {
+    "fanout": "electrical repair at placement and global route, setup repair after CTS",
+    "load_slew": "electrical repair at placement and global route, setup repair after CTS",
+    "max_cap": "electrical repair at placement",
+    "rebuffer": "setup repair after CTS and at global route",
+    "remap": "setup repair at global route, gates of rebuilt cones",
+}
+REPAIR_LIKE = re.compile(r"^([a-z][a-z_]*[a-z])\d+$")
+
 # Instance names of the cells that layout adds, by the step that adds them. Besides the tree builder's buffers, the
 # clock trees hold the late adc_clk delay cells and the select buffers of the clock multiplexers, which the flow's
 # clock tree scripts insert. The timing repair at global routing names the gates of the cones it rebuilds remap<number>.
@@ -19,7 +30,7 @@ ADDED = [
     ("clock tree buffers and inverters", re.compile(r"^clkbuf_\S+$")),
     ("clock tree buffers and inverters", re.compile(r"^(adc_clock_delay|u_[a-z]+_clock_mux_select)\d+$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
-    ("repair buffers and rebuilt gates", re.compile(r"^(fanout|load_slew|max_cap|rebuffer|remap)\d+$")),
+    ("repair buffers and rebuilt gates", re.compile(r"^(" + "|".join(REPAIR_KINDS) + r")\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("antenna diodes", re.compile(r"^(sram_diode_|ANTENNA_)\d+$")),
     ("tap cells", re.compile(r"^(TAP|PHY)_\S+$")),
@@ -93,7 +104,10 @@ def main():
 
         counts = {label: 0 for label in COUNTED + APART}
         areas = {label: 0.0 for label in COUNTED + APART}
+        kind_counts = {kind: 0 for kind in REPAIR_KINDS}
+        kind_areas = {kind: 0.0 for kind in REPAIR_KINDS}
         unknown = []
+        unknown_kinds = {}
         names = set()
         for raw_name, component in design.components.items():
             name = bare(raw_name)
@@ -102,9 +116,17 @@ def main():
             label = classify(name, component, master, synthesized, spares)
             if label is None:
                 unknown.append(f"{name} ({component['master']})")
+                repair_like = REPAIR_LIKE.match(name)
+                if repair_like and master["class"] == "CORE":
+                    unknown_kinds.setdefault(repair_like.group(1), []).append(name)
                 continue
+            area = master["size"][0] * master["size"][1]
             counts[label] += 1
-            areas[label] += master["size"][0] * master["size"][1]
+            areas[label] += area
+            if label == "repair buffers and rebuilt gates":
+                kind = re.match(r"^([a-z_]+)\d+$", name).group(1)
+                kind_counts[kind] += 1
+                kind_areas[kind] += area
         missing_spares = sorted(spares - names)
         if missing_spares:
             raise CheckError(f"{len(missing_spares)} spares of the record are not in the DEF, first {missing_spares[0]}")
@@ -125,9 +147,22 @@ def main():
     lines.append(f"{'standard cells, fill and decap aside':{width}} {total:8,d} {total_area:12,.0f} {100.0:6.1f}%")
     for label in APART:
         lines.append(f"{label:{width}} {counts[label]:8,d} {areas[label]:12,.0f} {'apart':>7}")
+    repair = "repair buffers and rebuilt gates"
+    if sum(kind_counts.values()) != counts[repair]:
+        print(f"cell_classes: cannot complete on {options.def_file}: repair kinds hold {sum(kind_counts.values()):,d} "
+              f"cells, their class {counts[repair]:,d}")
+        return 2
+    lines += ["", f"{'repair kind':{width}} {'cells':>8} {'area um2':>12} {'share':>7}  made by"]
+    for kind, steps in REPAIR_KINDS.items():
+        lines.append(f"{kind:{width}} {kind_counts[kind]:8,d} {kind_areas[kind]:12,.0f} "
+                     f"{100 * kind_areas[kind] / total_area:6.1f}%  {steps}")
+    lines.append(f"{'all repair kinds':{width}} {counts[repair]:8,d} {areas[repair]:12,.0f} "
+                 f"{100 * areas[repair] / total_area:6.1f}%")
     lines += ["",
               f"synthesized netlist: {synthesized_cells:,d} standard cells, {synthesized_kept:,d} of them in this layout "
               f"and {synthesized_cells - synthesized_kept:,d} removed by the flow"]
+    for kind, found in sorted(unknown_kinds.items()):
+        lines.append(f"cell_classes: repair cells of unknown kind {kind}: {len(found):,d}, first {found[0]}")
     if unknown:
         lines.append(f"cell_classes: no class fits {len(unknown):,d} of the {len(design.components):,d} instances, "
                      f"first {', '.join(unknown[:5])}")

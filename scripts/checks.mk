@@ -75,15 +75,33 @@ check-cell-classes:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(SPARE_RECORD) --output $(CHECKS_BUILD)/cell_classes.txt
 
-# A cell under a name that no step of the flow gives must fail, and a missing spare record must stop the count.
+# A cell under a name that no step of the flow gives must fail, and so must a buffer under a repair prefix that has
+# not been traced (split). Two planted fanout buffers must count under their kind and in their class, and a missing
+# spare record must stop the count.
+CELL_CLASS_TEST = $(CHECKS_BUILD)/cell_classes
+cell_class_count = sed -n "s/^$(1)  *\([0-9,]*\) .*/\1/p" $(2) | tr -d ,
+
 check-cell-classes-selftest:
-	@mkdir -p $(CHECKS_BUILD)/cell_classes
-	$(PYTHON) scripts/damage_def.py $(CELL_CLASS_DEF) $(CHECKS_BUILD)/cell_classes/stray.def --add-cells stray_:sg13g2_buf_1:1
-	$(CELL_CLASSES) --def $(CHECKS_BUILD)/cell_classes/stray.def --spares $(SPARE_RECORD) > $(CHECKS_BUILD)/cell_classes/stray.log; \
-	status=$$?; tail -1 $(CHECKS_BUILD)/cell_classes/stray.log; test $$status -eq 1
-	grep -q '^cell_classes: no class fits 1 of the .* instances, first stray_0 (sg13g2_buf_1)$$' $(CHECKS_BUILD)/cell_classes/stray.log
-	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(CHECKS_BUILD)/cell_classes/missing.tsv > $(CHECKS_BUILD)/cell_classes/missing.log; \
-	status=$$?; tail -1 $(CHECKS_BUILD)/cell_classes/missing.log; test $$status -eq 2
+	@mkdir -p $(CELL_CLASS_TEST)
+	$(PYTHON) scripts/damage_def.py $(CELL_CLASS_DEF) $(CELL_CLASS_TEST)/stray.def --add-cells stray_:sg13g2_buf_1:1
+	$(CELL_CLASSES) --def $(CELL_CLASS_TEST)/stray.def --spares $(SPARE_RECORD) > $(CELL_CLASS_TEST)/stray.log; \
+	status=$$?; tail -1 $(CELL_CLASS_TEST)/stray.log; test $$status -eq 1
+	grep -q '^cell_classes: no class fits 1 of the .* instances, first stray_0 (sg13g2_buf_1)$$' $(CELL_CLASS_TEST)/stray.log
+	$(PYTHON) scripts/damage_def.py $(CELL_CLASS_DEF) $(CELL_CLASS_TEST)/split.def --add-cells split:sg13g2_buf_2:3
+	$(CELL_CLASSES) --def $(CELL_CLASS_TEST)/split.def --spares $(SPARE_RECORD) > $(CELL_CLASS_TEST)/split.log; \
+	status=$$?; tail -2 $(CELL_CLASS_TEST)/split.log; test $$status -eq 1
+	grep -q '^cell_classes: repair cells of unknown kind split: 3, first split0$$' $(CELL_CLASS_TEST)/split.log
+	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(SPARE_RECORD) > $(CELL_CLASS_TEST)/plain.log
+	$(PYTHON) scripts/damage_def.py $(CELL_CLASS_DEF) $(CELL_CLASS_TEST)/planted.def --add-cells fanout900000:sg13g2_buf_1:2
+	$(CELL_CLASSES) --def $(CELL_CLASS_TEST)/planted.def --spares $(SPARE_RECORD) > $(CELL_CLASS_TEST)/planted.log
+	for row in fanout 'repair buffers and rebuilt gates' 'all repair kinds'; do \
+	    plain=$$($(call cell_class_count,$$row,$(CELL_CLASS_TEST)/plain.log)); \
+	    planted=$$($(call cell_class_count,$$row,$(CELL_CLASS_TEST)/planted.log)); \
+	    echo "$$row: $$plain, with the planted buffers $$planted"; \
+	    test -n "$$plain" && test "$$planted" -eq $$((plain + 2)) || exit 1; \
+	done
+	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(CELL_CLASS_TEST)/missing.tsv > $(CELL_CLASS_TEST)/missing.log; \
+	status=$$?; tail -1 $(CELL_CLASS_TEST)/missing.log; test $$status -eq 2
 	@echo "check-cell-classes-selftest: the damaged inputs failed as expected"
 
 # Clock figures and the skew schedule
