@@ -13,13 +13,13 @@ from layout_data import CheckError, Def, Lef  # noqa: E402
 TIE_MASTERS = ("sg13g2_tiehi", "sg13g2_tielo")
 
 # Repair cells by the prefix of their names, with the steps that were seen to give it (run record
-# runs/repair_kinds.rst). A prefix that is not listed fails the count until its step has been traced.
+# "Repair cells by kind"). A prefix that is not listed fails the count until its step has been traced.
 REPAIR_KINDS = {
     "fanout": "electrical repair at placement and global route, setup repair after CTS",
     "load_slew": "electrical repair at placement and global route, setup repair after CTS",
     "max_cap": "electrical repair at placement",
     "rebuffer": "setup repair after CTS and at global route",
-    "remap": "setup repair at global route, gates of rebuilt cones",
+    "remap": "setup repair after CTS and at global route, gates of rebuilt cones",
 }
 REPAIR_LIKE = re.compile(r"^([a-z][a-z_]*[a-z])\d+$")
 

@@ -30,7 +30,7 @@ FLOORPLAN_CHECK = $(FLOORPLAN_INPUTS) $(if $(FLOORPLAN_FINAL_DEF),--final-def $(
 .PHONY: checks check-floorplan check-floorplan-selftest check-cell-classes check-cell-classes-selftest \
         check-clocks check-clocks-selftest check-hold-buffers check-hold-buffers-selftest check-scan check-scan-selftest \
         check-reset-xcheck check-reset-xcheck-selftest checks-selftest check-scan-damaged check-reset-xcheck-bad \
-        check-spares check-spares-selftest clock-arrival-terms
+        check-spares check-spares-selftest clock-arrival-terms repair-trees repair-violations
 
 checks: check-floorplan check-cell-classes check-clocks check-hold-buffers check-scan check-reset-xcheck check-spares
 
@@ -103,6 +103,32 @@ check-cell-classes-selftest:
 	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(CELL_CLASS_TEST)/missing.tsv > $(CELL_CLASS_TEST)/missing.log; \
 	status=$$?; tail -1 $(CELL_CLASS_TEST)/missing.log; test $$status -eq 2
 	@echo "check-cell-classes-selftest: the damaged inputs failed as expected"
+
+# Repair trees by the net whose loads they carry, with the tie cells and the buffers of synthesis
+# Reports, not checks: each stops when an input is missing or a line is not understood. The limits that each net
+# broke before repair come from the placed database ahead of the electrical repair, read with the slow and fast
+# libraries as the flow reads them.
+REPAIR_TREES = $(PYTHON) scripts/repair_trees.py --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MACRO_LEFS))
+REPAIR_TREES_DEF ?= $(RESULTS)/6_final.def
+REPAIR_PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+repair-trees:
+	@mkdir -p $(CHECKS_BUILD)
+	$(REPAIR_TREES) --def $(REPAIR_TREES_DEF) --synth $(FLOORPLAN_SYNTH) > $(CHECKS_BUILD)/repair_trees.txt; \
+	    status=$$?; cat $(CHECKS_BUILD)/repair_trees.txt; exit $$status
+
+repair-violations:
+	@mkdir -p $(CHECKS_BUILD)
+	@test -f $(REPAIR_PLACED_ODB) || { echo "placed database missing: $(REPAIR_PLACED_ODB)"; exit 2; }
+	VIOLATIONS_ODB=$(REPAIR_PLACED_ODB) VIOLATIONS_SDC=$(RESULTS)/2_floorplan.sdc \
+	    VIOLATIONS_OUT=$(CHECKS_BUILD)/repair_violations.tsv \
+	    VIOLATIONS_SLOW_LIBRARIES="$(call ECO_LIBRARIES,slow_1p08V_125C,slow_1p08V_125C)" \
+	    VIOLATIONS_FAST_LIBRARIES="$(call ECO_LIBRARIES,fast_1p32V_m40C,fast_1p32V_m55C)" \
+	    $(PNR_RUN) -threads $(CHECK_THREADS) scripts/repair_violations.tcl > $(CHECKS_BUILD)/repair_violations.log 2>&1; \
+	    status=$$?; grep '^repair_violations' $(CHECKS_BUILD)/repair_violations.log; \
+	    test $$status -eq 0 && test $$(grep -c '^repair_violations: [0-9]* [a-z]* pins listed' $(CHECKS_BUILD)/repair_violations.log) -eq 3
+	$(REPAIR_TREES) --def $(RESULTS)/3_place.def --violations $(CHECKS_BUILD)/repair_violations.tsv \
+	    > $(CHECKS_BUILD)/repair_trees_placed.txt; status=$$?; cat $(CHECKS_BUILD)/repair_trees_placed.txt; exit $$status
 
 # Clock figures and the skew schedule
 # The schedule and the figures name the run that made them, by default the commit. Writing the schedule into doc/
