@@ -151,6 +151,8 @@ def main():
                 pins = ", ".join(f"{group} {number}" for group, number in
                                  collections.Counter(pin_group(netlist, *load) for load in loads).most_common(3))
                 lines.append(f"  {count:6,d} on {bare(net)}, driven by {driver_text(netlist, net)}, {len(loads):,d} sinks: {pins}")
+            into_sram = [net for net in by_root if any(inst != "PIN" and netlist.is_macro(inst) for inst, pin in sinks(netlist, net))]
+            lines.append(f"  {sum(by_root[net] for net in into_sram):6,d} on {len(into_sram):,d} root nets with SRAM pins among their sinks")
             lines.append("  by source:")
             for signal, count in by_source.most_common(options.top):
                 lines.append(f"  {count:6,d} ({source_area[signal]:7,.0f} um2) behind {bare(signal)} ({driver_text(netlist, signal)})")
