@@ -26,7 +26,8 @@ inverter in the scratch build).
 The limit behind each prefix comes from the placed database before the electrical repair
 (``3_3_place_gp.odb``), read with both corners' libraries and the placement estimate of the wires.
 It gives 749 nets over the fanout limit of 8 and 174 over capacitance, as the placement log does.
-Each net that carries a repair tree at placement was then looked up in that list.
+Each net that carries a repair tree at placement was then looked up in that list. The scratch build
+gives the same picture (582 nets over fanout and 725 within every limit among its ``fanout`` nets).
 
 ==========  ===========================================  ============================================
 Prefix      Steps that add it                            Limits its nets broke before repair
@@ -74,37 +75,38 @@ Cause of the largest kind
 -------------------------
 
 On release 2.0 ``load_slew`` is the largest kind by area and ``rebuffer`` by count, within 3% of
-each other. Most ``load_slew`` cells carry a few very wide nets, traced back through buffers and
-inverters to the signal behind them:
+each other. Two thirds of the ``load_slew`` cells carry a few very wide nets, traced back through
+buffers and inverters to the signal behind them:
 
-=================================================  ===========  =========  ==================
-Signal behind the tree                             Sinks        load_slew  All repair kinds
-=================================================  ===========  =========  ==================
-scan_en, its port net and port buffer             8,058        941        1,456 (9,789 um2)
-u_core_reset.stage_second, on 36 nets              up to 338    634        743 (5,933 um2)
-Clear of the state registers (``_017746_``)        942          132        232 (1,549 um2)
-u_cfg_reset and u_adc_reset stage_second           117 and 71   45         not summed
-=================================================  ===========  =========  ==================
+=============================================  ============  ===========  ===================
+Signal behind the tree                         Sinks         load_slew    All repair kinds
+=============================================  ============  ===========  ===================
+scan_en, its port net and port buffer          8,057         941          1,456 (9,789 um2)
+u_core_reset.stage_second, on 36 nets          up to 338     634          743 (5,933 um2)
+Clear of the state registers (``_017746_``)    942           132          232 (1,549 um2)
+u_cfg_reset and u_adc_reset stage_second       117 and 71    45           not summed
+=============================================  ============  ===========  ===================
 
 The scan enable reaches the SCE pin of all 7,860 scan flops and 129 clock gates through its port
 buffer, and the 68 spare flops on the port net itself. The scan pins only exist after the scan swap
-at the floorplan, so this net reaches the electrical repair with 7,989 loads and breaks every
-limit. The repair gave it 1,489 ``load_slew`` buffers at placement. The synchronous
-reset reaches the gate in front of nearly every flop, and synthesis drove it through inverted
-copies of up to 338 loads each, 36 of which now carry ``load_slew`` trees. The clear net joins
-``setting_enable`` with the core reset (942 sinks). Together these trees hold 2,431 repair cells (17,271 um2, 29% of
-the repair area).
+at the floorplan, so this net reaches the electrical repair with 7,989 loads and breaks every limit.
+The repair gave it 1,489 ``load_slew`` buffers at placement. The synchronous reset reaches the gate
+in front of nearly every flop, and synthesis drove it through inverted copies of up to 338 loads
+each, 36 of which now carry ``load_slew`` trees. The clear net joins ``setting_enable`` with the
+core reset (942 sinks). Together these trees hold 2,431 repair cells (17,271 um2, 29% of the repair
+area).
 
 The other 908 ``load_slew`` cells sit on 324 nets, and 616 of them on the 203 nets that feed SRAM
 pins. The slow SRAM views limit the slew at nearly every input pin to 0.595 ns, where the cells
 allow 2.51 ns. In the scratch build 596 cells on 194 such nets do the same.
 
 The ``rebuffer`` cells are the setup repair after CTS (2,502) and at global route (217 more after
-its removals). They sit on 1,381 nets, 1.6 to a net on average, with two exceptions. The scan_en tree took 450 inverters, and the clear net took 96. The setup repair after
-CTS took out 567 of the scan_en ``load_slew`` buffers and put in these inverters, although the worst
-scan_en end on the CTS database keeps 15.34 ns of setup slack at the slow corner. That part of the
-repair is therefore not driven by a failing path. On the scratch build ``rebuffer`` is the largest
-kind by both measures, and scan_en holds 463 of its cells in the same way.
+its removals). They sit on 1,381 nets, 1.6 to a net on average, with two exceptions. The scan_en
+tree took 450 inverters, and the clear net took 96. The setup repair after CTS took out 567 of the
+scan_en ``load_slew`` buffers and put in these inverters, although the worst scan_en end on the CTS
+database keeps 15.34 ns of setup slack at the slow corner. That part of the repair is therefore not
+driven by a failing path. On the scratch build ``rebuffer`` is the largest kind by both measures,
+and scan_en holds 463 of its cells in the same way.
 
 Tie cells
 ---------
@@ -145,13 +147,13 @@ Check and self-test
 
 ``make check-cell-classes`` prints a second table with the cells, area and share of each repair
 kind, and the steps that make it. The kinds must add up to the repair class, and the class rows and
-totals are unchanged. A buffer under a lower-case prefix with a number that is not a known kind
-(``split``, ``wire`` and any other) fails the check with its own line, so a new kind cannot be counted
-without being traced first. The self-test plants three ``split`` buffers, which must fail with exit
-1 and the line ``repair cells of unknown kind split: 3, first split0``, and two ``fanout`` buffers,
-which must raise the fanout row, the repair class and the kinds' total by two each. Both passed on
-release 2.0 and on the scratch build, and the older cases (a stray cell, a missing spare record)
-still fail as before.
+totals are unchanged. A standard cell named by a lower-case prefix and a number that is not a known
+kind (``split``, ``wire`` and any other) fails the check with its own line, so a new kind cannot be
+counted without being traced first. The self-test plants three ``split`` buffers, which must fail
+with exit 1 and the line ``repair cells of unknown kind split: 3, first split0``, and two ``fanout``
+buffers, which must raise the fanout row, the repair class and the kinds' total by two each. Both
+passed on release 2.0 and on the scratch build, and the older cases (a stray cell, a missing spare
+record) still fail as before.
 
 ``make repair-trees`` lists for each kind the root nets and the signals behind them, the tie cells
 by the pins they hold and the buffers of synthesis. ``make repair-violations`` reads the placed
