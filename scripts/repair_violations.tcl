@@ -40,6 +40,10 @@ foreach {rule option} {slew -max_slew capacitance -max_capacitance fanout -max_f
         puts $out "$rule\t[$net getName]\t$pin"
         incr listed
     }
+    if {$listed != [dict get $counts $rule]} {
+        puts "repair_violations: cannot complete, the report listed $listed $rule pins of [dict get $counts $rule]"
+        exit 2
+    }
     puts "repair_violations: $listed $rule pins listed"
 }
 close $out
