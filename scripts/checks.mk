@@ -30,7 +30,7 @@ FLOORPLAN_CHECK = $(FLOORPLAN_INPUTS) $(if $(FLOORPLAN_FINAL_DEF),--final-def $(
 .PHONY: checks check-floorplan check-floorplan-selftest check-cell-classes check-cell-classes-selftest \
         check-clocks check-clocks-selftest check-hold-buffers check-hold-buffers-selftest check-scan check-scan-selftest \
         check-reset-xcheck check-reset-xcheck-selftest checks-selftest check-scan-damaged check-reset-xcheck-bad \
-        check-spares check-spares-selftest clock-arrival-terms
+        check-spares check-spares-selftest clock-arrival-terms repair-trees repair-violations
 
 checks: check-floorplan check-cell-classes check-clocks check-hold-buffers check-scan check-reset-xcheck check-spares
 
@@ -75,16 +75,60 @@ check-cell-classes:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(SPARE_RECORD) --output $(CHECKS_BUILD)/cell_classes.txt
 
-# A cell under a name that no step of the flow gives must fail, and a missing spare record must stop the count.
+# A cell under a name that no step of the flow gives must fail, and so must a buffer under a repair prefix that has
+# not been traced (split). Two planted fanout buffers must count under their kind and in their class, and a missing
+# spare record must stop the count.
+CELL_CLASS_TEST = $(CHECKS_BUILD)/cell_classes
+cell_class_count = sed -n "s/^$(1)  *\([0-9,]*\) .*/\1/p" $(2) | tr -d ,
+
 check-cell-classes-selftest:
-	@mkdir -p $(CHECKS_BUILD)/cell_classes
-	$(PYTHON) scripts/damage_def.py $(CELL_CLASS_DEF) $(CHECKS_BUILD)/cell_classes/stray.def --add-cells stray_:sg13g2_buf_1:1
-	$(CELL_CLASSES) --def $(CHECKS_BUILD)/cell_classes/stray.def --spares $(SPARE_RECORD) > $(CHECKS_BUILD)/cell_classes/stray.log; \
-	status=$$?; tail -1 $(CHECKS_BUILD)/cell_classes/stray.log; test $$status -eq 1
-	grep -q '^cell_classes: no class fits 1 of the .* instances, first stray_0 (sg13g2_buf_1)$$' $(CHECKS_BUILD)/cell_classes/stray.log
-	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(CHECKS_BUILD)/cell_classes/missing.tsv > $(CHECKS_BUILD)/cell_classes/missing.log; \
-	status=$$?; tail -1 $(CHECKS_BUILD)/cell_classes/missing.log; test $$status -eq 2
+	@mkdir -p $(CELL_CLASS_TEST)
+	$(PYTHON) scripts/damage_def.py $(CELL_CLASS_DEF) $(CELL_CLASS_TEST)/stray.def --add-cells stray_:sg13g2_buf_1:1
+	$(CELL_CLASSES) --def $(CELL_CLASS_TEST)/stray.def --spares $(SPARE_RECORD) > $(CELL_CLASS_TEST)/stray.log; \
+	status=$$?; tail -1 $(CELL_CLASS_TEST)/stray.log; test $$status -eq 1
+	grep -q '^cell_classes: no class fits 1 of the .* instances, first stray_0 (sg13g2_buf_1)$$' $(CELL_CLASS_TEST)/stray.log
+	$(PYTHON) scripts/damage_def.py $(CELL_CLASS_DEF) $(CELL_CLASS_TEST)/split.def --add-cells split:sg13g2_buf_2:3
+	$(CELL_CLASSES) --def $(CELL_CLASS_TEST)/split.def --spares $(SPARE_RECORD) > $(CELL_CLASS_TEST)/split.log; \
+	status=$$?; tail -2 $(CELL_CLASS_TEST)/split.log; test $$status -eq 1
+	grep -q '^cell_classes: repair cells of unknown kind split: 3, first split0$$' $(CELL_CLASS_TEST)/split.log
+	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(SPARE_RECORD) > $(CELL_CLASS_TEST)/plain.log
+	$(PYTHON) scripts/damage_def.py $(CELL_CLASS_DEF) $(CELL_CLASS_TEST)/planted.def --add-cells fanout900000:sg13g2_buf_1:2
+	$(CELL_CLASSES) --def $(CELL_CLASS_TEST)/planted.def --spares $(SPARE_RECORD) > $(CELL_CLASS_TEST)/planted.log
+	for row in fanout 'repair buffers and rebuilt gates' 'all repair kinds'; do \
+	    plain=$$($(call cell_class_count,$$row,$(CELL_CLASS_TEST)/plain.log)); \
+	    planted=$$($(call cell_class_count,$$row,$(CELL_CLASS_TEST)/planted.log)); \
+	    echo "$$row: $$plain, with the planted buffers $$planted"; \
+	    test -n "$$plain" && test "$$planted" -eq $$((plain + 2)) || exit 1; \
+	done
+	$(CELL_CLASSES) --def $(CELL_CLASS_DEF) --spares $(CELL_CLASS_TEST)/missing.tsv > $(CELL_CLASS_TEST)/missing.log; \
+	status=$$?; tail -1 $(CELL_CLASS_TEST)/missing.log; test $$status -eq 2
 	@echo "check-cell-classes-selftest: the damaged inputs failed as expected"
+
+# Repair trees by the net whose loads they carry, with the tie cells and the buffers of synthesis
+# Reports, not checks: each stops when an input is missing or a line is not understood. The limits that each net
+# broke before repair come from the placed database ahead of the electrical repair, read with the slow and fast
+# libraries as the flow reads them.
+REPAIR_TREES = $(PYTHON) scripts/repair_trees.py --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MACRO_LEFS))
+REPAIR_TREES_DEF ?= $(RESULTS)/6_final.def
+REPAIR_PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+repair-trees:
+	@mkdir -p $(CHECKS_BUILD)
+	$(REPAIR_TREES) --def $(REPAIR_TREES_DEF) --synth $(FLOORPLAN_SYNTH) > $(CHECKS_BUILD)/repair_trees.txt; \
+	    status=$$?; cat $(CHECKS_BUILD)/repair_trees.txt; exit $$status
+
+repair-violations:
+	@mkdir -p $(CHECKS_BUILD)
+	@test -f $(REPAIR_PLACED_ODB) || { echo "placed database missing: $(REPAIR_PLACED_ODB)"; exit 2; }
+	VIOLATIONS_ODB=$(REPAIR_PLACED_ODB) VIOLATIONS_SDC=$(RESULTS)/2_floorplan.sdc \
+	    VIOLATIONS_OUT=$(CHECKS_BUILD)/repair_violations.tsv \
+	    VIOLATIONS_SLOW_LIBRARIES="$(call ECO_LIBRARIES,slow_1p08V_125C,slow_1p08V_125C)" \
+	    VIOLATIONS_FAST_LIBRARIES="$(call ECO_LIBRARIES,fast_1p32V_m40C,fast_1p32V_m55C)" \
+	    $(PNR_RUN) -threads $(CHECK_THREADS) scripts/repair_violations.tcl > $(CHECKS_BUILD)/repair_violations.log 2>&1; \
+	    status=$$?; grep '^repair_violations' $(CHECKS_BUILD)/repair_violations.log; \
+	    test $$status -eq 0 && test $$(grep -c '^repair_violations: [0-9]* [a-z]* pins listed' $(CHECKS_BUILD)/repair_violations.log) -eq 3
+	$(REPAIR_TREES) --def $(RESULTS)/3_place.def --violations $(CHECKS_BUILD)/repair_violations.tsv \
+	    > $(CHECKS_BUILD)/repair_trees_placed.txt; status=$$?; cat $(CHECKS_BUILD)/repair_trees_placed.txt; exit $$status
 
 # Clock figures and the skew schedule
 # The schedule and the figures name the run that made them, by default the commit. Writing the schedule into doc/
