@@ -241,7 +241,11 @@ and every slot while adaptation is off, leave port A free for the host.
 
 dfe_slicer gives each engine, with every lane-valid vector of its channel, one update vector: for
 each live word an enable bit and a direction bit. The engine keeps the latest update vector, and
-a word takes its step once per received vector, in its slot. The step shift is LMS.ffe for the
+a word takes at most one step per round of 16 slots, in its slot, from the update vector that the
+engine holds then. The step rate therefore follows the core clock and not the symbol rate: a round
+covers about 14.3 vectors at 140 MHz and 12.5 at 160 MHz, so every word takes 14% more steps per
+symbol in the 160 MHz grade. The loops then lock sooner and their words wander a little further
+about their mean (run record ``runs/training_reference_160.rst``). The step shift is LMS.ffe for the
 FFE words, LMS.dfe for the DFE words and LMS.level for the level words. Word 0 never takes a step.
 
 The update directions are those of sign-sign LMS on e squared: a FFE tap moves against
