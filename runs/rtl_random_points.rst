@@ -32,9 +32,9 @@ points. It still passed, and no note said that the prover had stopped.
 Runs
 ----
 
-All runs of the table compare the layout of release 2.0 (commit b44d9f1) with its RTL. Runs
-points-1 to points-4 ran the rtl check alone, from a work tree of b44d9f1 with ``build`` linked to
-a build folder of our own::
+All runs of the table compare the layout of release 2.0 (DEF bb6b40d4...) with its RTL. Runs
+points-1 to points-4 ran the rtl check alone, from a work tree of b44d9f1 (the commit of r39) with
+``build`` linked to a build folder of our own and the layout of r41::
 
     signoff run signoff/kenora_rx.toml -j 4 --only rtl \
         -D results=/var/cache/kenora_rx/release-r41-build/flow/results/ihp-sg13g2/kenora_rx/base \
@@ -100,8 +100,10 @@ free core. The check runs on one thread, so ``-j`` does not speed it.
 Not checked
 -----------
 
-- The time limit of the prover's call was not found, and ``patience`` was not changed. r40's call
-  ran 672 s and finished, so the limit is not a fixed time on the call alone.
+- What stopped the prover in points-3 was not found, and ``patience`` was not changed. At half the
+  speed of points-1 the call should have taken about 420 s, and it had not finished 588 s after it
+  started, when ``points.txt`` was written. r40's call ran 672 s and finished, so a plain time
+  limit on the call does not explain it.
 - The cut-short case was seen once (points-3). Whether the fallback list is always the same 678
   points was not tested.
 - The 160 extra points were covered by random simulation in points-3 (0 differences in 64 runs of
