@@ -100,10 +100,10 @@ free core. The check runs on one thread, so ``-j`` does not speed it.
 Not checked
 -----------
 
-- What stopped the prover in points-3 was not found, and ``patience`` was not changed. At half the
-  speed of points-1 the call should have taken about 420 s, and it had not finished 588 s after it
-  started, when ``points.txt`` was written. r40's call ran 672 s and finished, so a plain time
-  limit on the call does not explain it.
+- What stopped the prover in points-3 was not found, and ``patience`` was not changed. It stopped
+  within 588 s of its start (the time at which ``points.txt`` was written, after the random runs),
+  and at half the speed of points-1 it would have needed about 420 s. r40's call ran 672 s and
+  finished, so one fixed time limit on the call does not explain both.
 - The cut-short case was seen once (points-3). Whether the fallback list is always the same 678
   points was not tested.
 - The 160 extra points were covered by random simulation in points-3 (0 differences in 64 runs of
