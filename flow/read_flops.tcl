@@ -32,6 +32,38 @@ proc is_flop {inst} {
     string match sg13g2_*dfrbp* [[$inst getMaster] getName]
 }
 
+# The cell that drives an input pin's net and nothing but pins of that macro, or ""
+proc own_driver {net macro} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $inst
+        } elseif {$inst ne $macro} {
+            return ""
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] getType] ne "CORE" || [[$driver getMaster] getName] in $::tie_cells} {
+        return ""
+    }
+    return $driver
+}
+
+# Whether another macro stands in front of the pins within a channel's depth, so that the pins face an inner channel
+proc faces_channel {macro} {
+    set box [$macro getBBox]
+    set facing_north [expr {[$macro getOrient] eq "MX"}]
+    set depth [expr {200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $macro || ![[$other getMaster] isBlock]} continue
+        set other_box [$other getBBox]
+        if {min([$box xMax], [$other_box xMax]) <= max([$box xMin], [$other_box xMin])} continue
+        set gap [expr {$facing_north ? [$other_box yMin] - [$box yMax] : [$box yMin] - [$other_box yMax]}]
+        if {$gap > 0 && $gap <= $depth} { return 1 }
+    }
+    return 0
+}
+
 # The flop that a read-data pin feeds, through at most three gates
 proc read_flop {iterm} {
     set frontier [list [list [$iterm getNet] 3]]
@@ -66,6 +98,7 @@ proc row_at {y x} {
 
 set flops 0
 set diodes 0
+set drivers 0
 foreach macro [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
     set box [$macro getBBox]
@@ -80,6 +113,14 @@ foreach macro [$block getInsts] {
         set step [expr {-$row_height}]
     }
 
+    # Input drivers in front of an inner channel's pins
+    # Global placement measures a net by its bounding box and does not see the macro rows, so it put the last gate
+    # of a write-data bit on the far side of the neighbouring macro, right under the pin, where the route must go
+    # round the whole shelf (3.9 ns of setup missed at the coefficient memory of channel 0, run r42). A gate that
+    # drives only this macro's pins is therefore held in front of them too, when another macro faces them.
+    set inner [faces_channel $macro]
+    set placed_drivers {}
+
     set cells {}
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
@@ -93,9 +134,16 @@ foreach macro [$block getInsts] {
                 incr flops
             }
         } elseif {[driven_by_logic $net]} {
+            set driver [expr {$inner ? [own_driver $net $macro] : ""}]
             set diode [odb::dbInst_create $block $diode_master sram_diode_[incr diodes]]
             [$diode findITerm A] connect $net
             lappend cells [list $pin_x $diode [$diode_master getWidth]]
+            if {$driver ne "" && $driver ni $placed_drivers} {
+                set width [expr {[is_flop $driver] ? $slot_width : [[$driver getMaster] getWidth]}]
+                lappend cells [list $pin_x $driver $width]
+                lappend placed_drivers $driver
+                incr drivers
+            }
         }
     }
 
@@ -127,7 +175,7 @@ foreach macro [$block getInsts] {
     }
     utl::info FLW 920 "[$macro getName]: $flops read flops and $diodes diodes so far at the pins"
 }
-utl::info FLW 922 "$flops read flops and $diodes input diodes placed in front of their pins"
+utl::info FLW 922 "$flops read flops, $diodes input diodes and $drivers input drivers placed in front of their pins"
 
 # Channel keep-outs
 # Left open, a channel between two macro rows fills with logic from the middle band, whose nets crowd the mouth

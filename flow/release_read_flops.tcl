@@ -1,5 +1,5 @@
 # Read flops
-# The read flops and input diodes were held at their pins through global placement. From here on they are
+# The read flops, input diodes and input drivers were held at their pins through global placement. From here on they are
 # ordinary cells, so that legalization and repair can move them by a site or two.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -19,5 +19,5 @@ export SPARE_CONTROL_GROUPS = core_clk 4 adc_clk 3 cfg_clk 3
 export SPARE_REACH_GATES = 113
 export SPARE_REACH_SEQUENTIAL = 235
 export SPARE_GROUPS = 131
-export SPARE_FLOPS = 68
-export SPARE_CLOCK_GATES = 46
+export SPARE_FLOPS = 66
+export SPARE_CLOCK_GATES = 50
