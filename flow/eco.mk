@@ -3,10 +3,13 @@
 # Slack that the stage leaves at every mode and corner, in ns
 # They cover the stage's error against sign-off (specification, "ECO stage"). On the layouts of runs r22 and r27 the
 # stage read the worst setup slack of a mode and corner at most 0.005 ns better than sign-off and the worst hold
-# slack at most 0.013 ns better. On the first layout at 6.25 ns (scratch build s160) it read the worst setup
-# slack 0.021 ns better (+0.035 against +0.014 ns, on the core reset's wire to an SRAM read flop), so each margin
-# is about twice the larger figure of its side.
+# slack at most 0.013 ns better. At 6.25 ns two more errors showed. On the scratch layout s160 the stage read the
+# core reset's wire 0.021 ns better than sign-off, and on run r42 its repair session read +0.099 ns on the LMS
+# write-back of channel 3 where the stage's timing after the route read -0.028 ns, 0.127 ns apart. The setup
+# margin is twice the stage's error against sign-off, and the repair aims the allowance above it to cover the
+# repair session's own error.
 ECO_SETUP_MARGIN = 0.05
+ECO_SETUP_ALLOWANCE = 0.10
 ECO_HOLD_MARGIN = 0.025
 
 # Netlist edits of a later ECO, a Tcl script sourced ahead of the repair (empty for none)

@@ -77,13 +77,16 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
 }
 
 # Setup, by sizing alone first, then with buffers
-# Changes to the clock trees and removal of buffers are left out, so every change is a resized or an added cell.
+# Changes to the clock trees and removal of buffers are left out, so every change is a resized or an added cell. The
+# repair aims above the margin by the allowance, because its own timing reads the changed nets before they are
+# routed again.
+set setup_target [expr {$setup_margin + $::env(ECO_SETUP_ALLOWANCE)}]
 if {[worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_target -sequence "sizeup" -skip_last_gasp
     round_figures "after setup sizing"
 }
 if {[worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer" -skip_last_gasp -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_target -sequence "sizeup,buffer" -skip_last_gasp -skip_buffer_removal
     round_figures "after setup buffering"
 }
 
