@@ -388,7 +388,8 @@ function, ports, memories and throughput are the same: each channel still carrie
 
 The functional constraints take the core period from ``CORE_PERIOD`` (6.25 ns when it is not set),
 and nothing else in them differs between the grades. The crossing and reset bounds are 6.0 ns in
-both, below the shorter period of each pair at 160 MHz. The layout is built and repaired at 6.25 ns,
+both, below the shorter period of each pair at 160 MHz, which is tighter than the 7.0 ns that the
+140 MHz limits allow. The layout is built and repaired at 6.25 ns,
 which covers 140 MHz with 0.892 ns more on every core_clk path. Sign-off judges the one layout twice,
 under signoff/kenora_rx_160.toml (core_clk 6.25 ns, at most 102.8 mW in the workload run at 160 MHz)
 and under signoff/kenora_rx.toml (7.142 ns, at most 90 mW at 140 MHz), and the hand-off views are
@@ -573,6 +574,9 @@ SRAM input hold          DIN hold is 1.03 to 1.08 ns at the slow corner against 
                          The period does not enter
 DFE loop                 about 4.3 ns of logic (20 cells) in 6.04 ns, which leaves 1.7 ns for wire, clock to
                          Q and OCV (2.6 ns at 140 MHz)
+LMS write-back           read flop to port B of the coefficient memory, against the SRAM clock's early
+                         offset and the read flop's gated subtree: +0.296 ns on the first layout, about
+                         +0.20 ns at the offset's limit of 0.7 ns
 FFE products             an 8 by 10 product of about 5.5 ns of logic at the release 2.0 placement, which
                          synthesis and repair at 6.25 ns bring within the cycle (section "Speed grades")
 ADC input                data valid 0.6 to 3.4 ns after the adc_clk edge at the pins (see below)
@@ -583,12 +587,16 @@ Crossings                6.0 ns, under the shorter period of each pair at either
 
 The ADC data are captured on the rising edge of a deliberately late adc_clk. A word is valid at
 the pins from 0.6 ns to 3.4 ns after an adc_clk edge, so it changes 3.4 ns after the edge that
-launches it and has settled 0.6 ns after the next one. The capture flops see the data after the input buffer and their reset gate, about 0.4 ns
-at the slow corner and 0.2 ns at the fast corner, so their clock must arrive between about 1.1 and
-3.7 ns after the pin edge at the slow corner and between 0.9 and 3.5 ns at the fast corner. Cell
+launches it and has settled 0.6 ns after the next one. The capture flops see the data after the
+input buffer, two repair inverters and their reset gate. Traced on the first layout at 6.25 ns that
+path is 1.006 ns at the slow corner and 0.391 ns at the fast corner, and with setup (0.34 and
+0.135 ns), uncertainty (0.05 ns) and the 5% derate the clock must arrive between about 2.0 and
+3.7 ns after the pin edge at the slow corner and between 1.25 and 3.5 ns at the fast corner. Cell
 delay at the fast corner is about 0.45 times that at the slow corner, so a tree of 3.4 ns at the
-slow corner gives about 1.5 ns at the fast corner, and both sit inside their windows with at least
-0.3 ns on the near side. The adc_clk tree is built to that target (3.4 ns slow, 1.5 ns fast) by delay
+slow corner gives about 1.4 to 1.5 ns at the fast corner, and both sit inside their windows. The
+near side is the fast corner's setup, +0.159 ns on adc_data[12] (the earlier budget of 0.3 ns
+assumed only 0.2 ns of input path and was not met), so the clock report holds the fast arrival to
+1.25 ns at least. The adc_clk tree is built to that target (3.4 ns slow, 1.5 ns fast) by delay
 cells ahead of its test multiplexer, so the whole adc_clk domain moves together and scan_clk is not
 delayed.
 
@@ -612,7 +620,7 @@ synthesis that the synthesized area still fills that core at 56% +/- 1% and that
 the limit. Clock trees, repair buffers and the scan_en tree bring the final utilization to about 61%.
 
 Utilization is the area of the cells and the SRAM macros divided by the core area, the rectangle
-of 1,335.36 by 2,003.40 um (2,675,260 um2), with nothing taken out for the macros, their halos or
+of 1,346.40 by 2,022.30 um (2,722,825 um2) that the DEF gives, with nothing taken out for the macros, their halos or
 the placement blockages. A cell counts with the width times the height of its LEF view. Every
 standard cell counts, spares, tie cells, clock trees, repair and hold buffers and antenna diodes
 included, but not the fill and decap cells, which take the space left after routing. SG13G2 cells
@@ -640,8 +648,8 @@ A channel is a dead end at the core's west edge, so every net of its pins leaves
 mouth on the horizontal layers, Metal3 and Metal5. After the global-route adjustments (half of
 Metal3 and 15% of Metal5 held back, both at a 0.42 um pitch) a mouth gives 3.21 tracks per micron of
 height. The nets of the pins are counted from the netlist, leaving out the pins tied off and the
-unused outputs. A coefficient memory has 105 (port A, which also takes the host's writes: address 8,
-data in 32, data out 32 and 4 controls; port B: address 4, data in 24 and 5 controls, the other
+unused outputs. A coefficient memory has 107 (port A, which also takes the host's writes: address 8,
+data in 32, data out 32 and 4 controls; port B: address 4, data in 24 and 3 controls, the other
 address and data bits being constant), a capture memory 108 and the preamble memory 44. In practice a mouth carries about 1.6 times that count, because repair splits the
 read data between near and far loads and the clock tree adds its leaf nets, so the count may take
 only 45% of the mouth's tracks. A channel is also never shallower than 62 um (a free strip of 50 um
@@ -651,10 +659,10 @@ with these rules:
 =========================  ==============================  ===========  ==============  ======================
 Channel                    Pins that face it               Pin nets     Mouth at 45%    Height
 =========================  ==============================  ===========  ==============  ======================
-North, first               capture memory 0, preamble      151          104.4 um        105.84 um (28 rows)
-North, second              coefficient memory 0            105          72.6 um         75.60 um (20 rows)
+North, first               capture memory 0, preamble      152          105.1 um        105.84 um (28 rows)
+North, second              coefficient memory 0            107          74.0 um         75.60 um (20 rows)
 South, first               capture memory 1                108          74.7 um         75.60 um (20 rows)
-South, second              coefficient memory 3            105          72.6 um         75.60 um (20 rows)
+South, second              coefficient memory 3            107          74.0 um         75.60 um (20 rows)
 =========================  ==============================  ===========  ==============  ======================
 
 The shelves are then 574 um (north) and 544 um (south) tall, which leaves a middle band of 900 um,
@@ -663,7 +671,14 @@ coefficient memories.
 
 Each wrapper registers its read data at once in flops beside the pins. These flops are placed by
 flow/read_flops.tcl in the first free row slots in front of their own output pins and held there
-through global placement, and legalization may move them by a site or two afterwards. Only the
+through global placement, and legalization may move them by a site or two afterwards. From release
+3.0 the same script also holds in front of its pins every gate that drives only pins of a macro whose
+pins face an inner channel (41 gates, mostly the write data of port B). Global placement measures a
+net by its bounding box and does not see the macro rows, so in the first build of the release 3.0
+RTL (run r42) it put the gate for B_DIN[2] of the coefficient memory of channel 0 right under the
+pin but on the far side of the coefficient memory of channel 1, where the route had to go round the
+shelf, and the LMS write-back of that engine missed setup by 3.93 ns after the tree (154 endpoints
+in all). Held at the pins, the same RTL met setup after the tree with +0.320 ns. Only the
 first four rows of a channel in front of the pins are open to cells, for the read flops and their
 enable gates, the tie cells of the unused pins and the hold delay cells of the inputs (about 3.3
 rows at full density at the capture memory). The rows behind them are cut, because that part would
@@ -673,16 +688,18 @@ under every strap. A street of 20 um beside each stack of macros that ends at on
 free of cells for the wires that turn there. The 25 um ring margin west of the shelves is closed to
 signal wires, so that no route or repair buffer uses it as a second way out of a channel. The test
 ports start east of the south shelf, its halo and its street, since the shelf stands on the core's
-lower edge. The SRAM clocks run 0.4 to 0.7 ns early (see "Clock trees and skew schedule"). With the
-read flops at the pins the read path no longer needs that, but the early clock still covers most
-of the hold that the data and address pins need (one delay cell per pin instead of two at the slow
+lower edge. The SRAM clocks run 0.4 to 0.7 ns early (see "Clock trees and skew schedule"). At
+140 MHz, with the read flops at the pins, the read path did not need that, but at 160 MHz it does:
+the worst read (capture memory 0, A_DOUT[30]) has +0.482 ns with 0.527 ns of offset in it, so
+-0.045 ns without. The early clock also covers most of the hold that the data and address pins need (one delay cell per pin instead of two at the slow
 corner), so it stays. On the final layout of run r22 the read flops sit a median of 18 to 24 um
 from their own output pins (worst 38 um), the worst read slack of a macro at the slow corner is
 1.131 to 1.412 ns (0.403 to 1.293 ns on the r17 layout, whose flops sat up to 1.2 mm away), and the
 worst input hold is 0.016 ns at the slow corner and 0.033 ns at the fast corner, both on the
-coefficient memory of channel 2 (scripts/sram_paths.tcl on the flow's parasitics). The read path
-could spare the early clock, but every 0.1 ns taken off it is 0.1 ns less hold at those inputs,
-where the margin is already the block's smallest, so the offset was not changed.
+coefficient memory of channel 2 (scripts/sram_paths.tcl on the flow's parasitics). The offset
+counts against the LMS write-back into port B, whose data leave a read flop clocked late behind its
+gate. On the first layout at 6.25 ns that path has +0.296 ns with 0.87 ns of clock skew against
+it, and at the offset's far limit of 0.7 ns it would keep about +0.20 ns.
 
 The main datapath fills the middle band and flows west to east. The ADC pins are in the middle third
 of the west edge. The decision outputs, the register port, core_clk and core_rst_n are in the middle
@@ -834,8 +851,9 @@ an edge only when they load. Every gate has the same three rules:
   while the clock is low, so the enable must settle before the rising edge at the gate, which
   comes earlier than the edge at the flops by the gated subtree. On the layout of run r27 that
   lead is 0.63 ns at the slow corner for the 448 flops of the FFE products, the largest bank, and
-  the kit's tables give about 0.5 ns for a bank of 16 flops. With the widest lead, the deepest
-  enable (a compare of 30 bits in the DFE) still has more than 2.5 ns of slack.
+  the kit's tables give about 0.5 ns for a bank of 16 flops. At 6.25 ns on the first layout of
+  release 3.0 the deepest enable (a compare of 30 bits in the DFE) has 2.236 ns of slack, and the
+  tightest is the reset term of the channel 0 threshold gate's enable, with 0.521 ns.
 
 A bank stays free-running when it loads on almost every cycle (pointers, counters, pipelines that
 step on every cycle with no enable), when it has fewer than about eight flops, when it is a synchronizer stage, when its
@@ -960,7 +978,7 @@ SRAM clock pins)         capture flop, and cut the hold                         
                          need
 DFE decision registers   loop registers, which the            no offset, within     no offset, within
                          requirement bounds                   1.0 ns                1.0 ns
-ADC capture arrival      put the capture edge inside the      3.4 ns (2.4 to 3.7)   1.5 ns (0.9 to 2.5)
+ADC capture arrival      put the capture edge inside the      3.4 ns (2.4 to 3.7)   1.5 ns (1.25 to 2.5)
                          data-valid window
 =======================  ===================================  ====================  ====================
 
@@ -969,6 +987,11 @@ keeps every scheduled offset within 1.0 ns of the nominal arrival, which is the 
 SRAMs and the decision registers and the target arrival for the ADC capture flops. The ADC capture
 flops are therefore held to 1.0 ns about their target, cut to the capture window derived in the
 section "Timing budgets".
+
+The target of the DFE decision registers only keeps them unscheduled. It does not protect the loop,
+which at 6.25 ns has +0.488 ns on the first layout, so a capture register 0.5 ns early would meet the
+target and fail setup. The loop is covered by the sign-off's setup check on every layout, and the
+decision registers' spread by the unintended-skew limit.
 
 The fast-corner targets are derived as the ADC target is. Cell delay at the fast corner is about
 0.45 times that at the slow corner, and the SRAM offsets come from the buffer stages that the SRAM

@@ -11,7 +11,9 @@ dict set sram_window fast [lmap bound [dict get $sram_window slow] {expr {$bound
 set adc_target [dict create slow 3.4 fast 1.5]
 
 # Window in which the ADC capture clock keeps the data valid
-set adc_window [dict create slow {1.1 3.7} fast {0.9 3.5}]
+# The lower edges count the input path traced on the first layout at 6.25 ns (pin to flop: 1.006 ns slow and
+# 0.391 ns fast, the repair inverters on the ADC nets included), setup, uncertainty and the 5% derate.
+set adc_window [dict create slow {2.0 3.7} fast {1.25 3.5}]
 
 proc fail {message} {
     puts "clock_report: cannot complete: $message"

@@ -3,12 +3,14 @@
 EXTRA_RUNS_LIST ?= tests/cases/extra_runs.txt
 EXTRA_RUNS_BUILD ?= $(PROJECT_ROOT)/build/extra-runs
 EXTRA_RUNS_TIMEOUT ?= 120
+# The speed grade's design file gives the core period: design_160.json for 6.25 ns
+EXTRA_RUNS_DESIGN ?= design.json
 EXTRA_RUNS_SELFTEST = $(EXTRA_RUNS_BUILD)-selftest
 
 .PHONY: extra-runs extra-runs-selftest
 
 extra-runs:
-	scripts/extra_runs.sh $(EXTRA_RUNS_LIST) $(EXTRA_RUNS_BUILD) $(THREADS) $(EXTRA_RUNS_TIMEOUT)
+	scripts/extra_runs.sh $(EXTRA_RUNS_LIST) $(EXTRA_RUNS_BUILD) $(THREADS) $(EXTRA_RUNS_TIMEOUT) $(EXTRA_RUNS_DESIGN)
 
 # A run that the bench's watchdog stops, and a run cut by the time-out, must each fail the target.
 extra-runs-selftest:

@@ -1,10 +1,11 @@
 #!/bin/bash
-# Extra bench runs: scripts/extra_runs.sh LIST BUILD_DIR THREADS TIMEOUT_SECONDS
+# Extra bench runs: scripts/extra_runs.sh LIST BUILD_DIR THREADS TIMEOUT_SECONDS [DESIGN_JSON]
 set -u
 list=$1
 build=$2
 threads=$3
 timeout_seconds=$4
+design_json=${5:-design.json}
 cd "$(dirname "$0")/.."
 root=$PWD
 
@@ -13,10 +14,16 @@ if [ ! -s "$list" ]; then
     exit 2
 fi
 
-# Bench build, with the files, defines and clock of design.json
-read -r top period files defines timescale < <(python3 - <<'EOF'
+if [ ! -s "$design_json" ]; then
+    echo "extra-runs: no design file at $design_json"
+    exit 2
+fi
+
+# Bench build, with the files, defines and clock of the design file
+read -r top period files defines timescale < <(DESIGN_JSON=$design_json python3 - <<'EOF'
 import json
-design = json.load(open("design.json"))
+import os
+design = json.load(open(os.environ["DESIGN_JSON"]))
 bench = design["bench"]
 files = design["files"] + bench["files"]
 defines = design.get("defines", []) + bench.get("defines", [])
