@@ -11,14 +11,27 @@ proc port_names {patterns} {
     lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]
 }
 
+# Pin order
+# Each edge keeps the order of release 2.0, which the SoC's floorplan follows (flow/pin_order.tcl).
+source [file join [file dirname [info script]] pin_order.tcl]
+
+proc ordered {patterns order} {
+    if {[lsort -dictionary $order] ne [port_names $patterns]} {
+        utl::error FLW 941 "the pin order list does not hold exactly the ports of $patterns"
+    }
+    return $order
+}
+
 # ADC interface in the middle third of the west edge
 # Whole microns inside the middle third, as the floorplan check measures it
 set low [expr {int(ceil($die_height / 3.0))}]
 set high [expr {int(floor(2.0 * $die_height / 3.0))}]
-set_io_pin_constraint -pin_names [port_names {adc_clk adc_rst_n adc_data*}] -region left:$low-$high
+set_io_pin_constraint -pin_names [ordered {adc_clk adc_rst_n adc_data*} $::pin_order_west] -group -order \
+    -region left:$low-$high
 
 # Decisions, register port, core clock and reset in the middle of the east edge
-set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n dec_* cfg_*}] -region right:$low-$high
+set_io_pin_constraint -pin_names [ordered {core_clk core_rst_n dec_* cfg_*} $::pin_order_east] -group -order \
+    -region right:$low-$high
 
 # Test ports in the middle of the south edge
 # The south shelf stands on the core's lower edge and blocks Metal1 to Metal4, so the test ports start east of
@@ -31,4 +44,5 @@ foreach inst [$block getInsts] {
         set low [expr {max($low, int(ceil([$box xMax] / double($micron) + $::env(MACRO_HALO) + 20.0)))}]
     }
 }
-set_io_pin_constraint -pin_names [port_names {scan_clk scan_en test_mode scan_in* scan_out*}] -region bottom:$low-$high
+set_io_pin_constraint -pin_names [ordered {scan_clk scan_en test_mode scan_in* scan_out*} $::pin_order_south] -group -order \
+    -region bottom:$low-$high
