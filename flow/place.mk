@@ -10,3 +10,10 @@ export CLOCK_MUX_PLAN ?= 0
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
+
+# Electrical repair at placement and global route
+# Repair keeps 15% of every slew and capacitance limit free, because sign-off's slow corner carries 12% more wire
+# capacitance than the flow's estimates. Without it an SRAM address pin of run r43 had 0.64 ns of slew at sign-off's
+# corner against its limit of 0.595 ns, which the ECO stage did not mend.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
