@@ -761,3 +761,104 @@ Release 2.1 is a fix in metal and via layers on the spares of release 2.0 (speci
        netlist ended undecided after 5,393 s on 28 points, and did not pair the four lane_ready
        registers, named after their spare flops in the layout (64 points rest on them).
      - ``make metal-eco-equiv`` log (run record ``runs/r40_release_2_1.rst``).
+
+Release 3.0: the 160 MHz grade
+------------------------------
+
+The revised sections of the specification ("Clocks, resets and modes", "Speed grades", "Timing
+budgets", "Floorplan", "Clock trees and skew schedule" and "Scan") were reviewed by a reviewer who
+had no part in them and was given only the requirements, those sections, the locked limits of both
+grades and the data of the scratch layout s160 after its ECO stage (its sign-off timing reports of
+run s160b at 6.25 ns, and those of s160 at 7.142 ns). The reviewer worked the worst path of each
+class at the slow corner with 5% OCV, hold at the fast corner beside each scheduled offset, scan
+shift, the SRAM input hold at both corners and the area budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The ADC capture window assumed 0.4 ns (slow) and 0.2 ns (fast) from pin to flop. The layout
+       has 1.006 ns on adc_data[24] at the slow corner and 0.391 ns on adc_data[12] at the fast
+       corner, so the window's lower edge is about 2.0 ns slow and 1.25 ns fast, and fast setup is
+       +0.159 ns, not the 0.3 ns promised. A fast tree of 1.0 ns would have met the old target
+       (0.9 to 2.5 ns) and failed setup by about 0.22 ns.
+     - moderate
+     - The window is derived from the traced path, and the clock report holds the fast ADC capture
+       arrival to 1.25 ns and more (slow 2.0 ns).
+     - ``make check-clocks`` on the release layout; sign-off setup at the fast corner.
+   * - V2
+     - The definition of utilization still divided by the release 2.0 core (2,675,260 um2), which
+       would put the release 3.0 start at 57.06%, outside 56% +/- 1%.
+     - moderate
+     - The definition names the core of the current outline (2,722,825 um2), which the floorplan
+       check reads from the DEF.
+     - ``make check-floorplan`` (56.0% at start on run r42).
+   * - V3
+     - The floorplan section said the SRAM read could spare the early clock. At 6.25 ns the worst
+       read has +0.482 ns with 0.527 ns of offset in it, so -0.045 ns without.
+     - minor
+     - Corrected: at 160 MHz the read needs the offset.
+     - Sign-off setup, SRAM read class.
+   * - V4
+     - The channel pin counts did not add up (coefficient memory 107, not 105; north first
+       channel 152, not 151), and the release 2.0 die is 2,850,553 um2.
+     - minor
+     - Corrected. The channel heights still hold (74.0 of 75.60 um and 105.1 of 105.84 um).
+     - flow/macro_place.tcl computes the heights from the netlist.
+   * - V5
+     - The function was not the same at 160 MHz: the RTL bench at 6.25 ns failed sweep_core
+       (writes refused after a core reset) and offset at -1,000 ppm (three captured training
+       errors of lane 3).
+     - serious
+     - sweep_core: the register side repeated the last apply one cfg_clk edge after it showed core
+       ready, so a shadow write in the next access was refused (at both grades, hidden at 140 MHz
+       by the bench's access order). Core ready now waits for that apply
+       (``runs/apply_core_reset_160.rst``). offset: the training reference was right in every
+       cycle. Lane 3's adaptive levels moved after the bench read them, which the faster LMS step
+       rate per symbol at 160 MHz makes more likely (``runs/training_reference_160.rst``). The run
+       passes after the bridge fix, which shifts the host's timing, and the check's sensitivity
+       stays listed.
+     - Bench 18 of 18 at both grades; the bridge unit test fails 18 and 19 of 25 resets on the old
+       RTL and passes on the new one.
+   * - V6
+     - The clock gating section said the deepest gate enable has more than 2.5 ns of slack. At
+       6.25 ns it has 2.236 ns, and the tightest enable is a reset term with 0.521 ns.
+     - minor
+     - Corrected with the 160 MHz figures.
+     - Sign-off gating check.
+   * - V7
+     - The sections said the 6.0 ns crossing and reset bounds hold in both grades, while the
+       140 MHz limits allow 7.0 ns.
+     - minor
+     - The specification says the constraints use 6.0 ns in both grades, tighter than the 140 MHz
+       limits.
+     - Sign-off sdc check (longest set_max_delay) under both configurations.
+   * - V8
+     - The budgets had no row for the LMS write-back into port B, the tightest datapath at 6.25 ns
+       (+0.296 ns, with 0.87 ns of clock skew against it, part of it the SRAM offset).
+     - minor
+     - Row added, with the offset charged to it (about +0.20 ns at the offset's limit).
+     - Sign-off setup; the ECO stage's repair of that path on run r42.
+   * - V9
+     - The DFE decision registers' target (no offset, within 1.0 ns) cannot protect the loop, which
+       has +0.488 ns.
+     - minor
+     - The specification says so. The loop is covered by sign-off setup on every layout, and the
+       registers' spread by the unintended-skew limit.
+     - Sign-off setup, DFE loop class.
+   * - V10
+     - The ADC class's miss after global placement (-2.31 ns) was put down to the missing adc_clk
+       tree, but the placement constraints carry the 3.4 ns stand-in latency, and with it the
+       class does not miss.
+     - minor
+     - Corrected in the specification. The stand-in is an ideal clock latency, which also delays
+       the edge that launches the pins' input delay, so on the paths from the pins it cancels and
+       the class reads as if it had no latency. It takes effect only inside the adc_clk domain.
+       The paths from the pins are judged after the tree, where they meet (+1.243 ns slow).
+     - ``make path-classes`` output of run s160 (kept in the run record); sign-off setup.

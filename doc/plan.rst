@@ -398,11 +398,14 @@ written for each grade.
 Where the release 2.0 netlist failed at 6.25 ns, and what closed it, was found in a scratch build
 (s160, not released) of the release 2.1 RTL with the release 2.0 flow, the constraints at 6.25 ns
 and the new outline. ``make path-classes`` sorts the endpoints of a stage by unit and kind of path.
-After global placement, with ideal clocks and wires estimated from placement, nearly every class
-missed, led by the LMS read-modify-write from the SRAM read flops (-2.59 ns, 413 endpoints) and the
-ADC inputs, whose late adc_clk tree does not exist yet (-2.31 ns). These two classes read the same
-at 7.142 ns on the release 2.0 placement (-2.56 and -2.06 ns) and close once the trees are built, so
-they are an artifact of the stage. After clock tree synthesis no class missed. The worst slack of
+After global placement, with ideal clocks, wires estimated from placement and no setup repair yet
+(the flow repairs setup only after the tree), nearly every class missed, led by the LMS
+read-modify-write from the SRAM read flops (-2.59 ns, 413 endpoints) and the ADC inputs
+(-2.31 ns). Both read about the same at 7.142 ns on the release 2.0 placement (-2.56 and -2.06 ns).
+The ADC figure is not a real miss. The constraints stand in for the late adc_clk tree with an ideal
+latency of 3.4 ns, but an ideal latency delays the edge that launches the input delay as well, so it
+cancels on the paths from the pins and takes effect only inside the adc_clk domain. After clock tree
+synthesis no class missed. The worst slack of
 each class lay between +0.312 ns (symbol alignment and the DFE loop) and +0.453 ns (SRAM read), just
 above the repair margin of 0.3 ns.
 The cause of the expected miss was therefore the netlist: release 2.0 was synthesized and repaired

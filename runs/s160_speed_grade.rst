@@ -43,9 +43,11 @@ hold   training lookup        +0.198      0        0.00
 =====  =====================  ==========  =======  ========
 The two largest, the LMS read-modify-write from the SRAM read flops and the ADC inputs, read the
 same on the release 2.0 placement at 7.142 ns (-2.562 ns on 279 endpoints and -2.059 ns on 64,
-``make path-classes CLASSES_STAGE=3_place CORE_PERIOD=7.142`` on the r39 build), because the early
-SRAM clocks and the late adc_clk tree do not exist before the tree is built. After clock tree
-synthesis nothing missed:
+``make path-classes CLASSES_STAGE=3_place CORE_PERIOD=7.142`` on the r39 build). The flow repairs
+setup only after the tree, so these are paths before any timing repair. The ADC figure is not a real
+miss at all: the constraints' stand-in for the late adc_clk tree is an ideal latency, which delays
+the edge that launches the pins' input delay too and so cancels on those paths (found by the design
+review, finding V10). After clock tree synthesis nothing missed:
 
 =====  =====================  ==========  =======  ========
 Check  Class                  Worst (ns)  Failing  TNS (ns)
