@@ -97,6 +97,16 @@ foreach inst [$block getInsts] {
 }
 close $report
 
+# Port buffers
+# Sign-off wants a buffer at every port that switches. On run r43 this repair took seven of the adc_data input
+# buffers away to gain setup at the fast corner, so every port buffer is kept out of the repair's reach.
+set port_buffers [get_cells -quiet {input* output*}]
+if {[llength $port_buffers] < [llength [all_inputs]] / 2} {
+    utl::error FLW 935 "only [llength $port_buffers] port buffers found before the repair"
+}
+set_dont_touch $port_buffers
+utl::info FLW 936 "[llength $port_buffers] port buffers kept through timing repair"
+
 # Timing repair on the built tree
 repair_timing_helper
 detailed_placement
