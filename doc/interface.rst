@@ -143,7 +143,9 @@ size. Note 2: the reset values are the recommended settings of the specification
 "Recommended settings" section.
 
 STATUS bits are synchronized one by one from the core, so bits that change together may be seen one
-read apart. "core ready" is 1 while the core is out of reset and its reset flag has been clear for
+read apart. A lane's "profile copy busy" bit stays 1 for 24 core cycles after its copy ends, so that
+a host that reads STATUS back to back sees every copy at either speed grade (a copy of 19 core cycles
+lasts 119 ns at 160 MHz, shorter than the span of a few STATUS reads). "core ready" is 1 while the core is out of reset and its reset flag has been clear for
 the synchronizer depth. After a core reset it rises only once the first apply since the reset has
 ended, which is the bridge's own repeat or an APPLY that was pending at the reset, so a shadow
 write made as soon as core ready reads 1 is accepted. "apply needed" is 1 while the core has taken

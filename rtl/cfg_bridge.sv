@@ -148,6 +148,8 @@ module cfg_bridge (
     logic [18:0] status_core;
     logic [18:0] status_next;
     logic        status_enable;
+    logic [4:0]  copy_hold [4];
+    logic [3:0]  copy_status;
     logic        status_clock;
     logic        target_ack;
     logic        target_error;
@@ -388,8 +390,29 @@ module cfg_bridge (
     assign status_copy_busy = status_seen[17:14];
     assign status_fresh = fresh_seen & core_ready;
 
+    // Profile copy busy, held for 24 cycles after the copy
+    // A copy takes at most 19 core cycles, 119 ns at 160 MHz, which a host that reads STATUS back to back can miss
+    // between two reads. Each lane's busy bit is held so that it stays up for several cfg_clk cycles at either grade.
+    always_ff @(posedge core_clock) begin
+        for (int channel = 0; channel < 4; channel++) begin
+            if (!core_reset_n) begin
+                copy_hold[channel] <= '0;
+            end else if (copy_busy[channel]) begin
+                copy_hold[channel] <= 5'd24;
+            end else if (copy_hold[channel] != 5'd0) begin
+                copy_hold[channel] <= copy_hold[channel] - 5'd1;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int channel = 0; channel < 4; channel++) begin
+            copy_status[channel] = copy_busy[channel] | (copy_hold[channel] != 5'd0);
+        end
+    end
+
     // Status source, clocked only when a bit changes
-    assign status_next = {fresh, copy_busy, sticky, frame_sync, locked};
+    assign status_next = {fresh, copy_status, sticky, frame_sync, locked};
     assign status_enable = (status_next != status_core);
 
     clock_gate u_status_gate (
