@@ -80,11 +80,11 @@ place: floorplan
 	$(FLOW) do-place && $(call write_def,3_place) && $(call report,3_place,0))
 
 cts: place
-	$(call stage,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl,$(RESULTS)/4_cts.odb,\
+	$(call stage,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/slow_rc.tcl,$(RESULTS)/4_cts.odb,\
 	$(FLOW) do-cts && $(call write_def,4_cts) && $(call report,4_cts,0))
 
 grt: cts
-	$(call stage,grt,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/route.mk flow/pre_global_route.tcl flow/routing_capacity.tcl,$(RESULTS)/5_1_grt.odb,\
+	$(call stage,grt,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/route.mk flow/pre_global_route.tcl flow/routing_capacity.tcl flow/slow_rc.tcl,$(RESULTS)/5_1_grt.odb,\
 	$(FLOW) do-5_1_grt && $(call write_def,5_1_grt) && $(call report,5_1_grt,1))
 
 route: grt
@@ -109,7 +109,7 @@ ECO_RUN = ECO_PNR="$(PNR_RUN)" ECO_THREADS=$(THREADS) PROJECT_ROOT=$(PROJECT_ROO
           ECO_EDIT_TCL=$(ECO_EDIT_TCL) \
           python3 flow/eco.py --mode func=constraints/kenora_rx_func.sdc --mode shift=constraints/kenora_rx_shift.sdc
 ECO_INPUTS = $(RESULTS)/5_route.odb $(FLOW_COMMON) $(ECO_SETTINGS) $(ECO_EDIT_TCL) flow/eco.py flow/eco.tcl \
-             flow/eco_timing.tcl flow/eco_parasitics.tcl flow/pre_global_route.tcl flow/route.mk
+             flow/eco_timing.tcl flow/eco_parasitics.tcl flow/pre_global_route.tcl flow/slow_rc.tcl flow/route.mk
 
 eco: $(if $(ROUTED_GIVEN),,route)
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_eco.odb,\

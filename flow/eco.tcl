@@ -76,6 +76,60 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
     round_figures "after electrical repair"
 }
 
+# Slew at the SRAM inputs
+# repair_design sizes a driver against the limits of its own pins, so a gate that drives an SRAM input over that
+# input's lower limit (0.595 ns) stays, as A_ADDR[3] of the coefficient memory of channel 3 did on runs r43 and r45.
+# The driver of each such pin is sized up by one drive strength here.
+proc macro_slew_pins {} {
+    with_output_to_variable report { report_check_types -max_slew -violators }
+    set iterms {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { lappend iterms [$inst findITerm $pin] }
+        }
+    }
+    return $iterms
+}
+
+set macro_pins [macro_slew_pins]
+foreach iterm $macro_pins {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 971 "no driver for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set master [[$driver getMaster] getName]
+    set larger ""
+    if {[regexp {^(.*_)([0-9]+)$} $master -> stem strength]} {
+        foreach candidate {2 4 8 16} {
+            set name $stem$candidate
+            if {$candidate > $strength && [[ord::get_db] findMaster $name] ne "NULL" && $name ni $::env(DONT_USE_CELLS)} {
+                set larger $name
+                break
+            }
+        }
+    }
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {$larger ne ""} {
+        replace_cell [$driver getName] $larger
+        utl::info FLW 970 "[$driver getName] $master to $larger for the slew at $pin_name"
+    } else {
+        # The library has no stronger twin of this gate (sg13g2_a221oi_1), so a buffer drives the pin instead.
+        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+        if {[llength $pin] != 1} {
+            utl::error FLW 972 "pin $pin_name not found"
+        }
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -buffer_name eco_slew -net_name eco_slew_net
+        utl::info FLW 970 "a sg13g2_buf_4 after [$driver getName] ($master) for the slew at $pin_name"
+    }
+}
+if {[llength $macro_pins]} {
+    round_figures "after sizing at the SRAM inputs"
+}
+
 # Setup, by sizing alone first, then with buffers
 # Changes to the clock trees and removal of buffers are left out, so every change is a resized or an added cell. The
 # repair aims above the margin by the allowance, because its own timing reads the changed nets before they are

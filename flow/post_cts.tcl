@@ -107,6 +107,8 @@ if {[llength $port_buffers] < [llength [all_inputs]] / 2} {
 set_dont_touch $port_buffers
 utl::info FLW 936 "[llength $port_buffers] port buffers kept through timing repair"
 
-# Timing repair on the built tree
+# Timing repair on the built tree, with the slow corner's wire capacitance
+source [file join [file dirname [info script]] slow_rc.tcl]
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -358,6 +358,27 @@ foreach term [$::spare_block getBTerms] {
     lappend logic $x $y
 }
 
+# The core's edge
+# Repair also puts buffers against the edge where global placement left no logic (a slew buffer of the host's write
+# data at the west edge of the middle band, 143 um from a spare buf4, on run r44), so the edge counts every 50 um
+# wherever it is not under a macro.
+set step [expr {50 * $micron}]
+set edge_points {}
+for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+    lappend edge_points $x [$core yMin] $x [$core yMax]
+}
+for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+    lappend edge_points [$core xMin] $y [$core xMax] $y
+}
+foreach {x y} $edge_points {
+    set covered 0
+    foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$x >= $mx0 && $x <= $mx1 && $y >= $my0 && $y <= $my1} { set covered 1 }
+    }
+    if {!$covered} { lappend logic $x $y }
+}
+
 proc group_centre {entry width row_height} {
     lassign [dict get $entry place] x y
     list [expr {$x + $width / 2}] [expr {$y + $row_height}]
