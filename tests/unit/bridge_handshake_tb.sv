@@ -90,6 +90,7 @@ module bridge_handshake_tb;
     // Core status inputs
     logic [11:0]  deskew = 12'h5A3;
     logic [95:0]  frequency = {24'h400004, 24'hC00003, 24'h123402, 24'hFEDC01};
+    logic [3:0]   copy_busy = '0;
 
     int errors = 0;
 
@@ -230,7 +231,7 @@ module bridge_handshake_tb;
         .capture_done              (1'b0),
         .frequency                 (frequency),
         .locked                    (4'd0),
-        .copy_busy                 (4'd0)
+        .copy_busy                 (copy_busy)
     );
 
     // Memory targets
@@ -365,6 +366,91 @@ module bridge_handshake_tb;
         rdata = cfg_rdata;
         cfg_req = 1'b0;
         cfg_write = 1'b0;
+    endtask
+
+    // Profile copies
+    // A lane's window runs from its copy's start to 26 core cycles and three cfg_clk cycles after its end,
+    // which covers the 24-cycle hold, the synchronizer and the read. Outside it the bit must read 0.
+    localparam int COPY_LENGTHS [3] = '{1, 17, 19};
+    localparam int COPIES_EACH = 50;
+
+    logic [3:0] copy_request = '0;
+    bit         copy_open [4];
+    bit         copy_seen [4];
+    int         copy_count [3];
+    int         copy_missed [3];
+    int         copy_reads;
+    int         lanes_done;
+
+    // Copy busy from a core register, as from the LMS engines
+    always @(posedge core_clock) begin
+        copy_busy <= copy_request;
+    end
+
+    task automatic copy_lane(input int lane, input real core_period);
+        int order [$];
+        int length;
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int copy = 0; copy < COPIES_EACH; copy++) begin
+                order.push_back(kind);
+            end
+        end
+        order.shuffle();
+        foreach (order[index]) begin
+            length = COPY_LENGTHS[order[index]];
+            repeat ($urandom_range(8, 120)) @(negedge core_clock);
+            copy_seen[lane] = 1'b0;
+            copy_open[lane] = 1'b1;
+            copy_request[lane] = 1'b1;
+            repeat (length) @(negedge core_clock);
+            copy_request[lane] = 1'b0;
+            repeat (26) @(negedge core_clock);
+            #(3.0 * CFG_PERIOD);
+            copy_open[lane] = 1'b0;
+            copy_count[order[index]]++;
+            if (!copy_seen[lane]) begin
+                copy_missed[order[index]]++;
+                report($sformatf("core %0.3f ns, lane %0d: copy of %0d cycles not seen in STATUS[%0d]",
+                                 core_period, lane, length, 17 + lane));
+            end
+        end
+        lanes_done++;
+    endtask
+
+    // STATUS read with cfg_req held, so a read every three cfg_clk cycles
+    task automatic read_status_held(input real core_period);
+        int cycles;
+        @(negedge cfg_clock);
+        cfg_req = 1'b1;
+        cfg_write = 1'b0;
+        cfg_addr = 12'h011;
+        cfg_wdata = '0;
+        cycles = 0;
+        forever begin
+            @(negedge cfg_clock);
+            cycles++;
+            if (cfg_ack === 1'b1) begin
+                cycles = 0;
+                copy_reads++;
+                if (cfg_err !== 1'b0) begin
+                    report($sformatf("core %0.3f ns: STATUS read refused", core_period));
+                end
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (cfg_rdata[17 + lane] && copy_open[lane]) begin
+                        copy_seen[lane] = 1'b1;
+                    end else if (cfg_rdata[17 + lane]) begin
+                        report($sformatf("core %0.3f ns, lane %0d: STATUS[%0d] reads 1 after the hold", core_period, lane, 17 + lane));
+                    end
+                end
+                if (lanes_done == 4) begin
+                    break;
+                end
+            end else if (cycles > 10) begin
+                report($sformatf("core %0.3f ns: no cfg_ack for a STATUS read", core_period));
+                break;
+            end
+        end
+        cfg_req = 1'b0;
     endtask
 
     task automatic expect_access(input logic write, input logic [11:0] address, input logic [31:0] data,
@@ -626,6 +712,42 @@ module bridge_handshake_tb;
             cases++;
             failing += int'(errors != errors_before);
             $display("core %0.3f ns: %0d core resets alone, %0d failed", core_period, cases, failing);
+        end
+
+        // Profile copies of 1, 17 and 19 core cycles on every lane at random times, while the host reads
+        // STATUS back to back. Every copy must be seen in at least one read at both core clocks.
+        for (int speed = 0; speed < 2; speed++) begin
+            real         core_period;
+            logic        acked;
+            logic        refused;
+            logic [31:0] rdata;
+            core_period = speed == 0 ? 7.142 : 6.25;
+            core_half = core_period / 2.0;
+            reset_both();
+            wait_ready("copy busy");
+            copy_count = '{0, 0, 0};
+            copy_missed = '{0, 0, 0};
+            copy_reads = 0;
+            lanes_done = 0;
+            fork
+                read_status_held(core_period);
+                copy_lane(0, core_period);
+                copy_lane(1, core_period);
+                copy_lane(2, core_period);
+                copy_lane(3, core_period);
+            join
+            for (int kind = 0; kind < 3; kind++) begin
+                $display("core %0.3f ns: %0d copies of %0d cycles, %0d missed", core_period, copy_count[kind],
+                         COPY_LENGTHS[kind], copy_missed[kind]);
+            end
+            $display("core %0.3f ns: %0d STATUS reads", core_period, copy_reads);
+
+            // Hold long over
+            #3us;
+            access(1'b0, 12'h011, '0, 10, acked, refused, rdata);
+            if (!acked || rdata[20:17] !== 4'b0000) begin
+                report($sformatf("core %0.3f ns: STATUS reads 0x%08h 3 us after the last copy", core_period, rdata));
+            end
         end
 
         if (errors == 0) begin
