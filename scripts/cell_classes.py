@@ -20,6 +20,7 @@ REPAIR_KINDS = {
     "max_cap": "electrical repair at placement",
     "rebuffer": "setup repair after CTS and at global route",
     "remap": "setup repair after CTS and at global route, gates of rebuilt cones",
+    "eco_slew": "ECO stage, a buffer at an SRAM input whose driver has no stronger twin",
 }
 REPAIR_LIKE = re.compile(r"^([a-z][a-z_]*[a-z])\d+$")
 
