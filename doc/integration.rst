@@ -1,32 +1,40 @@
 Integration notes
 =================
 
-Kenora-RX is handed to the SoC as a hard block. It is a rectangle of 1,386.24 by 2,056.32 um
-(core 1,335.36 by 2,003.40 um) with its long edges east and west, the ADC array on its west side
-and the deframer and the host on its east side. The figures on this page come from the final layout
-of release 2.0, signed off in run r38 (layout of commit 4b4b7e1, SIGNOFF PASS) and rebuilt in the
-release run r39, from ``make checks`` and ``make views`` on that layout, unless a line names another
-run. Release 2.1 changes only metal and via layers of that layout (section "Spare cells and fixes
-after masks"), and its figures (run r40) equal these. The outline, the pin sides and the power grid are those of releases 1.1 and 1.2, and the pins
-lie within a few microns of where they were.
+Kenora-RX is handed to the SoC as a hard block. It is a rectangle of 1,397.28 by 2,075.22 um
+(core 1,346.40 by 2,022.30 um) with its long edges east and west, the ADC array on its west side
+and the deframer and the host on its east side. Release 3.0 is one layout with two speed grades:
+core_clk at 160 MHz (6.25 ns) for the derivative SoC and at 140 MHz (7.142 ns) for the present one.
+Everything else, the ADC clock (125 MHz), the register port (25 MHz) and the throughput of 125 MBd
+per channel, is the same in both. The figures on this page come from the final layout of release 3.0
+(run r44, signed off under both grades) and from ``make checks`` and ``make views`` on it, unless a
+line names another run. Against release 2.0 the die is 11.04 um wider and 18.90 um taller, the pins
+keep their edges and their order along each edge, and the power grid keeps its pitch.
 
 Pins and keep-outs
 ------------------
 
 The signal pins are 0.72 by 0.20 um shapes at the die edge, on Metal3 on the east and west edges and
 on Metal4 on the south edge. The LEF view gives each pin's exact position. Positions below are pin
-centres in um from the south-west corner of the block, as the LEF of run r38 gives them.
+centres in um from the south-west corner of the block, as the DEF of run r44 gives them, beside those
+of release 2.0 (run r38). The pins of each edge keep release 2.0's order (``flow/pin_order.tcl``),
+but the pin placer now packs them as one group, so each edge's pins lie closer together.
 
-=======================================================  =====  =======  ==========================
-Pins                                                     Edge   Layer    Position
-=======================================================  =====  =======  ==========================
-adc_clk, adc_rst_n, adc_data[63:0]                       west   Metal3   y = 1,124.34 to 1,369.62
-core_clk, core_rst_n, cfg_clk, cfg_rst_n, cfg_req,       east   Metal3   y = 686.70 to 1,121.82
-cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_err,
-cfg_rdata, dec_data, dec_valid, dec_lock
-scan_clk, test_mode, scan_en, scan_in[7:0],              south  Metal4   x = 755.04 to 923.04
+=======================================================  =====  =======  =====================  =====================
+Pins                                                     Edge   Layer    Release 3.0            Release 2.0
+=======================================================  =====  =======  =====================  =====================
+adc_clk, adc_rst_n, adc_data[63:0]                       west   Metal3   y = 1,327.62 to        y = 1,124.34 to
+                                                                         1,382.22               1,369.62
+core_clk, core_rst_n, cfg_clk, cfg_rst_n, cfg_req,       east   Metal3   y = 812.70 to 893.34   y = 686.70 to
+cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_err,                        (x = 1,396.92)         1,121.82
+cfg_rdata, dec_data, dec_valid, dec_lock                                                        (x = 1,385.88)
+scan_clk, test_mode, scan_en, scan_in[7:0],              south  Metal4   x = 758.88 to 776.16   x = 755.04 to 923.04
 scan_out[7:0]
-=======================================================  =====  =======  ==========================
+=======================================================  =====  =======  =====================  =====================
+
+The first and last pins of each edge are adc_clk and adc_data[16] (west), core_rst_n and core_clk
+(east), and test_mode and scan_out[6] (south), as in release 2.0. core_clk now stands at y = 893.34
+and adc_clk at y = 1,327.62 um.
 
 The block's own wiring uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid.
 The LEF blocks each of Metal1 to TopMetal1 over the whole outline, so the SoC routes over the
@@ -99,22 +107,33 @@ Clocks and constraints
 ----------------------
 
 The constraints are ``constraints/kenora_rx_func.sdc`` (mode func) and
-``constraints/kenora_rx_shift.sdc`` (mode shift). They set each port budget against the mean clock
-arrival at the block's registers, through the sign-off command's helper (``at_mean_arrival``). The
-copies per mode and corner in the hand-off folder are written by the timer from the final layout
-with the trees built, so each budget there stands against a named register clock pin and the copies
-need no helper.
+``constraints/kenora_rx_shift.sdc`` (mode shift). The functional constraints take the core period
+from the variable ``CORE_PERIOD`` (Tcl or environment), 6.25 ns when it is not set, so the SoC of the
+140 MHz grade sets it to 7.142 before it reads them. Nothing else differs between the grades. Every
+crossing and the raw reset inputs are bounded at 6.0 ns in both grades. The constraints set each
+port budget against the mean clock arrival at the block's registers, through the sign-off command's
+helper (``at_mean_arrival``). The copies per grade, mode and corner in the hand-off folders are
+written by the timer from the final layout with the trees built, so each budget there stands against
+a named register clock pin and the copies need no helper.
+
+=========  ===========  ==============================================================
+Grade      core_clk     Sign-off configuration
+=========  ===========  ==============================================================
+160 MHz    6.25 ns      ``signoff/kenora_rx_160.toml`` (at most 102.8 mW, workload run)
+140 MHz    7.142 ns     ``signoff/kenora_rx.toml`` (at most 90 mW, workload run)
+=========  ===========  ==============================================================
 
 The clock report (``make check-clocks``, which also writes the skew schedule) gives these mean
-register arrivals on the final layout of run r38, measured from the clock pin without derates and
-with an ideal edge at the pin:
+register arrivals on the final layout of run r44, measured from the clock pin without derates and
+with an ideal edge at the pin. The trees do not depend on the grade.
 
 ==========  =========  ==========  ==========  =========================================
 Clock       Period     Slow        Fast        Note
 ==========  =========  ==========  ==========  =========================================
-core_clk    7.142 ns   1.721 ns    0.760 ns    latest register 1.853 ns slow, 0.820 fast
-adc_clk     8.0 ns     3.254 ns    1.388 ns    deliberately late, see the skew schedule
-cfg_clk     40 ns      1.044 ns    0.462 ns
+core_clk    6.25 or    1.925 ns    0.853 ns    latest register 2.067 ns slow, 0.945 fast
+            7.142 ns
+adc_clk     8.0 ns     3.276 ns    1.393 ns    deliberately late, see the skew schedule
+cfg_clk     40 ns      1.071 ns    0.464 ns
 ==========  =========  ==========  ==========  =========================================
 
 The sign-off command's own mean arrivals for run r38 are higher: core_clk 1.983 ns slow and
@@ -133,18 +152,18 @@ at its own extraction corner. scan_clk runs in shift mode only, with port budget
 40 ns cycle.
 
 The skew schedule that the views carry (generated by ``make check-clocks`` on the final layout of
-run r38) lists the scheduled offsets, and every one of them meets its target at both corners. Its
+run r44) lists the scheduled offsets, and every one of them meets its target at both corners. Its
 main lines:
 
 ============================  ==============================  ==================  ==================
 Sinks                         Target                          Slow (ns)           Fast (ns)
 ============================  ==============================  ==================  ==================
-Seven SRAM clock pins         0.4 to 0.7 ns (slow) and 0.18   -0.605 to -0.544    -0.282 to -0.224
+Seven SRAM clock pins         0.4 to 0.7 ns (slow) and 0.18   -0.656 to -0.509    -0.285 to -0.198
                               to 0.315 ns (fast) before the
                               core_clk mean
-Eight DFE decision registers  at the core_clk mean            -0.061 to +0.054    -0.023 to +0.006
-ADC capture flops (64)        insertion 3.4 ns slow, 1.5 ns   3.229 to 3.276      1.370 to 1.392
-                              fast
+Eight DFE decision registers  at the core_clk mean            -0.011 to +0.062    -0.012 to +0.012
+ADC capture flops (64)        insertion 3.4 ns slow (2.4 to   3.254 to 3.281      1.381 to 1.399
+                              3.7), 1.5 ns fast (1.25 to 2.5)
 ============================  ==============================  ==================  ==================
 
 The SRAM and DFE figures are offsets from the core_clk mean arrival, and the ADC figures are the
@@ -154,7 +173,7 @@ Most register banks take their clock through one of 129 clock gates, which drive
 7,860 flops. The gates are sg13g2_slgcp_1 cells with SCE on scan_en, so every gate is open in shift
 mode, and each gate is also held open while its domain is in reset.
 
-Every crossing between clocks inside the block is bounded at 7.0 ns with hold ignored, and each
+Every crossing between clocks inside the block is bounded at 6.0 ns with hold ignored, and each
 exception in the constraints has its reason beside it.
 
 ADC window

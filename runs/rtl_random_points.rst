@@ -93,9 +93,10 @@ Quoting the count
 -----------------
 
 A count is quoted with the run that gave it, for example "518 of 25,385 (run r41)". Before a count
-is quoted, the run's ``rtl/abc.log`` must end with ``# DONE`` and ``rtl/abc.rest.aig`` must be
-there. A run without them is quoted as cut short, with its count, and the check is repeated with a
-free core. The check runs on one thread, so ``-j`` does not speed it.
+is quoted, the run's ``rtl/abc.rest.aig`` must be there, which the prover writes only when its call
+finishes (the logs of finished calls, r41 and r47 among them, hold only the command line). A run
+without it is quoted as cut short, with its count, and the check is repeated with a free core. The
+release 3.0 layout gave 523 of 25,460 in both sign-off runs of r47, each with ``abc.rest.aig``. The check runs on one thread, so ``-j`` does not speed it.
 
 Not checked
 -----------

@@ -61,3 +61,9 @@ r40,2026-12-24 15:14,1d94ab0,make metal-eco-release metal-eco-signoff ECO=releas
 r41,2026-12-24 16:09,f33f63e,make signoff with --release in a fresh clone with build/ empty (release 2.0 and the release 2.1 fix on it),+0.274,0.00,+0.079,41,0,1081029,SIGNOFF PASS for release 2.0 (31 checks with the lock) and release 2.1 (31 checks with the record); 2.0 DEF and GDS as r38; 2.1 DEF and GDS as r40; views MODEL PASS; checks and unit pass; exit 0 after 3556 s
 s160,2026-12-24 20:41,91f8f54,GDS of a scratch layout (release 2.1 RTL at 6.25 ns with the release 2.0 flow; not released),+0.014,0.00,+0.061,0,0,1101947,sign-off slack at 6.25 ns +0.014 ns (core reset wire to an SRAM read flop) and +0.159 ns at 7.142 ns; no class missed after the tree; bench at 6.25 ns fails sweep_core and offset ppm=-1000 (also on release 2.0 RTL); spare reach 137 um
 s160b,2026-12-24 21:50,1c85da2,the same layout through the ECO stage with a setup margin of 0.05 ns (not released),+0.063,0.00,+0.061,0,0,,ECO stage resized one cell and moved one; sign-off slack/clocks/power at 6.25 ns pass; 90.1 mW at 160 MHz; views of both grades MODEL PASS
+r42,2026-12-24 21:30,02128ba,GDS in the work tree (first build of the release 3.0 RTL),+0.104,0.00,+0.068,,0,,write-back gate of channel 0 placed beyond the next macro: -3.934 ns after the tree until the drivers of inner-channel SRAM pins were held at them (+0.320); ECO allowance for the repair session's error; sign-off stopped (pin order changed)
+r43,2026-12-24 22:01,51c916e,GDS in the work tree and whole sign-off of both grades (stopped before mutants),+0.319,0.00,+0.080,,0,,pins in release 2.0's order; SRAM address slew 0.64 ns against 0.595 until repair kept 15% of the slew limit; sign-off failed electrical port_buffers (7 adc_data buffers removed by the repair after the tree)
+r44,2026-12-24 22:22,7d83bc0,GDS in the work tree and whole sign-off of both grades,+0.319,0.00,+0.085,,0,1104000,28 checks pass under each; gatesim fails at 160 MHz (test=host from seed 3: copy busy bits missed); make checks fails spare reach (143 um at the west edge)
+r45,2026-12-24 22:40,7d83bc0 + edge points,GDS in a scratch folder (not released),-0.051,-0.06,+0.083,,0,,ECO stage failed: SRAM address slew behind an a221oi_1 and the LMS write-back of channel 3 at -0.05 ns
+r46,2026-12-24 22:55,r45 + slow-corner RC,GDS in a scratch folder (not released),+0.125,0.00,+0.076,,0,,ECO stage found nothing to repair; spare check passes
+r47,2026-12-24 23:03,73ce270,GDS in the work tree and whole sign-off of both grades with --record,+0.209,0.00,+0.068,24,0,1104594,SIGNOFF PASS under kenora_rx_160 (91.1 mW) and kenora_rx (85.0 mW; setup +0.238); make checks pass; rtl 523 of 25460 points on random simulation
