@@ -427,6 +427,27 @@ long and the sign-off's slow corner adds 12% of capacitance to it. The ECO stage
 raised from 0.02 to 0.05 ns, twice its error on this path (section "ECO stage"), so that it repairs
 this class before sign-off does.
 
+The release layout needed four more fixes, each for a miss of a run (run record
+``runs/r42_release_3_0.rst``). Global placement put the gate that drives a write-data pin of the
+coefficient memory of channel 0 beyond the next macro, so the gates that drive only the pins of a
+macro facing an inner channel are held in front of them (section "Floorplan"). The setup repairs
+after the tree and after global routing read the signal wires at the slow corner's capacitance, 1.12
+times the kit's nominal values (``flow/slow_rc.tcl``), since the nominal values left long wires
+short of sign-off: the core reset's wire, the LMS write-back of an inner channel, and the slew at
+SRAM pins. Repair keeps 15% of every slew and capacitance limit free, and every port buffer is kept
+out of the repair's reach, which had removed seven ADC input buffers. On the release layout (run
+r47) the worst setup slack is +0.209 ns at 6.25 ns and +0.238 ns at 7.142 ns (an ADC input at the
+fast corner, which does not depend on the core period), and hold is +0.068 ns.
+
+The core_clk tree is built to the same settings as in release 2.0 (clusters of eight sinks within
+60 um, 0.3 ns of skew allowed to the tree builder, the SRAM clock pins 0.6 ns early) and meets
+the insertion and skew limits, but it is later than release 2.0's: 3,331 buffers against 3,202, the latest register 2.196 ns against 1.853 ns and the mean
+1.975 ns at the slow corner, unintended skew 0.299 ns against 0.223 ns, and 18.4 mW of clock power
+at 140 MHz against 15.7 mW (20.1 mW at 160 MHz). It spans a larger core with 6,949 registers. The
+port budgets count from the mean arrival, so a later tree moves the ports' timing with it, and the
+SoC balances against the new latency (integration notes). Why the tree grew from release 1.2's
+1.619 ns is still open.
+
 Recommended settings
 --------------------
 
@@ -1052,12 +1073,12 @@ Tie low, tie high   sg13g2_tielo, _tiehi   3 tie-low, 1 tie-high      hold the s
 The amount is about 2% of the standard-cell area, inside the usual 1.5% to 3%. That is enough
 for a fix several times the size of release 1.2's, whose 242 cells would take the gates of about 25
 groups. A group's gates and tie cells cover 119.8 um2, the flop with its tie-high cell 70.8 um2 and
-the clock gate 30.8 um2. The layout has 131 groups (90 on the lattice, 10 at the control logic and
-31 for reach, as below) with 68 flops and 48 clock gates, 21,980 um2 in all, which is 2.3% of the
-synthesized cell area after the scan swap and 2.1% of the final standard-cell area. The floorplan check counts them, so the starting
-utilization is 56.9% with the spares, and the outline stays that of release 1.1 (1,386.24 by
-2,056.32 um, 2,850,553 um2). The counts are fixed in ``flow/spares.mk``, and the placement stops if
-the layout gives others.
+the clock gate 30.8 um2. The layout of release 3.0 has 137 groups (90 on the lattice, 10 at the
+control logic and 37 for reach, as below) with 70 flops and 50 clock gates, 22,901 um2 in all, 2.1%
+of the final standard-cell area (release 2.0: 131 groups, 68 flops, 48 clock gates, 21,980 um2). The
+floorplan check counts them in the starting utilization. The counts are fixed in ``flow/spares.mk``,
+and the placement stops if the layout gives others, so a change of the placement that moves the
+reach groups must update them.
 
 The groups are placed after global placement, so that they follow where the logic landed, and the
 cells are LOCKED (FIXED in the DEF) before legalization, which moves the logic around them. A
@@ -1076,13 +1097,16 @@ come from three rules, applied in this order:
    the register port are small domains that the lattice alone would give one or two spare flops.
 3. Reach. At the core's edges and in the channels beside the SRAMs the lattice leaves gaps. The
    logic cell that lies furthest along x and y from any group gets a group of its own, until
-   every cell is within 115 um (31 groups). Then the cell furthest from a flop gets one in its
+   every cell is within 113 um (37 groups on release 3.0, 31 at 115 um on release 2.0). The
+   signal pins, moved onto the core's edge, and the core's edge every 50 um outside the macros
+   count as cells here, because the port buffers and some repair buffers are placed there only
+   after global placement (a slew buffer 143 um from a spare buf4 at the west edge on run r44). Then the cell furthest from a flop gets one in its
    nearest group, and likewise for the clock gates, until every cell is within 235 um.
 
 ``make check-spares`` measures from the final DEF, for each kind, the largest distance along x and
 y from the centre of any logic cell to that of the nearest spare of that kind. The bound is 130 um
 for every gate, buffer and inverter and 260 um for the flop and the clock gate. The placement
-aims 15 and 25 um short of them, because legalization, repair and the clock trees move cells and
+aims 17 and 25 um short of them, because legalization, repair and the clock trees move cells and
 add new ones. A wire of 130 um on Metal2 or Metal3 adds about 25 fF and a few picoseconds, so a
 spare gate can join a cone anywhere in the block without a new buffer.
 
@@ -1179,6 +1203,15 @@ endpoints within 0.6 ns of a setup miss (slow corner) and the 638 within 0.15 ns
 and hold up to 0.05 ns better. With the two corrections, setup read at most 0.017 ns better and
 hold at most 0.004 ns better. Setup then reads 0.06 ns worse than sign-off's on a typical path, so
 the stage may repair a path that sign-off would pass.
+
+From release 3.0 the stage keeps a setup margin of 0.05 ns and a hold margin of 0.025 ns, and its
+setup repair aims 0.10 ns above the margin, because the repair's own session reads the nets it
+changes before they are routed again (+0.099 ns there against -0.028 ns after the route on run
+r42). It also mends the slew at the SRAM inputs, whose limit (0.595 ns) is lower than that of any
+cell pin. repair_design judges a driver by its own pin's limits and leaves such a pin over the
+limit, so the stage sizes the driver up one drive strength, or, for a gate that has no stronger
+twin in the library (sg13g2_a221oi_1, sg13g2_a22oi_1), puts a sg13g2_buf_4 in front of the pin. On
+the release layout of run r47 it did that for one address pin and repaired 0.07 ns of setup.
 
 The two analyses read the same constraints, so they take the same derates (5% early and late on
 cells and nets) and the same sg13g2_buf_4 driving every input, clock pins included. They differ
