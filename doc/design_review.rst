@@ -862,3 +862,48 @@ shift, the SRAM input hold at both corners and the area budget.
        the class reads as if it had no latency. It takes effect only inside the adc_clk domain.
        The paths from the pins are judged after the tree, where they meet (+1.243 ns slow).
      - ``make path-classes`` output of run s160 (kept in the run record); sign-off setup.
+
+Release 3.0: findings of the reading of release 2.1
+---------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 32 30
+
+   * - Failing case
+     - Status
+     - Evidence
+   * - Training gives no reference to any lane in the two cycles after frame sync, nor to a joining
+       lane in its two cycles.
+     - Open and listed. Release 3.0 takes release 2.1's lane_ready register into the RTL and no
+       more; the rest would put the index rebuild in front of the lookup.
+     - Training unit test (release 2.1's scenario, also at 78% of cycles with a decision).
+   * - The project's own proof of release 2.1's final netlist did not pair the lane_ready
+       registers, which the layout named after their spare flops.
+     - With the register in the RTL the proof of release 3.0's final netlist was run; its decided
+       and undecided points are in the run record.
+     - ``make equiv STAGE=6_final`` (``runs/r42_release_3_0.rst``).
+   * - The repair classes were large (7,150 repair cells, 2,476 tie cells) and not broken down.
+     - Closed. ``make check-cell-classes`` gives the repair cells by kind. On release 2.0 load_slew
+       is the largest by area, two thirds of it on the scan enable net (8,057 pins after the scan
+       swap) and the core reset's copies; 1,144 of the tie cells hold unused flop resets and 1,310
+       SRAM pins; the 1,355 synthesis buffers are removed at the floorplan and rebuilt by repair.
+     - ``runs/repair_kinds.rst``; ``make repair-trees`` and ``make repair-violations``.
+   * - The core_clk arrival of release 2.0 is 0.23 ns later than release 1.2's, cause open.
+     - Still open. Release 3.0's tree, built to the same settings, is later again (2.196 ns latest,
+       3,331 buffers, 18.4 mW at 140 MHz), in a larger core with more registers.
+     - ``make check-clocks`` and the sign-off power of run r47 (specification, "Speed grades").
+   * - The count of compare points that the rtl check leaves to random simulation was said to follow
+       the netlist, but a rebuild gave 678 where r38, r39 and r41 gave 518 on the same layout.
+     - Closed. The count holds while the check's prover finishes and rose to 678 when the prover
+       was cut short on a loaded core (one run), without a note from the check. It is quoted with
+       its run, from runs whose prover wrote its output (523 of 25,460 on run r47).
+     - ``runs/rtl_random_points.rst`` (runs points-1 to points-4).
+   * - The equivalence tool's name stood outside tools/ (the metal ECO's self-test and a run record).
+     - Fixed. The verdict pattern and the log excerpts are in tools/.
+     - ``grep`` of the tree outside tools/.
+   * - Standing findings: lock tail, lane spread, mutants 28 and 108, 91 equivalent, no metal fill,
+       nominal SPEF, the functional ECO stage's own net list.
+     - Open, listed in the README with release 3.0's figures (lock tail 2 of 15 at 140 MHz and 0 of
+       15 at 160 MHz; new survivor 7 not yet examined).
+     - ``make extra-runs`` at both grades; mutant lists of run r47.
