@@ -55,12 +55,13 @@ The block was signed off under the assumptions below, so each of them is a requi
    * - Supply straps
      - Horizontal TopMetal2 straps over the block, one VDD and one VSS strap every 150 um or closer
        over the whole height, joined to each TopMetal1 strap of the block that they cross.
-     - The sign-off IR analysis of run r38 fed the grid at exactly those crossings (239 points on
-       VDD, 253 on VSS).
+     - The sign-off IR analysis of run r47 fed the grid at exactly those crossings (253 points on
+       each rail).
    * - IR drop
      - The SoC grid above the block may drop at most 2.9% of the supply, since the two drops add
        and the limit is 3% per rail.
-     - The block's own static drop is 0.11% (1.31 mV on VDD, 1.15 mV on VSS, run r38).
+     - The block's own static drop is 0.11% (1.37 mV at 160 MHz and 1.31 mV at 140 MHz at most,
+       run r47).
    * - Metal fill, density
      - The SoC fills the block's area and runs the kit's density rules over it.
      - The block has no fill, and the density rules were not run on it.
@@ -99,9 +100,9 @@ The block was signed off under the assumptions below, so each of them is a requi
      - The two modes of the constraints.
 
 Every gap of four sites or more in the cell rows holds a decap cell (sg13g2_decap_8 or
-sg13g2_decap_4), 64,820 cells (55,016 and 9,804) with 2.13 nF between VDD and VSS at the typical
-corner, 2.03 nF at the slow corner and 2.21 nF at the fast corner (cells counted in the DEF of run
-r38, capacitance per cell from ``make decap-capacitance``). The SoC can count this as the block's own decoupling.
+sg13g2_decap_4), 66,578 cells (56,689 and 9,889) with 2.19 nF between VDD and VSS at the typical
+corner, 2.09 nF at the slow corner and 2.28 nF at the fast corner (cells counted in the DEF of run
+r47, capacitance per cell from ``make decap-capacitance``). The SoC can count this as the block's own decoupling.
 
 Clocks and constraints
 ----------------------
@@ -136,15 +137,16 @@ adc_clk     8.0 ns     3.276 ns    1.393 ns    deliberately late, see the skew s
 cfg_clk     40 ns      1.071 ns    0.464 ns
 ==========  =========  ==========  ==========  =========================================
 
-The sign-off command's own mean arrivals for run r38 are higher: core_clk 1.983 ns slow and
-0.852 ns fast, adc_clk 3.380 and 1.399 ns, cfg_clk 1.233 and 0.527 ns. The sign-off times the
+The sign-off command's own mean arrivals for run r47 are higher: core_clk 2.292 ns slow and
+0.967 ns fast, adc_clk 3.402 and 1.407 ns, cfg_clk 1.329 and 0.563 ns. The sign-off times the
 sg13g2_buf_4 that the constraints put in front of every input, clock pins included, and extracts
 each corner itself (12% more wire capacitance at the slow corner, 12% less at the fast one, against
 the nominal SPEF of the report). On the layout of run r22 ``make clock-arrival-terms`` traced the
 core_clk difference term by term: the buffer added 0.145 ns slow and 0.052 ns fast and the
 extraction 0.128 and 0.040 ns, which matched the sign-off's mean within 1 ps, so that mean carries
-no derate. It was not run on the layouts of releases 1.1 and 2.0. On release 2.0 the core_clk
-difference is 0.262 ns slow and 0.092 ns fast, larger than on release 1.1 (0.127 and 0.054 ns),
+no derate. It was not run on the layouts of releases 1.1, 2.0 and 3.0. On release 3.0 the core_clk
+difference is 0.317 ns slow and 0.105 ns fast (release 2.0: 0.262 and 0.092 ns; release 1.1: 0.127
+and 0.054 ns),
 where the constraints' sg13g2_buf_4 drives the whole wire from the pin to the clock multiplexers in
 the middle of the die (a clock transition of 0.12 ns at the pin, slow). This difference has not been
 traced term by term. The SoC balances against the figures of the table plus the delay of its own clock driver,
@@ -192,48 +194,51 @@ Power
 
 The block has one supply pair, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide at a pitch of
 75.6 um and on a TopMetal1 ring. The SRAMs' VDD!, VDDARRAY! and VSS! are tied to VDD and VSS inside
-the block. The IR analysis of run r38 fed the grid where the assumed TopMetal2 straps cross the
+the block. The IR analysis of run r47 fed the grid where the assumed TopMetal2 straps cross the
 TopMetal1 straps (VDD at y = 47.46 um plus multiples of 150 um, VSS at y = 84.96 um plus multiples of
 150 um, as ``signoff/kenora_rx.sources.toml`` lists them). A TopMetal2 pitch sparser than 150 um has
 not been analysed.
 
-The power of run r38 is 82.4 mW at the typical corner (1.20 V, 25 C) in mode func. The activity
-came from the bench's sustained workload (``test=workload``, 183 us with core_clk at 7.142 ns,
-adc_clk at 8 ns and cfg_clk at 40 ns), which the sign-off command simulated on the final netlist
-without cell delays and annotated on all 235,322 pins, so glitch power is left out. Of the total,
-58.4 mW is internal, 24.0 mW switching and 0.062 mW leakage, the clock network takes 15.7 mW and
-the SRAMs 14.7 mW, and the spare cells 0.5 mW, almost all in the clock pins of their flops and
-clock gates. Release 1.2 took 78.8 mW; the README says what moved.
+The power of run r47 is 91.1 mW at 160 MHz and 85.0 mW at 140 MHz, at the typical corner (1.20 V,
+25 C) in mode func. The activity came from the bench's sustained workload (``test=workload``, with
+core_clk at the grade's period, adc_clk at 8 ns and cfg_clk at 40 ns), which the sign-off command
+simulated on the final netlist without cell delays, so glitch power is left out. At 160 MHz 66.3 mW
+is internal, 24.8 mW switching and 0.064 mW leakage, the clock network takes 20.1 mW and the SRAMs
+16.3 mW; at 140 MHz 61.6, 23.3 and 0.064 mW, with 18.4 mW in the clock network and 14.7 mW in the
+SRAMs. Release 2.1 took 82.4 mW at 140 MHz; the README says what moved.
 
 Scan
 ----
 
 In mode shift (test_mode = 1, scan_en = 1) eight chains shift on scan_clk from scan_in[n] to
 scan_out[n]. Each chain holds one clock domain, so no lockup latch is needed. The scan shift
-simulation of the final netlist of run r38 (``make check-scan``) measured these lengths and shifted
-every chain without a wrong bit. The chains hold the 68 spare flops as well.
+simulation of the final netlist of run r47 (``make check-scan``) measured these lengths and shifted
+every chain without a wrong bit. The chains hold the 70 spare flops as well.
 
 =======  ========  ======
 Chain    Domain    Flops
 =======  ========  ======
-0        core_clk  1154
-1        core_clk  1150
-2        core_clk  1150
-3        core_clk  1152
-4        core_clk  1155
-5        core_clk  1163
-6        adc_clk   654
-7        cfg_clk   350
+0        core_clk  1161
+1        core_clk  1153
+2        core_clk  1153
+3        core_clk  1157
+4        core_clk  1152
+5        core_clk  1173
+6        adc_clk   655
+7        cfg_clk   351
 =======  ========  ======
 
-The longest chain needs 1,163 shift cycles, 46.5 us at 25 MHz.
+The longest chain needs 1,173 shift cycles, 46.9 us at 25 MHz.
 
 Hand-off
 --------
 
-``make views`` writes the hand-off folder (``build/views`` unless VIEWS names another) from the
-final layout. With RESULTS on the command line it takes that layout as it stands, without running
-the flow, and RUN_NAME and LAYOUT_COMMIT name its run and commit in the manifest. The folder holds:
+``make views`` writes one hand-off folder for each speed grade, ``build/views/kenora_rx_160`` and
+``build/views/kenora_rx_140`` (``VIEWS_ROOT`` names another place), from the final layout. The
+timing models and the resolved constraints of a folder hold its grade's core period, and the rest
+is the same in both. With RESULTS on the command line it takes that layout as it stands, without
+running the flow, and RUN_NAME and LAYOUT_COMMIT name its run and commit in the manifest. Each folder
+holds:
 
 =====================  ===========================================================================
 View                   Content
@@ -241,39 +246,41 @@ View                   Content
 Routed database        the final layout's database and the same layout as DEF
 GDS                    the merged final layout
 LEF                    the abstract, checked against the layout for pin layers and obstructions
-Liberty                one timing model per corner (slow, typical, fast), mode func
+Liberty                one timing model per corner (slow, typical, fast), mode func, for the folder's
+                       grade (library kenora_rx_160_slow and so on)
 Netlist                the final Verilog netlist
 SPEF                   parasitics of the final layout per corner
 SDC                    the constraints of both modes as written, and for each mode and corner the
-                       copy that the timer holds on the final layout
+                       copy that the timer holds on the final layout at the folder's core period
 Skew schedule          the generated schedule of the final layout
 Hold buffers           the fast-corner hold buffer report of the final layout
 Model check            the Liberty and LEF in a small top against flat timing, port by port
 Manifest               every file with its content, commit, run and hash
 =====================  ===========================================================================
 
-The views of run r38 pass their model check, and the manifest names the layout's commit and run.
-The hold buffer report of run r38 counts 224 hold cells of 1,775 um2, 0.16% of the standard-cell
-area, against the budget of 8%.
+The hold buffer report of run r47 counts 719 hold cells of 8,103 um2, 0.73% of the standard-cell
+area, against the budget of 8%. The model check of the views of both grades is given with the
+release run in the README.
 
 Note that the routed database is in the layout tool's own format, which OpenROAD 26Q2 refuses (a
 newer schema), so other tools take the DEF with the kit's LEFs. The netlist leaves out the fill cells
-and the 493 antenna diodes that the DEF and the GDS hold (448 beside the SRAM inputs that logic
-drives, 45 from the router's antenna repair). A timer that reads it with the SPEF
+and the 498 antenna diodes that the DEF and the GDS hold (beside the SRAM inputs that logic drives,
+and from the router's antenna repair). A timer that reads it with the SPEF
 therefore warns about the diodes' pins in the SPEF and leaves out their pin capacitance. The three
 SPEF views are equal, because the kit ships nominal extraction rules only.
 
 Spare cells and fixes after masks
 ---------------------------------
 
-From release 2.0 the block carries 131 groups of spare cells, so that a functional fix after the
+From release 2.0 the block carries groups of spare cells, 137 in release 3.0, so that a functional
+fix after the
 base masks needs new metal and via masks only. Every group holds two inverters, a NAND2, a NOR2,
 an AOI21, an OAI21, an XOR2, a MUX2 and two buffers (sg13g2_buf_1 and sg13g2_buf_4), with their
-inputs on tie-low cells and their outputs open. 68 groups also hold a scan flop with reset
-(sg13g2_sdfrbpq_1) and 48 a clock gate (sg13g2_slgcp_1). These are already on their domain's clock
+inputs on tie-low cells and their outputs open. 70 groups also hold a scan flop with reset
+(sg13g2_sdfrbpq_1) and 50 a clock gate (sg13g2_slgcp_1). These are already on their domain's clock
 tree, and the flops on its scan chain, with the data input tied low and the reset held inactive.
 No logic cell is further than 130 um along x and y from a spare gate of each kind, or 260 um from a
-spare flop or clock gate (119 and 242 um in release 2.0). The specification ("Spare cells") gives
+spare flop or clock gate (126.5 and 232.9 um in release 3.0, run r47). The specification ("Spare cells") gives
 the kinds, the placement and the reasons, and ``eco/README.rst`` the scripts that make such a fix.
 
 A fix after masks can therefore:
