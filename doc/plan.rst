@@ -576,6 +576,13 @@ frame sync and the ADC FIFO words through an ADC reset), for the failing unit te
 gives as its reasons (section "Release 1.2 ECO"). Nothing else in the RTL changed, so synthesis
 gives the ECO's 54,761 cells, and the RTL of release 2.0 is frozen as of its release commit.
 
+Release 3.0 takes release 2.1's lane_ready register into training and changes the register bridge
+twice, each for a failure that the 160 MHz grade showed (section "Speed grades"). Core ready now
+rises after the apply that the bridge repeats after a core reset (the bench run sweep_core at
+6.25 ns), and each lane's profile copy busy status bit is held 24 core cycles after its copy (the
+gate-level bench run host at 6.25 ns, run r44). Synthesis at 6.25 ns gives 55,143 cells, and the
+RTL of release 3.0 is frozen as of its release commit.
+
 Timing budgets
 --------------
 
