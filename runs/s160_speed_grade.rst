@@ -41,6 +41,7 @@ hold   symbol alignment       +0.185      0        0.00
 hold   ports                  +0.188      0        0.00
 hold   training lookup        +0.198      0        0.00
 =====  =====================  ==========  =======  ========
+
 The two largest, the LMS read-modify-write from the SRAM read flops and the ADC inputs, read the
 same on the release 2.0 placement at 7.142 ns (-2.562 ns on 279 endpoints and -2.059 ns on 64,
 ``make path-classes CLASSES_STAGE=3_place CORE_PERIOD=7.142`` on the r39 build). The flow repairs
@@ -78,6 +79,7 @@ hold   register bridge        +0.178      0        0.00
 hold   FFE products           +0.187      0        0.00
 hold   DFE and slicer other   +0.191      0        0.00
 =====  =====================  ==========  =======  ========
+
 At global route the worst setup slack of the flow was +0.383 ns and at the detailed route +0.430 ns,
 with no overflow and no router DRC. The expected miss of the FFE product (0.31 ns of slack at
 7.142 ns on release 2.0, so about -0.58 ns at 6.25 ns) did not come: synthesis at 6.25 ns mapped
