@@ -182,12 +182,12 @@ ADC window
 ----------
 
 The 64 ADC capture flops sample a word that is valid from 0.6 ns to 3.4 ns after an adc_clk edge at
-the pins. Through the late adc_clk tree, the block needs each bit stable from 2.14 to 2.83 ns after
-the edge at the slow corner and from 0.92 to 1.20 ns after it at the fast corner (worst bits, with
-5% OCV, from the Liberty views of run r38 as the model check reads them). So the SoC's wiring
-between the ADC array and the pins may delay the data against adc_clk by at most 0.32 ns (fast
-corner) and advance it by at most 0.57 ns (slow corner), less the 0.05 ns of clock uncertainty on
-each side.
+the pins. Through the late adc_clk tree, the block needs each bit stable from 2.12 to 2.80 ns after
+the edge at the slow corner and from 0.90 to 1.19 ns after it at the fast corner (worst bits, with
+5% OCV, from the Liberty views of release run r48 as the model check reads them, at either grade).
+So the SoC's wiring between the ADC array and the pins may delay the data against adc_clk by at most
+0.30 ns (fast corner) and advance it by at most 0.60 ns (slow corner), less the 0.05 ns of clock
+uncertainty on each side.
 
 Power
 -----
