@@ -521,8 +521,11 @@ EXTRA_DRC_OUT ?= build/signoff/$(TOP)-extra-drc
 
 signoff-extra-drc:
 	mkdir -p $(FLOW_BUILD)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(FLOW_BUILD)/$(TOP)-extra-drc.toml
-	grep -q '^extra_rules = true$$' $(FLOW_BUILD)/$(TOP)-extra-drc.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).common.toml > $(FLOW_BUILD)/$(TOP)-extra-drc.common.toml
+	grep -q '^extra_rules = true$$' $(FLOW_BUILD)/$(TOP)-extra-drc.common.toml
+	sed 's|"signoff/$(TOP).common.toml"|"$(patsubst $(PROJECT_ROOT)/%,%,$(FLOW_BUILD))/$(TOP)-extra-drc.common.toml"|' signoff/$(TOP)_160.toml \
+	    > $(FLOW_BUILD)/$(TOP)-extra-drc.toml
+	grep -q 'extra-drc.common.toml' $(FLOW_BUILD)/$(TOP)-extra-drc.toml
 	signoff run $(patsubst $(PROJECT_ROOT)/%,%,$(FLOW_BUILD))/$(TOP)-extra-drc.toml -j $(THREADS) -D results=$(patsubst $(PROJECT_ROOT)/%,%,$(RESULTS)) --only drc --out $(EXTRA_DRC_OUT)
 
 # Continuous integration
