@@ -181,3 +181,26 @@ hold   ports                  +0.178      0        0.00
 =====  =====================  ==========  =======  ========
 
 Not run on r47: the kit's extra DRC rules and density rules, and the metal fill.
+
+r48: release run
+----------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release RUN_NAME=r48`` in a fresh clone of commit 31808e2
+with an empty build folder rebuilt the layout of r47 bit for bit (DEF 330c1af5676530fb..., GDS
+dfe60716de054e6d...), signed it off under both configurations with the lock and the record, wrote
+the views of both grades and ran the checks and unit tests::
+
+    SIGNOFF PASS kenora_rx_160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS kenora_rx: 31 passed; not applicable: frozen, levels, faults
+    MODEL PASS (both grades, largest difference 3.8 ps), manifest: 25 entries, complete
+    6 passed, 0 failed (unit)
+    3690.23 s, exit 0
+
+``.ci/run`` in a fresh clone of the same commit with an empty HOME passed 8 of 8 steps in 558 s.
+
+The project's own proof of the final netlist against the RTL (``make equiv STAGE=6_final THREADS=3
+EQUIV_WALL_SECONDS=3000``, run equiv30, on the layout of r47) ended without an answer: exit 2, the
+wall budget of 3,000 s spent, 1,702 compare points not decided, with the 47 outputs and 1,758 macro
+input pins in the comparison and 498 antenna diode pins let off. Its log excerpt is not kept in the
+repository. The sign-off's own equiv check (synthesized netlist against the RTL) and rtl check (the
+layout's netlist, 523 of 25,460 points on random cycles) passed in r47 and r48.

@@ -67,3 +67,6 @@ r44,2026-12-24 22:22,7d83bc0,GDS in the work tree and whole sign-off of both gra
 r45,2026-12-24 22:40,7d83bc0 + edge points,GDS in a scratch folder (not released),-0.051,-0.06,+0.083,,0,,ECO stage failed: SRAM address slew behind an a221oi_1 and the LMS write-back of channel 3 at -0.05 ns
 r46,2026-12-24 22:55,r45 + slow-corner RC,GDS in a scratch folder (not released),+0.125,0.00,+0.076,,0,,ECO stage found nothing to repair; spare check passes
 r47,2026-12-24 23:03,73ce270,GDS in the work tree and whole sign-off of both grades with --record,+0.209,0.00,+0.068,24,0,1104594,SIGNOFF PASS under kenora_rx_160 (91.1 mW) and kenora_rx (85.0 mW; setup +0.238); make checks pass; rtl 523 of 25460 points on random simulation
+ci-30,2026-12-24 23:58,31808e2,.ci/run in a fresh clone with an empty HOME,,,,,,,8 of 8 steps pass in 558 s (signoff under both grades; flow to placement; placed check; equiv of the placed netlist; early sign-off under both grades; floorplan check)
+equiv30,2026-12-24 23:59,31808e2,make equiv STAGE=6_final on the layout of r47 (three threads),,,,,,,undecided (exit 2) after 3000 s: 1702 compare points not decided
+r48,2026-12-25 00:59,31808e2,make signoff with --release in a fresh clone with build/ empty,+0.209,0.00,+0.068,24,0,1104594,SIGNOFF PASS under kenora_rx_160 and kenora_rx (31 checks each with lock and record); same DEF and GDS as r47; views of both grades MODEL PASS; checks and unit pass; exit 0 after 3690 s
