@@ -70,3 +70,4 @@ r47,2026-12-24 23:03,73ce270,GDS in the work tree and whole sign-off of both gra
 ci-30,2026-12-24 23:58,31808e2,.ci/run in a fresh clone with an empty HOME,,,,,,,8 of 8 steps pass in 558 s (signoff under both grades; flow to placement; placed check; equiv of the placed netlist; early sign-off under both grades; floorplan check)
 equiv30,2026-12-24 23:59,31808e2,make equiv STAGE=6_final on the layout of r47 (three threads),,,,,,,undecided (exit 2) after 3000 s: 1702 compare points not decided
 r48,2026-12-25 00:59,31808e2,make signoff with --release in a fresh clone with build/ empty,+0.209,0.00,+0.068,24,0,1104594,SIGNOFF PASS under kenora_rx_160 and kenora_rx (31 checks each with lock and record); same DEF and GDS as r47; views of both grades MODEL PASS; checks and unit pass; exit 0 after 3690 s
+ci-30b,2026-12-25 01:09,212fb59,.ci/run in a fresh clone with an empty HOME,,,,,,,8 of 8 steps pass in 598 s
