@@ -71,10 +71,17 @@ load_ff = 20.0
 figure = "bench_symbol_rate_mbaud"
 min = 124.9
 
-# Outline at the starting utilization of 56%, 3:2 with the long edges east and west, fixed at RTL freeze
+# Die area after the area recovery: 3.4% below the 2,900,000 um2 of the two-grade layout,
+# with the outline still derived at the starting utilization of 56%, 3:2, long edges east and west
 [[goal]]
 figure = "die_area_um2"
-max = 2900000
+max = 2800000
+
+# Standard-cell area of the final layout, fill and decap aside: about 5% below the 1,104,594 um2
+# of the two-grade layout
+[[goal]]
+figure = "cell_area_um2"
+max = 1050000
 
 # Power of the workload run at the typical corner, at least 7.5% below the first release's 97.3 mW,
 # from clock gating throughout the register banks

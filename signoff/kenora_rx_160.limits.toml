@@ -72,10 +72,17 @@ load_ff = 20.0
 figure = "bench_symbol_rate_mbaud"
 min = 124.9
 
-# Die area: the bound of the 140 MHz grade, since one layout serves both grades
+# Die area after the area recovery: 3.4% below the 2,900,000 um2 of the two-grade layout,
+# with the outline still derived at the starting utilization of 56%, 3:2, long edges east and west
 [[goal]]
 figure = "die_area_um2"
-max = 2900000
+max = 2800000
+
+# Standard-cell area of the final layout, fill and decap aside: about 5% below the 1,104,594 um2
+# of the two-grade layout
+[[goal]]
+figure = "cell_area_um2"
+max = 1050000
 
 # The 140 MHz grade's 90 mW scaled with the core clock (90 x 160 / 140 = 102.86 mW), typical corner, workload run
 [[goal]]
