@@ -121,24 +121,20 @@ module mimo_ffe #(
 
     logic product_clock;
 
+    // The products and the outputs have no reset, because every reader takes them only with their
+    // valid, so their gates stay shut in reset.
     clock_gate u_product_gate (
         .clock       (clock),
         .enable      (line_valid),
-        .reset_active(~reset_n),
+        .reset_active(1'b0),
         .test_enable (scan_enable),
         .gated_clock (product_clock)
     );
 
     always_ff @(posedge product_clock) begin
-        if (!reset_n) begin
-            product <= '0;
-            product_lane_valid <= '0;
-            product_negative <= '0;
-        end else begin
-            product <= product_next;
-            product_lane_valid <= line_lane_valid;
-            product_negative <= line_negative;
-        end
+        product <= product_next;
+        product_lane_valid <= line_lane_valid;
+        product_negative <= line_negative;
     end
 
     // Sum, scale and saturate
@@ -172,21 +168,15 @@ module mimo_ffe #(
     clock_gate u_equalized_gate (
         .clock       (clock),
         .enable      (product_valid),
-        .reset_active(~reset_n),
+        .reset_active(1'b0),
         .test_enable (scan_enable),
         .gated_clock (equalized_clock)
     );
 
     always_ff @(posedge equalized_clock) begin
-        if (!reset_n) begin
-            equalized <= '0;
-            equalized_lane_valid <= '0;
-            regressor_negative <= '0;
-        end else begin
-            equalized <= equalized_next;
-            equalized_lane_valid <= product_lane_valid;
-            regressor_negative <= product_negative;
-        end
+        equalized <= equalized_next;
+        equalized_lane_valid <= product_lane_valid;
+        regressor_negative <= product_negative;
     end
 
 endmodule
