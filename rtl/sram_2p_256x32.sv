@@ -71,20 +71,18 @@ module sram_2p_256x32 (
         end
     end
 
+    // Port A's read data is used only in the cycle after its read, so it has no reset and its gate
+    // stays shut in reset.
     clock_gate u_read_gate (
         .clock       (clock),
         .enable      (a_read_pending),
-        .reset_active(~reset_n),
+        .reset_active(1'b0),
         .test_enable (scan_enable),
         .gated_clock (a_read_clock)
     );
 
     always_ff @(posedge a_read_clock) begin
-        if (!reset_n) begin
-            a_rdata <= '0;
-        end else begin
-            a_rdata <= a_dout;
-        end
+        a_rdata <= a_dout;
     end
 
     always_ff @(posedge clock) begin
