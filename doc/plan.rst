@@ -354,14 +354,45 @@ scan_clk   test controller      40 ns                  shift mode only
 
 In mode func the three functional clocks run, and test_mode and scan_en are 0. In mode shift a
 clock multiplexer at the root of each functional tree selects scan_clk, scan_en is 1 and the chains
-shift. Each domain has a reset synchronizer of two flops that samples its reset pin as data, so
-every other register has a synchronous reset. Every clock gate is held open while its domain is in
-reset, so that the reset reaches the registers behind it.
+shift. Each domain has a reset synchronizer of two flops that samples its reset pin as data, and
+the other registers take a synchronous reset where a known value is needed. Every clock gate in
+front of reset registers is held open while its domain is in reset, so that the reset reaches them.
 
-The FIFO storage words are the exception (from release 1.2). They have no reset, and their gates
-stay shut while the ADC domain is in reset, because the core takes announced words until it sees
-the ADC reset flag. A word is read only after the write pointer shows it written, so it needs no
-reset value.
+A register keeps its reset when anything reads it before it is first written: state, counters,
+pointers, valid and lock flags, loop state (the DFE decisions, the NCO phase, the loop filter
+integrators and the LMS accumulators, where an unknown value would never clear), everything that
+reaches an output, a host-readable register or a control decision, and everything that drives a
+clock gate's enable or an SRAM's control pins. Data registers that are always written before they
+are read have no reset (from release 4.0), because a synchronous reset costs a gate in front of
+every bit and a load on the reset net. They hold any value (x in a four-state simulation) from a
+reset until their first load, and every reader takes them only together with a flag that is reset.
+Their clock gates stay shut in reset.
+
+=====================  ==========================================  ==============================  ============================
+Unit                   Registers without reset                     Undefined after a reset until   Read only with
+=====================  ==========================================  ==============================  ============================
+cdc_fifo               storage words (8 words of 16 bits each)     the word's first write          the write pointer showing
+                                                                                                   the word written
+symbol_align           queue entries (sample and instant)          never, the gates are open in    count, for each channel
+                                                                   reset and the entries take
+                                                                   the reset outputs of timing
+                                                                   recovery
+mimo_ffe               products with their lane valid and sign     the first vector, 2 core        product_valid
+                       bits (448 bits)                             cycles after it enters
+mimo_ffe               outputs: equalized, equalized_lane_valid,   the first vector, 3 core        equalized_valid (DFE
+                       regressor_negative (64 bits)                cycles after it enters          decision, decided and error
+                                                                                                   registers)
+LMS memory wrapper     port A read data (32 bits in each of the    the first read of port A        commit_adapt, commit_copy or
+                       four wrappers)                                                              commit_host_read, in the
+                                                                                                   cycle after the read
+=====================  ==========================================  ==============================  ============================
+
+The FIFO storage words are the oldest of these (from release 1.2). Their gates stay shut while the
+ADC domain is in reset, because the core takes announced words until it sees the ADC reset flag,
+and a word written then could reach a lane. A word is read only after the write pointer shows it
+written, so it needs no reset value. The FFE's delay line keeps its reset, because the taps of
+older vectors are read as soon as the first vector enters and nothing masks them until the line
+has filled.
 
 The crossings are the FIFO pointers (Gray coded), the FIFO storage words that the read side takes
 once the pointer announces them, the bridge's handshake and held data, the reset flags and the
@@ -874,8 +905,9 @@ an edge only when they load. Every gate has the same three rules:
 
 - The gate is held open while its domain is in reset, so the synchronous reset reaches the bank.
   The wrapper ORs the synchronized reset into the enable, and an assertion in it checks that the
-  gate is open whenever the reset is. The gates of the FIFO storage words, whose words have no
-  reset, are the exception and stay shut in reset.
+  gate is open whenever the reset is. The gates of banks without reset (the FIFO storage words,
+  the FFE products and outputs and the LMS port A read data) are the exception. They have 0 on the
+  wrapper's reset input and stay shut in reset.
 - SCE is tied to scan_en, so every gate is open in shift mode and the chains shift through gated
   flops as through free ones. In functional mode scan_en is 0 and the enable alone decides.
 - The enable comes from a register or from a few gates after one. The cell latches its enable
