@@ -524,6 +524,103 @@ module lms_engine_tb #(
         copy_profile(15);
         check_live("copy of profile 15");
 
+        // Reads that meet the write-back of a profile copy. Slot s reads live word 240 + s and writes
+        // it back two edges later, so the edge at which coefficient 0 changes gives the slot of every
+        // edge. During a copy the host takes port A only in slot 15, in which word 13 is written back.
+        begin
+            logic [31:0] rdata_timed;
+            logic [31:0] previous;
+            longint      request_edge;
+            longint      answer_edge;
+            longint      latency;
+            longint      read_edge;
+            longint      load_edge;
+            longint      write_edge;
+            longint      slot_edge;
+            int          profile;
+            int          met;
+            int          earlier;
+            int          later;
+            setting_adapt = 1'b0;
+            cycles(4);
+            timed_read(8'd200, rdata_timed, request_edge, answer_edge);
+            latency = answer_edge - request_edge;
+            for (int p = 6; p < 8; p++) begin
+                access(1'b1, 8'(p*15), 32'(p) << 20, rdata, error);
+                memory[p*15] = 32'(p) << 20;
+            end
+            slot_edge = 0;
+            met = 0;
+            earlier = 0;
+            later = 0;
+            for (int trial = 0; trial < 64; trial++) begin
+                int word;
+                word = 13 + trial % 2;
+                profile = 6 + (trial / 2) % 2;
+                access(1'b1, 8'(profile*15 + word), $urandom, rdata, error);
+                if (memory[240 + word][23:0] == memory[profile*15 + word][23:0]) begin
+                    memory[profile*15 + word] = memory[profile*15 + word] ^ 32'h0000_0100;
+                    access(1'b1, 8'(profile*15 + word), memory[profile*15 + word], rdata, error);
+                end
+                previous = memory[240 + word];
+                profile_select = 4'(profile);
+                profile_load = 1'b1;
+                load_edge = edges + 1;
+                fork
+                    begin
+                        logic [9:0] seen;
+                        seen = live_coefficient[9:0];
+                        repeat (30) begin
+                            @(negedge clock);
+                            if (live_coefficient[9:0] != seen) begin
+                                slot_edge = edges;
+                                seen = live_coefficient[9:0];
+                            end
+                        end
+                    end
+                    begin
+                        cycles(1);
+                        profile_load = 1'b0;
+                        cycles(trial % 20);
+                        timed_read(8'(240 + word), rdata_timed, request_edge, answer_edge);
+                    end
+                join
+                for (int w = 0; w < 15; w++) begin
+                    memory[240 + w] = {8'd0, memory[profile*15 + w][23:0]};
+                end
+                if (slot_edge == 0) begin
+                    fail("copy reads: coefficient 0 never changed");
+                    break;
+                end
+                write_edge = load_edge + 1;
+                while (((write_edge - slot_edge + 2) % 16 + 16) % 16 != word) begin
+                    write_edge++;
+                end
+                write_edge += 2;
+                read_edge = answer_edge - latency;
+                if (read_edge >= write_edge && rdata_timed != memory[240 + word]) begin
+                    fail($sformatf("copy reads: word %0d read at edge %0d, write-back at %0d, returns %h, expected the copied %h",
+                                   word, read_edge, write_edge, rdata_timed, memory[240 + word]));
+                end else if (read_edge < write_edge && rdata_timed != previous) begin
+                    fail($sformatf("copy reads: word %0d read at edge %0d, write-back at %0d, returns %h, expected %h",
+                                   word, read_edge, write_edge, rdata_timed, previous));
+                end
+                if (read_edge == write_edge) begin
+                    met++;
+                end else if (read_edge < write_edge) begin
+                    earlier++;
+                end else begin
+                    later++;
+                end
+                cycles(4);
+            end
+            if (met == 0 || earlier == 0 || later == 0) begin
+                fail($sformatf("copy reads: %0d at, %0d before and %0d after a write-back", met, earlier, later));
+            end
+            $display("lms_engine_tb: copy reads %0d at, %0d before and %0d after the write-back of a copy", met, earlier, later);
+        end
+        check_live("reads meeting copies");
+
         cycles(10);
         if (DIRECT_TAPS == 5 && bypass_reads == 0) begin
             fail("no host read met a write-back");
