@@ -87,8 +87,8 @@ cycle after the first reset.
 5. No other logic reads the gate. With ``scan_enable`` high both gates are open.
 
 The terms are therefore equal in every cycle, and every port of ``dfe_slicer`` and of
-``kenora_rx`` is unchanged. The mutant costs only clock power. The datapath unit tests all pass on
-it, as they must. This is an argument and not a proof. We tried the open equivalence passes
+``kenora_rx`` is unchanged. The mutant costs only clock power. In a mutated copy of the repository,
+``tests/unit/run_datapath.sh`` passes all 14 runs, as it must. This is an argument and not a proof. We tried the open equivalence passes
 (``equiv_make``, ``equiv_induct`` after ``clk2fflogic``) on the unit with and without the change.
 A first attempt proved every signal except the gate's own enable, but that proof assumed the two
 enables equal and is void. With the enable left out of the matching, the induction fails on
