@@ -751,7 +751,7 @@ Release 2.1 is a fix in metal and via layers on the spares of release 2.0 (speci
    * - Standing findings of release 2.0: the lock tail, the lane spread, mutants 28 and 108, the
        equivalent mutant 91, no metal fill, nominal SPEF, and the functional ECO stage's own list
        of nets routed again.
-     - Open, listed in the README with their figures, unchanged by release 2.1 (the lock tail is
+     - Open, listed in the README of release 2.1 with their figures, unchanged by it (the lock tail is
        11 of 15 extra runs on both releases, at the same lock times).
      - ``make extra-runs`` on the RTL of both releases (``runs/release_2_1_verification.rst``).
    * - The metal-only trial's proof against the RTL ended undecided after 5,393 s on 33 compare
@@ -904,6 +904,7 @@ Release 3.0: findings of the reading of release 2.1
      - ``grep`` of the tree outside tools/.
    * - Standing findings: lock tail, lane spread, mutants 28 and 108, 91 equivalent, no metal fill,
        nominal SPEF, the functional ECO stage's own net list.
-     - Open, listed in the README with release 3.0's figures (lock tail 2 of 15 at 140 MHz and 0 of
-       15 at 160 MHz; new survivor 7 not yet examined).
+     - Open, listed in the release notes ("Release 3.0", "Open at release") with release 3.0's
+       figures (lock tail 2 of 15 at 140 MHz and 0 of 15 at 160 MHz; new survivor 7 not yet
+       examined).
      - ``make extra-runs`` at both grades; mutant lists of run r47.

@@ -205,7 +205,8 @@ core_clk at the grade's period, adc_clk at 8 ns and cfg_clk at 40 ns), which the
 simulated on the final netlist without cell delays, so glitch power is left out. At 160 MHz 66.3 mW
 is internal, 24.8 mW switching and 0.064 mW leakage, the clock network takes 20.1 mW and the SRAMs
 16.3 mW; at 140 MHz 61.6, 23.3 and 0.064 mW, with 18.4 mW in the clock network and 14.7 mW in the
-SRAMs. Release 2.1 took 82.4 mW at 140 MHz; the README says what moved.
+SRAMs. Release 2.1 took 82.4 mW at 140 MHz, and the release notes say what moved ("Release 3.0",
+"What moved and why").
 
 Scan
 ----
@@ -260,7 +261,7 @@ Manifest               every file with its content, commit, run and hash
 
 The hold buffer report of run r47 counts 719 hold cells of 8,103 um2, 0.73% of the standard-cell
 area, against the budget of 8%. The model check of the views of both grades is given with the
-release run in the README.
+release run in the release notes ("Release 3.0", "How it is built").
 
 Note that the routed database is in the layout tool's own format, which OpenROAD 26Q2 refuses (a
 newer schema), so other tools take the DEF with the kit's LEFs. The netlist leaves out the fill cells
