@@ -1,7 +1,11 @@
 # Clock trees
 # The IHP cells allow a fanout of 8, clock pins included, so leaf clusters hold eight sinks. A fixed distance
 # between buffers made the tree builder string repeaters into 3.5 ns of insertion, so it chooses its own.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
+# Left to itself the builder aims at 84 ps of slew at the registers (slow corner), which at 56% utilization
+# filled the core_clk leaves with 3.6 sinks on average and gave 2,731 tree cells for 7,013 sinks in release 3.0.
+# Sign-off allows 150 ps at the typical corner, about 220 ps at the slow one, so the leaves aim at 150 ps and
+# gather sinks over up to 100 um.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_slew 0.15 -max_skew 0.3
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SETTINGS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

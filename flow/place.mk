@@ -4,6 +4,8 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/place_global.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/adc_flops.tcl
+export POST_RESIZE_TCL = $(FLOW_SETTINGS)/ties.tcl
 # Test multiplexers where global placement leaves them (0), beside their clock pins (pins), or at the centroid
 # of their sinks (sinks)
 export CLOCK_MUX_PLAN ?= 0

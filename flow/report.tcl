@@ -62,4 +62,5 @@ if {![string match {[23]_*} $::env(REPORT_STAGE)]} {
 report_checks -path_delay max -group_path_count 5 -format end -scene slow
 report_checks -path_delay max -scene slow
 report_checks -path_delay min -scene fast
+report_checks -path_delay max -scene fast
 report_design_area
