@@ -7,6 +7,7 @@ import re
 import sys
 
 UTILIZATION = 0.56
+UTILIZATION_MAX = 0.565
 ASPECT = 1.5
 RING_MARGIN = 25.0
 CORE_X = math.ceil(RING_MARGIN / 0.48) * 0.48
@@ -14,8 +15,8 @@ CORE_Y = math.ceil(RING_MARGIN / 3.78) * 3.78
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 CORRIDOR = 300.0
-TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.01
+REMOVED_CELLS = "sg13g2_buf_"
 
 SCAN_SWAPS = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
@@ -52,9 +53,6 @@ def cell_counts(path):
     return counts
 
 
-def snap(value, step):
-    return math.ceil(value / step) * step
-
 
 def fixed_area(path, name):
     with open(path) as settings:
@@ -87,8 +85,8 @@ def spare_area(path, areas):
 def derive_core(placed_area, die_limit):
     """Core at the starting utilization and 3:2, or the largest such core whose die stays within the limit."""
     core_area = placed_area / UTILIZATION
-    width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH)
-    height = snap(core_area / width, ROW_HEIGHT)
+    width = math.floor(math.sqrt(core_area / ASPECT) / SITE_WIDTH) * SITE_WIDTH
+    height = math.floor(core_area / width / ROW_HEIGHT) * ROW_HEIGHT
     if die_limit is None or (width + 2 * CORE_X) * (height + 2 * CORE_Y) <= die_limit:
         return width, height, False
     best = None
@@ -120,10 +118,15 @@ def main():
     areas = liberty_areas(options.liberty)
     counts = cell_counts(options.cells)
     macro_area = sum(area for name, (count, area) in counts.items() if name.startswith("RM_IHPSG13"))
-    cell_area = sum(area for name, (count, area) in counts.items() if not name.startswith("RM_IHPSG13"))
+    # The floorplan removes every buffer that synthesis writes (REMOVE_ABC_BUFFERS), so they take no place
+    removed_area = sum(area for name, (count, area) in counts.items() if name.startswith(REMOVED_CELLS))
+    removed = sum(count for name, (count, area) in counts.items() if name.startswith(REMOVED_CELLS))
+    cell_area = sum(area for name, (count, area) in counts.items()
+                    if not name.startswith("RM_IHPSG13") and not name.startswith(REMOVED_CELLS))
     scan_area = sum(count * (areas[SCAN_SWAPS[name]] - areas[name])
                     for name, (count, area) in counts.items() if name in SCAN_SWAPS)
-    cells = sum(count for name, (count, area) in counts.items() if not name.startswith("RM_IHPSG13"))
+    cells = sum(count for name, (count, area) in counts.items()
+                if not name.startswith("RM_IHPSG13") and not name.startswith(REMOVED_CELLS))
     spares, spare_counts = spare_area(options.spares, areas)
     placed_area = cell_area + scan_area + spares + macro_area
 
@@ -138,8 +141,8 @@ def main():
     fixed_height = core[3] - core[1]
     utilization = placed_area / (fixed_width * fixed_height)
     problems = []
-    if abs(utilization - UTILIZATION) > TOLERANCE:
-        problems.append(f"starting utilization {utilization:.3f} in the fixed core, outside {UTILIZATION} +/- {TOLERANCE}")
+    if not UTILIZATION <= utilization <= UTILIZATION_MAX:
+        problems.append(f"starting utilization {utilization:.4f} in the fixed core, outside {UTILIZATION} to {UTILIZATION_MAX}")
     if abs(core[0] - CORE_X) > 0.005 or abs(core[1] - CORE_Y) > 0.005 or abs(die[2] - core[2] - CORE_X) > 0.005 \
             or abs(die[3] - core[3] - CORE_Y) > 0.005:
         problems.append("the core does not sit at the ring margin inside the die")
@@ -150,8 +153,8 @@ def main():
         problems.append(f"the corridor beside the north capture row is only {fixed_width - 833.28:.0f} um")
 
     with open(options.output, "w") as output:
-        output.write(f"{cells} cells of {cell_area:.0f} um2, {scan_area:.0f} um2 more after the scan swap, "
-                     f"macros {macro_area:.0f} um2\n")
+        output.write(f"{cells} cells of {cell_area:.0f} um2 once the floorplan has removed {removed} buffers "
+                     f"of {removed_area:.0f} um2, {scan_area:.0f} um2 more after the scan swap, macros {macro_area:.0f} um2\n")
         output.write(f"spares {spares:.0f} um2 ({spare_counts[0]} groups, {spare_counts[1]} flops, "
                      f"{spare_counts[2]} clock gates), {100 * spares / (cell_area + scan_area):.2f}% of the cell area\n")
         derived_die = (width + 2 * CORE_X) * (height + 2 * CORE_Y)
@@ -160,9 +163,9 @@ def main():
                      + (f"bounded by the die limit, utilization {placed_area / (width * height):.3f}" if bounded
                         else f"at {UTILIZATION}") + "\n")
         output.write(f"fixed core {fixed_width:.2f} x {fixed_height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um, "
-                     f"starting utilization {utilization:.3f}\n")
-        headroom = (UTILIZATION + TOLERANCE) * fixed_width * fixed_height - placed_area
-        output.write(f"area to {UTILIZATION + TOLERANCE:.2f} in the fixed core: {headroom:.0f} um2 more\n")
+                     f"starting utilization {utilization:.4f}\n")
+        headroom = UTILIZATION_MAX * fixed_width * fixed_height - placed_area
+        output.write(f"area to {UTILIZATION_MAX} in the fixed core: {headroom:.0f} um2 more\n")
         for problem in problems:
             output.write(f"FAIL {problem}\n")
         output.write("floorplan.py: " + ("fixed outline fails" if problems else "fixed outline holds") + "\n")
