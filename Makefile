@@ -59,6 +59,7 @@ endef
 .PHONY: all synth floorplan place cts grt route eco final gds eco-copy eco-edits eco-release eco-signoff pictures \
         clean equiv views views-grade views-held-select \
         views-selftest placed-check placed-check-selftest signoff signoff-extra-drc ci decap-capacitance gating-table unit eco-endpoints \
+        area-table \
         path-classes
 
 all: gds
@@ -515,6 +516,29 @@ GATING_RST ?= $(FLOW_BUILD)/gate_figures.rst
 gating-table:
 	python3 scripts/clock_gating_table.py $(FLOW_BUILD)/synth/$(TOP).v --signoff $(SIGNOFF_OUT) \
 	    --output $(FLOW_BUILD)/gating_table.tsv --rst $(GATING_RST)
+
+# Area tables of a release, from its synthesis and its final layout
+# AREA_BUILD names the flow build folder of the release. AREA_HIER adds a synthesis that keeps every module, which
+# gives the logic of each unit. The latest core_clk register and its clock path come from the layout tool.
+AREA_BUILD ?= $(FLOW_BUILD)
+AREA_RESULTS = $(AREA_BUILD)/results/ihp-sg13g2/$(TOP)/base
+AREA_HIER ?=
+AREA_OUT ?= $(PROJECT_ROOT)/build/area
+AREA_COMMAND = make area-table AREA_BUILD=$(AREA_BUILD)$(if $(AREA_HIER), AREA_HIER=$(AREA_HIER))
+AREA_TABLE = python3 scripts/area_table.py --synth $(AREA_RESULTS)/1_2_yosys.v --cells $(AREA_BUILD)/synth/cells.txt \
+             --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACROS),--macro-liberty $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+             $(if $(AREA_HIER),--hier $(AREA_HIER)) --spares $(AREA_RESULTS)/spares.tsv --platform $(PLATFORM_DIR) \
+             $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef)
+
+area-table:
+	@mkdir -p $(AREA_OUT)
+	INSERTION_ODB=$(AREA_RESULTS)/6_final.odb INSERTION_SPEF=$(AREA_RESULTS)/6_final.spef \
+	    INSERTION_LIBRARIES="$(call ECO_LIBRARIES,slow_1p08V_125C,slow_1p08V_125C)" INSERTION_OUT=$(AREA_OUT)/insertion.tsv \
+	    $(PNR_RUN) -threads 4 scripts/clock_insertion.tcl > $(AREA_OUT)/insertion.log 2>&1; \
+	    status=$$?; grep '^clock_insertion' $(AREA_OUT)/insertion.log; test $$status -eq 0
+	$(AREA_TABLE) --def $(AREA_RESULTS)/6_final.def --insertion $(AREA_OUT)/insertion.tsv \
+	    --command '$(AREA_COMMAND)' --output $(AREA_OUT)/area_tables.rst
 
 # The kit's extra DRC rules, which a whole run leaves out at this size, in a DRC-only run of their own
 EXTRA_DRC_OUT ?= build/signoff/$(TOP)-extra-drc

@@ -501,6 +501,25 @@ def served_net(netlist, name):
     return RESET_UNITS.get(bare(driver[0]).split(".")[0], "data") if netlist.is_sequential(driver[0]) else "data"
 
 
+def port_of(netlist, name):
+    """The port behind an input buffer or ahead of an output buffer, through buffers and inverters."""
+    if bare(name).startswith("input"):
+        net = netlist.pin_net[(name, netlist.inputs(name)[0])]
+        for _ in range(16):
+            driver = netlist.driver(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            if not netlist.is_repeater(driver[0]):
+                return None
+            net = netlist.pin_net[(driver[0], netlist.inputs(driver[0])[0])]
+        return None
+    ports = {pin for output in netlist.outputs(name)
+             for inst, pin, inversions in netlist.through_repeaters(netlist.pin_net[(name, output)]) if inst == "PIN"}
+    return ports.pop() if len(ports) == 1 else None
+
+
 def clock_tree(netlist, design, clock_cells):
     """Cells of each clock tree by level and purpose, traced forward from the clock ports."""
     found = {}
@@ -525,7 +544,7 @@ def clock_tree(netlist, design, clock_cells):
         while frontier:
             net, level, above = frontier.pop()
             for inst, pin in netlist.loads.get(net, []):
-                if inst == "PIN":
+                if inst == "PIN" or netlist.master_name(inst).startswith("sg13g2_antennanp"):
                     continue
                 kind = tree_cell(inst)
                 if kind is None:
@@ -540,20 +559,16 @@ def clock_tree(netlist, design, clock_cells):
                     raise CheckError(f"{clock} enters {bare(inst)} on {pin}")
                 if kind == "clock gate" and pin != "CLK":
                     continue
+                # The test multiplexers belong to the functional clock on A0, which is traced first.
+                if clock == "scan_clk" and kind == "test multiplexer":
+                    if inst not in found:
+                        raise CheckError(f"test multiplexer {bare(inst)} has no functional clock on A0")
+                    continue
                 if inst in found:
                     raise CheckError(f"{bare(inst)} is reached twice from the clock ports")
-                owner = "core_clk" if clock == "scan_clk" and kind == "test multiplexer" else clock
-                found[inst] = {"clock": owner, "level": level + 1, "kind": kind, "above": above}
-                if clock == "scan_clk" and kind == "test multiplexer":
-                    found[inst]["clock"] = None
-                    continue
+                found[inst] = {"clock": clock, "level": level + 1, "kind": kind, "above": above}
                 for output in netlist.outputs(inst):
                     frontier.append((netlist.pin_net[(inst, output)], level + 1, inst))
-
-    # The scan_clk side of a multiplexer was reached first or second; its functional clock owns it.
-    for inst, record in found.items():
-        if record["clock"] is None:
-            raise CheckError(f"test multiplexer {bare(inst)} has no functional clock on A0")
 
     purposes = {}
     for inst, record in found.items():
@@ -678,12 +693,10 @@ def layout_tables(options, liberty):
             if label == "hold buffers":
                 group = re.sub(r"_\d+$", "", design.components[name]["master"])
             else:
-                port = [inst_pin[1] for output in netlist.outputs(name) + netlist.inputs(name)
-                        for inst_pin in netlist.loads.get(netlist.pin_net[(name, output)], []) +
-                        netlist.drivers.get(netlist.pin_net[(name, output)], []) if inst_pin[0] == "PIN"]
-                if len(port) != 1:
-                    raise CheckError(f"port buffer {bare(name)} touches {len(port)} ports")
-                group = re.sub(r"\[\d+\]$", "", port[0])
+                port = port_of(netlist, name)
+                if port is None:
+                    raise CheckError(f"port buffer {bare(name)} reaches no port through buffers and inverters")
+                group = re.sub(r"\[\d+\]$", "", port)
             groups[group] += 1
             group_area[group] += area(name)
         for group, count in groups.most_common():
@@ -758,6 +771,19 @@ def insertion_tables(path):
     lines += [f"The latest of the {int(figures['registers'][0]):,d} core_clk registers is {sink} at {latest} ns "
               "(slow corner, extracted parasitics, ideal edge at the port, no derate). Its clock path:", ""]
     lines += table(["Pin", "Cell", "Fanout", "Delay ns", "Arrival ns"], rows)
+    parts = []
+    gates = [index for index, stage in enumerate(stages) if stage[7].startswith("sg13g2_slgcp")]
+    bounds = [1] + [bound for index in gates for bound in (index, index + 1)] + [len(stages)]
+    for start, end in zip(bounds[:-1], bounds[1:]):
+        group = stages[start:end]
+        if not group:
+            continue
+        delay = sum(float(stage[3]) for stage in group)
+        if len(group) == 1 and group[0][7].startswith("sg13g2_slgcp"):
+            parts.append(f"the clock gate {delay:.3f} ns")
+        else:
+            parts.append(f"{len(group)} stages {delay:.3f} ns")
+    lines += ["", "By parts: " + ", ".join(parts) + "."]
     return lines
 
 

@@ -30,7 +30,7 @@ FLOORPLAN_CHECK = $(FLOORPLAN_INPUTS) $(if $(FLOORPLAN_FINAL_DEF),--final-def $(
 .PHONY: checks check-floorplan check-floorplan-selftest check-cell-classes check-cell-classes-selftest \
         check-clocks check-clocks-selftest check-hold-buffers check-hold-buffers-selftest check-scan check-scan-selftest \
         check-reset-xcheck check-reset-xcheck-selftest checks-selftest check-scan-damaged check-reset-xcheck-bad \
-        check-spares check-spares-selftest clock-arrival-terms repair-trees repair-violations
+        check-spares check-spares-selftest clock-arrival-terms repair-trees repair-violations area-table-selftest
 
 checks: check-floorplan check-cell-classes check-clocks check-hold-buffers check-scan check-reset-xcheck check-spares
 
@@ -129,6 +129,23 @@ repair-violations:
 	    test $$status -eq 0 && test $$(grep -c '^repair_violations: [0-9]* [a-z]* pins listed' $(CHECKS_BUILD)/repair_violations.log) -eq 3
 	$(REPAIR_TREES) --def $(RESULTS)/3_place.def --violations $(CHECKS_BUILD)/repair_violations.tsv \
 	    > $(CHECKS_BUILD)/repair_trees_placed.txt; status=$$?; cat $(CHECKS_BUILD)/repair_trees_placed.txt; exit $$status
+
+# Area tables
+# A final DEF with a cell that no step of the flow names, and a netlist whose register carries no kind, must each stop
+# the tables with exit 2 and their own message.
+AREA_TEST = $(CHECKS_BUILD)/area_table
+
+area-table-selftest:
+	@mkdir -p $(AREA_TEST)
+	$(PYTHON) scripts/damage_def.py $(AREA_RESULTS)/6_final.def $(AREA_TEST)/stray.def --add-cells stray_:sg13g2_buf_1:1
+	$(AREA_TABLE) --def $(AREA_TEST)/stray.def --output $(AREA_TEST)/stray.rst > $(AREA_TEST)/stray.log; \
+	status=$$?; cat $(AREA_TEST)/stray.log; test $$status -eq 2
+	grep -q '^area_table: cannot complete: CheckError: no class fits stray_0 (sg13g2_buf_1)$$' $(AREA_TEST)/stray.log
+	sed '0,/\$$_SDFF_PP0_ /s//_renamed /' $(AREA_RESULTS)/1_2_yosys.v > $(AREA_TEST)/renamed.v
+	$(subst $(AREA_RESULTS)/1_2_yosys.v,$(AREA_TEST)/renamed.v,$(AREA_TABLE)) --output $(AREA_TEST)/renamed.rst \
+	    > $(AREA_TEST)/renamed.log; status=$$?; cat $(AREA_TEST)/renamed.log; test $$status -eq 2
+	grep -q '^area_table: cannot complete: CheckError: register .*_renamed (sg13g2_dfrbpq_1) carries no kind' $(AREA_TEST)/renamed.log
+	@echo "area-table-selftest: the damaged inputs failed as expected"
 
 # Clock figures and the skew schedule
 # The schedule and the figures name the run that made them, by default the commit. Writing the schedule into doc/
