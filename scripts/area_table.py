@@ -185,9 +185,9 @@ def table(header, rows):
     widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(cells[0], widths)).rstrip(), rule]
-    for row in cells[1:]:
-        lines.append("  ".join(cell.ljust(width) if index == 0 else cell.rjust(width)
-                               for index, (cell, width) in enumerate(zip(row, widths))).rstrip())
+    for raw, row in zip(rows, cells[1:]):
+        lines.append("  ".join(cell.rjust(width) if isinstance(value, (int, float)) and index else cell.ljust(width)
+                               for index, (value, cell, width) in enumerate(zip(raw, row, widths))).rstrip())
     lines.append(rule)
     return lines
 
@@ -672,6 +672,44 @@ def layout_tables(options, liberty):
         rows.append([f"**{clock}**", f"{sinks[clock]:,d} sinks"] +
                     [sum(1 for inst in members if purposes[inst] == purpose) for purpose in order] +
                     [sum(area(inst) for inst in members)])
+    # Purposes with their area, what the leaves carry and what sits behind the clock gates
+    def sink_pins(inst):
+        return [load for output in netlist.outputs(inst) for load in netlist.loads.get(netlist.pin_net[(inst, output)], [])
+                if load[0] != "PIN" and load[0] not in found and load[1] in CLOCK_SINK_PINS]
+
+    def gate_of(inst):
+        above = found[inst]["above"]
+        while above is not None and found[above]["kind"] == "tree":
+            above = found[above]["above"]
+        return above if above is not None and found[above]["kind"] == "clock gate" else None
+
+    def reaches_sram(inst, memo={}):
+        if inst not in memo:
+            loads = [load for output in netlist.outputs(inst) for load in netlist.loads.get(netlist.pin_net[(inst, output)], [])
+                     if load[0] != "PIN"]
+            memo[inst] = any(netlist.is_macro(load[0]) for load in loads) or \
+                any(reaches_sram(load[0]) for load in loads if load[0] in found and found[load[0]]["kind"] == "tree")
+        return memo[inst]
+
+    purpose_rows = []
+    for clock in FUNCTIONAL_CLOCKS + ("scan_clk",):
+        members = [inst for inst, record in found.items() if record["clock"] == clock]
+        for purpose in order:
+            chosen = [inst for inst in members if purposes[inst] == purpose]
+            if not chosen:
+                continue
+            note = ""
+            if purpose == "leaf buffer":
+                pins = sum(len(sink_pins(inst)) for inst in chosen)
+                note = f"{pins / len(chosen):.1f} clock pins each"
+            elif purpose == "single-load stage":
+                note = f"{sum(1 for inst in chosen if reaches_sram(inst)):,d} lead to an SRAM clock pin"
+            elif purpose == "clock gate":
+                behind = [inst for inst in members if purposes[inst] not in ("clock gate", "test multiplexer") and gate_of(inst)]
+                spare = sum(1 for inst in chosen if bare(inst).startswith("spare_"))
+                note = (f"{spare:,d} spares among them, {len(behind):,d} tree cells ({sum(area(inst) for inst in behind):,.0f} um2) behind the gates, "
+                        f"{len(behind) / max(1, len(chosen) - spare):.1f} a working gate")
+            purpose_rows.append([clock, purpose, len(chosen), sum(area(inst) for inst in chosen), note])
     select = sorted(name for name in clock_cells if re.match(r"^u_[a-z]+_clock_mux_select\d+$", name))
     lines += heading("Clock trees by level")
     lines += table(["Clock", "Level", "Multiplexer", "Root", "Branch", "Single load", "Leaf", "Gate", "Delay", "um2"], rows)
@@ -681,7 +719,8 @@ def layout_tables(options, liberty):
               f"one other tree cell and adds only delay, and a leaf buffer drives clock pins. Besides these trees "
               f"the layout holds {len(select)} select buffers of the test multiplexers. Tree buffers and inverters "
               f"(without gates and multiplexers): {sum(1 for inst in found if purposes[inst] not in ('clock gate', 'test multiplexer')):,d} "
-              f"cells, {tree_area:,.0f} um2."]
+              f"cells, {tree_area:,.0f} um2.", ""]
+    lines += table(["Clock", "Purpose", "Cells", "um2", "Note"], purpose_rows)
 
     # Hold and port buffers, tie cells
     rows = []
