@@ -815,7 +815,7 @@ def insertion_tables(path):
     lines += table(["Pin", "Cell", "Fanout", "Delay ns", "Arrival ns"], rows)
     parts = []
     gates = [index for index, stage in enumerate(stages) if stage[7].startswith("sg13g2_slgcp")]
-    bounds = [1] + [bound for index in gates for bound in (index, index + 1)] + [len(stages)]
+    bounds = [1] + [bound for index in gates for bound in (index, index + 1)] + [len(stages) - 1]
     for start, end in zip(bounds[:-1], bounds[1:]):
         group = stages[start:end]
         if not group:
