@@ -251,10 +251,9 @@ def register_table(netlist, liberty):
 
 def reset_kind(netlist, net):
     driver = netlist.behind_repeaters(net)
-    if driver is None:
+    if driver is None or not is_register(netlist.liberty, netlist.cells[driver[0]][0]):
         return None
-    return RESET_UNITS.get(driver[0].split(".")[0]) if driver[0] in netlist.cells and \
-        is_register(netlist.liberty, netlist.cells[driver[0]][0]) else None
+    return RESET_UNITS.get(driver[0].split(".")[0])
 
 
 def register_logic(netlist, registers):
@@ -294,7 +293,8 @@ def register_logic(netlist, registers):
                         frontier.append((upper[0], depth + 1))
             if path:
                 lead = netlist.output(driver[0])
-                path.add(driver[0]) if lead and len(netlist.loads[lead]) == 1 else None
+                if lead and len(netlist.loads[lead]) == 1:
+                    path.add(driver[0])
                 enable_cells[unit]["cells"] |= path
     return reset_gates, enable_cells
 
@@ -334,8 +334,9 @@ def synthesis_tables(options, liberty):
     macro_area = sum(area_of(liberty, master) * count for master, count in counts.items() if master.startswith("RM_"))
     register_area = sum(row["register_area"] for row in by_unit.values())
     rows = []
-    labels = sorted(set(by_unit) | set(hier_units), key=lambda label: -(by_unit[label]["register_area"] if label in by_unit else 0)
-                    - (hier_units.get(label, {}).get("logic_area", 0)))
+    labels = sorted(set(by_unit) | set(hier_units),
+                    key=lambda label: (-round((by_unit[label]["register_area"] if label in by_unit else 0) +
+                                              hier_units.get(label, {}).get("logic_area", 0), 3), label))
     for label in labels:
         row = by_unit[label]
         hier = hier_units.get(label)
@@ -683,7 +684,9 @@ def layout_tables(options, liberty):
             above = found[above]["above"]
         return above if above is not None and found[above]["kind"] == "clock gate" else None
 
-    def reaches_sram(inst, memo={}):
+    memo = {}
+
+    def reaches_sram(inst):
         if inst not in memo:
             loads = [load for output in netlist.outputs(inst) for load in netlist.loads.get(netlist.pin_net[(inst, output)], [])
                      if load[0] != "PIN"]
