@@ -20,8 +20,7 @@ foreach sram $srams {
 }
 
 # Cells left to later steps
-# Scan flops come in at the scan swap, delay cells only from hold repair, and the clock gates only where the RTL
-# instantiates them.
+# Scan flops come in at the scan swap and delay cells only from hold repair.
 set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
@@ -37,6 +36,11 @@ link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # The inner stages guide the equivalence proof of the netlists that come from this run.
+# Clock gates in place of the enable multiplexers
+# Every bank with an enable gets a gate of its own where that saves area. Their test enables are joined to scan_en
+# at the scan swap.
+set_clock_gating -cells sg13g2_slgcp_1
+
 synthesize -effort high -stages $out_dir/stages
 report_results
 report_checks -path_count 20 > $out_dir/paths.txt
