@@ -77,7 +77,7 @@ floorplan: synth
 	$(FLOW) do-1_synth do-floorplan && $(call write_def,2_floorplan))
 
 place: floorplan
-	$(call stage,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place.mk flow/spares.mk flow/place_global.tcl flow/spares.tcl flow/scan_stitch.tcl flow/pins.tcl flow/pin_order.tcl flow/release_read_flops.tcl flow/ties.tcl flow/adc_flops.tcl,$(RESULTS)/3_place.odb,\
+	$(call stage,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place.mk flow/spares.mk flow/place_global.tcl flow/spares.tcl flow/scan_stitch.tcl flow/pins.tcl flow/pin_order.tcl flow/release_read_flops.tcl flow/ties.tcl flow/adc_flops.tcl flow/scan_enable_tree.tcl,$(RESULTS)/3_place.odb,\
 	$(FLOW) do-place && $(call write_def,3_place) && $(call report,3_place,0))
 
 cts: place

@@ -7,21 +7,19 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-proc capture_path {net} {
+# The gates from a pin's net to the first flop, at most three deep
+proc capture_path {net {depth 3}} {
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set inst [$load getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_*dfrbp* $master]} {
+        if {[string match sg13g2_*dfrbp* [[$inst getMaster] getName]]} {
             return [list $inst]
         }
+        if {$depth == 0} continue
         foreach output [$inst getITerms] {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            foreach next [[$output getNet] getITerms] {
-                if {[$next isInputSignal] && [string match sg13g2_*dfrbp* [[[$next getInst] getMaster] getName]]} {
-                    return [list $inst [$next getInst]]
-                }
-            }
+            set rest [capture_path [$output getNet] [expr {$depth - 1}]]
+            if {[llength $rest]} { return [linsert $rest 0 $inst] }
         }
     }
     return {}
@@ -31,7 +29,7 @@ set held 0
 foreach bterm [$block getBTerms] {
     if {![string match {adc_data*} [$bterm getName]]} continue
     set cells [capture_path [$bterm getNet]]
-    if {![string match u_adc_capture.* [[lindex $cells end] getName]]} {
+    if {![llength $cells] || ![string match u_adc_capture.* [[lindex $cells end] getName]]} {
         utl::error FLW 972 "no capture flop found behind [$bterm getName]"
     }
     set pin [$bterm getBBox]

@@ -12,9 +12,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # SRAM data and address pins need about 1 ns of hold at the slow corner, so repair keeps 0.1 ns in hand there.
 export HOLD_SLACK_MARGIN = 0.1
-# The flow's timing reads setup more kindly than sign-off, by 0.27 ns on the worst path of run r22, so repair works
-# on every path within 0.3 ns of a miss.
-export SETUP_SLACK_MARGIN = 0.3
+# The flow's timing reads setup more kindly than sign-off: by 0.27 ns on the worst path of run r22, and by 0.09 ns
+# in release 3.0 (r48, +0.297 ns at global route, +0.209 ns at sign-off), once repairs read the slow corner's wire
+# capacitance. Repair works on every path within 0.15 ns of a miss.
+export SETUP_SLACK_MARGIN = 0.15
 
 # Scheduled skew
 # The tools' own options that build pin latencies as skew join the tree builder's arguments.

@@ -3,6 +3,7 @@
 # held until the spares have been placed around them.
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] release_read_flops.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # Clock multiplexer plan
 # Off by default (0). Otherwise each test multiplexer is placed in the free row slot nearest to a target and

@@ -107,6 +107,17 @@ if {[llength $port_buffers] < [llength [all_inputs]] / 2} {
 set_dont_touch $port_buffers
 utl::info FLW 936 "[llength $port_buffers] port buffers kept through timing repair"
 
+# Scan enable tree
+# The tree built at placement (scan_enable_tree.tcl) has some 15 ns to spare in shift mode and is constant in
+# function mode, so timing repair has nothing to gain on it.
+set scan_enable_buffers [get_cells -quiet scan_enable_buffer_*]
+if {[llength $scan_enable_buffers] < 100} {
+    utl::error FLW 937 "only [llength $scan_enable_buffers] scan enable tree buffers found before the repair"
+}
+set_dont_touch $scan_enable_buffers
+set_dont_touch [get_nets scan_enable_net_*]
+utl::info FLW 938 "[llength $scan_enable_buffers] scan enable tree buffers kept through timing repair"
+
 # Timing repair on the built tree, with the slow corner's wire capacitance
 source [file join [file dirname [info script]] slow_rc.tcl]
 estimate_parasitics -placement

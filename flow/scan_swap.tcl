@@ -33,3 +33,28 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 utl::info FLW 902 "$swapped flops swapped for scan flops"
+
+# Test enable of the inferred clock gates
+# Synthesis ties the test enable of the clock gates that it infers low. In shift mode each must pass the clock, so
+# it joins scan_en, as the gates that the RTL places do.
+set joined 0
+set emptied {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+    if {$net ne "NULL" && $net ni $emptied} { lappend emptied $net }
+}
+
+# Ties left without a load
+foreach net $emptied {
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+    odb::dbNet_destroy $net
+}
+utl::info FLW 903 "$joined inferred clock gates take scan_en as test enable"

@@ -1,10 +1,12 @@
 # Shared ties at the SRAM pins
-# Electrical repair merges tie cells that serve neighbouring cell pins, but it keeps one tie for each constant
-# SRAM pin (the BIST inputs, masks and the second port's unused pins), 1,310 cells in release 3.0. Here the ties of
-# one macro and one value are merged in runs of up to eight pins along its pin edge, the fanout limit, and the
-# kept tie moves to the middle of its run.
+# Electrical repair merges tie cells that serve neighbouring cell pins, but it gives each constant SRAM pin (the
+# BIST inputs, masks and the second port's unused pins) a tie of its own, 1,310 cells in release 3.0. Here the ties
+# of one macro and one value are merged in runs of up to eight pins (the fanout limit) within 40 um along its pin
+# edge, and the kept tie moves to the middle of its run. Its net is dont_touch, since the repair splits it again
+# otherwise.
 set block [ord::get_db_block]
 set fanout_limit 8
+set span [expr {40 * [$block getDbUnitsPerMicron]}]
 set tie_masters {sg13g2_tiehi sg13g2_tielo}
 
 # Ties whose loads are pins of one macro
@@ -38,8 +40,17 @@ set removed 0
 set kept 0
 dict for {key pins} $runs {
     set pins [lsort -integer -index 0 $pins]
-    for {set start 0} {$start < [llength $pins]} {incr start $fanout_limit} {
-        set run [lrange $pins $start [expr {$start + $fanout_limit - 1}]]
+    set runs_here {}
+    set run {}
+    foreach pin $pins {
+        if {[llength $run] && ([llength $run] >= $fanout_limit || [lindex $pin 0] - [lindex $run 0 0] > $span)} {
+            lappend runs_here $run
+            set run {}
+        }
+        lappend run $pin
+    }
+    if {[llength $run]} { lappend runs_here $run }
+    foreach run $runs_here {
         lassign [lindex $run 0] first_x first_iterm tie
         set net [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
         set sum 0
@@ -56,6 +67,7 @@ dict for {key pins} $runs {
                 incr removed
             }
         }
+        $net setDoNotTouch 1
         set location [$tie getLocation]
         $tie setLocation [expr {$sum / [llength $run]}] [lindex $location 1]
         incr kept
