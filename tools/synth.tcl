@@ -25,9 +25,8 @@ set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_* sg13g2_sighold sg13g2_an
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # Registers
-# Registers keep their names, polarity and count so that the sign-off's RTL comparison pairs them one by one.
-set_register_policy keep
-set_keep_registers
+# Registers keep their names and polarity. Synthesis may join registers that are equal from reset on, such as the
+# per-channel copies of one enable (219 bits in the release 3.0 RTL), which the sign-off's RTL comparison follows.
 set_design_rules -same_polarity
 
 # Design
