@@ -198,6 +198,13 @@ level A3. The thresholds are o - (A1 + A3) / 2, o and o + (A1 + A3) / 2. The ref
 decision is o - A3, o - A1, o + A1 or o + A3, and the slicer error is e = z - reference. During
 data-aided training the reference is taken from the preamble symbol in place of the decision.
 
+The thresholds are registered like the terms, because they enter the loop. The reference levels
+are not, because the error is formed a cycle after the decision, outside the loop. The error stage
+takes the offset and the selected level word from the slicer's 30-bit copy of the three level
+words, which is also the source of the thresholds, and adds or subtracts them there. The error
+therefore uses the same levels in the same cycle as when release 3.0 kept the four reference
+levels in 44 registers per channel.
+
 Lock detection counts, over windows of 256 lane-valid symbols, the symbols whose error magnitude
 exceeds LOCK.limit. A channel becomes locked after two windows in a row with a count of at most
 LOCK.count, and a locked channel loses lock after one window with a count above twice LOCK.count.
@@ -941,7 +948,7 @@ FFE delay lines          4      core_clk      96      valid vector with that lan
 FFE products             1      core_clk      448     line_valid                                  0.72    0.68 mW
 FFE outputs              1      core_clk      64      product_valid                               0.72    0.09 mW
 DFE terms                4      core_clk      352     the channel's four DFE words change         0.05    1.80 mW
-DFE thresholds           4      core_clk      440     the channel's three thresholds change       0.03    1.65 mW
+DFE thresholds           4      core_clk      264     the channel's three thresholds change       0.03    1.65 mW
 DFE decided vector       1      core_clk      84      equalized_valid                             0.72    0.12 mW
 DFE error stage          1      core_clk      184     decided_valid                               0.72    0.27 mW
 LMS bypass, read, copy   12     core_clk      308     host bypass, host read, profile copy        < 0.01  1.57 mW
@@ -964,7 +971,8 @@ registers, which change at most once in sixteen cycles. They are now loaded only
 of their sources with the values held shows a change, and the thresholds keep a 30-bit copy of
 their sources per channel for that compare. Of the 440 flops behind the threshold gates, 320 were
 free before and 120 are these new copies, so the net saving is 320 free flops less the gated
-banks' own power. The compare is exact only while every derived register equals its function of
+banks' own power. Release 4.0 drops the 176 reference level flops from these banks, which leaves
+264. The compare is exact only while every derived register equals its function of
 the copy, which holds from reset on because both reset to zero and the function of zero words is
 zero. The crossing from adc_clk is unchanged by the FIFO
 gates: a storage word takes its edge at the same adc_clk edge as the Gray pointer step that

@@ -3,7 +3,8 @@
 // words, so the loop from the decision registers back to themselves is a select and conditional
 // inversion of each term, three carry-save levels and the sign of one final sum per threshold.
 // Decisions leave in the cycle after the loop. The slicer errors, update vectors and capture
-// values follow one cycle later, because the training reference comes with the decision.
+// values follow one cycle later, because the training reference comes with the decision, and the
+// reference level is formed there from the held level words.
 module dfe_slicer #(
     parameter  int DIRECT_TAPS = 3,
     localparam int WORDS = DIRECT_TAPS + 10
@@ -50,7 +51,6 @@ module dfe_slicer #(
     logic [3:0][3:0][9:0]    tap_single;
     logic [3:0][3:0][11:0]   tap_triple;
     logic [3:0][2:0][11:0]   threshold_negated;
-    logic [3:0][3:0][10:0]   reference_value;
     logic [3:0][29:0]        level_copy;
     /* verilator lint_on MULTIDRIVEN */
 
@@ -102,10 +102,10 @@ module dfe_slicer #(
         return (first & second) | (first & third) | (second & third);
     endfunction
 
-    // Terms, thresholds and reference levels
+    // Terms and thresholds
     // The coefficient words move only a few times per thousand cycles, so each channel's terms and
-    // its thresholds with reference levels load only when a word behind them differs from what they
-    // hold. tap_single is itself a copy of the DFE words, and level_copy keeps the three level words.
+    // its thresholds load only when a word behind them differs from what they hold. tap_single is
+    // itself a copy of the DFE words, and level_copy keeps the three level words.
     for (genvar i = 0; i < 4; i++) begin : g_channel
         logic signed [9:0]  offset;
         logic signed [9:0]  inner;
@@ -160,16 +160,11 @@ module dfe_slicer #(
             if (!reset_n) begin
                 level_copy[i] <= '0;
                 threshold_negated[i] <= '0;
-                reference_value[i] <= '0;
             end else begin
                 level_copy[i] <= {offset, inner, outer};
                 threshold_negated[i][0] <= 12'(spread) - 12'(offset);
                 threshold_negated[i][1] <= -12'(offset);
                 threshold_negated[i][2] <= -12'(spread) - 12'(offset);
-                reference_value[i][0] <= 11'(offset) - 11'(outer);
-                reference_value[i][1] <= 11'(offset) - 11'(inner);
-                reference_value[i][2] <= 11'(offset) + 11'(inner);
-                reference_value[i][3] <= 11'(offset) + 11'(outer);
             end
         end
     end
@@ -333,17 +328,29 @@ module dfe_slicer #(
     assign decision_lane_valid = decided_lane_valid;
 
     // Slicer error and update directions
+    // The reference level is o - A3, o - A1, o + A1 or o + A3, from the level words that the
+    // thresholds were formed from in the same cycle.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            logic error_negative;
-            logic level_negative;
-            logic level_outer;
+            logic              error_negative;
+            logic              level_negative;
+            logic              level_outer;
+            logic signed [9:0] level_offset;
+            logic signed [9:0] level_word;
+            logic [12:0]       reference;
             reference_index[i] = reference_use[i] ? reference_level[2*i +: 2] : level_index[i];
-            error_next[i] = 13'($signed(saturated_sum[i])) - 13'($signed(reference_value[i][reference_index[i]]));
-
-            error_negative = error_next[i][12];
             level_negative = ~reference_index[i][1];
             level_outer = ~(reference_index[i][1] ^ reference_index[i][0]);
+
+            level_offset = level_copy[i][29:20];
+            level_word = level_outer ? level_copy[i][9:0] : level_copy[i][19:10];
+            if (level_negative) begin
+                reference = 13'(level_offset) - 13'(level_word);
+            end else begin
+                reference = 13'(level_offset) + 13'(level_word);
+            end
+            error_next[i] = 13'($signed(saturated_sum[i])) - reference;
+            error_negative = error_next[i][12];
             enable_next[i] = '0;
             direction_next[i] = '0;
 
