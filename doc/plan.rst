@@ -271,7 +271,11 @@ level words step by the magnitude of the reference level.
 
 A host read in a slot whose port-B write goes to the same word returns the write data, because
 the macro does not define two ports on one word in one cycle. The wrapper asserts that this
-never happens.
+never happens. One 32-bit answer register serves both kinds of read. A bypassed read loads it
+with the port B write data in the cycle after the request and holds it to the answer, and any
+other read loads it from port A's read data in its write-back stage. Only one host access is in
+flight at a time, so the two loads never meet. Release 3.0 kept a separate 32-bit bypass
+register for the write data.
 
 Training and deskew
 -------------------
@@ -392,6 +396,9 @@ mimo_ffe               outputs: equalized, equalized_lane_valid,   the first vec
 LMS memory wrapper     port A read data (32 bits in each of the    the first read of port A        commit_adapt, commit_copy or
                        four wrappers)                                                              commit_host_read, in the
                                                                                                    cycle after the read
+lms_engine             answer data (32 bits in each engine)        the first host read             coefficient_ack, which gates
+                                                                                                   the read data to zero
+                                                                                                   outside an answer
 =====================  ==========================================  ==============================  ============================
 
 The FIFO storage words are the oldest of these (from release 1.2). Their gates stay shut while the
@@ -948,7 +955,7 @@ FFE delay lines          4      core_clk      96      valid vector with that lan
 FFE products             1      core_clk      448     line_valid                                  0.72    0.68 mW
 FFE outputs              1      core_clk      64      product_valid                               0.72    0.09 mW
 DFE terms                4      core_clk      352     the channel's four DFE words change         0.05    1.80 mW
-DFE thresholds           4      core_clk      264     the channel's three thresholds change       0.03    1.65 mW
+DFE thresholds           4      core_clk      440     the channel's three thresholds change       0.03    1.65 mW
 DFE decided vector       1      core_clk      84      equalized_valid                             0.72    0.12 mW
 DFE error stage          1      core_clk      184     decided_valid                               0.72    0.27 mW
 LMS bypass, read, copy   12     core_clk      308     host bypass, host read, profile copy        < 0.01  1.57 mW
@@ -971,10 +978,11 @@ registers, which change at most once in sixteen cycles. They are now loaded only
 of their sources with the values held shows a change, and the thresholds keep a 30-bit copy of
 their sources per channel for that compare. Of the 440 flops behind the threshold gates, 320 were
 free before and 120 are these new copies, so the net saving is 320 free flops less the gated
-banks' own power. Release 4.0 drops the 176 reference level flops from these banks, which leaves
-264. The compare is exact only while every derived register equals its function of
-the copy, which holds from reset on because both reset to zero and the function of zero words is
-zero. The crossing from adc_clk is unchanged by the FIFO
+banks' own power. The table gives the banks as they were built. Release 4.0 drops the 176
+reference level flops from the threshold banks, which leaves 264, and joins each LMS engine's
+bypass register to its read data register, which removes four gates and 128 flops. The compare
+is exact only while every derived register equals its function of the copy, which holds from
+reset on because both reset to zero and the function of zero words is zero. The crossing from adc_clk is unchanged by the FIFO
 gates: a storage word takes its edge at the same adc_clk edge as the Gray pointer step that
 announces it, and its gate opens again only once the pointer has come round, after the reader has
 freed the word. The measured duty and power of each gate on the final layout are in the

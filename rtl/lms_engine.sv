@@ -59,7 +59,6 @@ module lms_engine #(
     logic               host_held;
     logic               host_go;
     logic               host_bypass;
-    logic               bypass_clock;
 
     logic               fetch_adapt;
     logic               fetch_copy;
@@ -83,7 +82,6 @@ module lms_engine #(
     logic [23:0]        commit_delta;
     logic [24:0]        commit_total;
     logic [23:0]        commit_value;
-    logic [31:0]        bypass_data;
 
     logic               a_enable;
     logic               a_write;
@@ -103,8 +101,9 @@ module lms_engine #(
     logic               coefficient_clock;
     logic [WORDS-1:0][9:0] coefficient;
 
-    logic               rdata_load;
-    logic               rdata_clock;
+    logic               answer_load;
+    logic               answer_clock;
+    logic [31:0]        answer_data;
 
     initial begin
         channel_in_range: assert (CHANNEL >= 0 && CHANNEL <= 3);
@@ -199,24 +198,6 @@ module lms_engine #(
             host_outstanding <= 1'b0;
         end else if (host_go || host_refuse) begin
             host_outstanding <= 1'b1;
-        end
-    end
-
-    // The bypass register closes the engine's longest path, from the port A read flops through the
-    // accumulator add, so its load goes to the gate and not in front of D.
-    clock_gate u_bypass_gate (
-        .clock       (clock),
-        .enable      (host_bypass),
-        .reset_active(~reset_n),
-        .test_enable (scan_enable),
-        .gated_clock (bypass_clock)
-    );
-
-    always_ff @(posedge bypass_clock) begin
-        if (!reset_n) begin
-            bypass_data <= '0;
-        end else begin
-            bypass_data <= b_wdata;
         end
     end
 
@@ -370,26 +351,26 @@ module lms_engine #(
         end
     end
 
-    // The read data returns to zero in the cycle after its answer, so the gate also opens while
-    // the acknowledge is high.
-    assign rdata_load = commit_host_read | coefficient_ack;
+    // Answer data
+    // One register serves both sources. A bypassed read takes the port B write data in the cycle
+    // after its request and holds it to its answer, and any other read takes port A's read data
+    // in its write-back stage. Only one host access is in flight, so the two loads never meet.
+    // The register has no reset and is read only under the acknowledge, so the read data is zero
+    // outside an answer.
+    assign answer_load = host_bypass | (commit_host_read & ~commit_bypass);
 
-    clock_gate u_rdata_gate (
+    clock_gate u_answer_gate (
         .clock       (clock),
-        .enable      (rdata_load),
-        .reset_active(~reset_n),
+        .enable      (answer_load),
+        .reset_active(1'b0),
         .test_enable (scan_enable),
-        .gated_clock (rdata_clock)
+        .gated_clock (answer_clock)
     );
 
-    always_ff @(posedge rdata_clock) begin
-        if (!reset_n) begin
-            coefficient_rdata <= '0;
-        end else if (commit_host_read) begin
-            coefficient_rdata <= commit_bypass ? bypass_data : a_rdata;
-        end else begin
-            coefficient_rdata <= '0;
-        end
+    always_ff @(posedge answer_clock) begin
+        answer_data <= commit_host_read ? a_rdata : b_wdata;
     end
+
+    assign coefficient_rdata = coefficient_ack ? answer_data : '0;
 
 endmodule
