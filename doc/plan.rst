@@ -200,10 +200,11 @@ data-aided training the reference is taken from the preamble symbol in place of 
 
 The thresholds are registered like the terms, because they enter the loop. The reference levels
 are not, because the error is formed a cycle after the decision, outside the loop. The error stage
-takes the offset and the selected level word from the slicer's 30-bit copy of the three level
-words, which is also the source of the thresholds, and adds or subtracts them there. The error
-therefore uses the same levels in the same cycle as when release 3.0 kept the four reference
-levels in 44 registers per channel.
+takes the offset and the selected level word from the held level words of the LMS engine (see
+the LMS engine's section), the source of the thresholds in use, and adds or subtracts them there.
+The error therefore uses the same levels in the same cycle as when release 3.0 kept the four
+reference levels in 44 registers per channel. In the same way the loop takes b_ij straight from
+the held DFE word, and only 3 b_ij is registered in the slicer.
 
 Lock detection counts, over windows of 256 lane-valid symbols, the symbols whose error magnitude
 exceeds LOCK.limit. A channel becomes locked after two windows in a row with a count of at most
@@ -245,6 +246,17 @@ size) in the order of the profile. A round robin of 16 slots visits live word 24
 In slot s the engine reads the word on port A, and two cycles later it writes the updated word on
 port B and loads the word's coefficient register with bits [23:14]. Slots beyond the last live word,
 and every slot while adaptation is off, leave port A free for the host.
+
+Only the FFE words (0 to D+2) have plain coefficient registers. The DFE taps and level words are
+read by dfe_slicer alone, which needs each of them twice, as it is now (live) and as it was a cycle
+before (held), because its terms and thresholds are registered from the live words while the loop
+and the error stage use the held ones. The engine therefore loads a written-back slicer word into
+a one-word stage, with a one-hot flag of the word, and into the word's held register a cycle
+later. The live value of the word is the stage while the stage carries it and the held register
+otherwise, which is exactly what a coefficient register would give, and the flag tells the slicer
+when to load its terms or thresholds. Release 3.0 kept these seven words of each channel both in
+coefficient registers in the engine and in copies in the slicer (tap_single and level_copy), and
+the slicer compared the two to find a change.
 
 dfe_slicer gives each engine, with every lane-valid vector of its channel, one update vector: for
 each live word an enable bit and a direction bit. The engine keeps the latest update vector, and
@@ -980,10 +992,14 @@ their sources per channel for that compare. Of the 440 flops behind the threshol
 free before and 120 are these new copies, so the net saving is 320 free flops less the gated
 banks' own power. The table gives the banks as they were built. Release 4.0 drops the 176
 reference level flops from the threshold banks, which leaves 264, and joins each LMS engine's
-bypass register to its read data register, which removes four gates and 128 flops. The compare
-is exact only while every derived register equals its function of the copy, which holds from
-reset on because both reset to zero and the function of zero words is zero. The crossing from adc_clk is unchanged by the FIFO
-gates: a storage word takes its edge at the same adc_clk edge as the Gray pointer step that
+bypass register to its read data register, which removes four gates and 128 flops. It also
+drops the slicer's copies of the DFE and level words (160 and 120 flops) and their compares. The
+terms and thresholds now load on the LMS engine's flag of a written word, whose held register
+serves as the copy (see the LMS engine's section). The load is exact only while every derived
+register equals its function of the held words, which holds from reset on because both reset to
+zero and the function of zero words is zero.
+
+The crossing from adc_clk is unchanged by the FIFO gates: a storage word takes its edge at the same adc_clk edge as the Gray pointer step that
 announces it, and its gate opens again only once the pointer has come round, after the reader has
 freed the word. The measured duty and power of each gate on the final layout are in the
 section "Gate figures".

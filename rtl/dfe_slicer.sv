@@ -1,13 +1,15 @@
 // Cross-channel DFE, PAM4 slicer, slicer error, lock detection and LMS update vectors of all four
-// channels. The terms b_ij and 3 b_ij and the thresholds are registered from the coefficient
-// words, so the loop from the decision registers back to themselves is a select and conditional
-// inversion of each term, three carry-save levels and the sign of one final sum per threshold.
+// channels. The terms 3 b_ij and the thresholds are registered from the live coefficient words,
+// and b_ij is the LMS engine's held word, so the loop from the decision registers back to
+// themselves is a select and conditional inversion of each term, three carry-save levels and the
+// sign of one final sum per threshold.
 // Decisions leave in the cycle after the loop. The slicer errors, update vectors and capture
 // values follow one cycle later, because the training reference comes with the decision, and the
 // reference level is formed there from the held level words.
 module dfe_slicer #(
     parameter  int DIRECT_TAPS = 3,
-    localparam int WORDS = DIRECT_TAPS + 10
+    localparam int WORDS = DIRECT_TAPS + 10,
+    localparam int SLICER_WORDS = 7
 ) (
     input  logic                       clock,
     input  logic                       reset_n,
@@ -24,6 +26,8 @@ module dfe_slicer #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [4*WORDS*10-1:0]      live_coefficient,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [4*SLICER_WORDS*10-1:0] held_coefficient,
+    input  logic [4*SLICER_WORDS-1:0]  held_load,
     input  logic [3:0]                 lock_clear,
     input  logic [3:0]                 lane_placed,
     input  logic [3:0]                 reference_use,
@@ -46,12 +50,13 @@ module dfe_slicer #(
     localparam int INNER_WORD = DIRECT_TAPS + 8;
     localparam int OUTER_WORD = DIRECT_TAPS + 9;
 
+    logic [3:0][3:0][9:0]    tap_single;
+    logic [3:0][29:0]        level_held;
+
     // Each channel's slice is written only by the block on its own gated clock
     /* verilator lint_off MULTIDRIVEN */
-    logic [3:0][3:0][9:0]    tap_single;
     logic [3:0][3:0][11:0]   tap_triple;
     logic [3:0][2:0][11:0]   threshold_negated;
-    logic [3:0][29:0]        level_copy;
     /* verilator lint_on MULTIDRIVEN */
 
     logic [3:0]              decision_positive;
@@ -104,8 +109,8 @@ module dfe_slicer #(
 
     // Terms and thresholds
     // The coefficient words move only a few times per thousand cycles, so each channel's terms and
-    // its thresholds load only when a word behind them differs from what they hold. tap_single is
-    // itself a copy of the DFE words, and level_copy keeps the three level words.
+    // its thresholds load only in the cycle in which the LMS engine loads a held word behind them,
+    // because only then does a live word differ from the held word that they were formed from.
     for (genvar i = 0; i < 4; i++) begin : g_channel
         logic signed [9:0]  offset;
         logic signed [9:0]  inner;
@@ -123,8 +128,13 @@ module dfe_slicer #(
         assign spread = (11'(inner) + 11'(outer)) >>> 1;
         assign tap_word = live_coefficient[(i*WORDS + DFE_WORD)*10 +: 40];
 
-        assign term_load = (tap_word != tap_single[i]);
-        assign threshold_load = ({offset, inner, outer} != level_copy[i]);
+        assign tap_single[i] = held_coefficient[i*SLICER_WORDS*10 +: 40];
+        assign level_held[i] = {held_coefficient[(i*SLICER_WORDS + 4)*10 +: 10],
+                                held_coefficient[(i*SLICER_WORDS + 5)*10 +: 10],
+                                held_coefficient[(i*SLICER_WORDS + 6)*10 +: 10]};
+
+        assign term_load = |held_load[i*SLICER_WORDS +: 4];
+        assign threshold_load = |held_load[i*SLICER_WORDS + 4 +: 3];
 
         clock_gate u_term_gate (
             .clock       (clock),
@@ -136,13 +146,11 @@ module dfe_slicer #(
 
         always_ff @(posedge term_clock) begin
             if (!reset_n) begin
-                tap_single[i] <= '0;
                 tap_triple[i] <= '0;
             end else begin
                 for (int j = 0; j < 4; j++) begin
                     logic signed [9:0] tap;
                     tap = tap_word[j];
-                    tap_single[i][j] <= tap;
                     tap_triple[i][j] <= 12'(tap) + 12'(12'(tap) <<< 1);
                 end
             end
@@ -158,10 +166,8 @@ module dfe_slicer #(
 
         always_ff @(posedge threshold_clock) begin
             if (!reset_n) begin
-                level_copy[i] <= '0;
                 threshold_negated[i] <= '0;
             end else begin
-                level_copy[i] <= {offset, inner, outer};
                 threshold_negated[i][0] <= 12'(spread) - 12'(offset);
                 threshold_negated[i][1] <= -12'(offset);
                 threshold_negated[i][2] <= -12'(spread) - 12'(offset);
@@ -328,8 +334,8 @@ module dfe_slicer #(
     assign decision_lane_valid = decided_lane_valid;
 
     // Slicer error and update directions
-    // The reference level is o - A3, o - A1, o + A1 or o + A3, from the level words that the
-    // thresholds were formed from in the same cycle.
+    // The reference level is o - A3, o - A1, o + A1 or o + A3, from the held level words, which
+    // the thresholds were formed from.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             logic              error_negative;
@@ -342,8 +348,8 @@ module dfe_slicer #(
             level_negative = ~reference_index[i][1];
             level_outer = ~(reference_index[i][1] ^ reference_index[i][0]);
 
-            level_offset = level_copy[i][29:20];
-            level_word = level_outer ? level_copy[i][9:0] : level_copy[i][19:10];
+            level_offset = level_held[i][29:20];
+            level_word = level_outer ? level_held[i][9:0] : level_held[i][19:10];
             if (level_negative) begin
                 reference = 13'(level_offset) - 13'(level_word);
             end else begin

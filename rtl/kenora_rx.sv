@@ -33,6 +33,7 @@ module kenora_rx #(
 );
 
     localparam int WORDS = FFE_DIRECT_TAPS + 10;
+    localparam int SLICER_WORDS = 7;
 
     logic core_clock;
     logic adc_clock;
@@ -69,6 +70,8 @@ module kenora_rx #(
     logic [3:0]          equalized_lane_valid;
     logic [4*FFE_DIRECT_TAPS-1:0] regressor_negative;
     logic [4*WORDS*10-1:0] live_coefficient;
+    logic [4*SLICER_WORDS*10-1:0] held_coefficient;
+    logic [4*SLICER_WORDS-1:0] held_load;
     logic                decision_valid;
     logic [7:0]          decision_level;
     logic [3:0]          decision_lane_valid;
@@ -340,6 +343,8 @@ module kenora_rx #(
         .equalized_lane_valid(equalized_lane_valid),
         .regressor_negative  (regressor_negative),
         .live_coefficient    (live_coefficient),
+        .held_coefficient    (held_coefficient),
+        .held_load           (held_load),
         .lock_clear          (lock_clear),
         .lane_placed         (lane_placed),
         .reference_use       (reference_use),
@@ -378,6 +383,8 @@ module kenora_rx #(
             .update_enable      (update_enable[WORDS * channel +: WORDS]),
             .update_direction   (update_direction[WORDS * channel +: WORDS]),
             .live_coefficient   (live_coefficient[WORDS * 10 * channel +: WORDS * 10]),
+            .held_coefficient   (held_coefficient[SLICER_WORDS * 10 * channel +: SLICER_WORDS * 10]),
+            .held_load          (held_load[SLICER_WORDS * channel +: SLICER_WORDS]),
             .coefficient_request(coefficient_request[channel]),
             .host_write         (host_write),
             .host_address       (host_address[7:0]),

@@ -2,10 +2,12 @@
 // in slot s, adds or subtracts the step that the latest update vector asks for, and two cycles
 // later writes the word back on port B and loads its coefficient register. A profile copy uses the
 // same pipeline for one round with adaptation paused, and host accesses take port A in idle slots.
+// The slicer's words (DFE taps and levels) are given both live and as held a cycle before.
 module lms_engine #(
     parameter  int DIRECT_TAPS = 3,
     parameter  int CHANNEL = 0,
-    localparam int WORDS = DIRECT_TAPS + 10
+    localparam int WORDS = DIRECT_TAPS + 10,
+    localparam int SLICER_WORDS = 7
 ) (
     input  logic                clock,
     input  logic                reset_n,
@@ -22,6 +24,8 @@ module lms_engine #(
     input  logic [WORDS-1:0]    update_enable,
     input  logic [WORDS-1:0]    update_direction,
     output logic [WORDS*10-1:0] live_coefficient,
+    output logic [SLICER_WORDS*10-1:0] held_coefficient,
+    output logic [SLICER_WORDS-1:0] held_load,
     input  logic                coefficient_request,
     input  logic                host_write,
     input  logic [7:0]          host_address,
@@ -99,7 +103,12 @@ module lms_engine #(
     logic [3:0]         load_word;
     logic [9:0]         load_value;
     logic               coefficient_clock;
-    logic [WORDS-1:0][9:0] coefficient;
+    logic [DFE_WORD-1:0][9:0] coefficient;
+
+    logic [SLICER_WORDS-1:0] written;
+    logic [9:0]         written_value;
+    logic               held_clock;
+    logic [SLICER_WORDS-1:0][9:0] held;
 
     logic               answer_load;
     logic               answer_clock;
@@ -329,16 +338,68 @@ module lms_engine #(
     always_ff @(posedge coefficient_clock) begin
         if (!reset_n) begin
             coefficient <= '0;
+            written_value <= '0;
         end else begin
-            for (int w = 0; w < WORDS; w++) begin
+            for (int w = 0; w < DFE_WORD; w++) begin
                 if (coefficient_load && load_word == 4'(w)) begin
                     coefficient[w] <= load_value;
+                end
+            end
+            written_value <= load_value;
+        end
+    end
+
+    // Slicer words
+    // The slicer needs each DFE tap and level word both as it is now and as it was a cycle before,
+    // because its terms and thresholds are registered from the current words. A word written back
+    // here goes into the written stage first and into its held register a cycle later, and its live
+    // value is the stage while the stage carries it. This gives exactly the values of a coefficient
+    // register and of a copy one cycle behind it, with one register for each word. The stage marks
+    // its word one-hot, so that the live select and the slicer's loads start at a flop.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            written <= '0;
+        end else begin
+            for (int s = 0; s < SLICER_WORDS; s++) begin
+                written[s] <= coefficient_load & (load_word == 4'(DFE_WORD + s));
+            end
+        end
+    end
+
+    assign held_load = written;
+
+    clock_gate u_held_gate (
+        .clock       (clock),
+        .enable      (|written),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+        if (!reset_n) begin
+            held <= '0;
+        end else begin
+            for (int s = 0; s < SLICER_WORDS; s++) begin
+                if (written[s]) begin
+                    held[s] <= written_value;
                 end
             end
         end
     end
 
-    assign live_coefficient = coefficient;
+    always_comb begin
+        live_coefficient[DFE_WORD*10-1:0] = coefficient;
+        for (int s = 0; s < SLICER_WORDS; s++) begin
+            if (written[s]) begin
+                live_coefficient[(DFE_WORD + s)*10 +: 10] = written_value;
+            end else begin
+                live_coefficient[(DFE_WORD + s)*10 +: 10] = held[s];
+            end
+        end
+    end
+
+    assign held_coefficient = held;
 
     // Host answer
     always_ff @(posedge clock) begin

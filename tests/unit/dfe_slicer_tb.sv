@@ -39,6 +39,8 @@ module dfe_slicer_tb #(
     logic [4*WORDS*10-1:0]    live_coefficient = '0;
     // The words that the terms and thresholds hold, one cycle behind live_coefficient
     logic [4*WORDS*10-1:0]    held_coefficient = '0;
+    logic [4*7*10-1:0]        held_words = '0;
+    logic [4*7-1:0]           held_load;
     logic [3:0]               lock_clear = '0;
     logic [3:0]               reference_use = '0;
     logic [7:0]               reference_level = '0;
@@ -88,6 +90,8 @@ module dfe_slicer_tb #(
         .equalized_lane_valid(equalized_lane_valid),
         .regressor_negative  (regressor_negative),
         .live_coefficient    (live_coefficient),
+        .held_coefficient    (held_words),
+        .held_load           (held_load),
         .lock_clear          (lock_clear),
         .lane_placed         (4'hF),
         .reference_use       (reference_use),
@@ -106,6 +110,24 @@ module dfe_slicer_tb #(
     );
 
     always #3.571 clock = ~clock;
+
+    // The LMS engines hold the slicer's words one cycle behind live_coefficient, and flag a word
+    // while its live value differs from the held one
+    always @(posedge clock) begin
+        for (int i = 0; i < 4; i++) begin
+            for (int s = 0; s < 7; s++) begin
+                held_words[(i*7 + s)*10 +: 10] <= reset_n ? live_coefficient[(i*WORDS + DIRECT_TAPS + 3 + s)*10 +: 10] : '0;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            for (int s = 0; s < 7; s++) begin
+                held_load[i*7 + s] = live_coefficient[(i*WORDS + DIRECT_TAPS + 3 + s)*10 +: 10] != held_words[(i*7 + s)*10 +: 10];
+            end
+        end
+    end
 
     function automatic void fail(input string message);
         failures++;

@@ -12,6 +12,8 @@ module equalizer_case_tb #(
     logic [31:0]              vector_sample = '0;
     logic [3:0]               vector_lane_valid = '0;
     logic [4*WORDS*10-1:0]    live_coefficient = '0;
+    logic [4*7*10-1:0]        held_words = '0;
+    logic [4*7-1:0]           held_load;
     logic                     equalized_valid;
     logic [47:0]              equalized;
     logic [3:0]               equalized_lane_valid;
@@ -67,6 +69,8 @@ module equalizer_case_tb #(
         .equalized_lane_valid(equalized_lane_valid),
         .regressor_negative  (regressor_negative),
         .live_coefficient    (live_coefficient),
+        .held_coefficient    (held_words),
+        .held_load           (held_load),
         .lock_clear          (4'd0),
         .lane_placed         (4'hF),
         .reference_use       (4'd0),
@@ -85,6 +89,24 @@ module equalizer_case_tb #(
     );
 
     always #3.571 clock = ~clock;
+
+    // The LMS engines hold the slicer's words one cycle behind live_coefficient, and flag a word
+    // while its live value differs from the held one
+    always @(posedge clock) begin
+        for (int i = 0; i < 4; i++) begin
+            for (int s = 0; s < 7; s++) begin
+                held_words[(i*7 + s)*10 +: 10] <= reset_n ? live_coefficient[(i*WORDS + DIRECT_TAPS + 3 + s)*10 +: 10] : '0;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            for (int s = 0; s < 7; s++) begin
+                held_load[i*7 + s] = live_coefficient[(i*WORDS + DIRECT_TAPS + 3 + s)*10 +: 10] != held_words[(i*7 + s)*10 +: 10];
+            end
+        end
+    end
 
     function automatic void fail(input string message);
         failures++;

@@ -20,6 +20,8 @@ module lms_engine_tb #(
     logic [WORDS-1:0]    update_enable = '0;
     logic [WORDS-1:0]    update_direction = '0;
     logic [WORDS*10-1:0] live_coefficient;
+    logic [7*10-1:0]     held_coefficient;
+    logic [6:0]          held_load;
     logic                coefficient_request = 1'b0;
     logic                host_write = 1'b0;
     logic [7:0]          host_address = '0;
@@ -54,6 +56,8 @@ module lms_engine_tb #(
         .update_enable      (update_enable),
         .update_direction   (update_direction),
         .live_coefficient   (live_coefficient),
+        .held_coefficient   (held_coefficient),
+        .held_load          (held_load),
         .coefficient_request(coefficient_request),
         .host_write         (host_write),
         .host_address       (host_address),
@@ -81,6 +85,27 @@ module lms_engine_tb #(
         if (dut.host_bypass) begin
             bypass_reads++;
         end
+    end
+
+    // The held slicer words follow the live ones by one cycle
+    logic [WORDS*10-1:0] live_before = '0;
+    bit                  reset_before = 1'b0;
+    int                  held_changes = 0;
+
+    always @(posedge clock) begin
+        if (reset_n && reset_before && held_coefficient != live_before[(DIRECT_TAPS + 3)*10 +: 70]) begin
+            fail($sformatf("held words %h, live a cycle before %h", held_coefficient, live_before[(DIRECT_TAPS + 3)*10 +: 70]));
+        end
+        for (int s = 0; s < 7; s++) begin
+            if (live_coefficient[(DIRECT_TAPS + 3 + s)*10 +: 10] != held_coefficient[s*10 +: 10] && !held_load[s]) begin
+                fail($sformatf("slicer word %0d changed without its load flag", s));
+            end
+        end
+        if (live_coefficient[(DIRECT_TAPS + 3)*10 +: 70] != live_before[(DIRECT_TAPS + 3)*10 +: 70]) begin
+            held_changes++;
+        end
+        live_before = live_coefficient;
+        reset_before = reset_n;
     end
 
     function automatic void fail(input string message);
@@ -625,7 +650,11 @@ module lms_engine_tb #(
         if (DIRECT_TAPS == 5 && bypass_reads == 0) begin
             fail("no host read met a write-back");
         end
-        $display("lms_engine_tb: DIRECT_TAPS=%0d, %0d live reads, %0d met a write-back, %0d of them with a step", DIRECT_TAPS, live_reads, bypass_reads, stepped_bypass_reads);
+        if (held_changes == 0) begin
+            fail("no slicer word changed");
+        end
+        $display("lms_engine_tb: DIRECT_TAPS=%0d, %0d live reads, %0d met a write-back, %0d of them with a step, %0d slicer word changes",
+                 DIRECT_TAPS, live_reads, bypass_reads, stepped_bypass_reads, held_changes);
         if (failures == 0) begin
             $display("1 passed, 0 failed");
         end else begin
