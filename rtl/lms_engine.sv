@@ -2,10 +2,12 @@
 // in slot s, adds or subtracts the step that the latest update vector asks for, and two cycles
 // later writes the word back on port B and loads its coefficient register. A profile copy uses the
 // same pipeline for one round with adaptation paused, and host accesses take port A in idle slots.
+// The slicer's words (DFE taps and levels) are given both live and as held a cycle before.
 module lms_engine #(
     parameter  int DIRECT_TAPS = 3,
     parameter  int CHANNEL = 0,
-    localparam int WORDS = DIRECT_TAPS + 10
+    localparam int WORDS = DIRECT_TAPS + 10,
+    localparam int SLICER_WORDS = 7
 ) (
     input  logic                clock,
     input  logic                reset_n,
@@ -22,6 +24,8 @@ module lms_engine #(
     input  logic [WORDS-1:0]    update_enable,
     input  logic [WORDS-1:0]    update_direction,
     output logic [WORDS*10-1:0] live_coefficient,
+    output logic [SLICER_WORDS*10-1:0] held_coefficient,
+    output logic [SLICER_WORDS-1:0] held_load,
     input  logic                coefficient_request,
     input  logic                host_write,
     input  logic [7:0]          host_address,
@@ -59,7 +63,6 @@ module lms_engine #(
     logic               host_held;
     logic               host_go;
     logic               host_bypass;
-    logic               bypass_clock;
 
     logic               fetch_adapt;
     logic               fetch_copy;
@@ -83,7 +86,6 @@ module lms_engine #(
     logic [23:0]        commit_delta;
     logic [24:0]        commit_total;
     logic [23:0]        commit_value;
-    logic [31:0]        bypass_data;
 
     logic               a_enable;
     logic               a_write;
@@ -101,10 +103,16 @@ module lms_engine #(
     logic [3:0]         load_word;
     logic [9:0]         load_value;
     logic               coefficient_clock;
-    logic [WORDS-1:0][9:0] coefficient;
+    logic [DFE_WORD-1:0][9:0] coefficient;
 
-    logic               rdata_load;
-    logic               rdata_clock;
+    logic [SLICER_WORDS-1:0] written;
+    logic [9:0]         written_value;
+    logic               held_clock;
+    logic [SLICER_WORDS-1:0][9:0] held;
+
+    logic               answer_load;
+    logic               answer_clock;
+    logic [31:0]        answer_data;
 
     initial begin
         channel_in_range: assert (CHANNEL >= 0 && CHANNEL <= 3);
@@ -199,24 +207,6 @@ module lms_engine #(
             host_outstanding <= 1'b0;
         end else if (host_go || host_refuse) begin
             host_outstanding <= 1'b1;
-        end
-    end
-
-    // The bypass register closes the engine's longest path, from the port A read flops through the
-    // accumulator add, so its load goes to the gate and not in front of D.
-    clock_gate u_bypass_gate (
-        .clock       (clock),
-        .enable      (host_bypass),
-        .reset_active(~reset_n),
-        .test_enable (scan_enable),
-        .gated_clock (bypass_clock)
-    );
-
-    always_ff @(posedge bypass_clock) begin
-        if (!reset_n) begin
-            bypass_data <= '0;
-        end else begin
-            bypass_data <= b_wdata;
         end
     end
 
@@ -348,16 +338,68 @@ module lms_engine #(
     always_ff @(posedge coefficient_clock) begin
         if (!reset_n) begin
             coefficient <= '0;
+            written_value <= '0;
         end else begin
-            for (int w = 0; w < WORDS; w++) begin
+            for (int w = 0; w < DFE_WORD; w++) begin
                 if (coefficient_load && load_word == 4'(w)) begin
                     coefficient[w] <= load_value;
+                end
+            end
+            written_value <= load_value;
+        end
+    end
+
+    // Slicer words
+    // The slicer needs each DFE tap and level word both as it is now and as it was a cycle before,
+    // because its terms and thresholds are registered from the current words. A word written back
+    // here goes into the written stage first and into its held register a cycle later, and its live
+    // value is the stage while the stage carries it. This gives exactly the values of a coefficient
+    // register and of a copy one cycle behind it, with one register for each word. The stage marks
+    // its word one-hot, so that the live select and the slicer's loads start at a flop.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            written <= '0;
+        end else begin
+            for (int s = 0; s < SLICER_WORDS; s++) begin
+                written[s] <= coefficient_load & (load_word == 4'(DFE_WORD + s));
+            end
+        end
+    end
+
+    assign held_load = written;
+
+    clock_gate u_held_gate (
+        .clock       (clock),
+        .enable      (|written),
+        .reset_active(~reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+        if (!reset_n) begin
+            held <= '0;
+        end else begin
+            for (int s = 0; s < SLICER_WORDS; s++) begin
+                if (written[s]) begin
+                    held[s] <= written_value;
                 end
             end
         end
     end
 
-    assign live_coefficient = coefficient;
+    always_comb begin
+        live_coefficient[DFE_WORD*10-1:0] = coefficient;
+        for (int s = 0; s < SLICER_WORDS; s++) begin
+            if (written[s]) begin
+                live_coefficient[(DFE_WORD + s)*10 +: 10] = written_value;
+            end else begin
+                live_coefficient[(DFE_WORD + s)*10 +: 10] = held[s];
+            end
+        end
+    end
+
+    assign held_coefficient = held;
 
     // Host answer
     always_ff @(posedge clock) begin
@@ -370,26 +412,26 @@ module lms_engine #(
         end
     end
 
-    // The read data returns to zero in the cycle after its answer, so the gate also opens while
-    // the acknowledge is high.
-    assign rdata_load = commit_host_read | coefficient_ack;
+    // Answer data
+    // One register serves both sources. A bypassed read takes the port B write data in the cycle
+    // after its request and holds it to its answer, and any other read takes port A's read data
+    // in its write-back stage. Only one host access is in flight, so the two loads never meet.
+    // The register has no reset and is read only under the acknowledge, so the read data is zero
+    // outside an answer.
+    assign answer_load = host_bypass | (commit_host_read & ~commit_bypass);
 
-    clock_gate u_rdata_gate (
+    clock_gate u_answer_gate (
         .clock       (clock),
-        .enable      (rdata_load),
-        .reset_active(~reset_n),
+        .enable      (answer_load),
+        .reset_active(1'b0),
         .test_enable (scan_enable),
-        .gated_clock (rdata_clock)
+        .gated_clock (answer_clock)
     );
 
-    always_ff @(posedge rdata_clock) begin
-        if (!reset_n) begin
-            coefficient_rdata <= '0;
-        end else if (commit_host_read) begin
-            coefficient_rdata <= commit_bypass ? bypass_data : a_rdata;
-        end else begin
-            coefficient_rdata <= '0;
-        end
+    always_ff @(posedge answer_clock) begin
+        answer_data <= commit_host_read ? a_rdata : b_wdata;
     end
+
+    assign coefficient_rdata = coefficient_ack ? answer_data : '0;
 
 endmodule
