@@ -35,11 +35,6 @@ link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # The inner stages guide the equivalence proof of the netlists that come from this run.
-# Clock gates in place of the enable multiplexers
-# Every bank with an enable gets a gate of its own where that saves area. Their test enables are joined to scan_en
-# at the scan swap.
-set_clock_gating -cells sg13g2_slgcp_1
-
 synthesize -effort high -stages $out_dir/stages
 report_results
 report_checks -path_count 20 > $out_dir/paths.txt
