@@ -2,8 +2,8 @@
 # Outline of release 3.0, derived by flow/floorplan.py from its synthesis at 6.25 ns: the core for 56% at 3:2
 # would need a die of 2,904,644 um2, so the largest 3:2 core within the die limit is taken. The script checks
 # after each synthesis that the synthesized area still fills it at 56% +/- 1%.
-export DIE_AREA = 0 0 1389.60 2060.10
-export CORE_AREA = 25.44 26.46 1364.16 2033.64
+export DIE_AREA = 0 0 1368.00 2026.08
+export CORE_AREA = 25.44 26.46 1342.56 1999.62
 
 export MAKE_TRACKS = $(FLOW_SETTINGS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)/route_layers.tcl

@@ -1,6 +1,15 @@
 # After global placement
 # The spare groups are placed by the positions that global placement gave the logic, and the SRAM read flops are
 # held until the spares have been placed around them.
+# Corners at 30% density
+# The corners in front of the inner SRAM edges (read_flops.tcl) only steer global placement. The spares and the
+# legalizer take the rows there as any others.
+set corners [lmap blockage [[ord::get_db_block] getBlockages] {expr {[$blockage getMaxDensity] > 0 ? $blockage : [continue]}}]
+foreach blockage $corners {
+    odb::dbBlockage_destroy $blockage
+}
+utl::info FLW 928 "[llength $corners] corner density limits removed after global placement"
+
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] release_read_flops.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]

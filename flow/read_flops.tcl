@@ -242,9 +242,22 @@ utl::info FLW 925 "$keepouts channel keep-outs"
 
 # Streets beside the shelves
 # Every channel empties through its east mouth and turns north or south right beside the macro rows that bound
-# it, so a street of 20 um is kept free of cells beside each stack of macros that end at one east edge, over
-# its height with the channels between them.
-set street [expr {20 * $micron}]
+# it, so a street is kept free of cells beside each stack of macros that end at one east edge, over its height
+# with the channels between them. In release 3.0 it was 20 um wide. On the smaller core of release 4.0 the
+# global route overflowed by 56 tracks with that (scratch f10), nearly all where the streets meet the middle band,
+# and by 23 tracks with a street of 60 um and the corners below at 30% (f16).
+set street [expr {60 * $micron}]
+set corner_width [expr {120 * $micron}]
+set corner_depth [expr {80 * $micron}]
+set inner_edge [dict create north [$core yMax] south [$core yMin]]
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+        dict set inner_edge north [expr {min([dict get $inner_edge north], [$box yMin])}]
+    } else {
+        dict set inner_edge south [expr {max([dict get $inner_edge south], [$box yMax])}]
+    }
+}
 set columns {}
 foreach macro $macros {
     set box [$macro getBBox]
@@ -275,4 +288,16 @@ dict for {key span} $columns {
     $blockage setSoft
     utl::info FLW 926 [format "street beside the %s shelf at x %.2f from %.2f to %.2f um" $shelf \
                            [expr {($east + $halo) / double($micron)}] [expr {$low / double($micron)}] [expr {$high / double($micron)}]]
+
+    # Corner of the shelf's inner edge
+    # The nets of every channel of a shelf come down its street and cross the cell rows in front of the inner
+    # macro's pins. Cells there are held to 30% density over 120 um on either side of the street and 80 um
+    # into the band, so that their own pins take fewer of the vertical tracks that these nets need.
+    if {$low != [dict get $inner_edge $shelf] && $high != [dict get $inner_edge $shelf]} continue
+    set corner_box [expr {$shelf eq "north" ? \
+        [list [expr {$east - $corner_width}] [expr {$low - $corner_depth}] [expr {$east + $halo + $street + $corner_width}] $low] : \
+        [list [expr {$east - $corner_width}] $high [expr {$east + $halo + $street + $corner_width}] [expr {$high + $corner_depth}]]}]
+    set corner [odb::dbBlockage_create $block {*}$corner_box]
+    $corner setMaxDensity 30
+    utl::info FLW 927 [format "30%% density at the inner corner of the %s shelf" $shelf]
 }

@@ -15,8 +15,8 @@ from floorplan import SCAN_SWAPS  # noqa: E402
 from layout_data import CheckError, Def, Lef, liberty_cells  # noqa: E402
 from repair_trees import TREE_KINDS, repair_kind, root_net, source  # noqa: E402
 
-REGISTER_KINDS = {"SDFF": "synchronous reset", "SDFFE": "reset and enable", "DFF": "neither"}
-REGISTER_NAME = re.compile(r"^(.*)\$_(SDFF|SDFFE|DFF)_(PP0|PP1|PP0P|PP1P|P)_$")
+REGISTER_KINDS = {"SDFF": "synchronous reset", "SDFFE": "reset and enable", "DFFE": "enable alone", "DFF": "neither"}
+REGISTER_NAME = re.compile(r"^(.*)\$_(SDFF|SDFFE|DFFE|DFF)_(PP0|PP1|PP0P|PP1P|PP|P)_$")
 RESET_UNITS = {"u_core_reset": "core reset", "u_cfg_reset": "other resets", "u_adc_reset": "other resets"}
 CLOCK_SINK_PINS = ("CLK", "A_CLK", "B_CLK")
 FUNCTIONAL_CLOCKS = ("core_clk", "adc_clk", "cfg_clk")
@@ -275,7 +275,7 @@ def register_logic(netlist, registers):
             inputs = netlist.inputs(driver[0])
             if len(inputs) == 2 and any(reset_kind(netlist, net) for net in inputs):
                 reset_gates[unit]["pure"].add(driver[0])
-        elif register["kind"] == "SDFFE":
+        elif register["kind"] in ("SDFFE", "DFFE"):
             # The hold path of an enable runs from Q back to D through the gates that serve this register alone.
             enable_cells[unit]["bits"] += 1
             path = set()
@@ -382,14 +382,14 @@ def synthesis_tables(options, liberty):
         pure = sum(area_of(liberty, netlist.cells[cell][0]) for cell in gate["pure"])
         enable = enable_cells[label]
         enable_area = sum(area_of(liberty, netlist.cells[cell][0]) for cell in enable["cells"])
-        values = [kinds[label]["SDFF"], kinds[label]["SDFFE"], kinds[label]["DFF"], len(gate["drivers"]), drivers,
-                  len(gate["pure"]), pure, len(enable["cells"]), enable_area]
+        values = [kinds[label]["SDFF"], kinds[label]["SDFFE"], kinds[label]["DFFE"], kinds[label]["DFF"],
+                  len(gate["drivers"]), drivers, len(gate["pure"]), pure, len(enable["cells"]), enable_area]
         totals.update(dict(enumerate(values)))
         rows.append([label] + values)
-    rows.append(["**Total**"] + [totals[index] for index in range(9)])
+    rows.append(["**Total**"] + [totals[index] for index in range(10)])
     lines += heading("Registers by kind")
-    lines += table(["Unit", "Sync. reset", "Reset and enable", "Neither", "D gates", "um2", "Reset alone", "um2",
-                    "Enable cells", "um2"], rows)
+    lines += table(["Unit", "Sync. reset", "Reset and enable", "Enable alone", "Neither", "D gates", "um2",
+                    "Reset alone", "um2", "Enable cells", "um2"], rows)
     lines += ["",
               "D gates are the cells that drive D of a register with a synchronous reset and serve no other "
               "load. Synthesis folds the reset into them, often together with a valid or clear, so their area is "

@@ -27,10 +27,12 @@ REPAIR_LIKE = re.compile(r"^([a-z][a-z_]*[a-z])\d+$")
 # Instance names of the cells that layout adds, by the step that adds them. Besides the tree builder's buffers, the
 # clock trees hold the late adc_clk delay cells and the select buffers of the clock multiplexers, which the flow's
 # clock tree scripts insert. The timing repair at global routing names the gates of the cones it rebuilds remap<number>.
+# The scan enable tree is built at placement (flow/scan_enable_tree.tcl).
 ADDED = [
     ("clock tree buffers and inverters", re.compile(r"^clkbuf_\S+$")),
     ("clock tree buffers and inverters", re.compile(r"^(adc_clock_delay|u_[a-z]+_clock_mux_select)\d+$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
+    ("scan enable tree", re.compile(r"^scan_enable_buffer_\d+_\d+$")),
     ("repair buffers and rebuilt gates", re.compile(r"^(" + "|".join(REPAIR_KINDS) + r")\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("antenna diodes", re.compile(r"^(sram_diode_|ANTENNA_)\d+$")),
@@ -38,7 +40,7 @@ ADDED = [
 ]
 
 COUNTED = ["synthesized logic", "tie cells of the logic", "spares with their tie cells", "clock tree buffers and inverters",
-           "repair buffers and rebuilt gates", "hold buffers", "port buffers", "antenna diodes", "tap cells"]
+           "scan enable tree", "repair buffers and rebuilt gates", "hold buffers", "port buffers", "antenna diodes", "tap cells"]
 APART = ["decap cells", "fill cells", "SRAM macros"]
 
 
