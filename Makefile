@@ -440,9 +440,15 @@ SIGNOFF_CONFIGS = $(TOP)_160 $(TOP)
 SIGNOFF_OUT ?= build/signoff/$(TOP)_160
 SIGNOFF_ARGS ?=
 
+# The kit's extra DRC rules run on one thread for over an hour, so they start once the GDS is written and run beside
+# the rest. Their verdict counts like any other part.
 signoff:
-	@status=0; \
-	if $(MAKE) --no-print-directory gds; then $(MAKE) --no-print-directory views || status=1; else status=1; fi; \
+	@status=0; extra=""; \
+	if $(MAKE) --no-print-directory gds; then \
+	    mkdir -p build/signoff; \
+	    $(MAKE) --no-print-directory signoff-extra-drc > build/signoff/extra-drc.log 2>&1 & extra=$$!; \
+	    $(MAKE) --no-print-directory views || status=1; \
+	else status=1; fi; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(THREADS) -D results=$(patsubst $(PROJECT_ROOT)/%,%,$(RESULTS)) \
 	        --out build/signoff/$$config $(SIGNOFF_ARGS) || status=1; \
@@ -455,6 +461,11 @@ signoff:
 	for eco in $(METAL_ECOS); do \
 	    $(MAKE) --no-print-directory metal-eco-release metal-eco-signoff ECO=$$eco SIGNOFF_ARGS='$(METAL_ECO_SIGNOFF_ARGS)' || status=1; \
 	done; \
+	if [ -n "$$extra" ]; then \
+	    wait $$extra || status=1; \
+	    tail -n 4 build/signoff/extra-drc.log; \
+	    grep -q '^PASS  drc ' build/signoff/extra-drc.log || status=1; \
+	fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
 	exit $$status
 

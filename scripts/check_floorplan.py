@@ -13,7 +13,7 @@ from layout_data import (CheckError, Def, Lef, grow, liberty_cells, make_variabl
                          place_point)
 
 START_UTILIZATION = 0.56
-START_TOLERANCE = 0.01
+START_UTILIZATION_MAX = 0.565
 PLACED_TOLERANCE = 0.04
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
@@ -272,8 +272,10 @@ def start_area(synthesized, floorplan, placed, lef):
     macros = 0.0
     for name, synthesized_master in synthesized.items():
         # Flops count as the scan flops that the floorplan made of them, and every other cell as synthesis wrote it,
-        # also the buffers and tie cells that the floorplan removes.
+        # also the tie cells that the floorplan splits, but not the buffers that it removes.
         master_name = synthesized_master
+        if synthesized_master.startswith("sg13g2_buf_") and name not in floorplan_masters:
+            continue
         if synthesized_master.startswith("sg13g2_df") and floorplan_masters.get(name, "").startswith("sg13g2_sdf"):
             master_name = floorplan_masters[name]
         master = lef.master(master_name)
@@ -299,10 +301,10 @@ def check_utilization(report, lef, core, synthesized, floorplan, placed, final):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells, macros = start_area(synthesized, floorplan, placed, lef)
     start = (cells + macros) / core_area
-    report.add("utilization at start (synthesized netlist after scan swap, spares, macros)",
+    report.add("utilization at start (synthesized netlist after scan swap less removed buffers, spares, macros)",
                utilization_text(cells, macros, core_area),
-               f"{100 * START_UTILIZATION:.0f} +- {100 * START_TOLERANCE:.0f} %",
-               abs(start - START_UTILIZATION) <= START_TOLERANCE)
+               f"{100 * START_UTILIZATION:.1f} to {100 * START_UTILIZATION_MAX:.1f} %",
+               START_UTILIZATION <= start <= START_UTILIZATION_MAX)
     cells, macros = layout_area(placed, lef)
     placed_share = (cells + macros) / core_area
     report.add("utilization placed (all cells but fill and decap, macros)", utilization_text(cells, macros, core_area),
