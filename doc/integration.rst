@@ -1,40 +1,45 @@
 Integration notes
 =================
 
-Kenora-RX is handed to the SoC as a hard block. It is a rectangle of 1,397.28 by 2,075.22 um
-(core 1,346.40 by 2,022.30 um) with its long edges east and west, the ADC array on its west side
-and the deframer and the host on its east side. Release 3.0 is one layout with two speed grades:
+Kenora-RX is handed to the SoC as a hard block. It is a rectangle of 1,368.00 by 2,026.08 um
+(core 1,317.12 by 1,973.16 um) with its long edges east and west, the ADC array on its west side
+and the deframer and the host on its east side. Release 4.0 is one layout with two speed grades:
 core_clk at 160 MHz (6.25 ns) for the derivative SoC and at 140 MHz (7.142 ns) for the present one.
 Everything else, the ADC clock (125 MHz), the register port (25 MHz) and the throughput of 125 MBd
-per channel, is the same in both. The figures on this page come from the final layout of release 3.0
-(run r47, signed off under both grades) and from ``make checks`` and ``make views`` on it, unless a
-line names another run. Against release 2.0 the die is 11.04 um wider and 18.90 um taller, the pins
-keep their edges and their order along each edge, and the power grid keeps its pitch.
+per channel, is the same in both. The figures on this page come from the final layout of release 4.0
+(run r49, signed off under both grades) and from ``make checks`` and ``make views`` on it, unless a
+line names another run. Against release 3.0 the die is 29.28 um narrower and 49.14 um lower (2,771,677
+against 2,899,663 um2), the pins keep their edges and their order along each edge but now stand at a
+fixed pitch, and the power grid keeps its pitch.
 
 Pins and keep-outs
 ------------------
 
 The signal pins are 0.72 by 0.20 um shapes at the die edge, on Metal3 on the east and west edges and
 on Metal4 on the south edge. The LEF view gives each pin's exact position. Positions below are pin
-centres in um from the south-west corner of the block, as the DEF of run r47 gives them, beside those
-of release 2.0 (run r38). The pins of each edge keep release 2.0's order (``flow/pin_order.tcl``),
-but the pin placer now packs them as one group, so each edge's pins lie closer together.
+centres in um from the south-west corner of the block, as the DEF of run r49 gives them, beside those
+of release 3.0 (run r47). The pins of each edge keep release 2.0's order (``flow/pin_order.tcl``).
+From release 4.0 they stand at a fixed pitch, centred in the middle third of their edge: one cell row
+(3.78 um, nine Metal3 tracks) on the east and west edges and eight Metal4 tracks (3.84 um) on the
+south edge, so eight free tracks lie between two pins for the SoC's wires. Release 3.0 packed each
+edge's pins about 0.84 um apart.
 
 =======================================================  =====  =======  =====================  =====================
-Pins                                                     Edge   Layer    Release 3.0            Release 2.0
+Pins                                                     Edge   Layer    Release 4.0            Release 3.0
 =======================================================  =====  =======  =====================  =====================
-adc_clk, adc_rst_n, adc_data[63:0]                       west   Metal3   y = 1,327.62 to        y = 1,124.34 to
-                                                                         1,382.22               1,369.62
-core_clk, core_rst_n, cfg_clk, cfg_rst_n, cfg_req,       east   Metal3   y = 951.30 to          y = 686.70 to
-cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_err,                        1,031.94 (x =          1,121.82
-cfg_rdata, dec_data, dec_valid, dec_lock                                 1,396.92)              (x = 1,385.88)
-scan_clk, test_mode, scan_en, scan_in[7:0],              south  Metal4   x = 761.76 to 779.04   x = 755.04 to 923.04
-scan_out[7:0]
+adc_clk, adc_rst_n, adc_data[63:0]                       west   Metal3   y = 890.40 to          y = 1,327.62 to
+                                                                         1,136.10, pitch 3.78   1,382.22
+core_clk, core_rst_n, cfg_clk, cfg_rst_n, cfg_req,       east   Metal3   y = 831.60 to          y = 951.30 to
+cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_err,                        1,194.48, pitch 3.78   1,031.94 (x =
+cfg_rdata, dec_data, dec_valid, dec_lock                                 (x = 1,368.00)         1,396.92)
+scan_clk, test_mode, scan_en, scan_in[7:0],              south  Metal4   x = 798.72 to 867.84,  x = 761.76 to 779.04
+scan_out[7:0]                                                            pitch 3.84
 =======================================================  =====  =======  =====================  =====================
 
 The first and last pins of each edge are adc_clk and adc_data[16] (west), core_rst_n and core_clk
-(east), and test_mode and scan_out[6] (south), as in release 2.0. core_clk now stands at y = 1,031.94
-and adc_clk at y = 1,327.62 um.
+(east), and test_mode and scan_out[6] (south), as in releases 2.0 and 3.0. The n-th pin of an edge
+stands at the first position plus n - 1 pitches, in the order of ``flow/pin_order.tcl``. core_clk now
+stands at y = 1,194.48 and adc_clk at y = 890.40 um.
 
 The block's own wiring uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid.
 The LEF blocks each of Metal1 to TopMetal1 over the whole outline, so the SoC routes over the

@@ -597,14 +597,44 @@ standard cells, against the plan's estimate of 31,000 cells. Per unit, timing re
 cells for four channels (8,800 planned), mimo_ffe 11,100 (9,500), dfe_slicer 8,100 (2,400), the LMS
 engines 5,400 (3,200), training 4,900 (1,300) and the FIFOs 2,800 (1,400). The excess lies in the
 Farrow multipliers and shifters, the slicer's sixteen carry-propagate sums and registered terms, and
-training's preamble registers and delay lines, none of which is optional. The plan sets
-FFE_DIRECT_TAPS to the value that comes nearest 31,000, which would be 2, but at 2 taps the
-reference model gives symbol errors after lock at 0 ppm (3 in 23,500 on one channel), so the planned
-3 is kept. Later changes (the two-word window of timing recovery and the grouping of vectors by
-sample time) brought the count to 58,090 cells in run r09. The clock gating of release 1.1 took the
-enable multiplexers of the gated banks out and added 116 clock gates, 120 flops and their compares,
-3,405 cells fewer in all, which gives 55,001 cells (7,860 flops) and 0.83 mm2 of standard cells. The
-cell ceiling of the sign-off limits (62,000) holds with 11% to spare.
+training's preamble registers and delay lines, none of which is optional. At 2 taps the reference
+model gives symbol errors after lock at 0 ppm (3 in 23,500 on one channel), so the planned 3 is kept.
+Release 3.0 had 55,143 cells (7,885 registers) and 833,841 um2 at 6.25 ns, 115,251 um2 more after the
+scan swap, and its die filled the limit of 2,900,000 um2.
+
+Release 4.0 takes out area that does not serve the function, with every unit, width, memory and
+throughput figure kept. The area of release 3.0 by unit and kind is in ``runs/area_release_3_0.rst``.
+Registers are nearly half of it, since every IHP flop carries a reset pin (49 um2, 63.5 um2 as a scan
+flop), and the layout added 170,000 um2 of trees, repair and ties to 934,000 um2 of synthesized cells.
+The candidates, largest first, with what each was measured to give and what it costs:
+
+=====================  ======================================  ==================================================  =======
+Candidate              Measured saving                         Cost                                                Taken
+=====================  ======================================  ==================================================  =======
+Copied state           39,107 um2 of synthesis, 516 register   two slicer load paths lose up to 0.4 ns in the      yes
+                       bits (slicer reference levels, LMS      synthesis estimate, off the DFE loop
+                       bypass and read data, DFE and level
+                       words kept once)
+Joined registers       11,700 um2 with their scan twins, 219   none seen, the sign-off's RTL comparison follows    yes
+                       bits equal from reset on                the joins
+Tree leaves            21,000 um2 of tree cells                leaf slew up to 150 ps at the slow corner (limit    yes
+                                                               150 ps at typical)
+Removed buffers        9,100 to 10,400 um2 of the starting     none, they never reach the layout                   yes
+                       count
+SRAM pin ties          8,700 um2 of tie cells                  tie nets up to 40 um long                           yes
+Inferred clock gates   6,600 um2 of synthesis                  cascaded gates: core_clk 3.11 against 1.95 ns at    no
+                                                               global route, 10,000 um2 more in the layout
+Scan enable tree       about 1,400 um2, no rebuilt chains      none, timing repair leaves the tree alone           yes
+Fewer resets           2,400 um2 (FFE, SRAM read data)         the rest lies within synthesis noise (about         in part
+                                                               2,000 um2)
+=====================  ======================================  ==================================================  =======
+
+They were taken in that order, each judged by a synthesis or a layout to global route, and the
+figures of each step are in ``runs/r49_release_4_0.rst``. The synthesis of release 4.0 (run r49) has
+51,676 cells of 776,094 um2 once the floorplan has removed 995 buffers, 104,930 um2 more after the
+scan swap and 7,190 registers, and its final layout 1,008,467 um2 of standard cells against
+1,104,594 um2 in release 3.0. What each reset still does, and which registers have none, is in
+"Clocks, resets and modes". The cell ceiling of the sign-off limits (62,000) holds with 17% to spare.
 
 RTL freeze
 ----------
@@ -693,28 +723,27 @@ Floorplan
 
 The outline is derived from the synthesized area by flow/floorplan.py: the cells after the scan swap, the
 planned spare cells and the macros at the starting utilization of 56% give the core area, which is cut to
-3:2 with the long edges east and west, about 25 um on each side being left for the power ring. The die may
-not pass the specification's limit of 2,900,000 um2. For release 3.0 the synthesis at 6.25 ns gives
-835,370 um2 of cells, 114,873 um2 more after the scan swap, 21,319 um2 of spares and 554,893 um2 of
-macros, 1,526,455 um2 in all. At 56% that needs a core of 1,348.80 by 2,022.30 um and a die of
-2,904,644 um2, over the limit, so the script takes the largest 3:2 core whose die stays within it: a
-core of 1,346.40 by 2,022.30 um (2,722,825 um2) inside a die of 1,397.28 by 2,075.22 um
-(2,899,663 um2). The starting utilization is then 56.1%. The upper bound of 57% allows 1,552,010 um2
-in that core, so the synthesized area of release 3.0 may grow by about 25,500 um2 (scan flops
-counted) before the outline must change, and every RTL change of release 3.0 gives its area against
-that figure. Release 2.0 had a core of 1,335.36 by 2,003.40 um in a die of 1,386.24 by 2,056.32 um
-(2,850,568 um2) at 56.9%. These figures stand in flow/floorplan.mk, and the script checks after each
-synthesis that the synthesized area still fills that core at 56% +/- 1% and that the die stays within
-the limit. Clock trees, repair buffers and the scan_en tree bring the final utilization to about 61%.
+3:2 with the long edges east and west, about 25 um on each side being left for the power ring. The
+buffers that synthesis writes are not counted, because the floorplan removes every one of them
+(``REMOVE_ABC_BUFFERS``). For release 4.0 the synthesis at 6.25 ns gives 776,094 um2 of cells, 104,930
+um2 more after the scan swap, 22,631 um2 of spares and 554,893 um2 of macros, 1,458,548 um2 in all. At
+56% that needs a core of 1,317.12 by 1,973.16 um (2,598,920 um2) inside a die of 1,368.00 by 2,026.08
+um (2,771,677 um2), under the specification's limit of 2,800,000 um2, and the starting utilization is
+56.1%. Release 3.0 had a core of 1,346.40 by 2,022.30 um in a die of 1,397.28 by 2,075.22 um
+(2,899,663 um2), the largest 3:2 core that its limit of 2,900,000 um2 allowed, at 56.1%. These figures
+stand in flow/floorplan.mk, and the script checks after each synthesis that the synthesized area
+fills that core at 56.0% to 56.5% and that the die stays within the limit. The upper bound allows
+9,800 um2 more in this core, so an RTL change that adds more than that needs a new outline. Clock
+trees, repair buffers and the scan_en tree bring the final utilization to about 60%.
 
 Utilization is the area of the cells and the SRAM macros divided by the core area, the rectangle
-of 1,346.40 by 2,022.30 um (2,722,825 um2) that the DEF gives, with nothing taken out for the macros, their halos or
+of 1,317.12 by 1,973.16 um (2,598,920 um2) that the DEF gives, with nothing taken out for the macros, their halos or
 the placement blockages. A cell counts with the width times the height of its LEF view. Every
 standard cell counts, spares, tie cells, clock trees, repair and hold buffers and antenna diodes
 included, but not the fill and decap cells, which take the space left after routing. SG13G2 cells
 hold their own well ties, so there are no tap cells. The starting utilization counts the
 synthesized netlist with every flop as the scan flop that replaces it, the spare cells and the
-macros, which is the area the outline was sized from. It must be 56% +/- 1%. The placed and the
+macros, which is the area the outline was sized from. It must lie within 56.0% to 56.5%. The placed and the
 final figures count the cells of the placed and of the final layout. ``make check-floorplan``
 measures all three. For release 2.0 (layout of run r38, rebuilt as r39) they are 56.9% at start,
 59.3% placed and 61.2% final. The legalizer's log gives 0.4 point more, because it rounds the
@@ -772,8 +801,14 @@ enable gates, the tie cells of the unused pins and the hold delay cells of the i
 rows at full density at the capture memory). The rows behind them are cut, because that part would
 otherwise fill with logic from the middle band whose nets crowd the mouth, and without rows it also
 has no rails and none of the rail-to-TopMetal1 via stacks that take a third of the Metal5 tracks
-under every strap. A street of 20 um beside each stack of macros that ends at one east edge is kept
-free of cells for the wires that turn there. The 25 um ring margin west of the shelves is closed to
+under every strap. A street of 60 um beside each stack of macros that ends at one east edge is kept
+free of cells for the wires that turn there. Every channel of a shelf empties into that street and
+turns into the middle band right past the corner of the shelf's inner macro, so during global
+placement the cells within 120 um on either side of the street and 80 um into the band are held to
+30% density, which keeps their own pins off the vertical tracks that these nets need. On the smaller
+core of release 4.0 the global route overflowed by 56 tracks with the 20 um streets of release 3.0,
+nearly all at the north shelf's corner (scratch run f10), and by 23 tracks with these settings (run
+r49). The 25 um ring margin west of the shelves is closed to
 signal wires, so that no route or repair buffer uses it as a second way out of a channel. The test
 ports start east of the south shelf, its halo and its street, since the shelf stands on the core's
 lower edge. The SRAM clocks run 0.4 to 0.7 ns early (see "Clock trees and skew schedule"). At
@@ -793,7 +828,22 @@ The main datapath fills the middle band and flows west to east. The ADC pins are
 of the west edge. The decision outputs, the register port, core_clk and core_rst_n are in the middle
 of the east edge. The test ports are on the south edge. Pins are on Metal3 (east and west) and
 Metal4 (south), and signals use Metal2 to Metal5. The register port with cfg_clk and cfg_rst_n is
-on the east edge, and adc_clk and adc_rst_n are with the ADC pins.
+on the east edge, and adc_clk and adc_rst_n are with the ADC pins. Each edge keeps release 2.0's
+order of its pins.
+
+Pins stand at a fixed pitch, centred in the middle third of their edge, so that the SoC's router can
+bring a straight wire to each one from the ADC array, the deframer or the test controller. East and
+west pins are one cell row apart (3.78 um, nine Metal3 tracks), so that each port buffer sits in the
+row of its own pin and eight free tracks lie between two pins, room for a wide or shielded wire at
+the top. The 66 ADC pins then take 246 um of the west edge and the 97 east pins 363 um, both well
+inside their third (675 um). South pins are eight Metal4 tracks (3.84 um) apart, east of the south
+shelf. Release 3.0 let the pin placer pack each edge (its 66 west pins in 54.6 um, about 0.84 um
+apart). flow/pins.tcl places every pin, and each snaps onto the nearest free track.
+
+With the ADC pins spread over 246 um, the capture flops followed the FIFOs up to 1.1 mm into the die,
+and the wire from pin to flop took 0.48 ns at the fast corner, which failed the ADC window's setup
+there (scratch run f1). The 64 capture flops and their reset gates are therefore held in the row of
+their own pin at the core's west edge through global placement (flow/adc_flops.tcl).
 
 Power grid
 ----------
@@ -855,8 +905,25 @@ from the die edge to its first branch point, and core_clk insertion rose to 2.06
 of skew and 3,238 buffers at about the same clock power (15.69 mW). At the centroid of the clock
 pins that each drives (run cmux-sinks) the net from the pin needed buffers of its own, and
 insertion was 1.971 ns with 0.202 ns of skew, 3,274 buffers and 16.56 mW. The rise of core_clk
-insertion from 1.619 ns in release 1.2 does not come from where the multiplexers sit, and its cause
-is still open (``runs/clock_mux_plan.rst``). The next base layout keeps this placement.
+insertion from 1.619 ns in release 1.2 does not come from where the multiplexers sit
+(``runs/clock_mux_plan.rst``), and the base layouts keep this placement.
+
+What sets the insertion delay was traced on releases 3.0 and 4.0 (``make area-table``, records
+``runs/area_release_3_0.rst`` and ``runs/r49_release_4_0.rst``). In both the latest core_clk register
+is an SRAM read flop behind its wrapper's clock gate. In release 3.0 it arrives at 2.196 ns: 0.21 ns
+in the test multiplexer, eleven tree stages of 1.57 ns before the gate, three of which drive a single
+load and only add delay, the gate itself (0.19 ns) and four more stages behind it (0.43 ns). More than
+three quarters of the 2,731 core_clk tree cells sat in the small trees behind the 93 working gates,
+because the tree builder aimed at 84 ps of slew at the registers and so filled its leaves with 3.7
+clock pins on average. That, and not the multiplexers, is what grew with each release as gated banks
+were added. From release 4.0 the leaves aim at 150 ps at the slow corner (the sign-off allows 150 ps at
+the typical corner, about 220 ps at the slow one) and gather sinks over 100 um, so they carry 4.9 pins
+each. The core_clk tree then has 1,767 buffers and inverters in place of 2,731, 1,336 of them behind
+gates, and the latest register arrives at 2.042 ns: seven stages of 1.34 ns, the gate (0.18 ns) and two
+stages behind it (0.52 ns). The scheduled SRAM offsets are unchanged. The clock gates that synthesis
+can infer for the enable multiplexers were tried and not taken: inside banks that the RTL already
+gates they made cascaded gates with trees of their own, and core_clk arrived at 3.11 ns at global
+route in place of 1.95 ns.
 
 In mode func test_mode holds the select pins of the three multiplexers at 0. OpenROAD's timer, which
 sign-off and the model check use, still carries the slew of that held net through the select arc
@@ -1105,7 +1172,16 @@ Scan
 
 Every flop becomes a scan flop after the floorplan, and the chains are stitched by placement after
 global placement: six chains on core_clk, one on adc_clk and one on cfg_clk, so no chain needs a
-lockup latch. No chain ends on the first stage of a synchronizer. scan_en is buffered as a tree.
+lockup latch. No chain ends on the first stage of a synchronizer.
+
+scan_en reaches the test enable of every scan flop, clock gate and spare flop, about 7,400 pins in release
+4.0. It gets a tree of its own at placement (flow/scan_enable_tree.tcl): the pins are split across the
+longer side of their box into whole groups of eight, the fanout limit, each group gets a sg13g2_buf_1 at
+its centre, and the buffers are grouped the same way in three more levels (sg13g2_buf_4, then
+sg13g2_buf_8) up to the port buffer, 1,057 buffers in all. Timing repair leaves the tree alone, since
+the enable is held in function mode and has some 15 ns to spare in shift mode. In release 3.0 the
+electrical repair built this net's tree, up to 24 buffers and inverters deep, and the setup repair
+after the tree rebuilt it with 450 inverters although nothing on it failed, 1,456 cells in all.
 
 Spare cells
 -----------
@@ -1144,9 +1220,10 @@ Tie low, tie high   sg13g2_tielo, _tiehi   3 tie-low, 1 tie-high      hold the s
 The amount is about 2% of the standard-cell area, inside the usual 1.5% to 3%. That is enough
 for a fix several times the size of release 1.2's, whose 242 cells would take the gates of about 25
 groups. A group's gates and tie cells cover 119.8 um2, the flop with its tie-high cell 70.8 um2 and
-the clock gate 30.8 um2. The layout of release 3.0 has 137 groups (90 on the lattice, 10 at the
-control logic and 37 for reach, as below) with 70 flops and 50 clock gates, 22,901 um2 in all, 2.1%
-of the final standard-cell area (release 2.0: 131 groups, 68 flops, 48 clock gates, 21,980 um2). The
+the clock gate 30.8 um2. The layout of release 4.0 has 135 groups (89 on the lattice, 10 at the
+control logic and 36 for reach, as below) with 70 flops and 49 clock gates, 22,631 um2 in all, 2.2%
+of the final standard-cell area (release 3.0: 137 groups, 70 flops, 50 clock gates, 22,901 um2;
+release 2.0: 131 groups, 68 flops, 48 clock gates, 21,980 um2). The
 floorplan check counts them in the starting utilization. The counts are fixed in ``flow/spares.mk``,
 and the placement stops if the layout gives others, so a change of the placement that moves the
 reach groups must update them.
@@ -1168,7 +1245,7 @@ come from three rules, applied in this order:
    the register port are small domains that the lattice alone would give one or two spare flops.
 3. Reach. At the core's edges and in the channels beside the SRAMs the lattice leaves gaps. The
    logic cell that lies furthest along x and y from any group gets a group of its own, until
-   every cell is within 113 um (37 groups on release 3.0, 31 at 115 um on release 2.0). The
+   every cell is within 113 um (36 groups on release 4.0, 37 on release 3.0, 31 at 115 um on release 2.0). The
    signal pins, moved onto the core's edge, and the core's edge every 50 um outside the macros
    count as cells here, because the port buffers and some repair buffers are placed there only
    after global placement (a slew buffer 143 um from a spare buf4 at the west edge on run r44). Then the cell furthest from a flop gets one in its
