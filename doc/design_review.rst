@@ -908,3 +908,113 @@ Release 3.0: findings of the reading of release 2.1
        figures (lock tail 2 of 15 at 140 MHz and 0 of 15 at 160 MHz; new survivor 7 not yet
        examined).
      - ``make extra-runs`` at both grades; mutant lists of run r47.
+
+Release 4.0: the area recovery
+------------------------------
+
+The revised sections of the specification ("DFE and slicer", "LMS engine", "Clocks, resets and
+modes", "Size", "Floorplan", "Clock trees and skew schedule" with "Clock gating", "Scan" and "Spare
+cells") were reviewed by a reviewer who had no part in them and was given only the requirements and
+those sections. The reviewer worked the outline, the pin pitches, the reset table, the slicer's held
+words, the scan enable tree and the clock figures through step by step. Checked and found
+consistent: the outline (56.1% at start, die 2,771,677 um2), the final cell area, the pin spans, the
+channel mouths, the scan enable buffer count, the SRAM and ADC offsets, the crossing bound, the reset
+length and the timing of the held words against release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Host writes to live words had no outcome in these sections: a write that meets an engine
+       write-back, a write that port B makes to the same word in the same cycle, and a write to a
+       DFE word with adaptation off, which changes the memory but, as far as the text said, not the
+       held word that the loop uses.
+     - high in the text
+     - None needed in the RTL. The interface gives the outcome (a live write is refused with
+       cfg_err while adaptation runs, and held until a copy ends), and the engine loads a host live
+       write into its registers as a write-back. The LMS section now says so.
+     - Locked bench (test host); the LMS unit test's live write checks; sign-off bench of run r49.
+   * - W2
+     - The text let a word reuse the last update vector every round, so with the ADC stopped for
+       10 us at 140 MHz every enabled word would take 87 steps with no data behind them.
+     - high in the text
+     - None needed in the RTL: a word's step clears its pending bit and only the next vector sets
+       it again. The LMS section now says so.
+     - Locked bench runs with the ADC stopped and in reset (tests resets, skew); r49.
+   * - W3
+     - The reset rule named the LMS accumulators as registers that keep their reset, but they are
+       memory words. Adaptation enabled before the host loads the profiles takes unknown words.
+     - medium
+     - The rule names the coefficient and held registers, and the LMS section says that the
+       automatic apply after a core reset copies the memory as it is and that the host loads and
+       applies the profiles before it enables adaptation, as the interface requires.
+     - Four-state reset check (make check-reset-xcheck) on the release RTL.
+   * - W4
+     - "Loads it in the cycle after the request" could be read as one cycle after port B's write,
+       when port B already carries the next word, so a read of word 251 in slot 13 would return
+       word 252.
+     - medium
+     - The text names the edge: the answer register takes the write data at the edge that writes
+       it into the memory, as the RTL does (host_bypass is true in the cycle of the port B write).
+     - LMS unit test: timed reads at adaptation write-backs and at a copy's write-back.
+   * - W5
+     - The Size table put the cost of the joined words off the DFE loop, but the slicer's sums and
+       thresholds now start at the engines' held words, and no slack was given for them.
+     - medium
+     - The worst path from a held word has +0.87 ns at 6.25 ns on run r49 (slow corner, flow
+       extraction); the table gives it.
+     - Sign-off slack of run r49 at both grades.
+   * - W6
+     - A profile copy "loads the coefficient register", which the slicer words no longer have, so
+       after a copy the terms and thresholds could stay at zero.
+     - medium
+     - None needed in the RTL: a copy loads every word as a write-back, the slicer words through
+       the stage with their flag. The text says so.
+     - LMS unit test (held words equal the live words of the cycle before); locked bench.
+   * - W7
+     - The middle band was given as 900 um, the release 3.0 figure; the release 4.0 core leaves
+       855 um, and the corridors are 29 um narrower.
+     - low
+     - Figures corrected (855 um, corridors 465 and 608 um).
+     - Text only.
+   * - W8
+     - The spare figures mixed releases (90 lattice groups, bins of about 114 um), and a spare
+       clock gate's test enable is tied low, so a fix that uses one would stop its bank's chain in
+       shift mode unless it also rewires the test enable.
+     - low
+     - Figures corrected to release 4.0. A fix that uses a spare clock gate cuts its test enable
+       from the tie and joins it to the nearest scan_en tree net (integration notes and "Spare
+       cells").
+     - make check-scan on any ECO layout.
+   * - W9
+     - The rule said that the gates of banks without reset stay shut in reset, but the symbol
+       queue's gates are open in reset.
+     - low
+     - The rule names the symbol queue as the exception (its entries take the reset outputs of
+       timing recovery). The answer register's gate is shut in reset, as the rule says.
+     - Four-state reset check.
+   * - W10
+     - The 2.7 ns insertion limit is checked on the flow's extraction, which reads about 0.13 ns
+       less than the sign-off's at the slow corner.
+     - low
+     - Release 4.0 gives the latest core_clk register both ways (see "Clock figures").
+     - make check-clocks and make clock-arrival-terms on run r49.
+   * - W11
+     - "The cell ceiling holds with 17% to spare" could be read against the final layout, which has
+       64,268 cells.
+     - low
+     - The text says that the ceiling counts the synthesized cells, as the sign-off's size check
+       does, and gives the final count.
+     - Sign-off size check.
+   * - W12
+     - The "Clock gating" subsection appeared twice in the excerpt.
+     - none
+     - Not a fault of the specification: the excerpt given to the reviewer held the subsection
+       twice, once inside "Clock trees and skew schedule".
+     - -

@@ -261,7 +261,9 @@ the slicer compared the two to find a change.
 dfe_slicer gives each engine, with every lane-valid vector of its channel, one update vector: for
 each live word an enable bit and a direction bit. The engine keeps the latest update vector, and
 a word takes at most one step per round of 16 slots, in its slot, from the update vector that the
-engine holds then. The step rate therefore follows the core clock and not the symbol rate: a round
+engine holds then. Each word takes at most one step from each vector: its slot marks it done, and
+only the next vector makes it pending again, so with no vectors (the ADC stopped or in reset) no
+word moves. Adaptation off, a copy or a core reset clears the vector. The step rate therefore follows the core clock and not the symbol rate: a round
 covers about 14.3 vectors at 140 MHz and 12.5 at 160 MHz, so every word takes 14% more steps per
 symbol in the 160 MHz grade. The loops then lock sooner and their words wander a little further
 about their mean (run record ``runs/training_reference_160.rst``). The step shift is LMS.ffe for the
@@ -272,9 +274,15 @@ sign(e) sign(x), a DFE tap with sign(e) sign(a_j(k-1)), the offset with sign(e),
 outer level with sign(e) sign(a) when the decision has that magnitude.
 
 A profile copy reads profile word p * 15 + s in slot s for s up to 14, writes it to live word
-240 + s and loads the coefficient register. It takes one round of 16 slots and the last write-back,
-17 to 19 cycles, with adaptation paused. After a core reset the coefficients are zero until the
-first copy.
+240 + s and loads the word as a write-back does: a FFE word into its coefficient register, a DFE or
+level word through the one-word stage into its held register, with the flag that loads the slicer's
+terms and thresholds. A host write to the live area, accepted only with adaptation off, loads the
+word the same way. A copy takes one round of 16 slots and the last write-back, 17 to 19 cycles,
+with adaptation paused. After a core reset the coefficient and held registers are zero until the
+first copy. The accumulators themselves are memory words, which no reset reaches, so the automatic
+apply after a core reset copies whatever the profile memory holds, and the host loads the profiles
+and applies them with PROFILE.reload = 1 before it enables adaptation (interface, "Frames and
+configuration").
 
 A lane without a symbol in a vector counts as zero there, its FFE delay line holds, and its own
 DFE term uses its last real decision. A sign of zero counts as positive. (A1 + A3) / 2 rounds down,
@@ -284,8 +292,8 @@ level words step by the magnitude of the reference level.
 A host read in a slot whose port-B write goes to the same word returns the write data, because
 the macro does not define two ports on one word in one cycle. The wrapper asserts that this
 never happens. One 32-bit answer register serves both kinds of read. A bypassed read loads it
-with the port B write data in the cycle after the request and holds it to the answer, and any
-other read loads it from port A's read data in its write-back stage. Only one host access is in
+with the port B write data at the clock edge that writes that data into the memory, and holds it
+to the answer, and any other read loads it from port A's read data in its write-back stage. Only one host access is in
 flight at a time, so the two loads never meet. Release 3.0 kept a separate 32-bit bypass
 register for the write data.
 
@@ -383,13 +391,16 @@ front of reset registers is held open while its domain is in reset, so that the 
 
 A register keeps its reset when anything reads it before it is first written: state, counters,
 pointers, valid and lock flags, loop state (the DFE decisions, the NCO phase, the loop filter
-integrators and the LMS accumulators, where an unknown value would never clear), everything that
+integrators and the LMS engines' coefficient and held registers, where an unknown value would never
+clear), everything that
 reaches an output, a host-readable register or a control decision, and everything that drives a
 clock gate's enable or an SRAM's control pins. Data registers that are always written before they
 are read have no reset (from release 4.0), because a synchronous reset costs a gate in front of
 every bit and a load on the reset net. They hold any value (x in a four-state simulation) from a
 reset until their first load, and every reader takes them only together with a flag that is reset.
-Their clock gates stay shut in reset.
+Their clock gates stay shut in reset, except those of the symbol queue, whose entries take the
+reset outputs of timing recovery while the domain is in reset. The LMS accumulators are memory
+words, which no reset reaches (see "LMS engine").
 
 =====================  ==========================================  ==============================  ============================
 Unit                   Registers without reset                     Undefined after a reset until   Read only with
@@ -611,10 +622,10 @@ The candidates, largest first, with what each was measured to give and what it c
 =====================  ======================================  ==================================================  =======
 Candidate              Measured saving                         Cost                                                Taken
 =====================  ======================================  ==================================================  =======
-Copied state           39,107 um2 of synthesis, 516 register   two slicer load paths lose up to 0.4 ns in the      yes
-                       bits (slicer reference levels, LMS      synthesis estimate, off the DFE loop
-                       bypass and read data, DFE and level
-                       words kept once)
+Copied state           39,107 um2 of synthesis, 516 register   the slicer's sums and thresholds now start at the   yes
+                       bits (slicer reference levels, LMS      engines' held words, worst +0.87 ns at 6.25 ns
+                       bypass and read data, DFE and level     (r49, slow corner, flow extraction), against
+                       words kept once)                        +0.43 ns for the worst path of the block
 Joined registers       11,700 um2 with their scan twins, 219   none seen, the sign-off's RTL comparison follows    yes
                        bits equal from reset on                the joins
 Tree leaves            21,000 um2 of tree cells                leaf slew up to 150 ps at the slow corner (limit    yes
@@ -634,7 +645,8 @@ figures of each step are in ``runs/r49_release_4_0.rst``. The synthesis of relea
 51,676 cells of 776,094 um2 once the floorplan has removed 995 buffers, 104,930 um2 more after the
 scan swap and 7,190 registers, and its final layout 1,008,467 um2 of standard cells against
 1,104,594 um2 in release 3.0. What each reset still does, and which registers have none, is in
-"Clocks, resets and modes". The cell ceiling of the sign-off limits (62,000) holds with 17% to spare.
+"Clocks, resets and modes". The sign-off's ceiling of 62,000 counts the synthesized cells, and holds with 17% to spare. The
+final layout has 64,268 cells, spares, trees and repair included.
 
 RTL freeze
 ----------
@@ -782,9 +794,10 @@ South, first               capture memory 1                108          74.7 um 
 South, second              coefficient memory 3            107          74.0 um         75.60 um (20 rows)
 =========================  ==============================  ===========  ==============  ======================
 
-The shelves are then 574 um (north) and 544 um (south) tall, which leaves a middle band of 900 um,
-and the corridors are 494 um wide beside the capture and preamble row and 637 um beside the
-coefficient memories.
+The shelves are then 574 um (north) and 544 um (south) tall, which leaves a middle band of 855 um in
+the core of release 4.0 (904 um in release 3.0), and the corridors are 465 um wide beside the
+capture and preamble row and 608 um beside the coefficient memories (494 and 637 um in release
+3.0).
 
 Each wrapper registers its read data at once in flops beside the pins. These flops are placed by
 flow/read_flops.tcl in the first free row slots in front of their own output pins and held there
@@ -1234,10 +1247,12 @@ group is two rows of cells about 32 um long. The gates and their tie cells fill 
 the flop, its tie-high cell and the clock gate the upper row where the group has them. The groups
 come from three rules, applied in this order:
 
-1. A lattice. The core is cut into bins of about 114 um (12 columns and 18 rows), and every other
+1. A lattice. The core is cut into 12 columns and 18 rows of bins from a pitch of 114 um (bins of
+   about 110 um on the core of release 4.0), and every other
    bin, as on the black squares of a chess board, gets a group at the free place nearest its
    centre. A route runs along x and y, and on that lattice no point is further than about one bin
-   from a group. Every second lattice group has a flop and every fourth a clock gate (90 groups).
+   from a group. Every second lattice group has a flop and every fourth a clock gate (89 groups on
+   release 4.0, 90 on release 3.0).
 2. Control logic. For each clock domain, the bins with the most of its control flops (training,
    symbol alignment, the capture ring, the register port and its bridge, the ADC FIFOs and
    capture, and the reset synchronizers) get one more group with a flop and a clock gate on that
@@ -1264,9 +1279,11 @@ takes the clock of the nearest flop's domain (the net behind its test multiplexe
 leaf of that domain's tree. Each flop joins its domain's scan chain next to the nearest chain flop
 that takes no data from another domain, so manufacturing test covers it and no synchronizer's
 first stage gains a load. The flop's data input is tied low and its reset held inactive by the
-tie-high cell, and the clock gate's enable and test enable are tied low. The cost is 0.44 pF of
-clock pin load (68 flops of 2.9 fF and 48 clock gates of 5.0 fF), about 0.1 mW at 140 MHz, and 116
-more sinks for the tree builder. A used flop takes its reset from the domain's synchronized reset
+tie-high cell, and the clock gate's enable and test enable are tied low. A fix that uses a spare
+clock gate must therefore also cut its test enable from the tie and join it to the nearest net of
+the scan_en tree (see "Scan"), or the bank behind it would stop its chain in shift mode. The cost
+is 0.45 pF of clock pin load in release 4.0 (70 flops of 2.9 fF and 49 clock gates of 5.0 fF),
+about 0.1 mW at 140 MHz, and 119 more sinks for the tree builder. A used flop takes its reset from the domain's synchronized reset
 by metal. The other way, with the clocks tied, would save that power but leave the spares untested
 and need a new clock connection for each one used.
 
