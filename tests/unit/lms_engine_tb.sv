@@ -108,6 +108,22 @@ module lms_engine_tb #(
         reset_before = reset_n;
     end
 
+    // Coefficient changes of each live word while a vector is watched
+    bit                  watching = 1'b0;
+    int                  word_changes [WORDS];
+    logic [WORDS*10-1:0] live_watched = '0;
+
+    always @(posedge clock) begin
+        if (watching) begin
+            for (int w = 0; w < WORDS; w++) begin
+                if (live_coefficient[w*10 +: 10] != live_watched[w*10 +: 10]) begin
+                    word_changes[w]++;
+                end
+            end
+        end
+        live_watched = live_coefficient;
+    end
+
     function automatic void fail(input string message);
         failures++;
         $display("lms_engine_tb: %s", message);
@@ -326,6 +342,36 @@ module lms_engine_tb #(
             if (vector % 40 == 39) begin
                 check_live($sformatf("vector %0d", vector));
             end
+        end
+
+        // One vector with every enable set, then 100 rounds without a vector. Each word must step
+        // once and then stay, and a second vector must step it once more. The words start well
+        // inside the limits and a step of 2^14 moves the coefficient by one, so a reused vector
+        // would change every coefficient in every round.
+        setting_adapt = 1'b0;
+        cycles(4);
+        for (int w = 0; w < WORDS; w++) begin
+            value = {10'd0, 22'($urandom)};
+            access(1'b1, 8'(240 + w), value, rdata, error);
+            memory[240 + w] = value;
+        end
+        setting_adapt = 1'b1;
+        setting_ffe_step = 4'd14;
+        setting_dfe_step = 4'd14;
+        setting_level_step = 4'd14;
+        for (int vector = 0; vector < 2; vector++) begin
+            word_changes = '{default: 0};
+            watching = 1'b1;
+            send_vector('1, WORDS'({$urandom, $urandom}));
+            cycles(100 * 16);
+            watching = 1'b0;
+            for (int w = 0; w < WORDS; w++) begin
+                if (word_changes[w] != ((w == 0) ? 0 : 1)) begin
+                    fail($sformatf("vector %0d and 100 rounds without one: coefficient %0d changed %0d times",
+                                   vector, w, word_changes[w]));
+                end
+            end
+            check_live($sformatf("vector %0d and 100 rounds without one", vector));
         end
 
         // Saturation at both limits
