@@ -946,7 +946,8 @@ length and the timing of the held words against release 3.0.
      - high in the text
      - None needed in the RTL: a word's step clears its pending bit and only the next vector sets
        it again. The LMS section now says so.
-     - Locked bench runs with the ADC stopped and in reset (tests resets, skew); r49.
+     - LMS unit test: one vector, then 100 rounds without one, steps each word exactly once; it
+       fails on a copy of the engine that reuses the vector (``runs/lms_vector_once.rst``).
    * - W3
      - The reset rule named the LMS accumulators as registers that keep their reset, but they are
        memory words. Adaptation enabled before the host loads the profiles takes unknown words.
