@@ -624,8 +624,8 @@ Candidate              Measured saving                         Cost             
 =====================  ======================================  ==================================================  =======
 Copied state           39,107 um2 of synthesis, 516 register   the slicer's sums and thresholds now start at the   yes
                        bits (slicer reference levels, LMS      engines' held words, worst +0.87 ns at 6.25 ns
-                       bypass and read data, DFE and level     (r49, slow corner, flow extraction), against
-                       words kept once)                        +0.43 ns for the worst path of the block
+                       bypass and read data, DFE and level     (r49, slow corner, flow extraction), while the
+                       words kept once)                        block's worst path has +0.16 ns at sign-off
 Joined registers       11,700 um2 with their scan twins, 219   none seen, the sign-off's RTL comparison follows    yes
                        bits equal from reset on                the joins
 Tree leaves            21,000 um2 of tree cells                leaf slew up to 150 ps at the slow corner (limit    yes
