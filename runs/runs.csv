@@ -71,3 +71,12 @@ ci-30,2026-12-24 23:58,31808e2,.ci/run in a fresh clone with an empty HOME,,,,,,
 equiv30,2026-12-24 23:59,31808e2,make equiv STAGE=6_final on the layout of r47 (three threads),,,,,,,undecided (exit 2) after 3000 s: 1702 compare points not decided
 r48,2026-12-25 00:59,31808e2,make signoff with --release in a fresh clone with build/ empty,+0.209,0.00,+0.068,24,0,1104594,SIGNOFF PASS under kenora_rx_160 and kenora_rx (31 checks each with lock and record); same DEF and GDS as r47; views of both grades MODEL PASS; checks and unit pass; exit 0 after 3690 s
 ci-30b,2026-12-25 01:09,212fb59,.ci/run in a fresh clone with an empty HOME,,,,,,,8 of 8 steps pass in 598 s
+extra-drc-30,2026-12-25 01:56,a13f0a9,make signoff-extra-drc on the GDS of r47 (= r48),,,,,0,,kit's extra DRC rules: PASS 3 of 3 items in 4200 s; 0 markers (runs/extra_drc_3_0.rst)
+f1,2026-12-25 03:52,527ea80 + flow changes,global route in a scratch folder (release 3.0 RTL),+0.060,0.00,+0.099,,,1083841,SRAM ties merged and tree leaves at 150 ps; fast setup -0.118 ns on the ADC inputs once pins were spread
+f2,2026-12-25 04:05,cd983f4,global route in a scratch folder,+0.437,0.00,+0.101,14,,1073590,keep policy with inferred clock gates and fewer resets; die 2862715 um2
+f3,2026-12-25 04:06,07d2e88,global route in a scratch folder,+0.484,0.00,+0.096,42,,1044597,registers joined by synthesis; RTL comparison of its netlist passes (524 of 25318 points on random)
+f8,2026-12-25 04:53,41cc67a,global route in a scratch folder,+0.349,0.00,+0.097,50,,1013043,RTL copies removed; inferred gates cascade and core_clk arrives at 3.110 ns
+f9,2026-12-25 05:04,c6eaf19,global route in a scratch folder,+0.492,0.00,+0.100,53,,1003169,no inferred gates; core_clk 1.947 ns
+f10,2026-12-25 05:10,c6eaf19 + outline at 56.0%,global route in a scratch folder,+0.366,0.00,+0.088,56,,1009616,outline derived at 56% (die 2771677 um2); overflow at the north shelf's corner
+f16,2026-12-25 05:15,c6eaf19 + streets of 60 um and corners at 30%,global route in a scratch folder,+0.495,0.00,+0.083,23,,1008358,overflow back to release 3.0's figure
+r49,2026-12-25 05:22,67828f0,GDS in the work tree and whole sign-off of both grades,+0.162,0.00,+0.053,23,0,1008467,27 checks pass at both grades; mutants 24 of 30 (80%) against 26; rebuilt and ir failed on release 3.0's feed points and passed once regenerated; record written anew; 84.9 and 79.2 mW
