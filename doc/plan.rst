@@ -1136,7 +1136,11 @@ so the report leaves that driver out. make clock-arrival-terms adds the two term
 on the same layout. On run r22 the report's core_clk mean is 1.726 ns slow and 0.763 ns fast; the
 sg13g2_buf_4 adds 0.145 and 0.052 ns, the sign-off's extraction of the corner 0.128 and 0.040 ns,
 which gives 1.999 and 0.855 ns against the sign-off's own 1.998 and 0.855 ns. A 5% late derate on
-top would give 2.099 and 0.898 ns, so the sign-off's mean carries no derate.
+top would give 2.099 and 0.898 ns, so the sign-off's mean carries no derate. On run r49 (release 4.0)
+the two terms add 0.088 and 0.124 ns to the slow mean of 1.943 ns, which gives 2.155 ns against the
+sign-off's 2.155 ns. The insertion limit is judged on the report's figures; with the sign-off's
+extraction the latest core_clk register of r49 would arrive about 0.12 ns later, at 2.17 ns, still
+0.53 ns inside the limit.
 
 Targets
 ~~~~~~~
