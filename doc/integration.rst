@@ -60,13 +60,13 @@ The block was signed off under the assumptions below, so each of them is a requi
    * - Supply straps
      - Horizontal TopMetal2 straps over the block, one VDD and one VSS strap every 150 um or closer
        over the whole height, joined to each TopMetal1 strap of the block that they cross.
-     - The sign-off IR analysis of run r47 fed the grid at exactly those crossings (253 points on
-       each rail).
+     - The sign-off IR analysis of run r49 fed the grid at exactly those crossings (239 points on
+       VDD, 234 on VSS).
    * - IR drop
      - The SoC grid above the block may drop at most 2.9% of the supply, since the two drops add
        and the limit is 3% per rail.
-     - The block's own static drop is 0.11% (1.37 mV at 160 MHz and 1.31 mV at 140 MHz at most,
-       run r47).
+     - The block's own static drop is at most 0.117% (1.41 mV) at 160 MHz and 0.105% (1.26 mV)
+       at 140 MHz, run r49.
    * - Metal fill, density
      - The SoC fills the block's area and runs the kit's density rules over it.
      - The block has no fill, and the density rules were not run on it.
@@ -105,9 +105,11 @@ The block was signed off under the assumptions below, so each of them is a requi
      - The two modes of the constraints.
 
 Every gap of four sites or more in the cell rows holds a decap cell (sg13g2_decap_8 or
-sg13g2_decap_4), 66,578 cells (56,689 and 9,889) with 2.19 nF between VDD and VSS at the typical
-corner, 2.09 nF at the slow corner and 2.28 nF at the fast corner (cells counted in the DEF of run
-r47, capacitance per cell from ``make decap-capacitance``). The SoC can count this as the block's own decoupling.
+sg13g2_decap_4), 64,421 cells (55,277 and 9,144) with 2.13 nF between VDD and VSS at the typical
+corner, 2.02 nF at the slow corner and 2.21 nF at the fast corner. The cells were counted in the
+final DEF of run r49 and taken at 35.5 and 17.9 fF each (33.8 and 17.1 fF slow, 36.9 and 18.6 fF
+fast), as ``make decap-capacitance`` gives them. The SoC can count this as the block's own
+decoupling.
 
 Clocks and constraints
 ----------------------
@@ -130,55 +132,58 @@ Grade      core_clk     Sign-off configuration
 =========  ===========  ==============================================================
 
 The clock report (``make check-clocks``, which also writes the skew schedule) gives these mean
-register arrivals on the final layout of run r47, measured from the clock pin without derates and
+register arrivals on the final layout of run r49, measured from the clock pin without derates and
 with an ideal edge at the pin. The trees do not depend on the grade.
 
 ==========  =========  ==========  ==========  =========================================
 Clock       Period     Slow        Fast        Note
 ==========  =========  ==========  ==========  =========================================
-core_clk    6.25 or    1.975 ns    0.862 ns    latest register 2.196 ns slow, 0.939 fast
+core_clk    6.25 or    1.943 ns    0.825 ns    latest register 2.042 ns slow, 0.870 fast
             7.142 ns
-adc_clk     8.0 ns     3.196 ns    1.360 ns    deliberately late, see the skew schedule
-cfg_clk     40 ns      1.119 ns    0.492 ns
+adc_clk     8.0 ns     3.246 ns    1.380 ns    deliberately late, see the skew schedule
+cfg_clk     40 ns      1.037 ns    0.445 ns
 ==========  =========  ==========  ==========  =========================================
 
-The sign-off command's own mean arrivals for run r47 are higher: core_clk 2.292 ns slow and
-0.967 ns fast, adc_clk 3.402 and 1.407 ns, cfg_clk 1.329 and 0.563 ns. The sign-off times the
+The sign-off command's own mean arrivals for run r49 are higher: core_clk 2.155 ns slow and
+0.871 ns fast, adc_clk 3.370 and 1.386 ns, cfg_clk 1.166 and 0.480 ns. The sign-off times the
 sg13g2_buf_4 that the constraints put in front of every input, clock pins included, and extracts
 each corner itself (12% more wire capacitance at the slow corner, 12% less at the fast one, against
-the nominal SPEF of the report). On the layout of run r22 ``make clock-arrival-terms`` traced the
-core_clk difference term by term: the buffer added 0.145 ns slow and 0.052 ns fast and the
-extraction 0.128 and 0.040 ns, which matched the sign-off's mean within 1 ps, so that mean carries
-no derate. It was not run on the layouts of releases 1.1, 2.0 and 3.0. On release 3.0 the core_clk
-difference is 0.317 ns slow and 0.105 ns fast (release 2.0: 0.262 and 0.092 ns; release 1.1: 0.127
-and 0.054 ns),
-where the constraints' sg13g2_buf_4 drives the whole wire from the pin to the clock multiplexers in
-the middle of the die (a clock transition of 0.12 ns at the pin, slow). This difference has not been
-traced term by term. The SoC balances against the figures of the table plus the delay of its own clock driver,
-at its own extraction corner. scan_clk runs in shift mode only, with port budgets of 16 ns in its
-40 ns cycle.
+the nominal SPEF of the report). On the layout of run r49 ``make clock-arrival-terms`` traced the
+core_clk difference of 0.212 ns slow and 0.046 ns fast term by term: the buffer adds 0.088 ns slow
+and 0.032 ns fast and the extraction 0.124 and 0.014 ns, which matches the sign-off's mean within
+1 ps, so that mean carries no derate (the 5% derate would take it to 2.263 and 0.915 ns). On the
+layout of run r22 the same trace gave 0.145 and 0.052 ns for the buffer and 0.128 and 0.040 ns for
+the extraction. It was not run on the layouts of releases 1.1, 2.0 and 3.0. Their core_clk
+difference was larger on releases 2.0 and 3.0 (0.317 ns slow and 0.105 ns fast on release 3.0,
+0.262 and 0.092 ns on release 2.0, against 0.127 and 0.054 ns on release 1.1), where the
+constraints' sg13g2_buf_4 drove the whole wire from the pin to the clock multiplexers in the middle
+of the die (a clock transition of 0.12 ns at the pin, slow), and it was not traced term by term.
+The SoC balances against the figures of the table plus the delay of its own clock driver, at its
+own extraction corner. scan_clk runs in shift mode only, with port budgets of 16 ns in its 40 ns
+cycle.
 
 The skew schedule that the views carry (generated by ``make check-clocks`` on the final layout of
-run r47) lists the scheduled offsets, and every one of them meets its target at both corners. Its
+run r49) lists the scheduled offsets, and every one of them meets its target at both corners. Its
 main lines:
 
 ============================  ===================================  ==================  ==================
 Sinks                         Target                               Slow (ns)           Fast (ns)
 ============================  ===================================  ==================  ==================
-Seven SRAM clock pins         0.4 to 0.7 ns (slow) and 0.18 to     -0.624 to -0.475    -0.277 to -0.190
+Seven SRAM clock pins         0.4 to 0.7 ns (slow) and 0.18 to     -0.631 to -0.564    -0.271 to -0.226
                               0.315 ns (fast) before the core_clk
                               mean
-Eight DFE decision registers  at the core_clk mean                 -0.024 to +0.044    -0.020 to +0.020
-ADC capture flops (64)        insertion 3.4 ns slow (2.4 to 3.7),  3.178 to 3.213      1.354 to 1.364
+Eight DFE decision registers  at the core_clk mean                 -0.085 to -0.043    -0.040 to -0.021
+ADC capture flops (64)        insertion 3.4 ns slow (2.4 to 3.7),  3.226 to 3.247      1.370 to 1.383
                               1.5 ns fast (1.25 to 2.5)
 ============================  ===================================  ==================  ==================
 
 The SRAM and DFE figures are offsets from the core_clk mean arrival, and the ADC figures are the
 capture flops' insertion delay from the adc_clk pin.
 
-Most register banks take their clock through one of 129 clock gates, which drive 6,625 of the
-7,860 flops. The gates are sg13g2_slgcp_1 cells with SCE on scan_en, so every gate is open in shift
-mode, and each gate is also held open while its domain is in reset.
+Most register banks take their clock through a clock gate. In release 1.1, 129 clock gates drove
+6,625 of its 7,860 flops. These counts were not measured again on run r49, whose scan chains hold
+7,260 flops (the 70 spares included). The gates are sg13g2_slgcp_1 cells with SCE on scan_en, so
+every gate is open in shift mode, and each gate is also held open while its domain is in reset.
 
 Every crossing between clocks inside the block is bounded at 6.0 ns with hold ignored, and each
 exception in the constraints has its reason beside it.
@@ -192,49 +197,51 @@ the edge at the slow corner and from 0.90 to 1.19 ns after it at the fast corner
 5% OCV, from the Liberty views of release run r48 as the model check reads them, at either grade).
 So the SoC's wiring between the ADC array and the pins may delay the data against adc_clk by at most
 0.30 ns (fast corner) and advance it by at most 0.60 ns (slow corner), less the 0.05 ns of clock
-uncertainty on each side.
+uncertainty on each side. These windows and margins are release 3.0's and were not measured on run
+r49.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide at a pitch of
 75.6 um and on a TopMetal1 ring. The SRAMs' VDD!, VDDARRAY! and VSS! are tied to VDD and VSS inside
-the block. The IR analysis of run r47 fed the grid where the assumed TopMetal2 straps cross the
+the block. The IR analysis of run r49 fed the grid where the assumed TopMetal2 straps cross the
 TopMetal1 straps (VDD at y = 47.46 um plus multiples of 150 um, VSS at y = 84.96 um plus multiples of
 150 um, as ``signoff/kenora_rx.sources.toml`` lists them). A TopMetal2 pitch sparser than 150 um has
 not been analysed.
 
-The power of run r47 is 91.1 mW at 160 MHz and 85.0 mW at 140 MHz, at the typical corner (1.20 V,
+The power of run r49 is 84.9 mW at 160 MHz and 79.2 mW at 140 MHz, at the typical corner (1.20 V,
 25 C) in mode func. The activity came from the bench's sustained workload (``test=workload``, with
 core_clk at the grade's period, adc_clk at 8 ns and cfg_clk at 40 ns), which the sign-off command
-simulated on the final netlist without cell delays, so glitch power is left out. At 160 MHz 66.3 mW
-is internal, 24.8 mW switching and 0.064 mW leakage, the clock network takes 20.1 mW and the SRAMs
-16.3 mW; at 140 MHz 61.6, 23.3 and 0.064 mW, with 18.4 mW in the clock network and 14.7 mW in the
-SRAMs. Release 2.1 took 82.4 mW at 140 MHz, and the release notes say what moved ("Release 3.0",
-"What moved and why").
+simulated on the final netlist without cell delays, so glitch power is left out. At 160 MHz 61.8 mW
+is internal, 23.1 mW switching and 0.061 mW leakage, the clock network takes 14.8 mW and the SRAMs
+16.3 mW; at 140 MHz 57.5, 21.7 and 0.061 mW, with 13.5 mW in the clock network and 14.7 mW in the
+SRAMs. Release 3.0 (run r47) took 91.1 mW at 160 MHz and 85.0 mW at 140 MHz, of which the clock
+network took 20.1 and 18.4 mW. Release 2.1 took 82.4 mW at 140 MHz, and the release notes say what
+moved from 2.1 to 3.0 ("Release 3.0", "What moved and why").
 
 Scan
 ----
 
 In mode shift (test_mode = 1, scan_en = 1) eight chains shift on scan_clk from scan_in[n] to
 scan_out[n]. Each chain holds one clock domain, so no lockup latch is needed. The scan shift
-simulation of the final netlist of run r47 (``make check-scan``) measured these lengths and shifted
+simulation of the final netlist of run r49 (``make check-scan``) measured these lengths and shifted
 every chain without a wrong bit. The chains hold the 70 spare flops as well.
 
 =======  ========  ======
 Chain    Domain    Flops
 =======  ========  ======
-0        core_clk  1161
-1        core_clk  1153
-2        core_clk  1153
-3        core_clk  1157
-4        core_clk  1152
-5        core_clk  1173
-6        adc_clk   655
-7        cfg_clk   351
+0        core_clk  1043
+1        core_clk  1044
+2        core_clk  1034
+3        core_clk  1039
+4        core_clk  1043
+5        core_clk  1052
+6        adc_clk   656
+7        cfg_clk   349
 =======  ========  ======
 
-The longest chain needs 1,173 shift cycles, 46.9 us at 25 MHz.
+The longest chain needs 1,052 shift cycles, 42.1 us at 25 MHz.
 
 Hand-off
 --------
@@ -264,13 +271,14 @@ Model check            the Liberty and LEF in a small top against flat timing, p
 Manifest               every file with its content, commit, run and hash
 =====================  ===========================================================================
 
-The hold buffer report of run r47 counts 719 hold cells of 8,103 um2, 0.73% of the standard-cell
-area, against the budget of 8%. The model check of the views of both grades is given with the
-release run in the release notes ("Release 3.0", "How it is built").
+The hold buffer report of run r49 counts 202 hold cells of 1,542 um2, 0.15% of the standard-cell
+area, against the budget of 8%. The model check of release 3.0's views of both grades is given with
+its release run r48 in the release notes ("Release 3.0", "How it is built"). It was not run on the
+views of run r49.
 
 Note that the routed database is in the layout tool's own format, which OpenROAD 26Q2 refuses (a
 newer schema), so other tools take the DEF with the kit's LEFs. The netlist leaves out the fill cells
-and the 498 antenna diodes that the DEF and the GDS hold (beside the SRAM inputs that logic drives,
+and the 468 antenna diodes that the DEF and the GDS hold (beside the SRAM inputs that logic drives,
 and from the router's antenna repair). A timer that reads it with the SPEF
 therefore warns about the diodes' pins in the SPEF and leaves out their pin capacitance. The three
 SPEF views are equal, because the kit ships nominal extraction rules only.
@@ -278,26 +286,29 @@ SPEF views are equal, because the kit ships nominal extraction rules only.
 Spare cells and fixes after masks
 ---------------------------------
 
-From release 2.0 the block carries groups of spare cells, 137 in release 3.0, so that a functional
-fix after the
-base masks needs new metal and via masks only. Every group holds two inverters, a NAND2, a NOR2,
-an AOI21, an OAI21, an XOR2, a MUX2 and two buffers (sg13g2_buf_1 and sg13g2_buf_4), with their
-inputs on tie-low cells and their outputs open. 70 groups also hold a scan flop with reset
-(sg13g2_sdfrbpq_1) and 50 a clock gate (sg13g2_slgcp_1). These are already on their domain's clock
-tree, and the flops on its scan chain, with the data input tied low and the reset held inactive.
-No logic cell is further than 130 um along x and y from a spare gate of each kind, or 260 um from a
-spare flop or clock gate (126.5 and 232.9 um in release 3.0, run r47). The specification ("Spare cells") gives
-the kinds, the placement and the reasons, and ``eco/README.rst`` the scripts that make such a fix.
+From release 2.0 the block carries groups of spare cells, 135 in release 4.0 (137 in release 3.0),
+so that a functional fix after the base masks needs new metal and via masks only. Every group holds
+two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, a MUX2 and two buffers (sg13g2_buf_1
+and sg13g2_buf_4), with their inputs on tie-low cells and their outputs open. 70 groups also hold a
+scan flop with reset (sg13g2_sdfrbpq_1) and 49 a clock gate (sg13g2_slgcp_1). These are already on
+their domain's clock tree, and the flops on its scan chain, with the data input tied low and the
+reset held inactive. No logic cell is further than 130 um along x and y from a spare gate of each
+kind, or 260 um from a spare flop or clock gate (117.2 and 234.5 um in run r49, against 126.5 and
+232.9 um in release 3.0, run r47). The specification ("Spare cells") gives the kinds, the placement
+and the reasons, and ``eco/README.rst`` the scripts that make such a fix.
 
 A fix after masks can therefore:
 
 - add or change combinational logic of up to about a hundred gates of the kinds above, spread over
   the groups near the logic it changes, by cutting the spares' inputs from their tie net and
   joining them, and their outputs, to the nets of the fix,
-- add a register on core_clk, adc_clk or cfg_clk (58, 5 and 5 spare flops, with 39, 4 and 5 clock
+- add a register on core_clk, adc_clk or cfg_clk (59, 7 and 4 spare flops, with 42, 4 and 3 clock
   gates), which then takes its reset from the domain's synchronized reset by metal,
 - gate a new bank with a spare clock gate, or re-drive a net that has become slow through a spare
   buffer or a pair of inverters.
+
+A fix that uses a spare clock gate must cut its test enable from its tie net and join it to the
+nearest net of the scan_en tree (specification, "Spare cells").
 
 It cannot add an SRAM, a port, or logic of another kind or drive strength, and it cannot change a
 clock tree beyond joining a spare's clock pin to a leaf nearby. A fix is described in a change
