@@ -7,7 +7,7 @@ and the deframer and the host on its east side. Release 4.0 is one layout with t
 core_clk at 160 MHz (6.25 ns) for the derivative SoC and at 140 MHz (7.142 ns) for the present one.
 Everything else, the ADC clock (125 MHz), the register port (25 MHz) and the throughput of 125 MBd
 per channel, is the same in both. The figures on this page come from the final layout of release 4.0
-(run r49, signed off under both grades) and from ``make checks`` and ``make views`` on it, unless a
+(run r49, judged under both grades) and from ``make checks`` and ``make views`` on it, unless a
 line names another run. Against release 3.0 the die is 29.28 um narrower and 49.14 um lower (2,771,677
 against 2,899,663 um2), the pins keep their edges and their order along each edge but now stand at a
 fixed pitch, and the power grid keeps its pitch.
@@ -63,8 +63,8 @@ The block was signed off under the assumptions below, so each of them is a requi
      - The sign-off IR analysis of run r49 fed the grid at exactly those crossings (239 points on
        VDD, 234 on VSS).
    * - IR drop
-     - The SoC grid above the block may drop at most 2.9% of the supply, since the two drops add
-       and the limit is 3% per rail.
+     - The SoC grid above the block may drop at most 2.85% of the supply, since the two drops add,
+       the limit is 3% per rail and the block keeps 0.15% for its own drop.
      - The block's own static drop is at most 0.117% (1.41 mV) at 160 MHz and 0.105% (1.26 mV)
        at 140 MHz, run r49.
    * - Metal fill, density
