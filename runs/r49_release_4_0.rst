@@ -92,7 +92,7 @@ Run r49
     func   fast    +0.373  +0.000  0       +0.083  +0.000  0       0     0    0
     shift  fast    +5.727  +0.000  0       +0.027  +0.000  0       0     0    0
 
-Both grades were then signed off in the work tree, each with ``-j 7``, side by side. Apart from the
+Both grades were then judged in the work tree, each with ``-j 7``, side by side. Apart from the
 items below every check passed at both grades (27 of them), with these figures:
 
 =========================================  =====================  =====================
@@ -104,6 +104,19 @@ Power, typical corner, workload run        84.9 mW                79.2 mW
 Clock power                                14.8 mW                13.5 mW
 Clock slew at the registers, typical       98.5 ps                98.5 ps
 =========================================  =====================  =====================
+
+``mutants`` failed at both grades with the same draw: 24 of 30 caught over all modules (80%, the bar
+is 26), and 15 of 20 in control logic (the bar is 14). The survivors of the first draw::
+
+    survivor 7 (all): rtl/dfe_slicer.sv:142: u_dfe_slicer.g_channel[0].u_term_gate.reset_active stuck at 1
+    survivor 11 (all): rtl/clock_gate.sv:14: ...u_storage_gate.test_enable stuck at 1 at pin SCE of g_timing[3].u_timing_recovery.u_clock_gate.u_cell
+    survivor 25 (all): rtl/lms_engine.sv:374: g_lms[2].u_lms_engine.u_held_gate.reset_active inverted
+    survivor 27 (all): rtl/lms_engine.sv:395: g_lms[3].u_lms_engine.held[39] stuck at 0 in 'live_coefficient[(DFE_WORD + s)*10 +: 10] = written_value;'
+    survivor 29 (all): rtl/training.sv:206: u_training.load_word[3] inverted
+    survivor 32 (all): rtl/timing_recovery.sv:72: g_timing[1].u_timing_recovery.emit stuck at 1 in 'emit & difference[29]'
+
+Survivors 7, 29 and 32 are release 3.0's 7, 28 and 31 under new numbers. 11, 25 and 27 are new, as
+the draw follows the text of each expression and the RTL of the slicer and the LMS engines changed.
 
 ``rebuilt`` and ``ir`` failed because the IR feed points in ``signoff/kenora_rx.sources.toml`` were
 still those of release 3.0's die::
