@@ -9,51 +9,89 @@ record in ``runs/`` has the reports. The newest release comes first.
 Release 4.0
 -----------
 
-Release 4.0 recovers area on the two-grade layout of release 3.0. The function, the ports, the
-memories and the throughput stay those of release 3.0, and the one layout will be signed off at
-160 MHz and at 140 MHz as before. The locked limits of both grades allow a die of at most 2,800,000 um2 and
-at most 1,050,000 um2 of standard cells in the final layout, fill and decap aside.
+Release 4.0 recovers area on the two-grade layout of release 3.0, for an SoC that wants the block
+on a smaller die. The function, the ports, the memories and the throughput stay those of release
+3.0, and the one layout is judged at 160 MHz and at 140 MHz as before. The locked limits of both
+grades now allow a die of at most 2,800,000 um2 and at most 1,050,000 um2 of standard cells in the
+final layout, fill and decap aside, which release 3.0 misses by 99,663 and 54,594 um2. Release 4.0
+has a die of 2,771,677 um2 and 1,008,467 um2 of standard cells (run r49). The runs are in
+``runs/area_release_3_0.rst`` and ``runs/r49_release_4_0.rst``.
 
 What changed
 ~~~~~~~~~~~~
 
-Each change gives its cost in area, power and timing against release 3.0.
+Each change gives its cost in area, power and timing against release 3.0. Area savings of the RTL
+and synthesis changes were measured by synthesis of the RTL before and after; their timing by the
+synthesis estimate and then by the layout. Power was measured on the whole release only.
 
-Die and cell-area goals
-^^^^^^^^^^^^^^^^^^^^^^^
+=====================================  ===================================  ================================================
+Change                                 Area                                 Timing and test
+=====================================  ===================================  ================================================
+Slicer reference levels formed in      -12,976 um2 of synthesis, 176        none measurable; unit tests and the bench at
+the error stage from the held level    registers fewer                      both grades pass
+words
+One answer register for LMS host       -5,746 um2, 128 registers fewer      none measurable
+reads, bypassed or not
+DFE and level words kept once, held    -20,385 um2, 212 registers fewer     the slicer's sums and thresholds start at the
+a cycle behind in each LMS engine                                           engines' held words: worst +0.87 ns at 6.25 ns
+No reset on the FFE products and       -2,398 um2                           none; four-state reset check passes
+outputs and on the SRAM read data
+Registers equal from reset on joined   -11,700 um2 with scan twins, 219     the sign-off's RTL comparison follows the joins
+by synthesis                           bits
+Buffers that the floorplan removes     9,136 um2 off the starting count     none
+left out of the starting count
+Outline derived from the new area      die 2,771,677 against 2,899,663 um2  global route overflowed by 56 tracks until the
+                                                                            streets widened (below)
+Pins at a fixed pitch on each edge     none                                 ADC capture flops held at their pins, or the
+                                                                            fast corner's ADC setup failed by 0.12 ns
+SRAM pin ties merged, eight to a cell  -8,700 um2 of tie cells              none
+Clock tree leaves aim at 150 ps        -21,000 um2 of tree cells, clock     core_clk latest register 2.042 against 2.196
+                                       power -5.3 mW at 160 MHz             ns; clock slew 98.5 against 57.4 ps (typical)
+Scan enable tree built at placement    8,412 um2 in place of about 9,800    none; 15 ns to spare in shift mode
+                                       of repair
+Setup repair margin 0.15 ns            part of the repair's total           setup +0.162 ns at 160 MHz against +0.209
+Streets of 60 um, corners at 30%       none                                 overflow 23 tracks against 56 (release 3.0: 24)
+density during global placement
+=====================================  ===================================  ================================================
 
-The limits of both grades lower the die goal from 2,900,000 to 2,800,000 um2 (3.4%) and add a goal
-on the standard-cell area of the final layout, at most 1,050,000 um2, about 5% below release 3.0.
-Release 3.0 meets neither: its die is 2,899,663 um2 and its cell area 1,104,594 um2, so it is
-99,663 um2 and 54,594 um2 over. The outline is still derived at a starting utilization of 56%, 3:2
-with the long edges east and west, so the smaller die has to come from less synthesized area. The
-change is in the limits only and costs no area, power or timing by itself.
+Power at the typical corner in the workload run fell from 91.1 to 84.9 mW at 160 MHz and from 85.0
+to 79.2 mW at 140 MHz, 5.3 and 4.9 mW of it in the clock network. Two candidates were tried and
+not taken: clock gates inferred by synthesis for the enable multiplexers (6,600 um2 of synthesis,
+but cascaded gates put core_clk at 3.11 ns at global route and cost 10,000 um2 in the layout), and
+resets taken off more datapath registers (within synthesis noise of about 2,000 um2).
+
+The RTL changes after freeze are in ``rtl/mimo_ffe.sv``, ``rtl/sram_2p_256x32.sv``,
+``rtl/lms_engine.sv``, ``rtl/dfe_slicer.sv`` and ``rtl/kenora_rx.sv``, each commit naming its
+synthesis report and saving. The specification ("Clocks, resets and modes", "DFE and slicer", "LMS
+engine", "Size", "Floorplan", "Clock trees and skew schedule", "Scan", "Spare cells") was revised
+with them and reviewed (design review, "Release 4.0: the area recovery").
 
 Cells by class beside release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================================  =================
-Class (``make check-cell-classes``)    Release 3.0 (r47)
-=====================================  =================
-Synthesized logic                      53,080
-Tie cells of the logic                 2,469
-Spares with their tie cells            1,971
-Clock tree buffers and inverters       3,331
-Repair buffers and rebuilt gates       8,097
-Hold buffers                           716
-Port buffers                           178
-Antenna diodes                         498
-All, fill and decap aside              70,340
-=====================================  =================
+=====================================  =================  =================
+Class (``make check-cell-classes``)    Release 3.0 (r47)  Release 4.0 (r49)
+=====================================  =================  =================
+Synthesized logic                      53,080             49,648
+Tie cells of the logic                 2,469              1,275
+Spares with their tie cells            1,971              1,944
+Clock tree buffers and inverters       3,331              2,093
+Scan enable tree                       (in repair)        1,057
+Repair buffers and rebuilt gates       8,097              7,403
+Hold buffers                           716                202
+Port buffers                           178                178
+Antenna diodes                         498                468
+All, fill and decap aside              70,340             64,268
+=====================================  =================  =================
 
 How it is built
 ~~~~~~~~~~~~~~~
 
-Release 4.0 is built from this tree as release 3.0 was. With ``build/`` a link to an empty folder
-outside the checkout, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` builds the layout once,
-signs it off under ``signoff/kenora_rx_160.toml`` and under ``signoff/kenora_rx.toml`` with the
-limits above, writes the hand-off views of both grades, and runs the project's checks and the unit
-tests.
+With ``build/`` a link to an empty folder outside the checkout, ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` builds the layout once, runs the kit's extra DRC rules on its GDS beside
+the rest, signs it off under ``signoff/kenora_rx_160.toml`` and under ``signoff/kenora_rx.toml``
+with the limits above, writes the hand-off views of both grades, and runs the project's checks and
+the unit tests.
 
 Release 3.0
 -----------
