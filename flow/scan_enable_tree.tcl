@@ -82,4 +82,7 @@ while {[llength $points] > $fanout_limit} {
 foreach point $points {
     [lindex $point 0] connect $scan_enable
 }
+
+# Supplies of the new buffers, by the grid's global connections
+global_connect
 utl::info FLW 977 "scan_en tree: $built buffers in $level levels"
