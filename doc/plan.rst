@@ -682,6 +682,15 @@ rises after the apply that the bridge repeats after a core reset (the bench run 
 gate-level bench run host at 6.25 ns, run r44). Synthesis at 6.25 ns gives 55,143 cells, and the
 RTL of release 3.0 is frozen as of its release commit.
 
+Release 4.0 changes the RTL for area, each change naming the synthesis report that called for it
+and the area saved (section "Size"): the FFE products and outputs and the SRAM read data lose
+their reset, the slicer forms its reference levels from the held level words, each LMS engine
+serves host reads from one answer register, and each DFE and level word is kept once, in a held
+register of its engine. The behaviour at every port stays as the specification gives it, and the
+unit tests, the four-state reset check and the locked bench at both grades pass. Synthesis at 6.25
+ns gives 52,671 cells (7,190 registers), and the RTL of release 4.0 is frozen as of its release
+commit.
+
 Timing budgets
 --------------
 
