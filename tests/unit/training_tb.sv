@@ -67,6 +67,10 @@ module training_tb;
     int          wrong_references = 0;
     int          reported_faults = 0;
 
+    // References right after the register load of an apply
+    int          reload_references = 0;
+    int          reload_early_references = 0;
+
     always #3.571 clock = ~clock;
 
     training dut (
@@ -266,6 +270,24 @@ module training_tb;
             lanes_before = dut.sync_lanes;
         end
         locked_before = locked;
+    end
+
+    // The registers are written two cycles after their last read is issued, and the reference seen
+    // at an edge was looked up a cycle before it. Count the references at reloaded vectors that were
+    // looked up in the first two cycles after load_active fell.
+    always @(posedge clock) begin
+        logic [3:0] load_history;
+        load_history = {load_history[2:0], dut.load_active};
+        if (reset_n && decision_valid && frame_sync && !load_history[1] && (load_history[2] || load_history[3])) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (reference_use[lane] && dut.index_current[lane] >= 12 && dut.index_current[lane] < 32) begin
+                    reload_references++;
+                    if (dut.index_current[lane] < 16) begin
+                        reload_early_references++;
+                    end
+                end
+            end
+        end
     end
 
     // Read data only with the acknowledge, and each stream word read once between restarts
@@ -657,6 +679,68 @@ module training_tb;
         end
         gap_offset = -1;
         valid_percent = base_percent;
+
+        // A new preamble applied while training is on and sync holds. The host writes vectors 12 to 31
+        // into the memory during a frame's data, the transmitter sends them from the next frame on,
+        // and the apply comes a cycle after that frame's boundary, as from the bridge. Every reference
+        // from then on must be the new preamble's vector. Sparse decisions bring the lookup of
+        // vectors 12 to 15 into the first cycles after the load, where a load in another word order
+        // would still hold old vectors.
+        restart(3, 0, 7, 5, 1'b0, 4'b1111);
+        expect_sync("before a new preamble");
+        check_output = 1'b0;
+        sync_losses = 0;
+        for (int round = 0; round < 24; round++) begin
+            logic [31:0] rdata;
+            valid_percent = 35 + 5 * (round % 8);
+            wait (vector % FRAME == PREAMBLE);
+            for (int index = 12; index < 32; index++) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    preamble[index][lane] = preamble[index][lane] + 2'($urandom_range(1, 3));
+                end
+            end
+            for (int word = 6; word < 16; word++) begin
+                logic [15:0] data;
+                for (int lane = 0; lane < 4; lane++) begin
+                    data[2 * lane +: 2] = gray(preamble[2 * word][lane]);
+                    data[8 + 2 * lane +: 2] = gray(preamble[2 * word + 1][lane]);
+                end
+                host_access(1'b1, 8'(word), data, rdata);
+            end
+            for (int index = 0; index < LENGTH; index++) begin
+                if (index % FRAME >= 12 && index % FRAME < 32) begin
+                    for (int lane = 0; lane < 4; lane++) begin
+                        sent[index][lane] = preamble[index % FRAME][lane];
+                    end
+                end
+            end
+            if (vector % FRAME >= FRAME - 8) begin
+                $error("new preamble %0d: memory written too late in the frame", round);
+                errors++;
+            end
+            do begin
+                @(posedge clock);
+                #1;
+            end while (!frame_boundary);
+            @(posedge clock);
+            #1;
+            apply_strobe = 1'b1;
+            @(posedge clock);
+            #1;
+            apply_strobe = 1'b0;
+        end
+        repeat (FRAME) @(posedge clock);
+        valid_percent = base_percent;
+        if (sync_losses != 0 || !frame_sync) begin
+            $error("new preamble: sync lost %0d times", sync_losses);
+            errors++;
+        end
+        $display("new preamble: %0d references at vectors 12 to 31 in the two cycles after the load, %0d of them at 12 to 15",
+                 reload_references, reload_early_references);
+        if (reload_early_references == 0) begin
+            $error("new preamble: no reference at vectors 12 to 15 right after the load");
+            errors++;
+        end
 
         // Skew beyond seven symbols is a range error and gives no sync
         restart(0, 9, 0, 0, 1'b0, 4'b1111);
