@@ -581,6 +581,47 @@ module lms_engine_tb #(
         copy_profile(3);
         check_live("copy after reset");
 
+        // Every slicer word written negative with adaptation off. The live and held words must keep
+        // the written value, sign bit included, through two idle rounds.
+        setting_adapt = 1'b0;
+        cycles(4);
+        for (int s = 0; s < 7; s++) begin
+            value = {8'd0, 1'b1, 23'($urandom)};
+            access(1'b1, 8'(240 + DIRECT_TAPS + 3 + s), value, rdata, error);
+            memory[240 + DIRECT_TAPS + 3 + s] = value;
+        end
+        cycles(4);
+        repeat (32) begin
+            for (int s = 0; s < 7; s++) begin
+                logic [9:0] want;
+                want = memory[240 + DIRECT_TAPS + 3 + s][23:14];
+                if (live_coefficient[(DIRECT_TAPS + 3 + s)*10 +: 10] != want || held_coefficient[s*10 +: 10] != want) begin
+                    fail($sformatf("negative slicer word %0d: live %h, held %h, written %h", s,
+                                   live_coefficient[(DIRECT_TAPS + 3 + s)*10 +: 10], held_coefficient[s*10 +: 10], want));
+                end
+            end
+            cycles(1);
+        end
+        check_live("negative slicer words");
+
+        // Core reset of the minimum length with no word in flight. The coefficient and held registers
+        // must be zero after it, with no load flag to the slicer, until the next copy.
+        if (held_load != '0 || held_coefficient == '0) begin
+            fail("slicer words not settled and non-zero before the reset");
+        end
+        reset_n = 1'b0;
+        cycles(90);
+        reset_n = 1'b1;
+        repeat (40) begin
+            cycles(1);
+            if (live_coefficient != '0 || held_coefficient != '0 || held_load != '0) begin
+                fail($sformatf("after a reset without a copy: live %h, held %h, load flags %b",
+                               live_coefficient, held_coefficient, held_load));
+                break;
+            end
+        end
+        setting_adapt = 1'b1;
+
         // Profile switch while adapting returns the loaded values
         copy_profile(5);
         check_live("copy of profile 5 while adapting");
