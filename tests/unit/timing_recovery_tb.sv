@@ -57,6 +57,8 @@ module timing_recovery_tb;
         int          line;
         int          mismatches;
         int          symbols;
+        int          kept_disabled;
+        int          disabled_words;
         logic [0:0]  enable_in;
         logic [3:0]  proportional_in;
         logic [3:0]  integral_in;
@@ -88,6 +90,8 @@ module timing_recovery_tb;
         line = 0;
         mismatches = 0;
         symbols = 0;
+        kept_disabled = 0;
+        disabled_words = 0;
 
         while (!$feof(handle)) begin
             fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
@@ -126,6 +130,16 @@ module timing_recovery_tb;
                              frequency_expected);
                 end
             end
+            // Every word is popped while the unit is disabled, whatever the model's trace says
+            if (!setting_enable && !fifo_empty && fifo_pop !== 1'b1) begin
+                kept_disabled++;
+                if (kept_disabled <= 10) begin
+                    $display("line %0d: word kept while disabled", line + 1);
+                end
+            end
+            if (!setting_enable && !fifo_empty) begin
+                disabled_words++;
+            end
             if (valid_expected[0]) begin
                 symbols++;
             end
@@ -136,10 +150,13 @@ module timing_recovery_tb;
         if (line == 0 || symbols == 0) begin
             $fatal(1, "%s: no cycles or no symbols compared", path);
         end
+        if (kept_disabled != 0) begin
+            $fatal(1, "FAIL %s: %0d of %0d words kept while disabled", path, kept_disabled, disabled_words);
+        end
         if (mismatches != 0) begin
             $fatal(1, "FAIL %s: %0d of %0d cycles differ", path, mismatches, line);
         end
-        $display("PASS %s: %0d cycles, %0d symbols", path, line, symbols);
+        $display("PASS %s: %0d cycles, %0d symbols, %0d words popped while disabled", path, line, symbols, disabled_words);
         $finish;
     end
 
