@@ -150,3 +150,35 @@ antenna diodes                            2,711               2,547
 
 The registers fell from 7,885 to 7,190, mostly in the slicer (1,158 to 642) and the LMS engines
 (1,316 to 1,206). The core_clk tree fell from 2,731 to 1,767 buffers and inverters.
+
+Release run r50
+---------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release RUN_NAME=r50`` ran in a fresh clone of e7eda95 with an
+empty build folder. It built the layout once, and the DEF (``22ee1b467f975841...``) and GDS
+(``c514d1547600342e...``) equal those of the work tree at eight threads after e7eda95. The layout
+differs from r49's by the supply connections of the scan enable tree at placement (the placed check
+of CI failed on them), with the same stage figures and sign-off figures.
+
+The kit's extra DRC rules ran beside the sign-off on the release GDS, split by the sign-off into six
+parts at ``-j 8``, and passed in 2,422 s::
+
+    PASS  drc          3 of 3 items passed, 2422 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Under ``signoff/kenora_rx_160.toml`` the verdict was::
+
+    SIGNOFF FAIL kenora_rx_160 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The mutants check failed as in r49 (24 of 30, the same survivors), and ``--release`` counts the
+listed row as failed.
+
+Under ``signoff/kenora_rx.toml`` the verdict was the same::
+
+    SIGNOFF FAIL kenora_rx (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The views of both grades passed their model check (``MODEL PASS (1884 figures ...)``, manifests of 25
+entries complete), ``make checks`` passed (all 30 clock targets met, hold cells 0.15%, scan chains
+shift, no unknown control output on three seeds, spare rules met), and ``make unit`` passed. ``make
+signoff`` exited with status 2 after 5,490 s, for the two sign-off verdicts alone.
