@@ -82,3 +82,5 @@ f16,2026-12-25 05:15,c6eaf19 + streets of 60 um and corners at 30%,global route 
 r49,2026-12-25 05:22,67828f0,GDS in the work tree and whole sign-off of both grades,+0.162,0.00,+0.053,23,0,1008467,27 checks pass at both grades; mutants 24 of 30 (80%) against 26; rebuilt and ir failed on release 3.0's feed points and passed once regenerated; record written anew; 84.9 and 79.2 mW
 ci-40b,2026-12-25 06:59,e7eda95,.ci/run in a fresh clone with an empty HOME (THREADS=4 while r50 ran),,,,,,,8 of 8 steps pass in 1145 s (the first try on 0d9767c failed the placed check on the scan enable tree's supplies and the mutants bar before its pending row)
 r50,2026-12-25 08:11,e7eda95,make signoff with --release in a fresh clone with build/ empty,+0.162,0.00,+0.053,23,0,1008467,SIGNOFF FAIL under kenora_rx_160 and kenora_rx for mutants alone (24 of 30; 30 checks pass each); DEF 22ee1b46 GDS c514d154 as the work tree; extra DRC rules 0 markers in 2422 s; views MODEL PASS; checks and unit pass; exit 2 after 5490 s
+r51,2026-12-25 08:25,e7eda95 layout (work tree at a9f24ab),whole sign-off under kenora_rx_160 without --release,+0.162,0.00,+0.053,23,0,1008467,SIGNOFF OPEN: 30 passed; open: mutants (the listed row)
+ci-40c,2026-12-25 08:27,a9f24ab,.ci/run in a fresh clone with an empty HOME,,,,,,,8 of 8 steps pass in 505 s
