@@ -262,7 +262,9 @@ Core reset while a register access is in flight        Refused, cfg_err, no effe
 Core reset while a memory write is in flight           Refused, cfg_err. The write may or may not take effect
 Core reset while an APPLY is pending                   The apply is taken after the reset
 Core reset after an unapplied shadow write             No automatic apply, STATUS.apply needed = 1
-cfg reset while a bridge access is in flight           No cfg_ack. A write may or may not take effect
+cfg reset while a bridge access is in flight           cfg_ack can still rise in the first two cfg_clk cycles
+                                                       after the pin falls, and is 0 from the third edge on.
+                                                       A write may or may not take effect
 =====================================================  =================================================
 
 Resets
@@ -281,8 +283,9 @@ adc_rst_n       The ADC pin registers and the write pointers of the four FIFOs a
                 Every lane loses lock while the core sees the flag, and lock, grouping and frame
                 sync are acquired again afterwards.
 core_rst_n      The whole core is reset and the FIFOs restart empty. ``dec_valid`` and
-                ``dec_lock`` are 0 within three core cycles of the pin falling and stay 0 until the
-                receiver locks again. Bridge accesses are refused. After the reset the bridge
+                ``dec_lock`` are 0 within three core cycles of the pin falling. ``dec_valid`` stays
+                0 until the receiver is enabled again, and ``dec_lock[c]`` until channel c locks.
+                Bridge accesses are refused. After the reset the bridge
                 issues an apply by itself, so the core takes the shadow set at its first frame
                 boundary and copies every profile, but only if no shadow register was written
                 since the last APPLY request. Otherwise the core keeps its reset settings
@@ -291,7 +294,8 @@ core_rst_n      The whole core is reset and the FIFOs restart empty. ``dec_valid
                 core had not taken is taken after it.
 cfg_rst_n       The register port is reset. A pending apply is withdrawn first, and the shadow
                 registers return to their reset values one cfg_clk cycle later, so the core never
-                copies a changing set. ``cfg_ack`` is 0 during the reset. The core keeps running
+                copies a changing set. ``cfg_ack`` can still rise in the first two cfg_clk
+                cycles after the pin falls, and is 0 from the third edge on. The core keeps running
                 with the settings last applied. The reset values count as a set with no write since
                 the last APPLY request, so a later core reset repeats the apply with them (they
                 equal the core's own reset settings).

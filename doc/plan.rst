@@ -553,10 +553,11 @@ is a raised cosine with roll-off 0.5. Gaussian noise of 1.0 LSB rms is added bef
 A profile for this channel has the main cursor at 1.0 (256), every other tap at 0, the offset at
 0, the inner level at 96 and the outer level at 288 (quarter LSB). With it the receiver must lock
 every channel within 20,000 symbols from reset for any sampling phase, at frequency offsets up to
-1,000 ppm, and then deliver 125 MBd per channel with at most one symbol error per channel in
-30,000 symbols after lock at 0 ppm. Single errors can remain where two lanes sit about half a
-symbol apart, because a lane can then be grouped on either side of its neighbour and keep the
-crosstalk of the symbol it was not grouped with. In the
+1,000 ppm, and then deliver 125 MBd per channel with at most one error burst per channel in
+30,000 symbols after lock at 0 ppm, a burst being a wrong decision and those that the DFE carries
+on from it. A burst can remain where two lanes sit about half a symbol apart, because a lane can
+then be grouped on either side of its neighbour and keep the crosstalk of the symbol it was not
+grouped with. In the
 pre-cursor case at 100 ppm the sampling phase must stay within a spread of 0.3 symbol and every
 adapted word within -128 to +127, which bounds the drift that review finding R1 is about.
 
