@@ -96,8 +96,9 @@ The block was signed off under the assumptions below, so each of them is a requi
        block's outputs no earlier than 16 ns before the next edge (40 ns cycle).
      - The specification's register port budget.
    * - Resets
-     - Each reset pin is held low for at least 640 ns (16 cfg_clk cycles). The pins may be asserted
-       and released in any order, alone or together.
+     - Each reset pin is held low for at least 640 ns (16 cfg_clk cycles). Each domain's clock runs
+       while its reset pin is low, for at least the 640 ns, because the block samples the pin on
+       that clock. The pins may be asserted and released in any order, alone or together.
      - Section "Resets" of the interface document, which gives the minimum lengths.
    * - Modes
      - test_mode and scan_en are 0 in functional use. In shift mode both are 1 and scan_clk runs at

@@ -86,6 +86,8 @@ The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` a
 ``cfg_ack`` is high. ``cfg_ack`` is high for exactly one cycle, together with ``cfg_err`` and, for a
 read, ``cfg_rdata``. The port is idle again in the cycle after ``cfg_ack``, so a host that keeps
 ``cfg_req`` high starts its next access there. ``cfg_rdata`` is 0 for a write and for a refused access.
+In every register and memory word, unused bits read 0 and are ignored on write. A write to a
+read-only register or memory is refused with ``cfg_err`` and has no effect.
 
 ================================  =========================================================
 Address range                     Answered by
@@ -99,6 +101,10 @@ Address range                     Answered by
 any other address                 refused, ``cfg_err`` = 1 after two cycles
 ================================  =========================================================
 
+An address in 0x000 to 0x0FF or 0x100 to 0x1FF that holds no register is refused with
+``cfg_err``. For a cfg_clk register, a request raised after edge 0 is sampled at edge 1, and
+``cfg_ack`` is high from edge 2 to edge 3.
+
 An access through the bridge is answered within 24 cfg_clk cycles. It is refused with
 ``cfg_err`` = 1 and has no effect if the core is in reset when it starts. An access that is in
 flight when the core enters reset is refused with ``cfg_err`` = 1. A core register keeps its old
@@ -110,8 +116,7 @@ cfg_clk registers
 
 Shadow registers (S) hold the next configuration. The core works with the applied copy, which is
 taken from all shadow registers at once at a frame boundary after a write to APPLY. A write to a
-shadow register while an apply is pending is refused with ``cfg_err``. A write to a read-only
-register is refused with ``cfg_err``. Unused bits read 0 and are ignored on write.
+shadow register while an apply is pending is refused with ``cfg_err``.
 
 =======  ==========  ====  =======  ==========================================================
 Addr     Name        Kind  Reset    Fields
@@ -122,7 +127,8 @@ Addr     Name        Kind  Reset    Fields
 0x002    PROFILE     S     0        [4c+3:4c] coefficient profile of channel c,
                                     [16] reload: copy every channel's profile at the apply
 0x003    FRAME       S     note 2   [15:0] frame length in vectors (64 to 65535),
-                                    [24:16] preamble length in vectors (32 to 511)
+                                    [24:16] preamble length in vectors (32 to 511, shorter
+                                    than the frame)
 0x004    LOOP        S     note 2   [3:0] proportional shift, [7:4] integral shift
 0x005    LMS         S     note 2   [3:0] FFE step shift, [7:4] DFE step shift,
                                     [11:8] level step shift
@@ -150,7 +156,7 @@ the synchronizer depth. After a core reset it rises only once the first apply si
 ended, which is the bridge's own repeat or an APPLY that was pending at the reset, so a shadow
 write made as soon as core ready reads 1 is accepted. "apply needed" is 1 while the core has taken
 no apply since its reset and the shadow set holds a write made after the last APPLY request, so the
-bridge has not repeated the apply by itself.
+bridge has not repeated the apply by itself. With apply needed, core ready rises without an apply.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -174,7 +180,7 @@ Coefficient memories (0x400 to 0x7FF)
 profiles of 15 words (profile p, word w at 15p + w). Words 240 to 255 are the live area, which the
 LMS engine adapts. Each word holds a 24-bit accumulator in bits [23:0], whose top ten bits
 [23:14] are the coefficient. Bits [31:24] are stored as written and ignored by the engine, and the
-engine writes them as 0.
+engine writes them as 0 in a write-back and in a profile copy.
 
 The words of a profile, for output channel i with D = FFE_DIRECT_TAPS:
 
@@ -199,7 +205,9 @@ Preamble memory (0x800 to 0x8FF)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Word w holds preamble vectors 2w (bits [7:0]) and 2w+1 (bits [15:8]), coded as ``dec_data``.
-Bits [31:16] read 0. A host write to a word that the training unit reads in the same cycle leaves
+Lane c of preamble vectors 0 to 31 must not equal itself shifted by one to eight vectors (vectors
+k to 31 against vectors 0 to 31 - k, for k from 1 to 8), or the lane can match early and take a
+wrong delay. A host write to a word that the training unit reads in the same cycle leaves
 the order free.
 
 Capture ring (0xC00 to 0xFFF)
@@ -207,13 +215,15 @@ Capture ring (0xC00 to 0xFFF)
 
 The ring holds 512 entries. ``cfg_addr[9:1]`` selects the entry and ``cfg_addr[0]`` the half: 0
 reads bits [31:0] and 1 reads bits [47:32] in [15:0]. An entry holds the slicer input of channel
-c, saturated to 8 bits, in bits [8c+7:8c], and the slicer error of channel c, halved and saturated
-to -8..7, in bits [4c+35:4c+32]. Writes are refused with ``cfg_err``. A host read of an entry that
+c in ADC LSB (shifted right by two), saturated to 8 bits, in bits [8c+7:8c], and the slicer error
+of channel c in units of two LSB (shifted right by three), saturated to -8..7, in bits
+[4c+35:4c+32]. The ring is read-only. A host read of an entry that
 the ring writes at the same time leaves the order free, and the two halves of one entry can come
 from different writes.
 
 With CONTROL.capture applied as 1 the ring writes one entry per valid vector and wraps. With
-capture_once also 1 it stops after 512 entries and sets done. A new apply with capture set
+capture_once also 1 it stops after 512 entries and sets done, and CAPTURE_STATUS then reads next
+entry 0, wrapped 1 and done 1. A new apply with capture set
 restarts it at entry 0.
 
 Frames and configuration
@@ -226,7 +236,9 @@ request. While the applied CONTROL.enable is 0 there are no vectors and so no fr
 and an apply then takes effect as soon as the core sees it. The same holds once no vector has been
 decided for 64 core cycles, for example with the ADC stopped or in reset, so the host can still
 configure the receiver then. Every lane's ``dec_lock`` falls then as well, and lock, grouping and
-frame sync are acquired again once the words return. This follows the shift-and-hold scheme of "Development of a Front End Controller/Heap
+frame sync are acquired again once the words return. A stop of adc_clk shorter than 64 core
+cycles is not detected. The lanes can then train against the wrong frame position until lock or
+frame sync falls by its own rule, and both are acquired again. This follows the shift-and-hold scheme of "Development of a Front End Controller/Heap
 Manager for PHENIX", section D (FEM Serial Interface), in which new settings are shifted in and
 then loaded into the hold registers together.
 
@@ -271,7 +283,9 @@ Resets
 ------
 
 Each reset pin must be held low for at least 640 ns (16 cfg_clk cycles). The specification
-derives this length. The resets may be asserted alone or together, in any order.
+derives this length. Each domain's clock must run while its reset pin is low, for at least the
+640 ns, because the pin is sampled on that clock. The resets may be asserted alone or together,
+in any order.
 
 ==============  =================================================================================
 Reset           Effect
@@ -291,7 +305,9 @@ core_rst_n      The whole core is reset and the FIFOs restart empty. ``dec_valid
                 since the last APPLY request. Otherwise the core keeps its reset settings
                 (CONTROL.enable = 0), STATUS.apply needed is 1, and the host finishes its set and
                 writes APPLY. An apply that the host requested before the reset and that the
-                core had not taken is taken after it.
+                core had not taken is taken after it. The bridge's own apply is pending like a
+                host's. APPLY[0] and STATUS.apply pending read 1 until the core takes it, and
+                shadow writes and APPLY writes are refused meanwhile.
 cfg_rst_n       The register port is reset. A pending apply is withdrawn first, and the shadow
                 registers return to their reset values one cfg_clk cycle later, so the core never
                 copies a changing set. ``cfg_ack`` can still rise in the first two cfg_clk
