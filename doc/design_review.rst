@@ -201,8 +201,8 @@ the design as it stands.
    * - 4
      - The LMS engines keep adapting the DFE weight of an unlocked channel whose term is switched
        off, so it drifts and returns wrong.
-     - Already handled. A DFE word from another channel takes a step only while that channel is
-       locked and its lane was valid.
+     - Already handled by the gate of the DFE words (specification, "LMS engine", update
+       directions).
      - Unit test of dfe_slicer (update enables).
    * - 5
      - With the ADC stopped no frame boundary comes, a pending apply never completes and every

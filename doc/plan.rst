@@ -141,7 +141,8 @@ after the centre is left out of the vector and keeps the head for the next one. 
 release waits for it, unless a locked queue holds four or more. The release also waits for an
 unlocked channel whose queue is empty, under the same exception, so a channel that delivers a
 little late is not left out of every vector. The limit lies above one half, so a channel near the
-edge does not switch back and forth with its jitter.
+edge does not switch back and forth with its jitter. A channel 0.375 to 0.625 symbol from the centre
+can be grouped with either vector.
 
 For example, with channel 0 locked and channel 1 sampled 0.7 symbol after it, symbol n of channel 1
 is 0.3 symbol before symbol n + 1 of channel 0 and goes into that vector. When channel 1 locks, both
@@ -271,7 +272,8 @@ FFE words, LMS.dfe for the DFE words and LMS.level for the level words. Word 0 n
 
 The update directions are those of sign-sign LMS on e squared: a FFE tap moves against
 sign(e) sign(x), a DFE tap with sign(e) sign(a_j(k-1)), the offset with sign(e), and the inner or
-outer level with sign(e) sign(a) when the decision has that magnitude.
+outer level with sign(e) sign(a) when the decision has that magnitude. A DFE word from another
+channel j steps only while j is locked and its lane valid in vector k-1.
 
 A profile copy reads profile word p * 15 + s in slot s for s up to 14, writes it to live word
 240 + s and loads the word as a write-back does: a FFE word into its coefficient register, a DFE or
@@ -555,11 +557,13 @@ A profile for this channel has the main cursor at 1.0 (256), every other tap at 
 every channel within 20,000 symbols from reset for any sampling phase, at frequency offsets up to
 1,000 ppm, and then deliver 125 MBd per channel with at most one error burst per channel in
 30,000 symbols after lock at 0 ppm, a burst being a wrong decision and those that the DFE carries
-on from it. A burst can remain where two lanes sit about half a symbol apart, because a lane can
-then be grouped on either side of its neighbour and keep the crosstalk of the symbol it was not
-grouped with. In the
+on from it. The lock time holds with and without the pre-cursor. A burst can remain where two
+lanes sit about half a symbol apart, because a lane can then be grouped on either side of its
+neighbour and keep the crosstalk of the symbol it was not grouped with. In the
 pre-cursor case at 100 ppm the sampling phase must stay within a spread of 0.3 symbol and every
-adapted word within -128 to +127, which bounds the drift that review finding R1 is about.
+adapted word within -128 to +127, which bounds the drift that review finding R1 is about. The
+figures assume scrambled data. A long run without level changes gives the timing loop no error,
+so decisions can be wrong and lock can fall during it.
 
 The reference model (model/receiver.py) gives these figures over 24 runs of 30,000 symbols per
 case: 16 seeds with random sampling phases, and 8 sets of phases chosen near 0, 0.5 and 0.95 symbol
