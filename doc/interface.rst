@@ -5,7 +5,7 @@ Kenora-RX takes four PAM4 channels from the ADC array on its west edge and hands
 decision vector per symbol to the deframer on its east edge. The host reaches its registers and
 memories over a request/acknowledge port on the east edge. This page gives everything that is
 seen at the ports and in the registers, to the level that a testbench can check it. The internal
-structure is in the specification (doc/plan.rst).
+structure is in the Kenora-RX specification.
 
 Ports
 -----

@@ -7,7 +7,7 @@ feed-forward equalizer (FFE) and a cross-channel decision-feedback equalizer (DF
 8-bit decision vector per symbol to the deframer. It runs at 140 MHz in IHP SG13G2, with seven
 SRAM macros and about 55,000 standard cells placed flat (the estimate of 31,000 was corrected at the
 first synthesis, see "Size"). What is seen at the ports and registers
-is in doc/interface.rst, and this page describes how the block produces it.
+is in the Kenora-RX interface document, and this page describes how the block produces it.
 
 Data flow
 ---------
