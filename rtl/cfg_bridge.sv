@@ -5,8 +5,8 @@
 // meanwhile, so they are sampled only after the synchronized handshake. Each side also watches
 // the other side's synchronized reset flag: an access that meets the core's flag ends with an
 // error, and a core that leaves reset asks the register side for a fresh apply, which the
-// register side gives only while its set holds no write since the last apply request, and before
-// it reports the core ready.
+// register side gives only if its set holds no write since the last apply request as the core
+// leaves reset, and before it reports the core ready.
 module cfg_bridge (
     input  logic         cfg_clock,
     input  logic         cfg_reset_n,
@@ -115,6 +115,7 @@ module cfg_bridge (
     logic        apply_ack_seen;
     logic [1:0]  ready_count;
     logic        core_settled;
+    logic        repeat_owed;
     logic        apply_repeat;
     logic        first_pending;
     logic        ready_hold;
@@ -168,16 +169,20 @@ module cfg_bridge (
     logic        setting_clock;
 
     // Reset flags, handshakes and status across
+    // The cfg side's copies of the core's flag, acknowledges and status are not cleared by the cfg
+    // reset. cfg_clk runs through that reset, so they keep following the core, and the first access
+    // after it sees the true core ready and STATUS. They are known two cfg_clk edges after the core's
+    // own reset, which every power-up gives.
     sync_bits #(.WIDTH(3)) u_cfg_side_sync (
         .clock   (cfg_clock),
-        .reset_n (cfg_reset_n),
+        .reset_n (1'b1),
         .async_in({~core_reset_n, access_ack, apply_ack}),
         .sync_out({core_flag, access_ack_seen, apply_ack_seen})
     );
 
     sync_bits #(.WIDTH(19)) u_status_sync (
         .clock   (cfg_clock),
-        .reset_n (cfg_reset_n),
+        .reset_n (1'b1),
         .async_in(status_core),
         .sync_out(status_seen)
     );
@@ -193,10 +198,9 @@ module cfg_bridge (
     // The count then waits at 2 until the first apply since the core's reset, repeated by the
     // register side or requested before the reset, has ended. A host may write the shadow set as
     // soon as it reads core ready, and that write would be refused while the apply is pending.
+    // Only the core's flag clears the count, so a cfg reset alone leaves core ready as it was.
     always_ff @(posedge cfg_clock) begin
-        if (!cfg_reset_n) begin
-            ready_count <= '0;
-        end else if (core_flag) begin
+        if (core_flag) begin
             ready_count <= '0;
         end else if (ready_count == 2'd2) begin
             if (!ready_hold) begin
@@ -349,9 +353,21 @@ module cfg_bridge (
         end
     end
 
+    // Apply repeat owed to a core reset
+    // Set while the core's flag is seen, and given up once the core has left reset and the set holds
+    // an unapplied write. Like the count, it ignores the cfg reset, which clears the set's write mark
+    // while the core still waits for its first apply, so the choice made after the core reset stands.
+    always_ff @(posedge cfg_clock) begin
+        if (core_flag) begin
+            repeat_owed <= 1'b1;
+        end else if (core_settled && set_unapplied) begin
+            repeat_owed <= 1'b0;
+        end
+    end
+
     // Register side apply handshake
     assign fresh_seen = status_seen[18];
-    assign apply_repeat = fresh_seen & core_settled & ~apply_pending & ~apply_ack_seen & ~set_unapplied;
+    assign apply_repeat = repeat_owed & fresh_seen & core_settled & ~apply_pending & ~apply_ack_seen & ~set_unapplied;
 
     always_ff @(posedge cfg_clock) begin
         if (!cfg_reset_n) begin
