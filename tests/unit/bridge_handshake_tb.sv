@@ -91,6 +91,7 @@ module bridge_handshake_tb;
     logic [11:0]  deskew = 12'h5A3;
     logic [95:0]  frequency = {24'h400004, 24'hC00003, 24'h123402, 24'hFEDC01};
     logic [3:0]   copy_busy = '0;
+    logic [3:0]   lanes_locked = '0;
 
     int errors = 0;
 
@@ -230,9 +231,20 @@ module bridge_handshake_tb;
         .capture_wrapped           (1'b0),
         .capture_done              (1'b0),
         .frequency                 (frequency),
-        .locked                    (4'd0),
+        .locked                    (lanes_locked),
         .copy_busy                 (copy_busy)
     );
+
+    // Applies taken by the core, with the lanes told to copy their profile
+    int         apply_count = 0;
+    logic [3:0] last_load = '0;
+
+    always @(posedge core_clock) begin
+        if (apply_strobe) begin
+            apply_count++;
+            last_load = profile_load;
+        end
+    end
 
     // Memory targets
     // Targets 0 to 3 are the coefficient memories, 4 the preamble memory and 5 the capture ring,
@@ -504,6 +516,32 @@ module bridge_handshake_tb;
         end
     endtask
 
+    // Access raised at once, without waiting for an edge
+    task automatic access_raised(input logic [11:0] address, output logic acked, output logic refused,
+                                 output logic [31:0] rdata);
+        int cycles;
+        cfg_req = 1'b1;
+        cfg_write = 1'b0;
+        cfg_addr = address;
+        cfg_wdata = '0;
+        cycles = 0;
+        acked = 1'b0;
+        do begin
+            @(negedge cfg_clock);
+            cycles++;
+            acked = cfg_ack;
+        end while (!acked && cycles < 100);
+        refused = cfg_err;
+        rdata = cfg_rdata;
+        cfg_req = 1'b0;
+    endtask
+
+    task automatic cfg_reset_alone();
+        cfg_reset_pin_n = 1'b0;
+        #(RESET_LENGTH);
+        cfg_reset_pin_n = 1'b1;
+    endtask
+
     task automatic core_reset_alone();
         core_reset_pin_n = 1'b0;
         #(RESET_LENGTH);
@@ -712,6 +750,80 @@ module bridge_handshake_tb;
             cases++;
             failing += int'(errors != errors_before);
             $display("core %0.3f ns: %0d core resets alone, %0d failed", core_period, cases, failing);
+            profile = next;
+
+            // cfg reset alone with the core running and every lane locked, at eight phases of cfg_clk.
+            // A coefficient read or a STATUS read raised 0 to 3 cycles after the pin rises is served.
+            lanes_locked = 4'hF;
+            cases = 0;
+            failing = 0;
+            for (int phase = 0; phase < 8; phase++) begin
+                for (int delay = 0; delay < 4; delay++) begin
+                    for (int target = 0; target < 2; target++) begin
+                        logic        acked;
+                        logic        refused;
+                        logic [31:0] rdata;
+                        logic [11:0] address;
+                        logic [31:0] wanted;
+                        address = (target == 0) ? 12'h5F3 : 12'h011;
+                        wanted = (target == 0) ? memory[1][word_of(address)] : 32'h0000_003F;
+                        where = $sformatf("core %0.3f ns, cfg reset phase %0d, %s raised %0d cycles after", core_period,
+                                          phase, (target == 0) ? "coefficient read" : "STATUS read", delay);
+                        @(negedge cfg_clock);
+                        #(real'(phase) * CFG_PERIOD / 8.0 + 0.37);
+                        cfg_reset_alone();
+                        if (delay > 0) begin
+                            repeat (delay) @(posedge cfg_clock);
+                            #1;
+                        end
+                        access_raised(address, acked, refused, rdata);
+                        if (!acked || refused || rdata !== wanted) begin
+                            report($sformatf("%s: cfg_ack %b, cfg_err %b, 0x%08h, expected 0x%08h", where, acked, refused, rdata, wanted));
+                            failing++;
+                        end
+                        cases++;
+                    end
+                end
+            end
+            expect_settings(1'b1, profile, "cfg resets alone");
+            lanes_locked = '0;
+            $display("core %0.3f ns: %0d first accesses after a cfg reset, %0d failed", core_period, cases, failing);
+
+            // cfg reset while the core waits for APPLY after an unapplied write: no apply, and a live
+            // word written meanwhile stays
+            begin
+                logic        acked;
+                logic        refused;
+                logic [31:0] rdata;
+                int          applies_before;
+                where = $sformatf("core %0.3f ns, cfg reset while apply needed", core_period);
+                errors_before = errors;
+                expect_access(1'b1, 12'h002, {16'h0, profile ^ 16'h3333}, 1'b0, '0, where);
+                core_reset_alone();
+                wait_ready(where);
+                expect_access(1'b0, 12'h011, '0, 1'b0, 32'h0020_0030, where);
+                applies_before = apply_count;
+                expect_access(1'b1, 12'h7F2, 32'h00C0_FFEE, 1'b0, '0, where);
+                cfg_reset_alone();
+                repeat (4) @(negedge cfg_clock);
+                expect_access(1'b0, 12'h011, '0, 1'b0, 32'h0000_0030, where);
+                #2us;
+                if (apply_count != applies_before) begin
+                    report($sformatf("%s: %0d applies taken, profile load %b", where, apply_count - applies_before, last_load));
+                end
+                expect_settings(1'b0, 16'h0, where);
+                expect_access(1'b0, 12'h7F2, '0, 1'b0, 32'h00C0_FFEE, where);
+                expect_access(1'b1, 12'h002, {16'h0, profile}, 1'b0, '0, where);
+                expect_access(1'b1, 12'h001, 32'h3, 1'b0, '0, where);
+                expect_access(1'b1, 12'h010, 32'h1, 1'b0, '0, where);
+                wait_applied(where);
+                expect_settings(1'b1, profile, where);
+                if (apply_count != applies_before + 1 || last_load !== 4'hF) begin
+                    report($sformatf("%s: APPLY gives %0d applies and profile load %b, expected 1 and 1111", where,
+                                     apply_count - applies_before, last_load));
+                end
+                $display("core %0.3f ns: cfg reset while apply needed %s", core_period, (errors == errors_before) ? "passed" : "failed");
+            end
         end
 
         // Profile copies of 1, 17 and 19 core cycles on every lane at random times, while the host reads

@@ -225,6 +225,12 @@ module cfg_port_tb;
                           output logic [31:0] rdata, output bit error, output int cycles);
         @(posedge cfg_clock);
         #1;
+        access_now(write, address, wdata, rdata, error, cycles);
+    endtask
+
+    // The same, raised at once
+    task automatic access_now(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int cycles);
         cfg_req = 1'b1;
         cfg_write = write;
         cfg_addr = address;
@@ -739,6 +745,69 @@ module cfg_port_tb;
         check("integral shift of pending apply", 32'(setting_integral_shift), 3);
         check("enable of pending apply", 32'(setting_enable), 1);
         apply_needed_check("apply needed after pending apply", 1'b0);
+
+        // cfg reset alone with the core running: a coefficient read and a STATUS read raised 0 to 3
+        // cfg_clk cycles after the pin rises are served with the word and the true status
+        locked = 4'b1111;
+        begin
+            int served;
+            served = 0;
+            for (int delay = 0; delay < 4; delay++) begin
+                for (int target = 0; target < 2; target++) begin
+                    logic [11:0] address;
+                    logic [31:0] wanted;
+                    string       what;
+                    int          errors_before;
+                    address = (target == 0) ? 12'h4F0 : 12'h011;
+                    wanted = (target == 0) ? memory[0][8'hF0] : 32'h0000_003F;
+                    what = $sformatf("%s raised %0d cycles after cfg reset", (target == 0) ? "coefficient read" : "STATUS read", delay);
+                    errors_before = errors;
+                    @(posedge cfg_clock);
+                    #1;
+                    cfg_reset_pin_n = 1'b0;
+                    repeat (16) @(posedge cfg_clock);
+                    #1;
+                    cfg_reset_pin_n = 1'b1;
+                    if (delay > 0) begin
+                        repeat (delay) @(posedge cfg_clock);
+                        #1;
+                    end
+                    access_now(1'b0, address, '0, rdata, error, cycles);
+                    check({what, " error"}, 32'(error), 0);
+                    check(what, rdata, wanted);
+                    served += int'(errors == errors_before);
+                end
+            end
+            $display("first bridge access after cfg reset: %0d of 8 served", served);
+        end
+        check("no apply from the cfg resets", 32'(setting_enable), 1);
+
+        // cfg reset while the core waits for APPLY after an unapplied write: no apply, and the live
+        // word that the host wrote meanwhile stays
+        locked = 4'b0000;
+        write_check("PROFILE unapplied", 12'h002, 32'h0000_2222, 1'b0);
+        strobes_before = apply_strobes;
+        core_reset_pulse();
+        wait_core_ready();
+        wait_with_boundaries();
+        check("no automatic apply before the cfg reset", apply_strobes, strobes_before);
+        read_check("STATUS apply needed", 12'h011, 32'h0020_0030, 1'b0);
+        write_check("live word while apply needed", 12'h4F4, 32'h00AB_CDEF, 1'b0);
+        cfg_reset_pin_n = 1'b0;
+        repeat (16) @(posedge cfg_clock);
+        #1;
+        cfg_reset_pin_n = 1'b1;
+        repeat (4) @(posedge cfg_clock);
+        read_check("STATUS after cfg reset while apply needed", 12'h011, 32'h0000_0030, 1'b0);
+        wait_with_boundaries();
+        check("no apply after cfg reset while apply needed", apply_strobes, strobes_before);
+        check("enable kept at reset value", 32'(setting_enable), 0);
+        read_check("live word after cfg reset", 12'h4F4, 32'h00AB_CDEF, 1'b0);
+        $display("cfg reset while apply needed: %0d applies, last profile load %b", apply_strobes - strobes_before, last_profile_load);
+        write_check("APPLY after cfg reset", 12'h010, 32'h1, 1'b0);
+        wait_apply_done();
+        check("apply after cfg reset", apply_strobes, strobes_before + 1);
+        check("profile load of first apply after core reset", 32'(last_profile_load), 32'hF);
 
         $display("longest read %0d cycles", longest);
         if (errors == 0) begin
