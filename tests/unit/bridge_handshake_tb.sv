@@ -674,10 +674,31 @@ module bridge_handshake_tb;
             int          errors_before;
             core_period = speed == 0 ? 7.142 : 6.25;
             core_half = core_period / 2.0;
+            // Power-up with the core's reset pin released 0 to 157.5 ns after the port's. A shadow write
+            // as soon as core ready reads 1 is accepted, so core ready waits for the repeated apply.
+            cases = 0;
+            failing = 0;
+            for (int point = 0; point < 64; point++) begin
+                where = $sformatf("core %0.3f ns, power-up, core reset released %0.1f ns after the port's", core_period,
+                                  real'(point) * 2.5);
+                errors_before = errors;
+                cfg_reset_pin_n = 1'b0;
+                core_reset_pin_n = 1'b0;
+                #(RESET_LENGTH);
+                cfg_reset_pin_n = 1'b1;
+                #(real'(point) * 2.5);
+                core_reset_pin_n = 1'b1;
+                wait_ready(where);
+                expect_access(1'b1, 12'h002, 32'h1111, 1'b0, '0, where);
+                wait_applied(where);
+                cases++;
+                failing += int'(errors != errors_before);
+            end
+            $display("core %0.3f ns: %0d power-ups, %0d failed", core_period, cases, failing);
+
             reset_both();
             wait_ready("repeat");
             wait_applied("repeat, power-up");
-            profile = 16'h1111;
             expect_access(1'b1, 12'h002, {16'h0, profile}, 1'b0, '0, "repeat, set-up");
             expect_access(1'b1, 12'h001, 32'h3, 1'b0, '0, "repeat, set-up");
             expect_access(1'b1, 12'h010, 32'h1, 1'b0, '0, "repeat, set-up");
