@@ -285,16 +285,20 @@ core_rst_n      The whole core is reset and the FIFOs restart empty. ``dec_valid
                 receiver locks again. Bridge accesses are refused. After the reset the bridge
                 issues an apply by itself, so the core takes the shadow set at its first frame
                 boundary and copies every profile, but only if no shadow register was written
-                since the last APPLY request. Otherwise the core keeps its reset settings
+                since the last APPLY request as the core leaves reset. Otherwise the core keeps its reset settings
                 (CONTROL.enable = 0), STATUS.apply needed is 1, and the host finishes its set and
                 writes APPLY. An apply that the host requested before the reset and that the
                 core had not taken is taken after it.
 cfg_rst_n       The register port is reset. A pending apply is withdrawn first, and the shadow
                 registers return to their reset values one cfg_clk cycle later, so the core never
                 copies a changing set. ``cfg_ack`` is 0 during the reset. The core keeps running
-                with the settings last applied. The reset values count as a set with no write since
-                the last APPLY request, so a later core reset repeats the apply with them (they
-                equal the core's own reset settings).
+                with the settings last applied, and STATUS and core ready follow it throughout.
+                The reset values count as a set with no write since the last APPLY request, so a
+                later core reset repeats the apply with them (they equal the core's own reset
+                settings). A cfg reset starts no apply of its own, so a core that waits for APPLY
+                after a core reset keeps waiting. The one exception is the bridge's repeat after a
+                core reset: if the cfg reset withdrew it before the core took it, it is issued
+                again afterwards.
 ==============  =================================================================================
 
 The first access after cfg_rst_n rises is served normally. The port leaves reset two cfg_clk edges

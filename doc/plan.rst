@@ -366,6 +366,15 @@ the host writes APPLY, and STATUS shows that an apply is needed. A cfg reset dro
 first and resets the shadow registers one cfg_clk cycle later. The core sees the request fall within three core cycles
 (21 ns), well inside that 40 ns cycle, so it never copies a changing set.
 
+The cfg side's view of the core is not cleared by the cfg reset: the synchronizers of the core's
+reset flag, acknowledges and status, the ready count, and the mark of an apply that a core reset
+still owes. cfg_clk runs while cfg_rst_n is low, so these keep following the core, and a bridge
+access or STATUS read in the first cycles after a cfg reset sees the running core. The core's flag
+clears the count and sets the mark. The mark is dropped once the core has left reset with an
+unapplied write in the set, so a cfg reset that then clears the write does not bring back the
+repeat. These registers are unknown until two cfg_clk edges into the first core reset, which every
+power-up includes.
+
 On the core side the bridge decodes the address to the four coefficient memories, the preamble
 memory, the capture ring and the core registers. Each target takes a request that is held until
 its one-cycle acknowledge.
