@@ -146,9 +146,9 @@ STATUS bits are synchronized one by one from the core, so bits that change toget
 read apart. A lane's "profile copy busy" bit stays 1 for 24 core cycles after its copy ends, so that
 a host that reads STATUS back to back sees every copy at either speed grade (a copy of 19 core cycles
 lasts 119 ns at 160 MHz, shorter than the span of a few STATUS reads). "core ready" is 1 while the core is out of reset and its reset flag has been clear for
-the synchronizer depth. After a core reset it rises only once the first apply since the reset has
-ended, which is the bridge's own repeat or an APPLY that was pending at the reset, so a shadow
-write made as soon as core ready reads 1 is accepted. "apply needed" is 1 while the core has taken
+the synchronizer depth. After a core reset it rises only once the first apply since the reset (the
+bridge's own repeat or an APPLY that was pending at the reset) has ended and no lane shows profile
+copy busy, so a shadow write made as soon as core ready reads 1 is accepted. "apply needed" is 1 while the core has taken
 no apply since its reset and the shadow set holds a write made after the last APPLY request, so the
 bridge has not repeated the apply by itself.
 

@@ -196,8 +196,9 @@ module cfg_bridge (
 
     // Core ready after the flag has been clear for the synchronizer depth
     // The count then waits at 2 until the first apply since the core's reset, repeated by the
-    // register side or requested before the reset, has ended. A host may write the shadow set as
-    // soon as it reads core ready, and that write would be refused while the apply is pending.
+    // register side or requested before the reset, has ended and its profile copies no longer show
+    // busy. A host may write the shadow set as soon as it reads core ready, and that write would be
+    // refused while the apply is pending. With core_clk on scan_clk the copies outlast the handshake.
     // Only the core's flag clears the count, so a cfg reset alone leaves core ready as it was.
     always_ff @(posedge cfg_clock) begin
         if (core_flag) begin
@@ -395,7 +396,7 @@ module cfg_bridge (
         end
     end
 
-    assign ready_hold = apply_repeat | (apply_pending & (fresh_seen | first_pending));
+    assign ready_hold = apply_repeat | (apply_pending & (fresh_seen | first_pending)) | (|status_copy_busy);
 
     // Status on the register side
     assign status_locked = status_seen[3:0];
