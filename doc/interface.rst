@@ -148,9 +148,9 @@ a host that reads STATUS back to back sees every copy at either speed grade (a c
 lasts 119 ns at 160 MHz, shorter than the span of a few STATUS reads). "core ready" is 1 while the core is out of reset and its reset flag has been clear for
 the synchronizer depth. After a core reset it rises only once the first apply since the reset (the
 bridge's own repeat or an APPLY that was pending at the reset) has ended and no lane shows profile
-copy busy, so a shadow write made as soon as core ready reads 1 is accepted. "apply needed" is 1 while the core has taken
-no apply since its reset and the shadow set holds a write made after the last APPLY request, so the
-bridge has not repeated the apply by itself.
+copy busy, so a shadow write made as soon as core ready reads 1 is accepted. "apply needed" is 1
+while the core has taken no apply since its reset and the shadow set holds a write made after the
+last APPLY request, so the bridge has not repeated the apply by itself.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -285,9 +285,9 @@ core_rst_n      The whole core is reset and the FIFOs restart empty. ``dec_valid
                 receiver locks again. Bridge accesses are refused. After the reset the bridge
                 issues an apply by itself, so the core takes the shadow set at its first frame
                 boundary and copies every profile, but only if no shadow register was written
-                since the last APPLY request as the core leaves reset. Otherwise the core keeps its reset settings
-                (CONTROL.enable = 0), STATUS.apply needed is 1, and the host finishes its set and
-                writes APPLY. An apply that the host requested before the reset and that the
+                since the last APPLY request as the core leaves reset. Otherwise the core keeps
+                its reset settings (CONTROL.enable = 0), STATUS.apply needed is 1, and the host
+                finishes its set and writes APPLY. An apply that the host requested before the reset and that the
                 core had not taken is taken after it.
 cfg_rst_n       The register port is reset. A pending apply is withdrawn first, and the shadow
                 registers return to their reset values one cfg_clk cycle later, so the core never

@@ -1,5 +1,5 @@
 Bridge accesses and the apply repeat after a cfg reset
-=====================================================
+======================================================
 
 Two faults of the register bridge of release 4.0 (commit 03a0a6b) showed at the ports with legal
 input. A bridge access raised 0 or 1 cfg_clk cycles after cfg_rst_n rose was refused with
