@@ -395,8 +395,22 @@ module bridge_handshake_tb;
     int         lanes_done;
 
     // Copy busy from a core register, as from the LMS engines
+    // With model_copies set, every profile_load bit also starts a copy of 19 core cycles on its lane,
+    // busy from the next edge as in the LMS engines.
+    bit         model_copies = 1'b0;
+    int         copy_left [4] = '{0, 0, 0, 0};
+
     always @(posedge core_clock) begin
-        copy_busy <= copy_request;
+        logic [3:0] copying;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (model_copies && profile_load[lane]) begin
+                copy_left[lane] = 19;
+            end else if (copy_left[lane] != 0) begin
+                copy_left[lane] = copy_left[lane] - 1;
+            end
+            copying[lane] = copy_left[lane] != 0;
+        end
+        copy_busy <= copy_request | copying;
     end
 
     task automatic copy_lane(input int lane, input real core_period);
@@ -568,6 +582,7 @@ module bridge_handshake_tb;
         logic [31:0] data;
         logic [31:0] value;
         logic [11:0] address;
+        int          errors_at_start;
 
         for (int t = 0; t < TARGETS; t++) begin
             for (int word = 0; word < 1024; word++) begin
@@ -846,6 +861,32 @@ module bridge_handshake_tb;
                 $display("core %0.3f ns: cfg reset while apply needed %s", core_period, (errors == errors_before) ? "passed" : "failed");
             end
         end
+
+        // Core clock of 40 to 49.8 ns, near scan_clk: the copies of every profile at the repeated apply
+        // outlast its handshake, and the STATUS read that first shows core ready must show no copy busy
+        model_copies = 1'b1;
+        errors_at_start = errors;
+        for (int trial = 0; trial < 8; trial++) begin
+            logic        acked;
+            logic        refused;
+            logic [31:0] rdata;
+            int          tries;
+            core_half = 20.0 + real'(trial) * 0.7;
+            reset_both();
+            tries = 0;
+            do begin
+                access(1'b0, 12'h011, '0, 10, acked, refused, rdata);
+                tries++;
+            end while (!rdata[5] && tries < 400);
+            if (!rdata[5] || rdata[20:17] !== 4'b0000) begin
+                report($sformatf("core %0.1f ns, power-up %0d: STATUS reads 0x%08h as core ready rises", 2.0 * core_half, trial, rdata));
+            end
+            wait_applied("slow core, power-up");
+            #(real'(trial) * 13.0);
+        end
+        model_copies = 1'b0;
+        $display("core 40 to 49.8 ns: 8 power-ups, %0d with copy busy as core ready rises", errors - errors_at_start);
+        #10us;
 
         // Profile copies of 1, 17 and 19 core cycles on every lane at random times, while the host reads
         // STATUS back to back. Every copy must be seen in at least one read at both core clocks.
