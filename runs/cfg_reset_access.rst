@@ -60,19 +60,23 @@ Evidence
 The new unit tests were run on the RTL of release 4.0 and on the mended RTL (Verilator,
 ``tests/unit/run_control.sh``).
 
-===========================================================  ==========================  ==========
-Unit test lines                                              Release 4.0                 Mended
-===========================================================  ==========================  ==========
-cfg_port: first bridge access after cfg reset                1 of 8 served               8 of 8
-cfg_port: cfg reset while apply needed                       1 apply, profile load 1111  0 applies
-cfg_port                                                     UNIT FAIL (14 errors)       UNIT PASS
-bridge_handshake, 7.142 ns: first accesses after cfg reset   56 of 64 failed             0 failed
-bridge_handshake, 6.250 ns: first accesses after cfg reset   56 of 64 failed             0 failed
-bridge_handshake, both grades: cfg reset while apply needed  failed                      passed
-bridge_handshake, 7.142 ns: power-ups                        1 of 64 failed              0 failed
-bridge_handshake, 6.250 ns: power-ups                        2 of 64 failed              0 failed
-bridge_handshake                                             UNIT FAIL (121 errors)      UNIT PASS
-===========================================================  ==========================  ==========
+The middle column is the first mend alone, without the wait for the profile copies.
+
+=============================================================  ==========================  ===================  ==========
+Unit test lines                                                Release 4.0                 Without copy wait    Mended
+=============================================================  ==========================  ===================  ==========
+cfg_port: first bridge access after cfg reset                  1 of 8 served               8 of 8               8 of 8
+cfg_port: cfg reset while apply needed                         1 apply, profile load 1111  0 applies            0 applies
+cfg_port                                                       UNIT FAIL (14 errors)       UNIT PASS            UNIT PASS
+bridge_handshake, 7.142 ns: first accesses after cfg reset     56 of 64 failed             0 failed             0 failed
+bridge_handshake, 6.250 ns: first accesses after cfg reset     56 of 64 failed             0 failed             0 failed
+bridge_handshake, both grades: cfg reset while apply needed    failed                      passed               passed
+bridge_handshake, 7.142 ns: power-ups                          1 of 64 failed              0 failed             0 failed
+bridge_handshake, 6.250 ns: power-ups                          2 of 64 failed              0 failed             0 failed
+bridge_handshake, core 40 to 49.8 ns: copy busy at core ready  3 of 8                      8 of 8               0 of 8
+bridge_handshake                                               UNIT FAIL (124 errors)      UNIT FAIL (8)        UNIT PASS
+bench, test=registers, both grades                             BENCH PASS                  BENCH FAIL           BENCH PASS
+=============================================================  ==========================  ===================  ==========
 
 On release 4.0, cfg_port reported for example::
 
@@ -88,8 +92,12 @@ design,bench``) passes 12 of 12 runs at 140 MHz and at 160 MHz.
 Unchecked
 ---------
 
-No unit test shows the wait for the profile copies, because the unit benches drive copy busy
-themselves. Only the bench run ``test=registers`` covers it. Gate-level simulation, mutants,
+The wait for the profile copies relies on the copy's busy bit reaching the port before the apply
+handshake ends, which holds with core_clk at 140 or 160 MHz and on scan_clk. With a core clock of
+160 ns, outside the specification, a trial of bridge_handshake still found core ready risen while
+the copies showed busy, and the bridge without the copy wait even let core ready rise ahead of the
+repeated apply, because the core's fresh flag then arrives after the ready count's two cycles. That
+check is not kept. Gate-level simulation, mutants,
 coverage, crossings, equivalence and timing were not run, and no layout was built. The four-state
 check asserts all three resets together, so it does not cover a power-up with cfg_rst_n alone, after
 which the port's view of the core stays unknown until the first core reset.
