@@ -152,11 +152,12 @@ STATUS bits are synchronized one by one from the core, so bits that change toget
 read apart. A lane's "profile copy busy" bit stays 1 for 24 core cycles after its copy ends, so that
 a host that reads STATUS back to back sees every copy at either speed grade (a copy of 19 core cycles
 lasts 119 ns at 160 MHz, shorter than the span of a few STATUS reads). "core ready" is 1 while the core is out of reset and its reset flag has been clear for
-the synchronizer depth. After a core reset it rises only once the first apply since the reset has
-ended, which is the bridge's own repeat or an APPLY that was pending at the reset, so a shadow
-write made as soon as core ready reads 1 is accepted. "apply needed" is 1 while the core has taken
-no apply since its reset and the shadow set holds a write made after the last APPLY request, so the
-bridge has not repeated the apply by itself. With apply needed, core ready rises without an apply.
+the synchronizer depth. After a core reset it rises only once the first apply since the reset (the
+bridge's own repeat or an APPLY that was pending at the reset) has ended and no lane shows profile
+copy busy, so a shadow write made as soon as core ready reads 1 is accepted. "apply needed" is 1
+while the core has taken no apply since its reset and the shadow set holds a write made after the
+last APPLY request, so the bridge has not repeated the apply by itself. With apply needed, core
+ready rises without an apply.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -302,19 +303,23 @@ core_rst_n      The whole core is reset and the FIFOs restart empty. ``dec_valid
                 Bridge accesses are refused. After the reset the bridge
                 issues an apply by itself, so the core takes the shadow set at its first frame
                 boundary and copies every profile, but only if no shadow register was written
-                since the last APPLY request. Otherwise the core keeps its reset settings
-                (CONTROL.enable = 0), STATUS.apply needed is 1, and the host finishes its set and
-                writes APPLY. An apply that the host requested before the reset and that the
-                core had not taken is taken after it. The bridge's own apply is pending like a
-                host's. APPLY[0] and STATUS.apply pending read 1 until the core takes it, and
-                shadow writes and APPLY writes are refused meanwhile.
+                since the last APPLY request as the core leaves reset. Otherwise the core keeps
+                its reset settings (CONTROL.enable = 0), STATUS.apply needed is 1, and the host
+                finishes its set and writes APPLY. An apply that the host requested before the
+                reset and that the core had not taken is taken after it. The bridge's own apply
+                is pending like a host's. APPLY[0] and STATUS.apply pending read 1 until the core
+                takes it, and shadow writes and APPLY writes are refused meanwhile.
 cfg_rst_n       The register port is reset. A pending apply is withdrawn first, and the shadow
                 registers return to their reset values one cfg_clk cycle later, so the core never
                 copies a changing set. ``cfg_ack`` can still rise in the first two cfg_clk
                 cycles after the pin falls, and is 0 from the third edge on. The core keeps running
-                with the settings last applied. The reset values count as a set with no write since
-                the last APPLY request, so a later core reset repeats the apply with them (they
-                equal the core's own reset settings).
+                with the settings last applied, and STATUS and core ready follow it throughout.
+                The reset values count as a set with no write since the last APPLY request, so a
+                later core reset repeats the apply with them (they equal the core's own reset
+                settings). A cfg reset starts no apply of its own, so a core that waits for APPLY
+                after a core reset keeps waiting. The one exception is the bridge's repeat after a
+                core reset: if the cfg reset withdrew it before the core took it, it is issued
+                again afterwards.
 ==============  =================================================================================
 
 The first access after cfg_rst_n rises is served normally. The port leaves reset two cfg_clk edges
