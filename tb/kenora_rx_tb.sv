@@ -1242,6 +1242,7 @@ module kenora_rx_tb;
         check_clean_status(4'hF, 32'h1FF, "pre-cursor");
         report_lanes(4'hF, "pre-cursor 0.15");
         check_integrator_rails("pre-cursor 0.15");
+        check_lock_after_loop_setting(2000.0, "pre-cursor 0.15, LOOP restored");
     endtask
 
     // With LOOP.integral at 0 every step of the frequency integrator is e times 2^16, and the loop
@@ -1368,6 +1369,7 @@ module kenora_rx_tb;
         if ((value & 32'h07F) != 0)
             fail($sformatf("dark lane 3: STICKY reads 0x%03h", value));
         report_lanes(4'h7, "dark lane 3");
+        check_dark_receiver(15000.0);
     endtask
 
     // A forced queue overflow sets its sticky bit and clears that lane's lock, and no other lane's
@@ -1478,6 +1480,7 @@ module kenora_rx_tb;
         check_clean_status(4'hF, 32'h1FF, "skew");
         report_lanes(4'hF, "skew");
         check_missed_preambles();
+        check_clean_acquisition();
     endtask
 
     // Lane 2 sends an inverted preamble in some frames. Sync holds through one missed preamble, is
@@ -3158,6 +3161,163 @@ module kenora_rx_tb;
             end
             expect_register(STICKY_ADDRESS, 32'h0, 32'h00F);
             remember("adc reset at eight phases of an ADC cycle: words flow again, no FIFO overflow");
+        end
+    endtask
+
+    // Lock after a disturbance
+
+    // The data and noise of the channel for one of the cases below, from a plusarg or the default
+    task automatic reseed_channel(string name, int fallback);
+        int value;
+        if (!$value$plusargs({name, "=%d"}, value))
+            value = fallback;
+        channel.random_state = 64'(value) * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+        channel.spare_ready = 0;
+        remember($sformatf("%s %0d", name, value));
+    endtask
+
+    // As wait_lock, with the first lock of each lane in the report
+    task automatic wait_lock_lanes(logic [3:0] mask, real start, string where);
+        real first [4];
+        string times;
+        for (int lane = 0; lane < 4; lane++)
+            first[lane] = -1.0;
+        while ((dec_lock & mask) != mask && $realtime - start < LOCK_SYMBOLS * 8.0 * 1.5) begin
+            @(posedge core_clk);
+            for (int lane = 0; lane < 4; lane++)
+                if (dec_lock[lane] === 1'b1 && first[lane] < 0.0)
+                    first[lane] = $realtime;
+        end
+        times = "";
+        for (int lane = 0; lane < 4; lane++)
+            if (mask[lane])
+                times = {times, first[lane] < 0.0 ? " never" : $sformatf(" %0.0f", (first[lane] - start) / 8.0)};
+        remember($sformatf("%s: first lock of each lane after%s symbols", where, times));
+        wait_lock(mask, start, where);
+    endtask
+
+    // With enable at 0 the loops return to their reset state, and the next apply takes effect at once
+    task automatic disable_receiver();
+        disarm(4'hF);
+        write_register(CONTROL_ADDRESS, 32'h0);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+    endtask
+
+    // Every lane must lock and give the sent symbols, also on a channel without ISI and with little
+    // noise, where the Mueller-Muller error of a lane that samples half a symbol off its peak
+    // averages to zero. A lane that is not locked keeps its proportional path while it takes the
+    // integrator of a locked lane, so it must still pull in to phase. A core reset starts every
+    // loop and queue afresh, as at power-on.
+    task automatic check_clean_acquisition();
+        localparam logic [31:0] SHORT_FRAME = {7'h0, 9'd40, 16'd115};
+        real release_time;
+        logic [31:0] value;
+        disable_receiver();
+        channel.coupling = 0.0;
+        channel.postcursor[0] = 0.0;
+        channel.postcursor[1] = 0.0;
+        channel.noise_rms = 0.3;
+        channel.phase = '{0.40, 0.40, 0.30, 0.30};
+        channel.skew = '{2, 1, 3, 3};
+        channel.frame_length = 115;
+        channel.preamble_length = 40;
+        reseed_channel("acquisition_seed", 7);
+        apply_settings(ENABLE, 32'h1111, SHORT_FRAME);
+        wait_apply_done(30.0);
+        pulse_reset(0, RESET_LENGTH);
+        release_time = $realtime;
+        wait_core_ready(5.0);
+        clear_reload(32'h1111);
+        wait_lock_lanes(4'hF, release_time, "clean channel");
+        if (dec_lock !== 4'hF)
+            return;
+        wait_frame_sync(40.0, "clean channel");
+        wait_joined(115, 40);
+        read_register(DESKEW_ADDRESS, value);
+        if (value[12:0] !== 13'h1011)
+            fail($sformatf("clean channel: DESKEW reads 0x%04h, expected delays 1, 2, 0, 0 with frame sync", value));
+        arm(4'hF);
+        wait_armed(4'hF, 20.0);
+        check_aligned(4'hF, "clean channel");
+    endtask
+
+    // A lane without signal is never locked, also under adaptation, where its inner level and its
+    // errors shrink toward the noise together
+    task automatic check_dark_receiver(real symbols);
+        real start;
+        real first_lock;
+        longint locked_cycles;
+        logic [3:0] seen;
+        logic [31:0] value;
+        string words;
+        disable_receiver();
+        for (int lane = 0; lane < 4; lane++)
+            channel.dark[lane] = 1;
+        channel.noise_rms = 1.0;
+        reseed_channel("dark_seed", 3);
+        apply_settings(ENABLE | ADAPT, 32'h1111, {7'h0, 9'd64, 16'd1024});
+        start = $realtime;
+        clear_reload(32'h1111);
+        locked_cycles = 0;
+        seen = 4'h0;
+        while ($realtime - start < symbols * 8.0) begin
+            @(posedge core_clk);
+            if (dec_lock !== 4'h0) begin
+                if (seen == 4'h0)
+                    first_lock = $realtime;
+                seen = seen | dec_lock;
+                locked_cycles++;
+            end
+        end
+        if (seen != 4'h0)
+            fail($sformatf("every lane dark: lanes %b locked on %0d core cycles, first %0.0f symbols after the apply",
+                           seen, locked_cycles, (first_lock - start) / 8.0));
+        else
+            remember($sformatf("every lane dark: no lock in %0.0f symbols", symbols));
+        for (int lane = 0; lane < 4; lane++) begin
+            words = "";
+            for (int word = taps + 3; word < taps + 10; word++) begin
+                read_register(coefficient_address(lane, 240 + word), value);
+                words = {words, $sformatf(" %0d", coefficient(value))};
+            end
+            remember($sformatf("every lane dark: lane %0d DFE and level words%s", lane, words));
+        end
+    endtask
+
+    // A wrong LOOP setting can drive the frequency integrators to their limits, and the lanes must
+    // lock again within the specification's time once the recommended setting returns. The apply
+    // also reloads the profiles, because the words adapt while the lanes are unlocked.
+    task automatic check_lock_after_loop_setting(real hold_symbols, string where);
+        real start;
+        int frequency [4];
+
+        // Both shifts at 0
+        write_register(LOOP_ADDRESS, 32'h0);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        #(hold_symbols * 8.0);
+
+        // Recommended setting and fresh profiles
+        read_frequencies(frequency);
+        remember($sformatf("%s: FREQUENCY %0d %0d %0d %0d before LOOP returns to 0x%02h", where,
+                           frequency[0], frequency[1], frequency[2], frequency[3], LOOP_DEFAULT));
+        write_register(LOOP_ADDRESS, LOOP_DEFAULT);
+        write_register(PROFILE_ADDRESS, 32'h1111 | RELOAD);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        start = $realtime;
+        clear_reload(32'h1111);
+        wait_lock_lanes(4'hF, start, where);
+        read_frequencies(frequency);
+        remember($sformatf("%s: FREQUENCY %0d %0d %0d %0d at the end", where,
+                           frequency[0], frequency[1], frequency[2], frequency[3]));
+        if (dec_lock == 4'hF) begin
+            wait_frame_sync(60.0, where);
+            wait_joined(1024, 64);
+            arm(4'hF);
+            wait_armed(4'hF, 20.0);
+            check_aligned(4'hF, where);
         end
     endtask
 

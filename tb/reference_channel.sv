@@ -28,6 +28,9 @@ module reference_channel (
     bit          constant;
     logic [15:0] constant_word [4];
 
+    // Post-cursors of the direct path, 0.35 and 0.10 from start(), both 0 for a channel without ISI
+    real        postcursor [2];
+
     // Preamble symbols of a source with index in [corrupt_from, corrupt_to) are sent inverted
     longint     corrupt_from [4];
     longint     corrupt_to [4];
@@ -111,6 +114,8 @@ module reference_channel (
             position[lane] = 32.0;
         end
         coupling = 1.0;
+        postcursor[0] = 0.35;
+        postcursor[1] = 0.10;
         constant = 0;
         words = 0;
         last_edge = -1.0;
@@ -161,8 +166,8 @@ module reference_channel (
             slot_level[source][k & HISTORY_MASK] = level;
             if (k >= 3) begin
                 direct_path[source][(k - 1) & HISTORY_MASK] = precursor * level + slot_level[source][(k - 1) & HISTORY_MASK]
-                                                        + 0.35 * slot_level[source][(k - 2) & HISTORY_MASK]
-                                                        + 0.10 * slot_level[source][(k - 3) & HISTORY_MASK];
+                                                        + postcursor[0] * slot_level[source][(k - 2) & HISTORY_MASK]
+                                                        + postcursor[1] * slot_level[source][(k - 3) & HISTORY_MASK];
                 near_path[source][(k - 1) & HISTORY_MASK] = 0.10 * slot_level[source][(k - 1) & HISTORY_MASK]
                                                       + 0.05 * 0.35 * slot_level[source][(k - 2) & HISTORY_MASK];
                 far_path[source][(k - 1) & HISTORY_MASK] = 0.05 * slot_level[source][(k - 1) & HISTORY_MASK]
