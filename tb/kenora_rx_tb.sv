@@ -1369,7 +1369,7 @@ module kenora_rx_tb;
         if ((value & 32'h07F) != 0)
             fail($sformatf("dark lane 3: STICKY reads 0x%03h", value));
         report_lanes(4'h7, "dark lane 3");
-        check_dark_receiver(15000.0);
+        check_dark_receiver(25000.0);
     endtask
 
     // A forced queue overflow sets its sticky bit and clears that lane's lock, and no other lane's
