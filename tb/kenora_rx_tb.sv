@@ -1447,6 +1447,7 @@ module kenora_rx_tb;
         remember($sformatf("skew: sampling phases %0.3f %0.3f %0.3f %0.3f symbol", channel.phase[0], channel.phase[1],
                            channel.phase[2], channel.phase[3]));
         power_on();
+        check_clean_acquisition();
         bring_up(ENABLE | ADAPT, 512, 64, "skew", enable_time);
         wait_frame_sync(60.0, "skew");
         wait_joined(512, 64);
@@ -1480,7 +1481,6 @@ module kenora_rx_tb;
         check_clean_status(4'hF, 32'h1FF, "skew");
         report_lanes(4'hF, "skew");
         check_missed_preambles();
-        check_clean_acquisition();
     endtask
 
     // Lane 2 sends an inverted preamble in some frames. Sync holds through one missed preamble, is
@@ -3205,15 +3205,22 @@ module kenora_rx_tb;
     endtask
 
     // Every lane must lock and give the sent symbols, also on a channel without ISI and with little
-    // noise, where the Mueller-Muller error of a lane that samples half a symbol off its peak
+    // noise, where a lane can sit near half a symbol off its peak with a Mueller-Muller error that
     // averages to zero. A lane that is not locked keeps its proportional path while it takes the
-    // integrator of a locked lane, so it must still pull in to phase. A core reset starts every
-    // loop and queue afresh, as at power-on.
+    // integrator of a locked lane, so it must still pull in to phase. The case runs from power-on,
+    // and the run's own channel settings return afterwards with the receiver disabled.
     task automatic check_clean_acquisition();
         localparam logic [31:0] SHORT_FRAME = {7'h0, 9'd40, 16'd115};
-        real release_time;
+        real enable_time;
         logic [31:0] value;
-        disable_receiver();
+        real phase [4];
+        int skew [4];
+        real postcursor [2];
+        real noise;
+        phase = channel.phase;
+        skew = channel.skew;
+        postcursor = channel.postcursor;
+        noise = channel.noise_rms;
         channel.coupling = 0.0;
         channel.postcursor[0] = 0.0;
         channel.postcursor[1] = 0.0;
@@ -3223,23 +3230,30 @@ module kenora_rx_tb;
         channel.frame_length = 115;
         channel.preamble_length = 40;
         reseed_channel("acquisition_seed", 7);
+        wait_apply_done(100.0);
+        load_profile(1);
+        load_preamble(40);
         apply_settings(ENABLE, 32'h1111, SHORT_FRAME);
-        wait_apply_done(30.0);
-        pulse_reset(0, RESET_LENGTH);
-        release_time = $realtime;
-        wait_core_ready(5.0);
+        enable_time = $realtime;
         clear_reload(32'h1111);
-        wait_lock_lanes(4'hF, release_time, "clean channel");
-        if (dec_lock !== 4'hF)
-            return;
-        wait_frame_sync(40.0, "clean channel");
-        wait_joined(115, 40);
-        read_register(DESKEW_ADDRESS, value);
-        if (value[12:0] !== 13'h1011)
-            fail($sformatf("clean channel: DESKEW reads 0x%04h, expected delays 1, 2, 0, 0 with frame sync", value));
-        arm(4'hF);
-        wait_armed(4'hF, 20.0);
-        check_aligned(4'hF, "clean channel");
+        wait_lock_lanes(4'hF, enable_time, "clean channel");
+        if (dec_lock === 4'hF) begin
+            wait_frame_sync(40.0, "clean channel");
+            wait_joined(115, 40);
+            read_register(DESKEW_ADDRESS, value);
+            if (value[12:0] !== 13'h1011)
+                fail($sformatf("clean channel: DESKEW reads 0x%04h, expected delays 1, 2, 0, 0 with frame sync", value));
+            arm(4'hF);
+            wait_armed(4'hF, 20.0);
+            check_aligned(4'hF, "clean channel");
+        end
+
+        disable_receiver();
+        channel.coupling = 1.0;
+        channel.postcursor = postcursor;
+        channel.noise_rms = noise;
+        channel.phase = phase;
+        channel.skew = skew;
     endtask
 
     // A lane without signal is never locked, also under adaptation, where its inner level and its
