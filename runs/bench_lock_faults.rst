@@ -72,14 +72,14 @@ Run            Simulated, before     Simulated, after      Result on 03a0a6b, af
 skew           269 us                535 us                BENCH FAIL, new check only
 precursor      250 us                518 us                BENCH FAIL, new check only
 dark           153 us                371 us                BENCH FAIL, new check only
-all twelve     29 s, all pass        28 s                  9 pass, 3 fail
+all twelve     29 s, all pass        28 s and 32 s         9 pass, 3 fail
 =============  ====================  ====================  ===========================
 
 The last row is the wall time of the sign-off's bench step, which varies with the load of the
-shared machine (an earlier version of these checks took 37 s in a busier hour). A failing lock
-check waits 30,000 symbols, so the simulated times above are the worst case. Once the lanes lock
-in time, the skew and precursor additions take their lock time plus frame sync, and the dark
-addition keeps its fixed 25,000 symbols (200 us).
+shared machine (two runs of the final bench, and 37 s for an earlier version of these checks in a
+busier hour). A failing lock check waits 30,000 symbols, so the simulated times above are the
+worst case. Once the lanes lock in time, the skew and precursor additions take their lock time
+plus frame sync, and the dark addition keeps its fixed 25,000 symbols (200 us).
 
 How the cases were chosen
 -------------------------
@@ -96,6 +96,13 @@ Each case was picked from scratch runs of the present RTL, outside the repositor
   run's earlier steps.
 * All dark: dark seeds 1 to 12 all lock a lane, first at 8,210 to 62,739 symbols after the apply,
   and 10 of the 12 do so within the 25,000-symbol window.
+
+Where the present RTL does lock in time, the whole run passes: 8 clean-channel seeds, 8 histories of
+the LOOP case and the 2 dark seeds without an early lock each gave BENCH PASS. So the checks that
+follow a lock (frame sync, the DESKEW delays, decisions that match the sent symbols) hold on a
+receiver that locks. These passing runs also give the cost once the RTL locks in time: the skew run
+grows by 45 to 95 us, the dark run by 218 us and the precursor run by about 150 to 200 us (its
+passing histories locked after 11,789 to 19,939 symbols), about 3 s in all at the bench's speed.
 
 What is not checked
 -------------------
