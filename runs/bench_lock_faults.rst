@@ -31,10 +31,12 @@ dark          Every lane dark (1 LSB rms noise), CONTROL =  No ``dec_lock`` bit 
               of 1,024 vectors
 ============  ============================================  ==============================================
 
-The rules are those of the specification ("Timing recovery": an unlocked channel's proportional
-path still acts, so it pulls in to phase; "Reference channel": lock within 20,000 symbols), and of
-the interface ("Frames and configuration": lock is acquired again once the words return;
-"Ports": ``dec_lock`` means that the channel's decisions are valid).
+The rules are those of the specification and the interface. In the specification, an unlocked
+channel's proportional path still acts, so it pulls in to phase ("Timing recovery"), every channel
+locks within 20,000 symbols ("Reference channel"), and a dark channel never counts as locked ("Lock
+detection"). In the interface, lock is acquired again once the words return ("Frames and
+configuration"), and ``dec_lock`` means that the channel is locked and its decisions are valid
+("Ports").
 
 The clean case runs first in the skew run, and the run's own channel settings return afterwards
 with the receiver disabled. The all-dark case follows a disable at the end of the dark run. In both
