@@ -310,6 +310,7 @@ class Equalizer:
         self.window_count = [0] * 4
         self.error_count = [0] * 4
         self.good_window = [0] * 4
+        self.levels_seen = [0] * 4
         self.update = [None] * 4
         self.fresh = [[0] * self.words for _ in range(4)]
         self.slot = 0
@@ -395,10 +396,13 @@ class Equalizer:
                 # lock windows
                 if abs(error) > settings["lock_limit"]:
                     self.error_count[i] += 1
+                self.levels_seen[i] |= 1 << level
                 self.window_count[i] += 1
                 if self.window_count[i] == 256:
-                    good = self.error_count[i] <= settings["lock_count"]
-                    hold = self.error_count[i] <= 2 * settings["lock_count"]
+                    # a dark lane's decisions stay on one or two levels
+                    every_level = self.levels_seen[i] == 15
+                    good = every_level and self.error_count[i] <= settings["lock_count"]
+                    hold = every_level and self.error_count[i] <= 2 * settings["lock_count"]
                     previous_good = self.good_window[i]
                     self.good_window[i] = 1 if good else 0
                     inner = self.coefficient(i, self.taps + 8)
@@ -411,6 +415,7 @@ class Equalizer:
                     rising_lower = rising_lower or lock_next
                     self.window_count[i] = 0
                     self.error_count[i] = 0
+                    self.levels_seen[i] = 0
                 # a dark lane: inner level at the floor or under a quarter of the outer level
                 inner = self.coefficient(i, self.taps + 8)
                 outer = self.coefficient(i, self.taps + 9)
@@ -429,6 +434,7 @@ class Equalizer:
                 self.good_window[i] = 0
                 self.window_count[i] = 0
                 self.error_count[i] = 0
+                self.levels_seen[i] = 0
 
         # FFE sum stage
         if self.ffe_stage is not None:
