@@ -102,6 +102,9 @@ module dfe_slicer #(
     logic [3:0]              lock_next;
     logic [3:0]              lock_allowed;
     logic [3:0]              level_visible;
+    logic [3:0][3:0]         level_decided;
+    logic [3:0][3:0]         level_seen;
+    logic [3:0]              every_level;
 
     function automatic logic [13:0] majority(input logic [13:0] first, input logic [13:0] second, input logic [13:0] third);
         return (first & second) | (first & third) | (second & third);
@@ -437,9 +440,10 @@ module dfe_slicer #(
     // A negative error is compared through its ones' complement, so one 8-bit compare serves both signs.
     // A locked channel keeps lock up to twice the count, because a channel at the edge of its vector
     // carries crosstalk that no tap reaches and sits near the count while its decisions are right.
-    // A dark channel's inner level shrinks to its noise and its errors with it, while its outer level
-    // stays where the profile put it, so no channel is locked while its inner level is not above the
-    // floor or is under a quarter of its outer level. Lock falls at once when that happens.
+    // A dark channel under adaptation gets small errors too, because its own DFE tap and offset
+    // hold its decisions on one level or swing them between two. So a window counts only when every
+    // level was decided in it. No channel is locked either while its inner level is not above the
+    // floor or is under a quarter of its outer level, and lock falls at once when that happens.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             logic       negative;
@@ -453,12 +457,34 @@ module dfe_slicer #(
         end
     end
 
+    // Levels decided in the window
+    // They are taken from the decision registers, a cycle ahead of the error stage that counts
+    // the window, so the decision held there when a window ends is the first of the next window.
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            level_decided[i] = (decided_valid & decided_lane_valid[i]) ? (4'b0001 << level_index[i]) : 4'b0000;
+            every_level[i] = &level_seen[i];
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        for (int i = 0; i < 4; i++) begin
+            if (!reset_n) begin
+                level_seen[i] <= '0;
+            end else if (!setting_enable || lock_clear[i] || window_end[i]) begin
+                level_seen[i] <= level_decided[i];
+            end else begin
+                level_seen[i] <= level_seen[i] | level_decided[i];
+            end
+        end
+    end
+
     // Only one lane takes the first lock, and every other lane locks only after symbol_align has
     // placed it by its instant. A lane held back keeps counting and can lock at its next window.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             window_end[i] = capture_valid & error_lane_valid[i] & (symbol_count[i] == 8'd255);
-            lock_next[i] = level_visible[i]
+            lock_next[i] = level_visible[i] & every_level[i]
                            & (((window_count[i] <= {1'b0, setting_lock_count}) & good_window[i])
                               | ((window_count[i] <= {setting_lock_count, 1'b0}) & locked[i]));
         end
@@ -479,7 +505,7 @@ module dfe_slicer #(
                 symbol_count[i] <= symbol_count[i] + 8'd1;
                 if (window_end[i]) begin
                     error_count[i] <= '0;
-                    good_window[i] <= (window_count[i] <= {1'b0, setting_lock_count});
+                    good_window[i] <= (window_count[i] <= {1'b0, setting_lock_count}) & every_level[i];
                     locked[i] <= lock_next[i] & (locked[i] | lock_allowed[i]);
                 end else begin
                     error_count[i] <= window_count[i];

@@ -21,6 +21,7 @@ module dfe_slicer_tb #(
 
     typedef struct {
         bit [3:0]       lane_valid;
+        int             level [4];
         int             slicer [4];
         int             error [4];
         bit [WORDS-1:0] enable [4];
@@ -63,6 +64,12 @@ module dfe_slicer_tb #(
     int                       symbol_count [4] = '{0, 0, 0, 0};
     int                       error_count [4] = '{0, 0, 0, 0};
     bit [3:0]                 good_window = '0;
+    bit [3:0]                 levels_seen [4] = '{4'h0, 4'h0, 4'h0, 4'h0};
+    // Levels that the clean traffic of each lane uses, and a level that lane c uses only as its
+    // symbols c, c + 260, c + 520 and so on, which lie four places further into each lock window
+    bit [3:0]                 level_mask [4] = '{4'hF, 4'hF, 4'hF, 4'hF};
+    int                       rare_level = -1;
+    int                       lane_symbols [4] = '{0, 0, 0, 0};
     bit [3:0]                 model_locked = '0;
     int                       failures = 0;
     int                       compared = 0;
@@ -224,6 +231,7 @@ module dfe_slicer_tb #(
             end
 
             index = reference_use[i] ? int'(reference_level[2*i +: 2]) : expected.level[i];
+            result.level[i] = expected.level[i];
             result.slicer[i] = expected.slicer[i];
             result.error[i] = expected.slicer[i] - expected.reference[i][index];
             negative = result.error[i] < 0;
@@ -281,13 +289,17 @@ module dfe_slicer_tb #(
             if (expected.error[i] > int'(setting_lock_limit) || expected.error[i] < -int'(setting_lock_limit)) begin
                 error_count[i]++;
             end
+            levels_seen[i][expected.level[i]] = 1'b1;
             symbol_count[i]++;
             if (symbol_count[i] == 256) begin
-                model_locked[i] = ((error_count[i] <= int'(setting_lock_count)) && good_window[i])
-                                  || ((error_count[i] <= 2 * int'(setting_lock_count)) && model_locked[i]);
-                good_window[i] = error_count[i] <= int'(setting_lock_count);
+                bit every_level;
+                every_level = levels_seen[i] == 4'hF;
+                model_locked[i] = every_level && (((error_count[i] <= int'(setting_lock_count)) && good_window[i])
+                                  || ((error_count[i] <= 2 * int'(setting_lock_count)) && model_locked[i]));
+                good_window[i] = every_level && error_count[i] <= int'(setting_lock_count);
                 symbol_count[i] = 0;
                 error_count[i] = 0;
+                levels_seen[i] = '0;
             end
         end
     endtask
@@ -315,6 +327,7 @@ module dfe_slicer_tb #(
                 if (lock_clear[i] || !setting_enable) begin
                     symbol_count[i] = 0;
                     error_count[i] = 0;
+                    levels_seen[i] = '0;
                     good_window[i] = 1'b0;
                     model_locked[i] = 1'b0;
                 end
@@ -338,6 +351,7 @@ module dfe_slicer_tb #(
             previous_live = '0;
             symbol_count = '{0, 0, 0, 0};
             error_count = '{0, 0, 0, 0};
+            levels_seen = '{4'h0, 4'h0, 4'h0, 4'h0};
             good_window = '0;
             model_locked = '0;
         end
@@ -398,13 +412,31 @@ module dfe_slicer_tb #(
                 end else if (index == OFFSET_WORD) begin
                     set_word(channel, index, $urandom_range(0, 6) - 3);
                 end else begin
-                    set_word(channel, index, word(channel, index) + (($urandom_range(0, 1) == 0) ? -1 : 1));
+                    int level;
+                    level = word(channel, index) + (($urandom_range(0, 1) == 0) ? -1 : 1);
+                    if (index == OFFSET_WORD + 1) begin
+                        level = (level < 80) ? 80 : (level > 110) ? 110 : level;
+                    end else begin
+                        level = (level < 270) ? 270 : (level > 300) ? 300 : level;
+                    end
+                    set_word(channel, index, level);
                 end
                 steps++;
             end
             cycles(1);
         end
     endtask
+
+    function automatic int clean_level(input int lane);
+        int level;
+        if (rare_level >= 0 && lane_symbols[lane] % 260 == lane) begin
+            return rare_level;
+        end
+        do begin
+            level = $urandom_range(0, 3);
+        end while (!level_mask[lane][level] || level == rare_level);
+        return level;
+    endfunction
 
     // Random vectors, with valid on most cycles and lanes that drop out
     task automatic traffic(input int count, input int lane_percent, input int noise, input bit clean);
@@ -416,10 +448,13 @@ module dfe_slicer_tb #(
                 target = LEVEL_VALUE[$urandom_range(0, 3)] * 96;
                 if (clean) begin
                     int level;
-                    level = $urandom_range(0, 3);
+                    level = clean_level(i);
                     target = word(i, OFFSET_WORD) + ((level < 2) ? -1 : 1) * word(i, (level == 1 || level == 2) ? OFFSET_WORD + 1 : OFFSET_WORD + 2);
                 end
                 equalized[12*i +: 12] = 12'(saturate(target + $urandom_range(0, 2*noise) - noise, 12));
+                if (equalized_valid && equalized_lane_valid[i]) begin
+                    lane_symbols[i]++;
+                end
             end
             regressor_negative = (4*DIRECT_TAPS)'({$urandom, $urandom});
             reference_use = clean ? 4'd0 : 4'($urandom);
@@ -484,6 +519,39 @@ module dfe_slicer_tb #(
         traffic(1000, 90, 8, 1'b1);
         if (model_locked != 4'hF) begin
             fail($sformatf("channels did not lock again, %b", model_locked));
+        end
+
+        // Decisions on one, two or three levels never lock, however small their errors, as a dark
+        // lane's under adaptation
+        traffic(300, 100, 8, 1'b1);
+        level_mask = '{4'b0100, 4'b0110, 4'b1001, 4'b1011};
+        traffic(3000, 100, 8, 1'b1);
+        if (model_locked != 4'h0) begin
+            fail($sformatf("lanes on one to three levels locked, %b", model_locked));
+        end
+        level_mask = '{4'b0011, 4'b1000, 4'b0101, 4'b1110};
+        traffic(3000, 90, 8, 1'b1);
+        if (model_locked != 4'h0) begin
+            fail($sformatf("lanes on one to three levels locked, %b", model_locked));
+        end
+
+        // A level that comes once in 260 symbols, so that most windows turn on one symbol, and that
+        // symbol reaches every place in the window on one lane or another
+        level_mask = '{4'hF, 4'hF, 4'hF, 4'hF};
+        rare_level = 3;
+        lane_symbols = '{0, 0, 0, 0};
+        begin
+            int changes;
+            changes = lock_changes;
+            traffic(38000, 100, 8, 1'b1);
+            if (lock_changes - changes < 8) begin
+                fail($sformatf("%0d lock changes with a rare level", lock_changes - changes));
+            end
+        end
+        rare_level = -1;
+        traffic(1500, 100, 8, 1'b1);
+        if (model_locked != 4'hF) begin
+            fail($sformatf("channels did not lock again after the rare level, %b", model_locked));
         end
 
         // Words that move one at a time during traffic
