@@ -130,7 +130,9 @@ Addr     Name        Kind  Reset    Fields
                                     errors over the limit in a window of 256 symbols to gain
                                     lock (a locked channel keeps lock up to twice this count),
                                     [23:16] smallest inner level word, in quarter LSB, above
-                                    which a channel can be locked
+                                    which a channel can be locked. A window in which one of
+                                    the four levels was never decided neither gains nor keeps
+                                    lock, whatever its count.
 0x010    APPLY       RW    0        write [0] = 1: request an apply. Read [0]: apply pending
 0x011    STATUS      RO    0        [3:0] dec_lock, [4] frame sync, [5] core ready,
                                     [6] apply pending, [11:8] FIFO overflow,

@@ -207,8 +207,10 @@ reference levels in 44 registers per channel. In the same way the loop takes b_i
 the held DFE word, and only 3 b_ij is registered in the slicer.
 
 Lock detection counts, over windows of 256 lane-valid symbols, the symbols whose error magnitude
-exceeds LOCK.limit. A channel becomes locked after two windows in a row with a count of at most
-LOCK.count, and a locked channel loses lock after one window with a count above twice LOCK.count.
+exceeds LOCK.limit, and notes which of the four levels were decided. A window is good when its
+count is at most LOCK.count and every level was decided in it at least once. A channel becomes
+locked after two good windows in a row, and a locked channel loses lock at the end of a window with
+a count above twice LOCK.count or with a level that was not decided.
 While another channel is locked, a channel that symbol_align has not yet placed since the first
 lock does not become locked at the end of a window. It keeps counting and can lock at the end of
 its next window. When several windows end in one cycle with no channel locked, only the
@@ -222,13 +224,32 @@ sent meanwhile and the sampling phase has moved by a fraction of a symbol. Witho
 lane in sync would train against preamble vectors at the wrong frame position until its lock
 window ran out.
 A channel is never locked while its inner level word is not above LOCK.floor or is below a
-quarter of its outer level word, and lock falls in the cycle after either becomes true. A dark
-channel carries only noise and uncancelled crosstalk. Its inner level shrinks toward them and its
-errors with it, while its outer level stays where the profile put it, because outer decisions
-become rare. Without this rule it would count as locked and hold up the release of vectors and
-frame sync. The floor sits above LOCK.limit (64 against 56 quarter LSB) and below the smallest
-inner level of a real signal in the model's runs (69 in the pre-cursor case), and a real signal
-keeps its outer level near three times its inner level.
+quarter of its outer level word, and lock falls in the cycle after either becomes true. This rule
+acts at once, without waiting for a window, so the host can hold a channel unlocked by writing its
+level words with adaptation off. The floor sits above LOCK.limit (64 against 56 quarter LSB) and
+below the smallest inner level of a real signal in the model's runs (69 in the pre-cursor case),
+and a real signal keeps its outer level near three times its inner level.
+
+The check of the decided levels is what keeps a dark channel unlocked. A dark channel carries only
+noise and uncancelled crosstalk, so under adaptation its slicer input follows its own last decision
+through its own DFE tap, z(k) = -b_ii a(k-1) plus noise. The tap and the offset adapt until the
+decisions stay on one level (b_ii negative) or swing between two (b_ii positive), with the slicer
+input close to their reference levels, and the errors fall under LOCK.limit. The steps of the offset
+and of the inner level then partly cancel, so the inner level does not shrink steadily but wanders
+(from 1 to 116 quarter LSB against an outer level of 288 in simulations of the reference channel
+with dark lanes), and it passes the floor rule in about one window in eight. Without the level check
+such a channel counts as locked and holds up the release of vectors and frame sync. Each decision is
+a monotonic function of the one before, so one level or a pair of levels are the only patterns that
+the channel can settle in, and it reaches a third level only through an excursion of noise or
+crosstalk of about a level spacing, which also counts as an error. In 144 such simulations of
+150,000 symbols with one, two or four dark lanes, at both speed grades, with and without training
+(202,000 windows of dark lanes), no window after the first decided more than two levels. A lit
+channel carries random symbols and misses one of the four levels in a window with a probability of 4
+(3/4)^256, about 4e-32, so the check costs a lit channel no lock time. It does require that every
+lane's data and preamble use all four levels within any 256 symbols, which scrambled data does. Four
+bits per channel record the levels decided in the window. They are set from the decision registers,
+a cycle ahead of the error stage that counts the window, so the decision held there when a window
+ends is the first of the next window.
 
 The two thresholds are needed because a vector cannot hold every crosstalk symbol that a channel
 sees. The cross taps reach the other channels' symbols in the same vector and the DFE their
