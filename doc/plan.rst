@@ -241,9 +241,9 @@ with dark lanes), and it passes the floor rule in about one window in eight. Wit
 such a channel counts as locked and holds up the release of vectors and frame sync. Each decision is
 a monotonic function of the one before, so one level or a pair of levels are the only patterns that
 the channel can settle in, and it reaches a third level only through an excursion of noise or
-crosstalk of about a level spacing, which also counts as an error. In 144 such simulations of
+crosstalk of about a level spacing, which also counts as an error. In 208 such simulations of
 150,000 symbols with one, two or four dark lanes, at both speed grades, with and without training
-(202,000 windows of dark lanes), no window after the first decided more than two levels. A lit
+(264,000 windows of dark lanes), no window after the first decided more than two levels. A lit
 channel carries random symbols and misses one of the four levels in a window with a probability of 4
 (3/4)^256, about 4e-32, so the check costs a lit channel no lock time. It does require that every
 lane's data and preamble use all four levels within any 256 symbols, which scrambled data does. Four
