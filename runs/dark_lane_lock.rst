@@ -90,6 +90,12 @@ with the deskew range error set. On the new RTL the same run kept frame sync at 
 first sync, and its final STATUS read 0x00000033. Beside lit lanes the fault was rare in our runs
 (1 of 160), while nearly every run with every lane dark showed it.
 
+The reference model shows the same fault and fix. In a copy outside the repository we set the
+channel's coupling from dark transmitters to zero and ran 60,000 symbols at 0 ppm. With every lane
+dark, release 4.0's model locked a dark lane in 4 of 4 seeds and the new model in none. With one or
+two dark lanes beside lit ones (4 seeds), both models left the dark lanes unlocked, and the lit
+lanes locked at the same symbols.
+
 The twelve runs of the top-level bench (``signoff run ... --only design,bench``) pass, and every
 lock time that they print is the same as on release 4.0, for example workload 7,189, offset +1,000
 ppm 8,729, offset -1,000 ppm 6,946, pre-cursor 9,491 and dark lane 3 6,432 symbols. The model's
