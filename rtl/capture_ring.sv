@@ -23,6 +23,8 @@ module capture_ring (
 );
 
     logic        capture_enable;
+    logic        capture_on;
+    logic        capture_once;
     logic        restart;
     logic        count_enable;
     logic        count_clock;
@@ -47,9 +49,23 @@ module capture_ring (
     logic        reply_enable;
     logic        reply_clock;
 
-    // Entry counter
-    assign restart = apply_strobe & setting_capture;
-    assign capture_enable = capture_valid & setting_capture & ~done & ~restart;
+    // Settings of the vector in the capture stage
+    // A vector reaches the ring a cycle after its decision, so the ring takes the settings and the
+    // apply a cycle late, and each vector is captured under the settings it was decided with.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            capture_on <= 1'b0;
+            capture_once <= 1'b0;
+            restart <= 1'b0;
+        end else begin
+            capture_on <= setting_capture;
+            capture_once <= setting_capture_once;
+            restart <= apply_strobe & setting_capture;
+        end
+    end
+
+    // Entry counter, restarted at the first vector of the new settings
+    assign capture_enable = capture_valid & capture_on & (~done | restart);
 
     assign count_enable = restart | capture_enable;
 
@@ -67,14 +83,14 @@ module capture_ring (
             wrapped <= 1'b0;
             done <= 1'b0;
         end else if (restart) begin
-            next_entry <= '0;
+            next_entry <= {8'd0, capture_enable};
             wrapped <= 1'b0;
             done <= 1'b0;
         end else begin
             next_entry <= next_entry + 9'd1;
             if (next_entry == 9'd511) begin
                 wrapped <= 1'b1;
-                done <= setting_capture_once;
+                done <= capture_once;
             end
         end
     end
@@ -94,7 +110,7 @@ module capture_ring (
             entry_index <= '0;
         end else begin
             entry_data <= {slicer_error4, slicer_input8};
-            entry_index <= next_entry;
+            entry_index <= restart ? 9'd0 : next_entry;
         end
     end
 

@@ -330,7 +330,9 @@ module dfe_slicer #(
         end
     end
 
-    assign decision_valid = decided_valid;
+    // Vectors that symbol_align and the FFE still hold when an apply clears the enable are dropped
+    // here, so the last vector out is the one decided before the apply took effect
+    assign decision_valid = decided_valid & setting_enable;
     assign decision_lane_valid = decided_lane_valid;
 
     // Slicer error and update directions
@@ -387,8 +389,8 @@ module dfe_slicer #(
             capture_valid <= 1'b0;
             update_valid <= '0;
         end else begin
-            capture_valid <= decided_valid;
-            update_valid <= {4{decided_valid}} & decided_lane_valid;
+            capture_valid <= decision_valid;
+            update_valid <= {4{decision_valid}} & decided_lane_valid;
         end
     end
 

@@ -1,7 +1,8 @@
 // Training unit: frame counter, frame sync, lane deskew and the data-aided reference.
 // Each channel compares its last 32 decisions with the first 32 preamble vectors, which are
-// loaded into registers from the preamble memory after every apply. When every locked channel
-// has matched within eight vectors of the first match, the channels that matched early are
+// loaded into registers from the preamble memory after reset and written through by the host.
+// When every channel locked at the first match has matched within eight vectors of it, the
+// channels that matched early are
 // delayed by the difference, and the frame counter continues from the last one. While sync holds,
 // each frame's positions 24 to 31 check the synced lanes and let a lane that locked later join
 // with its own delay. The reference for preamble vectors beyond the registers streams from the
@@ -44,6 +45,10 @@ module training (
     logic        host_start;
     logic        host_issue;
     logic        load_active;
+    logic        load_busy;
+    logic        host_through;
+    logic [3:0]  preamble_word;
+    logic [15:0] preamble_wdata;
     logic [3:0]  load_word;
     logic        load_issue;
     logic        stream_issue;
@@ -81,6 +86,7 @@ module training (
     logic [15:0] ahead_position;
     logic [15:0] last_position;
     logic        wrap;
+    logic        frame_start;
     logic        last_ahead;
     logic [15:0] position_next;
     logic [15:0] ahead_next;
@@ -140,6 +146,7 @@ module training (
     logic [3:0]  missed;
     logic        sync_lost;
     logic        searching;
+    logic        any_locked;
 
     // Reference
     logic [10:0] index_current [4];
@@ -151,10 +158,13 @@ module training (
     logic        index_clock;
     logic        position_high;
     logic [3:0]  lookup_use;
+    logic [3:0]  reference_ready;
     logic [7:0]  lookup_level;
 
-    // Host access
-    assign host_start = preamble_request & ~host_busy & ~preamble_ack;
+    // Host access, held while a load read is in flight so that a written word is never overwritten
+    // by its old value
+    assign load_busy = load_active | (first_valid & (first_kind == KIND_LOAD)) | (second_valid & (second_kind == KIND_LOAD));
+    assign host_start = preamble_request & ~host_busy & ~preamble_ack & ~load_busy;
     assign host_issue = host_start;
 
     assign host_return = second_valid & (second_kind == KIND_HOST);
@@ -200,14 +210,11 @@ module training (
 
     assign preamble_error = 1'b0;
 
-    // Register load after every apply
-    assign load_issue = load_active & ~host_issue;
+    // Register load after reset
+    assign load_issue = load_active;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            load_active <= 1'b1;
-            load_word <= '0;
-        end else if (apply_strobe) begin
             load_active <= 1'b1;
             load_word <= '0;
         end else if (load_issue) begin
@@ -310,10 +317,14 @@ module training (
     assign load_return = second_valid & (second_kind == KIND_LOAD);
     assign stream_return = second_valid & (second_kind == KIND_STREAM) & ~stream_restart;
 
-    // Preamble registers
+    // Preamble registers, from the load or from a host write to words 0 to 15
+    assign host_through = host_issue & host_write & (host_address[7:4] == 4'd0);
+    assign preamble_word = host_through ? host_address[3:0] : second_word[3:0];
+    assign preamble_wdata = host_through ? host_wdata : memory_rdata;
+
     clock_gate u_preamble_gate (
         .clock       (clock),
-        .enable      (load_return),
+        .enable      (load_return | host_through),
         .reset_active(~reset_n),
         .test_enable (scan_enable),
         .gated_clock (preamble_clock)
@@ -325,8 +336,8 @@ module training (
                 preamble[vector] <= '0;
             end
         end else begin
-            preamble[{second_word[3:0], 1'b0}] <= memory_rdata[7:0];
-            preamble[{second_word[3:0], 1'b1}] <= memory_rdata[15:8];
+            preamble[{preamble_word, 1'b0}] <= preamble_wdata[7:0];
+            preamble[{preamble_word, 1'b1}] <= preamble_wdata[15:8];
         end
     end
 
@@ -418,8 +429,10 @@ module training (
         end
     end
 
-    // The stream restarts one cycle after an apply or the start of a frame in sync
-    assign restart_event = apply_strobe | (decision_valid & wrap & frame_sync);
+    // The stream restarts one cycle after an apply, the start of a frame in sync, or the loss of sync
+    // with the last lock, which can come at any frame position and leave the buffer ahead of the
+    // vectors 32 to 47 that a new sync needs
+    assign restart_event = apply_strobe | (decision_valid & wrap & frame_sync) | (frame_sync & ~any_locked);
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -466,14 +479,28 @@ module training (
         end
     end
 
+    // Frame boundary for the apply
+    // The boundary lies between the frame's last vector and position 0 of the next, so it is flagged
+    // while the last vector is decided and in the cycles without a decision after it. An apply taken
+    // then reaches every unit before position 0 is decided.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            frame_start <= 1'b1;
+        end else if (sync_found) begin
+            frame_start <= 1'b0;
+        end else if (decision_valid) begin
+            frame_start <= wrap;
+        end
+    end
+
+    assign frame_boundary = decision_valid ? wrap : frame_start;
+
     // Deskewed output
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             output_valid <= 1'b0;
-            frame_boundary <= 1'b0;
         end else begin
             output_valid <= decision_valid;
-            frame_boundary <= decision_valid & (position == 16'd0);
         end
     end
 
@@ -527,11 +554,12 @@ module training (
     // locked late and matched after the lane with delay 0 realigns the sync within one preamble.
     // Sync is found at the earliest in the cycle after the loss. A lane that locks while a window
     // is open has missed its preamble already, so only the lanes locked at the first match are
-    // required in that window.
+    // required in that window. A required lane that loses lock stays required and the window
+    // expires, because a window completed without a match would take its delays from that cycle.
     assign searching = ~frame_sync;
     assign window_offset = window_active ? window_count + 3'd1 : 3'd0;
     assign matched_next = window_active ? (matched | match_event) : match_event;
-    assign required = window_active ? (window_lanes & locked) : locked;
+    assign required = window_active ? window_lanes : locked;
     assign window_complete = vector_seen & (|matched_next) & ((matched_next & required) == required);
     assign window_timeout = vector_seen & window_active & ~window_complete & (window_count == 3'd6);
     assign sync_found = searching & window_complete;
@@ -690,6 +718,9 @@ module training (
         end
     end
 
+    // Sync also falls while no lane is locked, so that the search runs again as soon as one locks
+    assign any_locked = |locked;
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             frame_sync <= 1'b0;
@@ -698,7 +729,7 @@ module training (
             deskew_error <= window_expired;
             if (sync_found) begin
                 frame_sync <= 1'b1;
-            end else if (sync_lost) begin
+            end else if (sync_lost || !any_locked) begin
                 frame_sync <= 1'b0;
             end
         end
@@ -795,7 +826,7 @@ module training (
             logic       available;
             if (index_lookup[channel] < 11'd32) begin
                 gray = preamble[index_lookup[channel][4:0]][2 * channel +: 2];
-                available = ~load_active;
+                available = 1'b1;
             end else begin
                 gray = buffer[index_lookup[channel][3:0]][2 * channel +: 2];
                 available = ~stream_restart & (index_lookup[channel] < {1'b0, stream_arrived});
@@ -807,16 +838,19 @@ module training (
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            reference_use <= '0;
+            reference_ready <= '0;
             reference_level <= '0;
         end else begin
-            if (!setting_train || !frame_sync || sync_found || apply_strobe) begin
-                reference_use <= '0;
+            if (!frame_sync || sync_found) begin
+                reference_ready <= '0;
             end else begin
-                reference_use <= lookup_use & sync_lanes & locked & lane_ready;
+                reference_ready <= lookup_use & sync_lanes & locked & lane_ready;
             end
             reference_level <= lookup_level;
         end
     end
+
+    // Training is switched after the register, so an apply taken at the boundary reaches position 0
+    assign reference_use = reference_ready & {4{setting_train}};
 
 endmodule

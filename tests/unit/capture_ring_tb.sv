@@ -1,4 +1,4 @@
-// Unit test of the capture ring: entry order, wrap, capture_once, restart and host reads under writes
+// Unit test of the capture ring: entry order, wrap, capture_once, restart, stop and host reads under writes
 `timescale 1ns/1ps
 module capture_ring_tb;
 
@@ -26,6 +26,9 @@ module capture_ring_tb;
     int          longest = 0;
     bit          feeding = 1'b0;
     bit          corrupt = 1'b0;
+    bit          every_cycle = 1'b0;
+    logic        capture_before = 1'b0;
+    logic        strobe_before = 1'b0;
 
     always #3.571 clock = ~clock;
 
@@ -50,13 +53,18 @@ module capture_ring_tb;
         .capture_error       (capture_error)
     );
 
-    // Vectors at 89% of cycles, and the model of the entries written
+    // Vectors at 89% of cycles, and the model of the entries written. A vector reaches the ring a
+    // cycle after its decision, so it was decided under the settings and apply of the cycle before.
     always @(posedge clock) begin
-        if (reset_n && capture_valid && setting_capture && !done && !apply_strobe) begin
-            expected[next_entry] = {slicer_error4, slicer_input8};
+        bit restart_now;
+        restart_now = strobe_before && capture_before;
+        if (reset_n && capture_valid && capture_before && (!done || restart_now)) begin
+            expected[restart_now ? 0 : next_entry] = {slicer_error4, slicer_input8};
             written++;
         end
-        capture_valid <= feeding && ($urandom_range(99) < 89);
+        strobe_before = apply_strobe;
+        capture_before = setting_capture;
+        capture_valid <= feeding && (every_cycle || $urandom_range(99) < 89);
         slicer_input8 <= $urandom();
         slicer_error4 <= 16'($urandom());
     end
@@ -165,6 +173,52 @@ module capture_ring_tb;
             $error("done set without capture_once");
             errors++;
         end
+
+        // An apply that stops the capture still takes the vector in the cycle of apply_strobe, which
+        // was decided before the apply, and none after it. The restart that follows puts the vector
+        // of the next cycle into entry 0.
+        every_cycle = 1'b1;
+        for (int round = 0; round < 4; round++) begin
+            logic [47:0] last_vector;
+            logic [47:0] first_vector;
+            int          stop_entry;
+            restart(1'b0);
+            repeat (20 + round) @(posedge clock);
+            #1;
+            setting_capture = 1'b0;
+            apply_strobe = 1'b1;
+            stop_entry = int'(next_entry);
+            last_vector = {slicer_error4, slicer_input8};
+            @(posedge clock);
+            #1;
+            apply_strobe = 1'b0;
+            repeat (10) @(posedge clock);
+            if (int'(next_entry) != (stop_entry + 1) % 512) begin
+                $error("stop: next entry %0d, expected %0d", next_entry, (stop_entry + 1) % 512);
+                errors++;
+            end
+            read_entry(stop_entry);
+            if (expected[stop_entry] !== last_vector) begin
+                $error("stop: entry %0d is not the vector of the apply cycle", stop_entry);
+                errors++;
+            end
+            @(posedge clock);
+            #1;
+            setting_capture = 1'b1;
+            setting_capture_once = 1'b1;
+            apply_strobe = 1'b1;
+            @(posedge clock);
+            #1;
+            apply_strobe = 1'b0;
+            first_vector = {slicer_error4, slicer_input8};
+            repeat (10) @(posedge clock);
+            read_entry(0);
+            if (expected[0] !== first_vector) begin
+                $error("restart: entry 0 is not the vector of the cycle after apply_strobe");
+                errors++;
+            end
+        end
+        every_cycle = 1'b0;
 
         // Writes are refused
         host_access(1'b1, 10'h010, rdata, error);

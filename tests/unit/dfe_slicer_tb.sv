@@ -68,6 +68,8 @@ module dfe_slicer_tb #(
     int                       compared = 0;
     int                       decided = 0;
     bit                       reset_before = 1'b0;
+    bit                       vector_before = 1'b0;
+    int                       dropped = 0;
     // The terms and thresholds are registered again in the first cycle after a reset
     bit                       hold_vectors = 1'b0;
     int                       lock_changes = 0;
@@ -304,6 +306,16 @@ module dfe_slicer_tb #(
                     check_error(pending_error.pop_front());
                 end
             end
+            // A vector in the decision stage while the enable is cleared is dropped
+            if (vector_before && !setting_enable) begin
+                if (decision_valid) begin
+                    fail("decision with the enable cleared");
+                end
+                if (pending.size() != 0) begin
+                    void'(pending.pop_back());
+                    dropped++;
+                end
+            end
             if (decision_valid) begin
                 if (pending.size() == 0) begin
                     fail("decision without a vector");
@@ -334,6 +346,7 @@ module dfe_slicer_tb #(
             end
             pending.delete();
             pending_error.delete();
+            vector_before = 1'b0;
             previous_level = '{0, 0, 0, 0};
             previous_live = '0;
             symbol_count = '{0, 0, 0, 0};
@@ -342,6 +355,7 @@ module dfe_slicer_tb #(
             model_locked = '0;
         end
         reset_before = reset_n;
+        vector_before = reset_n && equalized_valid;
         held_coefficient = reset_n ? live_coefficient : '0;
     end
 
@@ -486,6 +500,23 @@ module dfe_slicer_tb #(
             fail($sformatf("channels did not lock again, %b", model_locked));
         end
 
+        // An enable cleared while vectors are in flight: the vector in the decision stage then and
+        // every later one give no decision, slicer error or update
+        for (int round = 0; round < 8; round++) begin
+            fork
+                traffic(400, 100, 8, 1'b1);
+                begin
+                    cycles(100 + round);
+                    setting_enable = 1'b0;
+                    cycles(1 + round % 3);
+                    setting_enable = 1'b1;
+                end
+            join
+        end
+        if (dropped < 6) begin
+            fail($sformatf("only %0d vectors met a cleared enable", dropped));
+        end
+
         // Words that move one at a time during traffic
         fork
             traffic(3000, 100, 8, 1'b1);
@@ -516,8 +547,8 @@ module dfe_slicer_tb #(
         if (lock_changes == 0 || saturations == 0) begin
             fail($sformatf("%0d lock changes and %0d saturated slicer inputs", lock_changes, saturations));
         end
-        $display("dfe_slicer_tb: DIRECT_TAPS=%0d, %0d vectors, %0d lock changes, %0d saturated slicer inputs, %0d word steps",
-                 DIRECT_TAPS, compared, lock_changes, saturations, steps);
+        $display("dfe_slicer_tb: DIRECT_TAPS=%0d, %0d vectors, %0d lock changes, %0d saturated slicer inputs, %0d word steps, %0d vectors dropped at a cleared enable",
+                 DIRECT_TAPS, compared, lock_changes, saturations, steps, dropped);
         if (failures == 0) begin
             $display("1 passed, 0 failed");
         end else begin

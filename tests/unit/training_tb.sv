@@ -1,4 +1,4 @@
-// Unit test of the training unit: frame sync, deskew, frame boundaries, reference, sync loss and range error
+// Unit test of the training unit: frame sync, deskew, frame boundaries, applies, reference, sync loss and range error
 `timescale 1ns/1ps
 module training_tb;
 
@@ -67,9 +67,17 @@ module training_tb;
     int          wrong_references = 0;
     int          reported_faults = 0;
 
-    // References right after the register load of an apply
+    // References at new preamble vectors in the first cycles after an apply
     int          reload_references = 0;
     int          reload_early_references = 0;
+
+    // Applies, as the bridge takes them
+    bit          apply_wanted = 1'b0;
+    logic        train_wanted = 1'b1;
+    int          applies = 0;
+    int          train_switches = 0;
+    int          train_faults = 0;
+    int          lockless_syncs = 0;
 
     always #3.571 clock = ~clock;
 
@@ -147,7 +155,7 @@ module training_tb;
                     $error("reference for unlocked lane %0d", lane);
                     errors++;
                 end
-                if (check_output && !reference_use[lane] && locked[lane] && dut.sync_lanes[lane] && dut.index_current[lane] < PREAMBLE) begin
+                if (check_output && setting_train && !reference_use[lane] && locked[lane] && dut.sync_lanes[lane] && dut.index_current[lane] < PREAMBLE) begin
                     $error("no reference for lane %0d at preamble vector %0d", lane, dut.index_current[lane]);
                     errors++;
                 end
@@ -272,13 +280,12 @@ module training_tb;
         locked_before = locked;
     end
 
-    // The registers are written two cycles after their last read is issued, and the reference seen
-    // at an edge was looked up a cycle before it. Count the references at reloaded vectors that were
-    // looked up in the first two cycles after load_active fell.
+    // Count the references at rewritten vectors 12 to 31 in the first 24 cycles after an apply,
+    // where a register load after the apply would still hold old vectors
     always @(posedge clock) begin
-        logic [3:0] load_history;
-        load_history = {load_history[2:0], dut.load_active};
-        if (reset_n && decision_valid && frame_sync && !load_history[1] && (load_history[2] || load_history[3])) begin
+        int since_apply;
+        since_apply = apply_strobe ? 0 : since_apply + 1;
+        if (reset_n && decision_valid && frame_sync && since_apply < 24) begin
             for (int lane = 0; lane < 4; lane++) begin
                 if (reference_use[lane] && dut.index_current[lane] >= 12 && dut.index_current[lane] < 32) begin
                     reload_references++;
@@ -307,15 +314,47 @@ module training_tb;
         end
     end
 
-    // Frame position 0 on the preamble's first vector
+    // Bridge model: an apply is taken at the edge that ends a cycle with frame_boundary, or at once
+    // while no decisions come. That edge loads the settings and raises apply_strobe for one cycle.
     always @(posedge clock) begin
+        apply_strobe <= 1'b0;
+        if (apply_wanted && (frame_boundary || !feeding)) begin
+            apply_strobe <= 1'b1;
+            setting_train <= train_wanted;
+            apply_wanted = 1'b0;
+            applies++;
+        end
+    end
+
+    task automatic apply(input logic train);
+        train_wanted = train;
+        apply_wanted = 1'b1;
+        wait (!apply_wanted);
+        @(posedge clock);
+        #1;
+    endtask
+
+    // Frame position 0 on the preamble's first vector. The boundary is flagged in the cycle before
+    // position 0 is decided, and the vector leaves in the cycle after its decision. The first vector
+    // of a frame is decided under the settings of the apply at its boundary: with training, every
+    // lane of the sync has its reference, and without, none.
+    always @(posedge clock) begin
+        bit boundary_before;
+        bit first_out;
         if (deskew_error) begin
             deskew_errors++;
         end
         if (output_valid && check_output) begin
             aligned++;
         end
-        if (frame_boundary && check_output) begin
+        if (reset_n && decision_valid && boundary_before && check_output && frame_sync) begin
+            if (reference_use !== (setting_train ? dut.sync_lanes & locked : 4'd0)) begin
+                train_faults++;
+                $error("frame position 0 with training %0b: reference_use %b", setting_train, reference_use);
+                errors++;
+            end
+        end
+        if (first_out && check_output) begin
             boundaries++;
             for (int lane = 0; lane < 4; lane++) begin
                 logic [1:0] want;
@@ -329,6 +368,21 @@ module training_tb;
                 end
             end
         end
+        first_out = reset_n && decision_valid && boundary_before;
+        boundary_before = frame_boundary;
+    end
+
+    // No frame sync without a locked lane: sync may outlast the last lock by one cycle
+    always @(posedge clock) begin
+        logic [3:0] locked_before;
+        if (reset_n && frame_sync && locked == '0 && locked_before == '0) begin
+            lockless_syncs++;
+            if (lockless_syncs <= 5) begin
+                $error("frame sync with no lane locked");
+            end
+            errors++;
+        end
+        locked_before = locked;
     end
 
     // Every output vector is one transmitted vector after sync
@@ -432,12 +486,7 @@ module training_tb;
                 errors++;
             end
         end
-        @(posedge clock);
-        #1;
-        apply_strobe = 1'b1;
-        @(posedge clock);
-        #1;
-        apply_strobe = 1'b0;
+        apply(1'b1);
         repeat (40) @(posedge clock);
     endtask
 
@@ -718,16 +767,7 @@ module training_tb;
                 $error("new preamble %0d: memory written too late in the frame", round);
                 errors++;
             end
-            do begin
-                @(posedge clock);
-                #1;
-            end while (!frame_boundary);
-            @(posedge clock);
-            #1;
-            apply_strobe = 1'b1;
-            @(posedge clock);
-            #1;
-            apply_strobe = 1'b0;
+            apply(1'b1);
         end
         repeat (FRAME) @(posedge clock);
         valid_percent = base_percent;
@@ -735,11 +775,77 @@ module training_tb;
             $error("new preamble: sync lost %0d times", sync_losses);
             errors++;
         end
-        $display("new preamble: %0d references at vectors 12 to 31 in the two cycles after the load, %0d of them at 12 to 15",
+        $display("new preamble: %0d references at vectors 12 to 31 in the 24 cycles after the apply, %0d of them at 12 to 15",
                  reload_references, reload_early_references);
         if (reload_early_references == 0) begin
-            $error("new preamble: no reference at vectors 12 to 15 right after the load");
+            $error("new preamble: no reference at vectors 12 to 15 right after the apply");
             errors++;
+        end
+
+        // Applies that switch training, at random places in the frame while sync holds. Each takes
+        // effect at the next boundary, the frame's first vector is decided under the new setting, and
+        // with training on every preamble vector has its reference, in the frame of the apply too.
+        restart(3, 0, 7, 5, 1'b0, 4'b1111);
+        expect_sync("training switched by applies");
+        sync_losses = 0;
+        for (int round = 0; round < 24; round++) begin
+            logic train;
+            valid_percent = 60 + 5 * (round % 8);
+            repeat ($urandom_range(3 * FRAME / 2)) @(posedge clock);
+            train = (round % 4 == 1 || round % 4 == 2) ? 1'b0 : 1'b1;
+            if (train != setting_train) begin
+                train_switches++;
+            end
+            apply(train);
+        end
+        apply(1'b1);
+        repeat (2 * FRAME) @(posedge clock);
+        valid_percent = base_percent;
+        $display("training applies %0d, switches %0d, wrong first vectors %0d", applies, train_switches, train_faults);
+        if (sync_losses != 0 || train_switches < 10) begin
+            $error("training applies: sync lost %0d times, %0d switches", sync_losses, train_switches);
+            errors++;
+        end
+
+        // Every lock falls: sync falls with them, and is found by a new search once they return
+        restart(3, 0, 7, 5, 1'b0, 4'b1111);
+        expect_sync("before every lock falls");
+        repeat ($urandom_range(FRAME)) @(posedge clock);
+        #1;
+        check_output = 1'b0;
+        locked = 4'b0000;
+        repeat (2) @(posedge clock);
+        if (frame_sync) begin
+            $error("every lock fell: frame sync held");
+            errors++;
+        end
+        repeat (3 * FRAME) @(posedge clock);
+        sync_losses = 0;
+        #1;
+        locked = 4'b1111;
+        expect_sync("locks back");
+        repeat (3 * FRAME) @(posedge clock);
+        if (sync_losses != 0) begin
+            $error("locks back: sync lost %0d times", sync_losses);
+            errors++;
+        end
+
+        // A required lane that loses lock inside a search window. Lane 2 is locked but never
+        // matches, so every window expires, until its lock falls after the other lanes have matched:
+        // that window must expire too, and sync is found at a later preamble with the delays of the
+        // matches. With every lock gone inside the window no sync may be found.
+        for (int round = 0; round < 8; round++) begin
+            restart(5, 0, 2, 3, 1'b1, 4'b1111);
+            wait (dut.window_active && (dut.matched & 4'b1011) == 4'b1011);
+            repeat (round % 4) @(posedge clock);
+            #1;
+            locked = (round < 4) ? 4'b1011 : 4'b0000;
+            if (round < 4) begin
+                expect_sync("lock of lane 2 lost in a window");
+                repeat (FRAME) @(posedge clock);
+            end else begin
+                repeat (2 * FRAME) @(posedge clock);
+            end
         end
 
         // Skew beyond seven symbols is a range error and gives no sync
