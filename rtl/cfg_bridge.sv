@@ -45,6 +45,7 @@ module cfg_bridge (
     input  logic         frame_boundary,
     input  logic         decision_valid,
     output logic         setting_enable,
+    output logic         setting_enable_next,
     output logic         setting_adapt,
     output logic         setting_train,
     output logic         setting_capture,
@@ -634,6 +635,9 @@ module cfg_bridge (
             end
         end
     end
+
+    // Enable of the next cycle, so that the slicer drops the vector decided after an apply that clears it
+    assign setting_enable_next = apply_now ? shadow_control[0] : setting_enable;
 
     // Applied settings, taken from the held shadow set
     clock_gate u_setting_gate (

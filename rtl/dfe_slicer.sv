@@ -14,6 +14,7 @@ module dfe_slicer #(
     input  logic                       clock,
     input  logic                       reset_n,
     input  logic                       setting_enable,
+    input  logic                       setting_enable_next,
     input  logic [7:0]                 setting_lock_limit,
     input  logic [7:0]                 setting_lock_count,
     input  logic [7:0]                 setting_lock_floor,
@@ -269,11 +270,14 @@ module dfe_slicer #(
         end
     end
 
+    // Vectors that symbol_align and the FFE still hold when an apply clears the enable are dropped
+    // here. The valid register takes the enable of its own cycle from the bridge, so the vector
+    // decided after the apply is already dropped.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             decided_valid <= 1'b0;
         end else begin
-            decided_valid <= equalized_valid;
+            decided_valid <= equalized_valid & setting_enable_next;
         end
     end
 
@@ -330,9 +334,7 @@ module dfe_slicer #(
         end
     end
 
-    // Vectors that symbol_align and the FFE still hold when an apply clears the enable are dropped
-    // here, so the last vector out is the one decided before the apply took effect
-    assign decision_valid = decided_valid & setting_enable;
+    assign decision_valid = decided_valid;
     assign decision_lane_valid = decided_lane_valid;
 
     // Slicer error and update directions
@@ -389,8 +391,8 @@ module dfe_slicer #(
             capture_valid <= 1'b0;
             update_valid <= '0;
         end else begin
-            capture_valid <= decision_valid;
-            update_valid <= {4{decision_valid}} & decided_lane_valid;
+            capture_valid <= decided_valid;
+            update_valid <= {4{decided_valid}} & decided_lane_valid;
         end
     end
 

@@ -101,6 +101,7 @@ module kenora_rx #(
 
     // Applied settings
     logic        setting_enable;
+    logic        setting_enable_next;
     logic        setting_adapt;
     logic        setting_train;
     logic        setting_capture;
@@ -334,6 +335,7 @@ module kenora_rx #(
         .clock               (core_clock),
         .reset_n             (core_reset_n),
         .setting_enable      (setting_enable),
+        .setting_enable_next (setting_enable_next),
         .setting_lock_limit  (setting_lock_limit),
         .setting_lock_count  (setting_lock_count),
         .setting_lock_floor  (setting_lock_floor),
@@ -532,6 +534,7 @@ module kenora_rx #(
         .frame_boundary            (frame_boundary),
         .decision_valid            (decision_valid),
         .setting_enable            (setting_enable),
+        .setting_enable_next       (setting_enable_next),
         .setting_adapt             (setting_adapt),
         .setting_train             (setting_train),
         .setting_capture           (setting_capture),

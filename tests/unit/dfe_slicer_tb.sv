@@ -30,6 +30,7 @@ module dfe_slicer_tb #(
     logic                     clock = 1'b0;
     logic                     reset_n = 1'b0;
     logic                     setting_enable = 1'b1;
+    logic                     setting_enable_next = 1'b1;
     logic [7:0]               setting_lock_limit = 8'd40;
     logic [7:0]               setting_lock_count = 8'd8;
     logic                     equalized_valid = 1'b0;
@@ -83,6 +84,7 @@ module dfe_slicer_tb #(
         .clock               (clock),
         .reset_n             (reset_n),
         .setting_enable      (setting_enable),
+        .setting_enable_next (setting_enable_next),
         .setting_lock_limit  (setting_lock_limit),
         .setting_lock_count  (setting_lock_count),
         .setting_lock_floor  (setting_lock_limit),
@@ -112,6 +114,11 @@ module dfe_slicer_tb #(
     );
 
     always #3.571 clock = ~clock;
+
+    // The bridge loads the enable at the edge after it gives setting_enable_next
+    always @(posedge clock) begin
+        setting_enable <= setting_enable_next;
+    end
 
     // The LMS engines hold the slicer's words one cycle behind live_coefficient, and flag a word
     // while its live value differs from the held one
@@ -489,9 +496,9 @@ module dfe_slicer_tb #(
         end
         cycles(3);
         traffic(1500, 100, 8, 1'b1);
-        setting_enable = 1'b0;
+        setting_enable_next = 1'b0;
         cycles(2);
-        setting_enable = 1'b1;
+        setting_enable_next = 1'b1;
         if (locked != 4'h0) begin
             fail("disable did not clear lock");
         end
@@ -507,9 +514,9 @@ module dfe_slicer_tb #(
                 traffic(400, 100, 8, 1'b1);
                 begin
                     cycles(100 + round);
-                    setting_enable = 1'b0;
+                    setting_enable_next = 1'b0;
                     cycles(1 + round % 3);
-                    setting_enable = 1'b1;
+                    setting_enable_next = 1'b1;
                 end
             join
         end

@@ -60,6 +60,7 @@ module equalizer_case_tb #(
         .clock               (clock),
         .reset_n             (reset_n),
         .setting_enable      (1'b1),
+        .setting_enable_next (1'b1),
         .setting_lock_limit  (8'd0),
         .setting_lock_count  (8'd0),
         .setting_lock_floor  (8'd0),
