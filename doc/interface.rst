@@ -77,7 +77,10 @@ After frame sync the decisions of the four lanes are deskewed, so that the symbo
 transmitted vector leave together. A lane that locks later is deskewed from the frame in which its
 preamble is found. If it misses that preamble, frame sync falls and is found at a later preamble
 with every locked lane, so the lanes are aligned once frame sync has held across the first
-preamble after the last rise of ``dec_lock``.
+preamble after the last rise of ``dec_lock``. Frame sync also falls while no lane is locked, and
+the search starts again as soon as a lane locks. A lane that is locked at the first match of a
+search window and loses lock before its own match ends that window without sync and with the
+deskew range error.
 
 Register port
 -------------
@@ -200,7 +203,10 @@ Preamble memory (0x800 to 0x8FF)
 
 Word w holds preamble vectors 2w (bits [7:0]) and 2w+1 (bits [15:8]), coded as ``dec_data``.
 Bits [31:16] read 0. A host write to a word that the training unit reads in the same cycle leaves
-the order free.
+the order free. Training uses a written word without an apply. A vector that the frame in progress
+has still to send can be used in that frame with its old or its new value, so to change the
+preamble while training is on, the host writes it after the frame's preamble and at least eight
+vectors before the frame's end, and the transmitter sends it from the next frame on.
 
 Capture ring (0xC00 to 0xFFF)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,7 +220,8 @@ from different writes.
 
 With CONTROL.capture applied as 1 the ring writes one entry per valid vector and wraps. With
 capture_once also 1 it stops after 512 entries and sets done. A new apply with capture set
-restarts it at entry 0.
+restarts it at entry 0, which holds position 0 of the frame in which the apply takes effect. An
+apply that clears capture stops the ring after the last vector of the frame before.
 
 Frames and configuration
 ------------------------
@@ -222,7 +229,10 @@ Frames and configuration
 A frame is FRAME.length vectors, and its first FRAME.preamble vectors are the preamble. The frame
 counter counts valid vectors and runs freely until frame sync is found, so frame boundaries exist
 from the start. An apply takes effect at the first frame boundary after the core has seen the
-request. While the applied CONTROL.enable is 0 there are no vectors and so no frame boundaries,
+request. The boundary lies between the last vector of a frame and position 0 of the next, so
+position 0 and every later vector are decided, captured and given out with the new set, and an
+apply that clears CONTROL.enable ends the output with position FRAME.length - 1.
+While the applied CONTROL.enable is 0 there are no vectors and so no frame boundaries,
 and an apply then takes effect as soon as the core sees it. The same holds once no vector has been
 decided for 64 core cycles, for example with the ADC stopped or in reset, so the host can still
 configure the receiver then. Every lane's ``dec_lock`` falls then as well, and lock, grouping and

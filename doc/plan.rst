@@ -301,15 +301,22 @@ Training and deskew
 -------------------
 
 The training unit keeps the first 32 preamble vectors in registers, loaded from the preamble
-memory after every apply, and a frame counter over the decision vectors. Channel c matches when
+memory after a core reset, and a frame counter over the decision vectors. A host write to
+preamble words 0 to 15 writes the register pair in the same cycle as the memory, so the
+registers always hold what the memory holds and an apply needs no load. Channel c matches when
 its last 32 decisions equal lane c of those vectors. Frame sync is found when every locked channel
 matches within eight vectors of the first match. The delay of channel c is then the number of
 vectors by which its match came before the last one, and the frame counter is set so that the
 last matching channel defines frame position 0. A locked channel that does not match within the
 window sets the deskew range error bit and the search starts again. Sync is dropped when a locked
-channel misses its preamble in two frames in a row.
+channel misses its preamble in two frames in a row, and while no channel is locked, so that the
+search starts as soon as a channel locks again. That loss can come at any frame position, so the
+preamble stream restarts with it.
 
-Only the channels that are locked at the first match of a search window take part in it. A channel
+Only the channels that are locked at the first match of a search window take part in it. They stay
+required until the window ends, so one of them that loses lock before its match lets the window
+expire with the range error. A window completes only in the cycle of its last match, which sets
+the delays and the frame position. A channel
 that locks after frame sync joins at the next frame in which its preamble is found, and its delay
 is set then. A channel that is not locked at a frame's preamble counts as one miss. References are
 given only to channels that are part of the sync. A channel leaves the sync at the first core edge
@@ -331,7 +338,10 @@ in sample time and the FFE and DFE must see the vectors grouped by sample time.
 
 With CONTROL.train and frame sync, the slicer error of channel c at frame position p uses preamble
 vector p + delay(c), lane c, as its reference while that index is below FRAME.preamble, the first
-vector of every frame included. The indices are rebuilt from the new delays after a match, so
+vector of every frame and the frame in which an apply takes effect included. The reference is
+registered a cycle before its vector is decided, and CONTROL.train gates it after that register,
+so the vector at position 0 already follows the setting of an apply taken at the boundary.
+The indices are rebuilt from the new delays after a match, so
 vectors decided in the two core cycles after frame sync is found have no reference. After a lane
 joins, the joining lane has none in the next two cycles. The other lanes keep their delay, and each
 keeps its reference through the rebuild, because a lane is held back only while its own index is
@@ -346,6 +356,11 @@ Capture ring
 Each valid decision vector gives one entry. Even entries go to capture memory 0 and odd entries to
 capture memory 1, at address entry / 2. Each memory is written at most every other cycle, so a
 host read waits at most one cycle for a free port.
+
+An entry reaches the ring a cycle after its vector is decided, so the ring registers
+CONTROL.capture, capture_once and the apply strobe once more and captures each vector under the
+settings that it was decided with. An apply with capture set writes position 0 of its frame to
+entry 0, and an apply that clears capture still writes the last vector of the frame before.
 
 Register port and bridge
 ------------------------
@@ -365,6 +380,17 @@ values). A set with later writes may be half done, so the core then keeps its re
 the host writes APPLY, and STATUS shows that an apply is needed. A cfg reset drops the apply request
 first and resets the shadow registers one cfg_clk cycle later. The core sees the request fall within three core cycles
 (21 ns), well inside that 40 ns cycle, so it never copies a changing set.
+
+The core takes an apply at the frame boundary, which lies between the last vector of a frame and
+position 0 of the next. Training flags it while the last vector is decided and in the cycles
+without a decision that follow, from its wrap flag and one register. The bridge loads the applied
+settings at the end of such a cycle, so position 0 and every later vector are decided under the
+new set. apply_strobe is high in the cycle after that edge. A vector that symbol_align or the FFE
+still holds when an apply clears the enable is dropped at the slicer's valid register, which the
+bridge clears at the same edge as the enable itself, so the last vector out is position
+FRAME.length - 1. Lock detection and the LMS engines work a cycle after the decision and keep no
+copy of the old settings, so they already use the new ones for the error of the frame's last
+vector.
 
 On the core side the bridge decodes the address to the four coefficient memories, the preamble
 memory, the capture ring and the core registers. Each target takes a request that is held until
