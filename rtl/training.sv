@@ -2,8 +2,8 @@
 // Each channel compares its last 32 decisions with the first 32 preamble vectors, which are
 // loaded into registers from the preamble memory after reset and written through by the host.
 // When every channel locked at the first match has matched within eight vectors of it, the
-// channels that matched early are
-// delayed by the difference, and the frame counter continues from the last one. While sync holds,
+// channels that matched early are delayed by the difference, and the frame counter continues from
+// the last one. While sync holds,
 // each frame's positions 24 to 31 check the synced lanes and let a lane that locked later join
 // with its own delay. The reference for preamble vectors beyond the registers streams from the
 // memory into a 16-vector buffer.

@@ -63,6 +63,7 @@ Unit tests, new checks on the previous RTL and on the mended one (training_tb in
     no reference for lane 0 at preamble vector 4                     (690 lines)
     every lock fell: frame sync held
     lock of lane 2 lost in a window: delay of lane 0 is 6, expected 5 (6 lines)
+    lock of lane 3 lost in the window after a sync loss: delay of lane 0 is 1, expected 0 (4 of 4 rounds)
     frame sync with no lane locked
     capture_ring_tb: stop: next entry 20, expected 21                 (8 errors)
     dfe_slicer_tb: decision with the enable cleared                   (40 failures, slicer ignoring the new port)
@@ -74,7 +75,7 @@ Unit tests, new checks on the previous RTL and on the mended one (training_tb in
     capture_ring: passed
     dfe_slicer_tb: DIRECT_TAPS=3, ..., 13 vectors dropped at a cleared enable (rc=0, and rc=0 at five taps)
 
-training_tb also passed with seeds 1 to 3. The control script gives 6 of 6 and the datapath script
+training_tb also passed with seeds 1 to 4. The control script gives 6 of 6 and the datapath script
 14 runs with rc=0. The top-level testbench passes all 12 runs (design 14 of 14, bench 18 of 18).
 
 A copy of the top-level testbench outside the repository ran the inputs of the reported faults on a

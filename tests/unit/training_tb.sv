@@ -848,6 +848,29 @@ module training_tb;
             end
         end
 
+        // The same after a sync that two missed preambles of lane 1 dropped: lane 3, the last to
+        // match, loses lock in the next window once the other lanes have matched. Its own match
+        // would come a vector later, and the lock falls before the edge that could see it.
+        for (int round = 0; round < 4; round++) begin
+            valid_percent = 70 + 10 * round;
+            restart(1, 2, 1, 0, 1'b0, 4'b1111);
+            expect_sync("before two missed preambles");
+            check_output = 1'b0;
+            check_reference = 1'b0;
+            wait (vector % FRAME == PREAMBLE);
+            for (int frame = 1; frame <= 2; frame++) begin
+                sent[(vector / FRAME + frame) * FRAME + 10][1] = sent[(vector / FRAME + frame) * FRAME + 10][1] + 2'd1;
+            end
+            wait (!frame_sync);
+            wait (dut.window_active && (dut.matched & 4'b0111) == 4'b0111);
+            #1;
+            locked = 4'b0111;
+            expect_sync("lock of lane 3 lost in the window after a sync loss");
+            repeat (FRAME) @(posedge clock);
+            check_reference = 1'b1;
+        end
+        valid_percent = base_percent;
+
         // Skew beyond seven symbols is a range error and gives no sync
         restart(0, 9, 0, 0, 1'b0, 4'b1111);
         repeat (5 * FRAME) @(posedge clock);
