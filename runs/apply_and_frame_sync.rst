@@ -77,6 +77,13 @@ Unit tests, new checks on the previous RTL and on the mended one (training_tb in
 
 training_tb also passed with seeds 1 to 4. The control script gives 6 of 6 and the datapath script
 14 runs with rc=0. The top-level testbench passes all 12 runs (design 14 of 14, bench 18 of 18).
+Its host run now simulates 688 us against 598 us, because the lanes took 8,919 symbols to lock
+after the switch to profile 5 against 4,559 before. The apply now comes two vectors earlier, which
+moves every later step of the adaptation. Over the host run's seeds 1 to 10 that lock took 7,220
+symbols on average against 6,400, with 14,288 the longest against 10,191, and the two later locks
+of the run took 5,682 against 5,529 and 5,937 against 6,316, so we read the difference as spread
+and not as a slower lock. The limit is 20,000 symbols. The 12 runs took 41 s in all on the loaded
+machine, and the release 4.0 RTL took 42 s there.
 
 A copy of the top-level testbench outside the repository ran the inputs of the reported faults on a
 clean channel, FRAME.length 300 with a 40-vector preamble. Lane 1 sent preamble vector 10 inverted
