@@ -14,6 +14,7 @@ module dfe_slicer #(
     input  logic                       clock,
     input  logic                       reset_n,
     input  logic                       setting_enable,
+    input  logic                       setting_enable_next,
     input  logic [7:0]                 setting_lock_limit,
     input  logic [7:0]                 setting_lock_count,
     input  logic [7:0]                 setting_lock_floor,
@@ -272,11 +273,14 @@ module dfe_slicer #(
         end
     end
 
+    // Vectors that symbol_align and the FFE still hold when an apply clears the enable are dropped
+    // here. The valid register takes the enable of its own cycle from the bridge, so the vector
+    // decided after the apply is already dropped.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             decided_valid <= 1'b0;
         end else begin
-            decided_valid <= equalized_valid;
+            decided_valid <= equalized_valid & setting_enable_next;
         end
     end
 
