@@ -1478,6 +1478,9 @@ module kenora_rx_tb;
         check_clean_status(4'hF, 32'h1FF, "skew");
         report_lanes(4'hF, "skew");
         check_missed_preambles();
+        check_apply_boundary(512, 64);
+        check_search_lock_fall(2);
+        check_disable_boundary(163);
     endtask
 
     // Lane 2 sends an inverted preamble in some frames. Sync holds through one missed preamble, is
@@ -2983,6 +2986,9 @@ module kenora_rx_tb;
         clear_reload(32'h1111);
         relock(enable_time, FRAME_SET, "after all resets");
         report_lanes(4'hF, "resets, last stretch");
+        check_first_access_after_cfg_reset();
+        check_sync_follows_lock(RUNNING, FRAME_SET);
+        check_cfg_reset_apply_needed();
     endtask
 
     // Review finding R12: a reset of minimum length at every core-cycle offset of a transfer
@@ -3159,6 +3165,554 @@ module kenora_rx_tb;
             expect_register(STICKY_ADDRESS, 32'h0, 32'h00F);
             remember("adc reset at eight phases of an ADC cycle: words flow again, no FIFO overflow");
         end
+    endtask
+
+    // Apply boundaries, training references, frame sync and cfg resets
+
+    function automatic int slicer_level(int slicer_input, int offset, int inner, int outer);
+        int half;
+        half = (inner + outer) / 2;
+        if (slicer_input < offset - half)
+            return 0;
+        if (slicer_input < offset)
+            return 1;
+        if (slicer_input < offset + half)
+            return 2;
+        return 3;
+    endfunction
+
+    function automatic int level_reference(int level, int offset, int inner, int outer);
+        case (level)
+            0: return offset - outer;
+            1: return offset - inner;
+            2: return offset + inner;
+            default: return offset + outer;
+        endcase
+    endfunction
+
+    int slicer_setting [4][3];
+    int entry_sample [4][64];
+    int entry_error [4][64];
+
+    task automatic read_slicer_settings();
+        logic [31:0] value;
+        for (int lane = 0; lane < 4; lane++)
+            for (int index = 0; index < 3; index++) begin
+                read_register(coefficient_address(lane, 240 + taps + 7 + index), value);
+                slicer_setting[lane][index] = coefficient(value);
+            end
+    endtask
+
+    task automatic read_capture_entries(int count);
+        logic [31:0] low;
+        logic [31:0] high;
+        for (int entry = 0; entry < count; entry++) begin
+            read_register(CAPTURE_BASE + 12'(2 * entry), low);
+            read_register(CAPTURE_BASE + 12'(2 * entry + 1), high);
+            for (int lane = 0; lane < 4; lane++) begin
+                entry_sample[lane][entry] = int'($signed(low[8*lane +: 8]));
+                entry_error[lane][entry] = int'($signed(high[4*lane +: 4]));
+            end
+        end
+    endtask
+
+    // The captured error matches a reference when some slicer input within the truncation of the
+    // captured sample gives it, within one step
+    function automatic bit error_matches(int sample, int captured, int reference);
+        int expected;
+        for (int quarter = -2; quarter <= 5; quarter++) begin
+            expected = (4 * sample + quarter - reference) >>> 3;
+            if (expected > 7)
+                expected = 7;
+            if (expected < -8)
+                expected = -8;
+            if (captured - expected <= 1 && captured - expected >= -1)
+                return 1;
+        end
+        return 0;
+    endfunction
+
+    // APPLY is written while the transmitter is in the middle of a frame, so the apply takes effect
+    // at the start of the next one, whose number is given back. With flip set, the preamble
+    // indices marked in the channel are sent inverted on flip_lane in that frame alone.
+    task automatic apply_at_next_frame(int lane, int frame_length, bit flip, output longint frame);
+        wait_apply_done(30.0);
+        while (channel.generated[lane] % frame_length < frame_length / 4
+               || channel.generated[lane] % frame_length > frame_length / 2)
+            @(posedge core_clk);
+        frame = channel.generated[lane] / frame_length + 1;
+        if (flip) begin
+            channel.flip_from = frame * frame_length;
+            channel.flip_to = (frame + 1) * frame_length;
+        end
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+    endtask
+
+    function automatic void set_flips(int lane, int first, int last, int step);
+        for (int index = 0; index < 512; index++)
+            channel.flip_index[index] = 0;
+        for (int index = first; index <= last; index += step)
+            channel.flip_index[index] = 1;
+        channel.flip_lane = lane;
+    endfunction
+
+    // Lane decisions in capture entries 0 to count - 1 that differ from the transmitted symbols at
+    // frame positions entry + shift
+    function automatic int wrong_decisions(longint frame, int frame_length, int delay [4], int count, int shift, string where);
+        int wrong;
+        int level;
+        longint index;
+        wrong = 0;
+        for (int entry = 0; entry < count; entry++)
+            for (int lane = 0; lane < 4; lane++) begin
+                level = slicer_level(4 * entry_sample[lane][entry] + 2, slicer_setting[lane][0], slicer_setting[lane][1],
+                                     slicer_setting[lane][2]);
+                index = frame * frame_length + entry + shift + delay[lane];
+                if (level != int'(channel.symbol[lane][index % 65536])) begin
+                    wrong++;
+                    if (wrong <= 3 && where != "")
+                        note($sformatf("%s: capture entry %0d lane %0d decides level %0d, frame position %0d carries %0d",
+                                       where, entry, lane, level_value(2'(level)),
+                                       entry, level_value(channel.symbol[lane][index % 65536])));
+                end
+            end
+        return wrong;
+    endfunction
+
+    // Frame position of capture entry 0 as the decisions show it
+    function automatic int captured_shift(longint frame, int frame_length, int delay [4], int count);
+        int best;
+        int fewest;
+        int wrong;
+        best = 0;
+        fewest = 4 * count + 1;
+        for (int shift = -4; shift <= 4; shift++) begin
+            wrong = wrong_decisions(frame, frame_length, delay, count, shift, "");
+            if (wrong < fewest) begin
+                fewest = wrong;
+                best = shift;
+            end
+        end
+        return best;
+    endfunction
+
+    // The capture restarts at position 0 of the frame in which its apply takes effect, and the
+    // units switch there together. On a transmitter that inverts some preamble symbols of one lane
+    // in that frame: a new set with CONTROL.train gives every preamble index its reference, a new
+    // set without it decides position 0 on without one, and an apply that stops the capture stops
+    // it after position FRAME.length - 1.
+    task automatic check_apply_boundary(int frame_length, int preamble_length);
+        logic [31:0] value;
+        int delay [4];
+        int lane;
+        int misplaced;
+        int unmatched;
+        int flipped_wrong;
+        int flipped;
+        int reference;
+        int shift;
+        int position;
+        longint frame;
+        longint first_frame;
+        read_register(DESKEW_ADDRESS, value);
+        if (!value[12]) begin
+            fail($sformatf("apply boundary: DESKEW 0x%04h without frame sync before the checks", value));
+            return;
+        end
+        lane = 0;
+        for (int other = 0; other < 4; other++) begin
+            delay[other] = int'(value[3*other +: 3]);
+            if (delay[other] == 0)
+                lane = other;
+        end
+        write_register(CONTROL_ADDRESS, ENABLE | TRAIN);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        read_slicer_settings();
+
+        // Training on in both sets, the capture restarted
+        set_flips(lane, 0, 30, 2);
+        channel.flip_index[33] = 1;
+        channel.flip_index[37] = 1;
+        write_register(CONTROL_ADDRESS, ENABLE | TRAIN | CAPTURE | CAPTURE_ONCE);
+        apply_at_next_frame(lane, frame_length, 1, frame);
+        while (channel.generated[lane] < frame * frame_length + preamble_length + 64)
+            @(posedge core_clk);
+        read_capture_entries(48);
+        misplaced = wrong_decisions(frame, frame_length, delay, 48, 0, "apply with training");
+        shift = captured_shift(frame, frame_length, delay, 48);
+
+        // Errors are judged at the frame positions that the entries hold, so that a misplaced
+        // capture does not hide a missing reference
+        unmatched = 0;
+        flipped = 0;
+        flipped_wrong = 0;
+        for (int entry = 0; entry < 48; entry++)
+            for (int other = 0; other < 4; other++) begin
+                position = entry + shift;
+                if (position < 0 || position + delay[other] >= preamble_length)
+                    continue;
+                reference = level_reference(int'(gray_to_level(channel.preamble[position + delay[other]][2*other +: 2])),
+                                            slicer_setting[other][0], slicer_setting[other][1], slicer_setting[other][2]);
+                if (other == lane && channel.flip_index[position + delay[other]])
+                    flipped++;
+                if (!error_matches(entry_sample[other][entry], entry_error[other][entry], reference)) begin
+                    unmatched++;
+                    if (other == lane && channel.flip_index[position + delay[other]])
+                        flipped_wrong++;
+                    if (unmatched <= 3)
+                        note($sformatf("apply with training: frame position %0d lane %0d, slicer input %0d, error %0d against preamble index %0d",
+                                       position, other, entry_sample[other][entry], entry_error[other][entry], position + delay[other]));
+                end
+            end
+        remember($sformatf("apply boundary, training: capture entry 0 holds frame position %0d (%0d of 192 lane decisions off position), and %0d errors lack the reference of preamble vector p + delay, %0d of %0d on inverted symbols of lane %0d",
+                           shift, misplaced, unmatched, flipped_wrong, flipped, lane));
+        if (misplaced > 1)
+            fail($sformatf("apply with training: capture entry 0 holds frame position %0d, %0d of 192 lane decisions in entries 0 to 47 are not those of frame positions 0 to 47",
+                           shift, misplaced));
+        if (unmatched > 1)
+            fail($sformatf("apply with training: %0d captured errors do not use preamble vector p + delay as reference, %0d of them on the %0d inverted symbols of lane %0d",
+                           unmatched, flipped_wrong, flipped, lane));
+
+        // A running capture stopped by an apply one frame after the apply that started it
+        write_register(CONTROL_ADDRESS, ENABLE | TRAIN | CAPTURE);
+        apply_at_next_frame(lane, frame_length, 0, first_frame);
+        write_register(CONTROL_ADDRESS, ENABLE | TRAIN);
+        apply_at_next_frame(lane, frame_length, 0, frame);
+        wait_vectors(64);
+        read_register(CAPTURE_STATUS_ADDRESS, value);
+        begin
+            longint written;
+            written = (frame - first_frame) * frame_length;
+            remember($sformatf("apply boundary, stop: a capture started and stopped by applies %0d frames apart holds %0d entries (CAPTURE_STATUS 0x%03h)",
+                               frame - first_frame, written, value));
+            if (value[8:0] != 9'(written % 512) || value[9] != (written >= 512) || value[10])
+                fail($sformatf("capture stopped by an apply %0d vectors after the apply that started it: CAPTURE_STATUS 0x%03h, expected next entry %0d",
+                               written, value, written % 512));
+        end
+
+        // Training off in the new set: position 0 is decided without a reference
+        set_flips(lane, 0, 3, 1);
+        write_register(CONTROL_ADDRESS, ENABLE | CAPTURE | CAPTURE_ONCE);
+        apply_at_next_frame(lane, frame_length, 1, frame);
+        while (channel.generated[lane] < frame * frame_length + 64)
+            @(posedge core_clk);
+        read_capture_entries(16);
+        misplaced = wrong_decisions(frame, frame_length, delay, 16, 0, "apply without training");
+        shift = captured_shift(frame, frame_length, delay, 16);
+        unmatched = 0;
+        for (int entry = 0; entry < 16; entry++)
+            for (int other = 0; other < 4; other++) begin
+                reference = level_reference(slicer_level(4 * entry_sample[other][entry] + 2, slicer_setting[other][0],
+                                                         slicer_setting[other][1], slicer_setting[other][2]),
+                                            slicer_setting[other][0], slicer_setting[other][1], slicer_setting[other][2]);
+                if (!error_matches(entry_sample[other][entry], entry_error[other][entry], reference)) begin
+                    unmatched++;
+                    if (unmatched <= 3)
+                        note($sformatf("apply without training: capture entry %0d lane %0d, slicer input %0d, error %0d",
+                                       entry, other, entry_sample[other][entry], entry_error[other][entry]));
+                end
+            end
+        remember($sformatf("apply boundary, training off: capture entry 0 holds frame position %0d (%0d of 64 lane decisions off position), and %0d of 64 errors in entries 0 to 15 are not decision-directed",
+                           shift, misplaced, unmatched));
+        if (misplaced > 1)
+            fail($sformatf("apply without training: capture entry 0 holds frame position %0d, %0d of 64 lane decisions in entries 0 to 15 are not those of frame positions 0 to 15",
+                           shift, misplaced));
+        if (unmatched > 0)
+            fail($sformatf("apply that clears CONTROL.train: %0d of 64 errors in capture entries 0 to 15 were not decided against the decision (entry 0 lane %0d: error %0d)",
+                           unmatched, lane, entry_error[lane][0]));
+        channel.flip_to = 0;
+    endtask
+
+    // With CONTROL.enable cleared the last vector out is the last position of a frame
+    task automatic check_disable_boundary(int frame_length);
+        logic [3:0] mask;
+        longint stopped;
+        mask = 4'h0;
+        for (int lane = 0; lane < 4; lane++)
+            if (armed[lane])
+                mask[lane] = 1;
+        if (mask == 4'h0) begin
+            fail("disable boundary: no lane checked before CONTROL.enable is cleared");
+            return;
+        end
+        write_register(CONTROL_ADDRESS, 32'h0);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        #(2000.0);
+        stopped = vectors;
+        #(1000.0);
+        if (vectors != stopped)
+            fail($sformatf("disable boundary: %0d vectors after the apply of CONTROL = 0", vectors - stopped));
+        for (int lane = 0; lane < 4; lane++)
+            if (mask[lane] && next_index[lane] % frame_length != 0)
+                fail($sformatf("apply of CONTROL = 0: the last vector out carries frame position %0d of lane %0d, expected %0d",
+                               (next_index[lane] - 1) % frame_length, lane, frame_length - 1));
+        for (int lane = 0; lane < 4; lane++)
+            if (mask[lane]) begin
+                remember($sformatf("disable boundary: with CONTROL.enable cleared the last vector out is frame position %0d of %0d (lane %0d)",
+                                   (next_index[lane] - 1) % frame_length, frame_length, lane));
+                break;
+            end
+        disarm(mask);
+    endtask
+
+    // Lane x is locked but never matches, so every search fails, and its lock is taken away at
+    // positions that step through the search window. Only the lanes locked at the first match take
+    // part, so the sync that follows has the delays from the other lanes' matches, with the last
+    // match at delay 0, and their output keeps its alignment.
+    task automatic check_search_lock_fall(int lane);
+        localparam int FRAME_LENGTH = 163;
+        localparam int PREAMBLE_LENGTH = 40;
+        logic [31:0] inner;
+        logic [31:0] outer;
+        logic [31:0] value;
+        logic [31:0] expected;
+        logic [3:0] others;
+        longint latency;
+        longint latency_sum;
+        longint launch;
+        longint fall_index;
+        longint fall_frame;
+        longint count;
+        int reference;
+        int target;
+        int position;
+        int wrong;
+        int landed [$];
+        string positions;
+        bit ready;
+        int trials;
+        if (!$value$plusargs("lock_fall_trials=%d", trials))
+            trials = 14;
+        others = 4'hF & ~(4'h1 << lane);
+        reference = lane == 0 ? 1 : 0;
+        read_register(DESKEW_ADDRESS, expected);
+
+        // Shorter frames on both sides, switched between preambles
+        while (1) begin
+            ready = 1;
+            for (int other = 0; other < 4; other++)
+                if (channel.generated[other] % FRAME_LENGTH < PREAMBLE_LENGTH + 8
+                    || channel.generated[other] % channel.frame_length < channel.preamble_length + 8)
+                    ready = 0;
+            if (ready)
+                break;
+            @(posedge core_clk);
+        end
+        channel.frame_length = FRAME_LENGTH;
+        channel.preamble_length = PREAMBLE_LENGTH;
+        write_register(FRAME_ADDRESS, {7'h0, 9'(PREAMBLE_LENGTH), 16'(FRAME_LENGTH)});
+        write_register(CONTROL_ADDRESS, ENABLE);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        wait_frame_sync(20.0, "search with a lock fall");
+        wait_vectors(4 * FRAME_LENGTH);
+        read_register(DESKEW_ADDRESS, value);
+        if (value[12:0] !== expected[12:0])
+            fail($sformatf("search with a lock fall: DESKEW 0x%04h with frames of %0d, 0x%04h before", value, FRAME_LENGTH, expected));
+
+        // Lane x inverts preamble symbol 5 in every frame
+        disarm(4'h1 << lane);
+        set_flips(lane, 5, 5, 1);
+        channel.flip_from = (channel.generated[lane] / FRAME_LENGTH + 1) * FRAME_LENGTH;
+        channel.flip_to = 64'h7FFF_FFFF_FFFF;
+        read_register(coefficient_address(lane, 240 + taps + 8), inner);
+        read_register(coefficient_address(lane, 240 + taps + 9), outer);
+        latency = -5;
+        latency_sum = 0;
+        wrong = 0;
+        for (int trial = 0; trial < trials; trial++) begin
+            target = 27 + trial;
+
+            // Searches fail while lane x is locked
+            vectors_to_lock(4'hF, 1, 4000, count);
+            count = vectors;
+            do begin
+                repeat (10) @(negedge cfg_clk);
+                read_register(STATUS_ADDRESS, value);
+            end while (value[4] && vectors - count < 8 * FRAME_LENGTH);
+            if (dec_lock !== 4'hF || value[4]) begin
+                fail($sformatf("search with a lock fall: dec_lock %b, STATUS 0x%08h before trial %0d, expected failing searches",
+                               dec_lock, value, trial));
+                break;
+            end
+            write_register(coefficient_address(lane, 240 + taps + 9),
+                           32'(coefficient(outer) + coefficient(inner) - LOCK_FLOOR) << 14);
+
+            // The write that drops the lock starts on the falling cfg_clk edge at which the
+            // transmitter index plus the mean latency seen so far reaches the target position. A
+            // frame is 32.6 cfg_clk cycles, so the edges reach every position within a few frames.
+            do
+                @(negedge cfg_clk);
+            while ((channel.generated[reference] + latency) % FRAME_LENGTH < target
+                   || (channel.generated[reference] + latency) % FRAME_LENGTH >= target + 2);
+            launch = channel.generated[reference];
+            fall_index = -1;
+            fork
+                write_register(coefficient_address(lane, 240 + taps + 8), 32'(LOCK_FLOOR) << 14, 0);
+                begin
+                    while (dec_lock[lane] === 1'b1)
+                        @(posedge core_clk);
+                    fall_index = next_index[reference];
+                end
+            join
+            if (fall_index < 0)
+                continue;
+            landed.push_back(int'(fall_index % FRAME_LENGTH));
+            latency_sum += fall_index - launch;
+            latency = latency_sum / landed.size();
+            position = int'(fall_index % FRAME_LENGTH);
+            fall_frame = fall_index / FRAME_LENGTH;
+
+            // Two preambles later the other lanes hold sync with the delays of their matches
+            while (next_index[reference] < (fall_frame + 2) * FRAME_LENGTH + PREAMBLE_LENGTH + 16)
+                @(posedge core_clk);
+            read_register(DESKEW_ADDRESS, value);
+            if (value[12] !== 1'b1 || (value & ~(32'h7 << (3 * lane))) !== (expected & ~(32'h7 << (3 * lane)) & 32'h1FFF)) begin
+                wrong++;
+                fail($sformatf("lock of lane %0d fell at frame position %0d in a failing search: DESKEW 0x%04h two preambles later, expected 0x%04h for lanes %b",
+                               lane, position, value, expected & ~(32'h7 << (3 * lane)) & 32'h1FFF, others));
+            end
+            check_aligned(others, $sformatf("lock fall at frame position %0d", position));
+
+            // Lane x back
+            write_register(coefficient_address(lane, 240 + taps + 8), inner);
+            write_register(coefficient_address(lane, 240 + taps + 9), outer);
+        end
+        positions = "";
+        foreach (landed[index])
+            positions = {positions, $sformatf(" %0d", landed[index])};
+        remember($sformatf("search with a lock fall: lane %0d lost lock in failing searches at frame positions%s; every sync after it has the other lanes' delays from their matches (%0d not)",
+                           lane, positions, wrong));
+
+        // Every lane in sync again
+        channel.flip_to = 0;
+        vectors_to_lock(4'hF, 1, 4000, count);
+        wait_frame_sync(20.0, "search with a lock fall, end");
+        wait_joined(FRAME_LENGTH, PREAMBLE_LENGTH);
+        arm(4'hF);
+        wait_armed(4'hF, 20.0);
+        check_aligned(4'hF, "search with a lock fall, end");
+    endtask
+
+    // The first access after cfg_rst_n rises, raised 0 to 3 cfg_clk cycles after the rise, is served
+    // with the stored word or the true STATUS while the core runs
+    task automatic check_first_access_after_cfg_reset();
+        localparam logic [31:0] TAG = 32'h00C3_5A96;
+        logic [31:0] status;
+        logic [31:0] rdata;
+        logic [11:0] address;
+        bit error;
+        bit acked;
+        int wrong;
+        write_register(coefficient_address(2, 230), TAG);
+        read_register(STATUS_ADDRESS, status);
+        if (status[6:0] !== 7'h3F) begin
+            fail($sformatf("first access after cfg reset: STATUS 0x%08h before the resets, expected every lane locked with frame sync", status));
+            return;
+        end
+        wrong = 0;
+        for (int trial = 0; trial < 8; trial++) begin
+            address = trial % 2 == 0 ? coefficient_address(2, 230) : STATUS_ADDRESS;
+            #(random_fraction() * cfg_period);
+            pulse_reset(1, RESET_LENGTH);
+            repeat (trial / 2 + 1) @(negedge cfg_clk);
+            raw_access(0, address, 32'h0, rdata, error, acked, 1);
+            if (!acked || error || (trial % 2 == 0 && rdata !== TAG) || (trial % 2 == 1 && rdata[6:0] !== status[6:0])) begin
+                wrong++;
+                fail($sformatf("read of 0x%03h raised %0d cfg_clk cycles after cfg_rst_n rose: cfg_ack %0d, cfg_err %0d, data 0x%08h, expected 0x%08h",
+                               address, host_start_edges, acked, error, rdata, trial % 2 == 0 ? TAG : status));
+            end
+        end
+        remember($sformatf("first access after cfg reset: a coefficient read and a STATUS read raised 0 to 3 cycles after cfg_rst_n rises give the stored word and the true STATUS (%0d of 8 not)",
+                           wrong));
+    endtask
+
+    // Frame sync falls with the locks, for no vectors, an adc reset and CONTROL.enable cleared
+    task automatic expect_no_sync(string where);
+        logic [31:0] status;
+        logic [31:0] deskew;
+        read_register(STATUS_ADDRESS, status);
+        read_register(DESKEW_ADDRESS, deskew);
+        if (status[4:0] !== 5'h0 || deskew[12] !== 1'b0)
+            fail($sformatf("%s: STATUS 0x%08h, DESKEW 0x%04h, expected frame sync to fall with every lock", where, status, deskew));
+    endtask
+
+    task automatic check_sync_follows_lock(logic [31:0] control, logic [31:0] frame);
+        logic [31:0] status;
+        real start;
+        int errors_before;
+        errors_before = error_count;
+        disarm(4'hF);
+
+        // ADC clock stopped
+        read_register(STATUS_ADDRESS, status);
+        if (status[4:0] !== 5'h1F)
+            fail($sformatf("sync and lock: STATUS 0x%08h before the ADC clock stops", status));
+        adc_stopped = 1;
+        #(2000.0);
+        expect_no_sync("ADC clock stopped for 2 us");
+        adc_stopped = 0;
+        start = $realtime;
+        wait_lock(4'hF, start, "sync and lock, ADC clock back");
+        wait_frame_sync(40.0, "sync and lock, ADC clock back");
+
+        // adc reset, read inside it and right after it
+        fork
+            pulse_reset(2, RESET_LENGTH);
+            begin
+                #(300.0);
+                expect_no_sync("inside an adc reset");
+            end
+        join
+        expect_no_sync("right after an adc reset");
+        start = $realtime;
+        wait_lock(4'hF, start, "sync and lock, after the adc reset");
+        wait_frame_sync(40.0, "sync and lock, after the adc reset");
+
+        // CONTROL.enable cleared
+        write_register(CONTROL_ADDRESS, 32'h0);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        #(2000.0);
+        expect_no_sync("CONTROL = 0 applied");
+        write_register(CONTROL_ADDRESS, control);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        remember($sformatf("sync and lock: STATUS frame sync and DESKEW[12] read 0 once every lock fell, for the ADC stopped, an adc reset and CONTROL = 0 (%0d errors)",
+                           error_count - errors_before));
+    endtask
+
+    // A cfg reset while an apply is needed takes no apply: no profile copy, the host's live word
+    // stays, and the core stays disabled
+    task automatic check_cfg_reset_apply_needed();
+        localparam logic [31:0] TAG = 32'h0012_3A5C;
+        logic [31:0] ones;
+        logic [31:0] zeros;
+        logic [31:0] value;
+        int errors_before;
+        errors_before = error_count;
+        disarm(4'hF);
+        write_register(LOOP_ADDRESS, LOOP_DEFAULT);
+        pulse_reset(0, RESET_LENGTH);
+        wait_core_ready(5.0);
+        expect_register(STATUS_ADDRESS, 32'h0020_0020, 32'h003E_007F);
+        write_register(coefficient_address(1, 240 + taps + 2), TAG);
+        expect_register(coefficient_address(1, 240 + taps + 2), TAG);
+        #(random_fraction() * cfg_period);
+        pulse_reset(1, RESET_LENGTH);
+        burst_status(40, ones, zeros);
+        if (ones[20:17] != 4'h0 || ones[6] !== 1'b0)
+            fail($sformatf("cfg reset with an apply needed: STATUS bits seen set 0x%08h, an apply or a profile copy without APPLY", ones));
+        read_register(coefficient_address(1, 240 + taps + 2), value);
+        if (value !== TAG)
+            fail($sformatf("cfg reset with an apply needed: live word %0d of lane 1 reads 0x%08h after the host wrote 0x%08h",
+                           taps + 2, value, TAG));
+        expect_no_apply(3000.0, "cfg reset with an apply needed");
+        remember($sformatf("cfg reset with an apply needed: no apply, no profile copy, and the host's live word kept (%0d errors)",
+                           error_count - errors_before));
     endtask
 
     initial begin

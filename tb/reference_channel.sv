@@ -32,6 +32,13 @@ module reference_channel (
     longint     corrupt_from [4];
     longint     corrupt_to [4];
 
+    // Preamble indices marked in flip_index are sent inverted on lane flip_lane, for source
+    // indices in [flip_from, flip_to)
+    int         flip_lane;
+    bit         flip_index [512];
+    longint     flip_from;
+    longint     flip_to;
+
     // Transmitted symbols, as level indices 0 to 3
     logic [1:0] symbol [4][HISTORY];
     longint     generated [4];
@@ -110,6 +117,11 @@ module reference_channel (
             slots[lane] = 0;
             position[lane] = 32.0;
         end
+        flip_lane = 0;
+        flip_from = 0;
+        flip_to = 0;
+        for (int index = 0; index < 512; index++)
+            flip_index[index] = 0;
         coupling = 1.0;
         constant = 0;
         words = 0;
@@ -129,6 +141,9 @@ module reference_channel (
             if (frame_position < preamble_length) begin
                 level = gray_to_level(preamble[frame_position][2*source +: 2]);
                 if (generated[source] >= corrupt_from[source] && generated[source] < corrupt_to[source])
+                    level = ~level;
+                if (source == flip_lane && flip_index[frame_position] && generated[source] >= flip_from
+                    && generated[source] < flip_to)
                     level = ~level;
             end else
                 level = 2'(next_random() >> 20);
