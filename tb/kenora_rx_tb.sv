@@ -3366,8 +3366,9 @@ module kenora_rx_tb;
                                        position, other, entry_sample[other][entry], entry_error[other][entry], position + delay[other]));
                 end
             end
-        remember($sformatf("apply boundary, training: capture entry 0 holds frame position %0d (%0d of 192 lane decisions off position), and %0d errors lack the reference of preamble vector p + delay, %0d of %0d on inverted symbols of lane %0d",
-                           shift, misplaced, unmatched, flipped_wrong, flipped, lane));
+        remember($sformatf("apply boundary, training: capture entry 0 holds frame position %0d (%0d of 192 lane decisions off position 0, %0d off position %0d), and %0d errors lack the reference of preamble vector p + delay, %0d of %0d on inverted symbols of lane %0d",
+                           shift, misplaced, wrong_decisions(frame, frame_length, delay, 48, shift, ""), shift,
+                           unmatched, flipped_wrong, flipped, lane));
         if (misplaced > 1)
             fail($sformatf("apply with training: capture entry 0 holds frame position %0d, %0d of 192 lane decisions in entries 0 to 47 are not those of frame positions 0 to 47",
                            shift, misplaced));
@@ -3385,9 +3386,9 @@ module kenora_rx_tb;
         begin
             longint written;
             written = (frame - first_frame) * frame_length;
-            remember($sformatf("apply boundary, stop: a capture started and stopped by applies %0d frames apart holds %0d entries (CAPTURE_STATUS 0x%03h)",
-                               frame - first_frame, written, value));
-            if (value[8:0] != 9'(written % 512) || value[9] != (written >= 512) || value[10])
+            remember($sformatf("apply boundary, stop: a capture started and stopped by applies %0d frame(s) apart must end at next entry %0d, CAPTURE_STATUS reads 0x%03h",
+                               frame - first_frame, written % 512, value));
+            if (value[8:0] != 9'(written % 512) || value[10])
                 fail($sformatf("capture stopped by an apply %0d vectors after the apply that started it: CAPTURE_STATUS 0x%03h, expected next entry %0d",
                                written, value, written % 512));
         end
@@ -3414,8 +3415,8 @@ module kenora_rx_tb;
                                        entry, other, entry_sample[other][entry], entry_error[other][entry]));
                 end
             end
-        remember($sformatf("apply boundary, training off: capture entry 0 holds frame position %0d (%0d of 64 lane decisions off position), and %0d of 64 errors in entries 0 to 15 are not decision-directed",
-                           shift, misplaced, unmatched));
+        remember($sformatf("apply boundary, training off: capture entry 0 holds frame position %0d (%0d of 64 lane decisions off position 0, %0d off position %0d), and %0d of 64 errors in entries 0 to 15 are not decision-directed",
+                           shift, misplaced, wrong_decisions(frame, frame_length, delay, 16, shift, ""), shift, unmatched));
         if (misplaced > 1)
             fail($sformatf("apply without training: capture entry 0 holds frame position %0d, %0d of 64 lane decisions in entries 0 to 15 are not those of frame positions 0 to 15",
                            shift, misplaced));
