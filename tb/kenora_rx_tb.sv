@@ -3474,6 +3474,10 @@ module kenora_rx_tb;
         longint latency;
         longint latency_sum;
         longint launch;
+        longint index_offset;
+        int repeated;
+        int clean;
+        int errors_before;
         longint fall_index;
         longint fall_frame;
         longint count;
@@ -3524,6 +3528,8 @@ module kenora_rx_tb;
         latency = -5;
         latency_sum = 0;
         wrong = 0;
+        repeated = 0;
+        clean = 0;
         for (int trial = 0; trial < trials; trial++) begin
             target = 27 + trial;
 
@@ -3549,26 +3555,30 @@ module kenora_rx_tb;
                 @(negedge cfg_clk);
             while ((channel.generated[reference] + latency) % FRAME_LENGTH < target
                    || (channel.generated[reference] + latency) % FRAME_LENGTH >= target + 2);
+            // The other lanes are not checked symbol by symbol from here until they are aligned
+            // again. Their output index is counted in vectors meanwhile, and a vector given twice
+            // or lost shows when they are aligned again.
             launch = channel.generated[reference];
+            index_offset = next_index[reference] - vectors;
+            errors_before = error_count;
+            disarm(others);
             fall_index = -1;
             fork
                 write_register(coefficient_address(lane, 240 + taps + 8), 32'(LOCK_FLOOR) << 14, 0);
                 begin
                     while (dec_lock[lane] === 1'b1)
                         @(posedge core_clk);
-                    fall_index = next_index[reference];
+                    fall_index = vectors + index_offset;
                 end
             join
             if (fall_index < 0)
                 continue;
             landed.push_back(int'(fall_index % FRAME_LENGTH));
-            latency_sum += fall_index - launch;
-            latency = latency_sum / landed.size();
             position = int'(fall_index % FRAME_LENGTH);
             fall_frame = fall_index / FRAME_LENGTH;
 
             // Two preambles later the other lanes hold sync with the delays of their matches
-            while (next_index[reference] < (fall_frame + 2) * FRAME_LENGTH + PREAMBLE_LENGTH + 16)
+            while (vectors + index_offset < (fall_frame + 2) * FRAME_LENGTH + PREAMBLE_LENGTH + 16)
                 @(posedge core_clk);
             read_register(DESKEW_ADDRESS, value);
             if (value[12] !== 1'b1 || (value & ~(32'h7 << (3 * lane))) !== (expected & ~(32'h7 << (3 * lane)) & 32'h1FFF)) begin
@@ -3576,7 +3586,21 @@ module kenora_rx_tb;
                 fail($sformatf("lock of lane %0d fell at frame position %0d in a failing search: DESKEW 0x%04h two preambles later, expected 0x%04h for lanes %b",
                                lane, position, value, expected & ~(32'h7 << (3 * lane)) & 32'h1FFF, others));
             end
+            arm(others);
+            wait_armed(others, 20.0);
             check_aligned(others, $sformatf("lock fall at frame position %0d", position));
+            if (next_index[reference] - vectors != index_offset) begin
+                repeated++;
+                fail($sformatf("lock of lane %0d fell at frame position %0d in a failing search: the output of lanes %b moved by %0d vectors",
+                               lane, position, others, index_offset - (next_index[reference] - vectors)));
+            end
+
+            // A sync with other delays moves the output, so only clean trials update the latency
+            else if (errors_before == error_count) begin
+                latency_sum += fall_index - launch;
+                clean++;
+                latency = latency_sum / clean;
+            end
 
             // Lane x back
             write_register(coefficient_address(lane, 240 + taps + 8), inner);
@@ -3585,8 +3609,8 @@ module kenora_rx_tb;
         positions = "";
         foreach (landed[index])
             positions = {positions, $sformatf(" %0d", landed[index])};
-        remember($sformatf("search with a lock fall: lane %0d lost lock in failing searches at frame positions%s; every sync after it has the other lanes' delays from their matches (%0d not)",
-                           lane, positions, wrong));
+        remember($sformatf("search with a lock fall: lane %0d lost lock in failing searches at frame positions%s; every sync after it has the other lanes' delays from their matches (%0d not) and their output keeps its place (%0d moved)",
+                           lane, positions, wrong, repeated));
 
         // Every lane in sync again
         channel.flip_to = 0;
