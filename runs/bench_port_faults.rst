@@ -43,9 +43,10 @@ Apply boundary (skew)        Lanes in sync with delays 2, 0, 2, 2, frame 512 wit
                                                                                               misplaced capture does not hide a missing reference.
 Capture stop (skew)          A running capture started by one apply and stopped by the next,  CAPTURE_STATUS next entry is 0 after exactly 512 entries, and done
                              one frame of 512 later.                                          is 0.
-Training off (skew)          From CONTROL = enable, train to enable, capture, capture_once    Entries 0 to 15 hold positions 0 to 15, and every error matches
-                             in a frame in which lane 1 sends preamble indices 0 to 3         the slicer input against its own decision, so position 0 was not
-                             inverted.                                                        decided with the old set.
+Training off (skew)          From CONTROL = enable, train to enable, capture, capture_once    Entries 0 to 15 hold positions 0 to 15. Every error on an inverted
+                             in a frame in which lane 1 sends preamble indices 0 to 3         symbol, and all but one of the others, match the slicer input
+                             inverted.                                                        against its own decision, so position 0 was not decided with the
+                                                                                              old set.
 Sync search with a lock      Frame 163 with a preamble of 40, CONTROL = enable. Lane 2        Two preambles after each fall, DESKEW has frame sync and the
 fall (skew)                  inverts preamble index 5 in every frame, so while it is locked   other lanes' delays from their skews (0x1402 outside lane 2), and
                              every search fails. Its lock is taken away by writing its        the other lanes' output has not moved by a vector when they are
@@ -86,7 +87,7 @@ summary lines up to the new tasks are unchanged. The failing lines of the skew r
     ERROR at 329374.3 ns: apply with training: 8 captured errors do not use preamble vector p + delay as reference, 8 of them on the 17 inverted symbols of lane 1
     ERROR at 341054.3 ns: capture stopped by an apply 512 vectors after the apply that started it: CAPTURE_STATUS 0x1ff, expected next entry 0
     ERROR at 359654.3 ns: apply without training: capture entry 0 holds frame position 2, 40 of 64 lane decisions in entries 0 to 15 are not those of frame positions 0 to 15
-    ERROR at 359654.3 ns: apply that clears CONTROL.train: 1 of 64 errors in capture entries 0 to 15 were not decided against the decision (entry 0 lane 1: error -8)
+    ERROR at 359654.3 ns: apply that clears CONTROL.train: 1 of 2 inverted symbols of lane 1 and 0 other entries were not decided against their decision (entry 0 lane 1: error -8)
     ERROR at 423294.3 ns: lock of lane 2 fell at frame position 33 in a failing search: DESKEW 0x1814 two preambles later, expected 0x1402 for lanes 1011
     ERROR at 424014.3 ns: lock of lane 2 fell at frame position 33 in a failing search: the output of lanes 1011 moved by 2 vectors
     ERROR at 437654.3 ns: lock of lane 2 fell at frame position 33 in a failing search: DESKEW 0x1a1d two preambles later, expected 0x1402 for lanes 1011

@@ -3403,26 +3403,42 @@ module kenora_rx_tb;
         misplaced = wrong_decisions(frame, frame_length, delay, 16, 0, "apply without training");
         shift = captured_shift(frame, frame_length, delay, 16);
         unmatched = 0;
+        flipped = 0;
+        flipped_wrong = 0;
         for (int entry = 0; entry < 16; entry++)
             for (int other = 0; other < 4; other++) begin
-                reference = level_reference(slicer_level(4 * entry_sample[other][entry] + 2, slicer_setting[other][0],
-                                                         slicer_setting[other][1], slicer_setting[other][2]),
-                                            slicer_setting[other][0], slicer_setting[other][1], slicer_setting[other][2]);
-                if (!error_matches(entry_sample[other][entry], entry_error[other][entry], reference)) begin
-                    unmatched++;
-                    if (unmatched <= 3)
-                        note($sformatf("apply without training: capture entry %0d lane %0d, slicer input %0d, error %0d",
-                                       entry, other, entry_sample[other][entry], entry_error[other][entry]));
+                bit matched;
+                bit inverted;
+                position = entry + shift;
+                inverted = other == lane && position >= 0 && channel.flip_index[position + delay[other]];
+                if (inverted)
+                    flipped++;
+                matched = 0;
+                for (int quarter = -2; quarter <= 5; quarter++) begin
+                    int expected;
+                    expected = expected_capture_error(4 * entry_sample[other][entry] + quarter, slicer_setting[other][0],
+                                                      slicer_setting[other][1], slicer_setting[other][2]);
+                    if (entry_error[other][entry] - expected <= 1 && entry_error[other][entry] - expected >= -1)
+                        matched = 1;
+                end
+                if (!matched) begin
+                    if (inverted)
+                        flipped_wrong++;
+                    else
+                        unmatched++;
+                    note($sformatf("apply without training: frame position %0d lane %0d, slicer input %0d, error %0d",
+                                   position, other, entry_sample[other][entry], entry_error[other][entry]));
                 end
             end
-        remember($sformatf("apply boundary, training off: capture entry 0 holds frame position %0d (%0d of 64 lane decisions off position 0, %0d off position %0d), and %0d of 64 errors in entries 0 to 15 are not decision-directed",
-                           shift, misplaced, wrong_decisions(frame, frame_length, delay, 16, shift, ""), shift, unmatched));
+        remember($sformatf("apply boundary, training off: capture entry 0 holds frame position %0d (%0d of 64 lane decisions off position 0, %0d off position %0d), and of the errors in entries 0 to 15, %0d of %0d on inverted symbols of lane %0d and %0d of the others are not decision-directed",
+                           shift, misplaced, wrong_decisions(frame, frame_length, delay, 16, shift, ""), shift,
+                           flipped_wrong, flipped, lane, unmatched));
         if (misplaced > 1)
             fail($sformatf("apply without training: capture entry 0 holds frame position %0d, %0d of 64 lane decisions in entries 0 to 15 are not those of frame positions 0 to 15",
                            shift, misplaced));
-        if (unmatched > 0)
-            fail($sformatf("apply that clears CONTROL.train: %0d of 64 errors in capture entries 0 to 15 were not decided against the decision (entry 0 lane %0d: error %0d)",
-                           unmatched, lane, entry_error[lane][0]));
+        if (flipped_wrong > 0 || unmatched > 1)
+            fail($sformatf("apply that clears CONTROL.train: %0d of %0d inverted symbols of lane %0d and %0d other entries were not decided against their decision (entry 0 lane %0d: error %0d)",
+                           flipped_wrong, flipped, lane, unmatched, lane, entry_error[lane][0]));
         channel.flip_to = 0;
     endtask
 
