@@ -3280,14 +3280,14 @@ module kenora_rx_tb;
         return wrong;
     endfunction
 
-    // Frame position of capture entry 0 as the decisions show it
-    function automatic int captured_shift(longint frame, int frame_length, int delay [4], int count);
+    // Frame position of capture entry 0 as the decisions show it, up to four positions away
+    function automatic int captured_shift(longint frame, int frame_length, int delay [4], int count, int widest);
         int best;
         int fewest;
         int wrong;
         best = 0;
         fewest = 4 * count + 1;
-        for (int shift = -4; shift <= 4; shift++) begin
+        for (int shift = -widest; shift <= widest; shift++) begin
             wrong = wrong_decisions(frame, frame_length, delay, count, shift, "");
             if (wrong < fewest) begin
                 fewest = wrong;
@@ -3313,6 +3313,7 @@ module kenora_rx_tb;
         int reference;
         int shift;
         int position;
+        int entries;
         longint frame;
         longint first_frame;
         read_register(DESKEW_ADDRESS, value);
@@ -3339,16 +3340,17 @@ module kenora_rx_tb;
         apply_at_next_frame(lane, frame_length, 1, frame);
         while (channel.generated[lane] < frame * frame_length + preamble_length + 64)
             @(posedge core_clk);
-        read_capture_entries(48);
-        misplaced = wrong_decisions(frame, frame_length, delay, 48, 0, "apply with training");
-        shift = captured_shift(frame, frame_length, delay, 48);
+        entries = preamble_length - 16;
+        read_capture_entries(entries);
+        misplaced = wrong_decisions(frame, frame_length, delay, entries, 0, "apply with training");
+        shift = captured_shift(frame, frame_length, delay, entries, 4);
 
         // Errors are judged at the frame positions that the entries hold, so that a misplaced
         // capture does not hide a missing reference
         unmatched = 0;
         flipped = 0;
         flipped_wrong = 0;
-        for (int entry = 0; entry < 48; entry++)
+        for (int entry = 0; entry < entries; entry++)
             for (int other = 0; other < 4; other++) begin
                 position = entry + shift;
                 if (position < 0 || position + delay[other] >= preamble_length)
@@ -3367,7 +3369,7 @@ module kenora_rx_tb;
                 end
             end
         remember($sformatf("apply boundary, training: capture entry 0 holds frame position %0d (%0d of 192 lane decisions off position 0, %0d off position %0d), and %0d errors lack the reference of preamble vector p + delay, %0d of %0d on inverted symbols of lane %0d",
-                           shift, misplaced, wrong_decisions(frame, frame_length, delay, 48, shift, ""), shift,
+                           shift, misplaced, wrong_decisions(frame, frame_length, delay, entries, shift, ""), shift,
                            unmatched, flipped_wrong, flipped, lane));
         if (misplaced > 1)
             fail($sformatf("apply with training: capture entry 0 holds frame position %0d, %0d of 192 lane decisions in entries 0 to 47 are not those of frame positions 0 to 47",
@@ -3399,13 +3401,14 @@ module kenora_rx_tb;
         apply_at_next_frame(lane, frame_length, 1, frame);
         while (channel.generated[lane] < frame * frame_length + 64)
             @(posedge core_clk);
-        read_capture_entries(16);
-        misplaced = wrong_decisions(frame, frame_length, delay, 16, 0, "apply without training");
-        shift = captured_shift(frame, frame_length, delay, 16);
+        entries = 16;
+        read_capture_entries(entries);
+        misplaced = wrong_decisions(frame, frame_length, delay, entries, 0, "apply without training");
+        shift = captured_shift(frame, frame_length, delay, entries, 4);
         unmatched = 0;
         flipped = 0;
         flipped_wrong = 0;
-        for (int entry = 0; entry < 16; entry++)
+        for (int entry = 0; entry < entries; entry++)
             for (int other = 0; other < 4; other++) begin
                 bit matched;
                 bit inverted;
@@ -3431,7 +3434,7 @@ module kenora_rx_tb;
                 end
             end
         remember($sformatf("apply boundary, training off: capture entry 0 holds frame position %0d (%0d of 64 lane decisions off position 0, %0d off position %0d), and of the errors in entries 0 to 15, %0d of %0d on inverted symbols of lane %0d and %0d of the others are not decision-directed",
-                           shift, misplaced, wrong_decisions(frame, frame_length, delay, 16, shift, ""), shift,
+                           shift, misplaced, wrong_decisions(frame, frame_length, delay, entries, shift, ""), shift,
                            flipped_wrong, flipped, lane, unmatched));
         if (misplaced > 1)
             fail($sformatf("apply without training: capture entry 0 holds frame position %0d, %0d of 64 lane decisions in entries 0 to 15 are not those of frame positions 0 to 15",
@@ -3648,6 +3651,8 @@ module kenora_rx_tb;
         bit error;
         bit acked;
         int wrong;
+        int trials;
+        trials = 8;
         write_register(coefficient_address(2, 230), TAG);
         read_register(STATUS_ADDRESS, status);
         if (status[6:0] !== 7'h3F) begin
@@ -3655,7 +3660,7 @@ module kenora_rx_tb;
             return;
         end
         wrong = 0;
-        for (int trial = 0; trial < 8; trial++) begin
+        for (int trial = 0; trial < trials; trial++) begin
             address = trial % 2 == 0 ? coefficient_address(2, 230) : STATUS_ADDRESS;
             #(random_fraction() * cfg_period);
             pulse_reset(1, RESET_LENGTH);
@@ -3667,8 +3672,8 @@ module kenora_rx_tb;
                                address, host_start_edges, acked, error, rdata, trial % 2 == 0 ? TAG : status));
             end
         end
-        remember($sformatf("first access after cfg reset: a coefficient read and a STATUS read raised 0 to 3 cycles after cfg_rst_n rises give the stored word and the true STATUS (%0d of 8 not)",
-                           wrong));
+        remember($sformatf("first access after cfg reset: a coefficient read and a STATUS read raised 0 to 3 cycles after cfg_rst_n rises give the stored word and the true STATUS (%0d of %0d not)",
+                           wrong, trials));
     endtask
 
     // Frame sync falls with the locks, for no vectors, an adc reset and CONTROL.enable cleared
