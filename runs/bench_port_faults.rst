@@ -131,20 +131,24 @@ Cost
 ----
 
 The simulated times are exact. The CPU times come from sign-off's build on a machine with a load
-of 7 to 15, and vary by about a third from run to run.
+of 6 to 15, and vary by about a third from run to run.
 
 ==========================  ============  ============  ==================  ==================
 Run                         Before (us)   After (us)    CPU before (s)      CPU after (s)
 ==========================  ============  ============  ==================  ==================
-skew                        269           481           1.56                2.80 to 3.44
-resets                      537           580           3.24                3.50 to 3.91
-All twelve runs                                         31.8                32.9 to 36.8
+skew                        269           481           1.56                2.80 to 3.59
+resets                      537           580           3.24                3.50 to 4.46
 Errors in the two runs      0             19 + 12
 ==========================  ============  ============  ==================  ==================
 
-At sign-off's rate of about 160 us of simulation per second the additions take about 1.6 s on
-the present RTL. The bench stage took 37 to 45 s of wall time with the build, against 29 s before,
-on the same loaded machine.
+At sign-off's rate of 150 to 170 us of simulation per second the additions take 1.5 to 1.7 s on
+the present RTL. The other ten runs simulate exactly as before.
+
+The build grew more than the runs. The simulator's compiler inlines the whole test program into
+one coroutine, which went from 84,000 to 100,000 lines of C++ (11.9 MB to 13.1 MB of C++ in
+all). Run back to back on the same machine, sign-off's bench stage took 30 s before and 38 s after,
+of which the build took 23 s and 30 s. A first version with loops of constant bounds over the
+capture entries, shifts and resets was unrolled to 20.2 MB, and those bounds are now variables.
 
 Not checked
 -----------
