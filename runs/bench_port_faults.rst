@@ -38,8 +38,8 @@ Apply boundary (skew)        Lanes in sync with delays 2, 0, 2, 2, frame 512 wit
                              of 64, adaptation off. APPLY is written in the middle of a       the transmitted symbol p + delay(c) of every lane, for entries 0 to
                              transmitter frame, so the apply takes effect at the next         47. With training on in both sets (CONTROL = enable, train,
                              boundary. In that frame lane 1 (delay 0) sends preamble          capture, capture_once), every captured error for an index below
-                             indices 0, 2, ..., 30, 33 and 37 inverted, 18 symbols, below     FRAME.preamble matches preamble vector p + delay(c) as reference,
-                             the lock limit.                                                  within one step. The positions are taken from the decisions, so a
+                             indices 0, 2, ..., 30, 33 and 37 inverted. These 18 errors are   FRAME.preamble matches preamble vector p + delay(c) as reference,
+                             fewer than the 32 in 256 symbols that a locked lane may have.    within one step. The positions are taken from the decisions, so a
                                                                                               misplaced capture does not hide a missing reference.
 Capture stop (skew)          A running capture started by one apply and stopped by the next,  CAPTURE_STATUS next entry is 0 after exactly 512 entries, and done
                              one frame of 512 later.                                          is 0.
@@ -51,7 +51,7 @@ Sync search with a lock      Frame 163 with a preamble of 40, CONTROL = enable. 
 fall (skew)                  inverts preamble index 5 in every frame, so while it is locked   other lanes' delays from their skews (0x1402 outside lane 2), and
                              every search fails. Its lock is taken away by writing its        the other lanes' output has not moved by a vector when they are
                              inner level word to LOCK.floor (outer raised to keep the         aligned again. The bench counts the fall position at the port
-                             thresholds), at positions that step from 27 to 40 of the        and places the next fall from the latency of clean trials. A frame
+                             thresholds), at positions that step from 27 to 40 of the         and places the next fall from the latency of clean trials. A frame
                              frame, 14 times, and given back.                                 of 32.6 cfg_clk cycles lets the write reach every position.
 Disable boundary (skew)      All lanes in sync and checked, CONTROL = 0 applied.              The last vector out carries frame position 162 of 163, and no
                                                                                               vector follows.
@@ -166,8 +166,8 @@ second is partly covered by the sync-with-the-locks test, which reads frame sync
 an adc reset, but not at a reset placed in a search window. The sweep reaches positions 27 to 35
 and 40 of the frame. Positions 36 to 39 were not reached on this seed.
 
-The capture tests use frame 512 and entry 0 at position 2. A capture that starts at position 1,
-which the fault also showed, is covered by the same check but was not seen. The apply of
+On the present RTL every capture started at position 2. A start at position 1, which the fault
+also showed, fails the same checks but was not seen here. The apply of
 CONTROL = 0 that stops the output is checked only at a frame of 163. The wrapped bit of
 CAPTURE_STATUS after exactly 512 entries is not judged, because the interface does not say
 whether it is set then.
