@@ -3531,8 +3531,11 @@ module kenora_rx_tb;
         write_register(CONTROL_ADDRESS, ENABLE);
         write_register(APPLY_ADDRESS, 32'h1);
         wait_apply_done(30.0);
-        wait_frame_sync(20.0, "search with a lock fall");
+
+        // The old sync misses two preambles of the new frame before it drops
         wait_vectors(4 * FRAME_LENGTH);
+        wait_frame_sync(20.0, "search with a lock fall");
+        wait_vectors(2 * FRAME_LENGTH);
         read_register(DESKEW_ADDRESS, value);
         if (value[12:0] !== expected[12:0])
             fail($sformatf("search with a lock fall: DESKEW 0x%04h with frames of %0d, 0x%04h before", value, FRAME_LENGTH, expected));
@@ -3636,6 +3639,9 @@ module kenora_rx_tb;
         vectors_to_lock(4'hF, 1, 4000, count);
         wait_frame_sync(20.0, "search with a lock fall, end");
         wait_joined(FRAME_LENGTH, PREAMBLE_LENGTH);
+        read_register(DESKEW_ADDRESS, value);
+        if (value[12:0] !== expected[12:0])
+            fail($sformatf("search with a lock fall: DESKEW 0x%04h once every lane is in sync again, expected 0x%04h", value, expected));
         arm(4'hF);
         wait_armed(4'hF, 20.0);
         check_aligned(4'hF, "search with a lock fall, end");
