@@ -88,26 +88,30 @@ summary lines up to the new tasks are unchanged. The failing lines of the skew r
     ERROR at 341054.3 ns: capture stopped by an apply 512 vectors after the apply that started it: CAPTURE_STATUS 0x1ff, expected next entry 0
     ERROR at 359654.3 ns: apply without training: capture entry 0 holds frame position 2, 40 of 64 lane decisions in entries 0 to 15 are not those of frame positions 0 to 15
     ERROR at 359654.3 ns: apply that clears CONTROL.train: 1 of 2 inverted symbols of lane 1 and 0 other entries were not decided against their decision (entry 0 lane 1: error -8)
-    ERROR at 423294.3 ns: lock of lane 2 fell at frame position 33 in a failing search: DESKEW 0x1814 two preambles later, expected 0x1402 for lanes 1011
-    ERROR at 424014.3 ns: lock of lane 2 fell at frame position 33 in a failing search: the output of lanes 1011 moved by 2 vectors
-    ERROR at 437654.3 ns: lock of lane 2 fell at frame position 33 in a failing search: DESKEW 0x1a1d two preambles later, expected 0x1402 for lanes 1011
-    ERROR at 452014.3 ns: lock of lane 2 fell at frame position 34 in a failing search: DESKEW 0x1e2f two preambles later, expected 0x1402 for lanes 1011
-    ERROR at 452734.3 ns: lock of lane 2 fell at frame position 34 in a failing search: the output of lanes 1011 moved by 2 vectors
-    ERROR at 467054.3 ns: lock of lane 2 fell at frame position 35 in a failing search: the output of lanes 1011 moved by -5 vectors
-    ERROR at 480534.3 ns: apply of CONTROL = 0: the last vector out carries frame position 5 of lane 0, expected 162
-      (the same for lanes 1 to 3; the log has 19 error lines)
+    ERROR at 425894.3 ns: lock of lane 2 fell at frame position 32 in a failing search: DESKEW 0x160b two preambles later, expected 0x1402 for lanes 1011
+    ERROR at 426614.3 ns: lock of lane 2 fell at frame position 32 in a failing search: the output of lanes 1011 moved by 1 vectors
+    ERROR at 433734.3 ns: lock of lane 2 fell at frame position 33 in a failing search: DESKEW 0x1814 two preambles later, expected 0x1402 for lanes 1011
+    ERROR at 434454.3 ns: lock of lane 2 fell at frame position 33 in a failing search: the output of lanes 1011 moved by 1 vectors
+    ERROR at 440254.3 ns: lock of lane 2 fell at frame position 32 in a failing search: DESKEW 0x1814 two preambles later, expected 0x1402 for lanes 1011
+    ERROR at 448054.3 ns: lock of lane 2 fell at frame position 34 in a failing search: DESKEW 0x1c26 two preambles later, expected 0x1402 for lanes 1011
+    ERROR at 448774.3 ns: lock of lane 2 fell at frame position 34 in a failing search: the output of lanes 1011 moved by 2 vectors
+    ERROR at 454614.3 ns: lock of lane 2 fell at frame position 32 in a failing search: DESKEW 0x1c26 two preambles later, expected 0x1402 for lanes 1011
+    ERROR at 463134.3 ns: lock of lane 2 fell at frame position 34 in a failing search: the output of lanes 1011 moved by -4 vectors
+    ERROR at 485654.3 ns: apply of CONTROL = 0: the last vector out carries frame position 6 of lane 0, expected 162
+      (the same for lanes 1 to 3; the log has 18 error lines)
 
 With the capture read at the position that its decisions show (entry 0 holds position 2, and all
 192 decisions agree with that), 8 of the 17 inverted symbols of lane 1 in entries 0 to 47 have an
 error that no reference gives, for example position 2 with slicer input -70 and error -1 where
 the preamble symbol +3 gives -8. After the apply that clears training, entry 0 of lane 1 still
-has that training error, -8. In the lock-fall sweep the falls landed at positions 27 30 29 29 31
-31 33 32 33 32 34 32 35 40. The first six and the last gave 0x1402 and an unmoved output. The
-fall at 33 gave delays raised by 2 (0x1814) and moved the other lanes' output back by two
-vectors. Once the output has moved, the positions are counted in the moved frame, and the trials
-that follow repeat the fault (0x1a1d and 0x1e2f, raised by 3 and 5) or show the output moving
-back to its place when a later sync has the right delays (the -5 line). A run with
-``+lock_fall_trials=0`` keeps the frame counter of a clean sync and still ends the output at
+has that training error, -8. In the lock-fall sweep the falls landed at positions 29 29 28 30
+30 32 32 33 32 34 32 34 38 40. The first six and the last two gave 0x1402 and an unmoved output.
+The seventh, at 32, gave delays raised by 1 (0x160b) and moved the other lanes' output back by one
+vector. Once the output has moved, the positions are counted in the moved frame, and the trials
+that follow repeat the fault (0x1814 and 0x1c26, raised by 2 and 4) or show the output moving
+back to its place when a later sync has the right delays (the -4 line). Every lane was in sync
+with 0x1482 again before the disable check, whose last vector carried position 6. A run with
+``+lock_fall_trials=0`` keeps the frame counter of a clean sync and ends the output at
 position 5, so the disable check fails on its own fault. The failing lines of the resets run::
 
     ERROR at 538054.3 ns: read of 0x6e6 raised 0 cfg_clk cycles after cfg_rst_n rose: cfg_ack 1, cfg_err 1, data 0x00000000, expected 0x00c35a96
@@ -136,13 +140,13 @@ of 6 to 15, and vary by about a third from run to run.
 ==========================  ============  ============  ==================  ==================
 Run                         Before (us)   After (us)    CPU before (s)      CPU after (s)
 ==========================  ============  ============  ==================  ==================
-skew                        269           481           1.56                2.80 to 3.59
-resets                      537           580           3.24                3.50 to 4.46
-Errors in the two runs      0             19 + 12
+skew                        269           486           1.56                2.80 to 4.21
+resets                      537           580           3.24                3.50 to 4.85
+Errors in the two runs      0             18 + 12
 ==========================  ============  ============  ==================  ==================
 
-At sign-off's rate of 150 to 170 us of simulation per second the additions take 1.5 to 1.7 s on
-the present RTL. The other ten runs simulate exactly as before.
+At sign-off's rate of 150 to 170 us of simulation per second the 260 us added take 1.5 to 1.7 s
+on the present RTL. The other ten runs simulate exactly as before.
 
 The build grew more than the runs. The simulator's compiler inlines the whole test program into
 one coroutine, which went from 84,000 to 100,000 lines of C++ (11.9 MB to 13.1 MB of C++ in
@@ -156,15 +160,15 @@ Not checked
 None of the new tests has been seen to pass, because no mended RTL exists yet. What shows that
 they check the rule and not an artefact of the bench: the decisions in the capture agree with the
 transmitted symbols at the position found (0 of 192 off), 184 of the 192 captured errors match
-their references, and seven of the fourteen lock falls (before the first match and after the
+their references, and eight of the fourteen lock falls (before the first match and after the
 window) gave the expected delays and an unmoved output.
 
 The lock-fall test covers the first input of that fault alone, a lane that never matches and
 loses lock inside the window. A fall in the search that follows two missed preambles of a lane,
 and an adc reset that clears every lock inside a window (a sync with no lane), are not driven. The
 second is partly covered by the sync-with-the-locks test, which reads frame sync during and after
-an adc reset, but not at a reset placed in a search window. The sweep reaches positions 27 to 35
-and 40 of the frame. Positions 36 to 39 were not reached on this seed.
+an adc reset, but not at a reset placed in a search window. The sweep reached positions 28 to 34,
+38 and 40 of the frame on this seed, and not 35 to 37 or 39.
 
 On the present RTL every capture started at position 2. A start at position 1, which the fault
 also showed, fails the same checks but was not seen here. The apply of
