@@ -170,8 +170,10 @@ second is partly covered by the sync-with-the-locks test, which reads frame sync
 an adc reset, but not at a reset placed in a search window. The sweep reached positions 28 to 34,
 38 and 40 of the frame on this seed, and not 35 to 37 or 39.
 
-On the present RTL every capture started at position 2. A start at position 1, which the fault
-also showed, fails the same checks but was not seen here. The apply of
+In the bench's runs every capture started at position 2. Outside them we ran ``+test=skew
++seed=4`` and ``+test=resets +seed=2`` at a core period of 6.25 ns by hand. The same checks failed
+there, the first capture of seed 4 started at position 1, and no check that existed before
+failed. The apply of
 CONTROL = 0 that stops the output is checked only at a frame of 163. The wrapped bit of
 CAPTURE_STATUS after exactly 512 entries is not judged, because the interface does not say
 whether it is set then.
