@@ -85,25 +85,74 @@ def random_case(path, cycles, seed):
                                      outputs, fifo_clear) + "\n")
 
 
+def retry_case(path, cycles, seed):
+    """A unit that never locks: integrator limits, retries alone and beside a locked peer.
+
+    Integral shift 0 first drives the integrator against both limits. Then the unit runs unlocked
+    with no peer until its first retry clears the integrator, is locked for a while, which restarts
+    the timer, and runs unlocked beside a locked peer, whose lock restarts the timer again, until
+    its next retry moves only its instant.
+    """
+    generator = random.Random(seed)
+    data = channel.generate(cycles + 200, 0.0, 0.0, [0.3, 0.3, 0.3, 0.3], seed)
+    words = [int(word) for word in channel.fifo_words(data["samples"])[0]]
+    unit = receiver.TimingRecovery()
+    index = 0
+    proportional = 4
+    peer_frequency = 40000
+    retries = 0
+    previous_jump = 0
+    extremes = set()
+    with open(path, "w") as handle:
+        for cycle in range(cycles):
+            integral = 0 if cycle < 3000 else 12
+            locked = 1 if 18500 <= cycle < 19000 else 0
+            peer_valid = 1 if cycle >= 19500 else 0
+            fifo_empty = 1 if generator.random() < 0.02 else 0
+            fifo_data = words[index % len(words)] if not fifo_empty else generator.randrange(1 << 16)
+            feedback_valid = 1 if generator.random() < 0.99 else 0
+            slicer = generator.randrange(-300, 300)
+            level = generator.randrange(4)
+            outputs = (unit.symbol_valid, unit.symbol_sample, unit.symbol_instant, unit.integrator)
+            inputs = (fifo_data, fifo_empty, feedback_valid, slicer, level, locked,
+                      peer_frequency, peer_valid)
+            pop = unit.clock(1, proportional, integral, fifo_data, fifo_empty, feedback_valid,
+                             slicer, level, locked, peer_frequency, peer_valid)
+            if unit.jump and not previous_jump:
+                retries += 1
+            previous_jump = unit.jump
+            limit = 1 << (unit.integrator_bits - 1)
+            if unit.integrator in (-limit, limit - 1):
+                extremes.add(unit.integrator)
+            if pop and not fifo_empty:
+                index += 1
+            handle.write(timing_line(1, proportional, integral, inputs, 1 if pop else 0,
+                                     outputs) + "\n")
+    if retries < 2 or len(extremes) < 2:
+        raise SystemExit("%s: %d retries, limits reached %s" % (path, retries, sorted(extremes)))
+    return retries
+
+
 def disable_case(path, cycles, seed):
     """Disables that fall in the cycle of a kept word, with the instant pulled early by a peer.
 
-    A large peer frequency keeps the correction above the position every few symbols, so the unit
-    keeps a word for a second interpolant often. The enable falls in such a cycle more than half the
-    time, and while it is low the unit must pop every word.
+    A peer frequency at the integrator's upper limit and a proportional shift of 0 make the instant
+    wander by up to a quarter sample per symbol, so the unit keeps a word for a second interpolant
+    often. The enable falls in such a cycle more than half the time, and while it is low the unit
+    must pop every word.
     """
     generator = random.Random(seed)
     data = channel.generate(cycles + 200, 0.0, 0.0, [0.2, 0.2, 0.2, 0.2], seed)
     words = [int(word) for word in channel.fifo_words(data["samples"])[0]]
     unit = receiver.TimingRecovery()
     index = 0
-    proportional, integral = 4, 12
+    proportional, integral = 0, 12
     enable = 1
     disabled_for = 0
     on_hold = 0
+    peer_frequency = (1 << (receiver.INTEGRATOR_BITS - 1)) - 1
     with open(path, "w") as handle:
         for cycle in range(cycles):
-            peer_frequency = (3 << 21) if cycle % 1000 < 500 else (1 << 23) - 1
             fifo_empty = 1 if generator.random() < 0.1 else 0
             fifo_data = words[index % len(words)] if not fifo_empty else generator.randrange(1 << 16)
             if enable:
@@ -244,7 +293,8 @@ def main():
     closed_loop_case(os.path.join(CASES, "timing_recovery_closed_loop.txt"), 7000, 1000.0, 2)
     random_case(os.path.join(CASES, "timing_recovery_random.txt"), 2000, 7)
     boundary_case(os.path.join(CASES, "timing_recovery_boundary.txt"), 3000, 5)
-    disable_case(os.path.join(CASES, "timing_recovery_disable.txt"), 3000, 3)
+    disable_case(os.path.join(CASES, "timing_recovery_disable.txt"), 6000, 3)
+    retry_case(os.path.join(CASES, "timing_recovery_retry.txt"), 30000, 13)
     align_closed_case(os.path.join(CASES, "symbol_align_closed_loop.txt"), 12000, 2)
     align_random_case(os.path.join(CASES, "symbol_align_random.txt"), 2000, 11)
 

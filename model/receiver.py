@@ -11,8 +11,9 @@ from model import channel
 
 FRACTION_BITS = 26
 ERROR_WEIGHT = 16
-INTEGRATOR_BITS = 24
+INTEGRATOR_BITS = 19
 PROPORTIONAL_BITS = 25
+RETRY_BITS = 13
 LEVEL_VALUE = (-3, -1, 1, 3)
 CORE_PERIOD_NS = 1000.0 / 140.0
 ADC_PERIOD_NS = 8.0
@@ -35,7 +36,10 @@ def signed(value, bits):
 class TimingRecovery:
     """NCO, cubic Lagrange Farrow interpolator and Mueller-Muller PI loop of one channel."""
 
-    def __init__(self):
+    def __init__(self, retry_bits=None, integrator_bits=None, retry_clears=True):
+        self.retry_bits = RETRY_BITS if retry_bits is None else retry_bits
+        self.integrator_bits = INTEGRATOR_BITS if integrator_bits is None else integrator_bits
+        self.retry_clears = retry_clears
         self.word_count = 0
         self.reset()
 
@@ -56,6 +60,9 @@ class TimingRecovery:
         self.integrator = 0
         self.proportional = 0
         self.pending = 0
+        self.retry_count = 0
+        self.peer_before = 0
+        self.jump = 0
         self.correction = 0
 
     def decide(self, fifo_empty, enable):
@@ -111,13 +118,26 @@ class TimingRecovery:
                        mu,
                        instant)
 
+        # retry timer: an unlocked lane moves its instant one sample later after 2^retry_bits symbols
+        # beside a locked peer, counted from the peer's lock, and after twice that with no peer
+        period = (1 << self.retry_bits) - 1
+        retry = (self.error_valid and not locked and (self.retry_count & period) == period
+                 and (peer_valid or self.retry_count > period))
+        if locked or (peer_valid and not self.peer_before):
+            self.retry_count = 0
+        elif self.error_valid:
+            self.retry_count = (self.retry_count + 1) % (2 << self.retry_bits)
+        self.peer_before = 1 if peer_valid else 0
+
         # loop filter
         follow = (not locked) and peer_valid
         if follow:
-            integrator = peer_frequency
+            integrator = signed(peer_frequency, self.integrator_bits)
+        elif retry and self.retry_clears:
+            integrator = 0
         elif self.error_valid:
             integrator = saturate(self.integrator + (self.error << (ERROR_WEIGHT - integral_shift)),
-                                  INTEGRATOR_BITS)
+                                  self.integrator_bits)
         else:
             integrator = self.integrator
         if self.error_valid:
@@ -126,9 +146,14 @@ class TimingRecovery:
             self.pending = 1
         elif emit:
             self.pending = 0
+        if retry:
+            self.jump = 1
+        elif emit:
+            self.jump = 0
 
         # the correction register sees the integrator one cycle late
-        self.correction = self.integrator + (self.proportional if self.pending else 0)
+        self.correction = (self.integrator + (self.proportional if self.pending else 0)
+                           - ((1 << FRACTION_BITS) if self.jump else 0))
         self.integrator = integrator
 
         # Mueller-Muller detector

@@ -6,7 +6,9 @@
 // rule with one stage per multiply, turns the four samples around each instant into one
 // interpolant, stamped with its instant in ADC sample time (FIFO word count and position). The
 // Mueller-Muller error of the returned slicer input and decision drives a PI loop whose integrator
-// is replaced by the peer channel's while this channel is not locked and some other channel is.
+// is replaced by the peer channel's while this channel is not locked and some other channel is. An
+// unlocked channel that the loop has not brought to lock for a set time moves its instant half a
+// symbol later and, with no peer to follow, restarts its integrator from zero.
 module timing_recovery (
     input  logic        clock,
     input  logic        reset_n,
@@ -32,6 +34,7 @@ module timing_recovery (
 
     localparam int FRACTION = 26;
     localparam logic [28:0] TWO_SAMPLES = 29'd2 << FRACTION;
+    localparam int RETRY_BITS = 13;
 
     // Clock gate
     logic enable_delayed;
@@ -62,7 +65,7 @@ module timing_recovery (
     // The window holds one word more than an instant needs, so the loop jitter of an instant on a
     // word boundary neither holds a word nor passes one without an interpolant
     logic [28:0]        position;
-    logic signed [25:0] correction;
+    logic signed [27:0] correction;
     logic signed [29:0] difference;
     logic               emit;
     logic               hold;
@@ -345,13 +348,38 @@ module timing_recovery (
         end
     end
 
+    // Retry timer
+    // Beside a locked peer only the frequency is known to be right, so the timer restarts at the peer's
+    // lock and a retry comes after 2^13 symbols. With no peer it comes after 2^14.
+    logic [RETRY_BITS:0] retry_count;
+    logic                peer_before;
+    logic                retry;
+
+    assign retry = phase_error_valid & ~locked & (&retry_count[RETRY_BITS-1:0]) & (peer_valid | retry_count[RETRY_BITS]);
+
+    always_ff @(posedge gated_clock) begin
+        if (clear || locked || (peer_valid && !peer_before)) begin
+            retry_count <= '0;
+        end else if (phase_error_valid) begin
+            retry_count <= retry_count + 1'b1;
+        end
+    end
+
+    always_ff @(posedge gated_clock) begin
+        if (clear) begin
+            peer_before <= 1'b0;
+        end else begin
+            peer_before <= peer_valid;
+        end
+    end
+
     // Loop filter
     // The phase error enters at 2^-10 samples, so a shift of s scales it by 2^(16-s) in NCO units
     logic signed [30:0] integral_step;
     logic signed [30:0] proportional_step;
     logic signed [31:0] integral_sum;
-    logic signed [23:0] integral_next;
-    logic signed [23:0] integrator;
+    logic signed [18:0] integral_next;
+    logic signed [18:0] integrator;
     logic signed [24:0] proportional_next;
     logic               follow;
 
@@ -361,12 +389,12 @@ module timing_recovery (
     assign follow = ~locked & peer_valid;
 
     always_comb begin
-        if (integral_sum > 32'sd8388607) begin
-            integral_next = 24'sd8388607;
-        end else if (integral_sum < -32'sd8388608) begin
-            integral_next = -24'sd8388608;
+        if (integral_sum > 32'sd262143) begin
+            integral_next = 19'sd262143;
+        end else if (integral_sum < -32'sd262144) begin
+            integral_next = -19'sd262144;
         end else begin
-            integral_next = integral_sum[23:0];
+            integral_next = integral_sum[18:0];
         end
 
         if (proportional_step > 31'sd16777215) begin
@@ -378,21 +406,26 @@ module timing_recovery (
         end
     end
 
+    // A peer's integrator never leaves the 19-bit range, so its upper bits carry only the sign
     always_ff @(posedge gated_clock) begin
         if (clear) begin
             integrator <= '0;
         end else if (follow) begin
-            integrator <= peer_frequency;
+            integrator <= peer_frequency[18:0];
+        end else if (retry) begin
+            integrator <= '0;
         end else if (phase_error_valid) begin
             integrator <= integral_next;
         end
     end
 
-    // Each proportional term is applied to exactly one NCO step
+    // Each proportional term and each retry step is applied to exactly one NCO step
     logic signed [24:0] proportional;
     logic               pending;
     logic signed [24:0] proportional_update;
     logic               pending_update;
+    logic               jump;
+    logic               jump_update;
 
     always_comb begin
         if (phase_error_valid) begin
@@ -404,28 +437,37 @@ module timing_recovery (
         end
     end
 
+    assign jump_update = retry | (jump & ~emit);
+
     always_ff @(posedge gated_clock) begin
         if (clear) begin
             proportional <= '0;
             pending <= 1'b0;
+            jump <= 1'b0;
         end else begin
             proportional <= proportional_update;
             pending <= pending_update;
+            jump <= jump_update;
         end
     end
 
     // NCO correction
     // Registering the sum keeps the adder out of the fifo_pop path, so the integrator acts one cycle later
+    logic signed [25:0] loop_sum;
+
+    assign loop_sum = pending_update ? 26'(integrator) + 26'(proportional_update) : 26'(integrator);
+
+    // A retry takes one sample (half a symbol) off the correction, which moves the instant later
     always_ff @(posedge gated_clock) begin
         if (clear) begin
             correction <= '0;
-        end else if (pending_update) begin
-            correction <= 26'(integrator) + 26'(proportional_update);
+        end else if (jump_update) begin
+            correction <= 28'(loop_sum) - (28'sd1 <<< FRACTION);
         end else begin
-            correction <= 26'(integrator);
+            correction <= 28'(loop_sum);
         end
     end
 
-    assign frequency = integrator;
+    assign frequency = 24'(integrator);
 
 endmodule

@@ -12,7 +12,7 @@ build() { # name top files...
      --top-module $top --Mdir $out/$name/obj "$@" > $out/$name/build.log 2>&1 || { echo "$name: BUILD FAILED"; return 1; }
 }
 runit() { local name=$1; local top=$2; shift 2; $out/$name/obj/V$top "$@" > $out/$name/run_$(echo "$@" | tr -c 'a-z0-9' '_').log 2>&1; echo "$name $@: rc=$? $(tail -2 $out/$name/run_$(echo "$@" | tr -c 'a-z0-9' '_').log | tr '\n' ' ')"; }
-build tr timing_recovery_tb -f tests/unit/timing_recovery.f && { runit tr timing_recovery_tb +case=tests/cases/timing_recovery_closed_loop.txt; runit tr timing_recovery_tb +case=tests/cases/timing_recovery_random.txt; runit tr timing_recovery_tb +case=tests/cases/timing_recovery_boundary.txt; runit tr timing_recovery_tb +case=tests/cases/timing_recovery_disable.txt; }
+build tr timing_recovery_tb -f tests/unit/timing_recovery.f && { runit tr timing_recovery_tb +case=tests/cases/timing_recovery_closed_loop.txt; runit tr timing_recovery_tb +case=tests/cases/timing_recovery_random.txt; runit tr timing_recovery_tb +case=tests/cases/timing_recovery_boundary.txt; runit tr timing_recovery_tb +case=tests/cases/timing_recovery_disable.txt; runit tr timing_recovery_tb +case=tests/cases/timing_recovery_retry.txt; }
 build sa symbol_align_tb -f tests/unit/symbol_align.f && { runit sa symbol_align_tb +case=tests/cases/symbol_align_closed_loop.txt; runit sa symbol_align_tb +case=tests/cases/symbol_align_random.txt; }
 for t in 3 5; do
   build ffe$t mimo_ffe_tb -GDIRECT_TAPS=$t tests/unit/sg13g2_slgcp_1.sv rtl/clock_gate.sv rtl/mimo_ffe.sv tests/unit/mimo_ffe_tb.sv --x-initial unique && runit ffe$t mimo_ffe_tb +verilator+rand+reset+2
