@@ -377,7 +377,8 @@ module timing_recovery (
     // The phase error enters at 2^-10 samples, so a shift of s scales it by 2^(16-s) in NCO units
     logic signed [30:0] integral_step;
     logic signed [30:0] proportional_step;
-    logic signed [31:0] integral_sum;
+    logic               step_beyond;
+    logic signed [20:0] integral_sum;
     logic signed [18:0] integral_next;
     logic signed [18:0] integrator;
     logic signed [24:0] proportional_next;
@@ -385,13 +386,18 @@ module timing_recovery (
 
     assign integral_step = 31'(phase_error) <<< (5'd16 - {1'b0, setting_integral_shift});
     assign proportional_step = 31'(phase_error) <<< (5'd16 - {1'b0, setting_proportional_shift});
-    assign integral_sum = 32'(integrator) + 32'(integral_step);
     assign follow = ~locked & peer_valid;
 
+    // A step beyond 2^19 saturates the sum whatever the integrator holds, so the adder needs only 21 bits
+    assign step_beyond = integral_step[30:19] != {12{integral_step[30]}};
+    assign integral_sum = 21'(integrator) + 21'($signed(integral_step[19:0]));
+
     always_comb begin
-        if (integral_sum > 32'sd262143) begin
+        if (step_beyond) begin
+            integral_next = integral_step[30] ? -19'sd262144 : 19'sd262143;
+        end else if (integral_sum > 21'sd262143) begin
             integral_next = 19'sd262143;
-        end else if (integral_sum < -32'sd262144) begin
+        end else if (integral_sum < -21'sd262144) begin
             integral_next = -19'sd262144;
         end else begin
             integral_next = integral_sum[18:0];
