@@ -162,7 +162,8 @@ Addr     Name            Kind  Fields
 0x101    DESKEW          RO    [3c+2:3c] delay of channel c in symbols, [12] frame sync
 0x102    CAPTURE_STATUS  RO    [8:0] next entry, [9] wrapped, [10] done
 0x104+c  FREQUENCY       RO    [23:0] frequency integrator of channel c, two's complement, 2^-26
-                               sample per symbol (about 134 per ppm), positive when the transmitter is fast
+                               sample per symbol (about 134 per ppm), positive when the transmitter is
+                               fast, from -262,144 to 262,143
 =======  ==============  ====  ====================================================================
 
 A STICKY bit that the core sets in the cycle of a clearing write stays set.

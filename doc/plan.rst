@@ -49,7 +49,7 @@ DFE coefficient             10-bit signed   quarter LSB subtracted per unit of t
 Slicer offset and levels    10-bit signed   quarter LSB
 Decision level              2 bits          index 0 to 3 for levels -3, -1, +1, +3
 LMS accumulator             24-bit signed   the coefficient is bits [23:14]
-Frequency integrator        24-bit signed   timing recovery's own unit
+Frequency integrator        19-bit signed   timing recovery's own unit, -2^18 to 2^18 - 1
 ==========================  ==============  ============================================================
 
 A coefficient word of the LMS memory keeps its accumulator in bits [23:0]. A step of the LMS adds or
@@ -87,8 +87,16 @@ truncated.
 The frequency integrator counts in units of 2^-26 sample per symbol and is positive when the
 transmitter is fast, so one ppm is about 134 units. The phase error enters at 2^-10 sample, so a
 shift of s adds e times 2^(16 - s), and each proportional term acts on exactly one NCO step.
-The integrator saturates at -2^23 and 2^23 - 1, and a proportional term at -2^24 and 2^24 - 1,
-so that a loop driven beyond its range by noise or a wrong setting never wraps to the other sign.
+A proportional term saturates at -2^24 and 2^24 - 1, so that a loop driven beyond its range by
+noise or a wrong setting never wraps to the other sign.
+
+The integrator has 19 bits and saturates at -2^18 and 2^18 - 1, which is 1,953 ppm. The receiver
+must track 1,000 ppm (134,218 units), and while it acquires, the integrator swings beyond that
+(to -449,872 units in the model at +1,000 ppm with a 24-bit integrator), so the range is about
+twice what a locked loop needs. A tighter range matters for a loop that slips while no channel is
+locked, as after an ADC clock stop, an idle fill or a wrong LOOP setting. The mean of the
+detector's error then pushes the integrator on, and a loop that has run to 2^23 (62,500 ppm)
+cannot be pulled back by its proportional path. From 1,953 ppm it can.
 
 The Mueller-Muller detector uses the slicer input z and decision level a of its own channel as they
 return from dfe_slicer, e(k) = z(k-1) a(k) - z(k) a(k-1), with a in {-3, -1, +1, +3}. The PI loop
@@ -99,6 +107,30 @@ symbols that the channel really delivered (lane valid).
 A channel that is not locked takes the frequency integrator of the lowest-numbered locked channel
 in place of its own, since all four channels come from one transmitter. Its proportional path
 still acts, so it pulls in to phase. With no channel locked each channel uses its own integrator.
+
+The decision-directed detector also has a false equilibrium. A channel sampled about 0.4 symbol
+away from the centre of its eye makes enough wrong decisions that the mean error there is zero,
+and the proportional path holds it. On a clean channel with 0.3 LSB of noise, no adaptation and
+a 40-vector preamble in a frame of 115, the model leaves a lane there beside three locked lanes
+in 4 of 24 runs for 60,000 symbols. Each unit therefore has a retry timer, which counts the
+lane-valid symbols of its channel while the channel is not locked. The count restarts when the
+channel locks and when the first channel locks (peer_valid rises). After 8,192 symbols beside a
+locked channel, or 16,384 with no channel locked, the unit takes one sample off the NCO
+correction for one NCO step, which moves its instant half a symbol later, and the count goes on.
+Half a symbol takes a channel from 0.4 symbol on one side of its centre to 0.1 symbol on the
+other, where it pulls in. With no locked channel the unit also restarts its integrator from zero,
+so a loop that has run off in frequency acquires again as it does after a reset.
+
+The two periods come from the lock time of 20,000 symbols. Beside a locked channel the frequency
+is right, and in the model a lane locks 512 to 768 symbols after a retry that takes it out of the
+false equilibrium. One retry is nearly always enough (23 of 24 runs of the clean-channel case,
+and the last locks after its second retry, at 17,920 symbols), so a lane whose peer locks by
+about 10,000 symbols still locks in time. With no channel locked a retry would cut into a normal
+acquisition, so that period lies above every first lock in the model, which comes at most 11,775
+symbols after reset (pre-cursor case). A timer that ran from reset, without the restart at the
+first lock and with 8,192 symbols in both cases, moved lanes that were still acquiring, and the
+pre-cursor case then locked as late as 19,455 symbols.
+
 While CONTROL.enable is 0 the unit pops and discards every word and holds its loop state at reset.
 
 The loop closes through symbol_align, mimo_ffe and dfe_slicer with a latency of about twelve cycles.
@@ -572,13 +604,13 @@ prints the table.
 Case             Worst lock  Losses of lock  Errors after     Cross taps off
                                              lock (runs)
 ===============  ==========  ==============  ===============  ================
-0 ppm            11,775      0               0                5
-+1000 ppm        15,359      0               2 (2)            11
--1000 ppm        7,679       0               0                16
-pre-cursor 0.15  17,663      0               15 (6)
+0 ppm            9,215       0               0                5
++1000 ppm        11,263      0               3 (3)            9
+-1000 ppm        6,399       0               0                17
+pre-cursor 0.15  16,895      0               23 (9)
 ===============  ==========  ==============  ===============  ================
 
-At 0 ppm the adapted FFE and DFE words stay within -65 to +37. In the pre-cursor case the sampling
+At 0 ppm the adapted FFE and DFE words stay within -50 to +38. In the pre-cursor case the sampling
 instant settles 0.30 to 0.34 symbol early, its spread is at most 0.28 symbol, and the adapted words
 stay within -68 to +57 (figures of the model before the grouping by sample time, run m01).
 
