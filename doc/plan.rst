@@ -129,7 +129,7 @@ about 10,000 symbols still locks in time. With no channel locked a retry would c
 acquisition, so that period lies above every first lock in the model, which comes at most 11,775
 symbols after reset (pre-cursor case). A timer that ran from reset, without the restart at the
 first lock and with 8,192 symbols in both cases, moved lanes that were still acquiring, and the
-pre-cursor case then locked as late as 19,455 symbols.
+pre-cursor case then locked as late as 20,479 symbols.
 
 While CONTROL.enable is 0 the unit pops and discards every word and holds its loop state at reset.
 
