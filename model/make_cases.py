@@ -121,7 +121,7 @@ def retry_case(path, cycles, seed):
             if unit.jump and not previous_jump:
                 retries += 1
             previous_jump = unit.jump
-            limit = 1 << (unit.integrator_bits - 1)
+            limit = 1 << (receiver.INTEGRATOR_BITS - 1)
             if unit.integrator in (-limit, limit - 1):
                 extremes.add(unit.integrator)
             if pop and not fifo_empty:

@@ -36,10 +36,7 @@ def signed(value, bits):
 class TimingRecovery:
     """NCO, cubic Lagrange Farrow interpolator and Mueller-Muller PI loop of one channel."""
 
-    def __init__(self, retry_bits=None, integrator_bits=None, retry_clears=True):
-        self.retry_bits = RETRY_BITS if retry_bits is None else retry_bits
-        self.integrator_bits = INTEGRATOR_BITS if integrator_bits is None else integrator_bits
-        self.retry_clears = retry_clears
+    def __init__(self):
         self.word_count = 0
         self.reset()
 
@@ -118,26 +115,26 @@ class TimingRecovery:
                        mu,
                        instant)
 
-        # retry timer: an unlocked lane moves its instant one sample later after 2^retry_bits symbols
+        # retry timer: an unlocked lane moves its instant one sample later after 2^RETRY_BITS symbols
         # beside a locked peer, counted from the peer's lock, and after twice that with no peer
-        period = (1 << self.retry_bits) - 1
+        period = (1 << RETRY_BITS) - 1
         retry = (self.error_valid and not locked and (self.retry_count & period) == period
                  and (peer_valid or self.retry_count > period))
         if locked or (peer_valid and not self.peer_before):
             self.retry_count = 0
         elif self.error_valid:
-            self.retry_count = (self.retry_count + 1) % (2 << self.retry_bits)
+            self.retry_count = (self.retry_count + 1) % (2 << RETRY_BITS)
         self.peer_before = 1 if peer_valid else 0
 
         # loop filter
         follow = (not locked) and peer_valid
         if follow:
-            integrator = signed(peer_frequency, self.integrator_bits)
-        elif retry and self.retry_clears:
+            integrator = signed(peer_frequency, INTEGRATOR_BITS)
+        elif retry:
             integrator = 0
         elif self.error_valid:
             integrator = saturate(self.integrator + (self.error << (ERROR_WEIGHT - integral_shift)),
-                                  self.integrator_bits)
+                                  INTEGRATOR_BITS)
         else:
             integrator = self.integrator
         if self.error_valid:
