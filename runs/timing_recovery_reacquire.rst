@@ -88,17 +88,19 @@ Same at -1,000 ppm                                       12 of 12 fail       1 o
 =======================================================  ==================  ==================
 
 After an ADC stop that fails, the release 4.0 lanes end at FREQUENCY 8,375,807 to 8,388,607, and
-after the idle fill at 8,358,927 to 8,378,127. With the fix
-they end the fill at 240,000 to 262,143, lock on and off at that frequency for a while, and relock
-after 10,387 to 57,040 symbols. This is slower than the other cases. The same 24 runs with the
-integrator restart taken out relock after 10,387 to 47,554 symbols, so in them the limit alone
-does the work and the restart neither helps nor hurts. We keep it because it bounds the time for
-which any integrator can sit away from the truth while no lane is locked, which the limit alone
-does not, but no run here shows a case that needs it. One of the 120 ADC-stop runs of the new RTL did not lock lane 1 within 30,000 symbols
-of the first enable (seed 73, lock at 33,551). Its sampling phase tracked the other lanes from
-symbol 11,000 on, so its lock waited on something else than timing (the equalizer adapting on
-wrong decisions, which the extra runs' notes describe). Release 4.0 had one such run as well
-(21,528 symbols).
+after the idle fill at 8,358,927 to 8,378,127. With the fix they end the fill at 240,000 to
+262,143, lock on and off at that frequency for a while, and relock after 10,387 to 57,040
+symbols, which is slower than the other cases. The same 24 runs with the integrator restart taken
+out relock after 10,387 to 47,554 symbols, so in them the limit does the work and the restart
+neither helps nor hurts. We keep the restart because it bounds the time for which an integrator
+can sit away from the truth while no lane is locked, which the limit alone does not, but no run
+here shows a case that needs it.
+
+One of the 120 ADC-stop runs of the new RTL did not lock lane 1 within 30,000 symbols of the first
+enable (seed 73, lock at 33,551). Its sampling phase tracked the other lanes from symbol 11,000
+on, so its lock waited on something other than timing (the equalizer adapting on wrong decisions,
+which the notes of the extra runs describe). Release 4.0 had one late first lock in these runs as
+well (21,528 symbols).
 
 ``make extra-runs``, pre-cursor runs, symbols from enable to the last lock. Release 4.0 figures
 are the list's own notes at 140 MHz, and 160 MHz uses ``EXTRA_RUNS_DESIGN=design_160.json``:
