@@ -123,9 +123,9 @@ so a loop that has run off in frequency acquires again as it does after a reset.
 
 The two periods come from the lock time of 20,000 symbols. Beside a locked channel the frequency
 is right, and in the model a lane locks 512 to 768 symbols after a retry that takes it out of the
-false equilibrium. One retry is nearly always enough (23 of 24 runs of the clean-channel case,
-and the last locks after its second retry, at 17,920 symbols), so a lane whose peer locks by
-about 10,000 symbols still locks in time. With no channel locked a retry would cut into a normal
+false equilibrium. In 23 of the 24 model runs of the clean-channel case no lane needs a second
+retry, and in the last a lane locks after its second, at 17,920 symbols. A lane whose peer locks
+by about 10,000 symbols therefore still locks in time. With no channel locked a retry would cut into a normal
 acquisition, so that period lies above every first lock in the model, which comes at most 11,775
 symbols after reset (pre-cursor case). A timer that ran from reset, without the restart at the
 first lock and with 8,192 symbols in both cases, moved lanes that were still acquiring, and the
