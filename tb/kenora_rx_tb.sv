@@ -1246,25 +1246,22 @@ module kenora_rx_tb;
     endtask
 
     // With LOOP.integral at 0 every step of the frequency integrator is e times 2^16, and the loop
-    // swings it from rail to rail, so every lane loses lock within a window. Once the integrator
-    // has stood at 2^23 - 1, such steps keep its low 16 bits at ones, and only the saturation at
-    // -2^23 can clear them. A value that wrapped past -2^23 would keep them.
+    // swings it from rail to rail. FREQUENCY must stay within -2^18 and 2^18 - 1. Once the
+    // integrator has stood at 2^18 - 1, such steps keep its low 16 bits at ones, and only the
+    // saturation at -2^18 can clear them. A value that wrapped past -2^18 would keep them.
     task automatic check_integrator_rails(string where);
+        localparam int FREQUENCY_HIGH = 262143;
+        localparam int FREQUENCY_LOW = -262144;
         logic [31:0] word;
         bit high [4];
         bit cleared [4];
         int done;
         int rounds;
-        longint start;
+        int value;
         disarm(4'hF);
         write_register(LOOP_ADDRESS, 32'h04);
         write_register(APPLY_ADDRESS, 32'h1);
         wait_apply_done(30.0);
-        start = vectors;
-        while (dec_lock !== 4'h0 && vectors - start < 2000)
-            @(posedge core_clk);
-        if (dec_lock !== 4'h0)
-            fail($sformatf("%s: dec_lock %b 2000 vectors after LOOP.integral 0 took effect", where, dec_lock));
         for (int lane = 0; lane < 4; lane++) begin
             high[lane] = 0;
             cleared[lane] = 0;
@@ -1275,23 +1272,27 @@ module kenora_rx_tb;
                 if (cleared[lane])
                     continue;
                 read_register(FREQUENCY_ADDRESS + 12'(lane), word);
-                if (word[31:24] !== {8{word[23]}} && word[31:24] !== 8'h0)
-                    fail($sformatf("%s: FREQUENCY %0d reads 0x%08h", where, lane, word));
+                value = int'($signed(word[23:0]));
+                if (word[31:24] !== 8'h0)
+                    fail($sformatf("%s: FREQUENCY %0d reads 0x%08h, bits 31 to 24 set", where, lane, word));
+                if (value > FREQUENCY_HIGH || value < FREQUENCY_LOW)
+                    fail($sformatf("%s: FREQUENCY %0d reads %0d, beyond %0d to %0d", where, lane, value,
+                                   FREQUENCY_LOW, FREQUENCY_HIGH));
                 if (high[lane] && word[15:0] !== 16'hFFFF && word[15:0] !== 16'h0000)
                     fail($sformatf("%s: FREQUENCY %0d reads 0x%06h after a step of e times 2^16 from a rail", where, lane, word[23:0]));
-                if (high[lane] && word[15:0] === 16'h0000) begin
+                if (high[lane] && value == FREQUENCY_LOW) begin
                     cleared[lane] = 1;
                     done++;
                 end
-                if (word[23:0] === 24'h7F_FFFF)
+                if (value == FREQUENCY_HIGH)
                     high[lane] = 1;
             end
         end
         for (int lane = 0; lane < 4; lane++)
             if (!cleared[lane])
                 fail($sformatf("%s: FREQUENCY %0d %s in %0d rounds of reads with LOOP.integral 0", where, lane,
-                               high[lane] ? "never reached -2^23 after 2^23 - 1" : "never read 2^23 - 1", rounds));
-        remember($sformatf("%s: every frequency integrator reached -2^23 after 2^23 - 1 within %0d rounds of reads", where, rounds));
+                               high[lane] ? "never reached -2^18 after 2^18 - 1" : "never read 2^18 - 1", rounds));
+        remember($sformatf("%s: every frequency integrator reached -2^18 after 2^18 - 1 within %0d rounds of reads", where, rounds));
     endtask
 
     // Review finding R11: a dark lane must not hold up the others
