@@ -1,5 +1,5 @@
 # Kenora-RX sign-off configuration, 140 MHz speed grade
-include = ["signoff/kenora_rx.limits.toml", "signoff/kenora_rx.sources.toml", "signoff/kenora_rx.common.toml"]
+include = ["signoff/kenora_rx.limits.toml", "signoff/kenora_rx.sources.toml", "signoff/kenora_rx.common.toml", "signoff/kenora_rx.faults.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # Kenora-RX sign-off configuration, 160 MHz speed grade, on the same layout
-include = ["signoff/kenora_rx_160.limits.toml", "signoff/kenora_rx.sources.toml", "signoff/kenora_rx.common.toml"]
+include = ["signoff/kenora_rx_160.limits.toml", "signoff/kenora_rx.sources.toml", "signoff/kenora_rx.common.toml", "signoff/kenora_rx.faults.toml"]
 design = "design_160.json"
 patience = 3
 
