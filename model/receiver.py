@@ -72,7 +72,7 @@ class TimingRecovery:
 
     def clock(self, enable, proportional_shift, integral_shift, fifo_data, fifo_empty,
               feedback_valid, feedback_slicer, feedback_level, locked, peer_frequency, peer_valid,
-              fifo_clear=0):
+              fifo_clear=0, lock_near=0):
         emit, hold, pop, difference = self.decide(fifo_empty, enable)
 
         # the word count runs while disabled, so every lane keeps the ADC word index
@@ -118,7 +118,8 @@ class TimingRecovery:
         # retry timer: an unlocked lane moves its instant one sample later after 2^RETRY_BITS symbols
         # beside a locked peer, counted from the peer's lock, and after twice that with no peer
         period = (1 << RETRY_BITS) - 1
-        retry = (self.error_valid and not locked and (self.retry_count & period) == period
+        # no retry while the lane's last lock window was good, since the next window end can lock it
+        retry = (self.error_valid and not locked and not lock_near and (self.retry_count & period) == period
                  and (peer_valid or self.retry_count > period))
         if locked or (peer_valid and not self.peer_before):
             self.retry_count = 0
@@ -555,7 +556,7 @@ class Receiver:
                       locked[c], peer_frequency if peer_valid else 0, 1 if peer_valid else 0)
             if c == self.trace_channel:
                 before = (unit.symbol_valid, unit.symbol_sample, unit.symbol_instant, unit.integrator)
-            pop = unit.clock(*inputs)
+            pop = unit.clock(*inputs, lock_near=equalizer.good_window[c])
             if c == self.trace_channel:
                 self.trace.append(inputs[3:] + (1 if pop else 0,) + before)
             if pop:

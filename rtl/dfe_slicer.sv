@@ -41,6 +41,7 @@ module dfe_slicer #(
     output logic [15:0]                slicer_error4,
     output logic                       capture_valid,
     output logic [3:0]                 locked,
+    output logic [3:0]                 window_good,
     output logic [3:0]                 update_valid,
     output logic [4*WORDS-1:0]         update_enable,
     output logic [4*WORDS-1:0]         update_direction
@@ -520,5 +521,8 @@ module dfe_slicer #(
             end
         end
     end
+
+    // Last lock window good, so that timing recovery holds its retry while a lane is about to lock
+    assign window_good = good_window;
 
 endmodule

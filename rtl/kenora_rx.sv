@@ -80,6 +80,7 @@ module kenora_rx #(
     logic [15:0]         slicer_error4;
     logic                capture_valid;
     logic [3:0]          locked;
+    logic [3:0]          window_good;
     logic [3:0]          update_valid;
     logic [4*WORDS-1:0]  update_enable;
     logic [4*WORDS-1:0]  update_direction;
@@ -291,6 +292,7 @@ module kenora_rx #(
             .locked                    (locked[channel]),
             .peer_frequency            (peer_frequency),
             .peer_valid                (peer_valid),
+            .lock_near                 (window_good[channel]),
             .frequency                 (frequency[24 * channel +: 24])
         );
     end
@@ -359,6 +361,7 @@ module kenora_rx #(
         .slicer_error4       (slicer_error4),
         .capture_valid       (capture_valid),
         .locked              (locked),
+        .window_good         (window_good),
         .update_valid        (update_valid),
         .update_enable       (update_enable),
         .update_direction    (update_direction)

@@ -29,6 +29,7 @@ module timing_recovery (
     input  logic        locked,
     input  logic [23:0] peer_frequency,
     input  logic        peer_valid,
+    input  logic        lock_near,
     output logic [23:0] frequency
 );
 
@@ -355,7 +356,8 @@ module timing_recovery (
     logic                peer_before;
     logic                retry;
 
-    assign retry = phase_error_valid & ~locked & (&retry_count[RETRY_BITS-1:0]) & (peer_valid | retry_count[RETRY_BITS]);
+    // No retry while the lane's last lock window was good, since the next window end can lock it
+    assign retry = phase_error_valid & ~locked & ~lock_near & (&retry_count[RETRY_BITS-1:0]) & (peer_valid | retry_count[RETRY_BITS]);
 
     always_ff @(posedge gated_clock) begin
         if (clear || locked || (peer_valid && !peer_before)) begin

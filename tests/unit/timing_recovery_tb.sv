@@ -44,6 +44,7 @@ module timing_recovery_tb;
         .locked                    (locked),
         .peer_frequency            (peer_frequency),
         .peer_valid                (peer_valid),
+        .lock_near                 (1'b0),
         .frequency                 (frequency)
     );
 
