@@ -98,7 +98,9 @@ The block was signed off under the assumptions below, so each of them is a requi
    * - Resets
      - Each reset pin is held low for at least 640 ns (16 cfg_clk cycles). Each domain's clock runs
        while its reset pin is low, for at least the 640 ns, because the block samples the pin on
-       that clock. The pins may be asserted and released in any order, alone or together.
+       that clock. The pins may be asserted and released in any order, alone or together. At
+       power-up the core reset is applied, alone or with the others, before the host's first access,
+       because the core's state and the register side's copies of it are unknown until then.
      - Section "Resets" of the interface document, which gives the minimum lengths.
    * - Modes
      - test_mode and scan_en are 0 in functional use. In shift mode both are 1 and scan_clk runs at

@@ -141,7 +141,9 @@ Addr     Name        Kind  Reset    Fields
                                     [23:16] smallest inner level word, in quarter LSB, above
                                     which a channel can be locked. A window in which one of
                                     the four levels was never decided neither gains nor keeps
-                                    lock, whatever its count.
+                                    lock, whatever its count, so every lane's symbols,
+                                    preamble and data alike, must use all four levels within
+                                    any 256 in a row (scrambled data does).
 0x010    APPLY       RW    0        write [0] = 1: request an apply. Read [0]: apply pending
 0x011    STATUS      RO    0        [3:0] dec_lock, [4] frame sync, [5] core ready,
                                     [6] apply pending, [11:8] FIFO overflow,
@@ -175,7 +177,10 @@ Addr     Name            Kind  Fields
 0x102    CAPTURE_STATUS  RO    [8:0] next entry, [9] wrapped, [10] done
 0x104+c  FREQUENCY       RO    [23:0] frequency integrator of channel c, two's complement, 2^-26
                                sample per symbol (about 134 per ppm), positive when the transmitter is
-                               fast, from -262,144 to 262,143
+                               fast, from -262,144 to 262,143. While channel c is not locked and
+                               another channel is, its integrator is loaded with that of the
+                               lowest-numbered locked channel, so it reads that channel's value two
+                               core cycles late.
 =======  ==============  ====  ====================================================================
 
 A STICKY bit that the core sets in the cycle of a clearing write stays set.
@@ -214,11 +219,19 @@ Preamble memory (0x800 to 0x8FF)
 Word w holds preamble vectors 2w (bits [7:0]) and 2w+1 (bits [15:8]), coded as ``dec_data``.
 Lane c of preamble vectors 0 to 31 must not equal itself shifted by one to eight vectors (vectors
 k to 31 against vectors 0 to 31 - k, for k from 1 to 8), or the lane can match early and take a
-wrong delay. A host write to a word that the training unit reads in the same cycle leaves
-the order free. Training uses a written word without an apply. A vector that the frame in progress
-has still to send can be used in that frame with its old or its new value, so to change the
-preamble while training is on, the host writes it after the frame's preamble and at least eight
-vectors before the frame's end, and the transmitter sends it from the next frame on.
+wrong delay. The preamble counts toward the level condition of LOCK like the data. With
+FRAME.preamble = 300 and a lane that uses only +3 and -3 in it, for example, a lock window can lie
+within the preamble and drop that lane's lock.
+
+A host write to a word that the training unit reads in the same cycle leaves the order free.
+Training uses a written word without an apply. A vector that the frame in progress has still to
+send can be used in that frame with its old or its new value, so to change the preamble while
+training is on, the host writes it after the frame's preamble and at least eight vectors before the
+frame's end, and the transmitter sends it from the next frame on. While frame sync is down, a write
+to vectors 0 to 31 is used at once, by the search too, and a write to vectors 48 and up is used
+from the frame in which sync is found. A write to vectors 32 to 47 while sync is down is used only
+after the next apply or from the frame after the one in which sync is found, because training holds
+those vectors as it read them before the write.
 
 Capture ring (0xC00 to 0xFFF)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,8 +247,11 @@ from different writes.
 With CONTROL.capture applied as 1 the ring writes one entry per valid vector and wraps. With
 capture_once also 1 it stops after 512 entries and sets done, and CAPTURE_STATUS then reads next
 entry 0, wrapped 1 and done 1. A new apply with capture set restarts it at entry 0, which holds
-position 0 of the frame in which the apply takes effect. An apply that clears capture stops the
-ring after the last vector of the frame before.
+the first vector decided under the new set, and an apply that clears capture stops the ring after
+the last vector decided under the old one. For an apply taken at a frame boundary these are
+position 0 of the new frame and the last vector of the frame before. An apply taken at once or at
+a sync (see "Frames and configuration") comes mid-frame, and entry 0 then holds whichever vector
+follows it.
 
 Frames and configuration
 ------------------------
@@ -243,22 +259,37 @@ Frames and configuration
 A frame is FRAME.length vectors, and its first FRAME.preamble vectors are the preamble. The frame
 counter counts valid vectors and runs freely until frame sync is found, so frame boundaries exist
 from the start. An apply takes effect at the first frame boundary after the core has seen the
-request. The boundary lies between the last vector of a frame and position 0 of the next, so
-position 0 and every later vector are decided, captured and given out with the new set, and an
-apply that clears CONTROL.enable ends the output with position FRAME.length - 1.
+request. The boundary lies between the last vector of a frame and position 0 of the next, so for
+an apply taken there, position 0 and every later vector are decided, captured and given out with
+the new set, and an apply that clears CONTROL.enable ends the output with position
+FRAME.length - 1.
 While the applied CONTROL.enable is 0 there are no vectors and so no frame boundaries,
 and an apply then takes effect as soon as the core sees it. The same holds once no vector has been
 decided for 64 core cycles, for example with the ADC stopped or in reset, so the host can still
 configure the receiver then. Every lane's ``dec_lock`` falls then as well, and lock, grouping and
 frame sync are acquired again once the words return. A stop of adc_clk shorter than 64 core
 cycles is not detected. The lanes can then train against the wrong frame position until lock or
-frame sync falls by its own rule, and both are acquired again. This follows the shift-and-hold scheme of "Development of a Front End Controller/Heap
-Manager for PHENIX", section D (FEM Serial Interface), in which new settings are shifted in and
-then loaded into the hold registers together.
+frame sync falls by its own rule, and both are acquired again. This follows the shift-and-hold
+scheme of "Development of a Front End Controller/Heap Manager for PHENIX", section D (FEM Serial
+Interface), in which new settings are shifted in and then loaded into the hold registers together.
+
+An apply taken at once, while the receiver is disabled or no vector has been decided for 64 core
+cycles, comes mid-frame. The
+frame counter keeps its position, so the first vector decided after the apply continues the frame,
+and capture entry 0 holds that vector, not position 0. If the new FRAME.length is at or below the
+position that this vector takes, the vector ends its frame and the one after it is position 0.
+
+Beyond these, there is one exception to the boundary rule. When frame sync is found in the cycle in
+which the free-running counter flags a frame boundary, a pending apply is taken in that cycle. The
+sync sets the counter, so the new set takes effect from the next vector, which lies at position 32,
+33 or 34 of the frame that the sync defines. Capture entry 0 then holds that vector, and an apply
+that clears CONTROL.enable ends the output with the vector decided in the cycle of the sync.
 
 A channel whose profile selection changes at an apply copies the new profile into its live area
 and loads its coefficient registers. This takes one round of 16 slots plus the last write-back,
-at most 19 core cycles, during which the channel's ``dec_lock`` is 0 and its adaptation is paused.
+at most 19 core cycles, during which its adaptation is paused. The copy clears the channel's lock
+and its lock window, so ``dec_lock[c]`` falls and rises again only after two new good windows, at
+least 512 symbols after the copy.
 A host write to the live area that arrives during a copy (with adaptation off) is held until the
 copy ends, so the host's word lands last. After a core reset every channel copies its
 profile at the first apply. The profiles themselves are never adapted.
@@ -267,7 +298,8 @@ An apply with PROFILE.reload = 1 copies the selected profile of all four channel
 those whose selection did not change. The automatic apply after a core reset copies the profile
 memory before the host has loaded it, so the host loads the profiles, writes PROFILE with
 reload = 1 and then writes APPLY. The bit stays as written, and every apply copies all four
-profiles until the host clears it.
+profiles until the host clears it. A copy on every locked lane leaves no lane locked, so frame sync
+falls with it, and a new search finds it once the lanes lock again.
 
 Requests that meet
 ------------------
@@ -288,6 +320,9 @@ Core reset while a register access is in flight        Refused, cfg_err, no effe
 Core reset while a memory write is in flight           Refused, cfg_err. The write may or may not take effect
 Core reset while an APPLY is pending                   The apply is taken after the reset
 Core reset after an unapplied shadow write             No automatic apply, STATUS.apply needed = 1
+Frame sync found while the counter flags a boundary,   The apply is taken there, and the new set starts
+with an apply pending                                  at position 32, 33 or 34 (see "Frames and
+                                                       configuration")
 cfg reset while a bridge access is in flight           cfg_ack can still rise in the first two cfg_clk cycles
                                                        after the pin falls, and is 0 from the third edge on.
                                                        A write may or may not take effect
@@ -299,7 +334,10 @@ Resets
 Each reset pin must be held low for at least 640 ns (16 cfg_clk cycles). The specification
 derives this length. Each domain's clock must run while its reset pin is low, for at least the
 640 ns, because the pin is sampled on that clock. The resets may be asserted alone or together,
-in any order.
+in any order. At power-up the core reset must be applied, alone or with the others, before the
+first access to the register port, because the core's own state is unknown until then, and so are
+the register side's copies of it (STATUS, core ready and the apply that a core reset owes), which
+a cfg reset does not clear.
 
 ==============  =================================================================================
 Reset           Effect
@@ -332,7 +370,12 @@ cfg_rst_n       The register port is reset. A pending apply is withdrawn first, 
                 settings). A cfg reset starts no apply of its own, so a core that waits for APPLY
                 after a core reset keeps waiting. The one exception is the bridge's repeat after a
                 core reset: if the cfg reset withdrew it before the core took it, it is issued
-                again afterwards.
+                again afterwards. Once the core has taken an apply since its reset, a cfg reset
+                repeats nothing.
+                A cfg reset while the core waits with apply needed (a core reset after an
+                unapplied write) clears that write, so apply needed reads 0, while the core keeps
+                its reset settings and still waits for APPLY. Core ready keeps its value (1 once
+                the core has settled), because a cfg reset leaves the ready count as it is.
 ==============  =================================================================================
 
 The first access after cfg_rst_n rises is served normally. The port leaves reset two cfg_clk edges

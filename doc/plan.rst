@@ -90,13 +90,16 @@ shift of s adds e times 2^(16 - s), and each proportional term acts on exactly o
 A proportional term saturates at -2^24 and 2^24 - 1, so that a loop driven beyond its range by
 noise or a wrong setting never wraps to the other sign.
 
-The integrator has 19 bits and saturates at -2^18 and 2^18 - 1, which is 1,953 ppm. The receiver
-must track 1,000 ppm (134,218 units), and while it acquires, the integrator swings beyond that
-(to -449,872 units in the model at +1,000 ppm with a 24-bit integrator), so the range is about
-twice what a locked loop needs. A tighter range matters for a loop that slips while no channel is
-locked, as after an ADC clock stop, an idle fill or a wrong LOOP setting. The mean of the
-detector's error then pushes the integrator on, and a loop that has run to 2^23 (62,500 ppm)
-cannot be pulled back by its proportional path. From 1,953 ppm it can.
+The integrator has 19 bits and saturates at -2^18 and 2^18 - 1, which is 1,953 ppm, about twice
+the 1,000 ppm (134,218 units) that the receiver must track. While it acquires, the integrator can
+swing further than a locked loop needs. A 24-bit integrator in the model reached -449,872 units at
++1,000 ppm, 1.7 times the 19-bit limit, so acquisition can run into the limit. The lock times in
+"Reference channel" therefore come from the model with the 19-bit saturating integrator and the
+retry timer below. Those runs record no integrator extremes, so how often an acquisition meets
+the limit is not known. A tighter range matters for a
+loop that slips while no channel is locked, as after an ADC clock stop, an idle fill or a wrong
+LOOP setting. The mean of the detector's error then pushes the integrator on, and a loop that has
+run to 2^23 (62,500 ppm) cannot be pulled back by its proportional path. From 1,953 ppm it can.
 
 The Mueller-Muller detector uses the slicer input z and decision level a of its own channel as they
 return from dfe_slicer, e(k) = z(k-1) a(k) - z(k) a(k-1), with a in {-3, -1, +1, +3}. The PI loop
@@ -130,6 +133,20 @@ acquisition, so that period lies above every first lock in the model, which come
 symbols after reset (pre-cursor case). A timer that ran from reset, without the restart at the
 first lock and with 8,192 symbols in both cases, moved lanes that were still acquiring, and the
 pre-cursor case then locked as late as 20,479 symbols.
+
+The timer and lock detection count the same lane-valid symbols, and both periods are multiples of
+the 256-symbol lock window, so a retry can fall due at the window end at which the channel locks.
+The lock would then rest on windows measured at the old instant while the instant has just moved.
+To avoid this, dfe_slicer passes each channel's good-window flag (its last lock window was good)
+to timing recovery, and a retry that falls due while the flag is set is skipped. The count goes
+on, so the next retry comes one full period later. A channel whose good window is followed by a
+bad one therefore loses that retry. No test forces a retry and a lock into the same window end.
+
+The period beside a locked channel counts from the first lock, and this leaves a known limit. A
+lane held in the false equilibrium beside a first lock at 11,775 symbols retries at 11,775 + 8,192
+= 19,967 symbols and locks at least two windows (512 symbols) later, at 20,479 or beyond, over the
+20,000 symbols of the requirement. The design does not close this case. It has not been seen in a
+run: the extra runs (make extra-runs) lock every lane at 140 MHz within 19,231 symbols (seed 167).
 
 While CONTROL.enable is 0 the unit pops and discards every word and holds its loop state at reset.
 
@@ -239,6 +256,9 @@ The error therefore uses the same levels in the same cycle as when release 3.0 k
 reference levels in 44 registers per channel. In the same way the loop takes b_ij straight from
 the held DFE word, and only 3 b_ij is registered in the slicer.
 
+Lock detection
+~~~~~~~~~~~~~~
+
 Lock detection counts, over windows of 256 lane-valid symbols, the symbols whose error magnitude
 exceeds LOCK.limit, and notes which of the four levels were decided. A window is good when its
 count is at most LOCK.count and every level was decided in it at least once. A channel becomes
@@ -248,6 +268,7 @@ While another channel is locked, a channel that symbol_align has not yet placed 
 lock does not become locked at the end of a window. It keeps counting and can lock at the end of
 its next window. When several windows end in one cycle with no channel locked, only the
 lowest-numbered of the channels that qualify takes the first lock.
+
 Lock is also cleared by a queue overflow, held clear while the channel's profile copy runs, and
 held clear on every channel while the core sees the ADC reset flag, because that reset drops words
 on every lane and the lanes must be grouped and synchronized again. It is held clear on every
@@ -255,7 +276,13 @@ channel too once no vector has been decided for 64 core cycles. A stopped adc_cl
 but the transmitter runs on, so when the words return the frame counter is behind by the symbols
 sent meanwhile and the sampling phase has moved by a fraction of a symbol. Without the clear, a
 lane in sync would train against preamble vectors at the wrong frame position until its lock
-window ran out.
+window ran out. While any of these clears lasts, the channel's lock, window count and good-window
+flag stay at zero, so the channel locks again only after two new good windows, at least 512
+lane-valid symbols after the clear ends. A profile copy therefore costs a locked channel its lock
+for at least 512 symbols, and a copy on every locked channel (an apply with PROFILE.reload = 1, for
+example) leaves no channel locked, so frame sync falls ("Training and deskew") and a new search
+finds it once the channels lock again.
+
 A channel is never locked while its inner level word is not above LOCK.floor or is below a
 quarter of its outer level word, and lock falls in the cycle after either becomes true. This rule
 acts at once, without waiting for a window, so the host can hold a channel unlocked by writing its
@@ -278,11 +305,11 @@ crosstalk of about a level spacing, which also counts as an error. In 208 such s
 150,000 symbols with one, two or four dark lanes, at both speed grades, with and without training
 (264,000 windows of dark lanes), no window after the first decided more than two levels. A lit
 channel carries random symbols and misses one of the four levels in a window with a probability of 4
-(3/4)^256, about 4e-32, so the check costs a lit channel no lock time. It does require that every
-lane's data and preamble use all four levels within any 256 symbols, which scrambled data does. Four
-bits per channel record the levels decided in the window. They are set from the decision registers,
-a cycle ahead of the error stage that counts the window, so the decision held there when a window
-ends is the first of the next window.
+(3/4)^256, about 4e-32, so the check costs a lit channel no lock time. It relies on the condition
+on the levels of the data and the preamble that the interface gives (LOCK and "Preamble memory"),
+which scrambled data meets. Four bits per channel record the levels decided in the window. They
+are set from the decision registers, a cycle ahead of the error stage that counts the window, so
+the decision held there when a window ends is the first of the next window.
 
 The two thresholds are needed because a vector cannot hold every crosstalk symbol that a channel
 sees. The cross taps reach the other channels' symbols in the same vector and the DFE their
@@ -365,8 +392,7 @@ vectors by which its match came before the last one, and the frame counter is se
 last matching channel defines frame position 0. A locked channel that does not match within the
 window sets the deskew range error bit and the search starts again. Sync is dropped when a locked
 channel misses its preamble in two frames in a row, and while no channel is locked, so that the
-search starts as soon as a channel locks again. That loss can come at any frame position, so the
-preamble stream restarts with it.
+search starts as soon as a channel locks again.
 
 Only the channels that are locked at the first match of a search window take part in it. They stay
 required until the window ends, so one of them that loses lock before its match lets the window
@@ -401,21 +427,36 @@ vectors decided in the two core cycles after frame sync is found have no referen
 joins, the joining lane has none in the next two cycles. The other lanes keep their delay, and each
 keeps its reference through the rebuild, because a lane is held back only while its own index is
 rebuilt (release 2.1). Release 2.0 held every lane back in the second cycle after a join.
-Without sync the preamble stream holds vectors 32 to 47, so a sync finds the vectors after its
-registers already in the buffer. Release 1.1 gave no reference to the first vector of a frame and
-to a few streamed vectors after each sync; the ECO of release 1.2 ("ECO stage") fixes both.
+
+Preamble vectors from 32 on reach the references through a stream buffer of 16 vectors, which is
+read from the memory ahead of the frame position. The stream restarts at vector 32 after a core
+reset and one cycle after each of these: an apply, the last vector of a frame in sync, and the loss
+of sync with the last lock. That loss can come at any frame position and leave the buffer past the
+vectors that a new sync needs. Without sync the buffer holds vectors 32 to 47 as read at its last
+restart, so a sync finds the vectors after its registers already in the buffer. A host write to
+vectors 32 to 47 while frame sync is down therefore reaches the references only after the next
+restart, which is an apply or the end of the frame in which sync is found. Vectors 48 and up are
+read only as a frame in sync passes vector 32, so a write to them while sync is down is used in the
+frame in which sync is found. The interface gives when a write made while sync holds is used
+("Preamble memory"). Release 1.1 gave no reference to the first vector of a frame and to a few
+streamed vectors after each sync; the ECO of release 1.2 ("ECO stage") fixes both.
 
 Capture ring
 ------------
 
 Each valid decision vector gives one entry. Even entries go to capture memory 0 and odd entries to
 capture memory 1, at address entry / 2. Each memory is written at most every other cycle, so a
-host read waits at most one cycle for a free port.
+host read waits at most one cycle for a free port, except at a restart. A restart writes entry 0 to
+memory 0, and if the entry before it was even, memory 0 is written in two cycles in a row, so a
+host read of memory 0 then waits at most two cycles.
 
 An entry reaches the ring a cycle after its vector is decided, so the ring registers
 CONTROL.capture, capture_once and the apply strobe once more and captures each vector under the
-settings that it was decided with. An apply with capture set writes position 0 of its frame to
-entry 0, and an apply that clears capture still writes the last vector of the frame before.
+settings that it was decided with. Entry 0 after a restart is the first vector decided after the
+apply. For an apply taken at a frame boundary this is position 0 of the new frame, and an apply
+that clears capture there still writes the last vector of the frame before. An apply taken at once
+(receiver disabled or stream idle) or at a sync (see "Register port and bridge") comes mid-frame,
+so entry 0 then holds whatever position follows it.
 
 Register port and bridge
 ------------------------
@@ -442,8 +483,10 @@ still owes. cfg_clk runs while cfg_rst_n is low, so these keep following the cor
 access or STATUS read in the first cycles after a cfg reset sees the running core. The core's flag
 clears the count and sets the mark. The mark is dropped once the core has left reset with an
 unapplied write in the set, so a cfg reset that then clears the write does not bring back the
-repeat. These registers are unknown until two cfg_clk edges into the first core reset, which every
-power-up includes.
+repeat. The mark stays set when the repeat is taken, but the repeat also needs the core's flag of
+no apply since its reset, which the first apply clears, so a later cfg reset never repeats it.
+These registers are unknown until two cfg_clk edges into the first core reset, so at power-up the
+core reset must come before the first access (interface, "Resets").
 
 The core takes an apply at the frame boundary, which lies between the last vector of a frame and
 position 0 of the next. Training flags it while the last vector is decided and in the cycles
@@ -455,6 +498,13 @@ bridge clears at the same edge as the enable itself, so the last vector out is p
 FRAME.length - 1. Lock detection and the LMS engines work a cycle after the decision and keep no
 copy of the old settings, so they already use the new ones for the error of the frame's last
 vector.
+
+While the applied CONTROL.enable is 0, and once no vector has been decided for 64 core cycles,
+there is no boundary to wait for, and the core takes an apply in the first cycle in which it sees
+the request. An apply never moves the frame counter, so the vectors that follow keep counting from
+the counter's position. A search that finds frame sync in a cycle in which the free-running
+counter flags its boundary sets a new position, but an apply pending then is still taken at that
+flag. The interface gives the outcome of both cases ("Frames and configuration").
 
 On the core side the bridge decodes the address to the four coefficient memories, the preamble
 memory, the capture ring and the core registers. Each target takes a request that is held until
@@ -653,10 +703,12 @@ adapted word within -128 to +127, which bounds the drift that review finding R1 
 figures assume scrambled data. A long run without level changes gives the timing loop no error,
 so decisions can be wrong and lock can fall during it.
 
-The reference model (model/receiver.py) gives these figures over 24 runs of 30,000 symbols per
-case: 16 seeds with random sampling phases, and 8 sets of phases chosen near 0, 0.5 and 0.95 symbol
-(all four equal at 0, 0.5 and 0.95, and mixes such as 0.98, 0.96, 0.01, 0.03). The pre-cursor case
-runs at 100 ppm. Lock times are in symbols from reset to the first lock of the last channel, and
+The reference model (model/receiver.py), with the 19-bit saturating integrator and the retry timer
+of "Timing recovery", gives these figures over 24 runs of 30,000 symbols per case: 16 seeds with
+random sampling phases, and 8 sets of phases chosen near 0, 0.5 and 0.95 symbol (all four equal at
+0, 0.5 and 0.95, and mixes such as 0.98, 0.96, 0.01, 0.03). The model runs the pre-cursor case at
+100 ppm only, so the lock time with the pre-cursor at up to 1,000 ppm rests on the requirement and
+is not measured. Lock times are in symbols from reset to the first lock of the last channel, and
 errors are counted from each channel's first lock. A cross tap counts as off when it lies more than
 8 from the value expected with the nearest symbols grouped. model/sweep.py runs these cases and
 prints the table.
@@ -1540,8 +1592,9 @@ faults of release 1.1 and changes nothing else:
   of returning to the lane's delay, and it missed a few streamed vectors after each frame sync,
   because the stream of preamble vectors restarted at a sync and had to fetch again the vectors that
   follow the registers. The patch returns the index to the lane's delay after the frame's last
-  vector, and keeps the stream at vectors 32 to 47 while frame sync is down, restarting it only at an
-  apply or at the start of a frame in sync. The training unit test with its two exclusions removed
+  vector, and keeps the stream at vectors 32 to 47 while frame sync is down. In release 1.2 the
+  stream restarts only at an apply or at the start of a frame in sync ("Training and deskew" gives
+  the restarts of the present RTL). The training unit test with its two exclusions removed
   (``dut.position != 0`` and ``synced_frames > 0``) finds 102 missing references on release 1.1
   (96 first vectors of a frame and 6 streamed vectors after a sync) and none on the patch.
 - A write side reset alone in the ADC FIFOs ("Clocks, resets and modes"). Release 1.1 cleared the
