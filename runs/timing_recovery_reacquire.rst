@@ -168,6 +168,25 @@ static timing check of the synthesized netlist at 6.25 ns with ideal clocks give
 registers 1.71 ns (integrator), 1.33 ns (correction) and 1.28 ns (position) of slack, against
 1.20 ns for the unit's Farrow stage, and the timer and jump registers more than 3 ns.
 
+Retry held in a good window
+---------------------------
+
+A retry could fall due at the window end at which its lane locks, and move the lane just as it
+locked on windows measured at the old instant. Timing recovery now skips a retry while the lane's
+last lock window was good (the slicer's good-window flag), in the RTL and the model alike. The
+model's table (``python3 model/sweep.py --processes 2``) is unchanged by it:
+
+.. code-block:: text
+
+   case        runs  worst lock  median  losses errors(runs)  cross off  spread       words
+   0             24        9215    6143       0        0 (0)          5   0.154   -50 to 38
+   +1000         24       11263    7807       0        3 (3)          9   0.164   -52 to 41
+   -1000         24        6399    5375       0        0 (0)         17   0.172   -51 to 40
+   precursor     24       16895   10239       0       23 (9)          -   0.273   -69 to 57
+
+The latest first lock of these runs is still 11,775 symbols (pre-cursor). No test forces a retry
+and a lock into the same window end, so the hold is checked only by runs that pass with it.
+
 What failed or went unchecked
 -----------------------------
 
