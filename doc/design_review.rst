@@ -135,8 +135,11 @@ benches, not by a second review, and a second review of them has not been held.
      - Timing recovery keeps a window of two words.
      - Model sweep m02, unit case timing_recovery_boundary.
    * - A dark lane's level words shrink with its noise, so it takes lock and holds up frame sync.
-     - Lock needs the inner level above LOCK.floor and at least a quarter of the outer level.
-     - Model sweep m03, bench run ``test=dark``.
+     - A lock window counts only when all four levels were decided in it (specification, "Lock
+       detection"). The floor and quarter rule on the level words stays, but a dark lane under
+       adaptation passes it in about one window in eight, so it does not keep the lane unlocked.
+     - The bench's dark run checks that no dec_lock rises for 25,000 symbols with every lane dark
+       under adaptation. Unit test dfe_slicer_tb.
    * - A lane that locks after frame sync drops the sync when it joins, and the other lanes' delays
        change while sync is reported.
      - A late lane joins in its own slot with only its own delay set.
@@ -1019,3 +1022,142 @@ length and the timing of the held words against release 3.0.
      - Not a fault of the specification: the excerpt given to the reviewer held the subsection
        twice, once inside "Clock trees and skew schedule".
      - -
+
+Review of the functional mends after release 4.0
+------------------------------------------------
+
+The RTL of release 4.0 was mended for nine functional faults, in timing recovery (integrator range
+and retry), lock detection (the four-level window), training (preamble registers, frame sync and the
+search window), the apply boundary and the register bridge's resets. The specification's sections
+whose architecture changed ("Timing recovery", "Lock detection", "Training and deskew", "Capture
+ring", "Register port and bridge") were then reviewed by a reviewer who was given only the
+requirements and the specification. The reviewer worked the acquisition figures against the new
+integrator limit, the retry against late first locks and the lock window, profile copies against the
+frame sync rule, host writes against the preamble stream, applies taken without a frame boundary,
+and a reset of one domain after another. X3's hold in timing recovery was added after the review and
+has not been reviewed itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The only acquisition figure was -449,872 units at +1,000 ppm with a 24-bit integrator, 1.7
+       times the new limit, and the text did not say that the lock times come from the model with
+       the 19-bit saturating integrator and the retry. The pre-cursor case runs only at 100 ppm,
+       while the lock time is claimed at up to 1,000 ppm with and without the pre-cursor.
+     - medium
+     - Documents. "Timing recovery" gives the 24-bit figure as the reason why acquisition can meet
+       the limit and says that the lock times come from the 19-bit saturating model with the retry,
+       whose runs record no integrator extremes. "Reference channel" says that the model runs the
+       pre-cursor case at 100 ppm only, so the pre-cursor lock time at 1,000 ppm rests on the
+       requirement.
+     - Nothing: the pre-cursor case at 1,000 ppm is not run.
+   * - X2
+     - Beside a locked channel the retry counts from the first lock, which comes as late as 11,775
+       symbols (pre-cursor, model). A lane held in the false equilibrium retries at 11,775 + 8,192
+       = 19,967 symbols and locks at least 512 symbols later, over 20,000.
+     - medium
+     - None in the RTL this release. "Timing recovery" states the case as a known limit, with the
+       arithmetic, and that the extra runs at 140 MHz lock within 19,231 symbols at worst.
+     - ``make extra-runs`` (seed 167 at 19,231 symbols). Open.
+   * - X3
+     - The retry timer and lock detection count the same symbols on the 256-symbol grid, so a lane
+       could lock at the window end at which its retry fires, on windows measured before the jump.
+     - medium (high if the retry wins)
+     - RTL and model: dfe_slicer passes each lane's good-window flag to timing recovery, and a
+       retry that falls due while the lane's last lock window was good is skipped, so the next
+       comes a full period later. Stated in "Timing recovery".
+     - The bench's clean-channel acquisition check (``test=skew``) and the extra runs pass with it,
+       and the model's table is unchanged. No test forces the coincidence.
+   * - X4
+     - Every profile copy holds lock clear, so a reload of all four profiles drops frame sync under
+       the rule that sync falls while no lane is locked, and "held clear" was not defined.
+     - medium
+     - Documents. A copy clears the lane's lock, window and good-window flag (the copy is part of
+       its lock clear), so the lane locks again only after two new good windows, at least 512
+       symbols after the copy. A copy on every locked lane drops frame sync, and a new search finds
+       it once the lanes lock ("Lock detection"; interface, "Frames and configuration").
+     - Bench run ``test=host`` (reloads) passes. The drop of frame sync itself is not checked by a
+       test.
+   * - X5
+     - Only preamble words 0 to 15 write through. The 16-vector stream buffer, which holds vectors
+       32 to 47 at a frame start, is read again only at a restart, so when a host write to those
+       vectors is seen while frame sync is down was not stated.
+     - medium
+     - Documents. "Training and deskew" gives the stream's restarts (core reset, apply, the last
+       vector of a frame in sync, the loss of sync with the last lock) and when a write made while
+       sync is down is used. The interface's "Preamble memory" agrees, and the release 1.2 section
+       names its restarts as that release's.
+     - Not tested while sync is down. The training unit test writes a new preamble while sync
+       holds.
+   * - X6
+     - An apply taken while the stream is idle or the receiver disabled takes effect at once,
+       mid-frame. Capture entry 0 then holds the first vector decided after it, not position 0,
+       and a FRAME.length at or below the counter's position makes the counter wrap at the next
+       vector.
+     - medium
+     - Documents. The interface's position-0 and last-vector sentences ("Frames and
+       configuration", "Capture ring") hold for applies taken at a frame boundary, and the outcome
+       of an apply taken at once is given. The specification's "Capture ring" and "Register port
+       and bridge" agree.
+     - Bench run ``test=resets`` takes applies with the ADC stopped and in reset. Capture entry 0
+       and the frame length after such an apply are not checked.
+   * - X7
+     - When frame sync is found in the cycle in which the free-running counter flags a boundary, an
+       apply pending then can be taken there.
+     - low-medium
+     - None in the RTL this release. The interface states it as the one exception to the boundary
+       rule, with its outcome (the new set from position 32, 33 or 34, capture entry 0 holding that
+       vector), and lists it under "Requests that meet".
+     - Not tested.
+   * - X8
+     - After a core reset with an unapplied write (apply needed), a cfg reset clears the shadow set,
+       so apply needed reads 0 while the core still has its reset settings and waits for APPLY.
+       Core ready stays 1, because a cfg reset leaves the ready count.
+     - medium
+     - Documents. The interface's cfg_rst_n row states both.
+     - Bench run ``test=resets`` (cfg reset with apply needed: no apply, live word kept). Unit test
+       cfg_port.
+   * - X9
+     - The cfg side's copies of the core's status, the ready count and the mark of an owed apply
+       are unknown until the first core reset, so a power-up with a cfg reset alone leaves them
+       unknown.
+     - medium
+     - Documents. The interface's "Resets" and the integration notes' reset row require the core
+       reset, alone or with the others, before the first access at power-up, as the core's own
+       state is unknown until then.
+     - Four-state reset check (``make check-reset-xcheck``) with all resets asserted.
+   * - X10
+     - The mark of an owed apply was not said to drop when the repeat is taken, so a later cfg
+       reset could seem to repeat it.
+     - low
+     - Documents, one clause in "Register port and bridge" and the interface's cfg_rst_n row: the
+       repeat also needs the core's flag of no apply since its reset, which the first apply
+       clears, so a later cfg reset never repeats it.
+     - Bench run ``test=resets`` (cfg reset alone in mid-traffic, after which the core keeps
+       running). Unit test cfg_port (no apply after a cfg reset that follows the core's first
+       apply).
+   * - X11
+     - The condition that every lane uses all four levels within any 256 symbols stood only in the
+       specification. FRAME.preamble = 300 with a lane that uses only +3 and -3 is a legal setting
+       that breaks it.
+     - low
+     - The interface states the condition once, in the LOCK row, and "Preamble memory" gives the
+       example. The specification's derivation points to the interface.
+     - Text only.
+   * - X12
+     - (a) The capture ring's bound of one cycle for a host read fails at a restart, which writes
+       entry 0 to memory 0 right after an even entry. (b) FREQUENCY of a lane that follows a locked
+       peer was not defined.
+     - low
+     - (a) "Capture ring" gives a wait of at most two cycles at a restart. (b) The FREQUENCY row
+       says that an unlocked lane with a locked peer loads its integrator with the peer's, so it
+       reads the peer's value two core cycles late.
+     - (a) Not checked: the capture ring unit test bounds a read at 40 cycles and places none at a
+       restart. (b) Not checked.
