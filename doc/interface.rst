@@ -118,7 +118,8 @@ cfg_clk registers
 ~~~~~~~~~~~~~~~~~
 
 Shadow registers (S) hold the next configuration. The core works with the applied copy, which is
-taken from all shadow registers at once at a frame boundary after a write to APPLY. A write to a
+taken from all shadow registers at once at a frame boundary after a write to APPLY ("Frames and
+configuration" gives the exceptions). A write to a
 shadow register while an apply is pending is refused with ``cfg_err``.
 
 =======  ==========  ====  =======  ==========================================================
@@ -320,8 +321,8 @@ Core reset while a register access is in flight        Refused, cfg_err, no effe
 Core reset while a memory write is in flight           Refused, cfg_err. The write may or may not take effect
 Core reset while an APPLY is pending                   The apply is taken after the reset
 Core reset after an unapplied shadow write             No automatic apply, STATUS.apply needed = 1
-Frame sync found while the counter flags a boundary,   The apply is taken there, and the new set starts
-with an apply pending                                  at position 32, 33 or 34 (see "Frames and
+Sync found on the counter's boundary, apply pending    The apply is taken there, and the new set starts
+                                                       at position 32, 33 or 34 (see "Frames and
                                                        configuration")
 cfg reset while a bridge access is in flight           cfg_ack can still rise in the first two cfg_clk cycles
                                                        after the pin falls, and is 0 from the third edge on.
