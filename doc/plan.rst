@@ -648,7 +648,7 @@ r47) the worst setup slack is +0.209 ns at 6.25 ns and +0.238 ns at 7.142 ns (an
 fast corner, which does not depend on the core period), and hold is +0.068 ns.
 
 The core_clk tree is built to the same settings as in release 2.0 (clusters of eight sinks within
-60 um, 0.3 ns of skew allowed to the tree builder, the SRAM clock pins 0.6 ns early) and meets
+60 um, 0.3 ns of skew allowed to the tree builder, the SRAM clock pins 0.5 ns early) and meets
 the insertion and skew limits, but it is later than release 2.0's: 3,331 buffers against 3,202, the latest register 2.196 ns against 1.853 ns and the mean
 1.975 ns at the slow corner, unintended skew 0.299 ns against 0.223 ns, and 18.4 mW of clock power
 at 140 MHz against 15.7 mW (20.1 mW at 160 MHz). It spans a larger core with 6,949 registers. The
@@ -851,8 +851,8 @@ the 160 MHz grade. At 140 MHz every core_clk path has 0.892 ns more.
 Path                     Budget at 6.25 ns
 =======================  =================================================================================
 SRAM read                6.25 - 0.21 (uncertainty) - 5.5 x 1.05 (clock to DOUT) - 0.35 (wire and setup)
-                         leaves -0.09 ns, so the SRAM clocks must run early. At the planned 0.6 ns early
-                         (target in "Clock trees and skew schedule") the read has about 0.5 ns
+                         leaves -0.09 ns, so the SRAM clocks must run early. At the planned 0.5 ns early
+                         (target in "Clock trees and skew schedule") the read has about 0.4 ns
 SRAM input hold          DIN hold is 1.03 to 1.08 ns at the slow corner against 0.29 to 0.34 ns of flop clock
                          to Q, so the early SRAM clock and delay cells on the data and address pins close it.
                          The period does not enter
@@ -1315,7 +1315,7 @@ ADC capture arrival      put the capture edge inside the      3.4 ns (2.4 to 3.7
                          data-valid window
 =======================  ===================================  ====================  ====================
 
-The SRAM clock pins are built 0.6 ns ahead of the core_clk mean at the slow corner. The requirement
+The SRAM clock pins are built 0.5 ns ahead of the core_clk mean at the slow corner. The requirement
 keeps every scheduled offset within 1.0 ns of the nominal arrival, which is the core_clk mean for the
 SRAMs and the decision registers and the target arrival for the ADC capture flops. The ADC capture
 flops are therefore held to 1.0 ns about their target, cut to the capture window derived in the

@@ -1,7 +1,10 @@
 # SRAM clock offsets
-# The seven SRAMs are clocked 0.6 ns ahead of the flops, inside the planned 0.4 to 0.7 ns. That gives their read
+# The seven SRAMs are clocked 0.5 ns ahead of the flops, inside the planned 0.4 to 0.7 ns. That gives their read
 # paths that much more time and cuts the hold that their data and address pins need. The tree builder takes a
-# latency on a sink pin as skew to build (see the tools' CTS options), and drops the latency once built.
+# latency on a sink pin as skew to build (see the tools' CTS options), and drops the latency once built. On this
+# placement no SRAM clock pin is reached before about 1.75 ns at the slow corner, so the builder meets a larger
+# offset by making the whole register tree later: 0.6 ns put the registers at 2.47 ns on average and left
+# 209 shift-mode hold misses between the trees, against 2.35 ns at 0.5 ns.
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -12,8 +15,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-set_clock_latency -0.6 $sram_clock_pins
-utl::info FLW 930 "[llength $sram_clock_pins] SRAM clock pins scheduled 0.6 ns early"
+set_clock_latency -0.5 $sram_clock_pins
+utl::info FLW 930 "[llength $sram_clock_pins] SRAM clock pins scheduled 0.5 ns early"
 
 # Test select drivers
 # Each clock multiplexer's select pin gets a buffer of its own placed beside it, so that the pin sees a short net

@@ -18,6 +18,6 @@ export SPARE_CONTROL_GROUPS = core_clk 4 adc_clk 3 cfg_clk 3
 # placement, short of the spare check's bounds of 130 and 260 um
 export SPARE_REACH_GATES = 113
 export SPARE_REACH_SEQUENTIAL = 235
-export SPARE_GROUPS = 134
-export SPARE_FLOPS = 67
-export SPARE_CLOCK_GATES = 47
+export SPARE_GROUPS = 135
+export SPARE_FLOPS = 68
+export SPARE_CLOCK_GATES = 48
