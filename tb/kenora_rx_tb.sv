@@ -2983,6 +2983,8 @@ module kenora_rx_tb;
         clear_reload(32'h1111);
         relock(enable_time, FRAME_SET, "after all resets");
         report_lanes(4'hF, "resets, last stretch");
+        check_own_tap_sign();
+        check_reset_slicer_words();
     endtask
 
     // Review finding R12: a reset of minimum length at every core-cycle offset of a transfer
@@ -3159,6 +3161,155 @@ module kenora_rx_tb;
             expect_register(STICKY_ADDRESS, 32'h0, 32'h00F);
             remember("adc reset at eight phases of an ADC cycle: words flow again, no FIFO overflow");
         end
+    endtask
+
+    // Own DFE tap and slicer words after a core reset
+
+    // Every vector of 64 shows the code on every lane. With a constant sample every lane delivers
+    // a symbol in every vector, so no lane may show 00 in place of the code.
+    task automatic expect_every_decision(logic [1:0] code, string where);
+        int count;
+        int cycles;
+        int missed [4];
+        logic [1:0] seen [4];
+        wait_vectors(48);
+        for (int lane = 0; lane < 4; lane++)
+            missed[lane] = 0;
+        count = 0;
+        cycles = 0;
+        while (count < 64 && cycles < 1000) begin
+            @(posedge core_clk);
+            cycles++;
+            if (dec_valid === 1'b1) begin
+                count++;
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (dec_data[2*lane +: 2] !== code) begin
+                        missed[lane]++;
+                        seen[lane] = dec_data[2*lane +: 2];
+                    end
+                end
+            end
+        end
+        if (count < 64)
+            fail($sformatf("%s: %0d vectors in %0d core cycles", where, count, cycles));
+        for (int lane = 0; lane < 4; lane++)
+            if (missed[lane] != 0)
+                fail($sformatf("%s: lane %0d decided code %b on %0d of %0d vectors, expected %b on every vector",
+                               where, lane, seen[lane], missed[lane], count, code));
+    endtask
+
+    // A constant sample of 45 gives an FFE output of 180, below the outer threshold of 192, so
+    // with no DFE term every lane decides +1. The own DFE term uses the lane's last decision
+    // whether the lane is locked or not. An own tap of -16 adds 48 after a +3 and 16 after a +1,
+    // which holds the lane at +3, and a tap of +16 holds it at +1. Each lane's own tap is written
+    // first and its other DFE words after it, and every one of those writes must leave the own
+    // tap as written.
+    task automatic check_own_tap_sign();
+        int errors_before;
+        errors_before = error_count;
+        disarm(4'hF);
+        set_constant_sample(45);
+
+        // Profile 1 copied again, no lane may lock, adaptation off
+        write_register(CONTROL_ADDRESS, ENABLE);
+        write_register(PROFILE_ADDRESS, RELOAD | 32'h1111);
+        write_register(LOCK_ADDRESS, 32'h00FF_1038);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        expect_every_decision(level_code(1), "own DFE taps at 0");
+
+        for (int lane = 0; lane < 4; lane++) begin
+            write_register(coefficient_address(lane, 240 + taps + 3 + lane), level_word(-16));
+            for (int source = 0; source < 4; source++)
+                if (source != lane)
+                    write_register(coefficient_address(lane, 240 + taps + 3 + source), 32'h0);
+        end
+        expect_every_decision(level_code(3), "own DFE taps at -16");
+
+        for (int lane = 0; lane < 4; lane++)
+            write_register(coefficient_address(lane, 240 + taps + 3 + lane), level_word(16));
+        expect_every_decision(level_code(1), "own DFE taps at +16");
+        if (error_count == errors_before)
+            remember("own tap: own DFE taps of 0, -16 and +16 decide +1, +3 and +1 on every lane");
+    endtask
+
+    // Whether a captured error fits its captured slicer input under reference levels built from
+    // the given offset and level words or from zero words
+    function automatic bit reset_error_fits(int sample, int error_value, int offset, int inner, int outer);
+        int levels [3];
+        int reference;
+        int expected;
+        levels = '{0, inner, outer};
+        for (int quarter = 0; quarter < 4; quarter++)
+            for (int with_offset = 0; with_offset < 2; with_offset++)
+                for (int level = 0; level < 3; level++)
+                    for (int sign = -1; sign <= 1; sign += 2) begin
+                        reference = (with_offset ? offset : 0) + sign * levels[level];
+                        expected = (4 * sample + quarter - reference) >>> 3;
+                        if (expected > 7)
+                            expected = 7;
+                        if (expected < -8)
+                            expected = -8;
+                        if (expected == error_value)
+                            return 1;
+                    end
+        return 0;
+    endfunction
+
+    // After a core reset the coefficient and held words are zero until the first copy, which the
+    // bridge's own apply starts. Before each reset the host writes each lane's own DFE tap and level
+    // words with values that no profile or zero word gives, so a word that kept its old value
+    // shows in the entries that the apply's capture takes while the copy runs. With a constant
+    // sample of 24 and profile 1 the slicer input is 0 or 96, and each error must fit it under
+    // zero words or the profile's.
+    localparam int RESET_TRIALS = 3;
+    localparam int RESET_ENTRIES = 6;
+
+    task automatic check_reset_slicer_words();
+        logic [31:0] entry_low;
+        logic [31:0] entry_high;
+        int sample;
+        int error_value;
+        int misfits;
+        int shown;
+        disarm(4'hF);
+        set_constant_sample(24);
+        write_register(PROFILE_ADDRESS, 32'h1111);
+        write_register(CONTROL_ADDRESS, ENABLE | CAPTURE | CAPTURE_ONCE);
+        write_register(APPLY_ADDRESS, 32'h1);
+        wait_apply_done(30.0);
+        misfits = 0;
+        shown = 0;
+        for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                write_register(coefficient_address(lane, 240 + taps + 3 + lane), level_word(20));
+                write_register(coefficient_address(lane, 240 + taps + 7), level_word(8));
+                write_register(coefficient_address(lane, 240 + taps + 8), level_word(40));
+                write_register(coefficient_address(lane, 240 + taps + 9), level_word(48));
+            end
+            #(random_fraction() * cfg_period);
+            pulse_reset(0, RESET_LENGTH);
+            wait_core_ready(5.0);
+            for (int entry = 0; entry < RESET_ENTRIES; entry++) begin
+                read_register(CAPTURE_BASE + 12'(2 * entry), entry_low);
+                read_register(CAPTURE_BASE + 12'(2 * entry + 1), entry_high);
+                for (int lane = 0; lane < 4; lane++) begin
+                    sample = int'($signed(entry_low[8*lane +: 8]));
+                    error_value = int'($signed(entry_high[4*lane +: 4]));
+                    if ((sample != 0 && sample != 24) || !reset_error_fits(sample, error_value, 0, 96, 288)) begin
+                        misfits++;
+                        if (shown < 8) begin
+                            shown++;
+                            fail($sformatf("core reset %0d: capture entry %0d lane %0d has slicer input %0d and error %0d, which zero or profile words do not give",
+                                           trial, entry, lane, sample, error_value));
+                        end
+                    end
+                end
+            end
+        end
+        remember($sformatf("reset slicer words: %0d of %0d captured entries after %0d core resets fit zero or profile words",
+                           RESET_TRIALS * RESET_ENTRIES * 4 - misfits, RESET_TRIALS * RESET_ENTRIES * 4, RESET_TRIALS));
+        channel.constant = 0;
     endtask
 
     initial begin
