@@ -209,7 +209,8 @@ Not done
 --------
 
 The sign-off's mutants check was not run again. Its count stays at 24 of 30 until the top-level
-testbench can take new steps, because the survivors fail only unit tests. Mutants 7 and 11 are not
-machine-proved. The new reference check of mutant 29 relies on decision rates below the 78% of the
-fast grade to reach vectors 12 to 15 right after the load. At 78% and above the mutant may never
-reach a port.
+testbench can take new steps, because the survivors fail only unit tests. The testbench has since
+taken top-level tests that catch 25 and 27, and the count is 26 of 30 (run record "Top-level tests
+for the surviving mutants of release 4.0"). Mutants 7 and 11 are not machine-proved. The new
+reference check of mutant 29 relies on decision rates below the 78% of the fast grade to reach
+vectors 12 to 15 right after the load. At 78% and above the mutant may never reach a port.
