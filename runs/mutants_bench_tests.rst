@@ -104,8 +104,9 @@ Results
 The design passes every run of the bench at both grades. The resets run grew from 554 to 608 us of
 simulated time at 160 MHz, about 0.3 s at the usual 160 us per second. On the shared machine the
 bench's runs took 34.7 s together at 160 MHz (32.6 s before). At 140 MHz they took 44 s while the
-machine ran 107 to 160 us per second, and the sign-off noted the time over 40 s without failing
-the check.
+machine ran 107 to 160 us per second, and the last run at 160 MHz took 46 s with the same simulated
+times at 93 to 148 us per second. The sign-off noted the time over 40 s in both without failing the
+check.
 
 ======  ============================================  ===========  ============
 Mutant  Top-level test                                Before       After
@@ -125,8 +126,10 @@ The sign-off's check on the branch, and the two new rows of its ``mutants/mutant
     25,all,caught,"test=resets,verilator+rand+reset+2,verilator+seed+7",rtl/lms_engine.sv:374: ...
     27,all,caught,"test=resets,verilator+rand+reset+2,verilator+seed+7","rtl/lms_engine.sv:395: ...
 
-Both bars are met, and the only failing item is the row in ``signoff/pending`` that recorded the
-miss, which was removed.
+Both bars are met, and the only failing item was the row in ``signoff/pending`` that recorded the
+miss. With the row removed the check passes::
+
+    PASS  mutants      2 of 2 items passed, 1358 s
 
 The check of ``signoff/kenora_rx.toml`` at 140 MHz draws the same mutants and gives the same
 result, with the same single failing item.
