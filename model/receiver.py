@@ -58,6 +58,7 @@ class TimingRecovery:
         self.proportional = 0
         self.pending = 0
         self.retry_count = 0
+        self.retry_waiting = 0
         self.peer_before = 0
         self.jump = 0
         self.correction = 0
@@ -116,15 +117,22 @@ class TimingRecovery:
                        instant)
 
         # retry timer: an unlocked lane moves its instant one sample later after 2^RETRY_BITS symbols
-        # beside a locked peer, counted from the peer's lock, and after twice that with no peer
+        # beside a locked peer and after twice that with no peer, and the timer restarts whenever the
+        # peer flag rises or falls
         period = (1 << RETRY_BITS) - 1
-        # no retry while the lane's last lock window was good, since the next window end can lock it
-        retry = (self.error_valid and not locked and not lock_near and (self.retry_count & period) == period
-                 and (peer_valid or self.retry_count > period))
-        if locked or (peer_valid and not self.peer_before):
+        due = (self.error_valid and not locked and (self.retry_count & period) == period
+               and (peer_valid or self.retry_count > period))
+        # a retry that falls due while the lane's last lock window was good waits for one that was not
+        retry = self.error_valid and not locked and not lock_near and (due or self.retry_waiting)
+        restart = locked or (bool(peer_valid) != bool(self.peer_before))
+        if restart:
             self.retry_count = 0
         elif self.error_valid:
             self.retry_count = (self.retry_count + 1) % (2 << RETRY_BITS)
+        if restart or retry:
+            self.retry_waiting = 0
+        elif due:
+            self.retry_waiting = 1
         self.peer_before = 1 if peer_valid else 0
 
         # loop filter
@@ -343,6 +351,12 @@ class Equalizer:
     def coefficient(self, channel, word):
         return self.accumulator[channel][word] >> 14
 
+    def level_visible(self, channel):
+        """The inner level above the floor and at least a quarter of the outer level."""
+        inner = self.coefficient(channel, self.taps + 8)
+        outer = self.coefficient(channel, self.taps + 9)
+        return inner > self.settings["lock_floor"] and outer <= 4 * inner
+
     def clock(self, vector_valid, vector_sample, vector_lane_valid):
         taps = self.taps
         settings = self.settings
@@ -556,7 +570,7 @@ class Receiver:
                       locked[c], peer_frequency if peer_valid else 0, 1 if peer_valid else 0)
             if c == self.trace_channel:
                 before = (unit.symbol_valid, unit.symbol_sample, unit.symbol_instant, unit.integrator)
-            pop = unit.clock(*inputs, lock_near=equalizer.good_window[c])
+            pop = unit.clock(*inputs, lock_near=1 if equalizer.good_window[c] and equalizer.level_visible(c) else 0)
             if c == self.trace_channel:
                 self.trace.append(inputs[3:] + (1 if pop else 0,) + before)
             if pop:

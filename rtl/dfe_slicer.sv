@@ -522,7 +522,8 @@ module dfe_slicer #(
         end
     end
 
-    // Last lock window good, so that timing recovery holds its retry while a lane is about to lock
-    assign window_good = good_window;
+    // Last lock window good with the levels in view, so the lane can lock at the next window end and
+    // timing recovery holds its retry
+    assign window_good = good_window & level_visible;
 
 endmodule

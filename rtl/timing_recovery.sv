@@ -350,20 +350,32 @@ module timing_recovery (
     end
 
     // Retry timer
-    // Beside a locked peer only the frequency is known to be right, so the timer restarts at the peer's
-    // lock and a retry comes after 2^13 symbols. With no peer it comes after 2^14.
+    // Beside a locked peer only the frequency is known to be right, so a retry comes after 2^13 symbols
+    // beside a peer and after 2^14 without one, and the timer restarts whenever the peer flag rises or falls.
     logic [RETRY_BITS:0] retry_count;
     logic                peer_before;
+    logic                retry_due;
+    logic                retry_waiting;
     logic                retry;
 
-    // No retry while the lane's last lock window was good, since the next window end can lock it
-    assign retry = phase_error_valid & ~locked & ~lock_near & (&retry_count[RETRY_BITS-1:0]) & (peer_valid | retry_count[RETRY_BITS]);
+    // A retry that falls due while the lane's last lock window was good waits for a window that was not,
+    // since the next window end could lock the lane on windows taken before the move
+    assign retry_due = phase_error_valid & ~locked & (&retry_count[RETRY_BITS-1:0]) & (peer_valid | retry_count[RETRY_BITS]);
+    assign retry = phase_error_valid & ~locked & ~lock_near & (retry_due | retry_waiting);
 
     always_ff @(posedge gated_clock) begin
-        if (clear || locked || (peer_valid && !peer_before)) begin
+        if (clear || locked || (peer_valid != peer_before)) begin
             retry_count <= '0;
         end else if (phase_error_valid) begin
             retry_count <= retry_count + 1'b1;
+        end
+    end
+
+    always_ff @(posedge gated_clock) begin
+        if (clear || locked || (peer_valid != peer_before) || retry) begin
+            retry_waiting <= 1'b0;
+        end else if (retry_due) begin
+            retry_waiting <= 1'b1;
         end
     end
 
