@@ -181,7 +181,9 @@ Addr     Name            Kind  Fields
                                fast, from -262,144 to 262,143. While channel c is not locked and
                                another channel is, its integrator is loaded with that of the
                                lowest-numbered locked channel, so it reads that channel's value two
-                               core cycles late.
+                               core cycles late. With no channel locked, a retry of channel c's
+                               timing loop (the specification's "Timing recovery") restarts its
+                               integrator from zero, and FREQUENCY returns to 0.
 =======  ==============  ====  ====================================================================
 
 A STICKY bit that the core sets in the cycle of a clearing write stays set.

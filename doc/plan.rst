@@ -117,36 +117,61 @@ and the proportional path holds it. On a clean channel with 0.3 LSB of noise, no
 a 40-vector preamble in a frame of 115, the model leaves a lane there beside three locked lanes
 in 4 of 24 runs for 60,000 symbols. Each unit therefore has a retry timer, which counts the
 lane-valid symbols of its channel while the channel is not locked. The count restarts when the
-channel locks and when the first channel locks (peer_valid rises). After 8,192 symbols beside a
-locked channel, or 16,384 with no channel locked, the unit takes one sample off the NCO
-correction for one NCO step, which moves its instant half a symbol later, and the count goes on.
-Half a symbol takes a channel from 0.4 symbol on one side of its centre to 0.1 symbol on the
-other, where it pulls in. With no locked channel the unit also restarts its integrator from zero,
-so a loop that has run off in frequency acquires again as it does after a reset.
+channel locks, while the unit is cleared (reset or CONTROL.enable at 0), and whenever peer_valid
+rises or falls, which is when the first channel locks and when the last lock falls. A retry falls
+due after 8,192 symbols beside a locked channel, or 16,384 with no channel locked. The unit then
+takes one sample off the NCO correction for one NCO step, which moves its instant half a symbol
+later, and the count goes on. Half a symbol takes a channel from 0.4 symbol on one side of its
+centre to 0.1 symbol on the other, where it pulls in. With no locked channel the unit also
+restarts its integrator from zero, so a loop that has run off in frequency acquires again as it
+does after a reset.
 
 The two periods come from the lock time of 20,000 symbols. Beside a locked channel the frequency
 is right, and in the model a lane locks 512 to 768 symbols after a retry that takes it out of the
 false equilibrium. In 23 of the 24 model runs of the clean-channel case no lane needs a second
 retry, and in the last a lane locks after its second, at 17,920 symbols. A lane whose peer locks
-by about 10,000 symbols therefore still locks in time. With no channel locked a retry would cut into a normal
-acquisition, so that period lies above every first lock in the model, which comes at most 11,775
-symbols after reset (pre-cursor case). A timer that ran from reset, without the restart at the
-first lock and with 8,192 symbols in both cases, moved lanes that were still acquiring, and the
-pre-cursor case then locked as late as 20,479 symbols.
+by about 10,000 symbols therefore still locks in time. With no channel locked a retry would cut
+into a normal acquisition, so that period lies above every first lock in the model, which comes
+at most 11,775 symbols after reset (pre-cursor case). A timer that ran from reset, without the
+restart at the first lock and with 8,192 symbols in both cases, moved lanes that were still
+acquiring, and the pre-cursor case then locked as late as 20,479 symbols. These model figures
+were measured before the wait described below was added and were not run again.
 
-The timer and lock detection count the same lane-valid symbols, and both periods are multiples of
-the 256-symbol lock window, so a retry can fall due at the window end at which the channel locks.
-The lock would then rest on windows measured at the old instant while the instant has just moved.
-To avoid this, dfe_slicer passes each channel's good-window flag (its last lock window was good)
-to timing recovery, and a retry that falls due while the flag is set is skipped. The count goes
-on, so the next retry comes one full period later. A channel whose good window is followed by a
-bad one therefore loses that retry. No test forces a retry and a lock into the same window end.
+A retry must not move a channel just as lock detection locks it, because the lock would then rest
+on windows measured at the old instant. Lock detection therefore passes each channel's
+good-window flag (window_good) to timing recovery. The flag is set while the channel's last lock
+window was good and its levels are in view (the floor and quarter rule of "Lock detection"), which
+is when the next window end can lock the channel. A retry that falls due while the flag is set
+waits (retry_waiting) and fires at the first lane-valid symbol at which the flag is clear. The
+flag is a register updated at each window end. The timer therefore sees the result of the last
+window completed before the symbol at which the retry falls due, and a window that ends on that
+symbol counts only from the next symbol. The count goes on during the wait, and the next retry
+falls due one period after this one fell due. A lock or a clear in the same cycle cancels a retry that is
+due or waiting. A change of peer_valid restarts the count and drops the wait from the next cycle,
+but a retry that is due or waiting in that cycle still fires.
 
-The period beside a locked channel counts from the first lock, and this leaves a known limit. A
-lane held in the false equilibrium beside a first lock at 11,775 symbols retries at 11,775 + 8,192
-= 19,967 symbols and locks at least two windows (512 symbols) later, at 20,479 or beyond, over the
-20,000 symbols of the requirement. The design does not close this case. It has not been seen in a
-run: the extra runs (make extra-runs) lock every lane at 140 MHz within 19,231 symbols (seed 167).
+An unlocked channel with its levels in view cannot have two good windows in a row without
+locking. The wait ends at the next window end at the latest, with a bad window or with a lock.
+A wait therefore lasts at most one window (256 symbols). The exception is a channel that may not
+lock yet because symbol_align has not placed it since the first lock ("Lock detection"). Its
+windows can stay good, and its retry then waits as long as they do. This is a limit of the
+design, and no test forces a wait. Note also that the flag clears while the levels are out of
+view. A channel whose levels leave view for less than a window can then retry with a good last
+window and lock at the next window end on windows measured mostly at the old instant.
+
+Both periods are multiples of the 256-symbol lock window, but the timer need not be in step with
+the channel's windows. Its count restarts at a change of peer_valid and when the channel's own
+lock falls, which the level rule can do inside a window, and a profile copy restarts the
+channel's window count but not its timer. A retry can therefore fall due at any point of a
+window, and the channel locks one window or more after the move (two windows or more when the
+move falls at a window end).
+
+The period beside a locked channel counts from the first lock, and this leaves a known limit. For
+a lane held in the false equilibrium beside a first lock at 11,775 symbols, the retry falls due at
+11,775 + 8,192 = 19,967 symbols and can wait up to one window. The lane locks one window or more
+after the move, so not before 20,223 symbols, over the 20,000 symbols of the requirement. The
+design does not close this case. It has not been seen in a run: before the wait was added, the
+extra runs (make extra-runs) locked every lane at 140 MHz within 19,231 symbols (seed 167).
 
 While CONTROL.enable is 0 the unit pops and discards every word and holds its loop state at reset.
 
@@ -708,10 +733,11 @@ of "Timing recovery", gives these figures over 24 runs of 30,000 symbols per cas
 random sampling phases, and 8 sets of phases chosen near 0, 0.5 and 0.95 symbol (all four equal at
 0, 0.5 and 0.95, and mixes such as 0.98, 0.96, 0.01, 0.03). The model runs the pre-cursor case at
 100 ppm only, so the lock time with the pre-cursor at up to 1,000 ppm rests on the requirement and
-is not measured. Lock times are in symbols from reset to the first lock of the last channel, and
-errors are counted from each channel's first lock. A cross tap counts as off when it lies more than
-8 from the value expected with the nearest symbols grouped. model/sweep.py runs these cases and
-prints the table.
+is not measured. These runs were made with an earlier hold that skipped a retry falling due in a
+good window, before the wait of "Timing recovery" was added, and were not run again. Lock times are
+in symbols from reset to the first lock of the last channel, and errors are counted from each
+channel's first lock. A cross tap counts as off when it lies more than 8 from the value expected
+with the nearest symbols grouped. model/sweep.py runs these cases and prints the table.
 
 ===============  ==========  ==============  ===============  ================
 Case             Worst lock  Losses of lock  Errors after     Cross taps off

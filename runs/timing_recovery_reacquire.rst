@@ -187,6 +187,12 @@ model's table (``python3 model/sweep.py --processes 2``) is unchanged by it:
 The latest first lock of these runs is still 11,775 symbols (pre-cursor). No test forces a retry
 and a lock into the same window end, so the hold is checked only by runs that pass with it.
 
+The hold was later changed to a wait. A retry that falls due in a good window now fires at the
+first symbol at which the flag is clear, the flag counts only with the levels in view, and the
+timer also restarts when the peer flag falls (the specification's "Timing recovery", and "Review
+of the retry hold" in the design review). The model table above was measured with the skipping
+hold and was not run again with the wait.
+
 What failed or went unchecked
 -----------------------------
 
