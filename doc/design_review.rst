@@ -1035,7 +1035,7 @@ requirements and the specification. The reviewer worked the acquisition figures 
 integrator limit, the retry against late first locks and the lock window, profile copies against the
 frame sync rule, host writes against the preamble stream, applies taken without a frame boundary,
 and a reset of one domain after another. X3's hold in timing recovery was added after the review and
-has not been reviewed itself.
+was reviewed on its own later (Y1 to Y6).
 
 .. list-table::
    :header-rows: 1
@@ -1070,11 +1070,13 @@ has not been reviewed itself.
      - The retry timer and lock detection count the same symbols on the 256-symbol grid, so a lane
        could lock at the window end at which its retry fires, on windows measured before the jump.
      - medium (high if the retry wins)
-     - RTL and model: dfe_slicer passes each lane's good-window flag to timing recovery, and a
-       retry that falls due while the lane's last lock window was good is skipped, so the next
-       comes a full period later. Stated in "Timing recovery".
-     - The bench's clean-channel acquisition check (``test=skew``) and the extra runs pass with it,
-       and the model's table is unchanged. No test forces the coincidence.
+     - RTL and model: dfe_slicer passes each lane's good-window flag to timing recovery. A retry
+       that falls due while the flag is set waits and fires at the first symbol at which the flag
+       is clear, and the flag counts only with the lane's levels in view. A first version skipped
+       the retry instead, which Y1 and Y4 showed to be faulty. Stated in "Timing recovery".
+     - The bench's clean-channel acquisition check (``test=skew``) and the extra runs (see Y1).
+       The model's table was unchanged by the first version and was not run again with the wait.
+       No test forces the coincidence.
    * - X4
      - Every profile copy holds lock clear, so a reload of all four profiles drops frame sync under
        the rule that sync falls while no lane is locked, and "held clear" was not defined.
@@ -1161,3 +1163,79 @@ has not been reviewed itself.
        reads the peer's value two core cycles late.
      - (a) Not checked: the capture ring unit test bounds a read at 40 cycles and places none at a
        restart. (b) Not checked.
+
+Review of the retry hold
+------------------------
+
+After X3's hold was added, the rule that holds a retry was reviewed by a reviewer who was given
+only the requirements and the specification. The reviewer worked runs of good and bad windows
+against the timer's due moments, the order of events within one cycle, a fall of the peer flag, a
+lane held unlocked by the floor rule and the timer's place within the lane's windows. The RTL and
+the model were changed for Y1, Y3 and Y4, and the documents for all six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A retry that fell due while the lane's last window was good was skipped, and the next came
+       a full period later. A lane whose windows run good, bad, good, bad, with a good one before
+       every due moment, never retries, and the lock-time statements did not allow for a lost
+       retry.
+     - medium
+     - RTL and model: the retry waits (retry_waiting) and fires at the first symbol at which the
+       flag is clear. While the lane may lock, the wait lasts at most one window (256 symbols),
+       because an unlocked lane with its levels in view cannot have two good windows in a row
+       without locking. "Timing recovery" reworks the late-lock limit: with a peer's first lock at
+       11,775 symbols the retry falls due at 19,967, can wait up to one window, and the lane locks
+       one window or more after the move, beyond 20,000.
+     - The bench's clean-channel acquisition check (``test=skew``, every lane locked after 9,232
+       symbols at 160 MHz) and the extra runs. No test forces a wait.
+   * - Y2
+     - Which window result the timer sees, and the order within one cycle of a due retry, a window
+       end, a lock, a clear and a change of the peer flag, were not defined.
+     - medium
+     - Documents. "Timing recovery" states that the flag is a register updated at a window end,
+       so the timer sees the last window completed before the symbol at which the retry falls due,
+       that a waiting retry fires at the first symbol at which the flag is clear, and that a lock
+       or a clear in the same cycle cancels a due or waiting retry. A retry due or waiting in the
+       cycle in which the peer flag changes still fires, and the count restarts behind it.
+     - Text only.
+   * - Y3
+     - The count restarted only when the peer flag rose. After the last lock fell, a count taken
+       beside the peer ran on, so the first retry with no channel locked could come well before
+       16,384 symbols and cut into the reacquisition.
+     - medium
+     - RTL and model: the count restarts whenever the peer flag rises or falls. Stated in "Timing
+       recovery".
+     - Not tested. The unit case timing_recovery_retry has no fall of the peer flag.
+   * - Y4
+     - The good-window flag ignored the floor rule. A lane held unlocked by the floor rule with
+       good windows kept the flag set and skipped its retry at every due moment, so it never
+       retried.
+     - medium
+     - RTL and model: the flag is the last window good and the levels in view (level_visible), so
+       a lane held by the floor or quarter rule retries. A lane that may not lock yet because
+       symbol_align has not placed it can still have good windows in a row, and its retry then
+       waits as long as they last. "Timing recovery" states this as a limit of the design.
+     - Not tested.
+   * - Y5
+     - The interface's FREQUENCY row did not say that, with no channel locked, a retry restarts the
+       integrator from zero, so FREQUENCY returns to 0.
+     - medium
+     - Documents, one sentence in the FREQUENCY row.
+     - The unit case timing_recovery_retry checks the restart inside the unit. FREQUENCY is not
+       read at a retry.
+   * - Y6
+     - The specification had retries fall at window ends. After a restart of the count the timer
+       need not be in step with the lane's windows, and a profile copy zeroes the window count but
+       not the timer, so a retry can fall inside a window.
+     - low
+     - Documents. "Timing recovery" notes the offset and says that the lane locks one window or
+       more after the move.
+     - Text only.
