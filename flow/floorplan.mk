@@ -1,9 +1,9 @@
 # Floorplan
-# Outline of release 3.0, derived by flow/floorplan.py from its synthesis at 6.25 ns: the core for 56% at 3:2
-# would need a die of 2,904,644 um2, so the largest 3:2 core within the die limit is taken. The script checks
-# after each synthesis that the synthesized area still fills it at 56% +/- 1%.
-export DIE_AREA = 0 0 1368.00 2026.08
-export CORE_AREA = 25.44 26.46 1342.56 1999.62
+# Outline derived by flow/floorplan.py from the synthesis of the mended RTL at 6.25 ns: the 3:2 core that the
+# synthesized area, spares included, fills at 56%, a die of 2,791,781 um2 within the die limit of 2,800,000 um2.
+# The script checks after each synthesis that the synthesized area still fills it at 56.0 to 56.5%.
+export DIE_AREA = 0 0 1372.80 2033.64
+export CORE_AREA = 25.44 26.46 1347.36 2007.18
 
 export MAKE_TRACKS = $(FLOW_SETTINGS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)/route_layers.tcl

@@ -19,5 +19,5 @@ export SPARE_CONTROL_GROUPS = core_clk 4 adc_clk 3 cfg_clk 3
 export SPARE_REACH_GATES = 113
 export SPARE_REACH_SEQUENTIAL = 235
 export SPARE_GROUPS = 135
-export SPARE_FLOPS = 68
+export SPARE_FLOPS = 69
 export SPARE_CLOCK_GATES = 48
