@@ -107,6 +107,7 @@ ECO_RUN = ECO_PNR="$(PNR_RUN)" ECO_THREADS=$(THREADS) PROJECT_ROOT=$(PROJECT_ROO
           DONT_USE_CELLS="$(call LAYOUT_SETTING,DONT_USE_CELLS)" FILL_CELLS="$(call LAYOUT_SETTING,FILL_CELLS)" \
           DECAP_CELLS="$(shell sed -n 's/^export DECAP_CELLS = //p' flow/route.mk)" \
           ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_ALLOWANCE=$(ECO_SETUP_ALLOWANCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+          ECO_HOLD_ALLOWANCE=$(ECO_HOLD_ALLOWANCE) \
           ECO_EDIT_TCL=$(ECO_EDIT_TCL) \
           python3 flow/eco.py --mode func=constraints/kenora_rx_func.sdc --mode shift=constraints/kenora_rx_shift.sdc
 ECO_INPUTS = $(RESULTS)/5_route.odb $(FLOW_COMMON) $(ECO_SETTINGS) $(ECO_EDIT_TCL) flow/eco.py flow/eco.tcl \

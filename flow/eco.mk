@@ -11,6 +11,9 @@
 ECO_SETUP_MARGIN = 0.05
 ECO_SETUP_ALLOWANCE = 0.10
 ECO_HOLD_MARGIN = 0.025
+# The hold repair aims above its margin too. On the first layout of the mended RTL three output ends that the repair
+# left at +0.026 ns read +0.020 ns once their nets were routed again.
+ECO_HOLD_ALLOWANCE = 0.01
 
 # Netlist edits of a later ECO, a Tcl script sourced ahead of the repair (empty for none)
 ECO_EDIT_TCL =

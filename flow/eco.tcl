@@ -145,9 +145,11 @@ if {[worst_slack -max] < $setup_margin} {
 }
 
 # Hold
-# ECO_HOLD_REPAIR_ARGS holds the layout tool's own options that keep the repair to the ends that miss.
+# ECO_HOLD_REPAIR_ARGS holds the layout tool's own options that keep the repair to the ends that miss. The repair
+# aims above the margin by its allowance, as for setup.
+set hold_target [expr {$hold_margin + $::env(ECO_HOLD_ALLOWANCE)}]
 if {[worst_slack -min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}$::env(ECO_HOLD_REPAIR_ARGS)
+    repair_timing -hold -hold_margin $hold_target -skip_last_gasp {*}$::env(ECO_HOLD_REPAIR_ARGS)
     round_figures "after hold repair"
 }
 
