@@ -917,19 +917,20 @@ The outline is derived from the synthesized area by flow/floorplan.py: the cells
 planned spare cells and the macros at the starting utilization of 56% give the core area, which is cut to
 3:2 with the long edges east and west, about 25 um on each side being left for the power ring. The
 buffers that synthesis writes are not counted, because the floorplan removes every one of them
-(``REMOVE_ABC_BUFFERS``). For release 4.0 the synthesis at 6.25 ns gives 776,094 um2 of cells, 104,930
-um2 more after the scan swap, 22,631 um2 of spares and 554,893 um2 of macros, 1,458,548 um2 in all. At
-56% that needs a core of 1,317.12 by 1,973.16 um (2,598,920 um2) inside a die of 1,368.00 by 2,026.08
-um (2,771,677 um2), under the specification's limit of 2,800,000 um2, and the starting utilization is
-56.1%. Release 3.0 had a core of 1,346.40 by 2,022.30 um in a die of 1,397.28 by 2,075.22 um
-(2,899,663 um2), the largest 3:2 core that its limit of 2,900,000 um2 allowed, at 56.1%. These figures
+(``REMOVE_ABC_BUFFERS``). For release 4.1 the synthesis at 6.25 ns gives 785,107 um2 of cells, 106,092
+um2 more after the scan swap, 22,459 um2 of spares and 554,893 um2 of macros, 1,468,551 um2 in all. At
+56% that needs a core of 1,321.92 by 1,980.72 um (2,618,334 um2) inside a die of 1,372.80 by 2,033.64
+um (2,791,781 um2), under the specification's limit of 2,800,000 um2, and the starting utilization is
+56.1%. Release 4.0 had a core of 1,317.12 by 1,973.16 um in a die of 1,368.00 by 2,026.08 um
+(2,771,677 um2), which the mended RTL filled to 56.51%. Release 3.0 had a core of 1,346.40 by 2,022.30
+um in a die of 1,397.28 by 2,075.22 um (2,899,663 um2). These figures
 stand in flow/floorplan.mk, and the script checks after each synthesis that the synthesized area
 fills that core at 56.0% to 56.5% and that the die stays within the limit. The upper bound allows
-9,800 um2 more in this core, so an RTL change that adds more than that needs a new outline. Clock
+10,800 um2 more in this core, so an RTL change that adds more than that needs a new outline. Clock
 trees, repair buffers and the scan_en tree bring the final utilization to about 60%.
 
 Utilization is the area of the cells and the SRAM macros divided by the core area, the rectangle
-of 1,317.12 by 1,973.16 um (2,598,920 um2) that the DEF gives, with nothing taken out for the macros, their halos or
+of 1,321.92 by 1,980.72 um (2,618,334 um2) that the DEF gives, with nothing taken out for the macros, their halos or
 the placement blockages. A cell counts with the width times the height of its LEF view. Every
 standard cell counts, spares, tie cells, clock trees, repair and hold buffers and antenna diodes
 included, but not the fill and decap cells, which take the space left after routing. SG13G2 cells

@@ -1,10 +1,81 @@
 Kenora-RX release notes
 =======================
 
-Kenora-RX has been released as base layouts (1.0, 1.1, 2.0, 3.0) and as fixes made on a released
+Kenora-RX has been released as base layouts (1.0, 1.1, 2.0, 3.0, 4.0, 4.1) and as fixes made on a released
 layout (1.2 as an ECO, 2.1 in metal and via layers on the spares). Each release was signed off by
 the sign-off command under ``--release`` in a fresh clone with an empty build folder, and its run
 record in ``runs/`` has the reports. The newest release comes first.
+
+Release 4.1
+-----------
+
+Release 4.1 mends nine faults of release 4.0 that were seen at the ports with legal input, and is
+a new base layout of the mended RTL on the flow of release 4.0. Ports, registers, memories,
+throughput and the two speed grades are unchanged. Four of the faults were serious: a lane that
+never locked on a clean channel, frequency integrators that ran to their limit so that no lane
+locked again, a dark lane shown locked, and a lock lost inside a frame-sync search that gave wrong
+delays and doubled vectors. Each fault has a test in the top-level testbench that fails on the RTL
+of release 4.0, and the sign-off plants each fault again in a copy of the project and requires
+that test to fail (``signoff/kenora_rx.faults.toml``, ``tests/faults``).
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault of release 4.0
+     - Mend (specification section)
+     - Test that fails on release 4.0
+   * - An apply reached the units one and two vectors after the frame boundary, and vectors left after the enable was cleared
+     - The boundary is flagged while a frame's last vector is decided, the slicer drops vectors with the enable, and the capture ring takes the apply a cycle later ("Register port and bridge", "Capture ring")
+     - skew run: capture entry 0 is position 0, the training switch at the boundary, the last vector out with the enable cleared
+   * - Training withheld references below vector 32 in the frame of an apply
+     - The preamble registers are loaded after a core reset and written through by the host ("Training and deskew")
+     - skew run: every inverted preamble symbol has its reference
+   * - A lane could sit at a false timing lock and never lock
+     - A retry timer moves an unlocked lane half a symbol ("Timing recovery")
+     - skew run: a clean channel locks every lane within 20,000 symbols
+   * - The integrators ran to +-2^23 and the lanes did not lock again
+     - The integrator saturates at +-2^18 ("Timing recovery")
+     - pre-cursor run: FREQUENCY stays within +-2^18, and every lane locks after LOOP returns
+   * - Frame sync outlived every lock
+     - Sync falls while no lane is locked ("Training and deskew")
+     - resets run: sync falls with the locks
+   * - A dark lane under adaptation locked
+     - A lock window counts only when all four levels were decided ("Lock detection")
+     - dark run: no lock in 25,000 symbols with every lane dark
+   * - A lock lost in a search window ended the search with wrong delays
+     - The window keeps its lanes required ("Training and deskew")
+     - skew run: lock falls in failing searches
+   * - The first access after a cfg reset was refused and STATUS read 0
+     - The cfg side's copy of the core is not cleared by a cfg reset ("Register port and bridge")
+     - resets run: first access after a cfg reset
+   * - A cfg reset in the apply-needed state applied the reset values
+     - The repeat is owed only to a core reset ("Register port and bridge")
+     - resets run: cfg reset with apply needed
+
+The retry and the lock rule changed the architecture, and the revised sections were given a design
+review (design review, "Review of the functional mends after release 4.0" and "Review of the retry
+hold"). The review changed the retry twice: it waits while the lane's last lock window was good,
+and the good-window flag counts only with the levels in view. The same reading corrected the
+interface and the specification in several places (the apply taken while the stream is idle, the
+preamble stream while frame sync is down, a reload of every profile, the cfg reset with apply
+needed, the power-up order of the resets).
+
+Two bench tests also came from the surviving mutants of release 4.0 (the own DFE tap's sign and the
+slicer words after a core reset, ``runs/mutants_bench_tests.rst``), since the testbench is no
+longer locked.
+
+Synthesis of the mended RTL gives 53,200 cells with 7,258 registers and 1,348,864 um2, SRAMs
+included, against 52,678 cells, 7,190 registers and 1,340,122 um2 for release 4.0 by the same
+command. That took the release 4.0 outline to 56.51% at start, over its bound, so the outline was
+derived again at 56%: die 1,372.80 by 2,033.64 um (2,791,781 um2, 20,104 um2 more than release
+4.0). On the new placement the SRAM clocks are scheduled 0.5 ns early instead of 0.6 ns, because
+the tree builder met 0.6 ns by making the whole register tree about 0.35 ns later, which left shift-
+mode hold misses whose repair broke setup (``runs/r53_release_4_1.rst``). The ECO stage's hold
+repair aims 0.01 ns above its margin.
 
 Release 4.0
 -----------

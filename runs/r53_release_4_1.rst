@@ -1,0 +1,79 @@
+Release 4.1 layout: runs f50 to f56, the clock tree trials and run r53
+======================================================================
+
+Release 4.1 is a new base layout of the mended RTL (the nine port faults of release 4.0, each with
+its run record: ``apply_and_frame_sync.rst``, ``timing_recovery_reacquire.rst``,
+``dark_lane_lock.rst``, ``cfg_reset_access.rst``) on the flow of release 4.0. Every run below is
+``make gds THREADS=8`` in the work tree, except the two clock tree trials, which ran the same flow
+at four and six threads in copies of the tree.
+
+Clock tree at 0.6 ns of SRAM offset
+-----------------------------------
+
+The first layout of the mended RTL (f50; f51 stopped at placement on the spare count) built the
+core_clk tree two levels deeper than release 4.0, with every register about 0.7 ns later::
+
+    release 4.0   Latency 1466.2 - 2170.7 ps, skew 704.4 ps   Path depth 7 - 12
+    f50           Latency 1679.4 - 2509.8 ps, skew 830.4 ps   Path depth 7 - 14
+
+The routed layout then had 209 hold misses at the slow corner and 248 at the fast corner in shift
+mode, between the cfg_clk and core_clk trees (bridge data into the core) and into cfg_rdata. Under
+scan_clk both trees hang off one clock, so a later core tree is a later capture edge. The ECO
+stage mended them in its shift round, but some of its buffers went onto the D pins of the FIFO read
+registers, which in functional mode end the timing loop's pop path, and the functional slow corner
+fell from +0.196 to -0.251 ns (28 ends)::
+
+    func   slow    -0.251  -2.592  28      +0.170  +0.000  0
+    ECO FAIL: 28 misses remain, 0 DRC violations, 0 antenna violations, 0 changed nets without wire
+
+The same tree built without the SRAM offset came out at 2,001 to 2,254 ps, close to release 4.0's
+registers. So the tree itself was not deeper: the tree builder met the SRAM clocks' 0.6 ns lead,
+which it could not reach earlier than about 1.75 ns on this placement, by delaying the register
+tree. Two copies of f50's placement, each with one offset inside the planned 0.4 to 0.7 ns, gave:
+
+==========  ========================  =====================  ===============  ==================
+Offset      core_clk latency (ps)     Mean arrival, slow     ECO stage        Setup, func slow
+==========  ========================  =====================  ===============  ==================
+0.6 (f50)   1,679 to 2,510            2.469 ns               FAIL, -0.251     +0.196 before ECO
+0.5         1,760 to 2,402            2.351 ns               PASS, 192 cells  +0.220
+0.4         1,605 to 2,175            2.116 ns               PASS, 66 cells   +0.147
+==========  ========================  =====================  ===============  ==================
+
+We took 0.5 ns: the SRAM read keeps the larger share of its early clock (the budget in the
+specification, "Timing budgets", has about 0.4 ns there), and the shift-mode hold misses fall to a
+number that the ECO stage buffers without touching the functional paths. ``flow/pre_cts.tcl`` says
+why.
+
+Outline and ECO hold allowance
+------------------------------
+
+The retry's wait (commit f799178) added about 900 um2 and took the starting utilization of the
+release 4.0 outline to 56.51%, over the 56.5% bound (f53). ``flow/floorplan.py`` derived the outline
+again at 56%: core 1,321.92 by 1,980.72 um, die 1,372.80 by 2,033.64 um (2,791,781 um2 against
+the goal of 2,800,000 um2), starting utilization 56.09%. On it the grid gave 69 spare flops, one
+more than planned (f54), and the plan was set to what the grid gives.
+
+On the new outline (f55) the ECO stage left three output ends of the shift mode's fast corner at
++0.020 to +0.024 ns, under its hold margin of 0.025 ns. Its repair had put them at +0.026 ns before
+their nets were routed again. The hold repair now aims 0.01 ns above the margin, as the setup
+repair already did (``flow/eco.mk``), and the ECO stage of f56 passed with 50 hold buffers::
+
+    func   slow    +0.264  +0.000  0       +0.233  +0.000  0
+    func   fast    +0.354  +0.000  0       +0.065  +0.000  0
+    shift  slow    +5.237  +0.000  0       +0.085  +0.000  0
+    shift  fast    +5.713  +0.000  0       +0.031  +0.000  0
+    ECO PASS: no miss remains, and the routes are complete and free of DRC violations
+
+f56's core_clk tree: latency 1,413 to 2,046 ps, path depth 7 to 12. Global route ended with 27 gcell
+edges over their adjusted capacity by 30 tracks, all with free tracks (release 4.0: 23 tracks).
+
+=====  ==========================  ========  ======  =====  ========  =========================
+Run    Commit                      Reached   Setup   Hold   Overflow  Note
+=====  ==========================  ========  ======  =====  ========  =========================
+f50    7815bd0                     GDS       -0.251  +0.033 31        ECO FAIL after shift hold repair
+f52    545e013 + 0.5 ns offset     GDS       +0.112  +0.031           ECO PASS; retry skip, since changed
+f53    f799178                     synthesis                          56.51% in the old outline
+f54    f799178 + new outline       placement                          69 spare flops planned 68
+f55    f799178 + outline, spares   GDS       +0.264  +0.020           ECO FAIL, three ends under margin
+f56    f51e498                     GDS       +0.264  +0.031 30        ECO PASS
+=====  ==========================  ========  ======  =====  ========  =========================
