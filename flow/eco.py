@@ -105,6 +105,10 @@ def main():
     changes_path = os.path.join(options.folder, "changes.txt")
     if os.path.exists(changes_path):
         os.remove(changes_path)
+    # Files of an earlier run's rounds would be taken for this run's, so they go first
+    for name in os.listdir(options.folder):
+        if name.startswith("round"):
+            os.remove(os.path.join(options.folder, name))
 
     report = [f"ECO stage on {options.routed}",
               f"setup margin {margins['setup']:.3f} ns, hold margin {margins['hold']:.3f} ns, "

@@ -200,7 +200,8 @@ HOLD_CHECK = $(PYTHON) scripts/hold_buffers.py --platform $(PLATFORM_DIR) $(addp
 check-hold-buffers:
 	@mkdir -p $(CHECKS_BUILD)
 	@test -n '$(HOLD_DEF)' || { echo "no CTS or later DEF in $(RESULTS)"; exit 2; }
-	$(HOLD_CHECK) --def $(HOLD_DEF) $(addprefix --log ,$(wildcard $(LAYOUT_LOGS)/4_1_cts.log $(LAYOUT_LOGS)/5_1_grt.log)) \
+	$(HOLD_CHECK) --def $(HOLD_DEF) $(addprefix --log ,$(wildcard $(LAYOUT_LOGS)/4_1_cts.log $(LAYOUT_LOGS)/5_1_grt.log \
+	    $(FLOW_BUILD)/eco/round?_func.log $(FLOW_BUILD)/eco/round?_shift.log)) \
 	    --table $(CHECKS_BUILD)/hold_buffers.txt
 
 # 6,000 planted delay cells must break the budget.
