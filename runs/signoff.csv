@@ -1,18 +1,18 @@
 name,figure,value
-kenora_rx,bench_symbol_rate_mbaud,125
-kenora_rx,cell_area_um2,1.00847e+06
-kenora_rx,core_area_um2,2.59889e+06
-kenora_rx,die_area_um2,2.77168e+06
-kenora_rx,excepted_endpoints,616
+kenora_rx,bench_symbol_rate_mbaud,125.013
+kenora_rx,cell_area_um2,1.01674e+06
+kenora_rx,core_area_um2,2.61835e+06
+kenora_rx,die_area_um2,2.79178e+06
+kenora_rx,excepted_endpoints,614
 kenora_rx,exceptions,16
-kenora_rx,hold_slack_ns,0.053069
+kenora_rx,hold_slack_ns,0.028264
 kenora_rx,max_delays_ns,6
 kenora_rx,period_ns,7.142
-kenora_rx,power_mw,79.2329
-kenora_rx,setup_slack_ns,0.366366
-kenora_rx,synth_cells,52671
-kenora_rx,timed_endpoints,30144
-kenora_rx,wire_length_um,3.52274e+06
+kenora_rx,power_mw,78.695
+kenora_rx,setup_slack_ns,0.348838
+kenora_rx,synth_cells,53286
+kenora_rx,timed_endpoints,30428
+kenora_rx,wire_length_um,3.5668e+06
 kenora_rx-release_1_2,bench_symbol_rate_mbaud,125
 kenora_rx-release_1_2,cell_area_um2,1.05009e+06
 kenora_rx-release_1_2,core_area_um2,2.67526e+06
@@ -42,16 +42,16 @@ kenora_rx-release_2_1,synth_cells,54786
 kenora_rx-release_2_1,timed_endpoints,32722
 kenora_rx-release_2_1,wire_length_um,3.72709e+06
 kenora_rx_160,bench_symbol_rate_mbaud,125
-kenora_rx_160,cell_area_um2,1.00847e+06
-kenora_rx_160,core_area_um2,2.59889e+06
-kenora_rx_160,die_area_um2,2.77168e+06
-kenora_rx_160,excepted_endpoints,616
+kenora_rx_160,cell_area_um2,1.01674e+06
+kenora_rx_160,core_area_um2,2.61835e+06
+kenora_rx_160,die_area_um2,2.79178e+06
+kenora_rx_160,excepted_endpoints,614
 kenora_rx_160,exceptions,16
-kenora_rx_160,hold_slack_ns,0.053069
+kenora_rx_160,hold_slack_ns,0.028264
 kenora_rx_160,max_delays_ns,6
 kenora_rx_160,period_ns,6.25
-kenora_rx_160,power_mw,84.9254
-kenora_rx_160,setup_slack_ns,0.161982
-kenora_rx_160,synth_cells,52671
-kenora_rx_160,timed_endpoints,30144
-kenora_rx_160,wire_length_um,3.52274e+06
+kenora_rx_160,power_mw,85.2659
+kenora_rx_160,setup_slack_ns,0.344824
+kenora_rx_160,synth_cells,53286
+kenora_rx_160,timed_endpoints,30428
+kenora_rx_160,wire_length_um,3.5668e+06
