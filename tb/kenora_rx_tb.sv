@@ -1549,7 +1549,7 @@ module kenora_rx_tb;
         check_aligned(4'hF, "after the missed preambles");
         remember("skew: sync held through one missed preamble, dropped after two, range error in the search, found again");
 
-        // A new preamble takes effect at the next apply, which reloads the training registers
+        // A new preamble written between two preambles is used from the next frame on
         disarm(4'hF);
         while (channel.generated[0] % 512 < 128 || channel.generated[0] % 512 > 256)
             @(posedge core_clk);
