@@ -84,3 +84,10 @@ ci-40b,2026-12-25 06:59,e7eda95,.ci/run in a fresh clone with an empty HOME (THR
 r50,2026-12-25 08:11,e7eda95,make signoff with --release in a fresh clone with build/ empty,+0.162,0.00,+0.053,23,0,1008467,SIGNOFF FAIL under kenora_rx_160 and kenora_rx for mutants alone (24 of 30; 30 checks pass each); DEF 22ee1b46 GDS c514d154 as the work tree; extra DRC rules 0 markers in 2422 s; views MODEL PASS; checks and unit pass; exit 2 after 5490 s
 r51,2026-12-25 08:25,e7eda95 layout (work tree at a9f24ab),whole sign-off under kenora_rx_160 without --release,+0.162,0.00,+0.053,23,0,1008467,SIGNOFF OPEN: 30 passed; open: mutants (the listed row)
 ci-40c,2026-12-25 08:27,a9f24ab,.ci/run in a fresh clone with an empty HOME,,,,,,,8 of 8 steps pass in 505 s
+f50,2026-12-25 21:00,7815bd0,GDS in the work tree,-0.251,-2.59,+0.033,31,0,,mended RTL at 0.6 ns SRAM offset: core_clk tree 1.68 to 2.51 ns; ECO shift-hold repair broke functional setup (ECO FAIL)
+ctsA,2026-12-25 21:22,7815bd0 with SRAM offset 0.5 ns,GDS in a copy of the tree,+0.220,0.00,+0.026,,0,,core_clk 1.76 to 2.40 ns; ECO PASS with 192 hold cells
+ctsB,2026-12-25 21:22,7815bd0 with SRAM offset 0.4 ns,GDS in a copy of the tree,+0.147,0.00,+0.026,,0,,core_clk 1.60 to 2.18 ns; ECO PASS with 66 hold cells
+f52,2026-12-25 21:27,545e013 with SRAM offset 0.5 ns,GDS in the work tree,+0.112,0.00,+0.031,,0,,ECO PASS; the sign-off started on it was stopped when the retry changed
+f55,2026-12-25 21:55,f799178 with the new outline,GDS in the work tree,+0.264,0.00,+0.020,,0,,ECO FAIL: three shift-mode output ends at +0.020 to +0.024 ns under the 0.025 ns margin
+f56,2026-12-25 21:58,f51e498,GDS in the work tree,+0.264,0.00,+0.031,30,0,1016743,ECO PASS with 50 hold cells; DEF d174b423 GDS 160b63a3
+r53,2026-12-25 22:33,f51e498,whole sign-off of both grades in the work tree with --record,+0.345,0.00,+0.028,30,0,1016743,28 and 29 checks pass; failed: mutants (25 of 30) at both grades, faults (dark seed) at both, gatesim at 160 (one decision error after a cfg reset); 85.3 and 78.7 mW
