@@ -1,45 +1,45 @@
 Integration notes
 =================
 
-Kenora-RX is handed to the SoC as a hard block. It is a rectangle of 1,368.00 by 2,026.08 um
-(core 1,317.12 by 1,973.16 um) with its long edges east and west, the ADC array on its west side
-and the deframer and the host on its east side. Release 4.0 is one layout with two speed grades:
+Kenora-RX is handed to the SoC as a hard block. It is a rectangle of 1,372.80 by 2,033.64 um
+(core 1,321.92 by 1,980.72 um) with its long edges east and west, the ADC array on its west side
+and the deframer and the host on its east side. Release 4.1 is one layout with two speed grades:
 core_clk at 160 MHz (6.25 ns) for the derivative SoC and at 140 MHz (7.142 ns) for the present one.
 Everything else, the ADC clock (125 MHz), the register port (25 MHz) and the throughput of 125 MBd
-per channel, is the same in both. The figures on this page come from the final layout of release 4.0
-(run r49, judged under both grades) and from ``make checks`` and ``make views`` on it, unless a
-line names another run. Against release 3.0 the die is 29.28 um narrower and 49.14 um lower (2,771,677
-against 2,899,663 um2), the pins keep their edges and their order along each edge but now stand at a
-fixed pitch, and the power grid keeps its pitch.
+per channel, is the same in both. The figures on this page come from the final layout of release 4.1
+(run r53, judged under both grades) and from ``make checks`` on it, unless a line names another run.
+Against release 4.0 (run r49) the die is 4.80 um wider and 7.56 um taller (2,791,781 against
+2,771,677 um2), the pins keep their edges, their order along each edge and their pitch, and the power
+grid keeps its pitch.
 
 Pins and keep-outs
 ------------------
 
 The signal pins are 0.72 by 0.20 um shapes at the die edge, on Metal3 on the east and west edges and
 on Metal4 on the south edge. The LEF view gives each pin's exact position. Positions below are pin
-centres in um from the south-west corner of the block, as the DEF of run r49 gives them, beside those
-of release 3.0 (run r47). The pins of each edge keep release 2.0's order (``flow/pin_order.tcl``).
+centres in um from the south-west corner of the block, as the DEF of run r53 gives them, beside those
+of release 4.0 (run r49). The pins of each edge keep release 2.0's order (``flow/pin_order.tcl``).
 From release 4.0 they stand at a fixed pitch, centred in the middle third of their edge: one cell row
 (3.78 um, nine Metal3 tracks) on the east and west edges and eight Metal4 tracks (3.84 um) on the
 south edge, so eight free tracks lie between two pins for the SoC's wires. Release 3.0 packed each
 edge's pins about 0.84 um apart.
 
 =======================================================  =====  =======  =====================  =====================
-Pins                                                     Edge   Layer    Release 4.0            Release 3.0
+Pins                                                     Edge   Layer    Release 4.1            Release 4.0
 =======================================================  =====  =======  =====================  =====================
-adc_clk, adc_rst_n, adc_data[63:0]                       west   Metal3   y = 890.40 to          y = 1,327.62 to
-                                                                         1,136.10, pitch 3.78   1,382.22
-core_clk, core_rst_n, cfg_clk, cfg_rst_n, cfg_req,       east   Metal3   y = 831.60 to          y = 951.30 to
-cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_err,                        1,194.48, pitch 3.78   1,031.94 (x =
-cfg_rdata, dec_data, dec_valid, dec_lock                                 (x = 1,368.00)         1,396.92)
-scan_clk, test_mode, scan_en, scan_in[7:0],              south  Metal4   x = 798.72 to 867.84,  x = 761.76 to 779.04
-scan_out[7:0]                                                            pitch 3.84
+adc_clk, adc_rst_n, adc_data[63:0]                       west   Metal3   y = 894.18 to          y = 890.40 to
+                                                                         1,139.88, pitch 3.78   1,136.10, pitch 3.78
+core_clk, core_rst_n, cfg_clk, cfg_rst_n, cfg_req,       east   Metal3   y = 835.38 to          y = 831.60 to
+cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_err,                        1,198.26, pitch 3.78   1,194.48, pitch 3.78
+cfg_rdata, dec_data, dec_valid, dec_lock                                 (x = 1,372.44)
+scan_clk, test_mode, scan_en, scan_in[7:0],              south  Metal4   x = 800.16 to 869.28,  x = 798.72 to 867.84,
+scan_out[7:0]                                                            pitch 3.84             pitch 3.84
 =======================================================  =====  =======  =====================  =====================
 
 The first and last pins of each edge are adc_clk and adc_data[16] (west), core_rst_n and core_clk
-(east), and test_mode and scan_out[6] (south), as in releases 2.0 and 3.0. The n-th pin of an edge
+(east), and test_mode and scan_out[6] (south), as in releases 2.0 to 4.0. The n-th pin of an edge
 stands at the first position plus n - 1 pitches, in the order of ``flow/pin_order.tcl``. core_clk now
-stands at y = 1,194.48 and adc_clk at y = 890.40 um.
+stands at y = 1,198.26 and adc_clk at y = 894.18 um.
 
 The block's own wiring uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid.
 The LEF blocks each of Metal1 to TopMetal1 over the whole outline, so the SoC routes over the
@@ -60,13 +60,13 @@ The block was signed off under the assumptions below, so each of them is a requi
    * - Supply straps
      - Horizontal TopMetal2 straps over the block, one VDD and one VSS strap every 150 um or closer
        over the whole height, joined to each TopMetal1 strap of the block that they cross.
-     - The sign-off IR analysis of run r49 fed the grid at exactly those crossings (239 points on
+     - The sign-off IR analysis of run r53 fed the grid at exactly those crossings (239 points on
        VDD, 234 on VSS).
    * - IR drop
      - The SoC grid above the block may drop at most 2.85% of the supply, since the two drops add,
        the limit is 3% per rail and the block keeps 0.15% for its own drop.
-     - The block's own static drop is at most 0.117% (1.41 mV) at 160 MHz and 0.105% (1.26 mV)
-       at 140 MHz, run r49.
+     - The block's own static drop is at most 0.1065% (1.28 mV) at 160 MHz and 0.0945% (1.13 mV)
+       at 140 MHz, run r53.
    * - Metal fill, density
      - The SoC fills the block's area and runs the kit's density rules over it.
      - The block has no fill, and the density rules were not run on it.
@@ -108,9 +108,9 @@ The block was signed off under the assumptions below, so each of them is a requi
      - The two modes of the constraints.
 
 Every gap of four sites or more in the cell rows holds a decap cell (sg13g2_decap_8 or
-sg13g2_decap_4), 64,421 cells (55,277 and 9,144) with 2.13 nF between VDD and VSS at the typical
-corner, 2.02 nF at the slow corner and 2.21 nF at the fast corner. The cells were counted in the
-final DEF of run r49 and taken at 35.5 and 17.9 fF each (33.8 and 17.1 fF slow, 36.9 and 18.6 fF
+sg13g2_decap_4), 65,226 cells (55,791 and 9,435) with 2.15 nF between VDD and VSS at the typical
+corner, 2.05 nF at the slow corner and 2.23 nF at the fast corner. The cells were counted in the
+final DEF of run r53 and taken at 35.5 and 17.9 fF each (33.8 and 17.1 fF slow, 36.9 and 18.6 fF
 fast), as ``make decap-capacitance`` gives them. The SoC can count this as the block's own
 decoupling.
 
@@ -135,27 +135,28 @@ Grade      core_clk     Sign-off configuration
 =========  ===========  ==============================================================
 
 The clock report (``make check-clocks``, which also writes the skew schedule) gives these mean
-register arrivals on the final layout of run r49, measured from the clock pin without derates and
+register arrivals on the final layout of run r53, measured from the clock pin without derates and
 with an ideal edge at the pin. The trees do not depend on the grade.
 
 ==========  =========  ==========  ==========  =========================================
 Clock       Period     Slow        Fast        Note
 ==========  =========  ==========  ==========  =========================================
-core_clk    6.25 or    1.943 ns    0.825 ns    latest register 2.042 ns slow, 0.870 fast
+core_clk    6.25 or    1.889 ns    0.812 ns    latest register 1.950 ns slow, 0.845 fast
             7.142 ns
-adc_clk     8.0 ns     3.246 ns    1.380 ns    deliberately late, see the skew schedule
-cfg_clk     40 ns      1.037 ns    0.445 ns
+adc_clk     8.0 ns     3.254 ns    1.391 ns    deliberately late, see the skew schedule
+cfg_clk     40 ns      1.094 ns    0.465 ns
 ==========  =========  ==========  ==========  =========================================
 
-The sign-off command's own mean arrivals for run r49 are higher: core_clk 2.155 ns slow and
-0.871 ns fast, adc_clk 3.370 and 1.386 ns, cfg_clk 1.166 and 0.480 ns. The sign-off times the
+The sign-off command's own mean arrivals for run r53 are higher: core_clk 2.055 ns slow and
+0.862 ns fast, adc_clk 3.386 and 1.411 ns, cfg_clk 1.155 and 0.474 ns. The sign-off times the
 sg13g2_buf_4 that the constraints put in front of every input, clock pins included, and extracts
 each corner itself (12% more wire capacitance at the slow corner, 12% less at the fast one, against
-the nominal SPEF of the report). On the layout of run r49 ``make clock-arrival-terms`` traced the
-core_clk difference of 0.212 ns slow and 0.046 ns fast term by term: the buffer adds 0.088 ns slow
-and 0.032 ns fast and the extraction 0.124 and 0.014 ns, which matches the sign-off's mean within
-1 ps, so that mean carries no derate (the 5% derate would take it to 2.263 and 0.915 ns). On the
-layout of run r22 the same trace gave 0.145 and 0.052 ns for the buffer and 0.128 and 0.040 ns for
+the nominal SPEF of the report). The core_clk difference on run r53, 0.166 ns slow and 0.050 ns
+fast, was not traced term by term. On the layout of release 4.0 (run r49)
+``make clock-arrival-terms`` traced its difference of 0.212 ns slow and 0.046 ns fast: the buffer
+adds 0.088 ns slow and 0.032 ns fast and the extraction 0.124 and 0.014 ns, which matches the
+sign-off's mean within 1 ps, so that mean carries no derate (the 5% derate would take it to 2.263
+and 0.915 ns). On the layout of run r22 the same trace gave 0.145 and 0.052 ns for the buffer and 0.128 and 0.040 ns for
 the extraction. It was not run on the layouts of releases 1.1, 2.0 and 3.0. Their core_clk
 difference was larger on releases 2.0 and 3.0 (0.317 ns slow and 0.105 ns fast on release 3.0,
 0.262 and 0.092 ns on release 2.0, against 0.127 and 0.054 ns on release 1.1), where the
@@ -165,18 +166,17 @@ The SoC balances against the figures of the table plus the delay of its own cloc
 own extraction corner. scan_clk runs in shift mode only, with port budgets of 16 ns in its 40 ns
 cycle.
 
-The skew schedule that the views carry (generated by ``make check-clocks`` on the final layout of
-run r49) lists the scheduled offsets, and every one of them meets its target at both corners. Its
-main lines:
+The skew schedule (generated by ``make check-clocks`` on the final layout of run r53) lists the
+scheduled offsets, and every one of them meets its target at both corners. Its main lines:
 
 ============================  ===================================  ==================  ==================
 Sinks                         Target                               Slow (ns)           Fast (ns)
 ============================  ===================================  ==================  ==================
-Seven SRAM clock pins         0.4 to 0.7 ns (slow) and 0.18 to     -0.631 to -0.564    -0.271 to -0.226
+Seven SRAM clock pins         0.4 to 0.7 ns (slow) and 0.18 to     -0.551 to -0.459    -0.242 to -0.184
                               0.315 ns (fast) before the core_clk
                               mean
-Eight DFE decision registers  at the core_clk mean                 -0.085 to -0.043    -0.040 to -0.021
-ADC capture flops (64)        insertion 3.4 ns slow (2.4 to 3.7),  3.226 to 3.247      1.370 to 1.383
+Eight DFE decision registers  at the core_clk mean                 -0.021 to +0.005    -0.023 to +0.002
+ADC capture flops (64)        insertion 3.4 ns slow (2.4 to 3.7),  3.244 to 3.277      1.385 to 1.401
                               1.5 ns fast (1.25 to 2.5)
 ============================  ===================================  ==================  ==================
 
@@ -184,9 +184,11 @@ The SRAM and DFE figures are offsets from the core_clk mean arrival, and the ADC
 capture flops' insertion delay from the adc_clk pin.
 
 Most register banks take their clock through a clock gate. In release 1.1, 129 clock gates drove
-6,625 of its 7,860 flops. These counts were not measured again on run r49, whose scan chains hold
-7,260 flops (the 70 spares included). The gates are sg13g2_slgcp_1 cells with SCE on scan_en, so
-every gate is open in shift mode, and each gate is also held open while its domain is in reset.
+6,625 of its 7,860 flops. The layout of run r53 holds 129 working clock gates beside the 48 spare
+ones, and its scan chains hold 7,331 flops (the 69 spare flops included). How many of these flops
+sit behind a gate was not measured again after release 1.1. The gates are sg13g2_slgcp_1 cells with
+SCE on scan_en, so every gate is open in shift mode, and each gate is also held open while its
+domain is in reset.
 
 Every crossing between clocks inside the block is bounded at 6.0 ns with hold ignored, and each
 exception in the constraints has its reason beside it.
@@ -200,27 +202,28 @@ the edge at the slow corner and from 0.90 to 1.19 ns after it at the fast corner
 5% OCV, from the Liberty views of release run r48 as the model check reads them, at either grade).
 So the SoC's wiring between the ADC array and the pins may delay the data against adc_clk by at most
 0.30 ns (fast corner) and advance it by at most 0.60 ns (slow corner), less the 0.05 ns of clock
-uncertainty on each side. These windows and margins are release 3.0's and were not measured on run
-r49.
+uncertainty on each side. These windows and margins are release 3.0's and were not measured on
+releases 4.0 and 4.1 (runs r49 and r53).
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide at a pitch of
 75.6 um and on a TopMetal1 ring. The SRAMs' VDD!, VDDARRAY! and VSS! are tied to VDD and VSS inside
-the block. The IR analysis of run r49 fed the grid where the assumed TopMetal2 straps cross the
+the block. The IR analysis of run r53 fed the grid where the assumed TopMetal2 straps cross the
 TopMetal1 straps (VDD at y = 47.46 um plus multiples of 150 um, VSS at y = 84.96 um plus multiples of
 150 um, as ``signoff/kenora_rx.sources.toml`` lists them). A TopMetal2 pitch sparser than 150 um has
 not been analysed.
 
-The power of run r49 is 84.9 mW at 160 MHz and 79.2 mW at 140 MHz, at the typical corner (1.20 V,
+The power of run r53 is 85.3 mW at 160 MHz and 78.7 mW at 140 MHz, at the typical corner (1.20 V,
 25 C) in mode func. The activity came from the bench's sustained workload (``test=workload``, with
 core_clk at the grade's period, adc_clk at 8 ns and cfg_clk at 40 ns), which the sign-off command
-simulated on the final netlist without cell delays, so glitch power is left out. At 160 MHz 61.8 mW
-is internal, 23.1 mW switching and 0.061 mW leakage, the clock network takes 14.8 mW and the SRAMs
-16.3 mW; at 140 MHz 57.5, 21.7 and 0.061 mW, with 13.5 mW in the clock network and 14.7 mW in the
-SRAMs. Release 3.0 (run r47) took 91.1 mW at 160 MHz and 85.0 mW at 140 MHz, of which the clock
-network took 20.1 and 18.4 mW. Release 2.1 took 82.4 mW at 140 MHz, and the release notes say what
+simulated on the final netlist without cell delays, so glitch power is left out. At 160 MHz 61.2 mW
+is internal, 24.0 mW switching and 0.062 mW leakage, the clock network takes 14.9 mW and the SRAMs
+16.3 mW; at 140 MHz 56.3, 22.3 and 0.062 mW, with 13.5 mW in the clock network and 14.4 mW in the
+SRAMs. Release 4.0 (run r49) took 84.9 mW at 160 MHz and 79.2 mW at 140 MHz, of which the clock
+network took 14.8 and 13.5 mW, and release 3.0 (run r47) 91.1 and 85.0 mW, with 20.1 and 18.4 mW in
+the clock network. Release 2.1 took 82.4 mW at 140 MHz, and the release notes say what
 moved from 2.1 to 3.0 ("Release 3.0", "What moved and why").
 
 Scan
@@ -228,23 +231,23 @@ Scan
 
 In mode shift (test_mode = 1, scan_en = 1) eight chains shift on scan_clk from scan_in[n] to
 scan_out[n]. Each chain holds one clock domain, so no lockup latch is needed. The scan shift
-simulation of the final netlist of run r49 (``make check-scan``) measured these lengths and shifted
-every chain without a wrong bit. The chains hold the 70 spare flops as well.
+simulation of the final netlist of run r53 (``make check-scan``) measured these lengths and shifted
+every chain without a wrong bit. The chains hold the 69 spare flops as well.
 
 =======  ========  ======
 Chain    Domain    Flops
 =======  ========  ======
-0        core_clk  1043
-1        core_clk  1044
-2        core_clk  1034
-3        core_clk  1039
-4        core_clk  1043
-5        core_clk  1052
-6        adc_clk   656
-7        cfg_clk   349
+0        core_clk  1061
+1        core_clk  1046
+2        core_clk  1053
+3        core_clk  1050
+4        core_clk  1053
+5        core_clk  1063
+6        adc_clk   655
+7        cfg_clk   350
 =======  ========  ======
 
-The longest chain needs 1,052 shift cycles, 42.1 us at 25 MHz.
+The longest chain needs 1,063 shift cycles, 42.5 us at 25 MHz.
 
 Hand-off
 --------
@@ -274,30 +277,30 @@ Model check            the Liberty and LEF in a small top against flat timing, p
 Manifest               every file with its content, commit, run and hash
 =====================  ===========================================================================
 
-The hold buffer report of run r49 counts 202 hold cells of 1,542 um2, 0.15% of the standard-cell
+The hold buffer report of run r53 counts 341 hold cells of 3,179 um2, 0.31% of the standard-cell
 area, against the budget of 8%. The model check of release 3.0's views of both grades is given with
 its release run r48 in the release notes ("Release 3.0", "How it is built"). It was not run on the
-views of run r49.
+layouts of releases 4.0 and 4.1 (runs r49 and r53).
 
 Note that the routed database is in the layout tool's own format, which OpenROAD 26Q2 refuses (a
 newer schema), so other tools take the DEF with the kit's LEFs. The netlist leaves out the fill cells
-and the 468 antenna diodes that the DEF and the GDS hold (beside the SRAM inputs that logic drives,
-and from the router's antenna repair). A timer that reads it with the SPEF
-therefore warns about the diodes' pins in the SPEF and leaves out their pin capacitance. The three
-SPEF views are equal, because the kit ships nominal extraction rules only.
+and the antenna diodes that the DEF and the GDS hold, 449 on run r53 (beside the SRAM inputs that
+logic drives, and from the router's antenna repair). A timer that reads it with the SPEF therefore
+warns about the diodes' pins in the SPEF and leaves out their pin capacitance. The three SPEF views
+are equal, because the kit ships nominal extraction rules only.
 
 Spare cells and fixes after masks
 ---------------------------------
 
-From release 2.0 the block carries groups of spare cells, 135 in release 4.0 (137 in release 3.0),
+From release 2.0 the block carries groups of spare cells, 135 in release 4.1 as in release 4.0,
 so that a functional fix after the base masks needs new metal and via masks only. Every group holds
 two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, a MUX2 and two buffers (sg13g2_buf_1
-and sg13g2_buf_4), with their inputs on tie-low cells and their outputs open. 70 groups also hold a
-scan flop with reset (sg13g2_sdfrbpq_1) and 49 a clock gate (sg13g2_slgcp_1). These are already on
+and sg13g2_buf_4), with their inputs on tie-low cells and their outputs open. 69 groups also hold a
+scan flop with reset (sg13g2_sdfrbpq_1) and 48 a clock gate (sg13g2_slgcp_1). These are already on
 their domain's clock tree, and the flops on its scan chain, with the data input tied low and the
 reset held inactive. No logic cell is further than 130 um along x and y from a spare gate of each
-kind, or 260 um from a spare flop or clock gate (117.2 and 234.5 um in run r49, against 126.5 and
-232.9 um in release 3.0, run r47). The specification ("Spare cells") gives the kinds, the placement
+kind, or 260 um from a spare flop or clock gate (119.9 and 226.0 um in run r53, against 117.2 and
+234.5 um in release 4.0, run r49). The specification ("Spare cells") gives the kinds, the placement
 and the reasons, and ``eco/README.rst`` the scripts that make such a fix.
 
 A fix after masks can therefore:
@@ -305,7 +308,7 @@ A fix after masks can therefore:
 - add or change combinational logic of up to about a hundred gates of the kinds above, spread over
   the groups near the logic it changes, by cutting the spares' inputs from their tie net and
   joining them, and their outputs, to the nets of the fix,
-- add a register on core_clk, adc_clk or cfg_clk (59, 7 and 4 spare flops, with 42, 4 and 3 clock
+- add a register on core_clk, adc_clk or cfg_clk (59, 6 and 4 spare flops, with 41, 4 and 3 clock
   gates), which then takes its reset from the domain's synchronized reset by metal,
 - gate a new bank with a spare clock gate, or re-drive a net that has become slow through a spare
   buffer or a pair of inverters.

@@ -670,7 +670,10 @@ short of sign-off: the core reset's wire, the LMS write-back of an inner channel
 SRAM pins. Repair keeps 15% of every slew and capacitance limit free, and every port buffer is kept
 out of the repair's reach, which had removed seven ADC input buffers. On the release layout (run
 r47) the worst setup slack is +0.209 ns at 6.25 ns and +0.238 ns at 7.142 ns (an ADC input at the
-fast corner, which does not depend on the core period), and hold is +0.068 ns.
+fast corner, which does not depend on the core period), and hold is +0.068 ns. On the layout of
+release 4.1 (run r53) setup has +0.345 ns at 6.25 ns (symbol alignment, slow corner) and +0.349 ns
+at 7.142 ns (again an ADC input at the fast corner, with +1.237 ns at the slow corner), and hold
+has +0.028 ns (shift mode, fast corner).
 
 The core_clk tree is built to the same settings as in release 2.0 (clusters of eight sinks within
 60 um, 0.3 ns of skew allowed to the tree builder, the SRAM clock pins 0.5 ns early) and meets
@@ -815,9 +818,12 @@ They were taken in that order, each judged by a synthesis or a layout to global 
 figures of each step are in ``runs/r49_release_4_0.rst``. The synthesis of release 4.0 (run r49) has
 51,676 cells of 776,094 um2 once the floorplan has removed 995 buffers, 104,930 um2 more after the
 scan swap and 7,190 registers, and its final layout 1,008,467 um2 of standard cells against
-1,104,594 um2 in release 3.0. What each reset still does, and which registers have none, is in
-"Clocks, resets and modes". The sign-off's ceiling of 62,000 counts the synthesized cells, and holds with 17% to spare. The
-final layout has 64,268 cells, spares, trees and repair included.
+1,104,594 um2 in release 3.0. The mended RTL of release 4.1 (run r53) gives 52,233 cells of
+785,107 um2 once the floorplan has removed 1,053 buffers, 106,092 um2 more after the scan swap and
+7,262 registers, and its final layout has 1,016,743 um2 of standard cells in 64,879 cells, spares,
+trees and repair included. What each reset still does, and which registers have none, is in
+"Clocks, resets and modes". The sign-off's ceiling of 62,000 counts the synthesized cells (53,286 in
+release 4.1), and holds with 16% to spare.
 
 RTL freeze
 ----------
@@ -861,6 +867,11 @@ register of its engine. The behaviour at every port stays as the specification g
 unit tests, the four-state reset check and the locked bench at both grades pass. Synthesis at 6.25
 ns gives 52,671 cells (7,190 registers), and the RTL of release 4.0 is frozen as of its release
 commit.
+
+Release 4.1 mends nine faults of release 4.0 that were seen at the ports, each for a failing test
+of the top-level testbench (release notes, "Release 4.1"). Synthesis at 6.25 ns gives 53,286
+standard cells (7,262 registers), and the layout of release 4.1 (run r53) was built from the RTL of
+commit f51e498.
 
 Timing budgets
 --------------
@@ -918,19 +929,19 @@ planned spare cells and the macros at the starting utilization of 56% give the c
 3:2 with the long edges east and west, about 25 um on each side being left for the power ring. The
 buffers that synthesis writes are not counted, because the floorplan removes every one of them
 (``REMOVE_ABC_BUFFERS``). For release 4.1 the synthesis at 6.25 ns gives 785,107 um2 of cells, 106,092
-um2 more after the scan swap, 22,459 um2 of spares and 554,893 um2 of macros, 1,468,551 um2 in all. At
-56% that needs a core of 1,321.92 by 1,980.72 um (2,618,334 um2) inside a die of 1,372.80 by 2,033.64
+um2 more after the scan swap, 22,529 um2 of spares and 554,893 um2 of macros, 1,468,621 um2 in all. At
+56% that needs a core of 1,321.92 by 1,980.72 um (2,618,353 um2) inside a die of 1,372.80 by 2,033.64
 um (2,791,781 um2), under the specification's limit of 2,800,000 um2, and the starting utilization is
 56.1%. Release 4.0 had a core of 1,317.12 by 1,973.16 um in a die of 1,368.00 by 2,026.08 um
 (2,771,677 um2), which the mended RTL filled to 56.51%. Release 3.0 had a core of 1,346.40 by 2,022.30
 um in a die of 1,397.28 by 2,075.22 um (2,899,663 um2). These figures
 stand in flow/floorplan.mk, and the script checks after each synthesis that the synthesized area
 fills that core at 56.0% to 56.5% and that the die stays within the limit. The upper bound allows
-10,800 um2 more in this core, so an RTL change that adds more than that needs a new outline. Clock
+10,700 um2 more in this core, so an RTL change that adds more than that needs a new outline. Clock
 trees, repair buffers and the scan_en tree bring the final utilization to about 60%.
 
 Utilization is the area of the cells and the SRAM macros divided by the core area, the rectangle
-of 1,321.92 by 1,980.72 um (2,618,334 um2) that the DEF gives, with nothing taken out for the macros, their halos or
+of 1,321.92 by 1,980.72 um (2,618,353 um2) that the DEF gives, with nothing taken out for the macros, their halos or
 the placement blockages. A cell counts with the width times the height of its LEF view. Every
 standard cell counts, spares, tie cells, clock trees, repair and hold buffers and antenna diodes
 included, but not the fill and decap cells, which take the space left after routing. SG13G2 cells
@@ -938,8 +949,9 @@ hold their own well ties, so there are no tap cells. The starting utilization co
 synthesized netlist with every flop as the scan flop that replaces it, the spare cells and the
 macros, which is the area the outline was sized from. It must lie within 56.0% to 56.5%. The placed and the
 final figures count the cells of the placed and of the final layout. ``make check-floorplan``
-measures all three. For release 2.0 (layout of run r38, rebuilt as r39) they are 56.9% at start,
-59.3% placed and 61.2% final. The legalizer's log gives 0.4 point more, because it rounds the
+measures all three. For release 4.1 (run r53) they are 56.1% at start, 58.1% placed and 60.0% final,
+and for release 2.0 (layout of run r38, rebuilt as r39) they were 56.9%, 59.3% and 61.2%. The
+legalizer's log gives 0.4 point more, because it rounds the
 macros out to whole rows and sites, and the floorplan check before release 2.1 gave 56.5% at start,
 because it counted only the synthesized cells still in the placed layout (run record
 ``runs/utilization_and_cells.rst``).
@@ -958,27 +970,29 @@ A channel is a dead end at the core's west edge, so every net of its pins leaves
 mouth on the horizontal layers, Metal3 and Metal5. After the global-route adjustments (half of
 Metal3 and 15% of Metal5 held back, both at a 0.42 um pitch) a mouth gives 3.21 tracks per micron of
 height. The nets of the pins are counted from the netlist, leaving out the pins tied off and the
-unused outputs. A coefficient memory has 107 (port A, which also takes the host's writes: address 8,
-data in 32, data out 32 and 4 controls; port B: address 4, data in 24 and 3 controls, the other
-address and data bits being constant), a capture memory 108 and the preamble memory 44. In practice a mouth carries about 1.6 times that count, because repair splits the
-read data between near and far loads and the clock tree adds its leaf nets, so the count may take
-only 45% of the mouth's tracks. A channel is also never shallower than 62 um (a free strip of 50 um
+unused outputs. In release 4.1 a coefficient memory has 105 (port A, which also takes the host's
+writes: address 8, data in 32, data out 32 and 4 controls; port B: address 4, data in 24 and one net
+for its write and memory enables, its clock being port A's and the other address and data bits
+being constant), a capture memory 108 and the preamble memory 44. Capture memory 0 and the
+preamble memory share their clock net, so their channel counts 151. In practice a mouth carries
+about 1.6 times that count, because repair splits the read data between near and far loads and the
+clock tree adds its leaf nets, so the count may take only 45% of the mouth's tracks. A channel is also never shallower than 62 um (a free strip of 50 um
 in front of the pins and both halos). flow/macro_place.tcl computes the heights from the netlist
 with these rules:
 
 =========================  ==============================  ===========  ==============  ======================
 Channel                    Pins that face it               Pin nets     Mouth at 45%    Height
 =========================  ==============================  ===========  ==============  ======================
-North, first               capture memory 0, preamble      152          105.1 um        105.84 um (28 rows)
-North, second              coefficient memory 0            107          74.0 um         75.60 um (20 rows)
+North, first               capture memory 0, preamble      151          104.4 um        105.84 um (28 rows)
+North, second              coefficient memory 0            105          72.6 um         75.60 um (20 rows)
 South, first               capture memory 1                108          74.7 um         75.60 um (20 rows)
-South, second              coefficient memory 3            107          74.0 um         75.60 um (20 rows)
+South, second              coefficient memory 3            105          72.6 um         75.60 um (20 rows)
 =========================  ==============================  ===========  ==============  ======================
 
-The shelves are then 574 um (north) and 544 um (south) tall, which leaves a middle band of 855 um in
-the core of release 4.0 (904 um in release 3.0), and the corridors are 465 um wide beside the
-capture and preamble row and 608 um beside the coefficient memories (494 and 637 um in release
-3.0).
+The shelves are then 574 um (north) and 544 um (south) tall, which leaves a middle band of 863 um in
+the core of release 4.1 (855 um in release 4.0), and the corridors are 470 um wide beside the
+capture and preamble row and 613 um beside the coefficient memories (465 and 608 um in release
+4.0).
 
 Each wrapper registers its read data at once in flops beside the pins. These flops are placed by
 flow/read_flops.tcl in the first free row slots in front of their own output pins and held there
@@ -1005,7 +1019,8 @@ nearly all at the north shelf's corner (scratch run f10), and by 23 tracks with 
 r49). The 25 um ring margin west of the shelves is closed to
 signal wires, so that no route or repair buffer uses it as a second way out of a channel. The test
 ports start east of the south shelf, its halo and its street, since the shelf stands on the core's
-lower edge. The SRAM clocks run 0.4 to 0.7 ns early (see "Clock trees and skew schedule"). At
+lower edge. The SRAM clocks are scheduled 0.5 ns early, within the 0.4 to 0.7 ns of the target (see
+"Clock trees and skew schedule"). At
 140 MHz, with the read flops at the pins, the read path did not need that, but at 160 MHz it does:
 the worst read (capture memory 0, A_DOUT[30]) has +0.482 ns with 0.527 ns of offset in it, so
 -0.045 ns without. The early clock also covers most of the hold that the data and address pins need (one delay cell per pin instead of two at the slow
@@ -1030,7 +1045,7 @@ bring a straight wire to each one from the ADC array, the deframer or the test c
 west pins are one cell row apart (3.78 um, nine Metal3 tracks), so that each port buffer sits in the
 row of its own pin and eight free tracks lie between two pins, room for a wide or shielded wire at
 the top. The 66 ADC pins then take 246 um of the west edge and the 97 east pins 363 um, both well
-inside their third (675 um). South pins are eight Metal4 tracks (3.84 um) apart, east of the south
+inside their third (678 um). South pins are eight Metal4 tracks (3.84 um) apart, east of the south
 shelf. Release 3.0 let the pin placer pack each edge (its 66 west pins in 54.6 um, about 0.84 um
 apart). flow/pins.tcl places every pin, and each snaps onto the nearest free track.
 
@@ -1112,9 +1127,11 @@ because the tree builder aimed at 84 ps of slew at the registers and so filled i
 clock pins on average. That, and not the multiplexers, is what grew with each release as gated banks
 were added. From release 4.0 the leaves aim at 150 ps at the slow corner (the sign-off allows 150 ps at
 the typical corner, about 220 ps at the slow one) and gather sinks over 100 um, so they carry 4.9 pins
-each. The core_clk tree then has 1,767 buffers and inverters in place of 2,731, 1,336 of them behind
-gates, and the latest register arrives at 2.042 ns: seven stages of 1.34 ns, the gate (0.18 ns) and two
-stages behind it (0.52 ns). The scheduled SRAM offsets are unchanged. The clock gates that synthesis
+each. On release 4.0 (run r49) the core_clk tree then had 1,767 buffers and inverters in place of 2,731,
+1,336 of them behind gates, and the latest register arrived at 2.042 ns: seven stages of 1.34 ns, the
+gate (0.18 ns) and two stages behind it (0.52 ns). On release 4.1 (run r53) the latest register
+arrives at 1.950 ns at the slow corner, and its path and the tree's cell count were not traced
+again. The scheduled SRAM offsets are unchanged. The clock gates that synthesis
 can infer for the enable multiplexers were tried and not taken: inside banks that the RTL already
 gates they made cascaded gates with trees of their own, and core_clk arrived at 3.11 ns at global
 route in place of 1.95 ns.
@@ -1321,7 +1338,9 @@ top would give 2.099 and 0.898 ns, so the sign-off's mean carries no derate. On 
 the two terms add 0.088 and 0.124 ns to the slow mean of 1.943 ns, which gives 2.155 ns against the
 sign-off's 2.155 ns. The insertion limit is judged on the report's figures; with the sign-off's
 extraction the latest core_clk register of r49 would arrive about 0.12 ns later, at 2.17 ns, still
-0.53 ns inside the limit.
+0.53 ns inside the limit. The two terms were not traced on run r53 (release 4.1), whose report gives a
+core_clk mean of 1.889 ns slow and 0.812 ns fast against the sign-off's 2.055 and 0.862 ns, and a
+latest register at 1.950 ns, 0.75 ns inside the limit.
 
 Targets
 ~~~~~~~
@@ -1342,7 +1361,8 @@ ADC capture arrival      put the capture edge inside the      3.4 ns (2.4 to 3.7
                          data-valid window
 =======================  ===================================  ====================  ====================
 
-The SRAM clock pins are built 0.5 ns ahead of the core_clk mean at the slow corner. The requirement
+The SRAM clock pins are built 0.5 ns ahead of the core_clk mean at the slow corner, and on run r53
+they arrive 0.46 to 0.55 ns ahead. The requirement
 keeps every scheduled offset within 1.0 ns of the nominal arrival, which is the core_clk mean for the
 SRAMs and the decision registers and the target arrival for the ADC capture flops. The ADC capture
 flops are therefore held to 1.0 ns about their target, cut to the capture window derived in the
@@ -1372,12 +1392,12 @@ Every flop becomes a scan flop after the floorplan, and the chains are stitched 
 global placement: six chains on core_clk, one on adc_clk and one on cfg_clk, so no chain needs a
 lockup latch. No chain ends on the first stage of a synchronizer.
 
-scan_en reaches the test enable of every scan flop, clock gate and spare flop, about 7,400 pins in release
-4.0. It gets a tree of its own at placement (flow/scan_enable_tree.tcl): the pins are split across the
+scan_en reaches the test enable of every scan flop, clock gate and spare flop, about 7,500 pins in release
+4.1. It gets a tree of its own at placement (flow/scan_enable_tree.tcl): the pins are split across the
 longer side of their box into whole groups of eight, the fanout limit, each group gets a sg13g2_buf_1 at
 its centre, and the buffers are grouped the same way in three more levels (sg13g2_buf_4, then
-sg13g2_buf_8) up to the port buffer, 1,057 buffers in all. Timing repair leaves the tree alone, since
-the enable is held in function mode and has some 15 ns to spare in shift mode. In release 3.0 the
+sg13g2_buf_8) up to the port buffer, 1,067 buffers in all on release 4.1. Timing repair leaves the
+tree alone, since the enable is held in function mode and has some 15 ns to spare in shift mode. In release 3.0 the
 electrical repair built this net's tree, up to 24 buffers and inverters deep, and the setup repair
 after the tree rebuilt it with 450 inverters although nothing on it failed, 1,456 cells in all.
 
@@ -1418,10 +1438,11 @@ Tie low, tie high   sg13g2_tielo, _tiehi   3 tie-low, 1 tie-high      hold the s
 The amount is about 2% of the standard-cell area, inside the usual 1.5% to 3%. That is enough
 for a fix several times the size of release 1.2's, whose 242 cells would take the gates of about 25
 groups. A group's gates and tie cells cover 119.8 um2, the flop with its tie-high cell 70.8 um2 and
-the clock gate 30.8 um2. The layout of release 4.0 has 135 groups (89 on the lattice, 10 at the
-control logic and 36 for reach, as below) with 70 flops and 49 clock gates, 22,631 um2 in all, 2.2%
-of the final standard-cell area (release 3.0: 137 groups, 70 flops, 50 clock gates, 22,901 um2;
-release 2.0: 131 groups, 68 flops, 48 clock gates, 21,980 um2). The
+the clock gate 30.8 um2. The layout of release 4.1 (run r53) has 135 groups (89 on the lattice, 10 at
+the control logic and 36 for reach, as below) with 69 flops and 48 clock gates, 22,529 um2 in all,
+2.2% of the final standard-cell area (release 4.0: 135 groups, 70 flops, 49 clock gates, 22,631 um2;
+release 3.0: 137 groups, 70 flops, 50 clock gates, 22,901 um2; release 2.0: 131 groups, 68 flops, 48
+clock gates, 21,980 um2). The
 floorplan check counts them in the starting utilization. The counts are fixed in ``flow/spares.mk``,
 and the placement stops if the layout gives others, so a change of the placement that moves the
 reach groups must update them.
@@ -1433,11 +1454,11 @@ the flop, its tie-high cell and the clock gate the upper row where the group has
 come from three rules, applied in this order:
 
 1. A lattice. The core is cut into 12 columns and 18 rows of bins from a pitch of 114 um (bins of
-   about 110 um on the core of release 4.0), and every other
+   about 110 um on the core of release 4.1), and every other
    bin, as on the black squares of a chess board, gets a group at the free place nearest its
    centre. A route runs along x and y, and on that lattice no point is further than about one bin
    from a group. Every second lattice group has a flop and every fourth a clock gate (89 groups on
-   release 4.0, 90 on release 3.0).
+   releases 4.0 and 4.1, 90 on release 3.0).
 2. Control logic. For each clock domain, the bins with the most of its control flops (training,
    symbol alignment, the capture ring, the register port and its bridge, the ADC FIFOs and
    capture, and the reset synchronizers) get one more group with a flop and a clock gate on that
@@ -1445,7 +1466,7 @@ come from three rules, applied in this order:
    the register port are small domains that the lattice alone would give one or two spare flops.
 3. Reach. At the core's edges and in the channels beside the SRAMs the lattice leaves gaps. The
    logic cell that lies furthest along x and y from any group gets a group of its own, until
-   every cell is within 113 um (36 groups on release 4.0, 37 on release 3.0, 31 at 115 um on release 2.0). The
+   every cell is within 113 um (36 groups on releases 4.0 and 4.1, 37 on release 3.0, 31 at 115 um on release 2.0). The
    signal pins, moved onto the core's edge, and the core's edge every 50 um outside the macros
    count as cells here, because the port buffers and some repair buffers are placed there only
    after global placement (a slew buffer 143 um from a spare buf4 at the west edge on run r44). Then the cell furthest from a flop gets one in its
@@ -1467,8 +1488,8 @@ first stage gains a load. The flop's data input is tied low and its reset held i
 tie-high cell, and the clock gate's enable and test enable are tied low. A fix that uses a spare
 clock gate must therefore also cut its test enable from the tie and join it to the nearest net of
 the scan_en tree (see "Scan"), or the bank behind it would stop its chain in shift mode. The cost
-is 0.45 pF of clock pin load in release 4.0 (70 flops of 2.9 fF and 49 clock gates of 5.0 fF),
-about 0.1 mW at 140 MHz, and 119 more sinks for the tree builder. A used flop takes its reset from the domain's synchronized reset
+is 0.44 pF of clock pin load in release 4.1 (69 flops of 2.9 fF and 48 clock gates of 5.0 fF),
+about 0.1 mW at 140 MHz, and 117 more sinks for the tree builder. A used flop takes its reset from the domain's synchronized reset
 by metal. The other way, with the clocks tied, would save that power but leave the spares untested
 and need a new clock connection for each one used.
 
