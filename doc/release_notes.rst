@@ -68,7 +68,7 @@ Two bench tests also came from the surviving mutants of release 4.0 (the own DFE
 slicer words after a core reset, ``runs/mutants_bench_tests.rst``), since the testbench is no
 longer locked.
 
-Synthesis of the mended RTL gives 53,200 cells with 7,258 registers and 1,348,864 um2, SRAMs
+Synthesis of the mended RTL gives 53,293 cells with 7,262 registers and 1,349,738 um2, SRAMs
 included, against 52,678 cells, 7,190 registers and 1,340,122 um2 for release 4.0 by the same
 command. That took the release 4.0 outline to 56.51% at start, over its bound, so the outline was
 derived again at 56%: die 1,372.80 by 2,033.64 um (2,791,781 um2, 20,104 um2 more than release
