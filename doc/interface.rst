@@ -265,8 +265,7 @@ from the start. An apply takes effect at the first frame boundary after the core
 request. The boundary lies between the last vector of a frame and position 0 of the next, so for
 an apply taken there, position 0 and every later vector are decided, captured and given out with
 the new set, and an apply that clears CONTROL.enable ends the output with position
-FRAME.length - 1.
-While the applied CONTROL.enable is 0 there are no vectors and so no frame boundaries,
+FRAME.length - 1. While the applied CONTROL.enable is 0 there are no vectors and so no frame boundaries,
 and an apply then takes effect as soon as the core sees it. The same holds once no vector has been
 decided for 64 core cycles, for example with the ADC stopped or in reset, so the host can still
 configure the receiver then. Every lane's ``dec_lock`` falls then as well, and lock, grouping and
@@ -277,9 +276,8 @@ scheme of "Development of a Front End Controller/Heap Manager for PHENIX", secti
 Interface), in which new settings are shifted in and then loaded into the hold registers together.
 
 An apply taken at once, while the receiver is disabled or no vector has been decided for 64 core
-cycles, comes mid-frame. The
-frame counter keeps its position, so the first vector decided after the apply continues the frame,
-and capture entry 0 holds that vector, not position 0. If the new FRAME.length is at or below the
+cycles, comes mid-frame. The frame counter keeps its position, so the first vector decided after
+the apply continues the frame, and capture entry 0 holds that vector, not position 0. If the new FRAME.length is at or below the
 position that this vector takes, the vector ends its frame and the one after it is position 0.
 
 Beyond these, there is one exception to the boundary rule. When frame sync is found in the cycle in
