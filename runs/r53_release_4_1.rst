@@ -65,7 +65,11 @@ repair already did (``flow/eco.mk``), and the ECO stage of f56 passed with 50 ho
     ECO PASS: no miss remains, and the routes are complete and free of DRC violations
 
 f56's core_clk tree: latency 1,413 to 2,046 ps, path depth 7 to 12. Global route ended with 27 gcell
-edges over their adjusted capacity by 30 tracks, all with free tracks (release 4.0: 23 tracks).
+edges over their adjusted capacity by 30 tracks, all with free tracks (release 4.0: 23 tracks). The
+congestion report puts 21 of the 27 at x = 700 to 850 um, y = 1,400 to 1,450 um, the mouth of the
+north shelf's corridor beside the capture and preamble memories, and the rest near y = 550 um at the
+south shelf, where release 4.0's density corners stand. We did not rework the corners for the new
+outline, so the overflow stays above release 3.0's 24 tracks, the closure's aim. Routing is clean.
 
 ===  ========================  =========  ======  ======  ========  =================================
 Run  Commit                    Reached    Setup   Hold    Overflow  Note
