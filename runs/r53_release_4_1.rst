@@ -131,3 +131,23 @@ ECO stage's round logs too, and the ECO stage clears an earlier run's round file
 extra-runs`` passed 15 of 15 at 140 MHz (worst 14,354 symbols) and 14 of 15 at 160 MHz (pre-cursor
 seed 247, 23,821 symbols). ``+test=registers +seed=3`` and ``+test=resets +seed=8``, which failed on
 release 4.0, pass at both grades on the bench build of r53.
+
+Run r54, the release run
+------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release RUN_NAME=r54`` in a fresh clone of 55964d2 with an
+empty build folder. It built the layout once, bit for bit the work tree's (DEF d174b423b76b1043...,
+GDS 160b63a37c6cb9f3...), and the two sign-off runs failed on the mutants bar alone::
+
+    SIGNOFF FAIL kenora_rx_160 (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
+    SIGNOFF FAIL kenora_rx (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The faults check caught 9 of 9 at both grades, gatesim passed 24 of 24 at both, and the record
+check passed 16 of 16, so r54's figures lie within 2% of r53's. The views of both grades passed
+their model check (largest difference +2.2 ps, slow dec_valid clock to output) with complete
+manifests, the kit's extra DRC rules passed on the release GDS in 1,639 s, ``make checks`` (clock
+report: all 30 targets met; scan shift of all eight chains; four-state reset check with no unknown
+control output) and ``make unit`` passed, and ``make signoff`` exited 2 after 4,316 s.
+``.ci/run`` with an empty HOME passed its 8 steps in 969 s on a4c8552 at four threads beside r54
+(run ci-41).
