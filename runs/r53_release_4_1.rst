@@ -151,3 +151,7 @@ report: all 30 targets met; scan shift of all eight chains; four-state reset che
 control output) and ``make unit`` passed, and ``make signoff`` exited 2 after 4,316 s.
 ``.ci/run`` with an empty HOME passed its 8 steps in 969 s on a4c8552 at four threads beside r54
 (run ci-41).
+
+Without ``--release`` (run r55, in r54's clone on its layout) the 160 MHz configuration gives
+``SIGNOFF OPEN kenora_rx_160 (not signed off): 31 passed; open: mutants``. The 140 MHz
+configuration was not run that way.

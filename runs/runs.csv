@@ -93,3 +93,4 @@ f56,2026-12-25 21:58,f51e498,GDS in the work tree,+0.264,0.00,+0.031,30,0,101674
 r53,2026-12-25 22:33,f51e498,whole sign-off of both grades in the work tree with --record,+0.345,0.00,+0.028,30,0,1016743,28 and 29 checks pass; failed: mutants (25 of 30) at both grades, faults (dark seed) at both, gatesim at 160 (one decision error after a cfg reset); 85.3 and 78.7 mW
 r54,2026-12-26 00:10,55964d2,make signoff with --release in a fresh clone with build/ empty,+0.345,0.00,+0.028,30,0,1016743,SIGNOFF FAIL under kenora_rx_160 and kenora_rx for mutants alone (25 of 30; 31 checks pass each; faults 9 of 9; gatesim 24 of 24); DEF d174b423 GDS 160b63a3 as the work tree; extra DRC rules 0 markers in 1639 s; views MODEL PASS; checks and unit pass; exit 2 after 4316 s
 ci-41,2026-12-25 23:24,a4c8552,.ci/run in a fresh clone with an empty HOME (THREADS=4 beside r54),,,,,,,8 of 8 steps pass in 969 s
+r55,2026-12-26 00:45,55964d2,whole sign-off under kenora_rx_160 without --release on r54's layout,+0.345,0.00,+0.028,30,0,1016743,SIGNOFF OPEN: 31 passed; open: mutants (the listed row)
